@@ -1,0 +1,49 @@
+// Orkney-AJ constants and types
+package orkney_pkg;
+
+  // sizing
+  localparam int TRACKERS_PER_BAND = 2;
+  localparam int TRACKERS = 2 * TRACKERS_PER_BAND;
+  localparam int HISTORY_SHARE = 1 << $clog2(1024 / TRACKERS + 1) >> 1;
+
+  // schedule
+  localparam int FRAME_POINTS = 128;
+  localparam int HOP = 64;
+  localparam int PERIOD_CYCLES = 512;
+  localparam int GROUP_DELAY = 300;
+
+  // FFT input to output, position 0 to position 0
+  localparam int FFT_LATENCY = 160;
+
+  // per-band configuration, captured at the band's forward slot start
+  typedef struct packed {
+    logic       notch_enable;
+    logic [3:0] power_shift;
+    logic [2:0] nf_shift;
+    logic [7:0] thr_mult;
+    logic [3:0] gate;
+    logic [2:0] alpha_shift;
+    logic [2:0] beta_shift;
+    logic [2:0] miss_limit;
+    logic [3:0] notch_guard;
+  } config_t;
+
+  localparam config_t CONFIG_DEFAULT = '{
+    notch_enable: 1'b1,
+    power_shift:  4'd4,
+    nf_shift:     3'd4,
+    thr_mult:     8'd40,
+    gate:         4'd6,
+    alpha_shift:  3'd1,
+    beta_shift:   3'd3,
+    miss_limit:   3'd3,
+    notch_guard:  4'd1
+  };
+
+  function automatic logic [6:0] bitrev7(input logic [6:0] value);
+    for (int i = 0; i < 7; i++) begin
+      bitrev7[i] = value[6 - i];
+    end
+  endfunction
+
+endpackage
