@@ -164,8 +164,11 @@ Each forward frame reads and rewrites all 128 words of its band:
 
 - On the first frame after the band's reset or restart the old word is not
   read (it is masked): ``hot = 0`` and ``floor' = pn``.
-- Otherwise ``hot = pn > threshold``, ``capped = min(pn, threshold)`` and
-  ``floor' = floor + ((capped - floor) >>> nf_shift)`` on 17 signed bits.
+- On frames 1 to 15 after the reset or restart (the warm-up) ``hot = 0``
+  and ``floor' = floor + ((pn - floor) >>> nf_shift)``, so that the floor
+  settles before any bin is called hot.
+- From frame 16 on ``hot = pn > threshold``, ``capped = min(pn, threshold)``
+  and ``floor' = floor + ((capped - floor) >>> nf_shift)`` on 17 signed bits.
 
 Then ``threshold' = min((floor' * thr_mult) >> 3, 65535)``.
 
@@ -183,7 +186,9 @@ During the frame, bins arrive in FFT output order (position ``m`` = 0 to 127,
 bin ``bitrev7(m)``). With ``dist(a, b) = min((a-b) mod 128, (b-a) mod 128)``:
 
 - An active tracker's gate holds bin ``k`` if ``dist(k, pbin) <= gate``.
-- A bin is claimed if it lies in the gate of any active tracker of the band.
+- A bin is claimed if ``dist(k, pbin) <= 2*gate`` for any active tracker of
+  the band. The claimed zone is twice the gate so that the sidelobes of a
+  tracked jammer do not start a second track beside it.
 - Each active tracker keeps the hot bin in its gate with the largest ``pn``
   (one-cycle compare and hold; a later bin replaces the held one only when
   its ``pn`` is strictly larger, so the first in stream order wins a tie).
@@ -200,7 +205,8 @@ After the frame's last bin the trackers update in index order:
   reaches ``miss_limit``.
 - Inactive: only the inactive tracker with the lowest index takes part. If
   the acquisition search found bin ``k`` and this tracker's history entry of
-  the previous frame is valid with bin ``k0``, it becomes active with
+  the previous frame is valid with bin ``k0`` and ``dist(k, k0) <= gate``,
+  it becomes active with
   ``f' = k << 8``, ``r' = ((k - k0) wrapped to [-64, 63]) << 8`` and a
   cleared miss count.
 

@@ -1,0 +1,164 @@
+Orkney-AJ interface
+===================
+
+This page gives what you see at the ports and registers of ``orkney_aj``:
+the port list, the timing at each interface, the register ring, and the
+outcome wherever two requests can meet on one address or resource. It is
+complete enough to write a testbench from. The algorithms behind the data are
+in the specification.
+
+Ports
+-----
+
+=======================================  ====  =====  ==========  ======================================================
+Port                                     Dir   Width  Edge        Timing
+=======================================  ====  =====  ==========  ======================================================
+``clk_l1``, ``clk_l5``                   in    1      west        forwarded clock, 10.23 MHz, may stop
+``l1_i``, ``l1_q``                       in    8      west        change 6 to 39 ns after ``clk_l1`` rises, at the pin
+``l5_i``, ``l5_q``                       in    8      west        change 6 to 49 ns after ``clk_l5`` rises, at the pin
+``l1_stop_req``, ``l5_stop_req``         in    1      west        asynchronous level, four-phase
+``l1_stop_ack``, ``l5_stop_ack``         out   1      west        from a ``clk_core`` register, four-phase
+``cor_l1_i``, ``cor_l1_q``               out   8      east        ``clk_core``, output delay 5.5 ns
+``cor_l5_i``, ``cor_l5_q``               out   8      east        ``clk_core``, output delay 5.5 ns
+``cor_l1_valid``, ``cor_l5_valid``       out   1      east        ``clk_core``, one pulse per output sample
+``clk_core``                             in    1      north       81.84 MHz from the PLL
+``clk_ring``                             in    1      south       16.368 MHz from the TCXO
+``ring_in_data``, ``ring_in_valid``      in    8, 1   south       ``clk_ring``, input delay 30 ns
+``ring_out_data``, ``ring_out_valid``    out   8, 1   south       ``clk_ring``, output delay 30 ns
+``rst_core_n``                           in    1      south       asynchronous, active low
+``rst_l1_n``, ``rst_l5_n``               in    1      south       asynchronous, active low
+``rst_ring_n``                           in    1      south       asynchronous, active low
+``scan_mode``, ``scan_en``               in    1      south       static in functional mode
+``scan_in``                              in    11     south       20 MHz shift
+``scan_out``                             out   11     south       20 MHz shift
+=======================================  ====  =====  ==========  ======================================================
+
+Every output is driven by a register. In functional mode ``scan_mode`` and
+``scan_en`` are low. ``scan_out`` reads zero until the chains are stitched in
+the layout. Chains 0 to 7 are clocked by ``clk_core``, chain 8 by ``clk_l1``,
+chain 9 by ``clk_l5`` and chain 10 by ``clk_ring``.
+
+Sample input
+------------
+
+The front end drives a new sample after each rising edge of its clock, and
+the block takes it at the next rising edge. Samples are numbered from 0 after
+each reset or restart of the band. Sample 0 is the sample taken at the 19th
+rising edge of ``clk_lX`` after the later of ``rst_lX_n`` and ``rst_core_n``
+rises, or after ``lX_stop_req`` falls during a restart. Edges that come
+within 1 ns of the event may count either way, so a testbench should change
+the reset or the request near the falling edge of ``clk_lX``.
+
+Correlator output
+-----------------
+
+Each band's output sample ``k`` is presented for one ``clk_core`` cycle with
+``cor_lX_valid`` high. The output data holds its value until the next
+sample. Output sample ``k`` appears a fixed number of ``clk_core`` cycles
+after input sample ``k + 300`` has crossed into ``clk_core``, so each band's
+output rate equals its input rate and the group delay is 300 sample periods.
+Output samples 0 to 299 of a run follow the first 300 input samples.
+
+Stop and restart handshake
+--------------------------
+
+The handshake is four-phase. You raise ``lX_stop_req`` and wait for
+``lX_stop_ack``, then you may stop ``clk_lX``. To restart, you start
+``clk_lX`` and lower the request, and the block lowers the acknowledge when
+the band has rejoined.
+
+==========================  =====================================================================
+Step                        What the block does
+==========================  =====================================================================
+request rises               synchronized in ``clk_lX`` and ``clk_core`` (two flip-flops each)
+next hop boundary           the band takes no sample whose number is a multiple of 64 or above
+FIFO empty                  output continues at one sample every eight ``clk_core`` cycles
+last drained sample         output sample ``64H - 65`` is sent, where ``64H`` samples were taken
+acknowledge rises           in the cycle after the last drained output; ``clk_lX`` may stop
+request falls               the band's clock must run; the band holds reset for 16 edges
+sample 0 taken              at the 19th rising edge of ``clk_lX`` after the request fell
+acknowledge falls           when the core side leaves its restart state
+==========================  =====================================================================
+
+A band that has taken no sample since its reset acknowledges at once, also
+while its reset is held or before its clock has run. After ``rst_core_n``,
+a band whose request is high starts stopped, with the acknowledge high, and
+stays in reset until the request falls. The acknowledge is low while
+``rst_core_n`` is asserted.
+
+Register ring
+-------------
+
+The ring is a daisy chain of 8-bit nodes on ``clk_ring``. A packet is four
+bytes on four consecutive cycles with ``ring_in_valid`` high. A gap aborts
+the packet, and its bytes pass unchanged.
+
+====  ====================================================
+Byte  Contents
+====  ====================================================
+0     ``{write, done, 2'b00, node[3:0]}``
+1     register address
+2     data bits 15 to 8
+3     data bits 7 to 0
+====  ====================================================
+
+Every byte leaves on ``ring_out_data`` two ``clk_ring`` cycles after it
+entered, with ``ring_out_valid`` delayed alike. Orkney-AJ is node 5. A packet
+for node 5 with ``done`` low is served: byte 0 leaves with ``done`` set, a
+read replaces bytes 2 and 3 with the register's value, and a write updates
+the register once byte 3 has been received. Every other packet passes
+unchanged.
+
+Registers
+~~~~~~~~~
+
+=======  ================  ======  ==========================================================  =========
+Address  Name              Access  Fields                                                      Reset
+=======  ================  ======  ==========================================================  =========
+0x00     ``ID``            R       identification                                              0x0A15
+0x01     ``CONTROL``       RW      [0] notch enable L1, [1] notch enable L5                    0x0003
+0x02     ``DETECT``        RW      [3:0] power_shift, [6:4] nf_shift, [15:8] thr_mult          0x2844
+0x03     ``TRACK``         RW      [3:0] gate, [6:4] alpha_shift, [10:8] beta_shift,           0x3316
+                                   [14:12] miss_limit
+0x04     ``NOTCH``         RW      [3:0] notch_guard                                           0x0001
+0x05     ``SCRATCH``       RW      16 bits with no effect                                      0x0000
+0x08     ``STATUS``        R       [0] overrun L1, [1] overrun L5 (sticky), [2] L1 running,    0x0000
+                                   [3] L5 running, [11:8] L1 trackers active,
+                                   [15:12] L5 trackers active
+0x09     ``STATUS_CLEAR``  W       write 1 to bit 0 or 1 to clear that overrun flag            reads 0
+0x0A     ``HIST_ADDR``     RW      [9:0] history word address; a write starts a read           0x0000
+0x0B     ``HIST_DATA``     R       [7:0] history word, [8] done                                0x0000
+=======  ================  ======  ==========================================================  =========
+
+Unused fields and other addresses read 0 and ignore writes. Configuration
+registers are reset by ``rst_core_n`` only. ``rst_ring_n`` clears the byte
+protocol and pending requests, and a write whose byte 3 was received before
+``rst_ring_n`` fell still completes. The configuration is copied to
+``clk_core`` continuously, and each band applies it from its next forward
+transform. ``STATUS`` is a copy refreshed continuously from ``clk_core``.
+
+A history read returns 0 for a word that has not been written since its
+band's last reset or restart. ``HIST_DATA[8]`` is low from the write of
+``HIST_ADDR`` until the word is available.
+
+Shared resources
+----------------
+
+=====================================  ================================================================
+Where requests meet                    Outcome
+=====================================  ================================================================
+synthesis read port                    read-modify-write reads of the inverse band take the cycles in
+                                       which the FFT output position is even; each band's output reads
+                                       take one fixed cycle in four of the others, so neither waits
+                                       longer than three cycles and the output latency is constant
+history read port                      a tracker bank's acquisition read is served first; a ring read
+                                       waits for a free cycle. The two banks never read together
+noise table read-modify-write          each bin's word is read and written once per forward frame; the
+                                       two bands' frames are 256 cycles apart, so no word is read while
+                                       a write to it is pending
+ring access during a frame             configuration written during a frame applies from the band's
+                                       next forward transform; the order of a write and a frame start
+                                       that meet in one cycle is free
+frame buffer                           writes of the framer and reads of the schedule use different
+                                       ports and never the same address in one cycle
+=====================================  ================================================================
