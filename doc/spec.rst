@@ -201,9 +201,11 @@ After the frame's last bin the trackers update in index order:
   as a signed 15-bit value; ``f' = (p + (e >>> alpha_shift)) mod 32768``,
   ``r' = sat16(r + (e >>> beta_shift))`` and the miss count is cleared.
 - Active and nothing found: ``f' = p``, ``r' = r``, the miss count rises by
-  one, and the tracker goes inactive (``f' = 0``, ``r' = 0``) when the count
-  reaches ``miss_limit``.
-- Inactive: only the inactive tracker with the lowest index takes part. If
+  one, and the tracker goes inactive (``f' = 0``, ``r' = 0``, count cleared)
+  when the count reaches ``miss_limit``. A ``miss_limit`` of 0 acts as 1.
+- Inactive: only the tracker with the lowest index among those inactive at
+  the frame's start takes part, so a tracker that drops out in this update
+  cannot acquire in it. If
   the acquisition search found bin ``k`` and this tracker's history entry of
   the previous frame is valid with bin ``k0`` and ``dist(k, k0) <= gate``,
   it becomes active with
@@ -211,8 +213,10 @@ After the frame's last bin the trackers update in index order:
   cleared miss count.
 
 Each tracker writes one history byte per frame, ``{found, bin[6:0]}``: its
-own peak when active, the acquisition candidate for the acquiring tracker,
-and zero otherwise. Tracker ``t`` of band ``b`` owns the history words
+own peak when active (zero when it found none), the acquisition candidate
+for the acquiring tracker whether or not it acquires (zero when there is
+none), and zero otherwise. A history entry is valid when its bit 7 is set,
+and the previous frame's entry is never valid in frame 0. Tracker ``t`` of band ``b`` owns the history words
 ``g*HISTORY_SHARE`` to ``g*HISTORY_SHARE + HISTORY_SHARE - 1`` with
 ``g = b*TRACKERS_PER_BAND + t``, and frame ``j`` (counted from the band's
 restart) writes word ``g*HISTORY_SHARE + (j mod HISTORY_SHARE)``. An entry
@@ -225,7 +229,7 @@ After the update, each active tracker notches the bins that its sweep
 crosses during the frame::
 
     centre    = ((f' + 128) >> 8) mod 128
-    halfwidth = ((|r'| + 128) >> 8) + notch_guard
+    halfwidth = ((|r'| + 128) >> 8) + notch_guard      (|r'| on 17 bits)
 
 Bin ``k`` of the band's inverse frame is zeroed when the band's
 ``notch_enable`` is set and ``dist(k, centre) <= halfwidth`` for any active
@@ -235,7 +239,9 @@ Inverse transform and overlap-add
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The inverse frame's input is the masked spectrum in bin order ``k = 0`` to
-127, with real and imaginary parts swapped. Output position ``m`` (after the
+127, with real and imaginary parts swapped (a masked bin enters as zero in
+both parts). The swap is done outside the FFT pipeline, which only switches
+to the inverse arithmetic. Output position ``m`` (after the
 swap back) is time index ``n = bitrev7(m)`` of frame ``f``, which is sample
 ``s = 64f + n``. The synthesis buffer holds sample ``s`` of band ``b`` at
 ``{b, s mod 256}`` as ``{acc_i[15:0], acc_q[15:0]}``:
@@ -245,7 +251,9 @@ swap back) is time index ``n = bitrev7(m)`` of frame ``f``, which is sample
   written fresh with ``z``; otherwise ``acc = sat16(old + z)``.
 
 Output sample ``s`` is ``sat8((acc + 64) >>> 7)`` for I and Q. With no
-notch, the output equals the input to within rounding.
+notch, the output equals the input to within one LSB. Output samples 0 to 63
+after a reset or restart come from frame 0 alone, so they carry only the
+rising half of the window.
 
 Transform schedule
 ------------------

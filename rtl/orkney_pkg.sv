@@ -13,7 +13,10 @@ package orkney_pkg;
   localparam int GROUP_DELAY = 300;
 
   // FFT input to output, position 0 to position 0
-  localparam int FFT_LATENCY = 160;
+  localparam int FFT_LATENCY = 150;
+
+  // slot start to FFT input position 0
+  localparam int SCHED_DELAY = 5;
 
   // per-band configuration, captured at the band's forward slot start
   typedef struct packed {
