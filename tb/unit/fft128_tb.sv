@@ -1,0 +1,140 @@
+// FFT unit testbench
+module fft128_tb;
+
+  localparam int MAX_POINTS = 64 * 128;
+  localparam int FLUSH_FRAMES = 2;
+
+  logic               clk;
+  logic               rst_n;
+  logic signed [15:0] in_re;
+  logic signed [15:0] in_im;
+  logic               in_dir;
+  logic        [6:0]  in_pos;
+  logic signed [15:0] out_re;
+  logic signed [15:0] out_im;
+  logic        [6:0]  out_pos;
+  logic               out_dir;
+
+  logic [35:0] stimulus [MAX_POINTS];
+  logic [35:0] expected [MAX_POINTS];
+  real         period_ns;
+  string       cases;
+  int          points;
+  int          checked;
+  int          mismatches;
+  int          cycle;
+  int          output_index;
+
+  fft128 dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_re(in_re),
+    .in_im(in_im),
+    .in_dir(in_dir),
+    .in_pos(in_pos),
+    .out_re(out_re),
+    .out_im(out_im),
+    .out_pos(out_pos),
+    .out_dir(out_dir)
+  );
+
+  // Clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 12.218;
+    end
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Watchdog
+  initial begin
+    #(period_ns * 1.0e6);
+    $error("fft128_tb: watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Check one output point against the model
+  task automatic check_output(input int index);
+    logic [35:0] want;
+    want = expected[index];
+    checked++;
+    if (out_dir !== want[32] || out_re !== want[31:16] || out_im !== want[15:0]
+        || out_pos !== 7'(index % 128)) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $error("fft128_tb: frame %0d position %0d: got dir %0b pos %0d (%0d, %0d), expected dir %0b (%0d, %0d)",
+               index / 128, index % 128, out_dir, out_pos, out_re, out_im, want[32],
+               $signed(want[31:16]), $signed(want[15:0]));
+      end
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/fft_unit";
+    end
+    for (int i = 0; i < MAX_POINTS; i++) begin
+      stimulus[i] = 'x;
+      expected[i] = 'x;
+    end
+    $readmemh({cases, "/fft_in.hex"}, stimulus);
+    $readmemh({cases, "/fft_out.hex"}, expected);
+    points = 0;
+    while (points < MAX_POINTS && !$isunknown(stimulus[points])) begin
+      points++;
+    end
+    if (points == 0 || points % 128 != 0 || $isunknown(expected[points - 1])) begin
+      $error("fft128_tb: cannot read whole frames from %s", cases);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("fft128_tb: %0d frames from %s, latency %0d", points / 128, cases, orkney_pkg::FFT_LATENCY);
+
+    // Reset
+    rst_n = 1'b0;
+    in_re = '0;
+    in_im = '0;
+    in_dir = 1'b0;
+    in_pos = '0;
+    checked = 0;
+    mismatches = 0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Feed the frames back to back, then random flush frames, and compare every output point
+    for (cycle = 0; cycle < points + FLUSH_FRAMES * 128; cycle++) begin
+      output_index = cycle - orkney_pkg::FFT_LATENCY;
+      if (output_index >= 0 && output_index < points) begin
+        check_output(output_index);
+      end else if (cycle > 0 && out_pos !== 7'((cycle - orkney_pkg::FFT_LATENCY) % 128)) begin
+        mismatches++;
+        $error("fft128_tb: cycle %0d: out_pos %0d out of step", cycle, out_pos);
+      end
+      if (output_index >= 0 && output_index % 1024 == 1023 && output_index < points) begin
+        $display("fft128_tb: %0d frames checked, %0d mismatches", (output_index + 1) / 128, mismatches);
+      end
+      in_pos = 7'(cycle % 128);
+      if (cycle < points) begin
+        in_dir = stimulus[cycle][32];
+        in_re = stimulus[cycle][31:16];
+        in_im = stimulus[cycle][15:0];
+      end else begin
+        in_dir = (in_pos == 0) ? 1'($urandom_range(1)) : in_dir;
+        in_re = 16'($urandom);
+        in_im = 16'($urandom);
+      end
+      @(negedge clk);
+    end
+
+    $display("fft128_tb: %0d points checked, %0d mismatches", checked, mismatches);
+    if (mismatches == 0 && checked == points) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
