@@ -11,27 +11,26 @@ SRAM macros.
 
 This document is the specification that the RTL, the reference model
 (``model/``) and the testbench follow. The ports, the ring packet and the
-register map are in ``doc/interface.rst``. Where the two documents give a
-number, they give the same one.
-
-.. note::
-   This is the working draft. Sections marked *draft* are completed as the
-   units are built; every number in them is already binding.
+register map are in ``doc/interface.rst``, the layout in
+``doc/floorplan.rst``, the reset and stop sequence for the chip in
+``doc/reset_and_stop.rst`` and the hand-off in ``doc/integration.rst``. Where
+two documents give a number, they give the same one.
 
 Parameters and constants
 ------------------------
 
-=========================  =======  ===========================================
+=========================  =======  ========================================================
 Name                       Value    Meaning
-=========================  =======  ===========================================
+=========================  =======  ========================================================
 ``TRACKERS_PER_BAND``      2        trackers per band, 1 to 4
 ``N``                      128      frame and transform length
 ``HOP``                    64       samples between frame starts
 ``GROUP_DELAY``            300      output delay D in sample periods
 ``SLOT_CYCLES``            128      ``clk_core`` cycles per slot
 ``PERIOD_CYCLES``          512      ``clk_core`` cycles per schedule period
-``HISTORY_SHARE``          power of two, ``2**floor(log2(1024/(2*TRACKERS_PER_BAND)))``
-=========================  =======  ===========================================
+``HISTORY_SHARE``          256      history words per tracker, a power of two,
+                                    ``2**floor(log2(1024/(2*TRACKERS_PER_BAND)))``
+=========================  =======  ========================================================
 
 The constants live in ``rtl/orkney_pkg.sv`` and ``model/orkney_model.py``.
 
@@ -283,21 +282,97 @@ Configuration registers are captured for a band at the start of its forward
 slot and stay in force for that frame's detection, tracking, notch mask and
 overlap-add.
 
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+The table gives, for a forward slot that starts in cycle ``T`` (the cycle in
+which the schedule counter's low seven bits are 0), the cycle of each step
+for input position ``n`` or output position ``m``. The band's inverse slot
+starts in cycle ``S = T + 384``.
+
+======================================================  ==================================
+Step                                                    Cycle
+======================================================  ==================================
+frame buffer read address, position ``n``               ``T + 1 + n``
+read data in the wrapper's capture register             ``T + 3 + n``
+window partial products registered                      ``T + 4 + n``
+FFT input, position ``n`` (``SCHED_DELAY`` = 5)         ``T + 5 + n``
+FFT output and slot tags, position ``m``                ``T + 155 + m``
+spectrum buffer write of bin ``bitrev7(m)``             ``T + 155 + m``
+noise table read, then write                            ``T + 157 + m``, ``T + 163 + m``
+detector stream to the trackers (``det_*``)             ``T + 160 + m``
+``det_last``                                            ``T + 287``
+tracker ``t`` history write                             ``T + 290 + t``
+tracker ``t`` state and notch registers valid           ``T + 292 + t``
+inverse: spectrum read and notch centre, bin ``k``      ``S + 1 + k``
+inverse: notch mask applied, bin ``k``                  ``S + 2 + k``
+inverse: FFT input, bin ``k``                           ``S + 5 + k``
+inverse: FFT output, position ``m``                     ``S + 155 + m``
+overlap-add read of the old word (even ``m``)           ``S + 156 + m``
+overlap-add write                                       ``S + 159 + m``
+======================================================  ==================================
+
+A write lands at the end of the cycle given, so a read of the same word one
+cycle later returns the new value. With ``TRACKERS_PER_BAND`` = 4 the last
+tracker's notch is valid from ``T + 295``, and the mask first reads it in
+``S + 1 = T + 385``. The spectrum, the noise floor, the peak search, the
+alpha-beta update and the notch mask are therefore complete 89 cycles inside
+the 384-cycle budget. The configuration that a frame captured is replaced
+at the end of cycle ``T + 513`` at the earliest, the cycle in which the mask
+reads ``notch_enable`` for the frame's last bin, so the mask still sees the
+frame's own value.
+
 Group delay and output pacing
 -----------------------------
 
 Output sample ``k`` of a band is presented in a fixed number of cycles after
 the cycle in which input sample ``k + 300`` of that band is taken from the
 sample FIFO, so the group delay is exactly 300 sample periods, in every phase
-and after every restart. Outputs ``k < 0`` do not exist. *Draft:* the bounds
-on D follow from the pipeline depth and are derived here once the RTL's
-latencies are known.
+and after every restart. Outputs ``k < 0`` do not exist.
+
+The sample leaves the FIFO in cycle ``p - 1``, and its ``pop`` pulse, which
+numbers it and writes it to the frame buffer, is in cycle ``p``. The output
+stage reads sample ``k`` from the synthesis buffer in the first cycle of
+``p + 1`` to ``p + 4`` that is the band's read phase (schedule counter bits
+``[1:0]`` equal to 1 for L1 and 3 for L5), and ``cor_lX_valid`` is high in
+cycle ``p + 8``. The output is therefore nine ``clk_core`` cycles behind the
+FIFO read of sample ``k + 300``.
+
+Bounds on D
+~~~~~~~~~~~
+
+Count from the cycle ``P`` of the ``pop`` of a frame's last sample. The frame
+is complete in ``P + 1`` and can be taken at a forward slot start from
+``P + 2``. It waits at most 514 cycles: 513 when it just misses a slot, and
+one more when it is the second of two waiting frames because the synchronizer
+made the frame before it one cycle late. Frame-to-frame jitter of the ``pop``
+is one cycle.
+
+*Lower bound.* The frame's first half is final in the synthesis buffer after
+the write of output position 126, at ``S + 285``, which is no later than
+``P + 514 + 384 + 285``. The first of these samples to be read is sample
+``64f``, whose ``pop`` comes ``8(D - 127)`` cycles after ``P`` (less one cycle
+of jitter) and whose read follows one cycle later. Hence
+``8(D - 127) >= 1184``: D must be at least 127 plus 148 sample periods, or
+``D >= 275``.
+
+*Upper bound.* The word of sample ``s`` is reused for sample ``s + 256``,
+which a later frame writes fresh from its second half. That frame's last
+sample is popped no earlier than sample ``s + 256``, and its first fresh
+write (output position 1) lands at the end of cycle ``P' + 2 + 384 + 160``,
+68 sample periods after its last sample. Sample ``s`` is read no later than
+``8(D - 256) + 5`` cycles after the ``pop`` of sample ``s + 256``. Hence
+``8(D - 256) + 5 < 546``: D must stay below 256 plus 68 sample periods, or
+``D <= 323``.
+
+D = 300 leaves 23 sample periods below the upper bound and 25 above the lower
+one. Taking the output order of the first half into account lowers the
+lower bound to 269, which the design does not rely on.
 
 Stop and restart
 ----------------
 
-*Draft.* The sequence is given cycle by cycle in ``doc/interface.rst``.
-The rules are:
+The sequence as seen at the ports is in ``doc/interface.rst``. The rules are:
 
 1. The clk_lX side samples ``lX_stop_req`` through two flip-flops.
 2. While the synchronized request is high, the band stops writing samples at
@@ -319,6 +394,84 @@ The rules are:
    sample 0 is taken at the 19th rising edge of ``clk_lX`` after
    ``rst_lX_n`` and ``rst_core_n`` are both high. (Two edges to synchronize,
    16 to hold, and the capture edge.)
+
+``band_ctrl`` keeps one state per band in ``clk_core``:
+
+===========  ============================  ===============================================
+State        Core-side clear, acknowledge  Left when
+===========  ============================  ===============================================
+restart      clear held, low               the band side writes its first sample (to run),
+                                           or the request is high and the band side is
+                                           parked with nothing written (to stopped)
+run          released, low                 the band side stops writing with the request
+                                           high and the FIFO empty (to drain), the band's
+                                           reset or an overrun
+drain        released, low                 the last drained sample has been sent (to
+                                           stopped), the request falls, a reset or overrun
+stopped      clear held, high              the synchronized request falls (to restart)
+overrun      clear held, low               the band side has parked, or the band's reset
+===========  ============================  ===============================================
+
+The restart count rises each time a band enters the restart state. The band
+side reports two levels to the core through synchronizers: *active*, which
+is high from one edge before the first FIFO write to one edge after the last,
+and *held*, which is high while the band side is in reset or parked by a
+request with nothing to write. The core acknowledges only a held band, so it
+never acknowledges a band that is about to write.
+
+An overrun restart parks the band side through a restart request that is
+synchronized into ``clk_lX``. When the band side is parked the core enters
+the restart state and withdraws the request, and the band side then holds
+for 16 edges as in rule 6.
+
+Clocking
+--------
+
+Every crossing between clocks uses one of the schemes below. Each starts at a
+register, and each synchronizer is a ``sync_bits`` of two flip-flops.
+
+======================================  =================  ========================================================
+Crossing                                Direction          Scheme
+======================================  =================  ========================================================
+sample FIFO, one per band               clk_lX to core     8 words, 4-bit Gray write pointer through a synchronizer;
+                                                           a word is read after the pointer that shows it. The core
+                                                           reads whenever the FIFO is not empty, so it holds at
+                                                           most two words and has no full flag
+stop request                            port to clk_lX,    level through a synchronizer in each clock; the clk_lX
+                                        port to core       one has no reset
+band status (active, held)              clk_lX to core     levels through a synchronizer
+overrun restart request                 core to clk_lX     level through a synchronizer
+band reset ``rst_lX_n``                 port to core       level through a synchronizer, acting as the band's
+                                                           synchronous clear
+stop acknowledge                        core to port       ``clk_core`` register, synchronized by the front end
+configuration                           clk_ring to core   four-phase handshake repeated continuously, with a
+                                                           34-bit snapshot held from the request's rise until the
+                                                           acknowledge has fallen
+status                                  core to clk_ring   four-phase handshake repeated continuously, 16 bits;
+                                                           overrun pulses are gathered between transfers
+history read                            clk_ring to core   four-phase, request level with a held address, answer
+                                        and back           level with held data
+write commit                            within clk_ring    from the ``rst_ring_n`` registers into the ``rst_core_n``
+                                                           registers through a synchronizer reset by ``rst_core_n``
+======================================  =================  ========================================================
+
+A configuration write reaches ``clk_core`` within 1 us of its last byte, and
+a band applies it from its next forward slot start. ``STATUS`` follows the
+core within 1 us.
+
+Clock gates (``clock_gate``) are enabled through their test input by
+``scan_en``:
+
+=====================================  ==========================================================
+Gate                                   Enabled
+=====================================  ==========================================================
+``u_cg_trackers_l1``, ``_l5``          for the edges that end cycles ``T + 155`` to ``T + 410`` of
+                                       the band's forward slot, and the first cycle of a band clear
+``u_cg_framer_l1``, ``_l5``            except while the band is stopped, from the second cycle
+                                       of the acknowledge
+=====================================  ==========================================================
+
+The FFT, the scheduler, the detector and the overlap-add are not gated.
 
 Resets
 ------
@@ -345,48 +498,148 @@ it is in reset.
 In scan shift mode ``scan_mode`` holds every reset off and every clock gate
 is enabled through its test input.
 
+Reset domains
+~~~~~~~~~~~~~
+
+==========================  ============================================  =====================================
+Domain                      Contents                                      Cleared and released
+==========================  ============================================  =====================================
+``clk_core``                schedule, FFT, detector pipeline, spectrum    ``rst_core_n``, asynchronously;
+                            and noise control, configuration capture,     released by ``reset_sync`` in
+                            history port, ring core side                  ``clk_core`` and one registered copy
+                                                                          per unit (three edges in all)
+band X core side            FIFO read side, framer, ``band_ctrl`` core    ``rst_core_n`` asynchronously, and
+                            side, the band's noise entries (by masking    the synchronous clear of
+                            frame 0), trackers, overlap-add, history      ``band_ctrl`` while the band is in
+                            fill count                                    restart, stopped or overrun
+``clk_l1``, ``clk_l5``      capture registers, FIFO write side,           ``rst_lX_n`` or ``rst_core_n``;
+                            ``band_ctrl`` band side                       ``reset_sync`` in ``clk_lX``
+``clk_ring``, protocol      byte protocol and ring output                 ``rst_ring_n``; ``reset_sync`` in
+                                                                          ``clk_ring``
+``clk_ring``, registers     configuration registers, received bytes,      ``rst_core_n``; ``reset_sync`` in
+                            commit, status copy, overrun flags, history   ``clk_ring``
+                            read
+==========================  ============================================  =====================================
+
+The band clear lasts at least until the band side writes again, which is at
+least 19 band clock periods after a band reset or request ends.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Every register that a reset clears has an asynchronous clear, so the logic
+itself needs only the time for the reset to cross its buffer tree. Two
+things need more:
+
+- ``rst_lX_n`` is also sampled as a level by a synchronizer in ``clk_core``
+  to start the band clear. To be seen even when the first flip-flop goes
+  metastable it must span two core edges, 24.4 ns plus the skew of the reset
+  wires (bounded at 6.1 ns).
+- A reset must be seen alike by every synchronizer that releases it, in
+  every clock that it reaches, including the band clocks when they run.
+
+Each minimum is two periods of the slowest clock that the reset reaches,
+rounded up: 195.5 ns for the band clocks (``rst_core_n``, ``rst_l1_n``,
+``rst_l5_n``) and 122.2 ns for ``clk_ring`` (``rst_ring_n``). A reset may
+be asserted while a band clock is stopped. It then clears that band side
+without an edge, and the band side is released at its clock's second edge.
+
+What each reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_core_n`` restarts the whole block. Both bands restart, the
+  configuration, ``STATUS``, the overrun flags and a history read return to
+  their reset values, and the acknowledges are low. The ring keeps forwarding
+  bytes, but a packet for node 5 that arrives while the ring's copy of the
+  core reset is held passes unchanged with ``done`` low. After the release a
+  band whose request is high acknowledges at once (rule 5).
+- ``rst_lX_n`` restarts band X exactly as a stop and restart does, without
+  the drain. Results of the band's frames in flight are dropped by the
+  restart count, its output stops until 300 samples after the new sample 0,
+  and its overrun flag keeps its value. The other band, the configuration
+  and the ring are not disturbed.
+- ``rst_ring_n`` clears the byte protocol. The node forwards no byte that
+  arrives while the reset is held or in the two ``clk_ring`` cycles after it
+  rises, so a packet cut by it is lost. The configuration, ``STATUS``, the overrun flags and a history
+  read in progress are kept, and a write whose byte 3 was received completes.
+
+Timing budget
+-------------
+
+========================  ============================================  =================================================
+Path                      Budget at ss, 1.60 V, 100 C                   Design
+========================  ============================================  =================================================
+``clk_core`` register to  about 10.0 ns of logic and wire               at most seven full-adder levels per multiplier
+register                                                                stage, prefix adders or ripple carries of at
+                                                                        most 4 bits
+SRAM ``dout1`` to         the half cycle after the falling edge, less   bare capture register beside the pins
+register                  the macro's derated delay, about 5 ns
+tracker compare and hold  one cycle                                     compare on the narrowed power, hold register
+                                                                        beside the comparator
+core reset recovery       one cycle                                     registered copy per unit, local fan-out
+``cor_`` outputs          12.218 less 5.5 ns                            register at the east edge
+ring                      30 ns in, 30 ns out, 61.094 ns period         register at the south edge
+L1 and L5 inputs          58.75 ns (L5 48.75 ns) setup, 6 ns hold       capture register beside the west pins
+========================  ============================================  =================================================
+
+The logic budget starts from the 12.218 ns period. The 3% setup uncertainty
+(0.367 ns), a scan flip-flop's derated clock-to-output (0.79 ns) and its
+setup (0.36 ns) leave 10.70 ns. The 5% derate costs about 0.15 ns on the
+unshared part of the launch and capture clock paths, and the remaining
+10.55 ns divided by 1.05 leaves 10.0 ns for the data path. A full adder
+takes about 1.2 ns at ss, so a stage holds at most seven levels with the
+register's own wiring. The SRAM read paths are half-cycle paths because the
+kit's macros drive ``dout1`` after the falling edge.
+
+The clock trees must meet an insertion delay of at most 3.5 ns and a skew of
+at most 0.6 ns on ``clk_core`` (SRAM clock pins included), and 3.0 ns and
+0.5 ns on the other clocks, at every corner. The trunk is described in
+``doc/floorplan.rst``.
+
 Units
 -----
 
-================  ====================  =====================================
-Module            Instances             Job
-================  ====================  =====================================
-``framer``        ``u_framer_l1``,      capture registers, Gray-pointer FIFO,
-                  ``u_framer_l5``       core-side sample count, frame buffer
-                                        writes, frame-complete pulse
-``band_ctrl``     ``u_band_l1``,        stop request, drain, acknowledge,
-                  ``u_band_l5``         16-clock restart hold, core-side clear
-``transform_sched`` ``u_sched``         schedule, frame and spectrum reads,
-                                        window, notch mask, swap, slot tags
-``fft128``        ``u_fft``             radix-2\ :sup:`2` SDF pipeline
-``detector``      ``u_detector``        bin power, noise table
-``tracker``       2 x TRACKERS_PER_BAND peak search, alpha-beta filter,
-                                        history
-``overlap_add``   ``u_ola_l1``,         synthesis buffer, rounding, pacing
-                  ``u_ola_l5``
-``ring_node``     ``u_ring``            byte protocol, register file,
-                                        handshakes with ``clk_core``
-wrappers          ``sram_256x32``,      kit macros and cells behind one
-                  ``sram_512x32``,      interface each
-                  ``sram_1024x8``,
-                  ``clock_gate``,
-                  ``sync_bits``,
-                  ``reset_sync``
-================  ====================  =====================================
+=====================  =========================  =====================================
+Module                 Instances                  Job
+=====================  =========================  =====================================
+``framer``             ``u_framer_l1``,           capture registers, Gray-pointer FIFO,
+                       ``u_framer_l5``            core-side sample count, frame buffer
+                                                  writes, frame-complete pulse
+``band_ctrl``          ``u_band_l1``,             stop request, drain, acknowledge,
+                       ``u_band_l5``              16-clock restart hold, core-side clear
+``transform_sched``    ``u_sched``                schedule, frame and spectrum reads,
+                                                  window, notch mask, swap, slot tags
+``fft128``             ``u_fft``                  radix-2\ :sup:`2` SDF pipeline
+``detector``           ``u_detector``             bin power, noise table
+``tracker_bank``       ``u_trackers_l1``,         acquisition search, history accesses
+                       ``u_trackers_l5``
+``tracker``            ``TRACKERS_PER_BAND``      peak search, alpha-beta filter,
+                       in each bank               history byte, notch
+``overlap_add``        ``u_ola_l1``,              synthesis buffer, rounding, pacing
+                       ``u_ola_l5``
+``ring_node``          ``u_ring``                 byte protocol, register file,
+                                                  handshakes with ``clk_core``
+wrappers               ``sram_256x32``,           kit macros and cells behind one
+                       ``sram_512x32``,           interface each
+                       ``sram_1024x8``,
+                       ``clock_gate``,
+                       ``sync_bits``,
+                       ``reset_sync``
+=====================  =========================  =====================================
 
 Memories
 --------
 
-==============  ===============  ======================================  ======================
-Instance        Macro            Address                                 Word
-==============  ===============  ======================================  ======================
-``u_fb_l1``     32x256           ``s mod 256``                           ``{16'h0, I, Q}``
-``u_fb_l5``     32x256           ``s mod 256``                           ``{16'h0, I, Q}``
-``u_spectrum``  32x512           ``{band, frame mod 2, bin}``            ``{re, im}``
-``u_noise``     32x256           ``{band, bin}``                         ``{threshold, floor}``
-``u_synthesis`` 32x512           ``{band, s mod 256}``                   ``{acc_i, acc_q}``
-``u_history``   8x1024           see Trackers                            ``{found, bin}``
-==============  ===============  ======================================  ======================
+===============  ===============  ======================================  ======================
+Instance         Macro            Address                                 Word
+===============  ===============  ======================================  ======================
+``u_fb_l1``      32x256           ``s mod 256``                           ``{16'h0, I, Q}``
+``u_fb_l5``      32x256           ``s mod 256``                           ``{16'h0, I, Q}``
+``u_spectrum``   32x512           ``{band, frame mod 2, bin}``            ``{re, im}``
+``u_noise``      32x256           ``{band, bin}``                         ``{threshold, floor}``
+``u_synthesis``  32x512           ``{band, s mod 256}``                   ``{acc_i, acc_q}``
+``u_history``    8x1024           see Trackers                            ``{found, bin}``
+===============  ===============  ======================================  ======================
 
 Port 0 of every macro only writes and port 1 only reads. A wrapper's read
 takes two cycles: the address is presented in cycle ``c``, the macro latches
