@@ -72,12 +72,12 @@ Step                        What the block does
 ==========================  =====================================================================
 request rises               synchronized in ``clk_lX`` and ``clk_core`` (two flip-flops each)
 next hop boundary           the band takes no sample whose number is a multiple of 64 or above
-FIFO empty                  output continues at one sample every eight ``clk_core`` cycles
+FIFO empty                  a counter ticks every eight ``clk_core`` cycles in place of input samples
 last drained sample         output sample ``64H - 65`` is sent, where ``64H`` samples were taken
-acknowledge rises           in the cycle after the last drained output; ``clk_lX`` may stop
+acknowledge rises           two cycles after the last drained output; ``clk_lX`` may stop
 request falls               the band's clock must run; the band holds reset for 16 edges
 sample 0 taken              at the 19th rising edge of ``clk_lX`` after the request fell
-acknowledge falls           when the core side leaves its restart state
+acknowledge falls           two or three ``clk_core`` cycles after the request falls
 ==========================  =====================================================================
 
 A band that has taken no sample since its reset acknowledges at once, also
@@ -132,7 +132,7 @@ Address  Name              Access  Fields                                       
 
 Unused fields and other addresses read 0 and ignore writes. Configuration
 registers are reset by ``rst_core_n`` only. ``rst_ring_n`` clears the byte
-protocol and pending requests, and a write whose byte 3 was received before
+protocol, and a write whose byte 3 was received before
 ``rst_ring_n`` fell still completes. The configuration is copied to
 ``clk_core`` continuously, and each band applies it from its next forward
 transform. ``STATUS`` is a copy refreshed continuously from ``clk_core``.

@@ -379,8 +379,11 @@ The sequence as seen at the ports is in ``doc/interface.rst``. The rules are:
    its next hop boundary (before a sample whose number is a multiple of 64).
 3. The core side then empties the FIFO and sends the outputs that the frames
    in flight complete, up to sample ``64H-65`` where ``64H`` is the number of
-   samples written, paced by a counter at one sample every eight cycles after
-   the last sample taken. ``lX_stop_ack`` rises after the last of them.
+   samples written. A counter stands in for the missing input: it ticks every
+   eight cycles after the last sample taken, and tick ``j`` counts as input
+   sample ``64H - 1 + j``, so output ``k`` still leaves when input ``k + 300``
+   would have been taken. This keeps the pacing of a short run (fewer than
+   300 samples) as well. ``lX_stop_ack`` rises after the last of them.
 4. A band with no sample since its reset and nothing in flight acknowledges
    at once.
 5. After a core reset, a band whose synchronized request is high starts in
@@ -482,7 +485,7 @@ Reset                   Clears                                           Minimum
 ``rst_core_n``          everything, both bands, configuration registers  200 ns
 ``rst_l1_n``            band L1: both sides, as a restart                200 ns
 ``rst_l5_n``            band L5: both sides, as a restart                200 ns
-``rst_ring_n``          ring byte protocol and pending requests only     130 ns
+``rst_ring_n``          ring byte protocol only                          130 ns
 ======================  ===============================================  ==============
 
 Each reset asserts asynchronously in the clock domains that it owns and
