@@ -22,13 +22,13 @@ Parameters and constants
 =========================  =======  ========================================================
 Name                       Value    Meaning
 =========================  =======  ========================================================
-``TRACKERS_PER_BAND``      2        trackers per band, 1 to 4
+``TRACKERS_PER_BAND``      4        trackers per band, 1 to 4 (set by size)
 ``N``                      128      frame and transform length
 ``HOP``                    64       samples between frame starts
 ``GROUP_DELAY``            300      output delay D in sample periods
 ``SLOT_CYCLES``            128      ``clk_core`` cycles per slot
 ``PERIOD_CYCLES``          512      ``clk_core`` cycles per schedule period
-``HISTORY_SHARE``          256      history words per tracker, a power of two,
+``HISTORY_SHARE``          128      history words per tracker, a power of two,
                                     ``2**floor(log2(1024/(2*TRACKERS_PER_BAND)))``
 =========================  =======  ========================================================
 

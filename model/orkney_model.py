@@ -2,7 +2,7 @@
 
 import math
 
-TRACKERS_PER_BAND = 2
+TRACKERS_PER_BAND = 4
 N = 128
 HOP = 64
 GROUP_DELAY = 300

@@ -158,8 +158,8 @@ def test_tracking():
     # check one history byte per tracker and frame at its own word
     writes = [write for trace in traces for write in trace["history_writes"]]
     addresses = {address for address, _ in writes}
-    expected = {t * model.HISTORY_SHARE + (f % model.HISTORY_SHARE) for t in range(2) for f in range(len(traces))}
-    check("history words", addresses == expected and len(writes) == 2 * len(traces), f"{len(writes)} writes")
+    expected = {t * model.HISTORY_SHARE + (f % model.HISTORY_SHARE) for t in range(model.TRACKERS_PER_BAND) for f in range(len(traces))}
+    check("history words", addresses == expected and len(writes) == model.TRACKERS_PER_BAND * len(traces), f"{len(writes)} writes")
 
     # compare powers after the tracker has settled
     start = 64 * (model.WARMUP_FRAMES + 8)

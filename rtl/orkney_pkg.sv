@@ -2,7 +2,7 @@
 package orkney_pkg;
 
   // sizing
-  localparam int TRACKERS_PER_BAND = 2;
+  localparam int TRACKERS_PER_BAND = 4;
   localparam int TRACKERS = 2 * TRACKERS_PER_BAND;
   localparam int HISTORY_SHARE = 1 << $clog2(1024 / TRACKERS + 1) >> 1;
 
