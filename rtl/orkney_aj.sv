@@ -806,6 +806,7 @@ module orkney_aj
   // serve the register ring
   ring_node u_ring (
     .clk_ring       (clk_ring),
+    .test_enable    (scan_en),
     .ring_rst_n     (ring_rst_n),
     .config_rst_n   (config_rst_n),
     .ring_in_data   (ring_in_data),

@@ -3,6 +3,7 @@ module ring_node
   import orkney_pkg::*;
 (
   input  logic        clk_ring,
+  input  logic        test_enable,
   input  logic        ring_rst_n,
   input  logic        config_rst_n,
   input  logic [7:0]  ring_in_data,
@@ -197,8 +198,19 @@ module ring_node
   assign commit_address = byte_delay[2];
   assign commit_data = {byte_delay[1], byte_delay[0]};
 
+  // Gate the register file clock. The clock also runs during reset, so that a
+  // reset held from power-up acts in simulation, where it has no falling edge.
+  logic clk_registers;
+
+  clock_gate u_cg_registers (
+    .clk         (clk_ring),
+    .enable      (commit || !config_rst_n),
+    .test_enable (test_enable),
+    .gclk        (clk_registers)
+  );
+
   // update the registers on commit
-  always_ff @(posedge clk_ring or negedge config_rst_n) begin
+  always_ff @(posedge clk_registers or negedge config_rst_n) begin
     if (!config_rst_n) begin
       notch_enable <= {2{CONFIG_DEFAULT.notch_enable}};
       power_shift <= CONFIG_DEFAULT.power_shift;

@@ -49,6 +49,7 @@ module ring_node_tb
 
   ring_node dut (
     .clk_ring       (clk_ring),
+    .test_enable    (1'b0),
     .ring_rst_n     (ring_rst_n),
     .config_rst_n   (config_rst_n),
     .ring_in_data   (ring_in_data),
