@@ -58,7 +58,22 @@ module framer (
     .empty        (fifo_empty)
   );
 
-  assign take = !fifo_empty && !clear;
+  // Space the pops at least four cycles apart. A band reset moves the write
+  // pointer at once, so the read side can see stale words in the cycles
+  // before its clear arrives; the spacing keeps the output pacing intact.
+  logic [1:0] take_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_gap <= 2'd3;
+    end else if (take) begin
+      take_gap <= 2'd0;
+    end else if (take_gap != 2'd3) begin
+      take_gap <= take_gap + 2'd1;
+    end
+  end
+
+  assign take = !fifo_empty && !clear && take_gap == 2'd3;
 
   // number the popped samples
   always_ff @(posedge clk or negedge rst_n) begin
