@@ -1,0 +1,205 @@
+# Simulation checks
+
+# The including Makefile runs from the project root and keeps its own default goal.
+checks_default_goal := $(.DEFAULT_GOAL)
+VERILATOR ?= verilator
+POPPY ?= poppy
+PYTHON ?= python3
+CHECK_THREADS ?= 2
+CHECKS_DIR ?= build/checks
+PDK_ROOT ?= /opt/pdk
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+SRAM_MODELS := $(wildcard tb/models/*.v)
+
+.PHONY: unit xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
+
+# ------------------------------------------------------------------------------------------------
+# Unit benches under Verilator
+
+UNIT_BENCHES := fft128_tb detector_tb tracker_bank_tb wrappers_tb async_fifo_tb band_tb ring_node_tb
+UNIT_DIR := $(CHECKS_DIR)/unit
+VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+
+# sources of each bench, cell models last
+fft128_tb_FILES := rtl/orkney_pkg.sv rtl/fft_bf2i.sv rtl/fft_bf2ii.sv rtl/fft_twiddle_rom.sv rtl/fft_cmult.sv \
+  rtl/fft_cmult8.sv rtl/fft128.sv
+fft128_tb_ARGS := +cases=tests/cases/fft_unit
+detector_tb_FILES := rtl/orkney_pkg.sv rtl/sram_256x32.sv rtl/detector.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+tracker_bank_tb_FILES := rtl/orkney_pkg.sv rtl/sram_1024x8.sv rtl/tracker.sv rtl/tracker_bank.sv \
+  tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v
+tracker_bank_tb_ARGS := +case_dir=tests/cases/detect_unit
+wrappers_tb_FILES := rtl/sync_bits.sv rtl/reset_sync.sv rtl/clock_gate.sv $(CELL_MODELS)
+async_fifo_tb_FILES := rtl/sync_bits.sv rtl/async_fifo.sv
+band_tb_FILES := rtl/orkney_pkg.sv rtl/sync_bits.sv rtl/reset_sync.sv rtl/async_fifo.sv rtl/framer.sv rtl/band_ctrl.sv
+ring_node_tb_FILES := rtl/orkney_pkg.sv rtl/sync_bits.sv rtl/reset_sync.sv rtl/handshake_sync.sv rtl/clock_gate.sv \
+  rtl/ring_node.sv $(CELL_MODELS)
+
+# Build and run one bench. A bench passes when it exits 0 and its log holds BENCH PASS, no BENCH
+# FAIL and no complaint about a vector file: in two states a missing file reads as zeros, which
+# some benches would accept. The verdict goes to a file, so that every bench runs and the summary
+# counts them all.
+define unit_rule
+.PHONY: unit-$(1)
+unit-$(1):
+	@rm -rf $(UNIT_DIR)/$(1) && mkdir -p $(UNIT_DIR)/$(1)
+	@printf '%s\n' $$($(1)_FILES) tb/unit/$(1).sv > $(UNIT_DIR)/$(1)/files.f
+	@echo "unit: $(1) building"
+	@start=$$$$(date +%s); \
+	if ! $(VERILATOR) $(VERILATOR_FLAGS) $(CELL_DEFINES) --top-module $(1) -Mdir $(UNIT_DIR)/$(1)/obj \
+	    -f $(UNIT_DIR)/$(1)/files.f > $(UNIT_DIR)/$(1)/build.log 2>&1; then \
+	  echo "unit: $(1) FAILED to build, see $(UNIT_DIR)/$(1)/build.log"; \
+	  echo failed > $(UNIT_DIR)/$(1)/verdict; exit 0; \
+	fi; \
+	echo "unit: $(1) running $$($(1)_ARGS)"; \
+	$(UNIT_DIR)/$(1)/obj/V$(1) $$($(1)_ARGS) > $(UNIT_DIR)/$(1)/run.log 2>&1; \
+	status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	if [ $$$$status -eq 0 ] && grep -q '^BENCH PASS' $(UNIT_DIR)/$(1)/run.log \
+	    && ! grep -q -e 'BENCH FAIL' -e 'readmem' $(UNIT_DIR)/$(1)/run.log; then \
+	  echo "unit: $(1) passed in $$$$seconds s"; echo passed > $(UNIT_DIR)/$(1)/verdict; \
+	else \
+	  echo "unit: $(1) FAILED (exit $$$$status) in $$$$seconds s, see $(UNIT_DIR)/$(1)/run.log"; \
+	  grep -m 5 -E 'BENCH FAIL|Error|error|readmem' $(UNIT_DIR)/$(1)/run.log | sed 's/^/  /'; \
+	  echo failed > $(UNIT_DIR)/$(1)/verdict; \
+	fi
+endef
+$(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_rule,$(bench))))
+
+# Run the benches one after another, so that at most CHECK_THREADS threads are in use.
+.NOTPARALLEL: unit
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+	@passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  if [ "$$(cat $(UNIT_DIR)/$$bench/verdict 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------------------------
+# Four-state runs under Poppy
+
+POPPY_FLAGS := --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 $(CELL_DEFINES)
+CHECK_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Run a bench in four states: $(call poppy_run,LOG,TOP,FILES AND PLUSARGS). It passes on exit 0 with
+# BENCH PASS and no BENCH FAIL. The bench's own lines and the simulator's errors are shown, the cell
+# library's warnings stay in the log.
+define poppy_run
+	@mkdir -p $(dir $(1))
+	@status=0; $(POPPY) sim $(POPPY_FLAGS) --top $(2) $(3) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(xcheck|scan):|^ERROR|^BENCH|^ *(Time|Scope):' $(1) | head -60; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(1) || grep -q 'BENCH FAIL' $(1); then \
+	  echo "$(2): FAILED (exit $$status), see $(1)"; exit 1; \
+	fi
+endef
+
+# Show that a check fails on a bad input: $(call expect_failure,TARGET AND VARIABLES,WHAT).
+define expect_failure
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1); then \
+	  echo "$(2): the check passed on a bad input"; exit 1; \
+	else \
+	  echo "$(2): the check failed on the bad input, as it must"; \
+	fi
+endef
+
+# Reset check: after all four resets, no control output is unknown and no data output is unknown
+# while its valid is high. Give a synthesized netlist as XCHECK_NETLIST, or the RTL is run.
+XCHECK_NETLIST ?=
+XCHECK_RTL ?= $(CHECK_RTL)
+XCHECK_ARGS ?=
+XCHECK_LOG ?= $(CHECKS_DIR)/xcheck/xcheck.log
+xcheck_design = $(if $(XCHECK_NETLIST),-nospecify $(XCHECK_NETLIST),$(XCHECK_RTL))
+
+xcheck:
+	@echo "xcheck: $(if $(XCHECK_NETLIST),netlist $(XCHECK_NETLIST),RTL) $(XCHECK_ARGS)"
+	$(call poppy_run,$(XCHECK_LOG),xcheck_tb,$(xcheck_design) $(SRAM_MODELS) $(CELL_MODELS) tb/xcheck_tb.sv $(XCHECK_ARGS))
+
+# Demonstration: a scratch copy of the RTL whose band control keeps its restart count through
+# reset.
+XCHECK_DEMO_DIR := $(CHECKS_DIR)/xcheck_demo
+xcheck-demo:
+	@rm -rf $(XCHECK_DEMO_DIR) && mkdir -p $(XCHECK_DEMO_DIR)/rtl
+	@cp $(CHECK_RTL) $(XCHECK_DEMO_DIR)/rtl/
+	@sed -i "/restart_count <= '0;/d" $(XCHECK_DEMO_DIR)/rtl/band_ctrl.sv
+	@diff rtl/band_ctrl.sv $(XCHECK_DEMO_DIR)/rtl/band_ctrl.sv | sed 's/^/xcheck-demo: /'; \
+	if diff -q rtl/band_ctrl.sv $(XCHECK_DEMO_DIR)/rtl/band_ctrl.sv > /dev/null; then \
+	  echo "xcheck-demo: the reset to remove was not found"; exit 1; \
+	fi
+	$(call expect_failure,xcheck XCHECK_RTL="$(addprefix $(XCHECK_DEMO_DIR)/,$(CHECK_RTL))" \
+	  XCHECK_LOG=$(XCHECK_DEMO_DIR)/xcheck.log,xcheck-demo)
+
+# Scan shift: each chain of SCAN_NETLIST is shifted at 20 MHz in scan mode, with only its own clock
+# running, and measured. The chains must hold every scan flop of the netlist between them.
+SCAN_NETLIST ?=
+SCAN_CHAINS ?= 7FF
+SCAN_LOG ?= $(CHECKS_DIR)/scan/scan.log
+scan_flops = $(if $(SCAN_NETLIST),$(shell grep -cE '^ *sky130_fd_sc_hd__se?df[a-z]+_[0-9]+ ' $(SCAN_NETLIST) < /dev/null 2> /dev/null),0)
+
+scan:
+	@if [ -z "$(SCAN_NETLIST)" ] || [ ! -f "$(SCAN_NETLIST)" ]; then \
+	  echo "scan: no stitched netlist, give SCAN_NETLIST (now '$(SCAN_NETLIST)')"; exit 1; \
+	fi
+	@echo "scan: $(SCAN_NETLIST), $(scan_flops) scan flops, chains $(SCAN_CHAINS)"
+	$(call poppy_run,$(SCAN_LOG),scan_tb,-nospecify $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/scan_tb.sv \
+	  +chains=$(SCAN_CHAINS) +scan_flops=$(scan_flops) +max_length=$(shell echo $$(( $(scan_flops) + 1 ))))
+
+# Demonstration on a hand-made netlist with two chains (0 on clk_core, 8 on clk_l1): it passes as
+# built, and fails with an inverted link, a link tied low, a flop left off its chain and a chain on
+# the wrong clock.
+SCAN_SAMPLE_DIR := $(CHECKS_DIR)/scan_sample
+scan-demo:
+	@mkdir -p $(SCAN_SAMPLE_DIR)
+	@for fault in none invert stuck skip clock; do \
+	  $(PYTHON) scripts/scan_sample_netlist.py --fault $$fault $(SCAN_SAMPLE_DIR)/$$fault.v || exit 1; \
+	done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/none.v \
+	  SCAN_CHAINS=101 SCAN_LOG=$(SCAN_SAMPLE_DIR)/none.log
+	$(call expect_failure,scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/invert.v SCAN_CHAINS=101 \
+	  SCAN_LOG=$(SCAN_SAMPLE_DIR)/invert.log,scan-demo: inverted link)
+	$(call expect_failure,scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/stuck.v SCAN_CHAINS=101 \
+	  SCAN_LOG=$(SCAN_SAMPLE_DIR)/stuck.log,scan-demo: link tied low)
+	$(call expect_failure,scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/skip.v SCAN_CHAINS=101 \
+	  SCAN_LOG=$(SCAN_SAMPLE_DIR)/skip.log,scan-demo: flop left off its chain)
+	$(call expect_failure,scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/clock.v SCAN_CHAINS=101 \
+	  SCAN_LOG=$(SCAN_SAMPLE_DIR)/clock.log,scan-demo: chain 8 on clk_core)
+	@echo "scan-demo: passed"
+
+# ------------------------------------------------------------------------------------------------
+# Group delay and output rate from the testbench's workload run
+
+WORKLOAD_BENCH ?= tb/orkney_aj_tb.sv
+WORKLOAD_DIR := $(CHECKS_DIR)/workload
+WORKLOAD_LOG ?= $(WORKLOAD_DIR)/workload.log
+
+# Run the workload as sign-off does, under Verilator from the project root.
+$(CHECKS_DIR)/workload/workload.log: $(CHECK_RTL) $(SRAM_MODELS) $(WORKLOAD_BENCH)
+	@mkdir -p $(WORKLOAD_DIR)
+	@echo "workload: building the testbench"
+	@$(VERILATOR) $(VERILATOR_FLAGS) $(CELL_DEFINES) --top-module orkney_aj_tb -Mdir $(WORKLOAD_DIR)/obj \
+	  $(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(WORKLOAD_BENCH) > $(WORKLOAD_DIR)/build.log 2>&1 \
+	  || { echo "workload: build FAILED, see $(WORKLOAD_DIR)/build.log"; exit 1; }
+	@echo "workload: running +test=workload"
+	@$(WORKLOAD_DIR)/obj/Vorkney_aj_tb +test=workload +period_ns=12.218 > $@.part 2>&1; \
+	status=$$?; mv $@.part $@; grep -E '^(FIGURE|BENCH)' $@; echo "workload: exit $$status"
+
+group-delay: $(WORKLOAD_LOG)
+	$(PYTHON) scripts/group_delay.py $(WORKLOAD_LOG)
+
+# Demonstration: copies of the log without the group delay line, and with it above the target
+GROUP_DELAY_DEMO_DIR := $(CHECKS_DIR)/group_delay_demo
+group-delay-demo: $(WORKLOAD_LOG)
+	@mkdir -p $(GROUP_DELAY_DEMO_DIR)
+	@grep -v 'FIGURE group_delay_samples' $(WORKLOAD_LOG) > $(GROUP_DELAY_DEMO_DIR)/missing.log
+	@sed 's/^FIGURE group_delay_samples .*/FIGURE group_delay_samples 384.50/' $(WORKLOAD_LOG) \
+	  > $(GROUP_DELAY_DEMO_DIR)/late.log
+	@for log in missing late; do \
+	  if $(PYTHON) scripts/group_delay.py $(GROUP_DELAY_DEMO_DIR)/$$log.log; then \
+	    echo "group-delay-demo: the check passed on $$log.log"; exit 1; \
+	  fi; \
+	  echo "group-delay-demo: the check failed on $$log.log, as it must"; \
+	done
+
+.DEFAULT_GOAL := $(checks_default_goal)
