@@ -121,6 +121,9 @@ module orkney_aj
   logic [8:0]  cycle;
   logic [1:0]  fwd_start;
   logic [1:0]  overrun;
+  logic [1:0]  schedule_overrun;
+  logic [1:0]  collision;
+  logic [1:0]  collision_seen;
   logic        fb_l1_re;
   logic        fb_l5_re;
   logic [7:0]  fb_raddr;
@@ -465,7 +468,7 @@ module orkney_aj
     .restart_count_l5   (restart_count_l5),
     .notch_enable       ({config_l5.notch_enable, config_l1.notch_enable}),
     .fwd_start          (fwd_start),
-    .overrun            (overrun),
+    .overrun            (schedule_overrun),
     .notch_active_l1    (notch_active_l1),
     .notch_centre_l1    (notch_centre_l1),
     .notch_halfwidth_l1 (notch_halfwidth_l1),
@@ -768,8 +771,24 @@ module orkney_aj
     .cor_valid        (cor_l5_valid)
   );
 
+  // A band whose samples come faster than the schedule reads words that its
+  // own frames are still writing. Drop such a read and restart the band as
+  // an overrun, so that the other band is never disturbed.
+  assign collision[0] = ola_l1_re && synthesis_we && ola_l1_raddr == synthesis_waddr;
+  assign collision[1] = ola_l5_re && synthesis_we && ola_l5_raddr == synthesis_waddr;
+
+  always_ff @(posedge clk_core or negedge unit_rst_n[UNIT_TOP]) begin
+    if (!unit_rst_n[UNIT_TOP]) begin
+      collision_seen <= 2'b00;
+    end else begin
+      collision_seen <= collision;
+    end
+  end
+
+  assign overrun = schedule_overrun | collision_seen;
+
   // merge the two bands' requests, which the time slots keep apart
-  assign synthesis_re = ola_l1_re || ola_l5_re;
+  assign synthesis_re = (ola_l1_re && !collision[0]) || (ola_l5_re && !collision[1]);
   assign synthesis_raddr = ola_l1_re ? ola_l1_raddr : ola_l5_raddr;
   assign synthesis_we = ola_l1_we || ola_l5_we;
   assign synthesis_waddr = ola_l1_we ? ola_l1_waddr : ola_l5_waddr;

@@ -103,20 +103,14 @@ module ring_node
     end
   end
 
-  // Keep the received bytes on the core reset alone, so a write whose last
-  // byte arrived still completes when the ring reset falls afterwards.
-  always_ff @(posedge clk_ring or negedge config_rst_n) begin
-    if (!config_rst_n) begin
-      in_data <= '0;
-      for (int i = 0; i < 3; i++) begin
-        byte_delay[i] <= '0;
-      end
-    end else begin
-      in_data <= ring_in_data;
-      byte_delay[0] <= in_data;
-      for (int i = 1; i < 3; i++) begin
-        byte_delay[i] <= byte_delay[i - 1];
-      end
+  // Leave the received bytes without a reset. A write whose last byte
+  // arrived still completes through a ring reset, and bytes keep passing
+  // through a core reset.
+  always_ff @(posedge clk_ring) begin
+    in_data <= ring_in_data;
+    byte_delay[0] <= in_data;
+    for (int i = 1; i < 3; i++) begin
+      byte_delay[i] <= byte_delay[i - 1];
     end
   end
 
