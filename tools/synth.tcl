@@ -1,0 +1,69 @@
+# Orkney-AJ synthesis with gatesyn
+
+# arguments: output folder, SRAM view folder, SDC, sources
+lassign $argv out_dir views_dir sdc_file
+set sources [lrange $argv 3 end]
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set macros {
+  sky130_sram_1kbyte_1rw1r_32x256_8
+  sky130_sram_2kbyte_1rw1r_32x512_8
+  sky130_sram_1kbyte_1rw1r_8x1024_8
+}
+puts "synth: [llength $sources] sources into $out_dir"
+set_thread_count [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 2}]
+
+# Read the slow corner first, since the first library sets the units. The SRAM views are the
+# run-time copies without their 0.04 ns pin limit, which no cell meets.
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach macro $macros {
+  read_liberty $views_dir/${macro}_TT_1p8V_25C.lib
+}
+
+# wires of the process, and the sizes of cells and macros
+read_lef -tech $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+foreach macro $macros {
+  read_lef $views_dir/$macro.lef
+}
+
+# Keep cells out of the netlist that the layout flow reserves: probes and low-power cells, clock
+# tree buffers, hold delay cells, three-state drivers and latches. The clock gates stay usable
+# because the RTL places them by hand.
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
+  sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
+  sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_*
+  sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+}
+
+# Keep every register of the RTL under its own name and polarity, also constant and equal ones,
+# so that the sign-off proof against the RTL pairs them one to one.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_reset_inputs {rst_core_n rst_l1_n rst_l5_n rst_ring_n}
+
+# design and functional constraints
+read_rtl -top orkney_aj $sources
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Lengthen register paths by another 5% beyond the SDC's derates. Synthesis trades every spare
+# picosecond for area, and the placed design loses some of its estimate to real wires.
+set_layout_estimate -figures {derate 0.05}
+
+# build, with the inner stages that guide the equivalence proof
+synthesize -stages $out_dir/stages
+
+# reports
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+write_register_record -flat $out_dir/registers.tsv
+
+# netlist
+write_netlist -flat $out_dir/orkney_aj.v
+puts "synth: netlist $out_dir/orkney_aj.v"
