@@ -1,0 +1,82 @@
+# Orkney-AJ build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export QT_QPA_PLATFORM = offscreen
+THREADS ?= 4
+export OMP_NUM_THREADS = $(THREADS)
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+SIGNOFF_CONFIG = signoff/orkney_aj.toml
+SDC ?= constraints/func.sdc
+FLOW_BUILD = build/flow
+RESULTS = $(CURDIR)/$(FLOW_BUILD)/results/sky130hd/orkney_aj/base
+VIEWS = $(FLOW_BUILD)/views
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MEMORY_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_VIEWS = $(foreach macro,$(MEMORY_MACROS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_TT_1p8V_25C.lib)
+FLOW_FILES = $(wildcard flow/*.tcl flow/*.py) flow/config.mk
+
+# The flow starts from the synthesized netlist, so its own synthesis step is marked as done
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(CURDIR)/$(SDC) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all views place early check-floorplan test signoff clean-flow
+.DELETE_ON_ERROR:
+
+all: place
+
+# Memory views for the flow
+views: $(SRAM_VIEWS)
+
+# Drop the 0.04 ns slew limit on the memories' inputs, which no cell meets
+$(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/^ *max_transition *: *0\.04 *;/d' $< > $@
+
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef flow/antenna_lef.py
+	@mkdir -p $(@D)
+	python3 flow/antenna_lef.py $< $@
+
+# Floorplan, grid, scan, global and detailed placement, then the placed design's checks and figures
+place: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.png
+
+$(FLOW_BUILD)/place.def: $(SYNTH_NETLIST) $(SDC) $(wildcard constraints/*.sdc) $(FLOW_FILES) $(SRAM_VIEWS)
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) place
+	FLOW_SDC=$(CURDIR)/$(SDC) $(FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl run
+	cat $(FLOW_BUILD)/place_figures.txt
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl
+	openroad -no_init -exit flow/picture.tcl
+
+early: $(FLOW_BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def
+
+check-floorplan: $(FLOW_BUILD)/place.def
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --config flow/config.mk \
+	  --report $(FLOW_BUILD)/floorplan_figures.txt
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) equivalence-place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# Whole layout and sign-off, outside CI
+signoff: $(FLOW_BUILD)/place.def
+	$(FLOW) finish
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --config flow/config.mk \
+	  --report $(FLOW_BUILD)/final_floorplan_figures.txt
+	signoff run $(SIGNOFF_CONFIG)
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,85 @@
+# Orkney-AJ layout settings
+
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+VIEWS_DIR ?= $(PROJECT_ROOT)/build/flow/views
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export DESIGN_NAME = orkney_aj
+export PLATFORM = sky130hd
+
+# constraints
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# memories
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 \
+              sky130_sram_2kbyte_1rw1r_32x512_8 \
+              sky130_sram_1kbyte_1rw1r_8x1024_8
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+# corners, each with the memories' typical view, the only one the kit has
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Size the core for 45% routed utilization. The north row, its two gaps and the strip before the keep-out
+# need 2,127 um, and the routed cells (about 470,000 um2) need 1,050,000 um2 outside macros, halos and keep-out.
+export CORE_WIDTH ?= 2130
+export CORE_HEIGHT ?= 1290
+
+# outline, with a 30 um margin for the pins and for the wires to the west pins of the memories
+export CORE_SPACE = 30
+evaluate = $(shell python3 -c "print($(1))")
+export DIE_AREA := 0 0 $(call evaluate,$(CORE_WIDTH) + 2 * $(CORE_SPACE)) $(call evaluate,$(CORE_HEIGHT) + 2 * $(CORE_SPACE))
+export CORE_AREA := $(CORE_SPACE) $(CORE_SPACE) $(call evaluate,$(CORE_WIDTH) + $(CORE_SPACE)) $(call evaluate,$(CORE_HEIGHT) + $(CORE_SPACE))
+
+# floorplan rules
+export KEEPOUT_WIDTH_FRACTION = 0.25
+export KEEPOUT_HEIGHT_FRACTION = 0.3333333
+export KEEPOUT_MARGIN = 5
+export WRITE_CHANNEL = 60
+export MACRO_GAP = 60
+export HISTORY_STRIP = 60
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_TOP_GRID = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export CHANNEL_BLOCKAGES ?= 1
+
+# clk_core tree estimate at ss, for clkbuf_16 stages about every 900 um of met3
+export CLOCK_PIN = clk_core
+export CLOCK_TRUNK_NS_PER_UM = 0.00082
+export CLOCK_LEAF_NS = 1.0
+export CLOCK_LATENCY_LIMIT = 3.5
+
+# hooks
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/io.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# routing layers, with met5 left to the grid
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# placement
+export PLACE_DENSITY ?= 0.6
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.15

@@ -1,0 +1,35 @@
+# Rows and taps
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set keepout_x [expr {[$core xMax] - $::env(KEEPOUT_WIDTH_FRACTION) * [$core dx]}]
+set keepout_y [expr {[$core yMax] - $::env(KEEPOUT_HEIGHT_FRACTION) * [$core dy]}]
+
+# Shorten the rows that reach into the keep-out, and the row below it, whose rail the keep-out would cut off.
+# End them a few microns short of it, since the router breaks met1 spacing to its blockage beside a cell there.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set keepout_x [expr {$keepout_x - $::env(KEEPOUT_MARGIN) * $dbu}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y - $row_height || [$box xMax] <= $keepout_x} {
+    continue
+  }
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set origin [$row getOrigin]
+  set sites [expr {int(floor(($keepout_x - [lindex $origin 0]) / $spacing))}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+  }
+  incr cut
+}
+puts "Shortened $cut rows at the keep-out"
+
+# Cut rows around the memories with their halo, then place taps
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

@@ -1,0 +1,572 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter
+
+NORTH_ROW = ["u_fb_l1", "u_noise", "u_history"]
+SOUTH_ROW = ["u_fb_l5", "u_spectrum", "u_synthesis"]
+PIN_SIDES = [
+    (r"^(l1_|l5_|clk_l1$|clk_l5$)", "west"),
+    (r"^cor_", "east"),
+    (r"^(ring_|rst_|scan_|clk_ring$)", "south"),
+    (r"^clk_core$", "north"),
+]
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+GRID_LAYERS = {"met1", "met4", "met5"}
+UTILIZATION_TARGET = 45.0
+
+# The clock tree and repair add cells, so a placed design may lie up to 12 points below the target, a routed one 3
+PLACED_UTILIZATION_SPAN = 12.0
+ROUTED_UTILIZATION_SPAN = 3.0
+
+# DEF orientations and where a side of the macro's own outline ends up in the layout
+ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+SIDE_MAP = {
+    "R0": {"north": "north", "south": "south", "east": "east", "west": "west"},
+    "MX": {"north": "south", "south": "north", "east": "east", "west": "west"},
+    "R180": {"north": "south", "south": "north", "east": "west", "west": "east"},
+    "MY": {"north": "north", "south": "south", "east": "west", "west": "east"},
+}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"  FAIL {message}")
+
+
+def passed(message):
+    print(f"  ok   {message}")
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
+        if match and "$(" not in match.group(2):
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", text, re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def read_lef_outputs(path):
+    """Output pins of each cell"""
+    outputs = {}
+    for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", open(path).read(), re.S):
+        outputs[match.group(1)] = {pin.group(1) for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", match.group(2), re.S)
+                                   if re.search(r"DIRECTION\s+OUTPUT", pin.group(2))}
+    return outputs
+
+
+def read_macro_pin_sides(path):
+    """Side of the macro's own outline on which each pin group lies, by majority"""
+    text = open(path).read()
+    width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups())
+    sides = {}
+    for match in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", text, re.S):
+        body = match.group(2)
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
+        x0, y0, x1, y1 = map(float, rect.groups())
+        distance = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+        group = re.sub(r"\[\d+\]$", "", match.group(1))
+        sides.setdefault(group, Counter())[min(distance, key=distance.get)] += 1
+    return {group: counts.most_common(1)[0][0] for group, counts in sides.items()}
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design = {"units": units, "die": die}
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        site, x, y, _, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((site, float(x) / units, float(y) / units, int(count_x), int(count_y), float(step_x) / units))
+    design["rows"] = rows
+
+    components = []
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.S | re.M)
+    for statement in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        location = None
+        if place:
+            location = (float(place.group(2)) / units, float(place.group(3)) / units, place.group(4))
+        components.append((match.group(1).replace("\\", ""), match.group(2), location))
+    design["components"] = components
+
+    pins = []
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END\s+PINS", text, re.S | re.M)
+    for statement in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
+        if not match:
+            continue
+        use = re.search(r"\+\s+USE\s+(\S+)", statement)
+        ports = statement.split("+ PORT")[1:] if "+ PORT" in statement else [statement]
+        for port in ports:
+            place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+            if not place:
+                continue
+            px, py = float(place.group(1)), float(place.group(2))
+            for rect in re.finditer(r"\+\s+LAYER\s+(\S+)(?:\s+MASK\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                                    r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                layer, lx0, ly0, lx1, ly1 = rect.groups()
+                if place.group(3) == "N":
+                    x = (px + (float(lx0) + float(lx1)) / 2) / units
+                    y = (py + (float(ly0) + float(ly1)) / 2) / units
+                else:
+                    x, y = px / units, py / units
+                pins.append((match.group(1).replace("\\", ""), use.group(1) if use else "SIGNAL", layer, x, y))
+    design["pins"] = pins
+
+    blockages = []
+    section = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
+    if section:
+        for statement in section.group(1).split(";"):
+            kind = re.match(r"\s*-\s+(LAYER|PLACEMENT)\s*(\S*)", statement)
+            if not kind:
+                continue
+            for rect in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                box = [float(v) / units for v in rect.groups()]
+                layer = kind.group(2) if kind.group(1) == "LAYER" else None
+                partial = "+ PARTIAL" in statement or "+ SOFT" in statement
+                blockages.append((kind.group(1), layer, partial, box))
+    design["blockages"] = blockages
+
+    wires = []
+    section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.S | re.M)
+    if section:
+        for statement in section.group(1).split(";"):
+            net = re.match(r"\s*-\s+(\S+)", statement)
+            if not net:
+                continue
+            # Special wires end flush with their points and are widened across their direction only
+            for segment in re.finditer(
+                    r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(?:\s+\+\s+SHAPE\s+(\S+))?\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)"
+                    r"(?:\s+\(\s*(\S+)\s+(\S+)[^)]*\))?", statement):
+                layer, width, shape, x0, y0, x1, y1 = segment.groups()
+                x0, y0 = float(x0) / units, float(y0) / units
+                x1 = x0 if x1 in (None, "*") else float(x1) / units
+                y1 = y0 if y1 in (None, "*") else float(y1) / units
+                half = float(width) / units / 2
+                across_x = half if x0 == x1 else 0.0
+                across_y = half if y0 == y1 else 0.0
+                kind = "via" if float(width) == 0 else (shape or "WIRE")
+                wires.append((net.group(1), layer, [min(x0, x1) - across_x, min(y0, y1) - across_y,
+                                                    max(x0, x1) + across_x, max(y0, y1) + across_y], kind))
+    design["special_wires"] = wires
+
+    routed_layers = Counter()
+    signal_segments = []
+    connections = {}
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.S | re.M)
+    if section:
+        for statement in section.group(1).split(";"):
+            net = re.match(r"\s*-\s+(\S+)", statement)
+            if not net:
+                continue
+            head = statement.split(" + ")[0]
+            connections[net.group(1).replace("\\", "")] = [
+                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+            for path in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)(.*?)(?=\bNEW\b|$)", statement, re.S):
+                routed_layers[path.group(1)] += 1
+                previous = None
+                for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path.group(2)):
+                    if not re.match(r"^(-?\d+|\*)$", x) or not re.match(r"^(-?\d+|\*)$", y):
+                        continue
+                    x = previous[0] if x == "*" else float(x) / units
+                    y = previous[1] if y == "*" else float(y) / units
+                    if previous:
+                        signal_segments.append((path.group(1), [min(previous[0], x), min(previous[1], y),
+                                                                max(previous[0], x), max(previous[1], y)]))
+                    else:
+                        signal_segments.append((path.group(1), [x, y, x, y]))
+                    previous = (x, y)
+    design["routed_layers"] = routed_layers
+    design["signal_segments"] = signal_segments
+    design["connections"] = connections
+    return design
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def touches(box, area):
+    """A wire segment, possibly of zero width, inside an area"""
+    return box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3] or (
+        (box[0] == box[2] or box[1] == box[3]) and area[0] < box[2] and box[0] < area[2]
+        and area[1] < box[3] and box[1] < area[3]) or (
+        area[0] < box[0] < area[2] and area[1] < box[1] < area[3])
+
+
+def covers(outer, inner, tolerance=0.01):
+    return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance
+            and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
+
+
+def union_area(boxes):
+    xs = sorted({v for box in boxes for v in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def clip(box, limit):
+    return [max(box[0], limit[0]), max(box[1], limit[1]), min(box[2], limit[2]), min(box[3], limit[3])]
+
+
+def check_chains(design, outputs, figures):
+    """Follow each chain from scan_out back to scan_in, through buffers, and hold it to one clock"""
+    masters = {name: master for name, master, _ in design["components"]}
+    net_of = {}
+    driver_of = {}
+    for net, terms in design["connections"].items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            if inst == "PIN" or pin in outputs.get(masters.get(inst), ()):
+                driver_of.setdefault(net, []).append((inst, pin))
+
+    def source(net, through):
+        """Driver of a net, passing cells whose input pin is given by through(master)"""
+        for _ in range(64):
+            drivers = [d for d in driver_of.get(net, []) if d[0] != "PIN" or not d[1].startswith("scan_out")]
+            if len(drivers) != 1:
+                return None
+            inst, pin = drivers[0]
+            input_pin = through(masters.get(inst, ""), pin) if inst != "PIN" else None
+            if input_pin is None:
+                return drivers[0]
+            net = net_of.get((inst, input_pin))
+        return None
+
+    def buffer_input(master, pin):
+        return "A" if re.search(r"__(buf|bufbuf|bufinv|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp)_\d+$",
+                                master) else None
+
+    def clock_input(master, pin):
+        if re.search(r"__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp)_\d+$", master):
+            return "A"
+        if re.search(r"__s?dlclkp", master) and pin == "GCLK":
+            return "CLK"
+        return None
+
+    scan_flops = [name for name, master in masters.items() if re.match(r"sky130_fd_sc_hd__se?df", master)]
+    chained = set()
+    lengths = {}
+    clocks = {}
+    for chain in range(11):
+        port = f"scan_out[{chain}]"
+        net = next((n for n, terms in design["connections"].items() if ("PIN", port) in terms), None)
+        node = source(net, buffer_input) if net else None
+        flops = []
+        while node and node[0] != "PIN" and node[0] in masters and node[1] == "Q" and node[0] not in chained:
+            flops.append(node[0])
+            chained.add(node[0])
+            node = source(net_of.get((node[0], "SCD")), buffer_input)
+        head = node[1] if node and node[0] == "PIN" else None
+        if head != f"scan_in[{chain}]" or not flops:
+            fail(f"chain {chain}: {len(flops)} flops traced from {port}, ending at {head or node}")
+            continue
+        domains = Counter()
+        for flop in flops:
+            root = source(net_of.get((flop, "CLK")), clock_input)
+            domains[root[1] if root and root[0] == "PIN" else "unknown"] += 1
+        lengths[chain] = len(flops)
+        clocks[chain] = domains
+        planned = "clk_core" if chain < 8 else {8: "clk_l1", 9: "clk_l5", 10: "clk_ring"}[chain]
+        if set(domains) != {planned}:
+            fail(f"chain {chain}: clocks {dict(domains)}, planned {planned} alone")
+        enable = Counter()
+        for flop in flops:
+            root = source(net_of.get((flop, "SCE")), buffer_input)
+            enable[root[1] if root and root[0] == "PIN" else "other"] += 1
+        if set(enable) != {"scan_en"}:
+            fail(f"chain {chain}: shift enables from {dict(enable)}")
+    unchained = [f for f in scan_flops if f not in chained]
+    (passed if not unchained else fail)(f"{len(chained)} scan flops in 11 chains, {len(unchained)} outside them")
+    core_lengths = [lengths[c] for c in range(8) if c in lengths]
+    if len(core_lengths) == 8:
+        spread = 100.0 * (max(core_lengths) - min(core_lengths)) / max(core_lengths)
+        (passed if spread <= 1.0 else fail)(f"clk_core chains of {min(core_lengths)} to {max(core_lengths)} flops "
+                                            f"({spread:.2f}% apart, at most 1%)")
+    for chain in range(8, 11):
+        if chain in lengths:
+            passed(f"chain {chain}: {lengths[chain]} flops on {next(iter(clocks[chain]))}")
+    figures.update({f"chain_{chain}_flops": length for chain, length in lengths.items()})
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--report")
+    arguments = parser.parse_args()
+
+    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    sram_lef_dir = f"{pdk_root}/sky130A/libs.ref/sky130_sram_macros/lef"
+    config = read_config(arguments.config)
+    print(f"Reading {arguments.def_file}")
+    design = read_def(arguments.def_file)
+    sram_lefs = sorted(f"{sram_lef_dir}/{name}" for name in os.listdir(sram_lef_dir)
+                       if name.startswith("sky130_sram_"))
+    cell_lef = f"{flow_home}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+    sizes = read_lef_sizes([cell_lef] + sram_lefs)
+    figures = {}
+
+    def setting(name):
+        if name not in config:
+            fail(f"setting {name} missing from {arguments.config}")
+            return 0.0
+        return float(config[name])
+
+    # Find the core from the rows' extent
+    rows = design["rows"]
+    row_height = 2.72
+    core = [min(r[1] for r in rows), min(r[2] for r in rows),
+            max(r[1] + r[3] * r[5] for r in rows), max(r[2] for r in rows) + row_height]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    die = design["die"]
+    print(f"Outline: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
+    ratio = core_width / core_height
+    if 1.5 <= ratio <= 1.7:
+        passed(f"aspect ratio {ratio:.3f}")
+    else:
+        fail(f"aspect ratio {ratio:.3f}, outside 1.5 to 1.7")
+
+    # Find the macros by their instance names
+    macros = {}
+    for name, master, location in design["components"]:
+        if master.startswith("sky130_sram_"):
+            top = re.split(r"[./]", name)[0]
+            width, height = sizes[master]
+            orientation = ORIENTATIONS.get(location[2], location[2]) if location else None
+            box = [location[0], location[1], location[0] + width, location[1] + height] if location else None
+            macros[top] = {"name": name, "master": master, "orientation": orientation, "box": box}
+    print("Macros")
+    for name in NORTH_ROW + SOUTH_ROW:
+        if name not in macros or macros[name]["box"] is None:
+            fail(f"{name}: no placed macro")
+    if failures:
+        return finish(arguments, figures)
+
+    # Keep-out box from the settings, as the flow rounds it
+    keepout_x = core[2] - setting("KEEPOUT_WIDTH_FRACTION") * core_width
+    keepout_x = core[0] + int((keepout_x - core[0]) / 0.46) * 0.46
+    keepout_y = core[3] - setting("KEEPOUT_HEIGHT_FRACTION") * core_height
+    keepout_y = core[1] + int((keepout_y - core[1]) / row_height) * row_height
+    keepout = [keepout_x, keepout_y, die[2], die[3]]
+    halo = setting("MACRO_HALO")
+
+    # Check orientation and pin sides of each macro
+    for row, orientation, read_side, write_side in ((NORTH_ROW, "MX", "south", "north"),
+                                                     (SOUTH_ROW, "R0", "north", "south")):
+        for name in row:
+            macro = macros[name]
+            if macro["orientation"] != orientation:
+                fail(f"{name}: orientation {macro['orientation']}, planned {orientation}")
+                continue
+            pin_sides = read_macro_pin_sides(f"{sram_lef_dir}/{macro['master']}.lef")
+            layout = {group: SIDE_MAP[orientation][side] for group, side in pin_sides.items()}
+            if layout.get("dout1") != read_side:
+                fail(f"{name}: dout1 faces {layout.get('dout1')}, not the central band")
+            elif layout.get("din0") != write_side:
+                fail(f"{name}: din0 faces {layout.get('din0')}, not the write channel")
+            else:
+                passed(f"{name}: {orientation}, dout1 on the {read_side} edge, din0 on the {write_side} edge")
+            top = macro["box"][3]
+            grid_offset = (top - setting("MACRO_TOP_OFFSET")) % setting("MACRO_TOP_GRID")
+            if min(grid_offset, setting("MACRO_TOP_GRID") - grid_offset) > 0.05:
+                fail(f"{name}: top edge {top:.2f} is not {config.get('MACRO_TOP_OFFSET')} um above a multiple of "
+                     f"{config.get('MACRO_TOP_GRID')} um")
+            for edge, distance in (("west", macro["box"][0] - core[0]), ("east", core[2] - macro["box"][2])):
+                if 0.01 < distance < 14.0:
+                    fail(f"{name}: {distance:.2f} um from the core's {edge} edge leaves rows without taps")
+            if overlap(macro["box"], keepout):
+                fail(f"{name}: overlaps the keep-out")
+    north_ok = all(macros[n]["box"][1] > core[1] + core_height / 2 for n in NORTH_ROW)
+    south_ok = all(macros[n]["box"][3] < core[1] + core_height / 2 for n in SOUTH_ROW)
+    if not (north_ok and south_ok):
+        fail("the memory rows are not in the north and south halves")
+
+    # Check channels, gaps and the history strip
+    print("Channels")
+    minimum = setting("WRITE_CHANNEL")
+    north_channel = core[3] - max(macros[n]["box"][3] for n in NORTH_ROW)
+    south_channel = min(macros[n]["box"][1] for n in SOUTH_ROW) - core[1]
+    for label, width in (("north write channel", north_channel), ("south write channel", south_channel)):
+        (passed if width >= minimum else fail)(f"{label} {width:.2f} um (at least {minimum:g})")
+    figures["north_channel_um"] = north_channel
+    figures["south_channel_um"] = south_channel
+    for row in (NORTH_ROW, SOUTH_ROW):
+        ordered = sorted(row, key=lambda n: macros[n]["box"][0])
+        for left, right in zip(ordered, ordered[1:]):
+            gap = macros[right]["box"][0] - macros[left]["box"][2]
+            gap_minimum = setting("MACRO_GAP")
+            (passed if gap >= gap_minimum else fail)(f"gap {left} to {right} {gap:.2f} um (at least {gap_minimum:g})")
+    strip = keepout_x - macros["u_history"]["box"][2]
+    strip_minimum = setting("HISTORY_STRIP")
+    (passed if strip >= strip_minimum else fail)(f"strip u_history to keep-out {strip:.2f} um (at least {strip_minimum:g})")
+
+    # Check the keep-out: no rows, cells, straps or pins, and blockages for cells and every layer
+    print(f"Keep-out from ({keepout_x:.2f}, {keepout_y:.2f})")
+    core_keepout = clip(keepout, core)
+    rows_inside = [r for r in rows if overlap([r[1], r[2], r[1] + r[3] * r[5], r[2] + row_height], core_keepout)]
+    cells_inside = [c for c in design["components"] if c[2] and c[1] in sizes
+                    and overlap([c[2][0], c[2][1], c[2][0] + sizes[c[1]][0], c[2][1] + sizes[c[1]][1]], core_keepout)]
+    straps_inside = [w for w in design["special_wires"] if w[3] != "via" and overlap(w[2], keepout)]
+    pins_inside = [p for p in design["pins"] if keepout[0] < p[3] < keepout[2] and keepout[1] < p[4] < keepout[3]]
+    for label, items in (("rows", rows_inside), ("cells", cells_inside), ("supply wires", straps_inside),
+                         ("pins", pins_inside)):
+        (passed if not items else fail)(f"{len(items)} {label} in the keep-out")
+    hard = [b for b in design["blockages"] if b[0] == "PLACEMENT" and not b[2] and covers(b[3], core_keepout)]
+    (passed if hard else fail)("placement blockage over the keep-out")
+    # A routed DEF keeps no routing blockages, so there the wires themselves are checked
+    wires_inside = [w for w in design["signal_segments"] if touches(w[1], keepout)]
+    (passed if not wires_inside else fail)(f"{len(wires_inside)} signal wire segments in the keep-out")
+    if not design["signal_segments"]:
+        blocked_layers = {b[1] for b in design["blockages"] if b[0] == "LAYER" and covers(b[3], core_keepout)}
+        missing = [layer for layer in SIGNAL_LAYERS + ["met5"] if layer not in blocked_layers]
+        (passed if not missing else fail)("routing blockage over the keep-out"
+                                          + (f", missing on {missing}" if missing else ""))
+
+    # Check the pin sides
+    print("Pins")
+    for name, use, layer, x, y in design["pins"]:
+        if use in ("POWER", "GROUND"):
+            if x > die[0] + 2.01 and x < die[2] - 2.01:
+                fail(f"supply pin {name} at ({x:.1f}, {y:.1f}) is not at a west or east strap end")
+            if layer != "met5":
+                fail(f"supply pin {name} on {layer}, not met5")
+            continue
+        distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distance, key=distance.get)
+        planned = next((s for pattern, s in PIN_SIDES if re.search(pattern, name)), None)
+        if planned is None:
+            fail(f"pin {name} has no planned side")
+        elif side != planned:
+            fail(f"pin {name} on the {side} edge, planned {planned}")
+        if layer not in SIGNAL_LAYERS:
+            fail(f"pin {name} on {layer}, above the signal layers")
+        if name == "clk_core" and not (keepout_x - 100.0 <= x <= keepout_x):
+            fail(f"clk_core at x = {x:.1f}, not just west of the keep-out at {keepout_x:.1f}")
+    signal_pins = [p for p in design["pins"] if p[1] not in ("POWER", "GROUND")]
+    supply_pins = [p for p in design["pins"] if p[1] in ("POWER", "GROUND")]
+    if not signal_pins:
+        fail("no signal pins placed")
+    if not supply_pins:
+        fail("no supply pins")
+    print(f"  {len(signal_pins)} signal pins and {len(supply_pins)} supply pins checked")
+
+    # Check the routing layers, in the settings and in the layout
+    print("Layers")
+    for name, expected in (("MIN_ROUTING_LAYER", "met1"), ("MAX_ROUTING_LAYER", "met4")):
+        value = config.get(name)
+        (passed if value == expected else fail)(f"{name} = {value} (planned {expected})")
+    clock_layer = config.get("MIN_CLK_ROUTING_LAYER")
+    if clock_layer not in SIGNAL_LAYERS:
+        fail(f"MIN_CLK_ROUTING_LAYER = {clock_layer} lies outside the signal layers")
+    above = {layer: count for layer, count in design["routed_layers"].items() if layer not in ["li1"] + SIGNAL_LAYERS}
+    (passed if not above else fail)(f"signal wiring above met4: {above or 'none'}")
+    grid_layers = {w[1] for w in design["special_wires"] if w[3] in ("STRIPE", "FOLLOWPIN", "RING", "WIRE")}
+    stray = grid_layers - GRID_LAYERS
+    (passed if grid_layers and not stray else fail)(f"supply wiring on {sorted(grid_layers)}")
+
+    # Check flop types
+    print("Scan")
+    masters = Counter(c[1] for c in design["components"])
+    plain = {m: n for m, n in masters.items() if re.match(r"sky130_fd_sc_hd__e?df", m)}
+    scan = sum(n for m, n in masters.items() if re.match(r"sky130_fd_sc_hd__s(e)?df", m))
+    figures["scan_flops"] = scan
+    (passed if not plain else fail)(f"{scan} scan flops, plain flops: {plain or 'none'}")
+    if scan == 0:
+        fail("no scan flops")
+    check_chains(design, read_lef_outputs(cell_lef), figures)
+
+    # Measure utilization of the free core, without macros, halos and keep-out, and as sign-off counts it
+    print("Utilization")
+    cell_area = tap_area = macro_area = 0.0
+    unknown = set()
+    for name, master, location in design["components"]:
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if master.startswith("sky130_sram_"):
+            macro_area += area
+        elif re.search(r"__(fill|decap|fakediode|lpflow_decap)", master):
+            continue
+        elif "tapvpwrvgnd" in master:
+            tap_area += area
+        else:
+            cell_area += area
+    if unknown:
+        fail(f"cells without a LEF size: {sorted(unknown)}")
+    excluded = [clip([m["box"][0] - halo, m["box"][1] - halo, m["box"][2] + halo, m["box"][3] + halo], core)
+                for m in macros.values()]
+    excluded.append(core_keepout)
+    available = core_width * core_height - union_area(excluded)
+    free_utilization = 100.0 * (cell_area + tap_area) / available
+    signoff_utilization = 100.0 * (cell_area + tap_area + macro_area) / (core_width * core_height)
+    figures.update(cell_area_um2=cell_area, tap_area_um2=tap_area, macro_area_um2=macro_area,
+                   available_area_um2=available, free_core_utilization_pct=free_utilization,
+                   utilisation_pct=signoff_utilization)
+    print(f"  standard cells {cell_area:.0f} um2, taps {tap_area:.0f} um2, macros {macro_area:.0f} um2")
+    print(f"  core less macros with {halo:g} um halos and the keep-out: {available:.0f} um2")
+    print(f"  utilisation_pct as sign-off counts it: {signoff_utilization:.1f}%")
+    stage = "routed" if design["signal_segments"] else "placed"
+    low = UTILIZATION_TARGET - (ROUTED_UTILIZATION_SPAN if design["signal_segments"] else PLACED_UTILIZATION_SPAN)
+    (passed if low <= free_utilization <= UTILIZATION_TARGET else fail)(
+        f"utilization of the free core {free_utilization:.1f}% ({stage}: {low:g} to {UTILIZATION_TARGET:g}%)")
+    return finish(arguments, figures)
+
+
+def finish(arguments, figures):
+    if arguments.report:
+        with open(arguments.report, "w") as report:
+            for key, value in figures.items():
+                report.write(f"{key} {value:.2f}\n" if isinstance(value, float) else f"{key} {value}\n")
+            for failure in failures:
+                report.write(f"FAIL {failure}\n")
+    if failures:
+        print(f"check_floorplan: {len(failures)} failed")
+        return 1
+    print("check_floorplan: passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
