@@ -37,7 +37,14 @@ EQ_WALL_S ?= 3600
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 
-.PHONY: kit-views synth equivalence equivalence-place sim
+.PHONY: kit-views synth equivalence equivalence-place sim tools-check
+
+# Stop early when an installed tool is missing, since no package provides them.
+tools-check:
+	@for command in signoff $(GATESYN) laypnr $(EQCHECK) $(POPPY) openroad verilator; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed" >&2; exit 1; }; \
+	done
+	@echo "tools: signoff $$(signoff --version 2>&1 | head -1), $$($(GATESYN) --version 2>&1 | head -1), $$(laypnr -version 2>&1 | head -1)"
 
 kit-views: $(SRAM_VIEW_LIBS)
 
@@ -46,7 +53,10 @@ $(SRAM_VIEW_LIBS) &: scripts/kit_views.py
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_EXTRA_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl $(SRAM_VIEW_LIBS)
+# The including Makefile may give content stamps in place of the file list.
+SYNTH_DEPS ?= $(RTL_FILES) $(SYNTH_EXTRA_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
+
+$(SYNTH_NETLIST): $(SYNTH_DEPS) $(SRAM_VIEW_LIBS)
 	rm -rf $(SYNTH_DIR)/stages
 	TOOL_THREADS=$(TOOL_THREADS) bash -o pipefail -c '$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_VIEWS) $(SYNTH_SDC) $(RTL_FILES) $(SYNTH_EXTRA_RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
