@@ -6,8 +6,14 @@ export QT_QPA_PLATFORM = offscreen
 THREADS ?= 4
 export OMP_NUM_THREADS = $(THREADS)
 
+# Stages run again only when the content of their inputs changes, never for a date alone
+STAMPS := build/stamps
+stamp = $(shell python3 scripts/stamp.py $(STAMPS)/$(1).stamp $(2))
+SYNTH_DEPS := $(call stamp,synth,design.json rtl/*.sv constraints/*.sdc tools/synth.tcl)
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
+include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/orkney_aj.toml
 SDC ?= constraints/func.sdc
@@ -25,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(CURDIR)/$(SDC) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all views place early check-floorplan test signoff clean-flow
+.PHONY: all views place place-stage early check-floorplan test signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -42,10 +48,17 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef flow/antenna_lef.py
 	@mkdir -p $(@D)
 	python3 flow/antenna_lef.py $< $@
 
-# Floorplan, grid, scan, global and detailed placement, then the placed design's checks and figures
-place: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.png
+# Floorplan, grid, scan, global and detailed placement, then the placed design's checks and figures.
+# Synthesis runs first in its own make, so that the placement stamp sees the netlist's content.
+place:
+	$(MAKE) synth
+	$(MAKE) place-stage
 
-$(FLOW_BUILD)/place.def: $(SYNTH_NETLIST) $(SDC) $(wildcard constraints/*.sdc) $(FLOW_FILES) $(SRAM_VIEWS)
+place-stage: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.png
+
+PLACE_DEPS := $(call stamp,place,$(SYNTH_NETLIST) constraints/*.sdc flow/*.tcl flow/*.py flow/config.mk)
+
+$(FLOW_BUILD)/place.def: $(PLACE_DEPS) $(SRAM_VIEWS)
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
@@ -64,8 +77,9 @@ check-floorplan: $(FLOW_BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --config flow/config.mk \
 	  --report $(FLOW_BUILD)/floorplan_figures.txt
 
-test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+test: tools-check
+	python3 model/test_model.py
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) equivalence-place
 	$(MAKE) early

@@ -272,7 +272,11 @@ Slot  Cycles       FFT input
 At a forward slot's start, the band's oldest complete frame that has not been
 transformed is taken, if there is one and the band is running. Up to two
 complete frames may wait. A frame completed while two are waiting sets the
-band's sticky overrun flag and restarts the band. A band's inverse slot
+band's sticky overrun flag and restarts the band. A band whose samples come
+faster than the schedule can also make an output read meet its own frames'
+write of the same synthesis word before its queue overflows. That read is
+dropped and counts as the band's overrun too, so the other band is never
+disturbed. A band's inverse slot
 follows its forward slot by 384 cycles and carries that frame's spectrum. A
 slot without a frame carries zeros, and its results are not written. Each
 slot carries its band's restart count, and a result whose count differs from
@@ -472,9 +476,13 @@ Gate                                   Enabled
                                        the band's forward slot, and the first cycle of a band clear
 ``u_cg_framer_l1``, ``_l5``            except while the band is stopped, from the second cycle
                                        of the acknowledge
+``u_ring.u_cg_registers``              in the cycle of a configuration commit, and during the
+                                       ring's copy of the core reset
 =====================================  ==========================================================
 
-The FFT, the scheduler, the detector and the overlap-add are not gated.
+The FFT, the scheduler, the detector and the overlap-add are not gated. The
+detector keeps its per-band state in the noise table, and only one warm-up
+flag per band remains in flip-flops, so a gate there would save nothing.
 
 Resets
 ------
