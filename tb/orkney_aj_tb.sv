@@ -5,7 +5,7 @@ module orkney_aj_tb;
 
   // stream and schedule constants
   localparam int MAX_SAMPLES = 8192;
-  localparam int CASES = 6;
+  localparam int CASES = 7;
   localparam int DELAY_SAMPLES = 300;
   localparam int HOP = 64;
   localparam int SAMPLE_ZERO_EDGE = 19;
@@ -31,13 +31,15 @@ module orkney_aj_tb;
   localparam int CASE_RESTART_A = 3;
   localparam int CASE_RESTART_B = 4;
   localparam int CASE_CONFIG_ALT = 5;
+  localparam int CASE_CROWDED = 6;
 
   // monitor modes
   localparam int MODE_IDLE = 0;
   localparam int MODE_RUN = 1;
   localparam int MODE_FREE = 2;
 
-  string case_names [CASES] = '{"workload", "clean", "fullscale", "restart_a", "restart_b", "config_alt"};
+  string case_names [CASES] = '{"workload", "clean", "fullscale", "restart_a", "restart_b", "config_alt",
+                                 "crowded"};
   string band_names [2] = '{"L1", "L5"};
 
   // configuration words CONTROL, DETECT, TRACK, NOTCH, SCRATCH
@@ -519,7 +521,7 @@ module orkney_aj_tb;
   task automatic check_expected(int b, int c, int k, logic [15:0] word, string where);
     logic [15:0] expected;
     if (c < 0) begin
-      outputs_unchecked[b]++;
+      outputs_free[b]++;
       return;
     end
     if (k >= case_output_length[c][b]) begin
@@ -1047,10 +1049,8 @@ module orkney_aj_tb;
 
   // tests
 
-  task automatic run_stream(int c);
-    power_up(c, 400000, 200000, 1'b1, 1'b0);
-    check_config("after the configuration write");
-    // Leave a band's later outputs unchecked once its case has ended, while the longer case goes on.
+  // Leave a band's later outputs unchecked once its case has ended, while the longer case goes on.
+  task automatic wait_case_outputs(int c);
     fork
       begin
         wait_outputs(0, case_output_length[c][0], (case_input_length[c][0] + 40) * 8 + 4000);
@@ -1062,7 +1062,27 @@ module orkney_aj_tb;
       end
     join
     note($sformatf("case %s: every expected output received", case_names[c]));
+  endtask
+
+  task automatic run_stream(int c);
+    power_up(c, 400000, 200000, 1'b1, 1'b0);
+    check_config("after the configuration write");
+    wait_case_outputs(c);
     check_delay(c == CASE_WORKLOAD);
+  endtask
+
+  // Run the alternative configuration, then reset the core and run the crowded case under its own configuration.
+  task automatic run_config();
+    load_case(CASE_CROWDED);
+    power_up(CASE_CONFIG_ALT, 400000, 200000, 1'b1, 1'b0);
+    check_config("after the configuration write");
+    wait_case_outputs(CASE_CONFIG_ALT);
+    pulse_core_reset(200000, CASE_CROWDED);
+    wait_ring_cycles(4);
+    write_config(CASE_CROWDED);
+    check_config("after the core reset and the second configuration write");
+    wait_case_outputs(CASE_CROWDED);
+    check_delay(1'b0);
   endtask
 
   task automatic restart_sequence(int b);
@@ -1346,51 +1366,102 @@ module orkney_aj_tb;
     end
   endtask
 
-  // Run L5 fast until it overruns, then check the sticky flag, its clear and the band's recovery.
-  task automatic run_overrun();
+  // Run one band an eighth too fast until it overruns, then check the sticky flag, the band's own restart, the clear
+  // of each flag, and realign the band's stream with a band reset. The other band stays bit-exact throughout.
+  task automatic overrun_band(int b);
     logic [15:0] value;
     bit ok;
     int polls;
-    power_up(CASE_CLEAN, 400000, 200000, 1'b1, 1'b0);
-    wait_samples(1, 200);
-    monitor_mode[1] = MODE_FREE;
-    delay_enabled[1] = 1'b0;
-    band_period_adjust_ps[1] = -core_period_ps;
-    note("L5 clock now seven clk_core cycles per sample");
+    monitor_mode[b] = MODE_FREE;
+    delay_enabled[b] = 1'b0;
+    band_period_adjust_ps[b] = -core_period_ps;
+    note($sformatf("%s clock now seven clk_core cycles per sample", band_names[b]));
     polls = 0;
     do begin
-      wait_samples(0, 64);
+      wait_samples(1 - b, 64);
       ring_read(REG_STATUS, value, ok);
       polls++;
-    end while (ok && !value[1] && polls < 40);
-    if (!value[1]) begin
-      fail("no L5 overrun flag with L5 an eighth too fast");
+    end while (ok && !value[b] && polls < 40);
+    if (!value[b]) begin
+      fail($sformatf("no %s overrun flag with %s an eighth too fast", band_names[b], band_names[b]));
     end
-    if (value[0]) begin
-      fail("L1 overrun flag set by an L5 overrun");
+    if (value[1 - b]) begin
+      fail($sformatf("%s overrun flag set by an %s overrun", band_names[1 - b], band_names[b]));
     end
-    band_period_adjust_ps[1] = 0;
-    note($sformatf("L5 overrun seen, STATUS %04h", value));
-    wait_samples(0, 300);
+    band_period_adjust_ps[b] = 0;
+    note($sformatf("%s overrun seen, STATUS %04h", band_names[b], value));
+
+    // check that the band restarted itself once its clock was back at the sample rate
+    wait_samples(1 - b, 300);
     ring_read(REG_STATUS, value, ok);
-    if (ok && value[1:0] !== 2'b10) begin
-      fail($sformatf("STATUS %04h: the overrun flag is not sticky", value));
+    if (ok && value[1:0] !== 2'(1 << b)) begin
+      fail($sformatf("STATUS %04h: the %s overrun flag is not sticky, or the other flag is set", value, band_names[b]));
     end
-    ring_write(REG_STATUS_CLEAR, 16'h0001);
+    if (ok && value[2 + b] !== 1'b1) begin
+      fail($sformatf("STATUS %04h: %s is not running 300 samples after its overrun", value, band_names[b]));
+    end
+
+    // clear the other band's flag, then this band's
+    ring_write(REG_STATUS_CLEAR, 16'(1 << (1 - b)));
     ring_read(REG_STATUS, value, ok);
-    if (ok && value[1:0] !== 2'b10) begin
-      fail($sformatf("STATUS %04h after clearing the L1 flag only", value));
+    if (ok && value[1:0] !== 2'(1 << b)) begin
+      fail($sformatf("STATUS %04h after clearing the %s flag only", value, band_names[1 - b]));
     end
-    ring_write(REG_STATUS_CLEAR, 16'h0002);
+    ring_write(REG_STATUS_CLEAR, 16'(1 << b));
     ring_read(REG_STATUS, value, ok);
     if (ok && value[1:0] !== 2'b00) begin
-      fail($sformatf("STATUS %04h after clearing the L5 flag", value));
+      fail($sformatf("STATUS %04h after clearing the %s flag", value, band_names[b]));
     end
-    pulse_band_reset(1, 300000, CASE_CLEAN);
-    note("L5 reset to realign its stream");
-    wait_outputs(1, 2 * HOP + 40, 8 * 700);
-    expect_status(8'h0C, "no overrun after the recovery");
-    wait_outputs(0, 1000, 8 * 2000);
+    pulse_band_reset(b, 300000, CASE_CLEAN);
+    note($sformatf("%s reset to realign its stream", band_names[b]));
+    wait_outputs(b, 2 * HOP + 40, 8 * 700);
+    expect_status(8'h0C, $sformatf("no overrun after the %s recovery", band_names[b]));
+  endtask
+
+  // Reset a band at chosen points of its schedule period, with its last frame's forward or inverse results still in
+  // the pipeline. The early resets come after the warm-up, so that a stale result which passed the restart count would
+  // end the restarted band's warm-up early and show in its outputs.
+  task automatic reset_in_flight(int b);
+    int offsets [5];
+    int run_samples [5];
+    int c;
+    int guard;
+    offsets = '{4, 40, 80, 160, 420};
+    run_samples = '{1250, 1250, 1250, 450, 450};
+    for (int i = 0; i < 5; i++) begin
+      guard = 0;
+      while (captured_count[b] < run_samples[i] && guard < run_samples[i] * 8 + 2000) begin
+        @(posedge clk_core);
+        guard++;
+      end
+
+      // The schedule counter leaves reset three cycles after the core reset, and the band's forward slot starts at
+      // count 0 for L1 and 256 for L5.
+      while ((core_cycle - core_reset_release_cycle - 3) % 512 != (b * 256 + offsets[i]) % 512) begin
+        @(posedge clk_core);
+      end
+      c = i % 2 == 0 ? CASE_RESTART_A : CASE_RESTART_B;
+      pulse_band_reset(b, 200000, c);
+      note($sformatf("%s reset %0d cycles into its forward slot after %0d samples, restarted with case %s",
+                     band_names[b], offsets[i], run_samples[i], case_names[c]));
+    end
+    wait_outputs(b, 2 * HOP + 40, 8 * 700);
+  endtask
+
+  task automatic run_overrun();
+    load_case(CASE_RESTART_A);
+    load_case(CASE_RESTART_B);
+    power_up(CASE_CLEAN, 400000, 200000, 1'b1, 1'b0);
+    wait_samples(1, 200);
+    overrun_band(1);
+    overrun_band(0);
+    wait_outputs(1, 400, 8 * 700);
+
+    // restart L1's case, so that it lasts through the resets of L5
+    pulse_band_reset(0, 200000, CASE_CLEAN);
+    reset_in_flight(1);
+    wait_outputs(0, 2 * HOP + 40, 8 * 700);
+    expect_status(8'h0C, "no overrun after the resets with frames in flight");
   endtask
 
   task automatic run_resets();
@@ -1770,7 +1841,7 @@ module orkney_aj_tb;
       "workload": run_stream(CASE_WORKLOAD);
       "clean": run_stream(CASE_CLEAN);
       "fullscale": run_stream(CASE_FULLSCALE);
-      "config": run_stream(CASE_CONFIG_ALT);
+      "config": run_config();
       "restart": run_restart();
       "resets": run_resets();
       "slot_edge": run_slot_edge();
