@@ -42,3 +42,11 @@ edges.
 
 Not checked at this stage: IR drop, which needs the workload's activity,
 and shift-mode timing, since the flow's constraints hold ``scan_en`` low.
+
+The worst setup path at ss after placement runs from the sixth FFT stage's
+butterfly output (``u_fft.u_s6.u_butterfly.out_im[0]``) into the operand
+adder of the last twiddle multiplier (``u_fft.u_m3.operand_sum[14]``), with
++1.193 ns of slack. The next paths end on the same adder's other bits, with
+1.3 to 1.5 ns. The placed timing was inside the bound of -0.61 ns from the
+first placement of the full RTL, so no RTL path needed fixing, and there is
+no before-and-after pair of paths to record.
