@@ -14,6 +14,7 @@ SYNTH_DEPS := $(call stamp,synth,design.json rtl/*.sv constraints/*.sdc tools/sy
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 include tools/sim.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/orkney_aj.toml
 SDC ?= constraints/func.sdc
@@ -85,12 +86,70 @@ test: tools-check
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# Whole layout and sign-off, outside CI
-signoff: $(FLOW_BUILD)/place.def
-	$(FLOW) finish
-	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --config flow/config.mk \
-	  --report $(FLOW_BUILD)/final_floorplan_figures.txt
-	signoff run $(SIGNOFF_CONFIG)
+# Clock trees, routing, fill and the GDS from the placed design, with the picture and the clock report.
+# The flow streams its fill through a copy of the platform's layer map that names the fill layers.
+FINAL_DEF = $(FLOW_BUILD)/final.def
+FINAL_GDS = $(FLOW_BUILD)/final.gds
+LAYER_MAP = $(VIEWS)/sky130hd.lyt
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIBS = $(filter %.lib,$(SRAM_VIEWS))
+EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+LAYOUT_REPORTS = $(FLOW_BUILD)/checks
+
+.PHONY: layout layout-checks clock-report reset-timing routed-floorplan
+
+layout: $(FINAL_GDS) $(FLOW_BUILD)/final.png
+
+$(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt flow/gds.py
+	@mkdir -p $(@D)
+	python3 flow/gds.py layer-map $< $@
+
+$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py
+	$(FLOW) KLAYOUT_TECH_FILE=$(CURDIR)/$(LAYER_MAP) finish
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	python3 flow/gds.py pins $(RESULTS)/6_final.gds $(FINAL_GDS)
+
+$(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_IMAGE=$@ openroad -no_init -exit flow/picture.tcl
+
+# Insertion and skew of every clock at each corner in both modes, from the routed database
+clock-report: $(FINAL_DEF)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py --tool $(OPENROAD_EXE) --threads 2 --db $(RESULTS)/6_final.odb \
+	  --mode func constraints/func.sdc --mode shift constraints/shift.sdc \
+	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
+	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
+	  --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre \
+	  --out $(LAYOUT_REPORTS)/clock_report.txt
+
+# Recovery and removal on every asynchronous reset pin at ss and ff
+reset-timing: $(FINAL_DEF)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/reset_timing.py --tool $(OPENROAD_EXE) --threads 2 --db $(RESULTS)/6_final.odb \
+	  --sdc constraints/func.sdc \
+	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
+	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
+	  --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre \
+	  --out $(LAYOUT_REPORTS)/reset_timing.txt
+
+# Floorplan rules and routed utilization, with sign-off's figure beside it once a run has written one
+SIGNOFF_REPORT = build/signoff/orkney_aj/report.json
+
+routed-floorplan: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
+	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff-report $(SIGNOFF_REPORT)) \
+	  --report $(LAYOUT_REPORTS)/floorplan_figures.txt
+
+# The project's own checks of the routed design
+layout-checks: clock-report reset-timing routed-floorplan
+
+# Whole layout from a clean checkout, then sign-off and the own checks, outside CI. Every part runs,
+# and the target fails if any of them failed.
+signoff:
+	$(MAKE) place
+	$(MAKE) layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
+	$(MAKE) -k layout-checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

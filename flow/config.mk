@@ -65,8 +65,10 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
 # routing layers, with met5 left to the grid
 export MIN_ROUTING_LAYER = met1
@@ -83,3 +85,20 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.15
+
+# Clock trees. The clk_core trunk runs from the pin to the centroid of its sinks with a clkbuf_16
+# about every 900 um, and the tree builder works below its tap. Timing is repaired after the
+# constraints are read again on the built trees, which the flow's SDC variable no longer names.
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TRUNK_SPACING = 900
+export CLOCK_TAP_NET = clk_core_tap
+export CLOCK_GATE_NET = clk_core_gates
+export CLOCK_GATE_PATTERN = sky130_fd_sc_hd__sdlclkp_*
+export CLOCK_MAX_SKEW = 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(FLOW_DIR)/layout.sdc
+export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
+
+# routing, antennas and fill
+export SKIP_ANTENNA_REPAIR = 1
+export USE_FILL = 1

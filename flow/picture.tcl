@@ -7,10 +7,14 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [glob $build/views/*.lef] {
   read_lef $lef
 }
-read_def $build/place.def
+
+# Draw the placed design unless another DEF is named
+set def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build/place.def"}]
+set image [expr {[info exists ::env(PICTURE_IMAGE)] ? $::env(PICTURE_IMAGE) : "$build/place.png"}]
+read_def $def
 
 # Leave out the supply nets and cell names, which would cover the placement
 save_image -resolution 2.0 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
-  $build/place.png
+  $image

@@ -333,6 +333,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--signoff-report", help="sign-off's report.json, whose utilisation_pct is shown beside")
     arguments = parser.parse_args()
 
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -547,11 +548,42 @@ def main():
     print(f"  standard cells {cell_area:.0f} um2, taps {tap_area:.0f} um2, macros {macro_area:.0f} um2")
     print(f"  core less macros with {halo:g} um halos and the keep-out: {available:.0f} um2")
     print(f"  utilisation_pct as sign-off counts it: {signoff_utilization:.1f}%")
+    if arguments.signoff_report:
+        signoff_figure = read_signoff_figure(arguments.signoff_report, "utilisation_pct")
+        figures["signoff_utilisation_pct"] = signoff_figure
+        print(f"  utilisation_pct in sign-off's report: {signoff_figure:.1f}%")
     stage = "routed" if design["signal_segments"] else "placed"
     low = UTILIZATION_TARGET - (ROUTED_UTILIZATION_SPAN if design["signal_segments"] else PLACED_UTILIZATION_SPAN)
     (passed if low <= free_utilization <= UTILIZATION_TARGET else fail)(
         f"utilization of the free core {free_utilization:.1f}% ({stage}: {low:g} to {UTILIZATION_TARGET:g}%)")
     return finish(arguments, figures)
+
+
+def read_signoff_figure(path, name):
+    """Find one figure in sign-off's report, wherever the report keeps it."""
+    import json
+
+    def search(node):
+        if isinstance(node, dict):
+            if isinstance(node.get(name), (int, float)):
+                return float(node[name])
+            node = list(node.values())
+        if isinstance(node, list):
+            for item in node:
+                found = search(item)
+                if found is not None:
+                    return found
+        return None
+
+    try:
+        found = search(json.load(open(path)))
+    except (OSError, ValueError) as error:
+        fail(f"sign-off report {path} unreadable: {error}")
+        return float("nan")
+    if found is None:
+        fail(f"no {name} in {path}")
+        return float("nan")
+    return found
 
 
 def finish(arguments, figures):

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/orkney_aj.v"
-def = "build/flow/results/sky130hd/orkney_aj/base/6_final.def"
-gds = "build/flow/results/sky130hd/orkney_aj/base/6_final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # modes
 [[mode]]
