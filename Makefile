@@ -14,7 +14,6 @@ SYNTH_DEPS := $(call stamp,synth,design.json rtl/*.sv constraints/*.sdc tools/sy
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 include tools/sim.mk
-include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/orkney_aj.toml
 SDC ?= constraints/func.sdc
@@ -153,3 +152,6 @@ signoff:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and the constraints
+include flow/handoff.mk

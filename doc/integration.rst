@@ -16,7 +16,7 @@ View                     Contents
 =======================  ==========================================================
 GDS                      the block with the SRAM macros merged in
 LEF                      outline, pins, obstructions (the keep-out on every layer)
-Liberty                  timing model at ss (100 C, 1.60 V) and ff (-40 C, 1.95 V)
+Liberty                  timing model at ss (100 C, 1.60 V), tt (25 C, 1.80 V) and ff (-40 C, 1.95 V)
 netlist                  routed Verilog netlist with the scan chains stitched
 SPEF                     extracted parasitics of the routed block
 SDC                      ``constraints/func.sdc`` and ``constraints/shift.sdc``
@@ -86,9 +86,10 @@ Chains    Clock         Note
 Power
 -----
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, on a grid of met1
+The block has one supply pair, ``VDD`` and ``VSS``, on a grid of met1
 rails, met4 straps and met5 straps. You feed it at the ends of the met5
-straps on the west and east edges. The static IR drop inside the block is
+straps on the west and east edges. The SRAM macros' own supply pins,
+``vccd1`` and ``vssd1``, are joined to ``VDD`` and ``VSS`` inside the block. The static IR drop inside the block is
 held to 3% per rail, measured from those feed points, with each of the six
 SRAM macros counted at 6 mW (36 mW in all). Your grid's drop up to the feed
 points adds to it, so the chip's budget must leave the block its 3%.
