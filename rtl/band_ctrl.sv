@@ -46,7 +46,9 @@ module band_ctrl (
   // The request synchronizer has no reset, so it carries the request through
   // the same two edges that release lx_rst_n and the 19-edge rule holds when
   // the request falls during the band's reset.
-  sync_bits u_stop_lx (
+  sync_bits #(
+    .RESET (1'b0)
+  ) u_stop_lx (
     .clk   (clk_lx),
     .rst_n (1'b1),
     .d     (stop_req),

@@ -43,16 +43,19 @@ module detector
   output logic        det_first_frame
 );
 
-  // Stage n holds the bin that left the FFT n cycles earlier
+  // Stage n holds the bin that left the FFT n cycles earlier. The arrays are
+  // declared descending with element 0 unused, because tools name the
+  // elements of an ascending array differently, and the register names
+  // must match between the RTL and the netlist.
   localparam int LAST = 7;
 
-  logic       valid       [1:LAST];
-  logic       band        [1:LAST];
-  logic [6:0] bin         [1:LAST];
-  logic       first       [1:5];
-  logic       last        [1:5];
-  logic [7:0] frame       [1:5];
-  logic       first_frame [1:5];
+  logic       valid       [LAST:0];
+  logic       band        [LAST:0];
+  logic [6:0] bin         [LAST:0];
+  logic       first       [5:0];
+  logic       last        [5:0];
+  logic [7:0] frame       [5:0];
+  logic       first_frame [5:0];
 
   // Band clears, indexed by band
   logic [1:0] band_clear;

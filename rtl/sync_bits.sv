@@ -1,7 +1,8 @@
 // Flip-flop synchronizer
 module sync_bits #(
   parameter int WIDTH = 1,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter bit RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,13 +12,22 @@ module sync_bits #(
 
   logic [WIDTH-1:0] stage [STAGES];
 
-  // shift through the stages
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < STAGES; i++) begin
-        stage[i] <= '0;
+  // shift through the stages, with or without the asynchronous reset
+  if (RESET) begin : g_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < STAGES; i++) begin
+          stage[i] <= '0;
+        end
+      end else begin
+        stage[0] <= d;
+        for (int i = 1; i < STAGES; i++) begin
+          stage[i] <= stage[i - 1];
+        end
       end
-    end else begin
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
       stage[0] <= d;
       for (int i = 1; i < STAGES; i++) begin
         stage[i] <= stage[i - 1];
