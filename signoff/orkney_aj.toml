@@ -122,13 +122,6 @@ from = ["rst_core_n", "rst_l1_n", "rst_l5_n", "rst_ring_n"]
 to = ["u_rst_core.stage", "u_rst_l1.stage", "u_rst_l5.stage", "u_rst_ring.stage", "u_rst_ring_config.stage", "u_band_l1.u_band_reset.stage", "u_band_l5.u_band_reset.stage"]
 reason = "each reset asserts asynchronously and is released through two flops in each clock that it clears, and each band reset is also taken into clk_core through two flops as a synchronous clear"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_core_n", "rst_l1_n", "rst_l5_n", "rst_ring_n"]
-to = ["u_rst_core.stage", "u_rst_l1.stage", "u_rst_l5.stage", "u_rst_ring.stage", "u_rst_ring_config.stage", "u_band_l1.u_band_reset.stage", "u_band_l5.u_band_reset.stage"]
-reason = "in shift mode scan_mode holds every reset off behind its synchronizer, so the raw resets reach only the synchronizer flops, which the chains flush"
-
 # crossings: test controls
 [[crossing]]
 scheme = "static"
