@@ -22,11 +22,16 @@ R2    GRT 0.40/0.30/0.1/0.1       routed       -         -         -        2 on
 R3    GRT 0.30/0.20/0.1/0.1       routed       -         -         -        1 on 1 edge      0      -
 S1    R3 with 0.05 on met3, met4  sign-off     +0.832    0         +0.001   1 on 1 edge      0      445,415
 S2    port buffers, free scan_en  sign-off     +1.520    0         +0.001   2 on 2 edges     0      455,065
+S3    S2, register names fixed    signed off   +1.520    0         +0.001   2 on 2 edges     0      455,065
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
 S1 is the first whole sign-off run (``runs/signoff_first.rst``). Its hold
 figure is the shift mode's at ff; the functional mode had +0.107 ns. S2 is
-the layout in the build folder now. Only placement, antennas, routing,
+the layout that was then rebuilt. Only placement, antennas, routing,
 electrical, slack, clocks and crossings were run on it, and all but the
 crossing item passed. Its hold figure is again the shift mode's at ff, with
 +0.114 ns in the functional mode.
+
+S3 is the same layout as S2 after the register naming fixes, which left the
+netlist unchanged. Its whole sign-off run passed every check
+(``runs/signoff.rst``).
