@@ -18,7 +18,7 @@ R2     A core reset while a band is stopped, a       high      A band with nothi
        request during the band's reset, or before              since reset acknowledges at once. After a core
        its clock has run, never gets an                        reset a band whose request is high starts
        acknowledge.                                            stopped and stays in reset until it falls.
-R3     ``rst_l1_n`` alone leaves the core side       high      Each band has a core-side clear, released by    bench runs ``resets`` and        bench passes
+R3     ``rst_l1_n`` alone leaves the core side       high      Each band has a core-side clear, released by    bench runs ``resets`` and        passes
        running with stale sample counts, noise                 its own synchronizer in ``clk_core``; every     ``restart``; recovery and
        floors and trackers.                                    slot carries the band's restart count.          removal in sign-off timing
 R4     Pacing the output by the input drops the      medium    During the drain a ``clk_core`` counter paces   bench run ``restart``            passes
@@ -30,9 +30,9 @@ R5     ``rst_ring_n`` during a configuration         medium    Configuration reg
 R6     The north row with two 60 um gaps leaves      medium    Pin sides from the LEFs, a 60 um strip beside   CI floorplan check, global       passes
        77.6 um west of the keep-out for both outer             ``u_history``, a first core of about 2,210 by   route at first placement
        strips.                                                 1,380 um.
-R7     ``clk_core`` insertion at ss reaches 2.6 to   medium    A placed trunk, clock gates at cluster level,   clock-tree report per clock      open
+R7     ``clk_core`` insertion at ss reaches 2.6 to   medium    A placed trunk, clock gates at cluster level,   clock-tree report per clock      met
        3.4 ns for an ideal tree.                               a latency estimate at the floorplan stage.      and corner
-R8     The logic budget left out the scan flop's     medium    10.0 ns of logic and wire, at most seven        placed timing at ss, ``runs/``   placed, met
+R8     The logic budget left out the scan flop's     medium    10.0 ns of logic and wire, at most seven        placed timing at ss, ``runs/``   met
        clock-to-Q, setup and derate.                           full-adder levels per multiplier stage.
 R9     The plan's utilization is not sign-off's      medium    The floorplan check measures the plan's         CI floorplan check, README       passes
        ``utilisation_pct``.                                    figure and reports sign-off's beside it.        targets table
