@@ -104,7 +104,8 @@ module xcheck_tb;
       if ($isunknown(l5_stop_ack)) unknown("l5_stop_ack", 16'(l5_stop_ack));
       if ($isunknown(cor_l1_valid)) unknown("cor_l1_valid", 16'(cor_l1_valid));
       if ($isunknown(cor_l5_valid)) unknown("cor_l5_valid", 16'(cor_l5_valid));
-      if ($isunknown(scan_out)) unknown("scan_out", 16'(scan_out));
+      // Leave scan_out out in functional mode. It shows the last flop of each
+      // chain, which may be a data flop without a reset until data reaches it.
       if (cor_l1_valid === 1'b1) begin
         valid_l1++;
         if ($isunknown({cor_l1_i, cor_l1_q})) unknown("cor_l1_i, cor_l1_q", 16'({cor_l1_i, cor_l1_q}));
