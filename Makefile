@@ -138,7 +138,15 @@ routed-floorplan: $(FINAL_DEF)
 	  --report $(LAYOUT_REPORTS)/floorplan_figures.txt
 
 # The project's own checks of the routed design
-layout-checks: clock-report reset-timing routed-floorplan
+layout-checks: clock-report reset-timing routed-floorplan netlist-checks
+
+# Scan shift through every chain and the four-state reset check, on the final netlist that sign-off writes
+FINAL_NETLIST = build/signoff/orkney_aj/layout/final.v
+
+.PHONY: netlist-checks
+netlist-checks:
+	$(MAKE) scan SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_ARGS=+restarts
 
 # Whole layout from a clean checkout, then sign-off and the own checks, outside CI. Every part runs,
 # and the target fails if any of them failed.
