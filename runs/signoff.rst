@@ -75,7 +75,11 @@ The own checks that followed passed: the clock report (every clock under
 its insertion and skew limits at ss and ff in both modes), recovery and
 removal on every asynchronous reset pin (worst recovery +5.95 ns, worst
 removal +0.147 ns at ff; the core reset's registered copies +6.52 ns at ss)
-and the floorplan check of the routed DEF.
+and the floorplan check of the routed DEF. On the final netlist that
+sign-off writes, a pattern shifted through all eleven chains came back
+intact (eight ``clk_core`` chains of 1,022 flops, 173, 173 and 203 on the
+others), and the four-state check found no unknown control output after
+each reset was pulsed alone.
 
 The shift mode's hold slack at ff is under a picosecond. The ``clk_core``
 insertion meets 3.5 ns by 62 ps on the corner's delays, and reads 3.610 ns
