@@ -56,7 +56,9 @@ place:
 
 place-stage: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.png
 
-PLACE_DEPS := $(call stamp,place,$(SYNTH_NETLIST) constraints/*.sdc flow/*.tcl flow/*.py flow/config.mk)
+# The ECO script runs after routing, so placement does not depend on it
+PLACE_SCRIPTS = $(sort $(filter-out flow/eco.tcl,$(wildcard flow/*.tcl)))
+PLACE_DEPS := $(call stamp,place,$(SYNTH_NETLIST) constraints/*.sdc $(PLACE_SCRIPTS) flow/*.py flow/config.mk)
 
 $(FLOW_BUILD)/place.def: $(PLACE_DEPS) $(SRAM_VIEWS)
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
@@ -111,9 +113,38 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py
 $(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_IMAGE=$@ openroad -no_init -exit flow/picture.tcl
 
-# Insertion and skew of every clock at each corner in both modes, from the routed database
-clock-report: $(FINAL_DEF)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py --tool $(OPENROAD_EXE) --threads 2 --db $(RESULTS)/6_final.odb \
+# Hold ECO on the routed database. Sign-off's extraction of the routed layout gives the parasitics,
+# and the repaired database, DEF and GDS are written under their own folder.
+ECO_HOME = $(FLOW_BUILD)/eco
+ECO_RESULTS = $(CURDIR)/$(ECO_HOME)/results/sky130hd/orkney_aj/base
+ECO_EXTRACTION = $(ECO_HOME)/extraction
+ECO_SPEF = $(ECO_EXTRACTION)/parasitics/ff_n40C_1v95.spef
+ECO_HOLD_MARGIN ?= 0.03
+ECO_DEF = $(ECO_HOME)/final.def
+ECO_GDS = $(ECO_HOME)/final.gds
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_HOME) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(CURDIR)/$(SDC)
+
+.PHONY: eco
+
+eco: $(ECO_GDS)
+
+$(ECO_SPEF): $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD) --only parasitics -j $(THREADS) --out $(ECO_EXTRACTION)
+
+$(ECO_DEF) $(ECO_GDS) &: $(FINAL_DEF) $(ECO_SPEF) flow/eco.tcl $(LAYER_MAP) flow/gds.py
+	rm -rf $(ECO_HOME)/results $(ECO_HOME)/logs $(ECO_HOME)/reports $(ECO_HOME)/objects
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(CURDIR)/$(ECO_EXTRACTION)/parasitics \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
+	@test -f $(ECO_RESULTS)/6_final.def || { echo "FAIL: the ECO wrote no database, see $(ECO_HOME)/logs" >&2; exit 1; }
+	$(ECO_FLOW) KLAYOUT_TECH_FILE=$(CURDIR)/$(LAYER_MAP) do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DEF)
+	python3 flow/gds.py pins $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
+
+# Insertion and skew of every clock at each corner in both modes, from the repaired database
+clock-report: $(ECO_DEF)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py --tool $(OPENROAD_EXE) --threads 2 --db $(ECO_RESULTS)/6_final.odb \
 	  --mode func constraints/func.sdc --mode shift constraints/shift.sdc \
 	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
 	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
@@ -121,8 +152,8 @@ clock-report: $(FINAL_DEF)
 	  --out $(LAYOUT_REPORTS)/clock_report.txt
 
 # Recovery and removal on every asynchronous reset pin at ss and ff
-reset-timing: $(FINAL_DEF)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/reset_timing.py --tool $(OPENROAD_EXE) --threads 2 --db $(RESULTS)/6_final.odb \
+reset-timing: $(ECO_DEF)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/reset_timing.py --tool $(OPENROAD_EXE) --threads 2 --db $(ECO_RESULTS)/6_final.odb \
 	  --sdc constraints/func.sdc \
 	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
 	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
@@ -132,8 +163,8 @@ reset-timing: $(FINAL_DEF)
 # Floorplan rules and routed utilization, with sign-off's figure beside it once a run has written one
 SIGNOFF_REPORT = build/signoff/orkney_aj/report.json
 
-routed-floorplan: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
+routed-floorplan: $(ECO_DEF)
+	python3 scripts/check_floorplan.py --def $(ECO_DEF) --config flow/config.mk \
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff-report $(SIGNOFF_REPORT)) \
 	  --report $(LAYOUT_REPORTS)/floorplan_figures.txt
 
@@ -148,11 +179,12 @@ netlist-checks:
 	$(MAKE) scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_ARGS=+restarts
 
-# Whole layout from a clean checkout, then sign-off and the own checks, outside CI. Every part runs,
-# and the target fails if any of them failed.
+# Whole layout from a clean checkout with the hold ECO, then sign-off and the own checks, outside CI.
+# Every part runs, and the target fails if any of them failed.
 signoff:
 	$(MAKE) place
 	$(MAKE) layout
+	$(MAKE) eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
 	$(MAKE) -k layout-checks || status=1; \

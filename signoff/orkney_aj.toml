@@ -3,10 +3,14 @@
 include = "signoff/orkney_aj.limits.toml"
 design = "design.json"
 
+# Routed layout after the hold ECO. Give -D layout=build/flow for the layout before it.
+[vars]
+layout = "build/flow/eco"
+
 [files]
 synth = "build/synth/orkney_aj.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]
