@@ -1,8 +1,8 @@
 # Hand-off views
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_DEF ?= build/flow/final.def
-HANDOFF_GDS ?= build/flow/final.gds
+HANDOFF_DEF ?= build/flow/eco/final.def
+HANDOFF_GDS ?= build/flow/eco/final.gds
 HANDOFF_VIEWS ?= build/flow/views
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= $(or $(THREADS),4)
@@ -18,9 +18,10 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_VIEW
 
 .PHONY: handoff handoff-views handoff-check
 
-# Route the block first, then write its views from the routed DEF
+# Route and repair the block first, then write its views from the repaired DEF
 handoff:
 	$(MAKE) layout
+	$(MAKE) eco
 	$(MAKE) handoff-views
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --rtl rtl/orkney_aj.sv --corners $(HANDOFF_CORNERS)

@@ -23,6 +23,7 @@ R3    GRT 0.30/0.20/0.1/0.1       routed       -         -         -        1 on
 S1    R3 with 0.05 on met3, met4  sign-off     +0.832    0         +0.001   1 on 1 edge      0      445,415
 S2    port buffers, free scan_en  sign-off     +1.520    0         +0.001   2 on 2 edges     0      455,065
 S3    S2, register names fixed    signed off   +1.520    0         +0.001   2 on 2 edges     0      455,065
+E1    S3 with the hold ECO        signed off   +1.520    0         +0.056   2 on 2 edges     0      455,185
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
 S1 is the first whole sign-off run (``runs/signoff_first.rst``). Its hold
@@ -35,3 +36,7 @@ crossing item passed. Its hold figure is again the shift mode's at ff, with
 S3 is the same layout as S2 after the register naming fixes, which left the
 netlist unchanged. Its whole sign-off run passed every check
 (``runs/signoff.rst``).
+
+E1 is S3 after the hold ECO on the routed database (``runs/eco.rst``), which
+added 31 buffers; its whole sign-off run passed every check, and it is the
+layout that ``make signoff`` builds now.

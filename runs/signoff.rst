@@ -87,3 +87,14 @@ with the 5% derate applied to the clock path. The SRAM paths, the power and
 the IR drop rest on the macros' typical-only views and are estimates. Global
 routing ended with one to two tracks over the adjusted capacity beside the
 FFT's east end, where detailed routing then found no violation.
+
+After the hold ECO
+------------------
+
+``make signoff`` now repairs hold on the routed database before the
+sign-off (``runs/eco.rst``). The whole run on the repaired layout, ``E1``,
+ended in ``SIGNOFF PASS`` as well, with the shift mode's hold at ff raised
+to +0.056 ns and the functional one to +0.127 ns, setup unchanged at
++1.520 ns, 37,717 placed cells and 125.9 mW. The clock report, the reset
+timing, the floorplan check, the scan shift and the four-state check passed
+on it. ``runs/signoff.csv`` holds this run's figures.
