@@ -98,3 +98,8 @@ to +0.056 ns and the functional one to +0.127 ns, setup unchanged at
 +1.520 ns, 37,717 placed cells and 125.9 mW. The clock report, the reset
 timing, the floorplan check, the scan shift and the four-state check passed
 on it. ``runs/signoff.csv`` holds this run's figures.
+
+A ``make signoff`` from a clean clone of commit f5fa23f, with an empty build
+folder, rebuilt synthesis, placement, layout and the ECO, ended in
+``SIGNOFF PASS`` with every own check passing, and rewrote
+``runs/signoff.csv`` unchanged. It took 20 minutes on 8 threads.
