@@ -98,3 +98,9 @@ min = 10.2
 [[goal]]
 figure = "bench_group_delay_samples"
 max = 384
+
+# Outline at the 45% utilization of the requirements, from the RTL frozen at 67f15ae: a die of
+# 2,190 by 1,350 um (2,956,500 um2), with about 1% allowed for a pin or grid margin
+[[goal]]
+figure = "die_area_um2"
+max = 2990000
