@@ -3,8 +3,10 @@ module async_fifo_tb;
 
   logic        write_clk = 1'b0;
   logic        read_clk = 1'b0;
-  logic        write_rst_n = 1'b0;
-  logic        read_rst_n = 1'b0;
+  // Start with the resets released, so that the first phase's reset is a falling edge. A four-state
+  // simulator gives no edge for a declaration's value, and the write side would stay unknown.
+  logic        write_rst_n = 1'b1;
+  logic        read_rst_n = 1'b1;
   logic        write_enable = 1'b0;
   logic [15:0] write_data = '0;
   logic        read_flush = 1'b0;
