@@ -13,13 +13,14 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: unit xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
+.PHONY: unit unit-verilator unit-sim unit-sim-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
 
 # ------------------------------------------------------------------------------------------------
-# Unit benches under Verilator
+# Unit benches under Verilator and Poppy
 
 UNIT_BENCHES := fft128_tb detector_tb tracker_bank_tb wrappers_tb async_fifo_tb band_tb ring_node_tb
 UNIT_DIR := $(CHECKS_DIR)/unit
+UNIT_SIM_DIR := $(CHECKS_DIR)/unit_sim
 VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 
 # sources of each bench, cell models last
@@ -36,10 +37,33 @@ band_tb_FILES := rtl/orkney_pkg.sv rtl/sync_bits.sv rtl/reset_sync.sv rtl/async_
 ring_node_tb_FILES := rtl/orkney_pkg.sv rtl/sync_bits.sv rtl/reset_sync.sv rtl/handshake_sync.sv rtl/clock_gate.sv \
   rtl/ring_node.sv $(CELL_MODELS)
 
-# Build and run one bench. A bench passes when it exits 0 and its log holds BENCH PASS, no BENCH
-# FAIL and no complaint about a vector file: in two states a missing file reads as zeros, which
-# some benches would accept. The verdict goes to a file, so that every bench runs and the summary
-# counts them all.
+# Judge one run: $(call unit_verdict,PREFIX,BENCH,FOLDER), after the caller has set status and
+# seconds. A bench passes when it exits 0 and its log holds BENCH PASS, no BENCH FAIL and no
+# complaint about a vector file: in two states a missing file reads as zeros, which some benches
+# would accept. The verdict goes to a file, so that every bench runs and the summary counts them all.
+define unit_verdict
+if [ $$$$status -eq 0 ] && grep -q '^BENCH PASS' $(3)/run.log \
+    && ! grep -q -e 'BENCH FAIL' -e 'readmem' $(3)/run.log; then \
+  echo "$(1): $(2) passed in $$$$seconds s"; echo passed > $(3)/verdict; \
+else \
+  echo "$(1): $(2) FAILED (exit $$$$status) in $$$$seconds s, see $(3)/run.log"; \
+  grep -m 5 -E 'FAIL|ERROR|Error|error|readmem' $(3)/run.log | sed 's/^/  /'; \
+  echo failed > $(3)/verdict; \
+fi
+endef
+
+# Count the verdicts: $(call unit_summary,PREFIX,FOLDER,SIMULATOR)
+define unit_summary
+passed=0; failed=0; \
+for bench in $(UNIT_BENCHES); do \
+  if [ "$$(cat $(2)/$$bench/verdict 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed under $(3)"; \
+[ $$failed -eq 0 ]
+endef
+
+# Build and run one bench under Verilator
 define unit_rule
 .PHONY: unit-$(1)
 unit-$(1):
@@ -56,27 +80,61 @@ unit-$(1):
 	$(UNIT_DIR)/$(1)/obj/V$(1) $$($(1)_ARGS) > $(UNIT_DIR)/$(1)/run.log 2>&1; \
 	status=$$$$?; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
-	if [ $$$$status -eq 0 ] && grep -q '^BENCH PASS' $(UNIT_DIR)/$(1)/run.log \
-	    && ! grep -q -e 'BENCH FAIL' -e 'readmem' $(UNIT_DIR)/$(1)/run.log; then \
-	  echo "unit: $(1) passed in $$$$seconds s"; echo passed > $(UNIT_DIR)/$(1)/verdict; \
-	else \
-	  echo "unit: $(1) FAILED (exit $$$$status) in $$$$seconds s, see $(UNIT_DIR)/$(1)/run.log"; \
-	  grep -m 5 -E 'BENCH FAIL|Error|error|readmem' $(UNIT_DIR)/$(1)/run.log | sed 's/^/  /'; \
-	  echo failed > $(UNIT_DIR)/$(1)/verdict; \
-	fi
+	$(call unit_verdict,unit,$(1),$(UNIT_DIR)/$(1))
 endef
 $(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_rule,$(bench))))
 
-# Run the benches one after another, so that at most CHECK_THREADS threads are in use.
-.NOTPARALLEL: unit
-unit: $(addprefix unit-,$(UNIT_BENCHES))
-	@passed=0; failed=0; \
-	for bench in $(UNIT_BENCHES); do \
-	  if [ "$$(cat $(UNIT_DIR)/$$bench/verdict 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+# Compile and run one bench in Poppy, in four states. The time limit stops a hung run, which then
+# counts as a failure.
+UNIT_SEED ?= 1
+UNIT_TIME_LIMIT ?= 900
+UNIT_POPPY_FLAGS = --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+  --seed $(UNIT_SEED) $(CELL_DEFINES)
+
+define unit_sim_rule
+.PHONY: unit-sim-$(1)
+unit-sim-$(1):
+	@rm -rf $(UNIT_SIM_DIR)/$(1) && mkdir -p $(UNIT_SIM_DIR)/$(1)
+	@printf '%s\n' $$($(1)_FILES) tb/unit/$(1).sv > $(UNIT_SIM_DIR)/$(1)/files.f
+	@echo "unit-sim: $(1) running with seed $(UNIT_SEED) $$($(1)_ARGS)"
+	@start=$$$$(date +%s); \
+	timeout $(UNIT_TIME_LIMIT) $(POPPY) sim $(UNIT_POPPY_FLAGS) --top $(1) -f $(UNIT_SIM_DIR)/$(1)/files.f \
+	  $$($(1)_ARGS) > $(UNIT_SIM_DIR)/$(1)/run.log 2>&1; \
+	status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	if [ $$$$status -eq 124 ]; then echo "unit-sim: $(1) stopped at the $(UNIT_TIME_LIMIT) s limit"; fi; \
+	$(call unit_verdict,unit-sim,$(1),$(UNIT_SIM_DIR)/$(1))
+endef
+$(foreach bench,$(UNIT_BENCHES),$(eval $(call unit_sim_rule,$(bench))))
+
+# Run the benches one after another, so that at most CHECK_THREADS threads are in use. The unit
+# target runs both simulators and fails if either of them failed.
+.NOTPARALLEL: unit unit-verilator unit-sim
+unit-verilator: $(addprefix unit-,$(UNIT_BENCHES))
+	@$(call unit_summary,unit,$(UNIT_DIR),Verilator)
+
+unit-sim: $(addprefix unit-sim-,$(UNIT_BENCHES))
+	@$(call unit_summary,unit-sim,$(UNIT_SIM_DIR),Poppy)
+
+unit: $(addprefix unit-,$(UNIT_BENCHES)) $(addprefix unit-sim-,$(UNIT_BENCHES))
+	@status=0; \
+	{ $(call unit_summary,unit,$(UNIT_DIR),Verilator); } || status=1; \
+	{ $(call unit_summary,unit-sim,$(UNIT_SIM_DIR),Poppy); } || status=1; \
+	exit $$status
+
+# Demonstration: a scratch copy of the FIFO that reads the neighboring entry. The FIFO bench must
+# fail in Poppy.
+UNIT_SIM_DEMO_DIR := $(CHECKS_DIR)/unit_sim_demo
+unit-sim-demo:
+	@rm -rf $(UNIT_SIM_DEMO_DIR) && mkdir -p $(UNIT_SIM_DEMO_DIR)/rtl
+	@sed 's/storage\[read_pointer\[DEPTH_LOG2-1:0\]\]/storage[read_pointer[DEPTH_LOG2-1:0] ^ 1]/' rtl/async_fifo.sv \
+	  > $(UNIT_SIM_DEMO_DIR)/rtl/async_fifo.sv
+	@diff rtl/async_fifo.sv $(UNIT_SIM_DEMO_DIR)/rtl/async_fifo.sv | sed 's/^/unit-sim-demo: /'; \
+	if diff -q rtl/async_fifo.sv $(UNIT_SIM_DEMO_DIR)/rtl/async_fifo.sv > /dev/null; then \
+	  echo "unit-sim-demo: the read to change was not found"; exit 1; \
+	fi
+	$(call expect_failure,unit-sim UNIT_BENCHES=async_fifo_tb UNIT_SIM_DIR=$(UNIT_SIM_DEMO_DIR) \
+	  async_fifo_tb_FILES="rtl/sync_bits.sv $(UNIT_SIM_DEMO_DIR)/rtl/async_fifo.sv",unit-sim-demo)
 
 # ------------------------------------------------------------------------------------------------
 # Four-state runs under Poppy
