@@ -113,6 +113,12 @@ if {$::env(CHANNEL_BLOCKAGES)} {
       create_blockage -region [list [expr {[$box_left xMax] / $dbu}] $y0 [expr {[$box_right xMin] / $dbu}] $y1] -soft
     }
   }
+
+  # Keep logic out of the strip east of the south row as well. Cells placed there pull the last
+  # transform stages' wires down past u_synthesis's north-east corner, where routing overflowed.
+  set east_box [[lindex $south end] getBBox]
+  create_blockage -region [list [expr {[$east_box xMax] / $dbu}] [expr {[$east_box yMin] / $dbu}] \
+    $core_x1 [expr {[$east_box yMax] / $dbu}]] -soft
 }
 
 # Keep logic out of the pocket beside u_history as well, whose wires can leave only to the south
