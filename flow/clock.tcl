@@ -96,68 +96,73 @@ foreach gate $gates {
   puts [format "Clock gate %s beside its %d registers at (%.0f, %.0f)" [$gate getName] $count [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# Collect the clk_core sinks: registers, memory clock pins and clock gates
-set root_term [$block findBTerm $::env(CLOCK_PIN)]
-set root_net [$root_term getNet]
-set sinks [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $sinks {
-  lassign [center [$iterm getBBox]] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set centroid_x [expr {$sum_x / [llength $sinks]}]
-set centroid_y [expr {$sum_y / [llength $sinks]}]
-puts [format "%s sinks: %d, centroid at (%.0f, %.0f)" $::env(CLOCK_PIN) [llength $sinks] \
-  [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}]]
-
-# Lay the trunk from the pin south to the centroid's height, then across to it
-lassign [center [[lindex [$root_term getBPins] 0] getBBox]] pin_x pin_y
-set start_y [expr {min($pin_y, [$core yMax] - 5 * $dbu)}]
-set drop [expr {abs($start_y - $centroid_y)}]
-set run [expr {abs($pin_x - $centroid_x)}]
-set length [expr {$drop + $run}]
-set segments [expr {max(1, round($length / ($::env(CLOCK_TRUNK_SPACING) * $dbu)))}]
-set step [expr {$length / $segments}]
-puts [format "Trunk of %.0f um in %d segments of %.0f um" [expr {$length / $dbu}] $segments [expr {$step / $dbu}]]
-
-# Chain one trunk buffer at the pin and one at the end of each segment, the last driving the tap net
-set input_net $root_net
-set trunk_cells {}
-set trunk_nets {}
-for {set index 0} {$index <= $segments} {incr index} {
-  set along [expr {$index * $step}]
-  if {$along <= $drop} {
-    set x $pin_x
-    set y [expr {$start_y + ($centroid_y < $start_y ? -$along : $along)}]
-  } else {
-    set x [expr {$pin_x + ($centroid_x < $pin_x ? -1 : 1) * ($along - $drop)}]
-    set y $centroid_y
+# Lay a trunk from the pin only where the design asks for one. At the routed stage the trunk's two
+# clkbuf_16 stages cost 1.04 ns for the 1,276 um to the sink centroid, about 0.5 ns more than the
+# tree builder spends on the same distance from the pin.
+if {$::env(CLOCK_TRUNK)} {
+  # Collect the clk_core sinks: registers, memory clock pins and clock gates
+  set root_term [$block findBTerm $::env(CLOCK_PIN)]
+  set root_net [$root_term getNet]
+  set sinks [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [center [$iterm getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  lassign [clear_of_macros $x $y] x y
-  set inst [odb::dbInst_create $block $trunk_master "clock_trunk_$index"]
-  supply $inst
-  place_on_row $inst $x $y
-  set output_net [odb::dbNet_create $block "clock_trunk_net_$index"]
-  $output_net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $output_net
-  lappend trunk_cells clock_trunk_$index
-  lappend trunk_nets [$output_net getName]
-  puts [format "Trunk buffer %d at (%.0f, %.0f)" $index [expr {$x / $dbu}] [expr {$y / $dbu}]]
-  set input_net $output_net
-}
+  set centroid_x [expr {$sum_x / [llength $sinks]}]
+  set centroid_y [expr {$sum_y / [llength $sinks]}]
+  puts [format "%s sinks: %d, centroid at (%.0f, %.0f)" $::env(CLOCK_PIN) [llength $sinks] \
+    [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}]]
 
-set tap_net $input_net
+  # Lay the trunk from the pin south to the centroid's height, then across to it
+  lassign [center [[lindex [$root_term getBPins] 0] getBBox]] pin_x pin_y
+  set start_y [expr {min($pin_y, [$core yMax] - 5 * $dbu)}]
+  set drop [expr {abs($start_y - $centroid_y)}]
+  set run [expr {abs($pin_x - $centroid_x)}]
+  set length [expr {$drop + $run}]
+  set segments [expr {max(1, round($length / ($::env(CLOCK_TRUNK_SPACING) * $dbu)))}]
+  set step [expr {$length / $segments}]
+  puts [format "Trunk of %.0f um in %d segments of %.0f um" [expr {$length / $dbu}] $segments [expr {$step / $dbu}]]
 
-# Move every sink to the tap net
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $tap_net
+  # Chain one trunk buffer at the pin and one at the end of each segment, the last driving the tap net
+  set input_net $root_net
+  set trunk_cells {}
+  set trunk_nets {}
+  for {set index 0} {$index <= $segments} {incr index} {
+    set along [expr {$index * $step}]
+    if {$along <= $drop} {
+      set x $pin_x
+      set y [expr {$start_y + ($centroid_y < $start_y ? -$along : $along)}]
+    } else {
+      set x [expr {$pin_x + ($centroid_x < $pin_x ? -1 : 1) * ($along - $drop)}]
+      set y $centroid_y
+    }
+    lassign [clear_of_macros $x $y] x y
+    set inst [odb::dbInst_create $block $trunk_master "clock_trunk_$index"]
+    supply $inst
+    place_on_row $inst $x $y
+    set output_net [odb::dbNet_create $block "clock_trunk_net_$index"]
+    $output_net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output_net
+    lappend trunk_cells clock_trunk_$index
+    lappend trunk_nets [$output_net getName]
+    puts [format "Trunk buffer %d at (%.0f, %.0f)" $index [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    set input_net $output_net
+  }
+
+  set tap_net $input_net
+
+  # Move every sink to the tap net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set_dont_touch [get_cells $trunk_cells]
+  set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 }
-set_dont_touch [get_cells $trunk_cells]
-set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 
 # Let the tree builder start from each clock's port. It keeps the trunk, whose cells and nets are
 # held, builds below the tap, and balances the trees behind the clock gates against the rest.

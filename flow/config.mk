@@ -89,6 +89,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # Clock trees. The clk_core trunk runs from the pin to the centroid of its sinks with a clkbuf_16
 # about every 900 um, and the tree builder works below its tap. Timing is repaired after the
 # constraints are read again on the built trees, which the flow's SDC variable no longer names.
+export CLOCK_TRUNK ?= 0
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_SPACING = 900
 export CLOCK_TAP_NET = clk_core_tap
