@@ -45,7 +45,10 @@ def copy_pins(source, target):
         print(f"{metal}: {top.shapes(pins).size()} pin shapes")
     if copied == 0:
         sys.exit(f"FAIL: no pin shapes in {source}")
-    layout.write(target)
+    # Write no dates, so that a rebuild of the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(target, options)
     print(f"Copied {copied} pin shapes to the drawing layers in {target}")
 
 
