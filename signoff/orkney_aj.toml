@@ -131,3 +131,7 @@ reason = "each reset asserts asynchronously and is released through two flops in
 scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "scan_mode and scan_en are low in functional operation and change only between test phases, while the clocks are stopped"
+
+# layout decks, with the kit's density rules after fill
+[decks]
+density = true
