@@ -81,6 +81,7 @@ check-floorplan: $(FLOW_BUILD)/place.def
 
 test: tools-check
 	python3 model/test_model.py
+	$(MAKE) unit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) equivalence-place
