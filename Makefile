@@ -169,8 +169,28 @@ routed-floorplan: $(ECO_DEF)
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff-report $(SIGNOFF_REPORT)) \
 	  --report $(LAYOUT_REPORTS)/floorplan_figures.txt
 
+# SRAM read paths at ss, with the typical views and with a bound on the read time. The layout, its
+# extraction and the report are variables, so that the check runs unchanged on a rebuilt layout.
+SRAM_LAYOUT ?= $(ECO_DEF)
+SRAM_SPEF ?= build/signoff/orkney_aj/parasitics/ss_100C_1v60.spef
+SRAM_READ_TIME ?= 3.0
+SRAM_SETUP ?= 0.30
+SRAM_WORK ?= $(FLOW_BUILD)/sram_read
+SRAM_REPORT ?= $(LAYOUT_REPORTS)/sram_read.txt
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
+
+.PHONY: sram-bound
+sram-bound:
+	python3 scripts/sram_sensitivity.py --tool openroad --layout $(SRAM_LAYOUT) \
+	  --lefs $(PLATFORM_LEFS) $(filter %.lef,$(SRAM_VIEWS)) --spef $(SRAM_SPEF) --sdc constraints/func.sdc \
+	  --cell-lib $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --sram-libs $(foreach macro,$(MEMORY_MACROS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib) \
+	  --read-time $(SRAM_READ_TIME) --setup $(SRAM_SETUP) \
+	  --instances u_fb_l1 u_fb_l5 u_spectrum u_noise u_synthesis u_history \
+	  --work $(SRAM_WORK) --out $(SRAM_REPORT)
+
 # The project's own checks of the routed design
-layout-checks: clock-report reset-timing routed-floorplan netlist-checks
+layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks
 
 # Scan shift through every chain and the four-state reset check, on the final netlist that sign-off writes
 FINAL_NETLIST = build/signoff/orkney_aj/layout/final.v

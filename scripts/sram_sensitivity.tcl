@@ -1,0 +1,99 @@
+# SRAM path slack at one read time
+
+# Load the slow cells and one set of SRAM views
+foreach file $::env(SENSITIVITY_LIBS) {
+  read_liberty $file
+}
+
+# Read the routed layout and its slow-corner extraction
+if {[file extension $::env(SENSITIVITY_LAYOUT)] eq ".odb"} {
+  read_db $::env(SENSITIVITY_LAYOUT)
+} else {
+  foreach file $::env(SENSITIVITY_LEFS) {
+    read_lef $file
+  }
+  read_def $::env(SENSITIVITY_LAYOUT)
+}
+read_spef $::env(SENSITIVITY_SPEF)
+
+# Apply the functional constraints with the built trees
+set ::clock_tree_built 1
+source $::env(SENSITIVITY_SDC)
+
+# The constraints derate the macros by 10% because their only view is typical. A bounded view already
+# stands for the slow corner, so it takes the 5% on-chip variation of every other cell instead.
+if {$::env(SENSITIVITY_CASE) eq "bound"} {
+  set_timing_derate -early -cell_delay 0.95 [get_lib_cells */sky130_sram_*]
+  set_timing_derate -late -cell_delay 1.05 [get_lib_cells */sky130_sram_*]
+}
+puts "Timing the $::env(SENSITIVITY_CASE) read time"
+
+# Sort each macro pin into its class and record its setup slack
+set classes {dout0 dout1 addr0 addr1 din0 wmask0 csb0 csb1 web0}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set inst_name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  foreach class $classes {
+    set pins 0
+    set open 0
+    set constant 0
+    set untimed {}
+    set worst ""
+    set worst_pin ""
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![regexp "^${class}(\\\[\[0-9\]+\\\])?\$" $pin_name]} {
+        continue
+      }
+      incr pins
+
+      # Count a pin whose net reaches nothing else as open
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        incr open
+        continue
+      }
+
+      set pin [sta::find_pin "$inst_name/$pin_name"]
+      if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr constant
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {abs($slack) >= 1e20} {
+        lappend untimed $pin_name
+        continue
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin $pin_name
+      }
+    }
+
+    # Name the far end of the worst path
+    set far_end "-"
+    if {$worst ne ""} {
+      set pin [sta::find_pin "$inst_name/$worst_pin"]
+      if {[string match dout* $class]} {
+        set path [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+        set end endpoint
+      } else {
+        set path [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+        set end startpoint
+      }
+      if {[llength $path]} {
+        set far_end [get_full_name [get_property [lindex $path 0] $end]]
+      }
+    }
+
+    set worst_text [expr {$worst eq "" ? "-" : [format %.4f $worst]}]
+    set untimed_text [expr {[llength $untimed] ? [join $untimed ,] : "-"}]
+    puts [format "CLASS %s %s %s %d %d %d %s %s %s %s" $inst_name $master_name $class $pins $open $constant \
+      $worst_text [expr {$worst_pin eq "" ? "-" : $worst_pin}] $far_end $untimed_text]
+  }
+}
+puts "SESSION DONE"
