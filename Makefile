@@ -189,6 +189,14 @@ sram-bound:
 	  --instances u_fb_l1 u_fb_l5 u_spectrum u_noise u_synthesis u_history \
 	  --work $(SRAM_WORK) --out $(SRAM_REPORT)
 
+# Worst routed slack of each timing risk, from the sign-off run of the named layout
+RISK_RUN ?= E1
+RISK_COMMIT ?= ebce633
+.PHONY: risk-paths
+risk-paths:
+	python3 scripts/risk_paths.py --signoff build/signoff/orkney_aj --run $(RISK_RUN) --commit $(RISK_COMMIT) \
+	  --work build/risk_paths --out runs/risk_paths.rst
+
 # The project's own checks of the routed design
 layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks
 
