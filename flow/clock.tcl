@@ -166,4 +166,5 @@ if {$::env(CLOCK_TRUNK)} {
 
 # Let the tree builder start from each clock's port. It keeps the trunk, whose cells and nets are
 # held, builds below the tap, and balances the trees behind the clock gates against the rest.
-set ::env(CTS_ARGS) [list -max_skew $::env(CLOCK_MAX_SKEW)]
+set ::env(CTS_ARGS) [list -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]

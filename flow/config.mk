@@ -58,7 +58,7 @@ export CLOCK_LATENCY_LIMIT = 3.5
 
 # hooks
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -96,6 +96,8 @@ export CLOCK_TAP_NET = clk_core_tap
 export CLOCK_GATE_NET = clk_core_gates
 export CLOCK_GATE_PATTERN = sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_MAX_SKEW = 0.3
+export CTS_CLUSTER_SIZE = 64
+export CTS_CLUSTER_DIAMETER = 120
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(FLOW_DIR)/layout.sdc
 export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
