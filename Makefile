@@ -100,7 +100,7 @@ LAYOUT_REPORTS = $(FLOW_BUILD)/checks
 
 .PHONY: layout layout-checks clock-report reset-timing routed-floorplan
 
-layout: $(FINAL_GDS) $(FLOW_BUILD)/final.png
+layout: $(FINAL_GDS) $(FLOW_BUILD)/final.png $(FLOW_BUILD)/congestion.png
 
 $(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt flow/gds.py
 	@mkdir -p $(@D)
@@ -113,6 +113,12 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py
 
 $(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_IMAGE=$@ openroad -no_init -exit flow/picture.tcl
+
+# Map of the global route's use of each gcell, with the layer adjustments that the router had
+$(FLOW_BUILD)/congestion.png: $(FINAL_DEF) scripts/congestion_map.py flow/global_route.tcl
+	python3 scripts/congestion_map.py --guides $(RESULTS)/route.guide --def $(FINAL_DEF) \
+	  --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef --route-script flow/global_route.tcl \
+	  --macro-lefs $(filter %.lef,$(SRAM_VIEWS)) --out $@
 
 # Hold ECO on the routed database. Sign-off's extraction of the routed layout gives the parasitics,
 # and the repaired database, DEF and GDS are written under their own folder.
