@@ -230,3 +230,30 @@ clean-flow:
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF and the constraints
 include flow/handoff.mk
+# ------------------------------------------------------------------------------------------------
+# Proofs of the mutants that change no output of the design. Each is also run on a mutant of the same
+# line that does change the outputs, where it must fail.
+
+MUTANT_PROOF_DIR := $(CHECKS_DIR)/mutant_proofs
+PROVE_MUTANT := $(PYTHON) scripts/prove_equivalent_mutant.py
+
+# Expect a proof to find a difference: $(call expect_difference,NAME,ARGUMENTS)
+define expect_difference
+	@if $(PROVE_MUTANT) $(2) --out $(MUTANT_PROOF_DIR)/$(1); then \
+	  echo "mutant-proofs: $(1) was proved, but it changes the outputs"; exit 1; \
+	else \
+	  echo "mutant-proofs: $(1) not proved, as it must"; \
+	fi
+endef
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PROVE_MUTANT) --file rtl/fft_cmult8.sv --module fft_cmult8 --line 75 --old "18'sd32767" --new "18'sd32766" \
+	  --out $(MUTANT_PROOF_DIR)/fft_cmult8_bound
+	$(call expect_difference,fft_cmult8_bound_low,--file rtl/fft_cmult8.sv --module fft_cmult8 --line 75 \
+	  --old "18'sd32767" --new "18'sd32765")
+	$(PROVE_MUTANT) --file rtl/tracker.sv --module tracker --line 213 --old "step && !clear" --new "step" \
+	  --wrapper formal/tracker_notch_step.sv --out $(MUTANT_PROOF_DIR)/tracker_notch_step
+	$(call expect_difference,tracker_notch_step_never,--file rtl/tracker.sv --module tracker --line 213 \
+	  --old "step && !clear" --new "1'b0" --wrapper formal/tracker_notch_step.sv)
+	@echo "mutant-proofs: passed"

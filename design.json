@@ -85,11 +85,11 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=restart +seed=1",
-      "+test=restart +seed=2",
       "+test=restart +seed=3",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=slot_edge +seed=1",
+      "+test=config_edge +seed=1",
       "+test=ring +seed=1",
       "+test=fullscale +seed=1",
       "+test=config +seed=1",

@@ -10,8 +10,8 @@ or run on the current design, and says open where it has not been run.
 =====  ============================================  ========  ==============================================  ===============================  ============
 Case   Failing case                                  Severity  Fix                                             Covered by                       Status
 =====  ============================================  ========  ==============================================  ===============================  ============
-R1     With locked rates a frame that becomes        medium    Two complete frames may wait, transformed in    bench run ``slot_edge``          passes
-       ready one cycle after a slot start waits a              frame order. D = 300 still fits.
+R1     With locked rates a frame that becomes        medium    Two complete frames may wait, transformed in    bench run ``slot_edge`` with     passes
+       ready one cycle after a slot start waits a              frame order. D = 300 still fits.                the scheduler probe, below
        whole period, and the next one is early, so
        two frames wait at the next slot.
 R2     A core reset while a band is stopped, a       high      A band with nothing in flight and no sample     bench run ``resets``             passes
@@ -58,3 +58,47 @@ C5     A band clocked faster than the schedule       medium    Such a read is dr
        the synthesis buffer before its queue
        overflows.
 =====  ============================================  ========  ==============================================  ===============================  ============
+
+The bench sees only the pins, so R1 is shown by the run ``slot_edge``
+(``+test=slot_edge +seed=1``) built with the scheduler probe
+``tb/schedule_probe.sv``, as ``make slot-edge`` does. The probe is bound into
+the scheduler and counts the frames that become ready in the cycle before, in
+or after their band's forward slot start, and the forward slot starts at
+which two frames wait. In that run under Verilator on the frozen RTL, each
+band had 2, 2 and 7 such frames, 22 in all, and 21 forward slot starts with
+two frames waiting (frames 25 to 46 of each band). Every output of both bands
+was bit-exact and the group delay stayed within the bench's tolerance of two
+cycles. The history words of frames 0 to 48 of L1 and 0 to 47 of L5, read back
+over the ring, match the model, which checks the frame numbers that the full
+queue hands on. The sign-off runs of the bench, on the RTL and on the
+netlists, check the same outputs and history but count no frames.
+
+Surviving mutants
+-----------------
+
+The mutant check of the whole sign-off run left four survivors. Each now has
+a bench run that catches it or a proof that it changes no output of the
+design. ``make mutant-proofs`` runs the proofs
+(``scripts/prove_equivalent_mutant.py``), and shows them failing on a mutant
+of the same line that does change the outputs.
+
+=========================================  =====================================  ========================================
+Mutant                                     Verdict                                Covered by
+=========================================  =====================================  ========================================
+``fft_cmult8.sv:75``, the saturation       equivalent, since a value of 32767     proof of every output in every cycle;
+bound 32767 lowered to 32766               saturates to itself                    the bound 32765 fails it
+``tracker.sv:213``, ``!clear`` stuck at 1  equivalent in the design. The notch    proof with ``formal/tracker_notch_step``;
+in ``step && !clear``                      differs only while the tracker is      ``1'b0`` in place of the condition
+                                           inactive or in its first active        fails it
+                                           cycle. A tracker becomes active only
+                                           in the update near ``T + 292``, and
+                                           the mask reads the notches from
+                                           ``T + 385``
+``transform_sched.sv:176``, bit 4 of       caught                                 bench run ``slot_edge``, history read
+``oldest_frame`` stuck at 0 in its                                                back: frames 26 and later of the full
+increment                                                                         queue land in earlier frames' words
+``handshake_sync.sv:64``, the capture      caught                                 bench run ``config_edge``: L1's notch
+condition of the configuration crossing                                           is disabled one frame early
+stuck at 1
+=========================================  =====================================  ========================================
+

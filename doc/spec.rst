@@ -462,9 +462,25 @@ write commit                            within clk_ring    from the ``rst_ring_n
                                                            registers through a synchronizer reset by ``rst_core_n``
 ======================================  =================  ========================================================
 
-A configuration write reaches ``clk_core`` within 1 us of its last byte, and
-a band applies it from its next forward slot start. ``STATUS`` follows the
-core within 1 us.
+The configuration crosses in transfers that start every six ``clk_ring``
+cycles, the first on the third rising ``clk_ring`` edge after ``rst_core_n``
+is released. A write to a configuration register is carried by the first
+transfer that starts at least six rising edges after the edge that samples
+the write's header byte. The transferred word is in force in ``clk_core``
+from the third rising ``clk_core`` edge after the transfer's start. A band
+captures its configuration on its forward slot start, as described under the
+transform schedule, so a frame whose forward slot starts in cycle ``T`` runs
+with a write only when that third edge is no later than the edge that ends
+cycle ``T``. A write therefore reaches ``clk_core`` at most 11 ``clk_ring``
+cycles and 3 ``clk_core`` cycles after the edge that samples its header,
+under 0.72 us, and the model applies each configuration from the first frame
+that captures it.
+
+These edge counts are those of the RTL, in which each synchronizer takes
+exactly two edges. In silicon either crossing of a transfer can take one
+edge more, so a write that reaches the core within a few cycles of a forward
+slot start may apply one frame later. Write the configuration at least 1 us
+before the frame that must use it. ``STATUS`` follows the core within 1 us.
 
 Clock gates (``clock_gate``) are enabled through their test input by
 ``scan_en``:

@@ -369,12 +369,15 @@ class BandModel:
         return finished, trace
 
 
-def run_band_trace(samples, config, trackers=TRACKERS_PER_BAND, band=0):
+def run_band_trace(samples, config, trackers=TRACKERS_PER_BAND, band=0, changes=None):
     model = BandModel(config, trackers, band)
     outputs = []
     traces = []
     frame = 0
     while HOP * frame + N <= len(samples):
+        # a configuration written on the ring is in force from the first frame that captures it
+        if changes and frame in changes:
+            model.config = dict(changes[frame])
         finished, trace = model.process_frame(samples[HOP * frame:HOP * frame + N])
         outputs.extend(finished)
         traces.append(trace)
@@ -385,3 +388,14 @@ def run_band_trace(samples, config, trackers=TRACKERS_PER_BAND, band=0):
 
 def run_band(samples, config, trackers=TRACKERS_PER_BAND):
     return run_band_trace(samples, config, trackers)[0]
+
+
+def history_image(traces, band, trackers=TRACKERS_PER_BAND):
+    # Give the history words that a band's frames leave, None where none was written. The traces may come from a
+    # band 0 model, so the group is placed here.
+    image = [None] * 1024
+    share = 1 << ((1024 // (2 * trackers)).bit_length() - 1)
+    for trace in traces:
+        for t, (_, value) in enumerate(trace["history_writes"]):
+            image[(band * trackers + t) * share + trace["frame"] % share] = value
+    return image

@@ -193,18 +193,32 @@ def test_cases():
         directory = os.path.join(cases_dir, name)
         try:
             words = read_hex(os.path.join(directory, "config.hex"))
+            history = read_hex(os.path.join(directory, "history.hex"))
+            image = [None] * 1024
             for band, label in ((0, "l1"), (1, "l5")):
                 samples = [unpack(word) for word in read_hex(os.path.join(directory, f"{label}_in.hex"))]
                 expected = [unpack(word) for word in read_hex(os.path.join(directory, f"{label}_out.hex"))]
-                outputs, traces = model.run_band_trace(samples, decode_config(words, band))
+
+                # the case config_edge disables L1's notch for one frame
+                changes = None
+                if name == "config_edge" and band == 0:
+                    frame = gen_cases.CONFIG_EDGE_FRAME
+                    changes = {frame: model.make_config(notch_enable=0), frame + 1: decode_config(words, band)}
+                outputs, traces = model.run_band_trace(samples, decode_config(words, band), changes=changes)
                 check(f"case {name} {label} matches the model", outputs == expected and len(samples) <= 7000,
                       f"{len(samples)} in, {len(expected)} out")
+                for address, value in enumerate(model.history_image(traces, band)):
+                    if value is not None:
+                        image[address] = value
 
                 # check that the clean case passes through where no notch is active
                 if name == "clean":
                     compared, worst = compare_unnotched(samples, outputs, traces)
                     check(f"case clean {label} passes through", compared >= 64 and worst <= 1,
                           f"{compared} samples compared, largest error {worst}")
+            check(f"case {name} history matches the model",
+                  history == [0x100 if value is None else value for value in image],
+                  f"{sum(1 for value in image if value is not None)} words written")
         except (OSError, ValueError) as error:
             check(f"case {name} readable", False, str(error))
 

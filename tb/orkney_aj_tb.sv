@@ -5,7 +5,7 @@ module orkney_aj_tb;
 
   // stream and schedule constants
   localparam int MAX_SAMPLES = 8192;
-  localparam int CASES = 7;
+  localparam int CASES = 8;
   localparam int DELAY_SAMPLES = 300;
   localparam int HOP = 64;
   localparam int SAMPLE_ZERO_EDGE = 19;
@@ -32,6 +32,10 @@ module orkney_aj_tb;
   localparam int CASE_RESTART_B = 4;
   localparam int CASE_CONFIG_ALT = 5;
   localparam int CASE_CROWDED = 6;
+  localparam int CASE_CONFIG_EDGE = 7;
+
+  // L1 frame of the case config_edge that runs with its notch disabled
+  localparam int EDGE_FRAME = 41;
 
   // monitor modes
   localparam int MODE_IDLE = 0;
@@ -39,7 +43,7 @@ module orkney_aj_tb;
   localparam int MODE_FREE = 2;
 
   string case_names [CASES] = '{"workload", "clean", "fullscale", "restart_a", "restart_b", "config_alt",
-                                 "crowded"};
+                                 "crowded", "config_edge"};
   string band_names [2] = '{"L1", "L5"};
 
   // configuration words CONTROL, DETECT, TRACK, NOTCH, SCRATCH
@@ -132,6 +136,7 @@ module orkney_aj_tb;
   bit outputs_judged = 1'b0;
   longint core_cycle;
   longint ring_cycle;
+  longint ring_last_rise_ps;
   int error_count;
   logic [15:0] config_in_force [5];
 
@@ -142,6 +147,7 @@ module orkney_aj_tb;
   logic [16:0] case_input [CASES * 2 * MAX_SAMPLES];
   logic [16:0] case_output [CASES * 2 * MAX_SAMPLES];
   logic [16:0] case_config [CASES * 8];
+  logic [8:0] case_history [CASES * 1024];
   int case_input_length [CASES][2];
   int case_output_length [CASES][2];
   bit case_loaded [CASES];
@@ -192,6 +198,13 @@ module orkney_aj_tb;
   bit hold_known [2];
   longint request_change_cycle [2];
   longint core_reset_release_cycle;
+
+  // Slot-edge counts. Only tb/schedule_probe.sv fills them, bound into the scheduler, since the bench itself sees
+  // the pins alone.
+  bit schedule_probe_present = 1'b0;
+  bit schedule_probe_wanted = 1'b0;
+  int slot_edge_ready [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+  int slot_edge_pairs [2] = '{0, 0};
 
   // ring monitor
   logic [8:0] ring_log [256];
@@ -342,6 +355,14 @@ module orkney_aj_tb;
         end
       end
     end
+    path = $sformatf("%s/%s/history.hex", case_root, case_names[c]);
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+    end else begin
+      $fclose(fd);
+      $readmemh(path, case_history, c * 1024);
+    end
     case_loaded[c] = 1'b1;
     note($sformatf("case %s loaded: L1 %0d samples, L5 %0d samples", case_names[c],
                    case_input_length[c][0], case_input_length[c][1]));
@@ -370,6 +391,7 @@ module orkney_aj_tb;
     forever begin
       clk_ring = 1'b1;
       ring_cycle++;
+      ring_last_rise_ps = now_ps();
       delay_ps(ring_period_ps / 2);
       clk_ring = 1'b0;
       delay_ps(ring_period_ps - ring_period_ps / 2);
@@ -1124,6 +1146,7 @@ module orkney_aj_tb;
     longint ready_ps [2];
     longint step_ps;
     int legs [3];
+    int frames [2];
     load_case(CASE_WORKLOAD);
     assert_resets_from_start();
     stop_request[0] = 1'b0;
@@ -1177,6 +1200,191 @@ module orkney_aj_tb;
     wait_samples(0, 4 * HOP);
     expect_status(8'h0C, "no overrun after the sweep");
     check_delay(1'b0);
+    report_slot_edge();
+
+    // Read back the history of the frames taken while two waited, since their frame numbers come from the queue.
+    frames[0] = (captured_count[0] - 128) / HOP - 3;
+    frames[1] = (captured_count[1] - 128) / HOP - 3;
+    monitor_mode[0] = MODE_FREE;
+    monitor_mode[1] = MODE_FREE;
+    for (int b = 0; b < 2; b++) begin
+      check_history(CASE_WORKLOAD, b, frames[b]);
+    end
+  endtask
+
+  // Compare a band's history words of frames 0 to count - 1 with the case.
+  task automatic check_history(int c, int b, int count);
+    logic [15:0] value;
+    logic [8:0] expected;
+    bit ok;
+    int word;
+    int compared;
+    int wrong;
+    compared = 0;
+    wrong = 0;
+    if (count > orkney_pkg::HISTORY_SHARE) begin
+      count = orkney_pkg::HISTORY_SHARE;
+    end
+    for (int f = 0; f < count; f++) begin
+      for (int t = 0; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
+        word = (b * orkney_pkg::TRACKERS_PER_BAND + t) * orkney_pkg::HISTORY_SHARE + f;
+        expected = case_history[c * 1024 + word];
+        if (expected[8]) begin
+          fail($sformatf("case %s has no history word %0d", case_names[c], word));
+          return;
+        end
+        read_history(word, value, ok);
+        if (ok) begin
+          compared++;
+          if (value[7:0] !== expected[7:0]) begin
+            wrong++;
+            if (wrong <= 6) begin
+              fail($sformatf("%s history word %0d (tracker %0d, frame %0d) reads %02h, expected %02h", band_names[b],
+                             word, t, f, value[7:0], expected[7:0]));
+            end else begin
+              error_count++;
+            end
+          end
+        end
+      end
+    end
+    note($sformatf("%s history: %0d words of frames 0 to %0d read back, %0d differ from the case", band_names[b],
+                   compared, count - 1, wrong));
+    if (compared == 0) begin
+      fail($sformatf("%s history: no word read back", band_names[b]));
+    end
+  endtask
+
+  // Disable L1's notch for frame EDGE_FRAME alone by two CONTROL writes. The core reset release and the slot that
+  // takes frame 0 are chosen so that the configuration transfer carrying the first write reaches clk_core one or
+  // two cycles too late for the forward slot start of the frame before.
+  task automatic run_config_edge();
+    longint transfer_ps;
+    longint ring_edge_ps;
+    longint slot_end_ps;
+    longint offset_ps;
+    longint first_ring_edge;
+    longint target_edge;
+    longint slot_ps;
+    longint ready_ps [2];
+    int first_slot;
+    int tries;
+    bit found;
+    load_case(CASE_CONFIG_EDGE);
+    assert_resets_from_start();
+    stop_request[0] = 1'b0;
+    stop_request[1] = 1'b0;
+    stop_clock(0);
+    stop_clock(1);
+    delay_ps(300000);
+    rst_ring_n = 1'b1;
+
+    // Find a release and a first slot whose transfer grid meets the slot start of frame EDGE_FRAME - 1 as intended.
+    // Transfers start every six clk_ring cycles from the third rising edge after the release, and the forward slot
+    // start of frame f is the cycle that ends on the clk_core edge 4 + 512 (first_slot + f) after it.
+    tries = 0;
+    found = 1'b0;
+    do begin
+      @(negedge clk_core);
+      ring_edge_ps = ring_last_rise_ps + ring_period_ps * ((now_ps() - ring_last_rise_ps) / ring_period_ps + 3);
+      for (first_slot = 3; first_slot < 19 && !found; first_slot++) begin
+        slot_end_ps = now_ps() + core_period_ps / 2 + (3 + 512 * (first_slot + EDGE_FRAME - 1)) * core_period_ps;
+        offset_ps = (slot_end_ps - ring_edge_ps) % (6 * ring_period_ps);
+        found = offset_ps >= 2000 && offset_ps <= 2 * core_period_ps - 2000;
+      end
+      tries++;
+    end while (!found && tries < 16);
+    if (!found) begin
+      fail("config_edge: no release found that places a configuration transfer before the slot start");
+      return;
+    end
+    first_slot--;
+    transfer_ps = slot_end_ps - offset_ps;
+    first_ring_edge = ring_cycle + 3;
+    target_edge = first_ring_edge + 6 * ((transfer_ps - ring_edge_ps) / (6 * ring_period_ps));
+    rst_core_n = 1'b1;
+    core_reset_release_cycle = core_cycle;
+    x_checks = 1'b1;
+    note($sformatf("config_edge: frame 0 at forward slot %0d, transfer on clk_ring edge %0d, %.3f ns before the end of the slot start of frame %0d",
+                   first_slot, target_edge, real'(offset_ps) / 1000.0, EDGE_FRAME - 1));
+
+    // Start the bands so that each frame is ready half a period before its forward slot start.
+    slot_ps = now_ps() + core_period_ps / 2 + 3 * core_period_ps;
+    for (int b = 0; b < 2; b++) begin
+      ready_ps[b] = slot_ps + (first_slot * 512 + b * 256 - 256) * core_period_ps + core_period_ps / 3;
+      band_phase_ps[b] = ready_ps[b] % band_period_ps;
+      band_clock_run[b] = 1'b1;
+    end
+    fork
+      begin
+        delay_ps(ready_ps[0] - (SAMPLE_ZERO_EDGE + 127) * band_period_ps - band_period_ps / 2 - now_ps());
+        band_reset_n[0] = 1'b1;
+        begin_band(0, CASE_CONFIG_EDGE, 1'b0);
+      end
+      begin
+        delay_ps(ready_ps[1] - (SAMPLE_ZERO_EDGE + 127) * band_period_ps - band_period_ps / 2 - now_ps());
+        band_reset_n[1] = 1'b1;
+        begin_band(1, CASE_CONFIG_EDGE, 1'b0);
+      end
+      begin
+        wait_ring_cycles(4);
+        write_config(CASE_CONFIG_EDGE);
+      end
+    join
+    note("config_edge: bands released with each frame ready half a period before its forward slot start");
+
+    // Send the write that disables L1's notch, with its header byte sampled eight edges before the transfer.
+    while (ring_cycle < target_edge - 10) begin
+      @(posedge clk_ring);
+    end
+    if (ring_cycle != target_edge - 10) begin
+      fail($sformatf("config_edge: the ring is at edge %0d, past the edge %0d planned for the write", ring_cycle,
+                     target_edge - 10));
+    end
+    ring_write(REG_CONTROL, 16'h0002);
+    config_in_force[0] = 16'h0002;
+    note($sformatf("config_edge: L1 notch disabled by a write sent after clk_ring edge %0d", target_edge - 9));
+
+    // Enable it again in the middle of the next period, so that exactly frame EDGE_FRAME runs without it.
+    target_edge += 6 * 26;
+    while (ring_cycle < target_edge - 10) begin
+      @(posedge clk_ring);
+    end
+    ring_write(REG_CONTROL, 16'h0003);
+    config_in_force[0] = 16'h0003;
+    note("config_edge: L1 notch enabled again");
+    check_config("after the notch writes");
+    wait_case_outputs(CASE_CONFIG_EDGE);
+    check_delay(1'b0);
+  endtask
+
+  task automatic report_slot_edge();
+    int near;
+    int pairs;
+    if (!schedule_probe_present) begin
+      if (schedule_probe_wanted) begin
+        fail("+schedule_probe is given, but no scheduler probe is bound");
+      end else begin
+        note("slot edge: no scheduler probe is bound, so frames near a slot start are not counted");
+      end
+      return;
+    end
+    near = 0;
+    pairs = 0;
+    for (int b = 0; b < 2; b++) begin
+      note($sformatf("slot edge: %s frames ready one cycle before, at and one cycle after a forward slot start: %0d, %0d, %0d",
+                     band_names[b], slot_edge_ready[b][0], slot_edge_ready[b][1], slot_edge_ready[b][2]));
+      note($sformatf("slot edge: %s forward slot starts with two frames waiting: %0d", band_names[b], slot_edge_pairs[b]));
+      near += slot_edge_ready[b][0] + slot_edge_ready[b][1] + slot_edge_ready[b][2];
+      pairs += slot_edge_pairs[b];
+    end
+    note($sformatf("slot edge: %0d frames ready within one cycle of a forward slot start", near));
+    if (near == 0) begin
+      fail("no frame became ready within one cycle of a forward slot start");
+    end
+    if (pairs == 0) begin
+      fail("no forward slot start had two frames waiting");
+    end
   endtask
 
   task automatic run_ring();
@@ -1738,6 +1946,7 @@ module orkney_aj_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 12.218;
     end
+    schedule_probe_wanted = $test$plusargs("schedule_probe");
     if (!$value$plusargs("timeout_us=%d", timeout_us)) begin
       timeout_us = 1500;
     end
@@ -1758,6 +1967,9 @@ module orkney_aj_tb;
     end
     for (int i = 0; i < CASES * 8; i++) begin
       case_config[i] = 17'h1_0000;
+    end
+    for (int i = 0; i < CASES * 1024; i++) begin
+      case_history[i] = 9'h100;
     end
     for (int c = 0; c < CASES; c++) begin
       case_loaded[c] = 1'b0;
@@ -1832,6 +2044,7 @@ module orkney_aj_tb;
       ring_in_log[i] = 1'b0;
     end
     ring_reset_cycle = 0;
+    ring_last_rise_ps = 0;
     note($sformatf("test %s, seed %0d, clk_core %.3f ns, band clocks %.3f ns, clk_ring %.3f ns", test_name, seed,
                    real'(core_period_ps) / 1000.0, real'(band_period_ps) / 1000.0, real'(ring_period_ps) / 1000.0));
     setup_done = 1'b1;
@@ -1845,6 +2058,7 @@ module orkney_aj_tb;
       "restart": run_restart();
       "resets": run_resets();
       "slot_edge": run_slot_edge();
+      "config_edge": run_config_edge();
       "ring": run_ring();
       "overrun": run_overrun();
       "stop": run_stop();
