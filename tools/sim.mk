@@ -261,3 +261,55 @@ group-delay-demo: $(WORKLOAD_LOG)
 	done
 
 .DEFAULT_GOAL := $(checks_default_goal)
+# ------------------------------------------------------------------------------------------------
+# Slot-edge run with the scheduler probe, which counts the frames ready near a forward slot start.
+# The sign-off bench sees only the pins, so the probe is bound in here alone.
+
+SLOT_EDGE_DIR := $(CHECKS_DIR)/slot_edge
+SLOT_EDGE_BENCH ?= tb/orkney_aj_tb.sv tb/schedule_probe.sv
+SLOT_EDGE_ARGS := +test=slot_edge +seed=1 +period_ns=12.218 +schedule_probe
+
+# Judge a slot-edge log: $(call slot_edge_verdict,LOG,SIMULATOR). It passes on exit 0 with BENCH PASS
+# and no BENCH FAIL.
+define slot_edge_verdict
+grep -E 'slot edge:|history:|ERROR' $(1) | head -20; \
+if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(1) || grep -q 'BENCH FAIL' $(1); then \
+  echo "slot-edge: FAILED under $(2) (exit $$status), see $(1)"; exit 1; \
+fi; \
+echo "slot-edge: passed under $(2)"
+endef
+
+.PHONY: slot-edge slot-edge-verilator slot-edge-sim slot-edge-demo
+.NOTPARALLEL: slot-edge
+slot-edge: slot-edge-verilator slot-edge-sim
+
+slot-edge-verilator:
+	@mkdir -p $(SLOT_EDGE_DIR)
+	@echo "slot-edge: building the bench and the probe under Verilator"
+	@$(VERILATOR) $(VERILATOR_FLAGS) $(CELL_DEFINES) --top-module orkney_aj_tb -Mdir $(SLOT_EDGE_DIR)/obj \
+	  $(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(SLOT_EDGE_BENCH) > $(SLOT_EDGE_DIR)/build.log 2>&1 \
+	  || { echo "slot-edge: build FAILED, see $(SLOT_EDGE_DIR)/build.log"; exit 1; }
+	@echo "slot-edge: running $(SLOT_EDGE_ARGS)"
+	@status=0; $(SLOT_EDGE_DIR)/obj/Vorkney_aj_tb $(SLOT_EDGE_ARGS) > $(SLOT_EDGE_DIR)/verilator.log 2>&1 || status=$$?; \
+	$(call slot_edge_verdict,$(SLOT_EDGE_DIR)/verilator.log,Verilator)
+
+slot-edge-sim:
+	@mkdir -p $(SLOT_EDGE_DIR)
+	@echo "slot-edge: running $(SLOT_EDGE_ARGS) under Poppy"
+	@status=0; $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 \
+	  $(CELL_DEFINES) --top orkney_aj_tb $(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(SLOT_EDGE_BENCH) \
+	  $(SLOT_EDGE_ARGS) > $(SLOT_EDGE_DIR)/sim.log 2>&1 || status=$$?; \
+	$(call slot_edge_verdict,$(SLOT_EDGE_DIR)/sim.log,Poppy)
+
+# Demonstration: a copy of the bench whose frames are ready in the middle of the period and never drift.
+# The count must fail.
+SLOT_EDGE_DEMO_DIR := $(CHECKS_DIR)/slot_edge_demo
+slot-edge-demo:
+	@rm -rf $(SLOT_EDGE_DEMO_DIR) && mkdir -p $(SLOT_EDGE_DEMO_DIR)
+	@sed -e 's/(3 \* 512 + b \* 256 - 4) \* core_period_ps/(3 * 512 + b * 256 - 256) * core_period_ps/' \
+	  -e 's/step_ps = 170;/step_ps = 0;/' tb/orkney_aj_tb.sv > $(SLOT_EDGE_DEMO_DIR)/orkney_aj_tb.sv
+	@if [ $$(diff tb/orkney_aj_tb.sv $(SLOT_EDGE_DEMO_DIR)/orkney_aj_tb.sv | grep -c '^>') -ne 2 ]; then \
+	  echo "slot-edge-demo: the two lines to change were not found"; exit 1; \
+	fi
+	$(call expect_failure,slot-edge-sim SLOT_EDGE_DIR=$(SLOT_EDGE_DEMO_DIR) \
+	  SLOT_EDGE_BENCH="$(SLOT_EDGE_DEMO_DIR)/orkney_aj_tb.sv tb/schedule_probe.sv",slot-edge-demo)
