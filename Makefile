@@ -82,6 +82,7 @@ check-floorplan: $(FLOW_BUILD)/place.def
 test: tools-check
 	python3 model/test_model.py
 	$(MAKE) unit
+	$(MAKE) slot-edge
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) equivalence-place
@@ -222,7 +223,7 @@ signoff:
 	$(MAKE) eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
-	$(MAKE) -k layout-checks || status=1; \
+	$(MAKE) -k layout-checks slot-edge mutant-proofs || status=1; \
 	exit $$status
 
 clean-flow:
