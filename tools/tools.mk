@@ -89,6 +89,8 @@ SIM_FLAGS ?= --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --timesca
 SIM_SEED ?= 1
 
 sim: $(RTL_FILES) $(BENCH_FILES)
-	$(POPPY) sim $(SIM_FLAGS) --seed $(SIM_SEED) --top $(BENCH_TOP) $(RTL_FILES) tb/models/*.v $(BENCH_FILES) $(SIM_PLUSARGS)
+	$(POPPY) sim $(SIM_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= --seed $(SIM_SEED) --top $(BENCH_TOP) $(RTL_FILES) tb/models/*.v \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	  $(BENCH_FILES) $(SIM_PLUSARGS)
 
 .DEFAULT_GOAL := $(tools_default_goal)
