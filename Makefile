@@ -204,6 +204,24 @@ risk-paths:
 	python3 scripts/risk_paths.py --signoff build/signoff/orkney_aj --run $(RISK_RUN) --commit $(RISK_COMMIT) \
 	  --work build/risk_paths --out runs/risk_paths.rst
 
+# Pin table of the routed layout, for the integration notes
+PIN_DEF ?= $(ECO_DEF)
+PIN_DIR ?= build/pins
+
+.PHONY: pin-table pin-table-demo
+pin-table:
+	python3 scripts/pin_table.py --def $(PIN_DEF) --out $(PIN_DIR)/pin_table.rst --bits $(PIN_DIR)/pins.csv
+
+# Demonstration: a copy of the pins with clk_l1 moved 5 um inside the west edge, which the table must refuse
+pin-table-demo:
+	@mkdir -p $(PIN_DIR)/demo
+	sed -n '1,/^END PINS/p' $(PIN_DEF) | sed '/- clk_l1 /,/PLACED/s/PLACED ( [0-9-]* /PLACED ( 5400 /' > $(PIN_DIR)/demo/moved.def
+	@if python3 scripts/pin_table.py --def $(PIN_DIR)/demo/moved.def --out $(PIN_DIR)/demo/moved.rst; then \
+	  echo "pin-table-demo: the table passed a pin off the edge"; exit 1; \
+	else \
+	  echo "pin-table-demo: the table refused the moved pin, as it must"; \
+	fi
+
 # The project's own checks of the routed design
 layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks
 
