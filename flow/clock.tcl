@@ -164,6 +164,10 @@ if {$::env(CLOCK_TRUNK)} {
   set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 }
 
+# Aim the leaves at 0.3 ns of slew at ss. With clusters of 64 sinks and no aim, a dozen register
+# clock pins came to 156 ps at tt, over sign-off's 150 ps.
+set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
+
 # Let the tree builder start from each clock's port. It keeps the trunk, whose cells and nets are
 # held, builds below the tap, and balances the trees behind the clock gates against the rest.
 set ::env(CTS_ARGS) [list -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \

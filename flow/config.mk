@@ -98,6 +98,7 @@ export CLOCK_GATE_PATTERN = sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_MAX_SKEW = 0.3
 export CTS_CLUSTER_SIZE = 64
 export CTS_CLUSTER_DIAMETER = 120
+export CLOCK_SLEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(FLOW_DIR)/layout.sdc
 export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
