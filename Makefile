@@ -128,6 +128,7 @@ ECO_RESULTS = $(CURDIR)/$(ECO_HOME)/results/sky130hd/orkney_aj/base
 ECO_EXTRACTION = $(ECO_HOME)/extraction
 ECO_SPEF = $(ECO_EXTRACTION)/parasitics/ff_n40C_1v95.spef
 ECO_HOLD_MARGIN ?= 0.03
+ECO_CLOCK_SLEW ?= 0.20
 ECO_DEF = $(ECO_HOME)/final.def
 ECO_GDS = $(ECO_HOME)/final.gds
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -144,7 +145,7 @@ $(ECO_SPEF): $(FINAL_DEF)
 $(ECO_DEF) $(ECO_GDS) &: $(FINAL_DEF) $(ECO_SPEF) flow/eco.tcl $(LAYER_MAP) flow/gds.py
 	rm -rf $(ECO_HOME)/results $(ECO_HOME)/logs $(ECO_HOME)/reports $(ECO_HOME)/objects
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(CURDIR)/$(ECO_EXTRACTION)/parasitics \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
 	@test -f $(ECO_RESULTS)/6_final.def || { echo "FAIL: the ECO wrote no database, see $(ECO_HOME)/logs" >&2; exit 1; }
 	$(ECO_FLOW) KLAYOUT_TECH_FILE=$(CURDIR)/$(LAYER_MAP) do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DEF)

@@ -65,6 +65,40 @@ puts "Metal fill shapes removed: $metal_fill"
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# Upsize each clock leaf driver whose register clock pins are over the slew aim at ss. The tree builder
+# sizes the leaves on placement estimates, and once routed a dozen leaves came to 163 ps at tt,
+# over sign-off's 150 ps. At ss the same pins read 0.27 ns, and an aim of 0.22 ns left 141 ps at tt.
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict set leaves [get_full_name [get_property $driver instance]] $slew
+  }
+}
+foreach name [dict keys $leaves] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    error "clock leaf $name has an unsized master $master"
+  }
+
+  # Take the smallest cell of the same family with at least twice the drive
+  set stronger ""
+  foreach size {2 3 4 6 8 12 16} {
+    if {$size >= 2 * $drive && [[ord::get_db] findMaster $family$size] ne "NULL"} {
+      set stronger $family$size
+      break
+    }
+  }
+  if {$stronger eq ""} {
+    error "no stronger cell than $master for clock leaf $name"
+  }
+  replace_cell $name $stronger
+  puts [format "Clock leaf %s: %s to %s, %.3f ns at ss" $name $master $stronger [dict get $leaves $name]]
+}
+puts "Clock leaves upsized: [dict size $leaves]"
+
 # Repair hold in both modes with a margin, keeping every setup check
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_modes repaired
