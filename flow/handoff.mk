@@ -1,42 +1,54 @@
 # Hand-off views
 
+include tools/handoff.mk
+
 HANDOFF_DIR ?= build/handoff
 HANDOFF_DEF ?= build/flow/eco/final.def
 HANDOFF_GDS ?= build/flow/eco/final.gds
 HANDOFF_VIEWS ?= build/flow/views
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES ?= func shift
+HANDOFF_MODELS ?= func_ss_100C_1v60 func_tt_025C_1v80 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
 HANDOFF_THREADS ?= $(or $(THREADS),4)
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orkney_aj_$(corner).lib)
+# Ports that enter or leave through synchronizers, which the timing models leave out
+HANDOFF_ASYNC_INPUTS ?= rst_core_n rst_l1_n rst_l5_n rst_ring_n l1_stop_req l5_stop_req scan_mode
+HANDOFF_ASYNC_OUTPUTS ?= l1_stop_ack l5_stop_ack
+
+HANDOFF_BLOCK = $(addprefix $(HANDOFF_DIR)/,orkney_aj.lef orkney_aj.v orkney_aj.pg.v)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orkney_aj_$(corner).spef)
-HANDOFF_BLOCK = $(addprefix $(HANDOFF_DIR)/,orkney_aj.lef orkney_aj.v orkney_aj.pg.v \
-  constraints/func.sdc constraints/shift.sdc constraints/environment.sdc constraints/crossings.sdc)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/orkney_aj_$(mode).sdc)
+HANDOFF_LIBS = $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/orkney_aj_$(model).lib)
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_VIEWS=$(HANDOFF_VIEWS) \
   FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check handoff-sdc-check handoff-model-check
 
-# Route and repair the block first, then write its views from the repaired DEF
+# Route and repair the block first, then write its views from the repaired DEF and check them. The
+# constraints are compared with the sign-off run of the same layout, which make signoff leaves.
 handoff:
 	$(MAKE) layout
 	$(MAKE) eco
 	$(MAKE) handoff-views
+	$(MAKE) handoff-sdc-check
+	$(MAKE) handoff-model-check
 
-HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --rtl rtl/orkney_aj.sv --corners $(HANDOFF_CORNERS)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --rtl rtl/orkney_aj.sv \
+  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --models $(HANDOFF_MODELS)
 
-handoff-views: $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+handoff-views: $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 	$(HANDOFF_CHECK)
 
 handoff-check:
 	$(HANDOFF_CHECK)
 
-# Views are written again only when the content of the layout, the memories' views, the script or the
+# Views are written again only when the content of the layout, the memories' views, the scripts or the
 # constraints changes. The stamp hashes the whole routed DEF, so it is taken only for these goals.
 ifneq ($(filter handoff-views $(HANDOFF_DIR)/%,$(MAKECMDGOALS)),)
 HANDOFF_DEPS := $(shell python3 scripts/stamp.py $(HANDOFF_DIR)/stamps/views.stamp $(HANDOFF_DEF) \
-  $(HANDOFF_VIEWS)/*.lef $(HANDOFF_VIEWS)/*.lib flow/handoff.tcl constraints/*.sdc)
+  $(HANDOFF_VIEWS)/*.lef $(HANDOFF_VIEWS)/*.lib flow/handoff.tcl scripts/handoff_sdc.* constraints/*.sdc)
 endif
 
 $(HANDOFF_DIR)/orkney_aj.gds: $(HANDOFF_GDS)
@@ -45,13 +57,58 @@ $(HANDOFF_DIR)/orkney_aj.gds: $(HANDOFF_GDS)
 
 $(HANDOFF_BLOCK) &: $(HANDOFF_DEPS)
 	@mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_RUN) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
+	$(HANDOFF_RUN) HANDOFF_STEP=block $(HANDOFF_VIEW_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/logs/block.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/block.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_DIR)/logs/block.log
 
-# One session a corner, each with only that corner's cells loaded
-$(HANDOFF_DIR)/orkney_aj_%.lib $(HANDOFF_DIR)/orkney_aj_%.spef: $(HANDOFF_DEPS)
+# Extract each corner in a session of its own
+$(HANDOFF_DIR)/orkney_aj_%.spef: $(HANDOFF_DEPS)
 	@mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_RUN) HANDOFF_CORNER=$* openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
-	  > $(HANDOFF_DIR)/logs/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
-	grep '^handoff:' $(HANDOFF_DIR)/logs/$*.log
+	$(HANDOFF_RUN) HANDOFF_STEP=parasitics HANDOFF_CORNER=$* $(HANDOFF_EXTRACT_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) \
+	  -exit flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*.spef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*.spef.log; exit 1; }
+	grep '^handoff:' $(HANDOFF_DIR)/logs/$*.spef.log
+
+# Read each mode on every corner at once, then write its calls out as plain constraints
+$(HANDOFF_DIR)/orkney_aj_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF_DEPS)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_RUN) HANDOFF_SDC_RECORD=$(HANDOFF_DIR)/logs/$*.calls HANDOFF_SDC_SOURCES=constraints/$*.sdc \
+	  HANDOFF_SDC_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/orkney_aj_$(corner).spef)" \
+	  $(HANDOFF_SDC_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/logs/$*.sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*.sdc.log; exit 1; }
+	grep '^handoff_sdc:' $(HANDOFF_DIR)/logs/$*.sdc.log
+	python3 scripts/handoff_sdc.py --record $(HANDOFF_DIR)/logs/$*.calls --sdc constraints/$*.sdc \
+	  --corners $(HANDOFF_CORNERS) --out $@
+
+# One session for each mode and corner, each with only that corner's cells loaded
+$(HANDOFF_DIR)/orkney_aj_%.lib: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_RUN) HANDOFF_STEP=model HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
+	  HANDOFF_ASYNC_INPUTS="$(HANDOFF_ASYNC_INPUTS)" HANDOFF_ASYNC_OUTPUTS="$(HANDOFF_ASYNC_OUTPUTS)" \
+	  $(HANDOFF_VIEW_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/logs/$*.lib.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*.lib.log; exit 1; }
+	grep '^handoff:' $(HANDOFF_DIR)/logs/$*.lib.log
+
+# Stand-alone constraints against the sign-off timing of the same layout. HANDOFF_SDC_DROP=func:40
+# leaves line 40 out of a copy of the functional file, to see the check fail.
+HANDOFF_SIGNOFF ?= build/signoff/orkney_aj
+HANDOFF_CHECK_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/%.spef
+HANDOFF_SDC_RUNS ?= func:ss_100C_1v60 func:tt_025C_1v80 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95
+HANDOFF_SDC_DROP ?=
+HANDOFF_KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%.lib \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+
+handoff-sdc-check:
+	python3 scripts/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --netlist $(HANDOFF_DIR)/orkney_aj.v --def $(HANDOFF_DEF) \
+	  --spef '$(HANDOFF_CHECK_SPEF)' --signoff $(HANDOFF_SIGNOFF) --config $(SIGNOFF_CONFIG) \
+	  --libs $(HANDOFF_KIT_LIBS) --runs $(HANDOFF_SDC_RUNS) --timer $(HANDOFF_TIMER_EXE) --jobs 2 \
+	  $(if $(HANDOFF_SDC_DROP),--drop-line $(HANDOFF_SDC_DROP)) --out $(HANDOFF_DIR)/checks/sdc
+
+# Each timing model in a small top against the flat block, port by port
+HANDOFF_MODEL_SPEF ?= $(HANDOFF_DIR)/orkney_aj_%.spef
+HANDOFF_MODEL_TOLERANCE ?= 0.030
+
+handoff-model-check:
+	python3 scripts/check_models.py --dir $(HANDOFF_DIR) --models $(HANDOFF_MODELS) \
+	  --spef '$(HANDOFF_MODEL_SPEF)' --config $(SIGNOFF_CONFIG) --libs $(HANDOFF_KIT_LIBS) \
+	  --async $(HANDOFF_ASYNC_INPUTS) $(HANDOFF_ASYNC_OUTPUTS) --timer $(HANDOFF_TIMER_EXE) --jobs 2 \
+	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --out $(HANDOFF_DIR)/checks/models

@@ -139,6 +139,9 @@ def groups(text, kind):
 def check_liberty(path, ports):
     text = open(path).read()
     label = os.path.basename(path)
+    library = re.search(r'\blibrary\s*\(\s*"?([^")\s]+)"?\s*\)', text)
+    if not library or library.group(1) != label[:-len(".lib")]:
+        fail(f"{label} names its library {library.group(1) if library else 'nothing'}, not after the file")
     cell = re.search(rf'\bcell\s*\(\s*"?{TOP}"?\s*\)', text)
     if not cell:
         fail(f"{label} has no cell {TOP}")
@@ -178,6 +181,33 @@ def check_netlist(path, ports, supplies):
     compare(f"{label} ports", found, expected)
 
 
+SDC_COMMANDS = {"create_clock", "set_propagated_clock", "set_clock_uncertainty", "set_case_analysis",
+                "set_max_transition", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay",
+                "set_false_path", "set_multicycle_path", "set_clock_groups", "set_disable_timing"}
+
+
+def check_sdc(path):
+    """Fail on Tcl that a plain SDC reader would not take"""
+    label = os.path.basename(path)
+    found = []
+    commands = 0
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        commands += 1
+        if line.split()[0] not in SDC_COMMANDS:
+            found.append(f"line {number} runs {line.split()[0]}")
+        elif "$" in re.sub(r"\{[^{}]*\}", "", line):
+            found.append(f"line {number} reads a variable")
+    if found:
+        fail(f"{label} is not plain SDC: {', '.join(found[:3])}")
+    elif not any(line.startswith("create_clock") for line in open(path)):
+        fail(f"{label} creates no clock")
+    else:
+        passed(f"{label}: {commands} plain commands")
+
+
 def check_spef(path):
     label = os.path.basename(path)
     nets = 0
@@ -201,6 +231,8 @@ def main():
     parser.add_argument("--dir", default="build/handoff", help="hand-off folder")
     parser.add_argument("--rtl", default="rtl/orkney_aj.sv", help="top module's source")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--models", nargs="+", required=True, help="MODE_CORNER of each timing model")
     args = parser.parse_args()
 
     # Read the ports that every view must show
@@ -214,10 +246,10 @@ def main():
 
     # Find every view and reject empty ones
     print("views")
-    names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.pg.v",
-             "constraints/func.sdc", "constraints/shift.sdc", "constraints/environment.sdc", "constraints/crossings.sdc"]
-    for corner in args.corners:
-        names += [f"{TOP}_{corner}.lib", f"{TOP}_{corner}.spef"]
+    names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.pg.v"]
+    names += [f"{TOP}_{mode}.sdc" for mode in args.modes]
+    names += [f"{TOP}_{corner}.spef" for corner in args.corners]
+    names += [f"{TOP}_{model}.lib" for model in args.models]
     present = set(check_present(args.dir, names))
     path = lambda name: os.path.join(args.dir, name)
 
@@ -231,11 +263,15 @@ def main():
         check_netlist(path(f"{TOP}.v"), ports, [])
     if f"{TOP}.pg.v" in present:
         check_netlist(path(f"{TOP}.pg.v"), ports, sorted(SUPPLY_PINS))
+    for mode in args.modes:
+        if f"{TOP}_{mode}.sdc" in present:
+            check_sdc(path(f"{TOP}_{mode}.sdc"))
     for corner in args.corners:
-        if f"{TOP}_{corner}.lib" in present:
-            check_liberty(path(f"{TOP}_{corner}.lib"), ports)
         if f"{TOP}_{corner}.spef" in present:
             check_spef(path(f"{TOP}_{corner}.spef"))
+    for model in args.models:
+        if f"{TOP}_{model}.lib" in present:
+            check_liberty(path(f"{TOP}_{model}.lib"), ports)
 
     if failures:
         print(f"check_handoff: FAIL, {len(failures)} finding(s)")

@@ -1,0 +1,57 @@
+# Port slack of the flat block or of its timing model
+
+set out [file normalize $::env(CHECK_OUT)]
+set stage $::env(CHECK_STAGE)
+file mkdir $out
+
+# cells of one corner, then the memories or the block's model
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(CHECK_TOP)
+
+# Drive and load the ports alike in both stages, and derate neither, since the model holds no derate
+puts "check_models: $stage, drivers $::env(CHECK_DRIVER), loads $::env(CHECK_LOAD_FF) fF"
+set_driving_cell -lib_cell $::env(CHECK_DRIVER) -pin X [all_inputs]
+set_load [expr {$::env(CHECK_LOAD_FF) / 1000.0}] [all_outputs]
+read_sdc $::env(CHECK_SDC)
+set_operating_conditions -analysis_type on_chip_variation
+if {$stage eq "flat"} {
+  read_spef $::env(CHECK_SPEF)
+}
+
+# Write the worst slack of the paths from each input and to each output
+set slacks [open $out/$stage.tsv w]
+foreach port $::env(CHECK_PORTS) {
+  set object [get_ports $port]
+  set direction [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
+  foreach side {max min} {
+    set ends [find_timing_paths $direction $object -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set worst ""
+    foreach end $ends {
+      set slack [expr {[$end slack] * 1e9}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && abs($worst) < 1e6} {
+      puts $slacks [join [list slack $port $side [format %.6f $worst]] \t]
+    }
+  }
+}
+
+# Write the clock arrival at each reference register, early and late
+if {$stage eq "flat"} {
+  foreach {clock pin} $::env(CHECK_REFERENCES) {
+    sta::redirect_string_begin
+    report_arrival -digits 6 [get_pins $pin]
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "check_models: no rising arrival of $clock at $pin in '$text'"
+    }
+    puts $slacks [join [list reference $clock $early $late] \t]
+  }
+}
+close $slacks
+puts "check_models: $stage done"
