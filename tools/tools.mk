@@ -81,7 +81,7 @@ equivalence: $(SYNTH_NETLIST) $(SRAM_VIEW_LIBS)
 equivalence-place: $(PLACE_DEF) $(SYNTH_NETLIST) $(SRAM_VIEW_LIBS)
 	mkdir -p $(PLACE_EQ_DIR)
 	PLACE_DEF=$(PLACE_DEF) PLACE_NETLIST=$(PLACE_EQ_DIR)/place.v SRAM_VIEWS=$(SYNTH_VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit tools/def_netlist.tcl
+	  $(OPENROAD_EXE) -no_init -exit tools/def_netlist.tcl
 	$(call prove,$(PLACE_EQ_DIR)/place.v,$(PLACE_EQ_DIR)/proof,scan_out)
 
 # Run each plusargs entry of the bench on the RTL.
