@@ -59,6 +59,7 @@ export CLOCK_LATENCY_LIMIT = 3.5
 # hooks
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

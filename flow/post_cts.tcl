@@ -25,6 +25,9 @@ foreach term [[ord::get_db_block] getBTerms] {
   puts "Buffered port [$term getName]"
 }
 
+# Put the new port buffers beside their pins as well
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Buffer the scan enable and repair the other slews
 repair_design
 
