@@ -22,47 +22,43 @@ in the east. The north-east corner is left empty for the core PLL.
 Outline
 -------
 
-The core is 2,210 by 1,380 um (1.60 to 1), with a 10 um margin to the die
-edge for the pins and the grid's feed points, so the die is 2,230 by
-1,400 um. The numbers come from the macro rows and the keep-out:
+The core is 2,130 by 1,290 um, with a 30 um margin to the die edge for the
+pins, the wires to the west pins of the memories and the grid's feed
+points, so the die is 2,190 by 1,350 um (2,956,500 um\ :sup:`2`, under the
+goal of 2,990,000 um\ :sup:`2`). After snapping to rows and sites the core
+is 2,129.34 by 1,286.56 um. The numbers come from the macro rows and the
+keep-out:
 
 - The north row holds ``u_fb_l1`` (479.78 um wide), ``u_noise`` (479.78 um)
-  and ``u_history`` (455.30 um), 1,414.86 um in all. With two gaps and the
-  strip beside the keep-out it needs at least 1,594.9 um, and 1,634.9 um
-  with the 80 um gaps of the layout. The keep-out takes the east quarter of
-  the width, so the core must be at least 2,180 um wide. At 2,210 um,
-  1,657.5 um lie west of the keep-out and the strip is 82.6 um.
+  and ``u_history`` (455.30 um), 1,414.86 um in all. The keep-out takes the
+  east quarter of the core's width, so 1,597.02 um lie west of it. The
+  spare width is shared between the two gaps and the strip before the
+  keep-out, which gives gaps of 60.26 um and a strip of 61.28 um, each over
+  its 60 um minimum. This row sets the core's width.
 - The south row holds ``u_fb_l5`` (479.78 um), ``u_spectrum`` (683.10 um)
-  and ``u_synthesis`` (683.10 um), 2,006 um with its gaps. This leaves
-  204 um at the east end for the overlap-add, the ring node and the
-  correlator pins.
-- 2,210 um at 1.6 to 1 gives a height of 1,380 um. The two 60 um write
-  channels, the north row (446.46 um, set by ``u_history``) and the south
-  row (416.54 um) leave a central band of 397 um.
-- The keep-out is 552.5 by 460 um. Its lower edge is 920 um above the core's
-  south edge, clear of the north row, whose lower edge is near 873.5 um.
+  and ``u_synthesis`` (683.10 um), 1,845.98 um in all. Its gaps are
+  94.30 um, and a strip of 94.40 um stays free at the east end.
+- Between the rows the central band is 299 um high at its narrowest, from
+  the top of ``u_synthesis`` at 511.40 um to the foot of ``u_history`` at
+  810.14 um. The two write channels are about 60 um each.
+- The keep-out runs from (1,627.02, 889.44) um to the die's north-east
+  corner, a quarter of the core's width and a third of its height, rounded
+  outward to whole sites and rows. It lies above the north row's lower edge,
+  at 859.10 um for the two frame-buffer macros and 810.14 um for
+  ``u_history``, which keeps its west strip clear.
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization counts every standard cell but fill and decap (taps, clock and
 repair buffers included), over the core less the macros with their 10 um
-halos and the keep-out:
-
-==========================================  ===============
-Area                                        um\ :sup:`2`
-==========================================  ===============
-core                                        3,049,800
-keep-out                                    254,150
-macros with halos (macros alone 1,344,488)  1,461,545
-left for standard cells                     1,334,105
-standard cells at 45%                       about 600,000
-==========================================  ===============
-
-About 36,000 cells fit this at an average of 16.7 um\ :sup:`2`. Sign-off's
+halos and the keep-out. The figures of the release layout are in the
+README. About 36,000 cells were expected at 45%. Synthesis gave 30,208,
+which the routed layout holds at about 43% of the free core. Sign-off's
 ``utilisation_pct`` counts the macros and the cells over the whole core, so
-the same layout reads about 64% there. The project's floorplan check
-measures the first figure and reports the second beside it.
+the same layout reads about 66% there. The project's floorplan check
+(``scripts/check_floorplan.py``) measures the first figure and reports the
+second beside it.
 
 Macros
 ------
@@ -94,14 +90,19 @@ Channels and keep-out
 Space                           Width                   Carries
 ==============================  ======================  ================================================
 north and south write channels  at least 60 um          write ports of each row
-gaps between macros             at least 60 um (80 um)  write addresses, and read addresses to each
-                                                        macro's east edge
+gaps between macros             at least 60 um          write addresses, and read addresses to each
+                                (60.26 and 94.30 um)    macro's east edge
 strip west of the keep-out      at least 60 um          ``u_history`` read pins and the ``clk_core``
-                                                        trunk
+                                (61.28 um)              tree's first levels
+strip east of the south row     94.40 um                ``u_synthesis`` read pins
 macro halo                      10 um                   no cells
 ==============================  ======================  ================================================
 
-Global placement keeps logic out of the gaps with soft blockages. The
+Global placement keeps logic out of the gaps, the strip east of the south
+row and the pocket between ``u_history`` and the keep-out with soft
+blockages. The strip east of the south row was filled with logic before it
+had one, and global routing then overflowed at its mouth
+(``runs/routing.rst``). The
 keep-out covers the north-east quarter of the width and third of the height,
 rounded outward to whole sites and rows. It holds no cells, no signal
 routing and no power straps, which a placement blockage and obstructions on
@@ -116,7 +117,7 @@ Ports                                          Edge   Place
 ``clk_l1``, ``l1_*``                           west   level with the central band, upper half
 ``clk_l5``, ``l5_*``                           west   level with the central band, lower half
 ``cor_*``                                      east   level with the central band, below the keep-out
-``clk_core``                                   north  20 um west of the keep-out, on met2
+``clk_core``                                   north  20 um west of the keep-out, on met2, at x = 1,607.37 um
 ``rst_*``, ``scan_*``                          south  western half
 ``clk_ring``, ``ring_*``                       south  eastern part, near the ring node
 =============================================  =====  =================================================
@@ -130,18 +131,23 @@ macro's met4 ring. The met5 straps run to the west and east edges, where the
 grid is fed. The static IR drop is held to 3% per rail with each SRAM counted
 at 6 mW. The strap widths and pitches are in ``flow/pdn.tcl``.
 
-Clock trunk
------------
+Clock tree
+----------
 
-The ``clk_core`` pin sits on the north edge near (1,647, 1,400) um. The
-farthest sink is the clock pin of ``u_fb_l5`` in the south-west corner,
-about 2.9 mm away along the routing around the macros. At ss a
-``clkbuf_16`` stage every 900 um or so of met3 costs about 0.82 ns per mm,
-so the trunk takes up to 2.4 ns and an ideal tree with its cluster levels
-and a clock gate reaches 2.6 to 3.4 ns, against the 3.5 ns limit. The trunk
-therefore runs from the pin down the strip beside the keep-out to the sink
-centroid in the central band, with a buffer about every 900 um, and the
-cluster trees and clock gates hang from it. The floorplan script estimates
-the latency to the farthest sink (0.82 ns per mm plus 1.0 ns for the leaf
-levels) and stops when it is over 3.5 ns. The band clocks and ``clk_ring``
-have small trees near their pins.
+The ``clk_core`` pin sits on the north edge at (1,607.37, 1,350) um, where
+the PLL feeds it. The farthest sink is the clock pin of ``u_fb_l5`` in the
+south-west corner, about 2.9 mm away along the routing around the macros.
+The floorplan script estimates the latency to it (0.82 ns per mm for
+``clkbuf_16`` stages about every 900 um of met3, plus 1.0 ns for the leaf
+levels) and stops when the estimate is over 3.5 ns. It gives 3.37 ns.
+
+The plan laid a trunk of ``clkbuf_16`` stages from the pin to the sink
+centroid, with the tree hung from its end. On the routed layout of run E1
+that trunk took 1.04 ns for 1,276 um, and the tree below it eight more
+levels, for 3.44 ns at ss (3.61 ns with the 5% derate). The tree builder
+now starts from the pin itself with leaf clusters of up to 64 sinks within
+120 um and a slew aim of 0.3 ns. Each clock gate stands at the centroid of
+its registers, and each memory's read capture registers stand on the row
+beside its ``dout1`` pins. The routed figures are in
+``runs/clock_tree.rst``. The band clocks and ``clk_ring`` have small trees
+near their pins.

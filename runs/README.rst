@@ -24,6 +24,12 @@ S1    R3 with 0.05 on met3, met4  sign-off     +0.832    0         +0.001   1 on
 S2    port buffers, free scan_en  sign-off     +1.520    0         +0.001   2 on 2 edges     0      455,065
 S3    S2, register names fixed    signed off   +1.520    0         +0.001   2 on 2 edges     0      455,065
 E1    S3 with the hold ECO        signed off   +1.520    0         +0.056   2 on 2 edges     0      455,185
+F1    tree from the pin, east     signed off   +0.768    0         +0.059   0                0      444,584
+      strip blocked
+F2    F1, read capture held,      sign-off     +1.274    0         +0.056   0                0      441,299
+      clusters of 64
+F3    F2, leaf slew aim 0.3 ns,   sign-off     +1.747    0         +0.044   0                0      451,828
+      leaf upsizing in the ECO
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
 S1 is the first whole sign-off run (``runs/signoff_first.rst``). Its hold
@@ -40,3 +46,16 @@ netlist unchanged. Its whole sign-off run passed every check
 E1 is S3 after the hold ECO on the routed database (``runs/eco.rst``), which
 added 31 buffers; its whole sign-off run passed every check, and it is the
 layout that ``make signoff`` builds now.
+
+F1 to F3 close the margins of E1 (``runs/clock_tree.rst``,
+``runs/routing.rst``, ``runs/sram_read.rst``). F1's whole sign-off run
+passed, with ``clk_core`` at 2.772 ns of insertion at ss by sign-off's
+reading. Its worst path was the release of the synchronized core reset into
+``u_ola_l5`` at +0.768 ns. F2 held the read capture registers beside their
+memories and let the tree builder fill larger leaf clusters. Its sign-off
+run of the layout groups failed only the clock slew at tt (156 ps on 12
+register clock pins, limit 150 ps). F3 aimed the leaves at 0.3 ns of slew,
+which alone left 163 ps on 30 pins. The ECO then upsized the 13 leaf
+drivers over 0.22 ns at ss, and the clock, slack, electrical and routing
+groups passed with 141 ps. Its hold figure is the shift mode's at ff; the
+functional mode had +0.123 ns.

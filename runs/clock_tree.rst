@@ -1,51 +1,102 @@
-Clock trees with the planned trunk
-==================================
+Clock trees
+===========
 
-The ``clk_core`` trunk is placed by ``flow/clock.tcl`` before the tree step.
-It runs from the pin on the north edge south to the height of the sink
-centroid and then west to it, with a ``clkbuf_16`` at each end. The
-centroid of the 6,948 sinks lies at (965, 681) um, 1,276 um of trunk from
-the pin. Below the trunk's end the tree builder builds the tree, and the
-clock gates stand at the centroids of their registers.
+The ``clk_core`` pin stays on the north edge, just west of the PLL keep-out.
+The tree builder starts from that pin. ``flow/clock.tcl`` first moves each
+clock gate to the centroid of its registers, aims the tree at 0.3 ns of
+slew on the register clock pins at ss, and lets the tree builder fill leaf
+clusters of up to 64 sinks within 120 um. The planned trunk from the pin to
+the sink centroid is still in the script (``CLOCK_TRUNK = 1``), but the
+flow no longer lays it, because the tree builder crosses the same distance
+in less time.
 
-The figures below come from ``scripts/clock_report.py`` on the database of
-the tree step, with placement estimates, at ss and ff in both modes. The
-arrivals are late arrivals with the 5% derate, so the insertion is slightly
-pessimistic. Skew is the spread of arrivals over every register and memory
-clock pin of a clock.
+The figures come from ``scripts/clock_report.py`` (``make clock-report``).
+Insertion is the latest rising arrival at a register or memory clock pin,
+read once with the corner's delays and once with the 5% late derate that
+every other path carries. Skew is the spread of the arrivals at those pins.
+
+Where the trunk's delay went
+----------------------------
+
+On the routed layout of run E1, extracted, at ss and without the derate,
+the latest ``clk_core`` sink (``u_fft.u_m3.operand_difference[9]``) reached
+3.438 ns like this:
+
+==========================================  ========  ===========
+Stage                                       Delay,    Arrival, ns
+                                            ns
+==========================================  ========  ===========
+Pin to the first trunk buffer               0.050     0.050
+``clock_trunk_0``, driving the 1,276 um      0.442     0.492
+wire (0.235 pF, 0.369 ns slew at its end)
+Wire to ``clock_trunk_1``                   0.041     0.534
+``clock_trunk_1``, slow input slew,         0.507     1.040
+0.161 pF
+Eight tree levels below the tap             2.398     3.438
+==========================================  ========  ===========
+
+The wire itself costs little. The two ``clkbuf_16`` stages cost 1.04 ns,
+mostly because the first drives the whole wire and hands a slow edge to the
+second. Below the tap the tree builder then spent eight more levels, one of
+them a ``buf_1`` that it had put in to balance the branches. The tree built
+from the pin at the same placement reached its first five levels in about
+1.55 ns and covered the same distance with them.
 
 Trials
 ------
 
-The stock tree, started at the pin, reached 2.68 to 2.83 ns at ss. With the
-trunk in place, the tree builder was first given the tap net and the five
-gated nets together (``clock_tree_synthesis -clk_nets``). It balanced each
-net on its own, so the registers behind the tracker gates arrived 2.3 ns
-after the rest. Building the gated trees first let the tree builder count
-their delay, but it then reached the gates late and delayed every other
-register to match. A separate feed net for the gates, listed or not,
-did not help either: the tree builder balanced the gates as registers, and
-an unbuffered feed was too slow to the framer gates 700 um away.
+Each row but the routed ones is the tree stage with placement estimates.
+The quick trials rebuilt only the tree on the placement of trial D, with
+no timing repair after it. Their results scatter by a few tenths of a
+nanosecond between settings that differ little, so only the large steps
+were taken as real.
 
-The tree builder started from each clock's port, with the trunk's cells and
-nets held by ``set_dont_touch``, kept the trunk and balanced the gated
-branches itself. With a buffer every 638 um the insertion at ss was 3.64 ns.
-A trunk of two buffers, one segment of 1,276 um, saved one stage, because
-the wire's own delay on met3 and met4 is small at that length.
+===================================================  ========  =========  =======  ===================
+Tree                                                 ss late,  ss late,   ss skew  Clock pin slew
+                                                     ns        derated    ns       at ss, ns
+===================================================  ========  =========  =======  ===================
+E1, trunk held, tree below the tap, tree stage       3.23      3.39       0.12     -
+E1, same, routed and extracted                       3.438     3.610      0.307    -
+A, tree from the pin, E1's placement                 2.802     2.942      0.130    -
+B, as A with only ``clkbuf`` cells                   3.763     3.952      0.117    -
+C, as A, gates at their centroids, east strip empty  2.875     3.019      0.173    -
+D, as C with the read capture registers held         3.114     3.270      0.168    -
+D placement, clusters as set by default (quick)      3.014     -          0.067    -
+D placement, clusters of 20 (quick)                  2.751     -          0.124    -
+D placement, clusters of 64 within 120 um (quick)    2.385     -          0.167    0.332
+D placement, 64 within 100 um (quick)                2.974     -          0.196    0.332
+D placement, 64 within 150 um (quick)                2.689     -          0.166    0.324
+D placement, 50 within 120 um (quick)                2.827     -          0.128    0.258
+D placement, 64 within 120 um, slew aim 0.30 (quick) 2.727     -          0.306    0.241
+D placement, 64 within 120 um, slew aim 0.26 (quick) 3.606     -          0.108    0.234
+F2, 64 within 120 um, routed and extracted           2.444     2.566      0.273    -
+F3, as F2 with the slew aim of 0.30, routed          2.805     2.946      0.412    -
+===================================================  ========  =========  =======  ===================
 
-=========================================  ===========  ========  ======
-Tree                                       ss late, ns  ss skew   ff skew
-=========================================  ===========  ========  ======
-Stock tree from the pin                    2.83         0.156     0.073
-Trunk, tap and gated nets in one call      5.02         2.274     0.867
-Trunk, gated trees built first             4.06         0.266     0.167
-Trunk, gates on a listed feed net          3.89         0.429     0.221
-Trunk, gates on an unbuffered feed net     4.53         1.284     0.503
-Trunk held, tree from the port, 3 buffers  3.64         0.143     0.084
-Trunk held, tree from the port, 2 buffers  3.39         0.120     0.081
-=========================================  ===========  ========  ======
+F2 had the shortest tree, but a dozen register clock pins came to 156 ps of
+slew at tt, over sign-off's limit of 150 ps. The slew aim of 0.30 ns at ss
+brought F3's clock pins under it (see below) for 0.36 ns of insertion.
+Tighter aims added whole levels.
 
-The last row is the flow's setting. ``clk_l1``, ``clk_l5`` and ``clk_ring``
-stay under 1.5 ns of insertion and 0.05 ns of skew at ss in both modes.
-Timing repair after the tree left a worst setup slack of +1.05 ns and
-inserted 216 hold buffers for the 0.15 ns hold margin.
+Routed result
+-------------
+
+Run F3, routed, after the hold ECO, with extracted parasitics:
+
+=============  ======  ====  =========  ===========  ========  =====  ====
+Clock          Mode    Cor.  Early, ns  Late, ns     Derated,  Skew,  OK
+                                                     ns        ns
+=============  ======  ====  =========  ===========  ========  =====  ====
+``clk_core``   both    ss    2.393      2.805        2.946     0.412  yes
+``clk_l1``     both    ss    1.060      1.109        1.165     0.048  yes
+``clk_l5``     both    ss    0.789      0.815        0.856     0.026  yes
+``clk_ring``   both    ss    1.658      1.765        1.853     0.107  yes
+``clk_core``   both    ff    0.890      1.023        1.074     0.133  yes
+``clk_l1``     both    ff    0.401      0.418        0.439     0.017  yes
+``clk_l5``     both    ff    0.306      0.329        0.345     0.023  yes
+``clk_ring``   both    ff    0.608      0.653        0.686     0.045  yes
+=============  ======  ====  =========  ===========  ========  =====  ====
+
+``clk_core`` now meets 3.5 ns by 0.55 ns on the derated reading, and its
+skew is 0.412 ns against 0.6 ns. The functional and shift modes give the
+same trees, since only the case settings differ.

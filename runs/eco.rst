@@ -81,3 +81,34 @@ Sign-off's DRC notes that density was not checked, so the metal fill drawn
 again by the ECO has been checked for spacing but not for density. The
 hand-off views are still written from ``build/flow/final.def``, the layout
 before the ECO.
+
+Clock leaf slew
+---------------
+
+From run F2 on, the tree builder fills leaf clusters of up to 64 sinks, and
+it sizes their drivers on placement estimates. Once routed, a dozen
+register clock pins of F2 came to 156 ps of slew at tt, and 30 of F3 to
+163 ps, against sign-off's 150 ps::
+
+  fail slew/func/tt_025C_1v80: 163.38 ps (at most 150), u_detector.sample_re[1]$_DFF_P_/CLK; 30 of 8725 pins over
+
+The worst leaf was a ``buf_4`` driving 12 registers of ``u_detector``, at
+0.268 ns at ss. Before the hold repair, the ECO now upsizes each leaf driver
+whose register clock pins read more than ``ECO_CLOCK_SLEW`` at ss to the
+smallest cell of its family with twice the drive. The rest of the ECO
+handles the resized cells as before.
+
+===================================  ============  ==========  ==========
+Figure, run F3                       No upsizing   0.22 ns     0.20 ns
+===================================  ============  ==========  ==========
+Leaf drivers upsized                 0             13          193
+Worst register clock pin slew, tt    163.4 ps      141.5 ps    133.4 ps
+Setup slack, ``func``, ss            -             +1.747 ns   +1.714 ns
+Hold slack, ``shift``, ff            -             +0.044 ns   +0.044 ns
+Hold slack, ``func``, ff             -             +0.123 ns   +0.098 ns
+``clk_core`` insertion, ss, derated  2.946 ns      2.946 ns    2.947 ns
+===================================  ============  ==========  ==========
+
+Many leaves stand between 0.20 and 0.22 ns at ss, so the lower aim upsized
+fifteen times as many. The flow's setting is 0.20 ns, which leaves 17 ps under the limit in
+place of 9 ps, for 1,300 um\ :sup:`2` of cell area.
