@@ -38,7 +38,8 @@ handoff:
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --rtl rtl/orkney_aj.sv \
   --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --models $(HANDOFF_MODELS)
 
-handoff-views: $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+handoff-views: $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) \
+  $(HANDOFF_DIR)/scan_chains.csv $(HANDOFF_DIR)/SHA256SUMS
 	$(HANDOFF_CHECK)
 
 handoff-check:
@@ -112,3 +113,24 @@ handoff-model-check:
 	  --spef '$(HANDOFF_MODEL_SPEF)' --config $(SIGNOFF_CONFIG) --libs $(HANDOFF_KIT_LIBS) \
 	  --async $(HANDOFF_ASYNC_INPUTS) $(HANDOFF_ASYNC_OUTPUTS) --timer $(HANDOFF_TIMER_EXE) --jobs 2 \
 	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --out $(HANDOFF_DIR)/checks/models
+
+# Order and length of the eleven scan chains, traced in the hand-off netlist
+$(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_BLOCK) scripts/scan_chains.py
+	python3 scripts/scan_chains.py --netlist $(HANDOFF_DIR)/orkney_aj.v --out $@
+
+# Checksums of the views that stay build products: the netlists, the GDS and each SPEF, the last
+# without its date line
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_SPEFS) scripts/checksums.py
+	python3 scripts/checksums.py --out $@ $(HANDOFF_DIR)/orkney_aj.v $(HANDOFF_DIR)/orkney_aj.pg.v \
+	  $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_SPEFS)
+
+# Copy the views that the release keeps in the repository. Sign-off holds each copy to the one just
+# built ([[rebuilt]] in signoff/orkney_aj.toml).
+RELEASE_DIR ?= release
+RELEASE_VIEWS = orkney_aj.lef $(HANDOFF_MODES:%=orkney_aj_%.sdc) $(HANDOFF_MODELS:%=orkney_aj_%.lib) \
+  scan_chains.csv SHA256SUMS
+
+.PHONY: release-views
+release-views:
+	@mkdir -p $(RELEASE_DIR)
+	for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(RELEASE_DIR)/$$view || exit 1; done
