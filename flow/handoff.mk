@@ -45,8 +45,9 @@ handoff-views: $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_SPEFS) $(
 handoff-check:
 	$(HANDOFF_CHECK)
 
-# Views are written again only when the content of the layout, the memories' views, the scripts or the
-# constraints changes. The stamp hashes the whole routed DEF, so it is taken only for these goals.
+# The abstract and the models leave out the writer's version line, so that they read alike whichever
+# tool wrote them. Views are written again only when the content of the layout, the memories' views,
+# the scripts or the constraints changes. The stamp hashes the whole routed DEF, so it is taken only for these goals.
 ifneq ($(filter handoff-views $(HANDOFF_DIR)/%,$(MAKECMDGOALS)),)
 HANDOFF_DEPS := $(shell python3 scripts/stamp.py $(HANDOFF_DIR)/stamps/views.stamp $(HANDOFF_DEF) \
   $(HANDOFF_VIEWS)/*.lef $(HANDOFF_VIEWS)/*.lib flow/handoff.tcl scripts/handoff_sdc.* constraints/*.sdc)
@@ -61,6 +62,7 @@ $(HANDOFF_BLOCK) &: $(HANDOFF_DEPS)
 	$(HANDOFF_RUN) HANDOFF_STEP=block $(HANDOFF_VIEW_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/logs/block.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/block.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_DIR)/logs/block.log
+	sed -i '/generated-by: /d' $(HANDOFF_DIR)/orkney_aj.lef
 
 # Extract each corner in a session of its own
 $(HANDOFF_DIR)/orkney_aj_%.spef: $(HANDOFF_DEPS)
@@ -88,6 +90,7 @@ $(HANDOFF_DIR)/orkney_aj_%.lib: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 	  $(HANDOFF_VIEW_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/logs/$*.lib.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*.lib.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_DIR)/logs/$*.lib.log
+	sed -i '/generated-by: /d' $@
 
 # Stand-alone constraints against the sign-off timing of the same layout. HANDOFF_SDC_DROP=func:40
 # leaves line 40 out of a copy of the functional file, to see the check fail.
