@@ -49,6 +49,7 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_TOP_GRID = 6.9
 export MACRO_TOP_OFFSET = 0.8
 export CHANNEL_BLOCKAGES ?= 1
+export CHANNEL_MOUTH = 20
 
 # clk_core tree estimate at ss, for clkbuf_16 stages about every 900 um of met3
 export CLOCK_PIN = clk_core

@@ -102,14 +102,22 @@ foreach layer_name {li1 met1 met2 met3 met4 met5} {
     {*}[lmap value $keepout_box {expr {round($value * $dbu)}}]
 }
 
-# Keep logic out of the gaps between memories while cells spread, since the gaps carry the write and read addresses
+# Keep logic out of the gaps between memories while cells spread, since the gaps carry the write and read
+# addresses. Each blockage reaches past the lower macro into the central band, because cells at a gap's
+# mouth left routing one track over there (run R1, between u_noise and u_history).
 if {$::env(CHANNEL_BLOCKAGES)} {
-  foreach row [list $north $south] {
+  set mouth $::env(CHANNEL_MOUTH)
+  foreach row [list $north $south] side {north south} {
     foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
       set box_left [$left getBBox]
       set box_right [$right getBBox]
-      set y0 [expr {max([$box_left yMin], [$box_right yMin]) / $dbu}]
-      set y1 [expr {min([$box_left yMax], [$box_right yMax]) / $dbu}]
+      if {$side eq "north"} {
+        set y0 [expr {min([$box_left yMin], [$box_right yMin]) / $dbu - $mouth}]
+        set y1 [expr {min([$box_left yMax], [$box_right yMax]) / $dbu}]
+      } else {
+        set y0 [expr {max([$box_left yMin], [$box_right yMin]) / $dbu}]
+        set y1 [expr {max([$box_left yMax], [$box_right yMax]) / $dbu + $mouth}]
+      }
       create_blockage -region [list [expr {[$box_left xMax] / $dbu}] $y0 [expr {[$box_right xMin] / $dbu}] $y1] -soft
     }
   }
