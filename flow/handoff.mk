@@ -92,7 +92,7 @@ $(HANDOFF_DIR)/orkney_aj_%.lib: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 	grep '^handoff:' $(HANDOFF_DIR)/logs/$*.lib.log
 	sed -i '/generated-by: /d' $@
 
-# Stand-alone constraints against the sign-off timing of the same layout. HANDOFF_SDC_DROP=func:40
+# Stand-alone constraints against the sign-off timing of the same layout. HANDOFF_SDC_DROP=func:26
 # leaves line 40 out of a copy of the functional file, to see the check fail.
 HANDOFF_SIGNOFF ?= build/signoff/orkney_aj
 HANDOFF_CHECK_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/%.spef
