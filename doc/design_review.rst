@@ -30,8 +30,11 @@ R5     ``rst_ring_n`` during a configuration         medium    Configuration reg
 R6     The north row with two 60 um gaps leaves      medium    Pin sides from the LEFs, a 60 um strip beside   CI floorplan check, global       passes
        77.6 um west of the keep-out for both outer             ``u_history``, a first core of about 2,210 by   route at first placement
        strips.                                                 1,380 um.
-R7     ``clk_core`` insertion at ss reaches 2.6 to   medium    A placed trunk, clock gates at cluster level,   clock-tree report per clock      met
-       3.4 ns for an ideal tree.                               a latency estimate at the floorplan stage.      and corner
+R7     ``clk_core`` insertion at ss reaches 2.6 to   medium    Clock gates at cluster level, a latency         clock-tree report per clock      met
+       3.4 ns for an ideal tree.                               estimate at the floorplan stage. The planned    and corner
+                                                               trunk reached 3.61 ns derated once routed, so
+                                                               the tree is built from the pin with larger
+                                                               leaf clusters (``runs/clock_tree.rst``).
 R8     The logic budget left out the scan flop's     medium    10.0 ns of logic and wire, at most seven        placed timing at ss, ``runs/``   met
        clock-to-Q, setup and derate.                           full-adder levels per multiplier stage.
 R9     The plan's utilization is not sign-off's      medium    The floorplan check measures the plan's         CI floorplan check, README       passes

@@ -1,45 +1,145 @@
 Orkney-AJ integration notes
 ===========================
 
-Orkney-AJ is one flat hard block, ``orkney_aj``, in sky130hd with six SRAM
-macros inside it. You connect two front ends on the west edge, the
-correlators on the east edge, the core PLL's clock on the north edge and the
+Orkney-AJ is one flat hard block, ``orkney_aj``, in sky130hd. Its die is
+2,190 by 1,350 um with six SRAM macros inside, and its north-east corner is
+kept free for the core PLL. You connect the two front ends on the west edge,
+the correlators on the east edge, the PLL's clock on the north edge and the
 register ring, resets and scan on the south edge. The ports and their
 protocols are in ``doc/interface.rst``, the layout in ``doc/floorplan.rst``
 and the reset and stop sequence in ``doc/reset_and_stop.rst``.
 
+The figures on this page come from run H1, the release layout, which was
+built from a clean checkout, repaired by its ECO and passed every sign-off
+check. The views under ``release/`` were written from it.
+
 Hand-off views
 --------------
 
-=======================  ==========================================================
-View                     Contents
-=======================  ==========================================================
-GDS                      the block with the SRAM macros merged in
-LEF                      outline, pins, obstructions (the keep-out on every layer)
-Liberty                  timing model at ss (100 C, 1.60 V), tt (25 C, 1.80 V) and ff (-40 C, 1.95 V)
-netlist                  routed Verilog netlist with the scan chains stitched
-SPEF                     extracted parasitics of the routed block
-SDC                      ``constraints/func.sdc`` and ``constraints/shift.sdc``
-=======================  ==========================================================
+``make handoff-views`` writes the views of the repaired layout to
+``build/handoff``, and ``make release-views`` copies the LEF, the SDC files,
+the timing models and the scan chain list into ``release/`` (see
+``release/README.rst``):
 
-The Makefile builds every view from a clean checkout. The kit gives the SRAM
-macros a typical view only, derated by 10% each way in the block's timing,
-so every figure that includes a macro path is an estimate.
+=======  ======================================  ===============================================================
+View     Files                                   Contents
+=======  ======================================  ===============================================================
+GDS      ``orkney_aj.gds``                       the block with the SRAM macros merged in
+LEF      ``orkney_aj.lef``                       outline, pins, and obstructions on every layer over the outline
+netlist  ``orkney_aj.v``, ``orkney_aj.pg.v``     routed netlist with the scan chains stitched, the second with
+                                                 supply pins and every physical cell
+SPEF     ``orkney_aj_<corner>.spef``             parasitics of the routed block at ss, tt and ff
+Liberty  ``orkney_aj_<mode>_<corner>.lib``       timing model of each mode and corner (see "Timing models")
+SDC      ``orkney_aj_func.sdc``, ``_shift.sdc``  stand-alone constraints of each mode (see "Constraints")
+scan     ``scan_chains.csv``                     registers of each chain in shift order (see "Scan")
+=======  ======================================  ===============================================================
+
+The netlists, the GDS and the SPEF files are not kept in the repository.
+``release/SHA256SUMS`` holds their checksums, the SPEF files' without their
+``*DATE`` line, so you can check the files that you receive against the
+release. The Makefile builds every view from a clean checkout. The kit gives
+the SRAM macros a typical view only, so every figure that includes a macro
+path is an estimate (see "SRAM macros").
+
+Pins
+----
+
+Each signal pin lies on the edge that faces its neighbor. The table gives
+every pin or bus with its layer and the center of its shape, measured from
+the south-west corner of the die. West and east pins are 0.8 by 0.3 um on
+met3, and south pins 0.14 by 0.485 um on met2. The ``clk_core`` pin is 0.28
+by 2.0 um on met2, centered on the north edge.
+
+======================  ======  =====  =====  ====================  ================
+Pin                     Dir     Edge   Layer  x, um                 y, um
+======================  ======  =====  =====  ====================  ================
+``l1_q[7:0]``           input   west   met3   0.40                  816.34 to 836.74
+``l1_i[7:0]``           input   west   met3   0.40                  817.70 to 829.94
+``clk_l1``              input   west   met3   0.40                  814.98
+``l1_stop_ack``         output  west   met3   0.40                  664.02
+``l1_stop_req``         input   west   met3   0.40                  662.66
+``l5_q[7:0]``           input   west   met3   0.40                  491.30 to 511.70
+``l5_i[7:0]``           input   west   met3   0.40                  489.94 to 510.34
+``l5_stop_ack``         output  west   met3   0.40                  506.26
+``l5_stop_req``         input   west   met3   0.40                  488.58
+``clk_l5``              input   west   met3   0.40                  487.22
+``clk_core``            input   north  met2   1,607.37              1,350.00
+``cor_l1_i[7:0]``       output  east   met3   2,189.60              542.98 to 571.54
+``cor_l1_q[7:0]``       output  east   met3   2,189.60              540.26 to 568.82
+``cor_l1_valid``        output  east   met3   2,189.60              547.06
+``cor_l5_q[7:0]``       output  east   met3   2,189.60              525.30 to 538.90
+``cor_l5_i[7:0]``       output  east   met3   2,189.60              515.78 to 537.54
+``cor_l5_valid``        output  east   met3   2,189.60              487.22
+``scan_out[10:0]``      output  south  met2   109.71 to 1,090.43    0.24
+``scan_in[10:0]``       input   south  met2   134.55 to 1,093.19    0.24
+``rst_l1_n``            input   south  met2   572.47                0.24
+``rst_l5_n``            input   south  met2   586.27                0.24
+``rst_core_n``          input   south  met2   634.11                0.24
+``scan_mode``           input   south  met2   752.79                0.24
+``scan_en``             input   south  met2   1,017.75              0.24
+``rst_ring_n``          input   south  met2   1,094.11              0.24
+``clk_ring``            input   south  met2   1,533.87              0.24
+``ring_in_data[7:0]``   input   south  met2   1,534.79 to 1,541.23  0.24
+``ring_in_valid``       input   south  met2   1,542.15              0.24
+``ring_out_data[7:0]``  output  south  met2   1,543.07 to 1,549.51  0.24
+``ring_out_valid``      output  south  met2   1,550.43              0.24
+======================  ======  =====  =====  ====================  ================
+
+``make pin-table`` writes this table from the routed DEF to
+``build/pins/pin_table.rst``, with one line per pin in
+``build/pins/pins.csv``. It fails on a pin that lies on no edge or in a
+corner. ``PIN_DEF`` selects another layout.
 
 Clocks
 ------
 
-==============  ===========  ============================  ================================
-Clock           Frequency    Source                        Tree (insertion, skew)
-==============  ===========  ============================  ================================
-``clk_core``    81.84 MHz    on-chip PLL                   at most 3.5 ns, 0.6 ns
-``clk_l1``      10.23 MHz    L1/E1 front end, forwarded    at most 3.0 ns, 0.5 ns
-``clk_l5``      10.23 MHz    L5/E5a front end, forwarded   at most 3.0 ns, 0.5 ns
-``clk_ring``    16.368 MHz   TCXO                          at most 3.0 ns, 0.5 ns
-==============  ===========  ============================  ================================
+==============  ===========  ============================  =====================  ===================
+Clock           Frequency    Source                        Pin                    Limit, ns
+==============  ===========  ============================  =====================  ===================
+``clk_core``    81.84 MHz    on-chip PLL                   north, x = 1,607.37    3.5 insertion,
+                                                                                  0.6 skew
+``clk_l1``      10.23 MHz    L1/E1 front end, forwarded    west, y = 814.98       3.0, 0.5
+``clk_l5``      10.23 MHz    L5/E5a front end, forwarded   west, y = 487.22       3.0, 0.5
+``clk_ring``    16.368 MHz   TCXO                          south, x = 1,533.87    3.0, 0.5
+==============  ===========  ============================  =====================  ===================
+
+The trees were measured on run H1 with the project's clock report (``make
+clock-report``), with a ``sky130_fd_sc_hd__buf_4`` driving each clock port
+and the parasitics extracted at each corner. The table gives the earliest
+and latest arrival at the clock pins of the registers and macros, without
+derates. Both modes give the same figures.
+
+=============  ======  ==============  =========  ==============  =========
+Clock          Sinks   ss, ns          ss skew    ff, ns          ff skew
+=============  ======  ==============  =========  ==============  =========
+``clk_core``   8,200   2.299 to 2.577  0.278      0.859 to 0.972  0.113
+``clk_l1``     173     0.877 to 0.920  0.043      0.336 to 0.352  0.017
+``clk_l5``     173     0.918 to 0.941  0.023      0.352 to 0.377  0.025
+``clk_ring``   203     1.873 to 2.039  0.166      0.683 to 0.742  0.059
+=============  ======  ==============  =========  ==============  =========
+
+With the 5% late derate the latest arrival at ss is 2.706 ns on
+``clk_core`` and 2.141 ns on ``clk_ring``. The clock report covers ss and
+ff only. The timing models give the insertion that your clock tree balances
+against.
+
+Sign-off reads the trees on its own extraction and gave these figures for
+run H1 in both modes:
+
+==============================================  ==========  ==========
+Figure                                          Run H1      Limit
+==============================================  ==========  ==========
+``clk_core`` mean arrival at ss                 2.446 ns
+``clk_core`` skew at ss                         0.270 ns    0.6 ns
+``clk_core`` port registers from the mean, ss   0.138 ns    0.5 ns
+clock pin slew at tt, worst of 8,725 pins       128.8 ps    150 ps
+==============================================  ==========  ==========
+
+The port register farthest from the mean is ``u_ola_l1.cor_valid``, and the
+worst slew is at a register of ``u_fft.u_s2``.
 
 The block times every crossing as asynchronous, so the phases are free. The
-rates are not: the band clocks must run at exactly one eighth of
+rates are not free. The band clocks must run at exactly one eighth of
 ``clk_core`` over the long term, which holds when the front ends and the PLL
 share the receiver's TCXO. A band clock that runs faster fills the band's
 frame queue, and the band then raises its overrun flag and restarts itself.
@@ -66,45 +166,338 @@ The output and ring budgets count from the mean clock arrival at the block's
 port registers. Inputs are driven as by a ``sky130_fd_sc_hd__buf_4`` and
 outputs are loaded with 20 fF in the block's sign-off.
 
+Modes
+-----
+
+The block has two modes, each with its own constraints file in
+``constraints/``:
+
+=========  =============================================  ==================  ===========================
+Mode       Clock periods                                  Case settings       Other ports
+=========  =============================================  ==================  ===========================
+``func``   ``clk_core`` 12.218 ns, band clocks 97.75 ns,  ``scan_en`` = 0     budgets as in "Port timing"
+           ``clk_ring`` 61.094 ns
+``shift``  all four clocks 50 ns (20 MHz)                 ``scan_mode`` = 1,  10 ns in and out
+                                                          ``scan_en`` = 1
+=========  =============================================  ==================  ===========================
+
+In ``func`` you hold ``scan_mode`` low. The constraints time it like a
+reset, with its wires bounded to one ``clk_core`` period and no hold check,
+so change it only between test phases. In ``shift``, ``scan_mode`` high
+holds every reset released, and ``scan_en`` high opens every clock gate
+through its test input and selects the scan input of every flop. Both modes
+take 3% of each period as setup uncertainty and 50 ps for hold.
+
+Constraints
+-----------
+
+``make handoff-views`` writes one self-contained SDC for each mode,
+``orkney_aj_func.sdc`` and ``orkney_aj_shift.sdc``. Each holds the mode's
+clocks, uncertainty, case settings, slew limit, port budgets, crossing
+bounds and exceptions in plain SDC, with the reason for each above it. It
+sources no file and uses no Tcl variable or condition. A script reads the
+block's own constraints on the routed layout with the parasitics of all
+three corners and writes out every command that they ran.
+
+The port budgets of the outputs, the ring, the scan ports and, in shift,
+the sample inputs count from the mean clock arrival at the block's
+registers. In the file each of these budgets names one register of its
+clock with ``-reference_pin``. That register is the one nearest the mean
+arrival at every corner, so you get the right arrival at each corner from
+one file when you time the block with its netlist and the SPEF of that
+corner. The header of each file lists the mean arrival and the reference
+register's own at every corner. In run H1 they differ by at most 6.5 ps,
+on ``clk_ring`` at ss.
+
+============  ======  ======  ======  =====================================================
+Clock         ss, ns  tt, ns  ff, ns  Reference pin
+============  ======  ======  ======  =====================================================
+``clk_core``  2.4456  1.4031  0.9573  ``u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK``
+``clk_l1``    0.8795  0.5105  0.3532  ``u_framer_l1.u_fifo.storage[1][7]$_DFFE_PP_/CLK``
+``clk_l5``    0.9365  0.5529  0.3854  ``u_framer_l5.u_fifo.storage[6][7]$_DFFE_PP_/CLK``
+``clk_ring``  2.0247  1.1287  0.7555  ``u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK``
+============  ======  ======  ======  =====================================================
+
+The arrivals are means over each clock's registers in run H1, with the
+drivers and derates of the block's sign-off. The reference pins change with
+every layout, so take the SDC that was written with the netlist you use.
+
+The files set no port driver, load or derate, because your timer sets these
+for your own drivers, wires and on-chip variation. The block was signed off
+with a ``sky130_fd_sc_hd__buf_4`` on every input, 20 fF on every output, a
+5% derate on cells and nets and 10% on the SRAM macros, which have a
+typical view only. Note that ``set_max_transition 0.75 [current_design]``
+applies to the whole design when you read the file at the top. Scope it to
+the block's instance if your own limit differs.
+
+``make handoff-sdc-check`` times the hand-off netlist with each file, the
+sign-off SPEF of each corner and sign-off's drivers, loads and derates, and
+compares it with the sign-off run of the same layout. It fails if the worst
+setup or hold slack or any endpoint's slack differs by more than 10 ps, if
+an endpoint is timed in one run only, or if the constraints as the timer
+holds them differ in any line apart from the reference pins. In run H1 all
+40,082 functional and 36,250 shift endpoint checks agreed within 3.8 ps, and
+the 379 constraints as read matched sign-off's in every run:
+
+======  ==============  ======  ==============  ==========  ==========
+Mode    Corner          Check   Sign-off, ns    Own, ns     Difference
+======  ==============  ======  ==============  ==========  ==========
+func    ss_100C_1v60    setup   0.8654          0.8654      0.0 ps
+func    ss_100C_1v60    hold    0.3027          0.3027      0.0 ps
+func    tt_025C_1v80    setup   4.9427          4.9427      0.0 ps
+func    tt_025C_1v80    hold    0.1934          0.1934      0.0 ps
+func    ff_n40C_1v95    setup   5.0654          5.0654      0.0 ps
+func    ff_n40C_1v95    hold    0.1223          0.1223      0.0 ps
+shift   ss_100C_1v60    setup   3.9983          3.9983      0.0 ps
+shift   ss_100C_1v60    hold    0.3075          0.3078      0.3 ps
+shift   ff_n40C_1v95    setup   5.4187          5.4187      0.0 ps
+shift   ff_n40C_1v95    hold    0.0485          0.0482      -0.3 ps
+======  ==============  ======  ==============  ==========  ==========
+
+``HANDOFF_SDC_DROP=func:26`` leaves line 26 of the functional file out of a
+copy (the hold uncertainty). On run H1 the check then failed at ss, where
+the worst hold slack read 50.0 ps more than sign-off's and 20,022 endpoint
+slacks differed by more than 10 ps. On run F3, whose files had the same 93
+functional and 90 shift command lines, the check failed with each of them
+left out in turn at ss. Lines that move no slack, such as the slew limit,
+fail in the comparison of the constraints as read.
+
+Timing models
+-------------
+
+The hand-off folder holds one Liberty model for each mode and corner:
+``orkney_aj_func_ss_100C_1v60.lib``, ``orkney_aj_func_tt_025C_1v80.lib``,
+``orkney_aj_func_ff_n40C_1v95.lib``, ``orkney_aj_shift_ss_100C_1v60.lib`` and
+``orkney_aj_shift_ff_n40C_1v95.lib``. The library is named as its file and
+holds the cell ``orkney_aj``. Each model was written in a session with only
+its corner's cells loaded, from the mode's stand-alone SDC and that
+corner's SPEF, so no port driver is counted into its arcs.
+
+==========================  ========================================================================
+Pins                        Contents of the model
+==========================  ========================================================================
+other inputs                setup and hold arcs against the clock of the capturing registers
+outputs                     clock-to-output arcs, early and late, over clock slew and load
+clock pins                  insertion delay (min and max clock tree path), pulse width, period
+every pin                   the capacitance of the whole port net, slew and load limits
+resets, stop requests       no arc
+``scan_mode``               no arc
+stop acknowledges           a clock-to-output arc from ``clk_core``
+==========================  ========================================================================
+
+The arcs hold the corner's delays without any derate or clock uncertainty.
+Set your own uncertainty on the clocks and derate the block's instance as
+your own cells, and nothing is counted twice. A 5% late derate on the
+instance derates its clock-to-output arcs as the block's sign-off derated
+those paths. A setup or hold arc nets the input path against the block's
+clock insertion, so a derate on it does not reproduce the block's own. In
+the flat functional timing of run H1 at ss, the block's derates took up to
+98 ps from the L5 sample inputs, 0.25 ns from the ring inputs and 0.30 ns
+from the ``clk_core`` scan inputs, whose budgets count from a register's
+arrival. Keep that margin at the inputs, or time the block flat with the
+netlist, the SPEF and the stand-alone SDC.
+
+Your clock tree balances against the insertion that each model gives. The
+figures below are the model's rise insertion in run H1 for an ideal edge at
+the block's pin, and both modes give the same. With a
+``sky130_fd_sc_hd__buf_4`` driving ``clk_core``, the clock report under
+"Clocks" reads 0.12 to 0.13 ns more at ss.
+
+=============  ==============  ==============  ==============
+Clock          ss, ns          tt, ns          ff, ns
+=============  ==============  ==============  ==============
+``clk_core``   2.179 to 2.448  1.246 to 1.425  0.848 to 0.967
+``clk_l1``     0.777 to 0.819  0.455 to 0.464  0.311 to 0.325
+``clk_l5``     0.667 to 0.710  0.393 to 0.422  0.273 to 0.301
+``clk_ring``   1.744 to 1.909  0.970 to 1.073  0.653 to 0.719
+=============  ==============  ==============  ==============
+
+The resets, the stop requests and ``scan_mode`` enter synchronizers, so the
+models give them no arc and your timer times nothing into them. Inside the
+block each of their wires reaches every synchronizer within 6.109 ns, half
+a ``clk_core`` period. You must hold each reset low for at least its
+minimum length (``doc/reset_and_stop.rst``), hold each stop request until
+its acknowledge has risen and keep it low until the acknowledge has fallen,
+and change ``scan_mode`` only between test phases. The stop acknowledges
+leave a ``clk_core`` register. Their arc tells when the level changes, and
+the front end synchronizes it, so give them no output delay.
+
+``make handoff-model-check`` puts each model in a small top netlist, gives
+its ports the mode's budgets, counted from the clock ports with the
+reference arrival added, and compares every port's setup and hold slack with
+the flat block's, both without derates. It fails where one differs by more
+than 30 ps. A Liberty pin holds the port net as one capacitance, which is
+close to the flat timing only while the net is short. The flow places each
+input port's buffer beside its pin, and in run H1 no port differed by more
+than 6.0 ps. That difference is at ``cor_l1_q[5]`` at ss, where the model
+reads less setup slack. At tt no port differed by more than 2.7 ps, and at
+ff by more than 2.1 ps. The tolerance leaves room for the lumped port nets,
+while a model of another corner misses it by far, because the worst slacks
+of any two corners in the table differ by more than 0.1 ns.
+
+===========  ===========  ============  ===========  ============
+Model        Setup, flat  Setup, model  Hold, flat   Hold, model
+===========  ===========  ============  ===========  ============
+func, ss     4.0078       4.0027        0.6450       0.6445
+func, tt     5.0983       5.0964        0.3089       0.3085
+func, ff     5.5486       5.5468        0.1829       0.1827
+shift, ss    36.1568      36.1517       0.4084       0.4073
+shift, ff    37.6976      37.6958       0.0884       0.0881
+===========  ===========  ============  ===========  ============
+
+The table gives the worst port slack in ns of run H1 over the 106 ports that
+have a budget.
+
 Scan
 ----
 
-The block has two modes. In ``func`` you hold ``scan_mode`` and ``scan_en``
-low. In ``shift`` every clock runs at 20 MHz, ``scan_mode`` high holds every
-reset released and ``scan_en`` high opens every clock gate and selects the
-scan inputs. There are 11 chains, and no chain mixes clocks:
+The layout flow swaps every flop for a scan flop and stitches 11 chains by
+location after placement. No chain mixes clocks. You shift a chain with
+``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock. The
+chains of run H1 hold all 8,725 scan flops:
 
-========  ============  ==============================================
-Chains    Clock         Note
-========  ============  ==============================================
-0 to 7    ``clk_core``  balanced to within 1% of each other in length
-8         ``clk_l1``
-9         ``clk_l5``
-10        ``clk_ring``
-========  ============  ==============================================
+=====  ============  =====  ==================  ===================
+Chain  Clock         Flops  ``scan_in``, x um   ``scan_out``, x um
+=====  ============  =====  ==================  ===================
+0      ``clk_core``  1,022  1,093.19            912.87
+1      ``clk_core``  1,022  907.35              1,089.51
+2      ``clk_core``  1,022  1,091.35            141.91
+3      ``clk_core``  1,022  134.55              490.59
+4      ``clk_core``  1,022  496.11              1,090.43
+5      ``clk_core``  1,022  1,087.67            1,079.39
+6      ``clk_core``  1,022  1,070.19            566.95
+7      ``clk_core``  1,022  568.79              212.75
+8      ``clk_l1``    173    562.35              109.71
+9      ``clk_l5``    173    574.31              135.47
+10     ``clk_ring``  203    1,092.27            1,088.59
+=====  ============  =====  ==================  ===================
+
+The pins are on the south edge, and their order changes with every layout.
+The lengths were traced through the routed DEF by the floorplan check
+(``make routed-floorplan``), and the scan shift check gave the same lengths
+on the final netlist of H1. That check (``tb/scan_tb.sv``, run by ``make
+netlist-checks``) shifts a pattern through the chains of one clock at a
+time in the simulator, with only that clock running, and measures each
+chain's length from the pattern.
+
+``release/scan_chains.csv`` lists every register of each chain by its
+position, counted from 0 at the flop next to ``scan_in``. The list was
+traced through the hand-off netlist. Each chain passes through an even
+number of inverting cells (4 to 74), so a pattern leaves ``scan_out`` as it
+entered ``scan_in``. The list does not give the polarity at each register.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on a grid of met1
-rails, met4 straps and met5 straps. You feed it at the ends of the met5
-straps on the west and east edges. The SRAM macros' own supply pins,
-``vccd1`` and ``vssd1``, are joined to ``VDD`` and ``VSS`` inside the block. The static IR drop inside the block is
-held to 3% per rail, measured from those feed points, with each of the six
-SRAM macros counted at 6 mW (36 mW in all). Your grid's drop up to the feed
-points adds to it, so the chip's budget must leave the block its 3%.
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid has met1 rails
+(0.48 um) along the rows, vertical met4 straps and horizontal met5 straps:
+
+=====  ==========  ====================  ===========================================
+Layer  Width, um   Pitch of one net, um  Placement
+=====  ==========  ====================  ===========================================
+met4   1.6         54.28                 ``VSS`` and ``VDD`` straps 27.14 um apart
+met5   1.6         27.2                  ``VSS`` and ``VDD`` straps 13.6 um apart,
+                                         each ending in a pin on the die edge
+=====  ==========  ====================  ===========================================
+
+Over each macro the met5 straps are joined to the macro's met4 ring. The
+macros' own supply pins, ``vccd1`` and ``vssd1``, are joined to ``VDD`` and
+``VSS`` inside the block.
+
+The chip feeds the block only at the pins of the met5 straps, 1.6 by 1.6 um
+each. The straps above the keep-out's lower edge end at its west side, so
+the east edge has pins only below it:
+
+=======  ====  =====  ====  =========  =================  =========
+Supply   Edge  Layer  Pins  Width, um  Centers, um        Pitch, um
+=======  ====  =====  ====  =========  =================  =========
+``VDD``  west  met5   47    1.60       59.84 to 1,311.04  27.20
+``VDD``  east  met5   31    1.60       59.84 to 875.84    27.20
+``VSS``  west  met5   47    1.60       46.24 to 1,297.44  27.20
+``VSS``  east  met5   31    1.60       46.24 to 862.24    27.20
+=======  ====  =====  ====  =========  =================  =========
+
+Connect every one of these pins. Sign-off's static IR analysis takes all 78
+pins of each net as ideal supplies. The hand-off LEF obstructs met5 over the
+whole outline, so your grid must reach the pins from outside the block, for
+example with a met4 or met5 ring that touches each of them.
+
+Sign-off holds the static IR drop inside the block to 3% per rail, measured
+from these pins with each of the six SRAM macros counted at 6 mW and the
+cells at the activity of the testbench's workload run (123.8 mW in all at
+tt in run H1). In run H1 it measured 0.570% (10.3 mV) on ``VSS`` and 0.557%
+(10.0 mV) on ``VDD``. Both peaks lie at ``clk_core`` leaf buffers near the
+north edge, 170 to 200 um west of the keep-out, where the met5 straps are fed from the
+west edge only. The figure is an estimate, because the macros' power is the
+stated 6 mW and not a value of their views. Your grid's drop up to the pins
+adds to the block's, so the chip's budget must leave the block its 3%.
+
+Keep-out
+--------
+
+The PLL keep-out is the box from (1,627.02, 889.44) um to the north-east
+corner of the die at (2,190, 1,350) um, 562.98 by 460.56 um. Inside the core
+it spans a quarter of the width and a third of the height, rounded outward
+to whole sites and rows. Through placement and routing a placement blockage
+and routing obstructions on li1, met1, met2, met3, met4 and met5 covered the
+box. The floorplan check finds no cell, row, signal wire, supply strap or
+pin inside it in run H1.
+
+The routed DEF does not carry these obstructions, because the flow removes
+them when it writes its final DEF. The hand-off LEF obstructs every layer
+over the whole outline, which closes the keep-out as well. Place the PLL in
+or beside the keep-out, and route nothing of your own over the block.
+
+SRAM macros
+-----------
+
+The kit gives the six macros a Liberty view at tt, 1.80 V and 25 C only.
+Sign-off times them at every corner with that view and a 10% derate each
+way, so every slack through a macro is an estimate. The macros drive
+``dout1`` after the falling edge of their clock, which leaves each read half
+a ``clk_core`` period (6.109 ns).
+
+``make sram-bound`` times every macro path at ss again with a read time of
+3.0 ns and a setup of 0.30 ns in place of the typical view
+(``runs/sram_read.rst``). In run H1 every path met that bound, timed with
+the sign-off extraction of H1 at ss. The least margin of any macro path was
+1.859 ns, at the read register ``u_synthesis.rdata[14]``, so every read
+would meet a read time of up to 4.77 ns. The macro inputs kept at least
+1.960 ns, at the ``csb1`` input of ``u_synthesis``. The bound is an estimate
+and does not cover the 8.6 ns that an older macro's 100 C view suggests
+(see "Open items").
 
 What you provide
 ----------------
 
-- ``clk_core`` from the PLL on the north pin just west of the keep-out, and
-  the PLL itself beside or in the keep-out, where the block has no cells,
-  signal routing or straps. Route nothing of your own over the keep-out.
+- ``clk_core`` from the PLL on the north pin, 19.65 um west of the keep-out,
+  and the PLL itself in or beside the keep-out.
 - The two forwarded band clocks and their samples on the west edge, with the
-  rate relation above, and front ends that follow the four-phase stop
-  handshake.
-- ``clk_ring`` and the neighbouring ring nodes. Orkney-AJ is node 5 and adds
+  rate relation under "Clocks", and front ends that follow the four-phase
+  stop handshake.
+- ``clk_ring`` and the neighboring ring nodes. Orkney-AJ is node 5 and adds
   two ``clk_ring`` cycles to the ring's latency.
 - Resets held for at least their minimum lengths, and ``scan_mode`` and
   ``scan_en`` low in functional mode.
-- Supply feeds at the west and east ends of the met5 straps.
+- Supply at every met5 pin on the west and east edges, with the drop of your
+  grid up to them kept within the chip's own share.
+
+Open items
+----------
+
+- The SRAM macros have typical views only. If their read at ss, 1.60 V and
+  100 C is near the 8.6 ns that an older macro's 100 C view suggests, every
+  ``dout1`` path would fail, and the wrappers would have to capture a cycle
+  later. Hold into and out of the macros at ff has not been checked with a
+  bounded view, and the macros have not been characterized at ss.
+- The static IR drop rests on the stated 6 mW per macro.
+- Global routing of H1 ended with one track over capacity on one gcell
+  edge. Detailed routing reported no violation.
+
+The sign-off run of H1 ran every group, the testbench, coverage, mutants
+and gate-level simulation included, and passed every check. It closes the
+items that were open on the candidate layouts. The clock pin slew at tt is
+128.8 ps against its 150 ps limit, the restart test passed in gate-level
+simulation of the routed netlist, and the timing model of every mode and
+corner agrees with the flat block within 6.0 ps. The worst setup slack is
+0.865 ns at ss and the worst hold slack 0.049 ns at ff in the shift mode.

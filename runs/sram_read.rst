@@ -156,12 +156,38 @@ reaches the macro's clock pin 0.37 to 0.48 ns after the capture register
 (3.592 against 3.132 ns for ``u_synthesis``), and the half-cycle path pays
 for that in full.
 
+Results on H1
+-------------
+
+Run H1 is the release layout, timed here with sign-off's ss extraction of
+that layout. Holding each read capture register beside the ``dout1`` pins of
+its macro (``flow/read_capture.tcl``) raised the least read margin from
++0.173 ns in E1 to +1.859 ns in H1, so every read now meets a read time of
+up to 4.77 ns. The typical column matches the hand-off constraint check on
+the same endpoint (+4.586 ns at ``u_synthesis.rdata[14]``).
+
+=================  =================  =================  =================  =================  =================  =================  =================
+Macro              ``dout1``          ``addr1``          ``csb1``           ``addr0``          ``din0``           ``csb0``           Longest read, ns
+=================  =================  =================  =================  =================  =================  =================  =================
+``u_fb_l1``        +4.729, +1.953     +8.401, +8.204     +8.313, +8.116     +9.566, +9.369     +9.977, +9.780     +10.030, +9.833    4.86
+``u_fb_l5``        +4.713, +1.937     +8.067, +7.870     +9.079, +8.882     +9.611, +9.414     +10.008, +9.811    +10.194, +9.997    4.85
+``u_spectrum``     +4.672, +1.945     +9.024, +8.827     +9.069, +8.872     +9.090, +8.893     +8.996, +8.800     +8.459, +8.262     4.85
+``u_noise``        +4.815, +2.040     +9.618, +9.421     +10.574, +10.377   +10.107, +9.910    +10.198, +10.001   +10.188, +9.991    4.94
+``u_synthesis``    +4.586, +1.859     +6.036, +5.839     +2.157, +1.960     +6.014, +5.817     +5.686, +5.489     +8.682, +8.485     4.77
+``u_history``      +4.842, +2.092     +6.673, +6.476     +8.092, +7.895     +7.466, +7.269     +7.630, +7.433     +8.583, +8.386     4.99
+=================  =================  =================  =================  =================  =================  =================  =================
+
+Every class meets the bound. The six read margins now lie within 0.24 ns of
+each other. The least input margin is +1.960 ns, at the ``csb1`` input of
+``u_synthesis`` on a path from ``u_ola_l1.add_valid[3]``. The same input
+kept +3.820 ns in E1.
+
 Open risks
 ----------
 
 If the older macro's 100 C view holds for these macros, their read at ss is
 about 8.6 ns. That exceeds the half cycle on its own, and every ``dout1``
-path would fail by 3.8 to 5.7 ns. Placement cannot recover that, and the
+path of H1 would fail by 3.8 to 4.0 ns. Placement cannot recover that, and the
 wrappers would then have to capture one cycle later, which changes the RTL,
 the read latency and the group delay.
 
@@ -170,5 +196,4 @@ the load dependence and output slew of the bounded reads, the macros' pin
 capacitances, and their minimum period and pulse width. Hold into and out of
 the macros at ff was not checked with a bounded view. No SPICE
 characterization of the macros at ss, 1.60 V, 100 C was run, although the
-kit contains their netlists. The figures are from the layout of run E1 and
-must be taken again on the final layout.
+kit contains their netlists.
