@@ -83,16 +83,21 @@ foreach name [dict keys $leaves] {
     error "clock leaf $name has an unsized master $master"
   }
 
-  # Take the smallest cell of the same family with at least twice the drive
+  # Take the smallest cell of the same family with at least twice the drive, or else the largest
+  # stronger one. A leaf that is already the largest stays, and sign-off's slew check judges it.
   set stronger ""
   foreach size {2 3 4 6 8 12 16} {
-    if {$size >= 2 * $drive && [[ord::get_db] findMaster $family$size] ne "NULL"} {
+    if {$size > $drive && [[ord::get_db] findMaster $family$size] ne "NULL"} {
       set stronger $family$size
-      break
+      if {$size >= 2 * $drive} {
+        break
+      }
     }
   }
   if {$stronger eq ""} {
-    error "no stronger cell than $master for clock leaf $name"
+    puts [format "Clock leaf %s: %s is the largest of its family, %.3f ns at ss" $name $master [dict get $leaves $name]]
+    dict unset leaves $name
+    continue
   }
   replace_cell $name $stronger
   puts [format "Clock leaf %s: %s to %s, %.3f ns at ss" $name $master $stronger [dict get $leaves $name]]
