@@ -7,10 +7,10 @@
 # the drivers and derates of the block's sign-off:
 #
 #   clock     ss_100C_1v60       tt_025C_1v80       ff_n40C_1v95       reference pin
-#   clk_core  2.4456 2.4437      1.4031 1.4049      0.9573 0.9594      u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK
-#   clk_l1    0.8795 0.8798      0.5105 0.5099      0.3532 0.3529      u_framer_l1.u_fifo.storage[1][7]$_DFFE_PP_/CLK
-#   clk_l5    0.9365 0.9350      0.5529 0.5539      0.3854 0.3872      u_framer_l5.u_fifo.storage[6][7]$_DFFE_PP_/CLK
-#   clk_ring  2.0247 2.0182      1.1287 1.1299      0.7555 0.7590      u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK
+#   clk_core  2.5018 2.5026      1.4175 1.4181      0.9601 0.9597      u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK
+#   clk_l1    1.3299 1.3304      0.7684 0.7678      0.5258 0.5263      u_framer_l1.capture_i[4]$_DFF_P_/CLK
+#   clk_l5    1.0889 1.0890      0.6342 0.6332      0.4407 0.4401      u_framer_l5.u_fifo.storage[3][11]$_DFFE_PP_/CLK
+#   clk_ring  1.5337 1.5385      0.8571 0.8595      0.5775 0.5763      u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK
 
 # Port drivers and loads, the 5% on-chip variation and the 10% derate of the SRAM macros are not set
 # here. The timer of the chip sets them for its own drivers, wires and derates.
@@ -44,14 +44,14 @@ set_input_delay -clock clk_l5 -min 6.0 [get_ports {l5_i[*] l5_q[*]}]
 set_input_delay -clock clk_l5 -max 49.0 [get_ports {l5_i[*] l5_q[*]}]
 
 # correlator outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports cor_*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 5.5 [get_ports cor_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports cor_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 5.5 [get_ports cor_*]
 
 # register ring
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK}] -max 30.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK}] -max 30.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK}] -max 30.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK}] -max 30.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Every crossing below starts at a register and ends at a synchronizer's first flop or at a register
 # that reads held data. Each is bounded to one clk_core period from the launching clock pin, and its
@@ -109,50 +109,50 @@ set_max_delay 6.109 -ignore_clock_latency -from [get_clocks clk_core] -to [get_p
 set_false_path -hold -to [get_ports {l1_stop_ack l5_stop_ack}]
 
 # Scan ports get a fifth of their chain clock's period each way, as in shift mode.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[7]}]
-set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[1][7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[1][7]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[1][7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[1][7]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[6][7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[6][7]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[6][7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[6][7]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_out[9]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK}] -max 12.219 [get_ports {scan_in[10]}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK}] -max 12.219 [get_ports {scan_out[10]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.capture_i[4]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.capture_i[4]$_DFF_P_/CLK}] -max 19.55 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.capture_i[4]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.capture_i[4]$_DFF_P_/CLK}] -max 19.55 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[3][11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[3][11]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[3][11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[3][11]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK}] -max 12.219 [get_ports {scan_in[10]}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK}] -max 12.219 [get_ports {scan_out[10]}]
 
 # scan_mode is low in functional operation and changes only between test phases. Bound its path
 # through the reset bypass to one core period and drop its hold check, as for the resets.
