@@ -145,7 +145,7 @@ The plan laid a trunk of ``clkbuf_16`` stages from the pin to the sink
 centroid, with the tree hung from its end. On the routed layout of run E1
 that trunk took 1.04 ns for 1,276 um, and the tree below it eight more
 levels, for 3.44 ns at ss (3.61 ns with the 5% derate). The tree builder
-now starts from the pin itself with leaf clusters of up to 64 sinks within
+now starts from the pin itself with leaf clusters of up to 32 sinks within
 120 um and a slew aim of 0.3 ns. Each clock gate stands at the centroid of
 its registers, and each memory's read capture registers stand on the row
 beside its ``dout1`` pins. The routed figures are in

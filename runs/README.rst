@@ -30,6 +30,10 @@ F2    F1, read capture held,      sign-off     +1.274    0         +0.056   0   
       clusters of 64
 F3    F2, leaf slew aim 0.3 ns,   sign-off     +1.747    0         +0.044   0                0      451,828
       leaf upsizing in the ECO
+H1    F3, port buffers at their   signed off   +0.865    0         +0.049   1 on 1 edge      0      444,927
+      pins, from a clean checkout
+H2    H1, gap blockages into the  sign-off     +1.013    0         +0.076   0                0      444,098
+      band
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
 S1 is the first whole sign-off run (``runs/signoff_first.rst``). Its hold
@@ -59,3 +63,13 @@ which alone left 163 ps on 30 pins. The ECO then upsized the 13 leaf
 drivers over 0.22 ns at ss, and the clock, slack, electrical and routing
 groups passed with 141 ps. Its hold figure is the shift mode's at ff; the
 functional mode had +0.123 ns.
+
+H1 was the first build of the release candidate from a clean checkout. Its
+whole sign-off run passed, and the hand-off views and both of their checks
+passed on it, but its global route ended one track over at the mouth of the
+gap between ``u_noise`` and ``u_history`` (``runs/routing.rst``). H2
+extended the gap blockages into the band and routed with no overflow. Its
+sign-off run failed only the clock slew at tt, 158 ps on 145 register clock
+pins behind ``clkbuf_16`` leaves of 64-sink clusters that the ECO cannot
+upsize (``runs/clock_tree.rst``). The hold figures of H1 and H2 are the
+shift mode's at ff.

@@ -5,7 +5,7 @@ The ``clk_core`` pin stays on the north edge, just west of the PLL keep-out.
 The tree builder starts from that pin. ``flow/clock.tcl`` first moves each
 clock gate to the centroid of its registers, aims the tree at 0.3 ns of
 slew on the register clock pins at ss, and lets the tree builder fill leaf
-clusters of up to 64 sinks within 120 um. The planned trunk from the pin to
+clusters of up to 32 sinks within 120 um. The planned trunk from the pin to
 the sink centroid is still in the script (``CLOCK_TRUNK = 1``), but the
 flow no longer lays it, because the tree builder crosses the same distance
 in less time.
@@ -71,7 +71,20 @@ D placement, 64 within 120 um, slew aim 0.30 (quick) 2.727     -          0.306 
 D placement, 64 within 120 um, slew aim 0.26 (quick) 3.606     -          0.108    0.234
 F2, 64 within 120 um, routed and extracted           2.444     2.566      0.273    -
 F3, as F2 with the slew aim of 0.30, routed          2.805     2.946      0.412    -
+H1, as F3, port buffers at their pins, routed        2.577     2.706      0.278    -
+H2 placement, 64 within 120 um, aim 0.30 (quick)     3.186     -          0.151    0.243
+H2 placement, 48 within 120 um, aim 0.30 (quick)     2.877     -          0.104    0.241
+H2 placement, 40 within 120 um, aim 0.30 (quick)     3.631     -          0.130    0.233
+H2 placement, 32 within 120 um, aim 0.30 (quick)     2.563     -          0.158    0.228
 ===================================================  ========  =========  =======  ===================
+
+Run H2 moved the gap blockages and so the placement. Its tree of 64-sink
+clusters drove many of them from ``clkbuf_16`` leaves, which the ECO can
+not upsize, and 145 register clock pins came to 158 ps at tt. On H2's
+placement, clusters of 32 gave the shortest tree of the quick trials and
+left no pin over 0.17 ns at ss behind a leaf of the largest size, so the
+ECO can still strengthen every slow leaf. The flow now fills clusters of up
+to 32 sinks.
 
 F2 had the shortest tree, but a dozen register clock pins came to 156 ps of
 slew at tt, over sign-off's limit of 150 ps. The slew aim of 0.30 ns at ss

@@ -112,3 +112,11 @@ Hold slack, ``func``, ff             -             +0.123 ns   +0.098 ns
 Many leaves stand between 0.20 and 0.22 ns at ss, so the lower aim upsized
 fifteen times as many. The flow's setting is 0.20 ns, which leaves 17 ps under the limit in
 place of 9 ps, for 1,300 um\ :sup:`2` of cell area.
+
+In run H2 the tree drove many 64-sink clusters from ``clkbuf_16`` leaves.
+The first release build stopped there, since no cell of that family has
+twice its drive. The ECO now takes the largest stronger cell when none has
+twice the drive, and keeps a leaf that is already the largest, which
+sign-off's slew check then judges. H2 kept 14 such leaves at 0.20 to
+0.24 ns at ss and failed that check with 158 ps at tt, which the smaller
+clusters of the next run answer.

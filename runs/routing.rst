@@ -53,16 +53,16 @@ blockages, but this strip had none.
 south row. The layer adjustments are unchanged (0.30, 0.20, 0.05 and 0.05
 on met1 to met4).
 
-=====================================  =====================  ==================
-Stage                                  E1                     F3
-=====================================  =====================  ==================
-Placement estimate (0.45, 0.35, 0.1)   10 tracks over         6 tracks over
+=====================================  =====================  ====================
+Stage                                  E1                     H3
+=====================================  =====================  ====================
+Placement estimate (0.45, 0.35, 0.1)   10 tracks over         0
 Global route, first pass, final        1 track on 1 edge      0
 After repair, incremental routes       2 tracks on 2 edges    0
-Tightest window                        (2,083.8, 483.0) um,   (1,104.0, 814.2)
-                                       110%                   um, 105%
+Tightest window                        (2,083.8, 483.0) um,   (1,076.4, 55.2) um,
+                                       110%                   103%
 Detailed routing violations            0                      0
-=====================================  =====================  ==================
+=====================================  =====================  ====================
 
 The maps below count, from the global route's guides, the nets that run
 along each layer through each gcell, against the tracks that the layer
@@ -70,14 +70,13 @@ adjustments leave, and show the fullest layer (``scripts/congestion_map.py``,
 written by ``make layout``). The count is coarser than the router's own,
 which sees free tracks where the map shows red, so the overflow figures
 above are the router's. The red column east of ``u_synthesis`` in E1 is gone
-in F3. The tightest window of F3 is the gap between ``u_noise`` and
-``u_history``, which carries write and read addresses, and stays within
-capacity.
+in H3, the release layout, whose tightest window lies in the south write
+channel and stays within capacity.
 
 .. image:: pictures/congestion_E1.png
    :width: 480
    :alt: Congestion map of run E1, with the crowded strip east of u_synthesis
 
-.. image:: pictures/congestion_F3.png
+.. image:: pictures/congestion_H3.png
    :width: 480
-   :alt: Congestion map of run F3, with the strip east of u_synthesis empty
+   :alt: Congestion map of run H3, with the strip east of u_synthesis empty
