@@ -51,32 +51,32 @@ no timing repair after it. Their results scatter by a few tenths of a
 nanosecond between settings that differ little, so only the large steps
 were taken as real.
 
-===================================================  ========  =========  =======  ===================
-Tree                                                 ss late,  ss late,   ss skew  Clock pin slew
-                                                     ns        derated    ns       at ss, ns
-===================================================  ========  =========  =======  ===================
-E1, trunk held, tree below the tap, tree stage       3.23      3.39       0.12     -
-E1, same, routed and extracted                       3.438     3.610      0.307    -
-A, tree from the pin, E1's placement                 2.802     2.942      0.130    -
-B, as A with only ``clkbuf`` cells                   3.763     3.952      0.117    -
-C, as A, gates at their centroids, east strip empty  2.875     3.019      0.173    -
-D, as C with the read capture registers held         3.114     3.270      0.168    -
-D placement, clusters as set by default (quick)      3.014     -          0.067    -
-D placement, clusters of 20 (quick)                  2.751     -          0.124    -
-D placement, clusters of 64 within 120 um (quick)    2.385     -          0.167    0.332
-D placement, 64 within 100 um (quick)                2.974     -          0.196    0.332
-D placement, 64 within 150 um (quick)                2.689     -          0.166    0.324
-D placement, 50 within 120 um (quick)                2.827     -          0.128    0.258
-D placement, 64 within 120 um, slew aim 0.30 (quick) 2.727     -          0.306    0.241
-D placement, 64 within 120 um, slew aim 0.26 (quick) 3.606     -          0.108    0.234
-F2, 64 within 120 um, routed and extracted           2.444     2.566      0.273    -
-F3, as F2 with the slew aim of 0.30, routed          2.805     2.946      0.412    -
-H1, as F3, port buffers at their pins, routed        2.577     2.706      0.278    -
-H2 placement, 64 within 120 um, aim 0.30 (quick)     3.186     -          0.151    0.243
-H2 placement, 48 within 120 um, aim 0.30 (quick)     2.877     -          0.104    0.241
-H2 placement, 40 within 120 um, aim 0.30 (quick)     3.631     -          0.130    0.233
-H2 placement, 32 within 120 um, aim 0.30 (quick)     2.563     -          0.158    0.228
-===================================================  ========  =========  =======  ===================
+========================================================  ========  =========  =======  ===================
+Tree                                                      ss late,  ss late,   ss skew  Clock pin slew
+                                                          ns        derated    ns       at ss, ns
+========================================================  ========  =========  =======  ===================
+E1, trunk held, tree below the tap, tree stage            3.23      3.39       0.12     -
+E1, same, routed and extracted                            3.438     3.610      0.307    -
+A, tree from the pin, E1's placement                      2.802     2.942      0.130    -
+B, as A with only ``clkbuf`` cells                        3.763     3.952      0.117    -
+C, as A, gates at their centroids, east strip empty       2.875     3.019      0.173    -
+D, as C with the read capture registers held              3.114     3.270      0.168    -
+D placement, clusters as set by default (quick)           3.014     -          0.067    -
+D placement, clusters of 20 (quick)                       2.751     -          0.124    -
+D placement, clusters of 64 within 120 um (quick)         2.385     -          0.167    0.332
+D placement, 64 within 100 um (quick)                     2.974     -          0.196    0.332
+D placement, 64 within 150 um (quick)                     2.689     -          0.166    0.324
+D placement, 50 within 120 um (quick)                     2.827     -          0.128    0.258
+D placement, 64 within 120 um, slew aim 0.30 (quick)      2.727     -          0.306    0.241
+D placement, 64 within 120 um, slew aim 0.26 (quick)      3.606     -          0.108    0.234
+F2, 64 within 120 um, routed and extracted                2.444     2.566      0.273    -
+F3, as F2 with the slew aim of 0.30, routed               2.805     2.946      0.412    -
+H1, as F3, port buffers at their pins, routed             2.577     2.706      0.278    -
+H2 placement, 64 within 120 um, aim 0.30 (quick)          3.186     -          0.151    0.243
+H2 placement, 48 within 120 um, aim 0.30 (quick)          2.877     -          0.104    0.241
+H2 placement, 40 within 120 um, aim 0.30 (quick)          3.631     -          0.130    0.233
+H2 placement, 32 within 120 um, aim 0.30 (quick)          2.563     -          0.158    0.228
+========================================================  ========  =========  =======  ===================
 
 Run H2 moved the gap blockages and so the placement. Its tree of 64-sink
 clusters drove many of them from ``clkbuf_16`` leaves, which the ECO can
@@ -94,22 +94,24 @@ Tighter aims added whole levels.
 Routed result
 -------------
 
-Run F3, routed, after the hold ECO, with extracted parasitics:
+Release run H3, routed, after the ECO, with extracted parasitics:
 
-=============  ======  ====  =========  ===========  ========  =====  ====
-Clock          Mode    Cor.  Early, ns  Late, ns     Derated,  Skew,  OK
-                                                     ns        ns
-=============  ======  ====  =========  ===========  ========  =====  ====
-``clk_core``   both    ss    2.393      2.805        2.946     0.412  yes
-``clk_l1``     both    ss    1.060      1.109        1.165     0.048  yes
-``clk_l5``     both    ss    0.789      0.815        0.856     0.026  yes
-``clk_ring``   both    ss    1.658      1.765        1.853     0.107  yes
-``clk_core``   both    ff    0.890      1.023        1.074     0.133  yes
-``clk_l1``     both    ff    0.401      0.418        0.439     0.017  yes
-``clk_l5``     both    ff    0.306      0.329        0.345     0.023  yes
-``clk_ring``   both    ff    0.608      0.653        0.686     0.045  yes
-=============  ======  ====  =========  ===========  ========  =====  ====
+=============  ====  =========  ===========  ========  =====  ====
+Clock          Cor.  Early, ns  Late, ns     Derated,  Skew,  OK
+                                             ns        ns
+=============  ====  =========  ===========  ========  =====  ====
+``clk_core``   ss    2.396      2.588        2.717     0.192  yes
+``clk_l1``     ss    1.319      1.334        1.401     0.016  yes
+``clk_l5``     ss    1.060      1.083        1.137     0.023  yes
+``clk_ring``   ss    1.474      1.598        1.678     0.123  yes
+``clk_core``   ff    0.880      0.954        1.002     0.074  yes
+``clk_l1``     ff    0.496      0.513        0.539     0.017  yes
+``clk_l5``     ff    0.407      0.429        0.451     0.022  yes
+``clk_ring``   ff    0.542      0.584        0.613     0.042  yes
+=============  ====  =========  ===========  ========  =====  ====
 
-``clk_core`` now meets 3.5 ns by 0.55 ns on the derated reading, and its
-skew is 0.412 ns against 0.6 ns. The functional and shift modes give the
-same trees, since only the case settings differ.
+The functional and shift modes give the same trees, since only the case
+settings differ. ``clk_core`` meets 3.5 ns by 0.78 ns on the derated
+reading, and its skew is 0.192 ns against 0.6 ns. Sign-off's own reading of
+the same tree is a mean arrival of 2.502 ns, 0.184 ns of skew and 128.6 ps
+of slew at the register clock pins at tt.
