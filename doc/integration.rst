@@ -9,9 +9,9 @@ register ring, resets and scan on the south edge. The ports and their
 protocols are in ``doc/interface.rst``, the layout in ``doc/floorplan.rst``
 and the reset and stop sequence in ``doc/reset_and_stop.rst``.
 
-The figures on this page come from run H1, the release layout, which was
-built from a clean checkout, repaired by its ECO and passed every sign-off
-check. The views under ``release/`` were written from it.
+The figures on this page come from run H3, the release layout. Every
+layout stage of H3 ran at commit c1a9ebf, its ECO repaired the routed
+layout, and the views under ``release/`` were written from it.
 
 Hand-off views
 --------------
@@ -54,27 +54,27 @@ by 2.0 um on met2, centered on the north edge.
 Pin                     Dir     Edge   Layer  x, um                 y, um
 ======================  ======  =====  =====  ====================  ================
 ``l1_q[7:0]``           input   west   met3   0.40                  816.34 to 836.74
-``l1_i[7:0]``           input   west   met3   0.40                  817.70 to 829.94
+``l1_i[7:0]``           input   west   met3   0.40                  820.42 to 835.38
 ``clk_l1``              input   west   met3   0.40                  814.98
 ``l1_stop_ack``         output  west   met3   0.40                  664.02
 ``l1_stop_req``         input   west   met3   0.40                  662.66
-``l5_q[7:0]``           input   west   met3   0.40                  491.30 to 511.70
+``l5_q[7:0]``           input   west   met3   0.40                  488.58 to 511.70
 ``l5_i[7:0]``           input   west   met3   0.40                  489.94 to 510.34
-``l5_stop_ack``         output  west   met3   0.40                  506.26
-``l5_stop_req``         input   west   met3   0.40                  488.58
+``l5_stop_ack``         output  west   met3   0.40                  495.38
+``l5_stop_req``         input   west   met3   0.40                  491.30
 ``clk_l5``              input   west   met3   0.40                  487.22
 ``clk_core``            input   north  met2   1,607.37              1,350.00
-``cor_l1_i[7:0]``       output  east   met3   2,189.60              542.98 to 571.54
-``cor_l1_q[7:0]``       output  east   met3   2,189.60              540.26 to 568.82
+``cor_l1_i[7:0]``       output  east   met3   2,189.60              523.94 to 574.26
+``cor_l1_q[7:0]``       output  east   met3   2,189.60              538.90 to 567.46
 ``cor_l1_valid``        output  east   met3   2,189.60              547.06
-``cor_l5_q[7:0]``       output  east   met3   2,189.60              525.30 to 538.90
-``cor_l5_i[7:0]``       output  east   met3   2,189.60              515.78 to 537.54
-``cor_l5_valid``        output  east   met3   2,189.60              487.22
-``scan_out[10:0]``      output  south  met2   109.71 to 1,090.43    0.24
-``scan_in[10:0]``       input   south  met2   134.55 to 1,093.19    0.24
-``rst_l1_n``            input   south  met2   572.47                0.24
-``rst_l5_n``            input   south  met2   586.27                0.24
-``rst_core_n``          input   south  met2   634.11                0.24
+``cor_l5_i[7:0]``       output  east   met3   2,189.60              517.14 to 545.70
+``cor_l5_q[7:0]``       output  east   met3   2,189.60              522.58 to 537.54
+``cor_l5_valid``        output  east   met3   2,189.60              488.58
+``scan_in[10:0]``       input   south  met2   109.71 to 1,093.19    0.24
+``scan_out[10:0]``      output  south  met2   110.63 to 1,090.43    0.24
+``rst_l1_n``            input   south  met2   561.43                0.24
+``rst_l5_n``            input   south  met2   571.55                0.24
+``rst_core_n``          input   south  met2   715.99                0.24
 ``scan_mode``           input   south  met2   752.79                0.24
 ``scan_en``             input   south  met2   1,017.75              0.24
 ``rst_ring_n``          input   south  met2   1,094.11              0.24
@@ -103,7 +103,7 @@ Clock           Frequency    Source                        Pin                  
 ``clk_ring``    16.368 MHz   TCXO                          south, x = 1,533.87    3.0, 0.5
 ==============  ===========  ============================  =====================  ===================
 
-The trees were measured on run H1 with the project's clock report (``make
+The trees were measured on run H3 with the project's clock report (``make
 clock-report``), with a ``sky130_fd_sc_hd__buf_4`` driving each clock port
 and the parasitics extracted at each corner. The table gives the earliest
 and latest arrival at the clock pins of the registers and macros, without
@@ -112,31 +112,32 @@ derates. Both modes give the same figures.
 =============  ======  ==============  =========  ==============  =========
 Clock          Sinks   ss, ns          ss skew    ff, ns          ff skew
 =============  ======  ==============  =========  ==============  =========
-``clk_core``   8,200   2.299 to 2.577  0.278      0.859 to 0.972  0.113
-``clk_l1``     173     0.877 to 0.920  0.043      0.336 to 0.352  0.017
-``clk_l5``     173     0.918 to 0.941  0.023      0.352 to 0.377  0.025
-``clk_ring``   203     1.873 to 2.039  0.166      0.683 to 0.742  0.059
+``clk_core``   8,200   2.396 to 2.588  0.192      0.880 to 0.954  0.074
+``clk_l1``     173     1.319 to 1.334  0.016      0.496 to 0.513  0.017
+``clk_l5``     173     1.060 to 1.083  0.023      0.407 to 0.429  0.022
+``clk_ring``   203     1.474 to 1.598  0.123      0.542 to 0.584  0.042
 =============  ======  ==============  =========  ==============  =========
 
-With the 5% late derate the latest arrival at ss is 2.706 ns on
-``clk_core`` and 2.141 ns on ``clk_ring``. The clock report covers ss and
+With the 5% late derate the latest arrival at ss is 2.717 ns on
+``clk_core`` and 1.678 ns on ``clk_ring``. The clock report covers ss and
 ff only. The timing models give the insertion that your clock tree balances
 against.
 
 Sign-off reads the trees on its own extraction and gave these figures for
-run H1 in both modes:
+run H3 in both modes:
 
 ==============================================  ==========  ==========
-Figure                                          Run H1      Limit
+Figure                                          Run H3      Limit
 ==============================================  ==========  ==========
-``clk_core`` mean arrival at ss                 2.446 ns
-``clk_core`` skew at ss                         0.270 ns    0.6 ns
-``clk_core`` port registers from the mean, ss   0.138 ns    0.5 ns
-clock pin slew at tt, worst of 8,725 pins       128.8 ps    150 ps
+``clk_core`` mean arrival at ss                 2.502 ns
+``clk_core`` skew at ss                         0.184 ns    0.6 ns
+``clk_core`` port registers from the mean, ss   0.069 ns    0.5 ns
+clock pin slew at tt, worst of 8,725 pins       128.6 ps    150 ps
 ==============================================  ==========  ==========
 
-The port register farthest from the mean is ``u_ola_l1.cor_valid``, and the
-worst slew is at a register of ``u_fft.u_s2``.
+The port register farthest from the mean is ``u_ola_l1.result_i[2][12]``,
+and the worst slew is at a register of
+``u_trackers_l1.g_tracker[2].u_tracker``.
 
 The block times every crossing as asynchronous, so the phases are free. The
 rates are not free. The band clocks must run at exactly one eighth of
@@ -206,19 +207,19 @@ clock with ``-reference_pin``. That register is the one nearest the mean
 arrival at every corner, so you get the right arrival at each corner from
 one file when you time the block with its netlist and the SPEF of that
 corner. The header of each file lists the mean arrival and the reference
-register's own at every corner. In run H1 they differ by at most 6.5 ps,
+register's own at every corner. In run H3 they differ by at most 4.8 ps,
 on ``clk_ring`` at ss.
 
 ============  ======  ======  ======  =====================================================
 Clock         ss, ns  tt, ns  ff, ns  Reference pin
 ============  ======  ======  ======  =====================================================
-``clk_core``  2.4456  1.4031  0.9573  ``u_fft.u_s2.u_butterfly.delay_im[5][3]$_DFF_P_/CLK``
-``clk_l1``    0.8795  0.5105  0.3532  ``u_framer_l1.u_fifo.storage[1][7]$_DFFE_PP_/CLK``
-``clk_l5``    0.9365  0.5529  0.3854  ``u_framer_l5.u_fifo.storage[6][7]$_DFFE_PP_/CLK``
-``clk_ring``  2.0247  1.1287  0.7555  ``u_ring.u_config_sync.snapshot[16]$_DFFE_PP0P_/CLK``
+``clk_core``  2.5018  1.4175  0.9601  ``u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK``
+``clk_l1``    1.3299  0.7684  0.5258  ``u_framer_l1.capture_i[4]$_DFF_P_/CLK``
+``clk_l5``    1.0889  0.6342  0.4407  ``u_framer_l5.u_fifo.storage[3][11]$_DFFE_PP_/CLK``
+``clk_ring``  1.5337  0.8571  0.5775  ``u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK``
 ============  ======  ======  ======  =====================================================
 
-The arrivals are means over each clock's registers in run H1, with the
+The arrivals are means over each clock's registers in run H3, with the
 drivers and derates of the block's sign-off. The reference pins change with
 every layout, so take the SDC that was written with the netlist you use.
 
@@ -235,27 +236,27 @@ sign-off SPEF of each corner and sign-off's drivers, loads and derates, and
 compares it with the sign-off run of the same layout. It fails if the worst
 setup or hold slack or any endpoint's slack differs by more than 10 ps, if
 an endpoint is timed in one run only, or if the constraints as the timer
-holds them differ in any line apart from the reference pins. In run H1 all
-40,082 functional and 36,250 shift endpoint checks agreed within 3.8 ps, and
+holds them differ in any line apart from the reference pins. In run H3 all
+40,083 functional and 36,251 shift endpoint checks agreed within 4.8 ps, and
 the 379 constraints as read matched sign-off's in every run:
 
 ======  ==============  ======  ==============  ==========  ==========
 Mode    Corner          Check   Sign-off, ns    Own, ns     Difference
 ======  ==============  ======  ==============  ==========  ==========
-func    ss_100C_1v60    setup   0.8654          0.8654      0.0 ps
-func    ss_100C_1v60    hold    0.3027          0.3027      0.0 ps
-func    tt_025C_1v80    setup   4.9427          4.9427      0.0 ps
-func    tt_025C_1v80    hold    0.1934          0.1934      0.0 ps
-func    ff_n40C_1v95    setup   5.0654          5.0654      0.0 ps
-func    ff_n40C_1v95    hold    0.1223          0.1223      0.0 ps
-shift   ss_100C_1v60    setup   3.9983          3.9983      0.0 ps
-shift   ss_100C_1v60    hold    0.3075          0.3078      0.3 ps
-shift   ff_n40C_1v95    setup   5.4187          5.4187      0.0 ps
-shift   ff_n40C_1v95    hold    0.0485          0.0482      -0.3 ps
+func    ss_100C_1v60    setup   1.0093          1.0093      0.0 ps
+func    ss_100C_1v60    hold    0.3497          0.3497      0.0 ps
+func    tt_025C_1v80    setup   5.0351          5.0351      0.0 ps
+func    tt_025C_1v80    hold    0.1910          0.1910      0.0 ps
+func    ff_n40C_1v95    setup   5.1298          5.1298      0.0 ps
+func    ff_n40C_1v95    hold    0.1139          0.1127      -1.2 ps
+shift   ss_100C_1v60    setup   4.4018          4.4018      0.0 ps
+shift   ss_100C_1v60    hold    0.3473          0.3478      0.5 ps
+shift   ff_n40C_1v95    setup   5.5615          5.5615      0.0 ps
+shift   ff_n40C_1v95    hold    0.0670          0.0673      0.3 ps
 ======  ==============  ======  ==============  ==========  ==========
 
 ``HANDOFF_SDC_DROP=func:26`` leaves line 26 of the functional file out of a
-copy (the hold uncertainty). On run H1 the check then failed at ss, where
+copy (the hold uncertainty). On run H3 the check then failed at ss, where
 the worst hold slack read 50.0 ps more than sign-off's and 20,022 endpoint
 slacks differed by more than 10 ps. On run F3, whose files had the same 93
 functional and 90 shift command lines, the check failed with each of them
@@ -291,25 +292,25 @@ your own cells, and nothing is counted twice. A 5% late derate on the
 instance derates its clock-to-output arcs as the block's sign-off derated
 those paths. A setup or hold arc nets the input path against the block's
 clock insertion, so a derate on it does not reproduce the block's own. In
-the flat functional timing of run H1 at ss, the block's derates took up to
-98 ps from the L5 sample inputs, 0.25 ns from the ring inputs and 0.30 ns
+the flat functional timing of run H3 at ss, the block's derates took up to
+114 ps from the sample inputs, 0.23 ns from the ring inputs and 0.32 ns
 from the ``clk_core`` scan inputs, whose budgets count from a register's
 arrival. Keep that margin at the inputs, or time the block flat with the
 netlist, the SPEF and the stand-alone SDC.
 
 Your clock tree balances against the insertion that each model gives. The
-figures below are the model's rise insertion in run H1 for an ideal edge at
+figures below are the model's rise insertion in run H3 for an ideal edge at
 the block's pin, and both modes give the same. With a
 ``sky130_fd_sc_hd__buf_4`` driving ``clk_core``, the clock report under
-"Clocks" reads 0.12 to 0.13 ns more at ss.
+"Clocks" reads 0.29 to 0.32 ns more at ss.
 
 =============  ==============  ==============  ==============
 Clock          ss, ns          tt, ns          ff, ns
 =============  ==============  ==============  ==============
-``clk_core``   2.179 to 2.448  1.246 to 1.425  0.848 to 0.967
-``clk_l1``     0.777 to 0.819  0.455 to 0.464  0.311 to 0.325
-``clk_l5``     0.667 to 0.710  0.393 to 0.422  0.273 to 0.301
-``clk_ring``   1.744 to 1.909  0.970 to 1.073  0.653 to 0.719
+``clk_core``   2.079 to 2.300  1.180 to 1.313  0.801 to 0.889
+``clk_l1``     1.105 to 1.120  0.634 to 0.650  0.433 to 0.448
+``clk_l5``     0.963 to 0.981  0.560 to 0.579  0.388 to 0.407
+``clk_ring``   1.396 to 1.479  0.779 to 0.828  0.527 to 0.557
 =============  ==============  ==============  ==============
 
 The resets, the stop requests and ``scan_mode`` enter synchronizers, so the
@@ -328,24 +329,24 @@ reference arrival added, and compares every port's setup and hold slack with
 the flat block's, both without derates. It fails where one differs by more
 than 30 ps. A Liberty pin holds the port net as one capacitance, which is
 close to the flat timing only while the net is short. The flow places each
-input port's buffer beside its pin, and in run H1 no port differed by more
-than 6.0 ps. That difference is at ``cor_l1_q[5]`` at ss, where the model
-reads less setup slack. At tt no port differed by more than 2.7 ps, and at
-ff by more than 2.1 ps. The tolerance leaves room for the lumped port nets,
+input port's buffer beside its pin, and in run H3 no port differed by more
+than 7.5 ps. That difference is at ``cor_l5_i[7]`` at ss, where the model
+reads less setup slack. At tt no port differed by more than 3.2 ps, and at
+ff by more than 3.1 ps. The tolerance leaves room for the lumped port nets,
 while a model of another corner misses it by far, because the worst slacks
 of any two corners in the table differ by more than 0.1 ns.
 
 ===========  ===========  ============  ===========  ============
 Model        Setup, flat  Setup, model  Hold, flat   Hold, model
 ===========  ===========  ============  ===========  ============
-func, ss     4.0078       4.0027        0.6450       0.6445
-func, tt     5.0983       5.0964        0.3089       0.3085
-func, ff     5.5486       5.5468        0.1829       0.1827
-shift, ss    36.1568      36.1517       0.4084       0.4073
-shift, ff    37.6976      37.6958       0.0884       0.0881
+func, ss     4.6006       4.5964        0.7091       0.7087
+func, tt     5.4244       5.4224        0.3315       0.3310
+func, ff     5.7702       5.7679        0.1801       0.1800
+shift, ss    36.0231      36.0178       0.4980       0.4962
+shift, ff    37.6850      37.6826       0.1268       0.1259
 ===========  ===========  ============  ===========  ============
 
-The table gives the worst port slack in ns of run H1 over the 106 ports that
+The table gives the worst port slack in ns of run H3 over the 106 ports that
 have a budget.
 
 Scan
@@ -354,28 +355,28 @@ Scan
 The layout flow swaps every flop for a scan flop and stitches 11 chains by
 location after placement. No chain mixes clocks. You shift a chain with
 ``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock. The
-chains of run H1 hold all 8,725 scan flops:
+chains of run H3 hold all 8,725 scan flops:
 
 =====  ============  =====  ==================  ===================
 Chain  Clock         Flops  ``scan_in``, x um   ``scan_out``, x um
 =====  ============  =====  ==================  ===================
-0      ``clk_core``  1,022  1,093.19            912.87
-1      ``clk_core``  1,022  907.35              1,089.51
-2      ``clk_core``  1,022  1,091.35            141.91
-3      ``clk_core``  1,022  134.55              490.59
-4      ``clk_core``  1,022  496.11              1,090.43
-5      ``clk_core``  1,022  1,087.67            1,079.39
-6      ``clk_core``  1,022  1,070.19            566.95
-7      ``clk_core``  1,022  568.79              212.75
-8      ``clk_l1``    173    562.35              109.71
-9      ``clk_l5``    173    574.31              135.47
-10     ``clk_ring``  203    1,092.27            1,088.59
+0      ``clk_core``  1,022  1,093.19            836.51
+1      ``clk_core``  1,022  843.87              1,088.59
+2      ``clk_core``  1,022  1,091.35            110.63
+3      ``clk_core``  1,022  109.71              555.91
+4      ``clk_core``  1,022  554.99              1,089.51
+5      ``clk_core``  1,022  1,085.83            1,090.43
+6      ``clk_core``  1,022  1,086.75            840.19
+7      ``clk_core``  1,022  765.67              111.55
+8      ``clk_l1``    173    520.03              123.51
+9      ``clk_l5``    173    559.59              112.47
+10     ``clk_ring``  203    1,092.27            1,087.67
 =====  ============  =====  ==================  ===================
 
 The pins are on the south edge, and their order changes with every layout.
 The lengths were traced through the routed DEF by the floorplan check
 (``make routed-floorplan``), and the scan shift check gave the same lengths
-on the final netlist of H1. That check (``tb/scan_tb.sv``, run by ``make
+on the final netlist of H3. That check (``tb/scan_tb.sv``, run by ``make
 netlist-checks``) shifts a pattern through the chains of one clock at a
 time in the simulator, with only that clock running, and measures each
 chain's length from the pattern.
@@ -383,7 +384,7 @@ chain's length from the pattern.
 ``release/scan_chains.csv`` lists every register of each chain by its
 position, counted from 0 at the flop next to ``scan_in``. The list was
 traced through the hand-off netlist. Each chain passes through an even
-number of inverting cells (4 to 74), so a pattern leaves ``scan_out`` as it
+number of inverting cells (2 to 96), so a pattern leaves ``scan_out`` as it
 entered ``scan_in``. The list does not give the polarity at each register.
 
 Power
@@ -424,13 +425,14 @@ example with a met4 or met5 ring that touches each of them.
 
 Sign-off holds the static IR drop inside the block to 3% per rail, measured
 from these pins with each of the six SRAM macros counted at 6 mW and the
-cells at the activity of the testbench's workload run (123.8 mW in all at
-tt in run H1). In run H1 it measured 0.570% (10.3 mV) on ``VSS`` and 0.557%
-(10.0 mV) on ``VDD``. Both peaks lie at ``clk_core`` leaf buffers near the
-north edge, 170 to 200 um west of the keep-out, where the met5 straps are fed from the
-west edge only. The figure is an estimate, because the macros' power is the
-stated 6 mW and not a value of their views. Your grid's drop up to the pins
-adds to the block's, so the chip's budget must leave the block its 3%.
+cells at the activity of the testbench's workload run (122.5 mW in all at
+tt in run H3). In run H3 it measured 0.561% (10.1 mV) on ``VSS`` and 0.547%
+(9.85 mV) on ``VDD``. Both peaks lie at ``clk_core`` leaf buffers near the
+north edge, 140 to 170 um west of the keep-out, where the met5 straps are
+fed from the west edge only. The figure is an estimate, because the
+macros' power is the stated 6 mW and not a value of their views. Your
+grid's drop up to the pins adds to the block's, so the chip's budget must
+leave the block its 3%.
 
 Keep-out
 --------
@@ -441,7 +443,7 @@ it spans a quarter of the width and a third of the height, rounded outward
 to whole sites and rows. Through placement and routing a placement blockage
 and routing obstructions on li1, met1, met2, met3, met4 and met5 covered the
 box. The floorplan check finds no cell, row, signal wire, supply strap or
-pin inside it in run H1.
+pin inside it in run H3.
 
 The routed DEF does not carry these obstructions, because the flow removes
 them when it writes its final DEF. The hand-off LEF obstructs every layer
@@ -459,11 +461,11 @@ a ``clk_core`` period (6.109 ns).
 
 ``make sram-bound`` times every macro path at ss again with a read time of
 3.0 ns and a setup of 0.30 ns in place of the typical view
-(``runs/sram_read.rst``). In run H1 every path met that bound, timed with
-the sign-off extraction of H1 at ss. The least margin of any macro path was
-1.859 ns, at the read register ``u_synthesis.rdata[14]``, so every read
-would meet a read time of up to 4.77 ns. The macro inputs kept at least
-1.960 ns, at the ``csb1`` input of ``u_synthesis``. The bound is an estimate
+(``runs/sram_read.rst``). In run H3 every path met that bound, timed with
+the sign-off extraction of H3 at ss. The least margin of any macro path was
+1.963 ns, at the read register ``u_noise.rdata[17]``, so every read would
+meet a read time of up to 4.87 ns. The macro inputs kept at least
+2.874 ns, at the ``csb1`` input of ``u_synthesis``. The bound is an estimate
 and does not cover the 8.6 ns that an older macro's 100 C view suggests
 (see "Open items").
 
@@ -491,13 +493,13 @@ Open items
   later. Hold into and out of the macros at ff has not been checked with a
   bounded view, and the macros have not been characterized at ss.
 - The static IR drop rests on the stated 6 mW per macro.
-- Global routing of H1 ended with one track over capacity on one gcell
-  edge. Detailed routing reported no violation.
 
-The sign-off run of H1 ran every group, the testbench, coverage, mutants
-and gate-level simulation included, and passed every check. It closes the
-items that were open on the candidate layouts. The clock pin slew at tt is
-128.8 ps against its 150 ps limit, the restart test passed in gate-level
-simulation of the routed netlist, and the timing model of every mode and
-corner agrees with the flat block within 6.0 ps. The worst setup slack is
-0.865 ns at ss and the worst hold slack 0.049 ns at ff in the shift mode.
+The sign-off run of H3 ran every group, the testbench, coverage, mutants
+and gate-level simulation included. It passed every check except the
+comparison of the committed views with the rebuilt ones, because
+``release/`` still held the views of run H1 at the time. It closes the items that were open on the candidate layouts. Global routing
+ends with no overflow, the clock pin slew at tt is 128.6 ps against its
+150 ps limit, the restart test passed in gate-level simulation of the
+routed netlist, and the timing model of every mode and corner agrees with
+the flat block within 7.5 ps. The worst setup slack is 1.009 ns at ss and
+the worst hold slack 0.067 ns at ff in the shift mode.

@@ -156,30 +156,31 @@ reaches the macro's clock pin 0.37 to 0.48 ns after the capture register
 (3.592 against 3.132 ns for ``u_synthesis``), and the half-cycle path pays
 for that in full.
 
-Results on H1
+Results on H3
 -------------
 
-Run H1 is the release layout, timed here with sign-off's ss extraction of
+Run H3 is the release layout, timed here with sign-off's ss extraction of
 that layout. Holding each read capture register beside the ``dout1`` pins of
 its macro (``flow/read_capture.tcl``) raised the least read margin from
-+0.173 ns in E1 to +1.859 ns in H1, so every read now meets a read time of
-up to 4.77 ns. The typical column matches the hand-off constraint check on
-the same endpoint (+4.586 ns at ``u_synthesis.rdata[14]``).
++0.173 ns in E1 to +1.963 ns in H3, at ``u_noise.rdata[17]``, so every read
+now meets a read time of up to 4.87 ns. The typical column matches the
+hand-off constraint check on the same endpoint (+4.707 ns at
+``u_spectrum.rdata[10]``).
 
 =================  =================  =================  =================  =================  =================  =================  =================
 Macro              ``dout1``          ``addr1``          ``csb1``           ``addr0``          ``din0``           ``csb0``           Longest read, ns
 =================  =================  =================  =================  =================  =================  =================  =================
-``u_fb_l1``        +4.729, +1.953     +8.401, +8.204     +8.313, +8.116     +9.566, +9.369     +9.977, +9.780     +10.030, +9.833    4.86
-``u_fb_l5``        +4.713, +1.937     +8.067, +7.870     +9.079, +8.882     +9.611, +9.414     +10.008, +9.811    +10.194, +9.997    4.85
-``u_spectrum``     +4.672, +1.945     +9.024, +8.827     +9.069, +8.872     +9.090, +8.893     +8.996, +8.800     +8.459, +8.262     4.85
-``u_noise``        +4.815, +2.040     +9.618, +9.421     +10.574, +10.377   +10.107, +9.910    +10.198, +10.001   +10.188, +9.991    4.94
-``u_synthesis``    +4.586, +1.859     +6.036, +5.839     +2.157, +1.960     +6.014, +5.817     +5.686, +5.489     +8.682, +8.485     4.77
-``u_history``      +4.842, +2.092     +6.673, +6.476     +8.092, +7.895     +7.466, +7.269     +7.630, +7.433     +8.583, +8.386     4.99
+``u_fb_l1``        +4.786, +2.010     +8.074, +7.877     +8.944, +8.747     +9.741, +9.544     +9.935, +9.738     +9.863, +9.665     4.91
+``u_fb_l5``        +4.740, +1.964     +8.555, +8.358     +9.400, +9.203     +9.561, +9.364     +10.362, +10.165   +10.329, +10.132   4.87
+``u_spectrum``     +4.707, +1.980     +8.893, +8.696     +8.876, +8.679     +9.466, +9.269     +8.855, +8.659     +9.157, +8.960     4.89
+``u_noise``        +4.738, +1.963     +9.415, +9.218     +10.251, +10.054   +9.386, +9.188     +9.873, +9.676     +10.427, +10.230   4.87
+``u_synthesis``    +4.776, +2.048     +5.615, +5.418     +3.071, +2.874     +7.700, +7.503     +6.934, +6.737     +9.335, +9.139     4.95
+``u_history``      +4.753, +2.002     +7.564, +7.367     +8.004, +7.807     +7.425, +7.228     +8.089, +7.892     +8.356, +8.159     4.91
 =================  =================  =================  =================  =================  =================  =================  =================
 
-Every class meets the bound. The six read margins now lie within 0.24 ns of
-each other. The least input margin is +1.960 ns, at the ``csb1`` input of
-``u_synthesis`` on a path from ``u_ola_l1.add_valid[3]``. The same input
+Every class meets the bound. The six read margins now lie within 0.09 ns of
+each other. The least input margin is +2.874 ns, at the ``csb1`` input of
+``u_synthesis`` on a path from ``u_sched.cycle[0]``. The same input
 kept +3.820 ns in E1.
 
 Open risks
@@ -187,7 +188,7 @@ Open risks
 
 If the older macro's 100 C view holds for these macros, their read at ss is
 about 8.6 ns. That exceeds the half cycle on its own, and every ``dout1``
-path of H1 would fail by 3.8 to 4.0 ns. Placement cannot recover that, and the
+path of H3 would fail by 3.8 to 3.9 ns. Placement cannot recover that, and the
 wrappers would then have to capture one cycle later, which changes the RTL,
 the read latency and the group delay.
 
