@@ -494,12 +494,12 @@ Open items
   bounded view, and the macros have not been characterized at ss.
 - The static IR drop rests on the stated 6 mW per macro.
 
-The sign-off run of H3 ran every group, the testbench, coverage, mutants
-and gate-level simulation included. It passed every check except the
-comparison of the committed views with the rebuilt ones, because
-``release/`` still held the views of run H1 at the time. It closes the items that were open on the candidate layouts. Global routing
-ends with no overflow, the clock pin slew at tt is 128.6 ps against its
-150 ps limit, the restart test passed in gate-level simulation of the
-routed netlist, and the timing model of every mode and corner agrees with
-the flat block within 7.5 ps. The worst setup slack is 1.009 ns at ss and
-the worst hold slack 0.067 ns at ff in the shift mode.
+The release run rebuilt H3 from a clean checkout and ran every group of
+sign-off, the testbench, coverage, mutants, gate-level simulation and the
+comparison of the committed views with the rebuilt ones included, and
+passed with ``--release`` (``doc/release.rst``). Global routing ends with no
+overflow, the clock pin slew at tt is 128.6 ps against its 150 ps limit,
+the restart test passed in gate-level simulation of the routed netlist, and
+the timing model of every mode and corner agrees with the flat block within
+7.5 ps. The worst setup slack is 1.009 ns at ss and the worst hold slack
+0.067 ns at ff in the shift mode.

@@ -2,16 +2,16 @@ name,figure,value
 orkney_aj,bench_cycles,53050
 orkney_aj,bench_group_delay_samples,302.31
 orkney_aj,bench_output_msps,10.2308
-orkney_aj,cell_area_um2,455185
+orkney_aj,cell_area_um2,442528
 orkney_aj,core_area_um2,2.73952e+06
 orkney_aj,die_area_um2,2.9565e+06
-orkney_aj,excepted_endpoints,4386
+orkney_aj,excepted_endpoints,4390
 orkney_aj,exceptions,31
-orkney_aj,hold_slack_ns,0.056225
+orkney_aj,hold_slack_ns,0.067033
 orkney_aj,max_delays_ns,18.327
 orkney_aj,period_ns,12.218
-orkney_aj,power_mw,125.938
-orkney_aj,setup_slack_ns,1.52026
+orkney_aj,power_mw,122.54
+orkney_aj,setup_slack_ns,1.00933
 orkney_aj,synth_cells,30208
-orkney_aj,timed_endpoints,38204
-orkney_aj,wire_length_um,1.82663e+06
+orkney_aj,timed_endpoints,38206
+orkney_aj,wire_length_um,1.74498e+06
