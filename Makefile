@@ -234,15 +234,18 @@ netlist-checks:
 	$(MAKE) scan SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_ARGS=+restarts
 
-# Whole layout from a clean checkout with the hold ECO, then sign-off and the own checks, outside CI.
-# Every part runs, and the target fails if any of them failed.
+# Whole layout from a clean checkout with the hold ECO and the hand-off views, then sign-off, the own
+# checks and the hand-off checks that compare with sign-off's results, outside CI. The views are
+# written first because sign-off holds the released copies to them. Every check runs, and the target
+# fails if any of them failed.
 signoff:
 	$(MAKE) place
 	$(MAKE) layout
 	$(MAKE) eco
+	$(MAKE) handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
-	$(MAKE) -k layout-checks slot-edge mutant-proofs || status=1; \
+	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check || status=1; \
 	exit $$status
 
 clean-flow:
