@@ -280,3 +280,6 @@ mutant-proofs:
 	$(call expect_difference,tracker_notch_step_never,--file rtl/tracker.sv --module tracker --line 213 \
 	  --old "step && !clear" --new "1'b0" --wrapper formal/tracker_notch_step.sv)
 	@echo "mutant-proofs: passed"
+
+# Revision 1.1, built from the routed 1.0 database
+include eco/rev1_1.mk
