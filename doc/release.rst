@@ -96,4 +96,7 @@ Open and estimated
   out of time. ``make mutant-proofs`` proves both equivalent, the tracker's
   under the pipeline timing that the specification states.
 - The locked cell count of 72,000 is twice the requirements' estimate of
-  about 36,000. The design was sized to the requirements' figure.
+  about 36,000. The design has 30,208 synthesized cells at four trackers
+  per band (``TRACKERS_PER_BAND = 4``), the top of the accepted range of
+  one to four, so it comes about 16% under the estimate
+  (``runs/sizing.rst``).
