@@ -22,6 +22,7 @@ $(REV11_SRC)/.patched: $(REV11_SOURCE_DEPS)
 	  echo "rev1_1: applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -s -d $(REV11_SRC) < $$patch || exit 1; \
 	done
+	python3 scripts/revision_design.py --copy $(REV11_SRC) --out $(REV11)/design.json
 	touch $@
 
 # Synthesis of the patched RTL, which sign-off proves the ECO's netlist equal to
@@ -82,3 +83,81 @@ rev1_1-trace-demo: $(ECO_DEF) $(REV11_SPEF)
 	else \
 	  tail -20 $(REV11)/trace_demo.log; echo "rev1_1-trace-demo: the ECO failed for another reason"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------------------------
+# Hand-off views of revision 1.1, written as for 1.0 into a folder of their own
+
+REV11_CONFIG = signoff/orkney_aj_1_1.toml
+REV11_SIGNOFF = build/signoff/orkney_aj_1_1
+REV11_HANDOFF = $(REV11)/handoff
+REV11_RELEASE = release-1.1
+REV11_HANDOFF_VARS = HANDOFF_DIR=$(REV11_HANDOFF) HANDOFF_DEF=$(REV11_DEF) HANDOFF_GDS=$(REV11_GDS) \
+  HANDOFF_SIGNOFF=$(REV11_SIGNOFF) SIGNOFF_CONFIG=$(REV11_CONFIG) RELEASE_DIR=$(REV11_RELEASE)
+
+.PHONY: rev1_1-handoff-views rev1_1-handoff-checks rev1_1-release-views
+
+rev1_1-handoff-views: $(REV11_DEF)
+	$(MAKE) handoff-views $(REV11_HANDOFF_VARS)
+
+# The stand-alone constraints against sign-off's run of 1.1, and each model against the flat block
+rev1_1-handoff-checks:
+	$(MAKE) -k handoff-sdc-check handoff-model-check $(REV11_HANDOFF_VARS)
+
+rev1_1-release-views:
+	$(MAKE) release-views $(REV11_HANDOFF_VARS)
+
+# ------------------------------------------------------------------------------------------------
+# The project's own checks of the 1.1 layout, as for 1.0
+
+REV11_CHECKS = $(REV11)/checks
+REV11_ODB = $(REV11_RESULTS)/6_final.odb
+REV11_NETLIST = $(REV11_SIGNOFF)/layout/final.v
+REV11_TIMING_ARGS = --tool $(OPENROAD_EXE) --threads 2 --db $(REV11_ODB) \
+  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
+  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
+  --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre
+
+.PHONY: rev1_1-checks rev1_1-clock-report rev1_1-reset-timing rev1_1-floorplan rev1_1-sram-bound \
+  rev1_1-netlist-checks rev1_1-source-checks
+
+rev1_1-checks: rev1_1-clock-report rev1_1-reset-timing rev1_1-floorplan rev1_1-sram-bound rev1_1-netlist-checks \
+  rev1_1-source-checks rev1_1-trace-demo rev1_1-handoff-checks
+
+rev1_1-clock-report: $(REV11_DEF)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py $(REV11_TIMING_ARGS) \
+	  --mode func constraints/func.sdc --mode shift constraints/shift.sdc --out $(REV11_CHECKS)/clock_report.txt
+
+rev1_1-reset-timing: $(REV11_DEF)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/reset_timing.py $(REV11_TIMING_ARGS) \
+	  --sdc constraints/func.sdc --out $(REV11_CHECKS)/reset_timing.txt
+
+rev1_1-floorplan: $(REV11_DEF)
+	python3 scripts/check_floorplan.py --def $(REV11_DEF) --config flow/config.mk \
+	  $(if $(wildcard $(REV11_SIGNOFF)/report.json),--signoff-report $(REV11_SIGNOFF)/report.json) \
+	  --report $(REV11_CHECKS)/floorplan_figures.txt
+
+rev1_1-sram-bound: $(REV11_DEF)
+	$(MAKE) sram-bound SRAM_LAYOUT=$(REV11_DEF) SRAM_SPEF=$(REV11_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	  SRAM_WORK=$(REV11)/sram_read SRAM_REPORT=$(REV11_CHECKS)/sram_read.txt
+
+# Scan shift and the four-state reset check on the netlist that sign-off writes of 1.1
+rev1_1-netlist-checks:
+	$(MAKE) scan SCAN_NETLIST=$(REV11_NETLIST) CHECKS_DIR=$(REV11_CHECKS)
+	$(MAKE) xcheck XCHECK_NETLIST=$(REV11_NETLIST) XCHECK_ARGS=+restarts CHECKS_DIR=$(REV11_CHECKS)
+
+# The slot-edge count and the mutant proofs on the patched copy
+rev1_1-source-checks: rev1_1-source
+	$(MAKE) -C $(REV11_SRC) -k slot-edge mutant-proofs
+
+# ------------------------------------------------------------------------------------------------
+# Revision 1.1 from the routed 1.0 database: the ECO, its hand-off views, sign-off and the own checks.
+# Every check runs, and the target fails if any of them failed.
+
+.PHONY: signoff-1.1
+signoff-1.1:
+	$(MAKE) eco-1.1
+	$(MAKE) rev1_1-handoff-views
+	status=0; \
+	signoff run $(REV11_CONFIG) -j 8 --record --out $(REV11_SIGNOFF) || status=1; \
+	$(MAKE) -k rev1_1-checks || status=1; \
+	exit $$status
