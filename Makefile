@@ -198,8 +198,8 @@ sram-bound:
 	  --work $(SRAM_WORK) --out $(SRAM_REPORT)
 
 # Worst routed slack of each timing risk, from the sign-off run of the named layout
-RISK_RUN ?= E1
-RISK_COMMIT ?= ebce633
+RISK_RUN ?= H3
+RISK_COMMIT ?= d3ba5f4
 .PHONY: risk-paths
 risk-paths:
 	python3 scripts/risk_paths.py --signoff build/signoff/orkney_aj --run $(RISK_RUN) --commit $(RISK_COMMIT) \

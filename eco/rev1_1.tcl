@@ -122,10 +122,10 @@ set resets [dict create \
 # net (n_*), a new register's output (q_*), a reset (reset_*) or the clock (clock_core, clock_ring).
 # The registers take the names that synthesis gives the patched RTL.
 set cells {
-  eco11_slot_low        nor4_1  {A cycle0 B cycle1 C cycle2 D cycle3 Y n_slot_low}
-  eco11_slot_middle     nor3_1  {A cycle4 B cycle5 C cycle6 Y n_slot_middle}
-  eco11_slot_l1         and4_1  {A n_slot_low B n_slot_middle C cycle7 D cycle8 X n_inverse_start_l1}
-  eco11_slot_l5         and4b_1 {A_N cycle8 B n_slot_low C n_slot_middle D cycle7 X n_inverse_start_l5}
+  eco11_slot_low        or4_1   {A cycle0 B cycle1 C cycle2 D cycle3 X n_slot_low}
+  eco11_slot_middle     or3_1   {A cycle4 B cycle5 C cycle6 X n_slot_middle}
+  eco11_slot_l1         and4bb_1 {A_N n_slot_low B_N n_slot_middle C cycle7 D cycle8 X n_inverse_start_l1}
+  eco11_slot_l5         nor4b_1 {A n_slot_low B n_slot_middle C cycle8 D_N cycle7 Y n_inverse_start_l5}
   eco11_hit_l1          and4b_1 {A_N band_c B valid_c C dir_c D mask_c X n_hit_l1}
   eco11_hit_l5          and4_1  {A valid_c B dir_c C mask_c D band_c X n_hit_l5}
   eco11_notched_next_l1 o21ba_1 {A1 q_notched_l1 A2 n_hit_l1 B1_N n_inverse_start_l1 X n_notched_next_l1}
@@ -140,15 +140,15 @@ set cells {
   eco11_excised_l1      and3b_1 {A_N tag_band B n_last_result C q_tag_notched X n_excised_l1}
   eco11_excised_l5      and3_1  {A n_last_result B q_tag_notched C tag_band X n_excised_l5}
 
-  eco11_status_taken    nor2_1  {A request B acknowledge_seen Y n_status_taken}
+  eco11_status_busy     or2_1   {A request B acknowledge_seen X n_status_busy}
   eco11_pending_l1      or2_1   {A q_seen_l1 B n_excised_l1 X n_pending_l1}
   eco11_pending_l5      or2_1   {A q_seen_l5 B n_excised_l5 X n_pending_l5}
-  eco11_seen_next_l1    nor2b_1 {A n_status_taken B_N n_pending_l1 Y n_seen_next_l1}
-  eco11_seen_next_l5    nor2b_1 {A n_status_taken B_N n_pending_l5 Y n_seen_next_l5}
+  eco11_seen_next_l1    and2_1  {A n_status_busy B n_pending_l1 X n_seen_next_l1}
+  eco11_seen_next_l5    and2_1  {A n_status_busy B n_pending_l5 X n_seen_next_l5}
   {u_ring.overrun_seen[2]$_DFF_PP0_} dfrtp_1 {D n_seen_next_l1 CLK clock_core RESET_B reset_ring_core Q q_seen_l1}
   {u_ring.overrun_seen[3]$_DFF_PP0_} dfrtp_1 {D n_seen_next_l5 CLK clock_core RESET_B reset_ring_core Q q_seen_l5}
-  eco11_snapshot_load_l1 and2_1 {A n_status_taken B n_pending_l1 X n_snapshot_load_l1}
-  eco11_snapshot_load_l5 and2_1 {A n_status_taken B n_pending_l5 X n_snapshot_load_l5}
+  eco11_snapshot_load_l1 and2b_1 {A_N n_status_busy B n_pending_l1 X n_snapshot_load_l1}
+  eco11_snapshot_load_l5 and2b_1 {A_N n_status_busy B n_pending_l5 X n_snapshot_load_l5}
   eco11_snapshot_next_l1 or2_1  {A snapshot_next4 B n_snapshot_load_l1 X n_snapshot_next4}
   eco11_snapshot_next_l5 or2_1  {A snapshot_next5 B n_snapshot_load_l5 X n_snapshot_next5}
 
@@ -434,6 +434,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set sum_x 0
     set sum_y 0
     set count 0
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        incr inputs
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET}} {
@@ -442,10 +448,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
       if {$net in [dict values $resets]} {
         continue
       }
+
+      # Weigh the output net as much as all inputs together, so that a driver stands between its
+      # sources and its loads
+      set weight [expr {[$iterm isOutputSignal] ? max(1, $inputs) : 1}]
       lassign [net_centre $net [list $inst]] n x y
-      incr count $n
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      if {$n > 0} {
+        incr count $weight
+        set sum_x [expr {$sum_x + $weight * $x / $n}]
+        set sum_y [expr {$sum_y + $weight * $y / $n}]
+      }
     }
     if {$count > 0} {
       $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
@@ -543,27 +555,85 @@ if {$trace_failures > 0} {
 }
 
 # Legalize the new cells alone, with every 1.0 cell locked where it stands
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] < 0} {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+proc legalize_new_cells {} {
+  set status [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name]} {
+      dict set status $name [$inst getPlacementStatus]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
     }
   }
-}
-source $::env(PRE_DETAIL_PLACE_TCL)
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status $name]} {
-    $inst setPlacementStatus [dict get $status $name]
+  detailed_placement
+  dict for {name placement} $status {
+    [$::block findInst $name] setPlacementStatus $placement
   }
 }
+
+source $::env(PRE_DETAIL_PLACE_TCL)
+legalize_new_cells
 check_placement -verbose
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
   puts [format "ECO: %s %s at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Upsize each new cell whose loads see a slow edge, since a weak gate may stand far from a load. The
+# aim keeps a third of the design's 0.75 ns slew limit in hand for the routed wires.
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $load $property]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set upsized 0
+  foreach inst $new_cells {
+    set slew [worst_load_slew $inst]
+    if {$slew <= 0.5} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    regexp {^(.*_)(\d+)$} $master -> family drive
+    set stronger ""
+    foreach size {2 4} {
+      if {$size > $drive && [$db findMaster $family$size] ne "NULL"} {
+        set stronger $family$size
+        break
+      }
+    }
+    if {$stronger eq ""} {
+      puts [format "ECO: %s is the largest %s, %.3f ns at its loads" [$inst getName] $master $slew]
+      continue
+    }
+    replace_cell [$inst getName] $stronger
+    puts [format "ECO: %s from %s to %s, %.3f ns at its loads" [$inst getName] $master $stronger $slew]
+    incr upsized
+  }
+  if {$upsized == 0} {
+    break
+  }
+  legalize_new_cells
+  estimate_parasitics -placement
+}
+foreach inst $new_cells {
+  puts [format "ECO: %s %s, %.3f ns at its loads" [$inst getName] [[$inst getMaster] getName] [worst_load_slew $inst]]
 }
 
 # Hold on the new paths alone: the D pins of the new registers and of the rewired ones, and the
@@ -597,13 +667,7 @@ for {set round 0} {$round < 4} {incr round} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $endpoint] -buffer_name $name -net_name ${name}_net
     puts [format "ECO: hold %.4f ns at %s, delay cell %s" $slack $endpoint $name]
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-      $inst setPlacementStatus [dict get $status $name]
-    }
-  }
+  legalize_new_cells
   estimate_parasitics -placement
 }
 foreach endpoint $endpoints {
