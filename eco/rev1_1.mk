@@ -131,8 +131,15 @@ rev1_1-reset-timing: $(REV11_DEF)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/reset_timing.py $(REV11_TIMING_ARGS) \
 	  --sdc constraints/func.sdc --out $(REV11_CHECKS)/reset_timing.txt
 
+# The eleven registers of 1.1 stay off the scan chains
+REV11_UNSCANNED = 'u_sched.inverse_notched[0]$$_DFFE_PP0P_' 'u_sched.inverse_notched[1]$$_DFFE_PP0P_' \
+  'u_sched.tag_notched$$_DFF_P_' 'u_ring.overrun_seen[2]$$_DFF_PP0_' 'u_ring.overrun_seen[3]$$_DFF_PP0_' \
+  'u_ring.overrun_unread[0]$$_DFF_PP0_' 'u_ring.overrun_unread[1]$$_DFF_PP0_' \
+  'u_ring.excision_flags[0]$$_DFF_PP0_' 'u_ring.excision_flags[1]$$_DFF_PP0_' \
+  'u_ring.excision_unread[0]$$_DFF_PP0_' 'u_ring.excision_unread[1]$$_DFF_PP0_'
+
 rev1_1-floorplan: $(REV11_DEF)
-	python3 scripts/check_floorplan.py --def $(REV11_DEF) --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(REV11_DEF) --config flow/config.mk --unscanned $(REV11_UNSCANNED) \
 	  $(if $(wildcard $(REV11_SIGNOFF)/report.json),--signoff-report $(REV11_SIGNOFF)/report.json) \
 	  --report $(REV11_CHECKS)/floorplan_figures.txt
 

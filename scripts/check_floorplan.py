@@ -334,6 +334,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--report")
     parser.add_argument("--signoff-report", help="sign-off's report.json, whose utilisation_pct is shown beside")
+    parser.add_argument("--unscanned", nargs="*", default=[],
+                        help="registers that a functional ECO left off the chains, each of which must be a plain flop")
     arguments = parser.parse_args()
 
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -509,10 +511,20 @@ def main():
     # Check flop types
     print("Scan")
     masters = Counter(c[1] for c in design["components"])
-    plain = {m: n for m, n in masters.items() if re.match(r"sky130_fd_sc_hd__e?df", m)}
     scan = sum(n for m, n in masters.items() if re.match(r"sky130_fd_sc_hd__s(e)?df", m))
     figures["scan_flops"] = scan
-    (passed if not plain else fail)(f"{scan} scan flops, plain flops: {plain or 'none'}")
+    listed = set(arguments.unscanned)
+    plain = Counter(c[1] for c in design["components"]
+                    if re.match(r"sky130_fd_sc_hd__e?df", c[1]) and c[0] not in listed)
+    (passed if not plain else fail)(f"{scan} scan flops, plain flops: {dict(plain) or 'none'}")
+    if listed:
+        found = {c[0]: c[1] for c in design["components"] if c[0] in listed}
+        missing = sorted(listed - set(found))
+        scanned = sorted(name for name, master in found.items() if not re.match(r"sky130_fd_sc_hd__e?df", master))
+        (passed if not missing and not scanned else fail)(
+            f"{len(found)} registers left off the chains by the ECO, as listed"
+            + (f"; missing {missing}" if missing else "") + (f"; not plain flops {scanned}" if scanned else ""))
+        figures["unscanned_flops"] = len(found)
     if scan == 0:
         fail("no scan flops")
     check_chains(design, read_lef_outputs(cell_lef), figures)
