@@ -112,11 +112,36 @@ dict for {key inst_name} $rewired {
   dict set q $key [pin_net $inst_name D]
 }
 
-# Resets of the units that gain registers, taken from a register of the same unit and reset
-set resets [dict create \
-  sched [pin_net {u_sched.valid_c$_DFF_PP0_} RESET_B] \
-  ring_core [pin_net {u_ring.overrun_seen[0]$_DFF_PP0_} RESET_B] \
-  ring [pin_net {u_ring.overrun_flags[0]$_DFF_PP0_} RESET_B]]
+# Resets of the units that gain registers: the reset pins of 1.0 registers of the same unit and reset.
+# Each new register takes the nearest of these nets whose loads still have a fast edge.
+set reset_sources [dict create \
+  sched {u_sched.*} \
+  ring_core {u_ring.overrun_seen* u_ring.u_status_sync.request* u_ring.u_status_sync.snapshot*
+    u_ring.u_status_sync.u_acknowledge_sync.* {u_ring.hist_re$*} u_ring.hist_raddr* {u_ring.hist_answer[[]*}
+    u_ring.hist_answer_ready*} \
+  ring {u_ring.overrun_flags* u_ring.u_status_sync.target_* u_ring.u_status_sync.u_request_sync.*
+    u_ring.u_commit_sync.* u_ring.hist_address* u_ring.hist_done* u_ring.hist_pending*}]
+set reset_nets [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {unit patterns} $reset_sources {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict set reset_nets $unit [$iterm getNet] 1
+      }
+    }
+  }
+}
+dict for {unit patterns} $reset_sources {
+  if {![dict exists $reset_nets $unit]} {
+    error "ECO: no reset net of $unit"
+  }
+  puts "ECO: [dict size [dict get $reset_nets $unit]] reset nets of $unit"
+}
 
 # New cells: instance, master, {pin signal ...}. A signal is a 1.0 net of the table above, a new
 # net (n_*), a new register's output (q_*), a reset (reset_*) or the clock (clock_core, clock_ring).
@@ -225,9 +250,6 @@ proc signal_net {signal} {
   if {[dict exists $::q $signal]} {
     return [dict get $::q $signal]
   }
-  if {[string match reset_* $signal]} {
-    return [dict get $::resets [string range $signal 6 end]]
-  }
   if {[dict exists $::new_nets $signal]} {
     return [dict get $::new_nets $signal]
   }
@@ -248,6 +270,7 @@ proc signal_net {signal} {
 
 set new_cells {}
 set clock_pins {}
+set reset_pins {}
 foreach {name master pins} $cells {
   set cell [$db findMaster sky130_fd_sc_hd__$master]
   if {$cell eq "NULL"} {
@@ -265,6 +288,10 @@ foreach {name master pins} $cells {
     }
     if {[string match clock_* $signal]} {
       lappend clock_pins [list $inst $signal]
+      continue
+    }
+    if {[string match reset_* $signal]} {
+      lappend reset_pins [list $inst [string range $signal 6 end]]
       continue
     }
     $iterm connect [signal_net $signal]
@@ -445,9 +472,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET}} {
         continue
       }
-      if {$net in [dict values $resets]} {
-        continue
-      }
 
       # Weigh the output net as much as all inputs together, so that a driver stands between its
       # sources and its loads
@@ -471,33 +495,90 @@ foreach inst $new_cells {
   }
 }
 
-# Hang each new register on the nearest ungated leaf of its clock
-set leaves [dict create clock_core [ungated_leaves clk_core] clock_ring [ungated_leaves clk_ring]]
-puts "ECO: ungated leaves: [llength [dict get $leaves clock_core]] of clk_core, [llength [dict get $leaves clock_ring]] of clk_ring"
-foreach entry $clock_pins {
-  lassign $entry inst clock
+# Worst edge at the loads of a net, as the 1.0 parasitics give it
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# The nearest of the nets by their drivers, among those whose loads see at most the aim at ss and
+# whose driver has at least the given drive
+proc nearest_net {inst nets aim {drive 1}} {
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
-  foreach net [dict get $leaves $clock] {
+  foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {![regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> size] || $size < $drive} {
+      continue
     }
+    # The new wire joins the net at its driver or at its nearest load
+    set distance ""
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] dx dy
+      set length [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance eq "" || $length < $distance} {
+        set distance $length
+      }
+    }
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {[load_slew $net] > $aim} {
+      continue
+    }
+    set best $net
+    set best_distance $distance
   }
+  if {$best eq ""} {
+    error "ECO: no net within the aim of $aim ns for [$inst getName]"
+  }
+  return [list $best $best_distance]
+}
+
+# Hang each new register on the nearest ungated leaf of its clock that has room. 1.0 held every
+# leaf's register clock pins to 0.20 ns at ss, and a leaf already near that, or one driven by a small
+# buffer, would pass the tt limit once it drives a new sink 50 um away.
+set clock_aim $::env(ECO11_CLOCK_SLEW)
+set leaves [dict create clock_core [ungated_leaves clk_core] clock_ring [ungated_leaves clk_ring]]
+puts "ECO: ungated leaves: [llength [dict get $leaves clock_core]] of clk_core, [llength [dict get $leaves clock_ring]] of clk_ring"
+foreach entry $clock_pins {
+  lassign $entry inst clock
+  lassign [nearest_net $inst [dict get $leaves $clock] $clock_aim 4] best best_distance
   if {$gated_demo && $clock eq "clock_ring"} {
     set best [gated_leaf u_ring.u_cg_registers.u_cell]
     puts "ECO: demonstration, [$inst getName] hung on the gated leaf [$best getName]"
   }
   [$inst findITerm CLK] connect $best
   dict set touched_nets [$best getName] $best
-  puts [format "ECO: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "ECO: %s on %s, %.1f um from the net, driven by %s" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}] \
+    [[[[$best getFirstOutput] getInst] getMaster] getName]]
+}
+
+# Connect each reset pin to the nearest reset net of its unit whose loads see at most 0.4 ns at ss
+# and whose driver can take a long wire, since a unit's registers may stand a few hundred um away
+foreach entry $reset_pins {
+  lassign $entry inst unit
+  lassign [nearest_net $inst [dict keys [dict get $reset_nets $unit]] 0.4 4] best best_distance
+  [$inst findITerm RESET_B] connect $best
+  dict set touched_nets [$best getName] $best
+  puts [format "ECO: %s reset from %s, %.1f um from the net, driven by %s" [$inst getName] [$best getName] \
+    [expr {$best_distance / 1000.0}] [[[[$best getFirstOutput] getInst] getMaster] getName]]
 }
 
 # Trace every new clock pin back to its port. Only buffers and inverters may stand between, in an
