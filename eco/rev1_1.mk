@@ -119,10 +119,10 @@ REV11_TIMING_ARGS = --tool $(OPENROAD_EXE) --threads 2 --db $(REV11_ODB) \
   --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre
 
 .PHONY: rev1_1-checks rev1_1-clock-report rev1_1-reset-timing rev1_1-floorplan rev1_1-sram-bound \
-  rev1_1-netlist-checks rev1_1-source-checks
+  rev1_1-netlist-checks rev1_1-source-checks rev1_1-new-paths
 
 rev1_1-checks: rev1_1-clock-report rev1_1-reset-timing rev1_1-floorplan rev1_1-sram-bound rev1_1-netlist-checks \
-  rev1_1-source-checks rev1_1-trace-demo rev1_1-handoff-checks
+  rev1_1-source-checks rev1_1-trace-demo rev1_1-handoff-checks rev1_1-new-paths
 
 rev1_1-clock-report: $(REV11_DEF)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py $(REV11_TIMING_ARGS) \
@@ -169,3 +169,25 @@ signoff-1.1:
 	signoff run $(REV11_CONFIG) -j 8 --record --out $(REV11_SIGNOFF) || status=1; \
 	$(MAKE) -k rev1_1-checks || status=1; \
 	exit $$status
+
+# Worst paths of the new logic in both modes, setup at ss and hold at ff, with the stand-alone
+# constraints of 1.1 and sign-off's parasitics
+REV11_REWIRED = 'u_ring.read_low[0]$$_DFF_P_' 'u_ring.read_low[1]$$_DFF_P_' 'u_ring.read_low[4]$$_DFF_P_' \
+  'u_ring.read_low[5]$$_DFF_P_' 'u_ring.overrun_flags[0]$$_DFF_PP0_' 'u_ring.overrun_flags[1]$$_DFF_PP0_' \
+  'u_ring.u_status_sync.snapshot[4]$$_DFFE_PP0P_' 'u_ring.u_status_sync.snapshot[5]$$_DFFE_PP0P_'
+REV11_PATH_RUNS = func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
+
+.PHONY: rev1_1-new-paths
+rev1_1-new-paths:
+	@mkdir -p $(REV11_CHECKS)
+	for run in $(REV11_PATH_RUNS); do \
+	  mode=$${run%%_*}; corner=$${run#*_}; \
+	  NEW_PATHS_OUT=$(REV11_CHECKS)/new_paths_$$run.txt NEW_PATHS_CORNER=$$corner \
+	  NEW_PATHS_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(foreach macro,$(MEMORY_MACROS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)" \
+	  NEW_PATHS_NETLIST=$(REV11_NETLIST) NEW_PATHS_SDC=$(REV11_HANDOFF)/orkney_aj_$$mode.sdc \
+	  NEW_PATHS_SPEF=$(REV11_SIGNOFF)/parasitics/$$corner.spef \
+	  NEW_PATHS_REGISTERS='$(subst ',,$(REV11_UNSCANNED))' NEW_PATHS_REWIRED='$(subst ',,$(REV11_REWIRED))' \
+	  sta -no_init -exit scripts/new_paths.tcl > $(REV11_CHECKS)/new_paths_$$run.log 2>&1 \
+	    || { tail -20 $(REV11_CHECKS)/new_paths_$$run.log; exit 1; }; \
+	  grep '^new_paths:' $(REV11_CHECKS)/new_paths_$$run.log; \
+	done
