@@ -7,6 +7,9 @@ outcome wherever two requests can meet on one address or resource. It is
 complete enough to write a testbench from. The algorithms behind the data are
 in the specification.
 
+The page describes revision 1.1, which adds sticky excision flags to
+``STATUS``. Where revision 1.0 behaves differently, the text says so.
+
 Ports
 -----
 
@@ -115,31 +118,91 @@ Registers
 =======  ================  ======  ==========================================================  =========
 Address  Name              Access  Fields                                                      Reset
 =======  ================  ======  ==========================================================  =========
-0x00     ``ID``            R       identification                                              0x0A15
+0x00     ``ID``            R       identification, 0x0A15 in revision 1.0                      0x0A16
 0x01     ``CONTROL``       RW      [0] notch enable L1, [1] notch enable L5                    0x0003
 0x02     ``DETECT``        RW      [3:0] power_shift, [6:4] nf_shift, [15:8] thr_mult          0x2844
 0x03     ``TRACK``         RW      [3:0] gate, [6:4] alpha_shift, [10:8] beta_shift,           0x3316
                                    [14:12] miss_limit
 0x04     ``NOTCH``         RW      [3:0] notch_guard                                           0x0001
 0x05     ``SCRATCH``       RW      16 bits with no effect                                      0x0000
-0x08     ``STATUS``        R       [0] overrun L1, [1] overrun L5 (sticky), [2] L1 running,    0x0000
-                                   [3] L5 running, [11:8] L1 trackers active,
-                                   [15:12] L5 trackers active
-0x09     ``STATUS_CLEAR``  W       write 1 to bit 0 or 1 to clear that overrun flag            reads 0
+0x08     ``STATUS``        R       [0] overrun L1, [1] overrun L5, [2] L1 running,             0x0000
+                                   [3] L5 running, [4] L1 excised, [5] L5 excised,
+                                   [11:8] L1 trackers active, [15:12] L5 trackers active;
+                                   bits 0, 1, 4 and 5 are sticky
+0x09     ``STATUS_CLEAR``  W       write 1 to bit 0, 1, 4 or 5 to clear that sticky flag       reads 0
 0x0A     ``HIST_ADDR``     RW      [9:0] history word address; a write starts a read           0x0000
 0x0B     ``HIST_DATA``     R       [7:0] history word, [8] done                                0x0000
 =======  ================  ======  ==========================================================  =========
 
 Unused fields and other addresses read 0 and ignore writes. Configuration
-registers are reset by ``rst_core_n`` only. ``rst_ring_n`` clears the byte
-protocol, and a write whose byte 3 was received before
-``rst_ring_n`` fell still completes. The configuration is copied to
-``clk_core`` continuously, and each band applies it from its next forward
-transform. ``STATUS`` is a copy refreshed continuously from ``clk_core``.
+registers and the sticky flags are reset by ``rst_core_n`` only.
+``rst_ring_n`` clears the byte protocol, and a write whose byte 3 was
+received before ``rst_ring_n`` fell still completes. The configuration is
+copied to ``clk_core`` continuously, and each band applies it from its next
+forward transform. ``STATUS`` is a copy refreshed continuously from
+``clk_core``. A read of ``STATUS`` takes all 16 bits in the ``clk_ring``
+cycle in which byte 2 of its packet is received, and returns them in bytes 2
+and 3.
 
 A history read returns 0 for a word that has not been written since its
 band's last reset or restart. ``HIST_DATA[8]`` is low from the write of
 ``HIST_ADDR`` until the word is available.
+
+Sticky flags
+~~~~~~~~~~~~
+
+``STATUS`` holds four sticky flags. Each is set by an event of its band and
+stays set until you clear it.
+
+=================  ==========  =================================================================
+Flag               Bit         Set when
+=================  ==========  =================================================================
+overrun L1, L5     0, 1        the band overruns and restarts itself (a frame completed while
+                               two wait, or an output read that meets its own frame's write)
+L1, L5 excised     4, 5        an inverse frame of the band that had at least one bin zeroed
+                               reaches the overlap-add whole
+=================  ==========  =================================================================
+
+A bin is zeroed only when the band's notch enable in ``CONTROL`` is set and
+an active tracker's notch covers the bin. A frame reaches the overlap-add
+whole when its last inverse result (the 128th of its inverse slot) is
+admitted. No excision flag is set by a frame that an overrun restart drops,
+by a frame that a band reset or a band clear cuts off during its inverse slot
+or before its last result (a stop request withdrawn during the drain clears
+the band too), by an inverse slot that carries no frame while notches are
+live, or while the notch is disabled. A stop that runs its drain to the
+acknowledge completes every frame in flight, and those frames set the flag.
+
+An excised frame sets its flag no earlier than 8 us after the rising
+``clk_lX`` edge that took the frame's last sample, and a ``STATUS`` read
+whose byte 2 is received 16 us or more after that edge shows it. The
+specification derives both bounds from the transform schedule.
+
+You clear flags by writing 1 to their bits in ``STATUS_CLEAR``. A clear
+removes only what the last served ``STATUS`` read reported:
+
+- Each flag keeps a record of the events that arrive after the last served
+  ``STATUS`` read. A clear sets the flag to that record, so an event between
+  your read and your clear is never lost.
+- An event that arrives in the ``clk_ring`` cycle in which byte 2 of a read
+  is received counts as after that read.
+- A flag set in the cycle in which its clear commits stays set.
+- A second clear after the same read leaves the flag as the first one did,
+  with any later event kept.
+- Until the first served ``STATUS`` read after ``rst_core_n``, the record
+  holds every event since the reset, so a clear leaves the flag set if any
+  event arrived.
+- A write of 0 to a flag's bit, and writes to bits 2, 3 and 6 to 15, change
+  nothing.
+
+The usual sequence is to read ``STATUS``, act on the flags it shows, and
+write those bits back to ``STATUS_CLEAR``. The flags and their records are
+cleared by ``rst_core_n`` and by nothing else. They keep their values
+through ``rst_ring_n``, a band's reset, and a band's stop and restart.
+
+In revision 1.0, bits 4 and 5 read 0 and a write to them has no effect. A
+clear of an overrun flag cleared it whatever had happened since the last
+read, unless an overrun set it in the commit cycle.
 
 Shared resources
 ----------------
@@ -159,6 +222,9 @@ noise table read-modify-write          each bin's word is read and written once 
 ring access during a frame             configuration written during a frame applies from the band's
                                        next forward transform; the order of a write and a frame start
                                        that meet in one cycle is free
+``STATUS`` read and a flag event       an event that arrives in or after the ``clk_ring`` cycle in which
+                                       byte 2 is received is not in that read and is kept by a clear
+``STATUS_CLEAR`` and a flag event      the event is kept in either order, also in the commit cycle
 frame buffer                           writes of the framer and reads of the schedule use different
                                        ports and never the same address in one cycle
 =====================================  ================================================================

@@ -16,6 +16,10 @@ register map are in ``doc/interface.rst``, the layout in
 ``doc/reset_and_stop.rst`` and the hand-off in ``doc/integration.rst``. Where
 two documents give a number, they give the same one.
 
+The text describes revision 1.1, which adds a sticky excision flag per band
+to ``STATUS`` (see Excision flags). Where revision 1.0 differs, the text
+says so.
+
 Parameters and constants
 ------------------------
 
@@ -312,6 +316,7 @@ inverse: spectrum read and notch centre, bin ``k``      ``S + 1 + k``
 inverse: notch mask applied, bin ``k``                  ``S + 2 + k``
 inverse: FFT input, bin ``k``                           ``S + 5 + k``
 inverse: FFT output, position ``m``                     ``S + 155 + m``
+inverse: excision pulse, with position 127 admitted     ``S + 282``
 overlap-add read of the old word (even ``m``)           ``S + 156 + m``
 overlap-add write                                       ``S + 159 + m``
 ======================================================  ==================================
@@ -373,6 +378,65 @@ D = 300 leaves 23 sample periods below the upper bound and 25 above the lower
 one. Taking the output order of the first half into account lowers the
 lower bound to 269, which the design does not rely on.
 
+Excision flags
+--------------
+
+Each band has a sticky excision flag, ``STATUS[4]`` for L1 and ``STATUS[5]``
+for L5, which tells the firmware that the band has had bins zeroed since it
+last cleared the flag. The tracker counts in ``STATUS`` show only the instant
+of a read. Revision 1.0 has no such flag, and the two bits read 0.
+
+The flag follows the frame, not the mask. The mask zeroes bin ``k`` of an
+inverse slot in cycle ``S + 2 + k``, and the scheduler ORs the 128 zeroed
+bits into one bit that travels in the slot's descriptor beside its restart
+count. When output position 127 leaves the FFT in ``S + 282`` and is
+admitted (its count matches the band's), the scheduler gives one
+``clk_core`` pulse for the band if that bit is set. A frame that an overrun
+restart, a band reset or a band clear drops anywhere between its mask and
+its last result therefore gives no pulse, and neither does a slot without a
+frame, whose results are never admitted.
+
+The ring node gathers the two pulses between status transfers in the same
+way as the overrun pulses, carries them in bits 4 and 5 of the status
+handshake, and ORs them into the flags in ``clk_ring`` when a transfer's
+data arrives. No crossing is added. A pulse rides on the transfer after the
+one in progress at worst, so its flag is set within two status transfers.
+One transfer loop takes about 7 ``clk_ring`` and 8 ``clk_core`` cycles
+(525 ns) at the nominal clocks, and the flag is set at most 1 us after the
+pulse.
+
+Each of the four sticky flags has a record register in ``clk_ring``. A
+served ``STATUS`` read clears the record in the cycle in which byte 2 is
+received, and every event that arrives in that cycle or later sets it. A
+``STATUS_CLEAR`` commit loads each flag that it names with its record, and
+an event in the commit cycle sets the flag as well. The flags and the
+records are reset by ``rst_core_n`` alone. The rules as seen at the ports
+are in the interface description, section Sticky flags. In revision 1.0 a
+commit cleared the overrun flag unless an overrun came in the same cycle.
+
+Bound at the ports
+~~~~~~~~~~~~~~~~~~
+
+Count from the rising ``clk_lX`` edge that takes the frame's last sample.
+The sample is popped at most 0.2 us later, which covers one band clock
+period and a few ``clk_core`` cycles of the FIFO crossing. The frame is
+taken at a forward slot start between ``P + 2`` and ``P + 514`` (see Bounds
+on D), and its last result is admitted 666 cycles after that start. The
+pulse therefore comes 668 to 1180 cycles after the pop.
+
+=======================================  ==============================================  ========
+Bound                                    Sum                                             Value
+=======================================  ==============================================  ========
+earliest set, after the edge             668 cycles of 12.218 ns                         8.16 us
+latest set, after the edge               0.2 us, 1180 cycles and 1 us                    15.62 us
+latest read that may still miss it       latest set and one ``clk_ring`` cycle           15.68 us
+=======================================  ==============================================  ========
+
+The interface rounds these to 8 us and 16 us. Once output ``64f - 173`` has
+been presented, the pop of frame ``f``'s last sample is known exactly (eight
+cycles earlier), and so are its forward slot start and its pulse. The flag is
+then set between the pulse and 1 us after it.
+
 Stop and restart
 ----------------
 
@@ -401,6 +465,13 @@ The sequence as seen at the ports is in ``doc/interface.rst``. The rules are:
    sample 0 is taken at the 19th rising edge of ``clk_lX`` after
    ``rst_lX_n`` and ``rst_core_n`` are both high. (Two edges to synchronize,
    16 to hold, and the capture edge.)
+
+A stop and restart keeps the band's sticky flags. The frames that a drain
+completes set the excision flag as usual, and the drain's inverse slots after
+the last frame carry no frame and set nothing, although the trackers keep
+their notches until the band stops. A request that falls during the drain
+restarts the band at once, and a frame whose last result had not been
+admitted then sets no flag.
 
 ``band_ctrl`` keeps one state per band in ``clk_core``:
 
@@ -455,7 +526,8 @@ configuration                           clk_ring to core   four-phase handshake 
                                                            34-bit snapshot held from the request's rise until the
                                                            acknowledge has fallen
 status                                  core to clk_ring   four-phase handshake repeated continuously, 16 bits;
-                                                           overrun pulses are gathered between transfers
+                                                           overrun and excision pulses are gathered between
+                                                           transfers
 history read                            clk_ring to core   four-phase, request level with a held address, answer
                                         and back           level with held data
 write commit                            within clk_ring    from the ``rst_ring_n`` registers into the ``rst_core_n``
@@ -544,8 +616,8 @@ band X core side            FIFO read side, framer, ``band_ctrl`` core    ``rst_
 ``clk_ring``, protocol      byte protocol and ring output                 ``rst_ring_n``; ``reset_sync`` in
                                                                           ``clk_ring``
 ``clk_ring``, registers     configuration registers, received bytes,      ``rst_core_n``; ``reset_sync`` in
-                            commit, status copy, overrun flags, history   ``clk_ring``
-                            read
+                            commit, status copy, sticky flags and their   ``clk_ring``
+                            records, history read
 ==========================  ============================================  =====================================
 
 The band clear lasts at least until the band side writes again, which is at
@@ -575,20 +647,23 @@ What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``rst_core_n`` restarts the whole block. Both bands restart, the
-  configuration, ``STATUS``, the overrun flags and a history read return to
-  their reset values, and the acknowledges are low. The ring keeps forwarding
-  bytes, but a packet for node 5 that arrives while the ring's copy of the
-  core reset is held passes unchanged with ``done`` low. After the release a
-  band whose request is high acknowledges at once (rule 5).
+  configuration, ``STATUS``, the sticky flags with their records and a
+  history read return to their reset values, and the acknowledges are low.
+  The ring keeps forwarding bytes, but a packet for node 5 that arrives while
+  the ring's copy of the core reset is held passes unchanged with ``done``
+  low. After the release a band whose request is high acknowledges at once
+  (rule 5).
 - ``rst_lX_n`` restarts band X exactly as a stop and restart does, without
   the drain. Results of the band's frames in flight are dropped by the
   restart count, its output stops until 300 samples after the new sample 0,
-  and its overrun flag keeps its value. The other band, the configuration
-  and the ring are not disturbed.
+  and its overrun and excision flags keep their values. A frame dropped
+  before its last result sets no excision flag. The other band, the
+  configuration and the ring are not disturbed.
 - ``rst_ring_n`` clears the byte protocol. The node forwards no byte that
   arrives while the reset is held or in the two ``clk_ring`` cycles after it
-  rises, so a packet cut by it is lost. The configuration, ``STATUS``, the overrun flags and a history
-  read in progress are kept, and a write whose byte 3 was received completes.
+  rises, so a packet cut by it is lost. The configuration, ``STATUS``, the
+  sticky flags with their records and a history read in progress are kept,
+  and a write whose byte 3 was received completes.
 
 Timing budget
 -------------
