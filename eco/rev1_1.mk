@@ -22,6 +22,7 @@ $(REV11_SRC)/.patched: $(REV11_SOURCE_DEPS)
 	  echo "rev1_1: applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -s -d $(REV11_SRC) < $$patch || exit 1; \
 	done
+	cd $(REV11_SRC) && python3 model/gen_cases.py
 	python3 scripts/revision_design.py --copy $(REV11_SRC) --out $(REV11)/design.json
 	touch $@
 
@@ -153,9 +154,14 @@ rev1_1-netlist-checks:
 	$(MAKE) scan SCAN_NETLIST=$(REV11_NETLIST) CHECKS_DIR=$(REV11_CHECKS)
 	$(MAKE) xcheck XCHECK_NETLIST=$(REV11_NETLIST) XCHECK_ARGS=+restarts CHECKS_DIR=$(REV11_CHECKS)
 
-# The slot-edge count and the mutant proofs on the patched copy
+# The slot-edge count, the mutant proofs and the two 1.0 bench runs that the 1.1 bench gave up to
+# stay within sign-off's twelve, on the patched copy
 rev1_1-source-checks: rev1_1-source
-	$(MAKE) -C $(REV11_SRC) -k slot-edge mutant-proofs
+	status=0; \
+	$(MAKE) -C $(REV11_SRC) -k slot-edge mutant-proofs || status=1; \
+	$(MAKE) -C $(REV11_SRC) sim SIM_PLUSARGS="+test=restart +seed=3" || status=1; \
+	$(MAKE) -C $(REV11_SRC) sim SIM_PLUSARGS="+test=resets +seed=2" || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------------------------
 # Revision 1.1 from the routed 1.0 database: the ECO, its hand-off views, sign-off and the own checks.
