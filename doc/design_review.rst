@@ -76,6 +76,44 @@ over the ring, match the model, which checks the frame numbers that the full
 queue hands on. The sign-off runs of the bench, on the RTL and on the
 netlists, check the same outputs and history but count no frames.
 
+Revision 1.1
+------------
+
+The excision flags of revision 1.1 were reviewed against the requirements,
+the plan's section on the revision and the released specification and RTL
+before the patch was written. The rows give the cases found, and the status
+is that of the 1.1 sign-off run named in the README.
+
+=====  ============================================  ========  ==============================================  ===============================  ============
+Case   Failing case                                  Severity  Fix                                             Covered by                       Status
+=====  ============================================  ========  ==============================================  ===============================  ============
+V1     A pulse taken from the mask stage is known    high      The frame's any-bin bit travels with its slot   bench run ``excision``: an       passes
+       at ``S + 130``. An overrun, a band clear or             descriptor, and the pulse is given with the     overrun, a band reset and a
+       ``rst_l1_n`` before ``S + 282`` drops the               slot's last result, only where that result is   withdrawn stop (band clear)
+       frame's results, yet the pulse still sets               admitted (``tag_valid``).                       during a notched inverse slot,
+       ``STATUS[4]``. An inverse slot with no frame                                                            each without a flag; the
+       but live notches does the same.                                                                         drain's empty inverse slots;
+                                                                                                               the flag model on every run
+V2     A notched frame that ends between a           medium    Each sticky flag, the overrun flags too, has a  bench run ``flags``: events      passes
+       ``STATUS`` read and its clear is erased by              ``clk_ring`` record of the events after the     between a read and its clear
+       the clear, which is already set. The 1.0                last served read, and a clear loads the flag    for an excision and an overrun
+       overrun flags have the same race.                       with it.                                        flag, and clears swept across
+                                                                                                               the event's arrival; the
+                                                                                                               ring node's unit bench
+V3     The nearest clock leaf of a new register can  medium    The ECO hangs each new register on the          ``make rev1_1-trace-demo``       passes
+       sit behind a clock gate (the ring register              nearest leaf of its own clock that reaches the  refuses a register on a gated
+       file's opens only on a commit), so a flag               port through buffers and inverters alone, and   leaf; sign-off's equivalence
+       would miss status transfers.                            traces every new clock pin to its port before   and crossings on the 1.1
+                                                               routing.                                        layout
+=====  ============================================  ========  ==============================================  ===============================  ============
+
+The commit-cycle case of V2, an event that arrives in the very cycle in which
+a clear commits, cannot be placed from the pins with certainty. The ``flags``
+run sweeps the clear's last byte from four ``clk_ring`` cycles before to 19
+after each of 32 events, with every outcome predicted set, and the ring
+node's unit bench sweeps 96 steps across the commit. No probe inside the ring
+node was written for it.
+
 Surviving mutants
 -----------------
 

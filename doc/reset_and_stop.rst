@@ -98,6 +98,12 @@ run every output of a running band is compared with the reference model and
 must leave after its input ``k + 300``, seven to nine ``clk_core`` cycles
 after the output before it.
 
+For revision 1.1 the sign-off testbench runs ``restart`` and ``resets`` with
+seed 1 only, because its two new runs (``excision`` and ``flags``) take the
+places of the second seeds within sign-off's twelve runs. ``make
+rev1_1-source-checks`` runs ``restart`` with seed 3 and ``resets`` with
+seed 2 on the patched RTL in the four-state simulator.
+
 =================================  ===========  ============================================================
 Step                               Run          What the testbench checks
 =================================  ===========  ============================================================
