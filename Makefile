@@ -84,6 +84,7 @@ test: tools-check
 	$(MAKE) unit
 	$(MAKE) slot-edge
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) rev1_1-function
 	$(MAKE) place
 	$(MAKE) equivalence-place
 	$(MAKE) early
@@ -236,8 +237,9 @@ netlist-checks:
 
 # Whole layout from a clean checkout with the hold ECO and the hand-off views, then sign-off, the own
 # checks and the hand-off checks that compare with sign-off's results, outside CI. The views are
-# written first because sign-off holds the released copies to them. Every check runs, and the target
-# fails if any of them failed.
+# written first because sign-off holds the released copies to them. Revision 1.1 follows from the
+# routed 1.0 database (signoff-1.1 in eco/rev1_1.mk). Every check runs, and the target fails if any
+# of them failed.
 signoff:
 	$(MAKE) place
 	$(MAKE) layout
@@ -246,6 +248,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
 	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
 	exit $$status
 
 clean-flow:

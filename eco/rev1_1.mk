@@ -26,6 +26,11 @@ $(REV11_SRC)/.patched: $(REV11_SOURCE_DEPS)
 	python3 scripts/revision_design.py --copy $(REV11_SRC) --out $(REV11)/design.json
 	touch $@
 
+# Sign-off's function checks of the patched copy: lock, design, bench, coverage and mutants
+.PHONY: rev1_1-function
+rev1_1-function: rev1_1-source
+	signoff run $(REV11_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_1_1
+
 # Synthesis of the patched RTL, which sign-off proves the ECO's netlist equal to
 REV11_SYNTH := $(REV11_SRC)/build/synth/orkney_aj.v
 
