@@ -172,3 +172,44 @@ max = 96
 [[goal]]
 figure = "nets_rerouted"
 max = 300
+
+# release 1.1 views, each held to the one that the 1.1 hand-off has just built
+[[rebuilt]]
+committed = "release-1.1/orkney_aj.lef"
+built = "build/rev1_1/handoff/orkney_aj.lef"
+
+[[rebuilt]]
+committed = "release-1.1/orkney_aj_func.sdc"
+built = "build/rev1_1/handoff/orkney_aj_func.sdc"
+
+[[rebuilt]]
+committed = "release-1.1/orkney_aj_shift.sdc"
+built = "build/rev1_1/handoff/orkney_aj_shift.sdc"
+
+[[rebuilt]]
+committed = "release-1.1/orkney_aj_func_ss_100C_1v60.lib"
+built = "build/rev1_1/handoff/orkney_aj_func_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "release-1.1/orkney_aj_func_tt_025C_1v80.lib"
+built = "build/rev1_1/handoff/orkney_aj_func_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "release-1.1/orkney_aj_func_ff_n40C_1v95.lib"
+built = "build/rev1_1/handoff/orkney_aj_func_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "release-1.1/orkney_aj_shift_ss_100C_1v60.lib"
+built = "build/rev1_1/handoff/orkney_aj_shift_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "release-1.1/orkney_aj_shift_ff_n40C_1v95.lib"
+built = "build/rev1_1/handoff/orkney_aj_shift_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "release-1.1/scan_chains.csv"
+built = "build/rev1_1/handoff/scan_chains.csv"
+
+[[rebuilt]]
+committed = "release-1.1/SHA256SUMS"
+built = "build/rev1_1/handoff/SHA256SUMS"
