@@ -53,11 +53,12 @@ REV11_DEF = $(REV11_LAYOUT)/final.def
 REV11_GDS = $(REV11_LAYOUT)/final.gds
 REV11_HOLD_MARGIN ?= 0.05
 REV11_CLOCK_SLEW ?= 0.19
+REV11_PADDING ?= 4
 REV11_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(REV11_LAYOUT) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(CURDIR)/$(SDC)
 REV11_RUN = ECO11_INPUT=$(ECO_RESULTS)/6_final.odb ECO11_PARASITICS=$(CURDIR)/$(REV11_EXTRACTION)/parasitics \
-  ECO11_HOLD_MARGIN=$(REV11_HOLD_MARGIN) ECO11_CLOCK_SLEW=$(REV11_CLOCK_SLEW)
+  ECO11_HOLD_MARGIN=$(REV11_HOLD_MARGIN) ECO11_CLOCK_SLEW=$(REV11_CLOCK_SLEW) ECO11_PADDING=$(REV11_PADDING)
 
 .PHONY: eco-1.1 rev1_1-layout rev1_1-trace-demo
 

@@ -177,10 +177,10 @@ set cells {
   eco11_snapshot_next_l1 or2_1  {A snapshot_next4 B n_snapshot_load_l1 X n_snapshot_next4}
   eco11_snapshot_next_l5 or2_1  {A snapshot_next5 B n_snapshot_load_l5 X n_snapshot_next5}
 
-  eco11_address_low     nor4_1  {A address0 B address1 C address2 D address4 Y n_address_low}
-  eco11_address_high    nor3_1  {A address5 B address6 C address7 Y n_address_high}
-  eco11_address_status  and3_1  {A n_address_low B n_address_high C address3 X n_address_status}
-  eco11_address_id      and3b_1 {A_N address3 B n_address_low C n_address_high X n_address_id}
+  eco11_address_low     or4_1   {A address0 B address1 C address2 D address4 X n_address_low}
+  eco11_address_high    or3_1   {A address5 B address6 C address7 X n_address_high}
+  eco11_address_status  nor3b_1 {A n_address_low B n_address_high C_N address3 Y n_address_status}
+  eco11_address_id      nor3_1  {A n_address_low B n_address_high C address3 Y n_address_id}
   eco11_read_slot       and4bb_1 {A_N write_packet B_N position0 C in_valid D served X n_read_slot}
   eco11_status_read     and3_1  {A n_read_slot B position1 C n_address_status X n_status_read}
   eco11_id_bit0         and2b_1 {A_N n_address_id B read_low0 X n_read_low0}
@@ -653,7 +653,12 @@ proc legalize_new_cells {} {
   }
 }
 
+# Keep free sites beside each new cell. Without them the ring node's thirty new cells packed into
+# 15 by 35 um, and eight gcell edges there came out over the router's adjusted capacity.
 source $::env(PRE_DETAIL_PLACE_TCL)
+foreach inst $new_cells {
+  set_placement_padding -instances [get_cells [$inst getName]] -left $::env(ECO11_PADDING) -right $::env(ECO11_PADDING)
+}
 legalize_new_cells
 check_placement -verbose
 foreach inst $new_cells {
@@ -662,7 +667,8 @@ foreach inst $new_cells {
 }
 
 # Upsize each new cell whose loads see a slow edge, since a weak gate may stand far from a load. The
-# aim keeps a third of the design's 0.75 ns slew limit in hand for the routed wires.
+# aim keeps a third of the design's 0.75 ns slew limit in hand for the routed wires. One step only:
+# a nor4_4 loaded a 1.0 flop's output so much that its other loads went over the limit.
 proc worst_load_slew {inst} {
   set worst 0.0
   foreach iterm [$inst getITerms] {
@@ -693,7 +699,7 @@ for {set round 0} {$round < 3} {incr round} {
     set master [[$inst getMaster] getName]
     regexp {^(.*_)(\d+)$} $master -> family drive
     set stronger ""
-    foreach size {2 4} {
+    foreach size {2} {
       if {$size > $drive && [$db findMaster $family$size] ne "NULL"} {
         set stronger $family$size
         break
@@ -796,6 +802,13 @@ dict for {name net} $touched_nets {
 }
 puts "ECO: [llength $added_cells] cells added, [dict size $touched_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/eco11_congestion.rpt
+
+# Stop on any gcell edge over the router's adjusted capacity, which the router writes to its report
+if {[file exists $reports/eco11_congestion.rpt] && [file size $reports/eco11_congestion.rpt] > 0} {
+  puts "FAIL: global routing left edges over capacity in $reports/eco11_congestion.rpt"
+  exit 1
+}
+puts "ECO: global routing left no edge over capacity"
 detailed_route -output_drc $reports/eco11_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas -report_file $reports/eco11_antennas.log
