@@ -503,3 +503,48 @@ the restart test passed in gate-level simulation of the routed netlist, and
 the timing model of every mode and corner agrees with the flat block within
 7.5 ps. The worst setup slack is 1.009 ns at ss and the worst hold slack
 0.067 ns at ff in the shift mode.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds a sticky excision flag per band, made as a functional ECO
+on the routed 1.0 layout (``runs/eco_1_1.rst``). Its views are in
+``release-1.1/`` and the 1.0 views stay in ``release/``. Pins, outline,
+abstract and scan chains are those of 1.0, so the top's floorplan and
+wiring do not change.
+
+Registers
+~~~~~~~~~
+
+===================  =============================================================================
+Register             Change in 1.1
+===================  =============================================================================
+``ID`` (0x00)        reads 0x0A16 (0x0A15 in 1.0)
+``STATUS`` (0x08)    [4] L1 excised and [5] L5 excised, sticky, set when an inverse frame with a
+                     zeroed bin reaches the overlap-add whole; 0 in 1.0
+``STATUS_CLEAR``     writing 1 to bit 4 or 5 clears that flag. A clear of any sticky flag, the
+(0x09)               overrun flags too, clears only what the last served ``STATUS`` read reported
+===================  =============================================================================
+
+The firmware should therefore read ``STATUS``, act on its flags and write
+the bits it saw back to ``STATUS_CLEAR``. A clear with no ``STATUS`` read
+since ``rst_core_n`` leaves a flag set if any event set it, where 1.0
+cleared it. A flag is readable 16 us after the rising ``clk_lX`` edge that
+took the frame's last sample. The rules are in ``doc/interface.rst``,
+section Sticky flags.
+
+Timing and tests
+~~~~~~~~~~~~~~~~
+
+The ECO hung eleven registers on clock leaves that no clock gate drives,
+and left them off the scan chains. ``clk_core`` has 8,205 sinks and
+``clk_ring`` 209. The clock arrivals that the stand-alone constraints note
+moved by under 8 ps, and their reference pin for the ring ports is now
+``u_ring.position[0]``. Re-time the top with the 1.1 models. Against 1.0's
+they differ by up to 47 ps on the ``ring_out`` arcs at ss, 17 ps on
+``scan_out[0]`` and less on every other port arc, and the internal minimum
+period of ``clk_ring`` rose from 8.67 to 8.88 ns against its 61.09 ns
+period.
+
+The scan patterns of 1.0 still apply, since the chains are unchanged, but
+they neither load nor read the new registers.

@@ -7,10 +7,10 @@
 # the drivers and derates of the block's sign-off:
 #
 #   clock     ss_100C_1v60       tt_025C_1v80       ff_n40C_1v95       reference pin
-#   clk_core  2.5022 2.5026      1.4177 1.4181      0.9602 0.9597      u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK
-#   clk_l1    1.3299 1.3304      0.7684 0.7678      0.5258 0.5263      u_framer_l1.capture_i[4]$_DFF_P_/CLK
+#   clk_core  2.5024 2.5030      1.4178 1.4184      0.9603 0.9599      u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK
+#   clk_l1    1.3301 1.3306      0.7685 0.7679      0.5259 0.5264      u_framer_l1.capture_i[4]$_DFF_P_/CLK
 #   clk_l5    1.0889 1.0890      0.6342 0.6332      0.4407 0.4401      u_framer_l5.u_fifo.storage[3][11]$_DFFE_PP_/CLK
-#   clk_ring  1.5389 1.5466      0.8601 0.8637      0.5796 0.5788      u_ring.position[0]$_DFF_PP0_/CLK
+#   clk_ring  1.5402 1.5484      0.8607 0.8647      0.5800 0.5794      u_ring.position[0]$_DFF_PP0_/CLK
 
 # Port drivers and loads, the 5% on-chip variation and the 10% derate of the SRAM macros are not set
 # here. The timer of the chip sets them for its own drivers, wires and derates.
@@ -44,8 +44,8 @@ set_input_delay -clock clk_l5 -min 6.0 [get_ports {l5_i[*] l5_q[*]}]
 set_input_delay -clock clk_l5 -max 49.0 [get_ports {l5_i[*] l5_q[*]}]
 
 # correlator outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports cor_*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 5.5 [get_ports cor_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports cor_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 5.5 [get_ports cor_*]
 
 # register ring
 set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.position[0]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
@@ -109,38 +109,38 @@ set_max_delay 6.109 -ignore_clock_latency -from [get_clocks clk_core] -to [get_p
 set_false_path -hold -to [get_ports {l1_stop_ack l5_stop_ack}]
 
 # Scan ports get a fifth of their chain clock's period each way, as in shift mode.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s2.u_butterfly.delay_im[9][15]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[7]}]
 set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.capture_i[4]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
 set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.capture_i[4]$_DFF_P_/CLK}] -max 19.55 [get_ports {scan_in[8]}]
 set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.capture_i[4]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
