@@ -31,9 +31,13 @@ F2    F1, read capture held,      sign-off     +1.274    0         +0.056   0   
 F3    F2, leaf slew aim 0.3 ns,   sign-off     +1.747    0         +0.044   0                0      451,828
       leaf upsizing in the ECO
 H1    F3, port buffers at their   signed off   +0.865    0         +0.049   1 on 1 edge      0      444,927
-      pins, from a clean checkout
+      pins, clean checkout
 H2    H1, gap blockages into the  sign-off     +1.013    0         +0.076   0                0      444,098
       band
+H3    H2, clusters of 32 within   signed off   +1.009    0         +0.067   0                0      442,528
+      120 um; release 1.0
+X7    H3 with the revision 1.1    signed off   +0.990    0         +0.067   0                0      443,198
+      functional ECO
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
 S1 is the first whole sign-off run (``runs/signoff_first.rst``). Its hold
@@ -73,3 +77,13 @@ sign-off run failed only the clock slew at tt, 158 ps on 145 register clock
 pins behind ``clkbuf_16`` leaves of 64-sink clusters that the ECO cannot
 upsize (``runs/clock_tree.rst``). The hold figures of H1 and H2 are the
 shift mode's at ff.
+
+H3 is release 1.0 (``doc/release.rst``). Its whole sign-off run passed with
+``--release``, and ``make signoff`` from a clean checkout rebuilds it byte
+for byte (``runs/signoff.rst``).
+
+X1 to X7 are the trials of the revision 1.1 ECO on H3's routed database
+(``runs/eco_1_1.rst``). The table gives X7, the layout that ``make eco-1.1``
+builds, with sign-off's figures from the run named in the README. Its area
+is H3's with the 62 new cells.
+

@@ -112,16 +112,18 @@ locks the 1.0 cells.
 Result
 ------
 
-X7 is the layout that ``make eco-1.1`` builds. The ECO added 62 cells (five
-of them upsized to a drive of 2 before routing) and no hold delay cell,
-since every new path had at least 0.24 ns of hold at ff before routing. It
-routed 131 nets again, among them the six clock leaves and five reset nets
-that gained sinks. Detailed routing went from 154 violations to none in six
-passes, and two antenna violations got jumpers. The ECO took about 40 s on
-4 threads.
+X7 is the layout that ``make eco-1.1`` builds, and the final run named in
+the README rebuilt it byte for byte. The ECO added 62 cells (four of them
+upsized to a drive of 2 before routing) and no hold delay cell, since every
+new path had at least 0.26 ns of hold at ff before routing. It routed 131
+nets again, among them the six clock leaves and five reset nets that gained
+sinks. The incremental global route first left an overflow of 8 and cleared
+it in its own passes. Detailed routing went from 89 violations to none in
+five passes, and three antenna violations got jumpers. The ECO took about
+35 s on 4 threads.
 
 Sign-off's frozen figures: 62 cells added, none moved, removed or resized,
-and 227 nets rerouted, which includes the neighbours that detailed routing
+and 202 nets rerouted, which includes the neighbours that detailed routing
 moved. The goals are at most 96 cells and 300 nets.
 
 The new paths' worst slacks (``make rev1_1-new-paths``, the 1.1 netlist with
@@ -130,27 +132,32 @@ its stand-alone constraints and sign-off's parasitics):
 =======================  ===============  ==============  ===============  ==============
 Paths                    func setup, ss   func hold, ff   shift setup, ss  shift hold, ff
 =======================  ===============  ==============  ===============  ==============
-into new registers       +9.756 ns        +0.236 ns       +40.502 ns       +0.290 ns
-into rewired registers   +6.327 ns        +0.414 ns       +42.976 ns       +0.414 ns
-from new registers       +7.207 ns        +0.290 ns       +43.856 ns       +0.290 ns
-through new gates        +3.853 ns        +0.290 ns       +40.502 ns       +0.290 ns
+into new registers       +9.727 ns        +0.239 ns       +40.514 ns       +0.292 ns
+into rewired registers   +6.338 ns        +0.417 ns       +42.987 ns       +0.417 ns
+from new registers       +7.245 ns        +0.292 ns       +43.894 ns       +0.292 ns
+through new gates        +3.865 ns        +0.292 ns       +40.514 ns       +0.292 ns
 =======================  ===============  ==============  ===============  ==============
 
 The worst functional setup path through the new gates ends at the tag
 stage, where the descriptor's any-bin bit is selected by the same slot
 index as ``tag_band``::
 
-  u_sched.cycle[1]$_DFF_PP0_/Q (sky130_fd_sc_hd__sdfrtp_1)     0.933    3.609 ^
+  u_sched.cycle[1]$_DFF_PP0_/Q (sky130_fd_sc_hd__sdfrtp_1)     0.911    3.590 ^
   ...
-  _44824_/X (sky130_fd_sc_hd__a221o_2)                          0.790    9.398 v
-  eco11_tag_notched/X (sky130_fd_sc_hd__mux2_1)                 0.968   10.365 v
-  u_sched.tag_notched$_DFF_P_/D (sky130_fd_sc_hd__dfxtp_1)      0.001   10.367 v
-  data required time                                                   14.220
-  slack (MET)                                                           3.853
+  _44824_/X (sky130_fd_sc_hd__a221o_2)                          0.791    9.376 v
+  eco11_tag_notched/X (sky130_fd_sc_hd__mux2_1)                 0.977   10.353 v
+  u_sched.tag_notched$_DFF_P_/D (sky130_fd_sc_hd__dfxtp_1)      0.001   10.354 v
+  data required time                                                   14.219
+  slack (MET)                                                           3.865
+
+The ECO's gates load a few 1.0 nets too. The worst setup path of the whole
+block moved from ``config_l5[12]`` (+1.009 ns in 1.0, +1.010 ns in 1.1) to
+``u_sched.valid_c`` into the window multiplier's ``low_product_i[15]`` at
++0.990 ns, since ``valid_c`` now also drives the two mask-hit gates.
 
 The first figure of the table is the recovery check of
-``u_ring.overrun_seen[3]``, whose reset net reaches it 350 um from the
-unit's other registers.
+``u_ring.overrun_seen[3]``, whose reset net reaches it from about 380 um
+away, where the unit's other registers stand.
 
 Scan
 ----
