@@ -539,11 +539,11 @@ Timing and tests
 The ECO hung eleven registers on clock leaves that no clock gate drives,
 and left them off the scan chains. ``clk_core`` has 8,205 sinks and
 ``clk_ring`` 209. The clock arrivals that the stand-alone constraints note
-moved by under 8 ps, and their reference pin for the ring ports is now
+moved by under 10 ps, and their reference pin for the ring ports is now
 ``u_ring.position[0]``. Re-time the top with the 1.1 models. Against 1.0's
-they differ by up to 47 ps on the ``ring_out`` arcs at ss, 17 ps on
+they differ by up to 57 ps on the ``ring_out`` arcs at ss, 19 ps on
 ``scan_out[0]`` and less on every other port arc, and the internal minimum
-period of ``clk_ring`` rose from 8.67 to 8.88 ns against its 61.09 ns
+period of ``clk_ring`` rose from 8.67 to 8.86 ns against its 61.09 ns
 period.
 
 The scan patterns of 1.0 still apply, since the chains are unchanged, but

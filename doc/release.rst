@@ -1,21 +1,42 @@
-Orkney-AJ release 1.0
-=====================
+Orkney-AJ releases
+==================
+
+Release 1.1 is current. It is release 1.0's layout with the excision flags
+of revision 1.1 added as a functional ECO on its routed database (see
+"Release 1.1" below). Release 1.0 stays as released.
+
+Release 1.0
+-----------
 
 Release 1.0 hands Orkney-AJ over to chip integration as one flat hard block
 in sky130hd. It is layout run H3 (``runs/README.rst``), first built from a
 checkout that started clean at commit 6379378 and was brought to commit
 c1a9ebf, where every layout stage ran again. The release run then rebuilt
-it from a clean checkout of commit 50baad8 with an empty build folder:
-``make signoff THREADS=4``, ``make handoff`` and
-``signoff run signoff/orkney_aj.toml --release -j 8 --record``. The routed
-DEF of the release run equals H3's byte for byte, and sign-off's
-``rebuilt`` check held every committed view to the one just built. The
-verdict was ``SIGNOFF PASS`` with nothing open (``signoff/pending`` has no
-rows), and ``runs/signoff.csv`` records the run. Commits after 50baad8
-change documents and one make comment only.
+it from a clean checkout of commit 50baad8 with an empty build folder.
 
-Delivered
----------
+``make signoff`` now writes the hand-off views before the sign-off command
+runs and the hand-off checks after it, so one target gives the whole
+verdict. From a clean checkout of commit d3ba5f4 with an empty build folder,
+``make signoff THREADS=4`` alone rebuilt H3 (the routed DEF equal to the
+first build's byte for byte), wrote the views, ended in ``SIGNOFF PASS``
+with every check passing, ``rebuilt`` included (10 of 10), renewed
+``runs/signoff.csv`` from that passing run without changing a figure, and
+then passed every own check and both hand-off checks, in 33 minutes.
+``signoff run signoff/orkney_aj.toml --release -j 8`` on the same build then
+passed with nothing open (``signoff/pending`` has no rows). The procedure
+of a release is therefore:
+
+.. code-block:: sh
+
+   make signoff THREADS=4
+   signoff run signoff/orkney_aj.toml --release -j 8
+   signoff run signoff/orkney_aj_1_1.toml --release -j 8
+
+``--release`` and ``--record`` cannot be given together, and the record is
+renewed by ``make signoff``.
+
+Delivered, 1.0
+~~~~~~~~~~~~~~
 
 =============================  =====================================================  =================
 View                           Where                                                  Held by
@@ -38,7 +59,7 @@ Their checksums are in ``release/SHA256SUMS``, which sign-off holds to the
 one that the hand-off writes, so a rebuild that differs by one byte fails
 the release. The SPEF checksums leave out the ``*DATE`` line.
 
-The checksums of this release:
+The checksums of release 1.0:
 
 =================================  ================================================================
 File                               SHA-256
@@ -51,8 +72,8 @@ File                               SHA-256
 ``orkney_aj_ff_n40C_1v95.spef``    04885b6583b727b562a529f36b6248c304422eb75fffc71fef8be5de85c47041
 =================================  ================================================================
 
-Targets
--------
+Targets of 1.0
+~~~~~~~~~~~~~~
 
 The README's table gives every target with its figure from run H3. In
 short: setup +1.009 ns at ss and hold +0.067 ns at ff, ``clk_core``
@@ -64,10 +85,13 @@ sample periods and 10.231 MSa/s per band. The records are
 ``runs/clock_tree.rst``, ``runs/routing.rst``, ``runs/eco.rst``,
 ``runs/sram_read.rst`` and ``runs/risk_paths.rst``.
 
-Checks of the hand-off
-----------------------
+Checks of the 1.0 hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both checks ran on H3 with ``make handoff``:
+Both checks ran on H3 in ``make signoff`` at commit d3ba5f4, with the
+memories' timing views loaded. Before that commit the checks' list of
+views named an undefined variable and left the memories unlinked; the
+figures below did not change with them.
 
 - The stand-alone SDC files, read with the hand-off netlist and sign-off's
   parasitics, reproduce sign-off's slack at every one of 40,083 functional
@@ -81,8 +105,8 @@ Both checks ran on H3 with ``make handoff``:
   eight of 1,022 registers and three of 173, 173 and 203, and fails on a
   netlist with one scan connection broken.
 
-Open and estimated
-------------------
+Open and estimated in 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Every figure that involves the SRAM macros rests on the kit's typical
   views with a 10% derate. The half-cycle reads were also timed with a read
@@ -100,3 +124,89 @@ Open and estimated
   per band (``TRACKERS_PER_BAND = 4``), the top of the accepted range of
   one to four, so it comes about 16% under the estimate
   (``runs/sizing.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds a sticky excision flag per band to ``STATUS``, with the
+clear that keeps every event after the last read for all four sticky
+flags, and ``ID`` 0x0A16. It was made as a functional ECO on the routed 1.0
+database, layout X7 (``runs/eco_1_1.rst``), so pins, outline, abstract and
+scan chains are 1.0's. The change to the RTL, the model and the testbench
+is a set of patches in ``eco/``, and the 1.0 RTL, scripts, constraints and
+views did not change, so ``make`` still builds 1.0 first.
+
+``make signoff THREADS=4`` from a clean checkout of commit f023b18 with an
+empty build folder rebuilt H3, ran its sign-off and checks, built X7 with
+``make eco-1.1``, wrote the 1.1 views, ran sign-off on
+``signoff/orkney_aj_1_1.toml`` with ``--record`` and ran the own checks on
+1.1. Both sign-off runs ended in ``SIGNOFF PASS``, and every own check of
+1.1 passed. Of the 1.0 checks, the proof of the tracker mutant had no
+answer within its 600 s, and passed in 26 s when run again alone on the
+same build (``runs/signoff.rst``). ``signoff run
+signoff/orkney_aj_1_1.toml --release -j 8`` then passed with nothing open,
+``frozen``, ``goals`` and ``rebuilt`` included, as did the 1.0 release run.
+
+Delivered, 1.1
+~~~~~~~~~~~~~~
+
+=============================  =====================================================  =================
+View                           Where                                                  Held by
+=============================  =====================================================  =================
+RTL, model, testbench change   ``eco/rtl.patch``, ``eco/model.patch``,                ``make rev1_1-source``
+                               ``eco/tb.patch``, ``eco/design.patch``
+ECO script                     ``eco/rev1_1.tcl``, run by ``make eco-1.1``
+Abstract LEF                   ``release-1.1/orkney_aj.lef`` (equal to 1.0's)         ``[[rebuilt]]``
+Stand-alone SDC, both modes    ``release-1.1/orkney_aj_func.sdc``, ``_shift.sdc``     ``[[rebuilt]]``
+Timing models                  ``release-1.1/orkney_aj_func_{ss,tt,ff}*.lib``,        ``[[rebuilt]]``
+                               ``release-1.1/orkney_aj_shift_{ss,ff}*.lib``
+Scan chain list                ``release-1.1/scan_chains.csv`` (equal to 1.0's)       ``[[rebuilt]]``
+Netlists, GDS, SPEF            built by ``make rev1_1-handoff-views`` in              ``release-1.1/SHA256SUMS``,
+                               ``build/rev1_1/handoff``                               ``[[rebuilt]]``
+Register change                ``doc/integration.rst``, section Revision 1.1
+=============================  =====================================================  =================
+
+The checksums of release 1.1:
+
+=================================  ================================================================
+File                               SHA-256
+=================================  ================================================================
+``orkney_aj.v``                    5c2c2fc471dc304447f0e7f94568bb91d0635e5f6cbc65266b89e6e5224b5135
+``orkney_aj.pg.v``                 a82fa41d7f0de4f9c34992bb4d12971da4676645c6c13ab882833f59050956d3
+``orkney_aj.gds``                  0153813fb5b71f03ef1b919c0dc84d4d1898e071ee3728b049d670aa7787022e
+``orkney_aj_ss_100C_1v60.spef``    631bd183a0691257663c2e55ba3543dc3c5b41f4f3c80589633fea6c02830cc6
+``orkney_aj_tt_025C_1v80.spef``    ab5eda7ed031509fe84021cb96a1eaca8e6ca8c57978e9ae6330ce10bfe7cb28
+``orkney_aj_ff_n40C_1v95.spef``    98ddb97d3669839226d4a9fd1864e35e7b9c6256654cd5619a751c2bda62ef31
+=================================  ================================================================
+
+What changed and each target's figure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO added 11 registers and 51 gates (62 cells), moved, removed and
+resized no 1.0 cell and routed 202 nets again by sign-off's count, against
+its goals of 96 cells and 300 nets. Every 1.0 target holds on 1.1, read the
+same way, with the figures of the README's table: setup +0.990 ns at ss and
+hold +0.116 ns (func) and +0.067 ns (shift) at ff, ``clk_core`` at 2.598 ns of insertion (2.728 ns
+derated) with 0.202 ns of skew at ss, register clock pin slew 128.9 ps
+at tt, recovery and removal +4.23 ns ss, +0.125 ns ff, group delay 302.31 and 10.231
+MSa/s per band, IR drop 0.56%, density, DRC and LVS clean. The new paths'
+worst slacks are in ``runs/eco_1_1.rst``. Both hand-off checks passed on
+1.1: the stand-alone SDC files within 1.1 ps of sign-off at every
+endpoint, and each model within 7.5 ps of the flat block at every port.
+
+Open in 1.1
+~~~~~~~~~~~
+
+- The eleven new registers are not on the scan chains, so scan neither
+  loads nor reads them (``runs/eco_1_1.rst``, Scan).
+- A flag set in the very cycle in which its clear commits is covered by
+  sweeps in the ``flags`` run and the ring node's unit bench, not by a probe.
+- The 1.1 sign-off bench runs ``restart`` and ``resets`` with seed 1 only;
+  ``make rev1_1-source-checks`` runs their second seeds.
+- A mutant draw with seed 2 caught 22 of 30 (18 of 20 in control logic);
+  eight of its ten survivors lie in 1.0 logic and one in the status
+  handshake that carries the flags. The default draw caught 28 of 30 and
+  20 of 20.
+- The ECO's hold repair inserted no cell on X7, so that part of the script
+  has not run.
+- Everything that is open or estimated in 1.0 stays so in 1.1.
