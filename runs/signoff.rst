@@ -166,7 +166,7 @@ Clock latency, skew (sign-off)         2.502 ns, 0.184 ns
 Register clock pin slew at tt          128.9 ps
 Static IR drop                         0.56% (10.1 mV)
 Power                                  122.6 mW
-``utilisation_pct``, plan's figure     65.9%, 43.5%
+``utilisation_pct``, plan's figure     65.9%, 43.6%
 Synthesized cells, placed cells        30,313, 37,075
 Router violations, DRC markers         0, 0, with the density rules
 Mutants caught, all and control        28 of 30, 20 of 20
