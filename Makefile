@@ -9,6 +9,17 @@ export OMP_NUM_THREADS = $(THREADS)
 # Stages run again only when the content of their inputs changes, never for a date alone
 STAMPS := build/stamps
 stamp = $(shell python3 scripts/stamp.py $(STAMPS)/$(1).stamp $(2))
+
+# Stamp of a stage whose inputs come from earlier rules of the same make, taken when make reaches it:
+# $(call stage_stamp,STAMP,INPUTS,VALUES). The stamp is rewritten only when the hash moves, so the
+# stage after it sees a change of content and never a date alone.
+define stage_stamp
+$(1): $(2) FORCE
+	@python3 scripts/stamp.py $$@ $(2) $(addprefix --value ,$(3)) > /dev/null
+endef
+
+.PHONY: FORCE
+FORCE:
 SYNTH_DEPS := $(call stamp,synth,design.json rtl/*.sv constraints/*.sdc tools/synth.tcl)
 
 TOOLS_MK ?= tools/tools.mk
@@ -40,13 +51,19 @@ all: place
 views: $(SRAM_VIEWS)
 
 # Drop the 0.04 ns slew limit on the memories' inputs, which no cell meets
-$(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
-	@mkdir -p $(@D)
-	sed -e '/^ *max_transition *: *0\.04 *;/d' $< > $@
+$(STAMPS)/views/%.lib.stamp: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib FORCE
+	@python3 scripts/stamp.py $@ $< > /dev/null
 
-$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef flow/antenna_lef.py
+$(VIEWS)/%_TT_1p8V_25C.lib: $(STAMPS)/views/%.lib.stamp
 	@mkdir -p $(@D)
-	python3 flow/antenna_lef.py $< $@
+	sed -e '/^ *max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib > $@
+
+$(STAMPS)/views/%.lef.stamp: $(SRAM_DIR)/lef/%.lef flow/antenna_lef.py FORCE
+	@python3 scripts/stamp.py $@ $< flow/antenna_lef.py > /dev/null
+
+$(VIEWS)/%.lef: $(STAMPS)/views/%.lef.stamp
+	@mkdir -p $(@D)
+	python3 flow/antenna_lef.py $(SRAM_DIR)/lef/$*.lef $@
 
 # Floorplan, grid, scan, global and detailed placement, then the placed design's checks and figures.
 # Synthesis runs first in its own make, so that the placement stamp sees the netlist's content.
@@ -108,7 +125,9 @@ $(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt flow/gds.py
 	@mkdir -p $(@D)
 	python3 flow/gds.py layer-map $< $@
 
-$(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py
+$(eval $(call stage_stamp,$(STAMPS)/layout.stamp,$(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py))
+
+$(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/layout.stamp
 	$(FLOW) KLAYOUT_TECH_FILE=$(CURDIR)/$(LAYER_MAP) finish
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	python3 flow/gds.py pins $(RESULTS)/6_final.gds $(FINAL_GDS)
@@ -140,10 +159,15 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: $(ECO_GDS)
 
-$(ECO_SPEF): $(FINAL_DEF)
+$(eval $(call stage_stamp,$(STAMPS)/eco_extraction.stamp,$(FINAL_DEF) $(SIGNOFF_CONFIG) signoff/orkney_aj.limits.toml))
+
+$(ECO_SPEF): $(STAMPS)/eco_extraction.stamp
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD) --only parasitics -j $(THREADS) --out $(ECO_EXTRACTION)
 
-$(ECO_DEF) $(ECO_GDS) &: $(FINAL_DEF) $(ECO_SPEF) flow/eco.tcl $(LAYER_MAP) flow/gds.py
+$(eval $(call stage_stamp,$(STAMPS)/eco.stamp,$(FINAL_DEF) $(ECO_SPEF) flow/eco.tcl flow/config.mk $(LAYER_MAP) flow/gds.py,\
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)))
+
+$(ECO_DEF) $(ECO_GDS) &: $(STAMPS)/eco.stamp
 	rm -rf $(ECO_HOME)/results $(ECO_HOME)/logs $(ECO_HOME)/reports $(ECO_HOME)/objects
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_PARASITICS=$(CURDIR)/$(ECO_EXTRACTION)/parasitics \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run
@@ -178,25 +202,64 @@ routed-floorplan: $(ECO_DEF)
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff-report $(SIGNOFF_REPORT)) \
 	  --report $(LAYOUT_REPORTS)/floorplan_figures.txt
 
-# SRAM read paths at ss, with the typical views and with a bound on the read time. The layout, its
-# extraction and the report are variables, so that the check runs unchanged on a rebuilt layout.
+# SRAM paths with a bounded macro read: setup at ss with the typical views and with the longest read,
+# and hold at ff into and out of the macros with the shortest read and raised input holds. The layout,
+# its extractions and the report are variables, so that the check runs unchanged on a rebuilt layout.
+# Each figure is one value for every macro type or TYPE=value entries. A measured SRAM_READ_SS takes
+# the place of SRAM_READ_TIME, multiplied by SRAM_READ_FACTOR and SRAM_READ_MARGIN, and SRAM_MIN_READ_FF
+# takes the place of SRAM_MIN_READ in the same way. SRAM_MIN_READ and SRAM_HOLD_MARGIN are placeholders
+# until the read at ff is measured. The macros' views give no arc from the rising edge, although the
+# kit's own model drops the read data 1 ns after it. SRAM_READ_HOLD, when given, is the time that dout
+# keeps its data after the rising edge at ff, and adds a hold check of the read data from that edge.
 SRAM_LAYOUT ?= $(ECO_DEF)
 SRAM_SPEF ?= build/signoff/orkney_aj/parasitics/ss_100C_1v60.spef
+SRAM_FF_SPEF ?= build/signoff/orkney_aj/parasitics/ff_n40C_1v95.spef
 SRAM_READ_TIME ?= 3.0
+SRAM_READ_SS ?=
+SRAM_READ_FACTOR ?= 1.0
+SRAM_READ_MARGIN ?= 1.0
 SRAM_SETUP ?= 0.30
+SRAM_MIN_READ ?= 0.20
+SRAM_MIN_READ_FF ?=
+SRAM_MIN_READ_MARGIN ?= 1.0
+SRAM_HOLD_MARGIN ?= 0.05
+SRAM_READ_HOLD ?=
 SRAM_WORK ?= $(FLOW_BUILD)/sram_read
 SRAM_REPORT ?= $(LAYOUT_REPORTS)/sram_read.txt
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
 
-.PHONY: sram-bound
+.PHONY: sram-bound sram-bound-demo
 sram-bound:
 	python3 scripts/sram_sensitivity.py --tool openroad --layout $(SRAM_LAYOUT) \
-	  --lefs $(PLATFORM_LEFS) $(filter %.lef,$(SRAM_VIEWS)) --spef $(SRAM_SPEF) --sdc constraints/func.sdc \
-	  --cell-lib $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --lefs $(PLATFORM_LEFS) $(filter %.lef,$(SRAM_VIEWS)) --spef $(SRAM_SPEF) --ff-spef $(SRAM_FF_SPEF) \
+	  --sdc constraints/func.sdc --cell-lib $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --ff-cell-lib $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	  --sram-libs $(foreach macro,$(MEMORY_MACROS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib) \
-	  --read-time $(SRAM_READ_TIME) --setup $(SRAM_SETUP) \
+	  --read-time '$(SRAM_READ_TIME)' --read-ss '$(SRAM_READ_SS)' --read-factor '$(SRAM_READ_FACTOR)' \
+	  --read-margin '$(SRAM_READ_MARGIN)' --setup '$(SRAM_SETUP)' --min-read '$(SRAM_MIN_READ)' \
+	  --min-read-ff '$(SRAM_MIN_READ_FF)' --min-read-margin '$(SRAM_MIN_READ_MARGIN)' \
+	  --hold-margin '$(SRAM_HOLD_MARGIN)' --read-hold '$(SRAM_READ_HOLD)' \
 	  --instances u_fb_l1 u_fb_l5 u_spectrum u_noise u_synthesis u_history \
 	  --work $(SRAM_WORK) --out $(SRAM_REPORT)
+
+# Demonstration: a hold margin of 1 ns, which the paths into the macros can't meet, and a missing fast
+# extraction. Each run must fail for its own reason.
+sram-bound-demo:
+	rm -rf $(SRAM_WORK)/demo
+	mkdir -p $(SRAM_WORK)/demo
+	@if $(MAKE) --no-print-directory sram-bound SRAM_HOLD_MARGIN=1.0 SRAM_WORK=$(SRAM_WORK)/demo \
+	  SRAM_REPORT=$(SRAM_WORK)/demo/margin.txt > $(SRAM_WORK)/demo/margin.log 2>&1; then \
+	  echo "sram-bound-demo: the check passed a hold margin of 1 ns"; exit 1; \
+	fi
+	@grep -m 3 '^FAIL: hold: .* fails by' $(SRAM_WORK)/demo/margin.txt || \
+	  { echo "sram-bound-demo: the check failed without a hold failure, see $(SRAM_WORK)/demo"; exit 1; }
+	@if $(MAKE) --no-print-directory sram-bound SRAM_FF_SPEF=$(SRAM_WORK)/demo/missing.spef \
+	  SRAM_WORK=$(SRAM_WORK)/demo SRAM_REPORT=$(SRAM_WORK)/demo/missing.txt > $(SRAM_WORK)/demo/missing.log 2>&1; then \
+	  echo "sram-bound-demo: the check passed without a fast extraction"; exit 1; \
+	fi
+	@grep 'FAIL: .*missing.spef not found' $(SRAM_WORK)/demo/missing.log || \
+	  { echo "sram-bound-demo: the check failed without naming the missing extraction"; exit 1; }
+	@echo "sram-bound-demo: both bad inputs failed the check, as they must"
 
 # Worst routed slack of each timing risk, from the sign-off run of the named layout
 RISK_RUN ?= H3

@@ -42,7 +42,9 @@ rev1_1-synth: rev1_1-source
 REV11_EXTRACTION = $(REV11)/extraction_1_0
 REV11_SPEF = $(REV11_EXTRACTION)/parasitics/ff_n40C_1v95.spef
 
-$(REV11_SPEF): $(ECO_DEF)
+$(eval $(call stage_stamp,$(STAMPS)/rev1_1_extraction.stamp,$(ECO_DEF) $(SIGNOFF_CONFIG) signoff/orkney_aj.limits.toml))
+
+$(REV11_SPEF): $(STAMPS)/rev1_1_extraction.stamp
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(REV11_EXTRACTION)
 
 # The ECO on the routed 1.0 database: new cells in free sites, new registers on ungated clock leaves,
@@ -69,7 +71,10 @@ eco-1.1:
 
 rev1_1-layout: $(REV11_DEF) $(REV11_GDS)
 
-$(REV11_DEF) $(REV11_GDS) &: $(ECO_DEF) $(REV11_SPEF) eco/rev1_1.tcl $(LAYER_MAP) flow/gds.py
+$(eval $(call stage_stamp,$(STAMPS)/rev1_1_layout.stamp,$(ECO_DEF) $(REV11_SPEF) eco/rev1_1.tcl flow/config.mk $(LAYER_MAP) flow/gds.py,\
+  REV11_HOLD_MARGIN=$(REV11_HOLD_MARGIN) REV11_CLOCK_SLEW=$(REV11_CLOCK_SLEW) REV11_PADDING=$(REV11_PADDING)))
+
+$(REV11_DEF) $(REV11_GDS) &: $(STAMPS)/rev1_1_layout.stamp
 	rm -rf $(REV11_LAYOUT)/results $(REV11_LAYOUT)/logs $(REV11_LAYOUT)/reports $(REV11_LAYOUT)/objects
 	$(REV11_RUN) $(REV11_FLOW) RUN_SCRIPT=$(CURDIR)/eco/rev1_1.tcl RUN_LOG_NAME_STEM=eco11 run
 	@test -f $(REV11_RESULTS)/6_final.def || { echo "FAIL: the ECO wrote no database, see $(REV11_LAYOUT)/logs" >&2; exit 1; }
@@ -153,6 +158,7 @@ rev1_1-floorplan: $(REV11_DEF)
 
 rev1_1-sram-bound: $(REV11_DEF)
 	$(MAKE) sram-bound SRAM_LAYOUT=$(REV11_DEF) SRAM_SPEF=$(REV11_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	  SRAM_FF_SPEF=$(REV11_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
 	  SRAM_WORK=$(REV11)/sram_read SRAM_REPORT=$(REV11_CHECKS)/sram_read.txt
 
 # Scan shift and the four-state reset check on the netlist that sign-off writes of 1.1

@@ -53,9 +53,13 @@ HANDOFF_DEPS := $(shell python3 scripts/stamp.py $(HANDOFF_DIR)/stamps/views.sta
   $(HANDOFF_VIEWS)/*.lef $(HANDOFF_VIEWS)/*.lib flow/handoff.tcl scripts/handoff_sdc.* constraints/*.sdc)
 endif
 
-$(HANDOFF_DIR)/orkney_aj.gds: $(HANDOFF_GDS)
+# Copy the GDS again whenever its content changes
+$(HANDOFF_DIR)/stamps/gds.stamp: $(HANDOFF_GDS) FORCE
+	@python3 scripts/stamp.py $@ $(HANDOFF_GDS) > /dev/null
+
+$(HANDOFF_DIR)/orkney_aj.gds: $(HANDOFF_DIR)/stamps/gds.stamp
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(HANDOFF_GDS) $@
 
 $(HANDOFF_BLOCK) &: $(HANDOFF_DEPS)
 	@mkdir -p $(HANDOFF_DIR)/logs

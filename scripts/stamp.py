@@ -10,12 +10,19 @@ import sys
 def main():
     stamp = sys.argv[1]
     names = []
-    for pattern in sys.argv[2:]:
+    values = []
+    arguments = iter(sys.argv[2:])
+    for pattern in arguments:
+        if pattern == "--value":
+            values.append(next(arguments))
+            continue
         matches = sorted(glob.glob(pattern))
         names.extend(matches if matches else [pattern])
 
     # hash names and contents, so that a touched file with the same content changes nothing
     digest = hashlib.sha256()
+    for value in values:
+        digest.update(b"value\0" + value.encode() + b"\0")
     for name in names:
         digest.update(name.encode() + b"\0")
         if os.path.isfile(name):
