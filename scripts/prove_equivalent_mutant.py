@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 
 
 def say(message):
@@ -80,12 +81,18 @@ def main():
         say(f"FAILED: the miter was not built, see {out}/yosys.log")
         return 2
 
-    # prove with PDR, which needs no induction depth
+    # Merge the registers that the two copies share before PDR. Without that step PDR splits its effort
+    # between the outputs by the wall clock, and one miter took from 20 s to over 600 s on a loaded machine.
     with open(os.path.join(out, "prove.sby"), "w") as handle:
-        handle.write("[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_rtlil miter.il\nprep -top miter\n\n"
-                     "[files]\nmiter.il\n")
+        handle.write("[options]\nmode prove\n\n[engines]\nabc scorr; dc2; pdr\n\n[script]\nread_rtlil miter.il\n"
+                     "prep -top miter\n\n[files]\nmiter.il\n")
     say("running the proof")
+    started = time.monotonic()
+    cpu_before = os.times()
     status = run(["sby", "-f", "prove.sby"], out, "sby.log", args.seconds)
+    cpu_after = os.times()
+    cpu = (cpu_after.children_user - cpu_before.children_user) + (cpu_after.children_system - cpu_before.children_system)
+    say(f"proof took {time.monotonic() - started:.1f} s, {cpu:.1f} s of processor time")
     with open(os.path.join(out, "sby.log")) as handle:
         log = handle.read()
     if status is None:
