@@ -1,11 +1,11 @@
 # SRAM path slack at one read time
 
-# Load the slow cells and one set of SRAM views
+# Load the cells of the corner and one set of SRAM views
 foreach file $::env(SENSITIVITY_LIBS) {
   read_liberty $file
 }
 
-# Read the routed layout and its slow-corner extraction
+# Read the routed layout and its extraction at the same corner
 if {[file extension $::env(SENSITIVITY_LAYOUT)] eq ".odb"} {
   read_db $::env(SENSITIVITY_LAYOUT)
 } else {
@@ -20,15 +20,17 @@ read_spef $::env(SENSITIVITY_SPEF)
 set ::clock_tree_built 1
 source $::env(SENSITIVITY_SDC)
 
-# The constraints derate the macros by 10% because their only view is typical. A bounded view already
-# stands for the slow corner, so it takes the 5% on-chip variation of every other cell instead.
-if {$::env(SENSITIVITY_CASE) eq "bound"} {
-  set_timing_derate -early -cell_delay 0.95 [get_lib_cells */sky130_sram_*]
-  set_timing_derate -late -cell_delay 1.05 [get_lib_cells */sky130_sram_*]
+# The constraints derate the macros by 10% because their only view is typical. A case with a bounded
+# view gives its own macro derate in place of that.
+if {$::env(SENSITIVITY_DERATE) ne ""} {
+  lassign $::env(SENSITIVITY_DERATE) early late
+  set_timing_derate -early -cell_delay $early [get_lib_cells */sky130_sram_*]
+  set_timing_derate -late -cell_delay $late [get_lib_cells */sky130_sram_*]
 }
-puts "Timing the $::env(SENSITIVITY_CASE) read time"
+set check $::env(SENSITIVITY_CHECK)
+puts "Timing the $::env(SENSITIVITY_CASE) case, $check delay"
 
-# Sort each macro pin into its class and record its setup slack
+# Sort each macro pin into its class and record its slack
 set classes {dout0 dout1 addr0 addr1 din0 wmask0 csb0 csb1 web0}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -63,7 +65,7 @@ foreach inst [$block getInsts] {
         incr constant
         continue
       }
-      set slack [get_property $pin slack_max]
+      set slack [get_property $pin slack_$check]
       if {abs($slack) >= 1e20} {
         lappend untimed $pin_name
         continue
@@ -79,10 +81,10 @@ foreach inst [$block getInsts] {
     if {$worst ne ""} {
       set pin [sta::find_pin "$inst_name/$worst_pin"]
       if {[string match dout* $class]} {
-        set path [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+        set path [find_timing_paths -path_delay $check -through $pin -group_path_count 1 -endpoint_path_count 1]
         set end endpoint
       } else {
-        set path [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+        set path [find_timing_paths -path_delay $check -to $pin -group_path_count 1 -endpoint_path_count 1]
         set end startpoint
       }
       if {[llength $path]} {
@@ -90,10 +92,29 @@ foreach inst [$block getInsts] {
       }
     }
 
+    # Keep the worst read and the worst input over every macro
+    set group [expr {[string match dout* $class] ? "read" : "input"}]
+    if {$worst ne "" && (![info exists worst_path($group)] || $worst < [lindex $worst_path($group) 0])} {
+      set worst_path($group) [list $worst "$inst_name/$worst_pin"]
+    }
+
     set worst_text [expr {$worst eq "" ? "-" : [format %.4f $worst]}]
     set untimed_text [expr {[llength $untimed] ? [join $untimed ,] : "-"}]
     puts [format "CLASS %s %s %s %d %d %d %s %s %s %s" $inst_name $master_name $class $pins $open $constant \
       $worst_text [expr {$worst_pin eq "" ? "-" : $worst_pin}] $far_end $untimed_text]
   }
+}
+
+# Report the worst read and input paths in full
+foreach group {read input} {
+  if {![info exists worst_path($group)]} {
+    continue
+  }
+  set pin [lindex $worst_path($group) 1]
+  set side [expr {$group eq "read" ? "-through" : "-to"}]
+  puts "PATH $group BEGIN"
+  report_checks -path_delay $check $side [sta::find_pin $pin] -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 3
+  puts "PATH END"
 }
 puts "SESSION DONE"
