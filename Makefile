@@ -65,6 +65,8 @@ $(VIEWS)/%.lef: $(STAMPS)/views/%.lef.stamp
 	@mkdir -p $(@D)
 	python3 flow/antenna_lef.py $(SRAM_DIR)/lef/$*.lef $@
 
+.PRECIOUS: $(STAMPS)/views/%.lib.stamp $(STAMPS)/views/%.lef.stamp
+
 # Floorplan, grid, scan, global and detailed placement, then the placed design's checks and figures.
 # Synthesis runs first in its own make, so that the placement stamp sees the netlist's content.
 place:
