@@ -143,3 +143,134 @@ condition of the configuration crossing                                         
 stuck at 1
 =========================================  =====================================  ========================================
 
+
+Mutant draws 2 and 3
+--------------------
+
+Two further draws of the 1.0 RTL were run to find where the bench is weak,
+with ``signoff run signoff/orkney_aj.toml --only mutants --seed 2`` and
+``--seed 3``. Both miss the bar of 26 caught over all modules, and both pass
+the bar for control logic. The counts are those of the runs before and
+after the bench cases below were added, with the RTL unchanged.
+
+=====  =========================  ==================  ==================
+Draw   Stage                      All modules         Control logic
+=====  =========================  ==================  ==================
+2      before the new cases       21 of 30            18 of 20
+2      after                      23 of 30            18 of 20
+3      before the new cases       23 of 30            17 of 20
+3      after                      23 of 30            17 of 20
+first  after, no ``--seed``       28 of 30            20 of 20
+=====  =========================  ==================  ==================
+
+The table below gives every survivor of draws 2 and 3 with its verdict,
+named by its draw and its number in ``mutants/mutants.csv``. A survivor
+marked argued is believed to change no output of the design, for
+the reason given, but has no proof. Where it names a module, the mutant sits
+in one instance, and a module proof covers every instance.
+
+=====  ============================================  ====================================  ========================================
+Draw   Mutant                                        Verdict                               Covered by or reason
+=====  ============================================  ====================================  ========================================
+2/2    ``tracker.sv:110``, L5 tracker 3, bit 4 of    caught                                run ``fullscale``, which reads back the
+       the peak bin stuck at 0 in the history byte                                         history of trackers 1 to 3 of both bands
+                                                                                           from frame 40
+2/7    ``tracker_bank.sv:47``, L5, ``!clear`` stuck  survives, argued                      a bin taken in the first cycle of a band
+       at 1 in the bin accept                                                              clear is flushed at the next bank edge,
+                                                                                           which comes inside the same tracker
+                                                                                           window. A proof of the bank alone fails,
+                                                                                           since its inputs allow bins during a
+                                                                                           clear that the detector drops
+2/10   ``orkney_aj.sv:777``, bit 6 of the L1 read    survives                              it changes only which collisions of a
+       address stuck at 0 in the collision compare                                         band clocked above the sample rate are
+                                                                                           seen. The outputs of such a band are not
+                                                                                           specified, and the overrun is still
+                                                                                           flagged in run ``overrun``
+2/13   ``handshake_sync.sv:63``, capture condition   survives                              the ``STATUS`` copy then follows the
+       of the ``STATUS`` crossing inverted                                                 snapshot in every ``clk_ring`` cycle, so
+                                                                                           a new value shows about two cycles
+                                                                                           earlier. The interface gives no such
+                                                                                           latency. Taking a changing snapshot is
+                                                                                           a crossing fault, which no simulation
+                                                                                           shows
+2/16   ``band_ctrl.sv:200``, L1 ``running`` stuck    caught                                run ``stop``: ``STATUS`` read while a
+       at 1                                                                                band is stopped
+2/19   ``sram_256x32.sv:25``, L5 frame buffer read   survives, argued                      it adds reads that no user takes. The
+       enable stuck on                                                                     rule that sets such mutants aside did
+                                                                                           not finish on the whole design
+2/24   ``tracker.sv:156``, L5 tracker 3, bit 4 of    survives                              it needs a candidate for tracker 3 of L5
+       the acquisition step stuck at 0                                                     that moved 16 bins or more since the
+                                                                                           frame before, which no case has
+2/30   ``overlap_add.sv:225``, L1, ``!clear`` stuck  survives                              it sends one more correct output in the
+       at 1 in ``cor_valid``                                                               first cycle of a band clear. The
+                                                                                           interface does not give the cycle in
+                                                                                           which the output stops after
+                                                                                           ``rst_l1_n`` falls
+2/31   ``tracker.sv:180``, L1 tracker 1, bit 1 of    survives                              the tracker then drops after one missed
+       the miss count set on each update without                                           frame. No case has that tracker miss a
+       a find                                                                              frame while active (runs ``clean`` and
+                                                                                           ``fullscale`` tried on a mutated copy)
+2/102  ``async_fifo.sv:41``, L1, bit 3 of the write  survives, argued                      writes stop only at a hop boundary,
+       pointer cleared in cycles without a write                                           after a multiple of 64 writes, where
+                                                                                           bit 3 is already 0, or while the core
+                                                                                           side holds the band clear and takes no
+                                                                                           sample
+2/105  ``band_ctrl.sv:208``, L5, bit 2 of the drain  survives, argued                      from a pop the mutated count also
+       tick count inverted in its increment                                                reaches 7 after six cycles and every
+                                                                                           eight cycles after, and a drain always
+                                                                                           follows a pop. The count differs only
+                                                                                           before the first pop after a core reset
+3/1    ``tracker.sv:71``, bit 0 of the gate stuck    survives                              every case sets an even gate (6, or 4 in
+       at 0 in the claim zone of L1 tracker 3                                              ``config_alt``), for which the mutant
+                                                                                           changes nothing. A case with an odd gate
+                                                                                           is needed
+3/5    ``fft_cmult8.sv:43``, bit 7 of the diagonal   survives                              it moves about 0.4% of one stage's
+       product stuck at 0 in ``u_m3``                                                      rounded products by one LSB, which the
+                                                                                           8-bit outputs do not show. The FFT unit
+                                                                                           bench misses it too
+3/9    ``orkney_aj.sv:295``, ``ack_seen_l5`` stuck   survives, argued                      the L5 framer's core clock keeps running
+       at 0                                                                                while L5 is stopped, with the band clear
+                                                                                           held, so its registers keep their
+                                                                                           cleared values
+3/14   ``sync_bits.sv:17``, history request          survives, argued                      its input is low during a core reset,
+       synchronizer without reset                                                          so two ``clk_core`` edges clear it. The
+                                                                                           shortest core reset spans 16
+3/19   ``reset_sync.sv:12``, first stage of the      survives                              the core side leaves reset one cycle
+       core reset synchronizer stuck at 1                                                  earlier. The output latency follows the
+                                                                                           sample crossing, so no port shows the
+                                                                                           schedule phase to the cycle
+3/21   ``sram_1024x8.sv:24``, history read enable    survives, argued                      as 2/19
+       stuck on
+3/30   ``tracker.sv:221``, L5 tracker 1, bit 7 of    equivalent in the design              ``make mutant-proofs``, proof with
+       the notch half-width's clear value set                                              ``formal/tracker_notch_step``. The same
+                                                                                           mutant fails a compare of every output
+3/98   ``tracker.sv:209``, L5 tracker 3,             equivalent                            ``make mutant-proofs``, with the block
+       ``notch_step`` without reset                                                        clocked without its reset. A reset
+                                                                                           value of 1 fails it
+3/101  ``detector.sv:71``, band tags without reset   survives, argued                      a tag counts only with its valid bit,
+                                                                                           which is reset. A proof that compares
+                                                                                           each output only where it is used found
+                                                                                           no answer in 600 s
+3/104  ``orkney_aj.sv:305``, L5 tracker window       survives, argued                      the L5 tracker bank's clock gate stays
+       stuck open                                                                          open. The gate saves power, and outside
+                                                                                           its window the bank gets no bin
+=====  ============================================  ====================================  ========================================
+
+In draw 3 a mutant of ``transform_sched.sv:324`` that sign-off proves equivalent in
+under a minute on a quiet machine stayed undecided once under load, so that
+count can read one lower.
+
+Unreachable branch
+------------------
+
+The coverage run reaches every branch of ``ring_node`` but one: the arm of
+``if (commit)`` in the register update (``ring_node.sv:219``) in which
+``commit`` is low. The register file's clock passes its gate only when
+``commit`` is high or the core reset is held, and both are registered in
+``clk_ring``. The gate samples them in the low phase before each rising edge,
+so at every edge that reaches the registers outside reset ``commit`` is
+high. A release of the core reset cannot make such an edge, because the
+registers are still in reset at the edge that releases them. Only the gate's
+test input reaches the arm, through ``scan_en`` high at a ``clk_ring``
+edge, which is scan shift and outside functional mode. The sign-off
+configuration excludes the branch from coverage with this reason.

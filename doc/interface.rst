@@ -94,7 +94,10 @@ Register ring
 
 The ring is a daisy chain of 8-bit nodes on ``clk_ring``. A packet is four
 bytes on four consecutive cycles with ``ring_in_valid`` high. A gap aborts
-the packet, and its bytes pass unchanged.
+the packet, and its bytes pass unchanged, except for what node 5 had already
+done to them. Byte 0 of a packet that node 5 serves leaves with ``done`` set
+whatever follows, and a read cut by a gap after its byte 2 returns the
+register's bits 15 to 8 in byte 2.
 
 ====  ====================================================
 Byte  Contents
@@ -225,6 +228,13 @@ ring access during a frame             configuration written during a frame appl
 ``STATUS`` read and a flag event       an event that arrives in or after the ``clk_ring`` cycle in which
                                        byte 2 is received is not in that read and is kept by a clear
 ``STATUS_CLEAR`` and a flag event      the event is kept in either order, also in the commit cycle
+``STATUS`` read cut by a gap           a read counts as the last served ``STATUS`` read of the sticky
+                                       flags once its byte 2 has been received, also when a gap follows
+                                       it. The records restart as for a whole read, but bits 7 to 0
+                                       never leave the node, so read ``STATUS`` again before you clear,
+                                       or the clear can remove an event that no read has shown you. A
+                                       read cut before byte 2 does not count and changes no record. In
+                                       revision 1.0 no read changes a flag
 frame buffer                           writes of the framer and reads of the schedule use different
                                        ports and never the same address in one cycle
 =====================================  ================================================================

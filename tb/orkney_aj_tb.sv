@@ -913,6 +913,18 @@ module orkney_aj_tb;
     end
   endtask
 
+  // Read STATUS while a band is stopped, once the copy has been refreshed after the acknowledge.
+  task automatic expect_stopped_status(int b);
+    logic [15:0] value;
+    bit ok;
+    wait_ring_cycles(8);
+    ring_read(REG_STATUS, value, ok);
+    if (ok && value[3:2] !== 2'(1 << (1 - b))) begin
+      fail($sformatf("STATUS reads %04h with %s stopped and %s running, expected bits 3 to 2 at %02b", value,
+                     band_names[b], band_names[1 - b], 2'(1 << (1 - b))));
+    end
+  endtask
+
   task automatic write_config(int c);
     for (int r = 0; r < 5; r++) begin
       ring_write(REG_CONTROL + r, case_config[c * 8 + r][15:0]);
@@ -1087,10 +1099,25 @@ module orkney_aj_tb;
   endtask
 
   task automatic run_stream(int c);
+    int frames;
     power_up(c, 400000, 200000, 1'b1, 1'b0);
     check_config("after the configuration write");
     wait_case_outputs(c);
     check_delay(c == CASE_WORKLOAD);
+
+    // Read back the history of trackers 1 to 3, since all four of each band become active in the full-scale case.
+    // Start at frame 40, which is read well before the band writes frame 168 over it.
+    if (c == CASE_FULLSCALE) begin
+      for (int b = 0; b < 2; b++) begin
+        frames = (captured_count[b] - 128) / HOP - 3;
+        if (frames > (case_input_length[c][b] - 128) / HOP + 1) begin
+          frames = (case_input_length[c][b] - 128) / HOP + 1;
+        end
+        for (int t = 1; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
+          check_tracker_history(c, b, t, 40, frames);
+        end
+      end
+    end
   endtask
 
   // Run the alternative configuration, then reset the core and run the crowded case under its own configuration.
@@ -1252,6 +1279,44 @@ module orkney_aj_tb;
                    compared, count - 1, wrong));
     if (compared == 0) begin
       fail($sformatf("%s history: no word read back", band_names[b]));
+    end
+  endtask
+
+  // Compare one tracker's history words of frames first to last - 1 with the case.
+  task automatic check_tracker_history(int c, int b, int t, int first, int last);
+    logic [15:0] value;
+    logic [8:0] expected;
+    bit ok;
+    int word;
+    int compared;
+    int wrong;
+    compared = 0;
+    wrong = 0;
+    for (int f = first; f < last && f < orkney_pkg::HISTORY_SHARE; f++) begin
+      word = (b * orkney_pkg::TRACKERS_PER_BAND + t) * orkney_pkg::HISTORY_SHARE + f;
+      expected = case_history[c * 1024 + word];
+      if (expected[8]) begin
+        fail($sformatf("case %s has no history word %0d", case_names[c], word));
+        return;
+      end
+      read_history(word, value, ok);
+      if (ok) begin
+        compared++;
+        if (value[7:0] !== expected[7:0]) begin
+          wrong++;
+          if (wrong <= 6) begin
+            fail($sformatf("%s history word %0d (tracker %0d, frame %0d) reads %02h, expected %02h", band_names[b], word,
+                           t, f, value[7:0], expected[7:0]));
+          end else begin
+            error_count++;
+          end
+        end
+      end
+    end
+    note($sformatf("%s tracker %0d history: %0d words of frames %0d to %0d read back, %0d differ from the case",
+                   band_names[b], t, compared, first, last - 1, wrong));
+    if (compared == 0) begin
+      fail($sformatf("%s tracker %0d history: no word read back", band_names[b], t));
     end
   endtask
 
@@ -1885,6 +1950,7 @@ module orkney_aj_tb;
 
     // stop a band that has no sample since its restart
     stop_band(1);
+    expect_stopped_status(1);
     stop_clock(1);
     restart_band(1, CASE_RESTART_A);
     wait_band_edges(1, random_range(0, 1, 12));
@@ -1901,6 +1967,9 @@ module orkney_aj_tb;
       edges = int'(band_edges[0] - arm_edge[0]) - SAMPLE_ZERO_EDGE;
       wait_band_edges(0, HOP - (edges % HOP) + HOP * (i == 0 ? 5 : 0) - 4 + i);
       stop_band(0);
+      if (i == 0) begin
+        expect_stopped_status(0);
+      end
       delay_ps(random_range(0, 0, 200) * 1000);
       stop_clock(0);
       restart_band(0, i % 2 == 0 ? CASE_RESTART_A : CASE_RESTART_B);
