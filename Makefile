@@ -347,6 +347,14 @@ mutant-proofs:
 	  --wrapper formal/tracker_notch_step.sv --out $(MUTANT_PROOF_DIR)/tracker_notch_step
 	$(call expect_difference,tracker_notch_step_never,--file rtl/tracker.sv --module tracker --line 213 \
 	  --old "step && !clear" --new "1'b0" --wrapper formal/tracker_notch_step.sv)
+	$(PROVE_MUTANT) --file rtl/tracker.sv --module tracker --line 223 --old "8'd0" --new "8'h80" \
+	  --wrapper formal/tracker_notch_step.sv --out $(MUTANT_PROOF_DIR)/tracker_clear_halfwidth
+	$(call expect_difference,tracker_clear_halfwidth_outputs,--file rtl/tracker.sv --module tracker --line 223 \
+	  --old "8'd0" --new "8'h80")
+	$(PROVE_MUTANT) --file rtl/tracker.sv --module tracker --line 209 --old "posedge clk or negedge rst_n" \
+	  --new "posedge clk" --out $(MUTANT_PROOF_DIR)/tracker_notch_step_unreset
+	$(call expect_difference,tracker_notch_step_reset_high,--file rtl/tracker.sv --module tracker --line 211 \
+	  --old "notch_step <= 1'b0;" --new "notch_step <= 1'b1;")
 	@echo "mutant-proofs: passed"
 
 # Revision 1.1, built from the routed 1.0 database

@@ -130,6 +130,12 @@ scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "scan_mode and scan_en are low in functional operation and change only between test phases, while the clocks are stopped"
 
+# coverage: the one branch that functional mode cannot reach
+[[coverage.exclude]]
+module = "ring_node"
+text = ["end else if (commit) begin"]
+reason = "the register file's clock gate opens only while commit is high or the core reset is held, both registered in clk_ring and sampled in the low phase before each edge, so no edge outside reset has commit low; only scan_en high at a clk_ring edge, which is scan shift, reaches that arm"
+
 # layout decks, with the kit's density rules after fill
 [decks]
 density = true
