@@ -27,6 +27,8 @@ include $(TOOLS_MK)
 include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/orkney_aj.toml
+# The 1.0 layout is always extracted with the 1.0 configuration, also in a make for the 1.1 views
+LAYOUT_CONFIG := signoff/orkney_aj.toml
 SDC ?= constraints/func.sdc
 FLOW_BUILD = build/flow
 RESULTS = $(CURDIR)/$(FLOW_BUILD)/results/sky130hd/orkney_aj/base
@@ -161,10 +163,10 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: $(ECO_GDS)
 
-$(eval $(call stage_stamp,$(STAMPS)/eco_extraction.stamp,$(FINAL_DEF) $(SIGNOFF_CONFIG) signoff/orkney_aj.limits.toml))
+$(eval $(call stage_stamp,$(STAMPS)/eco_extraction.stamp,$(FINAL_DEF)))
 
 $(ECO_SPEF): $(STAMPS)/eco_extraction.stamp
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD) --only parasitics -j $(THREADS) --out $(ECO_EXTRACTION)
+	signoff run $(LAYOUT_CONFIG) -D layout=$(FLOW_BUILD) --only parasitics -j $(THREADS) --out $(ECO_EXTRACTION)
 
 $(eval $(call stage_stamp,$(STAMPS)/eco.stamp,$(FINAL_DEF) $(ECO_SPEF) flow/eco.tcl flow/config.mk $(LAYER_MAP) flow/gds.py,\
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)))

@@ -42,10 +42,10 @@ rev1_1-synth: rev1_1-source
 REV11_EXTRACTION = $(REV11)/extraction_1_0
 REV11_SPEF = $(REV11_EXTRACTION)/parasitics/ff_n40C_1v95.spef
 
-$(eval $(call stage_stamp,$(STAMPS)/rev1_1_extraction.stamp,$(ECO_DEF) $(SIGNOFF_CONFIG) signoff/orkney_aj.limits.toml))
+$(eval $(call stage_stamp,$(STAMPS)/rev1_1_extraction.stamp,$(ECO_DEF)))
 
 $(REV11_SPEF): $(STAMPS)/rev1_1_extraction.stamp
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(REV11_EXTRACTION)
+	signoff run $(LAYOUT_CONFIG) --only parasitics -j $(THREADS) --out $(REV11_EXTRACTION)
 
 # The ECO on the routed 1.0 database: new cells in free sites, new registers on ungated clock leaves,
 # hold on the new paths, incremental routing, fill and the GDS
