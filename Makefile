@@ -359,5 +359,8 @@ mutant-proofs:
 	  --old "notch_step <= 1'b0;" --new "notch_step <= 1'b1;")
 	@echo "mutant-proofs: passed"
 
+# SRAM read time by circuit simulation, outside CI and make signoff
+include char/sram.mk
+
 # Revision 1.1, built from the routed 1.0 database
 include eco/rev1_1.mk
