@@ -207,27 +207,30 @@ routed-floorplan: $(ECO_DEF)
 	  --report $(LAYOUT_REPORTS)/floorplan_figures.txt
 
 # SRAM paths with a bounded macro read: setup at ss with the typical views and with the longest read,
-# and hold at ff into and out of the macros with the shortest read and raised input holds. The layout,
-# its extractions and the report are variables, so that the check runs unchanged on a rebuilt layout.
-# Each figure is one value for every macro type or TYPE=value entries. A measured SRAM_READ_SS takes
-# the place of SRAM_READ_TIME, multiplied by SRAM_READ_FACTOR and SRAM_READ_MARGIN, and SRAM_MIN_READ_FF
-# takes the place of SRAM_MIN_READ in the same way. SRAM_MIN_READ and SRAM_HOLD_MARGIN are placeholders
-# until the read at ff is measured. The macros' views give no arc from the rising edge, although the
-# kit's own model drops the read data 1 ns after it. SRAM_READ_HOLD, when given, is the time that dout
-# keeps its data after the rising edge at ff, and adds a hold check of the read data from that edge.
+# and hold at ff into and out of the macros with the shortest read, the time that dout1 keeps its data
+# after the rising edge, and raised input holds. The layout, its extractions and the report are
+# variables, so that the check runs unchanged on a rebuilt layout. Each figure is one value for every
+# macro type or TYPE=value entries.
+# The reads are the circuit simulation of each macro's schematic (make sram-spice, runs/sram_read.rst).
+# The factor stays 1 because the schematic already reads six times slower than the typical views at tt.
+# The longest read takes a 20% margin, and the shortest read and the data's hold after the rising
+# edge give up 20%.
+SRAM_32X256 := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_32X512 := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_8X1024 := sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LAYOUT ?= $(ECO_DEF)
 SRAM_SPEF ?= build/signoff/orkney_aj/parasitics/ss_100C_1v60.spef
 SRAM_FF_SPEF ?= build/signoff/orkney_aj/parasitics/ff_n40C_1v95.spef
 SRAM_READ_TIME ?= 3.0
-SRAM_READ_SS ?=
+SRAM_READ_SS ?= $(SRAM_32X256)=3.370 $(SRAM_32X512)=3.585 $(SRAM_8X1024)=3.551
 SRAM_READ_FACTOR ?= 1.0
-SRAM_READ_MARGIN ?= 1.0
+SRAM_READ_MARGIN ?= 1.2
 SRAM_SETUP ?= 0.30
 SRAM_MIN_READ ?= 0.20
-SRAM_MIN_READ_FF ?=
-SRAM_MIN_READ_MARGIN ?= 1.0
-SRAM_HOLD_MARGIN ?= 0.05
-SRAM_READ_HOLD ?=
+SRAM_MIN_READ_FF ?= $(SRAM_32X256)=1.868 $(SRAM_32X512)=1.948 $(SRAM_8X1024)=1.809
+SRAM_MIN_READ_MARGIN ?= 0.8
+SRAM_HOLD_MARGIN ?= 0.10
+SRAM_READ_HOLD ?= $(SRAM_32X256)=0.983 $(SRAM_32X512)=1.655 $(SRAM_8X1024)=0.869
 SRAM_WORK ?= $(FLOW_BUILD)/sram_read
 SRAM_REPORT ?= $(LAYOUT_REPORTS)/sram_read.txt
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)

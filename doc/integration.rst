@@ -459,15 +459,20 @@ way, so every slack through a macro is an estimate. The macros drive
 ``dout1`` after the falling edge of their clock, which leaves each read half
 a ``clk_core`` period (6.109 ns).
 
-``make sram-bound`` times every macro path at ss again with a read time of
-3.0 ns and a setup of 0.30 ns in place of the typical view
-(``runs/sram_read.rst``). In run H3 every path met that bound, timed with
-the sign-off extraction of H3 at ss. The least margin of any macro path was
-1.963 ns, at the read register ``u_noise.rdata[17]``, so every read would
-meet a read time of up to 4.87 ns. The macro inputs kept at least
-2.874 ns, at the ``csb1`` input of ``u_synthesis``. The bound is an estimate
-and does not cover the 8.6 ns that an older macro's 100 C view suggests
-(see "Open items").
+The read was measured by circuit simulation of the kit's netlists at the
+block's worst ``dout1`` load (``runs/sram_read.rst``). Without wiring, the
+macros read in 3.37 to 3.59 ns after the falling edge at ss, 1.60 V,
+100 C, and 1.81 to 1.95 ns at ff, six times slower at tt than their typical
+views say. ``dout1`` also returns to zero 1.1 to 2.1 ns after the rising
+edge of each read at ff, which the views do not model. ``make sram-bound``
+times every macro path with these reads, the longest with a 20% margin and
+the shortest 20% shorter, and the input holds raised by 0.10 ns. In H3 and
+X7 every path meets: the least read margin is +0.613 ns at
+``u_spectrum.rdata[10]``, every read would meet up to 4.87 ns, the read
+data is held at least +0.644 ns after the rising edge, and the least input
+hold is +0.072 ns at ``u_fb_l5`` ``din0[13]``. The read at ss is still open
+(see "Open items"), because the simulation has no wiring, and with the bit
+cell's wiring added the 32x256 macros read in 6.8 ns at ss.
 
 What you provide
 ----------------
@@ -487,11 +492,17 @@ What you provide
 Open items
 ----------
 
-- The SRAM macros have typical views only. If their read at ss, 1.60 V and
-  100 C is near the 8.6 ns that an older macro's 100 C view suggests, every
-  ``dout1`` path would fail, and the wrappers would have to capture a cycle
-  later. Hold into and out of the macros at ff has not been checked with a
-  bounded view, and the macros have not been characterized at ss.
+- The SRAM read at ss, 1.60 V, 100 C is not shown to meet the half cycle
+  (``sram_read_ss`` in ``signoff/pending``). The schematic reads in 3.37 to
+  3.59 ns and meets with a 20% margin, but the bit cell's wiring alone
+  takes the 32x256 macros to 6.8 ns, beyond the 4.87 ns that their paths
+  tolerate, and makes the other two types read wrong data. At ss, 1.60 V,
+  25 C the schematic reads in up to 4.69 ns, and at -40 C no macro reads.
+  If the read is longer than about 4.9 ns, the wrappers would have to
+  capture a cycle later, and the memories read in consecutive cycles would
+  need a second macro or wider words (``runs/sram_read.rst``). The group
+  delay would stay 300 sample periods. Pin capacitances, output slews,
+  minimum period and pulse widths still come from the typical views.
 - The static IR drop rests on the stated 6 mW per macro.
 
 The release run rebuilt H3 from a clean checkout and ran every group of

@@ -108,11 +108,13 @@ figures below did not change with them.
 Open and estimated in 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Every figure that involves the SRAM macros rests on the kit's typical
-  views with a 10% derate. The half-cycle reads were also timed with a read
-  bound of 3.0 ns at ss (``runs/sram_read.rst``). An older macro's 100 C
-  view would put the read at about 8.6 ns, which the bound does not cover,
-  and the macros were not characterized at ss.
+- Sign-off times the SRAM macros with the kit's typical views and a 10%
+  derate. Circuit simulation of the macros' schematics puts the read at ss,
+  1.60 V, 100 C at 3.37 to 3.59 ns, and every read of H3 meets it with a 20%
+  margin (least +0.613 ns), with hold into and out of the macros met at ff
+  (``runs/sram_read.rst``). The read is still open (``sram_read_ss``): with
+  the bit cell's wiring the 32x256 macros read in 6.8 ns, which the
+  half-cycle read does not meet, and the read slows at lower temperatures.
 - The static IR drop counts each macro at the stated 6 mW.
 - The slot-edge count is made by a scheduler probe in ``make slot-edge``,
   because sign-off's testbench may not reach inside the design.
