@@ -321,6 +321,15 @@ signoff:
 	$(MAKE) signoff-1.1 || status=1; \
 	exit $$status
 
+# The release bars of both revisions on the build that make signoff left, one after the other. Each
+# run takes most of the machine, so nothing else of the project runs beside it.
+.PHONY: release-runs
+release-runs:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out build/signoff/release_1_0 || status=1; \
+	signoff run $(REV11_CONFIG) --release -j 8 --out build/signoff/release_1_1 || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
