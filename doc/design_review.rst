@@ -149,25 +149,36 @@ Mutant draws 2 and 3
 
 Two further draws of the 1.0 RTL were run to find where the bench is weak,
 with ``signoff run signoff/orkney_aj.toml --only mutants --seed 2`` and
-``--seed 3``. Both miss the bar of 26 caught over all modules, and both pass
-the bar for control logic. The counts are those of the runs before and
-after the bench cases below were added, with the RTL unchanged.
+``--seed 3``. Both still miss the bar of 26 caught over all modules, and
+both pass the bar for control logic. The counts are those of the runs
+before and after the bench cases below were added, with the RTL unchanged.
 
-=====  =========================  ==================  ==================
-Draw   Stage                      All modules         Control logic
-=====  =========================  ==================  ==================
-2      before the new cases       21 of 30            18 of 20
-2      after                      23 of 30            18 of 20
-3      before the new cases       23 of 30            17 of 20
-3      after                      23 of 30            17 of 20
-first  after, no ``--seed``       28 of 30            20 of 20
-=====  =========================  ==================  ==================
+=====  ==============================  ==================  ==================
+Draw   Stage                           All modules         Control logic
+=====  ==============================  ==================  ==================
+2      before the new cases            21 of 30            18 of 20
+2      after the history and ``stop``  23 of 30            18 of 20
+       cases
+2      after the case ``trackers``     25 of 30            18 of 20
+3      before the new cases            23 of 30            17 of 20
+3      after the case ``trackers``     24 of 30            17 of 20
+first  after, no ``--seed``            28 of 30            20 of 20
+=====  ==============================  ==================  ==================
+
+The case ``trackers`` runs in run ``config`` after a core reset, under a
+configuration with an odd gate of 5. On L1 four chirps take trackers 0 to 3
+in turn. The second drops out for about four hops, the third ends, and a
+fifth chirp runs 9.5 bins below the fourth, where only the full claim zone
+of twice the gate covers it. On L5 three chirps take trackers 0 to 2, and a
+tone then moves 18 bins in every hop, which tracker 3 must never acquire.
 
 The table below gives every survivor of draws 2 and 3 with its verdict,
 named by its draw and its number in ``mutants/mutants.csv``. A survivor
 marked argued is believed to change no output of the design, for
 the reason given, but has no proof. Where it names a module, the mutant sits
-in one instance, and a module proof covers every instance.
+in one instance, and a module proof or a unit bench covers every instance.
+A unit bench is not part of the draw, so a mutant that only a unit bench
+catches still counts as a survivor there.
 
 =====  ============================================  ====================================  ========================================
 Draw   Mutant                                        Verdict                               Covered by or reason
@@ -180,7 +191,10 @@ Draw   Mutant                                        Verdict                    
                                                                                            which comes inside the same tracker
                                                                                            window. A proof of the bank alone fails,
                                                                                            since its inputs allow bins during a
-                                                                                           clear that the detector drops
+                                                                                           clear that the detector drops. A proof
+                                                                                           in the design needs the bank's gated
+                                                                                           clock, which the proof script cannot
+                                                                                           model
 2/10   ``orkney_aj.sv:777``, bit 6 of the L1 read    survives                              it changes only which collisions of a
        address stuck at 0 in the collision compare                                         band clocked above the sample rate are
                                                                                            seen. The outputs of such a band are not
@@ -198,18 +212,19 @@ Draw   Mutant                                        Verdict                    
 2/19   ``sram_256x32.sv:25``, L5 frame buffer read   survives, argued                      it adds reads that no user takes. The
        enable stuck on                                                                     rule that sets such mutants aside did
                                                                                            not finish on the whole design
-2/24   ``tracker.sv:156``, L5 tracker 3, bit 4 of    survives                              it needs a candidate for tracker 3 of L5
-       the acquisition step stuck at 0                                                     that moved 16 bins or more since the
-                                                                                           frame before, which no case has
+2/24   ``tracker.sv:156``, L5 tracker 3, bit 4 of    caught                                run ``config``, case ``trackers``: the
+       the acquisition step stuck at 0                                                     mutant acquires the tone that moves 18
+                                                                                           bins per hop, and the L5 outputs differ
+                                                                                           from output 2496 of the case
 2/30   ``overlap_add.sv:225``, L1, ``!clear`` stuck  survives                              it sends one more correct output in the
        at 1 in ``cor_valid``                                                               first cycle of a band clear. The
                                                                                            interface does not give the cycle in
                                                                                            which the output stops after
                                                                                            ``rst_l1_n`` falls
-2/31   ``tracker.sv:180``, L1 tracker 1, bit 1 of    survives                              the tracker then drops after one missed
-       the miss count set on each update without                                           frame. No case has that tracker miss a
-       a find                                                                              frame while active (runs ``clean`` and
-                                                                                           ``fullscale`` tried on a mutated copy)
+2/31   ``tracker.sv:180``, L1 tracker 1, bit 1 of    caught                                run ``config``, case ``trackers``: the
+       the miss count set on each update without                                           mutant drops tracker 1 one frame early
+       a find                                                                              while its chirp is missing, and the L1
+                                                                                           outputs differ from output 2370
 2/102  ``async_fifo.sv:41``, L1, bit 3 of the write  survives, argued                      writes stop only at a hop boundary,
        pointer cleared in cycles without a write                                           after a multiple of 64 writes, where
                                                                                            bit 3 is already 0, or while the core
@@ -219,26 +234,41 @@ Draw   Mutant                                        Verdict                    
        tick count inverted in its increment                                                reaches 7 after six cycles and every
                                                                                            eight cycles after, and a drain always
                                                                                            follows a pop. The count differs only
-                                                                                           before the first pop after a core reset
-3/1    ``tracker.sv:71``, bit 0 of the gate stuck    survives                              every case sets an even gate (6, or 4 in
-       at 0 in the claim zone of L1 tracker 3                                              ``config_alt``), for which the mutant
-                                                                                           changes nothing. A case with an odd gate
-                                                                                           is needed
-3/5    ``fft_cmult8.sv:43``, bit 7 of the diagonal   survives                              it moves about 0.4% of one stage's
-       product stuck at 0 in ``u_m3``                                                      rounded products by one LSB, which the
-                                                                                           8-bit outputs do not show. The FFT unit
-                                                                                           bench misses it too
+                                                                                           before the first pop after a core reset.
+                                                                                           A proof of ``band_ctrl`` alone fails
+                                                                                           after four cycles, because its free
+                                                                                           inputs can start a drain with no pop
+3/1    ``tracker.sv:71``, bit 0 of the gate stuck    caught                                run ``config``, case ``trackers`` with
+       at 0 in the claim zone of L1 tracker 3                                              gate 5: the mutant leaves the fifth L1
+                                                                                           chirp unclaimed, so tracker 2 acquires
+                                                                                           it two frames earlier, and the L1
+                                                                                           outputs differ from output 3072
+3/5    ``fft_cmult8.sv:43``, bit 7 of the diagonal   equivalent                            ``make mutant-proofs``, proof of every
+       product stuck at 0 in ``u_m3``                                                      output in every cycle. The product is
+                                                                                           rounded by adding 8192, which carries
+                                                                                           nothing out of bits 0 to 12, so they
+                                                                                           never reach the result. The same bit in
+                                                                                           the negated product of line 53 fails
+                                                                                           the proof, and the FFT unit bench
+                                                                                           catches it by comparing 40,000 products
+                                                                                           of the multiplier alone
 3/9    ``orkney_aj.sv:295``, ``ack_seen_l5`` stuck   survives, argued                      the L5 framer's core clock keeps running
        at 0                                                                                while L5 is stopped, with the band clear
                                                                                            held, so its registers keep their
                                                                                            cleared values
-3/14   ``sync_bits.sv:17``, history request          survives, argued                      its input is low during a core reset,
-       synchronizer without reset                                                          so two ``clk_core`` edges clear it. The
-                                                                                           shortest core reset spans 16
-3/19   ``reset_sync.sv:12``, first stage of the      survives                              the core side leaves reset one cycle
-       core reset synchronizer stuck at 1                                                  earlier. The output latency follows the
-                                                                                           sample crossing, so no port shows the
-                                                                                           schedule phase to the cycle
+3/14   ``sync_bits.sv:17``, history request          equivalent in the design              ``make mutant-proofs``, proof with
+       synchronizer without reset                                                          ``formal/sync_bits_reset``. Its input
+                                                                                           is cleared by the same core reset, and
+                                                                                           the shortest core reset spans 16
+                                                                                           ``clk_core`` edges, so two edges in
+                                                                                           reset clear the stages. A reset value
+                                                                                           of 1 fails it
+3/19   ``reset_sync.sv:12``, first stage of the      survives in the draw, caught by the   the unit bench ``wrappers_tb`` sees the
+       core reset synchronizer stuck at 1            unit bench                            release after one edge. In the design
+                                                                                           the core side leaves reset one cycle
+                                                                                           earlier, and the output latency follows
+                                                                                           the sample crossing, so no port shows
+                                                                                           the schedule phase to the cycle
 3/21   ``sram_1024x8.sv:24``, history read enable    survives, argued                      as 2/19
        stuck on
 3/30   ``tracker.sv:221``, L5 tracker 1, bit 7 of    equivalent in the design              ``make mutant-proofs``, proof with
@@ -249,16 +279,19 @@ Draw   Mutant                                        Verdict                    
                                                                                            value of 1 fails it
 3/101  ``detector.sv:71``, band tags without reset   survives, argued                      a tag counts only with its valid bit,
                                                                                            which is reset. A proof that compares
-                                                                                           each output only where it is used found
-                                                                                           no answer in 600 s
+                                                                                           each output only with its strobe found
+                                                                                           no answer in 600 s, with register
+                                                                                           correspondence before PDR
 3/104  ``orkney_aj.sv:305``, L5 tracker window       survives, argued                      the L5 tracker bank's clock gate stays
        stuck open                                                                          open. The gate saves power, and outside
                                                                                            its window the bank gets no bin
 =====  ============================================  ====================================  ========================================
 
-In draw 3 a mutant of ``transform_sched.sv:324`` that sign-off proves equivalent in
-under a minute on a quiet machine stayed undecided once under load, so that
-count can read one lower.
+Sign-off proves 3/5, 3/14, 3/30 and 3/98 in none of its own runs, so they
+count as survivors in its figures. In draw 3 a mutant of
+``transform_sched.sv:324`` that sign-off proves equivalent in under a minute
+on a quiet machine stays undecided under load. One run of draw 3 with the
+case ``trackers`` gave 23 of 30 for that reason, and a second gave 24.
 
 Unreachable branch
 ------------------

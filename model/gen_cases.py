@@ -36,6 +36,52 @@ def chirp(count, amplitude, start_bin, rate, start_sample=0):
     return values
 
 
+# Add the tracker case apart from the tuple above, which the revision 1.1 patch rewrites
+CASE_NAMES += ("trackers",)
+
+
+def keyed(stream, start, stop=None, gaps=()):
+    # silence a stream outside [start, stop) and inside each gap
+    stop = len(stream) if stop is None else stop
+    return [value if start <= t < stop and not any(a <= t < b for a, b in gaps) else (0.0, 0.0)
+            for t, value in enumerate(stream)]
+
+
+def hopper(count, amplitude, start_bin, step, start):
+    # hold a tone for one hop, then move it by step bins
+    values = []
+    for t in range(count):
+        if t < start:
+            values.append((0.0, 0.0))
+            continue
+        bin_number = start_bin + step * ((t - start) // model.HOP)
+        phase = 2.0 * math.pi * ((bin_number * t / model.N) % 1.0)
+        values.append((amplitude * math.cos(phase), amplitude * math.sin(phase)))
+    return values
+
+
+def tracker_streams(count):
+    # Let L1's four chirps take trackers 0 to 3 in turn. The second drops out for four hops and the third ends, so
+    # trackers 1 and 2 miss frames. The fifth runs 9.5 bins below the fourth, at the edge of its claim zone.
+    rate = 1.5
+    l1 = [noise(701, count),
+          keyed(chirp(count, 40.0, -50.0, rate), 1200),
+          keyed(chirp(count, 36.0, -20.0, rate), 1500, gaps=((2300, 2550),)),
+          keyed(chirp(count, 32.0, 10.0, rate), 1800, 2800),
+          keyed(chirp(count, 30.0, 50.0, rate), 2100),
+          keyed(chirp(count, 34.0, 40.5, rate), 2500)]
+
+    # Let L5's three chirps take trackers 0 to 2, then offer tracker 3 a tone that hops 18 bins per hop. The hops
+    # fall half way between frame starts, so each frame sees one hop mostly.
+    rate = 2.0
+    l5 = [noise(705, count),
+          keyed(chirp(count, 40.0, -50.0, rate), 1200),
+          keyed(chirp(count, 36.0, -10.0, rate), 1600),
+          keyed(chirp(count, 32.0, 30.0, rate), 2000),
+          hopper(count, 45.0, 60.0, 18.0, 2432)]
+    return quantize(add(*l1)), quantize(add(*l5))
+
+
 def add(*streams):
     return [tuple(sum(parts[j] for parts in column) for j in range(2)) for column in zip(*streams)]
 
@@ -214,6 +260,11 @@ def main():
     chirps = [chirp(count, 28.0, start, rate) for start, rate in ((60.0, -1.5), (28.0, -2.5), (-4.0, -3.5), (-40.0, -1.0))]
     write_case("crowded", quantize(add(noise(601, count, 10.0), *chirps)), quantize(noise(605, count)),
                model.make_config(**crowded), model.make_config(**crowded))
+
+    # generate sweeps that make trackers miss, drop and acquire under an odd gate
+    print("case trackers")
+    l1_tracks, l5_tracks = tracker_streams(3800)
+    write_case("trackers", l1_tracks, l5_tracks, model.make_config(gate=5), model.make_config(gate=5))
 
     # Run the start of the workload with L1's notch disabled for one frame, by two writes of CONTROL on the ring
     print("case config_edge")

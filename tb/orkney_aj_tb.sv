@@ -5,7 +5,7 @@ module orkney_aj_tb;
 
   // stream and schedule constants
   localparam int MAX_SAMPLES = 8192;
-  localparam int CASES = 8;
+  localparam int CASES = 9;
   localparam int DELAY_SAMPLES = 300;
   localparam int HOP = 64;
   localparam int SAMPLE_ZERO_EDGE = 19;
@@ -33,6 +33,7 @@ module orkney_aj_tb;
   localparam int CASE_CONFIG_ALT = 5;
   localparam int CASE_CROWDED = 6;
   localparam int CASE_CONFIG_EDGE = 7;
+  localparam int CASE_TRACKERS = 8;
 
   // L1 frame of the case config_edge that runs with its notch disabled
   localparam int EDGE_FRAME = 41;
@@ -43,7 +44,7 @@ module orkney_aj_tb;
   localparam int MODE_FREE = 2;
 
   string case_names [CASES] = '{"workload", "clean", "fullscale", "restart_a", "restart_b", "config_alt",
-                                 "crowded", "config_edge"};
+                                 "crowded", "config_edge", "trackers"};
   string band_names [2] = '{"L1", "L5"};
 
   // configuration words CONTROL, DETECT, TRACK, NOTCH, SCRATCH
@@ -1120,9 +1121,11 @@ module orkney_aj_tb;
     end
   endtask
 
-  // Run the alternative configuration, then reset the core and run the crowded case under its own configuration.
+  // Run the alternative configuration, then reset the core and run the crowded case and the tracker case, each under
+  // its own configuration. The tracker case sets an odd gate.
   task automatic run_config();
     load_case(CASE_CROWDED);
+    load_case(CASE_TRACKERS);
     power_up(CASE_CONFIG_ALT, 400000, 200000, 1'b1, 1'b0);
     check_config("after the configuration write");
     wait_case_outputs(CASE_CONFIG_ALT);
@@ -1131,6 +1134,11 @@ module orkney_aj_tb;
     write_config(CASE_CROWDED);
     check_config("after the core reset and the second configuration write");
     wait_case_outputs(CASE_CROWDED);
+    pulse_core_reset(200000, CASE_TRACKERS);
+    wait_ring_cycles(4);
+    write_config(CASE_TRACKERS);
+    check_config("after the core reset and the third configuration write");
+    wait_case_outputs(CASE_TRACKERS);
     check_delay(1'b0);
   endtask
 

@@ -3,6 +3,8 @@ module fft128_tb;
 
   localparam int MAX_POINTS = 64 * 128;
   localparam int FLUSH_FRAMES = 2;
+  localparam int CMULT_POINTS = 40000;
+  localparam int CMULT_LATENCY = 4;
 
   logic               clk;
   logic               rst_n;
@@ -25,6 +27,16 @@ module fft128_tb;
   int          cycle;
   int          output_index;
 
+  // Twiddle multiplier alone, for its rounded products
+  logic signed [15:0] cmult_in_re;
+  logic signed [15:0] cmult_in_im;
+  logic        [6:0]  cmult_exponent;
+  logic signed [15:0] cmult_out_re;
+  logic signed [15:0] cmult_out_im;
+  logic        [31:0] cmult_expected [CMULT_LATENCY + 1];
+  int                 cmult_checked;
+  int                 cmult_mismatches;
+
   fft128 dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -36,6 +48,15 @@ module fft128_tb;
     .out_im(out_im),
     .out_pos(out_pos),
     .out_dir(out_dir)
+  );
+
+  fft_cmult8 u_cmult8 (
+    .clk(clk),
+    .in_re(cmult_in_re),
+    .in_im(cmult_in_im),
+    .exponent(cmult_exponent),
+    .out_re(cmult_out_re),
+    .out_im(cmult_out_im)
   );
 
   // Clock
@@ -69,6 +90,59 @@ module fft128_tb;
                $signed(want[31:16]), $signed(want[15:0]));
       end
     end
+  endtask
+
+  function automatic logic signed [15:0] saturate(input longint value);
+    if (value > 32767) begin
+      return 16'sd32767;
+    end
+    if (value < -32768) begin
+      return -16'sd32768;
+    end
+    return 16'(value);
+  endfunction
+
+  // Give the model's product with twiddle exponent 0, 16, 32 or 48: (a + jb)(c + jd), rounded from 14 fraction bits
+  function automatic logic [31:0] twiddle_product(input logic signed [15:0] a, input logic signed [15:0] b,
+                                                  input logic [6:0] exponent);
+    longint c;
+    longint d;
+    case (exponent)
+      7'd16: begin c = 11585; d = -11585; end
+      7'd32: begin c = 0; d = -16384; end
+      7'd48: begin c = -11585; d = -11585; end
+      default: begin c = 16384; d = 0; end
+    endcase
+    return {saturate((a * c - b * d + 8192) >>> 14), saturate((a * d + b * c + 8192) >>> 14)};
+  endfunction
+
+  // Drive random full-scale operands into the multiplier alone and compare every product. A product
+  // rounds wrong in only a few of a thousand operands when one of its fraction bits is lost.
+  task automatic check_cmult8();
+    logic [31:0] got;
+    logic [31:0] want;
+    cmult_checked = 0;
+    cmult_mismatches = 0;
+    for (int i = 0; i < CMULT_POINTS + CMULT_LATENCY; i++) begin
+      if (i >= CMULT_LATENCY) begin
+        got = {cmult_out_re, cmult_out_im};
+        want = cmult_expected[(i - CMULT_LATENCY) % (CMULT_LATENCY + 1)];
+        cmult_checked++;
+        if (got !== want) begin
+          cmult_mismatches++;
+          if (cmult_mismatches <= 10) begin
+            $error("fft128_tb: fft_cmult8 product %0d: got (%0d, %0d), expected (%0d, %0d)", i - CMULT_LATENCY,
+                   $signed(got[31:16]), $signed(got[15:0]), $signed(want[31:16]), $signed(want[15:0]));
+          end
+        end
+      end
+      cmult_in_re = 16'($urandom);
+      cmult_in_im = 16'($urandom);
+      cmult_exponent = 7'(16 * $urandom_range(3));
+      cmult_expected[i % (CMULT_LATENCY + 1)] = twiddle_product(cmult_in_re, cmult_in_im, cmult_exponent);
+      @(negedge clk);
+    end
+    $display("fft128_tb: fft_cmult8 %0d products checked, %0d mismatches", cmult_checked, cmult_mismatches);
   endtask
 
   initial begin
@@ -129,7 +203,8 @@ module fft128_tb;
     end
 
     $display("fft128_tb: %0d points checked, %0d mismatches", checked, mismatches);
-    if (mismatches == 0 && checked == points) begin
+    check_cmult8();
+    if (mismatches == 0 && checked == points && cmult_mismatches == 0 && cmult_checked == CMULT_POINTS) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
