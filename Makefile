@@ -369,6 +369,14 @@ mutant-proofs:
 	  --new "posedge clk" --out $(MUTANT_PROOF_DIR)/tracker_notch_step_unreset
 	$(call expect_difference,tracker_notch_step_reset_high,--file rtl/tracker.sv --module tracker --line 211 \
 	  --old "notch_step <= 1'b0;" --new "notch_step <= 1'b1;")
+	$(PROVE_MUTANT) --file rtl/fft_cmult8.sv --module fft_cmult8 --line 45 --old "operand_difference * DIAGONAL" \
+	  --new "(operand_difference * DIAGONAL) & ~32'sd128" --out $(MUTANT_PROOF_DIR)/fft_cmult8_diagonal_bit7
+	$(call expect_difference,fft_cmult8_negated_bit7,--file rtl/fft_cmult8.sv --module fft_cmult8 --line 53 \
+	  --old "operand_sum * DIAGONAL" --new "(operand_sum * DIAGONAL) & ~32'sd128")
+	$(PROVE_MUTANT) --file rtl/sync_bits.sv --module sync_bits --line 16 --old "if (RESET)" --new "if (1'b0)" \
+	  --wrapper formal/sync_bits_reset.sv --out $(MUTANT_PROOF_DIR)/sync_bits_unreset
+	$(call expect_difference,sync_bits_reset_high,--file rtl/sync_bits.sv --module sync_bits --line 20 \
+	  --old "stage[i] <= '0;" --new "stage[i] <= '1;" --wrapper formal/sync_bits_reset.sv)
 	@echo "mutant-proofs: passed"
 
 # SRAM read time by circuit simulation, outside CI and make signoff
