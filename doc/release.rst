@@ -23,14 +23,16 @@ with every check passing, ``rebuilt`` included (10 of 10), renewed
 ``runs/signoff.csv`` from that passing run without changing a figure, and
 then passed every own check and both hand-off checks, in 33 minutes.
 ``signoff run signoff/orkney_aj.toml --release -j 8`` on the same build then
-passed with nothing open (``signoff/pending`` has no rows). The procedure
-of a release is therefore:
+passed with nothing open (``signoff/pending`` had no rows then). The
+procedure of a release is therefore:
 
 .. code-block:: sh
 
    make signoff THREADS=4
-   signoff run signoff/orkney_aj.toml --release -j 8
-   signoff run signoff/orkney_aj_1_1.toml --release -j 8
+   make release-runs
+
+``make release-runs`` runs the two ``--release`` runs one after the other,
+and nothing else may run beside them or beside ``make signoff``.
 
 ``--release`` and ``--record`` cannot be given together, and the record is
 renewed by ``make signoff``.
@@ -139,15 +141,12 @@ is a set of patches in ``eco/``, and the 1.0 RTL, scripts, constraints and
 views did not change, so ``make`` still builds 1.0 first.
 
 ``make signoff THREADS=4`` from a clean checkout of commit f023b18 with an
-empty build folder rebuilt H3, ran its sign-off and checks, built X7 with
-``make eco-1.1``, wrote the 1.1 views, ran sign-off on
-``signoff/orkney_aj_1_1.toml`` with ``--record`` and ran the own checks on
-1.1. Both sign-off runs ended in ``SIGNOFF PASS``, and every own check of
-1.1 passed. Of the 1.0 checks, the proof of the tracker mutant had no
-answer within its 600 s, and passed in 26 s when run again alone on the
-same build (``runs/signoff.rst``). ``signoff run
-signoff/orkney_aj_1_1.toml --release -j 8`` then passed with nothing open,
-``frozen``, ``goals`` and ``rebuilt`` included, as did the 1.0 release run.
+empty build folder first built X7 and passed its sign-off and own checks,
+and the ``--release`` runs of both revisions passed. The last run, from a
+clean checkout of commit bd114d3, rebuilt H3 and X7 byte for byte, passed
+both sign-off runs and every own check of both revisions, the mutant proofs
+included, and ``make release-runs`` then passed both ``--release`` runs with
+``frozen``, ``goals`` and ``rebuilt`` included (``runs/signoff.rst``).
 
 Delivered, 1.1
 ~~~~~~~~~~~~~~
@@ -205,10 +204,11 @@ Open in 1.1
   sweeps in the ``flags`` run and the ring node's unit bench, not by a probe.
 - The 1.1 sign-off bench runs ``restart`` and ``resets`` with seed 1 only;
   ``make rev1_1-source-checks`` runs their second seeds.
-- A mutant draw with seed 2 caught 22 of 30 (18 of 20 in control logic);
-  eight of its ten survivors lie in 1.0 logic and one in the status
-  handshake that carries the flags. The default draw caught 28 of 30 and
-  20 of 20.
+- Mutant draws of the 1.0 RTL with seeds 2 and 3 catch 25 and 24 of 30
+  (18 and 17 of 20 in control logic), under the bar of 26, after the
+  bench cases added for their survivors. Each survivor's verdict is in
+  ``doc/design_review.rst``. The default draw catches 28 of 30 and 20 of
+  20.
 - The ECO's hold repair inserted no cell on X7, so that part of the script
   has not run.
 - Everything that is open or estimated in 1.0 stays so in 1.1.

@@ -1,6 +1,62 @@
 Sign-off of the releases
 ========================
 
+Final run of commit bd114d3
+---------------------------
+
+``make signoff THREADS=4`` from a clean checkout of commit bd114d3 with an
+empty build folder rebuilt H3 (routed DEF equal to the release's byte for
+byte) and X7, ran sign-off on both with ``--record``, and ran every own
+check of both revisions, in 52 minutes. Both sign-off runs ended in
+``SIGNOFF PASS`` (30 and 31 checks), ``runs/signoff.csv`` came out unchanged,
+and every own check passed: the clock reports, recovery and removal, the
+floorplan checks, the SRAM check with the simulated reads (least read
+margin +0.613 ns on H3 and +0.616 ns on X7, least input hold +0.072 ns,
+read data kept +0.644 ns after the rising edge), scan shift and the
+four-state reset check on both routed netlists, the slot-edge count in both
+simulators, the six mutant proofs of each revision in about a second each
+with their six controls failing, the hand-off checks (stand-alone SDC within 4.8 ps
+on 1.0 and 1.1 ps on 1.1, models within 7.5 ps), the 1.1 trace demonstration and the two 1.0 seeds on
+the patched copy. ``make release-runs`` then passed both ``--release`` runs
+with nothing open, in 26 minutes together. The project's own row ``sram_read_ss`` in
+``signoff/pending`` does not stop them, since no sign-off check fails on it.
+
+The bench now runs the new case ``trackers`` as a third phase of
+``config``, and the 1.1 bench checks a ``STATUS`` read cut after byte 2.
+Coverage reads 98.6% of lines and 97.3% of branches on 1.0 (98.8% and
+97.6% on 1.1), with the one unreachable branch of ``ring_node`` left out,
+and sign-off's own mutant draw still catches 28 of 30 and 20 of 20.
+
+Mutant proof time
+-----------------
+
+In the run of f023b18 the proof of ``tracker.sv:213`` gave no answer within
+its 600 s, and passed in 26 s when run again alone. The proof runs on one
+thread in 64 to 74 MB, so neither threads nor memory starved it. Inside
+``make signoff`` nothing runs beside it, since the target runs its steps one
+after the other. The attempt started at about 13:33, after the slot-edge
+count, and the release run of 1.0, started by hand with ``-j 8`` on the same
+machine, began at 13:40:52, during its last two minutes. What else loaded
+the machine before that is not on record.
+
+The proof's own engine was the cause. SBY runs ABC's PDR with its anytime
+schedule, which shares the effort between the miter's two assertions by the
+wall clock, so the same miter does different work on every run. Three runs
+alone on one model took 70, 82 and 45 s of processor time, against 20 s in
+the rerun of f023b18. With a second process on the same core one run took
+139 s for 70 s of processor time, and the engine's clock, which the
+schedule reads, counts the 139. Without the anytime schedule PDR is
+repeatable but needs 90 s.
+
+``scripts/prove_equivalent_mutant.py`` now has ABC merge the registers that
+the two copies provably share (``scorr``) before PDR. The tracker proof then
+takes about 1 s of processor time in every run, the time-out stays at 600 s,
+and each negative control still fails with a trace that SBY replays on the
+unreduced model. The script prints each proof's wall and processor time.
+``make release-runs`` runs the two ``--release`` runs after ``make
+signoff``, one after the other, so that no sign-off run is started beside
+the own checks again.
+
 Release 1.0
 -----------
 
@@ -32,45 +88,47 @@ every check. One own check failed: the proof of the tracker mutant
 (``make mutant-proofs``) had no answer within its 600 s, with its engine
 reporting 97 s of its own time when the limit came. Run again alone on the
 same build it passed in 26 s, and the same proof passed inside the 1.1
-checks of that run, as it did in 70 s in the run of d3ba5f4. The cause of
-the slow attempt was not found, so the proof's time is not known to stay
-under its limit. ``signoff run signoff/orkney_aj.toml --release -j 8`` on the build
+checks of that run, as it did in 70 s in the run of d3ba5f4. The cause is
+given under "Mutant proof time" above. ``signoff run signoff/orkney_aj.toml --release -j 8`` on the build
 passed with 31 checks in 15 minutes.
 
-The release run, which also compares the figures with the record and
-allows nothing open::
+The release run of bd114d3 (``make release-runs``), which also compares the
+figures with the record and allows nothing open::
 
   signoff 1.6d: orkney_aj (block, sky130hd)
+  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  rebuilt      10 of 10 items passed, 1 s
-  PASS  design       14 of 14 items passed, 3 s
-  PASS  size         2 of 2 items passed, 8 s
-  PASS  structure    6 of 6 items passed, 19 s
-  PASS  bench        18 of 18 items passed, 50 s
-  PASS  equiv        6 of 6 items passed, 77 s
-  PASS  placement    4 of 4 items passed, 81 s
-  PASS  grid         7 of 7 items passed, 98 s
-  PASS  antenna      1 of 1 items passed, 104 s
-  PASS  crossings    13 of 13 items passed, 115 s
-  PASS  parasitics   3 of 3 items passed, 171 s
-  PASS  electrical   19 of 19 items passed, 172 s
-  PASS  corners      12 of 12 items passed, 172 s
-  PASS  slack        45 of 45 items passed, 174 s
-  PASS  coverage     3 of 3 items passed, 203 s
-  PASS  routing      6 of 6 items passed, 243 s
-  PASS  power        6 of 6 items passed, 255 s
-  PASS  macros       15 of 15 items passed, 262 s
-  PASS  clocks       28 of 28 items passed, 309 s
-  PASS  constrained  19 of 19 items passed, 311 s
-  PASS  sdc          23 of 23 items passed, 311 s
+  PASS  rebuilt      10 of 10 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 5 s
+  PASS  structure    6 of 6 items passed, 24 s
+  PASS  placement    4 of 4 items passed, 52 s
+  PASS  antenna      1 of 1 items passed, 90 s
+  PASS  equiv        6 of 6 items passed, 113 s
+  PASS  bench        18 of 18 items passed, 113 s
+  PASS  grid         7 of 7 items passed, 127 s
+  PASS  crossings    13 of 13 items passed, 132 s
+  PASS  parasitics   3 of 3 items passed, 168 s
+  PASS  corners      12 of 12 items passed, 169 s
+  PASS  electrical   19 of 19 items passed, 169 s
+  PASS  slack        45 of 45 items passed, 169 s
+  PASS  coverage     4 of 4 items passed, 184 s
+  PASS  routing      6 of 6 items passed, 194 s
+  PASS  constrained  19 of 19 items passed, 264 s
+  PASS  clocks       28 of 28 items passed, 264 s
+  PASS  sdc          23 of 23 items passed, 298 s
   PASS  exceptions   3 of 3 items passed, 313 s
-  PASS  gatesim      24 of 24 items passed, 417 s
-  PASS  ir           2 of 2 items passed, 441 s
-  PASS  mutants      2 of 2 items passed, 554 s
-  PASS  lvs          12 of 12 items passed, 638 s
-  PASS  rtl          7 of 7 items passed, 708 s
-  PASS  drc          3 of 3 items passed, 902 s
+  PASS  macros       15 of 15 items passed, 328 s
+  PASS  gatesim      24 of 24 items passed, 328 s
+  PASS  power        6 of 6 items passed, 348 s
+  PASS  ir           2 of 2 items passed, 398 s
+  PASS  mutants      2 of 2 items passed, 477 s
+  PASS  lvs          12 of 12 items passed, 491 s
+  PASS  rtl          7 of 7 items passed, 576 s
+  PASS  drc          3 of 3 items passed, 716 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS orkney_aj: 31 passed; not applicable: frozen, levels, faults
 
@@ -89,16 +147,17 @@ Power                                  122.5 mW, 57.6 mW of it macros
 Synthesized cells, placed cells        30,208, 37,013
 Router violations, DRC markers         0, 0, with the density rules
 Mutants caught, all and control        28 of 30, 20 of 20
-Coverage, lines and branches           98.6%, 97.2%
+Coverage, lines and branches           98.6%, 97.3% (run of bd114d3)
 =====================================  =========================================
 
-The own checks of ``make signoff`` passed: the clock report (every clock
-under its limits at ss and ff in both modes), recovery and removal on every
-asynchronous reset pin (worst recovery +4.23 ns and removal +0.40 ns at ss,
-removal +0.125 ns at ff), the floorplan check of the routed DEF, the SRAM
-read bound (least margin +1.963 ns), scan shift through all eleven chains
-and the four-state reset check on the final netlist, the slot-edge count in
-both simulators and the two mutant proofs. ``make handoff`` then found the
+The own checks of ``make signoff`` passed in the run of bd114d3: the clock
+report (every clock under its limits at ss and ff in both modes), recovery
+and removal on every asynchronous reset pin (worst recovery +4.23 ns and
+removal +0.40 ns at ss, removal +0.125 ns at ff), the floorplan check of
+the routed DEF, the SRAM check with the simulated reads (least read margin
++0.613 ns, least input hold +0.072 ns, ``runs/sram_read.rst``), scan shift
+through all eleven chains and the four-state reset check on the final
+netlist, the slot-edge count in both simulators and the six mutant proofs. ``make handoff`` then found the
 stand-alone SDC files within 4.8 ps of sign-off at every endpoint and each
 timing model within 7.5 ps of the flat block at every port.
 
@@ -111,43 +170,43 @@ eco-1.1`` from H3's routed database, wrote the 1.1 views, ran sign-off on
 1.1. The sign-off run passed every check, and it added the 16 figures of
 ``orkney_aj_1_1`` to ``runs/signoff.csv``. Every own check passed: the clock
 report, recovery and removal, the floorplan check with the eleven
-unscanned registers listed, the SRAM read bound, scan shift and the
+unscanned registers listed, the SRAM check, scan shift and the
 four-state reset check on the 1.1 netlist, the slot-edge count, the mutant
 proofs and the two 1.0 bench seeds on the patched copy, the trace shown
 refusing a gated leaf, both hand-off checks and the new-path report. The
-release run then passed with nothing open, in 16 minutes::
+release run of bd114d3 then passed with nothing open::
 
   signoff 1.6d: orkney_aj_1_1 (block, sky130hd)
   PASS  lock         1 of 1 items passed, 0 s
-  PASS  rebuilt      10 of 10 items passed, 1 s
+  PASS  rebuilt      10 of 10 items passed, 0 s
   PASS  design       14 of 14 items passed, 2 s
-  PASS  size         2 of 2 items passed, 7 s
-  PASS  structure    6 of 6 items passed, 31 s
-  PASS  placement    4 of 4 items passed, 74 s
-  PASS  antenna      1 of 1 items passed, 92 s
-  PASS  bench        18 of 18 items passed, 179 s
-  PASS  parasitics   3 of 3 items passed, 187 s
-  PASS  electrical   19 of 19 items passed, 195 s
-  PASS  corners      12 of 12 items passed, 195 s
-  PASS  frozen       7 of 7 items passed, 197 s
-  PASS  slack        45 of 45 items passed, 197 s
-  PASS  crossings    13 of 13 items passed, 202 s
-  PASS  grid         7 of 7 items passed, 209 s
-  PASS  equiv        6 of 6 items passed, 218 s
-  PASS  routing      6 of 6 items passed, 283 s
-  PASS  coverage     3 of 3 items passed, 295 s
-  PASS  macros       15 of 15 items passed, 307 s
-  PASS  gatesim      24 of 24 items passed, 334 s
-  PASS  constrained  19 of 19 items passed, 380 s
-  PASS  clocks       28 of 28 items passed, 380 s
-  PASS  sdc          23 of 23 items passed, 381 s
-  PASS  power        6 of 6 items passed, 381 s
-  PASS  exceptions   3 of 3 items passed, 382 s
-  PASS  ir           2 of 2 items passed, 507 s
-  PASS  mutants      2 of 2 items passed, 561 s
-  PASS  lvs          12 of 12 items passed, 651 s
-  PASS  rtl          7 of 7 items passed, 723 s
-  PASS  drc          3 of 3 items passed, 914 s
+  PASS  size         2 of 2 items passed, 6 s
+  PASS  structure    6 of 6 items passed, 22 s
+  PASS  grid         7 of 7 items passed, 64 s
+  PASS  antenna      1 of 1 items passed, 74 s
+  PASS  bench        18 of 18 items passed, 107 s
+  PASS  parasitics   3 of 3 items passed, 149 s
+  PASS  corners      12 of 12 items passed, 151 s
+  PASS  electrical   19 of 19 items passed, 151 s
+  PASS  slack        45 of 45 items passed, 156 s
+  PASS  frozen       7 of 7 items passed, 157 s
+  PASS  crossings    13 of 13 items passed, 169 s
+  PASS  placement    4 of 4 items passed, 170 s
+  PASS  equiv        6 of 6 items passed, 228 s
+  PASS  macros       15 of 15 items passed, 234 s
+  PASS  coverage     4 of 4 items passed, 239 s
+  PASS  routing      6 of 6 items passed, 246 s
+  PASS  power        6 of 6 items passed, 252 s
+  PASS  clocks       28 of 28 items passed, 253 s
+  PASS  constrained  19 of 19 items passed, 253 s
+  PASS  sdc          23 of 23 items passed, 253 s
+  PASS  exceptions   3 of 3 items passed, 254 s
+  PASS  gatesim      24 of 24 items passed, 401 s
+  PASS  ir           2 of 2 items passed, 406 s
+  PASS  mutants      2 of 2 items passed, 497 s
+  PASS  lvs          12 of 12 items passed, 570 s
+  PASS  rtl          7 of 7 items passed, 650 s
+  PASS  drc          3 of 3 items passed, 829 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        8 of 8 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -170,7 +229,7 @@ Power                                  122.6 mW
 Synthesized cells, placed cells        30,313, 37,075
 Router violations, DRC markers         0, 0, with the density rules
 Mutants caught, all and control        28 of 30, 20 of 20
-Coverage, lines and branches           98.8%, 97.4%
+Coverage, lines and branches           98.8%, 97.6% (run of bd114d3)
 Hand-off SDC, models against sign-off  within 1.1 ps, within 7.5 ps
 =====================================  =========================================
 
