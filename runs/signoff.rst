@@ -9,7 +9,11 @@ empty build folder rebuilt H3 (routed DEF equal to the release's byte for
 byte) and X7, ran sign-off on both with ``--record``, and ran every own
 check of both revisions, in 52 minutes. Both sign-off runs ended in
 ``SIGNOFF PASS`` (30 and 31 checks), ``runs/signoff.csv`` came out unchanged,
-and every own check passed: the clock reports, recovery and removal, the
+and every own check passed. The committed ``runs/signoff.csv`` is therefore
+this run's record of bd114d3. It cannot name the commit itself, because
+sign-off's record check accepts only the columns name, figure and value
+with numbers, and fails on a comment line or a text row (both tried). The
+own checks were: the clock reports, recovery and removal, the
 floorplan checks, the SRAM check with the simulated reads (least read
 margin +0.613 ns on H3 and +0.616 ns on X7, least input hold +0.072 ns,
 read data kept +0.644 ns after the rising edge), scan shift and the
