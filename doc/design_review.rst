@@ -209,9 +209,14 @@ Draw   Mutant                                        Verdict                    
                                                                                            shows
 2/16   ``band_ctrl.sv:200``, L1 ``running`` stuck    caught                                run ``stop``: ``STATUS`` read while a
        at 1                                                                                band is stopped
-2/19   ``sram_256x32.sv:25``, L5 frame buffer read   survives, argued                      it adds reads that no user takes. The
-       enable stuck on                                                                     rule that sets such mutants aside did
-                                                                                           not finish on the whole design
+2/19   ``sram_256x32.sv:25``, L5 frame buffer read   equivalent in the design              ``make mutant-proofs``, proof with
+       enable stuck on                                                                     ``formal/sram_256x32_reads``. The macro
+                                                                                           then reads in every cycle, but each
+                                                                                           reader takes the word only two cycles
+                                                                                           after its own read, and that word is the
+                                                                                           same in both copies. When each reader
+                                                                                           takes it is stated in the wrapper, not
+                                                                                           proved. A read enable stuck off fails it
 2/24   ``tracker.sv:156``, L5 tracker 3, bit 4 of    caught                                run ``config``, case ``trackers``: the
        the acquisition step stuck at 0                                                     mutant acquires the tone that moves 18
                                                                                            bins per hop, and the L5 outputs differ
@@ -225,11 +230,19 @@ Draw   Mutant                                        Verdict                    
        the miss count set on each update without                                           mutant drops tracker 1 one frame early
        a find                                                                              while its chirp is missing, and the L1
                                                                                            outputs differ from output 2370
-2/102  ``async_fifo.sv:41``, L1, bit 3 of the write  survives, argued                      writes stop only at a hop boundary,
-       pointer cleared in cycles without a write                                           after a multiple of 64 writes, where
-                                                                                           bit 3 is already 0, or while the core
-                                                                                           side holds the band clear and takes no
-                                                                                           sample
+2/102  ``async_fifo.sv:41``, L1, bit 3 of the write  survives, changes the output          an overrun restart that parks the band
+       pointer cleared in cycles without a write                                           with bit 3 of the write count set makes
+                                                                                           the FIFO show nine words. The framer
+                                                                                           then takes eight stale samples, and the
+                                                                                           L1 stream stays eight samples off until
+                                                                                           the next reset or stop. Run ``overrun``
+                                                                                           resets the band after each overrun, and
+                                                                                           one overrun stops a few samples past a
+                                                                                           multiple of 64, so no run sees it. A
+                                                                                           scratch bench with four overruns and no
+                                                                                           band reset shows it. The bench cannot
+                                                                                           check it yet, because the interface does
+                                                                                           not give sample 0 of an overrun restart
 2/105  ``band_ctrl.sv:208``, L5, bit 2 of the drain  survives, argued                      from a pop the mutated count also
        tick count inverted in its increment                                                reaches 7 after six cycles and every
                                                                                            eight cycles after, and a drain always
@@ -269,8 +282,10 @@ Draw   Mutant                                        Verdict                    
                                                                                            earlier, and the output latency follows
                                                                                            the sample crossing, so no port shows
                                                                                            the schedule phase to the cycle
-3/21   ``sram_1024x8.sv:24``, history read enable    survives, argued                      as 2/19
-       stuck on
+3/21   ``sram_1024x8.sv:24``, history read enable    equivalent in the design              ``make mutant-proofs``, proof with
+       stuck on                                                                            ``formal/sram_1024x8_reads``, as 2/19.
+                                                                                           The tracker banks and the ring take the
+                                                                                           word two cycles after their read
 3/30   ``tracker.sv:221``, L5 tracker 1, bit 7 of    equivalent in the design              ``make mutant-proofs``, proof with
        the notch half-width's clear value set                                              ``formal/tracker_notch_step``. The same
                                                                                            mutant fails a compare of every output
@@ -278,17 +293,30 @@ Draw   Mutant                                        Verdict                    
        ``notch_step`` without reset                                                        clocked without its reset. A reset
                                                                                            value of 1 fails it
 3/101  ``detector.sv:71``, band tags without reset   survives, argued                      a tag counts only with its valid bit,
-                                                                                           which is reset. A proof that compares
-                                                                                           each output only with its strobe found
-                                                                                           no answer in 600 s, with register
-                                                                                           correspondence before PDR
+                                                                                           which is reset. Every output but one
+                                                                                           proves in under 5 s. The threshold half
+                                                                                           of the noise table word stays open: it
+                                                                                           needs two separate 16 by 8 products to
+                                                                                           be equal only while their stage is
+                                                                                           valid, and PDR reached frame 6 in 180 s
+                                                                                           on that output alone (379 registers,
+                                                                                           9,353 gates). Induction fails on the
+                                                                                           warm-up flags, which no output shows.
+                                                                                           Closing it needs the two products cut to
+                                                                                           one shared function
 3/104  ``orkney_aj.sv:305``, L5 tracker window       survives, argued                      the L5 tracker bank's clock gate stays
        stuck open                                                                          open. The gate saves power, and outside
                                                                                            its window the bank gets no bin
 =====  ============================================  ====================================  ========================================
 
-Sign-off proves 3/5, 3/14, 3/30 and 3/98 in none of its own runs, so they
-count as survivors in its figures. In draw 3 a mutant of
+Sign-off proves 2/19, 3/5, 3/14, 3/21, 3/30 and 3/98 in none of its own
+runs, so they count as survivors in its figures. Of the survivors argued
+without proof, 2/7 needs the tracker bank's gated clock, which the proof
+script does not model, 2/105 needs ``band_ctrl``, the framer and its FIFO in
+two clocks, and 3/9 and 3/104 sit in the top module, so a proof compares
+the whole design twice. None of these four was attempted. The argument first
+given for 2/102 was wrong, and that mutant changes the output as described
+above. It is an open fault of the overrun restart in the frozen RTL. In draw 3 a mutant of
 ``transform_sched.sv:324`` that sign-off proves equivalent in under a minute
 on a quiet machine stays undecided under load. One run of draw 3 with the
 case ``trackers`` gave 23 of 30 for that reason, and a second gave 24.
@@ -307,3 +335,10 @@ registers are still in reset at the edge that releases them. Only the gate's
 test input reaches the arm, through ``scan_en`` high at a ``clk_ring``
 edge, which is scan shift and outside functional mode. The sign-off
 configuration excludes the branch from coverage with this reason.
+
+The other arm that earlier coverage runs missed, ``if (!hist_pending)`` with
+``hist_pending`` high (``ring_node.sv:335``), is reachable. Run ``ring`` now
+writes ``HIST_ADDR`` twice back to back, so that the second write lands while
+the first read is in flight, and checks ``HIST_DATA`` against a separate read
+of the second word. With the stale answer kept (the condition forced true)
+the run fails with ``HIST_DATA reads 0100 ... expected 01fc``.

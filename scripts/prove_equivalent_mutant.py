@@ -46,6 +46,10 @@ def main():
     parser.add_argument("--wrapper", help="formal top that compares MODULE with MODULE_mutated by its own assertions")
     parser.add_argument("--out", required=True, help="work folder, emptied first")
     parser.add_argument("--seconds", type=int, default=600)
+    parser.add_argument("--multiclock", action="store_true",
+                        help="model every clock edge, for wrappers that drive several clocks or a negative edge")
+    parser.add_argument("--scorr", choices=("aig", "gia"), default="aig",
+                        help="register merging before PDR; gia is faster on miters that hold memories")
     args = parser.parse_args()
 
     # write the two copies
@@ -63,7 +67,7 @@ def main():
         handle.write(mutate(source, args.module, args.line, args.old, args.new))
     say(f"{args.file}:{args.line} of {args.module}, '{args.old}' becomes '{args.new}'")
 
-    # Build the miter. Every register of both copies starts at zero, as after reset.
+    # Build the miter. Every register and memory word of both copies starts at zero, as after reset.
     includes = " ".join(os.path.join(root, path) for path in args.include)
     if args.wrapper:
         top = os.path.splitext(os.path.basename(args.wrapper))[0]
@@ -75,7 +79,7 @@ def main():
                 f"proc\nmiter -equiv -flatten -make_assert {args.module} {args.module}_mutated miter\n")
         say("comparing every output in every cycle")
     with open(os.path.join(out, "miter.ys"), "w") as handle:
-        handle.write(read + "hierarchy -top miter\nflatten\nsetundef -zero -init\nopt_clean\nwrite_rtlil miter.il\n")
+        handle.write(read + "hierarchy -top miter\nflatten\nmemory_map\nsetundef -zero -init\nopt_clean\nwrite_rtlil miter.il\n")
     status = run(["yosys", "-q", "-l", "yosys.log", "miter.ys"], out, "yosys.out", args.seconds)
     if status != 0 or not os.path.exists(os.path.join(out, "miter.il")):
         say(f"FAILED: the miter was not built, see {out}/yosys.log")
@@ -83,8 +87,10 @@ def main():
 
     # Merge the registers that the two copies share before PDR. Without that step PDR splits its effort
     # between the outputs by the wall clock, and one miter took from 20 s to over 600 s on a loaded machine.
+    clocking = "multiclock on\n" if args.multiclock else ""
+    merge = "&get -n; &scorr; &put;" if args.scorr == "gia" else "scorr;"
     with open(os.path.join(out, "prove.sby"), "w") as handle:
-        handle.write("[options]\nmode prove\n\n[engines]\nabc scorr; dc2; pdr\n\n[script]\nread_rtlil miter.il\n"
+        handle.write(f"[options]\nmode prove\n{clocking}\n[engines]\nabc {merge} dc2; pdr\n\n[script]\nread_rtlil miter.il\n"
                      "prep -top miter\n\n[files]\nmiter.il\n")
     say("running the proof")
     started = time.monotonic()

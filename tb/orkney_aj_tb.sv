@@ -865,6 +865,39 @@ module orkney_aj_tb;
     end
   endtask
 
+  // Write two registers in back-to-back packets, with no gap between them
+  task automatic ring_write_twice(logic [7:0] address, logic [15:0] first_value, logic [15:0] second_value);
+    logic [7:0] bytes [8];
+    logic [8:0] seen [8];
+    longint first;
+    bytes = '{{1'b1, 1'b0, 2'b00, NODE}, address, first_value[15:8], first_value[7:0],
+              {1'b1, 1'b0, 2'b00, NODE}, address, second_value[15:8], second_value[7:0]};
+    @(posedge clk_ring);
+    first = 0;
+    for (int i = 0; i < 8; i++) begin
+      delay_ps(random_range(3, 1000, 25000));
+      if (i == 0) begin
+        first = ring_cycle;
+      end
+      ring_in_data = bytes[i];
+      ring_in_valid = 1'b1;
+      @(posedge clk_ring);
+    end
+    delay_ps(random_range(3, 1000, 25000));
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'(random_next(3));
+    while (ring_cycle < first + 8 + RING_LATENCY + 1) begin
+      @(posedge clk_ring);
+    end
+    delay_ps(1000);
+    for (int i = 0; i < 8; i++) begin
+      seen[i] = ring_log[(first + i + RING_LATENCY) % 256];
+      if (seen[i] !== {1'b1, (i % 4 == 0) ? bytes[i] | 8'h40 : bytes[i]}) begin
+        fail($sformatf("byte %0d of two back-to-back writes to 0x%02h came back as %03h", i, address, seen[i]));
+      end
+    end
+  endtask
+
   // A packet that meets the core reset is either served whole or passes unchanged with done low.
   task automatic ring_write_across_reset(logic [7:0] address, logic [15:0] value);
     logic [7:0] bytes [4];
@@ -1471,6 +1504,7 @@ module orkney_aj_tb;
     int frames;
     int written_before;
     int history_words [4];
+    int polls_done;
     load_case(CASE_WORKLOAD);
     assert_resets_from_start();
     stop_request[0] = 1'b0;
@@ -1604,6 +1638,27 @@ module orkney_aj_tb;
       note("ring: no non-zero L1 history word found, so the check of masking after a reset below is weak");
       history_words[0] = 1;
       written_before = 1;
+    end
+
+    // Move HIST_ADDR while its read is in flight: the answer for the first address must be dropped and HIST_DATA
+    // must give the second word
+    begin
+      logic [15:0] expected;
+      logic [15:0] replaced;
+      word = orkney_pkg::HISTORY_SHARE + frames + 8;
+      read_history(history_words[0], expected, ok);
+      ring_write_twice(REG_HIST_ADDR, 16'(word), 16'(history_words[0]));
+      polls_done = 0;
+      do begin
+        ring_read(REG_HIST_DATA, replaced, ok);
+        polls_done++;
+      end while (ok && !replaced[8] && polls_done < 8);
+      if (ok && replaced !== expected) begin
+        fail($sformatf("HIST_DATA reads %04h after HIST_ADDR moved from word %0d to word %0d in flight, expected %04h",
+                       replaced, word, history_words[0], expected));
+      end
+      note($sformatf("ring: HIST_ADDR moved from word %0d to %0d in flight, HIST_DATA %04h", word, history_words[0],
+                     replaced));
     end
 
     // check that a band reset masks the band's history
