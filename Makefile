@@ -392,6 +392,7 @@ mutant-proofs:
 	@echo "mutant-proofs: passed"
 
 # SRAM read time by circuit simulation, outside CI and make signoff
+include char/sram_lib.mk
 include char/sram.mk
 
 # Revision 1.1, built from the routed 1.0 database

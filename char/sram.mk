@@ -73,3 +73,82 @@ sram-spice-demo: sram-spice-loads
 	else \
 	  echo "sram-spice-demo: the script refused the deck with a measurement removed, as it must"; \
 	fi
+
+# Reads on the extracted layouts
+#
+# The netlists are the kit's layouts extracted with capacitance only, flat, with the schematic's ports.
+# Each run keeps row 0 whole and lumps the other rows, as with the schematic. The whole 32x256 at ss
+# 100 C checks that reduction, the kit's own model library checks the run-time model copies, and one
+# extraction with resistance shows what the capacitance-only netlist leaves out.
+SPICE_NETLIST ?= $(SRAM_LIB_DIR)/extracted/{macro}.spice
+SPICE_CHECK_MACRO ?= sky130_sram_1kbyte_1rw1r_32x256_8
+SPICE_CHECK_THREADS ?= 2
+SPICE_RC_ROOT ?= $(SPICE_DIR)/extracted_rc
+SPICE_RC_GDS ?= $(SRAM_LIB_DIR)/extract/$(SPICE_CHECK_MACRO)/flat.gds
+SPICE_CHECK_READ = python3 char/sram_read.py --pdk-root $(PDK_ROOT) --loads $(SPICE_DIR)/loads.txt \
+  --period $(SPICE_PERIOD) --threads $(SPICE_CHECK_THREADS)
+
+.PHONY: sram-spice-extracted sram-spice-extracted-full sram-spice-extracted-rc sram-spice-models
+
+# Reuse the loads of an earlier run
+$(SPICE_DIR)/loads.txt:
+	$(MAKE) --no-print-directory sram-spice-loads
+
+# Simulate every extracted macro at every corner
+sram-spice-extracted: $(SPICE_DIR)/loads.txt $(SRAM_LIB_EXTRACTED)
+	$(SPICE_READ) --jobs $(SPICE_JOBS) --work $(SPICE_DIR)/extracted_decks --corners $(SPICE_CORNERS) \
+	  --netlist '$(SPICE_NETLIST)' --out $(SPICE_DIR)/sram_read_extracted.csv \
+	  --table $(SPICE_DIR)/sram_read_extracted.rst $(SPICE_ARGS)
+
+# Simulate the whole extracted array of one macro at ss, 100 C, to check the reduction
+sram-spice-extracted-full: $(SPICE_DIR)/loads.txt $(SRAM_LIB_EXTRACTED)
+	$(SPICE_CHECK_READ) --jobs 1 --work $(SPICE_DIR)/extracted_full \
+	  --macros $(SPICE_CHECK_MACRO) --corners ss:1.60:100 --netlist '$(SPICE_NETLIST)' --full \
+	  --out $(SPICE_DIR)/sram_read_extracted_full.csv --table $(SPICE_DIR)/sram_read_extracted_full.rst
+
+# Simulate the reduced macro at tt and ss with the kit's model library as it is, to check the copies
+sram-spice-models: $(SPICE_DIR)/loads.txt $(SRAM_LIB_EXTRACTED)
+	status=0; \
+	$(SPICE_CHECK_READ) --jobs 2 --work $(SPICE_DIR)/extracted_models \
+	  --macros $(SPICE_CHECK_MACRO) --corners tt:1.80:25 ss:1.60:100 --netlist '$(SPICE_NETLIST)' --kit-models \
+	  --out $(SPICE_DIR)/sram_read_kit_models.csv --table $(SPICE_DIR)/sram_read_kit_models.rst || status=1; \
+	$(SPICE_CHECK_READ) --jobs 2 --work $(SPICE_DIR)/extracted_models \
+	  --macros $(SPICE_CHECK_MACRO) --corners tt:1.80:25 ss:1.60:100 --netlist '$(SPICE_NETLIST)' \
+	  --out $(SPICE_DIR)/sram_read_model_copies.csv --table $(SPICE_DIR)/sram_read_model_copies.rst || status=1; \
+	exit $$status
+
+# Extract one macro again with the resistance of its bit lines and row 0 word lines. The layout is
+# the one flattened for the extraction with capacitance only, so the nets keep their names.
+$(SPICE_RC_ROOT)/%.spice: char/sram_extract_rc.tcl $(SPICE_DIR)/loads.txt $(SRAM_LIB_DIR)/extracted/%.spice
+	@mkdir -p $(SPICE_RC_ROOT)/$*
+	$(SPICE_CHECK_READ) --work $(SPICE_RC_ROOT) --macros $* --netlist '$(SPICE_NETLIST)' \
+	  --write-array-nets $(SPICE_RC_ROOT)/$*/nets.txt
+	cd $(SPICE_RC_ROOT)/$* && EXTRACT_CELL=$* EXTRACT_GDS=$(abspath $(SPICE_RC_GDS)) EXTRACT_NETS=nets.txt \
+	  magic -dnull -noconsole -rcfile $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.magicrc \
+	  $(CURDIR)/char/sram_extract_rc.tcl > magic.log 2>&1
+	grep -q "sram_extract_rc: done" $(SPICE_RC_ROOT)/$*/magic.log
+	mv $(SPICE_RC_ROOT)/$*/$*.spice $@
+
+# Simulate that extraction at ss, 100 C
+sram-spice-extracted-rc: $(SPICE_DIR)/loads.txt $(SPICE_RC_ROOT)/$(SPICE_CHECK_MACRO).spice
+	$(SPICE_CHECK_READ) --jobs 1 --work $(SPICE_RC_ROOT) \
+	  --macros $(SPICE_CHECK_MACRO) --corners ss:1.60:100 --netlist '$(SPICE_RC_ROOT)/{macro}.spice' \
+	  --out $(SPICE_DIR)/sram_read_extracted_rc.csv --table $(SPICE_DIR)/sram_read_extracted_rc.rst
+
+# Run-time copies of the kit's netlists with each bit cell's devices as its layout draws them, against
+# which sign-off's extraction of the layout matches. A copy given again must be refused, since it has
+# no duplicate pair left to drop.
+SPICE_SCHEMATICS = $(foreach macro,$(SRAM_LIB_CELLS),$(SPICE_DIR)/schematic/$(macro).spice)
+
+.PHONY: sram-schematic sram-schematic-demo
+sram-schematic: $(SPICE_SCHEMATICS)
+
+$(SPICE_DIR)/schematic/%.spice: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/%.spice char/sram_schematic.py
+	python3 char/sram_schematic.py $< $@
+
+sram-schematic-demo: $(SPICE_DIR)/schematic/$(SPICE_CHECK_MACRO).spice
+	@if python3 char/sram_schematic.py $< $(SPICE_DIR)/schematic/demo.spice; then \
+	  echo "sram-schematic-demo: a netlist without the duplicate pair was accepted"; exit 1; \
+	else \
+	  echo "sram-schematic-demo: the copy was refused, as it must"; \
+	fi

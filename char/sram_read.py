@@ -361,6 +361,14 @@ def add_wiring(lines, wiring):
 
 def write_netlist(kit, macro, work, reduce, keep_rows, models, corner, wiring=None):
     """Write the netlist that a deck includes, with its devices, and return their paths and the ports."""
+    lines, ports = schematic_lines(kit, macro, reduce, keep_rows, wiring)
+    stem = f"{macro}_{corner}_{'reduced' if reduce else 'full'}{'_wired' if wiring else ''}"
+    netlist, device_file = write_with_devices("\n".join(lines) + "\n", work, stem, models, corner, True)
+    return netlist, device_file, ports
+
+
+def schematic_lines(kit, macro, reduce, keep_rows, wiring=None):
+    """Return the kit's schematic netlist lines, reduced or wired as asked, and the macro's ports."""
     source = kit / "spice" / f"{macro}.spice"
     if not source.is_file():
         raise RuntimeError(f"no SPICE netlist {source}")
@@ -375,13 +383,21 @@ def write_netlist(kit, macro, work, reduce, keep_rows, models, corner, wiring=No
         lines = add_wiring(lines, wiring)
     if reduce:
         lines = reduce_array(lines, keep_rows)
-    text, devices = share_models("\n".join(lines) + "\n", models, corner)
-    stem = f"{macro}_{corner}_{'reduced' if reduce else 'full'}{'_wired' if wiring else ''}"
+    return lines, ports
+
+
+def write_with_devices(text, work, stem, models, corner, shared):
+    """Write a netlist and its device file, with run-time model copies or, unshared, none."""
+    if shared:
+        text, devices = share_models(text, models, corner)
+    else:
+        devices = f"* devices from {models} section {corner}\n"
+        stem += "_kitmodels"
     netlist = work / f"{stem}.spice"
     device_file = work / f"{stem}_devices.spice"
     write_atomic(netlist, text)
     write_atomic(device_file, devices)
-    return netlist, device_file, ports
+    return netlist, device_file
 
 
 def write_atomic(path, text):
@@ -396,6 +412,253 @@ def macro_ports(text, macro):
     lines = split_subcircuits(text)
     ports, _ = subcircuit_body(lines, macro)
     return ports
+
+
+def flat_netlist(path, kit, macro):
+    """Return the ports and element lines of a flat extracted macro, checked against the kit's ports."""
+    text = Path(path).read_text(errors="replace")
+    lines = split_subcircuits(text)
+    ports, body = subcircuit_body(lines, macro)
+    kit_ports = macro_ports((kit / "spice" / f"{macro}.spice").read_text(), macro)
+    if ports != kit_ports and sorted(ports) == sorted(kit_ports):
+        print(f"  {path}: ports taken in the kit's order", flush=True)
+        ports = kit_ports
+    if ports != kit_ports:
+        differ = [f"{ours}/{theirs}" for ours, theirs in zip(ports, kit_ports) if ours != theirs]
+        raise RuntimeError(f"{path}: the ports differ from the kit's schematic ({len(ports)} against "
+                           f"{len(kit_ports)}, first {', '.join(differ[:3])})")
+    ground = ports[-1]
+    elements = []
+    for line in body:
+        line = re.sub(r"\s+\$.*$", "", line)
+        words = line.split()
+        if not words or words[0].startswith("."):
+            raise RuntimeError(f"{path}: unexpected line in {macro}: {line[:80]}")
+
+        # Tie Magic's substrate node to the ground port, as the macro's taps do
+        elements.append(" ".join(ground if word.lower() == "vsubs" else word for word in words))
+
+    # Give every net that only capacitances reach a path to ground, or its operating point is singular
+    reached = set(ports)
+    for line in elements:
+        words = line.split()
+        if words[0][0] in "Xx":
+            reached.update(words[1:5])
+        elif words[0][0] in "Rr":
+            reached.update(words[1:3])
+    floating = sorted({net for line in elements if line[0] in "Cc" for net in line.split()[1:3]} - reached - {"0"})
+    elements += [f"Rfloating{number} {net} {ground} 1e15" for number, net in enumerate(floating)]
+    if floating:
+        print(f"  {path}: {len(floating)} nets reached only by capacitances, tied to {ground} through 1e15 ohm: "
+              f"{', '.join(floating[:4])}", flush=True)
+    return ports, elements
+
+
+def capacitance_value(text):
+    """Return a SPICE capacitance in farads."""
+    match = re.fullmatch(r"([-+\d.eE]+)([a-zA-Z]*)", text)
+    if not match:
+        raise RuntimeError(f"cannot read the capacitance {text}")
+    scale = {"": 1.0, "f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "a": 1e-18}
+    unit = match.group(2).lower()[:1]
+    if unit not in scale:
+        raise RuntimeError(f"cannot read the capacitance {text}")
+    return float(match.group(1)) * scale[unit]
+
+
+def device_length(params):
+    """Return the drawn length of a device line's parameters, in um."""
+    match = re.search(r"\bl\s*=\s*([-+\d.eE]+)", params, re.I)
+    return float(match.group(1)) if match else None
+
+
+def flat_devices(elements):
+    """Return the devices of a flat netlist as (name, terminals, model, parameters)."""
+    devices = []
+    for line in elements:
+        words = line.split()
+        if words[0][0] in "Xx" and len(words) >= 6 and words[5].startswith("sky130_fd_pr__"):
+            devices.append((words[0], words[1:5], words[5], " ".join(words[6:])))
+    return devices
+
+
+def flat_cells(devices, supply, ground):
+    """Return the bit cells of a flat netlist, each with its two stored nodes and its access devices.
+
+    A cell is a pair of nodes that pull each other up through a latch PMOS. Its access devices are
+    the latch NMOS that join a stored node to a bit line under a word line, and the pull-downs are
+    told apart by their gate on the other stored node. Replica cells tie one side to the supply, so
+    they form no pair and stay whole."""
+    pulled = {}
+    for number, (name, terminals, model, params) in enumerate(devices):
+        if "special_pfet_latch" not in model or (device_length(params) or 0) < 0.15:
+            continue
+        drain, gate, source, _ = terminals
+        if gate in (supply, ground) or (drain == supply) == (source == supply):
+            continue
+        node = source if drain == supply else drain
+        pulled.setdefault(node, set()).add(gate)
+    partner = {}
+    for node, gates in pulled.items():
+        pairs = [gate for gate in gates if node in pulled.get(gate, ())]
+        if len(pairs) > 1:
+            raise RuntimeError(f"stored node {node} pairs with {len(pairs)} nodes")
+        if pairs:
+            partner[node] = pairs[0]
+
+    # Find each stored node's access devices
+    cells = {}
+    for number, (name, terminals, model, params) in enumerate(devices):
+        if "special_nfet_latch" not in model or (device_length(params) or 0) < 0.15:
+            continue
+        drain, gate, source, _ = terminals
+        for node, line in ((source, drain), (drain, source)):
+            if node in partner and gate not in (partner[node], supply, ground) and line not in (supply, ground):
+                key = tuple(sorted((node, partner[node])))
+                cells.setdefault(key, []).append((number, node, gate, line))
+    for key, access in cells.items():
+        word_lines = {net_base(word_line) for _, _, word_line, _ in access}
+        if len(access) != 4 or len(word_lines) != 2:
+            raise RuntimeError(f"bit cell {key[0]}/{key[1]} has {len(access)} access devices "
+                               f"on {len(word_lines)} word lines, not 4 on 2")
+    return cells
+
+
+def net_base(net):
+    """Return the net of a node that the resistance extraction split off (BL0.t3 is on BL0)."""
+    return re.sub(r"\.[nt]\d+$", "", net)
+
+
+def kept_flat_row(rows):
+    """Choose the row of addresses 0 and 1: word lines named for row 0, or else the lowest in the layout."""
+    named = [key for key in rows if any(re.search(r"(?:^|_)wl_\d+_0$", net, re.I) for net in key)]
+    if len(named) == 1:
+        return named[0], "named as row 0"
+    heights = {}
+    for key, cells in rows.items():
+        found = [int(match.group(1)) for cell in cells for node in cell
+                 for match in [re.fullmatch(r"a_-?\d+_(-?\d+)#?", node)] if match]
+        if len(found) != 2 * len(cells):
+            raise RuntimeError("the rows have neither schematic word line names nor layout node names")
+        heights[key] = sum(found) / len(found)
+    lowest = min(heights, key=heights.get)
+    return lowest, f"lowest of the layout, at y {heights[lowest] / 200:.2f} um"
+
+
+def reduce_flat_array(ports, elements):
+    """Replace the bit cells of every row but that of address 0 by the devices that load the bit lines.
+
+    As in the schematic's reduction, each access device of a removed cell is kept with its word line
+    at ground and its stored node at a rail, half the cells of a column holding each value. The
+    removed cells' other devices go. Their wiring capacitance is kept: every capacitance to a removed
+    stored node is moved to the rail that holds it."""
+    supply, ground = ports[-2], ports[-1]
+    devices = flat_devices(elements)
+    cells = flat_cells(devices, supply, ground)
+    rows = {}
+    for key, access in cells.items():
+        rows.setdefault(frozenset(net_base(word_line) for _, _, word_line, _ in access), []).append(key)
+    sizes = sorted({len(members) for members in rows.values()})
+    kept, reason = kept_flat_row(rows)
+    print(f"  flat array: {len(cells)} bit cells in {len(rows)} rows of {'/'.join(map(str, sizes))}; "
+          f"row kept whole: {reason}, word lines {', '.join(sorted(kept))}", flush=True)
+
+    # Give each removed cell's stored nodes their rails, half the cells of each column per value
+    rail = {}
+    by_column = {}
+    for key, access in cells.items():
+        if frozenset(net_base(word_line) for _, _, word_line, _ in access) == kept:
+            continue
+        column = tuple(sorted(net_base(line) for _, _, _, line in access))
+        by_column.setdefault(column, []).append(key)
+    for column, members in by_column.items():
+        for order, (first, second) in enumerate(sorted(members)):
+            value = order % 2
+            rail[first] = supply if value else ground
+            rail[second] = ground if value else supply
+    removed_devices = set()
+    for number, (name, terminals, model, params) in enumerate(devices):
+        if any(terminal in rail for terminal in terminals):
+            removed_devices.add(number)
+
+    # Lump the access devices of the removed cells by terminals and geometry
+    lumped = {}
+    for key, access in cells.items():
+        for number, node, word_line, line in access:
+            if node not in rail:
+                continue
+            name, terminals, model, params = devices[number]
+            connected = tuple(ground if terminal == word_line else rail[terminal] if terminal in rail else terminal
+                              for terminal in terminals)
+            plain = re.sub(r"\s*\bm\s*=\s*\S+", "", params)
+            lumped[(connected, model, plain)] = lumped.get((connected, model, plain), 0) + 1
+
+    # Keep the other devices, merging identical ones in parallel, and sum the capacitances of each
+    # pair of nets, which leaves the circuit as it was with far fewer elements
+    out = []
+    for number, (name, terminals, model, params) in enumerate(devices):
+        if number in removed_devices:
+            continue
+        plain = re.sub(r"\s*\bm\s*=\s*\S+", "", params)
+        count = int(re.search(r"\bm\s*=\s*(\d+)", params).group(1)) if re.search(r"\bm\s*=\s*\d+", params) else 1
+        key = (tuple(terminals), model, plain)
+        lumped[key] = lumped.get(key, 0) + count
+    capacitances = {}
+    others = 0
+    for line in elements:
+        words = line.split()
+        if words[0][0] in "Cc":
+            first, second = (rail.get(words[1], words[1]), rail.get(words[2], words[2]))
+            if first != second and not {first, second} <= {supply, ground}:
+                pair = tuple(sorted((first, second)))
+                capacitances[pair] = capacitances.get(pair, 0.0) + capacitance_value(words[3])
+        elif not (words[0][0] in "Xx" and len(words) >= 6 and words[5].startswith("sky130_fd_pr__")):
+            out.append(line)
+            others += 1
+    for number, ((connected, model, plain), count) in enumerate(sorted(lumped.items())):
+        out.append(f"Xmerged{number} {' '.join(connected)} {model} {plain} m={count}".replace("  ", " "))
+    for number, ((first, second), value) in enumerate(sorted(capacitances.items())):
+        out.append(f"Cmerged{number} {first} {second} {value * 1e15:.6g}f")
+    removed_cells = len(rail) // 2
+    print(f"  reduced the flat array: {len(cells) - removed_cells} cells kept, {removed_cells} cells "
+          f"({len(removed_devices)} devices) replaced by their access devices; {len(devices)} devices merged into "
+          f"{len(lumped)}, {len(capacitances)} capacitances, {others} other elements", flush=True)
+    return out
+
+
+def array_nets(path, kit, macro):
+    """Return the bit lines of a flat extracted macro and the word lines of its row 0."""
+    ports, elements = flat_netlist(path, kit, macro)
+    cells = flat_cells(flat_devices(elements), ports[-2], ports[-1])
+    rows = {}
+    for key, access in cells.items():
+        rows.setdefault(frozenset(net_base(word_line) for _, _, word_line, _ in access), []).append(key)
+    kept, reason = kept_flat_row(rows)
+    bit_lines = sorted({net_base(line) for access in cells.values() for _, _, _, line in access})
+    print(f"  {path}: {len(bit_lines)} bit lines, row 0 {reason}", flush=True)
+    return bit_lines + sorted(kept)
+
+
+def netlist_label(path, macro):
+    """Return a short name for an extracted netlist, from its file name or else its folder."""
+    path = Path(path)
+    return (path.stem.replace(macro, "").strip("_.") or path.parent.name).replace("_", " ")
+
+
+def write_extracted_netlist(path, kit, macro, work, reduce, models, corner, shared=True):
+    """Write an extracted macro netlist for a deck, reduced as asked, and return its paths and ports."""
+    ports, elements = flat_netlist(path, kit, macro)
+    devices = sum(1 for line in elements if line[0] in "Xx")
+    capacitances = sum(1 for line in elements if line[0] in "Cc")
+    resistors = sum(1 for line in elements if line[0] in "Rr")
+    print(f"  {path}: {devices} devices, {capacitances} capacitances, {resistors} resistors", flush=True)
+    if reduce:
+        elements = reduce_flat_array(ports, elements)
+    text = "\n".join([f".subckt {macro} {' '.join(ports)}"] + elements + [f".ends {macro}"]) + "\n"
+    text = text.replace("sky130_fd_pr__special_pfet_pass", "sky130_fd_pr__special_pfet_latch")
+    stem = f"{macro}_{corner}_{netlist_label(path, macro).replace(' ', '_')}_{'reduced' if reduce else 'full'}"
+    netlist, device_file = write_with_devices(text, work, stem, models, corner, shared)
+    return netlist, device_file, ports
 
 
 def ramp(times_levels, slew_rise, slew_fall, vdd, span):
@@ -655,20 +918,51 @@ def summarize(values, period):
             "slew_rise": pick("slew_rise_", max), "slew_fall": pick("slew_fall_", max)}
 
 
+def saved_nodes(args, top_body):
+    """Return the .save terms for the macro nets that match the --save patterns."""
+    patterns = getattr(args, "save", None) or []
+    if not patterns:
+        return ""
+    nets = sorted({word for word in top_body.split() if "=" not in word and not re.match(r"[XC]", word)})
+    chosen = [net for net in nets if any(re.search(pattern, net, re.I) for pattern in patterns)]
+    if not chosen or len(chosen) > 2000:
+        raise RuntimeError(f"the --save patterns match {len(chosen)} macro nets, not 1 to 2000")
+    print(f"  saving {len(chosen)} macro nets for the waveforms", flush=True)
+    return " ".join(f"v(xmacro.{net})" for net in chosen) + " "
+
+
 def one_run(args, kit, macro, corner, load, deck_override):
     """Build, simulate and check one macro at one corner."""
     name, vdd, temp = corner
     label = f"{macro} {name} {vdd:.2f} V {temp:g} C"
     work = Path(args.work).resolve() / macro
     work.mkdir(parents=True, exist_ok=True)
-    netlist, devices, ports = write_netlist(kit, macro, work, not args.full, {0}, args.models, name, args.wiring)
+    source = getattr(args, "netlist", None)
+    kit_models = getattr(args, "kit_models", False)
+    if source:
+        source = Path(source.format(macro=macro))
+        if not source.is_file():
+            raise RuntimeError(f"no extracted netlist {source}")
+        netlist, devices, ports = write_extracted_netlist(source, kit, macro, work, not args.full, args.models, name,
+                                                          not kit_models)
+    elif kit_models:
+        lines, ports = schematic_lines(kit, macro, not args.full, {0}, args.wiring)
+        stem = f"{macro}_{name}_{'reduced' if not args.full else 'full'}{'_wired' if args.wiring else ''}"
+        netlist, devices = write_with_devices("\n".join(lines) + "\n", work, stem, args.models, name, False)
+    else:
+        netlist, devices, ports = write_netlist(kit, macro, work, not args.full, {0}, args.models, name, args.wiring)
     top_body = " " + " ".join(subcircuit_body(split_subcircuits(netlist.read_text()), macro)[1]) + " "
     views = sorted((kit / "lib").glob(f"{macro}_TT_*.lib"))
     if not views:
         raise RuntimeError(f"no typical view of {macro}")
     thresholds = liberty_thresholds(views[0])
     deck_text, names = build_deck(args, macro, corner, netlist, devices, ports, load, top_body, thresholds)
+    deck_text = deck_text.replace("\n.save v(clock) ", "\n.save v(clock) " + saved_nodes(args, top_body), 1)
     suffix = ("full" if args.full else "reduced") + (" wired" if args.wiring else "") + (" apart" if args.apart else "")
+    if source:
+        suffix += " " + netlist_label(source, macro)
+    if kit_models:
+        suffix += " kit models"
     deck_path = work / f"read_{name}_{vdd:.2f}V_{temp:g}C_{suffix.replace(' ', '_')}.sp"
     if args.write_only:
         deck_path.write_text(deck_text.replace("write read.raw", f"write {deck_path.stem}.raw"))
@@ -681,8 +975,13 @@ def one_run(args, kit, macro, corner, load, deck_override):
         deck_path.write_text(deck_text.replace("write read.raw", f"write {deck_path.stem}.raw"))
         print(f"Simulating {label} ({suffix} array, {args.threads} thread(s)): {deck_path}", flush=True)
     values, elapsed = run_deck(deck_path, [n.lower() for n in names], args.timeout, args.threads)
-    check_values(label, values, vdd)
     figures = summarize(values, args.period)
+    try:
+        check_values(label, values, vdd)
+    except RuntimeError as error:
+        raise RuntimeError(f"{error} (read rise {figures['read_rise']:.3f} ns, return to zero "
+                           f"{figures['reset_fall_min']:.3f} to {figures['reset_fall']:.3f} ns, slew rise "
+                           f"{figures['slew_rise']:.3f} ns, fall {figures['slew_fall']:.3f} ns, {elapsed:.0f} s)")
     print(f"Done {label} in {elapsed:.0f} s: read rise {figures['read_rise']:.3f} ns after the falling edge, "
           f"return to zero {figures['reset_fall_min']:.3f} to {figures['reset_fall']:.3f} ns after the rising "
           f"edge, slew rise {figures['slew_rise']:.3f} ns, fall {figures['slew_fall']:.3f} ns", flush=True)
@@ -767,6 +1066,13 @@ def main():
     parser.add_argument("--write-only", action="store_true", help="write the decks and stop")
     parser.add_argument("--apart", action="store_true", help="keep every read one edge away from the writes")
     parser.add_argument("--cell-wiring", help="layout extraction of the bit cell, whose wiring is added to the array")
+    parser.add_argument("--netlist", help="extracted netlist of each macro ({macro} stands for its name), "
+                        "simulated instead of the kit's schematic")
+    parser.add_argument("--kit-models", action="store_true",
+                        help="load the kit's model library as it is, without the run-time copies")
+    parser.add_argument("--save", nargs="*", default=[], help="save the macro nets that match these patterns")
+    parser.add_argument("--write-array-nets", help="write the bit lines and row 0 word lines of the first macro's "
+                        "extracted netlist to this file and stop")
     parser.add_argument("--timeout", type=int, default=3 * 3600)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", help="results CSV")
@@ -783,6 +1089,8 @@ def main():
         sys.exit(f"sram_read: {error}")
     load["input_slew"] = max(load["clock_rise"], load["clock_fall"])
     args.wiring = None
+    if args.netlist and args.cell_wiring:
+        sys.exit("sram_read: --cell-wiring applies to the kit's schematic, not to an extracted netlist")
     if args.cell_wiring:
         try:
             args.wiring = cell_wiring(args.cell_wiring)
@@ -791,7 +1099,19 @@ def main():
         print("Bit cell wiring, fF: " + ", ".join(f"{port} {value:.3f}" for port, value in args.wiring.items()),
               flush=True)
 
-    runs = [(macro, corner) for macro in args.macros for corner in corner_list(args.corners)]
+    if args.write_array_nets:
+        if not args.netlist:
+            sys.exit("sram_read: --write-array-nets needs --netlist")
+        macro = args.macros[0]
+        try:
+            nets = array_nets(Path(args.netlist.format(macro=macro)), kit, macro)
+        except (OSError, RuntimeError) as error:
+            sys.exit(f"sram_read: {error}")
+        Path(args.write_array_nets).write_text("\n".join(nets) + "\n")
+        print(f"Wrote {len(nets)} array nets of {macro} to {args.write_array_nets}", flush=True)
+        return
+
+    runs = [(macro, corner) for corner in corner_list(args.corners) for macro in args.macros]
     for item in args.extra:
         macro, corner = item.split("@")
         runs.append((macro, corner_list([corner])[0]))
