@@ -51,6 +51,6 @@ sram-views-own-check-demo: $(SRAM_LIB_EXTRACTED)
 	  > $(SRAM_LIB_DIR)/demo/check.log 2>&1; then \
 	  echo "sram-views-own-check-demo: the check passed a view with a changed table"; exit 1; \
 	else \
-	  grep '^FAIL' $(SRAM_LIB_DIR)/demo/check.log | head -5; \
+	  grep '^FAIL.*dout1.*read delay' $(SRAM_LIB_DIR)/demo/check.log | head -3; \
 	  echo "sram-views-own-check-demo: the check refused the view with a changed table, as it must"; \
 	fi
