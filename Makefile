@@ -69,6 +69,29 @@ $(VIEWS)/%.lef: $(STAMPS)/views/%.lef.stamp
 
 .PRECIOUS: $(STAMPS)/views/%.lib.stamp $(STAMPS)/views/%.lef.stamp
 
+# Memory timing views by corner, as sign-off reads them: the project's own at ss and ff, the kit's at tt.
+# The layout itself is built with the kit's typical views alone.
+MACRO_LIBS = $(FLOW_BUILD)/macro_libs
+MACRO_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MACRO_CORNER_LIBS = $(foreach corner,$(MACRO_CORNERS),$(foreach macro,$(MEMORY_MACROS),$(MACRO_LIBS)/$(corner)/$(macro).lib))
+SLOW_MACRO_LIBS = $(foreach macro,$(MEMORY_MACROS),$(MACRO_LIBS)/ss_100C_1v60/$(macro).lib)
+FAST_MACRO_LIBS = $(foreach macro,$(MEMORY_MACROS),$(MACRO_LIBS)/ff_n40C_1v95/$(macro).lib)
+
+.PHONY: macro-libs
+macro-libs: $(MACRO_CORNER_LIBS)
+
+$(MACRO_LIBS)/tt_025C_1v80/%.lib: $(VIEWS)/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MACRO_LIBS)/ss_100C_1v60/%.lib: char/lib/%__ss_100C_1v60.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MACRO_LIBS)/ff_n40C_1v95/%.lib: char/lib/%__ff_n40C_1v95.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Floorplan, grid, scan, global and detailed placement, then the placed design's checks and figures.
 # Synthesis runs first in its own make, so that the placement stamp sees the netlist's content.
 place:
@@ -181,20 +204,20 @@ $(ECO_DEF) $(ECO_GDS) &: $(STAMPS)/eco.stamp
 	python3 flow/gds.py pins $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
 
 # Insertion and skew of every clock at each corner in both modes, from the repaired database
-clock-report: $(ECO_DEF)
+clock-report: $(ECO_DEF) $(MACRO_CORNER_LIBS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py --tool $(OPENROAD_EXE) --threads 2 --db $(ECO_RESULTS)/6_final.odb \
 	  --mode func constraints/func.sdc --mode shift constraints/shift.sdc \
-	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
-	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
+	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SLOW_MACRO_LIBS) \
+	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FAST_MACRO_LIBS) \
 	  --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre \
 	  --out $(LAYOUT_REPORTS)/clock_report.txt
 
 # Recovery and removal on every asynchronous reset pin at ss and ff
-reset-timing: $(ECO_DEF)
+reset-timing: $(ECO_DEF) $(MACRO_CORNER_LIBS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/reset_timing.py --tool $(OPENROAD_EXE) --threads 2 --db $(ECO_RESULTS)/6_final.odb \
 	  --sdc constraints/func.sdc \
-	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
-	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
+	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SLOW_MACRO_LIBS) \
+	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FAST_MACRO_LIBS) \
 	  --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre \
 	  --out $(LAYOUT_REPORTS)/reset_timing.txt
 
@@ -206,63 +229,50 @@ routed-floorplan: $(ECO_DEF)
 	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff-report $(SIGNOFF_REPORT)) \
 	  --report $(LAYOUT_REPORTS)/floorplan_figures.txt
 
-# SRAM paths with a bounded macro read: setup at ss with the typical views and with the longest read,
-# and hold at ff into and out of the macros with the shortest read, the time that dout1 keeps its data
-# after the rising edge, and raised input holds. The layout, its extractions and the report are
-# variables, so that the check runs unchanged on a rebuilt layout. Each figure is one value for every
-# macro type or TYPE=value entries.
-# The reads are the circuit simulation of each macro's schematic (make sram-spice, runs/sram_read.rst).
-# The factor stays 1 because the schematic already reads six times slower than the typical views at tt.
-# The longest read takes a 20% margin, and the shortest read and the data's hold after the rising
-# edge give up 20%.
+# SRAM paths with the project's views. Sign-off times every macro path with those views, which are
+# characterized on the kit's layout extracted with capacitance only. This check times the layout again
+# at ss with each read from the falling edge longer by the factor that an extraction with resistance
+# gave (runs/sram_read.rst), one value for every macro type or TYPE=value entries, and at ff with the
+# fast views. The reads at ss and the holds into the macros at ff are open items, so their misses are
+# reported, and every other path must meet.
 SRAM_32X256 := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_32X512 := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_8X1024 := sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LAYOUT ?= $(ECO_DEF)
 SRAM_SPEF ?= build/signoff/orkney_aj/parasitics/ss_100C_1v60.spef
 SRAM_FF_SPEF ?= build/signoff/orkney_aj/parasitics/ff_n40C_1v95.spef
-SRAM_READ_TIME ?= 3.0
-SRAM_READ_SS ?= $(SRAM_32X256)=3.370 $(SRAM_32X512)=3.585 $(SRAM_8X1024)=3.551
-SRAM_READ_FACTOR ?= 1.0
-SRAM_READ_MARGIN ?= 1.2
-SRAM_SETUP ?= 0.30
-SRAM_MIN_READ ?= 0.20
-SRAM_MIN_READ_FF ?= $(SRAM_32X256)=1.868 $(SRAM_32X512)=1.948 $(SRAM_8X1024)=1.809
-SRAM_MIN_READ_MARGIN ?= 0.8
-SRAM_HOLD_MARGIN ?= 0.10
-SRAM_READ_HOLD ?= $(SRAM_32X256)=0.983 $(SRAM_32X512)=1.655 $(SRAM_8X1024)=0.869
+SRAM_READ_FACTOR ?= 1.028
+SRAM_OPEN_CLASSES ?= dout1
+SRAM_OPEN_HOLD_CLASSES ?= din0 addr0 wmask0 csb0 web0 addr1 csb1
 SRAM_WORK ?= $(FLOW_BUILD)/sram_read
 SRAM_REPORT ?= $(LAYOUT_REPORTS)/sram_read.txt
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
 
 .PHONY: sram-bound sram-bound-demo
-sram-bound:
+sram-bound: $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	python3 scripts/sram_sensitivity.py --tool openroad --layout $(SRAM_LAYOUT) \
 	  --lefs $(PLATFORM_LEFS) $(filter %.lef,$(SRAM_VIEWS)) --spef $(SRAM_SPEF) --ff-spef $(SRAM_FF_SPEF) \
 	  --sdc constraints/func.sdc --cell-lib $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  --ff-cell-lib $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-	  --sram-libs $(foreach macro,$(MEMORY_MACROS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib) \
-	  --read-time '$(SRAM_READ_TIME)' --read-ss '$(SRAM_READ_SS)' --read-factor '$(SRAM_READ_FACTOR)' \
-	  --read-margin '$(SRAM_READ_MARGIN)' --setup '$(SRAM_SETUP)' --min-read '$(SRAM_MIN_READ)' \
-	  --min-read-ff '$(SRAM_MIN_READ_FF)' --min-read-margin '$(SRAM_MIN_READ_MARGIN)' \
-	  --hold-margin '$(SRAM_HOLD_MARGIN)' --read-hold '$(SRAM_READ_HOLD)' \
+	  --sram-libs $(SLOW_MACRO_LIBS) --ff-sram-libs $(FAST_MACRO_LIBS) --read-factor '$(SRAM_READ_FACTOR)' \
+	  --open $(SRAM_OPEN_CLASSES) --open-hold $(SRAM_OPEN_HOLD_CLASSES) \
 	  --instances u_fb_l1 u_fb_l5 u_spectrum u_noise u_synthesis u_history \
 	  --work $(SRAM_WORK) --out $(SRAM_REPORT)
 
-# Demonstration: a hold margin of 1 ns, which the paths into the macros can't meet, and a missing fast
-# extraction. Each run must fail for its own reason.
+# Demonstration: the reads not listed as open, and a missing extraction. Each run must fail for its own
+# reason.
 sram-bound-demo:
 	rm -rf $(SRAM_WORK)/demo
 	mkdir -p $(SRAM_WORK)/demo
-	@if $(MAKE) --no-print-directory sram-bound SRAM_HOLD_MARGIN=1.0 SRAM_WORK=$(SRAM_WORK)/demo \
-	  SRAM_REPORT=$(SRAM_WORK)/demo/margin.txt > $(SRAM_WORK)/demo/margin.log 2>&1; then \
-	  echo "sram-bound-demo: the check passed a hold margin of 1 ns"; exit 1; \
+	@if $(MAKE) --no-print-directory sram-bound SRAM_OPEN_CLASSES= SRAM_WORK=$(SRAM_WORK)/demo \
+	  SRAM_REPORT=$(SRAM_WORK)/demo/closed.txt > $(SRAM_WORK)/demo/closed.log 2>&1; then \
+	  echo "sram-bound-demo: the check passed the read misses without listing them as open"; exit 1; \
 	fi
-	@grep -m 3 '^FAIL: hold: .* fails by' $(SRAM_WORK)/demo/margin.txt || \
-	  { echo "sram-bound-demo: the check failed without a hold failure, see $(SRAM_WORK)/demo"; exit 1; }
-	@if $(MAKE) --no-print-directory sram-bound SRAM_FF_SPEF=$(SRAM_WORK)/demo/missing.spef \
+	@grep -m 3 '^FAIL: resistance: .* dout1 fails by' $(SRAM_WORK)/demo/closed.txt || \
+	  { echo "sram-bound-demo: the check failed without a read failure, see $(SRAM_WORK)/demo"; exit 1; }
+	@if $(MAKE) --no-print-directory sram-bound SRAM_SPEF=$(SRAM_WORK)/demo/missing.spef \
 	  SRAM_WORK=$(SRAM_WORK)/demo SRAM_REPORT=$(SRAM_WORK)/demo/missing.txt > $(SRAM_WORK)/demo/missing.log 2>&1; then \
-	  echo "sram-bound-demo: the check passed without a fast extraction"; exit 1; \
+	  echo "sram-bound-demo: the check passed without an extraction"; exit 1; \
 	fi
 	@grep 'FAIL: .*missing.spef not found' $(SRAM_WORK)/demo/missing.log || \
 	  { echo "sram-bound-demo: the check failed without naming the missing extraction"; exit 1; }

@@ -126,8 +126,8 @@ REV11_CHECKS = $(REV11)/checks
 REV11_ODB = $(REV11_RESULTS)/6_final.odb
 REV11_NETLIST = $(REV11_SIGNOFF)/layout/final.v
 REV11_TIMING_ARGS = --tool $(OPENROAD_EXE) --threads 2 --db $(REV11_ODB) \
-  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) \
-  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) \
+  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SLOW_MACRO_LIBS) \
+  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FAST_MACRO_LIBS) \
   --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre
 
 .PHONY: rev1_1-checks rev1_1-clock-report rev1_1-reset-timing rev1_1-floorplan rev1_1-sram-bound \
@@ -136,11 +136,11 @@ REV11_TIMING_ARGS = --tool $(OPENROAD_EXE) --threads 2 --db $(REV11_ODB) \
 rev1_1-checks: rev1_1-clock-report rev1_1-reset-timing rev1_1-floorplan rev1_1-sram-bound rev1_1-netlist-checks \
   rev1_1-source-checks rev1_1-trace-demo rev1_1-handoff-checks rev1_1-new-paths
 
-rev1_1-clock-report: $(REV11_DEF)
+rev1_1-clock-report: $(REV11_DEF) $(MACRO_CORNER_LIBS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py $(REV11_TIMING_ARGS) \
 	  --mode func constraints/func.sdc --mode shift constraints/shift.sdc --out $(REV11_CHECKS)/clock_report.txt
 
-rev1_1-reset-timing: $(REV11_DEF)
+rev1_1-reset-timing: $(REV11_DEF) $(MACRO_CORNER_LIBS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/reset_timing.py $(REV11_TIMING_ARGS) \
 	  --sdc constraints/func.sdc --out $(REV11_CHECKS)/reset_timing.txt
 
@@ -196,12 +196,12 @@ REV11_REWIRED = 'u_ring.read_low[0]$$_DFF_P_' 'u_ring.read_low[1]$$_DFF_P_' 'u_r
 REV11_PATH_RUNS = func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
 
 .PHONY: rev1_1-new-paths
-rev1_1-new-paths:
+rev1_1-new-paths: $(MACRO_CORNER_LIBS)
 	@mkdir -p $(REV11_CHECKS)
 	for run in $(REV11_PATH_RUNS); do \
 	  mode=$${run%%_*}; corner=$${run#*_}; \
 	  NEW_PATHS_OUT=$(REV11_CHECKS)/new_paths_$$run.txt NEW_PATHS_CORNER=$$corner \
-	  NEW_PATHS_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(foreach macro,$(MEMORY_MACROS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib)" \
+	  NEW_PATHS_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(foreach macro,$(MEMORY_MACROS),$(MACRO_LIBS)/$$corner/$(macro).lib)" \
 	  NEW_PATHS_NETLIST=$(REV11_NETLIST) NEW_PATHS_SDC=$(REV11_HANDOFF)/orkney_aj_$$mode.sdc \
 	  NEW_PATHS_SPEF=$(REV11_SIGNOFF)/parasitics/$$corner.spef \
 	  NEW_PATHS_REGISTERS='$(subst ',,$(REV11_UNSCANNED))' NEW_PATHS_REWIRED='$(subst ',,$(REV11_REWIRED))' \

@@ -21,7 +21,9 @@ HANDOFF_BLOCK = $(addprefix $(HANDOFF_DIR)/,orkney_aj.lef orkney_aj.v orkney_aj.
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orkney_aj_$(corner).spef)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/orkney_aj_$(mode).sdc)
 HANDOFF_LIBS = $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/orkney_aj_$(model).lib)
+HANDOFF_MACRO_LIBS ?= $(MACRO_LIBS)
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_VIEWS=$(HANDOFF_VIEWS) \
+  HANDOFF_MACRO_LIBS=$(HANDOFF_MACRO_LIBS) \
   FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
 .PHONY: handoff handoff-views handoff-check handoff-sdc-check handoff-model-check
@@ -50,7 +52,7 @@ handoff-check:
 # the scripts or the constraints changes. The stamp hashes the whole routed DEF, so it is taken only for these goals.
 ifneq ($(filter handoff-views $(HANDOFF_DIR)/%,$(MAKECMDGOALS)),)
 HANDOFF_DEPS := $(shell python3 scripts/stamp.py $(HANDOFF_DIR)/stamps/views.stamp $(HANDOFF_DEF) \
-  $(HANDOFF_VIEWS)/*.lef $(HANDOFF_VIEWS)/*.lib flow/handoff.tcl scripts/handoff_sdc.* constraints/*.sdc)
+  $(HANDOFF_VIEWS)/*.lef $(HANDOFF_VIEWS)/*.lib char/lib/*.lib flow/handoff.tcl scripts/handoff_sdc.* constraints/*.sdc)
 endif
 
 # Copy the GDS again whenever its content changes
@@ -76,7 +78,7 @@ $(HANDOFF_DIR)/orkney_aj_%.spef: $(HANDOFF_DEPS)
 	grep '^handoff:' $(HANDOFF_DIR)/logs/$*.spef.log
 
 # Read each mode on every corner at once, then write its calls out as plain constraints
-$(HANDOFF_DIR)/orkney_aj_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF_DEPS)
+$(HANDOFF_DIR)/orkney_aj_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF_DEPS) | $(MACRO_CORNER_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_RUN) HANDOFF_SDC_RECORD=$(HANDOFF_DIR)/logs/$*.calls HANDOFF_SDC_SOURCES=constraints/$*.sdc \
 	  HANDOFF_SDC_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/orkney_aj_$(corner).spef)" \
@@ -87,7 +89,7 @@ $(HANDOFF_DIR)/orkney_aj_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF_DEPS)
 	  --corners $(HANDOFF_CORNERS) --out $@
 
 # One session for each mode and corner, each with only that corner's cells loaded
-$(HANDOFF_DIR)/orkney_aj_%.lib: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
+$(HANDOFF_DIR)/orkney_aj_%.lib: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) | $(MACRO_CORNER_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_RUN) HANDOFF_STEP=model HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
 	  HANDOFF_ASYNC_INPUTS="$(HANDOFF_ASYNC_INPUTS)" HANDOFF_ASYNC_OUTPUTS="$(HANDOFF_ASYNC_OUTPUTS)" \
@@ -103,7 +105,7 @@ HANDOFF_CHECK_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/%.spef
 HANDOFF_SDC_RUNS ?= func:ss_100C_1v60 func:tt_025C_1v80 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95
 HANDOFF_SDC_DROP ?=
 HANDOFF_KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%.lib \
-  $(foreach macro,$(MEMORY_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+  $(foreach macro,$(MEMORY_MACROS),$(HANDOFF_MACRO_LIBS)/%/$(macro).lib)
 
 handoff-sdc-check:
 	python3 scripts/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --netlist $(HANDOFF_DIR)/orkney_aj.v --def $(HANDOFF_DEF) \

@@ -7,12 +7,16 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set step $::env(HANDOFF_STEP)
 file mkdir $out
 
-# Load one corner's cells and the memories' typical view. Each corner has a session of its own,
-# because with several loaded the timing model takes the slow clock-to-output at every corner.
+# Load one corner's cells and memories. Each corner has a session of its own, because with several
+# loaded the timing model takes the slow clock-to-output at every corner.
 if {$step ne "block"} {
   set corner $::env(HANDOFF_CORNER)
   read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-  foreach lib [lsort [glob $views/*_TT_1p8V_25C.lib]] {
+  set macro_libs [lsort [glob -nocomplain [file normalize $::env(HANDOFF_MACRO_LIBS)]/$corner/*.lib]]
+  if {[llength $macro_libs] != 3} {
+    error "handoff: expected three memory views for $corner, found [llength $macro_libs]"
+  }
+  foreach lib $macro_libs {
     read_liberty $lib
   }
 }

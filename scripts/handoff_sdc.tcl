@@ -15,7 +15,11 @@ foreach {corner spef} $::env(HANDOFF_SDC_SPEFS) {
 define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner $kit_libs/sky130_fd_sc_hd__$corner.lib
-  foreach lib [lsort [glob $views/*_TT_1p8V_25C.lib]] {
+  set macro_libs [lsort [glob -nocomplain [file normalize $::env(HANDOFF_MACRO_LIBS)]/$corner/*.lib]]
+  if {[llength $macro_libs] != 3} {
+    error "handoff_sdc: expected three memory views for $corner, found [llength $macro_libs]"
+  }
+  foreach lib $macro_libs {
     read_liberty -corner $corner $lib
   }
 }

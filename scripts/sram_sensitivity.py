@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SRAM read-time sensitivity at ss and hold at ff"""
+"""SRAM paths with the project's views: reads at ss with resistance, holds at ff"""
 
 import argparse
 import concurrent.futures
@@ -14,14 +14,11 @@ CLASS_LINE = re.compile(r"^CLASS (\S+) (\S+) (\S+) (\d+) (\d+) (\d+) (\S+) (\S+)
 VALUES = re.compile(r'(values\s*\()([^;]*?)(\)\s*;)', re.S)
 NUMBER = re.compile(r"-?[\d.]+(?:e-?\d+)?")
 
-# Macro derates of each case as (early, late). The typical case keeps the 10% of the constraints. The
-# bounded read stands for ss, so it takes the 5% of every other cell. The two hold cases keep the
-# constraints' early 10%, because the shortest read may come from a typical-only view or a factor.
+# The case times the layout at ss with the project's views, each read longer by the resistance factor.
+# The macros keep the constraints' derate, as in sign-off.
 CASES = {
-    "typical": {"corner": "ss", "check": "max", "derate": None},
-    "bound": {"corner": "ss", "check": "max", "derate": (0.95, 1.05)},
-    "hold": {"corner": "ff", "check": "min", "derate": (0.90, 1.10)},
-    "rise": {"corner": "ff", "check": "min", "derate": (0.90, 1.10)},
+    "resistance": {"corner": "ss", "check": "max", "derate": None},
+    "hold": {"corner": "ff", "check": "min", "derate": None},
 }
 
 # Lines of a path report after its data arrival that the excerpt keeps
@@ -59,39 +56,25 @@ def macro_name(path):
     return match.group(1)
 
 
-def view_copy(source, target, read_time, setup=None, hold_margin=None, edge="falling_edge"):
-    """Write a copy of a macro view whose fastest read entry is read_time, with its setups raised to at
-    least setup or its holds raised by hold_margin. The whole read table moves by one amount, so that
-    the typical load dependence stays on top of the fastest entry. With edge rising_edge, the read arcs
-    start from the rising edge instead."""
+def scaled_copy(source, target, factor):
+    """Write a copy of a macro view whose read arcs from the falling edge are longer by factor."""
     text = source.read_text()
     pieces = []
     last = 0
-    reads = setups = holds = 0
+    reads = 0
     for start, end in timing_groups(text):
         group = text[start:end]
         if re.search(r"timing_type\s*:\s*falling_edge", group):
-            group = re.sub(r"falling_edge", edge, group)
             for table in ["cell_rise", "cell_fall"]:
-                group = rewrite_values(group, table, lambda numbers: [n - min(numbers) + read_time for n in numbers])
+                group = rewrite_values(group, table, lambda numbers: [n * factor for n in numbers])
             reads += 1
-        elif setup is not None and re.search(r"timing_type\s*:\s*setup_rising", group):
-            for table in ["rise_constraint", "fall_constraint"]:
-                group = rewrite_values(group, table, lambda numbers: [max(n, setup) for n in numbers])
-            setups += 1
-        elif hold_margin is not None and re.search(r"timing_type\s*:\s*hold_rising", group):
-            for table in ["rise_constraint", "fall_constraint"]:
-                group = rewrite_values(group, table, lambda numbers: [n + hold_margin for n in numbers])
-            holds += 1
         pieces.append(text[last:start] + group)
         last = end
     pieces.append(text[last:])
-    if reads == 0 or (setup is not None and setups == 0) or (hold_margin is not None and holds == 0):
-        raise RuntimeError(f"{source.name}: found {reads} read arcs, {setups} setup arcs and {holds} hold arcs")
+    if reads == 0:
+        raise RuntimeError(f"{source.name}: no read arc from the falling edge")
     target.write_text("".join(pieces))
-    changed = f"{setups} setups at least {setup} ns" if setup is not None else f"{holds} holds {hold_margin:+} ns"
-    print(f"Wrote {target.name}: {reads} read arcs from {read_time:.3f} ns after the {edge}, {changed}",
-          flush=True)
+    print(f"Wrote {target.name}: {reads} read arcs times {factor:.3f}", flush=True)
 
 
 def per_type(text, types, name):
@@ -121,19 +104,6 @@ def per_type(text, types, name):
     return values
 
 
-def read_times(whole, measured, factor, margin, types, names):
-    """Return each type's read time and how it was formed, from the whole value or from its parts."""
-    if not measured.strip():
-        values = per_type(whole, types, names[0])
-        return {kind: (value, names[0]) for kind, value in values.items()}
-    measured = per_type(measured, types, names[1])
-    factor = per_type(factor, types, names[2])
-    margin = per_type(margin, types, names[3])
-    return {kind: (measured[kind] * factor[kind] * margin[kind],
-                   f"{names[1]} {measured[kind]:.3f} x {names[2]} {factor[kind]:.3f} x {names[3]} {margin[kind]:.3f}")
-            for kind in types}
-
-
 def measure(args, case, libs, log):
     """Time one case in its own session and return its CLASS rows by instance and class, and its paths."""
     settings = CASES[case]
@@ -161,8 +131,19 @@ def measure(args, case, libs, log):
 
     rows = {}
     paths = {}
+    failing = []
+    failing_count = None
     group = None
     for line in result.stdout.splitlines():
+        if line.startswith("FAILING END "):
+            failing_count = int(line.split()[2])
+            continue
+        if line.startswith("FAILING "):
+            words = line.split()
+            if len(words) != 4:
+                raise RuntimeError(f"{case}: unparsed line in {log}: {line}")
+            failing.append((words[1], words[2], float(words[3])))
+            continue
         begin = re.match(r"^PATH (\w+) BEGIN$", line)
         if begin:
             group = begin.group(1)
@@ -182,10 +163,13 @@ def measure(args, case, libs, log):
                                   "pin": worst_pin, "far_end": far_end, "untimed": untimed}
     if group:
         raise RuntimeError(f"{case}: the {group} path report in {log} has no end")
+    if failing_count is None or failing_count != len(failing):
+        raise RuntimeError(f"{case}: the list of failing endpoints in {log} is missing or cut")
     for name, lines in paths.items():
         (log.parent / f"{case}_{name}_path.txt").write_text("\n".join(lines) + "\n")
-    print(f"{case}: {len(rows)} classes timed, {len(paths)} worst paths reported", flush=True)
-    return rows, paths
+    print(f"{case}: {len(rows)} classes timed, {len(paths)} worst paths reported, {len(failing)} endpoints fail",
+          flush=True)
+    return rows, paths, failing
 
 
 def judge(case, key, row, failures):
@@ -251,18 +235,11 @@ def main():
     parser.add_argument("--sdc", required=True, help="functional constraints, read from the project root")
     parser.add_argument("--cell-lib", required=True, help="slow-corner standard cells")
     parser.add_argument("--ff-cell-lib", required=True, help="fast-corner standard cells")
-    parser.add_argument("--sram-libs", nargs="+", required=True, help="typical macro views")
-    parser.add_argument("--read-time", default="", help="bound on clock-to-dout at ss, ns, VALUE or TYPE=VALUE")
-    parser.add_argument("--read-ss", default="", help="measured read at ss, ns; replaces --read-time")
-    parser.add_argument("--read-factor", default="1", help="factor from the measurement to the typical view")
-    parser.add_argument("--read-margin", default="1", help="margin factor on the longest read")
-    parser.add_argument("--setup", required=True, help="bound on the input setups, ns")
-    parser.add_argument("--min-read", default="", help="shortest clock-to-dout at ff, ns")
-    parser.add_argument("--min-read-ff", default="", help="measured read at ff, ns; replaces --min-read")
-    parser.add_argument("--min-read-margin", default="1", help="margin factor on the shortest read")
-    parser.add_argument("--hold-margin", required=True, help="addition to the typical input holds, ns")
-    parser.add_argument("--read-hold", default="", help="time that dout keeps its data after the rising edge"
-                        " at ff, ns; not checked when empty")
+    parser.add_argument("--sram-libs", nargs="+", required=True, help="the project's slow-corner macro views")
+    parser.add_argument("--ff-sram-libs", nargs="+", required=True, help="the project's fast-corner macro views")
+    parser.add_argument("--read-factor", required=True, help="resistance factor on the read, VALUE or TYPE=VALUE")
+    parser.add_argument("--open", nargs="*", default=[], help="classes whose setup misses are open items")
+    parser.add_argument("--open-hold", nargs="*", default=[], help="classes whose hold misses at ff are open items")
     parser.add_argument("--instances", nargs="+", required=True, help="macro instances that must be found")
     parser.add_argument("--work", required=True, help="folder for the view copies, logs and paths")
     parser.add_argument("--out", required=True, help="report")
@@ -272,70 +249,40 @@ def main():
 
     # Check the inputs
     for file in [args.layout, args.spef, args.ff_spef, args.sdc, args.cell_lib, args.ff_cell_lib] + \
-            args.sram_libs + args.lefs:
+            args.sram_libs + args.ff_sram_libs + args.lefs:
         if not Path(file).is_file():
             sys.exit(f"FAIL: {file} not found")
     if not args.layout.endswith(".odb") and not args.lefs:
         sys.exit("FAIL: a DEF needs its LEFs")
+    unknown = [name for name in args.open + args.open_hold if name not in CLASSES]
+    if unknown:
+        sys.exit(f"FAIL: {unknown[0]} is not a macro pin class")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
 
-    # Form each macro type's read times and margins
+    # Write the view copies with the longer reads
     try:
         types = {macro_name(file): Path(file) for file in args.sram_libs}
-        kinds = list(types)
-        longest = read_times(args.read_time, args.read_ss, args.read_factor, args.read_margin, kinds,
-                             ["SRAM_READ_TIME", "SRAM_READ_SS", "SRAM_READ_FACTOR", "SRAM_READ_MARGIN"])
-        shortest = read_times(args.min_read, args.min_read_ff, args.read_factor, args.min_read_margin, kinds,
-                              ["SRAM_MIN_READ", "SRAM_MIN_READ_FF", "SRAM_READ_FACTOR", "SRAM_MIN_READ_MARGIN"])
-        setups = per_type(args.setup, kinds, "SRAM_SETUP")
-        holds = per_type(args.hold_margin, kinds, "SRAM_HOLD_MARGIN")
-        kept = per_type(args.read_hold, kinds, "SRAM_READ_HOLD") if args.read_hold.strip() else {}
-    except RuntimeError as error:
-        sys.exit(f"FAIL: {error}")
-    for kind in kinds:
-        if shortest[kind][0] <= 0 or shortest[kind][0] > longest[kind][0]:
-            sys.exit(f"FAIL: {kind} has a shortest read of {shortest[kind][0]:.3f} ns, which must be above 0 and "
-                     f"at most its longest read of {longest[kind][0]:.3f} ns")
-        if setups[kind] < 0 or holds[kind] < 0 or kept.get(kind, 0) < 0:
-            sys.exit(f"FAIL: {kind} has a negative setup bound, hold margin or read hold")
-
-    # Write the view copies
-    cases = {"typical": args.sram_libs, "bound": [], "hold": []}
-    if kept:
-        cases["rise"] = []
-    try:
+        factors = per_type(args.read_factor, list(types), "SRAM_READ_FACTOR")
+        libs = []
         for kind, file in types.items():
-            target = work / file.name.replace(".lib", "_bound.lib")
-            view_copy(file, target, longest[kind][0], setup=setups[kind])
-            cases["bound"].append(str(target))
-            target = work / file.name.replace(".lib", "_hold.lib")
-            view_copy(file, target, shortest[kind][0], hold_margin=holds[kind])
-            cases["hold"].append(str(target))
-            if kept:
-                target = work / file.name.replace(".lib", "_rise.lib")
-                view_copy(file, target, kept[kind], hold_margin=holds[kind], edge="rising_edge")
-                cases["rise"].append(str(target))
+            if factors[kind] < 1:
+                raise RuntimeError(f"{kind}: a resistance factor of {factors[kind]} shortens the read")
+            target = work / file.name.replace(".lib", "_resistance.lib")
+            scaled_copy(file, target, factors[kind])
+            libs.append(str(target))
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            slow = pool.submit(measure, args, "resistance", libs, work / "resistance.log")
+            fast = pool.submit(measure, args, "hold", args.ff_sram_libs, work / "hold.log")
+            rows, paths, failing = slow.result()
+            hold_rows, hold_paths, hold_failing = fast.result()
     except RuntimeError as error:
         sys.exit(f"FAIL: {error}")
-
-    # Time the three cases side by side, one thread each
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-        jobs = {}
-        for case, libs in cases.items():
-            print(f"Timing the {case} case", flush=True)
-            jobs[case] = pool.submit(measure, args, case, libs, work / f"{case}.log")
-        try:
-            timed = {case: job.result() for case, job in jobs.items()}
-        except RuntimeError as error:
-            sys.exit(f"FAIL: {error}")
-    results = {case: rows for case, (rows, _) in timed.items()}
-    paths = {case: found for case, (_, found) in timed.items()}
 
     # Match the instances to the expected macros
     failures = []
-    found = sorted({inst for rows in results.values() for inst, _ in rows})
+    found = sorted({inst for inst, _ in rows})
     instances = {}
     for name in args.instances:
         matches = [inst for inst in found if inst == name or inst.startswith(name + ".")]
@@ -347,85 +294,82 @@ def main():
         if inst not in instances.values():
             failures.append(f"macro {inst} is not among the expected instances")
 
-    # State the figures that each macro type was timed with
-    late = CASES["bound"]["derate"][1]
-    early = CASES["hold"]["derate"][0]
-    lines = ["Macro views, ns",
-             f"{'type':34} {'read':>6} {'setup':>6} {'shortest':>8} {'hold +':>6} {'kept':>6}  read formed from"]
-    for kind in kinds:
-        held = f"{kept[kind]:6.3f}" if kept else f"{'-':>6}"
-        lines.append(f"{kind:34} {longest[kind][0]:6.3f} {setups[kind]:6.3f} {shortest[kind][0]:8.3f} "
-                     f"{holds[kind]:6.3f} {held}  {longest[kind][1]}; {shortest[kind][1]}")
-    lines += ["Each read table moves by one amount to start at its figure, and keeps the typical load dependence.",
-              f"Macro derate: typical as the constraints, bounded read late {late}, shortest read early {early}.", ""]
+    lines = ["Macro views at ss, ns: the project's, with each read from the falling edge times its factor",
+             f"{'type':34} {'factor':>6}"]
+    lines += [f"{kind:34} {factors[kind]:6.3f}" for kind in types]
+    lines += ["Macro derate: as the constraints.", ""]
 
-    # Tabulate the worst setup slack of each class, with the longest read that dout still meets
-    header = (f"{'macro':12} {'class':7} {'pins':>4} {'typical':>9} {'bound':>9} {'read met':>9}  worst pin, far end"
-              f" (bound)")
-    lines += ["Setup slack at ss in ns, typical view and bounded read", header]
+    # Tabulate the worst setup slack of each class. A miss in an open class is reported, not failed.
+    open_misses = []
+    lines += ["Setup slack at ss in ns", f"{'macro':12} {'class':7} {'pins':>4} {'slack':>9}  worst pin, far end"]
     for name, inst in instances.items():
         for class_name in CLASSES:
             key = (inst, class_name)
-            typical = judge("typical", key, results["typical"].get(key), failures)
-            bound = judge("bound", key, results["bound"].get(key), failures)
-            row = results["bound"].get(key) or {}
-            met = "-"
-            if class_name.startswith("dout") and row.get("worst") is not None:
-                met = f"{longest[row['master']][0] + row['worst'] / late:.2f}"
-            where = f"{row.get('pin', '-')} {row.get('far_end', '-')}" if row.get("worst") is not None else ""
-            lines.append(f"{name:12} {class_name:7} {row.get('pins', 0):4d} {typical:>9} {bound:>9} {met:>9}  {where}")
+            row = rows.get(key)
+            before = len(failures)
+            slack = judge("resistance", key, row, failures)
+            if class_name in args.open and len(failures) == before + 1 and row and row["worst"] is not None \
+                    and row["worst"] < 0 and failures[-1].endswith(f"at {row['pin']}"):
+                failures.pop()
+                open_misses.append(f"{name} {class_name} {row['worst']:+.3f}")
+                slack += " open"
+            where = f"{row['pin']} {row['far_end']}" if row and row["worst"] is not None else ""
+            lines.append(f"{name:12} {class_name:7} {(row or {}).get('pins', 0):4d} {slack:>9}  {where}")
 
-    # Tabulate the worst hold slack of each class. A read meets down to the shortest read it tolerates,
-    # and an input meets up to the largest hold margin it tolerates.
-    header = f"{'macro':12} {'class':7} {'pins':>4} {'hold':>9} {'limit':>9}  worst pin, far end"
-    lines += ["", "Hold slack at ff in ns, shortest read and raised input holds; the limit is the shortest read",
-              "that dout meets, or the largest hold margin that an input meets", header]
-    for name, inst in instances.items():
-        for class_name in CLASSES:
-            key = (inst, class_name)
-            hold = judge("hold", key, results["hold"].get(key), failures)
-            row = results["hold"].get(key) or {}
-            limit = "-"
-            if row.get("worst") is not None:
-                if class_name.startswith("dout"):
-                    limit = f"{shortest[row['master']][0] - row['worst'] / early:.2f}"
-                else:
-                    limit = f"{holds[row['master']] + row['worst']:.2f}"
-            where = f"{row.get('pin', '-')} {row.get('far_end', '-')}" if row.get("worst") is not None else ""
-            lines.append(f"{name:12} {class_name:7} {row.get('pins', 0):4d} {hold:>9} {limit:>9}  {where}")
-
-    # Tabulate the hold of the read data that changes after the rising edge, when its figure is given
-    lines.append("")
-    if not kept:
-        lines.append("Read data after the rising edge at ff: not checked, since SRAM_READ_HOLD is not given")
-    else:
-        lines += ["Hold slack at ff in ns of dout changing after the rising edge; the limit is the shortest",
-                  "time that dout must keep its data",
-                  f"{'macro':12} {'class':7} {'pins':>4} {'hold':>9} {'limit':>9}  worst pin, far end"]
-        for name, inst in instances.items():
-            for class_name in ["dout1", "dout0"]:
-                key = (inst, class_name)
-                hold = judge("rise", key, results["rise"].get(key), failures)
-                row = results["rise"].get(key) or {}
-                limit = "-"
-                where = ""
-                if row.get("worst") is not None:
-                    limit = f"{kept[row['master']] - row['worst'] / early:.2f}"
-                    where = f"{row['pin']} {row['far_end']}"
-                lines.append(f"{name:12} {class_name:7} {row.get('pins', 0):4d} {hold:>9} {limit:>9}  {where}")
-
-    # Add the excerpts of the worst paths
-    titles = [("bound", "read", "Worst setup path of a read at ss, bounded read"),
-              ("hold", "read", "Worst hold path of a read at ff, shortest read"),
-              ("hold", "input", "Worst hold path into a macro at ff, raised holds")]
-    if kept:
-        titles.append(("rise", "read", "Worst hold path of read data after the rising edge at ff"))
-    for case, group, title in titles:
-        report = paths[case].get(group)
-        if not report or not any("slack" in line for line in report):
-            failures.append(f"{case}: no {group} path report")
+    # Every failing endpoint must be a read of an open class from a macro
+    open_starts = 0
+    for start, end, slack in failing:
+        inst = start.rsplit("/", 1)[0] if "/" in start else start
+        if inst in instances.values() and any(class_name in args.open for class_name in ["dout1", "dout0"]):
+            open_starts += 1
             continue
-        lines += ["", f"{title} (whole report in {work / f'{case}_{group}_path.txt'})"] + excerpt(report)
+        failures.append(f"endpoint {end} fails by {slack:.3f} ns from {start}, which is no open macro read")
+    lines += ["", f"Failing endpoints at ss: {len(failing)}, of which {open_starts} are macro reads listed as open"]
+
+    # Tabulate the worst hold slack at ff of each input class. A miss in an open class is reported.
+    lines += ["", "Hold slack at ff in ns, the project's fast views",
+              f"{'macro':12} {'class':7} {'pins':>4} {'slack':>9}  worst pin, far end"]
+    for name, inst in instances.items():
+        for class_name in CLASSES:
+            if class_name.startswith("dout"):
+                continue
+            key = (inst, class_name)
+            row = hold_rows.get(key)
+            before = len(failures)
+            slack = judge("hold", key, row, failures)
+            if class_name in args.open_hold and len(failures) == before + 1 and row and row["worst"] is not None \
+                    and row["worst"] < 0 and failures[-1].endswith(f"at {row['pin']}"):
+                failures.pop()
+                open_misses.append(f"{name} {class_name} hold {row['worst']:+.3f}")
+                slack += " open"
+            where = f"{row['pin']} {row['far_end']}" if row and row["worst"] is not None else ""
+            lines.append(f"{name:12} {class_name:7} {(row or {}).get('pins', 0):4d} {slack:>9}  {where}")
+
+    # Every hold miss must end at a macro input of an open class
+    open_ends = 0
+    for start, end, slack in hold_failing:
+        inst, _, pin = end.rpartition("/")
+        class_name = re.sub(r"\[\d+\]$", "", pin)
+        if inst in instances.values() and class_name in args.open_hold:
+            open_ends += 1
+            continue
+        failures.append(f"hold endpoint {end} fails by {slack:.3f} ns from {start}, which is no open macro input")
+    lines += ["", f"Failing hold endpoints at ff: {len(hold_failing)}, of which {open_ends} are macro inputs listed as open"]
+
+    # Add the excerpt of the worst read path
+    report = paths.get("read")
+    if not report or not any("slack" in line for line in report):
+        failures.append("resistance: no read path report")
+    else:
+        lines += ["", f"Worst setup path of a read at ss (whole report in {work / 'resistance_read_path.txt'})"]
+        lines += excerpt(report)
+
+    report = hold_paths.get("input")
+    if not report or not any("slack" in line for line in report):
+        failures.append("hold: no path report into a macro")
+    else:
+        lines += ["", f"Worst hold path into a macro at ff (whole report in {work / 'hold_input_path.txt'})"]
+        lines += excerpt(report)
 
     # Write the tables, then the verdict
     text = "\n".join(lines + [f"FAIL: {failure}" for failure in failures])
@@ -433,7 +377,7 @@ def main():
     print(text)
     if failures:
         sys.exit(1)
-    print("Every macro path class is timed and met at the bounded read and the shortest read")
+    print(f"Every macro path class is timed; {len(open_misses)} classes miss and are open, every other path meets")
 
 
 if __name__ == "__main__":

@@ -20,8 +20,8 @@ read_spef $::env(SENSITIVITY_SPEF)
 set ::clock_tree_built 1
 source $::env(SENSITIVITY_SDC)
 
-# The constraints derate the macros by 10% because their only view is typical. A case with a bounded
-# view gives its own macro derate in place of that.
+# The constraints derate the macros by 10% because the layout was built with their typical view. A case
+# may give its own macro derate in place of that.
 if {$::env(SENSITIVITY_DERATE) ne ""} {
   lassign $::env(SENSITIVITY_DERATE) early late
   set_timing_derate -early -cell_delay $early [get_lib_cells */sky130_sram_*]
@@ -104,6 +104,14 @@ foreach inst [$block getInsts] {
       $worst_text [expr {$worst_pin eq "" ? "-" : $worst_pin}] $far_end $untimed_text]
   }
 }
+
+# List every failing endpoint with its startpoint, so that a failure off the macro reads is seen
+set failing [find_timing_paths -path_delay $check -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+foreach path $failing {
+  puts [format "FAILING %s %s %.4f" [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+puts "FAILING END [llength $failing]"
 
 # Report the worst read and input paths in full
 foreach group {read input} {
