@@ -60,6 +60,11 @@ C5     A band clocked faster than the schedule       medium    Such a read is dr
        makes an output read meet its own write in              as an overrun.
        the synthesis buffer before its queue
        overflows.
+C6     The SRAM macros read only while their clock   high      Not fixed in 1.0 or 1.1. doc/spec.rst           sign-off with the project's      open
+       is low, and on the kit's extracted layouts              proposes, for review, a port clock gated in     SRAM views, runs/sram_read.rst
+       they read in 7.7 to 8.6 ns at ss, against               the cycles of its accesses, which gives a low
+       the 6.109 ns low phase of clk_core, so every            phase of 18.3 ns, with two banks for the
+       read fails at ss whatever the layout.                   memories accessed in consecutive cycles.
 =====  ============================================  ========  ==============================================  ===============================  ============
 
 The bench sees only the pins, so R1 is shown by the run ``slot_edge``

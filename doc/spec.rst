@@ -749,3 +749,89 @@ it at the end of ``c``, its data leaves after the falling edge in ``c+1`` and
 the wrapper's capture register holds it from ``c+2``. The units never read
 and write one address in the same cycle, because the macro's result is then
 undefined.
+
+Proposed read structure (for review)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection is a proposal. Revisions 1.0 and 1.1 do not implement it,
+and it needs the design review that every architecture change gets.
+
+The macros read only while their clock is low. On the kit's layouts,
+extracted with capacitance only, the three macro types need 7.79 to 8.62 ns
+from the falling edge to ``dout1`` at ss, 1.60 V, 100 C, and the 32x256
+needs 8.01 ns with the resistance of its bit lines as well
+(``runs/sram_read.rst``). The clock is low for 6.109 ns, so at ss the macros
+return wrong data whatever the layout: in a simulation of the 32x256 at the
+design's own period a bit that reads 1 reaches only 0.46 V before the next
+rising edge resets the output. Clock skew cannot lengthen the low phase,
+and the plan allows at most 0.6 ns of ``clk_core`` skew at the macros' clock
+pins.
+
+The proposal keeps ``clk_core`` and gives each macro port a low phase of at
+least one and a half periods:
+
+- Each port's clock passes the ``clk_core`` edge only in the cycles in which
+  the port is accessed, through a clock gate of its own. The schedule never
+  accesses one port in two consecutive cycles, so the port's clock stays low
+  for at least 18.327 ns after each access.
+- A read still presents its address in cycle ``c``. Its data leaves the
+  macro after the falling edge in ``c+1`` and is captured at the end of
+  ``c+2``, so the wrapper's capture register holds it from ``c+3``. Each read
+  takes one cycle more than now.
+- The capture edge is also the earliest edge of the port's next access, so
+  the kept data after that edge is timed as today.
+- A memory that is written or read in consecutive cycles is split into two
+  banks, one macro each, selected by address bits that alternate along its
+  access streams. Where a stream repeats a bank once, one word is held for a
+  cycle in a register.
+
+================  ==================================  =============================  ========  ====================
+Memory            Access pattern in a slot            Structure                      Cycles    Macros
+                                                                                     added
+================  ==================================  =============================  ========  ====================
+``u_fb_l1``,      128 reads in consecutive cycles in  two samples per word (the      1 per     one 32x256 each, as
+``u_fb_l5``       the band's forward slot, one write  upper half is unused now),     read      now
+                  every 8 cycles                      written with byte masks, so
+                                                      64 reads in alternate cycles
+``u_spectrum``    128 writes in consecutive cycles    two banks selected by bin      1 per     two 32x256 in place
+                  (forward output, bit-reversed       bit 0 XOR bit 6, which         read      of one 32x512
+                  bins), 128 reads in consecutive     alternates along both streams
+                  cycles (inverse input, natural      except once at bin 64
+                  order). L5 writes meet L1 reads
+                  for 26 cycles
+``u_noise``       128 reads and 128 writes in         two banks as ``u_spectrum``    1 per     two 32x256 in place
+                  consecutive cycles, six cycles                                     read      of one, each half
+                  apart                                                                        used
+``u_synthesis``   128 writes in consecutive cycles,   two banks as ``u_spectrum``,   1 per     two 32x256 in place
+                  64 reads of old words in alternate  by the time index. The output  read      of one 32x512
+                  cycles, one output read every       stage reads up to 16 samples
+                  8 cycles for each band              ahead, outside the
+                                                      overlap-add windows, into a
+                                                      queue of 16 words per band
+``u_history``     isolated reads and writes; reads    port clock gating only, with   1 per     one 32x256 with four
+                  that come in consecutive cycles     such reads one cycle apart     read,     entries a word in
+                  are not yet counted                                                more to   place of the 8x1024
+                                                                                     count     (see below)
+================  ==================================  =============================  ========  ====================
+
+The read window from the falling edge to the capture edge grows from
+6.109 ns to 18.327 ns, against the longest read of 8.62 ns measured at ss.
+It does not cure the reads that fail at ss below 100 C, where the column
+multiplexer passes too little of the bit line swing. The design has nine
+macros instead of six, and the macros' area grows from 1.345 to 1.716 mm2,
+so the floorplan would have to be drawn again. The 8x1024 returns wrong
+data at ss, 100 C already with a 10 ns low phase, because its self-timed
+sense enable fires on a small input difference, so the history memory would
+also need another macro type, such as a 32x256 holding four entries in each
+word.
+
+The group delay stays exactly D = 300 sample periods, because the output is
+paced by the input. The added read cycles move the final write of a frame's
+first half from ``S + 285`` to ``S + 287`` and its first fresh write from
+``P' + 546`` to ``P' + 548``. The output stage's read-ahead of up to 16
+samples needs each word final 16 sample periods earlier. The bounds on D
+become ``8(D - 143) >= 1186`` and ``8(D - 256) + 5 < 548``, that is
+``292 <= D <= 323``, so D = 300 keeps 8 sample periods above the lower bound
+and 23 below the upper one. The last tracker's notch is valid from
+``T + 297`` and the mask first reads it in ``S + 1``, which keeps 87 cycles of
+the 384-cycle budget.
