@@ -71,7 +71,7 @@ $(HANDOFF_BLOCK) &: $(HANDOFF_DEPS)
 	sed -i '/generated-by: /d' $(HANDOFF_DIR)/orkney_aj.lef
 
 # Extract each corner in a session of its own
-$(HANDOFF_DIR)/orkney_aj_%.spef: $(HANDOFF_DEPS)
+$(HANDOFF_DIR)/orkney_aj_%.spef: $(HANDOFF_DEPS) | $(MACRO_CORNER_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_RUN) HANDOFF_STEP=parasitics HANDOFF_CORNER=$* $(HANDOFF_EXTRACT_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) \
 	  -exit flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*.spef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*.spef.log; exit 1; }
