@@ -454,25 +454,21 @@ SRAM macros
 -----------
 
 The kit gives the six macros a Liberty view at tt, 1.80 V and 25 C only.
-Sign-off times them at every corner with that view and a 10% derate each
-way, so every slack through a macro is an estimate. The macros drive
-``dout1`` after the falling edge of their clock, which leaves each read half
-a ``clk_core`` period (6.109 ns).
+The project characterizes its own views of the three macro types at ss,
+1.60 V, 100 C and ff, 1.95 V, -40 C on the kit's layouts, extracted with
+capacitance only (``char/lib``, ``runs/sram_read.rst``), and sign-off
+times both releases with them. The macros drive ``dout1`` after the falling
+edge of their clock, which leaves each read half a ``clk_core`` period
+(6.109 ns).
 
-The read was measured by circuit simulation of the kit's netlists at the
-block's worst ``dout1`` load (``runs/sram_read.rst``). Without wiring, the
-macros read in 3.37 to 3.59 ns after the falling edge at ss, 1.60 V,
-100 C, and 1.81 to 1.95 ns at ff, six times slower at tt than their typical
-views say. ``dout1`` also returns to zero 1.1 to 2.1 ns after the rising
-edge of each read at ff, which the views do not model. ``make sram-bound``
-times every macro path with these reads, the longest with a 20% margin and
-the shortest 20% shorter, and the input holds raised by 0.10 ns. In H3 and
-X7 every path meets: the least read margin is +0.613 ns at
-``u_spectrum.rdata[10]``, every read would meet up to 4.87 ns, the read
-data is held at least +0.644 ns after the rising edge, and the least input
-hold is +0.072 ns at ``u_fb_l5`` ``din0[13]``. The read at ss is still open
-(see "Open items"), because the simulation has no wiring, and with the bit
-cell's wiring added the 32x256 macros read in 6.8 ns at ss.
+At ss the macros read in 7.7 to 8.2 ns at the block's loads, so every read
+misses by up to 4.06 ns, and the macros need a longer clock low phase and
+period than ``clk_core`` gives. At ff they read in 3.4 to 3.8 ns and
+return ``dout1`` to zero 1.9 to 2.1 ns after the rising edge, and their
+inputs need 0.10 to 0.32 ns of hold, which 69 macro inputs miss by up to
+0.147 ns. The timing models of ``release/`` and ``release-1.1/`` carry
+the macros' pulse widths and period at the clock port (18.66 ns at ss), so
+a chip timed with them sees that the block does not run at 81.84 MHz at ss.
 
 What you provide
 ----------------
@@ -492,17 +488,11 @@ What you provide
 Open items
 ----------
 
-- The SRAM read at ss, 1.60 V, 100 C is not shown to meet the half cycle
-  (``sram_read_ss`` in ``signoff/pending``). The schematic reads in 3.37 to
-  3.59 ns and meets with a 20% margin, but the bit cell's wiring alone
-  takes the 32x256 macros to 6.8 ns, beyond the 4.87 ns that their paths
-  tolerate, and makes the other two types read wrong data. At ss, 1.60 V,
-  25 C the schematic reads in up to 4.69 ns, and at -40 C no macro reads.
-  If the read is longer than about 4.9 ns, the wrappers would have to
-  capture a cycle later, and the memories read in consecutive cycles would
-  need a second macro or wider words (``runs/sram_read.rst``). The group
-  delay would stay 300 sample periods. Pin capacitances, output slews,
-  minimum period and pulse widths still come from the typical views.
+- The SRAM reads at ss, 1.60 V, 100 C miss, and no layout can meet them,
+  because each macro reads only while its clock is low. ``doc/spec.rst``
+  proposes, for review, a read structure with a low phase of 18.3 ns for
+  each port. The holds into the macros at ff miss by up to 0.147 ns.
+  Both stand in ``signoff/pending``.
 - The static IR drop rests on the stated 6 mW per macro.
 
 The release run rebuilt H3 from a clean checkout and ran every group of
@@ -513,7 +503,10 @@ overflow, the clock pin slew at tt is 128.6 ps against its 150 ps limit,
 the restart test passed in gate-level simulation of the routed netlist, and
 the timing model of every mode and corner agrees with the flat block within
 7.5 ps. The worst setup slack is 1.009 ns at ss and the worst hold slack
-0.067 ns at ff in the shift mode.
+0.067 ns at ff in the shift mode. That run timed the macros with the kit's
+typical view at every corner. Timed with the project's views, the same
+layout misses only the macro paths above, and sign-off ends open
+(``runs/signoff.rst``).
 
 Revision 1.1
 ------------

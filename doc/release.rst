@@ -5,6 +5,22 @@ Release 1.1 is current. It is release 1.0's layout with the excision flags
 of revision 1.1 added as a functional ECO on its routed database (see
 "Release 1.1" below). Release 1.0 stays as released.
 
+Both releases were signed off with the kit's typical SRAM views, derated by
+10%, at every corner. Since then sign-off times the macros with the
+project's own views at ss and ff (``char/lib``, ``runs/sram_read.rst``),
+characterized on the kit's extracted layouts, and keeps the kit's view at
+tt. With them the layouts of both releases, unchanged, end in ``SIGNOFF
+OPEN``: the SRAM reads at ss, the macros' clock pulse width and period at
+ss, their ``dout1`` slews, and 69 holds into the macros at ff (68 in 1.1)
+miss, and
+stand in ``signoff/pending`` (see "Timed with the project's SRAM views"
+below). The releases stay rebuildable from their commits with their
+records. Their ss and ff timing models in ``release/`` and
+``release-1.1/`` were written again with the new views, since the macros'
+pulse widths and period now reach the model's clock port (at ss a
+shortest period of 18.66 ns against 10.57 ns before). Nothing else in the
+release folders changed.
+
 Release 1.0
 -----------
 
@@ -110,13 +126,9 @@ figures below did not change with them.
 Open and estimated in 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Sign-off times the SRAM macros with the kit's typical views and a 10%
-  derate. Circuit simulation of the macros' schematics puts the read at ss,
-  1.60 V, 100 C at 3.37 to 3.59 ns, and every read of H3 meets it with a 20%
-  margin (least +0.613 ns), with hold into and out of the macros met at ff
-  (``runs/sram_read.rst``). The read is still open (``sram_read_ss``): with
-  the bit cell's wiring the 32x256 macros read in 6.8 ns, which the
-  half-cycle read does not meet, and the read slows at lower temperatures.
+- Sign-off timed the SRAM macros with the kit's typical views and a 10%
+  derate at release. With the project's views the reads at ss and the
+  holds into the macros at ff miss (below).
 - The static IR drop counts each macro at the stated 6 mW.
 - The slot-edge count is made by a scheduler probe in ``make slot-edge``,
   because sign-off's testbench may not reach inside the design.
@@ -212,3 +224,27 @@ Open in 1.1
 - The ECO's hold repair inserted no cell on X7, so that part of the script
   has not run.
 - Everything that is open or estimated in 1.0 stays so in 1.1.
+
+Timed with the project's SRAM views
+-----------------------------------
+
+Each release's layout, timed by sign-off with the project's views at ss and
+ff, misses these paths, in ns. The figures are H3's. X7 gives the same
+within 3 ps, with 68 holds missed instead of 69 and a worst read of
+-4.053 ns (``runs/signoff.rst``).
+
+====================================  ===========  ==============================================
+Item                                  Worst        Where
+====================================  ===========  ==============================================
+Setup at ss, ``func``                 -4.06        136 of 18,079 endpoints, every ``dout1``
+                                                   capture register, worst ``u_spectrum.rdata[10]``
+Macro clock pulse width at ss         -4.42        12 macro clock pins, worst ``u_synthesis``
+Macro clock period at ss              -6.59        12 macro clock pins, worst ``u_history``
+Hold at ff, ``func`` and ``shift``    -0.147       69 macro inputs, worst ``u_fb_l5`` ``din0[6]``
+``dout1`` slew at ss and ff           1.98, 1.14   the macros' own outputs, at any load
+====================================  ===========  ==============================================
+
+Every other path of both layouts meets (``make sram-bound``). No layout can
+meet the reads, because each macro reads only while its clock is low, so a
+new layout was not made, and ``doc/spec.rst`` proposes a read structure for
+review (``runs/sram_read.rst``).

@@ -38,7 +38,17 @@ H3    H2, clusters of 32 within   signed off   +1.009    0         +0.067   0   
       120 um; release 1.0
 X7    H3 with the revision 1.1    signed off   +0.990    0         +0.067   0                0      443,198
       functional ECO
+H3V   H3, timed with the          open         -4.056    -478.9    -0.147   0                0      442,528
+      project's SRAM views
+X7V   X7, timed with the          open         -4.053    -478.6    -0.147   0                0      443,198
+      project's SRAM views
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+
+H3V and X7V are the layouts H3 and X7, unchanged, in sign-off with the
+project's SRAM views at ss and ff (final run of commit ce27e95,
+``runs/signoff.rst``, ``runs/sram_read.rst``). Their misses are the SRAM
+reads at ss and the holds into the macros at ff, which stand in
+``signoff/pending``.
 
 S1 is the first whole sign-off run (``runs/signoff_first.rst``). Its hold
 figure is the shift mode's at ff; the functional mode had +0.107 ns. S2 is

@@ -7,11 +7,11 @@ orkney_aj,core_area_um2,2.73952e+06
 orkney_aj,die_area_um2,2.9565e+06
 orkney_aj,excepted_endpoints,4390
 orkney_aj,exceptions,31
-orkney_aj,hold_slack_ns,0.067033
+orkney_aj,hold_slack_ns,-0.147452
 orkney_aj,max_delays_ns,18.327
 orkney_aj,period_ns,12.218
 orkney_aj,power_mw,122.54
-orkney_aj,setup_slack_ns,1.00933
+orkney_aj,setup_slack_ns,-4.05555
 orkney_aj,synth_cells,30208
 orkney_aj,timed_endpoints,38206
 orkney_aj,wire_length_um,1.74498e+06
@@ -23,11 +23,11 @@ orkney_aj_1_1,core_area_um2,2.73952e+06
 orkney_aj_1_1,die_area_um2,2.9565e+06
 orkney_aj_1_1,excepted_endpoints,4410
 orkney_aj_1_1,exceptions,31
-orkney_aj_1_1,hold_slack_ns,0.067026
+orkney_aj_1_1,hold_slack_ns,-0.147205
 orkney_aj_1_1,max_delays_ns,18.327
 orkney_aj_1_1,period_ns,12.218
 orkney_aj_1_1,power_mw,122.589
-orkney_aj_1_1,setup_slack_ns,0.989834
+orkney_aj_1_1,setup_slack_ns,-4.05262
 orkney_aj_1_1,synth_cells,30313
 orkney_aj_1_1,timed_endpoints,38238
 orkney_aj_1_1,wire_length_um,1.75162e+06

@@ -1,6 +1,42 @@
 Sign-off of the releases
 ========================
 
+Final run of commit ce27e95, with the project's SRAM views
+----------------------------------------------------------
+
+``make signoff THREADS=4`` from a clean checkout of commit ce27e95 with an
+empty build folder rebuilt H3 and X7 byte for byte (``rebuilt`` 10 of 10 on
+both), timed both with the project's SRAM views at ss and ff, ran sign-off on
+both with ``--record`` and every own check of both revisions, in 53 minutes,
+and exited 0. Both sign-off runs ended in ``SIGNOFF OPEN`` (28 and 29 checks
+passed), with only ``slack`` and ``electrical`` open, and every failing item
+in ``signoff/pending``:
+
+====================================  ===================  ===================
+Item                                  H3                   X7
+====================================  ===================  ===================
+``setup/func/ss_100C_1v60``           -4.056 ns, 136       -4.053 ns, 136
+                                      endpoints            endpoints
+``pulse_width/func/ss_100C_1v60``     -4.419 ns, 12 pins   -4.419 ns, 12 pins
+``min_period/func/ss_100C_1v60``      -6.586 ns, 12 pins   -6.586 ns, 12 pins
+``hold/func/ff_n40C_1v95``, shift     -0.147 ns, 69        -0.147 ns, 68
+                                      endpoints            endpoints
+``slew``, ss and ff, both modes       1.979 ns, 1.136 ns   1.979 ns, 1.136 ns
+====================================  ===================  ===================
+
+``make sram-bound`` found every failing setup endpoint at ss to be a
+``dout1`` capture register and every failing hold endpoint at ff a macro
+input, and every other macro pin class met. With the bit lines' resistance
+the worst read is -4.308 ns (``u_spectrum``). ``runs/signoff.csv`` holds this
+run's record: setup -4.056 and -4.053 ns, hold -0.147 ns on both, every
+other figure unchanged. The other own checks passed as before: the clock
+reports, recovery and removal, the floorplan checks, scan shift and the
+four-state reset check, the slot-edge count, the eight mutant proofs of
+each revision with their eight controls failing, the hand-off checks on the
+new timing models (stand-alone SDC and models within their tolerances), and
+the 1.1 trace demonstration. ``make release-runs`` was not run, because a
+``--release`` run allows nothing open.
+
 Final run of commit bd114d3
 ---------------------------
 

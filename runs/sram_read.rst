@@ -4,13 +4,124 @@ SRAM read time at the slow corner
 Every macro reads on the falling edge of its clock, and the wrappers capture
 ``dout1`` on the next rising edge, so each read has half a ``clk_core``
 period (6.109 ns). The kit gives the macros a Liberty view at tt, 1.80 V,
-25 C only, and sign-off times them at ss with that view and a 10% derate.
-This record measures the read by circuit simulation of the kit's netlists,
-times the layouts again with the measured reads, and states what the
-measurement leaves open.
+25 C only. This record measures the read by circuit simulation, first of
+the kit's schematics and then of its layouts extracted with capacitance
+only, characterizes the project's own views of the three macro types from
+those layouts (``char/lib``), and times both releases with them. At ss,
+1.60 V, 100 C the macros read in 7.7 to 8.6 ns, so the half-cycle read
+fails whatever the layout, and the read stays open.
 
-Circuit simulation
-------------------
+The extracted layout
+--------------------
+
+The reads below come from the kit's layout of each macro, extracted with
+capacitance only in the way that sign-off's models check extracts a cell:
+Magic on the flattened GDS, every coupling kept (``cthresh 0``), no
+resistance, one flat subcircuit. ``char/sram_extract.py`` flattens the GDS
+with only the top cell's labels, because the subcells repeat names such as
+``bl0`` on nets that are not joined, extracts it with those commands and
+names the ports as the kit's netlist does. The 32x256 netlist has 127,368
+devices and 98.56 pF of capacitance.
+
+Sign-off's own extraction (``signoff extract``) stops at its match of the
+layout against the kit's netlist: each bit cell of the netlist has two
+identical dummy devices on each port-1 bit line (the tap under the poly and
+a drain-only NMOS), where the layout draws one. With a run-time copy of the
+netlist that drops the drain-only pair (``char/sram_schematic.py``), the
+32x256 matches. Its netlist has the same devices and the same total
+capacitance as the project's, and reads in 7.784 ns against 7.787 ns at
+ss, 100 C.
+
+``char/sram_read.py --netlist`` runs the same deck on an extracted netlist:
+the same stimulus, load, clock slews, thresholds, measurements and failure
+rules as for the schematic. A flat netlist is reduced as the schematic is:
+the bit cells are found by their topology, row 0 is kept, and in every
+other row each access device stays with its gate at ground and its stored
+node at a rail, while the wiring capacitance of the bit lines stays. On the
+32x256 at ss, 100 C the whole extracted array reads in 7.784 ns (2,236 s on
+two threads) and the reduced one in 7.787 ns (455 s on one). The run-time
+model copies give 7.787 ns at ss and 4.749 ns at tt against 7.787 and
+4.763 ns with the kit's own model library (2,313 and 2,496 s, 7 GB). A piece
+of metal2 that only capacitances reach is tied to ground through 1e15 ohm,
+as sign-off's netlists are, since it leaves the operating point singular.
+
+Each read is measured with a 20 ns clock, so a read longer than 10 ns after
+the falling edge can't be measured. The table gives the read after the
+falling edge beside the schematic's and the bit-cell bound of the earlier
+runs (below), in ns:
+
+==========  =================  ===========  ======================  =============  =========  =============
+Macro       Point              Extracted    Return to zero after    Slew rise /    Schematic  Bit-cell
+                               read         the rising edge         fall                      bound
+==========  =================  ===========  ======================  =============  =========  =============
+32x256      ss, 1.60 V, 100 C  7.787        4.97 to 5.10            2.343 / 1.712  3.370      6.823
+\           tt, 1.80 V, 25 C   4.749        2.37 to 2.55            1.668 / 0.608  2.306      3.952
+\           ff, 1.95 V, -40 C  3.704        1.63 to 1.67            1.289 / 0.289  1.868      2.761
+\           ss, 1.60 V, 25 C   9.38         14.8                    \-             4.654      \-
+\           ss, 1.60 V, -40 C  no read      \-                      \-             no read    \-
+32x512      ss, 1.60 V, 100 C  8.619        9.66 to 9.71            1.944 / 2.352  3.585      wrong data
+\           tt, 1.80 V, 25 C   5.206        6.03 to 6.09            1.398 / 0.830  2.422      4.166
+\           ff, 1.95 V, -40 C  3.873        4.36 to 4.44            1.037 / 0.453  1.948      2.916
+\           ss, 1.60 V, 25 C   no read      \-                      \-             4.692      \-
+\           ss, 1.60 V, -40 C  no read      \-                      \-             no read    \-
+8x1024      ss, 1.60 V, 100 C  8.405,       7.77 to 7.78            0.886 / 2.173  3.551      wrong data
+                               wrong data
+\           tt, 1.80 V, 25 C   4.861        4.20 to 4.23            0.726 / 0.734  2.462      wrong data
+\           ff, 1.95 V, -40 C  3.403        2.78                    0.629 / 0.378  1.809      wrong data
+\           ss, 1.60 V, 25 C   8.32 to      \-                      \-             3.831      \-
+                               8.40, wrong
+                               data
+\           ss, 1.60 V, -40 C  no read      \-                      \-             no read    \-
+==========  =================  ===========  ======================  =============  =========  =============
+
+At ss, 100 C every type reads correctly given time, except the 8x1024, but
+the read takes 7.8 to 8.6 ns, against a half period of 6.109 ns. At tt the
+extracted reads are 12.7 (32x256) and 12.2 (8x1024) times the kit's typical
+view. The script fails every ss run, because the data is still rising at
+its level check 9 ns after the falling edge, and lists those figures from
+the runs' logs as failures, never as results.
+
+The saved waveforms give the causes:
+
+- The slow read at ss, 100 C (32x256): the word line rises 2.05 ns after
+  the falling edge, and one cell then discharges the extracted bit line to
+  half swing in 4.3 ns. The data reaches ``dout1`` through the sense
+  amplifier's still open input switches as the bit line discharges, 7.78 ns
+  after the edge. The replica path fires the sense enable only about 9 ns
+  after the edge.
+- Wrong data of the 8x1024 at ss, 100 C: the cells keep their data and each
+  read gives its bit line pair 0.6 to 0.8 V of the right sign, but the 8:1
+  column multiplexer lets the amplifier's inputs rise only to about 1.0 V,
+  and the enable falls together with both inputs 7.5 ns after the edge, so
+  the amplifier resolves a small difference and some bits come out wrong.
+  A read that meets no write fails too, so the write is not the cause.
+- No read at ss, 25 C (32x512) and -40 C (all three types): the bit lines
+  discharge, but the NMOS column multiplexer passes only 0.87 to 0.93 V from
+  the 1.6 V precharge, so the amplifier never changes state, and ``dout1``
+  stays at 0 (at 1 from the first read in the 32x512). This is the
+  schematic's -40 C mechanism, which the wiring now brings on at 25 C too.
+
+One type was extracted again with resistance (``make
+sram-spice-extracted-rc``): Magic's resistance extraction on the 256 bit
+lines and the two word lines of row 0 of the 32x256, since the whole macro
+did not finish (281 nets in 30 minutes). The read at ss, 100 C rises from
+7.787 to 8.005 ns (+2.8%), the return to zero from 4.97 to 5.25 ns, and
+the slews stay within 0.18 ns. The resistance of the decoder, the word line
+drivers, the clock, the replica path, the sense enable and the ``dout1``
+wiring is still left out.
+
+The extraction leaves out the substrate network (Magic's substrate node is
+tied to ground) and any device model beyond the extracted geometry. Each
+point is one data pattern (a word and its complement), one load (7.77 fF)
+and one clock slew, and only row 0 is read. The other rows are reduced, so
+their leakage and any disturbance of their data are not simulated. The
+figures come from ``make sram-spice-extracted``, ``sram-spice-extracted-full``,
+``sram-spice-models`` and ``sram-spice-extracted-rc`` on the development
+build of this work, with the 32x512 run on its own when its netlist was
+written.
+
+Circuit simulation of the schematic
+-----------------------------------
 
 ``make sram-spice`` (``char/sram.mk``, outside CI) builds an ngspice deck
 for each macro type from the kit's SPICE netlist and the kit's device models,
@@ -114,143 +225,117 @@ script, with the ss 100 C run of the 32x256 with wiring repeated alone
 (``build/char/sram_read.rst``, ``sram_read_wired.rst`` and
 ``sram_read_wired_apart.rst``).
 
-Timing with the measured reads
-------------------------------
+The project's views
+-------------------
 
-``make sram-bound`` times every macro path of a routed layout against run-time
-copies of the views. Its defaults are the measured reads:
+``make sram-views`` (``char/sram_lib.py``, outside CI, several hours on six
+threads) writes a Liberty view of each macro type at ss, 1.60 V, 100 C, at
+ff, 1.95 V, -40 C and, for comparison, at tt, 1.80 V, 25 C. Each view says
+that it is generated and from which netlist. The reads are simulated on the
+reduced extracted array with a long clock period, so each arc is the
+physical delay, over dout loads of 1 to 32 fF and clock slews of 0.03 to
+0.5 ns. The return of ``dout`` to zero after the rising edge is an arc of
+its own, so that static timing checks the kept data as a hold. Setup, hold
+and pin capacitance are simulated on the input registers and clock buffers
+alone, with every pin of a port swept at its own time offset in one run and
+a 20 ps guard on each constraint. The pulse widths and periods are bounds
+from the read and the return to zero, not searched limits. Internal power
+and leakage are the kit's typical figures, and each view says so. At the
+layout's loads and clock slews the views give:
 
-==========  ===================  ======================  =====================  ======================
-Macro       Longest read at ss   Shortest read at ff     ``dout1`` kept after   Input hold
-            (read x 1.0 x 1.2)   (read x 1.0 x 0.8)      the rising edge at ff  (typical + 0.10 ns)
-                                                         (x 0.8)
-==========  ===================  ======================  =====================  ======================
-32x256      4.044 ns             1.494 ns                0.983 ns               the view's holds
-32x512      4.302 ns             1.558 ns                1.655 ns               + 0.10 ns
-8x1024      4.261 ns             1.447 ns                0.869 ns
-==========  ===================  ======================  =====================  ======================
+==========  ===========================  ==============================  =============  =================
+Macro       Read after the falling edge  Return to zero after the        Hold at ff     Tt read against
+            ss / tt / ff, ns             rising edge ss / tt / ff, ns    ns             the kit's view
+==========  ===========================  ==============================  =============  =================
+32x256      7.66 / 4.71 / 3.69           5.93 / 3.26 / 2.04              0.10 to 0.30   12.6 times
+32x512      8.19 / 5.08 / 3.84           4.60 / 2.73 / 1.91              0.10 to 0.31   12.3 times
+8x1024      7.75 / 4.72 / 3.36           6.50 / 3.46 / 2.11              0.14 to 0.32   12.5 times
+==========  ===========================  ==============================  =============  =================
 
-The longest read replaces the view's falling-edge arcs at ss with the
-typical load dependence kept, and takes the 5% late derate of every other
-cell. At ff the shortest read replaces the same arcs with a 0.9 early
-derate. Because the views have no arc from the rising edge, the time that
-``dout1`` keeps its data after the rising edge is timed as a separate hold
-check of the capture registers. The input holds are the typical view's
-(-0.056 ns and up) plus 0.10 ns, since the kit gives no fast view.
+The kit's typical view gives every input a hold of -0.056 ns, and the views
+at ff give 0.10 to 0.32 ns. Pin capacitances are 7.6 to 9.1 fF on the inputs
+and 4.9 to 7.9 fF on the clocks, against 6.89 fF in the kit's view.
 
-You run the check with ``make sram-bound`` (``make rev1_1-sram-bound`` for
-1.1). It reads the routed layout with sign-off's ss and ff extractions, the
-ss and ff cell libraries and ``constraints/func.sdc``, and times the layout
-with the kit's typical views, with the longest read at ss, and with the
-shortest read, the kept data and the raised input holds at ff. The run-time
-copies of the views are written under the build folder. These make variables
-select the inputs:
+Sign-off's models check (``make sram-views-check``,
+``signoff/sram_models.toml``) reads the views with OpenSTA and Yosys without
+a complaint. Its extraction of the layouts stops at its match against the
+kit's netlist (see above), so the configuration gives it the project's
+extraction, which has the same devices and capacitance. Its logic, arcs and
+reference checks simulate the whole extracted macros with the kit's model
+library at every corner and were not run, since a single read of a whole
+macro takes one to three hours. They stand in ``signoff/pending`` with a
+'tool:' reason, as does its reading of the one-bit ``wmask0`` port of the
+8x1024. The macros' Verilog models have no specify block, which its liberty
+check lists as open.
 
-==========================  =================================================  ============================
-Variable                    Meaning                                            Default
-==========================  =================================================  ============================
-``SRAM_LAYOUT``             routed DEF, read with the LEFs                     the repaired layout's DEF
-``SRAM_SPEF``               ss extraction of that layout                       sign-off's ``ss_100C_1v60``
-``SRAM_FF_SPEF``            ff extraction of that layout                       sign-off's ``ff_n40C_1v95``
-``SRAM_READ_SS``            measured read at ss, ns, per macro type            the table above
-``SRAM_READ_FACTOR``        factor from the tt comparison                      1.0
-``SRAM_READ_MARGIN``        factor on the longest read                         1.2
-``SRAM_READ_TIME``          longest read, ns, used when ``SRAM_READ_SS`` is    3.0
-                            empty
-``SRAM_SETUP``              least setup of every macro input, ns               0.30
-``SRAM_MIN_READ_FF``        measured read at ff, ns, per macro type            the table above
-``SRAM_MIN_READ_MARGIN``    factor on the shortest read                        0.8
-``SRAM_READ_HOLD``          time that ``dout1`` keeps its data after the       the table above
-                            rising edge at ff, ns, per macro type
-``SRAM_HOLD_MARGIN``        added to the view's input holds, ns                0.10
-``SRAM_REPORT``             report                                             ``sram_read.txt`` among the
-                                                                               layout checks
-==========================  =================================================  ============================
+``make sram-views-own-check`` stands in for the arcs check. It simulates
+every view again: each input class at one grid point at its setup and hold
+(it must capture) and 30% short of them (it must not), the pin
+capacitances, and every ``dout`` arc and slew at one grid point and one
+point between grid points, bit by bit, within 5% or 2 ps. It ran on four of
+the nine views (32x256 ff, 8x1024 ss, tt and ff), where every constraint,
+capacitance and ``dout1`` arc passes (``dout1`` within -2.0 to +3.5%), and
+every view fails on the return-to-zero slew of ``dout0``, which varies by up
+to 7% from bit to bit, beyond what one bus table allows. The design leaves
+``dout0`` unconnected. The check is listed as failing in ``signoff/pending``,
+and the other five views were not checked for lack of time. ``make
+sram-views-own-check-demo`` raises the read table of one view by 20%, and
+the check refuses it with 73 failures against the clean view's 9.
 
-The target fails when a macro is missing, when a connected and non-constant
-macro pin has no timed path, when a timing session fails or prints a warning
-other than the missing common period between asynchronous clocks, when a
-figure cannot be read, and when a slack is negative. A pin is reported as
-open when its net reaches nothing else (every ``dout0``, and the upper
-``dout1`` half of the frame buffers), and as constant when it is tied
-(``web0`` and ``wmask0``). ``make sram-bound-demo`` sees it fail on a hold
-margin of 1 ns (every input class, the worst ``u_fb_l5`` ``din0`` by
-0.828 ns) and on a missing ff extraction.
+Timing with the project's views
+-------------------------------
 
-On H3 (release 1.0) and X7 (release 1.1), each with sign-off's ss and ff
-extractions of that layout, every path meets. Each cell gives H3 and then
-X7 where they differ, in ns:
+Both sign-off configurations name the project's views for the slow and fast
+corners and keep the kit's view at tt, which is not signed off. The
+constraints still derate the macros by 10% each way, as when the layouts
+were built. With these views the reads at ss miss on H3 and X7 alike:
 
-===============  ==================  ========  =======================  ====================  ========================  ===============
-Macro            ``dout1`` setup at  Longest   Least input setup        ``dout1`` kept after  Least input hold          Largest input
-                 ss, measured read   read met  at ss                    the rising edge       at ff                     hold margin met
-===============  ==================  ========  =======================  ====================  ========================  ===============
-``u_fb_l1``      +0.913              4.91      +7.877, +7.869           +0.787                +0.166 ``din0``           0.27
-``u_fb_l5``      +0.868, +0.867      4.87      +8.358, +8.352           +0.865                +0.072 ``din0``           0.17
-``u_spectrum``   +0.613, +0.616      4.89      +8.659, +8.652           +1.362, +1.357        +0.229, +0.231 ``addr0``  0.33
-``u_noise``      +0.867, +0.866      4.87      +9.188, +9.189           +0.789                +0.126 ``din0``           0.23
-``u_synthesis``  +0.681              4.95      +2.874, +2.512 ``csb1``  +1.411                +0.176 ``din0``           0.28
-``u_history``    +0.678              4.91      +7.228, +7.227           +0.644                +0.284 ``addr0``          0.38
-===============  ==================  ========  =======================  ====================  ========================  ===============
+====================================  ===========  ==============================================
+Item                                  Worst, ns    Where
+====================================  ===========  ==============================================
+Setup at ss, ``func``                 -4.06        136 of 18,079 endpoints, every ``dout1``
+                                                   capture register, worst ``u_spectrum.rdata[10]``
+Macro clock pulse width at ss         -4.42        12 macro clock pins, worst ``u_synthesis``
+Macro clock period at ss              -6.59        12 macro clock pins, worst ``u_history``
+Hold at ff, both modes                -0.147       69 macro inputs (68 on X7), worst ``u_fb_l5``
+``dout1`` slew at ss and ff           1.98, 1.14   the macros' own outputs, at any load
+====================================  ===========  ==============================================
 
-Read data launched on the falling edge and captured on the next rising edge
-keeps at least +7.308 ns of hold at ff whatever the shortest read, so the
-shortest read does not bind. ``dout1`` must keep its data for 0.02 to
-0.15 ns after the rising edge, and the measurement gives it at least
-1.09 ns. The worst paths, from the H3 report::
+The figures come from the final run of commit ce27e95
+(``runs/signoff.rst``), on H3, and X7 gives the same within 3 ps. ``make sram-bound`` now keeps
+only what sign-off does not time. It times the layout again at ss with
+each read from the falling edge 2.8% longer, the difference that the
+resistance of the bit lines made, and at ff with the fast views. It reports
+every macro pin class, fails on any miss outside the reads at ss and the
+holds into the macros at ff, and on any failing endpoint that is not one of
+them. On H3 and X7 every other path meets, and the worst read is -4.308 ns with
+the resistance, at ``u_spectrum``. ``make sram-bound-demo`` sees it fail with the reads not listed
+as open and with a missing extraction.
 
-  Worst setup of a read at ss, measured read
-  6.109 clock clk_core (fall edge); 8.714 v u_spectrum.u_macro/clk1
-  4.549  13.262 v u_spectrum.u_macro/dout1[10] (sky130_sram_2kbyte_1rw1r_32x512_8)
-  12.218 rise; 14.594 ^ u_spectrum.rdata[10]$_DFF_P_/CLK; -0.367 uncertainty; +0.057 CRPR;
-  -0.408 setup; 13.876 required                                       0.613 slack (MET)
-
-  Worst hold of read data after the rising edge at ff
-  u_history.u_macro to u_history.rdata[7]$_DFF_P_             0.644 slack (MET)
-
-  Worst hold into a macro at ff, typical hold + 0.10 ns
-  0.884 ^ u_framer_l5.sample_data[13]$_DFFE_PP_/CLK; 0.248  1.132 ^ Q = u_fb_l5.u_macro/din0[13]
-  1.014 ^ u_fb_l5.u_macro/clk0; +0.050 uncertainty; -0.048 CRPR; +0.044 hold; 1.060 required
-                                                                       0.072 slack (MET)
-
-The figures come from ``make sram-bound`` and ``make rev1_1-sram-bound`` on
-the development build of commit 1a13bc8 with these defaults, whose layouts
-are H3 and X7 byte for byte. The final run repeats them inside ``make
-signoff``.
+No layout reaches the reads. The macro reads only while its clock is low,
+and at the design's own period the 32x256 returns wrong data in
+simulation, with a bit that reads 1 reaching only 0.46 V before the next
+rising edge resets the output. Clock skew does not lengthen the low phase,
+and the plan allows 0.6 ns of ``clk_core`` skew at the macros' clock pins.
+The ``dout1`` slews come from the macros' own drivers. The holds at ff could
+be met with delay cells on the 69 nets, but a new layout for them alone
+could not reach sign-off while the reads miss, so none was made.
+``doc/spec.rst`` proposes, for review, a read structure that gives each
+port a low phase of 18.3 ns.
 
 What stays open
 ---------------
 
-The measured reads meet, but the measurement does not close the read at ss:
-
-- The schematic has no wiring. With only the bit cell's wiring added, the
-  32x256 reads in 6.82 ns at ss, 1.60 V, 100 C, against the 4.87 to 4.91 ns
-  that ``u_fb_l1``, ``u_fb_l5`` and ``u_noise`` tolerate, and the other two
-  types return wrong data. That case is pessimistic, but nothing here bounds
-  the real read between 3.4 and 6.8 ns.
-- At ss, 1.60 V, 25 C the schematic reads in up to 4.69 ns, which meets the
-  4.87 ns tolerated only without the 20% margin (5.63 ns with it), and at
-  -40 C no macro reads.
-- ``dout1`` slews of 0.2 to 1.4 ns lengthen the capture registers' setup
-  beyond the 0.40 ns that the timing uses, and the macros' pin capacitances,
-  minimum period and pulse widths still come from the typical views.
-- Each corner is one point: one load, one clock slew, one data pattern.
-
-The item stands in ``signoff/pending`` as ``sram_read_ss``. If the macro's
-read at ss is longer than about 4.9 ns, the half-cycle read fails whatever
-the placement. The design would then need a full-cycle read: each wrapper
-captures ``dout1`` on the second rising edge, one ``clk_core`` cycle later,
-which adds one cycle to every read in the schedule. Because ``dout1``
-returns to zero after the next rising edge at which a read starts, a macro
-read in consecutive cycles (the frame buffers and the spectrum buffer during
-a slot) would also have to leave its read port idle in alternate cycles, so
-those memories would need a second macro or double-width words. The group
-delay stays exactly 300 sample periods, because the output is paced by the
-input. The added cycles come off the margins of the bounds on D in
-``doc/spec.rst`` (25 sample periods above the lower bound, 23 below the
-upper), about one eighth of a sample period for each read in the chain from
-a frame's last sample to its synthesis write, and the 384-cycle budget
-between a band's forward and inverse slots would need to be counted again.
+- The reads at ss, 1.60 V, 100 C, with the macros' pulse widths, period and
+  output slews, and the holds into the macros at ff (``signoff/pending``).
+- At ss, 1.60 V, 25 C the 32x512 does not read and the 32x256 needs 9.4 ns,
+  and at -40 C no macro reads. These are not required corners.
+- Sign-off's models check ran its liberty part only, and the own check ran
+  on four of the nine views and fails on ``dout0``.
+- The views' constraint tables have two slew points each, and each corner's
+  reads rest on one data pattern, row 0 only and one clock period.
+- The resistance was extracted on the bit lines and the row 0 word lines of
+  the 32x256 only.
 
 Earlier bound of 3.0 ns
 -----------------------

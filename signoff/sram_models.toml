@@ -17,7 +17,7 @@ process = "tt"
 vdd = 1.80
 temp = 25
 lib = ["char/lib/*__tt_025C_1v80.lib"]
-unlike_kit = "the kit's typical views read about six times faster than the kit's own schematic and layout simulate, so these views follow the extracted layout instead"
+unlike_kit = "the kit's typical views read about twelve times faster than the kit's own layout, extracted, simulates, so these views follow the extracted layout instead"
 
 [[corner]]
 name = "ff_n40C_1v95"
