@@ -260,13 +260,15 @@ Sign-off's models check (``make sram-views-check``,
 ``signoff/sram_models.toml``) reads the views with OpenSTA and Yosys without
 a complaint. Its extraction of the layouts stops at its match against the
 kit's netlist (see above), so the configuration gives it the project's
-extraction, which has the same devices and capacitance. Its logic, arcs and
-reference checks simulate the whole extracted macros with the kit's model
-library at every corner and were not run, since a single read of a whole
-macro takes one to three hours. They stand in ``signoff/pending`` with a
-'tool:' reason, as does its reading of the one-bit ``wmask0`` port of the
-8x1024. The macros' Verilog models have no specify block, which its liberty
-check lists as open.
+extraction, which has the same devices and capacitance. Its reference check
+compared no table, since the kit has no cell at ss or ff and the tt corner
+is marked unlike the kit. Its logic and arcs checks simulate the whole
+extracted macros with the kit's model library. In a run of 61 minutes on
+three jobs ngspice had not finished the first simulation of any 32x256 or
+32x512 corner after 30 minutes, and the 8x1024 stopped at its one-bit
+``wmask0`` port, which the check reads as a scalar. Both stand in
+``signoff/pending`` with a 'tool:' reason. The macros' Verilog models have
+no specify block, which its liberty check lists as open.
 
 ``make sram-views-own-check`` stands in for the arcs check. It simulates
 every view again: each input class at one grid point at its setup and hold
