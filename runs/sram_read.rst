@@ -274,15 +274,16 @@ no specify block, which its liberty check lists as open.
 every view again: each input class at one grid point at its setup and hold
 (it must capture) and 30% short of them (it must not), the pin
 capacitances, and every ``dout`` arc and slew at one grid point and one
-point between grid points, bit by bit, within 5% or 2 ps. It ran on four of
-the nine views (32x256 ff, 8x1024 ss, tt and ff), where every constraint,
-capacitance and ``dout1`` arc passes (``dout1`` within -2.0 to +3.5%), and
-every view fails on the return-to-zero slew of ``dout0``, which varies by up
-to 7% from bit to bit, beyond what one bus table allows. The design leaves
-``dout0`` unconnected. The check is listed as failing in ``signoff/pending``,
-and the other five views were not checked for lack of time. ``make
-sram-views-own-check-demo`` raises the read table of one view by 20%, and
-the check refuses it with 73 failures against the clean view's 9.
+point between grid points, bit by bit, within 5% or 2 ps. On all nine views
+every constraint, capacitance and ``dout1`` delay passes, and the check
+fails on two things. On every view the return-to-zero slew of ``dout0``,
+which the design leaves unconnected, varies by up to 7% from bit to bit,
+beyond what one bus table allows. On the 32x512 at ss and tt the read slew
+of the odd ``dout1`` bits is 9.6% over the table (2.04 against 1.86 ns at
+ss), so the view understates those slews. Both stand in
+``signoff/pending``. ``make sram-views-own-check-demo`` raises the read
+table of one view by 20%, and the check refuses it with 73 failures against
+the clean view's 9.
 
 Timing with the project's views
 -------------------------------
@@ -332,8 +333,8 @@ What stays open
   output slews, and the holds into the macros at ff (``signoff/pending``).
 - At ss, 1.60 V, 25 C the 32x512 does not read and the 32x256 needs 9.4 ns,
   and at -40 C no macro reads. These are not required corners.
-- Sign-off's models check ran its liberty part only, and the own check ran
-  on four of the nine views and fails on ``dout0``.
+- Sign-off's models check did not finish its logic and arcs checks, and the
+  own check fails on ``dout0`` and on the 32x512's odd ``dout1`` read slews.
 - The views' constraint tables have two slew points each, and each corner's
   reads rest on one data pattern, row 0 only and one clock period.
 - The resistance was extracted on the bit lines and the row 0 word lines of
