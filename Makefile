@@ -27,7 +27,6 @@ include $(TOOLS_MK)
 include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/orkney_aj.toml
-# The 1.0 layout is always extracted with the 1.0 configuration, also in a make for the 1.1 views
 LAYOUT_CONFIG := signoff/orkney_aj.toml
 SDC ?= constraints/func.sdc
 FLOW_BUILD = build/flow
@@ -128,7 +127,6 @@ test: tools-check
 	$(MAKE) unit
 	$(MAKE) slot-edge
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) rev1_1-function
 	$(MAKE) place
 	$(MAKE) equivalence-place
 	$(MAKE) early
@@ -317,9 +315,8 @@ netlist-checks:
 
 # Whole layout from a clean checkout with the hold ECO and the hand-off views, then sign-off, the own
 # checks and the hand-off checks that compare with sign-off's results, outside CI. The views are
-# written first because sign-off holds the released copies to them. Revision 1.1 follows from the
-# routed 1.0 database (signoff-1.1 in eco/rev1_1.mk). Every check runs, and the target fails if any
-# of them failed.
+# written first because sign-off holds the released copies to them. Every check runs, and the target
+# fails if any of them failed.
 signoff:
 	$(MAKE) place
 	$(MAKE) layout
@@ -328,16 +325,14 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
 	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
 	exit $$status
 
-# The release bars of both revisions on the build that make signoff left, one after the other. Each
-# run takes most of the machine, so nothing else of the project runs beside it.
+# The release bars on the build that make signoff left. The run takes most of the machine, so nothing
+# else of the project runs beside it.
 .PHONY: release-runs
 release-runs:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out build/signoff/release_1_0 || status=1; \
-	signoff run $(REV11_CONFIG) --release -j 8 --out build/signoff/release_1_1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out build/signoff/release || status=1; \
 	exit $$status
 
 clean-flow:
@@ -405,5 +400,3 @@ mutant-proofs:
 include char/sram_lib.mk
 include char/sram.mk
 
-# Revision 1.1, built from the routed 1.0 database
-include eco/rev1_1.mk

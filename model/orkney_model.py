@@ -8,6 +8,8 @@ HOP = 64
 GROUP_DELAY = 300
 WARMUP_FRAMES = 16
 HISTORY_SHARE = 1 << ((1024 // (2 * TRACKERS_PER_BAND)).bit_length() - 1)
+ID_VALUE = 0x0A16
+STICKY_BITS = (0, 1, 4, 5)
 
 
 def bitrev7(value):
@@ -399,3 +401,34 @@ def history_image(traces, band, trackers=TRACKERS_PER_BAND):
         for t, (_, value) in enumerate(trace["history_writes"]):
             image[(band * trackers + t) * share + trace["frame"] % share] = value
     return image
+
+
+def excised_frames(traces):
+    # mark each frame of a band whose inverse transform had at least one bin zeroed
+    return [1 if any(trace["mask"]) else 0 for trace in traces]
+
+
+class StickyFlag:
+    def __init__(self):
+        self.value = 0
+        self.record = 0
+
+    def cycle(self, event=False, read=False, clear=False):
+        # Step one clk_ring cycle and give what a STATUS read sampling in it reports. An event in the cycle of a
+        # read counts as after the read, and one in the cycle of a clear survives it.
+        reported = self.value
+        self.value = (self.record if clear else self.value) | int(event)
+        self.record = (0 if read else self.record) | int(event)
+        return reported
+
+
+class StatusFlags:
+    def __init__(self):
+        self.flags = {bit: StickyFlag() for bit in STICKY_BITS}
+
+    def cycle(self, events=0, read=False, clear_word=0):
+        # step all four flags, with events and the clear as STATUS bit masks, and give the sticky bits a read reports
+        reported = 0
+        for bit, flag in self.flags.items():
+            reported |= flag.cycle((events >> bit) & 1, read, (clear_word >> bit) & 1) << bit
+        return reported

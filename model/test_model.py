@@ -99,6 +99,42 @@ def test_config_words():
           " ".join(f"{word:04x}" for word in words))
 
 
+def test_sticky_flags():
+    # run each order of event, read and clear that the register description gives
+    def run(steps):
+        flag = model.StickyFlag()
+        reports = []
+        for step in steps:
+            reports.append(flag.cycle(event="e" in step, read="r" in step, clear="c" in step))
+        return reports, flag.value
+
+    cases = [
+        ("clear with no read since the reset", ["e", "", "c", ""], 1),
+        ("clear after a read that reported the flag", ["e", "r", "", "c", ""], 0),
+        ("event between the read and the clear", ["e", "r", "e", "c", ""], 1),
+        ("event in the commit cycle", ["e", "r", "", "ce", ""], 1),
+        ("event in the read's own cycle", ["e", "re", "", "c", ""], 1),
+        ("second clear after the same read", ["e", "r", "e", "c", "c", ""], 1),
+        ("clear after a read that reported nothing", ["r", "e", "c", ""], 1),
+        ("clear after a second read", ["e", "r", "e", "r", "c", ""], 0),
+    ]
+    for name, steps, expected in cases:
+        _, value = run(steps)
+        check(f"sticky flag: {name}", value == expected, f"flag {value}, expected {expected}")
+    reports, _ = run(["e", "r", "re", "r"])
+    check("sticky flag: a read reports the flag as it stands", reports == [0, 1, 1, 1], f"reports {reports}")
+
+    # clear only the bits written, and ignore the bits that hold no sticky flag
+    flags = model.StatusFlags()
+    flags.cycle(events=0x33)
+    flags.cycle(read=True)
+    flags.cycle(clear_word=0xFFCC)
+    unchanged = flags.cycle()
+    flags.cycle(clear_word=0x0010)
+    after = flags.cycle()
+    check("status flags: clear by bit", unchanged == 0x33 and after == 0x23, f"{unchanged:02x} then {after:02x}")
+
+
 def noise_stream(seed, count, sigma=12.0):
     generator = random.Random(seed)
     return [(model.sat8(round(generator.gauss(0, sigma))), model.sat8(round(generator.gauss(0, sigma))))
@@ -194,6 +230,7 @@ def test_cases():
         try:
             words = read_hex(os.path.join(directory, "config.hex"))
             history = read_hex(os.path.join(directory, "history.hex"))
+            excised = read_hex(os.path.join(cases_dir, "excised", f"{name}.hex"))
             image = [None] * 1024
             for band, label in ((0, "l1"), (1, "l5")):
                 samples = [unpack(word) for word in read_hex(os.path.join(directory, f"{label}_in.hex"))]
@@ -210,6 +247,11 @@ def test_cases():
                 for address, value in enumerate(model.history_image(traces, band)):
                     if value is not None:
                         image[address] = value
+                frames = model.excised_frames(traces)
+                listed = [(line >> (4 * band)) & 15 for line in excised]
+                check(f"case {name} {label} frames with a bin zeroed match the model",
+                      listed == frames + [2] * (len(listed) - len(frames)),
+                      f"{sum(frames)} of {len(frames)} frames")
 
                 # check that the clean case passes through where no notch is active
                 if name == "clean":
@@ -233,6 +275,7 @@ def main():
     print("checking window and registers")
     test_window()
     test_config_words()
+    test_sticky_flags()
     print("checking the band chain")
     test_pass_through()
     test_tracking()

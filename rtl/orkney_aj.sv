@@ -122,6 +122,7 @@ module orkney_aj
   logic [1:0]  fwd_start;
   logic [1:0]  overrun;
   logic [1:0]  schedule_overrun;
+  logic [1:0]  excised;
   logic [1:0]  collision;
   logic [1:0]  collision_seen;
   logic        fb_l1_re;
@@ -500,7 +501,8 @@ module orkney_aj
     .tag_bin            (tag_bin),
     .tag_frame          (tag_frame),
     .tag_first_frame    (tag_first_frame),
-    .tag_parity         (tag_parity)
+    .tag_parity         (tag_parity),
+    .excised            (excised)
   );
 
   sram_512x32 u_spectrum (
@@ -812,10 +814,11 @@ module orkney_aj
     .rdata (synthesis_rdata)
   );
 
-  // assemble the status word, overrun as pulses that the ring keeps
+  // assemble the status word, overrun and excision as pulses that the ring keeps
   always_comb begin
     status = 16'd0;
     status[1:0] = overrun;
+    status[5:4] = excised;
     status[2] = running_l1;
     status[3] = running_l5;
     status[8 +: TRACKERS_PER_BAND] = active_l1;

@@ -22,7 +22,7 @@ module ring_node
 );
 
   localparam logic [3:0]  NODE = 4'h5;
-  localparam logic [15:0] ID = 16'h0A15;
+  localparam logic [15:0] ID = 16'h0A16;
 
   localparam logic [7:0] ADDR_ID           = 8'h00;
   localparam logic [7:0] ADDR_CONTROL      = 8'h01;
@@ -72,6 +72,15 @@ module ring_node
   logic [3:0]  notch_guard;
   logic [15:0] scratch;
   logic [1:0]  overrun_flags;
+  logic [1:0]  excision_flags;
+  logic [1:0]  overrun_unread;
+  logic [1:0]  excision_unread;
+  logic        status_read;
+  logic        status_clear;
+  logic [1:0]  overrun_clear;
+  logic [1:0]  excision_clear;
+  logic [1:0]  overrun_event;
+  logic [1:0]  excision_event;
   logic [9:0]  hist_address;
   logic [7:0]  hist_data;
   logic        hist_done;
@@ -82,7 +91,7 @@ module ring_node
   logic [15:0] status_copy;
   logic        status_valid;
   logic        status_taken;
-  logic [1:0]  overrun_seen;
+  logic [3:0]  overrun_seen;
 
   logic        hist_pending;
   logic        hist_request;
@@ -144,7 +153,7 @@ module ring_node
       ADDR_TRACK:     read_value = {1'b0, miss_limit, 1'b0, beta_shift, 1'b0, alpha_shift, gate};
       ADDR_NOTCH:     read_value = {12'h0, notch_guard};
       ADDR_SCRATCH:   read_value = scratch;
-      ADDR_STATUS:    read_value = {status_copy[15:2], overrun_flags};
+      ADDR_STATUS:    read_value = {status_copy[15:6], excision_flags, status_copy[3:2], overrun_flags};
       ADDR_HIST_ADDR: read_value = {6'h0, hist_address};
       ADDR_HIST_DATA: read_value = {7'h0, hist_done, hist_data};
       default:        read_value = '0;
@@ -277,9 +286,9 @@ module ring_node
     config_l5.notch_enable = core_word[33];
   end
 
-  // Overrun pulses are gathered between status transfers, so none is lost
-  // while a transfer is in flight.
-  assign status_word = {status[15:2], overrun_seen | status[1:0]};
+  // Overrun and excision pulses are gathered between status transfers, so
+  // none is lost while a transfer is in flight.
+  assign status_word = {status[15:6], overrun_seen[3:2] | status[5:4], status[3:2], overrun_seen[1:0] | status[1:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,7 +296,7 @@ module ring_node
     end else if (status_taken) begin
       overrun_seen <= '0;
     end else begin
-      overrun_seen <= overrun_seen | status[1:0];
+      overrun_seen <= overrun_seen | {status[5:4], status[1:0]};
     end
   end
 
@@ -305,14 +314,29 @@ module ring_node
     .target_valid (status_valid)
   );
 
-  // Keep the overrun flags sticky. A flag set in the cycle of its clear stays
-  // set, so no overrun goes unreported.
+  // note a STATUS read as its value is taken for byte 2
+  assign status_read = in_valid && served && !write_packet && position == 2'd2 && byte_delay[0] == ADDR_STATUS;
+
+  assign status_clear = commit && commit_address == ADDR_STATUS_CLEAR;
+  assign overrun_clear = status_clear ? commit_data[1:0] : 2'b00;
+  assign excision_clear = status_clear ? commit_data[5:4] : 2'b00;
+  assign overrun_event = status_valid ? status_copy[1:0] : 2'b00;
+  assign excision_event = status_valid ? status_copy[5:4] : 2'b00;
+
+  // Keep the overrun and excision flags sticky. A clear leaves each flag at
+  // what arrived after the last STATUS read, and a flag set in the cycle of
+  // its clear stays set, so no event goes unreported.
   always_ff @(posedge clk_ring or negedge config_rst_n) begin
     if (!config_rst_n) begin
       overrun_flags <= '0;
+      excision_flags <= '0;
+      overrun_unread <= '0;
+      excision_unread <= '0;
     end else begin
-      overrun_flags <= (overrun_flags & ~((commit && commit_address == ADDR_STATUS_CLEAR) ? commit_data[1:0] : 2'b00))
-                       | (status_valid ? status_copy[1:0] : 2'b00);
+      overrun_flags <= (overrun_flags & ~overrun_clear) | (overrun_unread & overrun_clear) | overrun_event;
+      excision_flags <= (excision_flags & ~excision_clear) | (excision_unread & excision_clear) | excision_event;
+      overrun_unread <= (status_read ? 2'b00 : overrun_unread) | overrun_event;
+      excision_unread <= (status_read ? 2'b00 : excision_unread) | excision_event;
     end
   end
 

@@ -58,7 +58,10 @@ module transform_sched
   output logic [6:0]  tag_bin,
   output logic [7:0]  tag_frame,
   output logic        tag_first_frame,
-  output logic        tag_parity
+  output logic        tag_parity,
+
+  // excision pulses, index 0 is L1
+  output logic [1:0]  excised
 );
 
   localparam int RESULT_DELAY = SCHED_DELAY + FFT_LATENCY;
@@ -128,6 +131,9 @@ module transform_sched
   logic [8:0]  tag_cycle;
   slot_t       tag_slot;
   logic        tag_slot_valid;
+
+  logic [1:0]  inverse_notched;
+  logic        tag_notched;
 
   assign restart_count[0] = restart_count_l1;
   assign restart_count[1] = restart_count_l5;
@@ -305,6 +311,22 @@ module transform_sched
     weight_c <= weight_b;
   end
 
+  // Mark each band's inverse slot whose frame had a bin zeroed. The bit belongs to the slot's
+  // descriptor and is read with the slot's results, long after the mask stage.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverse_notched <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (slot_start && slot_dir && slot_band == 1'(b)) begin
+          inverse_notched[b] <= 1'b0;
+        end else if (valid_c && dir_c && mask_c && band_c == 1'(b)) begin
+          inverse_notched[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // split the window product into two short partial products
   assign sample_word = band_c ? fb_l5_rdata : fb_l1_rdata;
   assign sample_i = valid_c ? sample_word[15:8] : 8'd0;
@@ -381,6 +403,13 @@ module transform_sched
     tag_frame <= tag_slot.frame;
     tag_first_frame <= tag_slot.first_frame;
     tag_parity <= tag_slot.frame[0];
+    tag_notched <= inverse_notched[tag_slot.band];
+  end
+
+  // Pulse with an admitted inverse frame's last result, so that a frame dropped by a clear or a
+  // restart on its way through the FFT sets no flag
+  for (genvar b = 0; b < 2; b++) begin : g_excised
+    assign excised[b] = tag_valid && tag_dir && tag_notched && tag_band == 1'(b) && tag_pos == 7'd127;
   end
 
   // store forward results in the spectrum buffer

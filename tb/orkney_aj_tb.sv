@@ -5,7 +5,7 @@ module orkney_aj_tb;
 
   // stream and schedule constants
   localparam int MAX_SAMPLES = 8192;
-  localparam int CASES = 9;
+  localparam int CASES = 10;
   localparam int DELAY_SAMPLES = 300;
   localparam int HOP = 64;
   localparam int SAMPLE_ZERO_EDGE = 19;
@@ -22,7 +22,7 @@ module orkney_aj_tb;
   localparam logic [7:0] REG_STATUS_CLEAR = 8'h09;
   localparam logic [7:0] REG_HIST_ADDR = 8'h0A;
   localparam logic [7:0] REG_HIST_DATA = 8'h0B;
-  localparam logic [15:0] ID_VALUE = 16'h0A15;
+  localparam logic [15:0] ID_VALUE = 16'h0A16;
 
   // cases
   localparam int CASE_WORKLOAD = 0;
@@ -34,9 +34,29 @@ module orkney_aj_tb;
   localparam int CASE_CROWDED = 6;
   localparam int CASE_CONFIG_EDGE = 7;
   localparam int CASE_TRACKERS = 8;
+  localparam int CASE_EXCISION = 9;
 
   // L1 frame of the case config_edge that runs with its notch disabled
   localparam int EDGE_FRAME = 41;
+
+  // Sticky flags, numbered 0 and 1 for the overrun flags and 2 and 3 for the excision flags. A frame's pulse is
+  // given with its last inverse result, 666 cycles after its forward slot start, plus a margin for the admission.
+  localparam int FLAGS = 4;
+  localparam int MAX_FRAMES = 130;
+  localparam int MAX_EVENTS = 4096;
+  localparam int LAST_RESULT_CYCLES = 666;
+  localparam int ADMIT_MARGIN_CYCLES = 6;
+  localparam int FRAME_WAIT_CYCLES = 514;
+  localparam longint CROSSING_PS = 200000;
+  localparam longint SET_BOUND_PS = 1000000;
+  localparam longint READABLE_MIN_PS = 8000000;
+  localparam longint READABLE_MAX_PS = 16000000;
+  localparam int FIRST_NOTCH_FRAME = 17;
+  localparam int RESTART_EDGES = 19;
+  localparam int EVENT_DROPPED = 0;
+  localparam int EVENT_CERTAIN = 1;
+  localparam int EVENT_POSSIBLE = 2;
+  localparam longint NEVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // monitor modes
   localparam int MODE_IDLE = 0;
@@ -44,7 +64,8 @@ module orkney_aj_tb;
   localparam int MODE_FREE = 2;
 
   string case_names [CASES] = '{"workload", "clean", "fullscale", "restart_a", "restart_b", "config_alt",
-                                 "crowded", "config_edge", "trackers"};
+                                 "crowded", "config_edge", "trackers", "excision"};
+  string flag_names [FLAGS] = '{"L1 overrun", "L5 overrun", "L1 excised", "L5 excised"};
   string band_names [2] = '{"L1", "L5"};
 
   // configuration words CONTROL, DETECT, TRACK, NOTCH, SCRATCH
@@ -149,6 +170,7 @@ module orkney_aj_tb;
   logic [16:0] case_output [CASES * 2 * MAX_SAMPLES];
   logic [16:0] case_config [CASES * 8];
   logic [8:0] case_history [CASES * 1024];
+  logic [8:0] case_excised [CASES * MAX_FRAMES];
   int case_input_length [CASES][2];
   int case_output_length [CASES][2];
   bit case_loaded [CASES];
@@ -211,6 +233,43 @@ module orkney_aj_tb;
   logic [8:0] ring_log [256];
   logic ring_in_log [256];
   longint ring_reset_cycle;
+  longint packet_first_ps;
+  longint core_first_rise_ps;
+
+  // Flag events: the window of the clk_core pulse that sets a flag, and whether it surely comes. A flag is set in
+  // clk_ring at most SET_BOUND_PS after its pulse.
+  longint event_lo [MAX_EVENTS];
+  longint event_hi [MAX_EVENTS];
+  int event_flag [MAX_EVENTS];
+  int event_state [MAX_EVENTS];
+  int event_count;
+
+  // Each flag holds the events since its last clear's STATUS read, or since the core reset.
+  longint flag_since_lo [FLAGS];
+  longint flag_since_hi [FLAGS];
+  bit status_read_valid;
+  longint status_read_lo;
+  longint status_read_hi;
+  longint flag_reads_checked [FLAGS];
+  longint flag_reads_open [FLAGS];
+  longint notch_off_since_ps [2];
+  int overrun_window [2];
+
+  // frames of the running segment of each band
+  int flag_case [2];
+  bit flag_content [2];
+  longint flag_unknown_edge [2];
+  int frame_event [2][MAX_FRAMES];
+  longint frame_pop [2][MAX_FRAMES];
+  longint frame_take_lo [2][MAX_FRAMES];
+  longint frame_take_hi [2][MAX_FRAMES];
+  int segment_outputs [2];
+  bit segment_indexed [2];
+  longint last_valid_cycle [2];
+  bit stop_pending [2];
+  int stop_sample_low [2];
+  int stop_sample_high [2];
+  bit keep_running [2];
 
   // utilities
 
@@ -364,6 +423,14 @@ module orkney_aj_tb;
       $fclose(fd);
       $readmemh(path, case_history, c * 1024);
     end
+    path = $sformatf("%s/excised/%s.hex", case_root, case_names[c]);
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+    end else begin
+      $fclose(fd);
+      $readmemh(path, case_excised, c * MAX_FRAMES);
+    end
     case_loaded[c] = 1'b1;
     note($sformatf("case %s loaded: L1 %0d samples, L5 %0d samples", case_names[c],
                    case_input_length[c][0], case_input_length[c][1]));
@@ -378,6 +445,9 @@ module orkney_aj_tb;
       delay_ps(core_period_ps / 2);
       clk_core = 1'b1;
       core_cycle++;
+      if (core_cycle == 1) begin
+        core_first_rise_ps = now_ps();
+      end
       delay_ps(core_period_ps - core_period_ps / 2);
       clk_core = 1'b0;
     end
@@ -448,6 +518,7 @@ module orkney_aj_tb;
           capture_ps[b][presented_index[b]] = edge_time;
           captured_count[b] = presented_index[b] + 1;
           inputs_taken[b]++;
+          frame_captured(b, presented_index[b], edge_time);
         end
         delay_ps(random_range(1 + b, 6000, b == 0 ? 39000 : 49000));
         since_arm = band_edges[b] - arm_edge[b];
@@ -481,6 +552,11 @@ module orkney_aj_tb;
           if (x_checks && $isunknown(output_word[b])) begin
             fail($sformatf("%s output data unknown while valid", band_names[b]));
           end
+          last_valid_cycle[b] = core_cycle;
+          if (segment_indexed[b]) begin
+            output_seen(b, segment_outputs[b], core_cycle);
+            segment_outputs[b]++;
+          end
           record_output(b, output_word[b], now_ps() - core_period_ps / 2);
           held_word[b] = output_word[b];
           hold_known[b] = 1'b1;
@@ -491,6 +567,17 @@ module orkney_aj_tb;
         end
       end
     end
+  end
+
+  // A band reset clears the band's frames in flight within a few cycles.
+  for (genvar b = 0; b < 2; b++) begin : g_band_reset
+    always @(negedge band_reset_n[b]) begin
+      flag_band_clear(b, now_ps(), now_ps() + 5 * core_period_ps);
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    flag_core_reset();
   end
 
   // Check that every byte on the ring output is one that entered two cycles before.
@@ -508,6 +595,258 @@ module orkney_aj_tb;
                      ring_in_log[(ring_cycle - RING_LATENCY) % 256]));
     end
   end
+
+  // flag model
+
+  function automatic int flag_status_bit(int i);
+    return i < 2 ? i : i + 2;
+  endfunction
+
+  function automatic longint cycle_ps(longint cycle);
+    return core_first_rise_ps + (cycle - 1) * core_period_ps;
+  endfunction
+
+  // Give the first forward slot start of a band at or after a clk_core cycle. The schedule counter leaves reset
+  // three cycles after the core reset.
+  function automatic longint slot_at_or_after(int b, longint cycle);
+    longint base;
+    base = core_reset_release_cycle + 3 + 256 * b;
+    if (cycle <= base) begin
+      return base;
+    end
+    return base + 512 * ((cycle - base + 511) / 512);
+  endfunction
+
+  // Give 1 when frame f of a case had a bin zeroed on band b, 0 when it had none and 2 when the case has no such frame.
+  function automatic int frame_excised(int c, int b, int f);
+    logic [8:0] word;
+    if (c < 0 || f < 0 || f >= MAX_FRAMES) begin
+      return 2;
+    end
+    word = case_excised[c * MAX_FRAMES + f];
+    if (word[8]) begin
+      return 2;
+    end
+    return b == 0 ? int'(word[3:0]) : int'(word[7:4]);
+  endfunction
+
+  function automatic int first_excised(int c, int b);
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      if (frame_excised(c, b, f) == 1) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int add_event(int flag, longint lo, longint hi, int state);
+    if (event_count >= MAX_EVENTS) begin
+      fail("flag event table full");
+      return 0;
+    end
+    event_lo[event_count] = lo;
+    event_hi[event_count] = hi;
+    event_flag[event_count] = flag;
+    event_state[event_count] = state;
+    event_count++;
+    return event_count - 1;
+  endfunction
+
+  function automatic longint event_set_hi(int e);
+    return event_hi[e] >= NEVER_PS ? NEVER_PS : event_hi[e] + SET_BOUND_PS + ring_period_ps;
+  endfunction
+
+  // Note a frame whose last sample was just taken. Its pulse comes between 668 cycles after the pop and the latest
+  // forward slot start plus the last result, so the window from the capture edge holds the sample crossing too.
+  task automatic frame_captured(int b, int index, longint edge_ps);
+    int f;
+    int listed;
+    int state;
+    longint lo;
+    longint hi;
+    if (index < 127 || (index - 127) % HOP != 0 || !stream_armed[b] || !band_reset_n[b] || !rst_core_n) begin
+      return;
+    end
+    f = (index - 127) / HOP;
+    if (f >= MAX_FRAMES) begin
+      return;
+    end
+    frame_event[b][f] = -1;
+    frame_pop[b][f] = -1;
+    if (stop_pending[b] && index >= stop_sample_high[b]) begin
+      return;
+    end
+    if (notch_off_since_ps[b] < edge_ps - 20000000) begin
+      return;
+    end
+    listed = flag_content[b] ? frame_excised(flag_case[b], b, f) : 2;
+    if (listed == 0 || (listed == 2 && band_edges[b] < flag_unknown_edge[b])) begin
+      return;
+    end
+    state = listed == 1 && !(stop_pending[b] && index >= stop_sample_low[b]) ? EVENT_CERTAIN : EVENT_POSSIBLE;
+    lo = edge_ps + (2 + LAST_RESULT_CYCLES) * core_period_ps;
+    hi = edge_ps + CROSSING_PS + (FRAME_WAIT_CYCLES + LAST_RESULT_CYCLES + ADMIT_MARGIN_CYCLES) * core_period_ps;
+    if (band_period_adjust_ps[b] <= -1000) begin
+      hi += 1024 * core_period_ps;
+    end
+    frame_event[b][f] = add_event(2 + b, lo, hi, state);
+  endtask
+
+  // Output k of a segment is valid eight cycles after the pop of input k + 300, which is the last sample of frame f
+  // for k = 64f - 173. The frame is taken at the first forward slot start from two cycles after its pop, and never
+  // in the slot of the frame before it. One cycle each way covers the release of the core reset.
+  task automatic output_seen(int b, int k, longint cycle);
+    int f;
+    int e;
+    longint pop;
+    longint lo;
+    longint hi;
+    if ((k + 173) % HOP != 0) begin
+      return;
+    end
+    f = (k + 173) / HOP;
+    if (f >= MAX_FRAMES) begin
+      return;
+    end
+    pop = cycle - 8;
+    lo = slot_at_or_after(b, pop + 1);
+    hi = slot_at_or_after(b, pop + 3);
+    if (f > 0 && frame_pop[b][f - 1] >= 0) begin
+      lo = lo > frame_take_lo[b][f - 1] + 512 ? lo : frame_take_lo[b][f - 1] + 512;
+      hi = hi > frame_take_hi[b][f - 1] + 512 ? hi : frame_take_hi[b][f - 1] + 512;
+    end
+    frame_pop[b][f] = pop;
+    frame_take_lo[b][f] = lo;
+    frame_take_hi[b][f] = hi;
+    if (x_checks && flag_content[b] && cycle_ps(pop) - capture_ps[b][HOP * f + 127] > CROSSING_PS) begin
+      fail($sformatf("%s sample %0d popped %0d ps after the edge that took it, more than %0d ps", band_names[b],
+                     HOP * f + 127, cycle_ps(pop) - capture_ps[b][HOP * f + 127], CROSSING_PS));
+    end
+    e = frame_event[b][f];
+    if (e >= 0 && event_state[e] != EVENT_DROPPED) begin
+      event_lo[e] = cycle_ps(lo - 1 + LAST_RESULT_CYCLES);
+      event_hi[e] = cycle_ps(hi + 1 + LAST_RESULT_CYCLES + ADMIT_MARGIN_CYCLES);
+    end
+  endtask
+
+  // A band clear drops the frames whose last result comes after it, and leaves those in between uncertain.
+  task automatic flag_band_clear(int b, longint lo, longint hi);
+    for (int e = 0; e < event_count; e++) begin
+      if (event_flag[e] == 2 + b && event_state[e] != EVENT_DROPPED) begin
+        if (event_lo[e] > hi) begin
+          event_state[e] = EVENT_DROPPED;
+        end else if (event_hi[e] >= lo) begin
+          event_state[e] = EVENT_POSSIBLE;
+        end
+      end
+    end
+  endtask
+
+  task automatic flag_core_reset();
+    for (int e = 0; e < event_count; e++) begin
+      event_state[e] = EVENT_DROPPED;
+    end
+    for (int i = 0; i < FLAGS; i++) begin
+      flag_since_lo[i] = now_ps();
+      flag_since_hi[i] = now_ps();
+    end
+    status_read_valid = 1'b0;
+    notch_off_since_ps[0] = NEVER_PS;
+    notch_off_since_ps[1] = NEVER_PS;
+  endtask
+
+  // Predict each flag of a served STATUS read: set for sure when an event surely came between the read before the
+  // last clear (or the core reset) and this read, clear when none can have come, and open otherwise. The read
+  // samples in the clk_ring cycle in which byte 2 is received, taken here as the cycle either side of its edge.
+  task automatic flag_status_read(logic [15:0] value);
+    longint read_lo;
+    longint read_hi;
+    bit definite;
+    bit possible;
+    logic actual;
+    int cause;
+    read_lo = packet_first_ps + 2 * ring_period_ps;
+    read_hi = packet_first_ps + 4 * ring_period_ps;
+    for (int i = 0; i < FLAGS; i++) begin
+      definite = 1'b0;
+      possible = 1'b0;
+      cause = -1;
+      for (int e = 0; e < event_count; e++) begin
+        if (event_flag[e] == i && event_state[e] != EVENT_DROPPED && event_set_hi(e) >= flag_since_lo[i]
+            && event_lo[e] < read_hi) begin
+          if (event_state[e] == EVENT_CERTAIN && event_lo[e] >= flag_since_hi[i] && event_set_hi(e) < read_lo) begin
+            definite = 1'b1;
+            cause = e;
+          end else begin
+            possible = 1'b1;
+          end
+        end
+      end
+      actual = value[flag_status_bit(i)];
+      if (definite || !possible) begin
+        flag_reads_checked[i]++;
+        if (actual !== definite) begin
+          fail($sformatf("STATUS %04h: %s flag (bit %0d) is %0d, expected %0d%s", value, flag_names[i],
+                         flag_status_bit(i), actual, definite,
+                         cause < 0 ? "" : $sformatf(" from a pulse between %.3f and %.3f us", real'(event_lo[cause]) / 1.0e6,
+                                                    real'(event_hi[cause]) / 1.0e6)));
+        end
+      end else begin
+        flag_reads_open[i]++;
+      end
+    end
+    status_read_valid = 1'b1;
+    status_read_lo = read_lo;
+    status_read_hi = read_hi;
+  endtask
+
+  // A STATUS read cut after byte 2 took its value, so it counts as served although its flags never leave the node.
+  task automatic flag_status_cut();
+    status_read_valid = 1'b1;
+    status_read_lo = packet_first_ps + 2 * ring_period_ps;
+    status_read_hi = packet_first_ps + 4 * ring_period_ps;
+  endtask
+
+  // A clear leaves a flag with the events since the last STATUS read, or since the core reset when there was none.
+  task automatic flag_register_write(logic [7:0] address, logic [15:0] value);
+    if (address == REG_STATUS_CLEAR) begin
+      for (int i = 0; i < FLAGS; i++) begin
+        if (value[flag_status_bit(i)] && status_read_valid) begin
+          flag_since_lo[i] = status_read_lo;
+          flag_since_hi[i] = status_read_hi;
+        end
+      end
+    end
+    if (address == REG_CONTROL) begin
+      for (int b = 0; b < 2; b++) begin
+        if (!value[b] && notch_off_since_ps[b] == NEVER_PS) begin
+          notch_off_since_ps[b] = now_ps();
+        end else if (value[b]) begin
+          notch_off_since_ps[b] = NEVER_PS;
+        end
+      end
+    end
+  endtask
+
+  // Run a band fast enough to overrun, and let its flag and frames be open until the rate is back.
+  task automatic band_rate(int b, longint adjust_ps);
+    if (adjust_ps <= -1000 && overrun_window[b] < 0) begin
+      overrun_window[b] = add_event(b, now_ps(), NEVER_PS, EVENT_POSSIBLE);
+    end
+    if (adjust_ps == 0 && overrun_window[b] >= 0) begin
+      event_hi[overrun_window[b]] = now_ps() + 2 * SET_BOUND_PS;
+      flag_band_clear(b, event_lo[overrun_window[b]], now_ps());
+      overrun_window[b] = -1;
+    end
+    band_period_adjust_ps[b] = adjust_ps;
+  endtask
+
+  task automatic report_flags();
+    for (int i = 0; i < FLAGS; i++) begin
+      note($sformatf("%s flag: %0d reads checked, %0d left open by an uncertain event", flag_names[i],
+                     flag_reads_checked[i], flag_reads_open[i]));
+    end
+  endtask
 
   // monitor bodies
 
@@ -627,6 +966,8 @@ module orkney_aj_tb;
   // band sequencing
 
   task automatic start_segment(int b, int c, bit restart);
+    segment_outputs[b] = 0;
+    segment_indexed[b] = c >= 0;
     monitor_mode[b] = c < 0 ? MODE_FREE : MODE_RUN;
     segment_case[b] = c;
     segment_restart[b] = restart;
@@ -638,6 +979,7 @@ module orkney_aj_tb;
 
   task automatic idle_band(int b);
     hold_known[b] = 1'b0;
+    segment_indexed[b] = 1'b0;
     if (monitor_mode[b] != MODE_IDLE) begin
       grace_case[b] = monitor_mode[b] == MODE_RUN ? segment_case[b] : -1;
       grace_index[b] = output_count[b];
@@ -652,6 +994,14 @@ module orkney_aj_tb;
       fail($sformatf("case %s used before it was loaded", case_names[c]));
     end
     stream_case[b] = c < 0 ? CASE_WORKLOAD : c;
+    flag_case[b] = c;
+    flag_content[b] = c >= 0;
+    flag_unknown_edge[b] = band_edges[b];
+    stop_pending[b] = 1'b0;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_event[b][f] = -1;
+      frame_pop[b][f] = -1;
+    end
     arm_edge[b] = band_edges[b];
     presented_index[b] = -1;
     captured_count[b] = 0;
@@ -741,6 +1091,9 @@ module orkney_aj_tb;
     request_edge = band_edges[b];
     first_low = stream_armed[b] ? ceil_hop(int'(request_edge + 2 - arm_edge[b]) - SAMPLE_ZERO_EDGE) : 0;
     first_high = stream_armed[b] ? ceil_hop(int'(request_edge + 5 - arm_edge[b]) - SAMPLE_ZERO_EDGE) : 0;
+    stop_sample_low[b] = first_low;
+    stop_sample_high[b] = first_high;
+    stop_pending[b] = 1'b1;
     wait_acknowledge(b, 1'b1, first_high == 0 ? 64 : 12000, first_high == 0 ? "no sample taken" : "drain", ok);
     @(negedge clk_core);
     if (!ok) begin
@@ -805,38 +1158,79 @@ module orkney_aj_tb;
 
   // ring master
 
-  task automatic ring_packet(input logic [7:0] bytes [4], input int length, output logic [8:0] seen [4],
-                             output bit clean);
+  // Send every packet from one process, which keeps the simulator's build small, since it copies a task's body into
+  // each of its callers. A caller hands over the bytes and waits; the packet starts on the same clk_ring edge as it
+  // would in the caller.
+  logic [7:0] packet_bytes [4];
+  int packet_length;
+  logic [8:0] packet_seen [4];
+  bit packet_clean;
+  bit packet_wanted = 1'b0;
+  bit packet_sent = 1'b0;
+
+  initial begin
     longint first;
     logic [8:0] preceding;
     logic [8:0] following;
-    first = 0;
-    @(posedge clk_ring);
-    for (int i = 0; i < length; i++) begin
-      delay_ps(random_range(3, 1000, 25000));
-      if (i == 0) begin
-        first = ring_cycle;
+    logic [7:0] header;
+    forever begin
+      wait (packet_wanted);
+      first = 0;
+      @(posedge clk_ring);
+      for (int i = 0; i < packet_length; i++) begin
+        delay_ps(random_range(3, 1000, 25000));
+        if (i == 0) begin
+          first = ring_cycle;
+          packet_first_ps = ring_last_rise_ps;
+        end
+        ring_in_data = packet_bytes[i];
+        ring_in_valid = 1'b1;
+        @(posedge clk_ring);
       end
-      ring_in_data = bytes[i];
-      ring_in_valid = 1'b1;
-      @(posedge clk_ring);
+      delay_ps(random_range(3, 1000, 25000));
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random_next(3));
+      while (ring_cycle < first + packet_length + RING_LATENCY + 1) begin
+        @(posedge clk_ring);
+      end
+      delay_ps(1000);
+      for (int i = 0; i < 4; i++) begin
+        packet_seen[i] = i < packet_length ? ring_log[(first + i + RING_LATENCY) % 256] : 9'h000;
+      end
+      preceding = ring_log[(first + RING_LATENCY - 1) % 256];
+      following = ring_log[(first + packet_length + RING_LATENCY) % 256];
+      packet_clean = !preceding[8] && !following[8];
+      for (int i = 0; i < packet_length; i++) begin
+        packet_clean &= packet_seen[i][8];
+      end
+
+      // follow the sticky flags through every served STATUS read and register write
+      header = {packet_bytes[0][7], 1'b1, 2'b00, NODE};
+      if (packet_length == 4 && packet_clean && packet_bytes[0] == {packet_bytes[0][7], 1'b0, 2'b00, NODE}
+          && packet_seen[0][7:0] == header && packet_seen[1][7:0] == packet_bytes[1]) begin
+        if (!packet_bytes[0][7] && packet_bytes[1] == REG_STATUS) begin
+          flag_status_read({packet_seen[2][7:0], packet_seen[3][7:0]});
+        end else if (packet_bytes[0][7]) begin
+          flag_register_write(packet_bytes[1], {packet_bytes[2], packet_bytes[3]});
+        end
+      end else if (packet_length == 3 && packet_clean && packet_bytes[0] == {1'b0, 1'b0, 2'b00, NODE}
+                   && packet_seen[0][7:0] == header && packet_bytes[1] == REG_STATUS) begin
+        flag_status_cut();
+      end
+      packet_wanted = 1'b0;
+      packet_sent = 1'b1;
     end
-    delay_ps(random_range(3, 1000, 25000));
-    ring_in_valid = 1'b0;
-    ring_in_data = 8'(random_next(3));
-    while (ring_cycle < first + length + RING_LATENCY + 1) begin
-      @(posedge clk_ring);
-    end
-    delay_ps(1000);
-    for (int i = 0; i < 4; i++) begin
-      seen[i] = i < length ? ring_log[(first + i + RING_LATENCY) % 256] : 9'h000;
-    end
-    preceding = ring_log[(first + RING_LATENCY - 1) % 256];
-    following = ring_log[(first + length + RING_LATENCY) % 256];
-    clean = !preceding[8] && !following[8];
-    for (int i = 0; i < length; i++) begin
-      clean &= seen[i][8];
-    end
+  end
+
+  task automatic ring_packet(input logic [7:0] bytes [4], input int length, output logic [8:0] seen [4],
+                             output bit clean);
+    packet_bytes = bytes;
+    packet_length = length;
+    packet_sent = 1'b0;
+    packet_wanted = 1'b1;
+    wait (packet_sent);
+    seen = packet_seen;
+    clean = packet_clean;
   endtask
 
   task automatic ring_read(logic [7:0] address, output logic [15:0] value, output bit ok);
@@ -929,6 +1323,25 @@ module orkney_aj_tb;
     end
   endtask
 
+  // Send a STATUS read with a gap after byte 1 or byte 2. Byte 0 leaves with done set, and a read cut after byte 2
+  // returns bits 15 to 8 in byte 2. Give a byte 2 that STATUS cannot hold now, such as the complement of a
+  // recent read's, so that a byte left in place shows.
+  task automatic status_read_cut(int length, logic [7:0] filler);
+    logic [7:0] bytes [4];
+    logic [8:0] seen [4];
+    bit clean;
+    bytes = '{{1'b0, 1'b0, 2'b00, NODE}, REG_STATUS, filler, 8'ha5};
+    ring_packet(bytes, length, seen, clean);
+    if (!clean || seen[0][7:0] != {1'b0, 1'b1, 2'b00, NODE} || seen[1][7:0] != REG_STATUS
+        || (length == 3 && seen[2][7:0] == filler)) begin
+      fail($sformatf("STATUS read cut after byte %0d came back as %03h %03h %03h", length - 1, seen[0], seen[1],
+                     seen[2]));
+    end else begin
+      note($sformatf("STATUS read cut after byte %0d came back as %03h %03h %03h", length - 1, seen[0], seen[1],
+                     seen[2]));
+    end
+  endtask
+
   task automatic expect_register(logic [7:0] address, logic [15:0] expected, string what);
     logic [15:0] value;
     bit ok;
@@ -938,12 +1351,15 @@ module orkney_aj_tb;
     end
   endtask
 
+  // Compare the overrun flags and the running bits. Every STATUS read also checks the four sticky flags against
+  // the frames and overruns that the bench has seen.
   task automatic expect_status(logic [7:0] expected, string what);
     logic [15:0] value;
     bit ok;
     ring_read(REG_STATUS, value, ok);
-    if (ok && value[7:0] !== expected) begin
-      fail($sformatf("STATUS reads %04h, expected %02h in bits 7 to 0 (%s)", value, expected, what));
+    if (ok && {value[7:6], value[3:0]} !== {2'b00, expected[3:0]}) begin
+      fail($sformatf("STATUS reads %04h, expected %01h in bits 3 to 0 and zero in bits 7 and 6 (%s)", value,
+                     expected[3:0], what));
     end
   endtask
 
@@ -994,7 +1410,13 @@ module orkney_aj_tb;
   endtask
 
   task automatic power_up(int c, int length_ps, int ring_length_ps, bit start_l5, bit request_l5);
+    power_up_cases(c, c, length_ps, ring_length_ps, start_l5, request_l5);
+  endtask
+
+  // Power up with a case of its own for each band. The cases must have the same configuration.
+  task automatic power_up_cases(int c, int c_l5, int length_ps, int ring_length_ps, bit start_l5, bit request_l5);
     load_case(c);
+    load_case(c_l5);
     assert_resets_from_start();
     stop_request[0] = 1'b0;
     stop_request[1] = request_l5;
@@ -1016,7 +1438,7 @@ module orkney_aj_tb;
         core_reset_release_cycle = core_cycle;
         begin_band(0, c, 1'b0);
         if (!request_l5) begin
-          begin_band(1, c, 1'b0);
+          begin_band(1, c_l5, 1'b0);
         end
       end
     join
@@ -1090,6 +1512,7 @@ module orkney_aj_tb;
   endtask
 
   task automatic finish_run();
+    report_flags();
     for (int b = 0; b < 2; b++) begin
       report_band(b);
       if (outputs_checked[b] == 0) begin
@@ -1132,16 +1555,22 @@ module orkney_aj_tb;
     note($sformatf("case %s: every expected output received", case_names[c]));
   endtask
 
+  // Run a case from reset. The excision flags must then show which band had a bin zeroed.
   task automatic run_stream(int c);
     int frames;
     power_up(c, 400000, 200000, 1'b1, 1'b0);
     check_config("after the configuration write");
     wait_case_outputs(c);
     check_delay(c == CASE_WORKLOAD);
+    wait_until_ps(now_ps() + READABLE_MAX_PS);
+    expect_status(8'h0C, $sformatf("after case %s", case_names[c]));
 
     // Read back the history of trackers 1 to 3, since all four of each band become active in the full-scale case.
     // Start at frame 40, which is read well before the band writes frame 168 over it.
+    // The flag model stops following the frames, since the run now outlasts its sample times.
     if (c == CASE_FULLSCALE) begin
+      flag_content[0] = 1'b0;
+      flag_content[1] = 1'b0;
       for (int b = 0; b < 2; b++) begin
         frames = (captured_count[b] - 128) / HOP - 3;
         if (frames > (case_input_length[c][b] - 128) / HOP + 1) begin
@@ -1162,17 +1591,25 @@ module orkney_aj_tb;
     power_up(CASE_CONFIG_ALT, 400000, 200000, 1'b1, 1'b0);
     check_config("after the configuration write");
     wait_case_outputs(CASE_CONFIG_ALT);
+    expect_status(8'h0C, "L5 notch disabled");
     pulse_core_reset(200000, CASE_CROWDED);
     wait_ring_cycles(4);
     write_config(CASE_CROWDED);
     check_config("after the core reset and the second configuration write");
+    expect_flags(6'h33, 6'h00, "cleared by the core reset");
     wait_case_outputs(CASE_CROWDED);
+    check_delay(1'b0);
+    wait_until_ps(now_ps() + READABLE_MAX_PS);
+    expect_status(8'h0C, "after case crowded");
     pulse_core_reset(200000, CASE_TRACKERS);
     wait_ring_cycles(4);
     write_config(CASE_TRACKERS);
     check_config("after the core reset and the third configuration write");
+    expect_flags(6'h33, 6'h00, "cleared by the core reset");
     wait_case_outputs(CASE_TRACKERS);
     check_delay(1'b0);
+    wait_until_ps(now_ps() + READABLE_MAX_PS);
+    expect_status(8'h0C, "after case trackers");
   endtask
 
   task automatic restart_sequence(int b);
@@ -1462,6 +1899,8 @@ module orkney_aj_tb;
     check_config("after the notch writes");
     wait_case_outputs(CASE_CONFIG_EDGE);
     check_delay(1'b0);
+    wait_until_ps(now_ps() + READABLE_MAX_PS);
+    expect_status(8'h0C, "after case config_edge");
   endtask
 
   task automatic report_slot_edge();
@@ -1597,7 +2036,7 @@ module orkney_aj_tb;
     // read and clear the status
     wait_samples(0, 200);
     ring_read(REG_STATUS, value, ok);
-    if (ok && value[7:0] !== 8'h0C) begin
+    if (ok && {value[7:6], value[3:0]} !== 6'h0C) begin
       fail($sformatf("STATUS reads %04h with both bands running and no overrun", value));
     end
     if (ok && (value[11:8] >> orkney_pkg::TRACKERS_PER_BAND != 0 || value[15:12] >> orkney_pkg::TRACKERS_PER_BAND != 0)) begin
@@ -1608,7 +2047,7 @@ module orkney_aj_tb;
     ring_write(REG_STATUS_CLEAR, 16'h0003);
     expect_register(REG_STATUS_CLEAR, 16'h0000, "STATUS_CLEAR after a write");
     ring_read(REG_STATUS, value, ok);
-    if (ok && value[7:0] !== 8'h0C) begin
+    if (ok && {value[7:6], value[3:0]} !== 6'h0C) begin
       fail($sformatf("STATUS reads %04h after STATUS_CLEAR", value));
     end
 
@@ -1710,7 +2149,10 @@ module orkney_aj_tb;
     int polls;
     monitor_mode[b] = MODE_FREE;
     delay_enabled[b] = 1'b0;
-    band_period_adjust_ps[b] = -core_period_ps;
+    segment_indexed[b] = 1'b0;
+    flag_content[b] = 1'b0;
+    flag_unknown_edge[b] = band_edges[b];
+    band_rate(b, -core_period_ps);
     note($sformatf("%s clock now seven clk_core cycles per sample", band_names[b]));
     polls = 0;
     do begin
@@ -1724,7 +2166,7 @@ module orkney_aj_tb;
     if (value[1 - b]) begin
       fail($sformatf("%s overrun flag set by an %s overrun", band_names[1 - b], band_names[b]));
     end
-    band_period_adjust_ps[b] = 0;
+    band_rate(b, 0);
     note($sformatf("%s overrun seen, STATUS %04h", band_names[b], value));
 
     // check that the band restarted itself once its clock was back at the sample rate
@@ -2062,6 +2504,624 @@ module orkney_aj_tb;
     note("both bands stopped and restarted together");
   endtask
 
+  // excision flags and the clear rule
+
+  task automatic wait_cycle(longint cycle);
+    while (core_cycle < cycle) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_until_ps(longint time_ps);
+    if (time_ps > now_ps()) begin
+      delay_ps(time_ps - now_ps());
+    end
+  endtask
+
+  task automatic wait_captured(int b, int count);
+    int n;
+    n = 0;
+    while (captured_count[b] < count && n < count * 8 + 2000) begin
+      @(posedge clk_core);
+      n++;
+    end
+  endtask
+
+  // Wait for the pop of a band's frame f, which output 64f - 173 of the segment shows, and give its inverse slot start.
+  task automatic wait_frame_pop(int b, int f, output longint slot);
+    int n;
+    n = 0;
+    while (segment_indexed[b] && segment_outputs[b] <= HOP * f - 173 && n < 40000) begin
+      @(posedge clk_core);
+      n++;
+    end
+    slot = -1;
+    if (segment_outputs[b] <= HOP * f - 173 || frame_pop[b][f] < 0) begin
+      fail($sformatf("%s frame %0d: its pop was not seen", band_names[b], f));
+      return;
+    end
+    if (frame_take_lo[b][f] != frame_take_hi[b][f]) begin
+      note($sformatf("%s frame %0d is ready at a forward slot start and may be taken in either slot", band_names[b], f));
+    end
+    slot = frame_take_hi[b][f] + 384;
+  endtask
+
+  // Restart a band's case before it runs out, so that its outputs stay checked through a long test.
+  task automatic keep_case_running(int b, int c);
+    while (keep_running[b]) begin
+      @(posedge clk_core);
+      if (monitor_mode[b] == MODE_RUN && segment_case[b] == c && output_count[b] >= case_output_length[c][b] - 2 * HOP) begin
+        note($sformatf("%s reset to run case %s again", band_names[b], case_names[c]));
+        pulse_band_reset(b, 200000, c);
+      end
+    end
+  endtask
+
+  // Give the first frame of a band's segment whose pop is still to come.
+  function automatic int next_frame(int b);
+    return (segment_outputs[b] + 173) / HOP + 1;
+  endfunction
+
+  // Wait for the pop of a band's next frame whose excision must come and whose pulse is still far enough ahead for a
+  // STATUS read before it. The latest popped frame has its pulse at least 668 cycles ahead.
+  task automatic wait_upcoming_frame(int b, output int f, output int e);
+    int g;
+    f = -1;
+    e = -1;
+    for (int n = 0; n < 60000 && e < 0; n++) begin
+      for (int back = 3; back >= 1 && e < 0; back--) begin
+        g = next_frame(b) - back;
+        if (segment_indexed[b] && g >= 0 && g < MAX_FRAMES && frame_pop[b][g] >= 0 && frame_event[b][g] >= 0
+            && event_state[frame_event[b][g]] == EVENT_CERTAIN
+            && event_lo[frame_event[b][g]] > now_ps() + 25 * ring_period_ps) begin
+          f = g;
+          e = frame_event[b][g];
+        end
+      end
+      if (e < 0) begin
+        @(posedge clk_core);
+      end
+    end
+    if (e < 0) begin
+      fail($sformatf("%s has no frame whose excision must come", band_names[b]));
+    end
+  endtask
+
+  // Wait until the flag of the band's next excision that must come is set.
+  task automatic wait_next_set(int b, output int e);
+    int f;
+    wait_upcoming_frame(b, f, e);
+    if (e >= 0) begin
+      wait_until_ps(event_set_hi(e) + ring_period_ps);
+    end
+  endtask
+
+  // Wait until the excision flag of a band's frame f must be set.
+  task automatic wait_frame_set(int b, int f, output int e);
+    longint slot;
+    wait_frame_pop(b, f, slot);
+    e = frame_event[b][f];
+    if (slot < 0 || e < 0 || event_state[e] != EVENT_CERTAIN) begin
+      fail($sformatf("%s frame %0d has no excision that must come", band_names[b], f));
+      e = -1;
+      return;
+    end
+    wait_until_ps(event_set_hi(e) + ring_period_ps);
+  endtask
+
+  // Expect a band's excision flag set by event e, unless a restart has since dropped the event. The flag model
+  // checks the read either way.
+  task automatic expect_excision(int b, int e, string what);
+    logic [15:0] value;
+    bit ok;
+    if (e >= 0 && event_state[e] == EVENT_CERTAIN) begin
+      expect_flags(6'(1 << (4 + b)), 6'(1 << (4 + b)), what);
+    end else begin
+      ring_read(REG_STATUS, value, ok);
+      note($sformatf("STATUS %04h: %s, not judged since the band restarted", value, what));
+    end
+  endtask
+
+  task automatic expect_flags(logic [5:0] mask, logic [5:0] expected, string what);
+    logic [15:0] value;
+    bit ok;
+    ring_read(REG_STATUS, value, ok);
+    if (ok && (value[5:0] & mask) !== (expected & mask)) begin
+      fail($sformatf("STATUS %04h: flags %02h under mask %02h, expected %02h (%s)", value, value[5:0] & mask, mask,
+                     expected & mask, what));
+    end else if (ok) begin
+      note($sformatf("STATUS %04h: %s", value, what));
+    end
+  endtask
+
+  task automatic pulse_ring_reset();
+    @(posedge clk_ring);
+    delay_ps(random_range(0, 1000, 50000));
+    rst_ring_n = 1'b0;
+    delay_ps(130000);
+    rst_ring_n = 1'b1;
+    wait_ring_cycles(4);
+  endtask
+
+  // Check that a frame whose results a band clear dropped never sets its flag, which must be clear before.
+  task automatic expect_dropped(int b, int e, string cause);
+    if (e < 0) begin
+      fail($sformatf("%s: the frame had no excision event", cause));
+      return;
+    end
+    if (event_state[e] != EVENT_DROPPED) begin
+      fail($sformatf("%s: the clear did not fall between the mask and the frame's last result", cause));
+      return;
+    end
+    wait_until_ps(event_set_hi(e) + 2 * SET_BOUND_PS);
+    expect_flags(6'(1 << (4 + b)), 6'h00, cause);
+  endtask
+
+  task automatic drop_by_band_reset(int b, int f0);
+    longint slot;
+    int offset;
+    int e;
+    wait_frame_pop(b, f0, slot);
+    e = frame_event[b][f0];
+    offset = random_range(0, 135, 270);
+    wait_cycle(slot + offset);
+    @(negedge clk_core);
+    note($sformatf("%s reset %0d cycles into the inverse slot of frame %0d, its first with a bin zeroed", band_names[b],
+                   offset, f0));
+    pulse_band_reset(b, 200000, CASE_EXCISION);
+    expect_dropped(b, e, $sformatf("%s frame %0d dropped by a band reset", band_names[b], f0));
+  endtask
+
+  // Stop a band after frame f0, and withdraw the request during that frame's inverse slot, which restarts the band
+  // from its drain.
+  task automatic drop_by_withdrawn_stop(int b, int f0);
+    longint slot;
+    longint request_edge;
+    int boundary;
+    int offset;
+    int e;
+    boundary = HOP * (f0 + 2);
+    wait_captured(b, boundary - 40);
+    wait_clear_of_edges(1 << b);
+    stop_request[b] = 1'b1;
+    request_change_cycle[b] = core_cycle;
+    delay_enabled[b] = 1'b0;
+    request_edge = band_edges[b];
+    stop_sample_low[b] = ceil_hop(int'(request_edge + 2 - arm_edge[b]) - SAMPLE_ZERO_EDGE);
+    stop_sample_high[b] = ceil_hop(int'(request_edge + 5 - arm_edge[b]) - SAMPLE_ZERO_EDGE);
+    stop_pending[b] = 1'b1;
+    if (stop_sample_low[b] != boundary || stop_sample_high[b] != boundary) begin
+      fail($sformatf("%s stop request missed the planned hop boundary %0d", band_names[b], boundary));
+    end
+    wait_frame_pop(b, f0, slot);
+    e = frame_event[b][f0];
+    offset = random_range(0, 135, 270);
+    wait_cycle(slot + offset);
+    if (stop_acknowledge[b] !== 1'b0) begin
+      fail($sformatf("%s acknowledged before the inverse slot of its last frame", band_names[b]));
+    end
+    wait_clear_of_edges(1 << b);
+    stop_request[b] = 1'b0;
+    request_change_cycle[b] = core_cycle;
+    flag_band_clear(b, now_ps(), now_ps() + 6 * core_period_ps);
+    idle_band(b);
+    arm_stream(b, CASE_EXCISION);
+    note($sformatf("%s stop request withdrawn %0d cycles into the inverse slot of frame %0d, during the drain",
+                   band_names[b], core_cycle - slot, f0));
+    wait_core_cycles(GRACE_CYCLES + 1);
+    start_segment(b, CASE_EXCISION, 1'b1);
+    expect_dropped(b, e, $sformatf("%s frame %0d dropped by a withdrawn stop", band_names[b], f0));
+  endtask
+
+  // Wait for a band's outputs to flow and then stop for 64 cycles, which only a clear of the band does.
+  task automatic wait_overrun_gap(int b, int timeout_cycles, output longint last_valid, output bit seen);
+    longint start;
+    start = core_cycle;
+    seen = 1'b0;
+    last_valid = -1;
+    for (int n = 0; n < timeout_cycles && !seen; n++) begin
+      @(posedge clk_core);
+      if (last_valid_cycle[b] > start && core_cycle - last_valid_cycle[b] > 64) begin
+        seen = 1'b1;
+        last_valid = last_valid_cycle[b];
+      end
+    end
+  endtask
+
+  // Run a band seven cycles per sample until it overruns, seen as its outputs stopping, then at the sample rate again.
+  // The overrun's clear falls within a few cycles of the last output.
+  task automatic make_overrun(int b, output longint last_valid);
+    longint lo;
+    longint hi;
+    bit seen;
+    monitor_mode[b] = MODE_FREE;
+    delay_enabled[b] = 1'b0;
+    band_period_adjust_ps[b] = -core_period_ps;
+    wait_overrun_gap(b, 30000, last_valid, seen);
+    band_period_adjust_ps[b] = 0;
+    if (!seen) begin
+      fail($sformatf("%s did not overrun at seven cycles per sample", band_names[b]));
+      return;
+    end
+    lo = cycle_ps(last_valid - 10);
+    hi = cycle_ps(last_valid + 20);
+    void'(add_event(b, lo, hi, EVENT_CERTAIN));
+    flag_band_clear(b, lo, hi);
+
+    // The band restarts itself off the bench's sample count, and no frame before its 17th can have a bin zeroed.
+    segment_indexed[b] = 1'b0;
+    flag_content[b] = 1'b0;
+    flag_unknown_edge[b] = band_edges[b] + RESTART_EDGES + HOP * FIRST_NOTCH_FRAME + 127 - 16;
+    note($sformatf("%s overrun, last output in cycle %0d", band_names[b], last_valid));
+  endtask
+
+  // Reset a band and release it on the band edge that makes the last sample of frame f reach the band's forward slot
+  // schedule at a chosen cycle of the period (0 at a forward slot start). Sample 0 is taken at the 19th rising edge
+  // after the release, and each later edge moves the frame by eight cycles.
+  task automatic phased_band_reset(int b, int c, int f, int period_cycle);
+    longint edge_ps;
+    longint offset;
+    band_reset_n[b] = 1'b0;
+    idle_band(b);
+    delay_ps(200000);
+    for (int n = 0; n < 80; n++) begin
+      @(posedge band_clock[b]);
+      edge_ps = now_ps() + band_period_ps + (RESTART_EDGES - 1 + HOP * f + 127) * band_period_ps;
+      offset = ((edge_ps - cycle_ps(slot_at_or_after(b, 0))) / core_period_ps - period_cycle) % 512;
+      if (offset < 0) begin
+        offset += 512;
+      end
+      if (offset < 8) begin
+        break;
+      end
+    end
+    delay_ps(band_period_ps / 2);
+    band_reset_n[b] = 1'b1;
+    begin_band(b, c, 1'b1);
+  endtask
+
+  // Overrun a band during the inverse slot of frame f0, with the frame ready in the middle of the period before its
+  // forward slot. At seven cycles per sample a queue overrun comes with a frame completed shortly before a forward
+  // slot start, 70 to 130 cycles into an inverse slot, and a fast clock from the middle of hop f0 - 8 puts it into
+  // frame f0's. A start 16 samples into hop f0 - 7 can instead overrun about 260 cycles into the slot, after the
+  // mask, on some phases of the band clock, so that start is tried first. The trials go on until one has hit.
+  task automatic drop_by_overrun(int b, int f0);
+    longint slot;
+    longint last_valid;
+    longint centre;
+    int starts [6];
+    int hits;
+    int e;
+    bit hit;
+    logic [15:0] value;
+    bit ok;
+    starts = '{HOP * (f0 - 7) + 16, HOP * (f0 - 8) + 32, HOP * (f0 - 8) + 24, HOP * (f0 - 8) + 40,
+               HOP * (f0 - 8) + 16, HOP * (f0 - 8) + 48};
+    hits = 0;
+    for (int trial = 0; trial < 6 && (hits == 0 || trial < 2); trial++) begin
+      phased_band_reset(b, CASE_EXCISION, f0, 244);
+      wait_captured(b, starts[trial]);
+      make_overrun(b, last_valid);
+      e = frame_event[b][f0];
+      slot = frame_pop[b][f0] >= 0 ? frame_take_hi[b][f0] + 384 : -1;
+      hit = e >= 0 && event_state[e] == EVENT_DROPPED && slot >= 0 && last_valid - 10 >= slot;
+      centre = last_valid + 5 - slot;
+      if (slot < 0) begin
+        note($sformatf("overrun trial %0d: fast from sample %0d, overrun before frame %0d was popped", trial,
+                       starts[trial], f0));
+      end else begin
+        note($sformatf("overrun trial %0d: fast from sample %0d, overrun %0d cycles into the inverse slot of frame %0d%s",
+                       trial, starts[trial], centre, f0, hit ? ", before its last result" : ""));
+      end
+      if (hit) begin
+        hits++;
+        expect_dropped(b, e, $sformatf("%s frame %0d dropped by an overrun", band_names[b], f0));
+      end else begin
+        wait_until_ps(e >= 0 ? event_set_hi(e) + SET_BOUND_PS : now_ps() + 2 * SET_BOUND_PS);
+        ring_read(REG_STATUS, value, ok);
+        if (ok && value[4 + b]) begin
+          ring_write(REG_STATUS_CLEAR, 16'(1 << (4 + b)));
+        end
+      end
+    end
+    if (hits == 0) begin
+      fail($sformatf("no %s overrun fell inside the inverse slot of frame %0d", band_names[b], f0));
+    end
+  endtask
+
+  // Poll STATUS across the window in which the first frame with a bin zeroed must set the band's flag.
+  task automatic check_first_flag(int b, int f0);
+    logic [15:0] value;
+    bit ok;
+    longint capture;
+    longint sampled;
+    longint first_set;
+    longint last_clear;
+    int e;
+    int reads;
+    wait_captured(b, HOP * f0 + 128);
+    capture = capture_ps[b][HOP * f0 + 127];
+    e = frame_event[b][f0];
+    first_set = -1;
+    last_clear = -1;
+    reads = 0;
+    wait_until_ps(capture + READABLE_MIN_PS - 1500000);
+    while (now_ps() < capture + READABLE_MAX_PS + 1000000) begin
+      ring_read(REG_STATUS, value, ok);
+      sampled = packet_first_ps + 3 * ring_period_ps;
+      reads++;
+      if (ok && value[4 + b] && first_set < 0) begin
+        first_set = sampled;
+      end
+      if (ok && !value[4 + b]) begin
+        last_clear = sampled;
+      end
+      if (ok && value[5 - b]) begin
+        fail($sformatf("STATUS %04h: %s excised with a jammer on %s only", value, band_names[1 - b], band_names[b]));
+      end
+    end
+    if (first_set < 0) begin
+      fail($sformatf("%s flag not set by frame %0d within %0d reads", band_names[b], f0, reads));
+      return;
+    end
+    note($sformatf("%s flag of frame %0d first read %.3f us after the edge that took its last sample, last read clear at %.3f us (bound %.1f to %.1f us)",
+                   band_names[b], f0, real'(first_set - capture) / 1.0e6, real'(last_clear - capture) / 1.0e6,
+                   real'(READABLE_MIN_PS) / 1.0e6, real'(READABLE_MAX_PS) / 1.0e6));
+    if (e >= 0) begin
+      note($sformatf("%s flag of frame %0d first read %.3f to %.3f us after its last inverse result", band_names[b], f0,
+                     real'(first_set - event_hi[e]) / 1.0e6, real'(first_set - event_lo[e]) / 1.0e6));
+    end
+    if (first_set < capture + READABLE_MIN_PS || last_clear > capture + READABLE_MAX_PS) begin
+      fail($sformatf("%s flag of frame %0d outside %.1f to %.1f us after the frame's last sample", band_names[b], f0,
+                     real'(READABLE_MIN_PS) / 1.0e6, real'(READABLE_MAX_PS) / 1.0e6));
+    end
+  endtask
+
+  // Stop a band with live notches and clear its flag after its last frame. The drain's inverse slots carry no frame,
+  // and the flag must stay clear through them.
+  task automatic check_idle_slots(int b, int last);
+    logic [5:0] mask;
+    longint slot;
+    longint clear_cycle;
+    int boundary;
+    int idle;
+    int e;
+    mask = 6'(1 << (4 + b));
+    boundary = HOP * (last + 2);
+    clear_cycle = 0;
+    wait_captured(b, boundary - 40);
+    fork
+      stop_band(b);
+      begin
+        wait_frame_set(b, last, e);
+        expect_flags(mask, mask, $sformatf("set by frame %0d, the last before the stop", last));
+        ring_write(REG_STATUS_CLEAR, 16'(mask));
+        clear_cycle = core_cycle;
+        expect_flags(mask, 6'h00, "cleared during the drain");
+      end
+    join
+    if (stop_sample_low[b] != boundary || stop_sample_high[b] != boundary) begin
+      fail($sformatf("%s stop request missed the planned hop boundary %0d", band_names[b], boundary));
+    end
+    slot = frame_take_hi[b][last] + 384;
+    idle = 0;
+    for (int j = 1; j < 8; j++) begin
+      if (slot + 512 * j > clear_cycle && slot + 512 * j + 282 < acknowledge_rise_cycle[b]) begin
+        idle++;
+      end
+    end
+    note($sformatf("%s inverse slots without a frame between the clear and the acknowledge: %0d", band_names[b], idle));
+    if (idle == 0) begin
+      fail($sformatf("no %s inverse slot without a frame fell between the clear and the acknowledge", band_names[b]));
+    end
+    expect_flags(mask, 6'h00, "after inverse slots without a frame, notches live");
+  endtask
+
+  // Run the first frames of a band with a chirp: a band reset, a withdrawn stop and an overrun each drop the first
+  // frame with a bin zeroed, then an undisturbed run sets the flag within its bound. The flags then survive a drain, a
+  // stop and restart and a ring reset, and the core reset clears them. L5 carries tones only.
+  task automatic run_excision();
+    logic [15:0] value;
+    bit ok;
+    int f0;
+    int e;
+    power_up(CASE_EXCISION, 400000, 200000, 1'b1, 1'b0);
+    f0 = first_excised(CASE_EXCISION, 0);
+    if (f0 < 0 || first_excised(CASE_EXCISION, 1) >= 0) begin
+      fail("case excision must have bins zeroed on L1 alone");
+      return;
+    end
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_flags(6'h33, 6'h00, "no flag after the reset");
+    keep_running[1] = 1'b1;
+    fork
+      keep_case_running(1, CASE_EXCISION);
+    join_none
+
+    drop_by_band_reset(0, f0);
+    drop_by_withdrawn_stop(0, f0);
+    drop_by_overrun(0, f0);
+
+    // realign L1 and check the bound on its first excision
+    pulse_band_reset(0, 200000, CASE_EXCISION);
+    ring_read(REG_STATUS, value, ok);
+    if (ok && value[4]) begin
+      ring_write(REG_STATUS_CLEAR, 16'h0010);
+    end
+    check_first_flag(0, f0);
+    check_idle_slots(0, f0 + 4);
+    stop_clock(0);
+    restart_band(0, CASE_EXCISION);
+
+    // keep the flags through a stop and restart of their band and a ring reset
+    wait_frame_set(0, f0, e);
+    expect_flags(6'h31, 6'h11, "L1 excised again, L1 overrun kept");
+    stop_band(0);
+    expect_flags(6'h31, 6'h11, "kept through the L1 stop");
+    stop_clock(0);
+    restart_band(0, CASE_EXCISION);
+    expect_flags(6'h31, 6'h11, "kept through the L1 restart");
+    pulse_ring_reset();
+    expect_flags(6'h33, 6'h11, "kept through a ring reset");
+
+    // clear them with the core reset
+    pulse_core_reset(200000, CASE_EXCISION);
+    wait_ring_cycles(4);
+    expect_register(REG_ID, ID_VALUE, "ID after the core reset");
+    write_config(CASE_EXCISION);
+    expect_flags(6'h33, 6'h00, "cleared by the core reset");
+    wait_outputs(0, 2 * HOP + 40, 8 * 800);
+    wait_outputs(1, 2 * HOP + 40, 8 * 800);
+  endtask
+
+  // Clear a flag at a set distance from its frame's pulse. The read before it is clear of the pulse, so the flag
+  // must be set afterwards wherever the clear commits.
+  task automatic commit_trial(int b, int offset, inout int near);
+    logic [15:0] value;
+    logic [5:0] mask;
+    bit ok;
+    longint byte3;
+    int f;
+    int e;
+    mask = 6'(1 << (4 + b));
+    wait_upcoming_frame(b, f, e);
+    if (e < 0) begin
+      return;
+    end
+    wait_until_ps(event_lo[e] - 20 * ring_period_ps);
+    ring_read(REG_STATUS, value, ok);
+    wait_until_ps(event_lo[e] + (offset - 5) * ring_period_ps);
+    ring_write(REG_STATUS_CLEAR, 16'(mask));
+    byte3 = packet_first_ps + 4 * ring_period_ps;
+    if (byte3 <= event_set_hi(e) && byte3 + 4 * ring_period_ps >= event_lo[e]) begin
+      near++;
+    end
+    wait_until_ps(event_set_hi(e) + ring_period_ps);
+    expect_excision(b, e, $sformatf("%s clear %0d clk_ring cycles from the pulse window of frame %0d", band_names[b],
+                                    offset, f));
+  endtask
+
+  // Work the clear rule through its cases on L1 (chirp) and L5 (workload): a clear with no read since the core reset,
+  // read and clear, an excision and an overrun between a read and its clear, two clears after one read, the bits
+  // without a flag, a ring reset between a read and its clear, and a sweep of the clear across the pulse.
+  task automatic run_flags();
+    logic [15:0] earlier;
+    logic [15:0] value;
+    bit ok;
+    int e;
+    int near;
+    longint last_valid;
+    power_up_cases(CASE_EXCISION, CASE_WORKLOAD, 400000, 200000, 1'b1, 1'b0);
+    keep_running[0] = 1'b1;
+    keep_running[1] = 1'b1;
+    fork
+      keep_case_running(0, CASE_EXCISION);
+      keep_case_running(1, CASE_WORKLOAD);
+    join_none
+
+    // clear with no STATUS read since the core reset
+    wait_frame_set(0, first_excised(CASE_EXCISION, 0), e);
+    ring_write(REG_STATUS_CLEAR, 16'h0033);
+    expect_flags(6'h10, 6'h10, "a clear with no STATUS read since the core reset keeps the flag");
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_flags(6'h10, 6'h00, "a clear after the read that reported the flag");
+
+    // clear with an excision between the read and the clear
+    wait_next_set(0, e);
+    ring_read(REG_STATUS, value, ok);
+    wait_next_set(0, e);
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_excision(0, e, "an excision between the read and its clear is kept");
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_flags(6'h10, 6'h00, "cleared after a read with no excision since");
+
+    // clear twice after one read
+    wait_next_set(0, e);
+    ring_read(REG_STATUS, value, ok);
+    wait_next_set(0, e);
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_excision(0, e, "a second clear after the same read keeps the later excision");
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_flags(6'h10, 6'h00, "cleared after a fresh read");
+
+    // write the bits that hold no sticky flag
+    ring_read(REG_STATUS, earlier, ok);
+    ring_write(REG_STATUS_CLEAR, 16'hFFCC);
+    ring_read(REG_STATUS, value, ok);
+    if (ok && (earlier[5:0] & 6'h33 & ~value[5:0]) != 0) begin
+      fail($sformatf("a STATUS_CLEAR write of FFCC changed STATUS from %04h to %04h", earlier, value));
+    end
+    expect_register(REG_STATUS_CLEAR, 16'h0000, "STATUS_CLEAR");
+
+    // reset the ring between a read and its clear
+    wait_next_set(0, e);
+    ring_read(REG_STATUS, value, ok);
+    pulse_ring_reset();
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_flags(6'h10, 6'h00, "a ring reset between the read and its clear keeps the read");
+
+    // cut a STATUS read after byte 2, after an excision that came since the read before
+    wait_next_set(0, e);
+    ring_read(REG_STATUS, value, ok);
+    wait_next_set(0, e);
+    status_read_cut(3, ~value[15:8]);
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_flags(6'h10, 6'h00, "a STATUS read cut after byte 2 counts as served, so the clear removes the excision before it");
+
+    // cut a STATUS read after byte 1, which is not served
+    wait_next_set(0, e);
+    ring_read(REG_STATUS, value, ok);
+    wait_next_set(0, e);
+    status_read_cut(2, ~value[15:8]);
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_excision(0, e, "a STATUS read cut after byte 1 is not served, so the clear keeps the excision");
+    ring_write(REG_STATUS_CLEAR, 16'h0010);
+    expect_flags(6'h10, 6'h00, "cleared after a read with no excision since");
+
+    // L5 excision between a read and its clear
+    wait_next_set(1, e);
+    ring_read(REG_STATUS, value, ok);
+    wait_next_set(1, e);
+    ring_write(REG_STATUS_CLEAR, 16'h0020);
+    expect_excision(1, e, "an L5 excision between the read and its clear is kept");
+    ring_write(REG_STATUS_CLEAR, 16'h0020);
+    expect_flags(6'h20, 6'h00, "L5 cleared after a read with no excision since");
+
+    // sweep the clear across the pulse, one clk_ring cycle a frame
+    near = 0;
+    for (int i = 0; i < 24; i++) begin
+      commit_trial(0, i - 4, near);
+    end
+    for (int i = 0; i < 8; i++) begin
+      commit_trial(1, 3 * i - 2, near);
+    end
+    note($sformatf("clear sweep: %0d of 32 clears committed inside the window in which their frame's flag is set", near));
+    if (near == 0) begin
+      fail("no clear of the sweep fell inside a pulse window");
+    end
+
+    // overrun L5 between a read and its clear
+    make_overrun(1, last_valid);
+    wait_until_ps(now_ps() + 2 * SET_BOUND_PS);
+    expect_flags(6'h02, 6'h02, "L5 overrun");
+    make_overrun(1, last_valid);
+    wait_until_ps(now_ps() + 2 * SET_BOUND_PS);
+    ring_write(REG_STATUS_CLEAR, 16'h0002);
+    expect_flags(6'h02, 6'h02, "an overrun between the read and its clear is kept");
+    ring_write(REG_STATUS_CLEAR, 16'h0002);
+    expect_flags(6'h02, 6'h00, "cleared after a read with no overrun since");
+    pulse_band_reset(1, 200000, CASE_WORKLOAD);
+
+    // clear everything with the core reset
+    pulse_core_reset(200000, CASE_EXCISION);
+    wait_ring_cycles(4);
+    write_config(CASE_EXCISION);
+    expect_flags(6'h33, 6'h00, "cleared by the core reset");
+    wait_outputs(0, 2 * HOP + 40, 8 * 800);
+    wait_outputs(1, 2 * HOP + 40, 8 * 800);
+  endtask
+
   // main sequence
 
   initial begin
@@ -2079,8 +3139,9 @@ module orkney_aj_tb;
       period_ns = 12.218;
     end
     schedule_probe_wanted = $test$plusargs("schedule_probe");
+    // Give the excision test room for its whole overrun search, up to six trials of about 150 us each.
     if (!$value$plusargs("timeout_us=%d", timeout_us)) begin
-      timeout_us = 1500;
+      timeout_us = test_name == "excision" ? 3000 : 1500;
     end
     core_period_ps = longint'(period_ns * 1000.0);
     band_period_ps = 8 * core_period_ps;
@@ -2102,6 +3163,9 @@ module orkney_aj_tb;
     end
     for (int i = 0; i < CASES * 1024; i++) begin
       case_history[i] = 9'h100;
+    end
+    for (int i = 0; i < CASES * MAX_FRAMES; i++) begin
+      case_excised[i] = 9'h100;
     end
     for (int c = 0; c < CASES; c++) begin
       case_loaded[c] = 1'b0;
@@ -2156,6 +3220,36 @@ module orkney_aj_tb;
       stop_request[b] = 1'b0;
       band_i[b] = 8'h00;
       band_q[b] = 8'h00;
+      flag_case[b] = -1;
+      flag_content[b] = 1'b0;
+      flag_unknown_edge[b] = 0;
+      segment_outputs[b] = 0;
+      segment_indexed[b] = 1'b0;
+      last_valid_cycle[b] = 0;
+      stop_pending[b] = 1'b0;
+      stop_sample_low[b] = 0;
+      stop_sample_high[b] = 0;
+      overrun_window[b] = -1;
+      keep_running[b] = 1'b0;
+      notch_off_since_ps[b] = NEVER_PS;
+      for (int f = 0; f < MAX_FRAMES; f++) begin
+        frame_event[b][f] = -1;
+        frame_pop[b][f] = -1;
+        frame_take_lo[b][f] = 0;
+        frame_take_hi[b][f] = 0;
+      end
+    end
+    event_count = 0;
+    status_read_valid = 1'b0;
+    status_read_lo = 0;
+    status_read_hi = 0;
+    packet_first_ps = 0;
+    core_first_rise_ps = 0;
+    for (int i = 0; i < FLAGS; i++) begin
+      flag_since_lo[i] = 0;
+      flag_since_hi[i] = 0;
+      flag_reads_checked[i] = 0;
+      flag_reads_open[i] = 0;
     end
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -2194,6 +3288,8 @@ module orkney_aj_tb;
       "ring": run_ring();
       "overrun": run_overrun();
       "stop": run_stop();
+      "excision": run_excision();
+      "flags": run_flags();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

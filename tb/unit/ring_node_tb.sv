@@ -71,6 +71,10 @@ module ring_node_tb
   logic [15:0] model [16];
   logic [15:0] mask [16];
 
+  // Sticky flags at STATUS bits 0, 1, 4 and 5, with the events since the last STATUS read
+  logic [5:0]  flags = '0;
+  logic [5:0]  record = '0;
+
   task automatic fail(input string what);
     $display("FAIL %s at %0t ns", what, $time);
     errors++;
@@ -154,6 +158,30 @@ module ring_node_tb
     end
   endtask
 
+  // Pulse sticky bits of the status input for one clk cycle, and let them reach the flags, which takes at most two
+  // status transfers.
+  task automatic pulse_flags(input logic [5:0] bits);
+    @(posedge clk);
+    #1 status[5:0] = status[5:0] | (bits & 6'h33);
+    @(posedge clk);
+    #1 status[5:0] = status[5:0] & ~6'h33;
+    repeat (20) @(posedge clk_ring);
+    flags = flags | bits;
+    record = record | bits;
+  endtask
+
+  // Read STATUS and compare it with the status input and the flag model. The read starts the record again.
+  task automatic check_status(input string what);
+    check_read(8'h08, {status[15:8], 2'b00, flags[5:4], status[3:2], flags[1:0]}, what);
+    record = '0;
+  endtask
+
+  // Clear flags: each one written keeps the events since the last STATUS read.
+  task automatic clear_flags(input logic [15:0] value);
+    ring_write(8'h09, value);
+    flags = (flags & ~(value[5:0] & 6'h33)) | (record & value[5:0] & 6'h33);
+  endtask
+
   // Wait for the handshake, then compare the core copy with the registers.
   task automatic check_core(input string what);
     repeat (60) @(posedge clk_ring);
@@ -179,7 +207,7 @@ module ring_node_tb
       model[i] = '0;
       mask[i] = '0;
     end
-    model[0] = 16'h0a15;
+    model[0] = 16'h0a16;
     model[1] = 16'h0003;
     model[2] = 16'h2844;
     model[3] = 16'h3316;
@@ -228,23 +256,70 @@ module ring_node_tb
     transfer(bytes, 3, received);
     check_read(8'h02, model[2], "write cut by a gap");
 
-    $display("ring: status and overrun flags");
+    $display("ring: status and sticky flags");
     @(posedge clk);
-    status[15:2] = 14'h2a5c;
-    status[0] = 1'b1;
-    @(posedge clk);
-    status[0] = 1'b0;
-    repeat (20) @(posedge clk_ring);
-    check_read(8'h08, {14'h2a5c, 2'b01}, "status with the L1 overrun");
-    @(posedge clk);
-    status[1] = 1'b1;
-    @(posedge clk);
-    status[1] = 1'b0;
-    repeat (20) @(posedge clk_ring);
-    check_read(8'h08, {14'h2a5c, 2'b11}, "both overruns sticky");
-    ring_write(8'h09, 16'h0001);
-    check_read(8'h08, {14'h2a5c, 2'b10}, "L1 overrun cleared");
+    status[15:8] = 8'ha5;
+    status[3:2] = 2'b10;
+    pulse_flags(6'h10);
+    clear_flags(16'h0033);
+    check_status("a clear with no STATUS read since the core reset keeps the flag");
+    clear_flags(16'h0010);
+    check_status("a clear after the read that reported the flag");
+    pulse_flags(6'h01);
+    check_status("status with the L1 overrun");
+    pulse_flags(6'h02);
+    check_status("both overruns sticky");
+    clear_flags(16'h0001);
+    check_status("L1 overrun cleared");
     check_read(8'h09, 16'h0000, "status clear reads zero");
+
+    $display("ring: events between a read and its clear");
+    pulse_flags(6'h21);
+    check_status("L1 overrun and L5 excised");
+    pulse_flags(6'h21);
+    clear_flags(16'h0033);
+    check_status("events between the read and the clear are kept");
+    clear_flags(16'h0033);
+    check_status("cleared after a read with no event since");
+    pulse_flags(6'h10);
+    check_status("L1 excised");
+    pulse_flags(6'h10);
+    clear_flags(16'h0010);
+    clear_flags(16'h0010);
+    check_status("a second clear after the same read keeps the later event");
+    clear_flags(16'h0010);
+    check_status("L1 excised cleared");
+    pulse_flags(6'h33);
+    check_status("all four flags");
+    clear_flags(16'hffcc);
+    check_status("a clear of the bits without a flag changes nothing");
+    rst_ring_n = 1'b0;
+    #130;
+    rst_ring_n = 1'b1;
+    repeat (4) @(posedge clk_ring);
+    clear_flags(16'h0033);
+    check_status("a ring reset between the read and its clear keeps the read");
+
+    // Pulse a flag at each clk cycle from the start of a clear's packet to past its commit. The read before it
+    // reported the flag set, so the flag must stay set wherever the event lands against the commit.
+    $display("ring: events swept across the commit of a clear");
+    pulse_flags(6'h10);
+    for (int k = 0; k < 96; k++) begin
+      check_status("before the swept clear");
+      fork
+        clear_flags(16'h0010);
+        begin
+          @(posedge clk_ring);
+          repeat (k) @(posedge clk);
+          pulse_flags(6'h10);
+        end
+      join
+      check_status($sformatf("event %0d clk cycles into the clear's packet", k));
+    end
+    clear_flags(16'h0010);
+    check_status("excision cleared after the sweep");
+    pulse_flags(6'h21);
+    check_status("flags left set for the resets below");
 
     $display("ring: history reads");
     for (int i = 0; i < 8; i++) begin
@@ -302,6 +377,8 @@ module ring_node_tb
       $display("ring: ring reset in cycle %0d checked", k);
     end
 
+    check_status("flags kept through the ring resets");
+
     $display("ring: core reset restores the defaults");
     rst_core_n = 1'b0;
     #250;
@@ -315,6 +392,10 @@ module ring_node_tb
     for (int a = 1; a < 6; a++) begin
       check_read(8'(a), model[a], "default after the core reset");
     end
+    flags = '0;
+    record = '0;
+    repeat (20) @(posedge clk_ring);
+    check_status("flags cleared by the core reset");
     check_core("after the core reset");
 
     if (errors == 0) begin

@@ -1,224 +1,0 @@
-# Orkney-AJ revision 1.1 sign-off configuration
-
-include = "signoff/orkney_aj.limits.toml"
-name = "orkney_aj_1_1"
-design = "build/rev1_1/design.json"
-
-# The excision-flag ECO on the routed 1.0 database, and synthesis of the patched RTL
-[files]
-synth = "build/rev1_1/src/build/synth/orkney_aj.v"
-def = "build/rev1_1/layout/final.def"
-gds = "build/rev1_1/layout/final.gds"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# port drivers and loads
-[[timing.port]]
-name = "*"
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 20
-
-# scan ports in both modes, and the other ports in shift, a fifth of the period each way
-[[timing.port]]
-name = "scan_in*"
-input_pct = [0.0, 20.0]
-
-[[timing.port]]
-name = "scan_out*"
-output_pct = [0.0, 20.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# SRAM pins
-[[timing.macro_pin]]
-name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "the kit's SRAM views give these pins a 0.04 ns slew limit that no cell of the library meets, so they are held to the design's 0.75 ns limit, which keeps the extrapolation of their tables bounded"
-
-# memories, with the testbench models and the layout's LEF copies that carry antenna gate areas
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lib = { slow = "char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__ff_n40C_1v95.lib" }
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lib = { slow = "char/lib/sky130_sram_2kbyte_1rw1r_32x512_8__ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "char/lib/sky130_sram_2kbyte_1rw1r_32x512_8__ff_n40C_1v95.lib" }
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lib = { slow = "char/lib/sky130_sram_1kbyte_1rw1r_8x1024_8__ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib", fast = "char/lib/sky130_sram_1kbyte_1rw1r_8x1024_8__ff_n40C_1v95.lib" }
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the eleven chains after placement, so the RTL ties scan_out low and leaves scan_in unread"
-
-# crossings: stop requests and handshakes
-[[crossing]]
-scheme = "synchroniser"
-from = ["l1_stop_req", "l5_stop_req"]
-to = ["u_band_l1.u_stop_core.stage", "u_band_l1.u_stop_lx.stage", "u_band_l5.u_stop_core.stage", "u_band_l5.u_stop_lx.stage"]
-reason = "each front end's stop request is an asynchronous four-phase level, synchronized by two flops in its band clock and in clk_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_framer_l1.u_fifo.write_gray", "u_framer_l5.u_fifo.write_gray"]
-reason = "the sample FIFO's write pointer is Gray coded, so one bit changes per write and the synchronized pointer is at most one write behind"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_band_l1.lx_active", "u_band_l1.lx_held", "u_band_l5.lx_active", "u_band_l5.lx_held"]
-reason = "the band clock side's active and held flags are registered levels that the core reads only through two flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_band_l1.restart_request", "u_band_l5.restart_request"]
-reason = "the overrun restart request is a registered level that stays high while the core side is in its overrun state"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_config_sync.request", "u_ring.u_config_sync.acknowledge", "u_ring.u_status_sync.request", "u_ring.u_status_sync.acknowledge"]
-reason = "request and acknowledge of the four-phase configuration and status handshakes, registered levels that change only after the other side's level has been seen"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.hist_request", "u_ring.hist_answer_ready"]
-reason = "the history read request and its ready flag form a four-phase handshake of registered levels"
-
-# crossings: data held still under a handshake or a pointer
-[[crossing]]
-scheme = "qualified"
-from = ["u_framer_l1.u_fifo.storage", "u_framer_l5.u_fifo.storage"]
-reason = "a FIFO word is read only at an address that the synchronized write pointer has passed, so it was written at least two core cycles before"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_config_sync.snapshot", "u_ring.u_status_sync.snapshot"]
-reason = "the snapshot holds still from the request's rise until the acknowledge has fallen, and is captured when the synchronized request is first seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.hist_request_address", "u_ring.hist_answer"]
-reason = "the history address holds still while the request is high, and the answer while its ready flag is high, and each is taken when the synchronized level is first seen"
-
-# crossings: resets
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_core_n", "rst_l1_n", "rst_l5_n", "rst_ring_n"]
-to = ["u_rst_core.stage", "u_rst_l1.stage", "u_rst_l5.stage", "u_rst_ring.stage", "u_rst_ring_config.stage", "u_band_l1.u_band_reset.stage", "u_band_l5.u_band_reset.stage"]
-reason = "each reset asserts asynchronously and is released through two flops in each clock that it clears, and each band reset is also taken into clk_core through two flops as a synchronous clear"
-
-# crossings: test controls
-[[crossing]]
-scheme = "static"
-from = ["scan_mode", "scan_en"]
-reason = "scan_mode and scan_en are low in functional operation and change only between test phases, while the clocks are stopped"
-
-# coverage: the one branch that functional mode cannot reach
-[[coverage.exclude]]
-module = "ring_node"
-text = ["end else if (commit) begin"]
-reason = "the register file's clock gate opens only while commit is high or the core reset is held, both registered in clk_ring and sampled in the low phase before each edge, so no edge outside reset has commit low; only scan_en high at a clk_ring edge, which is scan shift, reaches that arm"
-
-# layout decks, with the kit's density rules after fill
-[decks]
-density = true
-
-# The ECO starts from the routed 1.0 layout and keeps its ports, pins, outline, placement and clock
-# tree. The eleven new registers are the only new sinks of the clock trees.
-[frozen]
-start = "build/flow/eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_sched.inverse_notched[0]$_DFFE_PP0P_", "u_sched.inverse_notched[1]$_DFFE_PP0P_", "u_sched.tag_notched$_DFF_P_",
-  "u_ring.overrun_seen[2]$_DFF_PP0_", "u_ring.overrun_seen[3]$_DFF_PP0_",
-  "u_ring.overrun_unread[0]$_DFF_PP0_", "u_ring.overrun_unread[1]$_DFF_PP0_",
-  "u_ring.excision_flags[0]$_DFF_PP0_", "u_ring.excision_flags[1]$_DFF_PP0_",
-  "u_ring.excision_unread[0]$_DFF_PP0_", "u_ring.excision_unread[1]$_DFF_PP0_",
-]
-reason = "revision 1.1 adds eleven registers, each hung on the nearest ungated leaf of its own clock, so these are the only new sinks of the clock trees"
-
-# The ECO's own goals. No 1.0 cell may move, go or change size. The plan puts the change at about 16
-# registers and 40 to 80 gates, so at most 96 cells may come, which leaves room for hold delay cells.
-# The ECO rewires about two nets for each cell that it adds, and the detailed router may rip up and
-# route again about as many neighbours while it clears its violations, so at most 300 nets may be
-# routed again.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 96
-
-[[goal]]
-figure = "nets_rerouted"
-max = 300
-
-# release 1.1 views, each held to the one that the 1.1 hand-off has just built
-[[rebuilt]]
-committed = "release-1.1/orkney_aj.lef"
-built = "build/rev1_1/handoff/orkney_aj.lef"
-
-[[rebuilt]]
-committed = "release-1.1/orkney_aj_func.sdc"
-built = "build/rev1_1/handoff/orkney_aj_func.sdc"
-
-[[rebuilt]]
-committed = "release-1.1/orkney_aj_shift.sdc"
-built = "build/rev1_1/handoff/orkney_aj_shift.sdc"
-
-[[rebuilt]]
-committed = "release-1.1/orkney_aj_func_ss_100C_1v60.lib"
-built = "build/rev1_1/handoff/orkney_aj_func_ss_100C_1v60.lib"
-
-[[rebuilt]]
-committed = "release-1.1/orkney_aj_func_tt_025C_1v80.lib"
-built = "build/rev1_1/handoff/orkney_aj_func_tt_025C_1v80.lib"
-
-[[rebuilt]]
-committed = "release-1.1/orkney_aj_func_ff_n40C_1v95.lib"
-built = "build/rev1_1/handoff/orkney_aj_func_ff_n40C_1v95.lib"
-
-[[rebuilt]]
-committed = "release-1.1/orkney_aj_shift_ss_100C_1v60.lib"
-built = "build/rev1_1/handoff/orkney_aj_shift_ss_100C_1v60.lib"
-
-[[rebuilt]]
-committed = "release-1.1/orkney_aj_shift_ff_n40C_1v95.lib"
-built = "build/rev1_1/handoff/orkney_aj_shift_ff_n40C_1v95.lib"
-
-[[rebuilt]]
-committed = "release-1.1/scan_chains.csv"
-built = "build/rev1_1/handoff/scan_chains.csv"
-
-[[rebuilt]]
-committed = "release-1.1/SHA256SUMS"
-built = "build/rev1_1/handoff/SHA256SUMS"
