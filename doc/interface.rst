@@ -46,11 +46,13 @@ Sample input
 
 The front end drives a new sample after each rising edge of its clock, and
 the block takes it at the next rising edge. Samples are numbered from 0 after
-each reset or restart of the band. Sample 0 is the sample taken at the 19th
-rising edge of ``clk_lX`` after the later of ``rst_lX_n`` and ``rst_core_n``
-rises, or after ``lX_stop_req`` falls during a restart. Edges that come
-within 1 ns of the event may count either way, so a testbench should change
-the reset or the request near the falling edge of ``clk_lX``.
+each reset, restart or overrun restart of the band. After a reset or a
+restart, sample 0 is the sample taken at the 19th rising edge of ``clk_lX``
+after the later of ``rst_lX_n`` and ``rst_core_n`` rises, or after
+``lX_stop_req`` falls during a restart. Edges that come within 1 ns of the
+event may count either way, so a testbench should change the reset or the
+request near the falling edge of ``clk_lX``. Sample 0 of an overrun restart
+is given under Overrun restart.
 
 Correlator output
 -----------------
@@ -88,6 +90,79 @@ while its reset is held or before its clock has run. After ``rst_core_n``,
 a band whose request is high starts stopped, with the acknowledge high, and
 stays in reset until the request falls. The acknowledge is low while
 ``rst_core_n`` is asserted.
+
+Overrun restart
+---------------
+
+A band whose clock runs at its rate never overruns. If ``clk_lX`` runs
+faster than one eighth of ``clk_core`` for long enough, the band's samples
+come faster than the transform schedule takes them, and the band overruns
+in one of two ways:
+
+- A frame overrun happens when a frame completes while two complete frames
+  of the band still wait for their forward transform. It comes with the last
+  sample of that frame, whose number is ``64f + 127``.
+- An output-read overrun happens when the read of a finished output sample
+  meets the write of the same synthesis buffer word by one of the band's own
+  frames.
+
+Either way the band restarts itself, much as after a band reset and without
+a drain. The rules below count edges as the RTL does, where every
+synchronizer takes exactly two edges. They hold while the period of
+``clk_lX`` is at least seven ``clk_core`` periods (85.5 ns).
+
+Let ``k`` be the first output sample of the old numbering that the band does
+not present, so that outputs 0 to ``k - 1`` were presented since the band's
+previous sample 0. You count ``k`` at ``cor_lX_valid``, and ``k`` is 0 when
+no output was presented.
+
+=====================  ===============================================================
+Item                   What you see
+=====================  ===============================================================
+outputs                ``cor_lX_valid`` stays low from output ``k`` of the old
+                       numbering until output 0 of the new one. Output ``k`` and
+                       later outputs of the old numbering are never presented.
+lost samples           old input samples ``k`` and later, up to the last sample taken
+                       before the new sample 0, never reach an output
+new sample 0           taken at the 25th rising edge of ``clk_lX`` after the edge that
+                       took old sample ``k + 300``, or at the 26th after an
+                       output-read overrun
+overrun flag           ``STATUS[0]`` (L1) or ``STATUS[1]`` (L5) is set and stays set
+                       as described under Sticky flags
+running bit            ``STATUS[2]`` (L1) or ``STATUS[3]`` (L5) reads 0 from the
+                       overrun until the band takes its new sample 0
+other band             its outputs, flags and running bit are not disturbed
+configuration, ring    not disturbed
+=====================  ===============================================================
+
+A frame overrun always takes the new sample 0 at the 25th edge, and for it
+``k + 300`` is the frame's last sample (``k + 300 = 64f + 127``). An
+output-read overrun takes it at the 25th or the 26th edge, depending on the
+phase of ``clk_lX`` to ``clk_core``, and its ``k + 300`` can have any number.
+The flag is the same for both kinds. Unless you know that the overrun was a
+frame overrun, accept either edge and check that exactly one of them gives
+the outputs that follow.
+
+From the new sample 0 on, the band behaves exactly as after a band reset
+whose sample 0 is that sample:
+
+- Frames, hop boundaries and the output numbering count from the new sample
+  0, so a later stop takes effect before a sample whose new number is a
+  multiple of 64.
+- Output ``j`` of the new numbering is presented the same fixed number of
+  ``clk_core`` cycles after new input sample ``j + 300`` has crossed into
+  ``clk_core`` as before the overrun, so the group delay stays 300 sample
+  periods.
+- Every output of the new numbering, from output 0, is bit-exact against
+  the reference model run on the band's samples from the new sample 0, with
+  its noise floors, trackers and overlap-add starting empty.
+- No offset remains from the overrun. Any number of overrun restarts in a
+  row, without a band reset between them, each follow these rules.
+
+Outputs of the old numbering that are presented after ``clk_lX`` first ran
+faster than its rate are not specified, even where their samples were taken
+at the rate, because their frames may have waited longer than the schedule
+allows. Outputs presented before that are bit-exact as usual.
 
 Register ring
 -------------
