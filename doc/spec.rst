@@ -502,6 +502,30 @@ synchronized into ``clk_lX``. When the band side is parked the core enters
 the restart state and withdraws the request, and the band side then holds
 for 16 edges as in rule 6.
 
+The edge that takes the new sample 0 follows from this sequence. The request
+rises at the end of the cycle in which the core takes the overrun. The band
+side sees it at its second edge, stops writing at its third and reports held
+at its fifth. The core sees held two cycles later and withdraws the request
+in the next cycle, before the band's sixth edge. Two edges to see the
+withdrawal, 16 to hold and one to capture then put sample 0 at the 24th edge
+after the overrun. The FIFO's write pointer is not cleared by this restart.
+The read side moves its pointer onto the synchronized write pointer in every
+cycle of the clear, and the clear ends between the edge that takes sample 0
+and the edge that writes it, so the first word read after the clear is the
+new sample 0.
+
+A frame overrun is taken two cycles after the ``pop`` of the frame's last
+sample, and that ``pop`` comes three cycles after the band edge that writes
+the sample into the FIFO, which is the edge after the one that took it. The
+overrun therefore falls within six cycles of that writing edge and before
+the next one, as long as the band period is at least seven cycles, and
+sample 0 is the 25th edge after the edge that took the frame's last sample.
+An output-read overrun is taken in the cycle after the read that met the
+write. That read comes one to four cycles after the ``pop`` of sample
+``k + 300``, in the band's read phase, so the overrun can fall on either side
+of the next band edge and sample 0 is the 25th or the 26th edge after the
+edge that took sample ``k + 300``.
+
 Clocking
 --------
 
