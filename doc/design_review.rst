@@ -235,19 +235,23 @@ Draw   Mutant                                        Verdict                    
        the miss count set on each update without                                           mutant drops tracker 1 one frame early
        a find                                                                              while its chirp is missing, and the L1
                                                                                            outputs differ from output 2370
-2/102  ``async_fifo.sv:41``, L1, bit 3 of the write  survives, changes the output          an overrun restart that parks the band
-       pointer cleared in cycles without a write                                           with bit 3 of the write count set makes
-                                                                                           the FIFO show nine words. The framer
-                                                                                           then takes eight stale samples, and the
-                                                                                           L1 stream stays eight samples off until
-                                                                                           the next reset or stop. Run ``overrun``
-                                                                                           resets the band after each overrun, and
-                                                                                           one overrun stops a few samples past a
-                                                                                           multiple of 64, so no run sees it. A
-                                                                                           scratch bench with four overruns and no
-                                                                                           band reset shows it. The bench cannot
-                                                                                           check it yet, because the interface does
-                                                                                           not give sample 0 of an overrun restart
+2/102  ``async_fifo.sv:41``, L1, bit 3 of the write  survives, changes the output, not a   the mutant clears bit 3 of the binary
+       pointer cleared in cycles without a write     fault of the RTL                      write pointer but not its Gray copy, so
+                                                                                           an overrun restart that parks the band
+                                                                                           with the bit set makes the FIFO show
+                                                                                           nine words. The framer takes eight stale
+                                                                                           samples, and the L1 stream stays eight
+                                                                                           samples off until the next reset or
+                                                                                           stop. The RTL changes the pointer and
+                                                                                           its copy together, and in
+                                                                                           ``runs/overrun_restart.rst`` it rejoins
+                                                                                           at the specified edge after every
+                                                                                           aligned restart. No bench run checks
+                                                                                           sample 0 of an overrun restart. The
+                                                                                           interface page now gives it, and the
+                                                                                           bench case that catches the mutant is
+                                                                                           written from that text. It is not yet in
+                                                                                           the bench
 2/105  ``band_ctrl.sv:208``, L5, bit 2 of the drain  survives, argued                      from a pop the mutated count also
        tick count inverted in its increment                                                reaches 7 after six cycles and every
                                                                                            eight cycles after, and a drain always
@@ -321,7 +325,12 @@ script does not model, 2/105 needs ``band_ctrl``, the framer and its FIFO in
 two clocks, and 3/9 and 3/104 sit in the top module, so a proof compares
 the whole design twice. None of these four was attempted. The argument first
 given for 2/102 was wrong, and that mutant changes the output as described
-above. It is an open fault of the overrun restart in the frozen RTL. In draw 3 a mutant of
+above. The offset is the mutant's own, since the RTL keeps the write pointer
+and its Gray copy equal. Runs of up to 16 overrun restarts in a row without a
+band reset, on either band, rejoined at the edge that the interface page
+gives (section "Overrun restart") and matched the model from output 0, so
+the RTL was not changed. The bench case for 2/102 is written from that
+section by someone other than the RTL's author. In draw 3 a mutant of
 ``transform_sched.sv:324`` that sign-off proves equivalent in under a minute
 on a quiet machine stays undecided under load. One run of draw 3 with the
 case ``trackers`` gave 23 of 30 for that reason, and a second gave 24.
