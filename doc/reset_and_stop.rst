@@ -81,10 +81,12 @@ Special cases
   byte that arrives while the reset is held or in the two ``clk_ring``
   cycles after it rises. The configuration and ``STATUS`` are kept, and a
   write whose byte 3 arrived before the reset fell still completes.
-- A band that completes a frame while two of its frames wait sets its sticky
-  overrun flag in ``STATUS`` and restarts itself as in the restart steps.
-  The front end cannot tell which of its samples became sample 0, so reset
-  or stop and restart the band when you need the count.
+- A band whose clock runs faster than the schedule overruns. It sets its
+  sticky overrun flag in ``STATUS`` and restarts itself without the drain.
+  The interface page gives under "Overrun restart" which band clock edge
+  takes its new sample 0, counted from the sample that paces its first
+  missing output. Reset or stop and restart the band if you would rather
+  not count edges.
 - In scan shift mode ``scan_mode`` high holds every reset released inside
   the block. Keep ``scan_mode`` and ``scan_en`` low in functional mode.
 
