@@ -5,9 +5,9 @@
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/port_clock.sv",
     "rtl/sram_256x32.sv",
-    "rtl/sram_512x32.sv",
-    "rtl/sram_1024x8.sv",
+    "rtl/sram_banked_256x32.sv",
     "rtl/handshake_sync.sv",
     "rtl/async_fifo.sv",
     "rtl/framer.sv",
@@ -100,9 +100,7 @@
   "spec": "doc/spec.rst",
   "model": "model/orkney_model.py",
   "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8",
-    "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
   ],
   "platform": "sky130hd",
   "flow": {

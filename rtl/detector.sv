@@ -126,9 +126,9 @@ module detector
     square_im <= product_im[30:0];
   end
 
-  // Read the old noise word, data arrives with stage 4
-  assign noise_re    = valid[2];
-  assign noise_raddr = {band[2], bin[2]};
+  // Read the old noise word as the bin arrives, so that it is captured for stage 4
+  assign noise_re    = accept;
+  assign noise_raddr = {tag_band, tag_bin};
 
   // Stage 3: bin power
   logic [31:0] power;

@@ -15,7 +15,8 @@ module framer (
   output logic [7:0]  frame_number,
   output logic        fb_we,
   output logic [7:0]  fb_waddr,
-  output logic [31:0] fb_wdata
+  output logic [31:0] fb_wdata,
+  output logic [3:0]  fb_wmask
 );
 
   logic [7:0]  capture_i;
@@ -100,10 +101,11 @@ module framer (
     end
   end
 
-  // write the frame buffer
+  // write the frame buffer two samples a word, even samples in the lower half
   assign fb_we = pop;
-  assign fb_waddr = sample_number[7:0];
-  assign fb_wdata = {16'h0000, sample_data};
+  assign fb_waddr = {1'b0, sample_number[7:1]};
+  assign fb_wdata = {sample_data, sample_data};
+  assign fb_wmask = sample_number[0] ? 4'b1100 : 4'b0011;
 
   // flag each completed frame
   always_ff @(posedge clk or negedge rst_n) begin

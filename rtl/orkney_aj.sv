@@ -40,7 +40,6 @@ module orkney_aj
 );
 
   localparam int RESULT_DELAY = SCHED_DELAY + FFT_LATENCY;
-  localparam int SHARE_BITS = $clog2(HISTORY_SHARE);
   localparam int GROUP_BITS = 10 - SHARE_BITS;
 
   // Clock the tracker banks from their band's forward results through the detector delay, the
@@ -49,8 +48,10 @@ module orkney_aj
   localparam logic [8:0] TRACKER_START_L1 = 9'(RESULT_DELAY);
   localparam logic [8:0] TRACKER_START_L5 = 9'(RESULT_DELAY + 256);
 
-  // place the sum reads of the inverse band on even result positions
-  localparam logic [1:0] SYNTHESIS_PHASE = 2'(RESULT_DELAY + 1);
+  // The overlap-add reads old words from one cycle after an inverse slot's first result to one
+  // cycle after its last. Output reads stay out of that window and the cycle on either side.
+  localparam logic [7:0] SUM_WINDOW_START = 8'(128 + RESULT_DELAY);
+  localparam logic [7:0] SUM_WINDOW_CYCLES = 8'(FRAME_POINTS + 1);
 
   // units with their own registered core reset
   localparam int UNIT_SCHED = 0;
@@ -66,7 +67,13 @@ module orkney_aj
   localparam int UNIT_OLA_L5 = 10;
   localparam int UNIT_RING = 11;
   localparam int UNIT_TOP = 12;
-  localparam int UNITS = 13;
+  localparam int UNIT_FB_L1 = 13;
+  localparam int UNIT_FB_L5 = 14;
+  localparam int UNIT_SPECTRUM = 15;
+  localparam int UNIT_NOISE = 16;
+  localparam int UNIT_SYNTHESIS = 17;
+  localparam int UNIT_HISTORY = 18;
+  localparam int UNITS = 19;
 
   // clocks and resets
   logic        core_rst_n;
@@ -97,9 +104,11 @@ module orkney_aj
   logic        fb_l1_we;
   logic [7:0]  fb_l1_waddr;
   logic [31:0] fb_l1_wdata;
+  logic [3:0]  fb_l1_wmask;
   logic        fb_l5_we;
   logic [7:0]  fb_l5_waddr;
   logic [31:0] fb_l5_wdata;
+  logic [3:0]  fb_l5_wmask;
   logic        clear_l1;
   logic        clear_l5;
   logic [1:0]  restart_count_l1;
@@ -190,44 +199,61 @@ module orkney_aj
 
   // history
   logic        hist_l1_we;
-  logic [9:0]  hist_l1_waddr;
-  logic [7:0]  hist_l1_wdata;
+  logic [7:0]  hist_l1_waddr;
+  logic [31:0] hist_l1_wdata;
+  logic [3:0]  hist_l1_wmask;
   logic        hist_l1_re;
-  logic [9:0]  hist_l1_raddr;
+  logic [7:0]  hist_l1_raddr;
   logic        hist_l5_we;
-  logic [9:0]  hist_l5_waddr;
-  logic [7:0]  hist_l5_wdata;
+  logic [7:0]  hist_l5_waddr;
+  logic [31:0] hist_l5_wdata;
+  logic [3:0]  hist_l5_wmask;
   logic        hist_l5_re;
-  logic [9:0]  hist_l5_raddr;
+  logic [7:0]  hist_l5_raddr;
   logic        history_we;
-  logic [9:0]  history_waddr;
-  logic [7:0]  history_wdata;
+  logic [7:0]  history_waddr;
+  logic [31:0] history_wdata;
+  logic [3:0]  history_wmask;
   logic        history_re;
-  logic [9:0]  history_raddr;
-  logic [7:0]  history_rdata;
+  logic [7:0]  history_raddr;
+  logic [31:0] history_rdata;
+  logic        history_read_seen;
+  logic        tracker_read_next;
   logic        ring_hist_re;
   logic [9:0]  ring_hist_raddr;
   logic        ring_grant;
   logic        ring_read_busy;
-  logic [1:0]  ring_read_due;
+  logic [READ_LATENCY-1:0] ring_read_due;
   logic        ring_word_written;
+  logic [1:0]  ring_lane;
   logic [7:0]  ring_hist_rdata;
   logic        ring_hist_rvalid;
   logic [SHARE_BITS:0] history_fill_l1;
   logic [SHARE_BITS:0] history_fill_l5;
   logic [GROUP_BITS-1:0] ring_group;
   logic [SHARE_BITS-1:0] ring_entry;
+  logic        ring_band;
+  logic [GROUP_BITS-1:0] ring_tracker;
   logic [SHARE_BITS:0]   ring_fill;
 
   // synthesis buffer
-  logic [1:0]  synthesis_phase;
-  logic        ola_l1_re;
-  logic [8:0]  ola_l1_raddr;
+  logic [7:0]  sum_window_offset;
+  logic        sum_window;
+  logic        sum_l1_re;
+  logic [8:0]  sum_l1_raddr;
+  logic        sum_l5_re;
+  logic [8:0]  sum_l5_raddr;
+  logic        output_l1_request;
+  logic [8:0]  output_l1_raddr;
+  logic        output_l1_grant;
+  logic        output_l5_request;
+  logic [8:0]  output_l5_raddr;
+  logic        output_l5_grant;
+  logic [1:0]  output_bank;
+  logic [1:0]  bank_read_seen;
   logic        ola_l1_we;
   logic [8:0]  ola_l1_waddr;
   logic [31:0] ola_l1_wdata;
-  logic        ola_l5_re;
-  logic [8:0]  ola_l5_raddr;
   logic        ola_l5_we;
   logic [8:0]  ola_l5_waddr;
   logic [31:0] ola_l5_wdata;
@@ -377,15 +403,17 @@ module orkney_aj
     .frame_number    (frame_number_l1),
     .fb_we           (fb_l1_we),
     .fb_waddr        (fb_l1_waddr),
-    .fb_wdata        (fb_l1_wdata)
+    .fb_wdata        (fb_l1_wdata),
+    .fb_wmask        (fb_l1_wmask)
   );
 
   sram_256x32 u_fb_l1 (
     .clk   (clk_core),
+    .rst_n (unit_rst_n[UNIT_FB_L1]),
     .we    (fb_l1_we),
     .waddr (fb_l1_waddr),
     .wdata (fb_l1_wdata),
-    .wmask (4'hf),
+    .wmask (fb_l1_wmask),
     .re    (fb_l1_re),
     .raddr (fb_raddr),
     .rdata (fb_l1_rdata)
@@ -428,15 +456,17 @@ module orkney_aj
     .frame_number    (frame_number_l5),
     .fb_we           (fb_l5_we),
     .fb_waddr        (fb_l5_waddr),
-    .fb_wdata        (fb_l5_wdata)
+    .fb_wdata        (fb_l5_wdata),
+    .fb_wmask        (fb_l5_wmask)
   );
 
   sram_256x32 u_fb_l5 (
     .clk   (clk_core),
+    .rst_n (unit_rst_n[UNIT_FB_L5]),
     .we    (fb_l5_we),
     .waddr (fb_l5_waddr),
     .wdata (fb_l5_wdata),
-    .wmask (4'hf),
+    .wmask (fb_l5_wmask),
     .re    (fb_l5_re),
     .raddr (fb_raddr),
     .rdata (fb_l5_rdata)
@@ -505,14 +535,18 @@ module orkney_aj
     .excised            (excised)
   );
 
-  sram_512x32 u_spectrum (
+  // bank the spectrum on bin bit 0 XOR bit 6
+  sram_banked_256x32 u_spectrum (
     .clk   (clk_core),
+    .rst_n (unit_rst_n[UNIT_SPECTRUM]),
     .we    (spectrum_we),
-    .waddr (spectrum_waddr),
+    .wbank (spectrum_waddr[0] ^ spectrum_waddr[6]),
+    .waddr (spectrum_waddr[8:1]),
     .wdata (spectrum_wdata),
     .wmask (4'hf),
     .re    (spectrum_re),
-    .raddr (spectrum_raddr),
+    .rbank (spectrum_raddr[0] ^ spectrum_raddr[6]),
+    .raddr (spectrum_raddr[8:1]),
     .rdata (spectrum_rdata)
   );
 
@@ -570,14 +604,18 @@ module orkney_aj
     .det_first_frame (det_first_frame)
   );
 
-  sram_256x32 u_noise (
+  // bank the noise table on bin bit 6, half of each macro in use
+  sram_banked_256x32 u_noise (
     .clk   (clk_core),
+    .rst_n (unit_rst_n[UNIT_NOISE]),
     .we    (noise_we),
-    .waddr (noise_waddr),
+    .wbank (noise_waddr[6]),
+    .waddr ({1'b0, noise_waddr[7], noise_waddr[5:0]}),
     .wdata (noise_wdata),
     .wmask (4'hf),
     .re    (noise_re),
-    .raddr (noise_raddr),
+    .rbank (noise_raddr[6]),
+    .raddr ({1'b0, noise_raddr[7], noise_raddr[5:0]}),
     .rdata (noise_rdata)
   );
 
@@ -605,6 +643,7 @@ module orkney_aj
     .hist_we         (hist_l1_we),
     .hist_waddr      (hist_l1_waddr),
     .hist_wdata      (hist_l1_wdata),
+    .hist_wmask      (hist_l1_wmask),
     .hist_re         (hist_l1_re),
     .hist_raddr      (hist_l1_raddr),
     .hist_rdata      (history_rdata)
@@ -633,17 +672,29 @@ module orkney_aj
     .hist_we         (hist_l5_we),
     .hist_waddr      (hist_l5_waddr),
     .hist_wdata      (hist_l5_wdata),
+    .hist_wmask      (hist_l5_wmask),
     .hist_re         (hist_l5_re),
     .hist_raddr      (hist_l5_raddr),
     .hist_rdata      (history_rdata)
   );
 
-  // share the history ports, tracker banks ahead of the ring
+  // Share the history read port, tracker banks first. A ring read keeps a cycle clear of every
+  // other read, so that the port is never clocked on consecutive edges, and waits out the writes.
+  assign tracker_read_next = det_valid && det_first;
   assign history_we = hist_l1_we || hist_l5_we;
   assign history_waddr = hist_l1_we ? hist_l1_waddr : hist_l5_waddr;
   assign history_wdata = hist_l1_we ? hist_l1_wdata : hist_l5_wdata;
-  assign ring_grant = ring_hist_re && !ring_read_busy && !hist_l1_re && !hist_l5_re;
+  assign history_wmask = hist_l1_we ? hist_l1_wmask : hist_l5_wmask;
+  assign ring_grant = ring_hist_re && !ring_read_busy && !hist_l1_re && !hist_l5_re && !history_read_seen &&
+                      !tracker_read_next && !history_we;
   assign history_re = hist_l1_re || hist_l5_re || ring_grant;
+
+  // find a ring address's word and lane
+  assign ring_group = ring_hist_raddr[9:SHARE_BITS];
+  assign ring_entry = ring_hist_raddr[SHARE_BITS-1:0];
+  assign ring_band = int'(ring_group) >= TRACKERS_PER_BAND;
+  assign ring_tracker = ring_band ? ring_group - GROUP_BITS'(TRACKERS_PER_BAND) : ring_group;
+  assign ring_fill = ring_band ? history_fill_l5 : history_fill_l1;
 
   always_comb begin
     if (hist_l1_re) begin
@@ -651,15 +702,17 @@ module orkney_aj
     end else if (hist_l5_re) begin
       history_raddr = hist_l5_raddr;
     end else begin
-      history_raddr = ring_hist_raddr;
+      history_raddr = history_word(ring_band, ring_entry);
     end
   end
 
-  sram_1024x8 u_history (
+  sram_256x32 u_history (
     .clk   (clk_core),
+    .rst_n (unit_rst_n[UNIT_HISTORY]),
     .we    (history_we),
     .waddr (history_waddr),
     .wdata (history_wdata),
+    .wmask (history_wmask),
     .re    (history_re),
     .raddr (history_raddr),
     .rdata (history_rdata)
@@ -673,45 +726,40 @@ module orkney_aj
     end else begin
       if (clear_l1) begin
         history_fill_l1 <= '0;
-      end else if (hist_l1_we && hist_l1_waddr[9:SHARE_BITS] == GROUP_BITS'(TRACKERS_PER_BAND - 1) &&
-                   !history_fill_l1[SHARE_BITS]) begin
+      end else if (hist_l1_we && !history_fill_l1[SHARE_BITS]) begin
         history_fill_l1 <= history_fill_l1 + 1'b1;
       end
       if (clear_l5) begin
         history_fill_l5 <= '0;
-      end else if (hist_l5_we && hist_l5_waddr[9:SHARE_BITS] == GROUP_BITS'(2 * TRACKERS_PER_BAND - 1) &&
-                   !history_fill_l5[SHARE_BITS]) begin
+      end else if (hist_l5_we && !history_fill_l5[SHARE_BITS]) begin
         history_fill_l5 <= history_fill_l5 + 1'b1;
       end
     end
   end
 
-  // answer a ring read two cycles after its grant, as zero if not written since the restart
-  assign ring_group = ring_hist_raddr[9:SHARE_BITS];
-  assign ring_entry = ring_hist_raddr[SHARE_BITS-1:0];
-  assign ring_fill = int'(ring_group) < TRACKERS_PER_BAND ? history_fill_l1 : history_fill_l5;
-
+  // answer a ring read when its word is captured, as zero if not written since the restart
   always_ff @(posedge clk_core or negedge unit_rst_n[UNIT_TOP]) begin
     if (!unit_rst_n[UNIT_TOP]) begin
       ring_read_busy <= 1'b0;
-      ring_read_due <= 2'd0;
+      ring_read_due <= '0;
       ring_word_written <= 1'b0;
+      ring_lane <= 2'd0;
+      history_read_seen <= 1'b0;
     end else begin
       if (ring_grant) begin
         ring_read_busy <= 1'b1;
         ring_word_written <= int'(ring_group) < 2 * TRACKERS_PER_BAND && {1'b0, ring_entry} < ring_fill;
-      end else if (ring_read_due[1]) begin
+        ring_lane <= history_lane(ring_tracker[1:0], ring_entry);
+      end else if (ring_read_due[READ_LATENCY-1]) begin
         ring_read_busy <= 1'b0;
       end
-      ring_read_due <= {ring_read_due[0], ring_grant};
+      ring_read_due <= {ring_read_due[READ_LATENCY-2:0], ring_grant};
+      history_read_seen <= history_re;
     end
   end
 
-  assign ring_hist_rvalid = ring_read_due[1];
-  assign ring_hist_rdata = ring_word_written ? history_rdata : 8'd0;
-
-  // give each band's output reads one fixed odd phase of four
-  assign synthesis_phase = cycle[1:0] - SYNTHESIS_PHASE;
+  assign ring_hist_rvalid = ring_read_due[READ_LATENCY-1];
+  assign ring_hist_rdata = ring_word_written ? history_rdata[8 * ring_lane +: 8] : 8'd0;
 
   overlap_add #(
     .BAND (1'b0)
@@ -731,9 +779,11 @@ module orkney_aj
     .draining         (draining_l1),
     .drain_tick       (drain_tick_l1),
     .drain_done       (drain_done_l1),
-    .output_read_slot (synthesis_phase == 2'd1),
-    .synthesis_re     (ola_l1_re),
-    .synthesis_raddr  (ola_l1_raddr),
+    .sum_re           (sum_l1_re),
+    .sum_raddr        (sum_l1_raddr),
+    .output_request   (output_l1_request),
+    .output_raddr     (output_l1_raddr),
+    .output_grant     (output_l1_grant),
     .synthesis_rdata  (synthesis_rdata),
     .synthesis_we     (ola_l1_we),
     .synthesis_waddr  (ola_l1_waddr),
@@ -761,9 +811,11 @@ module orkney_aj
     .draining         (draining_l5),
     .drain_tick       (drain_tick_l5),
     .drain_done       (drain_done_l5),
-    .output_read_slot (synthesis_phase == 2'd3),
-    .synthesis_re     (ola_l5_re),
-    .synthesis_raddr  (ola_l5_raddr),
+    .sum_re           (sum_l5_re),
+    .sum_raddr        (sum_l5_raddr),
+    .output_request   (output_l5_request),
+    .output_raddr     (output_l5_raddr),
+    .output_grant     (output_l5_grant),
     .synthesis_rdata  (synthesis_rdata),
     .synthesis_we     (ola_l5_we),
     .synthesis_waddr  (ola_l5_waddr),
@@ -773,44 +825,73 @@ module orkney_aj
     .cor_valid        (cor_l5_valid)
   );
 
+  // Grant output reads outside the overlap-add windows, L1 in even cycles and L5 in odd ones, and
+  // only on a bank that was not read in the cycle before
+  assign sum_window_offset = cycle[7:0] - SUM_WINDOW_START;
+  assign sum_window = sum_window_offset < SUM_WINDOW_CYCLES;
+  assign output_bank[0] = output_l1_raddr[0] ^ output_l1_raddr[6];
+  assign output_bank[1] = output_l5_raddr[0] ^ output_l5_raddr[6];
+  assign output_l1_grant = output_l1_request && !sum_window && !cycle[0] && !bank_read_seen[output_bank[0]];
+  assign output_l5_grant = output_l5_request && !sum_window && cycle[0] && !bank_read_seen[output_bank[1]];
+
   // A band whose samples come faster than the schedule reads words that its
   // own frames are still writing. Drop such a read and restart the band as
   // an overrun, so that the other band is never disturbed.
-  assign collision[0] = ola_l1_re && synthesis_we && ola_l1_raddr == synthesis_waddr;
-  assign collision[1] = ola_l5_re && synthesis_we && ola_l5_raddr == synthesis_waddr;
+  assign collision[0] = output_l1_grant && synthesis_we && output_l1_raddr == synthesis_waddr;
+  assign collision[1] = output_l5_grant && synthesis_we && output_l5_raddr == synthesis_waddr;
 
   always_ff @(posedge clk_core or negedge unit_rst_n[UNIT_TOP]) begin
     if (!unit_rst_n[UNIT_TOP]) begin
       collision_seen <= 2'b00;
+      bank_read_seen <= 2'b00;
     end else begin
       collision_seen <= collision;
+      bank_read_seen[0] <= synthesis_re && !(synthesis_raddr[0] ^ synthesis_raddr[6]);
+      bank_read_seen[1] <= synthesis_re && (synthesis_raddr[0] ^ synthesis_raddr[6]);
     end
   end
 
   assign overrun = schedule_overrun | collision_seen;
 
-  // merge the two bands' requests, which the time slots keep apart
-  assign synthesis_re = (ola_l1_re && !collision[0]) || (ola_l5_re && !collision[1]);
-  assign synthesis_raddr = ola_l1_re ? ola_l1_raddr : ola_l5_raddr;
+  // merge the requests, which the windows and the cycle parity keep apart
+  assign synthesis_re = sum_l1_re || sum_l5_re || (output_l1_grant && !collision[0]) ||
+                        (output_l5_grant && !collision[1]);
   assign synthesis_we = ola_l1_we || ola_l5_we;
   assign synthesis_waddr = ola_l1_we ? ola_l1_waddr : ola_l5_waddr;
   assign synthesis_wdata = ola_l1_we ? ola_l1_wdata : ola_l5_wdata;
 
+  always_comb begin
+    if (sum_l1_re) begin
+      synthesis_raddr = sum_l1_raddr;
+    end else if (sum_l5_re) begin
+      synthesis_raddr = sum_l5_raddr;
+    end else if (output_l1_grant) begin
+      synthesis_raddr = output_l1_raddr;
+    end else begin
+      synthesis_raddr = output_l5_raddr;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (unit_rst_n[UNIT_TOP]) begin
-      assert (!(ola_l1_re && ola_l5_re) && !(ola_l1_we && ola_l5_we));
+      assert (!(sum_l1_re && sum_l5_re) && !(ola_l1_we && ola_l5_we));
+      assert (!((sum_l1_re || sum_l5_re) && (output_l1_grant || output_l5_grant)));
       assert (!(synthesis_re && synthesis_we && synthesis_raddr == synthesis_waddr));
     end
   end
 
-  sram_512x32 u_synthesis (
+  // bank the synthesis buffer on sample bit 0 XOR bit 6
+  sram_banked_256x32 u_synthesis (
     .clk   (clk_core),
+    .rst_n (unit_rst_n[UNIT_SYNTHESIS]),
     .we    (synthesis_we),
-    .waddr (synthesis_waddr),
+    .wbank (synthesis_waddr[0] ^ synthesis_waddr[6]),
+    .waddr (synthesis_waddr[8:1]),
     .wdata (synthesis_wdata),
     .wmask (4'hf),
     .re    (synthesis_re),
-    .raddr (synthesis_raddr),
+    .rbank (synthesis_raddr[0] ^ synthesis_raddr[6]),
+    .raddr (synthesis_raddr[8:1]),
     .rdata (synthesis_rdata)
   );
 

@@ -24,10 +24,12 @@ module overlap_add
   input  logic        drain_tick,
   output logic        drain_done,
 
-  // synthesis buffer
-  input  logic        output_read_slot,
-  output logic        synthesis_re,
-  output logic [8:0]  synthesis_raddr,
+  // synthesis buffer: the sums' reads and writes, and the output stage's reads ahead
+  output logic        sum_re,
+  output logic [8:0]  sum_raddr,
+  output logic        output_request,
+  output logic [8:0]  output_raddr,
+  input  logic        output_grant,
   input  logic [31:0] synthesis_rdata,
   output logic        synthesis_we,
   output logic [8:0]  synthesis_waddr,
@@ -39,33 +41,46 @@ module overlap_add
   output logic        cor_valid
 );
 
+
   localparam logic [8:0] DELAY_SAMPLES = 9'(GROUP_DELAY);
   localparam logic [8:0] DRAIN_KEEP = 9'(HOP + 1);
+  localparam int QUEUE_WORDS = 18;
+  localparam logic [8:0] AHEAD_START = 9'(GROUP_DELAY - QUEUE_WORDS);
+  localparam int SUM_STAGE = READ_LATENCY;
+  localparam int WRITE_STAGE = READ_LATENCY + 1;
 
   logic        accept;
-  logic        add_valid [4];
-  logic        add_fresh [3];
-  logic [7:0]  add_address [4];
-  logic [15:0] result_i [3];
-  logic [15:0] result_q [3];
+  logic        add_valid [WRITE_STAGE + 1];
+  logic        add_late [WRITE_STAGE + 1];
+  logic [7:0]  add_address [WRITE_STAGE + 1];
+  logic        add_fresh [SUM_STAGE + 1];
+  logic [15:0] result_i [SUM_STAGE + 1];
+  logic [15:0] result_q [SUM_STAGE + 1];
   logic [31:0] old_word;
   logic [16:0] sum_i;
   logic [16:0] sum_q;
+  logic        write_now;
+  logic        late_valid;
+  logic [7:0]  late_address;
+  logic [31:0] late_data;
 
   logic [8:0]  backlog;
   logic [8:0]  unsent;
   logic        paced_input;
   logic        emit;
   logic [7:0]  output_address;
-  logic        request_pending;
-  logic [7:0]  request_address;
-  logic        output_read;
-  logic [1:0]  output_read_due;
   logic [6:0]  emit_stage;
-  logic [7:0]  round_i;
-  logic [7:0]  round_q;
-  logic [7:0]  hold_i;
-  logic [7:0]  hold_q;
+
+  logic [7:0]  read_address;
+  logic [4:0]  read_slot;
+  logic [4:0]  take_slot;
+  logic [4:0]  ahead;
+  logic        take;
+  logic        skip;
+  logic [READ_LATENCY-1:0] read_due;
+  logic [4:0]  due_slot [READ_LATENCY];
+  logic [15:0] queue [QUEUE_WORDS];
+  logic [15:0] queue_head;
 
   // saturate a sum to 16 bits
   function automatic logic [15:0] sat16(input logic [16:0] value);
@@ -91,53 +106,81 @@ module overlap_add
     end
   endfunction
 
+  // step a queue slot number
+  function automatic logic [4:0] next_slot(input logic [4:0] slot);
+    next_slot = slot == 5'(QUEUE_WORDS - 1) ? 5'd0 : slot + 5'd1;
+  endfunction
+
   // take this band's inverse results, real and imaginary parts swapped back
   assign accept = tag_valid && tag_dir && tag_band == BAND;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i <= WRITE_STAGE; i++) begin
         add_valid[i] <= 1'b0;
       end
     end else if (clear) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i <= WRITE_STAGE; i++) begin
         add_valid[i] <= 1'b0;
       end
     end else begin
       add_valid[0] <= accept;
-      for (int i = 1; i < 4; i++) begin
+      for (int i = 1; i <= WRITE_STAGE; i++) begin
         add_valid[i] <= add_valid[i - 1];
       end
     end
   end
 
+  // Stream position 64 and later (bin bit 0 set) is written one cycle late
   always_ff @(posedge clk) begin
     result_i[0] <= fft_out_im;
     result_q[0] <= fft_out_re;
     add_address[0] <= {tag_frame[1:0] + {1'b0, tag_bin[6]}, tag_bin[5:0]};
     add_fresh[0] <= tag_bin[6] || tag_first_frame;
-    for (int i = 1; i < 3; i++) begin
+    add_late[0] <= tag_bin[0];
+    for (int i = 1; i <= SUM_STAGE; i++) begin
       result_i[i] <= result_i[i - 1];
       result_q[i] <= result_q[i - 1];
       add_fresh[i] <= add_fresh[i - 1];
     end
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i <= WRITE_STAGE; i++) begin
       add_address[i] <= add_address[i - 1];
+      add_late[i] <= add_late[i - 1];
     end
   end
 
+  // read the old word of a first-half sample
+  assign sum_re = add_valid[0] && !add_fresh[0];
+  assign sum_raddr = {BAND, add_address[0]};
+
   // Add the first half of a frame to what the previous frame left, and saturate after the
   // register so that the adder has the whole cycle. A fresh word adds zero.
-  assign old_word = add_fresh[2] ? 32'd0 : synthesis_rdata;
+  assign old_word = add_fresh[SUM_STAGE] ? 32'd0 : synthesis_rdata;
 
   always_ff @(posedge clk) begin
-    sum_i <= {old_word[31], old_word[31:16]} + {result_i[2][15], result_i[2]};
-    sum_q <= {old_word[15], old_word[15:0]} + {result_q[2][15], result_q[2]};
+    sum_i <= {old_word[31], old_word[31:16]} + {result_i[SUM_STAGE][15], result_i[SUM_STAGE]};
+    sum_q <= {old_word[15], old_word[15:0]} + {result_q[SUM_STAGE][15], result_q[SUM_STAGE]};
   end
 
-  assign synthesis_we = add_valid[3];
-  assign synthesis_waddr = {BAND, add_address[3]};
-  assign synthesis_wdata = {sat16(sum_i), sat16(sum_q)};
+  // write the sum, or hold it a cycle in the second half of the stream
+  assign write_now = add_valid[WRITE_STAGE] && !add_late[WRITE_STAGE];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= add_valid[WRITE_STAGE] && add_late[WRITE_STAGE] && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_address <= add_address[WRITE_STAGE];
+    late_data <= {sat16(sum_i), sat16(sum_q)};
+  end
+
+  assign synthesis_we = write_now || late_valid;
+  assign synthesis_waddr = {BAND, late_valid ? late_address : add_address[WRITE_STAGE]};
+  assign synthesis_wdata = late_valid ? late_data : {sat16(sum_i), sat16(sum_q)};
 
   // Pace the output by the input. A drain tick counts as the next input sample, and the drain
   // sends only samples whose frames have been popped whole (all but the last 64).
@@ -149,10 +192,12 @@ module overlap_add
       backlog <= 9'd0;
       unsent <= 9'd0;
       output_address <= 8'd0;
+      emit_stage <= 7'd0;
     end else if (clear) begin
       backlog <= 9'd0;
       unsent <= 9'd0;
       output_address <= 8'd0;
+      emit_stage <= 7'd0;
     end else begin
       if (paced_input && backlog != DELAY_SAMPLES) begin
         backlog <= backlog + 9'd1;
@@ -165,56 +210,77 @@ module overlap_add
       if (emit) begin
         output_address <= output_address + 8'd1;
       end
-    end
-  end
-
-  // read the finished sample in this band's output slot
-  assign output_read = request_pending && output_read_slot;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_pending <= 1'b0;
-      request_address <= 8'd0;
-      output_read_due <= 2'd0;
-      emit_stage <= 7'd0;
-    end else if (clear) begin
-      request_pending <= 1'b0;
-      output_read_due <= 2'd0;
-      emit_stage <= 7'd0;
-    end else begin
-      if (emit) begin
-        request_pending <= 1'b1;
-        request_address <= output_address;
-      end else if (output_read) begin
-        request_pending <= 1'b0;
-      end
-      output_read_due <= {output_read_due[0], output_read};
       emit_stage <= {emit_stage[5:0], emit};
     end
   end
 
-  // share the read port between the sum and the output reads
-  assign synthesis_re = (add_valid[0] && !add_fresh[0]) || output_read;
-  assign synthesis_raddr = {BAND, output_read ? request_address : add_address[0]};
+  // Read samples ahead of their output, at most QUEUE_WORDS of them and none before the input
+  // QUEUE_WORDS samples short of its delay has arrived, so that every word read is final.
+  assign take = emit_stage[6];
+  assign skip = take && ahead == 5'd0 && !output_grant;
+  assign output_request = !clear && backlog > AHEAD_START && ahead < 5'(backlog - AHEAD_START);
+  assign output_raddr = {BAND, read_address};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= 8'd0;
+      read_slot <= 5'd0;
+      take_slot <= 5'd0;
+      ahead <= 5'd0;
+      read_due <= '0;
+    end else if (clear) begin
+      read_address <= 8'd0;
+      read_slot <= 5'd0;
+      take_slot <= 5'd0;
+      ahead <= 5'd0;
+      read_due <= '0;
+    end else begin
+      read_due <= {read_due[READ_LATENCY-2:0], output_grant};
+
+      // A sample taken before its read arrived (a band running fast) is skipped, to keep the
+      // slots in step
+      if (output_grant || skip) begin
+        read_address <= read_address + 8'd1;
+        read_slot <= next_slot(read_slot);
+      end
+      if (take) begin
+        take_slot <= next_slot(take_slot);
+      end
+      if (!skip) begin
+        ahead <= ahead + 5'(output_grant) - 5'(take);
+      end
+    end
+  end
+
+  // queue the rounded samples as they arrive
+  always_ff @(posedge clk) begin
+    due_slot[0] <= read_slot;
+    for (int i = 1; i < READ_LATENCY; i++) begin
+      due_slot[i] <= due_slot[i - 1];
+    end
+    if (read_due[READ_LATENCY-1]) begin
+      queue[due_slot[READ_LATENCY-1]] <= {round8(synthesis_rdata[31:16]), round8(synthesis_rdata[15:0])};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(output_read && add_valid[0] && !add_fresh[0]));
-      assert (!(emit && request_pending && !output_read));
+      queue_bound: assert (ahead <= 5'(QUEUE_WORDS))
+        else $error("overlap_add: read-ahead queue overflow");
     end
   end
 
-  // hold the rounded sample until its fixed output cycle
-  assign round_i = round8(synthesis_rdata[31:16]);
-  assign round_q = round8(synthesis_rdata[15:0]);
-
-  always_ff @(posedge clk) begin
-    if (output_read_due[1]) begin
-      hold_i <= round_i;
-      hold_q <= round_q;
+  // select the oldest sample by comparison, since the slot count is not a power of two
+  always_comb begin
+    queue_head = 16'd0;
+    for (int i = 0; i < QUEUE_WORDS; i++) begin
+      if (take_slot == 5'(i)) begin
+        queue_head = queue[i];
+      end
     end
   end
 
+  // present each sample in its fixed output cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cor_i <= 8'd0;
@@ -222,12 +288,12 @@ module overlap_add
       cor_valid <= 1'b0;
       drain_done <= 1'b0;
     end else begin
-      cor_valid <= emit_stage[6] && !clear;
-      if (emit_stage[6]) begin
-        cor_i <= hold_i;
-        cor_q <= hold_q;
+      cor_valid <= take && !clear;
+      if (take) begin
+        cor_i <= queue_head[15:8];
+        cor_q <= queue_head[7:0];
       end
-      drain_done <= draining && unsent < DRAIN_KEEP && !request_pending && emit_stage == 7'd0;
+      drain_done <= draining && unsent < DRAIN_KEEP && emit_stage == 7'd0;
     end
   end
 

@@ -28,18 +28,17 @@ module tracker_bank
   output logic [TRACKERS_PER_BAND-1:0][7:0]  notch_halfwidth,
   output logic [TRACKERS_PER_BAND-1:0]       active,
 
-  // Tracker history
+  // Tracker history, one word per frame
   output logic        hist_we,
-  output logic [9:0]  hist_waddr,
-  output logic [7:0]  hist_wdata,
+  output logic [7:0]  hist_waddr,
+  output logic [31:0] hist_wdata,
+  output logic [3:0]  hist_wmask,
   output logic        hist_re,
-  output logic [9:0]  hist_raddr,
-  input  logic [7:0]  hist_rdata
+  output logic [7:0]  hist_raddr,
+  input  logic [31:0] hist_rdata
 );
 
-  localparam int COUNT       = TRACKERS_PER_BAND;
-  localparam int SHARE_BITS  = $clog2(HISTORY_SHARE);
-  localparam int GROUP_BITS  = 10 - SHARE_BITS;
+  localparam int COUNT = TRACKERS_PER_BAND;
 
   // Accept the band's bins
   logic accept;
@@ -111,16 +110,16 @@ module tracker_bank
 
   // Pick the acquiring tracker at the frame start
   logic [COUNT-1:0] lowest_inactive;
-  logic [GROUP_BITS-1:0] acquiring_group;
+  logic [1:0]       acquiring_index;
 
   always_comb begin
     lowest_inactive = '0;
-    acquiring_group = GROUP_BITS'(BAND * COUNT);
+    acquiring_index = 2'd0;
     for (int t = COUNT - 1; t >= 0; t--) begin
       if (!active[t]) begin
         lowest_inactive    = '0;
         lowest_inactive[t] = 1'b1;
-        acquiring_group    = GROUP_BITS'(BAND * COUNT + t);
+        acquiring_index    = 2'(t);
       end
     end
   end
@@ -141,25 +140,35 @@ module tracker_bank
   end
 
   // Read the acquiring tracker's entry of the previous frame
-  logic [1:0] read_wait;
+  logic [READ_LATENCY-1:0] read_wait;
+  logic [SHARE_BITS-1:0]   previous_entry;
+  logic [1:0]              read_lane;
+  logic [7:0]              read_byte;
+
+  assign previous_entry = frame_count - 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_re    <= 1'b0;
-      hist_raddr <= 10'd0;
-      read_wait  <= 2'b00;
+      hist_raddr <= 8'd0;
+      read_lane  <= 2'd0;
+      read_wait  <= '0;
     end else if (clear) begin
       hist_re    <= 1'b0;
-      hist_raddr <= 10'd0;
-      read_wait  <= 2'b00;
+      hist_raddr <= 8'd0;
+      read_lane  <= 2'd0;
+      read_wait  <= '0;
     end else begin
       hist_re   <= accept && det_first && !det_first_frame && |lowest_inactive;
-      read_wait <= {read_wait[0], hist_re};
+      read_wait <= {read_wait[READ_LATENCY-2:0], hist_re};
       if (accept && det_first) begin
-        hist_raddr <= {acquiring_group, frame_count - 1'b1};
+        hist_raddr <= history_word(BAND[0], previous_entry);
+        read_lane  <= history_lane(acquiring_index, previous_entry);
       end
     end
   end
+
+  assign read_byte = hist_rdata[8 * read_lane +: 8];
 
   logic       previous_valid;
   logic [6:0] previous_bin;
@@ -171,9 +180,9 @@ module tracker_bank
     end else if (clear || search_first) begin
       previous_valid <= 1'b0;
       previous_bin   <= 7'd0;
-    end else if (read_wait[1]) begin
-      previous_valid <= hist_rdata[7];
-      previous_bin   <= hist_rdata[6:0];
+    end else if (read_wait[READ_LATENCY-1]) begin
+      previous_valid <= read_byte[7];
+      previous_bin   <= read_byte[6:0];
     end
   end
 
@@ -251,32 +260,33 @@ module tracker_bank
 
   assign notch_active = active;
 
-  // Write one history byte per tracker
-  logic [7:0]            write_byte;
-  logic [GROUP_BITS-1:0] write_group;
+  // Keep each tracker's history byte as it updates
+  logic [COUNT-1:0][7:0] entry_byte;
 
-  always_comb begin
-    write_byte  = 8'd0;
-    write_group = GROUP_BITS'(BAND * COUNT);
+  always_ff @(posedge clk) begin
     for (int t = 0; t < COUNT; t++) begin
       if (update[t]) begin
-        write_byte  = history_byte[t];
-        write_group = GROUP_BITS'(BAND * COUNT + t);
+        entry_byte[t] <= history_byte[t];
       end
     end
   end
 
+  // Write the band's word once, after the last tracker's update, into the lanes of this frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_we <= 1'b0;
     end else begin
-      hist_we <= |update && !clear;
+      hist_we <= update[COUNT-1] && !clear;
     end
   end
 
-  always_ff @(posedge clk) begin
-    hist_waddr <= {write_group, frame_index};
-    hist_wdata <= write_byte;
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      hist_wdata[8 * lane +: 8] = entry_byte[(lane / FRAMES_PER_WORD) % COUNT];
+      hist_wmask[lane] = lane / FRAMES_PER_WORD < COUNT && lane % FRAMES_PER_WORD == int'(frame_index) % FRAMES_PER_WORD;
+    end
   end
+
+  assign hist_waddr = history_word(BAND[0], frame_index);
 
 endmodule

@@ -112,11 +112,34 @@ module transform_sched
   logic        dir_c;
   logic [15:0] weight_c;
   logic        mask_c;
-  logic [31:0] sample_word;
+  logic [6:0]  pos_b;
+  logic [6:0]  pos_c;
+
+  logic        valid_d;
+  logic        band_d;
+  logic        dir_d;
+  logic [15:0] weight_d;
+  logic        mask_d;
+  logic [6:0]  pos_d;
+
+  logic        valid_e;
+  logic        band_e;
+  logic        dir_e;
+  logic [15:0] weight_e;
+  logic        mask_e;
+  logic [6:0]  pos_e;
+
+  logic        early_read;
+  logic        late_read;
+  logic [31:0] spectrum_early;
+  logic [31:0] spectrum_word;
+  logic [31:0] frame_word;
+  logic [15:0] frame_second;
+  logic [15:0] sample_word;
   logic [7:0]  sample_i;
   logic [7:0]  sample_q;
 
-  logic        dir_d;
+  logic        dir_f;
   logic signed [3:0]  high_i;
   logic signed [3:0]  high_q;
   logic signed [16:0] weight_signed;
@@ -134,6 +157,10 @@ module transform_sched
 
   logic [1:0]  inverse_notched;
   logic        tag_notched;
+
+  logic        write_late;
+  logic [8:0]  write_late_address;
+  logic [31:0] write_late_data;
 
   assign restart_count[0] = restart_count_l1;
   assign restart_count[1] = restart_count_l5;
@@ -245,12 +272,24 @@ module transform_sched
     end
   end
 
-  // read the frame or the spectrum, one position per cycle
-  assign fb_raddr = {current_slot.frame[1:0] + {1'b0, read_pos[6]}, read_pos[5:0]};
-  assign fb_l1_re = current_valid && !current_slot.dir && !current_slot.band;
-  assign fb_l5_re = current_valid && !current_slot.dir && current_slot.band;
-  assign spectrum_raddr = {current_slot.band, current_slot.frame[0], read_pos};
-  assign spectrum_re = current_valid && current_slot.dir;
+  // Read the frame two samples a word, so the frame buffer sees a read every other cycle
+  assign fb_raddr = {1'b0, current_slot.frame[1:0] + {1'b0, read_pos[6]}, read_pos[5:1]};
+  assign fb_l1_re = current_valid && !current_slot.dir && !current_slot.band && !read_pos[0];
+  assign fb_l5_re = current_valid && !current_slot.dir && current_slot.band && !read_pos[0];
+
+  // Read bins 0 to 63 of the spectrum one cycle early, from the slot's own descriptor as it starts.
+  // The banks alternate along the bins except between 63 and 64, which then lie two cycles apart.
+  assign early_read = slot_dir && !cycle[6] && forward_valid[slot_band];
+  assign late_read = current_valid && current_slot.dir && read_pos[6];
+  assign spectrum_re = early_read || late_read;
+
+  always_comb begin
+    if (early_read) begin
+      spectrum_raddr = {slot_band, forward_slot[slot_band].frame[0], cycle[6:0]};
+    end else begin
+      spectrum_raddr = {current_slot.band, current_slot.frame[0], read_pos};
+    end
+  end
 
   // mirror the window for the second half
   assign window_index = read_pos > 7'd64 ? 7'd0 - read_pos : read_pos;
@@ -275,6 +314,7 @@ module transform_sched
 
   always_ff @(posedge clk) begin
     weight_b <= window_weight;
+    pos_b <= read_pos;
     for (int t = 0; t < TRACKERS_PER_BAND; t++) begin
       offset_b[t] <= read_pos - (current_slot.band ? notch_centre_l5[t] : notch_centre_l1[t]);
     end
@@ -309,6 +349,37 @@ module transform_sched
 
   always_ff @(posedge clk) begin
     weight_c <= weight_b;
+    pos_c <= pos_b;
+  end
+
+  // wait two cycles more for the read data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_d <= 1'b0;
+      band_d <= 1'b0;
+      dir_d <= 1'b0;
+      mask_d <= 1'b0;
+      valid_e <= 1'b0;
+      band_e <= 1'b0;
+      dir_e <= 1'b0;
+      mask_e <= 1'b0;
+    end else begin
+      valid_d <= valid_c;
+      band_d <= band_c;
+      dir_d <= dir_c;
+      mask_d <= mask_c;
+      valid_e <= valid_d;
+      band_e <= band_d;
+      dir_e <= dir_d;
+      mask_e <= mask_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight_d <= weight_c;
+    pos_d <= pos_c;
+    weight_e <= weight_d;
+    pos_e <= pos_d;
   end
 
   // Mark each band's inverse slot whose frame had a bin zeroed. The bit belongs to the slot's
@@ -327,31 +398,45 @@ module transform_sched
     end
   end
 
+  // Take even positions from the frame word as it arrives and keep the odd one for the next cycle
+  assign frame_word = band_e ? fb_l5_rdata : fb_l1_rdata;
+  assign sample_word = pos_e[0] ? frame_second : frame_word[15:0];
+
+  always_ff @(posedge clk) begin
+    frame_second <= frame_word[31:16];
+  end
+
+  // realign the bins read one cycle early
+  always_ff @(posedge clk) begin
+    spectrum_early <= spectrum_rdata;
+  end
+
+  assign spectrum_word = pos_e[6] ? spectrum_rdata : spectrum_early;
+
   // split the window product into two short partial products
-  assign sample_word = band_c ? fb_l5_rdata : fb_l1_rdata;
-  assign sample_i = valid_c ? sample_word[15:8] : 8'd0;
-  assign sample_q = valid_c ? sample_word[7:0] : 8'd0;
+  assign sample_i = valid_e ? sample_word[15:8] : 8'd0;
+  assign sample_q = valid_e ? sample_word[7:0] : 8'd0;
   assign high_i = sample_i[7:4];
   assign high_q = sample_q[7:4];
-  assign weight_signed = {1'b0, weight_c};
+  assign weight_signed = {1'b0, weight_e};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dir_d <= 1'b0;
+      dir_f <= 1'b0;
     end else begin
-      dir_d <= dir_c;
+      dir_f <= dir_e;
     end
   end
 
   always_ff @(posedge clk) begin
     high_product_i <= high_i * weight_signed;
     high_product_q <= high_q * weight_signed;
-    low_product_i <= sample_i[3:0] * weight_c;
-    low_product_q <= sample_q[3:0] * weight_c;
+    low_product_i <= sample_i[3:0] * weight_e;
+    low_product_q <= sample_q[3:0] * weight_e;
 
     // swap real and imaginary parts and apply the notch mask
-    if (valid_c && !mask_c) begin
-      inverse_word <= {spectrum_rdata[15:0], spectrum_rdata[31:16]};
+    if (valid_e && !mask_e) begin
+      inverse_word <= {spectrum_word[15:0], spectrum_word[31:16]};
     end else begin
       inverse_word <= 32'd0;
     end
@@ -362,7 +447,7 @@ module transform_sched
   assign windowed_q = {high_product_q, 4'd0} + {4'd0, low_product_q};
 
   always_ff @(posedge clk) begin
-    if (dir_d) begin
+    if (dir_f) begin
       fft_in_re <= inverse_word[31:16];
       fft_in_im <= inverse_word[15:0];
     end else begin
@@ -377,7 +462,7 @@ module transform_sched
       fft_in_pos <= 7'd0;
       fft_in_dir <= 1'b0;
     end else begin
-      {fft_in_dir, fft_in_pos} <= 8'(cycle - 9'd4);
+      {fft_in_dir, fft_in_pos} <= 8'(cycle - 9'(SCHED_DELAY - 1));
     end
   end
 
@@ -412,9 +497,23 @@ module transform_sched
     assign excised[b] = tag_valid && tag_dir && tag_notched && tag_band == 1'(b) && tag_pos == 7'd127;
   end
 
-  // store forward results in the spectrum buffer
-  assign spectrum_we = tag_valid && !tag_dir;
-  assign spectrum_waddr = {tag_band, tag_parity, tag_bin};
-  assign spectrum_wdata = {fft_out_re, fft_out_im};
+  // Store forward results in the spectrum buffer, from position 64 on one cycle late. Positions 63
+  // and 64 (bins 126 and 1) fall in one bank, and the delay keeps the stream's banks alternating.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_late <= 1'b0;
+    end else begin
+      write_late <= tag_valid && !tag_dir && tag_pos[6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_late_address <= {tag_band, tag_parity, tag_bin};
+    write_late_data <= {fft_out_re, fft_out_im};
+  end
+
+  assign spectrum_we = (tag_valid && !tag_dir && !tag_pos[6]) || write_late;
+  assign spectrum_waddr = write_late ? write_late_address : {tag_band, tag_parity, tag_bin};
+  assign spectrum_wdata = write_late ? write_late_data : {fft_out_re, fft_out_im};
 
 endmodule
