@@ -13,7 +13,7 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: unit unit-verilator unit-sim unit-sim-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
+.PHONY: unit unit-verilator unit-sim unit-sim-demo memory-spacing-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
 
 # ------------------------------------------------------------------------------------------------
 # Unit benches under Verilator and Poppy
@@ -27,11 +27,12 @@ VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -W
 fft128_tb_FILES := rtl/orkney_pkg.sv rtl/fft_bf2i.sv rtl/fft_bf2ii.sv rtl/fft_twiddle_rom.sv rtl/fft_cmult.sv \
   rtl/fft_cmult8.sv rtl/fft128.sv
 fft128_tb_ARGS := +cases=tests/cases/fft_unit
-detector_tb_FILES := rtl/orkney_pkg.sv rtl/sram_256x32.sv rtl/detector.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
-tracker_bank_tb_FILES := rtl/orkney_pkg.sv rtl/sram_1024x8.sv rtl/tracker.sv rtl/tracker_bank.sv \
-  tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v
+MEMORY_FILES := rtl/port_clock.sv rtl/sram_256x32.sv rtl/sram_banked_256x32.sv \
+  tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+detector_tb_FILES := rtl/orkney_pkg.sv $(MEMORY_FILES) rtl/detector.sv $(CELL_MODELS)
+tracker_bank_tb_FILES := rtl/orkney_pkg.sv $(MEMORY_FILES) rtl/tracker.sv rtl/tracker_bank.sv $(CELL_MODELS)
 tracker_bank_tb_ARGS := +case_dir=tests/cases/detect_unit
-wrappers_tb_FILES := rtl/sync_bits.sv rtl/reset_sync.sv rtl/clock_gate.sv $(CELL_MODELS)
+wrappers_tb_FILES := rtl/sync_bits.sv rtl/reset_sync.sv rtl/clock_gate.sv $(MEMORY_FILES) $(CELL_MODELS)
 async_fifo_tb_FILES := rtl/sync_bits.sv rtl/async_fifo.sv
 band_tb_FILES := rtl/orkney_pkg.sv rtl/sync_bits.sv rtl/reset_sync.sv rtl/async_fifo.sv rtl/framer.sv rtl/band_ctrl.sv
 ring_node_tb_FILES := rtl/orkney_pkg.sv rtl/sync_bits.sv rtl/reset_sync.sv rtl/handshake_sync.sv rtl/clock_gate.sv \
@@ -135,6 +136,15 @@ unit-sim-demo:
 	fi
 	$(call expect_failure,unit-sim UNIT_BENCHES=async_fifo_tb UNIT_SIM_DIR=$(UNIT_SIM_DEMO_DIR) \
 	  async_fifo_tb_FILES="rtl/sync_bits.sv $(UNIT_SIM_DEMO_DIR)/rtl/async_fifo.sv",unit-sim-demo)
+
+# Demonstration: the wrappers bench reads one macro port in two consecutive cycles, which the
+# wrapper's assertion must stop in both simulators.
+MEMORY_SPACING_DEMO_DIR := $(CHECKS_DIR)/memory_spacing_demo
+memory-spacing-demo:
+	$(call expect_failure,unit-verilator UNIT_BENCHES=wrappers_tb UNIT_DIR=$(MEMORY_SPACING_DEMO_DIR) \
+	  wrappers_tb_ARGS=+consecutive,memory-spacing-demo: Verilator)
+	$(call expect_failure,unit-sim UNIT_BENCHES=wrappers_tb UNIT_SIM_DIR=$(MEMORY_SPACING_DEMO_DIR) \
+	  wrappers_tb_ARGS=+consecutive,memory-spacing-demo: Poppy)
 
 # ------------------------------------------------------------------------------------------------
 # Four-state runs under Poppy
