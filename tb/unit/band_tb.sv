@@ -50,6 +50,7 @@ module band_tb;
   logic        fb_we;
   logic [7:0]  fb_waddr;
   logic [31:0] fb_wdata;
+  logic [3:0]  fb_wmask;
   logic        clear;
   logic [1:0]  restart_count;
   logic        running;
@@ -87,7 +88,8 @@ module band_tb;
     .frame_number    (frame_number),
     .fb_we           (fb_we),
     .fb_waddr        (fb_waddr),
-    .fb_wdata        (fb_wdata)
+    .fb_wdata        (fb_wdata),
+    .fb_wmask        (fb_wmask)
   );
 
   band_ctrl u_band (
@@ -146,7 +148,9 @@ module band_tb;
     if (core_rst_n && pop && band_resetting) begin
       next_number = int'(sample_number) + 1;
     end else if (core_rst_n && pop) begin
-      if (fb_waddr != sample_number[7:0] || fb_wdata[31:16] != 16'h0000 || !fb_we) begin
+      // two samples a word, the even one in the lower half
+      if (fb_waddr != {1'b0, sample_number[7:1]} || fb_wdata[31:16] != fb_wdata[15:0] || !fb_we
+          || fb_wmask != (sample_number[0] ? 4'b1100 : 4'b0011)) begin
         fail("frame buffer write");
       end
       if (sample_number != 16'(next_number)) begin

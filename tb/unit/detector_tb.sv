@@ -83,14 +83,17 @@ module detector_tb;
     .det_first_frame (det_first_frame)
   );
 
-  sram_256x32 u_noise (
+  sram_banked_256x32 u_noise (
     .clk   (clk),
+    .rst_n (rst_n),
     .we    (noise_we),
-    .waddr (noise_waddr),
+    .wbank (noise_waddr[6]),
+    .waddr ({1'b0, noise_waddr[7], noise_waddr[5:0]}),
     .wdata (noise_wdata),
     .wmask (4'hf),
     .re    (noise_re),
-    .raddr (noise_raddr),
+    .rbank (noise_raddr[6]),
+    .raddr ({1'b0, noise_raddr[7], noise_raddr[5:0]}),
     .rdata (noise_rdata)
   );
 

@@ -201,6 +201,23 @@ def swept_frame(generator, centre, pn_peak, ties=False):
     return pn, hot
 
 
+def history_word_write(band, history, cycle):
+    # One word per band and frame: lane = tracker with three or four trackers, with fewer the frame's low bits too
+    share = 1 << ((1024 // (2 * TRACKERS)).bit_length() - 1)
+    frames_per_word = share >> 7
+    data = 0
+    mask = 0
+    word = None
+    for t, (address, value) in enumerate(history):
+        group, entry = divmod(address, share)
+        assert group == band * TRACKERS + t
+        word = (band << 7) | (entry // frames_per_word)
+        lane = t * frames_per_word + entry % frames_per_word
+        data |= value << (8 * lane)
+        mask |= 1 << lane
+    return pack([(data, 32), (word, 8), (mask, 4), (cycle, 20)])
+
+
 def bank_vectors(periods=PERIODS):
     print(f"tracker bank vectors, {TRACKERS} trackers per band, {periods} periods")
     generator = random.Random(23)
@@ -284,8 +301,7 @@ def bank_vectors(periods=PERIODS):
             for t, tracker in enumerate(stream.model.trackers):
                 active, centre, halfwidth = notches[t]
                 states.append(f"{pack([(tracker.active, 1), (tracker.f, 15), (tracker.r, 16), (tracker.miss, 3), (centre, 7), (halfwidth, 8), (t, 2), (band, 1), (last + NOTCH_SETTLE, 20)]):020x}")
-            for t, (address, value) in enumerate(history):
-                writes.append(f"{pack([(value, 8), (address, 10), (last + 3 + t, 20)]):010x}")
+            writes.append(f"{history_word_write(band, history, last + 3 + TRACKERS - 1):016x}")
 
     # Fill the idle cycles and add settings and clears
     lines = []

@@ -16,7 +16,7 @@ module tracker_bank_tb;
   // Vectors
   logic [79:0] stimulus [MAX_CYCLES];
   logic [79:0] expected_states [MAX_RECORDS];
-  logic [39:0] expected_writes [MAX_RECORDS];
+  logic [63:0] expected_writes [MAX_RECORDS];
   logic [31:0] counts [3];
 
   // Bin stream, settings and clears
@@ -34,11 +34,12 @@ module tracker_bank_tb;
 
   // Banks and history
   logic [1:0]            bank_hist_we;
-  logic [1:0][9:0]       bank_hist_waddr;
-  logic [1:0][7:0]       bank_hist_wdata;
+  logic [1:0][7:0]       bank_hist_waddr;
+  logic [1:0][31:0]      bank_hist_wdata;
+  logic [1:0][3:0]       bank_hist_wmask;
   logic [1:0]            bank_hist_re;
-  logic [1:0][9:0]       bank_hist_raddr;
-  logic [7:0]            hist_rdata;
+  logic [1:0][7:0]       bank_hist_raddr;
+  logic [31:0]           hist_rdata;
   logic [1:0][T-1:0]     notch_active;
   logic [1:0][T-1:0][6:0] notch_centre;
   logic [1:0][T-1:0][7:0] notch_halfwidth;
@@ -66,17 +67,20 @@ module tracker_bank_tb;
       .hist_we         (bank_hist_we[b]),
       .hist_waddr      (bank_hist_waddr[b]),
       .hist_wdata      (bank_hist_wdata[b]),
+      .hist_wmask      (bank_hist_wmask[b]),
       .hist_re         (bank_hist_re[b]),
       .hist_raddr      (bank_hist_raddr[b]),
       .hist_rdata      (hist_rdata)
     );
   end
 
-  sram_1024x8 u_history (
+  sram_256x32 u_history (
     .clk   (clk),
+    .rst_n (rst_n),
     .we    (|bank_hist_we),
     .waddr (bank_hist_we[1] ? bank_hist_waddr[1] : bank_hist_waddr[0]),
     .wdata (bank_hist_we[1] ? bank_hist_wdata[1] : bank_hist_wdata[0]),
+    .wmask (bank_hist_we[1] ? bank_hist_wmask[1] : bank_hist_wmask[0]),
     .re    (|bank_hist_re),
     .raddr (bank_hist_re[1] ? bank_hist_raddr[1] : bank_hist_raddr[0]),
     .rdata (hist_rdata)
@@ -137,7 +141,8 @@ module tracker_bank_tb;
   // Compare tracker states, notch outputs and history writes in cycle n
   task automatic check_cycle(input int n);
     logic [79:0] state;
-    logic [39:0] write;
+    logic [63:0] write;
+    logic [31:0] lanes;
     int band;
     int t;
 
@@ -179,22 +184,27 @@ module tracker_bank_tb;
       state_index++;
     end
 
+    // Compare a history word write in the lanes that its mask enables
     write = write_index < counts[2] ? expected_writes[write_index] : '1;
     if (|bank_hist_we) begin
       band = bank_hist_we[1];
+      for (int lane = 0; lane < 4; lane++) begin
+        lanes[8 * lane +: 8] = bank_hist_wmask[band][lane] ? bank_hist_wdata[band][8 * lane +: 8] : 8'h00;
+      end
       if (write_index >= counts[2]) begin
         fail($sformatf("cycle %0d: extra history write", n));
-      end else if (write[37:18] != n[19:0] || bank_hist_waddr[band] !== write[17:8]
-                   || bank_hist_wdata[band] !== write[7:0]) begin
-        fail($sformatf("cycle %0d: history %03h <= %02h, expected cycle %0d %03h <= %02h", n,
-                       bank_hist_waddr[band], bank_hist_wdata[band], write[37:18], write[17:8], write[7:0]));
+      end else if (write[63:44] != n[19:0] || bank_hist_waddr[band] !== write[39:32]
+                   || bank_hist_wmask[band] !== write[43:40] || lanes !== write[31:0]) begin
+        fail($sformatf("cycle %0d: history %02h <= %08h mask %h, expected cycle %0d %02h <= %08h mask %h", n,
+                       bank_hist_waddr[band], lanes, bank_hist_wmask[band], write[63:44], write[39:32],
+                       write[31:0], write[43:40]));
         write_index++;
       end else begin
         passed++;
         write_index++;
       end
-    end else if (write_index < counts[2] && write[37:18] == n[19:0]) begin
-      fail($sformatf("cycle %0d: missing history write to %03h", n, write[17:8]));
+    end else if (write_index < counts[2] && write[63:44] == n[19:0]) begin
+      fail($sformatf("cycle %0d: missing history write to %02h", n, write[39:32]));
       write_index++;
     end
   endtask
