@@ -13,7 +13,7 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: unit unit-verilator unit-sim unit-sim-demo memory-spacing-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
+.PHONY: unit unit-verilator unit-sim unit-sim-demo memory-spacing-demo workload-sim queue-overflow-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
 
 # ------------------------------------------------------------------------------------------------
 # Unit benches under Verilator and Poppy
@@ -198,6 +198,29 @@ xcheck-demo:
 	fi
 	$(call expect_failure,xcheck XCHECK_RTL="$(addprefix $(XCHECK_DEMO_DIR)/,$(CHECK_RTL))" \
 	  XCHECK_LOG=$(XCHECK_DEMO_DIR)/xcheck.log,xcheck-demo)
+
+# Workload run in four states, on the RTL or on a copy of it
+WORKLOAD_SIM_RTL ?= $(CHECK_RTL)
+WORKLOAD_SIM_LOG ?= $(CHECKS_DIR)/workload_sim/workload.log
+
+workload-sim:
+	@echo "workload-sim: +test=workload in four states"
+	$(call poppy_run,$(WORKLOAD_SIM_LOG),orkney_aj_tb,$(WORKLOAD_SIM_RTL) $(SRAM_MODELS) $(CELL_MODELS) \
+	  tb/orkney_aj_tb.sv +test=workload +seed=1 +period_ns=12.218)
+
+# Demonstration: a scratch copy of the RTL whose output stage reads one sample further ahead than
+# its queue holds. The queue's assertion must stop the workload run.
+QUEUE_DEMO_DIR := $(CHECKS_DIR)/queue_demo
+queue-overflow-demo:
+	@rm -rf $(QUEUE_DEMO_DIR) && mkdir -p $(QUEUE_DEMO_DIR)/rtl
+	@cp $(CHECK_RTL) $(QUEUE_DEMO_DIR)/rtl/
+	@sed -i "s/ahead < 5'(backlog - AHEAD_START)/ahead <= 5'(backlog - AHEAD_START)/" $(QUEUE_DEMO_DIR)/rtl/overlap_add.sv
+	@diff rtl/overlap_add.sv $(QUEUE_DEMO_DIR)/rtl/overlap_add.sv | sed 's/^/queue-overflow-demo: /'; \
+	if diff -q rtl/overlap_add.sv $(QUEUE_DEMO_DIR)/rtl/overlap_add.sv > /dev/null; then \
+	  echo "queue-overflow-demo: the read-ahead limit to change was not found"; exit 1; \
+	fi
+	$(call expect_failure,workload-sim WORKLOAD_SIM_RTL="$(addprefix $(QUEUE_DEMO_DIR)/,$(CHECK_RTL))" \
+	  WORKLOAD_SIM_LOG=$(QUEUE_DEMO_DIR)/workload.log,queue-overflow-demo)
 
 # Scan shift: each chain of SCAN_NETLIST is shifted at 20 MHz in scan mode, with only its own clock
 # running, and measured. The chains must hold every scan flop of the netlist between them.
