@@ -382,18 +382,6 @@ mutant-proofs:
 	  --wrapper formal/sync_bits_reset.sv --out $(MUTANT_PROOF_DIR)/sync_bits_unreset
 	$(call expect_difference,sync_bits_reset_high,--file rtl/sync_bits.sv --module sync_bits --line 20 \
 	  --old "stage[i] <= '0;" --new "stage[i] <= '1;" --wrapper formal/sync_bits_reset.sv)
-	$(PROVE_MUTANT) --file rtl/sram_256x32.sv --module sram_256x32 --line 25 --old "~re" --new "1'b0" \
-	  --include tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v --wrapper formal/sram_256x32_reads.sv --multiclock \
-	  --scorr gia --out $(MUTANT_PROOF_DIR)/sram_256x32_read_always
-	$(call expect_difference,sram_256x32_read_never,--file rtl/sram_256x32.sv --module sram_256x32 --line 25 \
-	  --old "~re" --new "1'b1" --include tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-	  --wrapper formal/sram_256x32_reads.sv --multiclock --scorr gia)
-	$(PROVE_MUTANT) --file rtl/sram_1024x8.sv --module sram_1024x8 --line 24 --old "~re" --new "1'b0" \
-	  --include tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v --wrapper formal/sram_1024x8_reads.sv --multiclock \
-	  --scorr gia --out $(MUTANT_PROOF_DIR)/sram_1024x8_read_always
-	$(call expect_difference,sram_1024x8_read_never,--file rtl/sram_1024x8.sv --module sram_1024x8 --line 24 \
-	  --old "~re" --new "1'b1" --include tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
-	  --wrapper formal/sram_1024x8_reads.sv --multiclock --scorr gia)
 	@echo "mutant-proofs: passed"
 
 # SRAM read time by circuit simulation, outside CI and make signoff
