@@ -293,42 +293,77 @@ overlap-add.
 Pipeline timing
 ~~~~~~~~~~~~~~~
 
-The table gives, for a forward slot that starts in cycle ``T`` (the cycle in
-which the schedule counter's low seven bits are 0), the cycle of each step
-for input position ``n`` or output position ``m``. The band's inverse slot
-starts in cycle ``S = T + 384``.
+Every memory port is clocked one cycle after its request. A request given
+to a memory wrapper in cycle ``c`` is registered at the end of ``c``, the
+port clock rises at the end of ``c+1``, where a write lands, and the read
+data is in the wrapper's capture register during ``c+4``. No port is
+requested in two consecutive cycles.
 
-======================================================  ==================================
-Step                                                    Cycle
-======================================================  ==================================
-frame buffer read address, position ``n``               ``T + 1 + n``
-read data in the wrapper's capture register             ``T + 3 + n``
-window partial products registered                      ``T + 4 + n``
-FFT input, position ``n`` (``SCHED_DELAY`` = 5)         ``T + 5 + n``
-FFT output and slot tags, position ``m``                ``T + 155 + m``
-spectrum buffer write of bin ``bitrev7(m)``             ``T + 155 + m``
-noise table read, then write                            ``T + 157 + m``, ``T + 163 + m``
-detector stream to the trackers (``det_*``)             ``T + 160 + m``
-``det_last``                                            ``T + 287``
-tracker ``t`` history write                             ``T + 290 + t``
-tracker ``t`` state and notch registers valid           ``T + 292 + t``
-inverse: spectrum read and notch centre, bin ``k``      ``S + 1 + k``
-inverse: notch mask applied, bin ``k``                  ``S + 2 + k``
-inverse: FFT input, bin ``k``                           ``S + 5 + k``
-inverse: FFT output, position ``m``                     ``S + 155 + m``
-inverse: excision pulse, with position 127 admitted     ``S + 282``
-overlap-add read of the old word (even ``m``)           ``S + 156 + m``
-overlap-add write                                       ``S + 159 + m``
-======================================================  ==================================
+The table gives, for a forward slot that starts in cycle ``T`` (the cycle
+in which the schedule counter's low seven bits are 0), the cycle of each
+request or step for input position ``n`` or output position ``m``. The
+band's inverse slot starts in cycle ``S = T + 384``.
 
-A write lands at the end of the cycle given, so a read of the same word one
-cycle later returns the new value. With ``TRACKERS_PER_BAND`` = 4 the last
-tracker's notch is valid from ``T + 295``, and the mask first reads it in
-``S + 1 = T + 385``. The spectrum, the noise floor, the peak search, the
-alpha-beta update and the notch mask are therefore complete 89 cycles inside
-the 384-cycle budget. The configuration that a frame captured is replaced
-at the end of cycle ``T + 513`` at the earliest, the cycle in which the mask
-reads ``notch_enable`` for the frame's last bin, so the mask still sees the
+===============================================================  ==========================================
+Step                                                             Cycle
+===============================================================  ==========================================
+frame buffer read of positions ``n`` and ``n+1`` (even ``n``)    ``T + 1 + n``
+sample ``n`` at the window stage (odd ``n`` held one cycle)      ``T + 5 + n``
+window partial products registered                               ``T + 6 + n``
+FFT input, position ``n`` (``SCHED_DELAY`` = 7)                  ``T + 7 + n``
+FFT output and slot tags, position ``m``                         ``T + 157 + m``
+spectrum buffer write of bin ``bitrev7(m)``                      ``T + 157 + m``, from ``m`` = 64 on
+                                                                 ``T + 158 + m``
+noise table read, then write                                     ``T + 157 + m``, ``T + 165 + m``
+detector stream to the trackers (``det_*``)                      ``T + 162 + m``
+``det_last``                                                     ``T + 289``
+history read for the acquisition                                 ``T + 163``
+tracker ``t`` notch registers valid                              ``T + 294 + t``
+history word write of the band                                   ``T + 291 + TRACKERS_PER_BAND``
+inverse: spectrum read of bin ``k``                              ``S + k`` below bin 64, ``S + 1 + k`` from
+                                                                 bin 64 on
+inverse: notch offsets read, bin ``k``                           ``S + 1 + k``
+inverse: notch mask applied, bin ``k``                           ``S + 2 + k``
+inverse: FFT input, bin ``k``                                    ``S + 7 + k``
+inverse: FFT output, position ``m``                              ``S + 157 + m``
+inverse: excision pulse, with position 127 admitted              ``S + 284``
+overlap-add read of the old word (even ``m``)                    ``S + 158 + m``
+overlap-add write                                                ``S + 163 + m``, from ``m`` = 64 on
+                                                                 ``S + 164 + m``
+===============================================================  ==========================================
+
+A read requested in the cycle after a write's request returns the new
+value, and no read is requested in the same cycle as a write of the same
+word. The streams that run in consecutive cycles are spread over two banks
+so that each macro port sees every other cycle at most:
+
+================  =======================  ==================================================
+Memory            Bank                     Streams
+================  =======================  ==================================================
+frame buffer      one macro                A word of two samples is read every other cycle,
+                                           and one sample is written every eight cycles.
+spectrum buffer   bin bit 0 XOR bit 6      Writes come in bit-reversed order, positions 64
+                                           to 127 one cycle late. Reads come in bin order,
+                                           bins 0 to 63 one cycle early.
+noise table       bin bit 6                Reads and writes come in bit-reversed order.
+synthesis buffer  sample bit 0 XOR bit 6   Writes come as in the spectrum buffer, and the
+                                           overlap-add reads old words every other cycle.
+history           one macro                One word is written per band and frame, and
+                                           reads are at least two cycles apart.
+================  =======================  ==================================================
+
+The spectrum and synthesis streams repeat a bank once, between stream
+positions 63 and 64, where the delayed writes and the early reads leave a
+free cycle. Holding a single word for a cycle instead would only move the
+repeat to the next pair.
+
+With ``TRACKERS_PER_BAND`` = 4 the last tracker's notch is valid from
+``T + 297``, and the mask first reads it in ``S + 1 = T + 385``. The
+spectrum, the noise floor, the peak search, the alpha-beta update and the
+notch mask are therefore complete 87 cycles inside the 384-cycle budget.
+The configuration that a frame captured is replaced at the end of cycle
+``T + 513`` at the earliest, the cycle in which the mask reads
+``notch_enable`` for the frame's last bin, so the mask still sees the
 frame's own value.
 
 Group delay and output pacing
@@ -336,16 +371,33 @@ Group delay and output pacing
 
 Output sample ``k`` of a band is presented in a fixed number of cycles after
 the cycle in which input sample ``k + 300`` of that band is taken from the
-sample FIFO, so the group delay is exactly 300 sample periods, in every phase
-and after every restart. Outputs ``k < 0`` do not exist.
+sample FIFO, so the group delay is exactly 300 sample periods, in every
+phase and after every restart. Outputs ``k < 0`` do not exist.
 
 The sample leaves the FIFO in cycle ``p - 1``, and its ``pop`` pulse, which
-numbers it and writes it to the frame buffer, is in cycle ``p``. The output
-stage reads sample ``k`` from the synthesis buffer in the first cycle of
-``p + 1`` to ``p + 4`` that is the band's read phase (schedule counter bits
-``[1:0]`` equal to 1 for L1 and 3 for L5), and ``cor_lX_valid`` is high in
-cycle ``p + 8``. The output is therefore nine ``clk_core`` cycles behind the
-FIFO read of sample ``k + 300``.
+numbers it and writes it to the frame buffer, is in cycle ``p``. The pop of
+input ``k + 300`` takes output ``k`` from the band's output queue in cycle
+``p + 7``, and ``cor_lX_valid`` is high in cycle ``p + 8``. The output is
+therefore nine ``clk_core`` cycles behind the FIFO read of sample
+``k + 300``.
+
+The output stage reads the synthesis buffer ahead of the output, in sample
+order, into a queue of 18 rounded samples per band:
+
+- Sample ``k`` may be read once input ``k + 282`` has been popped, and at
+  most 18 samples are read and not yet taken.
+- A sample must be read by ``p + 2`` to be in the queue at ``p + 7``.
+- No output read is granted from ``S + 157`` to ``S + 285`` of either inverse
+  slot (cycles 29 to 157 and 285 to 413 of the period), the window in which
+  the overlap-add reads old words.
+- Outside these windows L1 reads in even cycles and L5 in odd ones, each
+  only on a bank that was not read in the cycle before.
+
+A window lasts 129 cycles, in which a band takes at most 17 samples, so a
+queue that is full when the window opens carries the band through it. A
+band whose samples come faster than the schedule can take a sample before
+its read has arrived. Its output is then undefined until the overrun that
+such a band always reaches restarts it.
 
 Bounds on D
 ~~~~~~~~~~~
@@ -358,25 +410,27 @@ made the frame before it one cycle late. Frame-to-frame jitter of the ``pop``
 is one cycle.
 
 *Lower bound.* The frame's first half is final in the synthesis buffer after
-the write of output position 126, at ``S + 285``, which is no later than
-``P + 514 + 384 + 285``. The first of these samples to be read is sample
-``64f``, whose ``pop`` comes ``8(D - 127)`` cycles after ``P`` (less one cycle
-of jitter) and whose read follows one cycle later. Hence
-``8(D - 127) >= 1184``: D must be at least 127 plus 148 sample periods, or
-``D >= 275``.
+the write of output position 126, requested in ``S + 290``, which is no
+later than ``P + 514 + 384 + 290``. A read requested from the next cycle on
+returns it. The first of these samples to be read is sample ``64f``. It can
+be read one cycle after the pop of input ``64f + D - 18``, which comes
+``8(D - 145)`` cycles after ``P``, less one cycle of jitter. Hence
+``8(D - 145) >= 1189``: D must be at least 145 plus 149 sample periods, or
+``D >= 294``.
 
 *Upper bound.* The word of sample ``s`` is reused for sample ``s + 256``,
 which a later frame writes fresh from its second half. That frame's last
-sample is popped no earlier than sample ``s + 256``, and its first fresh
-write (output position 1) lands at the end of cycle ``P' + 2 + 384 + 160``,
-68 sample periods after its last sample. Sample ``s`` is read no later than
-``8(D - 256) + 5`` cycles after the ``pop`` of sample ``s + 256``. Hence
-``8(D - 256) + 5 < 546``: D must stay below 256 plus 68 sample periods, or
-``D <= 323``.
+sample is popped in ``P'``, no earlier than sample ``s + 256``, and its first
+fresh write (output position 1) is requested no earlier than
+``P' + 2 + 384 + 164``. The
+read of sample ``s`` must be requested at least one cycle before, and it is
+requested no later than ``8(D - 256) + 3`` cycles after the pop of sample
+``s + 256``. Hence ``8(D - 256) + 3 <= 549``: D must be at most 256 plus 68
+sample periods, or ``D <= 324``.
 
-D = 300 leaves 23 sample periods below the upper bound and 25 above the lower
-one. Taking the output order of the first half into account lowers the
-lower bound to 269, which the design does not rely on.
+D = 300 leaves 24 sample periods below the upper bound and 6 above the lower
+one. The read-ahead raises the lower bound by 18 sample periods, because a
+sample can be read that much earlier than its output.
 
 Excision flags
 --------------
