@@ -4,7 +4,9 @@
 lassign $argv out_dir views_dir sdc_file
 set sources [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set macros {sky130_sram_1kbyte_1rw1r_32x256_8}
+set macros {
+  sky130_sram_1kbyte_1rw1r_32x256_8
+}
 puts "synth: [llength $sources] sources into $out_dir"
 set_thread_count [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 2}]
 
