@@ -41,7 +41,6 @@ module overlap_add
   output logic        cor_valid
 );
 
-
   localparam logic [8:0] DELAY_SAMPLES = 9'(GROUP_DELAY);
   localparam logic [8:0] DRAIN_KEEP = 9'(HOP + 1);
   localparam int QUEUE_WORDS = 18;

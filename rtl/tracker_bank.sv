@@ -283,7 +283,8 @@ module tracker_bank
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       hist_wdata[8 * lane +: 8] = entry_byte[(lane / FRAMES_PER_WORD) % COUNT];
-      hist_wmask[lane] = lane / FRAMES_PER_WORD < COUNT && lane % FRAMES_PER_WORD == int'(frame_index) % FRAMES_PER_WORD;
+      hist_wmask[lane] = lane / FRAMES_PER_WORD < COUNT &&
+                         lane % FRAMES_PER_WORD == int'(frame_index) % FRAMES_PER_WORD;
     end
   end
 
