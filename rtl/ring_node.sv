@@ -22,7 +22,7 @@ module ring_node
 );
 
   localparam logic [3:0]  NODE = 4'h5;
-  localparam logic [15:0] ID = 16'h0A16;
+  localparam logic [15:0] ID = 16'h0A20;
 
   localparam logic [7:0] ADDR_ID           = 8'h00;
   localparam logic [7:0] ADDR_CONTROL      = 8'h01;
