@@ -6,7 +6,7 @@ of a dual-band GNSS receiver. Each band is cut into 128-sample frames with
 50% overlap, windowed, transformed, cleared of the bins that a tracked jammer
 crosses, transformed back and overlap-added into a clean 8-bit stream for the
 correlators. One FFT pipeline serves both bands and both directions. The
-block is hardened flat as ``orkney_aj`` in sky130hd at 81.84 MHz with six
+block is hardened flat as ``orkney_aj`` in sky130hd at 81.84 MHz with nine
 SRAM macros.
 
 This document is the specification that the RTL, the reference model
@@ -16,9 +16,11 @@ register map are in ``doc/interface.rst``, the layout in
 ``doc/reset_and_stop.rst`` and the hand-off in ``doc/integration.rst``. Where
 two documents give a number, they give the same one.
 
-The text describes revision 1.1, which adds a sticky excision flag per band
-to ``STATUS`` (see Excision flags). Where revision 1.0 differs, the text
-says so.
+The text describes revision 2.0. It keeps the function of revision 1.1,
+which added a sticky excision flag per band to ``STATUS`` (see Excision
+flags), and rebuilds the memories from one macro type whose ports are clocked
+only after a cycle in which they are requested (see Memories). Where
+revision 1.0 or 1.1 differs, the text says so.
 
 Parameters and constants
 ------------------------
@@ -223,7 +225,9 @@ and the previous frame's entry is never valid in frame 0. Tracker ``t`` of band 
 ``g*HISTORY_SHARE`` to ``g*HISTORY_SHARE + HISTORY_SHARE - 1`` with
 ``g = b*TRACKERS_PER_BAND + t``, and frame ``j`` (counted from the band's
 restart) writes word ``g*HISTORY_SHARE + (j mod HISTORY_SHARE)``. An entry
-that has not been written since the band's restart reads as zero.
+that has not been written since the band's restart reads as zero. These are
+the logical addresses that the ring reads. Revision 2.0 stores the entries of
+a band's trackers together, one 32-bit word per frame (see History memory).
 
 Notch mask
 ~~~~~~~~~~
@@ -674,8 +678,10 @@ Path                      Budget at ss, 1.60 V, 100 C                   Design
 ``clk_core`` register to  about 10.0 ns of logic and wire               at most seven full-adder levels per multiplier
 register                                                                stage, prefix adders or ripple carries of at
                                                                         most 4 bits
-SRAM ``dout1`` to         the half cycle after the falling edge, less   bare capture register beside the pins
-register                  the macro's derated delay, about 5 ns
+SRAM ``dout1`` to         one cycle from the port clock's fall, less    bare capture register under the pins, at most
+register                  uncertainty, skew and setup, 10.18 ns         3.3 fF on each ``dout1`` net
+SRAM inputs               one cycle of setup and one of hold            input registers in the wrapper, loaded one
+                                                                        cycle before the port clock rises
 tracker compare and hold  one cycle                                     compare on the narrowed power, hold register
                                                                         beside the comparator
 core reset recovery       one cycle                                     registered copy per unit, local fan-out
@@ -690,13 +696,15 @@ setup (0.36 ns) leave 10.70 ns. The 5% derate costs about 0.15 ns on the
 unshared part of the launch and capture clock paths, and the remaining
 10.55 ns divided by 1.05 leaves 10.0 ns for the data path. A full adder
 takes about 1.2 ns at ss, so a stage holds at most seven levels with the
-register's own wiring. The SRAM read paths are half-cycle paths because the
-kit's macros drive ``dout1`` after the falling edge.
+register's own wiring. The macros drive ``dout1`` after the falling edge of
+their clock. In 1.x that left the reads half a cycle, and in 2.0 each read
+has a whole cycle of its port clock's low phase (see Read and input timing).
 
 The clock trees must meet an insertion delay of at most 3.5 ns and a skew of
-at most 0.6 ns on ``clk_core`` (SRAM clock pins included), and 3.0 ns and
-0.5 ns on the other clocks, at every corner. The trunk is described in
-``doc/floorplan.rst``.
+at most 0.6 ns on ``clk_core``, and 3.0 ns and 0.5 ns on the other clocks,
+at every corner. The sinks of ``clk_core`` include the 18 port clock pins of
+the macros, measured at the pins (see Port clocks). The trunk is described
+in ``doc/floorplan.rst``.
 
 Units
 -----
@@ -722,8 +730,9 @@ Module                 Instances                  Job
 ``ring_node``          ``u_ring``                 byte protocol, register file,
                                                   handshakes with ``clk_core``
 wrappers               ``sram_256x32``,           kit macros and cells behind one
-                       ``sram_512x32``,           interface each
-                       ``sram_1024x8``,
+                       ``sram_banked_256x32``,    interface each
+                       ``sram_banked_512x32``,
+                       ``port_clock``,
                        ``clock_gate``,
                        ``sync_bits``,
                        ``reset_sync``
@@ -732,106 +741,388 @@ wrappers               ``sram_256x32``,           kit macros and cells behind on
 Memories
 --------
 
-===============  ===============  ======================================  ======================
-Instance         Macro            Address                                 Word
-===============  ===============  ======================================  ======================
-``u_fb_l1``      32x256           ``s mod 256``                           ``{16'h0, I, Q}``
-``u_fb_l5``      32x256           ``s mod 256``                           ``{16'h0, I, Q}``
-``u_spectrum``   32x512           ``{band, frame mod 2, bin}``            ``{re, im}``
-``u_noise``      32x256           ``{band, bin}``                         ``{threshold, floor}``
-``u_synthesis``  32x512           ``{band, s mod 256}``                   ``{acc_i, acc_q}``
-``u_history``    8x1024           see Trackers                            ``{found, bin}``
-===============  ===============  ======================================  ======================
+Every memory of revision 2.0 is built from
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, nine in all. Port 0 of every
+macro only writes and port 1 only reads. Each port has a port clock of its
+own that rises only after a cycle in which the port was requested, and a
+port is never requested in two consecutive cycles. A memory that one stream
+writes or reads in consecutive cycles is therefore split into two banks, one
+macro each, selected by an address bit that alternates along its streams.
 
-Port 0 of every macro only writes and port 1 only reads. A wrapper's read
-takes two cycles: the address is presented in cycle ``c``, the macro latches
-it at the end of ``c``, its data leaves after the falling edge in ``c+1`` and
-the wrapper's capture register holds it from ``c+2``. The units never read
-and write one address in the same cycle, because the macro's result is then
-undefined.
+Releases 1.0 and 1.1 use six macros of three types (32x256 for the frame
+buffers and the noise table, 32x512 for the spectrum and synthesis buffers
+and 8x1024 for the history), all clocked by ``clk_core``. Their reads take
+two cycles and must complete in the 6.109 ns low phase of ``clk_core``. On
+the kit's extracted layouts the macros need 7.3 to 8.7 ns from the falling
+edge to ``dout1`` at ss, and the 8x1024 returns wrong data at ss, 100 C, so
+no layout of that structure reads correctly at the slow corner
+(``runs/sram_read.rst``). Revision 2.0 keeps the logical size of every
+memory and its use of the two ports.
 
-Proposed read structure (for review)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Organization
+~~~~~~~~~~~~
 
-This subsection is a proposal. Revisions 1.0 and 1.1 do not implement it,
-and it needs the design review that every architecture change gets.
+==========================  ==================================  ========================
+Memory (logical size)       Macro instances                     Wrapper
+==========================  ==================================  ========================
+frame buffer L1 (256x32)    ``u_fb_l1.u_macro``                 ``sram_256x32``
+frame buffer L5 (256x32)    ``u_fb_l5.u_macro``                 ``sram_256x32``
+spectrum buffer (512x32)    ``u_spectrum.u_bank0.u_macro``,     ``sram_banked_512x32``
+                            ``u_spectrum.u_bank1.u_macro``
+noise table (256x32)        ``u_noise.u_bank0.u_macro``,        ``sram_banked_256x32``
+                            ``u_noise.u_bank1.u_macro``
+synthesis buffer (512x32)   ``u_synthesis.u_bank0.u_macro``,    ``sram_banked_512x32``
+                            ``u_synthesis.u_bank1.u_macro``
+tracker history (1024x8)    ``u_history.u_macro``               ``sram_256x32``
+==========================  ==================================  ========================
 
-The macros read only while their clock is low. On the kit's layouts,
-extracted with capacitance only, the three macro types need 7.79 to 8.62 ns
-from the falling edge to ``dout1`` at ss, 1.60 V, 100 C, and the 32x256
-needs 8.01 ns with the resistance of its bit lines as well
-(``runs/sram_read.rst``). The clock is low for 6.109 ns, so at ss the macros
-return wrong data whatever the layout: in a simulation of the 32x256 at the
-design's own period a bit that reads 1 reaches only 0.46 V before the next
-rising edge resets the output. Clock skew cannot lengthen the low phase,
-and the plan allows at most 0.6 ns of ``clk_core`` skew at the macros' clock
-pins.
+A wrapper is named by its organization. ``sram_256x32`` holds one macro
+with its two port clocks, its input registers and its ``dout1`` capture
+register, and a banked wrapper holds two of them (``u_bank0`` and
+``u_bank1``) and selects the captured word of the bank that was read. Bin
+``k`` below is a bin number, ``s`` a sample number and ``band`` is 0 for L1
+and 1 for L5.
 
-The proposal keeps ``clk_core`` and gives each macro port a low phase of at
-least one and a half periods:
+==================  =================  =================================  ==========================================
+Memory              Bank               Word in the bank                   Contents
+==================  =================  =================================  ==========================================
+frame buffer        one macro          ``s[7:1]``                         sample ``s`` as ``{I, Q}``, in bits 15 to
+                                                                          0 when ``s`` is even and 31 to 16 when it
+                                                                          is odd. Words 128 to 255 are not used
+spectrum buffer     ``k[0] XOR k[6]``  ``{band, frame mod 2, k[6:1]}``    ``{re, im}`` of bin ``k``
+noise table         ``k[6]``           ``{band, k[5:0]}``                 ``{threshold, floor}`` of bin ``k``. Words
+                                                                          128 to 255 of each bank are not used
+synthesis buffer    ``s[0] XOR s[6]``  ``{band, s[7:1]}``                 ``{acc_i, acc_q}`` of sample ``s``
+tracker history     one macro          see History memory                 four history entries of one band
+==================  =================  =================================  ==========================================
 
-- Each port's clock passes the ``clk_core`` edge only in the cycles in which
-  the port is accessed, through a clock gate of its own. The schedule never
-  accesses one port in two consecutive cycles, so the port's clock stays low
-  for at least 18.327 ns after each access.
-- A read still presents its address in cycle ``c``. Its data leaves the
-  macro after the falling edge in ``c+1`` and is captured at the end of
-  ``c+2``, so the wrapper's capture register holds it from ``c+3``. Each read
-  takes one cycle more than now.
-- The capture edge is also the earliest edge of the port's next access, so
-  the kept data after that edge is timed as today.
-- A memory that is written or read in consecutive cycles is split into two
-  banks, one macro each, selected by address bits that alternate along its
-  access streams. Where a stream repeats a bank once, one word is held for a
-  cycle in a register.
+The noise table's second macro is there for bandwidth, not capacity. The
+nine macros take 1.716 mm\ :sup:`2` against 1.345 mm\ :sup:`2` in 1.x. The
+floorplan is in ``doc/floorplan.rst``.
 
-================  ==================================  =============================  ========  ====================
-Memory            Access pattern in a slot            Structure                      Cycles    Macros
-                                                                                     added
-================  ==================================  =============================  ========  ====================
-``u_fb_l1``,      128 reads in consecutive cycles in  two samples per word (the      1 per     one 32x256 each, as
-``u_fb_l5``       the band's forward slot, one write  upper half is unused now),     read      now
-                  every 8 cycles                      written with byte masks, so
-                                                      64 reads in alternate cycles
-``u_spectrum``    128 writes in consecutive cycles    two banks selected by bin      1 per     two 32x256 in place
-                  (forward output, bit-reversed       bit 0 XOR bit 6, which         read      of one 32x512
-                  bins), 128 reads in consecutive     alternates along both streams
-                  cycles (inverse input, natural      except once at bin 64
-                  order). L5 writes meet L1 reads
-                  for 26 cycles
-``u_noise``       128 reads and 128 writes in         two banks as ``u_spectrum``    1 per     two 32x256 in place
-                  consecutive cycles, six cycles                                     read      of one, each half
-                  apart                                                                        used
-``u_synthesis``   128 writes in consecutive cycles,   two banks as ``u_spectrum``,   1 per     two 32x256 in place
-                  64 reads of old words in alternate  by the time index. The output  read      of one 32x512
-                  cycles, one output read every       stage reads up to 16 samples
-                  8 cycles for each band              ahead, outside the
-                                                      overlap-add windows, into a
-                                                      queue of 16 words per band
-``u_history``     isolated reads and writes; reads    port clock gating only, with   1 per     one 32x256 with four
-                  that come in consecutive cycles     such reads one cycle apart     read,     entries a word in
-                  are not yet counted                                                more to   place of the 8x1024
-                                                                                     count     (see below)
-================  ==================================  =============================  ========  ====================
+Requests and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read window from the falling edge to the capture edge grows from
-6.109 ns to 18.327 ns, against the longest read of 8.62 ns measured at ss.
-It does not cure the reads that fail at ss below 100 C, where the column
-multiplexer passes too little of the bit line swing. The design has nine
-macros instead of six, and the macros' area grows from 1.345 to 1.716 mm2,
-so the floorplan would have to be drawn again. The 8x1024 returns wrong
-data at ss, 100 C already with a 10 ns low phase, because its self-timed
-sense enable fires on a small input difference, so the history memory would
-also need another macro type, such as a 32x256 holding four entries in each
-word.
+A unit requests a port of a wrapper for one cycle, with its address, data,
+byte mask and enable. The wrapper registers the request and clocks the macro
+one cycle later:
 
-The group delay stays exactly D = 300 sample periods, because the output is
-paced by the input. The added read cycles move the final write of a frame's
-first half from ``S + 285`` to ``S + 287`` and its first fresh write from
-``P' + 546`` to ``P' + 548``. The output stage's read-ahead of up to 16
-samples needs each word final 16 sample periods earlier. The bounds on D
-become ``8(D - 143) >= 1186`` and ``8(D - 256) + 5 < 548``, that is
-``292 <= D <= 323``, so D = 300 keeps 8 sample periods above the lower bound
-and 23 below the upper one. The last tracker's notch is valid from
-``T + 297`` and the mask first reads it in ``S + 1``, which keeps 87 cycles of
-the 384-cycle budget.
+==============  =============================================================
+Cycle           Event
+==============  =============================================================
+``c``           the unit presents the request to the wrapper
+end of ``c``    the port's input registers (address, data, byte mask, chip
+                select) take the request
+end of ``c+1``  the port clock rises, the macro takes its inputs, and a write
+                lands
+end of ``c+2``  the port clock falls and the read starts
+end of ``c+3``  the capture register beside the ``dout1`` pins takes the word
+``c+4``         the read data is available to the unit
+==============  =============================================================
+
+A read therefore takes four cycles, two more than in 1.x, and a write lands
+one cycle later than in 1.x. The input registers change only at the end of a
+request cycle. Because a port is never requested in two consecutive cycles,
+they hold their value for a whole cycle before and after the port clock
+rises. A simulation without delays, of the RTL or of a netlist, therefore
+sees the same inputs at the macro as the silicon does.
+
+The rules for the units are these:
+
+- A port is never requested in two consecutive cycles. Every wrapper asserts
+  this in every bench run. A request in the cycle after another one would
+  get no pulse of its own and be lost.
+- A read and a write of the same word are requested at least two cycles
+  apart. A read requested two or more cycles after a write returns the new
+  word. Closer than that, the read's result is undefined.
+- The memories have no reset. Every read of a word that has not been written
+  since the last reset of its band is masked by logic that is reset, as in
+  1.x.
+
+The capture register is a bare ``clk_core`` register with no logic between
+``dout1`` and its D pin. It takes ``dout1`` in every cycle, and the unit
+uses the word only in cycle ``c+4`` of its own read. The capture edge at the
+end of ``c+3`` is also the earliest next rise of the same port clock, so
+the data that ``dout1`` keeps after that rise is timed as a hold by the
+view's return-to-zero arc.
+
+Access in a slot
+~~~~~~~~~~~~~~~~
+
+==================  =================================================  ==================================================
+Memory              Port 0, writes                                     Port 1, reads
+==================  =================================================  ==================================================
+frame buffer        one sample per ``pop``, with the byte mask of its  64 word reads in alternate cycles in the band's
+                    half word, about every eight cycles                forward slot, giving the 128 FFT inputs in
+                                                                       consecutive cycles
+spectrum buffer     128 bins in the band's forward slot (FFT output,   128 bins in the band's inverse slot (natural
+                    bit-reversed), banks alternating, from position    order), banks alternating, the first 64 one cycle
+                    64 on one cycle late                               early
+noise table         128 bins in the band's forward slot (bit-reversed  128 bins, six cycles ahead of the writes, banks
+                    order), banks alternating                          alternating
+synthesis buffer    128 samples in the band's inverse slot (inverse    64 read-modify-write reads of the first-half
+                    FFT output), banks alternating, from position 64   samples in alternate cycles, and each band's
+                    on one cycle late                                  output reads outside the overlap-add windows
+tracker history     one word per band and forward frame, after the     one acquisition read per band and forward frame,
+                    band's last tracker update                         and ring reads, at least two cycles apart
+==================  =================================================  ==================================================
+
+The cycles of each step are given in Pipeline timing, and the bounds that
+they put on D in Bounds on D.
+
+Bank rules
+~~~~~~~~~~
+
+The spectrum buffer keeps bin ``k`` in bank ``k[0] XOR k[6]``. The FFT
+writes position ``m`` of its output stream with bin ``bitrev7(m)``, whose
+bank is ``m[6] XOR m[0]``, and the inverse reads position ``k`` with bin
+``k``, whose bank is ``k[0] XOR k[6]``. Along both streams the bank
+alternates from one position to the next, except between positions 63 and
+64, which both go to bank 1.
+
+At that repeat:
+
+- A write stream requests positions 0 to 63 in consecutive cycles, leaves
+  the next cycle free, and requests positions 64 to 127 one cycle late. The
+  stream takes 129 cycles.
+- A read stream requests positions 0 to 63 one cycle early, leaves the next
+  cycle free, and requests positions 64 to 127 in their own cycles. The
+  early words are held one cycle more after capture, so the words
+  still reach the unit in 128 consecutive cycles.
+
+Holding only the repeated word for one cycle does not work. It moves
+position 64 (bin 1) into the cycle of position 65, and position 66 (bin 33)
+goes to the same bank in the next cycle, so that bank's port would be
+requested in two consecutive cycles.
+
+The synthesis buffer keeps sample ``s`` in bank ``s[0] XOR s[6]``, so both
+frames that add into one sample find it in the same bank. Output position
+``m`` of frame ``f`` is sample ``64f + bitrev7(m)``, whose bank is ``m[6]
+XOR m[0] XOR f[0]``. The write stream of an inverse slot has the same repeat
+between positions 63 and 64 and follows the same rule. The read-modify-write
+reads take the even positions, one every other cycle, all in one bank for
+positions 0 to 62 and in the other for positions 64 to 126.
+
+The noise table keeps bin ``k`` in bank ``k[6]``. Its reads and writes come
+in FFT output order, so position ``m`` goes to bank ``m[0]``, which
+alternates along the whole stream with no repeat. Each bank uses 128 of its
+256 words.
+
+The frame buffer holds two samples in a word, so the 128 samples of a frame
+are read as 64 words in alternate cycles from one macro. Each ``pop``
+writes one sample with the byte mask of its half.
+
+History memory
+~~~~~~~~~~~~~~
+
+The history keeps one 32-bit word for each band and frame. The word holds the
+entries of all trackers of the band for that frame, or of a few consecutive
+frames when the band has fewer than three trackers. With ``i = j mod
+HISTORY_SHARE`` for frame ``j`` (see Trackers), tracker ``t`` of band ``b``
+keeps its entry here:
+
+==================  ===============  ======================  ===================  ==========================================
+Trackers per band   HISTORY_SHARE    Word                    Byte                 Byte mask of the frame's write
+==================  ===============  ======================  ===================  ==========================================
+4                   128              ``{b, i[6:0]}``         ``t``                ``4'b1111``
+3                   128              ``{b, i[6:0]}``         ``t``                ``4'b0111``
+2                   256              ``{b, i[7:1]}``         ``{t, i[0]}``        ``4'b0101`` when ``i[0]`` is 0,
+                                                                                  ``4'b1010`` when it is 1
+1                   512              ``{b, i[8:2]}``         ``i[1:0]``           the one byte ``i[1:0]``
+==================  ===============  ======================  ===================  ==========================================
+
+Byte ``n`` is bits ``8n+7`` to ``8n`` of the word. Each band writes its
+history once per forward frame, in one request after its last tracker
+update, with all its trackers' entries and the byte mask of the table. The
+two bands' writes are 256 cycles apart. In 1.x each tracker wrote its own
+byte in consecutive cycles, which the port clock no longer allows.
+
+The ring reads the history by the logical address of the Trackers section,
+``HIST_ADDR = g*HISTORY_SHARE + i`` with ``g = b*TRACKERS_PER_BAND + t``,
+and gets the same byte as in 1.1. The wrapper maps the address to the word
+and byte of the table. With three trackers per band, addresses 768 to 1023
+belong to no tracker and read as 0. An entry that has not been written since
+its band's last reset or restart reads as 0, as in 1.x.
+
+Port 1 serves the acquisition reads of both tracker banks and the ring's
+reads, and two reads are always at least two cycles apart. An acquisition
+read keeps its cycle in the schedule. A ring read is requested only in a
+cycle at least two cycles away from every other read on the port, and
+otherwise waits. At the ring this shows only as a later ``HIST_DATA[8]``,
+whose timing the interface leaves free.
+
+Output read-ahead
+~~~~~~~~~~~~~~~~~
+
+The synthesis buffer's read port serves the read-modify-write of the band
+whose inverse slot is running and the output stages of both bands. The
+read-modify-write reads of one inverse slot take alternate cycles of a
+window of 127 cycles (its overlap-add window). An output read between two
+of them would meet one of them in the same bank in consecutive cycles, so the
+output stage issues no read inside an overlap-add window. It reads ahead
+outside the windows into a queue of 18 words per band, and presents each
+sample from the queue in the same cycle as in 1.1 (Group delay and output
+pacing). Its reads, like every read, leave their bank free in the next
+cycle.
+
+Each band's output falls due once every eight cycles, and the ``pop`` that
+paces it moves by up to one cycle from sample to sample. Counted from the
+same origin, sample ``k0`` can fall due at ``8k0 + 9`` when its ``pop`` is
+late and sample ``k0 + 16`` at ``8k0 + 133`` when its ``pop`` is early, so
+17 samples can fall due inside one window of 127 cycles. With the sample
+that waits to be presented, the queue needs 18 words. Each queue asserts in
+every bench run that it never overflows. Reading ahead by up to 18 samples
+needs every word final that much earlier, which the lower bound on D takes
+into account (Bounds on D).
+
+Port clocks
+~~~~~~~~~~~
+
+Each of the 18 macro ports is clocked by a ``port_clock`` instance in its
+wrapper: a ``clk_core`` register followed by one clock buffer cell of the
+kit, whose output drives the macro's ``clk0`` or ``clk1``. The register is
+cleared by the core reset. It rises at the end of cycle ``c+1`` for a
+request in cycle ``c`` and falls at the end of ``c+2``. Its next state is
+low whenever it is high, so it cannot rise in two consecutive cycles whatever
+its request does. The port clock is therefore a pulse one cycle high, and at
+its fastest it is low for one cycle between pulses.
+
+The constraints declare each port clock as a divide-by-two generated clock
+of ``clk_core`` on the output pin of the clock buffer, which is the pulse's
+fastest waveform. The clock is declared on the buffer's output rather than
+on the register's, because the clock tree builder fails on a generated clock
+on a divider's own output.
+
+The other shape that fits the schedule is ``clk_core`` passed through a
+clock gate in the cycle after a request. It is high for only 6.109 ns, the
+high phase of ``clk_core``, against the 8.875 ns minimum high phase of the
+ss view below, so it fails at ss whatever the layout. The pulse is high and
+low for a whole cycle.
+
+The macro's limits come from the project's 32x256 views in ``char/lib``
+(``sky130_sram_1kbyte_1rw1r_32x256_8__ss_100C_1v60.lib`` and its tt and ff
+companions), read from their ``min_pulse_width`` and ``minimum_period``
+entries. These views give bounds taken from reads at a 20 ns clock. The
+characterization of revision 2.0 searches the shortest passing high phase,
+low phase and period of both ports at each corner, and its figures replace
+this table. The margins below must then be worked again from them.
+
+==============  ========  ========  =========  ========  ========  =========
+View            ``clk0``  ``clk0``  ``clk0``   ``clk1``  ``clk1``  ``clk1``
+                high, ns  low, ns   period,    high, ns  low, ns   period,
+                                    ns                             ns
+==============  ========  ========  =========  ========  ========  =========
+ss_100C_1v60    8.875     9.481     18.356     8.527     9.933     18.460
+tt_025C_1v80    4.426     5.862     10.288     4.286     6.209     10.495
+ff_n40C_1v95    2.617     4.276     6.893      2.532     4.418     6.950
+==============  ========  ========  =========  ========  ========  =========
+
+Both edges of a pulse start at rising edges of ``clk_core`` and pass the
+same register and buffer, so the duty cycle of ``clk_core`` does not enter,
+and the clock tree ahead of the register is common to both edges. What
+distorts the pulse is the difference between the rise and fall delays of the
+register and the buffer. The table takes them from the kit's
+``sky130_fd_sc_hd__ss_100C_1v60.lib`` for a register with asynchronous clear
+and the wrapper's buffer cell, with a ``clk_core`` slew of 0.15 ns at the
+register. The register's output carries
+the buffer's input pin (2.2 fF) and about 3 fF of wire, and the buffer's
+output carries the macro's clock pin (4.9 fF for ``clk1``, 5.9 fF for
+``clk0``) and about 5 fF of wire. Each delay is the Liberty table
+interpolated at its input slew and load, as the static timing analysis
+does.
+
+=========================================  ==============  ========  ========  ========
+Arc at ss                                  Input slew, ns  Load, fF  Rise, ns  Fall, ns
+=========================================  ==============  ========  ========  ========
+``sky130_fd_sc_hd__dfrtp_1``, CLK to Q     0.150           5.0       0.702     0.793
+``sky130_fd_sc_hd__clkbuf_2``, A to X      0.110, 0.098    10.0      0.231     0.229
+port clock path                                                      0.933     1.022
+=========================================  ==============  ========  ========  ========
+
+The falling edge is 1.022 - 0.933 = 0.089 ns later than the rising edge.
+That lengthens the high phase and shortens the low phase by 0.089 ns. The
+margins take 0.089 ns off both phases, because another register cell can
+reverse the sign (``sky130_fd_sc_hd__dfxtp_1`` gives -0.069 ns). The period
+is measured between two rising edges through the same arcs and is not
+distorted. The derate takes the edge that opens a phase 5% late and the
+edge that closes it 5% early, which costs 0.05 x (0.933 + 1.022) = 0.098 ns
+on either phase and 0.05 x (0.933 + 0.933) = 0.093 ns on the period. The
+setup uncertainty is 3% of the period of ``clk_core``, 0.367 ns.
+
+=====================================  ============  ============  ============
+At ss, ns                              High phase    Low phase     Period
+=====================================  ============  ============  ============
+one-cycle pulse                        12.218        12.218        24.436
+duty-cycle distortion                  -0.089        -0.089        0
+setup uncertainty                      -0.367        -0.367        -0.367
+5% derate of the port clock path       -0.098        -0.098        -0.093
+available at the macro pin             11.664        11.664        23.976
+view's limit, worse port               8.875         9.933         18.460
+                                       (``clk0``)    (``clk1``)    (``clk1``)
+margin                                 2.789         1.731         5.516
+margin, share of the phase             22.8%         14.2%         22.6%
+=====================================  ============  ============  ============
+
+Each phase must keep at least 10% of its length, and each does. The low
+phase is the tightest. The derate of the ``clk_core`` tree ahead of the
+register (about 2.6 ns at ss) cancels between the two edges as a common
+path. Were it counted on both edges, the low phase would lose another
+0.26 ns and keep 1.47 ns (12.0%).
+
+The 18 port clock pins are ``clk_core`` sinks for the insertion delay (at
+most 3.5 ns) and the skew (at most 0.6 ns), measured at the macro pins at ss
+and ff. The port clock's own path adds 0.93 ns at ss and 0.31 ns at ff after
+the register's clock pin, so a tree balanced at the register would put every
+macro pin that much behind the other sinks, over the skew limit at ss. The
+clock tree script therefore feeds the pulse registers from a branch that
+arrives earlier by that delay.
+
+Read and input timing
+~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ====================================================  ======================================
+Path at ss                          Window                                                Need
+==================================  ====================================================  ======================================
+port clock fall to the capture of   12.218 ns less 0.367 ns uncertainty, 0.6 ns skew,     the read at the net's load with 5%
+``dout1``                           0.089 ns duty-cycle distortion and the capture        derate, 7.80 ns at 3.3 fF and 9.10 ns
+                                    register's setup at a 1.5 ns slew (0.98 ns for        at 32 fF
+                                    ``sky130_fd_sc_hd__sdfxtp_1``), 10.18 ns
+macro inputs to the port clock's    one cycle less the input register's clock to          the view's setup, -0.58 to -0.18 ns
+rise                                output, the wire, the skew and the uncertainty
+macro inputs after the port         one cycle, since the input registers change again     the view's hold, up to 0.62 ns at ss
+clock's rise, at ss and ff          at the end of ``c+2`` at the earliest                 and 0.32 ns at ff
+``dout1`` kept after the next       the view's return to zero, at least 5.56 ns at ss     the capture register's hold and the
+rise, at ss and ff                  and 1.95 ns at ff                                     skew
+==================================  ====================================================  ======================================
+
+The read is the ss view's ``dout1`` delay after the falling edge at a clock
+slew of 0.1 ns. The static timing analysis does not know that the input
+registers never change at the end of ``c+1``. The constraints therefore give
+the paths from ``clk_core`` to the port clocks a hold multicycle of one
+``clk_core`` cycle, counted at the launch, with that reason. The wrappers'
+assertion that no port is requested in two consecutive cycles checks the
+reason in every bench run. The flow's timing and hold repair read the
+project's views at ss and ff, not the kit's typical view.
+
+Read data nets
+~~~~~~~~~~~~~~
+
+The macro's output stage gives ``dout1`` a slew of 1.31 ns at ss even at
+1 fF, over the design's limit of 0.75 ns at any load. The ``dout1`` nets are
+therefore held to the range in which the capture register's D pin is
+characterized, 1.5 ns in sky130hd, by a constraint on those nets alone that
+gives this reason. The ss view reaches 1.5 ns at 3.3 fF:
+
+=====================  =========  =========  =========  =========
+``dout1`` load, fF     1          2          3.3        4
+=====================  =========  =========  =========  =========
+slew at ss, ns         1.31       1.40       1.50       1.55
+=====================  =========  =========  =========  =========
+
+Each ``dout1`` net must carry at most 3.3 fF. The D pin takes about 1.6 fF,
+which leaves about 1.7 fF of wire, 10 to 13 um. The ``dout1`` pins of a
+macro are 6.8 um apart, closer than a register is wide, so the capture
+registers stand in two staggered rows directly under the pins, with a halo
+of 1 to 2 um on that edge of the macro. The load of every ``dout1`` net is
+checked after placement and on the routed extraction. The view's ``dout1``
+pin gives the largest slew of its own table as its limit.
