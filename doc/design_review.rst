@@ -60,11 +60,12 @@ C5     A band clocked faster than the schedule       medium    Such a read is dr
        makes an output read meet its own write in              as an overrun.
        the synthesis buffer before its queue
        overflows.
-C6     The SRAM macros read only while their clock   high      Not fixed in 1.0 or 1.1. doc/spec.rst           sign-off with the project's      open
-       is low, and on the kit's extracted layouts              proposes, for review, a port clock gated in     SRAM views, runs/sram_read.rst
-       they read in 7.7 to 8.6 ns at ss, against               the cycles of its accesses, which gives a low
-       the 6.109 ns low phase of clk_core, so every            phase of 18.3 ns, with two banks for the
-       read fails at ss whatever the layout.                   memories accessed in consecutive cycles.
+C6     The SRAM macros read only while their clock   high      Not fixed in 1.0 or 1.1. Revision 2.0 clocks    sign-off with the project's      open
+       is low, and on the kit's extracted layouts              each macro port with a pulse one cycle high     SRAM views, runs/sram_read.rst
+       they read in 7.7 to 8.6 ns at ss, against               after each request, which gives every read a
+       the 6.109 ns low phase of clk_core, so every            whole cycle of low phase, with two banks for
+       read fails at ss whatever the layout.                   the memories accessed in consecutive cycles
+                                                               (rows W1 to W5 below).
 =====  ============================================  ========  ==============================================  ===============================  ============
 
 The bench sees only the pins, so R1 is shown by the run ``slot_edge``
@@ -118,6 +119,74 @@ run sweeps the clear's last byte from four ``clk_ring`` cycles before to 19
 after each of 32 events, with every outcome predicted set, and the ring
 node's unit bench sweeps 96 steps across the commit. No probe inside the ring
 node was written for it.
+
+Revision 2.0
+------------
+
+The memory structure of revision 2.0 was reviewed against the requirements,
+the plan with its section on the revision, the specification's proposed
+read structure, pipeline timing and bounds on D, the record of the SRAM
+reads and the project's 32x256 views, before its RTL was written. The fixes
+are those of the specification, section Memories. None of the tests and runs
+named below has yet been made on the 2.0 design, so every status is open.
+
+=====  ============================================  ========  ==============================================  ===============================  ============
+Case   Failing case                                  Severity  Fix                                             Covered by                       Status
+=====  ============================================  ========  ==============================================  ===============================  ============
+W1     A pulse register's clock-to-output (0.76 to   high      The clock tree script feeds the pulse           ``make clock-report``, with the  open
+       0.80 ns at ss, 0.2 ns at ff) puts the 18                registers from a branch that arrives earlier    18 macro clock pins counted as
+       macro clock pins behind every other                     by the port clock's own delay, and the macro    ``clk_core`` sinks at ss and
+       ``clk_core`` sink: about 0.95 ns of skew                pins count as ``clk_core`` sinks for insertion  ff; sign-off's hold at ss and
+       against 0.6 ns, and 3.52 ns of derated                  and skew at ss and ff. The wrapper registers    ff
+       insertion against 3.5 ns on the tree of H3.             the macro inputs one cycle before the port
+       The same delay comes off the hold of the                clock rises, so they hold for a whole cycle
+       495 macro inputs, about -0.7 ns at ss and               after it, and the constraints say so with a
+       -0.35 ns at ff.                                         hold multicycle.
+W2     The ss view gives ``dout1`` a slew of         high      Each ``dout1`` net carries at most 3.3 fF.      ``make check-floorplan``, every  open
+       1.31 ns at 1 fF and reaches the D pin's                 The capture registers stand in two staggered    ``dout1`` net's load at
+       limit of 1.5 ns at 3.35 fF. A net of 30 um              rows under the pins with a halo of 1 to 2 um    placement at most 3.3 fF;
+       carries 5.7 to 6.8 fF and 1.68 to 1.77 ns,              on that edge. The nets are limited to 1.5 ns    sign-off's slew and setup on
+       and the capture rows of H3 reached 7.77 fF              by a constraint with its reason, and the read   the routed extraction
+       (1.85 ns). At that slew the capture setup is            window carries the setup at that slew.
+       about 0.9 ns, not 0.36 ns.
+W3     The spectrum write stream sends position      medium    A write stream delays every word from           the wrappers' assertion that no  open
+       ``m`` to bank ``m[6] XOR m[0]``, so                     position 64 on by one cycle, and a read stream  macro port is requested in two
+       positions 63 (bin 126) and 64 (bin 1) both              issues its first 64 reads one cycle early.      consecutive cycles, in every
+       go to bank 1. Holding bin 1 for a cycle puts            The noise table, read and written in            bench run; the probe bench
+       it next to position 66 (bin 33), also bank              bit-reversed order, banks on ``bin[6]`` alone,  ``make memory-words``, every
+       1, in consecutive cycles. The pulse then                which has no repeat.                            spectrum, noise and synthesis
+       merges the two and bin 33 is never written.                                                             word against the model
+       The synthesis and noise streams fail the
+       same way.
+W4     Tracker ``t`` writes its history byte at      medium    One word holds a band's entries of one frame    the bench's history read-back    open
+       ``T + 292 + t``. With four entries a word in            (byte = tracker with three or four trackers,    of every tracker of both bands
+       tracker order, trackers 0 and 1 write                   ``{tracker, frame[0]}`` with two,               over the ring; the wrapper's
+       different words in consecutive cycles, so               ``frame[1:0]`` with one), written once after    assertion
+       the second write is lost and the next                   the band's last tracker update with the byte
+       acquisition and a ring read see an entry                mask. Ring addresses map to the same layout,
+       256 frames old. A ring read and an                      and reads on port 1 are at least two cycles
+       acquisition read can also come in adjacent              apart.
+       cycles on port 1.
+W5     With one cycle of ``pop`` jitter, sample      medium    The read-ahead and its queue are 18 words per   a bench run with both bands'     open
+       ``k0`` popped late is read at ``8k0 + 9``               band. The lower bound on D becomes              pops at their jitter extremes,
+       and sample ``k0 + 16`` popped early at                  ``8(D - 145) >= 1187``, so ``D >= 294``, and    group delay checked sample by
+       ``8k0 + 133``: 17 reads inside one                      D = 300 holds.                                  sample; the read-ahead queue's
+       127-cycle overlap-add window, and with the                                                              overflow assertion
+       sample waiting to be presented 18 words
+       against a queue of 16. The 17th read then
+       meets the window's reads or comes too late,
+       which changes the group delay.
+=====  ============================================  ========  ==============================================  ===============================  ============
+
+The review recomputed these and found that they hold: the bounds on D and
+the 87-cycle margin of the last tracker's notch, the macro area and the core
+of about 3.29 mm\ :sup:`2` at 45% utilization with 1.878 mm\ :sup:`2` of
+macros and halos and 0.274 mm\ :sup:`2` of keep-out, the pulse widths and
+period of the one-cycle pulse against the 32x256 view, the pulse's read
+window against the read at 32 fF, the data that ``dout1`` keeps at ff, the
+capacity of every bank, and the static IR drop at 54 mW of SRAM. The
+specification derives the pulse's margins and read window again, in its
+sections Port clocks and Read and input timing.
 
 Surviving mutants
 -----------------
