@@ -7,8 +7,11 @@ outcome wherever two requests can meet on one address or resource. It is
 complete enough to write a testbench from. The algorithms behind the data are
 in the specification.
 
-The page describes revision 1.1, which adds sticky excision flags to
-``STATUS``. Where revision 1.0 behaves differently, the text says so.
+The page describes revision 2.0. It rebuilds the memories inside the block
+and keeps the behaviour of revision 1.1, which added sticky excision flags
+to ``STATUS``. At the ports, revision 2.0 differs from 1.1 only in the value
+of ``ID`` and in the overrun restart. Where revision 1.0 or 1.1 behaves
+differently, the text says so.
 
 Ports
 -----
@@ -121,7 +124,7 @@ Registers
 =======  ================  ======  ==========================================================  =========
 Address  Name              Access  Fields                                                      Reset
 =======  ================  ======  ==========================================================  =========
-0x00     ``ID``            R       identification, 0x0A15 in revision 1.0                      0x0A16
+0x00     ``ID``            R       identification, 0x0A15 in revision 1.0, 0x0A16 in 1.1       0x0A20
 0x01     ``CONTROL``       RW      [0] notch enable L1, [1] notch enable L5                    0x0003
 0x02     ``DETECT``        RW      [3:0] power_shift, [6:4] nf_shift, [15:8] thr_mult          0x2844
 0x03     ``TRACK``         RW      [3:0] gate, [6:4] alpha_shift, [10:8] beta_shift,           0x3316
@@ -213,12 +216,15 @@ Shared resources
 =====================================  ================================================================
 Where requests meet                    Outcome
 =====================================  ================================================================
-synthesis read port                    read-modify-write reads of the inverse band take the cycles in
-                                       which the FFT output position is even; each band's output reads
-                                       take one fixed cycle in four of the others, so neither waits
-                                       longer than three cycles and the output latency is constant
-history read port                      a tracker bank's acquisition read is served first; a ring read
-                                       waits for a free cycle. The two banks never read together
+synthesis read port                    read-modify-write reads of the inverse band take alternate
+                                       cycles of its overlap-add window. Each band's output stage reads
+                                       ahead outside these windows into a queue of 18 words and presents
+                                       every sample from it, so the output latency is constant. In 1.x
+                                       each band's output reads took one fixed cycle in four
+history read port                      a tracker bank's acquisition read keeps its cycle. A ring read
+                                       waits until it can be at least two cycles away from every other
+                                       read, which shows only as a later ``HIST_DATA[8]``. The two banks
+                                       never read together
 noise table read-modify-write          each bin's word is read and written once per forward frame; the
                                        two bands' frames are 256 cycles apart, so no word is read while
                                        a write to it is pending
