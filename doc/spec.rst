@@ -87,8 +87,9 @@ Framing
 Samples of a band are numbered from 0, counting from the band's last reset
 or restart. Frame ``f`` holds samples ``64f`` to ``64f+127``. It is complete
 when sample ``64f+127`` has been written to the frame buffer. The frame
-buffer holds sample ``s`` at address ``s mod 256`` as the word
-``{16'h0000, I[7:0], Q[7:0]}``.
+buffer holds the last 256 samples, two in a word, sample ``s`` as
+``{I[7:0], Q[7:0]}`` in one half of word ``(s mod 256) >> 1`` (see
+Memories). In 1.x it held one sample in each of 256 words.
 
 Window
 ~~~~~~
@@ -947,9 +948,11 @@ its band's last reset or restart reads as 0, as in 1.x.
 Port 1 serves the acquisition reads of both tracker banks and the ring's
 reads, and two reads are always at least two cycles apart. An acquisition
 read keeps its cycle in the schedule. A ring read is requested only in a
-cycle at least two cycles away from every other read on the port, and
-otherwise waits. At the ring this shows only as a later ``HIST_DATA[8]``,
-whose timing the interface leaves free.
+cycle at least two cycles away from every other read on the port and from
+every history write, and otherwise waits. At the ring this shows only as a
+later ``HIST_DATA[8]``, whose timing the interface leaves free. A ring read
+of an entry that its band writes at about the same time returns the old or
+the new entry, and either order is allowed.
 
 Output read-ahead
 ~~~~~~~~~~~~~~~~~
@@ -1039,8 +1042,8 @@ Arc at ss                                  Input slew, ns  Load, fF  Rise, ns  F
 port clock path                                                      0.933     1.022
 =========================================  ==============  ========  ========  ========
 
-The falling edge is 1.022 - 0.933 = 0.089 ns later than the rising edge.
-That lengthens the high phase and shortens the low phase by 0.089 ns. The
+The fall path is slower than the rise path by 1.022 - 0.933 = 0.089 ns,
+which lengthens the high phase and shortens the low phase by that much. The
 margins take 0.089 ns off both phases, because another register cell can
 reverse the sign (``sky130_fd_sc_hd__dfxtp_1`` gives -0.069 ns). The period
 is measured between two rising edges through the same arcs and is not
@@ -1076,6 +1079,12 @@ the register's clock pin, so a tree balanced at the register would put every
 macro pin that much behind the other sinks, over the skew limit at ss. The
 clock tree script therefore feeds the pulse registers from a branch that
 arrives earlier by that delay.
+
+In scan shift the pulse registers and the input registers hold whatever the
+chains shift into them, so the macros can be clocked and written. Each phase
+then lasts at least one 50 ns shift period. The memories keep nothing that a
+scan test must preserve, since every word is masked until it is written
+again after the next reset.
 
 Read and input timing
 ~~~~~~~~~~~~~~~~~~~~~
