@@ -859,7 +859,7 @@ frame buffer        one sample per ``pop``, with the byte mask of its  64 word r
 spectrum buffer     128 bins in the band's forward slot (FFT output,   128 bins in the band's inverse slot (natural
                     bit-reversed), banks alternating, from position    order), banks alternating, the first 64 one cycle
                     64 on one cycle late                               early
-noise table         128 bins in the band's forward slot (bit-reversed  128 bins, six cycles ahead of the writes, banks
+noise table         128 bins in the band's forward slot (bit-reversed  128 bins, a few cycles ahead of the writes, banks
                     order), banks alternating                          alternating
 synthesis buffer    128 samples in the band's inverse slot (inverse    64 read-modify-write reads of the first-half
                     FFT output), banks alternating, from position 64   samples in alternate cycles, and each band's
@@ -972,8 +972,10 @@ Each band's output falls due once every eight cycles, and the ``pop`` that
 paces it moves by up to one cycle from sample to sample. Counted from the
 same origin, sample ``k0`` can fall due at ``8k0 + 9`` when its ``pop`` is
 late and sample ``k0 + 16`` at ``8k0 + 133`` when its ``pop`` is early, so
-17 samples can fall due inside one window of 127 cycles. With the sample
-that waits to be presented, the queue needs 18 words. Each queue asserts in
+17 samples can fall due inside one window. Eighteen would need a window of
+133 cycles, and a window lasts 127 cycles, or 128 where the reads of the
+second half follow the delayed writes. With the sample that waits to be
+presented, the queue needs 18 words. Each queue asserts in
 every bench run that it never overflows. Reading ahead by up to 18 samples
 needs every word final that much earlier, which the lower bound on D takes
 into account (Bounds on D).
