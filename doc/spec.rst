@@ -938,9 +938,9 @@ update, with all its trackers' entries and the byte mask of the table. The
 two bands' writes are 256 cycles apart. In 1.x each tracker wrote its own
 byte in consecutive cycles, which the port clock no longer allows.
 
-The ring reads the history by the logical address of the Trackers section,
-``HIST_ADDR = g*HISTORY_SHARE + i`` with ``g = b*TRACKERS_PER_BAND + t``,
-and gets the same byte as in 1.1. The wrapper maps the address to the word
+You read the history over the ring by the logical address of the Trackers
+section, ``HIST_ADDR = g*HISTORY_SHARE + i`` with ``g = b*TRACKERS_PER_BAND
++ t``, and get the same byte as in 1.1. The wrapper maps the address to the word
 and byte of the table. With three trackers per band, addresses 768 to 1023
 belong to no tracker and read as 0. An entry that has not been written since
 its band's last reset or restart reads as 0, as in 1.x.
@@ -984,8 +984,9 @@ Port clocks
 ~~~~~~~~~~~
 
 Each of the 18 macro ports is clocked by a ``port_clock`` instance in its
-wrapper: a ``clk_core`` register followed by one clock buffer cell of the
-kit, whose output drives the macro's ``clk0`` or ``clk1``. The register is
+wrapper, which holds a ``clk_core`` register and one clock buffer cell of
+the kit after it. The buffer's output drives the macro's ``clk0`` or
+``clk1``. The register is
 cleared by the core reset. It rises at the end of cycle ``c+1`` for a
 request in cycle ``c`` and falls at the end of ``c+2``. Its next state is
 low whenever it is high, so it cannot rise in two consecutive cycles whatever
@@ -1009,8 +1010,9 @@ The macro's limits come from the project's 32x256 views in ``char/lib``
 companions), read from their ``min_pulse_width`` and ``minimum_period``
 entries. These views give bounds taken from reads at a 20 ns clock. The
 characterization of revision 2.0 searches the shortest passing high phase,
-low phase and period of both ports at each corner, and its figures replace
-this table. The margins below must then be worked again from them.
+low phase and period of both ports at each corner. When its views are
+committed, replace this table with their figures and work the margins below
+again.
 
 ==============  ========  ========  =========  ========  ========  =========
 View            ``clk0``  ``clk0``  ``clk0``   ``clk1``  ``clk1``  ``clk1``
@@ -1134,6 +1136,7 @@ Each ``dout1`` net must carry at most 3.3 fF. The D pin takes about 1.6 fF,
 which leaves about 1.7 fF of wire, 10 to 13 um. The ``dout1`` pins of a
 macro are 6.8 um apart, closer than a register is wide, so the capture
 registers stand in two staggered rows directly under the pins, with a halo
-of 1 to 2 um on that edge of the macro. The load of every ``dout1`` net is
-checked after placement and on the routed extraction. The view's ``dout1``
+of 1 to 2 um on that edge of the macro. If you move a capture register, keep
+its net within 3.3 fF. The load of every ``dout1`` net is checked after
+placement and on the routed extraction. The view's ``dout1``
 pin gives the largest slew of its own table as its limit.
