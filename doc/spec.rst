@@ -758,7 +758,9 @@ the kit's extracted layouts the macros need 7.3 to 8.7 ns from the falling
 edge to ``dout1`` at ss, and the 8x1024 returns wrong data at ss, 100 C, so
 no layout of that structure reads correctly at the slow corner
 (``runs/sram_read.rst``). Revision 2.0 keeps the logical size of every
-memory and its use of the two ports.
+memory and its use of the two ports. It does not cure the reads that fail at
+ss below 100 C, where the column multiplexer passes too little of the bit
+line swing. Those temperatures are not among the required corners.
 
 Organization
 ~~~~~~~~~~~~
