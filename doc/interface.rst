@@ -223,8 +223,8 @@ synthesis read port                    read-modify-write reads of the inverse ba
                                        each band's output reads took one fixed cycle in four
 history read port                      a tracker bank's acquisition read keeps its cycle. A ring read
                                        waits until it can be at least two cycles away from every other
-                                       read and every history write, which shows only as a later
-                                       ``HIST_DATA[8]``. A ring read of an entry that its band writes at
+                                       read and outside the cycle of a history write, which shows only
+                                       as a later ``HIST_DATA[8]``. A ring read of an entry that its band writes at
                                        about the same time returns the old or the new entry, and either
                                        order is allowed. The two banks never read together
 noise table read-modify-write          each bin's word is read and written once per forward frame; the

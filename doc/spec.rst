@@ -391,11 +391,11 @@ for L5, which tells the firmware that the band has had bins zeroed since it
 last cleared the flag. The tracker counts in ``STATUS`` show only the instant
 of a read. Revision 1.0 has no such flag, and the two bits read 0.
 
-The flag follows the frame, not the mask. The mask zeroes bin ``k`` of an
-inverse slot in cycle ``S + 2 + k``, and the scheduler ORs the 128 zeroed
-bits into one bit that travels in the slot's descriptor beside its restart
-count. When output position 127 leaves the FFT in ``S + 282`` and is
-admitted (its count matches the band's), the scheduler gives one
+The flag follows the frame, not the mask. The mask zeroes each bin of an
+inverse slot a few cycles before the bin enters the FFT (Pipeline timing),
+and the scheduler ORs the 128 zeroed bits into one bit that travels in the
+slot's descriptor beside its restart count. When output position 127 leaves
+the FFT in ``S + 284`` (``S + 282`` in 1.x) and is admitted (its count matches the band's), the scheduler gives one
 ``clk_core`` pulse for the band if that bit is set. A frame that an overrun
 restart, a band reset or a band clear drops anywhere between its mask and
 its last result therefore gives no pulse, and neither does a slot without a
@@ -426,15 +426,15 @@ Count from the rising ``clk_lX`` edge that takes the frame's last sample.
 The sample is popped at most 0.2 us later, which covers one band clock
 period and a few ``clk_core`` cycles of the FIFO crossing. The frame is
 taken at a forward slot start between ``P + 2`` and ``P + 514`` (see Bounds
-on D), and its last result is admitted 666 cycles after that start. The
-pulse therefore comes 668 to 1180 cycles after the pop.
+on D), and its last result is admitted 668 cycles after that start (666 in
+1.x). The pulse therefore comes 670 to 1182 cycles after the pop.
 
 =======================================  ==============================================  ========
 Bound                                    Sum                                             Value
 =======================================  ==============================================  ========
-earliest set, after the edge             668 cycles of 12.218 ns                         8.16 us
-latest set, after the edge               0.2 us, 1180 cycles and 1 us                    15.62 us
-latest read that may still miss it       latest set and one ``clk_ring`` cycle           15.68 us
+earliest set, after the edge             670 cycles of 12.218 ns                         8.19 us
+latest set, after the edge               0.2 us, 1182 cycles and 1 us                    15.64 us
+latest read that may still miss it       latest set and one ``clk_ring`` cycle           15.70 us
 =======================================  ==============================================  ========
 
 The interface rounds these to 8 us and 16 us. Once output ``64f - 173`` has
@@ -732,7 +732,6 @@ Module                 Instances                  Job
                                                   handshakes with ``clk_core``
 wrappers               ``sram_256x32``,           kit macros and cells behind one
                        ``sram_banked_256x32``,    interface each
-                       ``sram_banked_512x32``,
                        ``port_clock``,
                        ``clock_gate``,
                        ``sync_bits``,
@@ -770,19 +769,21 @@ Memory (logical size)       Macro instances                     Wrapper
 ==========================  ==================================  ========================
 frame buffer L1 (256x32)    ``u_fb_l1.u_macro``                 ``sram_256x32``
 frame buffer L5 (256x32)    ``u_fb_l5.u_macro``                 ``sram_256x32``
-spectrum buffer (512x32)    ``u_spectrum.u_bank0.u_macro``,     ``sram_banked_512x32``
+spectrum buffer (512x32)    ``u_spectrum.u_bank0.u_macro``,     ``sram_banked_256x32``
                             ``u_spectrum.u_bank1.u_macro``
 noise table (256x32)        ``u_noise.u_bank0.u_macro``,        ``sram_banked_256x32``
                             ``u_noise.u_bank1.u_macro``
-synthesis buffer (512x32)   ``u_synthesis.u_bank0.u_macro``,    ``sram_banked_512x32``
+synthesis buffer (512x32)   ``u_synthesis.u_bank0.u_macro``,    ``sram_banked_256x32``
                             ``u_synthesis.u_bank1.u_macro``
 tracker history (1024x8)    ``u_history.u_macro``               ``sram_256x32``
 ==========================  ==================================  ========================
 
 A wrapper is named by its organization. ``sram_256x32`` holds one macro
 with its two port clocks, its input registers and its ``dout1`` capture
-register, and a banked wrapper holds two of them (``u_bank0`` and
-``u_bank1``) and selects the captured word of the bank that was read. Bin
+register. ``sram_banked_256x32`` holds two of them (``u_bank0`` and
+``u_bank1``), takes the bank of each request as an input, and selects the
+captured word of the bank that was read. The noise table uses half of each
+bank. Bin
 ``k`` below is a bin number, ``s`` a sample number and ``band`` is 0 for L1
 and 1 for L5.
 
@@ -824,10 +825,10 @@ end of ``c+3``  the capture register beside the ``dout1`` pins takes the word
 ==============  =============================================================
 
 A read therefore takes four cycles, two more than in 1.x, and a write lands
-one cycle later than in 1.x. The input registers change only at the end of a
-request cycle. Because a port is never requested in two consecutive cycles,
-they hold their value for a whole cycle before and after the port clock
-rises. A simulation without delays, of the RTL or of a netlist, therefore
+one cycle later than in 1.x. The input registers never change at the end of
+the cycle after a request, when the port clock rises, and a port is never
+requested in two consecutive cycles. The macro's inputs therefore hold for a
+whole cycle before and after the port clock rises. A simulation without delays, of the RTL or of a netlist, therefore
 sees the same inputs at the macro as the silicon does.
 
 The rules for the units are these:
@@ -835,9 +836,9 @@ The rules for the units are these:
 - A port is never requested in two consecutive cycles. Every wrapper asserts
   this in every bench run. A request in the cycle after another one would
   get no pulse of its own and be lost.
-- A read and a write of the same word are requested at least two cycles
-  apart. A read requested two or more cycles after a write returns the new
-  word. Closer than that, the read's result is undefined.
+- A read and a write of the same word are never requested in the same
+  cycle, because the macro's result is then undefined. A read requested in
+  a later cycle than the write returns the new word.
 - The memories have no reset. Every read of a word that has not been written
   since the last reset of its band is masked by logic that is reset, as in
   1.x.
@@ -950,8 +951,8 @@ its band's last reset or restart reads as 0, as in 1.x.
 Port 1 serves the acquisition reads of both tracker banks and the ring's
 reads, and two reads are always at least two cycles apart. An acquisition
 read keeps its cycle in the schedule. A ring read is requested only in a
-cycle at least two cycles away from every other read on the port and from
-every history write, and otherwise waits. At the ring this shows only as a
+cycle at least two cycles away from every other read on the port, and never
+in the cycle of a history write, and otherwise waits. At the ring this shows only as a
 later ``HIST_DATA[8]``, whose timing the interface leaves free. A ring read
 of an entry that its band writes at about the same time returns the old or
 the new entry, and either order is allowed.
