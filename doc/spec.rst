@@ -782,10 +782,8 @@ A wrapper is named by its organization. ``sram_256x32`` holds one macro
 with its two port clocks, its input registers and its ``dout1`` capture
 register. ``sram_banked_256x32`` holds two of them (``u_bank0`` and
 ``u_bank1``), takes the bank of each request as an input, and selects the
-captured word of the bank that was read. The noise table uses half of each
-bank. Bin
-``k`` below is a bin number, ``s`` a sample number and ``band`` is 0 for L1
-and 1 for L5.
+captured word of the bank that was read. In the table below ``k`` is a bin
+number, ``s`` a sample number and ``band`` is 0 for L1 and 1 for L5.
 
 ==================  =================  =================================  ==========================================
 Memory              Bank               Word in the bank                   Contents
@@ -828,8 +826,9 @@ A read therefore takes four cycles, two more than in 1.x, and a write lands
 one cycle later than in 1.x. The input registers never change at the end of
 the cycle after a request, when the port clock rises, and a port is never
 requested in two consecutive cycles. The macro's inputs therefore hold for a
-whole cycle before and after the port clock rises. A simulation without delays, of the RTL or of a netlist, therefore
-sees the same inputs at the macro as the silicon does.
+whole cycle before and after the port clock rises, and a simulation without
+delays, of the RTL or of a netlist, sees the same inputs at the macro as the
+silicon does.
 
 The rules for the units are these:
 
