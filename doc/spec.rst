@@ -866,8 +866,8 @@ noise table         128 bins in the band's forward slot (bit-reversed  128 bins,
 synthesis buffer    128 samples in the band's inverse slot (inverse    64 read-modify-write reads of the first-half
                     FFT output), banks alternating, from position 64   samples in alternate cycles, and each band's
                     on one cycle late                                  output reads outside the overlap-add windows
-tracker history     one word per band and forward frame, after the     one acquisition read per band and forward frame,
-                    band's last tracker update                         and ring reads, at least two cycles apart
+tracker history     one word per band and forward frame, after the     at most one acquisition read per band and forward
+                    band's last tracker update                         frame, and ring reads, at least two cycles apart
 ==================  =================================================  ==================================================
 
 The cycles of each step are given in Pipeline timing, and the bounds that
