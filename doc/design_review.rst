@@ -168,10 +168,10 @@ W4     Tracker ``t`` writes its history byte at      medium    One word holds a 
        acquisition read can also come in adjacent              apart.
        cycles on port 1.
 W5     With one cycle of ``pop`` jitter, sample      medium    The read-ahead and its queue are 18 words per   a bench run with both bands'     open
-       ``k0`` popped late is read at ``8k0 + 9``               band. The lower bound on D becomes              pops at their jitter extremes,
-       and sample ``k0 + 16`` popped early at                  ``8(D - 145) >= 1187``, so ``D >= 294``, and    group delay checked sample by
-       ``8k0 + 133``: 17 reads inside one                      D = 300 holds.                                  sample; the read-ahead queue's
-       127-cycle overlap-add window, and with the                                                              overflow assertion
+       ``k0`` popped late is read at ``8k0 + 9``               band, and no output read is granted in the      pops at their jitter extremes,
+       and sample ``k0 + 16`` popped early at                  129-cycle window around the overlap-add reads.  group delay checked sample by
+       ``8k0 + 133``: 17 reads inside one                      The lower bound on D becomes 294, and D = 300   sample; the read-ahead queue's
+       127-cycle overlap-add window, and with the              holds.                                          overflow assertion
        sample waiting to be presented 18 words
        against a queue of 16. The 17th read then
        meets the window's reads or comes too late,

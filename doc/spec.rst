@@ -961,26 +961,26 @@ Output read-ahead
 
 The synthesis buffer's read port serves the read-modify-write of the band
 whose inverse slot is running and the output stages of both bands. The
-read-modify-write reads of one inverse slot take alternate cycles of a
-window of 127 cycles (its overlap-add window). An output read between two
-of them would meet one of them in the same bank in consecutive cycles, so the
-output stage issues no read inside an overlap-add window. It reads ahead
-outside the windows into a queue of 18 words per band, and presents each
-sample from the queue in the same cycle as in 1.1 (Group delay and output
-pacing). Its reads, like every read, leave their bank free in the next
-cycle.
+read-modify-write reads of an inverse slot take every other cycle for 127
+cycles. An output read between two of them would meet one of them in the
+same bank in consecutive cycles, so no output read is granted from one cycle
+before the first of them to one cycle after the last, a window of 129 cycles
+(its overlap-add window). The output stage reads ahead outside the windows
+into a queue of 18 words per band, and presents each sample from the queue
+in the same cycle as in 1.1. Its reads, like every read, leave their bank
+free in the next cycle. The cycles are given in Group delay and output
+pacing.
 
 Each band's output falls due once every eight cycles, and the ``pop`` that
 paces it moves by up to one cycle from sample to sample. Counted from the
 same origin, sample ``k0`` can fall due at ``8k0 + 9`` when its ``pop`` is
 late and sample ``k0 + 16`` at ``8k0 + 133`` when its ``pop`` is early, so
-17 samples can fall due inside one window. Eighteen would need a window of
-133 cycles, and a window lasts 127 cycles, or 128 where the reads of the
-second half follow the delayed writes. With the sample that waits to be
-presented, the queue needs 18 words. Each queue asserts in
-every bench run that it never overflows. Reading ahead by up to 18 samples
-needs every word final that much earlier, which the lower bound on D takes
-into account (Bounds on D).
+17 samples can fall due inside one window. Eighteen would need 133 cycles,
+more than the window's 129. With the sample that waits to be presented, the
+queue needs 18 words. Each queue asserts in every bench run that it never
+overflows. Reading ahead by up to 18 samples needs every word final that
+much earlier, which raises the lower bound on D by 18 sample periods (Bounds
+on D).
 
 Port clocks
 ~~~~~~~~~~~
