@@ -140,8 +140,8 @@ W1     A pulse register's clock-to-output (0.76 to   high      The clock tree sc
        against 0.6 ns, and 3.52 ns of derated                  and skew at ss and ff. The wrapper registers    ff
        insertion against 3.5 ns on the tree of H3.             the macro inputs one cycle before the port
        The same delay comes off the hold of the                clock rises, so they hold for a whole cycle
-       495 macro inputs, about -0.7 ns at ss and               after it, and the constraints say so with a
-       -0.35 ns at ff.                                         hold multicycle.
+       495 macro inputs, about -0.7 ns at ss and               after it.
+       -0.35 ns at ff.
 W2     The ss view gives ``dout1`` a slew of         high      Each ``dout1`` net carries at most 3.3 fF.      ``make check-floorplan``, every  open
        1.31 ns at 1 fF and reaches the D pin's                 The capture registers stand in two staggered    ``dout1`` net's load at
        limit of 1.5 ns at 3.35 fF. A net of 30 um              rows under the pins with a halo of 1 to 2 um    placement at most 3.3 fF;
