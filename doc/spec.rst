@@ -1116,7 +1116,9 @@ registers never change at the end of ``c+1``. The constraints therefore give
 the paths from ``clk_core`` to the port clocks a hold multicycle of one
 ``clk_core`` cycle, counted at the launch, with that reason. The wrappers'
 assertion that no port is requested in two consecutive cycles checks the
-reason in every bench run. The flow's timing and hold repair read the
+reason in every bench run. In scan shift the input registers change at every
+edge, but no word written during a shift is read before it is written again
+after the next reset, so the shift constraints carry the same multicycle. The flow's timing and hold repair read the
 project's views at ss and ff, not the kit's typical view.
 
 Read data nets
