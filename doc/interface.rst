@@ -10,8 +10,8 @@ in the specification.
 The page describes revision 2.0. It rebuilds the memories inside the block
 and keeps the behaviour of revision 1.1, which added sticky excision flags
 to ``STATUS``. At the ports, revision 2.0 differs from 1.1 only in the value
-of ``ID`` and in the overrun restart. Where revision 1.0 or 1.1 behaves
-differently, the text says so.
+of ``ID`` and in the overrun restart (see Overrun restart). Where revision
+1.0 or 1.1 behaves differently, the text says so.
 
 Ports
 -----
