@@ -1104,22 +1104,22 @@ port clock fall to the capture of   12.218 ns less 0.367 ns uncertainty, 0.6 ns 
                                     ``sky130_fd_sc_hd__sdfxtp_1``), 10.18 ns
 macro inputs to the port clock's    one cycle less the input register's clock to          the view's setup, -0.58 to -0.18 ns
 rise                                output, the wire, the skew and the uncertainty
-macro inputs after the port         one cycle, since the input registers change again     the view's hold, up to 0.62 ns at ss
-clock's rise, at ss and ff          at the end of ``c+2`` at the earliest                 and 0.32 ns at ff
+macro inputs after the port         as timed, the input register's clock to output and    the view's hold, up to 0.62 ns at ss
+clock's rise, at ss and ff          the wire, less the skew. In the design, one cycle     and 0.32 ns at ff
 ``dout1`` kept after the next       the view's return to zero, at least 5.56 ns at ss     the capture register's hold and the
 rise, at ss and ff                  and 1.95 ns at ff                                     skew
 ==================================  ====================================================  ======================================
 
 The read is the ss view's ``dout1`` delay after the falling edge at a clock
 slew of 0.1 ns. The static timing analysis does not know that the input
-registers never change at the end of ``c+1``. The constraints therefore give
-the paths from ``clk_core`` to the port clocks a hold multicycle of one
-``clk_core`` cycle, counted at the launch, with that reason. The wrappers'
-assertion that no port is requested in two consecutive cycles checks the
-reason in every bench run. In scan shift the input registers change at every
-edge, but no word written during a shift is read before it is written again
-after the next reset, so the shift constraints carry the same multicycle. The flow's timing and hold repair read the
-project's views at ss and ff, not the kit's typical view.
+registers never change at the end of ``c+1``, so it checks their hold at the
+macro against the same ``clk_core`` edge that raises the port clock. That
+check is stricter than the design needs, and no exception relaxes it. The
+early branch that feeds the pulse registers keeps the macro clock pins no
+later than the clock pins of the input registers, so the check closes as
+timed, and the whole cycle of hold remains as margin in the silicon. The
+flow's timing and hold repair read the project's views at ss and ff, not
+the kit's typical view.
 
 Read data nets
 ~~~~~~~~~~~~~~
