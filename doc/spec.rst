@@ -1100,7 +1100,8 @@ Path at ss                          Window                                      
 ==================================  ====================================================  ======================================
 port clock fall to the capture of   12.218 ns less 0.367 ns uncertainty, 0.6 ns skew,     the read at the net's load with 5%
 ``dout1``                           0.089 ns duty-cycle distortion and the capture        derate, 7.80 ns at 3.3 fF and 9.10 ns
-                                    register's setup at a 1.5 ns slew (0.98 ns for        at 32 fF
+                                    register's setup at a 1.5 ns slew (0.98 ns, the       at 32 fF
+                                    larger of rise and fall for
                                     ``sky130_fd_sc_hd__sdfxtp_1``), 10.18 ns
 macro inputs to the port clock's    one cycle less the input register's clock to          the view's setup, -0.58 to -0.18 ns
 rise                                output, the wire, the skew and the uncertainty
