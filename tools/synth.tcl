@@ -6,8 +6,6 @@ set sources [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set macros {
   sky130_sram_1kbyte_1rw1r_32x256_8
-  sky130_sram_2kbyte_1rw1r_32x512_8
-  sky130_sram_1kbyte_1rw1r_8x1024_8
 }
 puts "synth: [llength $sources] sources into $out_dir"
 set_thread_count [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 2}]

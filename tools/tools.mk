@@ -18,7 +18,7 @@ SYNTH_EXTRA_RTL ?=
 PDK_ROOT ?= /opt/pdk
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_CELLS := $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
-SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8
 
 # synthesis
 SYNTH_DIR ?= build/synth
