@@ -33,8 +33,10 @@ FLOW_BUILD = build/flow
 RESULTS = $(CURDIR)/$(FLOW_BUILD)/results/sky130hd/orkney_aj/base
 VIEWS = $(FLOW_BUILD)/views
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-MEMORY_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
-SRAM_VIEWS = $(foreach macro,$(MEMORY_MACROS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_TT_1p8V_25C.lib)
+MEMORY_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8
+FLOW_MACRO_CORNERS = ss_100C_1v60 ff_n40C_1v95
+SRAM_VIEWS = $(foreach macro,$(MEMORY_MACROS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_TT_1p8V_25C.lib \
+  $(foreach corner,$(FLOW_MACRO_CORNERS),$(VIEWS)/$(macro)__$(corner).lib))
 FLOW_FILES = $(wildcard flow/*.tcl flow/*.py) flow/config.mk
 
 # The flow starts from the synthesized netlist, so its own synthesis step is marked as done
@@ -59,6 +61,21 @@ $(VIEWS)/%_TT_1p8V_25C.lib: $(STAMPS)/views/%.lib.stamp
 	@mkdir -p $(@D)
 	sed -e '/^ *max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib > $@
 
+# The flow times and repairs with the project's views at ss and ff, copied the same way
+$(STAMPS)/views/%__ss_100C_1v60.lib.stamp: char/lib/%__ss_100C_1v60.lib FORCE
+	@python3 scripts/stamp.py $@ $< > /dev/null
+
+$(STAMPS)/views/%__ff_n40C_1v95.lib.stamp: char/lib/%__ff_n40C_1v95.lib FORCE
+	@python3 scripts/stamp.py $@ $< > /dev/null
+
+$(VIEWS)/%__ss_100C_1v60.lib: $(STAMPS)/views/%__ss_100C_1v60.lib.stamp
+	@mkdir -p $(@D)
+	sed -e '/^ *max_transition *: *0\.04 *;/d' char/lib/$*__ss_100C_1v60.lib > $@
+
+$(VIEWS)/%__ff_n40C_1v95.lib: $(STAMPS)/views/%__ff_n40C_1v95.lib.stamp
+	@mkdir -p $(@D)
+	sed -e '/^ *max_transition *: *0\.04 *;/d' char/lib/$*__ff_n40C_1v95.lib > $@
+
 $(STAMPS)/views/%.lef.stamp: $(SRAM_DIR)/lef/%.lef flow/antenna_lef.py FORCE
 	@python3 scripts/stamp.py $@ $< flow/antenna_lef.py > /dev/null
 
@@ -66,10 +83,10 @@ $(VIEWS)/%.lef: $(STAMPS)/views/%.lef.stamp
 	@mkdir -p $(@D)
 	python3 flow/antenna_lef.py $(SRAM_DIR)/lef/$*.lef $@
 
-.PRECIOUS: $(STAMPS)/views/%.lib.stamp $(STAMPS)/views/%.lef.stamp
+.PRECIOUS: $(STAMPS)/views/%.lib.stamp $(STAMPS)/views/%.lef.stamp $(STAMPS)/views/%__ss_100C_1v60.lib.stamp \
+  $(STAMPS)/views/%__ff_n40C_1v95.lib.stamp
 
-# Memory timing views by corner, as sign-off reads them: the project's own at ss and ff, the kit's at tt.
-# The layout itself is built with the kit's typical views alone.
+# Memory timing views by corner, as sign-off reads them: the project's own at ss and ff, the kit's at tt
 MACRO_LIBS = $(FLOW_BUILD)/macro_libs
 MACRO_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MACRO_CORNER_LIBS = $(foreach corner,$(MACRO_CORNERS),$(foreach macro,$(MEMORY_MACROS),$(MACRO_LIBS)/$(corner)/$(macro).lib))

@@ -12,19 +12,17 @@ export PLATFORM = sky130hd
 # constraints
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
 
-# memories
-SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 \
-              sky130_sram_2kbyte_1rw1r_32x512_8 \
-              sky130_sram_1kbyte_1rw1r_8x1024_8
-export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
-export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
-SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+# memory
+SRAM_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM_MACRO).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MACRO).gds
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM_MACRO)_TT_1p8V_25C.lib
 
-# corners, each with the memories' typical view, the only one the kit has
+# Time and repair at ss and ff with the project's views of the memory. The kit's typical view has a
+# shorter read and hold and no corner, so repair would miss the holds into the macros at ff.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
-export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
-export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_DIR)/$(SRAM_MACRO)__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM_MACRO)__ff_n40C_1v95.lib
 
 # Size the core for 45% routed utilization. The north row, its two gaps and the strip before the keep-out
 # need 2,127 um, and the routed cells (about 470,000 um2) need 1,050,000 um2 outside macros, halos and keep-out.

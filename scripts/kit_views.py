@@ -9,8 +9,6 @@ from pathlib import Path
 
 MACROS = [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
-    "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_8x1024_8",
 ]
 
 # gate area given to every macro input, so that the router's antenna repair sees the long nets into the macros
