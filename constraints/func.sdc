@@ -11,13 +11,16 @@ create_clock -name clk_core -period 12.218 [get_ports clk_core]
 create_clock -name clk_l1 -period 97.75 [get_ports clk_l1]
 create_clock -name clk_l5 -period 97.75 [get_ports clk_l5]
 create_clock -name clk_ring -period 61.094 [get_ports clk_ring]
+source constraints/port_clocks.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# uncertainty, 50 ps for hold and 3% of the period for setup
+# Uncertainty, 50 ps for hold and 3% of the period for setup. The port clocks take clk_core's,
+# since every path that they time spans one clk_core cycle: the macro inputs from the cycle before
+# the pulse rises, and dout1 from the pulse's fall to the next clk_core edge.
 set_clock_uncertainty -hold 0.05 [all_clocks]
-set_clock_uncertainty -setup 0.367 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.367 [get_clocks {clk_core port_*}]
 set_clock_uncertainty -setup 2.933 [get_clocks {clk_l1 clk_l5}]
 set_clock_uncertainty -setup 1.833 [get_clocks clk_ring]
 

@@ -10,6 +10,7 @@ create_clock -name clk_core -period 50.0 [get_ports clk_core]
 create_clock -name clk_l1 -period 50.0 [get_ports clk_l1]
 create_clock -name clk_l5 -period 50.0 [get_ports clk_l5]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
+source constraints/port_clocks.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -42,10 +42,28 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# memory port clocks, a divide-by-two of clk_core on each macro clock pin, timed at their fastest waveform;
+# every path that they time spans one clk_core cycle, so they carry clk_core's uncertainty
+[[timing.clock]]
+name = "port_*"
+modes = ["func"]
+period_ns = 24.436
+uncertainty_ns = [0.05, 0.367]
+
+[[timing.clock]]
+name = "port_*"
+modes = ["shift"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 1.5]
+
 # SRAM pins
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "the kit's SRAM views give these pins a 0.04 ns slew limit that no cell of the library meets, so they are held to the design's 0.75 ns limit, which keeps the extrapolation of their tables bounded"
+reason = "the kit's typical SRAM view, which sign-off reads at tt, gives these pins a 0.04 ns slew limit that no cell of the library meets, so they are held to the design's 0.75 ns limit, which keeps the extrapolation of their tables bounded"
+
+[[timing.macro_pin]]
+name = ["*/dout1*"]
+reason = "the macro's output stage gives dout1 a slew of 1.31 ns at ss even at 1 fF, over the 0.5 ns default limit of the project's views at any load, so no cell can meet it; these nets are held to the SDC's 1.5 ns, the range over which the capture register's D pin is characterized, with each net's load kept at 3.3 fF or less by the floorplan"
 
 # memories, with the testbench models and the layout's LEF copies that carry antenna gate areas
 [[macro]]
