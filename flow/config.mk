@@ -24,10 +24,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_DIR)/$(SRAM_MACRO)__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM_MACRO)__ff_n40C_1v95.lib
 
-# Size the core for 45% routed utilization. The north row, its two gaps and the strip before the keep-out
-# need 2,127 um, and the routed cells (about 470,000 um2) need 1,050,000 um2 outside macros, halos and keep-out.
-export CORE_WIDTH ?= 2130
-export CORE_HEIGHT ?= 1290
+# Size the core by the memories. The west column holds three macros and the east column two under the
+# keep-out, and their channels set the height; the width follows from the 1.6:1 shape.
+export CORE_WIDTH ?= 2314
+export CORE_HEIGHT ?= 1446
 
 # outline, with a 30 um margin for the pins and for the wires to the west pins of the memories
 export CORE_SPACE = 30
@@ -35,27 +35,48 @@ evaluate = $(shell python3 -c "print($(1))")
 export DIE_AREA := 0 0 $(call evaluate,$(CORE_WIDTH) + 2 * $(CORE_SPACE)) $(call evaluate,$(CORE_HEIGHT) + 2 * $(CORE_SPACE))
 export CORE_AREA := $(CORE_SPACE) $(CORE_SPACE) $(call evaluate,$(CORE_WIDTH) + $(CORE_SPACE)) $(call evaluate,$(CORE_HEIGHT) + $(CORE_SPACE))
 
+# Memory slots as INSTANCE:COLUMN:LEVEL:ORIENTATION, with columns counted from the west edge. In R0 a
+# macro's dout1 lies on its north edge. The middle level faces the north macro of its column across
+# one capture band, and the upper level faces the south macro of its column.
+export MEMORY_SLOTS = \
+  u_fb_l1.u_macro:1:north:MX \
+  u_history.u_macro:1:middle:R0 \
+  u_fb_l5.u_macro:1:south:R0 \
+  u_noise.u_bank0.u_macro:2:north:MX \
+  u_spectrum.u_bank0.u_macro:2:south:R0 \
+  u_noise.u_bank1.u_macro:3:north:MX \
+  u_spectrum.u_bank1.u_macro:3:south:R0 \
+  u_synthesis.u_bank1.u_macro:4:upper:MX \
+  u_synthesis.u_bank0.u_macro:4:south:R0
+
 # floorplan rules
 export KEEPOUT_WIDTH_FRACTION = 0.25
 export KEEPOUT_HEIGHT_FRACTION = 0.3333333
 export KEEPOUT_MARGIN = 5
 export WRITE_CHANNEL = 60
 export MACRO_GAP = 60
-export HISTORY_STRIP = 60
+export KEEPOUT_STRIP = 60
+export EAST_STRIP = 60
+export CAPTURE_BAND = 40
+export READ_PASS = 60
 export MACRO_HALO = 10
+export DOUT1_HALO_MIN = 1.0
+export DOUT1_HALO_MAX = 2.0
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_TOP_GRID = 6.9
 export MACRO_TOP_OFFSET = 0.8
 export CHANNEL_BLOCKAGES ?= 1
 export CHANNEL_MOUTH = 20
 
-# clk_core tree estimate at ss, for clkbuf_16 stages about every 900 um of met3
+# clk_core tree estimate at ss, fitted to release 1.0's routed tree, built from the pin: 2.588 ns to sinks
+# up to 2,894 um from it, with 1.0 ns of that in the leaf levels and a clock gate
 export CLOCK_PIN = clk_core
-export CLOCK_TRUNK_NS_PER_UM = 0.00082
+export CLOCK_TRUNK_NS_PER_UM = 0.00055
 export CLOCK_LEAF_NS = 1.0
 export CLOCK_LATENCY_LIMIT = 3.5
 
 # hooks
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/port_clocks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl

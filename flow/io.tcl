@@ -6,26 +6,33 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / $dbu}]
+set core_y0 [expr {[$core yMin] / $dbu}]
+set core_y1 [expr {[$core yMax] / $dbu}]
 set keepout_x [expr {([$core xMax] - $::env(KEEPOUT_WIDTH_FRACTION) * [$core dx]) / $dbu}]
+set keepout_y [expr {$core_y1 - $::env(KEEPOUT_HEIGHT_FRACTION) * [$core dy] / $dbu}]
 
 proc edge_span {low high} {
   return [format "%.2f-%.2f" $low $high]
 }
 
-# Put the front-end pins on the west edge, level with the central logic band, L1 above L5
-set_io_pin_constraint -region left:[edge_span [expr {0.49 * $die_height}] [expr {0.62 * $die_height}]] \
+# Put each front end's pins on the west edge at its write channel: L1 at the north-west corner beside
+# u_fb_l1's write port, L5 at the south-west corner beside u_fb_l5's
+set channel $::env(WRITE_CHANNEL)
+set_io_pin_constraint -region left:[edge_span [expr {$core_y1 - $channel + 5}] [expr {$die_height - 5}]] \
   -pin_names [get_ports {clk_l1 l1_*}]
-set_io_pin_constraint -region left:[edge_span [expr {0.36 * $die_height}] [expr {0.49 * $die_height}]] \
+set_io_pin_constraint -region left:[edge_span 5 [expr {$core_y0 + $channel - 5}]] \
   -pin_names [get_ports {clk_l5 l5_*}]
 
-# Put the correlator outputs on the east edge, below the keep-out
-set_io_pin_constraint -region right:[edge_span [expr {0.36 * $die_height}] [expr {0.62 * $die_height}]] \
+# Put the correlator outputs on the east edge beside the write channel under the keep-out, which
+# leads them from the central band past the synthesis banks
+set_io_pin_constraint -region right:[edge_span [expr {$keepout_y - $channel + 5}] [expr {$keepout_y - 5}]] \
   -pin_names [get_ports {cor_*}]
 
-# Put resets and scan on the south-west, and the ring on the south-east beside the ring node
+# Put resets and scan on the south-west, and the ring on the south-east under the synthesis banks
 set_io_pin_constraint -region bottom:[edge_span [expr {0.05 * $die_width}] [expr {0.5 * $die_width}]] \
   -pin_names [get_ports {rst_* scan_*}]
-set_io_pin_constraint -region bottom:[edge_span [expr {0.7 * $die_width}] [expr {0.95 * $die_width}]] \
+set_io_pin_constraint -region bottom:[edge_span [expr {0.72 * $die_width}] [expr {0.9 * $die_width}]] \
   -pin_names [get_ports {clk_ring ring_*}]
 
 # Fix the core clock on the north edge, 20 um west of the keep-out

@@ -27,6 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend memories [$master getName]
   }
 }
+
+# Keep the macro halo under half a micron above and below, or the rails of the capture rows 1 to 2 um
+# from the dout1 edges would be cut.
 define_pdn_grid -name memory_grid -voltage_domains CORE -macro -cells $memories \
-  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+  -halo {2.0 0.5 2.0 0.5} -grid_over_boundary
 add_pdn_connect -grid memory_grid -layers {met4 met5}

@@ -30,6 +30,26 @@ foreach row [$block getRows] {
 }
 puts "Shortened $cut rows at the keep-out"
 
-# Cut rows around the memories with their halo, then place taps
+# Cut rows around the memories, then place taps. Rows come as close as the dout1 halo above and below
+# a macro, so that the capture registers sit right under the pins, and the write edges get their
+# halo from placement blockages instead.
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(DOUT1_HALO_MIN)
+
+# Take out the taps that reach under the write edges' placement blockages, where no cell can stand
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]
+        && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "Taps removed under placement blockages: $removed"
