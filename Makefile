@@ -139,6 +139,33 @@ check-floorplan: $(FLOW_BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --config flow/config.mk \
 	  --report $(FLOW_BUILD)/floorplan_figures.txt
 
+# Demonstration: copies of the placed DEF with one fault each, a missing macro, a turned macro, a dout1
+# halo out of range, a cell in a halo, a narrow read pass and a capture register moved off its pin.
+# Each copy must fail the check for its own reason.
+FLOORPLAN_DEMO = $(FLOW_BUILD)/floorplan_demo
+FLOORPLAN_FAULTS = missing:u_history.u_macro:'u_history.u_macro: no placed macro' \
+  orientation:u_history.u_macro:'u_history.u_macro: orientation MX, planned R0' \
+  halo:u_fb_l5.u_macro:'u_fb_l5.u_macro: first row beyond dout1 at' \
+  cell:u_spectrum.u_bank0.u_macro:'u_spectrum.u_bank0.u_macro: 1 cells in its halo' \
+  band:u_history.u_macro:'u_history.u_macro: pass to u_fb_l5.u_macro' \
+  load:u_synthesis.u_bank1.u_macro:'worst dout1 load .* 1 over'
+
+.PHONY: check-floorplan-demo
+check-floorplan-demo: $(FLOW_BUILD)/place.def
+	@rm -rf $(FLOORPLAN_DEMO) && mkdir -p $(FLOORPLAN_DEMO)
+	@for case in $(FLOORPLAN_FAULTS); do \
+	  fault=$${case%%:*}; rest=$${case#*:}; macro=$${rest%%:*}; expected=$${rest#*:}; \
+	  python3 scripts/bad_floorplan.py --def $(FLOW_BUILD)/place.def --fault $$fault --macro $$macro \
+	    --out $(FLOORPLAN_DEMO)/$$fault.def || exit 1; \
+	  if python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEMO)/$$fault.def --config flow/config.mk \
+	    > $(FLOORPLAN_DEMO)/$$fault.log 2>&1; then \
+	    echo "check-floorplan-demo: the $$fault fault passed the check"; exit 1; \
+	  fi; \
+	  grep -m 1 "FAIL .*$$expected" $(FLOORPLAN_DEMO)/$$fault.log || \
+	    { echo "check-floorplan-demo: the $$fault fault failed for another reason, see $(FLOORPLAN_DEMO)/$$fault.log"; exit 1; }; \
+	done
+	@echo "check-floorplan-demo: every fault failed the check, as it must"
+
 test: tools-check
 	python3 model/test_model.py
 	$(MAKE) unit

@@ -62,6 +62,7 @@ export READ_PASS = 60
 export MACRO_HALO = 10
 export DOUT1_HALO_MIN = 1.0
 export DOUT1_HALO_MAX = 2.0
+export DOUT1_LOAD_FF = 3.3
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_TOP_GRID = 6.9
 export MACRO_TOP_OFFSET = 0.8

@@ -7,8 +7,6 @@ import re
 import sys
 from collections import Counter
 
-NORTH_ROW = ["u_fb_l1", "u_noise", "u_history"]
-SOUTH_ROW = ["u_fb_l5", "u_spectrum", "u_synthesis"]
 PIN_SIDES = [
     (r"^(l1_|l5_|clk_l1$|clk_l5$)", "west"),
     (r"^cor_", "east"),
@@ -46,7 +44,8 @@ def passed(message):
 
 def read_config(path):
     settings = {}
-    for line in open(path):
+    text = re.sub(r"\\\n", " ", open(path).read())
+    for line in text.split("\n"):
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
         if match and "$(" not in match.group(2):
             settings[match.group(1)] = match.group(2)
@@ -71,6 +70,52 @@ def read_lef_outputs(path):
         outputs[match.group(1)] = {pin.group(1) for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", match.group(2), re.S)
                                    if re.search(r"DIRECTION\s+OUTPUT", pin.group(2))}
     return outputs
+
+
+def read_lef_pins(path, cells):
+    """Centre of the first shape of each pin of the named cells, in the cell's own frame"""
+    pins = {}
+    for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", open(path).read(), re.S):
+        if match.group(1) not in cells:
+            continue
+        for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", match.group(2), re.S):
+            rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
+            if rect:
+                x0, y0, x1, y1 = map(float, rect.groups())
+                pins[(match.group(1), pin.group(1))] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return pins
+
+
+def read_pin_capacitance(path, cells):
+    """Capacitance in fF of every input pin of the named cells"""
+    text = open(path).read()
+    caps = {}
+    for cell in cells:
+        start = text.find(f'cell ("{cell}")')
+        if start < 0:
+            continue
+        end = text.find("\n    cell (", start + 1)
+        body = text[start:end if end > 0 else len(text)]
+        for pin in re.finditer(r'pin \("(\w+)"\)\s*\{(.*?)\n\s{8}\}', body, re.S):
+            cap = re.search(r"\bcapacitance\s*:\s*([\d.]+)", pin.group(2))
+            if cap:
+                caps[(cell, pin.group(1))] = float(cap.group(1)) * 1000.0
+    return caps
+
+
+def wire_capacitance_per_um(path):
+    """Signal wire capacitance in fF/um that the flow's placement estimate uses"""
+    text = open(path).read()
+    layer = re.search(r"set_wire_rc\s+-signal\s+-layer\s+(\S+)", text).group(1)
+    cap = re.search(rf"set_layer_rc\s+-layer\s+{layer}\s+-capacitance\s+(\S+)", text).group(1)
+    return layer, float(cap) * 1000.0
+
+
+def transform(point, size, orientation):
+    """A point of a cell's frame in the layout, for the DEF orientations that rows and macros use"""
+    x, y = point
+    width, height = size
+    return {"N": (x, y), "FS": (x, height - y), "S": (width - x, height - y), "FN": (width - x, y)}[orientation]
 
 
 def read_macro_pin_sides(path):
@@ -350,6 +395,22 @@ def main():
     sizes = read_lef_sizes([cell_lef] + sram_lefs)
     figures = {}
 
+    # Read the pins and capacitances that the dout1 loads need, at ss, where the limit binds
+    masters = {name: master for name, master, _ in design["components"]}
+    sram_masters = {master for master in masters.values() if master.startswith("sky130_sram_")}
+    macro_pins = {}
+    for master in sram_masters:
+        macro_pins.update(read_lef_pins(f"{sram_lef_dir}/{master}.lef", {master}))
+    load_masters = {masters.get(inst) for terms in design["connections"].values()
+                    if any(pin.startswith("dout1") and masters.get(inst) in sram_masters for inst, pin in terms)
+                    for inst, pin in terms if masters.get(inst) not in sram_masters}
+    load_masters.discard(None)
+    cell_pins = read_lef_pins(cell_lef, load_masters)
+    pin_caps = read_pin_capacitance(f"{pdk_root}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib",
+                                    load_masters)
+    wire_layer, wire_cap = wire_capacitance_per_um(f"{flow_home}/platforms/sky130hd/setRC.tcl")
+    print(f"dout1 loads: {len(load_masters)} cell types, wire at {wire_cap:.4f} fF/um ({wire_layer})")
+
     def setting(name):
         if name not in config:
             fail(f"setting {name} missing from {arguments.config}")
@@ -370,19 +431,28 @@ def main():
     else:
         fail(f"aspect ratio {ratio:.3f}, outside 1.5 to 1.7")
 
-    # Find the macros by their instance names
-    macros = {}
+    # Find the memories of each slot by instance name
+    slots = []
+    for slot in config.get("MEMORY_SLOTS", "").split():
+        name, column, level, orientation = slot.split(":")
+        slots.append({"name": name, "column": int(column), "level": level, "planned": orientation})
+    if len(slots) != 9:
+        fail(f"{len(slots)} memory slots in {arguments.config}, planned nine")
+    placed = {}
     for name, master, location in design["components"]:
         if master.startswith("sky130_sram_"):
-            top = re.split(r"[./]", name)[0]
-            width, height = sizes[master]
-            orientation = ORIENTATIONS.get(location[2], location[2]) if location else None
-            box = [location[0], location[1], location[0] + width, location[1] + height] if location else None
-            macros[top] = {"name": name, "master": master, "orientation": orientation, "box": box}
+            placed[name] = (master, location)
     print("Macros")
-    for name in NORTH_ROW + SOUTH_ROW:
-        if name not in macros or macros[name]["box"] is None:
-            fail(f"{name}: no placed macro")
+    for extra in sorted(set(placed) - {slot["name"] for slot in slots}):
+        fail(f"macro {extra} has no slot")
+    for slot in slots:
+        if slot["name"] not in placed or placed[slot["name"]][1] is None:
+            fail(f"{slot['name']}: no placed macro")
+            continue
+        master, (x, y, orientation) = placed[slot["name"]]
+        width, height = sizes[master]
+        slot.update(master=master, box=[x, y, x + width, y + height], size=(width, height),
+                    orientation=ORIENTATIONS.get(orientation, orientation), def_orientation=orientation)
     if failures:
         return finish(arguments, figures)
 
@@ -393,56 +463,154 @@ def main():
     keepout_y = core[1] + int((keepout_y - core[1]) / row_height) * row_height
     keepout = [keepout_x, keepout_y, die[2], die[3]]
     halo = setting("MACRO_HALO")
+    dout1_halo = (setting("DOUT1_HALO_MIN"), setting("DOUT1_HALO_MAX"))
 
-    # Check orientation and pin sides of each macro
-    for row, orientation, read_side, write_side in ((NORTH_ROW, "MX", "south", "north"),
-                                                     (SOUTH_ROW, "R0", "north", "south")):
-        for name in row:
-            macro = macros[name]
-            if macro["orientation"] != orientation:
-                fail(f"{name}: orientation {macro['orientation']}, planned {orientation}")
-                continue
-            pin_sides = read_macro_pin_sides(f"{sram_lef_dir}/{macro['master']}.lef")
-            layout = {group: SIDE_MAP[orientation][side] for group, side in pin_sides.items()}
-            if layout.get("dout1") != read_side:
-                fail(f"{name}: dout1 faces {layout.get('dout1')}, not the central band")
-            elif layout.get("din0") != write_side:
-                fail(f"{name}: din0 faces {layout.get('din0')}, not the write channel")
-            else:
-                passed(f"{name}: {orientation}, dout1 on the {read_side} edge, din0 on the {write_side} edge")
-            top = macro["box"][3]
-            grid_offset = (top - setting("MACRO_TOP_OFFSET")) % setting("MACRO_TOP_GRID")
-            if min(grid_offset, setting("MACRO_TOP_GRID") - grid_offset) > 0.05:
-                fail(f"{name}: top edge {top:.2f} is not {config.get('MACRO_TOP_OFFSET')} um above a multiple of "
-                     f"{config.get('MACRO_TOP_GRID')} um")
-            for edge, distance in (("west", macro["box"][0] - core[0]), ("east", core[2] - macro["box"][2])):
-                if 0.01 < distance < 14.0:
-                    fail(f"{name}: {distance:.2f} um from the core's {edge} edge leaves rows without taps")
-            if overlap(macro["box"], keepout):
-                fail(f"{name}: overlaps the keep-out")
-    north_ok = all(macros[n]["box"][1] > core[1] + core_height / 2 for n in NORTH_ROW)
-    south_ok = all(macros[n]["box"][3] < core[1] + core_height / 2 for n in SOUTH_ROW)
-    if not (north_ok and south_ok):
-        fail("the memory rows are not in the north and south halves")
+    # Check the orientation of each macro and that dout1 faces its capture band, the write port a channel
+    for slot in slots:
+        name = slot["name"]
+        if slot["orientation"] != slot["planned"]:
+            fail(f"{name}: orientation {slot['orientation']}, planned {slot['planned']}")
+            continue
+        pin_sides = read_macro_pin_sides(f"{sram_lef_dir}/{slot['master']}.lef")
+        layout = {group: SIDE_MAP[slot["orientation"]][side] for group, side in pin_sides.items()}
+        slot["read_side"] = layout.get("dout1")
+        slot["write_side"] = layout.get("din0")
+        if {slot["read_side"], slot["write_side"]} != {"north", "south"}:
+            fail(f"{name}: dout1 on the {slot['read_side']} edge and din0 on the {slot['write_side']} edge")
+            del slot["read_side"]
+            continue
+        passed(f"{name}: {slot['orientation']} in column {slot['column']}, {slot['level']} level, "
+               f"dout1 on the {slot['read_side']} edge")
+        top = slot["box"][3]
+        grid_offset = (top - setting("MACRO_TOP_OFFSET")) % setting("MACRO_TOP_GRID")
+        if min(grid_offset, setting("MACRO_TOP_GRID") - grid_offset) > 0.05:
+            fail(f"{name}: top edge {top:.2f} is not {config.get('MACRO_TOP_OFFSET')} um above a multiple of "
+                 f"{config.get('MACRO_TOP_GRID')} um")
+        for edge, distance in (("west", slot["box"][0] - core[0]), ("east", core[2] - slot["box"][2])):
+            if 0.01 < distance < 14.0:
+                fail(f"{name}: {distance:.2f} um from the core's {edge} edge leaves rows without taps")
+        if overlap(slot["box"], keepout):
+            fail(f"{name}: overlaps the keep-out")
+    if any("read_side" not in slot for slot in slots):
+        return finish(arguments, figures)
 
-    # Check channels, gaps and the history strip
+    # Find what each macro edge faces across its column: another macro, the keep-out or the core edge
+    def facing(slot, side):
+        box = slot["box"]
+        if side == "north":
+            limit, what = core[3], "the core edge"
+            if box[0] < keepout_x + 0.01 and box[2] > keepout_x - 0.01 or box[2] > keepout_x:
+                limit, what = keepout_y, "the keep-out"
+            for other in slots:
+                ob = other["box"]
+                if other is not slot and ob[0] < box[2] and box[0] < ob[2] and ob[1] >= box[3] - 0.01 and ob[1] < limit:
+                    limit, what = ob[1], other
+            return limit - box[3], what
+        limit, what = core[1], "the core edge"
+        for other in slots:
+            ob = other["box"]
+            if other is not slot and ob[0] < box[2] and box[0] < ob[2] and ob[3] <= box[1] + 0.01 and ob[3] > limit:
+                limit, what = ob[3], other
+        return box[1] - limit, what
+
+    # Check channels, passes, capture bands and gaps
     print("Channels")
-    minimum = setting("WRITE_CHANNEL")
-    north_channel = core[3] - max(macros[n]["box"][3] for n in NORTH_ROW)
-    south_channel = min(macros[n]["box"][1] for n in SOUTH_ROW) - core[1]
-    for label, width in (("north write channel", north_channel), ("south write channel", south_channel)):
-        (passed if width >= minimum else fail)(f"{label} {width:.2f} um (at least {minimum:g})")
-    figures["north_channel_um"] = north_channel
-    figures["south_channel_um"] = south_channel
-    for row in (NORTH_ROW, SOUTH_ROW):
-        ordered = sorted(row, key=lambda n: macros[n]["box"][0])
-        for left, right in zip(ordered, ordered[1:]):
-            gap = macros[right]["box"][0] - macros[left]["box"][2]
-            gap_minimum = setting("MACRO_GAP")
-            (passed if gap >= gap_minimum else fail)(f"gap {left} to {right} {gap:.2f} um (at least {gap_minimum:g})")
-    strip = keepout_x - macros["u_history"]["box"][2]
-    strip_minimum = setting("HISTORY_STRIP")
-    (passed if strip >= strip_minimum else fail)(f"strip u_history to keep-out {strip:.2f} um (at least {strip_minimum:g})")
+    for slot in slots:
+        space, what = facing(slot, slot["write_side"])
+        if isinstance(what, dict):
+            minimum, label = setting("READ_PASS"), f"pass to {what['name']}"
+        else:
+            minimum, label = setting("WRITE_CHANNEL"), f"write channel to {what}"
+        (passed if space >= minimum else fail)(f"{slot['name']}: {label} {space:.2f} um (at least {minimum:g})")
+        space, what = facing(slot, slot["read_side"])
+        if not isinstance(what, dict):
+            fail(f"{slot['name']}: dout1 faces {what}")
+        elif what["read_side"] == slot["write_side"]:
+            minimum = setting("CAPTURE_BAND")
+            (passed if space >= minimum else fail)(
+                f"{slot['name']}: dout1 faces the dout1 of {what['name']} across {space:.2f} um (at least {minimum:g})")
+        else:
+            minimum = setting("READ_PASS")
+            (passed if space >= minimum else fail)(
+                f"{slot['name']}: dout1 faces the write edge of {what['name']} across {space:.2f} um (at least {minimum:g})")
+    for slot in slots:
+        neighbours = [other for other in slots if other["box"][0] >= slot["box"][2] - 0.01
+                      and other["box"][1] < slot["box"][3] and slot["box"][1] < other["box"][3]]
+        if neighbours:
+            right = min(neighbours, key=lambda other: other["box"][0])
+            gap = right["box"][0] - slot["box"][2]
+            minimum = setting("MACRO_GAP")
+            (passed if gap >= minimum else fail)(f"gap {slot['name']} to {right['name']} {gap:.2f} um (at least {minimum:g})")
+    beside = [slot for slot in slots if slot["box"][3] > keepout_y and slot["box"][2] <= keepout_x]
+    strip = keepout_x - max(slot["box"][2] for slot in beside) if beside else 0.0
+    minimum = setting("KEEPOUT_STRIP")
+    (passed if strip >= minimum else fail)(f"strip before the keep-out {strip:.2f} um (at least {minimum:g})")
+    east_strip = core[2] - max(slot["box"][2] for slot in slots)
+    minimum = setting("EAST_STRIP")
+    (passed if east_strip >= minimum else fail)(f"east strip {east_strip:.2f} um (at least {minimum:g})")
+    figures.update(keepout_strip_um=strip, east_strip_um=east_strip)
+
+    # Check the halos: the rows beyond each dout1 edge start 1 to 2 um from it, and no cell stands
+    # within the halo of the other edges
+    print("Halos")
+    cell_boxes = []
+    for name, master, location in design["components"]:
+        if location and master in sizes and not master.startswith("sky130_sram_"):
+            width, height = sizes[master]
+            cell_boxes.append((name, [location[0], location[1], location[0] + width, location[1] + height]))
+    for slot in slots:
+        box = slot["box"]
+        pins = [transform(point, slot["size"], slot["def_orientation"]) for (cell, pin), point in macro_pins.items()
+                if cell == slot["master"] and pin.startswith("dout1")]
+        span = (box[0] + min(x for x, _ in pins), box[0] + max(x for x, _ in pins))
+        rows_beyond = [r for r in rows if r[1] <= span[0] and r[1] + r[3] * r[5] >= span[1]]
+        if slot["read_side"] == "north":
+            distances = [r[2] - box[3] for r in rows_beyond if r[2] >= box[3] - 0.01]
+        else:
+            distances = [box[1] - (r[2] + row_height) for r in rows_beyond if r[2] + row_height <= box[1] + 0.01]
+        first = min(distances) if distances else None
+        if first is None or not dout1_halo[0] - 0.01 <= first <= dout1_halo[1] + 0.01:
+            fail(f"{slot['name']}: first row beyond dout1 at {first if first is None else round(first, 2)} um, "
+                 f"not {dout1_halo[0]:g} to {dout1_halo[1]:g} um")
+        else:
+            passed(f"{slot['name']}: dout1 halo {first:.2f} um")
+        keep = [box[0] - halo, box[1] - (dout1_halo[0] if slot["read_side"] == "south" else halo),
+                box[2] + halo, box[3] + (dout1_halo[0] if slot["read_side"] == "north" else halo)]
+        inside = [name for name, cell_box in cell_boxes if overlap(cell_box, keep)]
+        (passed if not inside else fail)(f"{slot['name']}: {len(inside)} cells in its halo"
+                                         + (f", such as {inside[0]}" if inside else ""))
+
+    # Check the load of each dout1 net: the capture register's pin and the wire to it, estimated as the
+    # placement estimate does
+    print("Read data loads")
+    components = {name: (master, location) for name, master, location in design["components"]}
+    load_limit = setting("DOUT1_LOAD_FF")
+    worst = (0.0, None)
+    over = []
+    for slot in slots:
+        for net, terms in design["connections"].items():
+            if not any(inst == slot["name"] and pin.startswith("dout1") for inst, pin in terms):
+                continue
+            driver = next(pin for inst, pin in terms if inst == slot["name"] and pin.startswith("dout1"))
+            loads = [(inst, pin) for inst, pin in terms if inst != slot["name"]]
+            x0, y0 = transform(macro_pins[(slot["master"], driver)], slot["size"], slot["def_orientation"])
+            x0, y0 = x0 + slot["box"][0], y0 + slot["box"][1]
+            load = 0.0
+            for inst, pin in loads:
+                master, location = components.get(inst, (None, None))
+                if (master, pin) not in cell_pins or (master, pin) not in pin_caps or not location:
+                    fail(f"{slot['name']}/{driver}: load {inst}/{pin} ({master}) has no placed pin or capacitance")
+                    continue
+                x1, y1 = transform(cell_pins[(master, pin)], sizes[master], location[2])
+                x1, y1 = x1 + location[0], y1 + location[1]
+                load += pin_caps[(master, pin)] + (abs(x1 - x0) + abs(y1 - y0)) * wire_cap
+            if load > worst[0]:
+                worst = (load, f"{slot['name']}/{driver}")
+            if load > load_limit:
+                over.append(f"{slot['name']}/{driver} {load:.2f} fF")
+    figures["dout1_load_ff"] = worst[0]
+    (passed if not over else fail)(f"worst dout1 load {worst[0]:.2f} fF at {worst[1]} (at most {load_limit:g} fF), "
+                                   f"{len(over)} over" + (f": {', '.join(over[:4])}" if over else ""))
 
     # Check the keep-out: no rows, cells, straps or pins, and blockages for cells and every layer
     print(f"Keep-out from ({keepout_x:.2f}, {keepout_y:.2f})")
@@ -549,7 +717,7 @@ def main():
     if unknown:
         fail(f"cells without a LEF size: {sorted(unknown)}")
     excluded = [clip([m["box"][0] - halo, m["box"][1] - halo, m["box"][2] + halo, m["box"][3] + halo], core)
-                for m in macros.values()]
+                for m in slots]
     excluded.append(core_keepout)
     available = core_width * core_height - union_area(excluded)
     free_utilization = 100.0 * (cell_area + tap_area) / available
