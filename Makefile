@@ -245,14 +245,32 @@ $(ECO_DEF) $(ECO_GDS) &: $(STAMPS)/eco.stamp
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DEF)
 	python3 flow/gds.py pins $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
 
-# Insertion and skew of every clock at each corner in both modes, from the repaired database
+# Insertion and skew of every clock at each corner in both modes, from the repaired database, with the
+# memory clock pins counted as clk_core sinks
+CLOCK_REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py --tool $(OPENROAD_EXE) \
+  --threads 2 --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SLOW_MACRO_LIBS) \
+  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FAST_MACRO_LIBS)
+
 clock-report: $(ECO_DEF) $(MACRO_CORNER_LIBS)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py --tool $(OPENROAD_EXE) --threads 2 --db $(ECO_RESULTS)/6_final.odb \
-	  --mode func constraints/func.sdc --mode shift constraints/shift.sdc \
-	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SLOW_MACRO_LIBS) \
-	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FAST_MACRO_LIBS) \
+	$(CLOCK_REPORT) --db $(ECO_RESULTS)/6_final.odb --mode func constraints/func.sdc --mode shift constraints/shift.sdc \
 	  --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre \
 	  --out $(LAYOUT_REPORTS)/clock_report.txt
+
+# Demonstration: the tree after the tree stage, timed with constraints that declare no port clocks, so
+# that the memory clock pins drop out of clk_core. The report must fail for that reason.
+CLOCK_DEMO = $(FLOW_BUILD)/clock_demo
+
+.PHONY: clock-report-demo
+clock-report-demo: $(MACRO_CORNER_LIBS)
+	@mkdir -p $(CLOCK_DEMO)
+	sed -e '/port_clocks.sdc/d' -e 's/port_\*//' constraints/func.sdc > $(CLOCK_DEMO)/func.sdc
+	@if $(CLOCK_REPORT) --db $(RESULTS)/4_cts.odb --mode func $(CLOCK_DEMO)/func.sdc \
+	  --out $(CLOCK_DEMO)/clock_report.txt > $(CLOCK_DEMO)/clock_report.log 2>&1; then \
+	  echo "clock-report-demo: the report passed without the memory clock pins"; exit 1; \
+	fi
+	@grep -m 1 'FAIL: func/ss: 0 memory clock pins' $(CLOCK_DEMO)/clock_report.log || \
+	  { echo "clock-report-demo: the report failed for another reason, see $(CLOCK_DEMO)"; exit 1; }
+	@echo "clock-report-demo: the report failed without the memory clock pins, as it must"
 
 # Recovery and removal on every asynchronous reset pin at ss and ff
 reset-timing: $(ECO_DEF) $(MACRO_CORNER_LIBS)

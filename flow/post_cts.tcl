@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# Feed the port clock registers from earlier in the tree
+source [file join [file dirname [info script]] port_clock_tree.tcl]
+
 # Give each input port that drives logic directly a buffer, which timing repair may have removed
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 foreach term [[ord::get_db_block] getBTerms] {

@@ -10,6 +10,9 @@ from pathlib import Path
 
 # insertion and skew limits in ns, by clock
 LIMITS = {"clk_core": (3.5, 0.6)}
+
+# memory clock pins, one for each port, counted as clk_core sinks
+MACRO_CLOCK_PINS = 18
 OTHER_LIMITS = (3.0, 0.5)
 CLOCKS = ["clk_core", "clk_l1", "clk_l5", "clk_ring"]
 
@@ -25,8 +28,9 @@ def measure(args, mode, sdc, corner, libs, rules):
     log.write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         raise RuntimeError(f"{mode}/{corner}: measuring failed, see {log}")
-    lines = [line.split() for line in result.stdout.splitlines() if line.startswith("CLOCK ")]
-    return {fields[1]: fields[2:] for fields in lines}
+    lines = [line.split() for line in result.stdout.splitlines() if line.startswith(("CLOCK ", "MACROS "))]
+    return {fields[1] if fields[0] == "CLOCK" else "macros": fields[2:] if fields[0] == "CLOCK" else fields[1:]
+            for fields in lines}
 
 
 def main():
@@ -61,6 +65,12 @@ def main():
     rows = []
     failures = []
     for (mode, corner), clocks in results.items():
+        count, early, late = clocks.get("macros", ("0", "0", "0"))
+        if int(count) != MACRO_CLOCK_PINS:
+            failures.append(f"{mode}/{corner}: {count} memory clock pins among the clk_core sinks, "
+                            f"not {MACRO_CLOCK_PINS}")
+        rows.append(f"{mode:6} {corner:3} {'memories':9} {int(count):6d} {float(early):9.3f} {float(late):9.3f} "
+                    f"{'':10} {float(late) - float(early):7.3f}  (within clk_core)")
         for clock in CLOCKS:
             if clock not in clocks:
                 failures.append(f"{mode}/{corner}/{clock}: no sinks found")

@@ -16,17 +16,46 @@ if {$::env(REPORT_RULES) ne ""} {
   estimate_parasitics -placement
 }
 
-# Collect the register clock pins and the memories' clock pins, leaving out the clock gates
-set sinks [all_registers -clock_pins]
+# Collect the register clock pins and the memories' clock pins, leaving out the clock gates and the
+# port clock registers. A port clock register is a divider whose macro pin stands in for it as the sink,
+# so its own clock pin, fed early on purpose, is not one.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set macro_pins {}
+set dividers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    foreach iterm [$inst getITerms] {
-      if {[string match clk* [[$iterm getMTerm] getName]]} {
-        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    set driver [driver_of [$iterm getNet]]
+    while {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL" && [$driver findITerm A] ne "NULL"} {
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "NULL" && [$driver findITerm CLK] ne "NULL"} {
+      lappend dividers "[$driver getName]/CLK"
     }
   }
 }
+set sinks {}
+foreach pin [concat [all_registers -clock_pins] [get_pins $macro_pins]] {
+  set name [get_full_name $pin]
+  if {$name ni $dividers && ![info exists seen($name)]} {
+    set seen($name) 1
+    lappend sinks $pin
+  }
+}
+puts "Port clock registers left out: [llength $dividers]"
 puts "Clock sinks: [llength $sinks]"
 
 # Record the late rising arrival at each sink by clock, with the derates and then without them
@@ -38,7 +67,12 @@ proc record_arrivals {sinks} {
     }
     set arrival [get_property $pin arrival_max_rise]
     foreach clock [get_property $pin clocks] {
-      dict lappend arrivals [get_property $clock name] [list $arrival [get_full_name $pin]]
+      # Count each memory port clock's pin as a clk_core sink, since it is a clk_core edge one register on
+      set name [get_property $clock name]
+      if {[string match port_* $name]} {
+        set name clk_core
+      }
+      dict lappend arrivals $name [list $arrival [get_full_name $pin]]
     }
   }
   return $arrivals
@@ -46,6 +80,17 @@ proc record_arrivals {sinks} {
 set derated [record_arrivals $sinks]
 unset_timing_derate
 set nominal [record_arrivals $sinks]
+
+# Print the memory clock pins among the clk_core sinks, nominal
+set macro_arrivals [lmap entry [dict get $nominal clk_core] {
+  expr {[lindex $entry 1] in $macro_pins ? [lindex $entry 0] : [continue]}
+}]
+if {[llength $macro_arrivals] > 0} {
+  set macro_arrivals [lsort -real $macro_arrivals]
+  puts [format "MACROS %d %.4f %.4f" [llength $macro_arrivals] [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
+} else {
+  puts "MACROS 0 0 0"
+}
 
 # Print the earliest and latest sink of each clock, nominal, then the latest derated arrival
 dict for {clock list} $nominal {
