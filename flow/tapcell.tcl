@@ -30,26 +30,61 @@ foreach row [$block getRows] {
 }
 puts "Shortened $cut rows at the keep-out"
 
-# Cut rows around the memories, then place taps. Rows come as close as the dout1 halo above and below
-# a macro, so that the capture registers sit right under the pins, and the write edges get their
-# halo from placement blockages instead.
-tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(DOUT1_HALO_MIN)
-
-# Take out the taps that reach under the write edges' placement blockages, where no cell can stand
-set removed 0
+# Cut the rows under the other hard placement blockages, the write edges' halos and the east strip,
+# keeping the pieces beside them that are long enough for a tap. Taps left under a blockage would leave
+# their rows and the cells beside them untapped.
+set hard {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
+  if {![$blockage isSoft]} {
+    lappend hard [$blockage getBBox]
+  }
+}
+set min_length [expr {14 * $dbu}]
+set pieces 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free [list [list [$box xMin] [$box xMax]]]
+  foreach area $hard {
+    if {[$area yMin] >= [$box yMax] || [$area yMax] <= [$box yMin]} {
+      continue
+    }
+    set cut_free {}
+    foreach span $free {
+      lassign $span x0 x1
+      if {[$area xMax] <= $x0 || [$area xMin] >= $x1} {
+        lappend cut_free $span
+        continue
+      }
+      lappend cut_free [list $x0 [$area xMin]] [list [$area xMax] $x1]
+    }
+    set free $cut_free
+  }
+  if {[llength $free] == 1 && [lindex $free 0] eq [list [$box xMin] [$box xMax]]} {
     continue
   }
-  set area [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]
-        && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-      odb::dbInst_destroy $inst
-      incr removed
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set row_x [$box xMin]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach span $free {
+    lassign $span x0 x1
+    set first [expr {int(ceil(double($x0 - $row_x) / $spacing))}]
+    set sites [expr {int(floor(double($x1 - $row_x) / $spacing)) - $first}]
+    if {$sites * $spacing >= $min_length} {
+      odb::dbRow_create $block ${name}_$index $site [expr {$row_x + $first * $spacing}] [$box yMin] $orient HORIZONTAL \
+        $sites $spacing
+      incr index
+      incr pieces
     }
   }
 }
-puts "Taps removed under placement blockages: $removed"
+puts "Rows cut at the other placement blockages into $pieces pieces"
+
+# Cut rows around the memories, then place taps. Rows come as close as the dout1 halo above and below
+# a macro, so that the capture registers sit right under the pins, and the write edges get their
+# halo from the placement blockages.
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(DOUT1_HALO_MIN)
