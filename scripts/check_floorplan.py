@@ -417,11 +417,17 @@ def main():
             return 0.0
         return float(config[name])
 
-    # Find the core from the rows' extent
+    # Find the core from the rows' origin and the settings, rounded down to whole sites and rows as the
+    # flow does, since rows are cut short at the east strip and the keep-out
     rows = design["rows"]
     row_height = 2.72
-    core = [min(r[1] for r in rows), min(r[2] for r in rows),
-            max(r[1] + r[3] * r[5] for r in rows), max(r[2] for r in rows) + row_height]
+    site_width = min(r[5] for r in rows)
+    core = [min(r[1] for r in rows), min(r[2] for r in rows)]
+    space = setting("CORE_SPACE")
+    core.append(core[0] + int((space + setting("CORE_WIDTH") - core[0]) / site_width + 1e-6) * site_width)
+    core.append(core[1] + int((space + setting("CORE_HEIGHT") - core[1]) / row_height + 1e-6) * row_height)
+    if max(r[1] + r[3] * r[5] for r in rows) > core[2] + 0.01 or max(r[2] for r in rows) + row_height > core[3] + 0.01:
+        fail("rows reach past the core that the settings give")
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     die = design["die"]
     print(f"Outline: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
