@@ -72,18 +72,6 @@ lib = { slow = "char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__ss_100C_1v60.lib", t
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lib = { slow = "char/lib/sky130_sram_2kbyte_1rw1r_32x512_8__ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "char/lib/sky130_sram_2kbyte_1rw1r_32x512_8__ff_n40C_1v95.lib" }
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lib = { slow = "char/lib/sky130_sram_1kbyte_1rw1r_8x1024_8__ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib", fast = "char/lib/sky130_sram_1kbyte_1rw1r_8x1024_8__ff_n40C_1v95.lib" }
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
-
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
