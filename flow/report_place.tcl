@@ -123,6 +123,15 @@ foreach name {wns tns hold} {
   close $report
 }
 
+# List the clk_core paths at ss that leave less than 5% of the period, the RTL's own margin for wires
+set period [get_property [get_clocks clk_core] period]
+set margin [expr {0.05 * $period}]
+set tight [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $margin -path_group clk_core]
+report_checks -path_delay max -corner slow -path_group clk_core -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/3_place_core_paths.rpt
+puts [format "clk_core endpoints at ss with less than %.3f ns of slack: %d" $margin [llength $tight]]
+
 # Estimate routing overflow with a global route of the placed design
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose
@@ -145,6 +154,7 @@ foreach name {wns tns hold} {
   close $report
 }
 puts $figures "overflow_tracks $overflow"
+puts $figures "core_endpoints_under_5pct [llength $tight]"
 puts $figures "unconstrained_endpoints $unconstrained"
 close $figures
 
