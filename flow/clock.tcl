@@ -164,6 +164,38 @@ if {$::env(CLOCK_TRUNK)} {
   set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 }
 
+# Hold each port clock as synthesis built it, from the pulse register's output through its buffer to
+# the macro pin. The tree builder takes the pulse register for a divider and builds a tree on its
+# output, which also feeds the register's own next state and the scan chain, and hold repair then
+# turned one of that tree's buffers into a delay cell, 1 ns late at ss on u_fb_l1's write clock.
+set port_nets 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr port_nets
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm CLK] ne "NULL" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+puts "Port clock nets held: $port_nets"
+
 # Aim the leaves at 0.3 ns of slew at ss. With clusters of 64 sinks and no aim, a dozen register
 # clock pins came to 156 ps at tt, over sign-off's 150 ps.
 set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]

@@ -124,6 +124,7 @@ export CLOCK_SLEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(FLOW_DIR)/layout.sdc
 export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
+export SCAN_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 
 # routing, antennas and fill
 export SKIP_ANTENNA_REPAIR = 1

@@ -118,7 +118,59 @@ proc remove_unloaded {net} {
   }
 }
 
-# Link each chain: scan_in to the first flop, each Q to the next flop's SCD, the last Q to scan_out
+# Find the port clock registers, whose output drives a memory clock pin through its clock buffer
+set port_registers {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
+        lappend port_registers $driver
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+puts "Port clock registers: [llength $port_registers]"
+
+# Make a delay cell after a register on the chain, beside it and on the supply nets
+proc chain_delay {register net} {
+  set block [ord::get_db_block]
+  set name "[$register getName]_shift_delay"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_DELAY_CELL)] $name]
+  foreach iterm [$inst getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER {$iterm connect [$block findNet VDD]}
+      GROUND {$iterm connect [$block findNet VSS]}
+    }
+  }
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block $name]
+  [$inst findITerm X] connect $output
+  $inst setLocation {*}[$register getLocation]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $output
+}
+
+# Link each chain: scan_in to the first flop, each Q to the next flop's SCD, the last Q to scan_out.
+# A port clock register is fed about 1 ns early in the tree, and its output net is held from repair,
+# so its link to the next flop goes through a delay cell, where hold repair can add more. The cell is
+# held too, since timing-driven placement otherwise removes it as a spare buffer.
+set delays 0
 set chain 0
 foreach flops $chains {
   set last [expr {[llength $flops] - 1}]
@@ -145,6 +197,10 @@ foreach flops $chains {
     $data disconnect
     $data connect $shift_net
     set shift_net [[$inst findITerm Q] getNet]
+    if {$inst in $port_registers} {
+      set shift_net [chain_delay $inst $shift_net]
+      incr delays
+    }
   }
 
   # Move scan_out from its constant to the chain's last output
@@ -155,3 +211,4 @@ foreach flops $chains {
   puts "Chain $chain: [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
   incr chain
 }
+puts "Delay cells after port clock registers: $delays"
