@@ -575,6 +575,7 @@ def main():
         else:
             distances = [box[1] - (r[2] + row_height) for r in rows_beyond if r[2] + row_height <= box[1] + 0.01]
         first = min(distances) if distances else None
+        slot["dout1_halo"] = first if first is not None else halo
         if first is None or not dout1_halo[0] - 0.01 <= first <= dout1_halo[1] + 0.01:
             fail(f"{slot['name']}: first row beyond dout1 at {first if first is None else round(first, 2)} um, "
                  f"not {dout1_halo[0]:g} to {dout1_halo[1]:g} um")
@@ -722,17 +723,29 @@ def main():
             cell_area += area
     if unknown:
         fail(f"cells without a LEF size: {sorted(unknown)}")
-    excluded = [clip([m["box"][0] - halo, m["box"][1] - halo, m["box"][2] + halo, m["box"][3] + halo], core)
-                for m in slots]
+    # Each macro's halo is 10 um on its sides and write edge and the distance to the first row on its
+    # dout1 edge. The plan's estimate took 10 um all round, which is reported beside it.
+    excluded = []
+    for slot in slots:
+        north_halo = slot["dout1_halo"] if slot["read_side"] == "north" else halo
+        south_halo = slot["dout1_halo"] if slot["read_side"] == "south" else halo
+        box = slot["box"]
+        excluded.append(clip([box[0] - halo, box[1] - south_halo, box[2] + halo, box[3] + north_halo], core))
     excluded.append(core_keepout)
     available = core_width * core_height - union_area(excluded)
     free_utilization = 100.0 * (cell_area + tap_area) / available
+    uniform = [clip([m["box"][0] - halo, m["box"][1] - halo, m["box"][2] + halo, m["box"][3] + halo], core)
+               for m in slots] + [core_keepout]
+    uniform_available = core_width * core_height - union_area(uniform)
+    figures["free_core_utilization_uniform_halo_pct"] = 100.0 * (cell_area + tap_area) / uniform_available
     signoff_utilization = 100.0 * (cell_area + tap_area + macro_area) / (core_width * core_height)
     figures.update(cell_area_um2=cell_area, tap_area_um2=tap_area, macro_area_um2=macro_area,
                    available_area_um2=available, free_core_utilization_pct=free_utilization,
                    utilisation_pct=signoff_utilization)
     print(f"  standard cells {cell_area:.0f} um2, taps {tap_area:.0f} um2, macros {macro_area:.0f} um2")
-    print(f"  core less macros with {halo:g} um halos and the keep-out: {available:.0f} um2")
+    print(f"  core less macros with their halos and the keep-out: {available:.0f} um2")
+    print(f"  with {halo:g} um halos all round: {uniform_available:.0f} um2, "
+          f"{figures['free_core_utilization_uniform_halo_pct']:.1f}% utilization")
     print(f"  utilisation_pct as sign-off counts it: {signoff_utilization:.1f}%")
     if arguments.signoff_report:
         signoff_figure = read_signoff_figure(arguments.signoff_report, "utilisation_pct")
