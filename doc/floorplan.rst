@@ -1,153 +1,257 @@
 Orkney-AJ floorplan
 ===================
 
-Orkney-AJ is laid out flat in sky130hd. The six SRAM macros stand in two
-rows along the north and south edges, with every read port facing a central
-band of logic that runs from the front ends in the west to the correlators
-in the east. The north-east corner is left empty for the core PLL.
+Revision 2.0 of Orkney-AJ is laid out flat in sky130hd with nine
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. They stand in four columns.
+The west column holds three macros, the frame buffers and the tracker
+history, and the east column holds the two synthesis banks under the PLL
+keep-out. The two middle columns hold the noise banks along the north edge
+and the spectrum banks along the south edge, and the logic fills the central
+band between them, from the framers in the west to the overlap-add in the
+east.
 
 ::
 
-   north  +---------------------------------------------+-----------+
-          | write channel                  clk_core pin |           |
-          | [u_fb_l1 MX] [u_noise MX] [u_history MX]    |  PLL      |
-   west   |                                             |  keep-out |
-   L1 ->  |  framers | transform | fft128 | detector    +-----------+  east
-   L5 ->  |  (west)  |  sched    |        | trackers  overlap-add  -> cor
-          | [u_fb_l5 R0] [u_spectrum R0] [u_synthesis R0]   ring    |
-          | write channel                                    node   |
-   south  +---------------------------------------------------------+
-            rst_*, scan_*                              clk_ring, ring_*
+   north +--------------------------------------------------------+-------------+
+         | L1 write channel          write channel                |             |
+   L1 -> | [u_fb_l1 MX]   [u_noise.u_bank0 MX] [u_noise.u_bank1 MX] |  PLL        |
+         | capture band                                  clk_core |  keep-out   |
+         | [u_history R0]                                         +-------------+
+         | read pass       central band: framers' core sides,  channel           |
+   west  |                 scheduler, FFT, detector,          [u_synthesis       | -> cor
+         |                 trackers, overlap-add               .u_bank1 MX]      |  east
+         |                                                     capture band      |
+   L5 -> | [u_fb_l5 R0]   [u_spectrum.u_bank0 R0] [.u_bank1 R0] [.u_bank0 R0]     |
+         | L5 write channel          write channel                               |
+   south +-----------------------------------------------------------------------+
+           rst_*, scan_*                                   clk_ring, ring_*
+
+In R0 a macro's ``dout1`` and ``clk1`` lie on its north edge and its write
+port (``din0``, ``wmask0``, ``clk0``) on its south edge. Every macro is turned
+so that ``dout1`` faces either the central band or a capture band shared with
+the macro whose ``dout1`` faces it, and its write port faces a write channel
+or, for ``u_history``, the read pass above ``u_fb_l5``.
+
+Read capture
+------------
+
+Each ``dout1`` bit goes straight into a bare capture register clocked by
+``clk_core``. The macro gives ``dout1`` a slew of 1.31 ns at ss even at
+1 fF, and the capture register's D pin is characterized to 1.5 ns, which the
+ss view reaches at a load of 3.3 fF. The D pin takes about 1.6 fF, so each
+``dout1`` net can carry about 1.7 fF of wire, 10 um at the placement
+estimate of 0.172 fF/um. The flow therefore does the following:
+
+- The first row beyond each ``dout1`` edge starts 1 to 2 um from it. The
+  floorplan script picks each macro's height so that this halo holds while
+  the macro's top edge stays 0.8 um above a multiple of 6.9 um, where the
+  router reaches its pins.
+- The capture registers stand in the two rows next to the edge, even bits in
+  the first and odd bits in the second, each with its D pin over its bit
+  (``flow/read_capture.tcl``, which finds them by query from the ``dout1``
+  pins). The first row next to a macro carries a tap every 14 um, which
+  leaves room for one register between two taps, so the taps under the
+  registers are moved into the gaps between them.
+- The port clock buffer of each port stands at its macro clock pin, with the
+  pulse register beside it.
+- Repair leaves the ``dout1`` nets alone, since no buffer improves the
+  macro's own slew.
+
+The check of every ``dout1`` load at placement is in ``make
+check-floorplan``. The write edges and the sides of each macro keep a 10 um
+halo free of cells.
 
 Outline
 -------
 
-The core is 2,130 by 1,290 um, with a 30 um margin to the die edge for the
-pins, the wires to the west pins of the memories and the grid's feed
-points, so the die is 2,190 by 1,350 um (2,956,500 um\ :sup:`2`, under the
-goal of 2,990,000 um\ :sup:`2`). After snapping to rows and sites the core
-is 2,129.34 by 1,286.56 um. The numbers come from the macro rows and the
-keep-out:
+The core is 2,314 by 1,446 um, 1.60:1, with a 30 um margin to the die edge
+for the pins, the wires to the west pins of the west column and the grid's
+feed points. After snapping to rows and sites it is 2,313.34 by 1,441.60 um
+from (30.36, 32.64) um. The height comes from the two columns that hold more
+than one macro:
 
-- The north row holds ``u_fb_l1`` (479.78 um wide), ``u_noise`` (479.78 um)
-  and ``u_history`` (455.30 um), 1,414.86 um in all. The keep-out takes the
-  east quarter of the core's width, so 1,597.02 um lie west of it. The
-  spare width is shared between the two gaps and the strip before the
-  keep-out, which gives gaps of 60.26 um and a strip of 61.28 um, each over
-  its 60 um minimum. This row sets the core's width.
-- The south row holds ``u_fb_l5`` (479.78 um), ``u_spectrum`` (683.10 um)
-  and ``u_synthesis`` (683.10 um), 1,845.98 um in all. Its gaps are
-  94.30 um, and a strip of 94.40 um stays free at the east end.
-- Between the rows the central band is 299 um high at its narrowest, from
-  the top of ``u_synthesis`` at 511.40 um to the foot of ``u_history`` at
-  810.14 um. The two write channels are about 60 um each.
-- The keep-out runs from (1,627.02, 889.44) um to the die's north-east
-  corner, a quarter of the core's width and a third of its height, rounded
-  outward to whole sites and rows. It lies above the north row's lower edge,
-  at 859.10 um for the two frame-buffer macros and 810.14 um for
-  ``u_history``, which keeps its west strip clear.
+==========================================  =========  =========================================
+West column, from the south edge            Height,    Rule
+                                            um
+==========================================  =========  =========================================
+L5 write channel                            60.56      at least 60 um
+``u_fb_l5``                                 397.50
+read pass                                   78.60      at least 60 um
+``u_history``                               397.50
+capture band                                44.10      at least 40 um
+``u_fb_l1``                                 397.50
+L1 write channel                            65.84      at least 60 um
+==========================================  =========  =========================================
+
+The east column holds ``u_synthesis.u_bank0`` over the south write channel
+and ``u_synthesis.u_bank1`` over a 44.10 um capture band, and the channel
+between ``u_synthesis.u_bank1`` and the keep-out must be 60 um wide as well.
+The keep-out takes the top third of the core, so that channel sets the
+height at 1,446 um. The width then follows from the 1.6:1 shape. Four
+columns of 479.78 um and a 60 um strip east of the last leave 111.32 um for
+each gap between the columns, and 72.68 um stay between ``u_noise.u_bank1``
+and the keep-out.
+
+A core of 2,278 by 1,424 um with capture bands of 30.3 um is the smallest
+that these rules allow. With the blockages below, its placement estimate
+overflowed by 51 tracks, 44 of them in the west capture band, whose 64 read
+data nets and clock tree leave it to the east (run N3S). The outline was
+grown until both capture bands were 44.1 um wide, and run N5 of the 2.0 RTL
+then routed globally with one track over the router's adjusted capacity on
+one edge, where the router still reports free tracks.
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization counts every standard cell but fill and decap (taps, clock and
-repair buffers included), over the core less the macros with their 10 um
-halos and the keep-out. The figures of the release layout are in the
-README. About 36,000 cells were expected at 45%. Synthesis gave 30,208,
-which the routed layout holds at about 43% of the free core. Sign-off's
-``utilisation_pct`` counts the macros and the cells over the whole core, so
-the same layout reads about 66% there. The project's floorplan check
-(``scripts/check_floorplan.py``) measures the first figure and reports the
-second beside it.
+repair buffers included), over the core less the macros with their halos
+and the keep-out. A macro's halo is 10 um on its sides and its write edge
+and the 1 to 2 um to the first row on its ``dout1`` edge, which leaves
+1,228,136 um\ :sup:`2` of free core. In run N5 (``runs/placement_2_0.rst``)
+the cells fill 43.0% of it when placed and 44.1% after the clock tree and
+the repairs of the global route stage, against the target of 45%. The
+plan's estimate took a 10 um halo on every side (1.878 mm\ :sup:`2` for the
+macros), and on that count the same cells fill 44.4% and 45.5%. Sign-off's
+``utilisation_pct`` counts the macros and the cells over the whole core and
+reads 67.7% after global routing. ``make check-floorplan`` measures the
+first figure and prints the other two beside it.
 
-Macros
-------
+The outline is set by the columns of macros, not by the cell area. Its die
+of 2,374 by 1,506 um (3,575,244 um\ :sup:`2`) is over release 1.0's die
+goal of 2,990,000 um\ :sup:`2`.
 
-==================  =======================================  ===================  =====  ===========
-Instance            Macro                                    Size (um)            Row    Orientation
-==================  =======================================  ===================  =====  ===========
-``u_fb_l1``         ``sky130_sram_1kbyte_1rw1r_32x256_8``    479.78 x 397.50      north  MX
-``u_noise``         ``sky130_sram_1kbyte_1rw1r_32x256_8``    479.78 x 397.50      north  MX
-``u_history``       ``sky130_sram_1kbyte_1rw1r_8x1024_8``    455.30 x 446.46      north  MX
-``u_fb_l5``         ``sky130_sram_1kbyte_1rw1r_32x256_8``    479.78 x 397.50      south  R0
-``u_spectrum``      ``sky130_sram_2kbyte_1rw1r_32x512_8``    683.10 x 416.54      south  R0
-``u_synthesis``     ``sky130_sram_2kbyte_1rw1r_32x512_8``    683.10 x 416.54      south  R0
-==================  =======================================  ===================  =====  ===========
+Columns and channels
+--------------------
 
-Each row is placed from the west edge in the order of the table. In R0 a
-macro's ``dout1`` and ``clk1`` lie on its north edge, ``csb1`` and most
-``addr1`` bits on its east edge, ``din0``, ``dout0`` and ``wmask0`` on its
-south edge, and ``csb0``, ``web0`` and the upper ``addr0`` bits on its west
-edge. The north row is mirrored, so every ``dout1`` faces the central band
-and the half-cycle read paths stay short. The write paths have a full cycle.
-Each macro's top edge is placed 0.8 um above a multiple of 6.9 um, which
-keeps its pins on the router's tracks.
+======  =================================  =====  =====  ===============================================
+Column  Instance                           Level  Orient What ``dout1`` faces
+======  =================================  =====  =====  ===============================================
+1       ``u_fb_l1.u_macro``                north  MX     capture band shared with ``u_history``
+1       ``u_history.u_macro``              middle R0     capture band shared with ``u_fb_l1``
+1       ``u_fb_l5.u_macro``                south  R0     read pass under ``u_history``
+2       ``u_noise.u_bank0.u_macro``        north  MX     central band, by the detector
+2       ``u_spectrum.u_bank0.u_macro``     south  R0     central band, by the scheduler and FFT
+3       ``u_noise.u_bank1.u_macro``        north  MX     central band
+3       ``u_spectrum.u_bank1.u_macro``     south  R0     central band
+4       ``u_synthesis.u_bank1.u_macro``    upper  MX     capture band shared with ``u_synthesis.u_bank0``
+4       ``u_synthesis.u_bank0.u_macro``    south  R0     capture band shared with ``u_synthesis.u_bank1``
+======  =================================  =====  =====  ===============================================
 
-Channels and keep-out
-~~~~~~~~~~~~~~~~~~~~~
+The slots stand in ``MEMORY_SLOTS`` of ``flow/config.mk``, and
+``flow/floorplan.tcl`` places each macro from them. The banks of the noise
+table and of the spectrum buffer stand side by side, so that each memory's
+capture registers meet at one bank multiplexer in the band. The synthesis
+banks face each other across one capture band, which serves the same
+purpose. The read data have a whole cycle from the capture registers, so
+the distance from a capture band to the logic that reads it costs no read
+time.
 
-==============================  ======================  ================================================
-Space                           Width                   Carries
-==============================  ======================  ================================================
-north and south write channels  at least 60 um          write ports of each row
-gaps between macros             at least 60 um          write addresses, and read addresses to each
-                                (60.26 and 94.30 um)    macro's east edge
-strip west of the keep-out      at least 60 um          ``u_history`` read pins and the ``clk_core``
-                                (61.28 um)              tree's first levels
-strip east of the south row     94.40 um                ``u_synthesis`` read pins
-macro halo                      10 um                   no cells
-==============================  ======================  ================================================
+================================  =====================  ===================================================
+Space                             Width, um              Carries
+================================  =====================  ===================================================
+north and south write channels    at least 60            write ports of the north and south levels
+gaps between columns              111.32                 write and read addresses on the macros' west and
+                                                         east edges
+read pass in the west column      78.60                  ``u_fb_l5`` capture rows, ``u_history`` write port
+capture bands                     44.10                  capture rows of the two macros that face them
+strip before the keep-out         72.68                  ``u_noise.u_bank1`` read address, ``clk_core`` tree
+channel under the keep-out        60.50                  ``u_synthesis.u_bank1`` write port, ``cor_`` wires
+east strip                        60.26                  east column's read addresses
+================================  =====================  ===================================================
 
-Global placement keeps logic out of the gaps, the strip east of the south
-row and the pocket between ``u_history`` and the keep-out with soft
-blockages. The strip east of the south row was filled with logic before it
-had one, and global routing then overflowed at its mouth
-(``runs/routing.rst``). The
-keep-out covers the north-east quarter of the width and third of the height,
-rounded outward to whole sites and rows. It holds no cells, no signal
-routing and no power straps, which a placement blockage and obstructions on
-li1 to met5 enforce.
+Global placement keeps logic out of the gaps (and 20 um past them into the
+band), the read pass, the capture bands, the strip before the keep-out and
+the channel under the keep-out with soft blockages. The east strip has a
+hard blockage. A trial without it filled the strip with overlap-add logic,
+which then reached the band only through the east capture band, and the
+placement estimate overflowed there (``runs/placement_2_0.rst``).
+
+The keep-out covers the north-east quarter of the width and third of the
+height, rounded outward to whole sites and rows. It holds no cells, no
+signal routing and no power straps, which a placement blockage and
+obstructions on li1 to met5 enforce.
 
 Pins
 ----
 
-=============================================  =====  =================================================
+=============================================  =====  ====================================================
 Ports                                          Edge   Place
-=============================================  =====  =================================================
-``clk_l1``, ``l1_*``                           west   level with the central band, upper half
-``clk_l5``, ``l5_*``                           west   level with the central band, lower half
-``cor_*``                                      east   level with the central band, below the keep-out
-``clk_core``                                   north  20 um west of the keep-out, on met2, at x = 1,607.37 um
+=============================================  =====  ====================================================
+``clk_l1``, ``l1_*``                           west   north-west corner, at the L1 write channel
+``clk_l5``, ``l5_*``                           west   south-west corner, at the L5 write channel
+``cor_*``                                      east   beside the channel under the keep-out
+``clk_core``                                   north  20 um west of the keep-out, on met2
 ``rst_*``, ``scan_*``                          south  western half
-``clk_ring``, ``ring_*``                       south  eastern part, near the ring node
-=============================================  =====  =================================================
+``clk_ring``, ``ring_*``                       south  under the east column
+=============================================  =====  ====================================================
+
+Each front end's pins sit by the write port of its frame buffer, where the
+framer writes. The framers' core sides, the scheduler and the rest of the
+logic take the paths from there with whole cycles.
+
+Clock tree
+----------
+
+The ``clk_core`` pin sits on the north edge at the keep-out. The farthest
+sink is the south-west corner of the core, 3,188 um away. The floorplan
+script estimates the latency to it from release 1.0's routed tree (0.55 ns
+per mm plus 1.0 ns for the leaf levels and a clock gate) and stops when the
+estimate is over 3.5 ns. It gives 2.75 ns.
+
+Each memory port has its own clock, a one-cycle pulse from a ``clk_core``
+register in the wrapper's ``port_clock`` instance, through one clock buffer
+to the macro pin. The macro pin follows the register's clock pin by the
+register's clock-to-output and the buffer, about 1 ns at ss. The tree
+builder takes each pulse register for a divider and feeds it from an early
+branch, so that its macro pin lands with the other sinks. Before the tree is
+built, ``flow/clock.tcl`` holds each port clock's nets from the pulse
+register to the macro pin, since a tree on the register's output and hold
+repair on it delayed one port clock by 1 ns. After the tree is built,
+``flow/port_clock_tree.tcl`` moves any pulse register whose macro pin lands
+far from the registers' mean arrival to a branch that brings it nearer. In
+run N5 it moved none, and the macro pins stood at 2.82 to 2.99 ns at ss
+against a mean of 3.00 ns.
+
+The clock report (``make clock-report``) counts the 18 macro clock pins as
+``clk_core`` sinks and leaves out the pulse registers' own clock pins. After
+global routing in N5 it read 2.777 to 2.994 ns at ss (0.217 ns of skew) and
+1.069 to 1.191 ns at ff (0.122 ns), with the wires estimated from placement.
+
+Scan
+----
+
+Every register is a scan flop on one of eleven chains, stitched by location
+after the first global placement:
+
+=====  ============  =====================
+Chain  Clock         Flops in run N5
+=====  ============  =====================
+0-7    ``clk_core``  1,239 each
+8      ``clk_l1``    173
+9      ``clk_l5``    173
+10     ``clk_ring``  209
+=====  ============  =====================
+
+The excision flags and their records, which release 1.1 added outside the
+chains, are now in the RTL and stitched like every other register.
+
+The capture registers and the 18 pulse registers are scan flops too. A
+pulse register must be one so that scan controls the port clock and
+observes the access logic in front of it. In shift the register follows the
+shifted data, so each high or low phase of a port clock lasts at least one
+shift cycle of 50 ns, well over the view's least high phase, low phase and
+period (8.53, 9.93 and 18.46 ns at ss). The memories' contents
+are lost in shift, as their chip selects and data shift as well, and scan
+does not test them. Since the pulse registers are clocked early, each one's
+link to the next flop of its chain goes through a delay cell.
 
 Routing and power grid
 ----------------------
 
 Signals use met1 to met4. The grid uses met1 rails, met4 vertical straps and
 met5 horizontal straps. Over each macro, met5 straps are joined to the
-macro's met4 ring. The met5 straps run to the west and east edges, where the
-grid is fed. The static IR drop is held to 3% per rail with each SRAM counted
-at 6 mW. The strap widths and pitches are in ``flow/pdn.tcl``.
-
-Clock tree
-----------
-
-The ``clk_core`` pin sits on the north edge at (1,607.37, 1,350) um, where
-the PLL feeds it. The farthest sink is the clock pin of ``u_fb_l5`` in the
-south-west corner, about 2.9 mm away along the routing around the macros.
-The floorplan script estimates the latency to it (0.82 ns per mm for
-``clkbuf_16`` stages about every 900 um of met3, plus 1.0 ns for the leaf
-levels) and stops when the estimate is over 3.5 ns. It gives 3.37 ns.
-
-The plan laid a trunk of ``clkbuf_16`` stages from the pin to the sink
-centroid, with the tree hung from its end. On the routed layout of run E1
-that trunk took 1.04 ns for 1,276 um, and the tree below it eight more
-levels, for 3.44 ns at ss (3.61 ns with the 5% derate). The tree builder
-now starts from the pin itself with leaf clusters of up to 32 sinks within
-120 um and a slew aim of 0.3 ns. Each clock gate stands at the centroid of
-its registers, and each memory's read capture registers stand on the row
-beside its ``dout1`` pins. The routed figures are in
-``runs/clock_tree.rst``. The band clocks and ``clk_ring`` have small trees
-near their pins.
+macro's met4 ring, with the macro grid's halo held to 0.5 um above and below
+so that the rails of the capture rows stay whole. The met5 straps run to the
+west and east edges, where the grid is fed. The static IR drop is held to 3%
+per rail with each SRAM counted at 6 mW. The strap widths and pitches are in
+``flow/pdn.tcl``.

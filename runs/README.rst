@@ -97,3 +97,31 @@ X1 to X7 are the trials of the revision 1.1 ECO on H3's routed database
 builds, with sign-off's figures from the run named in the README. Its area
 is H3's with the 62 new cells.
 
+Revision 2.0
+------------
+
+Each row is one placement of the nine-macro floorplan (``doc/floorplan.rst``,
+``runs/placement_2_0.rst``). N1 to N3S placed an early snapshot of the 2.0
+RTL (34,471 cells), N4 and N5 the RTL of merge d6f5812 (33,725 cells).
+Setup is at ss with ideal clocks after placement, hold the functional
+mode's after the global route stage's repair. Overflow is the placement
+estimate's, against the placement step's layer adjustments, and for N4 and
+N5 also the router's after repair. Area is the standard-cell area without
+fill, decap and taps.
+
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+Run   Change                      Stage        WNS, ns   TNS, ns   Hold     Overflow         DRC    Area, um2
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+N1    2,278 x 1,424 um, bands     placed       +1.727    0         -        409 tracks       -      -
+      30.3 um, east strip open
+N2    2,314 x 1,446 um, bands     placed       +1.501    0         -        86 tracks        -      -
+      44.1 um, east strip blocked
+N3    N2, channel under the       placed       +1.676    0         -        13 tracks        -      511,429
+      keep-out blocked
+N3S   N3's rules on N1's outline  placed       +1.760    0         -        51 tracks        -      -
+N4    N3 on the 2.0 RTL           global       +1.354    0         -        6 placed, none   -      -
+                                  route                                     routed
+N5    N4, port clocks held, scan  global       +1.354    0         +0.15    3 placed, 1 on   -      508,041
+      delay cells                 route                                     1 edge routed             placed
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+

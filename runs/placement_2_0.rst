@@ -1,0 +1,114 @@
+Placement of revision 2.0
+=========================
+
+Revision 2.0 has nine 32x256 macros where 1.x had six, and the two rows of
+1.x no longer hold them. The floorplan in ``doc/floorplan.rst`` puts three
+macros in the west column and two under the keep-out in the east column.
+These runs found its outline and the blockages around the capture bands,
+and then placed the 2.0 RTL on it.
+
+Runs N1 to N3 placed a snapshot of the 2.0 RTL taken from its working tree
+before its first commit, synthesized to 34,471 cells. N4 and N5 placed the
+2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers). The overflow at
+placement is the estimate of ``flow/report_place.tcl``, which counts against
+the placement step's layer adjustments (0.45, 0.35, 0.1 and 0.1 on met1 to
+met4), tighter than the router's.
+
+Capture bands and the east strip
+--------------------------------
+
+N1 had a core of 2,278 by 1,424 um, the smallest that fits the rules with
+capture bands of 30.3 um, and logic was free to fill a 178 um strip east of
+the east column. Its placement estimate overflowed by 409 tracks::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+  met1            223952         68110           30.41%             6 /  0 / 328
+  met3            250761         83335           33.23%             1 /  0 / 79
+  [INFO GRT-9011] Tightest area (2111.4, 924.6) (2139.0, 952.2) um: 109% of what detailed routing can fill
+
+The congestion report put the worst edges in three places. The east capture
+band between the synthesis banks carried their 64 read data nets and, as
+well, every wire from the band to the overlap-add and correlator logic that
+the placer had put in the east strip, since the east column walls the strip
+off. The channel under the keep-out was full of the same logic
+(``u_ola_l5.queue`` and its neighbours), drawn there by the correlator pins.
+The third was the west capture band between ``u_fb_l1`` and ``u_history``.
+
+N2 blocked the east strip for cells, shared the spare width between the
+column gaps (111 um each) and widened both capture bands to 44.1 um, which
+took the core to 2,314 by 1,446 um. N3 added a soft blockage over the
+channel under the keep-out. N3S placed N3's rules on N1's outline, with
+30.3 um capture bands, to tell the band width apart from the other changes.
+
+====  ====================================  ===============  =============================
+Run   Change                                Overflow at      Where
+                                            placement
+====  ====================================  ===============  =============================
+N1    2,278 x 1,424 um, bands 30.3 um,       409 tracks       east capture band, channel
+      east strip open                                         under the keep-out, west band
+N2    2,314 x 1,446 um, bands 44.1 um,       86 tracks        channel under the keep-out
+      east strip blocked
+N3    N2 and the channel under the          13 tracks        beside the noise banks'
+      keep-out blocked while cells spread                     capture rows
+N3S   N3's rules at 2,278 x 1,424 um         51 tracks        44 of them in the west
+                                                              capture band
+====  ====================================  ===============  =============================
+
+The west capture band at 30.3 um was too narrow on its own, so the outline
+stays at 2,314 by 1,446 um. A separate band width for the east column would
+save 8 um of height and was not tried.
+
+Port clocks after the tree
+--------------------------
+
+N4 placed the 2.0 RTL at +1.354 ns of setup slack at ss (ideal clocks) and
+passed the floorplan check, early sign-off and equivalence. After the tree
+and global routing its clock report failed::
+
+  func   ss  clk_core    9912     2.939     4.095      4.300   1.156    3.5   0.6  FAIL
+  FAIL: func/ss/clk_core: insertion 4.095 ns (limit 3.5), skew 1.156 ns (limit 0.6), latest u_fb_l1.u_macro/clk0
+
+The tree builder takes each pulse register for a divider and had built a
+tree of its own on the register's output, which also feeds the register's
+next state and the scan chain. Hold repair then turned that tree's first
+buffer on ``u_fb_l1``'s write clock into a ``dlygate4sd3_1``::
+
+  u_fb_l1.u_macro/clk0 <- u_fb_l1.u_clock0.u_buffer (clkbuf_2) <- clkbuf_leaf_0_u_fb_l1_u_clock0_pulse (inv_2)
+    <- clkbuf_2_0__f_u_fb_l1_u_clock0_pulse (inv_2) <- clkbuf_0_u_fb_l1_u_clock0_pulse (dlygate4sd3_1)
+    <- u_fb_l1.u_clock0.pulse$_DFF_PP0_ (sdfrtp_1)
+
+``flow/clock.tcl`` now holds each port clock's nets, from the pulse register
+to the macro pin, before the tree is built. The pulse registers are clocked
+about 1 ns before the other registers, and with their output held, the next
+flop of each scan chain then missed hold by up to 0.32 ns
+(``u_noise.u_bank1.u_clock1.pulse`` into ``u_ola_l1.queue[5][11]``). The
+scan stitching puts a held ``dlygate4sd3_1`` after each pulse register in
+its chain (timing-driven placement removed it when it was not held), and
+hold repair adds to it where needed. N5 has both fixes.
+
+=======================================  =================  =================
+Figure                                   N4                 N5
+=======================================  =================  =================
+Setup at ss, placed, ideal clocks        +1.354 ns          +1.354 ns
+Memory clock pins at ss, tree stage      3.086 to 3.294 ns  2.821 to 2.986 ns
+``clk_core`` at ss after global route    2.939 to 4.095 ns  2.777 to 2.994 ns
+``clk_core`` skew at ss, at ff           1.156, 0.395 ns    0.217, 0.122 ns
+Worst hold after global route            not measured       +0.15 ns
+Global route after repair                no overflow        1 track over
+                                                            on 1 edge
+=======================================  =================  =================
+
+N5's standard cells and taps fill 43.0% of the free core when placed and
+44.1% after the tree and the repairs of the global route stage, with each
+macro's own halos (``make check-floorplan``). With a 10 um halo all round,
+as the plan's estimate took it, the same cells fill 44.4% and 45.5%.
+
+The clock figures of N5 come from ``scripts/clock_report.py`` on the global
+route database with the placement estimate of the wires, in the functional
+mode, and the N4 row before the fix from the same report. The worst hold is
+the functional constraints' at either corner with the global route's
+estimate. The remaining overflow in N5 is one track over the router's
+adjusted capacity at (566, 662) um, where the router reports free tracks.
+
+Not run yet on N5: detailed routing, extraction, the shift mode's timing,
+sign-off's slack, clock and electrical checks, and the IR drop.
