@@ -296,8 +296,8 @@ routed-floorplan: $(ECO_DEF)
 # fast views. The reads at ss and the holds into the macros at ff are open items, so their misses are
 # reported, and every other path must meet.
 SRAM_32X256 := sky130_sram_1kbyte_1rw1r_32x256_8
-SRAM_32X512 := sky130_sram_2kbyte_1rw1r_32x512_8
-SRAM_8X1024 := sky130_sram_1kbyte_1rw1r_8x1024_8
+MEMORY_INSTANCES = u_fb_l1 u_fb_l5 u_spectrum.u_bank0 u_spectrum.u_bank1 u_noise.u_bank0 u_noise.u_bank1 \
+  u_synthesis.u_bank0 u_synthesis.u_bank1 u_history
 SRAM_LAYOUT ?= $(ECO_DEF)
 SRAM_SPEF ?= build/signoff/orkney_aj/parasitics/ss_100C_1v60.spef
 SRAM_FF_SPEF ?= build/signoff/orkney_aj/parasitics/ff_n40C_1v95.spef
@@ -316,7 +316,7 @@ sram-bound: $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	  --ff-cell-lib $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	  --sram-libs $(SLOW_MACRO_LIBS) --ff-sram-libs $(FAST_MACRO_LIBS) --read-factor '$(SRAM_READ_FACTOR)' \
 	  --open $(SRAM_OPEN_CLASSES) --open-hold $(SRAM_OPEN_HOLD_CLASSES) \
-	  --instances u_fb_l1 u_fb_l5 u_spectrum u_noise u_synthesis u_history \
+	  --instances $(MEMORY_INSTANCES) \
 	  --work $(SRAM_WORK) --out $(SRAM_REPORT)
 
 # Demonstration: the reads not listed as open, and a missing extraction. Each run must fail for its own
