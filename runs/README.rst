@@ -103,8 +103,9 @@ Revision 2.0
 Each row is one placement of the nine-macro floorplan (``doc/floorplan.rst``,
 ``runs/placement_2_0.rst``). N1 to N3S placed an early snapshot of the 2.0
 RTL (34,471 cells), N4 and N5 the RTL of merge d6f5812 (33,725 cells).
-Setup is at ss with ideal clocks after placement, hold the functional
-mode's after the global route stage's repair. Overflow is the placement
+Setup is at ss with ideal clocks after placement, and for N5 the flow's
+final report after routing. Hold is the functional mode's after the global
+route stage's repair. Overflow is the placement
 estimate's, against the placement step's layer adjustments, and for N4 and
 N5 also the router's after repair. Area is the standard-cell area without
 fill, decap and taps.
@@ -121,7 +122,7 @@ N3    N2, channel under the       placed       +1.676    0         -        13 t
 N3S   N3's rules on N1's outline  placed       +1.760    0         -        51 tracks        -      -
 N4    N3 on the 2.0 RTL           global       +1.354    0         -        6 placed, none   -      -
                                   route                                     routed
-N5    N4, port clocks held, scan  global       +1.354    0         +0.15    3 placed, 1 on   -      508,041
-      delay cells                 route                                     1 edge routed             placed
+N5    N4, port clocks held, scan  routed       +0.82     0         +0.15    3 placed, 1 on   0      508,041
+      delay cells                                                           1 edge routed             placed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 

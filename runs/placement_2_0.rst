@@ -110,5 +110,44 @@ the functional constraints' at either corner with the global route's
 estimate. The remaining overflow in N5 is one track over the router's
 adjusted capacity at (566, 662) um, where the router reports free tracks.
 
-Not run yet on N5: detailed routing, extraction, the shift mode's timing,
-sign-off's slack, clock and electrical checks, and the IR drop.
+Routing N5
+----------
+
+``make layout`` then routed N5 to a GDS in 51 s, with no violation in the
+router's own check and none in the antenna check. The flow's final report
+gives +0.82 ns of setup slack. ``scripts/clock_report.py`` on the routed
+database, extracted with the kit's rules in both modes, reads:
+
+============  =======================  =======================
+Clock         ss, ns                   ff, ns
+============  =======================  =======================
+``clk_core``  2.703 to 3.030 (3.182    0.956 to 1.117 (1.173
+              derated), skew 0.328     derated), skew 0.161
+memory pins   2.703 to 2.892           0.956 to 1.040
+``clk_l1``    1.295 to 1.335           0.465 to 0.498
+``clk_l5``    1.116 to 1.138           0.411 to 0.448
+``clk_ring``  1.659 to 1.717           0.589 to 0.626
+============  =======================  =======================
+
+The floorplan check passes on the routed DEF, at 44.1% utilization. On the
+same database extracted at ss with the kit's maximum rules, the ``dout1``
+loads average 2.78 fF, but 7 of the 288 nets carry more than 3.3 fF and 4
+reach the D pins at more than 1.5 ns::
+
+  LOAD 3.497 1.510 u_noise.u_bank1.u_macro/dout1[3]
+  LOAD 3.454 1.507 u_spectrum.u_bank1.u_macro/dout1[3]
+  LOAD 3.448 1.507 u_fb_l1.u_macro/dout1[23]
+  LOAD 3.375 1.501 u_spectrum.u_bank0.u_macro/dout1[11]
+
+All seven are odd bits, whose registers stand in the second row. The route
+of ``u_noise.u_bank1.u_macro/dout1[3]`` drops 5.7 um on met4 from the pin
+and steps down through four vias to the D pin right under it, so the extra
+load is the via stack and the coupling to the neighbouring drops, which the
+placement estimate of 0.172 fF/um leaves out. The placed check's worst
+estimate is 2.79 fF. A halo nearer 1 um would take off about 0.1 fF, but
+with the 6.9 um rule for the top edges no such heights fit the outline, and
+this stays open. Two data nets also reach 0.76 ns against their 0.75 ns
+limit after extraction (``_36628_/Y`` into ``_36633_/A``).
+
+Not run yet on N5: the hold ECO, sign-off's slack, clock and electrical
+checks, the shift mode's data timing and the IR drop.
