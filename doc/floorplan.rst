@@ -58,7 +58,12 @@ estimate of 0.172 fF/um. The flow therefore does the following:
   macro's own slew.
 
 The check of every ``dout1`` load at placement is in ``make
-check-floorplan``. The write edges and the sides of each macro keep a 10 um
+check-floorplan``, and it must be at most 3.3 fF. The routed extraction
+adds the vias and the coupling that the placement estimate leaves out. In
+run N5 the placed loads were at most 2.79 fF, while the extracted ones at ss
+averaged 2.78 fF and reached 3.50 fF on 7 of the 288 nets, all in the second
+row, 4 of them at up to 1.510 ns of slew (``runs/placement_2_0.rst``). That
+is still open. The write edges and the sides of each macro keep a 10 um
 halo free of cells.
 
 Outline
