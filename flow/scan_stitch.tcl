@@ -146,7 +146,8 @@ foreach macro [$block getInsts] {
 }
 puts "Port clock registers: [llength $port_registers]"
 
-# Make a delay cell after a register on the chain, beside it and on the supply nets
+# Make a delay cell after a register on the chain, beside it and on the supply nets. Its output net
+# takes another name than the cell, since a parasitics file keeps one name map for both.
 proc chain_delay {register net} {
   set block [ord::get_db_block]
   set name "[$register getName]_shift_delay"
@@ -158,7 +159,7 @@ proc chain_delay {register net} {
     }
   }
   [$inst findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "[$register getName]_shift_delayed"]
   [$inst findITerm X] connect $output
   $inst setLocation {*}[$register getLocation]
   $inst setPlacementStatus PLACED
