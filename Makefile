@@ -177,7 +177,9 @@ test: tools-check
 	$(MAKE) check-floorplan
 
 # Clock trees, routing, fill and the GDS from the placed design, with the picture and the clock report.
-# The flow streams its fill through a copy of the platform's layer map that names the fill layers.
+# The flow streams its fill through a copy of the platform's layer map that names the fill layers. The
+# stage also runs again when a layout script changes, since the clock and routing hooks can change
+# without the placed design.
 FINAL_DEF = $(FLOW_BUILD)/final.def
 FINAL_GDS = $(FLOW_BUILD)/final.gds
 LAYER_MAP = $(VIEWS)/sky130hd.lyt
@@ -194,7 +196,7 @@ $(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt flow/gds.py
 	@mkdir -p $(@D)
 	python3 flow/gds.py layer-map $< $@
 
-$(eval $(call stage_stamp,$(STAMPS)/layout.stamp,$(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py))
+$(eval $(call stage_stamp,$(STAMPS)/layout.stamp,$(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py $(PLACE_SCRIPTS) flow/config.mk))
 
 $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/layout.stamp
 	$(FLOW) KLAYOUT_TECH_FILE=$(CURDIR)/$(LAYER_MAP) finish
