@@ -33,8 +33,10 @@ FLOW_BUILD = build/flow
 RESULTS = $(CURDIR)/$(FLOW_BUILD)/results/sky130hd/orkney_aj/base
 VIEWS = $(FLOW_BUILD)/views
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-MEMORY_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
-SRAM_VIEWS = $(foreach macro,$(MEMORY_MACROS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_TT_1p8V_25C.lib)
+MEMORY_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8
+FLOW_MACRO_CORNERS = ss_100C_1v60 ff_n40C_1v95
+SRAM_VIEWS = $(foreach macro,$(MEMORY_MACROS),$(VIEWS)/$(macro).lef $(VIEWS)/$(macro)_TT_1p8V_25C.lib \
+  $(foreach corner,$(FLOW_MACRO_CORNERS),$(VIEWS)/$(macro)__$(corner).lib))
 FLOW_FILES = $(wildcard flow/*.tcl flow/*.py) flow/config.mk
 
 # The flow starts from the synthesized netlist, so its own synthesis step is marked as done
@@ -59,6 +61,21 @@ $(VIEWS)/%_TT_1p8V_25C.lib: $(STAMPS)/views/%.lib.stamp
 	@mkdir -p $(@D)
 	sed -e '/^ *max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib > $@
 
+# The flow times and repairs with the project's views at ss and ff, copied the same way
+$(STAMPS)/views/%__ss_100C_1v60.lib.stamp: char/lib/%__ss_100C_1v60.lib FORCE
+	@python3 scripts/stamp.py $@ $< > /dev/null
+
+$(STAMPS)/views/%__ff_n40C_1v95.lib.stamp: char/lib/%__ff_n40C_1v95.lib FORCE
+	@python3 scripts/stamp.py $@ $< > /dev/null
+
+$(VIEWS)/%__ss_100C_1v60.lib: $(STAMPS)/views/%__ss_100C_1v60.lib.stamp
+	@mkdir -p $(@D)
+	sed -e '/^ *max_transition *: *0\.04 *;/d' char/lib/$*__ss_100C_1v60.lib > $@
+
+$(VIEWS)/%__ff_n40C_1v95.lib: $(STAMPS)/views/%__ff_n40C_1v95.lib.stamp
+	@mkdir -p $(@D)
+	sed -e '/^ *max_transition *: *0\.04 *;/d' char/lib/$*__ff_n40C_1v95.lib > $@
+
 $(STAMPS)/views/%.lef.stamp: $(SRAM_DIR)/lef/%.lef flow/antenna_lef.py FORCE
 	@python3 scripts/stamp.py $@ $< flow/antenna_lef.py > /dev/null
 
@@ -66,10 +83,10 @@ $(VIEWS)/%.lef: $(STAMPS)/views/%.lef.stamp
 	@mkdir -p $(@D)
 	python3 flow/antenna_lef.py $(SRAM_DIR)/lef/$*.lef $@
 
-.PRECIOUS: $(STAMPS)/views/%.lib.stamp $(STAMPS)/views/%.lef.stamp
+.PRECIOUS: $(STAMPS)/views/%.lib.stamp $(STAMPS)/views/%.lef.stamp $(STAMPS)/views/%__ss_100C_1v60.lib.stamp \
+  $(STAMPS)/views/%__ff_n40C_1v95.lib.stamp
 
-# Memory timing views by corner, as sign-off reads them: the project's own at ss and ff, the kit's at tt.
-# The layout itself is built with the kit's typical views alone.
+# Memory timing views by corner, as sign-off reads them: the project's own at ss and ff, the kit's at tt
 MACRO_LIBS = $(FLOW_BUILD)/macro_libs
 MACRO_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MACRO_CORNER_LIBS = $(foreach corner,$(MACRO_CORNERS),$(foreach macro,$(MEMORY_MACROS),$(MACRO_LIBS)/$(corner)/$(macro).lib))
@@ -122,6 +139,33 @@ check-floorplan: $(FLOW_BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --config flow/config.mk \
 	  --report $(FLOW_BUILD)/floorplan_figures.txt
 
+# Demonstration: copies of the placed DEF with one fault each, a missing macro, a turned macro, a dout1
+# halo out of range, a cell in a halo, a narrow read pass and a capture register moved off its pin.
+# Each copy must fail the check for its own reason.
+FLOORPLAN_DEMO = $(FLOW_BUILD)/floorplan_demo
+FLOORPLAN_FAULTS = missing:u_history.u_macro:'u_history.u_macro: no placed macro' \
+  orientation:u_history.u_macro:'u_history.u_macro: orientation MX, planned R0' \
+  halo:u_fb_l5.u_macro:'u_fb_l5.u_macro: first row beyond dout1 at' \
+  cell:u_spectrum.u_bank0.u_macro:'u_spectrum.u_bank0.u_macro: 1 cells in its halo' \
+  band:u_history.u_macro:'u_history.u_macro: pass to u_fb_l5.u_macro' \
+  load:u_synthesis.u_bank1.u_macro:'worst dout1 load .* 1 over'
+
+.PHONY: check-floorplan-demo
+check-floorplan-demo: $(FLOW_BUILD)/place.def
+	@rm -rf $(FLOORPLAN_DEMO) && mkdir -p $(FLOORPLAN_DEMO)
+	@for case in $(FLOORPLAN_FAULTS); do \
+	  fault=$${case%%:*}; rest=$${case#*:}; macro=$${rest%%:*}; expected=$${rest#*:}; \
+	  python3 scripts/bad_floorplan.py --def $(FLOW_BUILD)/place.def --fault $$fault --macro $$macro \
+	    --out $(FLOORPLAN_DEMO)/$$fault.def || exit 1; \
+	  if python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEMO)/$$fault.def --config flow/config.mk \
+	    > $(FLOORPLAN_DEMO)/$$fault.log 2>&1; then \
+	    echo "check-floorplan-demo: the $$fault fault passed the check"; exit 1; \
+	  fi; \
+	  grep -m 1 "FAIL .*$$expected" $(FLOORPLAN_DEMO)/$$fault.log || \
+	    { echo "check-floorplan-demo: the $$fault fault failed for another reason, see $(FLOORPLAN_DEMO)/$$fault.log"; exit 1; }; \
+	done
+	@echo "check-floorplan-demo: every fault failed the check, as it must"
+
 test: tools-check
 	python3 model/test_model.py
 	$(MAKE) unit
@@ -133,7 +177,9 @@ test: tools-check
 	$(MAKE) check-floorplan
 
 # Clock trees, routing, fill and the GDS from the placed design, with the picture and the clock report.
-# The flow streams its fill through a copy of the platform's layer map that names the fill layers.
+# The flow streams its fill through a copy of the platform's layer map that names the fill layers. The
+# stage also runs again when a layout script changes, since the clock and routing hooks can change
+# without the placed design.
 FINAL_DEF = $(FLOW_BUILD)/final.def
 FINAL_GDS = $(FLOW_BUILD)/final.gds
 LAYER_MAP = $(VIEWS)/sky130hd.lyt
@@ -150,7 +196,7 @@ $(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt flow/gds.py
 	@mkdir -p $(@D)
 	python3 flow/gds.py layer-map $< $@
 
-$(eval $(call stage_stamp,$(STAMPS)/layout.stamp,$(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py))
+$(eval $(call stage_stamp,$(STAMPS)/layout.stamp,$(FLOW_BUILD)/place.def $(LAYER_MAP) flow/gds.py $(PLACE_SCRIPTS) flow/config.mk))
 
 $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/layout.stamp
 	$(FLOW) KLAYOUT_TECH_FILE=$(CURDIR)/$(LAYER_MAP) finish
@@ -201,14 +247,32 @@ $(ECO_DEF) $(ECO_GDS) &: $(STAMPS)/eco.stamp
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DEF)
 	python3 flow/gds.py pins $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
 
-# Insertion and skew of every clock at each corner in both modes, from the repaired database
+# Insertion and skew of every clock at each corner in both modes, from the repaired database, with the
+# memory clock pins counted as clk_core sinks
+CLOCK_REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py --tool $(OPENROAD_EXE) \
+  --threads 2 --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SLOW_MACRO_LIBS) \
+  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FAST_MACRO_LIBS)
+
 clock-report: $(ECO_DEF) $(MACRO_CORNER_LIBS)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd python3 scripts/clock_report.py --tool $(OPENROAD_EXE) --threads 2 --db $(ECO_RESULTS)/6_final.odb \
-	  --mode func constraints/func.sdc --mode shift constraints/shift.sdc \
-	  --slow-libs $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SLOW_MACRO_LIBS) \
-	  --fast-libs $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FAST_MACRO_LIBS) \
+	$(CLOCK_REPORT) --db $(ECO_RESULTS)/6_final.odb --mode func constraints/func.sdc --mode shift constraints/shift.sdc \
 	  --slow-rules $(EXTRACTION_RULES).max.calibre --fast-rules $(EXTRACTION_RULES).min.calibre \
 	  --out $(LAYOUT_REPORTS)/clock_report.txt
+
+# Demonstration: the tree after the tree stage, timed with constraints that declare no port clocks, so
+# that the memory clock pins drop out of clk_core. The report must fail for that reason.
+CLOCK_DEMO = $(FLOW_BUILD)/clock_demo
+
+.PHONY: clock-report-demo
+clock-report-demo: $(MACRO_CORNER_LIBS)
+	@mkdir -p $(CLOCK_DEMO)
+	sed -e '/port_clocks.sdc/d' -e 's/port_\*//' constraints/func.sdc > $(CLOCK_DEMO)/func.sdc
+	@if $(CLOCK_REPORT) --db $(RESULTS)/4_cts.odb --mode func $(CLOCK_DEMO)/func.sdc \
+	  --out $(CLOCK_DEMO)/clock_report.txt > $(CLOCK_DEMO)/clock_report.log 2>&1; then \
+	  echo "clock-report-demo: the report passed without the memory clock pins"; exit 1; \
+	fi
+	@grep -m 1 'FAIL: func/ss: 0 memory clock pins' $(CLOCK_DEMO)/clock_report.log || \
+	  { echo "clock-report-demo: the report failed for another reason, see $(CLOCK_DEMO)"; exit 1; }
+	@echo "clock-report-demo: the report failed without the memory clock pins, as it must"
 
 # Recovery and removal on every asynchronous reset pin at ss and ff
 reset-timing: $(ECO_DEF) $(MACRO_CORNER_LIBS)
@@ -234,8 +298,8 @@ routed-floorplan: $(ECO_DEF)
 # fast views. The reads at ss and the holds into the macros at ff are open items, so their misses are
 # reported, and every other path must meet.
 SRAM_32X256 := sky130_sram_1kbyte_1rw1r_32x256_8
-SRAM_32X512 := sky130_sram_2kbyte_1rw1r_32x512_8
-SRAM_8X1024 := sky130_sram_1kbyte_1rw1r_8x1024_8
+MEMORY_INSTANCES = u_fb_l1 u_fb_l5 u_spectrum.u_bank0 u_spectrum.u_bank1 u_noise.u_bank0 u_noise.u_bank1 \
+  u_synthesis.u_bank0 u_synthesis.u_bank1 u_history
 SRAM_LAYOUT ?= $(ECO_DEF)
 SRAM_SPEF ?= build/signoff/orkney_aj/parasitics/ss_100C_1v60.spef
 SRAM_FF_SPEF ?= build/signoff/orkney_aj/parasitics/ff_n40C_1v95.spef
@@ -254,7 +318,7 @@ sram-bound: $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 	  --ff-cell-lib $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	  --sram-libs $(SLOW_MACRO_LIBS) --ff-sram-libs $(FAST_MACRO_LIBS) --read-factor '$(SRAM_READ_FACTOR)' \
 	  --open $(SRAM_OPEN_CLASSES) --open-hold $(SRAM_OPEN_HOLD_CLASSES) \
-	  --instances u_fb_l1 u_fb_l5 u_spectrum u_noise u_synthesis u_history \
+	  --instances $(MEMORY_INSTANCES) \
 	  --work $(SRAM_WORK) --out $(SRAM_REPORT)
 
 # Demonstration: the reads not listed as open, and a missing extraction. Each run must fail for its own
