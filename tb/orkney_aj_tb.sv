@@ -58,6 +58,23 @@ module orkney_aj_tb;
   localparam int EVENT_POSSIBLE = 2;
   localparam longint NEVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // Pop jitter sweep. Each band edge sits JITTER_PS before or after a clk_core rising edge, so that its sample is
+  // popped one cycle early or late, in runs of 16 late and 17 early edges. The nominal edge moves one clk_core cycle
+  // at a time through all eight positions of a sample period, and back at the end.
+  localparam longint JITTER_PS = 1000;
+  localparam int JITTER_LATE = 16;
+  localparam int JITTER_PATTERN = 33;
+  localparam int SWEEP_FIRST = 1024;
+  localparam int SWEEP_RAMP = 16;
+  localparam int SWEEP_HOLD = 704;
+  localparam int SWEEP_STEPS = 7;
+  localparam int PAIR_DISTANCE = 16;
+  localparam int PERIOD_CYCLES = 512;
+
+  // Output k is valid eight cycles after the pop of input k + 300, which comes two clk_core edges after the edge
+  // that writes the sample into the FIFO.
+  localparam int CROSSING_LATENCY = 10;
+
   // monitor modes
   localparam int MODE_IDLE = 0;
   localparam int MODE_RUN = 1;
@@ -221,6 +238,20 @@ module orkney_aj_tb;
   bit hold_known [2];
   longint request_change_cycle [2];
   longint core_reset_release_cycle;
+
+  // Exact group delay: the clk_core cycles from the crossing of input k + 300 to output k, the same for every output
+  // of both bands in a run
+  longint latency_cycles;
+  longint latency_checked [2];
+  longint latency_open [2];
+  longint latency_wrong [2];
+
+  // pop jitter sweep, and the schedule positions at which a late pop had an early one 16 samples after it
+  bit jitter_sweep [2];
+  longint sweep_first_edge [2];
+  longint pair_cycle [2][PAIR_DISTANCE];
+  int pair_index [2][PAIR_DISTANCE];
+  bit pair_seen [2][PERIOD_CYCLES];
 
   // Slot-edge counts. Only tb/schedule_probe.sv fills them, bound into the scheduler, since the bench itself sees
   // the pins alone.
@@ -490,8 +521,8 @@ module orkney_aj_tb;
           next_rise = align_rise(now_ps() + band_period_ps / 2, band_phase_ps[b]);
           aligned = 1'b1;
         end
-        band_next_rise_ps[b] = next_rise;
-        delay_ps(next_rise - now_ps());
+        band_next_rise_ps[b] = next_rise + sweep_offset(b, band_edges[b] + 1);
+        delay_ps(band_next_rise_ps[b] - now_ps());
         band_clock[b] = 1'b1;
         band_next_rise_ps[b] = next_rise + band_period_ps + band_period_adjust_ps[b];
         delay_ps(band_period_ps / 2);
@@ -848,6 +879,106 @@ module orkney_aj_tb;
     end
   endtask
 
+  // Give the offset of a band edge from its nominal time in the jitter sweep.
+  function automatic longint sweep_offset(int b, longint edge_number);
+    longint e;
+    longint t;
+    longint base;
+    longint step;
+    if (!jitter_sweep[b]) begin
+      return 0;
+    end
+    e = edge_number - sweep_first_edge[b];
+    t = e - SWEEP_FIRST;
+    step = SWEEP_RAMP + SWEEP_HOLD;
+    if (t < 0) begin
+      base = 0;
+    end else if (t < SWEEP_STEPS * step) begin
+      base = (t / step) * core_period_ps;
+      base += (t % step < SWEEP_RAMP ? t % step + 1 : SWEEP_RAMP) * core_period_ps / SWEEP_RAMP;
+    end else if (t < SWEEP_STEPS * (step + SWEEP_RAMP)) begin
+      t -= SWEEP_STEPS * step;
+      base = SWEEP_STEPS * core_period_ps - (t + 1) * core_period_ps / SWEEP_RAMP;
+    end else begin
+      base = 0;
+    end
+    return base + (e % JITTER_PATTERN < JITTER_LATE ? JITTER_PS : -JITTER_PS);
+  endfunction
+
+  // Check that output k came a fixed number of clk_core cycles after input k + 300 crossed into clk_core. The sample
+  // is written into the FIFO by the band edge after the one that took it at the pins, and the crossing starts at the
+  // first clk_core rising edge after that. An edge within 2 ps of a clk_core edge may be seen in either cycle, so its
+  // output is not judged.
+  task automatic check_latency(int b, int k);
+    longint since;
+    longint first_cycle;
+    longint latency;
+    if (k + DELAY_SAMPLES + 1 >= captured_count[b]) begin
+      latency_open[b]++;
+      return;
+    end
+    since = capture_ps[b][k + DELAY_SAMPLES + 1] - core_first_rise_ps;
+    if (since % core_period_ps < 2 || since % core_period_ps > core_period_ps - 2) begin
+      latency_open[b]++;
+      return;
+    end
+    first_cycle = since / core_period_ps + 2;
+    latency = core_cycle - first_cycle;
+    if (latency_cycles < 0) begin
+      latency_cycles = latency;
+      if (latency != CROSSING_LATENCY) begin
+        fail($sformatf("%s output %0d came %0d clk_core cycles after input %0d crossed, expected %0d", band_names[b], k,
+                       latency, k + DELAY_SAMPLES, CROSSING_LATENCY));
+      end
+    end
+    latency_checked[b]++;
+    if (latency != latency_cycles) begin
+      latency_wrong[b]++;
+      if (latency_wrong[0] + latency_wrong[1] <= 6) begin
+        fail($sformatf("%s output %0d came %0d clk_core cycles after input %0d crossed, expected %0d", band_names[b], k,
+                       latency, k + DELAY_SAMPLES, latency_cycles));
+      end else begin
+        error_count++;
+      end
+    end
+  endtask
+
+  // Note the schedule position of each output whose successor 16 samples on came one cycle early, 127 cycles after
+  // it: the first was popped late and the second early.
+  task automatic note_pair(int b, int k);
+    int slot;
+    slot = k % PAIR_DISTANCE;
+    if (k >= PAIR_DISTANCE && pair_index[b][slot] == k - PAIR_DISTANCE
+        && core_cycle - pair_cycle[b][slot] == PAIR_DISTANCE * 8 - 1) begin
+      pair_seen[b][(pair_cycle[b][slot] - core_reset_release_cycle) % PERIOD_CYCLES] = 1'b1;
+    end
+    pair_index[b][slot] = k;
+    pair_cycle[b][slot] = core_cycle;
+  endtask
+
+  // Report the exact group delay, and for the jitter sweep the positions of the period that saw a late pop followed
+  // by an early one. Every position must have, so that the pair met every overlap-add window at every alignment.
+  task automatic report_latency();
+    int covered;
+    for (int b = 0; b < 2; b++) begin
+      note($sformatf("%s group delay: %0d outputs %0d clk_core cycles after input k+300 crossed, %0d differ, %0d not judged",
+                     band_names[b], latency_checked[b], latency_cycles, latency_wrong[b], latency_open[b]));
+      if (!jitter_sweep[b]) begin
+        continue;
+      end
+      covered = 0;
+      for (int p = 0; p < PERIOD_CYCLES; p++) begin
+        covered += int'(pair_seen[b][p]);
+      end
+      note($sformatf("%s pop jitter: a late pop with an early one %0d samples on at %0d of %0d positions of the period",
+                     band_names[b], PAIR_DISTANCE, covered, PERIOD_CYCLES));
+      if (covered != PERIOD_CYCLES) begin
+        fail($sformatf("%s pop jitter sweep left %0d positions of the period without a late and early pair",
+                       band_names[b], PERIOD_CYCLES - covered));
+      end
+    end
+  endtask
+
   // monitor bodies
 
   task automatic watch_acknowledge(int b);
@@ -947,6 +1078,8 @@ module orkney_aj_tb;
       fail($sformatf("%s output %0d appeared before input %0d was taken", band_names[b], k, k + DELAY_SAMPLES));
       return;
     end
+    check_latency(b, k);
+    note_pair(b, k);
     delay = time_ps - capture_ps[b][k + DELAY_SAMPLES];
     if (delay < delay_min_ps[b]) begin
       delay_min_ps[b] = delay;
@@ -975,6 +1108,9 @@ module orkney_aj_tb;
     delay_enabled[b] = 1'b1;
     rate_count[b] = 0;
     grace_until_cycle[b] = -1;
+    for (int i = 0; i < PAIR_DISTANCE; i++) begin
+      pair_index[b][i] = -1;
+    end
   endtask
 
   task automatic idle_band(int b);
@@ -1070,8 +1206,9 @@ module orkney_aj_tb;
     end
   endtask
 
+  // A band in the jitter sweep has its nominal edges on clk_core rising edges.
   task automatic start_clock(int b);
-    band_phase_ps[b] = pick_phase(4 + b);
+    band_phase_ps[b] = jitter_sweep[b] ? (core_period_ps / 2) % band_period_ps : pick_phase(4 + b);
     band_clock_run[b] = 1'b1;
   endtask
 
@@ -1513,6 +1650,7 @@ module orkney_aj_tb;
 
   task automatic finish_run();
     report_flags();
+    report_latency();
     for (int b = 0; b < 2; b++) begin
       report_band(b);
       if (outputs_checked[b] == 0) begin
@@ -1555,32 +1693,20 @@ module orkney_aj_tb;
     note($sformatf("case %s: every expected output received", case_names[c]));
   endtask
 
-  // Run a case from reset. The excision flags must then show which band had a bin zeroed.
+  // Run a case from reset. The excision flags must then show which band had a bin zeroed. In the full-scale case
+  // every tracker of both bands becomes active, so its whole history is read back while the case runs.
   task automatic run_stream(int c);
-    int frames;
     power_up(c, 400000, 200000, 1'b1, 1'b0);
     check_config("after the configuration write");
-    wait_case_outputs(c);
+    fork
+      wait_case_outputs(c);
+      if (c == CASE_FULLSCALE) begin
+        read_back_history(c);
+      end
+    join
     check_delay(c == CASE_WORKLOAD);
     wait_until_ps(now_ps() + READABLE_MAX_PS);
     expect_status(8'h0C, $sformatf("after case %s", case_names[c]));
-
-    // Read back the history of trackers 1 to 3, since all four of each band become active in the full-scale case.
-    // Start at frame 40, which is read well before the band writes frame 168 over it.
-    // The flag model stops following the frames, since the run now outlasts its sample times.
-    if (c == CASE_FULLSCALE) begin
-      flag_content[0] = 1'b0;
-      flag_content[1] = 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        frames = (captured_count[b] - 128) / HOP - 3;
-        if (frames > (case_input_length[c][b] - 128) / HOP + 1) begin
-          frames = (case_input_length[c][b] - 128) / HOP + 1;
-        end
-        for (int t = 1; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
-          check_tracker_history(c, b, t, 40, frames);
-        end
-      end
-    end
   endtask
 
   // Run the alternative configuration, then reset the core and run the crowded case and the tracker case, each under
@@ -1760,41 +1886,80 @@ module orkney_aj_tb;
     end
   endtask
 
-  // Compare one tracker's history words of frames first to last - 1 with the case.
-  task automatic check_tracker_history(int c, int b, int t, int first, int last);
+  // Read every history entry of the case's frames over the ring, both bands and every tracker, frame by frame, each
+  // once its frame has been written. A read takes about 1 us, so eight entries a frame fall behind the bands, but
+  // frame f is read long before frame f + HISTORY_SHARE writes over it. The reads meet the trackers' acquisition
+  // reads of the history all along.
+  task automatic read_back_history(int c);
     logic [15:0] value;
     logic [8:0] expected;
     bit ok;
+    int frames [2];
     int word;
-    int compared;
-    int wrong;
-    compared = 0;
-    wrong = 0;
-    for (int f = first; f < last && f < orkney_pkg::HISTORY_SHARE; f++) begin
-      word = (b * orkney_pkg::TRACKERS_PER_BAND + t) * orkney_pkg::HISTORY_SHARE + f;
-      expected = case_history[c * 1024 + word];
-      if (expected[8]) begin
-        fail($sformatf("case %s has no history word %0d", case_names[c], word));
-        return;
+    int compared [2];
+    int wrong [2];
+    int valid [2][orkney_pkg::TRACKERS_PER_BAND];
+    for (int b = 0; b < 2; b++) begin
+      frames[b] = (case_input_length[c][b] - 128) / HOP + 1;
+      if (frames[b] > orkney_pkg::HISTORY_SHARE) begin
+        frames[b] = orkney_pkg::HISTORY_SHARE;
       end
-      read_history(word, value, ok);
-      if (ok) begin
-        compared++;
-        if (value[7:0] !== expected[7:0]) begin
-          wrong++;
-          if (wrong <= 6) begin
-            fail($sformatf("%s history word %0d (tracker %0d, frame %0d) reads %02h, expected %02h", band_names[b], word,
-                           t, f, value[7:0], expected[7:0]));
-          end else begin
-            error_count++;
+      compared[b] = 0;
+      wrong[b] = 0;
+      for (int t = 0; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
+        valid[b][t] = 0;
+      end
+    end
+    for (int f = 0; f < frames[0] || f < frames[1]; f++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (f >= frames[b]) begin
+          continue;
+        end
+
+        // wait for the frame's last sample, its slot and its tracker updates
+        wait_captured(b, HOP * f + 128 + 2 * HOP);
+        for (int t = 0; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
+          word = (b * orkney_pkg::TRACKERS_PER_BAND + t) * orkney_pkg::HISTORY_SHARE + f;
+          expected = case_history[c * 1024 + word];
+          if (expected[8]) begin
+            fail($sformatf("case %s has no history word %0d", case_names[c], word));
+            return;
+          end
+          read_history(word, value, ok);
+          if (!ok) begin
+            continue;
+          end
+          compared[b]++;
+          if (expected[7]) begin
+            valid[b][t]++;
+          end
+          if (value[7:0] !== expected[7:0]) begin
+            wrong[b]++;
+            if (wrong[0] + wrong[1] <= 8) begin
+              fail($sformatf("%s history word %0d (tracker %0d, frame %0d) reads %02h, expected %02h", band_names[b],
+                             word, t, f, value[7:0], expected[7:0]));
+            end else begin
+              error_count++;
+            end
           end
         end
       end
     end
-    note($sformatf("%s tracker %0d history: %0d words of frames %0d to %0d read back, %0d differ from the case",
-                   band_names[b], t, compared, first, last - 1, wrong));
-    if (compared == 0) begin
-      fail($sformatf("%s tracker %0d history: no word read back", band_names[b], t));
+
+    // report, and insist that the case gave every tracker entries to compare
+    for (int b = 0; b < 2; b++) begin
+      note($sformatf("%s history: %0d entries of %0d trackers, frames 0 to %0d, read back, %0d differ from the case",
+                     band_names[b], compared[b], orkney_pkg::TRACKERS_PER_BAND, frames[b] - 1, wrong[b]));
+      for (int t = 0; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
+        note($sformatf("%s tracker %0d: %0d entries with a bin", band_names[b], t, valid[b][t]));
+        if (valid[b][t] == 0) begin
+          fail($sformatf("case %s gives %s tracker %0d no history entry with a bin", case_names[c], band_names[b], t));
+        end
+      end
+      if (compared[b] != frames[b] * orkney_pkg::TRACKERS_PER_BAND) begin
+        fail($sformatf("%s history: %0d of %0d entries read back", band_names[b], compared[b],
+                       frames[b] * orkney_pkg::TRACKERS_PER_BAND));
+      end
     end
   endtask
 
@@ -3231,6 +3396,19 @@ module orkney_aj_tb;
       stop_sample_high[b] = 0;
       overrun_window[b] = -1;
       keep_running[b] = 1'b0;
+      latency_checked[b] = 0;
+      latency_open[b] = 0;
+      latency_wrong[b] = 0;
+      // The workload run puts both bands' pops through their jitter extremes.
+      jitter_sweep[b] = test_name == "workload";
+      sweep_first_edge[b] = 0;
+      for (int i = 0; i < PAIR_DISTANCE; i++) begin
+        pair_index[b][i] = -1;
+        pair_cycle[b][i] = 0;
+      end
+      for (int p = 0; p < PERIOD_CYCLES; p++) begin
+        pair_seen[b][p] = 1'b0;
+      end
       notch_off_since_ps[b] = NEVER_PS;
       for (int f = 0; f < MAX_FRAMES; f++) begin
         frame_event[b][f] = -1;
@@ -3240,6 +3418,7 @@ module orkney_aj_tb;
       end
     end
     event_count = 0;
+    latency_cycles = -1;
     status_read_valid = 1'b0;
     status_read_lo = 0;
     status_read_hi = 0;
