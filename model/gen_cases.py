@@ -24,6 +24,9 @@ EXCISION_FIRST_FRAME = 17
 # frames with a bin zeroed, per case and band
 excised = {}
 
+# The workload's first frames whose spectrum, noise and synthesis words the memory probe compares
+MEMORY_FRAMES = 48
+
 
 def noise(seed, count, sigma=NOISE_SIGMA):
     generator = random.Random(seed)
@@ -167,7 +170,20 @@ def count_saturation(function):
     return result, counts
 
 
-def write_case(name, l1_in, l5_in, config_l1, config_l5, l1_changes=None):
+def word32(high, low):
+    return f"{((high & 0xFFFF) << 16) | (low & 0xFFFF):08x}"
+
+
+def memory_words(trace):
+    # give the words that a frame leaves in the spectrum buffer and the noise table (bin order) and in the synthesis
+    # buffer (time order)
+    spectrum = [word32(re, im) for re, im in trace["spectrum"]]
+    noise = [word32(threshold, floor) for floor, threshold in zip(trace["floor"], trace["threshold"])]
+    synthesis = [word32(acc_i, acc_q) for acc_i, acc_q in trace["synthesis"]]
+    return spectrum + noise + synthesis
+
+
+def write_case(name, l1_in, l5_in, config_l1, config_l5, l1_changes=None, memory_frames=0):
     directory = os.path.join(CASES_DIR, name)
     os.makedirs(directory, exist_ok=True)
 
@@ -189,6 +205,12 @@ def write_case(name, l1_in, l5_in, config_l1, config_l5, l1_changes=None):
         if value is not None:
             image[address] = value
     write_hex(os.path.join(directory, "history.hex"), ["100" if value is None else f"{value:03x}" for value in image])
+
+    # write the memory words of the first frames, 384 a frame
+    for band, traces in (("l1", l1_traces), ("l5", l5_traces)):
+        if memory_frames:
+            lines = [word for trace in traces[:memory_frames] for word in memory_words(trace)]
+            write_hex(os.path.join(directory, f"memory_{band}.hex"), lines)
 
     excised[name] = (model.excised_frames(l1_traces), model.excised_frames(l5_traces))
     for band, samples, outputs, traces in (("l1", l1_in, l1_out, l1_traces), ("l5", l5_in, l5_out, l5_traces)):
@@ -226,7 +248,7 @@ def main():
     l1_in = quantize(add(l1_noise, l1_jammer))
     l5_in = quantize(add(l5_noise, l5_jammer))
     print("case workload")
-    l1_out, l5_out = write_case("workload", l1_in, l5_in, defaults, defaults)
+    l1_out, l5_out = write_case("workload", l1_in, l5_in, defaults, defaults, memory_frames=MEMORY_FRAMES)
     report_removal("l1", l1_noise, l1_jammer, l1_in, l1_out, 640)
     report_removal("l5", l5_noise, l5_jammer, l5_in, l5_out, 2560)
 

@@ -345,6 +345,7 @@ class BandModel:
         notches, mask = self.notch()
         z = self.inverse(spectrum, mask)
         finished = self.overlap_add(z, first)
+        synthesis = [self.synthesis[(HOP * self.frame + n) % 256] for n in range(N)]
         trace = {
             "frame": self.frame,
             "first": first,
@@ -365,6 +366,7 @@ class BandModel:
             "notches": notches,
             "mask": mask,
             "inverse": z,
+            "synthesis": synthesis,
             "output": finished,
         }
         self.frame += 1

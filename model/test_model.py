@@ -244,6 +244,13 @@ def test_cases():
                 outputs, traces = model.run_band_trace(samples, decode_config(words, band), changes=changes)
                 check(f"case {name} {label} matches the model", outputs == expected and len(samples) <= 7000,
                       f"{len(samples)} in, {len(expected)} out")
+                # the workload's memory words, as the memory probe reads them
+                if name == "workload":
+                    memory = read_hex(os.path.join(directory, f"memory_{label}.hex"))
+                    model_words = [int(word, 16) for trace in traces[:gen_cases.MEMORY_FRAMES]
+                                   for word in gen_cases.memory_words(trace)]
+                    check(f"case workload {label} memory words match the model", memory == model_words,
+                          f"{len(memory)} words")
                 for address, value in enumerate(model.history_image(traces, band)):
                     if value is not None:
                         image[address] = value
