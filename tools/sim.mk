@@ -346,3 +346,71 @@ slot-edge-demo:
 	fi
 	$(call expect_failure,slot-edge-sim SLOT_EDGE_DIR=$(SLOT_EDGE_DEMO_DIR) \
 	  SLOT_EDGE_BENCH="$(SLOT_EDGE_DEMO_DIR)/orkney_aj_tb.sv tb/schedule_probe.sv",slot-edge-demo)
+
+# ------------------------------------------------------------------------------------------------
+# Memory words: the workload run with the memory probe, which compares every spectrum, noise and
+# synthesis word of the first 48 frames of each band with the model's, read from the macros.
+
+MEMORY_WORDS_DIR := $(CHECKS_DIR)/memory_words
+MEMORY_WORDS_BENCH ?= tb/orkney_aj_tb.sv tb/memory_probe.sv
+MEMORY_WORDS_ARGS ?= +test=workload +seed=1 +period_ns=12.218 +memory_probe
+
+# Judge a memory-words log: $(call memory_words_verdict,LOG,SIMULATOR). It passes on exit 0 with
+# BENCH PASS, no BENCH FAIL and the probe's summary of all six memories.
+define memory_words_verdict
+grep -E 'memory probe:.*(compared,|unlike|cannot|fewer)|ERROR' $(1) | head -20; \
+if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(1) || grep -q 'BENCH FAIL' $(1) \
+    || [ $$(grep -c 'memory probe: .* frames and .* words compared' $(1)) -ne 6 ]; then \
+  echo "memory-words: FAILED under $(2) (exit $$status), see $(1)"; exit 1; \
+fi; \
+echo "memory-words: passed under $(2)"
+endef
+
+.PHONY: memory-words memory-words-verilator memory-words-build memory-words-run memory-words-sim memory-words-demo
+.NOTPARALLEL: memory-words memory-words-verilator memory-words-demo
+memory-words: memory-words-verilator memory-words-sim
+
+memory-words-verilator: memory-words-build memory-words-run
+
+memory-words-build:
+	@mkdir -p $(MEMORY_WORDS_DIR)
+	@echo "memory-words: building the bench and the memory probe under Verilator"
+	@$(VERILATOR) $(VERILATOR_FLAGS) $(CELL_DEFINES) --top-module orkney_aj_tb -Mdir $(MEMORY_WORDS_DIR)/obj \
+	  $(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(MEMORY_WORDS_BENCH) > $(MEMORY_WORDS_DIR)/build.log 2>&1 \
+	  || { echo "memory-words: build FAILED, see $(MEMORY_WORDS_DIR)/build.log"; exit 1; }
+
+memory-words-run:
+	@echo "memory-words: running $(MEMORY_WORDS_ARGS)"
+	@status=0; $(MEMORY_WORDS_DIR)/obj/Vorkney_aj_tb $(MEMORY_WORDS_ARGS) > $(MEMORY_WORDS_DIR)/verilator.log 2>&1 \
+	  || status=$$?; \
+	$(call memory_words_verdict,$(MEMORY_WORDS_DIR)/verilator.log,Verilator)
+
+memory-words-sim:
+	@mkdir -p $(MEMORY_WORDS_DIR)
+	@echo "memory-words: running $(MEMORY_WORDS_ARGS) under Poppy"
+	@status=0; $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 \
+	  $(CELL_DEFINES) --top orkney_aj_tb $(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(MEMORY_WORDS_BENCH) \
+	  $(MEMORY_WORDS_ARGS) > $(MEMORY_WORDS_DIR)/sim.log 2>&1 || status=$$?; \
+	$(call memory_words_verdict,$(MEMORY_WORDS_DIR)/sim.log,Poppy)
+
+# Demonstration: the probe must fail with a bank rule of address bit 0 alone, and on a copy of the
+# cases in which one synthesis word of L5 frame 30 is off by one.
+MEMORY_WORDS_DEMO_DIR := $(CHECKS_DIR)/memory_words_demo
+MEMORY_WORDS_DEMO_LINE := $(shell echo $$(( 2 + 30 * 384 + 256 + 77 )))
+memory-words-demo:
+	@rm -rf $(MEMORY_WORDS_DEMO_DIR) && mkdir -p $(MEMORY_WORDS_DEMO_DIR)/cases
+	@cp -r tests/cases/workload tests/cases/excised $(MEMORY_WORDS_DEMO_DIR)/cases/
+	@$(PYTHON) -c "import sys; lines = open(sys.argv[1]).read().splitlines(); n = int(sys.argv[3]) - 1; \
+	  lines[n] = '%08x' % ((int(lines[n], 16) + 1) % 2 ** 32); open(sys.argv[2], 'w').write('\n'.join(lines) + '\n')" \
+	  tests/cases/workload/memory_l5.hex $(MEMORY_WORDS_DEMO_DIR)/cases/workload/memory_l5.hex $(MEMORY_WORDS_DEMO_LINE)
+	@diff tests/cases/workload/memory_l5.hex $(MEMORY_WORDS_DEMO_DIR)/cases/workload/memory_l5.hex \
+	  | sed 's/^/memory-words-demo: /'; \
+	if diff -q tests/cases/workload/memory_l5.hex $(MEMORY_WORDS_DEMO_DIR)/cases/workload/memory_l5.hex > /dev/null; then \
+	  echo "memory-words-demo: the word to change was not found"; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) memory-words-build MEMORY_WORDS_DIR=$(MEMORY_WORDS_DEMO_DIR)
+	$(call expect_failure,memory-words-run MEMORY_WORDS_DIR=$(MEMORY_WORDS_DEMO_DIR) \
+	  MEMORY_WORDS_ARGS="$(MEMORY_WORDS_ARGS) +memory_plain_banks",memory-words-demo: bank rule of address bit 0)
+	$(call expect_failure,memory-words-run MEMORY_WORDS_DIR=$(MEMORY_WORDS_DEMO_DIR) \
+	  MEMORY_WORDS_ARGS="$(MEMORY_WORDS_ARGS) +cases=$(MEMORY_WORDS_DEMO_DIR)/cases",memory-words-demo: one expected word changed)
+	@echo "memory-words-demo: passed"
