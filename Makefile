@@ -126,6 +126,7 @@ test: tools-check
 	python3 model/test_model.py
 	$(MAKE) unit
 	$(MAKE) slot-edge
+	$(MAKE) memory-words
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) equivalence-place

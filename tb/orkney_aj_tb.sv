@@ -260,6 +260,11 @@ module orkney_aj_tb;
   int slot_edge_ready [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
   int slot_edge_pairs [2] = '{0, 0};
 
+  // Memory word comparison. Only tb/memory_probe.sv does it, bound into the design, for the same reason.
+  bit memory_probe_present = 1'b0;
+  bit memory_probe_wanted = 1'b0;
+  bit memory_probe_done = 1'b0;
+
   // ring monitor
   logic [8:0] ring_log [256];
   logic ring_in_log [256];
@@ -1651,6 +1656,11 @@ module orkney_aj_tb;
   task automatic finish_run();
     report_flags();
     report_latency();
+    if (memory_probe_wanted && !memory_probe_present) begin
+      fail("+memory_probe is given, but no memory probe is bound");
+    end else if (memory_probe_present && !memory_probe_done) begin
+      fail("memory probe: the run ended before every frame's words were compared");
+    end
     for (int b = 0; b < 2; b++) begin
       report_band(b);
       if (outputs_checked[b] == 0) begin
@@ -3304,6 +3314,7 @@ module orkney_aj_tb;
       period_ns = 12.218;
     end
     schedule_probe_wanted = $test$plusargs("schedule_probe");
+    memory_probe_wanted = $test$plusargs("memory_probe");
     // Give the excision test room for its whole overrun search, up to six trials of about 150 us each.
     if (!$value$plusargs("timeout_us=%d", timeout_us)) begin
       timeout_us = test_name == "excision" ? 3000 : 1500;
