@@ -414,3 +414,53 @@ memory-words-demo:
 	$(call expect_failure,memory-words-run MEMORY_WORDS_DIR=$(MEMORY_WORDS_DEMO_DIR) \
 	  MEMORY_WORDS_ARGS="$(MEMORY_WORDS_ARGS) +cases=$(MEMORY_WORDS_DEMO_DIR)/cases",memory-words-demo: one expected word changed)
 	@echo "memory-words-demo: passed"
+
+# ------------------------------------------------------------------------------------------------
+# Assertion demonstration: a unit bench requests one port of a memory wrapper in two consecutive
+# cycles (write, then read), and grants an overlap-add's output reads in every cycle until its
+# read-ahead queue overflows. Each case passes only if the run fails with the assertion's own
+# message, and the control case must pass with none. Both simulators run every case.
+
+ASSERTIONS_DIR := $(CHECKS_DIR)/assertions_demo
+ASSERTIONS_FILES := rtl/orkney_pkg.sv $(MEMORY_FILES) rtl/overlap_add.sv $(CELL_MODELS) tb/unit/assertions_tb.sv
+
+.PHONY: assertions-demo
+assertions-demo:
+	@rm -rf $(ASSERTIONS_DIR) && mkdir -p $(ASSERTIONS_DIR)
+	@echo "assertions-demo: building the bench under Verilator"
+	@$(VERILATOR) $(VERILATOR_FLAGS) $(CELL_DEFINES) --top-module assertions_tb -Mdir $(ASSERTIONS_DIR)/obj \
+	  $(ASSERTIONS_FILES) > $(ASSERTIONS_DIR)/build.log 2>&1 \
+	  || { echo "assertions-demo: build FAILED, see $(ASSERTIONS_DIR)/build.log"; exit 1; }
+	@failed=0; \
+	for simulator in Verilator Poppy; do \
+	  for case in control write read queue; do \
+	    log=$(ASSERTIONS_DIR)/$$simulator-$$case.log; \
+	    case $$case in \
+	      write) message='sram_256x32: write port requested in two consecutive cycles';; \
+	      read) message='sram_256x32: read port requested in two consecutive cycles';; \
+	      queue) message='overlap_add: read-ahead queue overflow';; \
+	      *) message='';; \
+	    esac; \
+	    status=0; \
+	    if [ $$simulator = Verilator ]; then \
+	      $(ASSERTIONS_DIR)/obj/Vassertions_tb +case=$$case > $$log 2>&1 || status=$$?; \
+	    else \
+	      $(POPPY) sim $(UNIT_POPPY_FLAGS) --top assertions_tb $(ASSERTIONS_FILES) +case=$$case > $$log 2>&1 \
+	        || status=$$?; \
+	    fi; \
+	    if [ -z "$$message" ]; then \
+	      if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'Assertion failed|ERROR' $$log; then \
+	        echo "assertions-demo: $$simulator, $$case: passed with no assertion, as it must"; \
+	      else \
+	        echo "assertions-demo: $$simulator, $$case: FAILED (exit $$status), see $$log"; failed=1; \
+	      fi; \
+	    elif [ $$status -ne 0 ] && grep -q "$$message" $$log; then \
+	      echo "assertions-demo: $$simulator, $$case: failed on the assertion, as it must"; \
+	      grep -m 1 "$$message" $$log | sed 's/^/  /'; \
+	    else \
+	      echo "assertions-demo: $$simulator, $$case: the run did not fail on the assertion (exit $$status), see $$log"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ] && echo "assertions-demo: passed"
