@@ -14,6 +14,10 @@ CASE_NAMES = ("workload", "clean", "fullscale", "restart_a", "restart_b", "confi
               "excision")
 EXCISED_DIR = os.path.join(CASES_DIR, "excised")
 
+# The case overrun gives L1's outputs also for a stream that starts one sample later, since an overrun restart may
+# take its new sample 0 at either of two edges
+OVERRUN_SAMPLES = 1200
+
 # The L1 frame of the case config_edge that runs with its notch disabled
 CONFIG_EDGE_FRAME = 41
 NOISE_SIGMA = 12.0
@@ -48,7 +52,7 @@ def chirp(count, amplitude, start_bin, rate, start_sample=0):
 
 
 # Add the tracker case apart from the tuple above, which the revision 1.1 patch rewrites
-CASE_NAMES += ("trackers",)
+CASE_NAMES += ("trackers", "overrun")
 
 
 def keyed(stream, start, stop=None, gaps=()):
@@ -311,6 +315,15 @@ def main():
           f"{differ_early} from the notch disabled one frame early")
     if differ_plain == 0 or differ_early == 0:
         raise SystemExit("config_edge: the disabled notch does not show in the outputs")
+
+    # Generate a chirp over noise on L1 for the overrun restarts, with the outputs of the stream from its second sample
+    print("case overrun")
+    count = OVERRUN_SAMPLES
+    l1_overrun = quantize(add(noise(801, count), chirp(count, 70.0, 10.0, 2.5)))
+    write_case("overrun", l1_overrun, quantize(noise(805, count)), defaults, defaults)
+    late = model.run_band(l1_overrun[1:], defaults)
+    write_hex(os.path.join(CASES_DIR, "overrun", "l1_out_late.hex"), [pack(sample) for sample in late])
+    print(f"  overrun l1 from its second sample: {len(late)} out")
 
     # Generate a chirp on L1 from the start and two steady tones on L5. Every L1 frame from the first tracked one on
     # has a bin zeroed, and the L5 tones repeat every hop, so no L5 bin is ever hot.
