@@ -5,7 +5,7 @@ module orkney_aj_tb;
 
   // stream and schedule constants
   localparam int MAX_SAMPLES = 8192;
-  localparam int CASES = 10;
+  localparam int CASES = 11;
   localparam int DELAY_SAMPLES = 300;
   localparam int HOP = 64;
   localparam int SAMPLE_ZERO_EDGE = 19;
@@ -35,6 +35,13 @@ module orkney_aj_tb;
   localparam int CASE_CONFIG_EDGE = 7;
   localparam int CASE_TRACKERS = 8;
   localparam int CASE_EXCISION = 9;
+  localparam int CASE_OVERRUN = 10;
+
+  // Overrun restarts: the rounds in a row, and the outputs of the new numbering compared in each. The new sample 0
+  // is taken at the 25th band edge after the one that took old sample k + 300, or at the 26th.
+  localparam int OVERRUN_ROUNDS = 6;
+  localparam int OVERRUN_OUTPUTS = 512;
+  localparam int OVERRUN_SAMPLE_ZERO_EDGE = 25;
 
   // L1 frame of the case config_edge that runs with its notch disabled
   localparam int EDGE_FRAME = 41;
@@ -81,7 +88,7 @@ module orkney_aj_tb;
   localparam int MODE_FREE = 2;
 
   string case_names [CASES] = '{"workload", "clean", "fullscale", "restart_a", "restart_b", "config_alt",
-                                 "crowded", "config_edge", "trackers", "excision"};
+                                 "crowded", "config_edge", "trackers", "excision", "overrun"};
   string flag_names [FLAGS] = '{"L1 overrun", "L5 overrun", "L1 excised", "L5 excised"};
   string band_names [2] = '{"L1", "L5"};
 
@@ -188,6 +195,7 @@ module orkney_aj_tb;
   logic [16:0] case_config [CASES * 8];
   logic [8:0] case_history [CASES * 1024];
   logic [8:0] case_excised [CASES * MAX_FRAMES];
+  logic [16:0] overrun_late [MAX_SAMPLES];
   int case_input_length [CASES][2];
   int case_output_length [CASES][2];
   bit case_loaded [CASES];
@@ -204,6 +212,7 @@ module orkney_aj_tb;
   int stream_case [2];
   int presented_index [2];
   longint capture_ps [2][MAX_SAMPLES];
+  longint capture_edge [2][MAX_SAMPLES];
   int captured_count [2];
   longint inputs_taken [2];
 
@@ -264,6 +273,12 @@ module orkney_aj_tb;
   bit memory_probe_present = 1'b0;
   bit memory_probe_wanted = 1'b0;
   bit memory_probe_done = 1'b0;
+
+  // outputs of a band collected while its alignment is still open
+  bit collecting [2];
+  int collected [2];
+  logic [15:0] collected_word [2][MAX_SAMPLES];
+  longint collected_cycle [2][MAX_SAMPLES];
 
   // ring monitor
   logic [8:0] ring_log [256];
@@ -459,6 +474,16 @@ module orkney_aj_tb;
       $fclose(fd);
       $readmemh(path, case_history, c * 1024);
     end
+    if (c == CASE_OVERRUN) begin
+      path = $sformatf("%s/%s/l1_out_late.hex", case_root, case_names[c]);
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("cannot read %s", path));
+      end else begin
+        $fclose(fd);
+        $readmemh(path, overrun_late);
+      end
+    end
     path = $sformatf("%s/excised/%s.hex", case_root, case_names[c]);
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -552,6 +577,7 @@ module orkney_aj_tb;
         band_last_rise_ps[b] = edge_time;
         if (presented_index[b] >= 0 && presented_index[b] < MAX_SAMPLES) begin
           capture_ps[b][presented_index[b]] = edge_time;
+          capture_edge[b][presented_index[b]] = band_edges[b];
           captured_count[b] = presented_index[b] + 1;
           inputs_taken[b]++;
           frame_captured(b, presented_index[b], edge_time);
@@ -1050,6 +1076,11 @@ module orkney_aj_tb;
     int k;
     longint delay;
     if (monitor_mode[b] == MODE_FREE) begin
+      if (collecting[b] && collected[b] < MAX_SAMPLES) begin
+        collected_word[b][collected[b]] = word;
+        collected_cycle[b][collected[b]] = core_cycle;
+        collected[b]++;
+      end
       outputs_free[b]++;
       return;
     end
@@ -2401,9 +2432,142 @@ module orkney_aj_tb;
     wait_outputs(b, 2 * HOP + 40, 8 * 700);
   endtask
 
+  // Run a band fast until it overruns, and check its restart at the ports. Old output k is the first that does not
+  // come, the new sample 0 is taken at the 25th or 26th edge after the edge that took old sample k + 300, and the new
+  // outputs from output 0 match the case run from one of the two. The ports cannot tell a frame overrun, which takes
+  // the 25th, from an output-read overrun whose k + 300 ends a frame. The stream is armed for the 25th edge, so the
+  // 26th gives the case's outputs from its second sample.
+  task automatic overrun_restart(int b, int c, int round, int lead, longint adjust_ps);
+    logic [15:0] value;
+    logic [16:0] expected;
+    longint last_valid;
+    longint old_edge;
+    longint since;
+    bit seen;
+    bit ok;
+    bit match [2];
+    int k;
+    int shift;
+    int latency_wrong_here;
+
+    // run fast from a chosen sample of the hop until the outputs stop
+    wait_samples(b, lead);
+    monitor_mode[b] = MODE_FREE;
+    delay_enabled[b] = 1'b0;
+    collecting[b] = 1'b0;
+    flag_content[b] = 1'b0;
+    flag_unknown_edge[b] = band_edges[b];
+    band_rate(b, -adjust_ps);
+    wait_overrun_gap(b, 40000, last_valid, seen);
+    band_rate(b, 0);
+    if (!seen) begin
+      fail($sformatf("%s did not overrun in round %0d", band_names[b], round));
+      return;
+    end
+    k = segment_outputs[b];
+    if (k + DELAY_SAMPLES >= captured_count[b]) begin
+      fail($sformatf("%s overrun after output %0d, but input %0d was never taken", band_names[b], k - 1,
+                     k + DELAY_SAMPLES));
+      return;
+    end
+    old_edge = capture_edge[b][k + DELAY_SAMPLES];
+    if (band_edges[b] >= old_edge + OVERRUN_SAMPLE_ZERO_EDGE - 1) begin
+      fail($sformatf("%s overrun seen %0d edges after old input %0d, too late to present the new sample 0",
+                     band_names[b], band_edges[b] - old_edge, k + DELAY_SAMPLES));
+      return;
+    end
+
+    // present the case from the 25th edge, and collect the new outputs
+    arm_stream(b, c);
+    arm_edge[b] = old_edge + OVERRUN_SAMPLE_ZERO_EDGE - SAMPLE_ZERO_EDGE;
+    flag_content[b] = 1'b0;
+    segment_outputs[b] = 0;
+    segment_indexed[b] = 1'b1;
+    collected[b] = 0;
+    collecting[b] = 1'b1;
+    note($sformatf("%s overrun round %0d: outputs stopped at old output %0d, old input %0d (%0d in its hop)",
+                   band_names[b], round, k, k + DELAY_SAMPLES, (k + DELAY_SAMPLES) % HOP));
+
+    // The band is not running from the overrun until its new sample 0, about 24 edges on. STATUS follows the core
+    // within 1 us, so a read started 100 cycles after the last output sees it.
+    wait_cycle(last_valid + 100);
+    ring_read(REG_STATUS, value, ok);
+    if (ok && value[2 + b] !== 1'b0) begin
+      fail($sformatf("STATUS %04h: %s running between its overrun and its new sample 0 (round %0d)", value, band_names[b],
+                     round));
+    end
+
+    since = core_cycle;
+    while (collected[b] < OVERRUN_OUTPUTS && core_cycle < since + 8 * (DELAY_SAMPLES + OVERRUN_OUTPUTS + 64)) begin
+      @(posedge clk_core);
+    end
+    collecting[b] = 1'b0;
+    if (collected[b] < OVERRUN_OUTPUTS) begin
+      fail($sformatf("%s overrun round %0d: %0d outputs of the new numbering, waited for %0d", band_names[b], round,
+                     collected[b], OVERRUN_OUTPUTS));
+      return;
+    end
+
+    // find the one alignment that the outputs follow
+    for (int a = 0; a < 2; a++) begin
+      match[a] = 1'b1;
+      for (int j = 0; j < OVERRUN_OUTPUTS; j++) begin
+        expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_late[j];
+        if (expected[16] || collected_word[b][j] !== expected[15:0]) begin
+          match[a] = 1'b0;
+        end
+      end
+    end
+    if (match[0] == match[1]) begin
+      fail($sformatf("%s overrun round %0d: the new outputs follow %s of the 25th and 26th edges", band_names[b], round,
+                     match[0] ? "both" : "neither"));
+      for (int j = 0; j < 4; j++) begin
+        note($sformatf("  new output %0d is %04h, the case gives %04h from the 25th edge and %04h from the 26th", j,
+                       collected_word[b][j], case_output[case_address(c, b, j)][15:0], overrun_late[j][15:0]));
+      end
+      return;
+    end
+    shift = match[0] ? 0 : 1;
+    if (shift == 1 && (k + DELAY_SAMPLES) % HOP == HOP - 1) begin
+      note($sformatf("%s overrun round %0d: old input %0d ends a frame, yet the new sample 0 came at the 26th edge, so this was an output-read overrun",
+                     band_names[b], round, k + DELAY_SAMPLES));
+    end
+
+    // check the group delay of every new output
+    latency_wrong_here = 0;
+    for (int j = 0; j < OVERRUN_OUTPUTS; j++) begin
+      since = capture_ps[b][j + DELAY_SAMPLES + shift + 1] - core_first_rise_ps;
+      if (collected_cycle[b][j] - (since / core_period_ps + 2) != CROSSING_LATENCY) begin
+        latency_wrong_here++;
+      end
+    end
+    if (latency_wrong_here != 0) begin
+      fail($sformatf("%s overrun round %0d: %0d new outputs not %0d clk_core cycles after their input crossed",
+                     band_names[b], round, latency_wrong_here, CROSSING_LATENCY));
+    end
+    outputs_checked[b] += OVERRUN_OUTPUTS;
+    note($sformatf("%s overrun round %0d: new sample 0 at edge %0d after old input %0d, outputs 0 to %0d bit-exact",
+                   band_names[b], round, OVERRUN_SAMPLE_ZERO_EDGE + shift, k + DELAY_SAMPLES, OVERRUN_OUTPUTS - 1));
+
+    // read and clear the overrun flag
+    ring_read(REG_STATUS, value, ok);
+    if (ok && value[2 + b] !== 1'b1) begin
+      fail($sformatf("STATUS %04h: %s not running after the overrun restart of round %0d", value, band_names[b], round));
+    end
+    if (ok && value[b] !== 1'b1) begin
+      fail($sformatf("STATUS %04h after the %s overrun of round %0d", value, band_names[b], round));
+    end
+    ring_write(REG_STATUS_CLEAR, 16'(1 << b));
+  endtask
+
   task automatic run_overrun();
+    int overrun_leads [OVERRUN_ROUNDS];
+    longint overrun_adjust_ps [OVERRUN_ROUNDS];
+    overrun_leads = '{21, 42, 63, 20, 41, 62};
+    overrun_adjust_ps = '{4000, 4000, 4000, 4000, 4000, 4000};
     load_case(CASE_RESTART_A);
     load_case(CASE_RESTART_B);
+    load_case(CASE_OVERRUN);
     power_up(CASE_CLEAN, 400000, 200000, 1'b1, 1'b0);
     wait_samples(1, 200);
     overrun_band(1);
@@ -2415,6 +2579,21 @@ module orkney_aj_tb;
     reset_in_flight(1);
     wait_outputs(0, 2 * HOP + 40, 8 * 700);
     expect_status(8'h0C, "no overrun after the resets with frames in flight");
+
+    // Overrun L1 again and again with no band reset between, while L5 runs on. At 7.67 clk_core cycles per sample,
+    // from these samples of the hop, the rounds end in output-read overruns as well as frame overruns.
+    pulse_band_reset(0, 200000, CASE_OVERRUN);
+    keep_running[1] = 1'b1;
+    fork
+      keep_case_running(1, CASE_RESTART_A);
+    join_none
+    wait_outputs(0, 2 * HOP, 8 * 700);
+    for (int round = 0; round < OVERRUN_ROUNDS; round++) begin
+      overrun_restart(0, CASE_OVERRUN, round, overrun_leads[round], overrun_adjust_ps[round]);
+    end
+    keep_running[1] = 1'b0;
+    monitor_mode[0] = MODE_FREE;
+    expect_status(8'h0C, "no overrun flag left after the overrun rounds");
   endtask
 
   task automatic run_resets();
@@ -3315,9 +3494,10 @@ module orkney_aj_tb;
     end
     schedule_probe_wanted = $test$plusargs("schedule_probe");
     memory_probe_wanted = $test$plusargs("memory_probe");
-    // Give the excision test room for its whole overrun search, up to six trials of about 150 us each.
+    // Give the excision test room for its whole overrun search, up to six trials of about 150 us each, and the
+    // overrun test room for its rounds of overrun restarts.
     if (!$value$plusargs("timeout_us=%d", timeout_us)) begin
-      timeout_us = test_name == "excision" ? 3000 : 1500;
+      timeout_us = test_name == "excision" ? 3000 : (test_name == "overrun" ? 4000 : 1500);
     end
     core_period_ps = longint'(period_ns * 1000.0);
     band_period_ps = 8 * core_period_ps;
@@ -3342,6 +3522,9 @@ module orkney_aj_tb;
     end
     for (int i = 0; i < CASES * MAX_FRAMES; i++) begin
       case_excised[i] = 9'h100;
+    end
+    for (int i = 0; i < MAX_SAMPLES; i++) begin
+      overrun_late[i] = 17'h1_0000;
     end
     for (int c = 0; c < CASES; c++) begin
       case_loaded[c] = 1'b0;
@@ -3407,6 +3590,8 @@ module orkney_aj_tb;
       stop_sample_high[b] = 0;
       overrun_window[b] = -1;
       keep_running[b] = 1'b0;
+      collecting[b] = 1'b0;
+      collected[b] = 0;
       latency_checked[b] = 0;
       latency_open[b] = 0;
       latency_wrong[b] = 0;
