@@ -22,7 +22,7 @@ module orkney_aj_tb;
   localparam logic [7:0] REG_STATUS_CLEAR = 8'h09;
   localparam logic [7:0] REG_HIST_ADDR = 8'h0A;
   localparam logic [7:0] REG_HIST_DATA = 8'h0B;
-  localparam logic [15:0] ID_VALUE = 16'h0A16;
+  localparam logic [15:0] ID_VALUE = 16'h0A20;
 
   // cases
   localparam int CASE_WORKLOAD = 0;
