@@ -2446,6 +2446,8 @@ module orkney_aj_tb;
     bit seen;
     bit ok;
     bit match [2];
+    int first_wrong [2];
+    int j;
     int k;
     int shift;
     int latency_wrong_here;
@@ -2510,20 +2512,23 @@ module orkney_aj_tb;
 
     // find the one alignment that the outputs follow
     for (int a = 0; a < 2; a++) begin
-      match[a] = 1'b1;
-      for (int j = 0; j < OVERRUN_OUTPUTS; j++) begin
+      first_wrong[a] = -1;
+      for (int j = OVERRUN_OUTPUTS - 1; j >= 0; j--) begin
         expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_late[j];
         if (expected[16] || collected_word[b][j] !== expected[15:0]) begin
-          match[a] = 1'b0;
+          first_wrong[a] = j;
         end
       end
+      match[a] = first_wrong[a] < 0;
     end
     if (match[0] == match[1]) begin
       fail($sformatf("%s overrun round %0d: the new outputs follow %s of the 25th and 26th edges", band_names[b], round,
                      match[0] ? "both" : "neither"));
-      for (int j = 0; j < 4; j++) begin
-        note($sformatf("  new output %0d is %04h, the case gives %04h from the 25th edge and %04h from the 26th", j,
-                       collected_word[b][j], case_output[case_address(c, b, j)][15:0], overrun_late[j][15:0]));
+      for (int a = 0; a < 2 && !match[a]; a++) begin
+        j = first_wrong[a];
+        expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_late[j];
+        note($sformatf("  from the %0dth edge, new output %0d is the first wrong: %04h, the case gives %04h",
+                       OVERRUN_SAMPLE_ZERO_EDGE + a, j, collected_word[b][j], expected[15:0]));
       end
       return;
     end
