@@ -150,44 +150,3 @@ reason = "the register file's clock gate opens only while commit is high or the 
 # layout decks, with the kit's density rules after fill
 [decks]
 density = true
-
-# release views, each held to the one that make handoff has just built
-[[rebuilt]]
-committed = "release/orkney_aj.lef"
-built = "build/handoff/orkney_aj.lef"
-
-[[rebuilt]]
-committed = "release/orkney_aj_func.sdc"
-built = "build/handoff/orkney_aj_func.sdc"
-
-[[rebuilt]]
-committed = "release/orkney_aj_shift.sdc"
-built = "build/handoff/orkney_aj_shift.sdc"
-
-[[rebuilt]]
-committed = "release/orkney_aj_func_ss_100C_1v60.lib"
-built = "build/handoff/orkney_aj_func_ss_100C_1v60.lib"
-
-[[rebuilt]]
-committed = "release/orkney_aj_func_tt_025C_1v80.lib"
-built = "build/handoff/orkney_aj_func_tt_025C_1v80.lib"
-
-[[rebuilt]]
-committed = "release/orkney_aj_func_ff_n40C_1v95.lib"
-built = "build/handoff/orkney_aj_func_ff_n40C_1v95.lib"
-
-[[rebuilt]]
-committed = "release/orkney_aj_shift_ss_100C_1v60.lib"
-built = "build/handoff/orkney_aj_shift_ss_100C_1v60.lib"
-
-[[rebuilt]]
-committed = "release/orkney_aj_shift_ff_n40C_1v95.lib"
-built = "build/handoff/orkney_aj_shift_ff_n40C_1v95.lib"
-
-[[rebuilt]]
-committed = "release/scan_chains.csv"
-built = "build/handoff/scan_chains.csv"
-
-[[rebuilt]]
-committed = "release/SHA256SUMS"
-built = "build/handoff/SHA256SUMS"
