@@ -13,8 +13,8 @@ if {$step ne "block"} {
   set corner $::env(HANDOFF_CORNER)
   read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
   set macro_libs [lsort [glob -nocomplain [file normalize $::env(HANDOFF_MACRO_LIBS)]/$corner/*.lib]]
-  if {[llength $macro_libs] != 3} {
-    error "handoff: expected three memory views for $corner, found [llength $macro_libs]"
+  if {[llength $macro_libs] != 1} {
+    error "handoff: expected the 32x256 memory view for $corner, found [llength $macro_libs] views"
   }
   foreach lib $macro_libs {
     read_liberty $lib
