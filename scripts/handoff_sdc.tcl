@@ -16,8 +16,8 @@ define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner $kit_libs/sky130_fd_sc_hd__$corner.lib
   set macro_libs [lsort [glob -nocomplain [file normalize $::env(HANDOFF_MACRO_LIBS)]/$corner/*.lib]]
-  if {[llength $macro_libs] != 3} {
-    error "handoff_sdc: expected three memory views for $corner, found [llength $macro_libs]"
+  if {[llength $macro_libs] != 1} {
+    error "handoff_sdc: expected the 32x256 memory view for $corner, found [llength $macro_libs] views"
   }
   foreach lib $macro_libs {
     read_liberty -corner $corner $lib
