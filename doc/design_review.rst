@@ -127,8 +127,8 @@ The memory structure of revision 2.0 was reviewed against the requirements,
 the plan with its section on the revision, the specification's proposed
 read structure, pipeline timing and bounds on D, the record of the SRAM
 reads and the project's 32x256 views, before its RTL was written. The fixes
-are those of the specification, section Memories. None of the tests and runs
-named below has yet been made on the 2.0 design, so every status is open.
+are those of the specification, section Memories. Every status stays open
+until its test or run has passed on the merged 2.0 design.
 
 =====  ============================================  ========  ==============================================  ===============================  ============
 Case   Failing case                                  Severity  Fix                                             Covered by                       Status
