@@ -1012,9 +1012,11 @@ The macro's limits come from the project's 32x256 views in ``char/lib``
 companions), read from their ``min_pulse_width`` and ``minimum_period``
 entries. These views give bounds taken from reads at a 20 ns clock. The
 characterization of revision 2.0 searches the shortest passing high phase,
-low phase and period of both ports at each corner. When its views are
-committed, replace this table with their figures and work the margins below
-again.
+low phase and period of both ports at each corner, with every bit checked.
+Its figures at ss stand in the record of the 2.0 views
+(``runs/sram_views_2_0.rst``) and in the last row. When its views are
+committed in ``char/lib``, replace the first three rows with their figures,
+drop the last, and work the margins below again.
 
 ==============  ========  ========  =========  ========  ========  =========
 View            ``clk0``  ``clk0``  ``clk0``   ``clk1``  ``clk1``  ``clk1``
@@ -1024,19 +1026,19 @@ View            ``clk0``  ``clk0``  ``clk0``   ``clk1``  ``clk1``  ``clk1``
 ss_100C_1v60    8.875     9.481     18.356     8.527     9.933     18.460
 tt_025C_1v80    4.426     5.862     10.288     4.286     6.209     10.495
 ff_n40C_1v95    2.617     4.276     6.893      2.532     4.418     6.950
+ss, searched    2.333     7.000     9.333      3.222     7.600     11.222
 ==============  ========  ========  =========  ========  ========  =========
 
 Both edges of a pulse start at rising edges of ``clk_core`` and pass the
 same register and buffer, so the duty cycle of ``clk_core`` does not enter,
 and the clock tree ahead of the register is common to both edges. What
 distorts the pulse is the difference between the rise and fall delays of the
-register and the buffer. The table takes them from the kit's
+register and the buffer. The next table takes them from the kit's
 ``sky130_fd_sc_hd__ss_100C_1v60.lib`` for a register with asynchronous clear
 and the wrapper's buffer cell, with a ``clk_core`` slew of 0.15 ns at the
-register. The register's output carries
-the buffer's input pin (2.2 fF) and about 3 fF of wire, and the buffer's
-output carries the macro's clock pin (4.9 fF for ``clk1``, 5.9 fF for
-``clk0``) and about 5 fF of wire. Each delay is the Liberty table
+register. The register's output carries the buffer's input pin (2.2 fF) and
+about 3 fF of wire, and the buffer's output carries the macro's clock pin
+(4.9 fF for ``clk1``, 5.9 fF for ``clk0``) and about 5 fF of wire. Each delay is the Liberty table
 interpolated at its input slew and load, as the static timing analysis
 does.
 
@@ -1070,10 +1072,14 @@ view's limit, worse port               8.875         9.933         18.460
                                        (``clk0``)    (``clk1``)    (``clk1``)
 margin                                 2.789         1.731         5.516
 margin, share of the phase             22.8%         14.2%         22.6%
+searched limit at ss, worse port       3.222         7.600         11.222
+                                       (``clk1``)    (``clk1``)    (``clk1``)
+margin on the searched limit           8.442         4.064         12.754
+margin, share of the phase             69.1%         33.3%         52.2%
 =====================================  ============  ============  ============
 
-Each phase must keep at least 10% of its length, and each does. The low
-phase is the tightest. The derate of the ``clk_core`` tree ahead of the
+Each phase must keep at least 10% of its length, and each does with either
+set of limits. The low phase is the tightest. The derate of the ``clk_core`` tree ahead of the
 register (about 2.6 ns at ss) cancels between the two edges as a common
 path. Were it counted on both edges, the low phase would lose another
 0.26 ns and keep 1.47 ns (12.0%).
