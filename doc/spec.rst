@@ -1016,7 +1016,9 @@ low phase and period of both ports at each corner, with every bit checked.
 Its figures at ss stand in the record of the 2.0 views
 (``runs/sram_views_2_0.rst``) and in the last row. When its views are
 committed in ``char/lib``, replace the first three rows with their figures,
-drop the last, and work the margins below again.
+drop the last, and work the margins below again. The searched low phases
+were found after a high phase of 9 ns, and the pulse is high for longer, so
+they apply to it.
 
 ==============  ========  ========  =========  ========  ========  =========
 View            ``clk0``  ``clk0``  ``clk0``   ``clk1``  ``clk1``  ``clk1``
@@ -1118,7 +1120,8 @@ rise, at ss and ff                  and 1.95 ns at ff                           
 ==================================  ====================================================  ======================================
 
 The read is the ss view's ``dout1`` delay after the falling edge at a clock
-slew of 0.1 ns. The static timing analysis does not know that the input
+slew of 0.1 ns. A high phase near its limit delays the read, but the view's
+reads follow a high phase of 10 ns at ss and the pulse's is 12.218 ns. The static timing analysis does not know that the input
 registers never change at the end of ``c+1``, so it checks their hold at the
 macro against the same ``clk_core`` edge that raises the port clock. That
 check is stricter than the design needs, and no exception relaxes it. The
