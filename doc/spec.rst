@@ -681,8 +681,9 @@ register                                                                stage, p
                                                                         most 4 bits
 SRAM ``dout1`` to         one cycle from the port clock's fall, less    bare capture register under the pins, at most
 register                  uncertainty, skew and setup, 10.18 ns         3.3 fF on each ``dout1`` net
-SRAM inputs               one cycle of setup and one of hold            input registers in the wrapper, loaded one
-                                                                        cycle before the port clock rises
+SRAM inputs               one cycle of setup, and the hold timed at     input registers in the wrapper, loaded one
+                          the port clock's own edge                     cycle before the port clock rises and held
+                                                                        for a cycle after it
 tracker compare and hold  one cycle                                     compare on the narrowed power, hold register
                                                                         beside the comparator
 core reset recovery       one cycle                                     registered copy per unit, local fan-out
