@@ -989,9 +989,8 @@ Port clocks
 Each of the 18 macro ports is clocked by a ``port_clock`` instance in its
 wrapper, which holds a ``clk_core`` register and one clock buffer cell of
 the kit after it. The buffer's output drives the macro's ``clk0`` or
-``clk1``. The register is
-cleared by the core reset. It rises at the end of cycle ``c+1`` for a
-request in cycle ``c`` and falls at the end of ``c+2``. Its next state is
+``clk1``. The register is cleared by the core reset. It rises at the end of
+cycle ``c+1`` for a request in cycle ``c`` and falls at the end of ``c+2``. Its next state is
 low whenever it is high, so it cannot rise in two consecutive cycles whatever
 its request does. The port clock is therefore a pulse one cycle high, and at
 its fastest it is low for one cycle between pulses.
@@ -1041,9 +1040,9 @@ register and the buffer. The next table takes them from the kit's
 and the wrapper's buffer cell, with a ``clk_core`` slew of 0.15 ns at the
 register. The register's output carries the buffer's input pin (2.2 fF) and
 about 3 fF of wire, and the buffer's output carries the macro's clock pin
-(4.9 fF for ``clk1``, 5.9 fF for ``clk0``) and about 5 fF of wire. Each delay is the Liberty table
-interpolated at its input slew and load, as the static timing analysis
-does.
+(4.9 fF for ``clk1``, 5.9 fF for ``clk0``) and about 5 fF of wire. Each
+delay is the Liberty table interpolated at its input slew and load, as the
+static timing analysis does.
 
 =========================================  ==============  ========  ========  ========
 Arc at ss                                  Input slew, ns  Load, fF  Rise, ns  Fall, ns
