@@ -395,11 +395,12 @@ The flag follows the frame, not the mask. The mask zeroes each bin of an
 inverse slot a few cycles before the bin enters the FFT (Pipeline timing),
 and the scheduler ORs the 128 zeroed bits into one bit that travels in the
 slot's descriptor beside its restart count. When output position 127 leaves
-the FFT in ``S + 284`` (``S + 282`` in 1.x) and is admitted (its count matches the band's), the scheduler gives one
-``clk_core`` pulse for the band if that bit is set. A frame that an overrun
-restart, a band reset or a band clear drops anywhere between its mask and
-its last result therefore gives no pulse, and neither does a slot without a
-frame, whose results are never admitted.
+the FFT in ``S + 284`` (``S + 282`` in 1.x) and is admitted (its count
+matches the band's), the scheduler gives one ``clk_core`` pulse for the band
+if that bit is set. A frame that an overrun restart, a band reset or a band
+clear drops anywhere between its mask and its last result therefore gives no
+pulse, and neither does a slot without a frame, whose results are never
+admitted.
 
 The ring node gathers the two pulses between status transfers in the same
 way as the overrun pulses, carries them in bits 4 and 5 of the status
@@ -952,10 +953,10 @@ Port 1 serves the acquisition reads of both tracker banks and the ring's
 reads, and two reads are always at least two cycles apart. An acquisition
 read keeps its cycle in the schedule. A ring read is requested only in a
 cycle at least two cycles away from every other read on the port, and never
-in the cycle of a history write, and otherwise waits. At the ring this shows only as a
-later ``HIST_DATA[8]``, whose timing the interface leaves free. A ring read
-of an entry that its band writes at about the same time returns the old or
-the new entry, and either order is allowed.
+in the cycle of a history write, and otherwise waits. At the ring this shows
+only as a later ``HIST_DATA[8]``, whose timing the interface leaves free. A
+ring read of an entry that its band writes at about the same time returns
+the old or the new entry, and either order is allowed.
 
 Output read-ahead
 ~~~~~~~~~~~~~~~~~
@@ -990,10 +991,11 @@ Each of the 18 macro ports is clocked by a ``port_clock`` instance in its
 wrapper, which holds a ``clk_core`` register and one clock buffer cell of
 the kit after it. The buffer's output drives the macro's ``clk0`` or
 ``clk1``. The register is cleared by the core reset. It rises at the end of
-cycle ``c+1`` for a request in cycle ``c`` and falls at the end of ``c+2``. Its next state is
-low whenever it is high, so it cannot rise in two consecutive cycles whatever
-its request does. The port clock is therefore a pulse one cycle high, and at
-its fastest it is low for one cycle between pulses.
+cycle ``c+1`` for a request in cycle ``c`` and falls at the end of ``c+2``.
+Its next state is low whenever it is high, so it cannot rise in two
+consecutive cycles whatever its request does. The port clock is therefore a
+pulse one cycle high, and at its fastest it is low for one cycle between
+pulses.
 
 The constraints declare each port clock as a divide-by-two generated clock
 of ``clk_core`` on the output pin of the clock buffer, which is the pulse's
@@ -1081,10 +1083,10 @@ margin, share of the phase             69.1%         33.3%         52.2%
 =====================================  ============  ============  ============
 
 Each phase must keep at least 10% of its length, and each does with either
-set of limits. The low phase is the tightest. The derate of the ``clk_core`` tree ahead of the
-register (about 2.6 ns at ss) cancels between the two edges as a common
-path. Were it counted on both edges, the low phase would lose another
-0.26 ns and keep 1.47 ns (12.0%).
+set of limits. The low phase is the tightest. The derate of the ``clk_core``
+tree ahead of the register (about 2.6 ns at ss) cancels between the two
+edges as a common path. Were it counted on both edges, the low phase would
+lose another 0.26 ns and keep 1.47 ns (12.0%).
 
 The 18 port clock pins are ``clk_core`` sinks for the insertion delay (at
 most 3.5 ns) and the skew (at most 0.6 ns), measured at the macro pins at ss
@@ -1121,15 +1123,15 @@ rise, at ss and ff                  and 1.95 ns at ff                           
 
 The read is the ss view's ``dout1`` delay after the falling edge at a clock
 slew of 0.1 ns. A high phase near its limit delays the read, but the view's
-reads follow a high phase of 10 ns at ss and the pulse's is 12.218 ns. The static timing analysis does not know that the input
-registers never change at the end of ``c+1``, so it checks their hold at the
-macro against the same ``clk_core`` edge that raises the port clock. That
-check is stricter than the design needs, and no exception relaxes it. The
-early branch that feeds the pulse registers keeps the macro clock pins no
-later than the clock pins of the input registers, so the check closes as
-timed, and the whole cycle of hold remains as margin in the silicon. The
-flow's timing and hold repair read the project's views at ss and ff, not
-the kit's typical view.
+reads follow a high phase of 10 ns at ss and the pulse's is 12.218 ns. The
+static timing analysis does not know that the input registers never change
+at the end of ``c+1``, so it checks their hold at the macro against the same
+``clk_core`` edge that raises the port clock. That check is stricter than
+the design needs, and no exception relaxes it. The early branch that feeds
+the pulse registers keeps the macro clock pins no later than the clock pins
+of the input registers, so the check closes as timed, and the whole cycle of
+hold remains as margin in the silicon. The flow's timing and hold repair
+read the project's views at ss and ff, not the kit's typical view.
 
 Read data nets
 ~~~~~~~~~~~~~~
