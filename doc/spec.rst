@@ -449,11 +449,12 @@ The flag follows the frame, not the mask. The mask zeroes each bin of an
 inverse slot a few cycles before the bin enters the FFT (Pipeline timing),
 and the scheduler ORs the 128 zeroed bits into one bit that travels in the
 slot's descriptor beside its restart count. When output position 127 leaves
-the FFT in ``S + 284`` (``S + 282`` in 1.x) and is admitted (its count matches the band's), the scheduler gives one
-``clk_core`` pulse for the band if that bit is set. A frame that an overrun
-restart, a band reset or a band clear drops anywhere between its mask and
-its last result therefore gives no pulse, and neither does a slot without a
-frame, whose results are never admitted.
+the FFT in ``S + 284`` (``S + 282`` in 1.x) and is admitted (its count
+matches the band's), the scheduler gives one ``clk_core`` pulse for the band
+if that bit is set. A frame that an overrun restart, a band reset or a band
+clear drops anywhere between its mask and its last result therefore gives no
+pulse, and neither does a slot without a frame, whose results are never
+admitted.
 
 The ring node gathers the two pulses between status transfers in the same
 way as the overrun pulses, carries them in bits 4 and 5 of the status
@@ -759,8 +760,9 @@ register                                                                stage, p
                                                                         most 4 bits
 SRAM ``dout1`` to         one cycle from the port clock's fall, less    bare capture register under the pins, at most
 register                  uncertainty, skew and setup, 10.18 ns         3.3 fF on each ``dout1`` net
-SRAM inputs               one cycle of setup and one of hold            input registers in the wrapper, loaded one
-                                                                        cycle before the port clock rises
+SRAM inputs               one cycle of setup, and the hold timed at     input registers in the wrapper, loaded one
+                          the port clock's own edge                     cycle before the port clock rises and held
+                                                                        for a cycle after it
 tracker compare and hold  one cycle                                     compare on the narrowed power, hold register
                                                                         beside the comparator
 core reset recovery       one cycle                                     registered copy per unit, local fan-out
@@ -1029,10 +1031,10 @@ Port 1 serves the acquisition reads of both tracker banks and the ring's
 reads, and two reads are always at least two cycles apart. An acquisition
 read keeps its cycle in the schedule. A ring read is requested only in a
 cycle at least two cycles away from every other read on the port, and never
-in the cycle of a history write, and otherwise waits. At the ring this shows only as a
-later ``HIST_DATA[8]``, whose timing the interface leaves free. A ring read
-of an entry that its band writes at about the same time returns the old or
-the new entry, and either order is allowed.
+in the cycle of a history write, and otherwise waits. At the ring this shows
+only as a later ``HIST_DATA[8]``, whose timing the interface leaves free. A
+ring read of an entry that its band writes at about the same time returns
+the old or the new entry, and either order is allowed.
 
 Output read-ahead
 ~~~~~~~~~~~~~~~~~
@@ -1066,12 +1068,12 @@ Port clocks
 Each of the 18 macro ports is clocked by a ``port_clock`` instance in its
 wrapper, which holds a ``clk_core`` register and one clock buffer cell of
 the kit after it. The buffer's output drives the macro's ``clk0`` or
-``clk1``. The register is
-cleared by the core reset. It rises at the end of cycle ``c+1`` for a
-request in cycle ``c`` and falls at the end of ``c+2``. Its next state is
-low whenever it is high, so it cannot rise in two consecutive cycles whatever
-its request does. The port clock is therefore a pulse one cycle high, and at
-its fastest it is low for one cycle between pulses.
+``clk1``. The register is cleared by the core reset. It rises at the end of
+cycle ``c+1`` for a request in cycle ``c`` and falls at the end of ``c+2``.
+Its next state is low whenever it is high, so it cannot rise in two
+consecutive cycles whatever its request does. The port clock is therefore a
+pulse one cycle high, and at its fastest it is low for one cycle between
+pulses.
 
 The constraints declare each port clock as a divide-by-two generated clock
 of ``clk_core`` on the output pin of the clock buffer, which is the pulse's
@@ -1090,9 +1092,13 @@ The macro's limits come from the project's 32x256 views in ``char/lib``
 companions), read from their ``min_pulse_width`` and ``minimum_period``
 entries. These views give bounds taken from reads at a 20 ns clock. The
 characterization of revision 2.0 searches the shortest passing high phase,
-low phase and period of both ports at each corner. When its views are
-committed, replace this table with their figures and work the margins below
-again.
+low phase and period of both ports at each corner, with every bit checked.
+Its figures at ss stand in the record of the 2.0 views
+(``runs/sram_views_2_0.rst``) and in the last row. When its views are
+committed in ``char/lib``, replace the first three rows with their figures,
+drop the last, and work the margins below again. The searched low phases
+were found after a high phase of 9 ns, and the pulse is high for longer, so
+they apply to it.
 
 ==============  ========  ========  =========  ========  ========  =========
 View            ``clk0``  ``clk0``  ``clk0``   ``clk1``  ``clk1``  ``clk1``
@@ -1102,21 +1108,21 @@ View            ``clk0``  ``clk0``  ``clk0``   ``clk1``  ``clk1``  ``clk1``
 ss_100C_1v60    8.875     9.481     18.356     8.527     9.933     18.460
 tt_025C_1v80    4.426     5.862     10.288     4.286     6.209     10.495
 ff_n40C_1v95    2.617     4.276     6.893      2.532     4.418     6.950
+ss, searched    2.333     7.000     9.333      3.222     7.600     11.222
 ==============  ========  ========  =========  ========  ========  =========
 
 Both edges of a pulse start at rising edges of ``clk_core`` and pass the
 same register and buffer, so the duty cycle of ``clk_core`` does not enter,
 and the clock tree ahead of the register is common to both edges. What
 distorts the pulse is the difference between the rise and fall delays of the
-register and the buffer. The table takes them from the kit's
+register and the buffer. The next table takes them from the kit's
 ``sky130_fd_sc_hd__ss_100C_1v60.lib`` for a register with asynchronous clear
 and the wrapper's buffer cell, with a ``clk_core`` slew of 0.15 ns at the
-register. The register's output carries
-the buffer's input pin (2.2 fF) and about 3 fF of wire, and the buffer's
-output carries the macro's clock pin (4.9 fF for ``clk1``, 5.9 fF for
-``clk0``) and about 5 fF of wire. Each delay is the Liberty table
-interpolated at its input slew and load, as the static timing analysis
-does.
+register. The register's output carries the buffer's input pin (2.2 fF) and
+about 3 fF of wire, and the buffer's output carries the macro's clock pin
+(4.9 fF for ``clk1``, 5.9 fF for ``clk0``) and about 5 fF of wire. Each
+delay is the Liberty table interpolated at its input slew and load, as the
+static timing analysis does.
 
 =========================================  ==============  ========  ========  ========
 Arc at ss                                  Input slew, ns  Load, fF  Rise, ns  Fall, ns
@@ -1148,13 +1154,17 @@ view's limit, worse port               8.875         9.933         18.460
                                        (``clk0``)    (``clk1``)    (``clk1``)
 margin                                 2.789         1.731         5.516
 margin, share of the phase             22.8%         14.2%         22.6%
+searched limit at ss, worse port       3.222         7.600         11.222
+                                       (``clk1``)    (``clk1``)    (``clk1``)
+margin on the searched limit           8.442         4.064         12.754
+margin, share of the phase             69.1%         33.3%         52.2%
 =====================================  ============  ============  ============
 
-Each phase must keep at least 10% of its length, and each does. The low
-phase is the tightest. The derate of the ``clk_core`` tree ahead of the
-register (about 2.6 ns at ss) cancels between the two edges as a common
-path. Were it counted on both edges, the low phase would lose another
-0.26 ns and keep 1.47 ns (12.0%).
+Each phase must keep at least 10% of its length, and each does with either
+set of limits. The low phase is the tightest. The derate of the ``clk_core``
+tree ahead of the register (about 2.6 ns at ss) cancels between the two
+edges as a common path. Were it counted on both edges, the low phase would
+lose another 0.26 ns and keep 1.47 ns (12.0%).
 
 The 18 port clock pins are ``clk_core`` sinks for the insertion delay (at
 most 3.5 ns) and the skew (at most 0.6 ns), measured at the macro pins at ss
@@ -1190,15 +1200,16 @@ rise, at ss and ff                  and 1.95 ns at ff                           
 ==================================  ====================================================  ======================================
 
 The read is the ss view's ``dout1`` delay after the falling edge at a clock
-slew of 0.1 ns. The static timing analysis does not know that the input
-registers never change at the end of ``c+1``, so it checks their hold at the
-macro against the same ``clk_core`` edge that raises the port clock. That
-check is stricter than the design needs, and no exception relaxes it. The
-early branch that feeds the pulse registers keeps the macro clock pins no
-later than the clock pins of the input registers, so the check closes as
-timed, and the whole cycle of hold remains as margin in the silicon. The
-flow's timing and hold repair read the project's views at ss and ff, not
-the kit's typical view.
+slew of 0.1 ns. A high phase near its limit delays the read, but the view's
+reads follow a high phase of 10 ns at ss and the pulse's is 12.218 ns. The
+static timing analysis does not know that the input registers never change
+at the end of ``c+1``, so it checks their hold at the macro against the same
+``clk_core`` edge that raises the port clock. That check is stricter than
+the design needs, and no exception relaxes it. The early branch that feeds
+the pulse registers keeps the macro clock pins no later than the clock pins
+of the input registers, so the check closes as timed, and the whole cycle of
+hold remains as margin in the silicon. The flow's timing and hold repair
+read the project's views at ss and ff, not the kit's typical view.
 
 Read data nets
 ~~~~~~~~~~~~~~
