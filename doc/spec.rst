@@ -298,11 +298,8 @@ overlap-add.
 Pipeline timing
 ~~~~~~~~~~~~~~~
 
-Every memory port is clocked one cycle after its request. A request given
-to a memory wrapper in cycle ``c`` is registered at the end of ``c``, the
-port clock rises at the end of ``c+1``, where a write lands, and the read
-data is in the wrapper's capture register during ``c+4``. No port is
-requested in two consecutive cycles.
+A memory read requested in cycle ``c`` is usable in ``c + 4`` and a write
+lands at the end of ``c + 1`` (Memories, section Requests and their timing).
 
 The table gives, for a forward slot that starts in cycle ``T`` (the cycle
 in which the schedule counter's low seven bits are 0), the cycle of each
@@ -337,30 +334,8 @@ overlap-add write                                                ``S + 163 + m``
                                                                  ``S + 164 + m``
 ===============================================================  ==========================================
 
-A read requested in the cycle after a write's request returns the new
-value, and no read is requested in the same cycle as a write of the same
-word. The streams that run in consecutive cycles are spread over two banks
-so that each macro port sees every other cycle at most:
-
-================  =======================  ==================================================
-Memory            Bank                     Streams
-================  =======================  ==================================================
-frame buffer      one macro                A word of two samples is read every other cycle,
-                                           and one sample is written every eight cycles.
-spectrum buffer   bin bit 0 XOR bit 6      Writes come in bit-reversed order, positions 64
-                                           to 127 one cycle late. Reads come in bin order,
-                                           bins 0 to 63 one cycle early.
-noise table       bin bit 6                Reads and writes come in bit-reversed order.
-synthesis buffer  sample bit 0 XOR bit 6   Writes come as in the spectrum buffer, and the
-                                           overlap-add reads old words every other cycle.
-history           one macro                One word is written per band and frame, and
-                                           reads are at least two cycles apart.
-================  =======================  ==================================================
-
-The spectrum and synthesis streams repeat a bank once, between stream
-positions 63 and 64, where the delayed writes and the early reads leave a
-free cycle. Holding a single word for a cycle instead would only move the
-repeat to the next pair.
+The spectrum and synthesis write streams and the spectrum read stream
+follow the bank rule at their repeat (Memories, section Bank rules).
 
 With ``TRACKERS_PER_BAND`` = 4 the last tracker's notch is valid from
 ``T + 297``, and the mask first reads it in ``S + 1 = T + 385``. The
