@@ -76,6 +76,7 @@ module overlap_add
   logic [4:0]  ahead;
   logic        take;
   logic        skip;
+  logic        present;
   logic [READ_LATENCY-1:0] read_due;
   logic [4:0]  due_slot [READ_LATENCY];
   logic [15:0] queue [QUEUE_WORDS];
@@ -279,6 +280,10 @@ module overlap_add
     end
   end
 
+  // An output-read overrun can clear the band in the cycle of a take, since its read runs ahead
+  // of the output. Load the data only with a presented sample, so that it holds between pulses.
+  assign present = take && !clear;
+
   // present each sample in its fixed output cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,8 +292,8 @@ module overlap_add
       cor_valid <= 1'b0;
       drain_done <= 1'b0;
     end else begin
-      cor_valid <= take && !clear;
-      if (take) begin
+      cor_valid <= present;
+      if (present) begin
         cor_i <= queue_head[15:8];
         cor_q <= queue_head[7:0];
       end
