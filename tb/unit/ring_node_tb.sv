@@ -207,7 +207,7 @@ module ring_node_tb
       model[i] = '0;
       mask[i] = '0;
     end
-    model[0] = 16'h0a16;
+    model[0] = 16'h0a20;
     model[1] = 16'h0003;
     model[2] = 16'h2844;
     model[3] = 16'h3316;
