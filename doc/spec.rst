@@ -556,10 +556,15 @@ overrun therefore falls within six cycles of that writing edge and before
 the next one, as long as the band period is at least seven cycles, and
 sample 0 is the 25th edge after the edge that took the frame's last sample.
 An output-read overrun is taken in the cycle after the read that met the
-write. That read comes one to four cycles after the ``pop`` of sample
-``k + 300``, in the band's read phase, so the overrun can fall on either side
-of the next band edge and sample 0 is the 25th or the 26th edge after the
-edge that took sample ``k + 300``.
+write. In 1.x that read is the output's own read of sample ``k``, one to four
+cycles after the ``pop`` of sample ``k + 300``. In 2.0 it is a read-ahead of
+the output stage for a sample a few places beyond ``k`` (Group delay and
+output pacing), and in the bench's overrun run it came five cycles after the
+``pop`` of sample ``k + 300``, with the overrun in the sixth. Either way the
+overrun can fall on either side of the next band edge, and sample 0 is the
+25th or the 26th edge after the edge that took sample ``k + 300``. The 2.0
+case rests on that run (``runs/overrun_rounds_2_0.rst``), not on a bound
+derived from the read-ahead's grants.
 
 Clocking
 --------
