@@ -9,6 +9,12 @@ register ring, resets and scan on the south edge. The ports and their
 protocols are in ``doc/interface.rst``, the layout in ``doc/floorplan.rst``
 and the reset and stop sequence in ``doc/reset_and_stop.rst``.
 
+This page describes releases 1.0 and 1.1, whose views are in ``release/``
+and ``release-1.1/`` and which rebuild from commit c98ed62. Revision 2.0,
+which the head builds, is not released: it has nine macros on a larger
+outline (``doc/floorplan.rst``) and reads 0x0A20 from ``ID``, and its
+integration notes come with its release.
+
 The figures on this page come from run H3, the release layout. Every
 layout stage of H3 ran at commit c1a9ebf, its ECO repaired the routed
 layout, and the views under ``release/`` were written from it.
