@@ -221,6 +221,11 @@ stuck at 1
 Mutant draws 2 and 3
 --------------------
 
+This section and the one above are of the 1.x RTL. The 2.0 memory wrappers
+have no read enable, so the proofs of 2/19 and 3/21 and their formal
+wrappers stay at commit c98ed62, which builds 1.0 and 1.1. Draws 2 and 3 of
+the 2.0 RTL have not been run.
+
 Two further draws of the 1.0 RTL were run to find where the bench is weak,
 with ``signoff run signoff/orkney_aj.toml --only mutants --seed 2`` and
 ``--seed 3``. Both still miss the bar of 26 caught over all modules, and
