@@ -181,8 +181,8 @@ def check_netlist(path, ports, supplies):
     compare(f"{label} ports", found, expected)
 
 
-SDC_COMMANDS = {"create_clock", "set_propagated_clock", "set_clock_uncertainty", "set_case_analysis",
-                "set_max_transition", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay",
+SDC_COMMANDS = {"create_clock", "create_generated_clock", "set_propagated_clock", "set_clock_uncertainty",
+                "set_case_analysis", "set_max_transition", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay",
                 "set_false_path", "set_multicycle_path", "set_clock_groups", "set_disable_timing"}
 
 

@@ -189,8 +189,8 @@ def main():
     if references:
         paragraphs.insert(0, header(references, args.corners))
     paragraphs.insert(1 if references else 0, [
-        "# Port drivers and loads, the 5% on-chip variation and the 10% derate of the SRAM macros are not set",
-        "# here. The timer of the chip sets them for its own drivers, wires and derates.",
+        "# Port drivers and loads and the 5% on-chip variation are not set here. The timer of the chip sets",
+        "# them for its own drivers, wires and derates.",
     ])
     text = "\n\n".join("\n".join(paragraph) for paragraph in [title] + paragraphs if paragraph) + "\n"
     for word in ("source ", "$::", "if {", "foreach "):

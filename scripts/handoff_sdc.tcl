@@ -71,9 +71,13 @@ namespace eval ::handoff {
     }
   }
 
-  # Remember the words that each query stood for
+  # Remember the words that each query stood for. A query that starts from an object found before
+  # (get_pins -of_objects NET) can't be written out, so its result is named by itself instead.
   proc queried {command arguments result} {
     variable texts
+    if {[lsearch -regexp $arguments {^_[0-9a-f]+_p_}] >= 0} {
+      return
+    }
     if {$result ne "" && ![info exists texts($result)]} {
       set texts($result) "\[[join [concat [list $command] [lmap value $arguments { list $value }]]]\]"
     }
@@ -83,7 +87,7 @@ namespace eval ::handoff {
 # Wrap the constraint commands and the object queries that the constraint files use. Each wrapper
 # calls through eval, because the timer reads the source line from the calling frames as a list.
 set constraint_commands {
-  create_clock set_propagated_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load
+  create_clock create_generated_clock set_propagated_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load
   set_max_transition set_timing_derate set_input_delay set_output_delay set_max_delay set_min_delay
   set_false_path set_multicycle_path set_clock_groups set_disable_timing set_clock_latency
 }
