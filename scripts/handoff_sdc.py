@@ -8,6 +8,7 @@ import sys
 
 CONTROL_WORDS = {"if", "foreach", "set", "source", "unset", "proc"}
 LEFT_OUT = ["set_driving_cell", "set_load", "set_timing_derate"]
+INNER_COMMAND = re.compile(r"(?:^|[{;])\s*((?:create|set)_\w+)", re.M)
 
 
 def read_record(path):
@@ -81,12 +82,14 @@ class Renderer:
 
     def calls_in(self, path, first, last):
         found = []
+        commands = set()
         for call in self.calls:
             if call["file"] == path and first <= call["line"] <= last and not call["used"]:
                 call["used"] = True
+                commands.add(call["text"].split()[0])
                 if call["text"].split()[0] not in self.left_out:
                     found.append(call["text"])
-        return found
+        return found, commands
 
     def render(self, path, inlined):
         path = os.path.normpath(os.path.join(self.root, path))
@@ -117,9 +120,17 @@ class Renderer:
             else:
                 commanded = True
                 command = text.split()[0]
-                found = self.calls_in(path, first, last)
+                found, recorded = self.calls_in(path, first, last)
                 if not found and command not in CONTROL_WORDS and command not in self.left_out:
                     raise ValueError(f"{path}:{first}: '{command}' left no constraint in the record")
+
+                # Fail where a loop or branch holds a constraint command that left no call, which a
+                # command missing from the writer's wrappers would do
+                if command in CONTROL_WORDS:
+                    inner = set(INNER_COMMAND.findall(text)) - recorded
+                    if inner:
+                        raise ValueError(f"{path}:{first}: '{command}' left no call of {' '.join(sorted(inner))} "
+                                         "in the record")
                 if found and not lines:
                     kept, comments = comments, []
                 lines += found
