@@ -11,7 +11,8 @@ read_verilog $::env(CHECK_NETLIST)
 link_design orkney_aj
 
 # Drive every input and load every output as the sign-off timing session does. The derates are the
-# 5% on-chip variation of the specification and 10% on the memories, which have a typical view only.
+# 5% on-chip variation of the specification, which the hand-off files leave out. The constraints set
+# none of their own on the memories, so none is set here.
 puts "check_handoff_sdc: drivers $::env(CHECK_DRIVER), loads $::env(CHECK_LOAD_FF) fF, derates"
 set_driving_cell -lib_cell $::env(CHECK_DRIVER) -pin X [all_inputs]
 set_load [expr {$::env(CHECK_LOAD_FF) / 1000.0}] [all_outputs]
@@ -19,8 +20,6 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # the stand-alone constraints
 puts "check_handoff_sdc: reading [file tail $::env(CHECK_SDC)]"
