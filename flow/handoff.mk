@@ -98,8 +98,9 @@ $(HANDOFF_DIR)/orkney_aj_%.lib: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) | $(MACRO_CORNE
 	grep '^handoff:' $(HANDOFF_DIR)/logs/$*.lib.log
 	sed -i '/generated-by: /d' $@
 
-# Stand-alone constraints against the sign-off timing of the same layout. HANDOFF_SDC_DROP=func:26
-# leaves line 26, the hold uncertainty, out of a copy of the functional file, to see the check fail.
+# Stand-alone constraints against the sign-off timing of the same layout. To see the check fail,
+# HANDOFF_SDC_DROP=func:52 leaves line 52, the hold uncertainty, out of a copy of the functional file,
+# and func:29 leaves out the port clock port_fb_l1_read.
 HANDOFF_SIGNOFF ?= build/signoff/orkney_aj
 HANDOFF_CHECK_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/%.spef
 HANDOFF_SDC_RUNS ?= func:ss_100C_1v60 func:tt_025C_1v80 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95
