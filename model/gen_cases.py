@@ -14,9 +14,10 @@ CASE_NAMES = ("workload", "clean", "fullscale", "restart_a", "restart_b", "confi
               "excision")
 EXCISED_DIR = os.path.join(CASES_DIR, "excised")
 
-# The case overrun gives L1's outputs also for a stream that starts one sample later, since an overrun restart may
-# take its new sample 0 at either of two edges
+# The case overrun gives L1's outputs also for the stream from its second, third and fourth sample. An overrun
+# restart may take its new sample 0 at either of two edges, and the later two name a restart that came too late.
 OVERRUN_SAMPLES = 1200
+OVERRUN_SHIFTS = 3
 
 # The L1 frame of the case config_edge that runs with its notch disabled
 CONFIG_EDGE_FRAME = 41
@@ -316,14 +317,15 @@ def main():
     if differ_plain == 0 or differ_early == 0:
         raise SystemExit("config_edge: the disabled notch does not show in the outputs")
 
-    # Generate a chirp over noise on L1 for the overrun restarts, with the outputs of the stream from its second sample
+    # Generate a chirp over noise on L1 for the overrun restarts, with the outputs of the stream from later samples
     print("case overrun")
     count = OVERRUN_SAMPLES
     l1_overrun = quantize(add(noise(801, count), chirp(count, 70.0, 10.0, 2.5)))
     write_case("overrun", l1_overrun, quantize(noise(805, count)), defaults, defaults)
-    late = model.run_band(l1_overrun[1:], defaults)
-    write_hex(os.path.join(CASES_DIR, "overrun", "l1_out_late.hex"), [pack(sample) for sample in late])
-    print(f"  overrun l1 from its second sample: {len(late)} out")
+    for shift in range(1, OVERRUN_SHIFTS + 1):
+        late = model.run_band(l1_overrun[shift:], defaults)
+        write_hex(os.path.join(CASES_DIR, "overrun", f"l1_out_shift{shift}.hex"), [pack(sample) for sample in late])
+        print(f"  overrun l1 from sample {shift}: {len(late)} out")
 
     # Generate a chirp on L1 from the start and two steady tones on L5. Every L1 frame from the first tracked one on
     # has a bin zeroed, and the L5 tones repeat every hop, so no L5 bin is ever hot.

@@ -244,11 +244,12 @@ def test_cases():
                 outputs, traces = model.run_band_trace(samples, decode_config(words, band), changes=changes)
                 check(f"case {name} {label} matches the model", outputs == expected and len(samples) <= 7000,
                       f"{len(samples)} in, {len(expected)} out")
-                # the overrun case's L1 outputs for the stream from its second sample
+                # the overrun case's L1 outputs for the stream from later samples
                 if name == "overrun" and band == 0:
-                    late = [unpack(word) for word in read_hex(os.path.join(directory, "l1_out_late.hex"))]
-                    check("case overrun l1 from the second sample matches the model",
-                          late == model.run_band(samples[1:], decode_config(words, band)), f"{len(late)} out")
+                    for shift in range(1, gen_cases.OVERRUN_SHIFTS + 1):
+                        late = [unpack(word) for word in read_hex(os.path.join(directory, f"l1_out_shift{shift}.hex"))]
+                        check(f"case overrun l1 from sample {shift} matches the model",
+                              late == model.run_band(samples[shift:], decode_config(words, band)), f"{len(late)} out")
 
                 # the workload's memory words, as the memory probe reads them
                 if name == "workload":
