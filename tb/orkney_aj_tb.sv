@@ -38,10 +38,12 @@ module orkney_aj_tb;
   localparam int CASE_OVERRUN = 10;
 
   // Overrun restarts: the rounds in a row, and the outputs of the new numbering compared in each. The new sample 0
-  // is taken at the 25th band edge after the one that took old sample k + 300, or at the 26th.
+  // is taken at the 25th band edge after the one that took old sample k + 300, or at the 26th. The case also gives
+  // the outputs for the 27th and 28th, to name a late restart.
   localparam int OVERRUN_ROUNDS = 6;
   localparam int OVERRUN_OUTPUTS = 512;
   localparam int OVERRUN_SAMPLE_ZERO_EDGE = 25;
+  localparam int OVERRUN_SHIFTS = 4;
 
   // L1 frame of the case config_edge that runs with its notch disabled
   localparam int EDGE_FRAME = 41;
@@ -195,7 +197,7 @@ module orkney_aj_tb;
   logic [16:0] case_config [CASES * 8];
   logic [8:0] case_history [CASES * 1024];
   logic [8:0] case_excised [CASES * MAX_FRAMES];
-  logic [16:0] overrun_late [MAX_SAMPLES];
+  logic [16:0] overrun_shifted [(OVERRUN_SHIFTS - 1) * MAX_SAMPLES];
   int case_input_length [CASES][2];
   int case_output_length [CASES][2];
   bit case_loaded [CASES];
@@ -474,14 +476,14 @@ module orkney_aj_tb;
       $fclose(fd);
       $readmemh(path, case_history, c * 1024);
     end
-    if (c == CASE_OVERRUN) begin
-      path = $sformatf("%s/%s/l1_out_late.hex", case_root, case_names[c]);
+    for (int shift = 1; c == CASE_OVERRUN && shift < OVERRUN_SHIFTS; shift++) begin
+      path = $sformatf("%s/%s/l1_out_shift%0d.hex", case_root, case_names[c], shift);
       fd = $fopen(path, "r");
       if (fd == 0) begin
         fail($sformatf("cannot read %s", path));
       end else begin
         $fclose(fd);
-        $readmemh(path, overrun_late);
+        $readmemh(path, overrun_shifted, (shift - 1) * MAX_SAMPLES);
       end
     end
     path = $sformatf("%s/excised/%s.hex", case_root, case_names[c]);
@@ -2445,8 +2447,8 @@ module orkney_aj_tb;
     longint since;
     bit seen;
     bit ok;
-    bit match [2];
-    int first_wrong [2];
+    bit match [OVERRUN_SHIFTS];
+    int first_wrong [OVERRUN_SHIFTS];
     int j;
     int k;
     int shift;
@@ -2510,11 +2512,11 @@ module orkney_aj_tb;
       return;
     end
 
-    // find the one alignment that the outputs follow
-    for (int a = 0; a < 2; a++) begin
+    // find the one alignment that the outputs follow, of the 25th and 26th edges
+    for (int a = 0; a < OVERRUN_SHIFTS; a++) begin
       first_wrong[a] = -1;
-      for (int j = OVERRUN_OUTPUTS - 1; j >= 0; j--) begin
-        expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_late[j];
+      for (j = OVERRUN_OUTPUTS - 1; j >= 0; j--) begin
+        expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_shifted[(a - 1) * MAX_SAMPLES + j];
         if (expected[16] || collected_word[b][j] !== expected[15:0]) begin
           first_wrong[a] = j;
         end
@@ -2524,11 +2526,16 @@ module orkney_aj_tb;
     if (match[0] == match[1]) begin
       fail($sformatf("%s overrun round %0d: the new outputs follow %s of the 25th and 26th edges", band_names[b], round,
                      match[0] ? "both" : "neither"));
-      for (int a = 0; a < 2 && !match[a]; a++) begin
-        j = first_wrong[a];
-        expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_late[j];
-        note($sformatf("  from the %0dth edge, new output %0d is the first wrong: %04h, the case gives %04h",
-                       OVERRUN_SAMPLE_ZERO_EDGE + a, j, collected_word[b][j], expected[15:0]));
+      for (int a = 0; a < OVERRUN_SHIFTS; a++) begin
+        if (match[a]) begin
+          note($sformatf("  they follow a new sample 0 at edge %0d after old input %0d", OVERRUN_SAMPLE_ZERO_EDGE + a,
+                         k + DELAY_SAMPLES));
+        end else if (a < 2) begin
+          j = first_wrong[a];
+          expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_shifted[j];
+          note($sformatf("  from edge %0d, new output %0d is the first wrong: %04h, the case gives %04h",
+                         OVERRUN_SAMPLE_ZERO_EDGE + a, j, collected_word[b][j], expected[15:0]));
+        end
       end
       return;
     end
@@ -3528,8 +3535,8 @@ module orkney_aj_tb;
     for (int i = 0; i < CASES * MAX_FRAMES; i++) begin
       case_excised[i] = 9'h100;
     end
-    for (int i = 0; i < MAX_SAMPLES; i++) begin
-      overrun_late[i] = 17'h1_0000;
+    for (int i = 0; i < (OVERRUN_SHIFTS - 1) * MAX_SAMPLES; i++) begin
+      overrun_shifted[i] = 17'h1_0000;
     end
     for (int c = 0; c < CASES; c++) begin
       case_loaded[c] = 1'b0;
