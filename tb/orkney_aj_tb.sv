@@ -2438,8 +2438,9 @@ module orkney_aj_tb;
   // come, the new sample 0 is taken at the 25th or 26th edge after the edge that took old sample k + 300, and the new
   // outputs from output 0 match the case run from one of the two. The ports cannot tell a frame overrun, which takes
   // the 25th, from an output-read overrun whose k + 300 ends a frame. The stream is armed for the 25th edge, so the
-  // 26th gives the case's outputs from its second sample.
-  task automatic overrun_restart(int b, int c, int round, int lead, longint adjust_ps);
+  // 26th gives the case's outputs from its second sample. The band's own sample j is then the stream's j + offset,
+  // and the offset carries into the next round.
+  task automatic overrun_restart(int b, int c, int round, int lead, longint adjust_ps, inout int offset);
     logic [15:0] value;
     logic [16:0] expected;
     longint last_valid;
@@ -2469,12 +2470,12 @@ module orkney_aj_tb;
       return;
     end
     k = segment_outputs[b];
-    if (k + DELAY_SAMPLES >= captured_count[b]) begin
+    if (k + DELAY_SAMPLES + offset >= captured_count[b]) begin
       fail($sformatf("%s overrun after output %0d, but input %0d was never taken", band_names[b], k - 1,
                      k + DELAY_SAMPLES));
       return;
     end
-    old_edge = capture_edge[b][k + DELAY_SAMPLES];
+    old_edge = capture_edge[b][k + DELAY_SAMPLES + offset];
     if (band_edges[b] >= old_edge + OVERRUN_SAMPLE_ZERO_EDGE - 1) begin
       fail($sformatf("%s overrun seen %0d edges after old input %0d, too late to present the new sample 0",
                      band_names[b], band_edges[b] - old_edge, k + DELAY_SAMPLES));
@@ -2540,6 +2541,7 @@ module orkney_aj_tb;
       return;
     end
     shift = match[0] ? 0 : 1;
+    offset = shift;
     if (shift == 1 && (k + DELAY_SAMPLES) % HOP == HOP - 1) begin
       note($sformatf("%s overrun round %0d: old input %0d ends a frame, yet the new sample 0 came at the 26th edge, so this was an output-read overrun",
                      band_names[b], round, k + DELAY_SAMPLES));
@@ -2575,6 +2577,7 @@ module orkney_aj_tb;
   task automatic run_overrun();
     int overrun_leads [OVERRUN_ROUNDS];
     longint overrun_adjust_ps [OVERRUN_ROUNDS];
+    int offset;
     overrun_leads = '{21, 42, 63, 20, 41, 62};
     overrun_adjust_ps = '{4000, 4000, 4000, 4000, 4000, 4000};
     load_case(CASE_RESTART_A);
@@ -2600,8 +2603,9 @@ module orkney_aj_tb;
       keep_case_running(1, CASE_RESTART_A);
     join_none
     wait_outputs(0, 2 * HOP, 8 * 700);
+    offset = 0;
     for (int round = 0; round < OVERRUN_ROUNDS; round++) begin
-      overrun_restart(0, CASE_OVERRUN, round, overrun_leads[round], overrun_adjust_ps[round]);
+      overrun_restart(0, CASE_OVERRUN, round, overrun_leads[round], overrun_adjust_ps[round], offset);
     end
     keep_running[1] = 1'b0;
     monitor_mode[0] = MODE_FREE;
