@@ -62,8 +62,8 @@ check-floorplan``, and it must be at most 3.3 fF. The routed extraction
 adds the vias and the coupling that the placement estimate leaves out. In
 run N5 the placed loads were at most 2.79 fF, while the extracted ones at ss
 averaged 2.78 fF and reached 3.50 fF on 7 of the 288 nets, all in the second
-row, 4 of them at up to 1.510 ns of slew (``runs/placement_2_0.rst``). That
-is still open. The write edges and the sides of each macro keep a 10 um
+row, 4 of them at up to 1.510 ns of slew. Run N6 had 8 such nets and 6 over
+1.5 ns, at most 1.511 ns (``runs/placement_2_0.rst``). That is still open. The write edges and the sides of each macro keep a 10 um
 halo free of cells.
 
 Outline
@@ -211,16 +211,22 @@ builder takes each pulse register for a divider and feeds it from an early
 branch, so that its macro pin lands with the other sinks. Before the tree is
 built, ``flow/clock.tcl`` holds each port clock's nets from the pulse
 register to the macro pin, since a tree on the register's output and hold
-repair on it delayed one port clock by 1 ns. After the tree is built,
-``flow/port_clock_tree.tcl`` moves any pulse register whose macro pin lands
-far from the registers' mean arrival to a branch that brings it nearer. In
-run N5 it moved none, and the macro pins stood at 2.82 to 2.99 ns at ss
-against a mean of 3.00 ns.
+repair on it delayed one port clock by 1 ns. The trees are built without
+timing the data paths, which kept them 0.7 ns shorter on the same placement
+(run N6). After the tree is built, ``flow/port_clock_tree.tcl`` moves any
+pulse register whose macro pin lands far from the registers' mean arrival
+to a branch that brings it nearer. In runs N5 and N6 it moved none.
 
 The clock report (``make clock-report``) counts the 18 macro clock pins as
-``clk_core`` sinks and leaves out the pulse registers' own clock pins. After
-global routing in N5 it read 2.777 to 2.994 ns at ss (0.217 ns of skew) and
-1.069 to 1.191 ns at ff (0.122 ns), with the wires estimated from placement.
+``clk_core`` sinks and leaves out the pulse registers' own clock pins. On the
+routed and extracted layout of run N6 it reads:
+
+============  ==============================  ==============================
+Sinks         ss, ns                          ff, ns
+============  ==============================  ==============================
+``clk_core``  2.762 to 3.018, skew 0.257      0.978 to 1.105, skew 0.127
+memory pins   2.819 to 2.967                  0.978 to 1.043
+============  ==============================  ==============================
 
 Scan
 ----

@@ -102,13 +102,13 @@ Revision 2.0
 
 Each row is one placement of the nine-macro floorplan (``doc/floorplan.rst``,
 ``runs/placement_2_0.rst``). N1 to N3S placed an early snapshot of the 2.0
-RTL (34,471 cells), N4 and N5 the RTL of merge d6f5812 (33,725 cells).
-Setup is at ss with ideal clocks after placement, and for N5 the flow's
-final report after routing. Hold is the functional mode's after the global
-route stage's repair. Overflow is the placement
-estimate's, against the placement step's layer adjustments, and for N4 and
-N5 also the router's after repair. Area is the standard-cell area without
-fill, decap and taps.
+RTL (34,471 cells), N4 and N5 the RTL of merge d6f5812 (33,725 cells), N6
+and N7 that of merge 582f230 (33,786 cells). Setup is at ss with ideal
+clocks after placement, and for N5 and N6 the flow's final report after
+routing. Hold is the functional mode's after the global route stage's
+repair. Overflow is the placement estimate's, against the placement step's
+layer adjustments, and from N4 on also the router's after repair. Area is
+the standard-cell area without fill, decap and taps.
 
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 Run   Change                      Stage        WNS, ns   TNS, ns   Hold     Overflow         DRC    Area, um2
@@ -124,5 +124,9 @@ N4    N3 on the 2.0 RTL           global       +1.354    0         -        6 pl
                                   route                                     routed
 N5    N4, port clocks held, scan  routed       +0.82     0         +0.15    3 placed, 1 on   0      508,041
       delay cells                                                           1 edge routed             placed
+N6    N5 on the 2.0 ID RTL, tree  routed       +0.75     0         -        7 placed, 1 on   0      -
+      built without timing                                                  1 edge routed
+N7    N6, gap blockages 30 um     routed       -         -         -        5 placed, 2 on   0      -
+      into the band                                                         2 edges routed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 

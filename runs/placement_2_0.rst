@@ -9,7 +9,8 @@ and then placed the 2.0 RTL on it.
 
 Runs N1 to N3 placed a snapshot of the 2.0 RTL taken from its working tree
 before its first commit, synthesized to 34,471 cells. N4 and N5 placed the
-2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers). The overflow at
+2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers), and N6 and N7 that
+of merge 582f230 (33,786 cells), which reads the 2.0 ID. The overflow at
 placement is the estimate of ``flow/report_place.tcl``, which counts against
 the placement step's layer adjustments (0.45, 0.35, 0.1 and 0.1 on met1 to
 met4), tighter than the router's.
@@ -149,5 +150,75 @@ with the 6.9 um rule for the top edges no such heights fit the outline, and
 this stays open. Two data nets also reach 0.76 ns against their 0.75 ns
 limit after extraction (``_36628_/Y`` into ``_36633_/A``).
 
-Not run yet on N5: the hold ECO, sign-off's slack, clock and electrical
-checks, the shift mode's data timing and the IR drop.
+Not run on N5: sign-off's slack, clock and electrical checks, the shift
+mode's data timing and the IR drop. ``make eco`` stopped on N5 in sign-off's
+extraction, which found no parasitics on three of the scan delay cells'
+nets: each net had its cell's name, and the parasitics file keeps one name
+map for both. The nets now have names of their own, and the ECO then ran.
+
+A timed tree
+------------
+
+N6 placed the RTL with the 2.0 ID (merge 582f230). Its tree, built the same
+way as N5's, came out 0.7 ns later at the tree stage::
+
+  [INFO CTS-0911] The tree is balanced: 274 ps are kept back for what cells, legalizing and routing may
+    add to a tree with skew on purpose
+  [INFO CTS-0901]  Latency 3457.9 - 3702.0 ps, skew 244.1 ps, largest slew at a register 232.5 ps
+
+The tree builder had timed the data paths and held back skew on purpose.
+On the same placement ``-may_skew 0`` changed nothing, and ``-no_timing``
+gave 2,799 to 2,945 ps with 146 ps of skew, and the macro clock pins still
+landed at 2.94 to 3.11 ns against a register mean of 3.00 ns. The flow now
+builds its trees with ``-no_timing``, since setup has margin and hold
+repair follows the tree. N6 then routed with no router violation and
++0.75 ns of setup slack in the flow's final report.
+
+=======================================  ==================  ==================
+Figure at ss unless marked               N6, timed tree      N6, plain tree
+=======================================  ==================  ==================
+``clk_core`` at the tree stage           3.458 to 3.702 ns   2.799 to 2.945 ns
+Memory clock pins at the tree stage      3.642 to 3.880 ns   2.941 to 3.108 ns
+``clk_core`` routed, extracted           not measured        2.762 to 3.018 ns,
+                                                             skew 0.257 ns
+``clk_core`` routed, extracted, ff       not measured        0.978 to 1.105 ns
+``dout1`` nets over 3.3 fF, extracted    not measured        8 of 288, worst
+                                                             3.51 fF, 1.511 ns
+=======================================  ==================  ==================
+
+N7 widened the gap blockages' reach into the band from 20 to 30 um on N6's
+flow, to take the last track of overflow out of the global route. It
+left 2 tracks over on 2 edges instead of 1 on 1, so the reach stays at
+20 um.
+
+Worst placed paths
+------------------
+
+The placed design of N6 is timed at ss with scan flops, clock gates, the 5%
+derates and 0.367 ns of setup uncertainty, with ideal clocks. No
+``clk_core`` endpoint has less than 5% of the period (0.611 ns) of slack, so
+no RTL path misses 95% of the period. The worst five endpoints:
+
+========  ==================================================  ==================================================
+Slack,    Start                                               End
+ns
+========  ==================================================  ==================================================
++1.528    ``u_fft.u_s6.u_butterfly.out_im[0]``                ``u_fft.u_m3.operand_difference[16]``
++1.649    ``u_fft.u_m3.operand_difference[8]``                ``u_fft.u_m3.product_re[26]``
++1.649    ``u_fft.u_m3.operand_difference[8]``                ``u_fft.u_m3.product_im[26]``
++1.667    ``u_fft.u_s6.u_butterfly.out_re[1]``                ``u_fft.u_m3.operand_difference[15]``
++1.678    ``u_trackers_l1.g_tracker[2].u_tracker.rate[0]``    ``u_trackers_l1.g_tracker[2].u_tracker.prediction[13]``
+========  ==================================================  ==================================================
+
+The worst path adds the last butterfly's output into the operand of the
+last twiddle multiplier through a carry chain of full adders and majority
+gates, which arrives at 9.83 ns against 11.36 ns::
+
+     2    0.007    0.182    0.833    4.366 v _28458_/X (sky130_fd_sc_hd__maj3_1)
+     2    0.007    0.181    0.870    5.236 v _28464_/X (sky130_fd_sc_hd__maj3_1)
+     2    0.007    0.181    0.870    6.106 v _28469_/X (sky130_fd_sc_hd__maj3_1)
+                   0.121    0.000    9.832 v u_fft.u_m3.operand_difference[16]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+                                    11.360   data required time
+
+``build/flow/reports/sky130hd/orkney_aj/base/3_place_core_paths.rpt`` holds
+the 20 worst paths with every stage after ``make place``.
