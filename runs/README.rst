@@ -128,5 +128,7 @@ N6    N5 on the 2.0 ID RTL, tree  routed       +0.75     0         -        7 pl
       built without timing                                                  1 edge routed
 N7    N6, gap blockages 30 um     routed       -         -         -        5 placed, 2 on   0      -
       into the band                                                         2 edges routed
+N8    N6, met1 0.25 at the        routed       +0.76     0         -        1 on 1 edge      0      -
+      router                                                                routed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 

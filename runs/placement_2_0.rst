@@ -186,10 +186,20 @@ Memory clock pins at the tree stage      3.642 to 3.880 ns   2.941 to 3.108 ns
                                                              3.51 fF, 1.511 ns
 =======================================  ==================  ==================
 
-N7 widened the gap blockages' reach into the band from 20 to 30 um on N6's
-flow, to take the last track of overflow out of the global route. It
-left 2 tracks over on 2 edges instead of 1 on 1, so the reach stays at
-20 um.
+The global route of N6 ends one track over the router's adjusted capacity
+on one edge, among the first twiddle multiplier's nets in the band below
+``u_noise.u_bank1``, where the router reports free tracks::
+
+  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+  srcs: ... net:u_fft.u_m1.im_sine_high\[22\] net:u_fft.u_m1.im_sine_high\[23\] net:u_fft.u_m1.re_cosine_high\[22\]
+  comment: capacity:16 usage:17 congestion:1
+  bbox = (1228.2000, 979.8000) - (1235.1000, 986.7000) on Layer -
+
+Two trials on N6's flow did not clear it. N7 widened the gap blockages'
+reach into the band from 20 to 30 um and left 2 tracks over on 2 edges. N8
+held back 0.25 of met1 at the router in place of 0.30 and left the same
+track over at the same place. Both settings stay as they were, and the
+track is open.
 
 Worst placed paths
 ------------------
