@@ -63,7 +63,10 @@ adds the vias and the coupling that the placement estimate leaves out. In
 run N5 the placed loads were at most 2.79 fF, while the extracted ones at ss
 averaged 2.78 fF and reached 3.50 fF on 7 of the 288 nets, all in the second
 row, 4 of them at up to 1.510 ns of slew. Run N6 had 8 such nets and 6 over
-1.5 ns, at most 1.511 ns (``runs/placement_2_0.rst``). That is still open. The write edges and the sides of each macro keep a 10 um
+1.5 ns, at most 1.511 ns, by that reading, while sign-off's electrical
+check on its own extraction of N6 found every capture D pin within 1.5 ns
+(``runs/placement_2_0.rst``). The margin on the worst nets is about
+0.01 ns. The write edges and the sides of each macro keep a 10 um
 halo free of cells.
 
 Outline

@@ -201,6 +201,39 @@ held back 0.25 of met1 at the router in place of 0.30 and left the same
 track over at the same place. Both settings stay as they were, and the
 track is open.
 
+Sign-off's slack, clock and electrical groups
+---------------------------------------------
+
+Sign-off's ``slack``, ``clocks`` and ``electrical`` groups then ran on N6's
+routed layout without the hold ECO (``signoff run ... -D layout=build/flow
+--only slack,electrical,clocks``). Every setup, hold, pulse width and
+period check of the macros passed at every corner, at +0.885 ns of setup
+and +0.074 ns of hold, and so did every clock item. The nine pending rows
+of the 1.x reads, input holds and ``dout1`` slews failed only because
+nothing failed under them any more, and they were removed.
+
+The electrical group first failed on the listed macro pins, which sign-off
+holds to the SDC's design limit, and the constraints then had none::
+
+  fail slew/func/tt_025C_1v80: 180 pins over; worst u_noise.u_bank1.u_macro/wmask0[1] 0.1915 ns (at most 0.04),
+    ...; listed pins need set_max_transition on the design
+  fail slew/func/ss_100C_1v60: 576 pins over; worst u_fb_l1.u_macro/dout0[0] 1.782 ns (at most 0.5)
+
+With a design limit of 1.5 ns the 288 ``dout0`` pins, which the design
+leaves unconnected and which the macro drives at 1.78 ns at ss with no
+load, still failed. The design limit is now 1.82 ns, the largest slew of
+the view's ``dout0`` read table, ``dout0`` is listed with its reason, and
+every net that a clock launches stays held to 0.75 ns, or 1.5 ns from the
+read port clocks. The group then passed at every corner in both modes::
+
+  slew/func/ss_100C_1v60 | 0 pins over; worst u_fb_l1.u_macro/dout0[0] 1.782 ns (at most 1.82)
+  capacitance/func/tt_025C_1v80 | 0 pins over; worst u_noise.u_bank1.u_macro/dout1[3] 3.219 fF (at most 27.56)
+
+No capture register's D pin is over its 1.5 ns on sign-off's extraction.
+The reading above with OpenROAD's extraction puts six of them at 1.501 to
+1.511 ns, so the margin on the worst ``dout1`` nets is about 0.01 ns either
+way.
+
 Worst placed paths
 ------------------
 
