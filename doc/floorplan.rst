@@ -216,20 +216,25 @@ built, ``flow/clock.tcl`` holds each port clock's nets from the pulse
 register to the macro pin, since a tree on the register's output and hold
 repair on it delayed one port clock by 1 ns. The trees are built without
 timing the data paths, which kept them 0.7 ns shorter on the same placement
-(run N6). After the tree is built, ``flow/port_clock_tree.tcl`` moves any
+(run N6). The tree builder's latency still moves by up to 0.9 ns with small
+changes of placement, so ``flow/post_cts.tcl`` builds the tree again with
+clusters of 24 and of 20 sinks where the latest register comes later than
+3.1 ns at ss, and keeps the earliest (run N10). After the tree is built, ``flow/port_clock_tree.tcl`` moves any
 pulse register whose macro pin lands far from the registers' mean arrival
 to a branch that brings it nearer. In runs N5 and N6 it moved none.
 
 The clock report (``make clock-report``) counts the 18 macro clock pins as
 ``clk_core`` sinks and leaves out the pulse registers' own clock pins. On the
-routed and extracted layout of run N6 it reads:
+routed and extracted layouts of runs N6 and N10 it reads:
 
-============  ==============================  ==============================
-Sinks         ss, ns                          ff, ns
-============  ==============================  ==============================
-``clk_core``  2.762 to 3.018, skew 0.257      0.978 to 1.105, skew 0.127
-memory pins   2.819 to 2.967                  0.978 to 1.043
-============  ==============================  ==============================
+=====  ============  ==============================  ==============================
+Run    Sinks         ss, ns                          ff, ns
+=====  ============  ==============================  ==============================
+N6     ``clk_core``  2.762 to 3.018, skew 0.257      0.978 to 1.105, skew 0.127
+N6     memory pins   2.819 to 2.967                  0.978 to 1.043
+N10    ``clk_core``  2.607 to 3.013, skew 0.406      0.916 to 1.108, skew 0.193
+N10    memory pins   2.607 to 3.013                  0.916 to 1.069
+=====  ============  ==============================  ==============================
 
 Scan
 ----

@@ -204,5 +204,5 @@ set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
 # held, builds below the tap, and balances the trees behind the clock gates against the rest. Keep it
 # from the data paths: timing them, it held back skew on purpose and took clk_core from 2.80-2.95 ns
 # to 3.46-3.70 ns at ss on the same placement, over the 3.5 ns limit, which setup does not need.
-set ::env(CTS_ARGS) [list -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+set ::env(CTS_ARGS) [list -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size [lindex $::env(CTS_CLUSTER_SIZES) 0] \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -no_timing]

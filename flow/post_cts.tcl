@@ -5,6 +5,39 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+proc latest_core_arrival {} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_core] >= 0} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+# Build the tree again with the other cluster sizes where it came out late, and keep the earliest. The
+# tree builder's latency moves by up to 0.9 ns with small changes of placement or cluster size: on one
+# placement 32-sink clusters gave 3.74 ns at ss and 20-sink clusters 2.83 ns, on another the reverse.
+set sizes $::env(CTS_CLUSTER_SIZES)
+set tried [dict create [lindex $sizes 0] [latest_core_arrival]]
+puts [format "clk_core tree with clusters of %s: latest register at %.3f ns" [lindex $sizes 0] [dict get $tried [lindex $sizes 0]]]
+if {[dict get $tried [lindex $sizes 0]] > $::env(CLOCK_TREE_AIM)} {
+  foreach size [lrange $sizes 1 end] {
+    clock_tree_synthesis {*}[lreplace $::env(CTS_ARGS) 3 3 $size]
+    detailed_placement
+    estimate_parasitics -placement
+    dict set tried $size [latest_core_arrival]
+    puts [format "clk_core tree with clusters of %s: latest register at %.3f ns" $size [dict get $tried $size]]
+  }
+  set best [lindex [lsort -real -stride 2 -index 1 $tried] 0]
+  if {$best ne [lindex $sizes end]} {
+    clock_tree_synthesis {*}[lreplace $::env(CTS_ARGS) 3 3 $best]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "clk_core tree kept with clusters of %s: latest register at %.3f ns" $best [latest_core_arrival]]
+}
+
 # Feed the port clock registers from earlier in the tree
 source [file join [file dirname [info script]] port_clock_tree.tcl]
 

@@ -103,8 +103,8 @@ Revision 2.0
 Each row is one placement of the nine-macro floorplan (``doc/floorplan.rst``,
 ``runs/placement_2_0.rst``). N1 to N3S placed an early snapshot of the 2.0
 RTL (34,471 cells), N4 and N5 the RTL of merge d6f5812 (33,725 cells), N6
-and N7 that of merge 582f230 (33,786 cells). Setup is at ss with ideal
-clocks after placement, and for N5 and N6 the flow's final report after
+to N10 that of merge 582f230 (33,786 cells). Setup is at ss with ideal
+clocks after placement, and from N5 on the flow's final report after
 routing. Hold is the functional mode's after the global route stage's
 repair. Overflow is the placement estimate's, against the placement step's
 layer adjustments, and from N4 on also the router's after repair. Area is
@@ -130,5 +130,9 @@ N7    N6, gap blockages 30 um     routed       -         -         -        5 pl
       into the band                                                         2 edges routed
 N8    N6, met1 0.25 at the        routed       +0.76     0         -        1 on 1 edge      0      -
       router                                                                routed
+N9    N6 with the design slew     routed       +0.94     0         -        3 placed, 3 on   0      -
+      limit of 1.82 ns                                                      3 edges routed
+N10   N9, tree built again where  routed       +1.34     0         -        1 on 1 edge      0      508,544
+      it comes out late                                                     routed                    placed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 

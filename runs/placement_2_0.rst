@@ -201,6 +201,51 @@ held back 0.25 of met1 at the router in place of 0.30 and left the same
 track over at the same place. Both settings stay as they were, and the
 track is open.
 
+A tree that moves with the placement
+------------------------------------
+
+N9 placed the same RTL after the slew limits below had changed, which moved
+a few repair cells, and its plain tree came out at 3.53 to 3.74 ns at the
+tree stage. The latest register, ``ack_seen_l1`` in the north write channel,
+is reached through eleven levels that go from the pin to the middle of the
+band and back up through the gap west of ``u_noise.u_bank0``, with a
+``buf_1`` at level seven that the builder put in to balance the branches::
+
+  clkbuf_1_0_0_clk_core    sky130_fd_sc_hd__bufinv_16  at (1330, 1001) fanout 2
+  clkbuf_2_0_0_clk_core    sky130_fd_sc_hd__clkinv_16  at (1045, 634) fanout 4
+  clkbuf_leaf_8_clk_core   sky130_fd_sc_hd__buf_12     out 2.685 at (520, 1235) fanout 3
+  clkbuf_7_7_0_clk_core    sky130_fd_sc_hd__buf_1      out 2.930 at (641, 1431) fanout 2
+  clkbuf_8_24__f_clk_core  sky130_fd_sc_hd__bufbuf_8   out 3.492 at (638, 1420) fanout 5
+  clkbuf_leaf_150_clk_core sky130_fd_sc_hd__clkbuf_4   out 3.912 at (679, 1431) fanout 10
+
+The tree stage alone was then built on N9's and N6's placements with other
+settings. The outcome moves by up to 0.9 ns and in no steady direction:
+
+==========================================  ======================  ======================
+Tree stage, ``clk_core`` at ss              N6 placement            N9 placement
+==========================================  ======================  ======================
+clusters of 32                              2.799 to 2.945 ns       3.532 to 3.740 ns
+clusters of 24                              not built               2.760 to 2.989 ns
+clusters of 20                              3.185 to 3.402 ns       2.625 to 2.829 ns
+clusters of 32, ``clkbuf_16`` at the root   3.052 to 3.254 ns       3.086 to 3.319 ns
+==========================================  ======================  ======================
+
+``flow/post_cts.tcl`` now measures the latest ``clk_core`` register after
+the tree is built and, where it is later than 3.1 ns at ss, builds the tree
+again with clusters of 24 and of 20 and keeps the earliest. In N10 (N9's
+flow with that step) it kept 24::
+
+  clk_core tree with clusters of 32: latest register at 3.917 ns
+  clk_core tree with clusters of 24: latest register at 3.211 ns
+  clk_core tree with clusters of 20: latest register at 3.625 ns
+  clk_core tree kept with clusters of 24: latest register at 3.085 ns
+
+The builds in one session are not quite those of the trials, since each
+is legalized over the one before. N10 routed with no router violation and
++1.34 ns in the flow's final report, and the clock report on its extracted
+layout reads 2.607 to 3.013 ns at ss (0.406 ns of skew, memory pins 2.607 to
+3.013 ns) and 0.916 to 1.108 ns at ff (0.193 ns).
+
 Sign-off's slack, clock and electrical groups
 ---------------------------------------------
 
