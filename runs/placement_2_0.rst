@@ -9,7 +9,7 @@ and then placed the 2.0 RTL on it.
 
 Runs N1 to N3 placed a snapshot of the 2.0 RTL taken from its working tree
 before its first commit, synthesized to 34,471 cells. N4 and N5 placed the
-2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers), and N6 and N7 that
+2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers), and N6 to N10 that
 of merge 582f230 (33,786 cells), which reads the 2.0 ID. The overflow at
 placement is the estimate of ``flow/report_place.tcl``, which counts against
 the placement step's layer adjustments (0.45, 0.35, 0.1 and 0.1 on met1 to
