@@ -5,7 +5,7 @@ module orkney_aj_tb;
 
   // stream and schedule constants
   localparam int MAX_SAMPLES = 8192;
-  localparam int CASES = 10;
+  localparam int CASES = 11;
   localparam int DELAY_SAMPLES = 300;
   localparam int HOP = 64;
   localparam int SAMPLE_ZERO_EDGE = 19;
@@ -22,7 +22,7 @@ module orkney_aj_tb;
   localparam logic [7:0] REG_STATUS_CLEAR = 8'h09;
   localparam logic [7:0] REG_HIST_ADDR = 8'h0A;
   localparam logic [7:0] REG_HIST_DATA = 8'h0B;
-  localparam logic [15:0] ID_VALUE = 16'h0A16;
+  localparam logic [15:0] ID_VALUE = 16'h0A20;
 
   // cases
   localparam int CASE_WORKLOAD = 0;
@@ -35,6 +35,13 @@ module orkney_aj_tb;
   localparam int CASE_CONFIG_EDGE = 7;
   localparam int CASE_TRACKERS = 8;
   localparam int CASE_EXCISION = 9;
+  localparam int CASE_OVERRUN = 10;
+
+  // Overrun restarts: the rounds in a row, and the outputs of the new numbering compared in each. The new sample 0
+  // is taken at the 25th band edge after the one that took old sample k + 300, or at the 26th.
+  localparam int OVERRUN_ROUNDS = 6;
+  localparam int OVERRUN_OUTPUTS = 512;
+  localparam int OVERRUN_SAMPLE_ZERO_EDGE = 25;
 
   // L1 frame of the case config_edge that runs with its notch disabled
   localparam int EDGE_FRAME = 41;
@@ -58,13 +65,30 @@ module orkney_aj_tb;
   localparam int EVENT_POSSIBLE = 2;
   localparam longint NEVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // Pop jitter sweep. Each band edge sits JITTER_PS before or after a clk_core rising edge, so that its sample is
+  // popped one cycle early or late, in runs of 16 late and 17 early edges. The nominal edge moves one clk_core cycle
+  // at a time through all eight positions of a sample period, and back at the end.
+  localparam longint JITTER_PS = 1000;
+  localparam int JITTER_LATE = 16;
+  localparam int JITTER_PATTERN = 33;
+  localparam int SWEEP_FIRST = 1024;
+  localparam int SWEEP_RAMP = 16;
+  localparam int SWEEP_HOLD = 704;
+  localparam int SWEEP_STEPS = 7;
+  localparam int PAIR_DISTANCE = 16;
+  localparam int PERIOD_CYCLES = 512;
+
+  // Output k is valid eight cycles after the pop of input k + 300, which comes two clk_core edges after the edge
+  // that writes the sample into the FIFO.
+  localparam int CROSSING_LATENCY = 10;
+
   // monitor modes
   localparam int MODE_IDLE = 0;
   localparam int MODE_RUN = 1;
   localparam int MODE_FREE = 2;
 
   string case_names [CASES] = '{"workload", "clean", "fullscale", "restart_a", "restart_b", "config_alt",
-                                 "crowded", "config_edge", "trackers", "excision"};
+                                 "crowded", "config_edge", "trackers", "excision", "overrun"};
   string flag_names [FLAGS] = '{"L1 overrun", "L5 overrun", "L1 excised", "L5 excised"};
   string band_names [2] = '{"L1", "L5"};
 
@@ -171,6 +195,7 @@ module orkney_aj_tb;
   logic [16:0] case_config [CASES * 8];
   logic [8:0] case_history [CASES * 1024];
   logic [8:0] case_excised [CASES * MAX_FRAMES];
+  logic [16:0] overrun_late [MAX_SAMPLES];
   int case_input_length [CASES][2];
   int case_output_length [CASES][2];
   bit case_loaded [CASES];
@@ -187,6 +212,7 @@ module orkney_aj_tb;
   int stream_case [2];
   int presented_index [2];
   longint capture_ps [2][MAX_SAMPLES];
+  longint capture_edge [2][MAX_SAMPLES];
   int captured_count [2];
   longint inputs_taken [2];
 
@@ -222,12 +248,37 @@ module orkney_aj_tb;
   longint request_change_cycle [2];
   longint core_reset_release_cycle;
 
+  // Exact group delay: the clk_core cycles from the crossing of input k + 300 to output k, the same for every output
+  // of both bands in a run
+  longint latency_cycles;
+  longint latency_checked [2];
+  longint latency_open [2];
+  longint latency_wrong [2];
+
+  // pop jitter sweep, and the schedule positions at which a late pop had an early one 16 samples after it
+  bit jitter_sweep [2];
+  longint sweep_first_edge [2];
+  longint pair_cycle [2][PAIR_DISTANCE];
+  int pair_index [2][PAIR_DISTANCE];
+  bit pair_seen [2][PERIOD_CYCLES];
+
   // Slot-edge counts. Only tb/schedule_probe.sv fills them, bound into the scheduler, since the bench itself sees
   // the pins alone.
   bit schedule_probe_present = 1'b0;
   bit schedule_probe_wanted = 1'b0;
   int slot_edge_ready [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
   int slot_edge_pairs [2] = '{0, 0};
+
+  // Memory word comparison. Only tb/memory_probe.sv does it, bound into the design, for the same reason.
+  bit memory_probe_present = 1'b0;
+  bit memory_probe_wanted = 1'b0;
+  bit memory_probe_done = 1'b0;
+
+  // outputs of a band collected while its alignment is still open
+  bit collecting [2];
+  int collected [2];
+  logic [15:0] collected_word [2][MAX_SAMPLES];
+  longint collected_cycle [2][MAX_SAMPLES];
 
   // ring monitor
   logic [8:0] ring_log [256];
@@ -423,6 +474,16 @@ module orkney_aj_tb;
       $fclose(fd);
       $readmemh(path, case_history, c * 1024);
     end
+    if (c == CASE_OVERRUN) begin
+      path = $sformatf("%s/%s/l1_out_late.hex", case_root, case_names[c]);
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("cannot read %s", path));
+      end else begin
+        $fclose(fd);
+        $readmemh(path, overrun_late);
+      end
+    end
     path = $sformatf("%s/excised/%s.hex", case_root, case_names[c]);
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -490,8 +551,8 @@ module orkney_aj_tb;
           next_rise = align_rise(now_ps() + band_period_ps / 2, band_phase_ps[b]);
           aligned = 1'b1;
         end
-        band_next_rise_ps[b] = next_rise;
-        delay_ps(next_rise - now_ps());
+        band_next_rise_ps[b] = next_rise + sweep_offset(b, band_edges[b] + 1);
+        delay_ps(band_next_rise_ps[b] - now_ps());
         band_clock[b] = 1'b1;
         band_next_rise_ps[b] = next_rise + band_period_ps + band_period_adjust_ps[b];
         delay_ps(band_period_ps / 2);
@@ -516,6 +577,7 @@ module orkney_aj_tb;
         band_last_rise_ps[b] = edge_time;
         if (presented_index[b] >= 0 && presented_index[b] < MAX_SAMPLES) begin
           capture_ps[b][presented_index[b]] = edge_time;
+          capture_edge[b][presented_index[b]] = band_edges[b];
           captured_count[b] = presented_index[b] + 1;
           inputs_taken[b]++;
           frame_captured(b, presented_index[b], edge_time);
@@ -848,6 +910,106 @@ module orkney_aj_tb;
     end
   endtask
 
+  // Give the offset of a band edge from its nominal time in the jitter sweep.
+  function automatic longint sweep_offset(int b, longint edge_number);
+    longint e;
+    longint t;
+    longint base;
+    longint step;
+    if (!jitter_sweep[b]) begin
+      return 0;
+    end
+    e = edge_number - sweep_first_edge[b];
+    t = e - SWEEP_FIRST;
+    step = SWEEP_RAMP + SWEEP_HOLD;
+    if (t < 0) begin
+      base = 0;
+    end else if (t < SWEEP_STEPS * step) begin
+      base = (t / step) * core_period_ps;
+      base += (t % step < SWEEP_RAMP ? t % step + 1 : SWEEP_RAMP) * core_period_ps / SWEEP_RAMP;
+    end else if (t < SWEEP_STEPS * (step + SWEEP_RAMP)) begin
+      t -= SWEEP_STEPS * step;
+      base = SWEEP_STEPS * core_period_ps - (t + 1) * core_period_ps / SWEEP_RAMP;
+    end else begin
+      base = 0;
+    end
+    return base + (e % JITTER_PATTERN < JITTER_LATE ? JITTER_PS : -JITTER_PS);
+  endfunction
+
+  // Check that output k came a fixed number of clk_core cycles after input k + 300 crossed into clk_core. The sample
+  // is written into the FIFO by the band edge after the one that took it at the pins, and the crossing starts at the
+  // first clk_core rising edge after that. An edge within 2 ps of a clk_core edge may be seen in either cycle, so its
+  // output is not judged.
+  task automatic check_latency(int b, int k);
+    longint since;
+    longint first_cycle;
+    longint latency;
+    if (k + DELAY_SAMPLES + 1 >= captured_count[b]) begin
+      latency_open[b]++;
+      return;
+    end
+    since = capture_ps[b][k + DELAY_SAMPLES + 1] - core_first_rise_ps;
+    if (since % core_period_ps < 2 || since % core_period_ps > core_period_ps - 2) begin
+      latency_open[b]++;
+      return;
+    end
+    first_cycle = since / core_period_ps + 2;
+    latency = core_cycle - first_cycle;
+    if (latency_cycles < 0) begin
+      latency_cycles = latency;
+      if (latency != CROSSING_LATENCY) begin
+        fail($sformatf("%s output %0d came %0d clk_core cycles after input %0d crossed, expected %0d", band_names[b], k,
+                       latency, k + DELAY_SAMPLES, CROSSING_LATENCY));
+      end
+    end
+    latency_checked[b]++;
+    if (latency != latency_cycles) begin
+      latency_wrong[b]++;
+      if (latency_wrong[0] + latency_wrong[1] <= 6) begin
+        fail($sformatf("%s output %0d came %0d clk_core cycles after input %0d crossed, expected %0d", band_names[b], k,
+                       latency, k + DELAY_SAMPLES, latency_cycles));
+      end else begin
+        error_count++;
+      end
+    end
+  endtask
+
+  // Note the schedule position of each output whose successor 16 samples on came one cycle early, 127 cycles after
+  // it: the first was popped late and the second early.
+  task automatic note_pair(int b, int k);
+    int slot;
+    slot = k % PAIR_DISTANCE;
+    if (k >= PAIR_DISTANCE && pair_index[b][slot] == k - PAIR_DISTANCE
+        && core_cycle - pair_cycle[b][slot] == PAIR_DISTANCE * 8 - 1) begin
+      pair_seen[b][(pair_cycle[b][slot] - core_reset_release_cycle) % PERIOD_CYCLES] = 1'b1;
+    end
+    pair_index[b][slot] = k;
+    pair_cycle[b][slot] = core_cycle;
+  endtask
+
+  // Report the exact group delay, and for the jitter sweep the positions of the period that saw a late pop followed
+  // by an early one. Every position must have, so that the pair met every overlap-add window at every alignment.
+  task automatic report_latency();
+    int covered;
+    for (int b = 0; b < 2; b++) begin
+      note($sformatf("%s group delay: %0d outputs %0d clk_core cycles after input k+300 crossed, %0d differ, %0d not judged",
+                     band_names[b], latency_checked[b], latency_cycles, latency_wrong[b], latency_open[b]));
+      if (!jitter_sweep[b]) begin
+        continue;
+      end
+      covered = 0;
+      for (int p = 0; p < PERIOD_CYCLES; p++) begin
+        covered += int'(pair_seen[b][p]);
+      end
+      note($sformatf("%s pop jitter: a late pop with an early one %0d samples on at %0d of %0d positions of the period",
+                     band_names[b], PAIR_DISTANCE, covered, PERIOD_CYCLES));
+      if (covered != PERIOD_CYCLES) begin
+        fail($sformatf("%s pop jitter sweep left %0d positions of the period without a late and early pair",
+                       band_names[b], PERIOD_CYCLES - covered));
+      end
+    end
+  endtask
+
   // monitor bodies
 
   task automatic watch_acknowledge(int b);
@@ -914,6 +1076,11 @@ module orkney_aj_tb;
     int k;
     longint delay;
     if (monitor_mode[b] == MODE_FREE) begin
+      if (collecting[b] && collected[b] < MAX_SAMPLES) begin
+        collected_word[b][collected[b]] = word;
+        collected_cycle[b][collected[b]] = core_cycle;
+        collected[b]++;
+      end
       outputs_free[b]++;
       return;
     end
@@ -947,6 +1114,8 @@ module orkney_aj_tb;
       fail($sformatf("%s output %0d appeared before input %0d was taken", band_names[b], k, k + DELAY_SAMPLES));
       return;
     end
+    check_latency(b, k);
+    note_pair(b, k);
     delay = time_ps - capture_ps[b][k + DELAY_SAMPLES];
     if (delay < delay_min_ps[b]) begin
       delay_min_ps[b] = delay;
@@ -975,6 +1144,9 @@ module orkney_aj_tb;
     delay_enabled[b] = 1'b1;
     rate_count[b] = 0;
     grace_until_cycle[b] = -1;
+    for (int i = 0; i < PAIR_DISTANCE; i++) begin
+      pair_index[b][i] = -1;
+    end
   endtask
 
   task automatic idle_band(int b);
@@ -1070,8 +1242,9 @@ module orkney_aj_tb;
     end
   endtask
 
+  // A band in the jitter sweep has its nominal edges on clk_core rising edges.
   task automatic start_clock(int b);
-    band_phase_ps[b] = pick_phase(4 + b);
+    band_phase_ps[b] = jitter_sweep[b] ? (core_period_ps / 2) % band_period_ps : pick_phase(4 + b);
     band_clock_run[b] = 1'b1;
   endtask
 
@@ -1513,6 +1686,12 @@ module orkney_aj_tb;
 
   task automatic finish_run();
     report_flags();
+    report_latency();
+    if (memory_probe_wanted && !memory_probe_present) begin
+      fail("+memory_probe is given, but no memory probe is bound");
+    end else if (memory_probe_present && !memory_probe_done) begin
+      fail("memory probe: the run ended before every frame's words were compared");
+    end
     for (int b = 0; b < 2; b++) begin
       report_band(b);
       if (outputs_checked[b] == 0) begin
@@ -1555,32 +1734,20 @@ module orkney_aj_tb;
     note($sformatf("case %s: every expected output received", case_names[c]));
   endtask
 
-  // Run a case from reset. The excision flags must then show which band had a bin zeroed.
+  // Run a case from reset. The excision flags must then show which band had a bin zeroed. In the full-scale case
+  // every tracker of both bands becomes active, so its whole history is read back while the case runs.
   task automatic run_stream(int c);
-    int frames;
     power_up(c, 400000, 200000, 1'b1, 1'b0);
     check_config("after the configuration write");
-    wait_case_outputs(c);
+    fork
+      wait_case_outputs(c);
+      if (c == CASE_FULLSCALE) begin
+        read_back_history(c);
+      end
+    join
     check_delay(c == CASE_WORKLOAD);
     wait_until_ps(now_ps() + READABLE_MAX_PS);
     expect_status(8'h0C, $sformatf("after case %s", case_names[c]));
-
-    // Read back the history of trackers 1 to 3, since all four of each band become active in the full-scale case.
-    // Start at frame 40, which is read well before the band writes frame 168 over it.
-    // The flag model stops following the frames, since the run now outlasts its sample times.
-    if (c == CASE_FULLSCALE) begin
-      flag_content[0] = 1'b0;
-      flag_content[1] = 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        frames = (captured_count[b] - 128) / HOP - 3;
-        if (frames > (case_input_length[c][b] - 128) / HOP + 1) begin
-          frames = (case_input_length[c][b] - 128) / HOP + 1;
-        end
-        for (int t = 1; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
-          check_tracker_history(c, b, t, 40, frames);
-        end
-      end
-    end
   endtask
 
   // Run the alternative configuration, then reset the core and run the crowded case and the tracker case, each under
@@ -1760,41 +1927,80 @@ module orkney_aj_tb;
     end
   endtask
 
-  // Compare one tracker's history words of frames first to last - 1 with the case.
-  task automatic check_tracker_history(int c, int b, int t, int first, int last);
+  // Read every history entry of the case's frames over the ring, both bands and every tracker, frame by frame, each
+  // once its frame has been written. A read takes about 1 us, so eight entries a frame fall behind the bands, but
+  // frame f is read long before frame f + HISTORY_SHARE writes over it. The reads meet the trackers' acquisition
+  // reads of the history all along.
+  task automatic read_back_history(int c);
     logic [15:0] value;
     logic [8:0] expected;
     bit ok;
+    int frames [2];
     int word;
-    int compared;
-    int wrong;
-    compared = 0;
-    wrong = 0;
-    for (int f = first; f < last && f < orkney_pkg::HISTORY_SHARE; f++) begin
-      word = (b * orkney_pkg::TRACKERS_PER_BAND + t) * orkney_pkg::HISTORY_SHARE + f;
-      expected = case_history[c * 1024 + word];
-      if (expected[8]) begin
-        fail($sformatf("case %s has no history word %0d", case_names[c], word));
-        return;
+    int compared [2];
+    int wrong [2];
+    int valid [2][orkney_pkg::TRACKERS_PER_BAND];
+    for (int b = 0; b < 2; b++) begin
+      frames[b] = (case_input_length[c][b] - 128) / HOP + 1;
+      if (frames[b] > orkney_pkg::HISTORY_SHARE) begin
+        frames[b] = orkney_pkg::HISTORY_SHARE;
       end
-      read_history(word, value, ok);
-      if (ok) begin
-        compared++;
-        if (value[7:0] !== expected[7:0]) begin
-          wrong++;
-          if (wrong <= 6) begin
-            fail($sformatf("%s history word %0d (tracker %0d, frame %0d) reads %02h, expected %02h", band_names[b], word,
-                           t, f, value[7:0], expected[7:0]));
-          end else begin
-            error_count++;
+      compared[b] = 0;
+      wrong[b] = 0;
+      for (int t = 0; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
+        valid[b][t] = 0;
+      end
+    end
+    for (int f = 0; f < frames[0] || f < frames[1]; f++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (f >= frames[b]) begin
+          continue;
+        end
+
+        // wait for the frame's last sample, its slot and its tracker updates
+        wait_captured(b, HOP * f + 128 + 2 * HOP);
+        for (int t = 0; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
+          word = (b * orkney_pkg::TRACKERS_PER_BAND + t) * orkney_pkg::HISTORY_SHARE + f;
+          expected = case_history[c * 1024 + word];
+          if (expected[8]) begin
+            fail($sformatf("case %s has no history word %0d", case_names[c], word));
+            return;
+          end
+          read_history(word, value, ok);
+          if (!ok) begin
+            continue;
+          end
+          compared[b]++;
+          if (expected[7]) begin
+            valid[b][t]++;
+          end
+          if (value[7:0] !== expected[7:0]) begin
+            wrong[b]++;
+            if (wrong[0] + wrong[1] <= 8) begin
+              fail($sformatf("%s history word %0d (tracker %0d, frame %0d) reads %02h, expected %02h", band_names[b],
+                             word, t, f, value[7:0], expected[7:0]));
+            end else begin
+              error_count++;
+            end
           end
         end
       end
     end
-    note($sformatf("%s tracker %0d history: %0d words of frames %0d to %0d read back, %0d differ from the case",
-                   band_names[b], t, compared, first, last - 1, wrong));
-    if (compared == 0) begin
-      fail($sformatf("%s tracker %0d history: no word read back", band_names[b], t));
+
+    // report, and insist that the case gave every tracker entries to compare
+    for (int b = 0; b < 2; b++) begin
+      note($sformatf("%s history: %0d entries of %0d trackers, frames 0 to %0d, read back, %0d differ from the case",
+                     band_names[b], compared[b], orkney_pkg::TRACKERS_PER_BAND, frames[b] - 1, wrong[b]));
+      for (int t = 0; t < orkney_pkg::TRACKERS_PER_BAND; t++) begin
+        note($sformatf("%s tracker %0d: %0d entries with a bin", band_names[b], t, valid[b][t]));
+        if (valid[b][t] == 0) begin
+          fail($sformatf("case %s gives %s tracker %0d no history entry with a bin", case_names[c], band_names[b], t));
+        end
+      end
+      if (compared[b] != frames[b] * orkney_pkg::TRACKERS_PER_BAND) begin
+        fail($sformatf("%s history: %0d of %0d entries read back", band_names[b], compared[b],
+                       frames[b] * orkney_pkg::TRACKERS_PER_BAND));
+      end
     end
   endtask
 
@@ -2226,9 +2432,147 @@ module orkney_aj_tb;
     wait_outputs(b, 2 * HOP + 40, 8 * 700);
   endtask
 
+  // Run a band fast until it overruns, and check its restart at the ports. Old output k is the first that does not
+  // come, the new sample 0 is taken at the 25th or 26th edge after the edge that took old sample k + 300, and the new
+  // outputs from output 0 match the case run from one of the two. The ports cannot tell a frame overrun, which takes
+  // the 25th, from an output-read overrun whose k + 300 ends a frame. The stream is armed for the 25th edge, so the
+  // 26th gives the case's outputs from its second sample.
+  task automatic overrun_restart(int b, int c, int round, int lead, longint adjust_ps);
+    logic [15:0] value;
+    logic [16:0] expected;
+    longint last_valid;
+    longint old_edge;
+    longint since;
+    bit seen;
+    bit ok;
+    bit match [2];
+    int first_wrong [2];
+    int j;
+    int k;
+    int shift;
+    int latency_wrong_here;
+
+    // run fast from a chosen sample of the hop until the outputs stop
+    wait_samples(b, lead);
+    monitor_mode[b] = MODE_FREE;
+    delay_enabled[b] = 1'b0;
+    collecting[b] = 1'b0;
+    flag_content[b] = 1'b0;
+    flag_unknown_edge[b] = band_edges[b];
+    band_rate(b, -adjust_ps);
+    wait_overrun_gap(b, 40000, last_valid, seen);
+    band_rate(b, 0);
+    if (!seen) begin
+      fail($sformatf("%s did not overrun in round %0d", band_names[b], round));
+      return;
+    end
+    k = segment_outputs[b];
+    if (k + DELAY_SAMPLES >= captured_count[b]) begin
+      fail($sformatf("%s overrun after output %0d, but input %0d was never taken", band_names[b], k - 1,
+                     k + DELAY_SAMPLES));
+      return;
+    end
+    old_edge = capture_edge[b][k + DELAY_SAMPLES];
+    if (band_edges[b] >= old_edge + OVERRUN_SAMPLE_ZERO_EDGE - 1) begin
+      fail($sformatf("%s overrun seen %0d edges after old input %0d, too late to present the new sample 0",
+                     band_names[b], band_edges[b] - old_edge, k + DELAY_SAMPLES));
+      return;
+    end
+
+    // present the case from the 25th edge, and collect the new outputs
+    arm_stream(b, c);
+    arm_edge[b] = old_edge + OVERRUN_SAMPLE_ZERO_EDGE - SAMPLE_ZERO_EDGE;
+    flag_content[b] = 1'b0;
+    segment_outputs[b] = 0;
+    segment_indexed[b] = 1'b1;
+    collected[b] = 0;
+    collecting[b] = 1'b1;
+    note($sformatf("%s overrun round %0d: outputs stopped at old output %0d, old input %0d (%0d in its hop)",
+                   band_names[b], round, k, k + DELAY_SAMPLES, (k + DELAY_SAMPLES) % HOP));
+
+    // The band is not running from the overrun until its new sample 0, about 24 edges on. STATUS follows the core
+    // within 1 us, so a read started 100 cycles after the last output sees it.
+    wait_cycle(last_valid + 100);
+    ring_read(REG_STATUS, value, ok);
+    if (ok && value[2 + b] !== 1'b0) begin
+      fail($sformatf("STATUS %04h: %s running between its overrun and its new sample 0 (round %0d)", value, band_names[b],
+                     round));
+    end
+
+    since = core_cycle;
+    while (collected[b] < OVERRUN_OUTPUTS && core_cycle < since + 8 * (DELAY_SAMPLES + OVERRUN_OUTPUTS + 64)) begin
+      @(posedge clk_core);
+    end
+    collecting[b] = 1'b0;
+    if (collected[b] < OVERRUN_OUTPUTS) begin
+      fail($sformatf("%s overrun round %0d: %0d outputs of the new numbering, waited for %0d", band_names[b], round,
+                     collected[b], OVERRUN_OUTPUTS));
+      return;
+    end
+
+    // find the one alignment that the outputs follow
+    for (int a = 0; a < 2; a++) begin
+      first_wrong[a] = -1;
+      for (int j = OVERRUN_OUTPUTS - 1; j >= 0; j--) begin
+        expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_late[j];
+        if (expected[16] || collected_word[b][j] !== expected[15:0]) begin
+          first_wrong[a] = j;
+        end
+      end
+      match[a] = first_wrong[a] < 0;
+    end
+    if (match[0] == match[1]) begin
+      fail($sformatf("%s overrun round %0d: the new outputs follow %s of the 25th and 26th edges", band_names[b], round,
+                     match[0] ? "both" : "neither"));
+      for (int a = 0; a < 2 && !match[a]; a++) begin
+        j = first_wrong[a];
+        expected = a == 0 ? case_output[case_address(c, b, j)] : overrun_late[j];
+        note($sformatf("  from the %0dth edge, new output %0d is the first wrong: %04h, the case gives %04h",
+                       OVERRUN_SAMPLE_ZERO_EDGE + a, j, collected_word[b][j], expected[15:0]));
+      end
+      return;
+    end
+    shift = match[0] ? 0 : 1;
+    if (shift == 1 && (k + DELAY_SAMPLES) % HOP == HOP - 1) begin
+      note($sformatf("%s overrun round %0d: old input %0d ends a frame, yet the new sample 0 came at the 26th edge, so this was an output-read overrun",
+                     band_names[b], round, k + DELAY_SAMPLES));
+    end
+
+    // check the group delay of every new output
+    latency_wrong_here = 0;
+    for (int j = 0; j < OVERRUN_OUTPUTS; j++) begin
+      since = capture_ps[b][j + DELAY_SAMPLES + shift + 1] - core_first_rise_ps;
+      if (collected_cycle[b][j] - (since / core_period_ps + 2) != CROSSING_LATENCY) begin
+        latency_wrong_here++;
+      end
+    end
+    if (latency_wrong_here != 0) begin
+      fail($sformatf("%s overrun round %0d: %0d new outputs not %0d clk_core cycles after their input crossed",
+                     band_names[b], round, latency_wrong_here, CROSSING_LATENCY));
+    end
+    outputs_checked[b] += OVERRUN_OUTPUTS;
+    note($sformatf("%s overrun round %0d: new sample 0 at edge %0d after old input %0d, outputs 0 to %0d bit-exact",
+                   band_names[b], round, OVERRUN_SAMPLE_ZERO_EDGE + shift, k + DELAY_SAMPLES, OVERRUN_OUTPUTS - 1));
+
+    // read and clear the overrun flag
+    ring_read(REG_STATUS, value, ok);
+    if (ok && value[2 + b] !== 1'b1) begin
+      fail($sformatf("STATUS %04h: %s not running after the overrun restart of round %0d", value, band_names[b], round));
+    end
+    if (ok && value[b] !== 1'b1) begin
+      fail($sformatf("STATUS %04h after the %s overrun of round %0d", value, band_names[b], round));
+    end
+    ring_write(REG_STATUS_CLEAR, 16'(1 << b));
+  endtask
+
   task automatic run_overrun();
+    int overrun_leads [OVERRUN_ROUNDS];
+    longint overrun_adjust_ps [OVERRUN_ROUNDS];
+    overrun_leads = '{21, 42, 63, 20, 41, 62};
+    overrun_adjust_ps = '{4000, 4000, 4000, 4000, 4000, 4000};
     load_case(CASE_RESTART_A);
     load_case(CASE_RESTART_B);
+    load_case(CASE_OVERRUN);
     power_up(CASE_CLEAN, 400000, 200000, 1'b1, 1'b0);
     wait_samples(1, 200);
     overrun_band(1);
@@ -2240,6 +2584,21 @@ module orkney_aj_tb;
     reset_in_flight(1);
     wait_outputs(0, 2 * HOP + 40, 8 * 700);
     expect_status(8'h0C, "no overrun after the resets with frames in flight");
+
+    // Overrun L1 again and again with no band reset between, while L5 runs on. At 7.67 clk_core cycles per sample,
+    // from these samples of the hop, the rounds end in output-read overruns as well as frame overruns.
+    pulse_band_reset(0, 200000, CASE_OVERRUN);
+    keep_running[1] = 1'b1;
+    fork
+      keep_case_running(1, CASE_RESTART_A);
+    join_none
+    wait_outputs(0, 2 * HOP, 8 * 700);
+    for (int round = 0; round < OVERRUN_ROUNDS; round++) begin
+      overrun_restart(0, CASE_OVERRUN, round, overrun_leads[round], overrun_adjust_ps[round]);
+    end
+    keep_running[1] = 1'b0;
+    monitor_mode[0] = MODE_FREE;
+    expect_status(8'h0C, "no overrun flag left after the overrun rounds");
   endtask
 
   task automatic run_resets();
@@ -3139,9 +3498,11 @@ module orkney_aj_tb;
       period_ns = 12.218;
     end
     schedule_probe_wanted = $test$plusargs("schedule_probe");
-    // Give the excision test room for its whole overrun search, up to six trials of about 150 us each.
+    memory_probe_wanted = $test$plusargs("memory_probe");
+    // Give the excision test room for its whole overrun search, up to six trials of about 150 us each, and the
+    // overrun test room for its rounds of overrun restarts.
     if (!$value$plusargs("timeout_us=%d", timeout_us)) begin
-      timeout_us = test_name == "excision" ? 3000 : 1500;
+      timeout_us = test_name == "excision" ? 3000 : (test_name == "overrun" ? 4000 : 1500);
     end
     core_period_ps = longint'(period_ns * 1000.0);
     band_period_ps = 8 * core_period_ps;
@@ -3166,6 +3527,9 @@ module orkney_aj_tb;
     end
     for (int i = 0; i < CASES * MAX_FRAMES; i++) begin
       case_excised[i] = 9'h100;
+    end
+    for (int i = 0; i < MAX_SAMPLES; i++) begin
+      overrun_late[i] = 17'h1_0000;
     end
     for (int c = 0; c < CASES; c++) begin
       case_loaded[c] = 1'b0;
@@ -3231,6 +3595,21 @@ module orkney_aj_tb;
       stop_sample_high[b] = 0;
       overrun_window[b] = -1;
       keep_running[b] = 1'b0;
+      collecting[b] = 1'b0;
+      collected[b] = 0;
+      latency_checked[b] = 0;
+      latency_open[b] = 0;
+      latency_wrong[b] = 0;
+      // The workload run puts both bands' pops through their jitter extremes.
+      jitter_sweep[b] = test_name == "workload";
+      sweep_first_edge[b] = 0;
+      for (int i = 0; i < PAIR_DISTANCE; i++) begin
+        pair_index[b][i] = -1;
+        pair_cycle[b][i] = 0;
+      end
+      for (int p = 0; p < PERIOD_CYCLES; p++) begin
+        pair_seen[b][p] = 1'b0;
+      end
       notch_off_since_ps[b] = NEVER_PS;
       for (int f = 0; f < MAX_FRAMES; f++) begin
         frame_event[b][f] = -1;
@@ -3240,6 +3619,7 @@ module orkney_aj_tb;
       end
     end
     event_count = 0;
+    latency_cycles = -1;
     status_read_valid = 1'b0;
     status_read_lo = 0;
     status_read_hi = 0;
