@@ -9,7 +9,8 @@ and then placed the 2.0 RTL on it.
 
 Runs N1 to N3 placed a snapshot of the 2.0 RTL taken from its working tree
 before its first commit, synthesized to 34,471 cells. N4 and N5 placed the
-2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers). The overflow at
+2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers), and N6 to N10 that
+of merge 582f230 (33,786 cells), which reads the 2.0 ID. The overflow at
 placement is the estimate of ``flow/report_place.tcl``, which counts against
 the placement step's layer adjustments (0.45, 0.35, 0.1 and 0.1 on met1 to
 met4), tighter than the router's.
@@ -149,5 +150,163 @@ with the 6.9 um rule for the top edges no such heights fit the outline, and
 this stays open. Two data nets also reach 0.76 ns against their 0.75 ns
 limit after extraction (``_36628_/Y`` into ``_36633_/A``).
 
-Not run yet on N5: the hold ECO, sign-off's slack, clock and electrical
-checks, the shift mode's data timing and the IR drop.
+Not run on N5: sign-off's slack, clock and electrical checks, the shift
+mode's data timing and the IR drop. ``make eco`` stopped on N5 in sign-off's
+extraction, which found no parasitics on three of the scan delay cells'
+nets: each net had its cell's name, and the parasitics file keeps one name
+map for both. The nets now have names of their own, and the ECO then ran.
+
+A timed tree
+------------
+
+N6 placed the RTL with the 2.0 ID (merge 582f230). Its tree, built the same
+way as N5's, came out 0.7 ns later at the tree stage::
+
+  [INFO CTS-0911] The tree is balanced: 274 ps are kept back for what cells, legalizing and routing may
+    add to a tree with skew on purpose
+  [INFO CTS-0901]  Latency 3457.9 - 3702.0 ps, skew 244.1 ps, largest slew at a register 232.5 ps
+
+The tree builder had timed the data paths and held back skew on purpose.
+On the same placement ``-may_skew 0`` changed nothing, and ``-no_timing``
+gave 2,799 to 2,945 ps with 146 ps of skew, and the macro clock pins still
+landed at 2.94 to 3.11 ns against a register mean of 3.00 ns. The flow now
+builds its trees with ``-no_timing``, since setup has margin and hold
+repair follows the tree. N6 then routed with no router violation and
++0.75 ns of setup slack in the flow's final report.
+
+=======================================  ==================  ==================
+Figure at ss unless marked               N6, timed tree      N6, plain tree
+=======================================  ==================  ==================
+``clk_core`` at the tree stage           3.458 to 3.702 ns   2.799 to 2.945 ns
+Memory clock pins at the tree stage      3.642 to 3.880 ns   2.941 to 3.108 ns
+``clk_core`` routed, extracted           not measured        2.762 to 3.018 ns,
+                                                             skew 0.257 ns
+``clk_core`` routed, extracted, ff       not measured        0.978 to 1.105 ns
+``dout1`` nets over 3.3 fF, extracted    not measured        8 of 288, worst
+                                                             3.51 fF, 1.511 ns
+=======================================  ==================  ==================
+
+The global route of N6 ends one track over the router's adjusted capacity
+on one edge, among the first twiddle multiplier's nets in the band below
+``u_noise.u_bank1``, where the router reports free tracks::
+
+  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+  srcs: ... net:u_fft.u_m1.im_sine_high\[22\] net:u_fft.u_m1.im_sine_high\[23\] net:u_fft.u_m1.re_cosine_high\[22\]
+  comment: capacity:16 usage:17 congestion:1
+  bbox = (1228.2000, 979.8000) - (1235.1000, 986.7000) on Layer -
+
+Two trials on N6's flow did not clear it. N7 widened the gap blockages'
+reach into the band from 20 to 30 um and left 2 tracks over on 2 edges. N8
+held back 0.25 of met1 at the router in place of 0.30 and left the same
+track over at the same place. Both settings stay as they were, and the
+track is open.
+
+A tree that moves with the placement
+------------------------------------
+
+N9 placed the same RTL after the slew limits below had changed, which moved
+a few repair cells, and its plain tree came out at 3.53 to 3.74 ns at the
+tree stage. The latest register, ``ack_seen_l1`` in the north write channel,
+is reached through eleven levels that go from the pin to the middle of the
+band and back up through the gap west of ``u_noise.u_bank0``, with a
+``buf_1`` at level seven that the builder put in to balance the branches::
+
+  clkbuf_1_0_0_clk_core    sky130_fd_sc_hd__bufinv_16  at (1330, 1001) fanout 2
+  clkbuf_2_0_0_clk_core    sky130_fd_sc_hd__clkinv_16  at (1045, 634) fanout 4
+  clkbuf_leaf_8_clk_core   sky130_fd_sc_hd__buf_12     out 2.685 at (520, 1235) fanout 3
+  clkbuf_7_7_0_clk_core    sky130_fd_sc_hd__buf_1      out 2.930 at (641, 1431) fanout 2
+  clkbuf_8_24__f_clk_core  sky130_fd_sc_hd__bufbuf_8   out 3.492 at (638, 1420) fanout 5
+  clkbuf_leaf_150_clk_core sky130_fd_sc_hd__clkbuf_4   out 3.912 at (679, 1431) fanout 10
+
+The tree stage alone was then built on N9's and N6's placements with other
+settings. The outcome moves by up to 0.9 ns and in no steady direction:
+
+==========================================  ======================  ======================
+Tree stage, ``clk_core`` at ss              N6 placement            N9 placement
+==========================================  ======================  ======================
+clusters of 32                              2.799 to 2.945 ns       3.532 to 3.740 ns
+clusters of 24                              not built               2.760 to 2.989 ns
+clusters of 20                              3.185 to 3.402 ns       2.625 to 2.829 ns
+clusters of 32, ``clkbuf_16`` at the root   3.052 to 3.254 ns       3.086 to 3.319 ns
+==========================================  ======================  ======================
+
+``flow/post_cts.tcl`` now measures the latest ``clk_core`` register after
+the tree is built and, where it is later than 3.1 ns at ss, builds the tree
+again with clusters of 24 and of 20 and keeps the earliest. In N10 (N9's
+flow with that step) it kept 24::
+
+  clk_core tree with clusters of 32: latest register at 3.917 ns
+  clk_core tree with clusters of 24: latest register at 3.211 ns
+  clk_core tree with clusters of 20: latest register at 3.625 ns
+  clk_core tree kept with clusters of 24: latest register at 3.085 ns
+
+The builds in one session are not quite those of the trials, since each
+is legalized over the one before. N10 routed with no router violation and
++1.34 ns in the flow's final report, and the clock report on its extracted
+layout reads 2.607 to 3.013 ns at ss (0.406 ns of skew, memory pins 2.607 to
+3.013 ns) and 0.916 to 1.108 ns at ff (0.193 ns).
+
+Sign-off's slack, clock and electrical groups
+---------------------------------------------
+
+Sign-off's ``slack``, ``clocks`` and ``electrical`` groups then ran on N6's
+routed layout without the hold ECO (``signoff run ... -D layout=build/flow
+--only slack,electrical,clocks``). Every setup, hold, pulse width and
+period check of the macros passed at every corner, at +0.885 ns of setup
+and +0.074 ns of hold, and so did every clock item. The nine pending rows
+of the 1.x reads, input holds and ``dout1`` slews failed only because
+nothing failed under them any more, and they were removed.
+
+The electrical group first failed on the listed macro pins, which sign-off
+holds to the SDC's design limit, and the constraints then had none::
+
+  fail slew/func/tt_025C_1v80: 180 pins over; worst u_noise.u_bank1.u_macro/wmask0[1] 0.1915 ns (at most 0.04),
+    ...; listed pins need set_max_transition on the design
+  fail slew/func/ss_100C_1v60: 576 pins over; worst u_fb_l1.u_macro/dout0[0] 1.782 ns (at most 0.5)
+
+With a design limit of 1.5 ns the 288 ``dout0`` pins, which the design
+leaves unconnected and which the macro drives at 1.78 ns at ss with no
+load, still failed. The design limit is now 1.82 ns, the largest slew of
+the view's ``dout0`` read table, ``dout0`` is listed with its reason, and
+every net that a clock launches stays held to 0.75 ns, or 1.5 ns from the
+read port clocks. The group then passed at every corner in both modes::
+
+  slew/func/ss_100C_1v60 | 0 pins over; worst u_fb_l1.u_macro/dout0[0] 1.782 ns (at most 1.82)
+  capacitance/func/tt_025C_1v80 | 0 pins over; worst u_noise.u_bank1.u_macro/dout1[3] 3.219 fF (at most 27.56)
+
+No capture register's D pin is over its 1.5 ns on sign-off's extraction.
+The reading above with OpenROAD's extraction puts six of them at 1.501 to
+1.511 ns, so the margin on the worst ``dout1`` nets is about 0.01 ns either
+way.
+
+Worst placed paths
+------------------
+
+The placed design of N6 is timed at ss with scan flops, clock gates, the 5%
+derates and 0.367 ns of setup uncertainty, with ideal clocks. No
+``clk_core`` endpoint has less than 5% of the period (0.611 ns) of slack, so
+no RTL path misses 95% of the period. The worst five endpoints:
+
+========  ==================================================  ==================================================
+Slack,    Start                                               End
+ns
+========  ==================================================  ==================================================
++1.528    ``u_fft.u_s6.u_butterfly.out_im[0]``                ``u_fft.u_m3.operand_difference[16]``
++1.649    ``u_fft.u_m3.operand_difference[8]``                ``u_fft.u_m3.product_re[26]``
++1.649    ``u_fft.u_m3.operand_difference[8]``                ``u_fft.u_m3.product_im[26]``
++1.667    ``u_fft.u_s6.u_butterfly.out_re[1]``                ``u_fft.u_m3.operand_difference[15]``
++1.678    ``u_trackers_l1.g_tracker[2].u_tracker.rate[0]``    ``u_trackers_l1.g_tracker[2].u_tracker.prediction[13]``
+========  ==================================================  ==================================================
+
+The worst path adds the last butterfly's output into the operand of the
+last twiddle multiplier through a carry chain of full adders and majority
+gates, which arrives at 9.83 ns against 11.36 ns::
+
+     2    0.007    0.182    0.833    4.366 v _28458_/X (sky130_fd_sc_hd__maj3_1)
+     2    0.007    0.181    0.870    5.236 v _28464_/X (sky130_fd_sc_hd__maj3_1)
+     2    0.007    0.181    0.870    6.106 v _28469_/X (sky130_fd_sc_hd__maj3_1)
+                   0.121    0.000    9.832 v u_fft.u_m3.operand_difference[16]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+                                    11.360   data required time
+
+``build/flow/reports/sky130hd/orkney_aj/base/3_place_core_paths.rpt`` holds
+the 20 worst paths with every stage after ``make place``.
