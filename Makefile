@@ -449,6 +449,85 @@ mutant-proofs:
 	  --old "stage[i] <= '0;" --new "stage[i] <= '1;" --wrapper formal/sync_bits_reset.sv)
 	@echo "mutant-proofs: passed"
 
+# Static IR drop of the repaired layout at the typical corner, the corner of sign-off's power check.
+# Each memory macro is counted at 6 mW, and the grid is fed at the ends of its met5 straps on the west
+# and east edges. The run stands in for sign-off's power and IR checks, which stop on revision 2.0
+# because the locked limits give a power to macro types that the layout no longer has.
+IR_DIR = build/ir
+IR_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
+IR_OUT ?= $(IR_DIR)/estimate
+IR_SAIF = $(IR_DIR)/activity/workload.saif
+IR_ACTIVITY ?= $(IR_SAIF)
+IR_LIMIT_PCT ?= 3
+IR_FEED_EDGES ?= west east
+IR_ENV = IR_LAYOUT=$(IR_LAYOUT) IR_OUT=$(IR_OUT) IR_ACTIVITY=$(IR_ACTIVITY) IR_ACTIVITY_SCOPE=activity_dump/bench/dut \
+  IR_CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib IR_MACRO_LIBS="$(filter %_TT_1p8V_25C.lib,$(SRAM_VIEWS))" \
+  IR_KIT_TLEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  IR_RULES=$(EXTRACTION_RULES).nom.calibre IR_SDC=constraints/func.sdc IR_SUPPLY=1.80 IR_MACRO_MW=6.0 IR_MACROS=9 \
+  IR_FEED_EDGES="$(IR_FEED_EDGES)" IR_LIMIT_PCT=$(IR_LIMIT_PCT)
+
+.PHONY: ir-activity ir-estimate ir-estimate-demo
+
+# Run the workload on the netlist of the repaired layout, with every cell from the kit's models, and
+# dump each pin's switching. The layout enters by its content stamp alone, so that make never rebuilds
+# the layout here.
+IR_NETLIST = $(IR_DIR)/activity/final.v
+IR_BENCH = $(IR_DIR)/activity/obj/Vactivity_dump
+
+ir-activity: $(IR_SAIF)
+
+$(STAMPS)/ir_layout.stamp: FORCE
+	@python3 scripts/stamp.py $@ $(ECO_DEF) > /dev/null
+
+$(IR_NETLIST): $(STAMPS)/ir_layout.stamp
+	@test -f $(ECO_DEF) || { echo "ir-activity: FAIL, $(ECO_DEF) not found"; exit 1; }
+	@mkdir -p $(@D)
+	PLACE_DEF=$(ECO_DEF) PLACE_NETLIST=$@ SRAM_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_EXE) -no_init -exit tools/def_netlist.tcl
+
+$(IR_BENCH): $(IR_NETLIST) $(WORKLOAD_BENCH) tb/activity_dump.sv $(SRAM_MODELS)
+	@echo "ir-activity: building the testbench on the routed netlist"
+	@$(VERILATOR) $(VERILATOR_FLAGS) $(CELL_DEFINES) --trace-saif --trace-underscore --top-module activity_dump \
+	  -Mdir $(IR_DIR)/activity/obj rtl/orkney_pkg.sv $(IR_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
+	  $(WORKLOAD_BENCH) tb/activity_dump.sv > $(IR_DIR)/activity/build.log 2>&1 \
+	  || { echo "ir-activity: build FAILED, see $(IR_DIR)/activity/build.log"; exit 1; }
+
+$(IR_SAIF): $(IR_BENCH)
+	@echo "ir-activity: running +test=workload"
+	@$(IR_BENCH) +test=workload +seed=1 +period_ns=12.218 +activity=$@.part > $(IR_DIR)/activity/run.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|BENCH)' $(IR_DIR)/activity/run.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(IR_DIR)/activity/run.log || [ ! -s $@.part ]; then \
+	  echo "ir-activity: FAIL, the workload did not pass on the netlist, see $(IR_DIR)/activity/run.log"; exit 1; \
+	fi
+	@mv $@.part $@
+
+ir-estimate: $(filter %.saif,$(IR_ACTIVITY))
+	@mkdir -p $(IR_OUT)
+	@echo "ir-estimate: $(IR_LAYOUT), activity $(IR_ACTIVITY), fed on $(IR_FEED_EDGES)"
+	@rm -f $(IR_OUT)/ir_estimate.txt
+	$(IR_ENV) bash -o pipefail -c '$(OPENROAD_EXE) -no_init -threads 2 -exit scripts/ir_estimate.tcl 2>&1 | tee $(IR_OUT)/ir_estimate.log'
+	@test -f $(IR_OUT)/ir_estimate.txt && ! grep -q '^FAIL' $(IR_OUT)/ir_estimate.txt && grep -c '^PASS' $(IR_OUT)/ir_estimate.txt | grep -qx 2 \
+	  || { echo "ir-estimate: FAIL, no passing figure for both rails in $(IR_OUT)/ir_estimate.txt"; exit 1; }
+
+# Demonstration: the same run with a limit of 0.01%, which both rails must fail, and a missing layout,
+# which must stop the run
+ir-estimate-demo:
+	@mkdir -p $(IR_DIR)/demo
+	@if $(MAKE) --no-print-directory ir-estimate IR_LIMIT_PCT=0.01 IR_OUT=$(IR_DIR)/demo/limit \
+	  > $(IR_DIR)/demo/limit.log 2>&1; then \
+	  echo "ir-estimate-demo: the run passed a limit of 0.01%"; exit 1; \
+	fi
+	@test $$(grep -c '^FAIL: .* limit 0.01%' $(IR_DIR)/demo/limit/ir_estimate.txt) -eq 2 || \
+	  { echo "ir-estimate-demo: the run failed without both rails over the limit, see $(IR_DIR)/demo"; exit 1; }
+	@grep '^FAIL' $(IR_DIR)/demo/limit/ir_estimate.txt
+	@if $(MAKE) --no-print-directory ir-estimate IR_LAYOUT=$(IR_DIR)/demo/missing.odb IR_OUT=$(IR_DIR)/demo/missing \
+	  > $(IR_DIR)/demo/missing.log 2>&1; then \
+	  echo "ir-estimate-demo: the run passed without a layout"; exit 1; \
+	fi
+	@grep -m 1 'missing.odb not found' $(IR_DIR)/demo/missing.log || \
+	  { echo "ir-estimate-demo: the run failed without naming the missing layout"; exit 1; }
+	@echo "ir-estimate-demo: both bad inputs failed the estimate, as they must"
+
 # SRAM read time by circuit simulation, outside CI and make signoff
 include char/sram_lib.mk
 include char/sram.mk
