@@ -126,3 +126,7 @@ N5    N4, port clocks held, scan  routed       +0.82     0         +0.15    3 pl
       delay cells                                                           1 edge routed             placed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
+Sign-off's power and IR checks stop on revision 2.0, because the locked
+limits give a power to macro types that it no longer has. The static IR
+drop of the repaired layout of the full 2.0 run is estimated in
+``runs/ir_2_0.rst`` at 0.72% on the worse rail, against a limit of 3%.
