@@ -368,7 +368,7 @@ pin-table-demo:
 	fi
 
 # The project's own checks of the routed design
-layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks
+layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks ir-estimate
 
 # Scan shift through every chain and the four-state reset check, on the final netlist that sign-off writes
 FINAL_NETLIST = build/signoff/orkney_aj/layout/final.v
