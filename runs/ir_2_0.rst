@@ -15,22 +15,26 @@ hold-repaired layout. ``make ir-estimate-demo`` shows it failing.
 What was run
 ------------
 
-The layout is the repaired database of the full 2.0 run
+The layout is the repaired database that a full run of 2.0 left
 (``build/flow/eco/results/sky130hd/orkney_aj/base/6_final.odb``, DEF
-``build/flow/eco/final.def``), copied unchanged.
+``build/flow/eco/final.def``), copied into the build folder unchanged. The
+layout was not run again.
 
 ``make ir-activity`` writes the netlist of the repaired DEF, runs the
 testbench's workload test on it in Verilator with the kit's functional cell
 models, and dumps the switching of every pin as SAIF. The run passed
 (``BENCH PASS``, 54,389 core cycles, group delay 302.31 samples, output
 10.231 MSa/s per band). The dump gives 163,981 of the 163,997 pins of the
-design. The other 16 are antenna diodes, which the netlist leaves out.
+design. The other 16 are antenna diodes, which the netlist leaves out. From
+an empty folder the target took 12 minutes on two threads, most of it to
+build the testbench, and a second run gave the same dump byte for byte.
 
 ``make ir-estimate`` then reads the layout with the inputs below and solves
 the VDD and VSS grids. The script stops when a file is missing, when the
 dump gives less than 95% of the pins, when the layout does not hold nine
 macros, when a net has no pin on the fed edges, or when no voltage can be
-read back from the solver's pin file.
+read back from the solver's pin file. The estimate takes 20 seconds, and
+``make layout-checks`` runs it, so ``make signoff`` does too.
 
 =====================  ==========================================================
 Input                  Setting
