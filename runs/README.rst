@@ -136,3 +136,7 @@ N10   N9, tree built again where  routed       +1.34     0         -        1 on
       it comes out late                                                     routed                    placed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
+Sign-off's power and IR checks stop on revision 2.0, because the locked
+limits give a power to macro types that it no longer has. The static IR
+drop of the repaired layout of the full 2.0 run is estimated in
+``runs/ir_2_0.rst`` at 0.72% on the worse rail, against a limit of 3%.
