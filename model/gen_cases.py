@@ -53,7 +53,7 @@ def chirp(count, amplitude, start_bin, rate, start_sample=0):
 
 
 # Add the tracker case apart from the tuple above, which the revision 1.1 patch rewrites
-CASE_NAMES += ("trackers", "overrun")
+CASE_NAMES += ("trackers", "overrun", "trackers_even")
 
 
 def keyed(stream, start, stop=None, gaps=()):
@@ -301,6 +301,11 @@ def main():
     print("case trackers")
     l1_tracks, l5_tracks = tracker_streams(3800)
     write_case("trackers", l1_tracks, l5_tracks, model.make_config(gate=5), model.make_config(gate=5))
+
+    # Run the same sweeps with an even rate shift, so that every bit of beta_shift moves a rate that is in use
+    print("case trackers_even")
+    even = dict(gate=5, beta_shift=2)
+    write_case("trackers_even", l1_tracks, l5_tracks, model.make_config(**even), model.make_config(**even))
 
     # Run the start of the workload with L1's notch disabled for one frame, by two writes of CONTROL on the ring
     print("case config_edge")
