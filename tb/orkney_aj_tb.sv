@@ -5,7 +5,7 @@ module orkney_aj_tb;
 
   // stream and schedule constants
   localparam int MAX_SAMPLES = 8192;
-  localparam int CASES = 11;
+  localparam int CASES = 12;
   localparam int DELAY_SAMPLES = 300;
   localparam int HOP = 64;
   localparam int SAMPLE_ZERO_EDGE = 19;
@@ -36,6 +36,7 @@ module orkney_aj_tb;
   localparam int CASE_TRACKERS = 8;
   localparam int CASE_EXCISION = 9;
   localparam int CASE_OVERRUN = 10;
+  localparam int CASE_TRACKERS_EVEN = 11;
 
   // Overrun restarts: the rounds in a row, and the outputs of the new numbering compared in each. The new sample 0
   // is taken at the 25th band edge after the one that took old sample k + 300, or at the 26th. The case also gives
@@ -90,7 +91,7 @@ module orkney_aj_tb;
   localparam int MODE_FREE = 2;
 
   string case_names [CASES] = '{"workload", "clean", "fullscale", "restart_a", "restart_b", "config_alt",
-                                 "crowded", "config_edge", "trackers", "excision", "overrun"};
+                                 "crowded", "config_edge", "trackers", "excision", "overrun", "trackers_even"};
   string flag_names [FLAGS] = '{"L1 overrun", "L5 overrun", "L1 excised", "L5 excised"};
   string band_names [2] = '{"L1", "L5"};
 
@@ -1752,11 +1753,12 @@ module orkney_aj_tb;
     expect_status(8'h0C, $sformatf("after case %s", case_names[c]));
   endtask
 
-  // Run the alternative configuration, then reset the core and run the crowded case and the tracker case, each under
-  // its own configuration. The tracker case sets an odd gate.
+  // Run the alternative configuration, then reset the core and run the crowded case and the tracker cases, each under
+  // its own configuration. The tracker cases set an odd gate, and the second one an even rate shift.
   task automatic run_config();
     load_case(CASE_CROWDED);
     load_case(CASE_TRACKERS);
+    load_case(CASE_TRACKERS_EVEN);
     power_up(CASE_CONFIG_ALT, 400000, 200000, 1'b1, 1'b0);
     check_config("after the configuration write");
     wait_case_outputs(CASE_CONFIG_ALT);
@@ -1779,6 +1781,15 @@ module orkney_aj_tb;
     check_delay(1'b0);
     wait_until_ps(now_ps() + READABLE_MAX_PS);
     expect_status(8'h0C, "after case trackers");
+    pulse_core_reset(200000, CASE_TRACKERS_EVEN);
+    wait_ring_cycles(4);
+    write_config(CASE_TRACKERS_EVEN);
+    check_config("after the core reset and the fourth configuration write");
+    expect_flags(6'h33, 6'h00, "cleared by the core reset");
+    wait_case_outputs(CASE_TRACKERS_EVEN);
+    check_delay(1'b0);
+    wait_until_ps(now_ps() + READABLE_MAX_PS);
+    expect_status(8'h0C, "after case trackers_even");
   endtask
 
   task automatic restart_sequence(int b);
@@ -3510,10 +3521,10 @@ module orkney_aj_tb;
     end
     schedule_probe_wanted = $test$plusargs("schedule_probe");
     memory_probe_wanted = $test$plusargs("memory_probe");
-    // Give the excision test room for its whole overrun search, up to six trials of about 150 us each, and the
-    // overrun test room for its rounds of overrun restarts.
+    // Give the excision test room for its whole overrun search, up to six trials of about 150 us each, the config
+    // test room for its four cases, and the overrun test room for its rounds of overrun restarts.
     if (!$value$plusargs("timeout_us=%d", timeout_us)) begin
-      timeout_us = test_name == "excision" ? 3000 : (test_name == "overrun" ? 4000 : 1500);
+      timeout_us = test_name == "excision" || test_name == "config" ? 3000 : (test_name == "overrun" ? 4000 : 1500);
     end
     core_period_ps = longint'(period_ns * 1000.0);
     band_period_ps = 8 * core_period_ps;
