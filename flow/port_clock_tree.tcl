@@ -62,13 +62,54 @@ foreach pin [all_registers -clock_pins] {
 set mean [expr {$sum / $count}]
 puts [format "clk_core register clock pins: %d, mean arrival %.3f ns" $count $mean]
 
-# Move each pulse register up its branch to the net from which its macro pin lands nearest the mean.
-# A net's arrival at the register is taken as its driver's output plus the wire that the register
-# sees on its present net.
+# Give a pulse register far from its driver a clock buffer of its own. The tree builder hangs the early
+# registers of several memories on one leaf, and one of them stood 980 um from its leaf, which left a
+# slow edge at its clock pin that no leaf sizing mends.
+set buffered 0
+set reach [expr {$::env(PORT_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+foreach port $ports {
+  set pulse [lindex $port 1]
+  set clock_pin [$pulse findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [driver_of $net]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$pulse getLocation] pulse_x pulse_y
+  if {abs($driver_x - $pulse_x) + abs($driver_y - $pulse_y) <= $reach} {
+    continue
+  }
+  set name "[$pulse getName]_clock_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)] $name]
+  foreach iterm [$buffer getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER {$iterm connect [$block findNet VDD]}
+      GROUND {$iterm connect [$block findNet VSS]}
+    }
+  }
+  set local [odb::dbNet_create $block "${name}_net"]
+  $local setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $local
+  $clock_pin disconnect
+  $clock_pin connect $local
+  $buffer setLocation $pulse_x $pulse_y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "Pulse registers given a clock buffer of their own: $buffered"
+estimate_parasitics -placement
+
+# Move each pulse register, or its own clock buffer, up its branch to the net from which its macro pin
+# lands nearest the mean. A net's arrival is taken as its driver's output plus the wire that the moved
+# pin sees on its present net. Run after the buffers are in, it also wins back their delay.
 set moved 0
 foreach port $ports {
   lassign $port macro_pin pulse
-  set clock_pin [$pulse findITerm CLK]
+  set register_pin [$pulse findITerm CLK]
+  set clock_pin $register_pin
+  set buffer [$block findInst "[$pulse getName]_clock_buffer"]
+  if {$buffer ne "NULL"} {
+    set clock_pin [$buffer findITerm A]
+  }
   set lag [expr {[rise_arrival $macro_pin] - [rise_arrival $clock_pin]}]
   set net [$clock_pin getNet]
   set wire [expr {[rise_arrival $clock_pin] - [rise_arrival [driver_of $net]]}]
@@ -86,13 +127,23 @@ foreach port $ports {
       set chosen $net
     }
   }
-  if {$chosen ne [$clock_pin getNet]} {
+  # Keep a move only where the register's clock pin keeps the slew that the leaves aim at, since a
+  # register hung on a branch above the leaves can see a slow edge that no leaf repair reaches
+  set leaf [$clock_pin getNet]
+  if {$chosen ne $leaf} {
     $clock_pin disconnect
     $clock_pin connect $chosen
-    incr moved
+    estimate_parasitics -placement
+    if {[get_property [get_pins [pin_name $register_pin]] slew_max] > $::env(PORT_CLOCK_SLEW)} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      set chosen $leaf
+    } else {
+      incr moved
+    }
   }
   puts [format "%-40s register clock %.3f ns, lag %.3f ns, on %s, %.3f ns from the mean" [pin_name $macro_pin] \
-    [rise_arrival $clock_pin] $lag [$chosen getName] $best]
+    [rise_arrival $register_pin] $lag [$chosen getName] $best]
 }
 puts "Pulse registers moved up the tree: $moved of [llength $ports]"
 
