@@ -117,9 +117,10 @@ and the keep-out. A macro's halo is 10 um on its sides and its write edge
 and the 1 to 2 um to the first row on its ``dout1`` edge, which leaves
 1,228,136 um\ :sup:`2` of free core. In run N5 (``runs/placement_2_0.rst``)
 the cells fill 43.0% of it when placed and 44.1% after the clock tree and
-the repairs of the global route stage, against the target of 45%. The
-plan's estimate took a 10 um halo on every side (1.878 mm\ :sup:`2` for the
-macros), and on that count the same cells fill 44.4% and 45.5%. Sign-off's
+the repairs of the global route stage, and in run N13 44.8% after routing
+and the hold ECO, against the target of 45%. The plan's estimate took a
+10 um halo on every side (1.878 mm\ :sup:`2` for the macros), and on that
+count the same cells fill 44.4%, 45.5% and 46.2%. Sign-off's
 ``utilisation_pct`` counts the macros and the cells over the whole core and
 reads 67.7% after global routing. ``make check-floorplan`` measures the
 first figure and prints the other two beside it.
@@ -219,13 +220,19 @@ timing the data paths, which kept them 0.7 ns shorter on the same placement
 (run N6). The tree builder's latency still moves by up to 0.9 ns with small
 changes of placement, so ``flow/post_cts.tcl`` builds the tree again with
 clusters of 24 and of 20 sinks where the latest register comes later than
-3.1 ns at ss, and keeps the earliest (run N10). After the tree is built, ``flow/port_clock_tree.tcl`` moves any
-pulse register whose macro pin lands far from the registers' mean arrival
-to a branch that brings it nearer. In runs N5 and N6 it moved none.
+3.1 ns at ss, and keeps the earliest (run N10). After the tree is built, ``flow/port_clock_tree.tcl`` gives each
+pulse register more than 150 um from its leaf a clock buffer of its own,
+since the tree builder hangs the pulse registers of several memories on a
+few shared leaves, and then moves any pulse register, or its buffer, whose
+macro pin lands far from the registers' mean arrival to a branch that
+brings it nearer. It keeps a move only where the register's clock pin stays
+within 0.2 ns of slew at ss. In run N13 it buffered 7 registers and moved
+4.
 
 The clock report (``make clock-report``) counts the 18 macro clock pins as
 ``clk_core`` sinks and leaves out the pulse registers' own clock pins. On the
-routed and extracted layouts of runs N6 and N10 it reads:
+routed and extracted layouts of runs N6 and N10, and of N13 after the hold
+ECO, it reads:
 
 =====  ============  ==============================  ==============================
 Run    Sinks         ss, ns                          ff, ns
@@ -234,6 +241,8 @@ N6     ``clk_core``  2.762 to 3.018, skew 0.257      0.978 to 1.105, skew 0.127
 N6     memory pins   2.819 to 2.967                  0.978 to 1.043
 N10    ``clk_core``  2.607 to 3.013, skew 0.406      0.916 to 1.108, skew 0.193
 N10    memory pins   2.607 to 3.013                  0.916 to 1.069
+N13    ``clk_core``  2.668 to 3.054, skew 0.386      0.973 to 1.109, skew 0.136
+N13    memory pins   2.742 to 3.054                  0.973 to 1.088
 =====  ============  ==============================  ==============================
 
 Scan

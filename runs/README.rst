@@ -103,10 +103,10 @@ Revision 2.0
 Each row is one placement of the nine-macro floorplan (``doc/floorplan.rst``,
 ``runs/placement_2_0.rst``). N1 to N3S placed an early snapshot of the 2.0
 RTL (34,471 cells), N4 and N5 the RTL of merge d6f5812 (33,725 cells), N6
-to N10 that of merge 582f230 (33,786 cells). Setup is at ss with ideal
-clocks after placement, and from N5 on the flow's final report after
-routing. Hold is the functional mode's after the global route stage's
-repair. Overflow is the placement estimate's, against the placement step's
+to N13 that of merge 582f230 (33,786 cells). Setup is at ss with ideal
+clocks after placement, from N5 on the flow's final report after routing,
+and where the stage reads sign-off groups, sign-off's slack group. Hold is
+the functional mode's after the global route stage's repair, or sign-off's. Overflow is the placement estimate's, against the placement step's
 layer adjustments, and from N4 on also the router's after repair. Area is
 the standard-cell area without fill, decap and taps.
 
@@ -132,7 +132,13 @@ N8    N6, met1 0.25 at the        routed       +0.76     0         -        1 on
       router                                                                routed
 N9    N6 with the design slew     routed       +0.94     0         -        3 placed, 3 on   0      -
       limit of 1.82 ns                                                      3 edges routed
-N10   N9, tree built again where  routed       +1.34     0         -        1 on 1 edge      0      508,544
-      it comes out late                                                     routed                    placed
+N10   N9, tree built again where  sign-off     +1.508    0         +0.076   1 on 1 edge      0      508,544
+      it comes out late           groups                                    routed                    placed
+N11   N10, moves kept within      ECO          -         -         -        -                0      -
+      0.2 ns of clock slew
+N12   N11, clock buffers at far   sign-off     +1.525    0         +0.073   2 on 2 edges     0      -
+      pulse registers, with ECO   groups                                    routed
+N13   N12, buffers before the     sign-off     +1.537    0         +0.074   2 on 2 edges     0      -
+      moves, with ECO             groups                                    routed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 

@@ -9,7 +9,7 @@ and then placed the 2.0 RTL on it.
 
 Runs N1 to N3 placed a snapshot of the 2.0 RTL taken from its working tree
 before its first commit, synthesized to 34,471 cells. N4 and N5 placed the
-2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers), and N6 to N10 that
+2.0 RTL of merge d6f5812 (33,725 cells, 10,467 registers), and N6 to N13 that
 of merge 582f230 (33,786 cells), which reads the 2.0 ID. The overflow at
 placement is the estimate of ``flow/report_place.tcl``, which counts against
 the placement step's layer adjustments (0.45, 0.35, 0.1 and 0.1 on met1 to
@@ -278,6 +278,51 @@ No capture register's D pin is over its 1.5 ns on sign-off's extraction.
 The reading above with OpenROAD's extraction puts six of them at 1.501 to
 1.511 ns, so the margin on the worst ``dout1`` nets is about 0.01 ns either
 way.
+
+Clock slew at the pulse registers
+---------------------------------
+
+On N10 the same three groups passed slack and electrical, and the clock
+group failed on 19 register clock pins at tt, up to 157.74 ps against
+150 ps. The hold ECO, which upsizes slow leaf drivers, took that to two,
+both pulse registers (158.27 ps at ``u_synthesis.u_bank1.u_clock0.pulse``).
+N11 kept a move up the tree only where the register's clock pin stays
+within 0.2 ns at ss, and after the ECO three pulse registers were still
+over::
+
+  fail slew/func/tt_025C_1v80: 156.78 ps (at most 150), u_fb_l5.u_clock0.pulse$_DFF_PP0_/CLK; 3 of 10467 pins over
+
+The tree builder hangs the early pulse registers of several memories on a
+few shared leaves. ``u_fb_l5.u_clock0.pulse`` stood at (60, 76) um and its
+leaf, a ``clkinv_16`` already, at (523, 596) um, 980 um away, so no sizing
+of the leaf mends its edge. ``flow/port_clock_tree.tcl`` now gives each
+pulse register more than 150 um from its leaf a ``clkbuf_8`` of its own
+beside it (7 in N12 and N13), and keeps N11's rule, 0.2 ns being the
+ECO's own aim for the leaves. N12 placed the buffers after the moves, which left the macro pins
+at 2.633 to 3.186 ns at ss after the ECO, 0.553 ns of skew. N13 places them
+first and then moves the register or its buffer, which wins back their
+delay:
+
+=========================================  ==================  ==================  ==================
+Figure after the hold ECO                  N10                 N12                 N13
+=========================================  ==================  ==================  ==================
+Register clock pins over 150 ps at tt      2 (before the ECO:  none                none
+                                           19)
+``clk_core`` at ss, skew                   not measured        2.633 to 3.186 ns,  2.668 to 3.054 ns,
+                                                               0.553 ns            0.386 ns
+Memory clock pins at ss                    not measured        2.633 to 3.186 ns   2.742 to 3.054 ns
+``clk_core`` at ff, skew                   not measured        0.944 to 1.134 ns,  0.973 to 1.109 ns,
+                                                               0.190 ns            0.136 ns
+Sign-off setup, hold                       +1.508, +0.076 ns   +1.525, +0.073 ns   +1.537, +0.074 ns
+                                           (before the ECO)
+=========================================  ==================  ==================  ==================
+
+Sign-off's ``slack``, ``clocks`` and ``electrical`` groups pass on N13 after
+the ECO (``signoff run ... --only slack,electrical,clocks``), and the clock
+report of ``make clock-report`` passes in both modes. The floorplan check
+passes on N13's routed DEF after the ECO at 44.8% utilization (46.2% with
+10 um halos all round), near the 45% target. The rest of sign-off was not
+run on it.
 
 Worst placed paths
 ------------------
