@@ -15,27 +15,22 @@ proc latest_core_arrival {} {
   return $latest
 }
 
-# Build the tree again with the other cluster sizes where it came out late, and keep the earliest. The
-# tree builder's latency moves by up to 0.9 ns with small changes of placement or cluster size: on one
-# placement 32-sink clusters gave 3.74 ns at ss and 20-sink clusters 2.83 ns, on another the reverse.
-set sizes $::env(CTS_CLUSTER_SIZES)
-set tried [dict create [lindex $sizes 0] [latest_core_arrival]]
-puts [format "clk_core tree with clusters of %s: latest register at %.3f ns" [lindex $sizes 0] [dict get $tried [lindex $sizes 0]]]
-if {[dict get $tried [lindex $sizes 0]] > $::env(CLOCK_TREE_AIM)} {
-  foreach size [lrange $sizes 1 end] {
-    clock_tree_synthesis {*}[lreplace $::env(CTS_ARGS) 3 3 $size]
-    detailed_placement
-    estimate_parasitics -placement
-    dict set tried $size [latest_core_arrival]
-    puts [format "clk_core tree with clusters of %s: latest register at %.3f ns" $size [dict get $tried $size]]
+# Build the tree again with the next cluster size while it comes out late, and keep the first that
+# does not, or else the last. The tree builder's latency moves by up to 0.9 ns with small changes of
+# placement or cluster size: on one placement 32-sink clusters gave 3.74 ns at ss and 20-sink clusters
+# 2.83 ns, on another the reverse. A tree built again over the legalized cells of an earlier one comes
+# out otherwise than the first time, so no earlier tree is built a second time.
+set latest [latest_core_arrival]
+puts [format "clk_core tree with clusters of %s: latest register at %.3f ns" [lindex $::env(CTS_CLUSTER_SIZES) 0] $latest]
+foreach size [lrange $::env(CTS_CLUSTER_SIZES) 1 end] {
+  if {$latest <= $::env(CLOCK_TREE_AIM)} {
+    break
   }
-  set best [lindex [lsort -real -stride 2 -index 1 $tried] 0]
-  if {$best ne [lindex $sizes end]} {
-    clock_tree_synthesis {*}[lreplace $::env(CTS_ARGS) 3 3 $best]
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  puts [format "clk_core tree kept with clusters of %s: latest register at %.3f ns" $best [latest_core_arrival]]
+  clock_tree_synthesis {*}[lreplace $::env(CTS_ARGS) 3 3 $size]
+  detailed_placement
+  estimate_parasitics -placement
+  set latest [latest_core_arrival]
+  puts [format "clk_core tree with clusters of %s: latest register at %.3f ns" $size $latest]
 }
 
 # Feed the port clock registers from earlier in the tree
