@@ -218,9 +218,10 @@ register to the macro pin, since a tree on the register's output and hold
 repair on it delayed one port clock by 1 ns. The trees are built without
 timing the data paths, which kept them 0.7 ns shorter on the same placement
 (run N6). The tree builder's latency still moves by up to 0.9 ns with small
-changes of placement, so ``flow/post_cts.tcl`` builds the tree again with
-clusters of 24 and of 20 sinks where the latest register comes later than
-3.1 ns at ss, and keeps the earliest (run N10). After the tree is built, ``flow/port_clock_tree.tcl`` gives each
+changes of placement, so ``flow/post_cts.tcl`` builds the tree again, with
+clusters of 24, 20, 28 and 16 sinks in turn, while the latest register comes
+later than 3.2 ns at ss, and keeps the first tree that does not (runs N10
+to N15). After the tree is built, ``flow/port_clock_tree.tcl`` gives each
 pulse register more than 150 um from its leaf a clock buffer of its own,
 since the tree builder hangs the pulse registers of several memories on a
 few shared leaves, and then moves any pulse register, or its buffer, whose

@@ -103,7 +103,8 @@ Revision 2.0
 Each row is one placement of the nine-macro floorplan (``doc/floorplan.rst``,
 ``runs/placement_2_0.rst``). N1 to N3S placed an early snapshot of the 2.0
 RTL (34,471 cells), N4 and N5 the RTL of merge d6f5812 (33,725 cells), N6
-to N13 that of merge 582f230 (33,786 cells). Setup is at ss with ideal
+to N13 that of merge 582f230 (33,786 cells), N14 and N15 that of merge
+bf40b39. Setup is at ss with ideal
 clocks after placement, from N5 on the flow's final report after routing,
 and where the stage reads sign-off groups, sign-off's slack group. Hold is
 the functional mode's after the global route stage's repair, or sign-off's. Overflow is the placement estimate's, against the placement step's
@@ -140,5 +141,9 @@ N12   N11, clock buffers at far   sign-off     +1.525    0         +0.073   2 on
       pulse registers, with ECO   groups                                    routed
 N13   N12, buffers before the     sign-off     +1.537    0         +0.074   2 on 2 edges     0      -
       moves, with ECO             groups                                    routed
+N14   N13 on the RTL of merge     ECO          +1.455    0         -        3 on 3 edges     0      -
+      bf40b39                                  placed                       routed
+N15   N14, first tree within      sign-off     +1.539    0         +0.032   5 on 5 edges     0      -
+      3.2 ns kept, with ECO       groups                                    routed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 

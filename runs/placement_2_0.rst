@@ -324,6 +324,29 @@ passes on N13's routed DEF after the ECO at 44.8% utilization (46.2% with
 10 um halos all round), near the 45% target. The rest of sign-off was not
 run on it.
 
+The newest RTL
+--------------
+
+N14 and N15 placed the RTL of merge bf40b39, which changes the
+overlap-add's output data register. N14's first tree, with 32-sink
+clusters, had its latest register at 3.162 ns, over the 3.1 ns aim then set.
+The flow tried 24 and 20 and built 32 again as the earliest, and that build
+came out at 3.633 ns, since it grew over the cells that the other trees had
+legalized. The clock report after the ECO then failed::
+
+  func   ss  clk_core    9912     3.216     3.656      3.839   0.440    3.5   0.6  FAIL
+
+The flow now builds the tree again only while it comes out later than
+3.2 ns, with clusters of 24, 20, 28 and 16 in turn, and keeps the first that
+does not, so no tree is built twice. N15 kept its first tree (3.162 ns) and
+after the ECO reads 2.842 to 3.364 ns at ss, 0.522 ns of skew (3.532 ns with
+the 5% derate), and 1.015 to 1.242 ns at ff. Sign-off's ``slack``, ``clocks`` and ``electrical`` groups
+pass on it after the ECO, at +1.539 ns of setup and +0.032 ns of hold. Its
+placed timing gives +1.455 ns of setup slack at ss and no ``clk_core``
+endpoint under 5% of the period. Its global route ends 5 tracks over the
+adjusted capacity on 5 edges, with free tracks there and no router
+violation after detailed routing.
+
 Worst placed paths
 ------------------
 
