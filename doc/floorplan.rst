@@ -72,9 +72,9 @@ halo free of cells.
 Outline
 -------
 
-The core is 2,314 by 1,446 um, 1.60:1, with a 30 um margin to the die edge
+The core is 2,330 by 1,446 um, 1.61:1, with a 30 um margin to the die edge
 for the pins, the wires to the west pins of the west column and the grid's
-feed points. After snapping to rows and sites it is 2,313.34 by 1,441.60 um
+feed points. After snapping to rows and sites it is 2,329.44 by 1,441.60 um
 from (30.36, 32.64) um. The height comes from the two columns that hold more
 than one macro:
 
@@ -95,18 +95,20 @@ The east column holds ``u_synthesis.u_bank0`` over the south write channel
 and ``u_synthesis.u_bank1`` over a 44.10 um capture band, and the channel
 between ``u_synthesis.u_bank1`` and the keep-out must be 60 um wide as well.
 The keep-out takes the top third of the core, so that channel sets the
-height at 1,446 um. The width then follows from the 1.6:1 shape. Four
-columns of 479.78 um and a 60 um strip east of the last leave 111.32 um for
-each gap between the columns, and 72.68 um stay between ``u_noise.u_bank1``
-and the keep-out.
+height at 1,446 um. The 1.6:1 shape gives a width of 2,314 um, which routed
+at 45.7% utilization with the newest RTL (run N15), so the width is
+2,330 um, at 1.61:1. Four columns of 479.78 um and a 60 um strip east of
+the last leave 116.38 um for each gap between the columns, and 74.98 um
+stay between ``u_noise.u_bank1`` and the keep-out.
 
 A core of 2,278 by 1,424 um with capture bands of 30.3 um is the smallest
 that these rules allow. With the blockages below, its placement estimate
 overflowed by 51 tracks, 44 of them in the west capture band, whose 64 read
 data nets and clock tree leave it to the east (run N3S). The outline was
-grown until both capture bands were 44.1 um wide, and run N5 of the 2.0 RTL
-then routed globally with one track over the router's adjusted capacity on
-one edge, where the router still reports free tracks.
+grown until both capture bands were 44.1 um wide. Its global routes end one
+to five tracks over the router's adjusted capacity on as many edges, where
+the router still reports free tracks, and detailed routing finds no
+violation.
 
 Utilization
 ~~~~~~~~~~~
@@ -115,18 +117,17 @@ Utilization counts every standard cell but fill and decap (taps, clock and
 repair buffers included), over the core less the macros with their halos
 and the keep-out. A macro's halo is 10 um on its sides and its write edge
 and the 1 to 2 um to the first row on its ``dout1`` edge, which leaves
-1,228,136 um\ :sup:`2` of free core. In run N5 (``runs/placement_2_0.rst``)
-the cells fill 43.0% of it when placed and 44.1% after the clock tree and
-the repairs of the global route stage, and in run N13 44.8% after routing
-and the hold ECO, against the target of 45%. The plan's estimate took a
-10 um halo on every side (1.878 mm\ :sup:`2` for the macros), and on that
-count the same cells fill 44.4%, 45.5% and 46.2%. Sign-off's
+1,249,574 um\ :sup:`2` of free core. In run N16 (``runs/placement_2_0.rst``)
+the cells fill 42.4% of it when placed and 43.9% after routing and the hold
+ECO, against the target of 45%. The plan's estimate took a 10 um halo on
+every side (1.878 mm\ :sup:`2` for the macros), and on that count the
+routed cells fill 45.3%. Sign-off's
 ``utilisation_pct`` counts the macros and the cells over the whole core and
-reads 67.7% after global routing. ``make check-floorplan`` measures the
+reads about 68%. ``make check-floorplan`` measures the
 first figure and prints the other two beside it.
 
 The outline is set by the columns of macros, not by the cell area. Its die
-of 2,374 by 1,506 um (3,575,244 um\ :sup:`2`) is over release 1.0's die
+of 2,390 by 1,506 um (3,599,340 um\ :sup:`2`) is over release 1.0's die
 goal of 2,990,000 um\ :sup:`2`.
 
 Columns and channels
@@ -159,13 +160,13 @@ time.
 Space                             Width, um              Carries
 ================================  =====================  ===================================================
 north and south write channels    at least 60            write ports of the north and south levels
-gaps between columns              111.32                 write and read addresses on the macros' west and
+gaps between columns              116.38                 write and read addresses on the macros' west and
                                                          east edges
 read pass in the west column      78.60                  ``u_fb_l5`` capture rows, ``u_history`` write port
 capture bands                     44.10                  capture rows of the two macros that face them
-strip before the keep-out         72.68                  ``u_noise.u_bank1`` read address, ``clk_core`` tree
+strip before the keep-out         74.98                  ``u_noise.u_bank1`` read address, ``clk_core`` tree
 channel under the keep-out        60.50                  ``u_synthesis.u_bank1`` write port, ``cor_`` wires
-east strip                        60.26                  east column's read addresses
+east strip                        61.18                  east column's read addresses
 ================================  =====================  ===================================================
 
 Global placement keeps logic out of the gaps (and 20 um past them into the

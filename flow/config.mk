@@ -26,7 +26,7 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEW
 
 # Size the core by the memories. The west column holds three macros and the east column two under the
 # keep-out, and their channels set the height; the width follows from the 1.6:1 shape.
-export CORE_WIDTH ?= 2314
+export CORE_WIDTH ?= 2330
 export CORE_HEIGHT ?= 1446
 
 # outline, with a 30 um margin for the pins and for the wires to the west pins of the memories

@@ -103,7 +103,7 @@ Revision 2.0
 Each row is one placement of the nine-macro floorplan (``doc/floorplan.rst``,
 ``runs/placement_2_0.rst``). N1 to N3S placed an early snapshot of the 2.0
 RTL (34,471 cells), N4 and N5 the RTL of merge d6f5812 (33,725 cells), N6
-to N13 that of merge 582f230 (33,786 cells), N14 and N15 that of merge
+to N13 that of merge 582f230 (33,786 cells), N14 to N16 that of merge
 bf40b39. Setup is at ss with ideal
 clocks after placement, from N5 on the flow's final report after routing,
 and where the stage reads sign-off groups, sign-off's slack group. Hold is
@@ -145,5 +145,7 @@ N14   N13 on the RTL of merge     ECO          +1.455    0         -        3 on
       bf40b39                                  placed                       routed
 N15   N14, first tree within      sign-off     +1.539    0         +0.032   5 on 5 edges     0      -
       3.2 ns kept, with ECO       groups                                    routed
+N16   N15, core 2,330 um wide     ECO          +1.323    0         -        2 on 2 edges     0      -
+                                               placed                       routed
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 

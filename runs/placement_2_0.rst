@@ -347,6 +347,16 @@ endpoint under 5% of the period. Its global route ends 5 tracks over the
 adjusted capacity on 5 edges, with free tracks there and no router
 violation after detailed routing.
 
+N15's routed design filled 45.7% of the free core after the ECO, over the
+45% target, which the routed floorplan check holds as a ceiling. N16 widens
+the core from 2,314 to 2,330 um (1.61:1), which gives 116.38 um gaps. None
+of its five trees came out within 3.2 ns (3.323, 3.566, 4.066, 3.475 and
+3.264 ns for clusters of 32, 24, 20, 28 and 16), and the last was kept.
+After the ECO the clock report reads 2.771 to 3.250 ns at ss (3.412 ns
+derated), 0.479 ns of skew, and 0.984 to 1.172 ns at ff, and the floorplan
+check passes on the routed DEF at 43.9%. Sign-off's groups were not run on
+N16.
+
 Worst placed paths
 ------------------
 
