@@ -25,7 +25,8 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEW
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM_MACRO)__ff_n40C_1v95.lib
 
 # Size the core by the memories. The west column holds three macros and the east column two under the
-# keep-out, and their channels set the height; the width follows from the 1.6:1 shape.
+# keep-out, and their channels set the height. The width is 16 um over the 1.6:1 shape, which routed
+# the cells at 45.7% of the free core, over the 45% target.
 export CORE_WIDTH ?= 2330
 export CORE_HEIGHT ?= 1446
 
