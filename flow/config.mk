@@ -25,8 +25,9 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEW
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM_MACRO)__ff_n40C_1v95.lib
 
 # Size the core by the memories. The west column holds three macros and the east column two under the
-# keep-out, and their channels set the height; the width follows from the 1.6:1 shape.
-export CORE_WIDTH ?= 2314
+# keep-out, and their channels set the height. The width is 16 um over the 1.6:1 shape, which routed
+# the cells at 45.7% of the free core, over the 45% target.
+export CORE_WIDTH ?= 2330
 export CORE_HEIGHT ?= 1446
 
 # outline, with a 30 um margin for the pins and for the wires to the west pins of the memories
@@ -118,8 +119,11 @@ export CLOCK_TAP_NET = clk_core_tap
 export CLOCK_GATE_NET = clk_core_gates
 export CLOCK_GATE_PATTERN = sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_MAX_SKEW = 0.3
-export CTS_CLUSTER_SIZES = 32 24 20
-export CLOCK_TREE_AIM = 3.1
+export CTS_CLUSTER_SIZES = 32 24 20 28 16
+export CLOCK_TREE_AIM = 3.2
+export PORT_CLOCK_SLEW = 0.2
+export PORT_CLOCK_REACH = 150
+export PORT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export CTS_CLUSTER_DIAMETER = 120
 export CLOCK_SLEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
