@@ -6,14 +6,16 @@ PDK_ROOT ?= /opt/pdk
 SRAM_LIB_DIR ?= build/charlib
 SRAM_LIB_JOBS ?= 6
 SRAM_LIB_THREADS ?= 1
-SRAM_LIB_CELLS ?= sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LIB_CELLS ?= sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB_CORNERS ?= ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 SRAM_LIB_EXTRACTED = $(foreach cell,$(SRAM_LIB_CELLS),$(SRAM_LIB_DIR)/extracted/$(cell).spice)
 SRAM_LIB = python3 char/sram_lib.py --pdk-root $(PDK_ROOT) --work $(SRAM_LIB_DIR) \
   --extracted $(SRAM_LIB_DIR)/extracted/{cell}.spice --jobs $(SRAM_LIB_JOBS) --threads $(SRAM_LIB_THREADS)
 SRAM_LIB_DEMO_VIEW ?= sky130_sram_1kbyte_1rw1r_32x256_8__ff_n40C_1v95
 
-.PHONY: sram-views sram-views-write sram-views-check sram-views-own-check sram-views-own-check-demo
+SRAM_LIB_VIEWS ?= $(foreach cell,$(SRAM_LIB_CELLS),$(foreach corner,$(SRAM_LIB_CORNERS),char/lib/$(cell)__$(corner).lib))
+
+.PHONY: sram-views sram-pulses sram-views-write sram-views-check sram-views-own-check sram-views-own-check-demo
 
 # Extract each macro's layout with capacitance only, as sign-off's models check does. Sign-off's own
 # extraction stops at its layout-against-schematic match (the layout shares the bit cells' tap
@@ -26,6 +28,10 @@ $(SRAM_LIB_DIR)/extracted/%.spice: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macr
 sram-views: $(SRAM_LIB_EXTRACTED)
 	$(SRAM_LIB) views --cells $(SRAM_LIB_CELLS) --corners $(SRAM_LIB_CORNERS) --out char/lib
 
+# Search the shortest clock phases and periods alone
+sram-pulses: $(SRAM_LIB_EXTRACTED)
+	$(SRAM_LIB) pulses --cells $(SRAM_LIB_CELLS) --corners $(SRAM_LIB_CORNERS)
+
 # Write the views again from the last figures
 sram-views-write:
 	$(SRAM_LIB) write --cells $(SRAM_LIB_CELLS) --corners $(SRAM_LIB_CORNERS) --out char/lib
@@ -36,7 +42,7 @@ sram-views-check:
 
 # Simulate every arc of every view again, at one grid point and one point between grid points
 sram-views-own-check: $(SRAM_LIB_EXTRACTED)
-	$(SRAM_LIB) check --out char/lib $(if $(SRAM_LIB_VIEWS),--views $(SRAM_LIB_VIEWS))
+	$(SRAM_LIB) check --out char/lib --views $(SRAM_LIB_VIEWS)
 
 # Demonstration: a copy of a view with its dout1 read delays 20% longer, which the check must refuse
 sram-views-own-check-demo: $(SRAM_LIB_EXTRACTED)

@@ -3,11 +3,13 @@
 
 import argparse
 import concurrent.futures
+import heapq
 import json
 import os
 import re
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -25,18 +27,56 @@ CORNERS = {"ss_100C_1v60": ("ss", 1.60, 100.0), "ff_n40C_1v95": ("ff", 1.95, -40
 # Index grids of the views, ns and pF
 CLOCK_SLEWS = [0.03, 0.08, 0.16, 0.3, 0.5]
 LOADS = [0.001, 0.002, 0.004, 0.008, 0.016, 0.032]
-CONSTRAINT_CLOCK_SLEWS = [0.03, 0.5]
-CONSTRAINT_DATA_SLEWS = [0.03, 0.5]
+# The data slews of the constraint tables reach the design's transition limit of 0.75 ns
+CONSTRAINT_CLOCK_SLEWS = [0.03, 0.16, 0.5]
+CONSTRAINT_DATA_SLEWS = [0.03, 0.25, 0.75]
 
 # Clock high and low times of the read runs, ns, by process. At ss, 100 C the extracted macros take
 # about 7.5 ns after the falling edge to read and up to 6.5 ns after the rising edge to return to
 # zero, so both times are long there; the runs at ss use three clock slews to keep them near half an
 # hour.
 READ_HIGH = {"ss": 10.0, "tt": 8.0, "ff": 4.0}
-READ_LOW = {"ss": 20.0, "tt": 8.0, "ff": 4.0}
+READ_LOW = {"ss": 12.0, "tt": 8.0, "ff": 4.0}
 READ_CLOCK_SLEWS = {"ss": [0.03, 0.16, 0.5], "tt": CLOCK_SLEWS, "ff": CLOCK_SLEWS}
 
 
+# ---------------------------------------------------------------------------------------------------------------
+# Simulation slots
+
+class Slots:
+    """Let at most a given number of simulations run at once, the lowest priority number first."""
+
+    def __init__(self, count):
+        self.condition = threading.Condition()
+        self.free = count
+        self.waiting = []
+        self.tickets = 0
+
+    def acquire(self, priority):
+        with self.condition:
+            ticket = (priority, self.tickets)
+            self.tickets += 1
+            heapq.heappush(self.waiting, ticket)
+            while self.free == 0 or self.waiting[0] != ticket:
+                self.condition.wait()
+            heapq.heappop(self.waiting)
+            self.free -= 1
+            self.condition.notify_all()
+
+    def release(self):
+        with self.condition:
+            self.free += 1
+            self.condition.notify_all()
+
+
+SLOTS = Slots(6)
+NETLIST_LOCKS = {}
+NETLIST_LOCK = threading.Lock()
+
+
+def netlist_lock(path):
+    with NETLIST_LOCK:
+        return NETLIST_LOCKS.setdefault(str(path), threading.Lock())
 
 
 # ---------------------------------------------------------------------------------------------------------------
@@ -419,6 +459,7 @@ class Macro:
         self.kit_view = kit_folder(args.pdk_root) / "lib" / f"{cell}_TT_1p8V_25C.lib"
         self.thresholds = liberty_thresholds(self.kit_view)
         self.work = Path(args.work).resolve()
+        self.priority = 9
 
     def bus(self, name):
         bits = [int(re.match(name + r"\[(\d+)\]", port).group(1)) for port in self.ports
@@ -429,16 +470,19 @@ class Macro:
         source = self.extracted
         if reduced:
             source = self.work / "netlists" / f"{self.cell}__reduced.spice"
-            if not source.is_file() or source.stat().st_mtime < self.extracted.stat().st_mtime:
-                source.parent.mkdir(parents=True, exist_ok=True)
-                reduced_netlist(self.extracted, self.cell, source, kit_folder(self.args.pdk_root))
+            with netlist_lock(source):
+                if not source.is_file() or source.stat().st_mtime < self.extracted.stat().st_mtime:
+                    source.parent.mkdir(parents=True, exist_ok=True)
+                    reduced_netlist(self.extracted, self.cell, source, kit_folder(self.args.pdk_root))
         if registers:
             source = self.work / "netlists" / f"{self.cell}__registers.spice"
-            if not source.is_file() or source.stat().st_mtime < self.extracted.stat().st_mtime:
-                source.parent.mkdir(parents=True, exist_ok=True)
-                count = register_netlist(self.extracted, self.cell, source)
-                print(f"  {self.cell}: {count} transistors in the input registers' netlist", flush=True)
-        netlist, devices = prepare_netlist(source, self.cell, self.process, self.models, self.work / "netlists")
+            with netlist_lock(source):
+                if not source.is_file() or source.stat().st_mtime < self.extracted.stat().st_mtime:
+                    source.parent.mkdir(parents=True, exist_ok=True)
+                    count = register_netlist(self.extracted, self.cell, source)
+                    print(f"  {self.cell}: {count} transistors in the input registers' netlist", flush=True)
+        with netlist_lock(f"{source}__{self.process}"):
+            netlist, devices = prepare_netlist(source, self.cell, self.process, self.models, self.work / "netlists")
         return Deck(self.cell, self.corner_name, netlist, devices, self.ports, self.models, self.thresholds)
 
     def run(self, deck, name, stop, step=0.005, max_step=0.05):
@@ -464,13 +508,17 @@ class Macro:
             return read_raw(folder / "run.raw"), elapsed
         if done.exists():
             done.unlink()
-        path.write_text(text)
-        running.write_text(f"{os.getpid()}\n")
-        print(f"  {self.cell} {self.corner_name} {name}: simulating", flush=True)
+        SLOTS.acquire(self.priority)
         try:
-            waves, elapsed = run_deck(path, self.args.timeout, self.args.threads)
+            path.write_text(text)
+            running.write_text(f"{os.getpid()}\n")
+            print(f"  {self.cell} {self.corner_name} {name}: simulating", flush=True)
+            try:
+                waves, elapsed = run_deck(path, self.args.timeout, self.args.threads)
+            finally:
+                running.unlink()
         finally:
-            running.unlink()
+            SLOTS.release()
         done.write_text(json.dumps({"seconds": round(elapsed)}) + "\n")
         print(f"  {self.cell} {self.corner_name} {name}: done in {elapsed:.0f} s", flush=True)
         return waves, elapsed
@@ -692,7 +740,8 @@ def write_view(path, cell, corner_name, figures, kit_text, source_note):
              " * with the device models of sky130A/libs.tech/combined/sky130.lib.spice. Reads are",
              " * simulated with the bit cells of every row but that of address 0 replaced by their bit",
              " * line load; setup, hold and pin capacitance on the input registers and clock buffers",
-             " * alone. Pulse widths and periods are bounds from the read and the return to zero.",
+             " * alone. Pulse widths and periods are the shortest phases and period searched by",
+             f" * simulation to {PULSE_RESOLUTION:g} ns at which every bit reads back right.",
              " * Internal power and leakage are copied from the kit's typical view and are not",
              " * characterized.",
              " */",
@@ -828,27 +877,32 @@ def write_view(path, cell, corner_name, figures, kit_text, source_note):
                f"        min_capacitance : {number(loads[0])};",
                "        memory_read(){",
                f"            address : {address};",
-               "        }",
-               f"        pin({label}[{word_width - 1}:0]){{"]
+               "        }"]
         if arcs is None:
-            out.append("        /* not characterized */")
-        else:
-            out += ["        timing(){",
-                    "            timing_sense : non_unate;",
-                    f'            related_pin : "{clock}";',
-                    "            timing_type : falling_edge;"]
-            out += table_text("cell_rise", "CELL_TABLE", arcs["read"]["delay"], 12)
-            out += table_text("rise_transition", "CELL_TABLE", arcs["read"]["slew"], 12)
-            out += ["        }",
-                    "        /* return to zero after the rising edge, which ends the kept data */",
-                    "        timing(){",
-                    "            timing_sense : non_unate;",
-                    f'            related_pin : "{clock}";',
-                    "            timing_type : rising_edge;"]
-            out += table_text("cell_fall", "CELL_TABLE", arcs["zero"]["delay"], 12)
-            out += table_text("fall_transition", "CELL_TABLE", arcs["zero"]["slew"], 12)
-            out.append("        }")
-        out += ["        }", "    }", ""]
+            out += [f"        pin({label}[{word_width - 1}:0]){{", "        /* not characterized */", "        }"]
+        # Give every bit its own tables, since the bits differ by more than one table allows
+        for bit in range(word_width if arcs is not None else 0):
+            tables = arcs[str(bit)]
+            largest = max(max(max(row) for row in tables["read"]["slew"]),
+                          max(max(row) for row in tables["zero"]["slew"]))
+            out += [f"        pin({label}[{bit}]){{",
+                    f"            max_transition : {number(largest)};",
+                    "            timing(){",
+                    "                timing_sense : non_unate;",
+                    f'                related_pin : "{clock}";',
+                    "                timing_type : falling_edge;"]
+            out += table_text("cell_rise", "CELL_TABLE", tables["read"]["delay"], 16)
+            out += table_text("rise_transition", "CELL_TABLE", tables["read"]["slew"], 16)
+            out += ["            }",
+                    "            /* return to zero after the rising edge, which ends the kept data */",
+                    "            timing(){",
+                    "                timing_sense : non_unate;",
+                    f'                related_pin : "{clock}";',
+                    "                timing_type : rising_edge;"]
+            out += table_text("cell_fall", "CELL_TABLE", tables["zero"]["delay"], 16)
+            out += table_text("fall_transition", "CELL_TABLE", tables["zero"]["slew"], 16)
+            out += ["            }", "        }"]
+        out += ["    }", ""]
         return out
 
     def clock_pin(label, powers):
@@ -913,48 +967,67 @@ def write_view(path, cell, corner_name, figures, kit_text, source_note):
 # ---------------------------------------------------------------------------------------------------------------
 # Characterization
 
-def load_assignments(macro):
-    """Return the load of every dout pin, each load on bits spread across the word."""
+def load_assignments(macro, rotation=0):
+    """Return the load of every dout pin, each load on bits spread across the word, shifted by the rotation."""
     assignment = {}
     for bus in ("dout0", "dout1"):
         for bit, pin in enumerate(macro.bus(bus)):
-            assignment[pin] = LOADS[bit % len(LOADS)]
+            assignment[pin] = LOADS[(bit + rotation) % len(LOADS)]
     return assignment
 
 
 def arc_tables(records, clock_slews, loads):
-    """Return delay and slew tables of each output bus and arc, taking the middle of the bits' range."""
+    """Return delay and slew tables of every dout bit and arc, with the spread of the repeated reads of one
+    bit and the spread between bits at one point."""
     tables = {}
     spread = {}
     for bus in ("dout0", "dout1"):
         tables[bus] = {}
+        rows_of = {}
+        for row in records:
+            if row["port"].startswith(bus + "["):
+                key = (row["port"], row["arc"], round(row["clock_slew"], 6), round(row["load"], 9))
+                rows_of.setdefault(key, []).append(row)
+        bits = sorted({int(re.search(r"\[(\d+)\]", port).group(1)) for port, _, _, _ in rows_of})
+        for bit in bits:
+            port = f"{bus}[{bit}]"
+            tables[bus][str(bit)] = {}
+            for arc in ("read", "zero"):
+                delay = []
+                slew = []
+                for clock_slew in clock_slews:
+                    delay_row = []
+                    slew_row = []
+                    for load in loads:
+                        found = rows_of.get((port, arc, round(clock_slew, 6), round(load, 9)), [])
+                        if not found:
+                            raise RuntimeError(f"{port} {arc}: no measurement at clock slew {clock_slew} ns "
+                                               f"and load {load * 1000:g} fF")
+                        delays = [row["delay"] for row in found]
+                        slews = [row["slew"] for row in found]
+                        delay_row.append(sum(delays) / len(delays))
+                        slew_row.append(sum(slews) / len(slews))
+                        key = f"{bus} {arc} repeat"
+                        spread[key] = max(spread.get(key, 0.0),
+                                          (max(delays) - min(delays)) / (max(delays) + min(delays)),
+                                          (max(slews) - min(slews)) / (max(slews) + min(slews)))
+                    delay.append(delay_row)
+                    slew.append(slew_row)
+                tables[bus][str(bit)][arc] = {"delay": delay, "slew": slew}
         for arc in ("read", "zero"):
-            delay = []
-            slew = []
-            for clock_slew in clock_slews:
-                delay_row = []
-                slew_row = []
-                for load in loads:
-                    found = [row for row in records if row["port"].startswith(bus + "[") and row["arc"] == arc
-                             and abs(row["clock_slew"] - clock_slew) < 1e-9 and abs(row["load"] - load) < 1e-9]
-                    if not found:
-                        raise RuntimeError(f"{bus} {arc}: {len(found)} measurements at clock slew {clock_slew} ns "
-                                           f"and load {load * 1000:g} fF")
-                    delays = [row["delay"] for row in found]
-                    slews = [row["slew"] for row in found]
-                    delay_row.append((min(delays) + max(delays)) / 2)
-                    slew_row.append((min(slews) + max(slews)) / 2)
-                    key = f"{bus} {arc}"
-                    spread[key] = max(spread.get(key, 0.0), (max(delays) - min(delays)) / (max(delays) + min(delays)))
-                delay.append(delay_row)
-                slew.append(slew_row)
-            tables[bus][arc] = {"delay": delay, "slew": slew}
+            for quantity in ("delay", "slew"):
+                largest = 0.0
+                for row in range(len(clock_slews)):
+                    for column in range(len(loads)):
+                        values = [tables[bus][str(bit)][arc][quantity][row][column] for bit in bits]
+                        largest = max(largest, (max(values) - min(values)) / (max(values) + min(values)))
+                spread[f"{bus} {arc} {quantity} between bits"] = largest
     return tables, spread
 
 
 PORT_CLOCKS = {"clk0": ("din0", "addr0", "wmask0", "csb0", "web0"), "clk1": ("addr1", "csb1")}
 CONSTRAINT_PERIOD = {"ss": 4.0, "tt": 3.0, "ff": 3.0}
-CONSTRAINT_WINDOW = {"ss": (-0.4, 1.2), "tt": (-0.3, 0.9), "ff": (-0.3, 0.8)}
+CONSTRAINT_WINDOW = {"ss": (-0.6, 1.4), "tt": (-0.4, 1.0), "ff": (-0.4, 0.9)}
 
 
 def port_pins(macro, clock):
@@ -1088,51 +1161,294 @@ def characterize_constraints(macro, log):
     return tables
 
 
-def characterize(args, cell, corner_name):
+def characterize(args, cell, corner_name, priority=9):
     """Run every simulation of one macro at one corner and write its figures."""
     macro = Macro(args, cell, corner_name)
+    macro.priority = priority
     out = Path(args.work) / "figures" / f"{cell}__{corner_name}.json"
     out.parent.mkdir(parents=True, exist_ok=True)
     print(f"{cell} {corner_name}: characterizing", flush=True)
     log = []
     slews = READ_CLOCK_SLEWS[macro.process]
 
-    # Pin capacitance
-    capacitance, seconds = capacitance_run(macro, "capacitance")
-    log.append(("capacitance", seconds))
-    for label, (_, pins) in input_classes(macro).items():
-        capacitance[label] = capacitance.pop(pins[0])
+    # Start the reads and returns to zero, with the array reduced to the row of address 0, which
+    # simulates about twenty times faster than the whole macro. Each run shifts the loads by one bit,
+    # so that every bit is read at every load and gets tables of its own.
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=len(LOADS))
+    futures = []
+    if not args.inputs_only:
+        futures = [pool.submit(read_run, macro, slews, load_assignments(macro, rotation), f"read_reduced_{rotation}",
+                               READ_HIGH[macro.process], READ_LOW[macro.process], True)
+                   for rotation in range(len(LOADS))]
+    try:
+        # Pin capacitance
+        capacitance, seconds = capacitance_run(macro, "capacitance")
+        log.append(("capacitance", seconds))
+        for label, (_, pins) in input_classes(macro).items():
+            capacitance[label] = capacitance.pop(pins[0])
 
-    # Setup and hold
-    constraints = characterize_constraints(macro, log)
-    if args.inputs_only:
-        print(f"{cell} {corner_name}: inputs done", flush=True)
-        return None
+        # Setup and hold
+        constraints = characterize_constraints(macro, log)
+        if args.inputs_only:
+            print(f"{cell} {corner_name}: inputs done", flush=True)
+            return None
 
-    # Reads and returns to zero, with the array reduced to the row of address 0, which simulates about
-    # twenty times faster than the whole macro
-    records, seconds = read_run(macro, slews, load_assignments(macro), "read_reduced", READ_HIGH[macro.process],
-                                READ_LOW[macro.process], reduced=True)
-    log.append(("read_reduced", seconds))
+        # Collect the reads
+        records = []
+        for rotation, future in enumerate(futures):
+            rows, seconds = future.result()
+            records += rows
+            log.append((f"read_reduced_{rotation}", seconds))
+    finally:
+        pool.shutdown(wait=True)
     outputs, spread = arc_tables(records, slews, LOADS)
-
-    # Pulse widths and period, bounded by the read and the return to zero
-    pulse = {}
-    for clock, bus in (("clk0", "dout0"), ("clk1", "dout1")):
-        low = max(max(row) for row in outputs[bus]["read"]["delay"]) + max(max(row) for row in
-                                                                            outputs[bus]["read"]["slew"]) / 2
-        high = max(max(row) for row in outputs[bus]["zero"]["delay"]) + max(max(row) for row in
-                                                                             outputs[bus]["zero"]["slew"]) / 2
-        pulse[clock] = {"high": high, "low": low, "period": high + low}
 
     figures = {"cell": cell, "corner": corner_name, "clock_slews": slews, "loads": LOADS,
                "constraint_clock_slews": CONSTRAINT_CLOCK_SLEWS, "constraint_data_slews": CONSTRAINT_DATA_SLEWS,
                "outputs": outputs, "spread": spread, "capacitance": capacitance, "constraints": constraints,
-               "pulse": pulse, "runs": dict(log)}
+               "runs": dict(log)}
     write_atomic(out, json.dumps(figures, indent=1, sort_keys=True) + "\n")
     print(f"{cell} {corner_name}: figures in {out}", flush=True)
     return figures
 
+
+
+# ---------------------------------------------------------------------------------------------------------------
+# Pulse widths and period
+
+# Clock and input slews, dout load, relaxed clock phases (high, low) and the first guesses of the
+# failing and passing phases, ns and pF. Every guess is simulated before it is used as a bound.
+PULSE_CLOCK_SLEW = 0.16
+PULSE_INPUT_SLEW = 0.1
+PULSE_LOAD = 0.004
+PULSE_RELAXED = {"ss": (9.0, 10.0), "tt": (5.0, 6.5), "ff": (3.0, 4.5)}
+PULSE_GUESS = {"ss": {"high": (1.0, 5.0), "low": (6.6, 8.2)},
+               "tt": {"high": (0.6, 3.0), "low": (3.6, 5.0)},
+               "ff": {"high": (0.4, 2.0), "low": (2.4, 3.8)}}
+PULSE_WAYS = {"ss": {"high": 2, "low": 1}, "tt": {"high": 1, "low": 1}, "ff": {"high": 1, "low": 1}}
+PULSE_RESOLUTION = 0.2
+PULSE_FLOOR = 0.3
+
+
+def pulse_plan(macro, clock, high, low):
+    """Return the cycles of one pulse run as (high, low, clocks, {port: (operation, address, word)}).
+
+    The relaxed cycles first write the words that the run reads back. Port 0 is then tested alone by
+    writing a word and its complement to address 0 and reading each back, so that every write flips
+    every bit; port 1 alone reads address 0, 1 and 0, which hold a word and its complement."""
+    width = len(macro.bus("din0"))
+    word = [bit % 2 == 0 for bit in range(width)]
+    inverse = [not value for value in word]
+    relaxed_high, relaxed_low = PULSE_RELAXED[macro.process]
+    both = ("clk0", "clk1")
+    if clock == "clk0":
+        cycles = [(relaxed_high, relaxed_low, both, {"0": ("write", 0, inverse), "1": ("read", 2, None)})]
+        tested = [{"0": ("write", 0, word)}, {"0": ("read", 0, word)}, {"0": ("write", 0, inverse)},
+                  {"0": ("read", 0, inverse)}]
+    else:
+        cycles = [(relaxed_high, relaxed_low, both, {"0": ("write", 0, word), "1": ("read", 2, None)}),
+                  (relaxed_high, relaxed_low, both, {"0": ("write", 1, inverse), "1": ("read", 2, None)})]
+        tested = [{"1": ("read", 0, word)}, {"1": ("read", 1, inverse)}, {"1": ("read", 0, word)}]
+    return cycles + [(high, low, (clock,), operations) for operations in tested]
+
+
+def pulse_run(macro, clock, high, low):
+    """Simulate one point of a search and return whether every read gave the right word, with the
+    smallest margin from the output threshold and the first wrong bit."""
+    deck = macro.deck(reduced=True)
+    cycles = pulse_plan(macro, clock, high, low)
+    vdd = macro.vdd
+    start = 2.0
+    rise = start + cycles[0][1] / 2 + 0.5
+    rises = []
+    for cycle_high, cycle_low, _, _ in cycles:
+        rises.append((rise, cycle_high, cycle_low))
+        rise += cycle_high + cycle_low
+    final_rise = rise
+    stop = final_rise + 0.5
+
+    # Clocks
+    for name in ("clk0", "clk1"):
+        events = []
+        for (when, cycle_high, _), (_, _, clocks, _) in zip(rises, cycles):
+            if name in clocks:
+                events += [(when, 1, PULSE_CLOCK_SLEW), (when + cycle_high, 0, PULSE_CLOCK_SLEW)]
+        if name == clock:
+            events.append((final_rise, 1, PULSE_CLOCK_SLEW))
+        deck.drive(name, events)
+
+    # Inputs change in the middle of the low phase before each rising edge
+    pins = {}
+    previous_low = cycles[0][1]
+    for (when, _, cycle_low), (_, _, _, operations) in zip(rises, cycles):
+        change = when - previous_low / 2
+        previous_low = cycle_low
+        for port in ("0", "1"):
+            operation = operations.get(port)
+            values = {f"csb{port}": 1 if operation is None else 0}
+            if operation is not None:
+                kind, address, data = operation
+                for bit, pin in enumerate(macro.bus(f"addr{port}")):
+                    values[pin] = (address >> bit) & 1
+                if port == "0":
+                    values["web0"] = 0 if kind == "write" else 1
+                    if kind == "write":
+                        for bit, pin in enumerate(macro.bus("din0")):
+                            values[pin] = int(data[bit])
+            for pin, value in values.items():
+                pins.setdefault(pin, []).append((change, value, PULSE_INPUT_SLEW))
+    initial = {"csb0": 1, "csb1": 1, "web0": 1}
+    for pin, events in pins.items():
+        deck.drive(pin, events, initial=initial.get(pin, 0))
+    for pin in macro.bus("wmask0"):
+        deck.drive(pin, [], initial=1)
+    for pin in macro.bus("din0"):
+        if pin not in pins:
+            deck.drive(pin, [], initial=0)
+    for port in macro.bus("dout0") + macro.bus("dout1"):
+        deck.load(port, PULSE_LOAD)
+
+    name = f"pulse_{clock}_high{high:.3f}_low{low:.3f}"
+    waves, elapsed = macro.run(deck, name, stop)
+    time_ns = waves["time"] * 1e9
+    middle = macro.thresholds["output_threshold_pct_rise"] * vdd
+    if time_ns[-1] < stop - 0.01:
+        raise RuntimeError(f"{name}: the run ended at {time_ns[-1]:.3f} ns")
+
+    # Sample every dout bit of each read at the next rising edge of its clock
+    margin = None
+    wrong = None
+    sample_times = [when for when, _, _ in rises[1:]] + [final_rise]
+    for sample, (_, _, clocks, operations), (when, _, _) in zip(sample_times, cycles, rises):
+        if clock not in clocks:
+            continue
+        for port, (kind, address, data) in operations.items():
+            if kind != "read" or data is None:
+                continue
+            for bit, pin in enumerate(macro.bus(f"dout{port}")):
+                value = value_at(time_ns, waves[f"v({deck.net(pin)})"], sample)
+                room = (value - middle) if data[bit] else (middle - value)
+                if margin is None or room < margin:
+                    margin = room
+                if room <= 0 and wrong is None:
+                    wrong = f"{pin} at {value:.3f} V for {int(data[bit])}, read of address {address} at {when:.2f} ns"
+    if margin is None:
+        raise RuntimeError(f"{name}: no read was checked")
+    return {"high": round(high, 4), "low": round(low, 4), "pass": wrong is None, "margin": round(margin, 4),
+            "wrong": wrong, "seconds": round(elapsed)}
+
+
+def bisect_phase(macro, clock, quantity, guess, ways, to_phases, log):
+    """Search the shortest passing value of one quantity between a failing and a passing point.
+
+    Both guesses are simulated before they stand as bounds, and a guess on the wrong side moves the
+    bracket outwards by its width."""
+    points = {}
+    lock = threading.Lock()
+
+    def simulate(values):
+        values = [value for value in values if value not in points]
+
+        def one(value):
+            high, low = to_phases(value)
+            result = pulse_run(macro, clock, high, low)
+            result["value"] = value
+            with lock:
+                points[value] = result
+            print(f"{macro.cell} {macro.corner_name} {clock} {quantity} {value:.3f} ns "
+                  f"(high {high:.3f}, low {low:.3f}): {'pass' if result['pass'] else 'fail'}, "
+                  f"margin {result['margin']:+.3f} V{'' if result['pass'] else ', ' + result['wrong']}", flush=True)
+
+        threads = [threading.Thread(target=one, args=(value,)) for value in values]
+        for thread in threads:
+            thread.start()
+        for thread in threads:
+            thread.join()
+        missing = [value for value in values if value not in points]
+        if missing:
+            raise RuntimeError(f"{macro.cell} {macro.corner_name} {clock} {quantity}: no result at "
+                               f"{', '.join(f'{value:.3f}' for value in missing)} ns")
+
+    low_guess, high_guess = guess
+    while True:
+        fails = [value for value, result in points.items() if not result["pass"]]
+        passes = [value for value, result in points.items() if result["pass"]]
+        failing = max(fails) if fails else low_guess
+        passing = min((value for value in passes if value > failing), default=None)
+        if passing is None:
+            passing = max(high_guess, failing + PULSE_RESOLUTION)
+        if passing - failing <= PULSE_RESOLUTION + 1e-9:
+            needed = [value for value in (failing, passing) if value not in points]
+            if not needed:
+                break
+            simulate(needed)
+            if failing in points and points[failing]["pass"]:
+                width = high_guess - low_guess
+                high_guess = failing
+                low_guess = max(PULSE_FLOOR, round(failing - width, 3))
+                if failing <= PULSE_FLOOR:
+                    raise RuntimeError(f"{macro.cell} {macro.corner_name} {clock} {quantity} passes at the floor")
+            if passing in points and not points[passing]["pass"]:
+                width = high_guess - low_guess
+                low_guess = passing
+                high_guess = round(passing + width, 3)
+            continue
+        step = (passing - failing) / (ways + 1)
+        simulate([round(failing + step * index, 3) for index in range(1, ways + 1)])
+
+    fails = sorted(value for value, result in points.items() if not result["pass"])
+    passes = sorted(value for value, result in points.items() if result["pass"])
+    order = sorted(points)
+    monotonic = all(points[a]["pass"] <= points[b]["pass"] for a, b in zip(order, order[1:]))
+    failing = max(fails)
+    passing = min(value for value in passes if value > failing)
+    log.append((f"{clock} {quantity}", sum(result["seconds"] for result in points.values())))
+    return {"pass": passing, "fail": failing, "monotonic": monotonic,
+            "points": [points[value] for value in order]}
+
+
+def search_pulses(args, cell, corner_name, priority):
+    """Search the shortest high phase, low phase and period of both clocks, and write them."""
+    macro = Macro(args, cell, corner_name)
+    macro.priority = priority
+    out = Path(args.work) / "figures" / f"{cell}__{corner_name}__pulse.json"
+    out.parent.mkdir(parents=True, exist_ok=True)
+    relaxed_high, relaxed_low = PULSE_RELAXED[macro.process]
+    guesses = PULSE_GUESS[macro.process]
+    ways = PULSE_WAYS[macro.process]
+    print(f"{cell} {corner_name}: searching pulse widths and periods", flush=True)
+    found = {}
+    log = []
+    lock = threading.Lock()
+
+    def one_clock(clock):
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            high_future = pool.submit(bisect_phase, macro, clock, "high", guesses["high"], ways["high"],
+                                      lambda value: (value, relaxed_low), log)
+            low_future = pool.submit(bisect_phase, macro, clock, "low", guesses["low"], ways["low"],
+                                     lambda value: (relaxed_high, value), log)
+            high = high_future.result()
+            low = low_future.result()
+        total = high["pass"] + low["pass"]
+        share = high["pass"] / total
+        period = bisect_phase(macro, clock, "period", (round(total - PULSE_RESOLUTION, 3), round(total, 3)), 1,
+                              lambda value: (round(value * share, 4), round(value * (1 - share), 4)), log)
+        with lock:
+            found[clock] = {"high": high, "low": low, "period": period}
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        for future in [pool.submit(one_clock, clock) for clock in ("clk0", "clk1")]:
+            future.result()
+    result = {"cell": cell, "corner": corner_name, "clock_slew": PULSE_CLOCK_SLEW, "load": PULSE_LOAD,
+              "relaxed": PULSE_RELAXED[macro.process], "resolution": PULSE_RESOLUTION, "clocks": found,
+              "pulse": {clock: {quantity: found[clock][quantity]["pass"] for quantity in ("high", "low", "period")}
+                        for clock in found}}
+    write_atomic(out, json.dumps(result, indent=1, sort_keys=True) + "\n")
+    for clock in ("clk0", "clk1"):
+        print(f"{cell} {corner_name} {clock}: " + ", ".join(
+            f"{quantity} passes at {found[clock][quantity]['pass']:.3f} and fails at {found[clock][quantity]['fail']:.3f} ns"
+            for quantity in ("high", "low", "period")), flush=True)
+    return result
 
 
 # ---------------------------------------------------------------------------------------------------------------
@@ -1190,19 +1506,30 @@ def parse_view(path):
             raise RuntimeError(f"{path}: no template {template}")
         view[key] = [parse_numbers(re.search(r'index_%d\("([^"]*)"\)' % number, body).group(1)) for number in (1, 2)]
     view["outputs"] = {}
+    view["max_transition"] = {}
     for bus in ("dout0", "dout1"):
         body = group_body(text, "bus", bus)
         if body is None:
             raise RuntimeError(f"{path}: no bus {bus}")
-        arcs = {}
-        for group in timing_groups(body):
-            kind = re.search(r"timing_type\s*:\s*(\w+)", group).group(1)
-            if kind == "falling_edge":
-                arcs["read"] = {"delay": table_values(group, "cell_rise"), "slew": table_values(group, "rise_transition")}
-            elif kind == "rising_edge":
-                arcs["zero"] = {"delay": table_values(group, "cell_fall"), "slew": table_values(group, "fall_transition")}
-        if arcs:
-            view["outputs"][bus] = arcs
+        for match in re.finditer(r"\bpin\((" + bus + r"\[(\d+)(?::(\d+))?\])\)\s*\{", body):
+            pin_body = group_body(body, "pin", match.group(1))
+            first = int(match.group(2))
+            last = first if match.group(3) is None else int(match.group(3))
+            arcs = {}
+            for group in timing_groups(pin_body):
+                kind = re.search(r"timing_type\s*:\s*(\w+)", group).group(1)
+                if kind == "falling_edge":
+                    arcs["read"] = {"delay": table_values(group, "cell_rise"),
+                                    "slew": table_values(group, "rise_transition")}
+                elif kind == "rising_edge":
+                    arcs["zero"] = {"delay": table_values(group, "cell_fall"),
+                                    "slew": table_values(group, "fall_transition")}
+            limit = re.search(r"max_transition\s*:\s*([-\d.eE+]+)", pin_body)
+            for bit in range(min(first, last), max(first, last) + 1):
+                if arcs:
+                    view["outputs"].setdefault(bus, {})[bit] = arcs
+                if limit:
+                    view["max_transition"].setdefault(bus, {})[bit] = float(limit.group(1))
     view["constraints"] = {}
     view["capacitance"] = {}
     for label in ("din0", "addr0", "wmask0", "csb0", "web0", "addr1", "csb1", "clk0", "clk1"):
@@ -1228,8 +1555,22 @@ def bilinear(rows_index, columns_index, table, row, column):
     return float(numpy.interp(column, columns_index, by_column))
 
 
+def check_limits(macro, view, failures, report):
+    """See that every dout pin states the largest slew of its own tables as its max_transition."""
+    for bus, bits in view["outputs"].items():
+        for bit, arcs in sorted(bits.items()):
+            largest = max(max(max(row) for row in arcs[arc]["slew"]) for arc in arcs)
+            limit = view["max_transition"].get(bus, {}).get(bit)
+            line = (f"{macro.cell} {macro.corner_name} {bus}[{bit}] max_transition {limit}, "
+                    f"largest slew of its tables {largest:.4f} ns")
+            report.append(line)
+            if limit is None or abs(limit - largest) > 0.00005:
+                failures.append(line)
+
+
 def check_arcs(macro, view, failures, report):
-    """Simulate the reads at one grid point and one point between grid points and compare with the view."""
+    """Simulate the reads at one grid point and one point between grid points and compare every bit with
+    its own tables."""
     slews, loads = view["cell"]
     grid_slew, between_slew = slews[1], (slews[0] + slews[1]) / 2
     grid_load, between_load = loads[3], (loads[2] + loads[3]) / 2
@@ -1246,7 +1587,8 @@ def check_arcs(macro, view, failures, report):
     seen = set()
     for row in records:
         bus = row["port"].split("[")[0]
-        arcs = view["outputs"].get(bus)
+        bit = int(re.search(r"\[(\d+)\]", row["port"]).group(1))
+        arcs = view["outputs"].get(bus, {}).get(bit)
         if arcs is None or row["arc"] not in arcs:
             failures.append(f"{macro.cell} {macro.corner_name}: {row['port']} {row['arc']} has no table")
             continue
@@ -1254,21 +1596,21 @@ def check_arcs(macro, view, failures, report):
             table = bilinear(slews, loads, arcs[row["arc"]][quantity], row["clock_slew"], row["load"])
             measured = row[quantity]
             error = abs(measured - table)
-            key = (bus, row["arc"], quantity, round(row["clock_slew"], 4), round(row["load"] * 1000, 1))
-            seen.add(key)
+            seen.add((bus, bit, row["arc"], quantity, round(row["clock_slew"], 4)))
             line = (f"{macro.cell} {macro.corner_name} {row['port']} {row['arc']} {quantity} at "
                     f"{row['clock_slew']:.3f} ns, {row['load'] * 1000:.1f} fF: view {table:.4f}, "
                     f"simulated {measured:.4f} ns ({100 * (measured - table) / table:+.1f}%)")
             report.append(line)
             if error > max(0.05 * abs(table), 0.002):
                 failures.append(line)
-    for bus, arcs in view["outputs"].items():
-        for arc in arcs:
-            for quantity in ("delay", "slew"):
-                for slew in (grid_slew, between_slew):
-                    if not any(item[:4] == (bus, arc, quantity, round(slew, 4)) for item in seen):
-                        failures.append(f"{macro.cell} {macro.corner_name}: no {bus} {arc} {quantity} "
-                                        f"measured at {slew:.3f} ns")
+    for bus, bits in view["outputs"].items():
+        for bit, arcs in bits.items():
+            for arc in arcs:
+                for quantity in ("delay", "slew"):
+                    for slew in (grid_slew, between_slew):
+                        if (bus, bit, arc, quantity, round(slew, 4)) not in seen:
+                            failures.append(f"{macro.cell} {macro.corner_name}: no {bus}[{bit}] {arc} {quantity} "
+                                            f"measured at {slew:.3f} ns")
 
 
 def check_constraints(macro, view, failures, report):
@@ -1355,6 +1697,7 @@ def check_view(args, path):
     try:
         view = parse_view(path)
         macro = Macro(args, cell, corner_name)
+        check_limits(macro, view, failures, report)
         check_constraints(macro, view, failures, report)
         capacitance, _ = capacitance_run(macro, "check_capacitance")
         for label, (_, pins) in input_classes(macro).items():
@@ -1407,6 +1750,10 @@ def write_views(args, cells, corners):
             if not source.is_file():
                 raise RuntimeError(f"no figures {source}")
             figures = json.loads(source.read_text())
+            search = Path(args.work) / "figures" / f"{cell}__{corner_name}__pulse.json"
+            if not search.is_file():
+                raise RuntimeError(f"no pulse search {search}")
+            figures["pulse"] = json.loads(search.read_text())["pulse"]
             note = args.extracted.format(cell=cell)
             path = Path(args.out) / f"{cell}__{corner_name}.lib"
             write_view(path, cell, corner_name, figures, kit_text, note)
@@ -1415,7 +1762,7 @@ def write_views(args, cells, corners):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=["views", "write", "check"])
+    parser.add_argument("action", choices=["views", "pulses", "write", "check"])
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--cells", nargs="+", default=MACROS)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -1428,6 +1775,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=4 * 3600)
     parser.add_argument("--inputs-only", action="store_true", help="stop after the input pins' runs")
     args = parser.parse_args()
+    SLOTS.free = args.jobs
 
     if args.action == "write":
         try:
@@ -1438,21 +1786,28 @@ def main():
     if args.action == "check":
         sys.exit(own_check(args))
 
-    jobs = [(cell, corner) for corner in args.corners for cell in args.cells]
-    print(f"Characterizing {len(jobs)} macro corners, {args.jobs} side by side", flush=True)
+    # Searches first, slow corner first, since each is a chain of runs; the characterization fills the
+    # free slots
+    order = sorted(args.corners, key=lambda corner: ("ss", "ff", "tt").index(CORNERS[corner][0]))
+    jobs = [(search_pulses, cell, corner, rank) for rank, corner in enumerate(order) for cell in args.cells]
+    if args.action == "views":
+        jobs += [(characterize, cell, corner, len(order) + rank) for rank, corner in enumerate(order)
+                 for cell in args.cells]
+    print(f"Running {len(jobs)} searches and characterizations, {args.jobs} simulations side by side", flush=True)
     failures = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(characterize, args, cell, corner): (cell, corner) for cell, corner in jobs}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(jobs)) as pool:
+        futures = {pool.submit(function, args, cell, corner, priority): (function.__name__, cell, corner)
+                   for function, cell, corner, priority in jobs}
         for future in concurrent.futures.as_completed(futures):
-            cell, corner = futures[future]
+            name, cell, corner = futures[future]
             try:
                 future.result()
             except (OSError, RuntimeError, ValueError, KeyError) as error:
-                failures.append(f"{cell} {corner}: {error}")
+                failures.append(f"{name} {cell} {corner}: {error}")
                 print(f"FAILED: {failures[-1]}", flush=True)
     if failures:
-        sys.exit(f"sram_lib: {len(failures)} of {len(jobs)} macro corners failed")
-    if args.inputs_only:
+        sys.exit(f"sram_lib: {len(failures)} of {len(jobs)} runs failed")
+    if args.inputs_only or args.action == "pulses":
         return
     try:
         write_views(args, args.cells, args.corners)
