@@ -48,19 +48,34 @@ stops when its passing and failing points are 0.2 ns apart or less, and
 both points are simulated. The views carry the passing points as the
 ``min_pulse_width`` (high and low) and ``minimum_period`` of each clock.
 
-The searched figures at ss, with the 1.x bounds beside them, are these
-(ns):
+The searched figures, with the bounds of the 1.x views beside them, are
+these (ns):
 
-======  ==============  ==========  ========  ===========
-Clock   Figure          Passes at   Fails at  1.x bound
-======  ==============  ==========  ========  ===========
-clk0    high phase      2.333       2.185     8.875
-\       low phase       7.000       6.800     9.481
-\       period          9.333       9.133     18.356
-clk1    high phase      3.222       3.074     8.527
-\       low phase       7.600       7.400     9.933
-\       period          11.222      11.022    18.460
-======  ==============  ==========  ========  ===========
+=======  ======  ===========  =========  ========  =========
+Corner   Clock   Figure       Passes at  Fails at  1.x bound
+=======  ======  ===========  =========  ========  =========
+ss       clk0    high phase   2.333      2.185     8.875
+\        \       low phase    7.000      6.800     9.481
+\        \       period       9.333      9.133     18.356
+\        clk1    high phase   3.222      3.074     8.527
+\        \       low phase    7.600      7.400     9.933
+\        \       period       11.222     11.022    18.460
+tt       clk0    high phase   1.650      1.500     4.426
+\        \       low phase    4.475      4.300     5.862
+\        \       period       6.125      5.925     10.287
+\        clk1    high phase   1.950      1.800     4.286
+\        \       low phase    4.650      4.475     6.209
+\        \       period       7.000      6.800     10.495
+ff       clk0    high phase   1.200      1.000     2.617
+\        \       low phase    3.450      3.275     4.276
+\        \       period       4.450      4.250     6.893
+\        clk1    high phase   1.400      1.200     2.532
+\        \       low phase    3.825      3.625     4.418
+\        \       period       4.825      open      6.950
+=======  ======  ===========  =========  ========  =========
+
+The search of the ``clk1`` period at ff had not ended when this table was
+written: 4.825 ns passes, and 4.625 ns was being simulated.
 
 The 1.x bounds came from a 20 ns clock (the read and the return to zero at
 the worst load, plus half their slew) and were not limits of the macro.
@@ -73,11 +88,72 @@ stays at 1.6 V where a 0 follows a 1, and at 2.333 ns the first read gives
 0 where it must give 1. On ``clk0`` every high phase of 2.185 ns or less
 reads 0 on ``dout0[0]`` from the word just written, where it must read 1.
 
-The two phases are not independent on ``clk1``. With the high phase near
-its limit the read ends later, so the period is 0.4 ns longer than the sum
-of the two phases. At 10.822 ns (3.222 and 7.600 ns) ``dout1[0]`` reaches
-only 0.55 V at the capture edge, where it reached 0.96 V with a high phase
-of 9 ns, and at 11.222 ns it passes by 43 mV. The read tables are
-characterized with a high phase of 10 ns at ss, so they hold for long high
-phases only. How much later the read ends after a high phase near its limit
-was not measured.
+The two phases are not independent. On ``clk1`` at ss and tt the period is
+0.4 ns longer than the sum of the two phases, since the read ends later
+after a high phase near its limit. At ss and 10.822 ns (3.222 and 7.600 ns)
+``dout1[0]`` reaches only 0.55 V at the capture edge, where it reached
+0.96 V after a high phase of 9 ns, and at 11.222 ns it passes by 43 mV. At
+ff it goes the other way. ``clk1`` reads right with a low phase of 3.532 ns
+after a high phase of 1.293 ns, although a low phase of 3.625 ns fails after
+the relaxed high phase of 3.0 ns, so both clocks at ff work at periods
+below the sum of their phases. The read tables are characterized with long
+high phases (10 ns at ss, 8 ns at tt, 4 ns at ff) and hold for such phases
+only. How far a read moves after a short high phase was not measured.
+
+Output tables
+-------------
+
+The 1.x views gave each ``dout`` bus one table per arc, taken as the middle
+of the bits that carried the same load in one read run. The bits differ by
+more than one table allows (the own check failed on the return-to-zero slew
+of ``dout0``, up to 7% from bit to bit), so every bit now has tables of its
+own. Six read runs at each corner shift the dout loads by one bit each, so
+that every bit is read at all six loads (1 to 32 fF) and at every clock
+slew of the grid, and its table entry is the mean of its repeated reads at
+that point. The reads keep the long clock of the 1.x views, so each arc is
+the physical delay. The low phase of those runs at ss is now 12 ns instead
+of 20 ns, which still leaves more than 2 ns after the slowest read.
+
+Each ``dout`` pin states the largest slew of its own tables as its
+``max_transition``, so the pin's own slew meets that limit at every load up
+to its ``max_capacitance`` of 32 fF.
+
+OUTPUTS
+
+Constraint tables
+-----------------
+
+Setup and hold of every input class are now tables of three clock slews
+(0.03, 0.16 and 0.5 ns) by three data slews (0.03, 0.25 and 0.75 ns). The
+data slews reach the design's transition limit of 0.75 ns, so every data
+slew that sign-off accepts lies inside the table. The clock slews end at
+0.5 ns, as the read tables do, and the routed 1.x layout had 0.155 ns at the
+``clk1`` pin of ``u_noise.u_macro``. As before, each
+point is found by sweeping every register of a port at once on the input
+registers and clock buffers alone, and carries a 20 ps guard.
+
+CONSTRAINTS
+
+Own check
+---------
+
+``make sram-views-own-check`` simulates every 32x256 view again. Each
+input class must capture at its setup and hold at one grid point and must
+not 30% short of them, each input pin's capacitance must lie within a
+factor of 1.35 of the view, and every ``dout`` bit must meet its own read
+and return-to-zero tables within 5% or 2 ps at one grid point and one point
+between grid points. The check now reads the tables of each bit, and it
+also fails a ``dout`` pin whose ``max_transition`` is not the largest slew
+of its own tables. Its tolerances are unchanged.
+
+OWNCHECK
+
+Sign-off's models check
+-----------------------
+
+MODELS
+
+What was not done
+-----------------
+
+NOTDONE
