@@ -296,8 +296,8 @@ routed-floorplan: $(ECO_DEF)
 # characterized on the kit's layout extracted with capacitance only. This check times the layout again
 # at ss with each read from the falling edge longer by the factor that an extraction with resistance
 # gave (runs/sram_read.rst), one value for every macro type or TYPE=value entries, and at ff with the
-# fast views. The reads at ss and the holds into the macros at ff are open items, so their misses are
-# reported, and every other path must meet.
+# fast views. In revision 2.0 nothing is open, so every path must meet. Classes named in
+# SRAM_OPEN_CLASSES or SRAM_OPEN_HOLD_CLASSES would have their misses reported without failing.
 SRAM_32X256 := sky130_sram_1kbyte_1rw1r_32x256_8
 MEMORY_INSTANCES = u_fb_l1 u_fb_l5 u_spectrum.u_bank0 u_spectrum.u_bank1 u_noise.u_bank0 u_noise.u_bank1 \
   u_synthesis.u_bank0 u_synthesis.u_bank1 u_history
@@ -305,8 +305,8 @@ SRAM_LAYOUT ?= $(ECO_DEF)
 SRAM_SPEF ?= build/signoff/orkney_aj/parasitics/ss_100C_1v60.spef
 SRAM_FF_SPEF ?= build/signoff/orkney_aj/parasitics/ff_n40C_1v95.spef
 SRAM_READ_FACTOR ?= 1.028
-SRAM_OPEN_CLASSES ?= dout1
-SRAM_OPEN_HOLD_CLASSES ?= din0 addr0 wmask0 csb0 web0 addr1 csb1
+SRAM_OPEN_CLASSES ?=
+SRAM_OPEN_HOLD_CLASSES ?=
 SRAM_WORK ?= $(FLOW_BUILD)/sram_read
 SRAM_REPORT ?= $(LAYOUT_REPORTS)/sram_read.txt
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/sky130hd/lef/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef)
@@ -327,11 +327,11 @@ sram-bound: $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS)
 sram-bound-demo:
 	rm -rf $(SRAM_WORK)/demo
 	mkdir -p $(SRAM_WORK)/demo
-	@if $(MAKE) --no-print-directory sram-bound SRAM_OPEN_CLASSES= SRAM_WORK=$(SRAM_WORK)/demo \
-	  SRAM_REPORT=$(SRAM_WORK)/demo/closed.txt > $(SRAM_WORK)/demo/closed.log 2>&1; then \
-	  echo "sram-bound-demo: the check passed the read misses without listing them as open"; exit 1; \
+	@if $(MAKE) --no-print-directory sram-bound SRAM_READ_FACTOR=2.0 SRAM_WORK=$(SRAM_WORK)/demo \
+	  SRAM_REPORT=$(SRAM_WORK)/demo/slow.txt > $(SRAM_WORK)/demo/slow.log 2>&1; then \
+	  echo "sram-bound-demo: the check passed reads twice as long as the views give"; exit 1; \
 	fi
-	@grep -m 3 '^FAIL: resistance: .* dout1 fails by' $(SRAM_WORK)/demo/closed.txt || \
+	@grep -m 3 '^FAIL: resistance: .* dout1 fails by' $(SRAM_WORK)/demo/slow.txt || \
 	  { echo "sram-bound-demo: the check failed without a read failure, see $(SRAM_WORK)/demo"; exit 1; }
 	@if $(MAKE) --no-print-directory sram-bound SRAM_SPEF=$(SRAM_WORK)/demo/missing.spef \
 	  SRAM_WORK=$(SRAM_WORK)/demo SRAM_REPORT=$(SRAM_WORK)/demo/missing.txt > $(SRAM_WORK)/demo/missing.log 2>&1; then \
