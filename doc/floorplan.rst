@@ -270,7 +270,7 @@ pulse register must be one so that scan controls the port clock and
 observes the access logic in front of it. In shift the register follows the
 shifted data, so each high or low phase of a port clock lasts at least one
 shift cycle of 50 ns, well over the view's least high phase, low phase and
-period (8.53, 9.93 and 18.46 ns at ss). The memories' contents
+period (3.22, 7.60 and 11.22 ns at ss). The memories' contents
 are lost in shift, as their chip selects and data shift as well, and scan
 does not test them. Since the pulse registers are clocked early, each one's
 link to the next flop of its chain goes through a delay cell.

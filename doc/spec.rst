@@ -1061,35 +1061,32 @@ fastest waveform. The clock is declared on the buffer's output rather than
 on the register's, because the clock tree builder fails on a generated clock
 on a divider's own output.
 
-The other shape that fits the schedule is ``clk_core`` passed through a
-clock gate in the cycle after a request. It is high for only 6.109 ns, the
-high phase of ``clk_core``, against the 8.875 ns minimum high phase of the
-ss view below, so it fails at ss whatever the layout. The pulse is high and
-low for a whole cycle.
-
 The macro's limits come from the project's 32x256 views in ``char/lib``
 (``sky130_sram_1kbyte_1rw1r_32x256_8__ss_100C_1v60.lib`` and its tt and ff
 companions), read from their ``min_pulse_width`` and ``minimum_period``
-entries. These views give bounds taken from reads at a 20 ns clock. The
-characterization of revision 2.0 searches the shortest passing high phase,
-low phase and period of both ports at each corner, with every bit checked.
-Its figures at ss stand in the record of the 2.0 views
-(``runs/sram_views_2_0.rst``) and in the last row. When its views are
-committed in ``char/lib``, replace the first three rows with their figures,
-drop the last, and work the margins below again. The searched low phases
-were found after a high phase of 9 ns, and the pulse is high for longer, so
-they apply to it.
+entries. Each figure is the shortest passing point of a search in which
+every bit of a read and of a written word is checked
+(``runs/sram_views_2_0.rst``):
 
 ==============  ========  ========  =========  ========  ========  =========
 View            ``clk0``  ``clk0``  ``clk0``   ``clk1``  ``clk1``  ``clk1``
                 high, ns  low, ns   period,    high, ns  low, ns   period,
                                     ns                             ns
 ==============  ========  ========  =========  ========  ========  =========
-ss_100C_1v60    8.875     9.481     18.356     8.527     9.933     18.460
-tt_025C_1v80    4.426     5.862     10.288     4.286     6.209     10.495
-ff_n40C_1v95    2.617     4.276     6.893      2.532     4.418     6.950
-ss, searched    2.333     7.000     9.333      3.222     7.600     11.222
+ss_100C_1v60    2.333     7.000     9.333      3.222     7.600     11.222
+tt_025C_1v80    1.650     4.475     6.125      1.950     4.650     7.000
+ff_n40C_1v95    1.200     3.450     4.450      1.400     3.825     4.825
 ==============  ========  ========  =========  ========  ========  =========
+
+The other shape that fits the schedule is ``clk_core`` passed through a
+clock gate in the cycle after a request, high for 6.109 ns and low for
+18.327 ns before the capture. It also meets these limits, and it would give
+the read a longer window. Its high phase is the high phase of ``clk_core``,
+however, so it depends on the duty cycle of the PLL's clock, which the
+requirements do not bound. The pulse was chosen on the bounds of the 1.x
+views (a high phase of at least 8.875 ns at ss, which the gated shape
+missed), and it is kept because it leaves every phase a third of its length
+or more at ss, below.
 
 Both edges of a pulse start at rising edges of ``clk_core`` and pass the
 same register and buffer, so the duty cycle of ``clk_core`` does not enter,
@@ -1130,21 +1127,17 @@ duty-cycle distortion                  -0.089        -0.089        0
 setup uncertainty                      -0.367        -0.367        -0.367
 5% derate of the port clock path       -0.098        -0.098        -0.093
 available at the macro pin             11.664        11.664        23.976
-view's limit, worse port               8.875         9.933         18.460
-                                       (``clk0``)    (``clk1``)    (``clk1``)
-margin                                 2.789         1.731         5.516
-margin, share of the phase             22.8%         14.2%         22.6%
-searched limit at ss, worse port       3.222         7.600         11.222
+view's limit at ss, worse port         3.222         7.600         11.222
                                        (``clk1``)    (``clk1``)    (``clk1``)
-margin on the searched limit           8.442         4.064         12.754
+margin                                 8.442         4.064         12.754
 margin, share of the phase             69.1%         33.3%         52.2%
 =====================================  ============  ============  ============
 
-Each phase must keep at least 10% of its length, and each does with either
-set of limits. The low phase is the tightest. The derate of the ``clk_core``
-tree ahead of the register (about 2.6 ns at ss) cancels between the two
-edges as a common path. Were it counted on both edges, the low phase would
-lose another 0.26 ns and keep 1.47 ns (12.0%).
+Each phase must keep at least 10% of its length, and each does. The low
+phase is the tightest. The derate of the ``clk_core`` tree ahead of the
+register (about 2.6 ns at ss) cancels between the two edges as a common
+path. Were it counted on both edges, the low phase would lose another
+0.26 ns and keep 3.80 ns (31.1%).
 
 The 18 port clock pins are ``clk_core`` sinks for the insertion delay (at
 most 3.5 ns) and the skew (at most 0.6 ns), measured at the macro pins at ss
