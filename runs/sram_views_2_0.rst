@@ -71,11 +71,8 @@ ff       clk0    high phase   1.200      1.000     2.617
 \        \       period       4.450      4.250     6.893
 \        clk1    high phase   1.400      1.200     2.532
 \        \       low phase    3.825      3.625     4.418
-\        \       period       4.825      open      6.950
+\        \       period       4.825      4.625     6.950
 =======  ======  ===========  =========  ========  =========
-
-The search of the ``clk1`` period at ff had not ended when this table was
-written: 4.825 ns passes, and 4.625 ns was being simulated.
 
 The 1.x bounds came from a 20 ns clock (the read and the return to zero at
 the worst load, plus half their slew) and were not limits of the macro.
@@ -118,7 +115,23 @@ Each ``dout`` pin states the largest slew of its own tables as its
 ``max_transition``, so the pin's own slew meets that limit at every load up
 to its ``max_capacitance`` of 32 fF.
 
-OUTPUTS
+The tables of the three views give, for ``dout1`` at a clock slew of
+0.16 ns and 4 fF, over the 32 bits (ns):
+
+=======  ==============  ==============  ==============  ==================
+Corner   Read            Read slew       Return to zero  ``max_transition``
+=======  ==============  ==============  ==============  ==================
+ss       7.463 to 7.519  1.523 to 1.603  5.646 to 5.695  3.044 to 3.092
+tt       4.582 to 4.621  1.578 to 1.595  3.184 to 3.204  1.608 to 1.614
+ff       3.694 to 3.696  1.124 to 1.134  2.003 to 2.015  1.147 to 1.161
+=======  ==============  ==============  ==============  ==================
+
+The largest slew of each ``dout1`` pin is its return to zero at 32 fF and
+a clock slew of 0.5 ns. At one table point the bits of a bus differ by up
+to 7.3 to 7.7% either way from their mean in the return-to-zero slew of
+``dout0``, by up to 3.4% in that of ``dout1``, and by up to 3.5% in any
+read delay. Where a read point was simulated twice, both runs agreed within
+0.005%.
 
 Constraint tables
 -----------------
@@ -132,7 +145,23 @@ slew that sign-off accepts lies inside the table. The clock slews end at
 point is found by sweeping every register of a port at once on the input
 registers and clock buffers alone, and carries a 20 ps guard.
 
-CONSTRAINTS
+The tables give these ranges over both slews and both data directions
+(ns):
+
+=======  =====  ================  ==============
+Corner   Port   Setup             Hold
+=======  =====  ================  ==============
+ss       0      -0.581 to -0.202  0.244 to 0.625
+\        1      -0.500 to -0.159  0.211 to 0.558
+tt       0      -0.370 to -0.090  0.134 to 0.414
+\        1      -0.300 to -0.044  0.105 to 0.361
+ff       0      -0.260 to -0.047  0.091 to 0.303
+\        1      -0.208 to -0.015  0.080 to 0.266
+=======  =====  ================  ==============
+
+Every input class of a port has the same tables, since one sweep covers
+all registers of the port. Pin capacitances are 7.6 to 9.1 fF on the inputs
+and 4.9 to 6.0 fF on the clocks.
 
 Own check
 ---------
@@ -146,7 +175,25 @@ between grid points. The check now reads the tables of each bit, and it
 also fails a ``dout`` pin whose ``max_transition`` is not the largest slew
 of its own tables. Its tolerances are unchanged.
 
-OWNCHECK
+``make sram-views-own-check`` passes on all three views, and
+``make sram-views-own-check-demo`` still refuses a copy of the ff view with
+the read table of ``dout1[0]`` raised by 20% (2 failures, both on that
+bit's read delay). Every input class captured at its setup and hold and
+failed 30% short of them, and every simulated pin capacitance lies within
+0.7% of its view.
+
+====  ==================================================  ===============================================
+View  1.x views (commit c98ed62)                          2.0 views
+====  ==================================================  ===============================================
+ss    fails on the return-to-zero slew of ``dout0``       passes, worst ``dout1[1]`` read slew -1.7%
+tt    fails on the return-to-zero slew of ``dout0``       passes, worst ``dout0[1]`` read delay +2.7%
+ff    9 failures, ``dout0`` return-to-zero slews from     passes, worst ``dout0[5]`` return-to-zero slew
+      -6.9% to +5.6%                                      -1.4%
+====  ==================================================  ===============================================
+
+The views were fixed, not the check. A bus table could not serve bits that
+differ by 7% either way from their mean, so each bit now carries the
+tables measured on it.
 
 Sign-off's models check
 -----------------------
