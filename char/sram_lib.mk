@@ -44,19 +44,30 @@ sram-views-check:
 sram-views-own-check: $(SRAM_LIB_EXTRACTED)
 	$(SRAM_LIB) check --out char/lib --views $(SRAM_LIB_VIEWS)
 
-# Demonstration: a copy of a view with its dout1 read delays 20% longer, which the check must refuse
+# Demonstration: two copies of a view, one with a dout1 read table 20% longer and one with a lower
+# dout1 max_transition, which the check must both refuse for that reason
+SRAM_LIB_DEMO = $(SRAM_LIB_DIR)/demo
 sram-views-own-check-demo: $(SRAM_LIB_EXTRACTED)
-	@mkdir -p $(SRAM_LIB_DIR)/demo
+	@mkdir -p $(SRAM_LIB_DEMO)/table $(SRAM_LIB_DEMO)/limit
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
 	  bus = text.index('bus(dout1)'); start = text.index('cell_rise(CELL_TABLE)', bus); end = text.index(');', start); \
 	  table = re.sub(r'\d+\.\d+', lambda m: '%.4f' % (float(m.group(0)) * 1.2), text[start:end]); \
 	  open(sys.argv[2], 'w').write(text[:start] + table + text[end:])" \
-	  char/lib/$(SRAM_LIB_DEMO_VIEW).lib $(SRAM_LIB_DIR)/demo/$(SRAM_LIB_DEMO_VIEW).lib
-	@test "$$(diff char/lib/$(SRAM_LIB_DEMO_VIEW).lib $(SRAM_LIB_DIR)/demo/$(SRAM_LIB_DEMO_VIEW).lib | grep -c '^>')" -gt 0
-	@if $(SRAM_LIB) check --out char/lib --views $(SRAM_LIB_DIR)/demo/$(SRAM_LIB_DEMO_VIEW).lib \
-	  > $(SRAM_LIB_DIR)/demo/check.log 2>&1; then \
-	  echo "sram-views-own-check-demo: the check passed a view with a changed table"; exit 1; \
-	else \
-	  grep '^FAIL.*dout1.*read delay' $(SRAM_LIB_DIR)/demo/check.log | head -3; \
-	  echo "sram-views-own-check-demo: the check refused the view with a changed table, as it must"; \
-	fi
+	  char/lib/$(SRAM_LIB_DEMO_VIEW).lib $(SRAM_LIB_DEMO)/table/$(SRAM_LIB_DEMO_VIEW).lib
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  bus = text.index('bus(dout1)'); start = text.index('max_transition', bus); end = text.index(';', start); \
+	  limit = re.sub(r'\d+\.\d+', lambda m: '%.4f' % (float(m.group(0)) * 0.9), text[start:end]); \
+	  open(sys.argv[2], 'w').write(text[:start] + limit + text[end:])" \
+	  char/lib/$(SRAM_LIB_DEMO_VIEW).lib $(SRAM_LIB_DEMO)/limit/$(SRAM_LIB_DEMO_VIEW).lib
+	@for case in table:'read delay' limit:'max_transition'; do \
+	  folder=$${case%%:*}; reason=$${case#*:}; \
+	  test "$$(diff char/lib/$(SRAM_LIB_DEMO_VIEW).lib $(SRAM_LIB_DEMO)/$$folder/$(SRAM_LIB_DEMO_VIEW).lib | grep -c '^>')" -gt 0 || exit 1; \
+	  if $(SRAM_LIB) check --out char/lib --views $(SRAM_LIB_DEMO)/$$folder/$(SRAM_LIB_DEMO_VIEW).lib \
+	    > $(SRAM_LIB_DEMO)/$$folder/check.log 2>&1; then \
+	    echo "sram-views-own-check-demo: the check passed a view with a changed $$reason"; exit 1; \
+	  fi; \
+	  grep "^FAIL.*dout1.*$$reason" $(SRAM_LIB_DEMO)/$$folder/check.log | head -2; \
+	  grep -q "^FAIL.*dout1.*$$reason" $(SRAM_LIB_DEMO)/$$folder/check.log || \
+	    { echo "sram-views-own-check-demo: the check failed the changed $$reason for another reason"; exit 1; }; \
+	done
+	@echo "sram-views-own-check-demo: the check refused both changed views, as it must"

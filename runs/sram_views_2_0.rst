@@ -10,9 +10,9 @@ class setup and hold tables of three by three points. The 32x512 and 8x1024
 views stay as they were committed for releases 1.0 and 1.1.
 
 Every figure here comes from one run of ``make sram-views``
-(``char/sram_lib.py`` of commit 0150a5c) on the 32x256 layout extracted with capacitance only, with the array reduced to
-the row that holds addresses 0 and 1, as described in the record of the SRAM
-reads. The extraction was copied from an earlier build. ``make`` rebuilds it
+(``char/sram_lib.py`` of commit 0150a5c) on the 32x256 layout extracted
+with capacitance only, with the array reduced to the row that holds
+addresses 0 and 1, as described in the record of the SRAM reads. The extraction was copied from an earlier build. ``make`` rebuilds it
 from the kit's GDS with ``char/sram_extract.py``, and a fresh extraction in
 438 s gave the same 127,368 devices in the same order and the same 372,912
 capacitors, written in another order.
@@ -25,8 +25,8 @@ and every point is one transient simulation in which every bit is checked.
 A read is right when, at the next rising edge of its clock (the earliest
 edge at which the word can be captured), every ``dout`` bit is on the right
 side of the output threshold (50% of the supply). Every ``dout`` pin carries
-4 fF, the table load just above the layout's ``dout1`` budget of 3.3 fF, and
-the clock edges have a slew of 0.16 ns.
+4 fF, the nearest table load above the 3.3 fF budgeted for each ``dout1``
+net, and the clock edges have a slew of 0.16 ns.
 
 The runs use a test word of alternating bits (``0x55555555``) and its
 complement:
@@ -107,9 +107,9 @@ of ``dout0``, up to 7% from bit to bit), so every bit now has tables of its
 own. Six read runs at each corner shift the dout loads by one bit each, so
 that every bit is read at all six loads (1 to 32 fF) and at every clock
 slew of the grid, and its table entry is the mean of its repeated reads at
-that point. The reads keep the long clock of the 1.x views, so each arc is
-the physical delay. The low phase of those runs at ss is now 12 ns instead
-of 20 ns, which still leaves more than 2 ns after the slowest read.
+that point. The reads still use a long clock, so each arc is the physical
+delay. At ss their low phase is now 12 ns instead of 20 ns, which still
+leaves 3.2 ns after the slowest read crosses its threshold.
 
 Each ``dout`` pin states the largest slew of its own tables as its
 ``max_transition``, so the pin's own slew meets that limit at every load up
@@ -126,11 +126,11 @@ tt       4.582 to 4.621  1.578 to 1.595  3.184 to 3.204  1.608 to 1.614
 ff       3.694 to 3.696  1.124 to 1.134  2.003 to 2.015  1.147 to 1.161
 =======  ==============  ==============  ==============  ==================
 
-The largest slew of each ``dout1`` pin is its return to zero at 32 fF and
-a clock slew of 0.5 ns. At one table point the bits of a bus differ by up
-to 7.3 to 7.7% either way from their mean in the return-to-zero slew of
-``dout0``, by up to 3.4% in that of ``dout1``, and by up to 3.5% in any
-read delay. Where a read point was simulated twice, both runs agreed within
+At ss the largest slew of each ``dout1`` pin is its return to zero at
+32 fF. At tt and ff it is the read slew, which at tt hardly changes with the
+load (1.55 to 1.61 ns). At one table point the bits of a bus lie up to 7.3
+to 7.7% either way from their middle in the return-to-zero slew of
+``dout0``, up to 3.4% in that of ``dout1``, and up to 3.5% in any delay. Where a read point was simulated twice, both runs agreed within
 0.005%.
 
 Constraint tables
@@ -141,9 +141,9 @@ Setup and hold of every input class are now tables of three clock slews
 data slews reach the design's transition limit of 0.75 ns, so every data
 slew that sign-off accepts lies inside the table. The clock slews end at
 0.5 ns, as the read tables do, and the routed 1.x layout had 0.155 ns at the
-``clk1`` pin of ``u_noise.u_macro``. As before, each
-point is found by sweeping every register of a port at once on the input
-registers and clock buffers alone, and carries a 20 ps guard.
+``clk1`` pin of ``u_noise.u_macro``. As before, each point is found by
+sweeping every register of a port at once on the input registers and clock
+buffers alone, and carries a 20 ps guard.
 
 The tables give these ranges over both slews and both data directions
 (ns):
@@ -175,15 +175,16 @@ between grid points. The check now reads the tables of each bit, and it
 also fails a ``dout`` pin whose ``max_transition`` is not the largest slew
 of its own tables. Its tolerances are unchanged.
 
-``make sram-views-own-check`` passes on all three views, and
+``make sram-views-own-check`` passes on all three views.
 ``make sram-views-own-check-demo`` still refuses a copy of the ff view with
 the read table of ``dout1[0]`` raised by 20% (2 failures, both on that
-bit's read delay). Every input class captured at its setup and hold and
+bit's read delay), and now also a copy whose ``dout1[0]`` states a
+``max_transition`` 10% under its largest slew (1 failure). Every input class captured at its setup and hold and
 failed 30% short of them, and every simulated pin capacitance lies within
 0.7% of its view.
 
 ====  ==================================================  ===============================================
-View  1.x views (commit c98ed62)                          2.0 views
+View  1.x views (last own check)                          2.0 views
 ====  ==================================================  ===============================================
 ss    fails on the return-to-zero slew of ``dout0``       passes, worst ``dout1[1]`` read slew -1.7%
 tt    fails on the return-to-zero slew of ``dout0``       passes, worst ``dout0[1]`` read delay +2.7%
@@ -192,8 +193,8 @@ ff    9 failures, ``dout0`` return-to-zero slews from     passes, worst ``dout0[
 ====  ==================================================  ===============================================
 
 The views were fixed, not the check. A bus table could not serve bits that
-differ by 7% either way from their mean, so each bit now carries the
-tables measured on it.
+lie 7% either way from their middle, so each bit now carries the tables
+measured on it.
 
 Sign-off's models check
 -----------------------
@@ -203,4 +204,29 @@ MODELS
 What was not done
 -----------------
 
-NOTDONE
+- Each search point uses one data pattern, addresses 0 and 1 only, one
+  dout load (4 fF) and one clock slew (0.16 ns). The period was searched
+  along one ratio of the phases only, and the read tables hold for long
+  high phases only (see above).
+- The reads rest on the reduced array, so the other rows' leakage and any
+  disturbance of their data are not simulated, and the extraction has no
+  resistance.
+- Setup and hold are checked again at one grid point of each table only.
+- Internal power and leakage are still the kit's typical figures.
+- The 32x512 and 8x1024 views were not characterized again. They stay as
+  committed, and the own check no longer runs on them. At its last run
+  (commit c98ed62) it failed on every one of them, on the return-to-zero
+  slews of ``dout0`` and on the odd ``dout1`` read slews of the 32x512.
+- ss at 25 C and -40 C, where the 1.x record found the reads slower or
+  absent, was not characterized.
+
+Rebuilding
+----------
+
+``make sram-views`` runs the searches and the characterization together on
+``SRAM_LIB_JOBS`` simulations (six here, 3 h 23 min), and
+``make sram-pulses`` runs the searches alone. Both reuse every finished
+simulation whose deck is unchanged, so a second run only writes the views
+again. The own check took 13 to 21 minutes a view with one simulation at a
+time.
+
