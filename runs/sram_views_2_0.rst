@@ -86,16 +86,31 @@ stays at 1.6 V where a 0 follows a 1, and at 2.333 ns the first read gives
 reads 0 on ``dout0[0]`` from the word just written, where it must read 1.
 
 The two phases are not independent. On ``clk1`` at ss and tt the period is
-0.4 ns longer than the sum of the two phases, since the read ends later
-after a high phase near its limit. At ss and 10.822 ns (3.222 and 7.600 ns)
+0.4 ns longer than the sum of the two phases, and at ff both clocks work at
+periods below that sum. At ss and 10.822 ns (3.222 and 7.600 ns)
 ``dout1[0]`` reaches only 0.55 V at the capture edge, where it reached
 0.96 V after a high phase of 9 ns, and at 11.222 ns it passes by 43 mV. At
-ff it goes the other way. ``clk1`` reads right with a low phase of 3.532 ns
-after a high phase of 1.293 ns, although a low phase of 3.625 ns fails after
-the relaxed high phase of 3.0 ns, so both clocks at ff work at periods
-below the sum of their phases. The read tables are characterized with long
-high phases (10 ns at ss, 8 ns at tt, 4 ns at ff) and hold for such phases
-only. How far a read moves after a short high phase was not measured.
+ff ``clk1`` reads right with a low phase of 3.532 ns after a high phase of
+1.293 ns, although a low phase of 3.625 ns fails after the relaxed high
+phase of 3.0 ns.
+
+The saved waveforms of the passing points show why. The read of ``dout1``
+ends later after a short high phase at ss and tt and earlier at ff:
+
+=======  ==========  =======================  ==========  =======================
+Corner   High phase  Read after the fall, ns  High phase  Read after the fall, ns
+=======  ==========  =======================  ==========  =======================
+ss       3.222       7.885 to 7.995           9.0         7.343 to 7.421
+tt       1.950       4.805 to 4.816           5.0         4.520 to 4.561
+ff       1.400       3.342 to 3.373           3.0         3.486 to 3.726
+=======  ==========  =======================  ==========  =======================
+
+After the short high phase, each bit that returned to zero also shows the
+previous word again from 2.7 ns (ss), 1.7 ns (tt) or 1.2 ns (ff) after the
+falling edge until the new read ends. Both effects end before the capture
+edge at the searched figures. The read tables are characterized with high
+phases of 10 ns at ss, 8 ns at tt and 4 ns at ff, and hold for high phases
+at least that long.
 
 Output tables
 -------------
@@ -206,8 +221,9 @@ What was not done
 
 - Each search point uses one data pattern, addresses 0 and 1 only, one
   dout load (4 fF) and one clock slew (0.16 ns). The period was searched
-  along one ratio of the phases only, and the read tables hold for long
-  high phases only (see above).
+  along one ratio of the phases only. The read tables hold for long high
+  phases only, and the read after a short high phase was taken from the
+  search runs' waveforms, not characterized.
 - The reads rest on the reduced array, so the other rows' leakage and any
   disturbance of their data are not simulated, and the extraction has no
   resistance.
