@@ -10,9 +10,9 @@ class setup and hold tables of three by three points. The 32x512 and 8x1024
 views stay as they were committed for releases 1.0 and 1.1.
 
 Every figure here comes from one run of ``make sram-views``
-(``char/sram_lib.py`` of commit 0150a5c) on the 32x256 layout extracted with capacitance only, with the array reduced to
-the row that holds addresses 0 and 1, as described in the record of the SRAM
-reads. The extraction was copied from an earlier build. ``make`` rebuilds it
+(``char/sram_lib.py`` of commit 0150a5c) on the 32x256 layout extracted
+with capacitance only, with the array reduced to the row that holds
+addresses 0 and 1, as described in the record of the SRAM reads. The extraction was copied from an earlier build. ``make`` rebuilds it
 from the kit's GDS with ``char/sram_extract.py``, and a fresh extraction in
 438 s gave the same 127,368 devices in the same order and the same 372,912
 capacitors, written in another order.
@@ -25,8 +25,8 @@ and every point is one transient simulation in which every bit is checked.
 A read is right when, at the next rising edge of its clock (the earliest
 edge at which the word can be captured), every ``dout`` bit is on the right
 side of the output threshold (50% of the supply). Every ``dout`` pin carries
-4 fF, the table load just above the layout's ``dout1`` budget of 3.3 fF, and
-the clock edges have a slew of 0.16 ns.
+4 fF, the nearest table load above the 3.3 fF budgeted for each ``dout1``
+net, and the clock edges have a slew of 0.16 ns.
 
 The runs use a test word of alternating bits (``0x55555555``) and its
 complement:
@@ -71,11 +71,8 @@ ff       clk0    high phase   1.200      1.000     2.617
 \        \       period       4.450      4.250     6.893
 \        clk1    high phase   1.400      1.200     2.532
 \        \       low phase    3.825      3.625     4.418
-\        \       period       4.825      open      6.950
+\        \       period       4.825      4.625     6.950
 =======  ======  ===========  =========  ========  =========
-
-The search of the ``clk1`` period at ff had not ended when this table was
-written: 4.825 ns passes, and 4.625 ns was being simulated.
 
 The 1.x bounds came from a 20 ns clock (the read and the return to zero at
 the worst load, plus half their slew) and were not limits of the macro.
@@ -89,16 +86,31 @@ stays at 1.6 V where a 0 follows a 1, and at 2.333 ns the first read gives
 reads 0 on ``dout0[0]`` from the word just written, where it must read 1.
 
 The two phases are not independent. On ``clk1`` at ss and tt the period is
-0.4 ns longer than the sum of the two phases, since the read ends later
-after a high phase near its limit. At ss and 10.822 ns (3.222 and 7.600 ns)
+0.4 ns longer than the sum of the two phases, and at ff both clocks work at
+periods below that sum. At ss and 10.822 ns (3.222 and 7.600 ns)
 ``dout1[0]`` reaches only 0.55 V at the capture edge, where it reached
 0.96 V after a high phase of 9 ns, and at 11.222 ns it passes by 43 mV. At
-ff it goes the other way. ``clk1`` reads right with a low phase of 3.532 ns
-after a high phase of 1.293 ns, although a low phase of 3.625 ns fails after
-the relaxed high phase of 3.0 ns, so both clocks at ff work at periods
-below the sum of their phases. The read tables are characterized with long
-high phases (10 ns at ss, 8 ns at tt, 4 ns at ff) and hold for such phases
-only. How far a read moves after a short high phase was not measured.
+ff ``clk1`` reads right with a low phase of 3.532 ns after a high phase of
+1.293 ns, although a low phase of 3.625 ns fails after the relaxed high
+phase of 3.0 ns.
+
+The saved waveforms of the passing points show why. The read of ``dout1``
+ends later after a short high phase at ss and tt and earlier at ff:
+
+=======  ==========  =======================  ==========  =======================
+Corner   High phase  Read after the fall, ns  High phase  Read after the fall, ns
+=======  ==========  =======================  ==========  =======================
+ss       3.222       7.885 to 7.995           9.0         7.343 to 7.421
+tt       1.950       4.805 to 4.816           5.0         4.520 to 4.561
+ff       1.400       3.342 to 3.373           3.0         3.486 to 3.726
+=======  ==========  =======================  ==========  =======================
+
+After the short high phase, each bit that returned to zero also shows the
+previous word again from 2.7 ns (ss), 1.7 ns (tt) or 1.2 ns (ff) after the
+falling edge until the new read ends. Both effects end before the capture
+edge at the searched figures. The read tables are characterized with high
+phases of 10 ns at ss, 8 ns at tt and 4 ns at ff, and hold for high phases
+at least that long.
 
 Output tables
 -------------
@@ -110,15 +122,31 @@ of ``dout0``, up to 7% from bit to bit), so every bit now has tables of its
 own. Six read runs at each corner shift the dout loads by one bit each, so
 that every bit is read at all six loads (1 to 32 fF) and at every clock
 slew of the grid, and its table entry is the mean of its repeated reads at
-that point. The reads keep the long clock of the 1.x views, so each arc is
-the physical delay. The low phase of those runs at ss is now 12 ns instead
-of 20 ns, which still leaves more than 2 ns after the slowest read.
+that point. The reads still use a long clock, so each arc is the physical
+delay. At ss their low phase is now 12 ns instead of 20 ns, which still
+leaves 3.2 ns after the slowest read crosses its threshold.
 
 Each ``dout`` pin states the largest slew of its own tables as its
 ``max_transition``, so the pin's own slew meets that limit at every load up
 to its ``max_capacitance`` of 32 fF.
 
-OUTPUTS
+The tables of the three views give, for ``dout1`` at a clock slew of
+0.16 ns and 4 fF, over the 32 bits (ns):
+
+=======  ==============  ==============  ==============  ==================
+Corner   Read            Read slew       Return to zero  ``max_transition``
+=======  ==============  ==============  ==============  ==================
+ss       7.463 to 7.519  1.523 to 1.603  5.646 to 5.695  3.044 to 3.092
+tt       4.582 to 4.621  1.578 to 1.595  3.184 to 3.204  1.608 to 1.614
+ff       3.694 to 3.696  1.124 to 1.134  2.003 to 2.015  1.147 to 1.161
+=======  ==============  ==============  ==============  ==================
+
+At ss the largest slew of each ``dout1`` pin is its return to zero at
+32 fF. At tt and ff it is the read slew, which at tt hardly changes with the
+load (1.55 to 1.61 ns). At one table point the bits of a bus lie up to 7.3
+to 7.7% either way from their middle in the return-to-zero slew of
+``dout0``, up to 3.4% in that of ``dout1``, and up to 3.5% in any delay. Where a read point was simulated twice, both runs agreed within
+0.005%.
 
 Constraint tables
 -----------------
@@ -128,11 +156,27 @@ Setup and hold of every input class are now tables of three clock slews
 data slews reach the design's transition limit of 0.75 ns, so every data
 slew that sign-off accepts lies inside the table. The clock slews end at
 0.5 ns, as the read tables do, and the routed 1.x layout had 0.155 ns at the
-``clk1`` pin of ``u_noise.u_macro``. As before, each
-point is found by sweeping every register of a port at once on the input
-registers and clock buffers alone, and carries a 20 ps guard.
+``clk1`` pin of ``u_noise.u_macro``. As before, each point is found by
+sweeping every register of a port at once on the input registers and clock
+buffers alone, and carries a 20 ps guard.
 
-CONSTRAINTS
+The tables give these ranges over both slews and both data directions
+(ns):
+
+=======  =====  ================  ==============
+Corner   Port   Setup             Hold
+=======  =====  ================  ==============
+ss       0      -0.581 to -0.202  0.244 to 0.625
+\        1      -0.500 to -0.159  0.211 to 0.558
+tt       0      -0.370 to -0.090  0.134 to 0.414
+\        1      -0.300 to -0.044  0.105 to 0.361
+ff       0      -0.260 to -0.047  0.091 to 0.303
+\        1      -0.208 to -0.015  0.080 to 0.266
+=======  =====  ================  ==============
+
+Every input class of a port has the same tables, since one sweep covers
+all registers of the port. Pin capacitances are 7.6 to 9.1 fF on the inputs
+and 4.9 to 6.0 fF on the clocks.
 
 Own check
 ---------
@@ -146,7 +190,26 @@ between grid points. The check now reads the tables of each bit, and it
 also fails a ``dout`` pin whose ``max_transition`` is not the largest slew
 of its own tables. Its tolerances are unchanged.
 
-OWNCHECK
+``make sram-views-own-check`` passes on all three views.
+``make sram-views-own-check-demo`` still refuses a copy of the ff view with
+the read table of ``dout1[0]`` raised by 20% (2 failures, both on that
+bit's read delay), and now also a copy whose ``dout1[0]`` states a
+``max_transition`` 10% under its largest slew (1 failure). Every input class captured at its setup and hold and
+failed 30% short of them, and every simulated pin capacitance lies within
+0.7% of its view.
+
+====  ==================================================  ===============================================
+View  1.x views (last own check)                          2.0 views
+====  ==================================================  ===============================================
+ss    fails on the return-to-zero slew of ``dout0``       passes, worst ``dout1[1]`` read slew -1.7%
+tt    fails on the return-to-zero slew of ``dout0``       passes, worst ``dout0[1]`` read delay +2.7%
+ff    9 failures, ``dout0`` return-to-zero slews from     passes, worst ``dout0[5]`` return-to-zero slew
+      -6.9% to +5.6%                                      -1.4%
+====  ==================================================  ===============================================
+
+The views were fixed, not the check. A bus table could not serve bits that
+lie 7% either way from their middle, so each bit now carries the tables
+measured on it.
 
 Sign-off's models check
 -----------------------
@@ -156,4 +219,30 @@ MODELS
 What was not done
 -----------------
 
-NOTDONE
+- Each search point uses one data pattern, addresses 0 and 1 only, one
+  dout load (4 fF) and one clock slew (0.16 ns). The period was searched
+  along one ratio of the phases only. The read tables hold for long high
+  phases only, and the read after a short high phase was taken from the
+  search runs' waveforms, not characterized.
+- The reads rest on the reduced array, so the other rows' leakage and any
+  disturbance of their data are not simulated, and the extraction has no
+  resistance.
+- Setup and hold are checked again at one grid point of each table only.
+- Internal power and leakage are still the kit's typical figures.
+- The 32x512 and 8x1024 views were not characterized again. They stay as
+  committed, and the own check no longer runs on them. At its last run
+  (commit c98ed62) it failed on every one of them, on the return-to-zero
+  slews of ``dout0`` and on the odd ``dout1`` read slews of the 32x512.
+- ss at 25 C and -40 C, where the 1.x record found the reads slower or
+  absent, was not characterized.
+
+Rebuilding
+----------
+
+``make sram-views`` runs the searches and the characterization together on
+``SRAM_LIB_JOBS`` simulations (six here, 3 h 23 min), and
+``make sram-pulses`` runs the searches alone. Both reuse every finished
+simulation whose deck is unchanged, so a second run only writes the views
+again. The own check took 13 to 21 minutes a view with one simulation at a
+time.
+
