@@ -86,7 +86,7 @@ $(VIEWS)/%.lef: $(STAMPS)/views/%.lef.stamp
 .PRECIOUS: $(STAMPS)/views/%.lib.stamp $(STAMPS)/views/%.lef.stamp $(STAMPS)/views/%__ss_100C_1v60.lib.stamp \
   $(STAMPS)/views/%__ff_n40C_1v95.lib.stamp
 
-# Memory timing views by corner, as sign-off reads them: the project's own at ss and ff, the kit's at tt
+# Memory timing views by corner, as sign-off reads them: the project's own at ss, tt and ff
 MACRO_LIBS = $(FLOW_BUILD)/macro_libs
 MACRO_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MACRO_CORNER_LIBS = $(foreach corner,$(MACRO_CORNERS),$(foreach macro,$(MEMORY_MACROS),$(MACRO_LIBS)/$(corner)/$(macro).lib))
@@ -96,7 +96,7 @@ FAST_MACRO_LIBS = $(foreach macro,$(MEMORY_MACROS),$(MACRO_LIBS)/ff_n40C_1v95/$(
 .PHONY: macro-libs
 macro-libs: $(MACRO_CORNER_LIBS)
 
-$(MACRO_LIBS)/tt_025C_1v80/%.lib: $(VIEWS)/%_TT_1p8V_25C.lib
+$(MACRO_LIBS)/tt_025C_1v80/%.lib: char/lib/%__tt_025C_1v80.lib
 	@mkdir -p $(@D)
 	cp $< $@
 

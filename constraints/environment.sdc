@@ -4,15 +4,13 @@
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Give the design 1.82 ns, which sign-off holds the listed macro pins to in place of their views' own
-# limits. It must cover dout0, which the design leaves unconnected and whose slew is the macro's own,
-# 1.78 ns at ss with no load and at most 1.82 ns in the view's read table. Every net that a clock
-# launches is held tighter below, and the cells' own 1.5 ns holds the rest.
+# Give the design 1.82 ns, the largest slew of the views' dout0 read tables. The design leaves dout0
+# unconnected, and the macro drives it at 1.78 ns at ss with no load. Every net that a clock launches
+# is held tighter below, and the cells' own 1.5 ns holds the rest.
 set_max_transition 1.82 [current_design]
 
-# Hold the ports and every net that the four clocks launch to 0.75 ns. The kit's typical memory view
-# ends its input tables at 0.04 ns, so a slew into the macro pins is extrapolated at tt, and this
-# keeps that bounded. The limit is given by clock, since the timer takes the tightest of the design,
+# Hold the ports and every net that the four clocks launch to 0.75 ns, where the memory views' input
+# tables end. The limit is given by clock, since the timer takes the tightest of the design,
 # port and clock limits, and 0.75 ns on the design would bind dout1 too.
 set_max_transition 0.75 [all_inputs]
 set_max_transition 0.75 [all_outputs]

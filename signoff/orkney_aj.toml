@@ -56,23 +56,10 @@ modes = ["shift"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 1.5]
 
-# SRAM pins
-[[timing.macro_pin]]
-name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "the kit's typical SRAM view, which sign-off reads at tt, gives these pins a 0.04 ns slew limit that no cell of the library meets, so they are held to the SDC's design limit, and the SDC holds every net that clk_core launches, these pins' included, to 0.75 ns, which keeps the extrapolation of the view's tables bounded"
-
-[[timing.macro_pin]]
-name = ["*/dout0*"]
-reason = "the design leaves dout0 unconnected, and the macro's output stage gives it 1.78 ns of slew at ss with no load, over the 0.5 ns default limit of the project's views, so no cell can meet it; these pins are held to the SDC's design limit of 1.82 ns, the largest slew of the view's dout0 read table"
-
-[[timing.macro_pin]]
-name = ["*/dout1*"]
-reason = "the macro's output stage gives dout1 a slew of 1.31 ns at ss even at 1 fF, over the 0.5 ns default limit of the project's views at any load, so no cell can meet it; these pins are held to the SDC's design limit of 1.82 ns, and each net to 1.5 ns at the capture register's D pin, the range over which that pin is characterized, which the SDC gives every net that a read port clock launches, with each net's load kept at 3.3 fF or less by the floorplan"
-
 # memories, with the testbench models and the layout's LEF copies that carry antenna gate areas
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lib = { slow = "char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__ff_n40C_1v95.lib" }
+lib = { slow = "char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__ss_100C_1v60.lib", typical = "char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__tt_025C_1v80.lib", fast = "char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__ff_n40C_1v95.lib" }
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
