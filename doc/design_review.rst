@@ -127,13 +127,13 @@ The memory structure of revision 2.0 was reviewed against the requirements,
 the plan with its section on the revision, the specification's proposed
 read structure, pipeline timing and bounds on D, the record of the SRAM
 reads and the project's 32x256 views, before its RTL was written. The fixes
-are those of the specification, section Memories. Every status stays open
-until its test or run has passed on the merged 2.0 design.
+are those of the specification, section Memories. Each status is that of
+the final run of 2.0 named in the README.
 
 =====  ============================================  ========  ==============================================  ===============================  ============
 Case   Failing case                                  Severity  Fix                                             Covered by                       Status
 =====  ============================================  ========  ==============================================  ===============================  ============
-W1     A pulse register's clock-to-output (0.76 to   high      The clock tree script feeds the pulse           ``make clock-report``, with the  open
+W1     A pulse register's clock-to-output (0.76 to   high      The clock tree script feeds the pulse           ``make clock-report``, with the  passes
        0.80 ns at ss, 0.2 ns at ff) puts the 18                registers from a branch that arrives earlier    18 macro clock pins counted as
        macro clock pins behind every other                     by the port clock's own delay, and the macro    ``clk_core`` sinks at ss and
        ``clk_core`` sink: about 0.95 ns of skew                pins count as ``clk_core`` sinks for insertion  ff; sign-off's hold at ss and
@@ -142,14 +142,14 @@ W1     A pulse register's clock-to-output (0.76 to   high      The clock tree sc
        The same delay comes off the hold of the                clock rises, so they hold for a whole cycle
        495 macro inputs, about -0.7 ns at ss and               after it.
        -0.35 ns at ff.
-W2     The ss view gives ``dout1`` a slew of         high      Each ``dout1`` net carries at most 3.3 fF.      ``make check-floorplan``, every  open
+W2     The ss view gives ``dout1`` a slew of         high      Each ``dout1`` net carries at most 3.3 fF.      ``make check-floorplan``, every  passes
        1.31 ns at 1 fF and reaches the D pin's                 The capture registers stand in two staggered    ``dout1`` net's load at
        limit of 1.5 ns at 3.35 fF. A net of 30 um              rows under the pins with a halo of 1 to 2 um    placement at most 3.3 fF;
        carries 5.7 to 6.8 fF and 1.68 to 1.77 ns,              on that edge. The nets are limited to 1.5 ns    sign-off's slew and setup on
        and the capture rows of H3 reached 7.77 fF              by a constraint with its reason, and the read   the routed extraction
        (1.85 ns). At that slew the capture setup is            window carries the setup at that slew.
        about 0.9 ns, not 0.36 ns.
-W3     The spectrum write stream sends position      medium    A write stream delays every word from           the wrappers' assertion that no  open
+W3     The spectrum write stream sends position      medium    A write stream delays every word from           the wrappers' assertion that no  passes
        ``m`` to bank ``m[6] XOR m[0]``, so                     position 64 on by one cycle, and a read stream  macro port is requested in two
        positions 63 (bin 126) and 64 (bin 1) both              issues its first 64 reads one cycle early.      consecutive cycles, in every
        go to bank 1. Holding bin 1 for a cycle puts            The noise table, read and written in            bench run; the probe bench
@@ -158,7 +158,7 @@ W3     The spectrum write stream sends position      medium    A write stream de
        merges the two and bin 33 is never written.                                                             word against the model
        The synthesis and noise streams fail the
        same way.
-W4     Tracker ``t`` writes its history byte at      medium    One word holds a band's entries of one frame    the bench's history read-back    open
+W4     Tracker ``t`` writes its history byte at      medium    One word holds a band's entries of one frame    the bench's history read-back    passes
        ``T + 292 + t``. With four entries a word in            (byte = tracker with three or four trackers,    of every tracker of both bands
        tracker order, trackers 0 and 1 write                   ``{tracker, frame[0]}`` with two,               over the ring; the wrapper's
        different words in consecutive cycles, so               ``frame[1:0]`` with one), written once after    assertion
@@ -167,7 +167,7 @@ W4     Tracker ``t`` writes its history byte at      medium    One word holds a 
        256 frames old. A ring read and an                      and reads on port 1 are at least two cycles
        acquisition read can also come in adjacent              apart.
        cycles on port 1.
-W5     With one cycle of ``pop`` jitter, sample      medium    The read-ahead and its queue are 18 words per   a bench run with both bands'     open
+W5     With one cycle of ``pop`` jitter, sample      medium    The read-ahead and its queue are 18 words per   a bench run with both bands'     passes
        ``k0`` popped late is read at ``8k0 + 9``               band, and no output read is granted in the      pops at their jitter extremes,
        and sample ``k0 + 16`` popped early at                  129-cycle window around the overlap-add reads.  group delay checked sample by
        ``8k0 + 133``: 17 reads inside one                      The lower bound on D becomes 294, and D = 300   sample; the read-ahead queue's
@@ -177,6 +177,13 @@ W5     With one cycle of ``pop`` jitter, sample      medium    The read-ahead an
        meets the window's reads or comes too late,
        which changes the group delay.
 =====  ============================================  ========  ==============================================  ===============================  ============
+
+The history read-back of W4 is in run ``fullscale`` and the pops at their
+jitter extremes of W5 in run ``workload``. ``make assertions-demo``,
+``make memory-spacing-demo`` and ``make queue-overflow-demo`` show the
+wrappers' and the queue's assertions failing on a bad input, and ``make
+memory-words-demo`` shows the probe failing on a wrong bank rule and on a
+changed word.
 
 The review recomputed these and found that they hold: the bounds on D and
 the 87-cycle margin of the last tracker's notch, the macro area and the core

@@ -20,7 +20,8 @@ The text describes revision 2.0. It keeps the function of revision 1.1,
 which added a sticky excision flag per band to ``STATUS`` (see Excision
 flags), and rebuilds the memories from one macro type whose ports are clocked
 only after a cycle in which they are requested (see Memories). Where
-revision 1.0 or 1.1 differs, the text says so.
+revision 1.0 or 1.1 differs, the text says so. The RTL of revision 2.0 is
+frozen at commit 0a72397, after the runs of its first full layout.
 
 Parameters and constants
 ------------------------
