@@ -231,7 +231,27 @@ Mutant draws 2 and 3
 This section and the one above are of the 1.x RTL. The 2.0 memory wrappers
 have no read enable, so the proofs of 2/19 and 3/21 and their formal
 wrappers stay at commit c98ed62, which builds 1.0 and 1.1. Draws 2 and 3 of
-the 2.0 RTL have not been run.
+the 2.0 RTL catch 27 and 24 of 30 over all modules and 18 and 16 of 20 in
+control logic, so draw 3 misses the bar of 26, as it did on 1.0. Their
+survivors of 2.0 that 1.x did not have are these:
+
+======================================  ==========================================================
+Mutant                                  Verdict
+======================================  ==========================================================
+``tracker.sv:146``, draw 2, bit 0 of    caught by the fourth phase of run ``config`` (case
+the rate shift stuck at 1               ``trackers_even``)
+``tracker_bank.sv:46``, draw 2, an      argued to leave no lasting effect, not proved
+accept during a clear
+``port_clock.sv:17``, draw 2, the       survives: the input registers hold the request, so an
+noise bank 0 access inverted            extra or missing pulse repeats or delays the same access,
+                                        and no output of a simulation without delays changes. An
+                                        assertion that every port clock rise follows a request
+                                        would catch it, and none was added
+``overlap_add.sv:231``, draw 2,         argued equivalent: the stale write lands in a slot that is
+``read_due`` not cleared                written again long before it is read
+``sram_256x32.sv:40``, draw 3, noise    argued harmless, since the chip select resets high
+bank 1 ``read_access`` not reset
+======================================  ==========================================================
 
 Two further draws of the 1.0 RTL were run to find where the bench is weak,
 with ``signoff run signoff/orkney_aj.toml --only mutants --seed 2`` and

@@ -117,7 +117,7 @@ Run   Change                      Stage        WNS, ns   TNS, ns   Hold     Over
 N1    2,278 x 1,424 um, bands     placed       +1.727    0         -        409 tracks       -      -
       30.3 um, east strip open
 N2    2,314 x 1,446 um, bands     placed       +1.501    0         -        86 tracks        -      -
-      44.1 um, east strip blocked
+      44.1 um, east blocked
 N3    N2, channel under the       placed       +1.676    0         -        13 tracks        -      511,429
       keep-out blocked
 N3S   N3's rules on N1's outline  placed       +1.760    0         -        51 tracks        -      -
@@ -147,7 +147,22 @@ N15   N14, first tree within      sign-off     +1.539    0         +0.032   5 on
       3.2 ns kept, with ECO       groups                                    routed
 N16   N15, core 2,330 um wide     ECO          +1.323    0         -        2 on 2 edges     0      -
                                                placed                       routed
+M1    make signoff, clean clone   sign-off,    +0.859    0         +0.074   1 on 1 edge      0      523,122
+      of c62440b                  fail                                      routed
+M2    make signoff, clean clone   sign-off,    +1.086    0         +0.077   1 on 1 edge      0      522,836
+      of ae1a41c                  open                                      routed
+M3    make signoff, clean clone   sign-off,    +0.951    0         +0.001   1 on 1 edge      0      521,187
+      of 5829bf3, 2.0 views       open                                      routed
+M4    make signoff, clean clone   stopped,     -         -         -        -                -      -
+      of fea3f61, tt view         disk full
+M5    make signoff, clean clone   sign-off,    +0.951    0         +0.103   1 on 1 edge      0      521,187
+      of fea3f61, tt view         open
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+
+M1 to M5 are whole runs of ``make signoff THREADS=4``, each from a clean
+clone with an empty build folder (``runs/signoff_2_0.rst``). Their setup and
+hold are sign-off's worst over both modes and the three corners, and their
+overflow is the router's after the repair of the global route stage.
 
 Sign-off's power and IR checks stop on revision 2.0, because the locked
 limits give a power to macro types that it no longer has. The static IR
