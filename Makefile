@@ -368,7 +368,7 @@ pin-table-demo:
 	fi
 
 # The project's own checks of the routed design
-layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks ir-estimate
+layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks
 
 # Scan shift through every chain and the four-state reset check, on the final netlist that sign-off writes
 FINAL_NETLIST = build/signoff/orkney_aj/layout/final.v
@@ -451,8 +451,8 @@ mutant-proofs:
 
 # Static IR drop of the repaired layout at the typical corner, the corner of sign-off's power check.
 # Each memory macro is counted at 6 mW, and the grid is fed at the ends of its met5 straps on the west
-# and east edges. The run stands in for sign-off's power and IR checks, which stop on revision 2.0
-# because the locked limits give a power to macro types that the layout no longer has.
+# and east edges. The estimate stood in for sign-off's power and IR checks while the limits stopped
+# them, and is kept outside make signoff for a comparison with sign-off's figures.
 IR_DIR = build/ir
 IR_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
 IR_OUT ?= $(IR_DIR)/estimate

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] padding.tcl]
 
 # The flow sources this file inside a procedure, so the names that the procedures below read are global
-global block dbu power_net ground_net
+global block dbu power_net ground_net trunk_master columns column_left column_right north_edge south_edge
+global band_top band_bottom west_middle row_depth
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -96,79 +97,12 @@ foreach gate $gates {
   puts [format "Clock gate %s beside its %d registers at (%.0f, %.0f)" [$gate getName] $count [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# Lay a trunk from the pin only where the design asks for one. At the routed stage the trunk's two
-# clkbuf_16 stages cost 1.04 ns for the 1,276 um to the sink centroid, about 0.5 ns more than the
-# tree builder spends on the same distance from the pin.
-if {$::env(CLOCK_TRUNK)} {
-  # Collect the clk_core sinks: registers, memory clock pins and clock gates
-  set root_term [$block findBTerm $::env(CLOCK_PIN)]
-  set root_net [$root_term getNet]
-  set sinks [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $sinks {
-    lassign [center [$iterm getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set centroid_x [expr {$sum_x / [llength $sinks]}]
-  set centroid_y [expr {$sum_y / [llength $sinks]}]
-  puts [format "%s sinks: %d, centroid at (%.0f, %.0f)" $::env(CLOCK_PIN) [llength $sinks] \
-    [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}]]
-
-  # Lay the trunk from the pin south to the centroid's height, then across to it
-  lassign [center [[lindex [$root_term getBPins] 0] getBBox]] pin_x pin_y
-  set start_y [expr {min($pin_y, [$core yMax] - 5 * $dbu)}]
-  set drop [expr {abs($start_y - $centroid_y)}]
-  set run [expr {abs($pin_x - $centroid_x)}]
-  set length [expr {$drop + $run}]
-  set segments [expr {max(1, round($length / ($::env(CLOCK_TRUNK_SPACING) * $dbu)))}]
-  set step [expr {$length / $segments}]
-  puts [format "Trunk of %.0f um in %d segments of %.0f um" [expr {$length / $dbu}] $segments [expr {$step / $dbu}]]
-
-  # Chain one trunk buffer at the pin and one at the end of each segment, the last driving the tap net
-  set input_net $root_net
-  set trunk_cells {}
-  set trunk_nets {}
-  for {set index 0} {$index <= $segments} {incr index} {
-    set along [expr {$index * $step}]
-    if {$along <= $drop} {
-      set x $pin_x
-      set y [expr {$start_y + ($centroid_y < $start_y ? -$along : $along)}]
-    } else {
-      set x [expr {$pin_x + ($centroid_x < $pin_x ? -1 : 1) * ($along - $drop)}]
-      set y $centroid_y
-    }
-    lassign [clear_of_macros $x $y] x y
-    set inst [odb::dbInst_create $block $trunk_master "clock_trunk_$index"]
-    supply $inst
-    place_on_row $inst $x $y
-    set output_net [odb::dbNet_create $block "clock_trunk_net_$index"]
-    $output_net setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm X] connect $output_net
-    lappend trunk_cells clock_trunk_$index
-    lappend trunk_nets [$output_net getName]
-    puts [format "Trunk buffer %d at (%.0f, %.0f)" $index [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    set input_net $output_net
-  }
-
-  set tap_net $input_net
-
-  # Move every sink to the tap net
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  set_dont_touch [get_cells $trunk_cells]
-  set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
-}
-
 # Hold each port clock as synthesis built it, from the pulse register's output through its buffer to
 # the macro pin. The tree builder takes the pulse register for a divider and builds a tree on its
 # output, which also feeds the register's own next state and the scan chain, and hold repair then
 # turned one of that tree's buffers into a delay cell, 1 ns late at ss on u_fb_l1's write clock.
 set port_nets 0
+set pulses {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {
     continue
@@ -187,6 +121,9 @@ foreach macro [$block getInsts] {
           set driver [$candidate getInst]
         }
       }
+      if {$driver ne "" && [$driver findITerm CLK] ne "NULL"} {
+        dict set pulses [$driver getName] "[$macro getName]/[[$iterm getMTerm] getName]"
+      }
       if {$driver eq "" || [$driver findITerm CLK] ne "NULL" || [$driver findITerm A] eq "NULL"} {
         break
       }
@@ -196,6 +133,229 @@ foreach macro [$block getInsts] {
 }
 puts "Port clock nets held: $port_nets"
 
+# Top level of the clk_core tree. A trunk runs from the pin to the centre of the logic band, and from a
+# hub there one branch of the same number of stages runs to each group of sinks: the two halves of the
+# band, the capture rows of each column, the west column's capture band and read pass, the write
+# channels and the east capture band. The tree builder clusters only the leaves under each branch's
+# tap, and the branches are balanced after the tree is built (post_cts.tcl).
+global clock_groups clock_structure clock_gated
+set clock_groups {}
+set clock_gated {}
+foreach gate $gates {
+  dict set clock_gated [$gate getName] [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+  }]
+}
+set clock_structure {}
+
+# Read the columns of the memories from their slots
+set column_left {}
+set column_right {}
+set north_edge 0
+set south_edge 1e12
+foreach slot $::env(MEMORY_SLOTS) {
+  lassign [split $slot :] name column level
+  set box [[$block findInst $name] getBBox]
+  if {![dict exists $column_left $column]} {
+    dict set column_left $column [$box xMin]
+    dict set column_right $column [$box xMax]
+  }
+  dict set column_left $column [expr {min([dict get $column_left $column], [$box xMin])}]
+  dict set column_right $column [expr {max([dict get $column_right $column], [$box xMax])}]
+  if {$column == 2} {
+    if {$level eq "north"} {
+      set band_top [$box yMin]
+      set north_edge [$box yMax]
+    } else {
+      set band_bottom [$box yMax]
+      set south_edge [$box yMin]
+    }
+  }
+  if {$name eq "u_history.u_macro"} {
+    set west_middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+}
+set columns [lsort -integer [dict keys $column_left]]
+set row_depth [expr {$::env(CLOCK_ROW_DEPTH) * $dbu}]
+
+# Name the group of a sink by where it stands
+proc clock_group {x y} {
+  set left $::column_left
+  set right $::column_right
+  set columns $::columns
+  set column [lindex $columns end]
+  foreach index [lrange $columns 0 end-1] {
+    set next [expr {$index + 1}]
+    if {$x < ([dict get $right $index] + [dict get $left $next]) / 2.0} {
+      set column $index
+      break
+    }
+  }
+  if {$y >= $::north_edge} {
+    return north_$column
+  }
+  if {$y <= $::south_edge} {
+    set side [expr {$x < ([dict get $left $column] + [dict get $right $column]) / 2.0 ? "west" : "east"}]
+    return south_${side}_$column
+  }
+  if {$column == [lindex $columns 0]} {
+    return [expr {$y > $::west_middle ? "capture_$column" : "pass_$column"}]
+  }
+  if {$column == [lindex $columns end]} {
+    if {$x >= [dict get $left $column]} {
+      return capture_$column
+    }
+    set column [expr {$column - 1}]
+  }
+  if {$y >= $::band_top - $::row_depth} {
+    return rows_north_$column
+  }
+  if {$y <= $::band_bottom + $::row_depth} {
+    return rows_south_$column
+  }
+  set side [expr {$x < ([dict get $left $column] + [dict get $right $column]) / 2.0 ? "west" : "east"}]
+  return [expr {$y > ($::band_top + $::band_bottom) / 2.0 ? "band_upper_${side}_$column" : "band_lower_${side}_$column"}]
+}
+
+# Count the points of a path from one point to another, first along one axis, that fall on a macro
+proc blocked_points {x0 y0 x1 y1 vertical_first} {
+  set count 0
+  for {set step 0} {$step <= 100} {incr step} {
+    set fraction [expr {$step / 100.0}]
+    if {$vertical_first} {
+      set x [expr {$fraction < 0.5 ? $x0 : $x0 + ($x1 - $x0) * ($fraction - 0.5) * 2}]
+      set y [expr {$fraction < 0.5 ? $y0 + ($y1 - $y0) * $fraction * 2 : $y1}]
+    } else {
+      set x [expr {$fraction < 0.5 ? $x0 + ($x1 - $x0) * $fraction * 2 : $x1}]
+      set y [expr {$fraction < 0.5 ? $y0 : $y0 + ($y1 - $y0) * ($fraction - 0.5) * 2}]
+    }
+    lassign [clear_of_macros $x $y] clear_x clear_y
+    if {$clear_y != $y} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Lay a chain of clock buffers along an L-shaped path, the first at its start and one at the end of each
+# segment, and return its last net
+proc lay_chain {name input_net x0 y0 x1 y1 segments} {
+  set vertical_first [expr {[blocked_points $x0 $y0 $x1 $y1 1] <= [blocked_points $x0 $y0 $x1 $y1 0]}]
+  set first_leg [expr {$vertical_first ? abs($y1 - $y0) : abs($x1 - $x0)}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set net $input_net
+  for {set index 0} {$index <= $segments} {incr index} {
+    set along [expr {$segments ? $length * $index / double($segments) : 0.0}]
+    if {$along <= $first_leg} {
+      set x [expr {$vertical_first ? $x0 : $x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y [expr {$vertical_first ? $y0 + ($y1 > $y0 ? $along : -$along) : $y0}]
+    } else {
+      set rest [expr {$along - $first_leg}]
+      set x [expr {$vertical_first ? $x0 + ($x1 > $x0 ? $rest : -$rest) : $x1}]
+      set y [expr {$vertical_first ? $y1 : $y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    lassign [clear_of_macros $x $y] x y
+    set inst [odb::dbInst_create $::block $::trunk_master "${name}_$index"]
+    supply $inst
+    place_on_row $inst $x $y
+    set output [odb::dbNet_create $::block "${name}_net_$index"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    lappend ::clock_structure [$inst getName] [$output getName]
+    set net $output
+  }
+  puts [format "Clock chain %s: %d um in %d segments to (%.0f, %.0f)" $name [expr {round($length / $::dbu)}] \
+    $segments [expr {$x1 / $::dbu}] [expr {$y1 / $::dbu}]]
+  return $net
+}
+
+# Sort the clk_core sinks into their groups
+set root_term [$block findBTerm $::env(CLOCK_PIN)]
+set root_net [$root_term getNet]
+set members {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  if {[dict exists $pulses $name]} {
+    dict lappend members pulse_[string map {. _ / _} [dict get $pulses $name]] $iterm
+    continue
+  }
+  if {[dict exists $clock_gated $name]} {
+    dict lappend members gate_[string map {. _} $name] $iterm
+    continue
+  }
+  lassign [center [$iterm getBBox]] x y
+  dict lappend members [clock_group $x $y] $iterm
+}
+
+# Lay the trunk from the pin to the hub at the centre of the band
+set hub_x [expr {([dict get $column_left 2] + [dict get $column_right [expr {[lindex $columns end] - 1}]]) / 2.0}]
+set hub_y [expr {($band_top + $band_bottom) / 2.0}]
+lassign [center [[lindex [$root_term getBPins] 0] getBBox]] pin_x pin_y
+set start_y [expr {min($pin_y, [$core yMax] - 5 * $dbu)}]
+set hub_net [lay_chain clock_trunk $root_net $pin_x $start_y $hub_x $hub_y $::env(CLOCK_TRUNK_SEGMENTS)]
+set trunk_net [[[$block findInst clock_trunk_$::env(CLOCK_TRUNK_SEGMENTS)] findITerm A] getNet]
+
+# Add two hub buffers beside the last trunk buffer, one for the early branches of the pulse registers
+# and clock gates and one for half of the groups, since one buffer for every branch left a 0.59 ns
+# edge. Each macro clock pin follows its pulse register by 1.0 to 1.4 ns at ss, so a pulse register
+# further than the reach from the hub is fed from the trunk itself, ahead of the hub buffers.
+set hub_nets [list $hub_net [lay_chain clock_hub_groups $trunk_net $hub_x $hub_y $hub_x $hub_y 0]]
+set early_net [lay_chain clock_hub_early $trunk_net $hub_x $hub_y $hub_x $hub_y 0]
+
+# Lay a branch to the centre of each group and move the group's sinks to its tap
+set fed 0
+foreach group [lsort [dict keys $members]] {
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks [dict get $members $group]
+  foreach iterm $sinks {
+    lassign [center [$iterm getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [clear_of_macros [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] tap_x tap_y
+  set reach [expr {abs($tap_x - $hub_x) + abs($tap_y - $hub_y)}]
+  if {[string match pulse_* $group] && $reach > $::env(CLOCK_EARLY_REACH) * $dbu} {
+    set feed $trunk_net
+  } elseif {[regexp {^(pulse|gate)_} $group]} {
+    set feed $early_net
+  } else {
+    set feed [lindex $hub_nets [expr {[incr fed] % 2}]]
+  }
+  set segments [expr {[string match gate_* $group] ? 0 : $::env(CLOCK_BRANCH_SEGMENTS)}]
+  set tap_net [lay_chain clock_branch_$group $feed $hub_x $hub_y $tap_x $tap_y $segments]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set names [lmap iterm $sinks {[$iterm getInst] getName}]
+  if {[string match pulse_* $group]} {
+    set names [list [dict get $pulses [lindex $names 0]]]
+  } elseif {[string match gate_* $group]} {
+    set names [lmap register [dict get $clock_gated [lindex $names 0]] {string cat $register /CLK}]
+  } else {
+    set names [lmap name $names {expr {[dict exists $pulses $name] ? [continue] : "$name/CLK"}}]
+  }
+  dict set clock_groups $group [list [$tap_net getName] $names]
+  puts [format "Clock group %-40s %5d sinks on %s" $group [llength $sinks] [$tap_net getName]]
+}
+set tap_nets [lmap group [dict keys $clock_groups] {expr {[regexp {^(pulse|gate)_} $group] ? [continue] : [lindex [dict get $clock_groups $group] 0]}}]
+set_dont_touch [get_cells [lmap {cell net} $clock_structure {set cell}]]
+
+# List the nets the tree builder works on: every tap, each clock gate's output and the other clocks
+set tree_nets $tap_nets
+foreach clock {clk_l1 clk_l5 clk_ring} {
+  lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
+}
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+
+
 # Aim the leaves at 0.3 ns of slew at ss. With clusters of 64 sinks and no aim, a dozen register
 # clock pins came to 156 ps at tt, over sign-off's 150 ps.
 set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
@@ -204,5 +364,5 @@ set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
 # held, builds below the tap, and balances the trees behind the clock gates against the rest. Keep it
 # from the data paths: timing them, it held back skew on purpose and took clk_core from 2.80-2.95 ns
 # to 3.46-3.70 ns at ss on the same placement, over the 3.5 ns limit, which setup does not need.
-set ::env(CTS_ARGS) [list -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size [lindex $::env(CTS_CLUSTER_SIZES) 0] \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -no_timing]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -no_timing]

@@ -24,10 +24,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_DIR)/$(SRAM_MACRO)__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM_MACRO)__ff_n40C_1v95.lib
 
-# Size the core by the memories. The west column holds three macros and the east column two under the
-# keep-out, and their channels set the height. The width is 16 um over the 1.6:1 shape, which routed
-# the cells at 45.7% of the free core, over the 45% target.
-export CORE_WIDTH ?= 2330
+# Size the core by the memories and the 45% target. The west column holds three macros and the east
+# column two under the keep-out, and their channels set the height. The width is where the routed cells,
+# which grow by about 800 um2 for each um the core narrows, fill 45% of the free core.
+export CORE_WIDTH ?= 2317
 export CORE_HEIGHT ?= 1446
 
 # outline, with a 30 um margin for the pins and for the wires to the west pins of the memories
@@ -109,21 +109,23 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.15
 
-# Clock trees. The clk_core trunk runs from the pin to the centroid of its sinks with a clkbuf_16
-# about every 900 um, and the tree builder works below its tap. Timing is repaired after the
+# Clock trees. The clk_core top level is laid by the clock script from clkbuf_16: a trunk from the pin
+# to a hub at the centre of the band, and from the hub one branch to the centre of each group of sinks,
+# with early branches to the clock gates and the pulse registers. The tree builder works below the taps,
+# and the groups are then balanced with delay cells at the hub. Timing is repaired after the
 # constraints are read again on the built trees, which the flow's SDC variable no longer names.
-export CLOCK_TRUNK ?= 0
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TRUNK_SPACING = 900
-export CLOCK_TAP_NET = clk_core_tap
-export CLOCK_GATE_NET = clk_core_gates
+export CLOCK_TRUNK_SEGMENTS = 1
+export CLOCK_BRANCH_SEGMENTS = 1
+export CLOCK_ROW_DEPTH = 12
+export CLOCK_EARLY_REACH = 1500
 export CLOCK_GATE_PATTERN = sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_MAX_SKEW = 0.3
-export CTS_CLUSTER_SIZES = 32 24 20 28 16
-export CLOCK_TREE_AIM = 3.2
-export PORT_CLOCK_SLEW = 0.2
-export PORT_CLOCK_REACH = 150
-export PORT_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
+export CTS_CLUSTER_SIZE = 32
+export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_BALANCE_ROUNDS = 8
 export CTS_CLUSTER_DIAMETER = 120
 export CLOCK_SLEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -17,9 +17,10 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 GRID_LAYERS = {"met1", "met4", "met5"}
 UTILIZATION_TARGET = 45.0
 
-# The clock tree and repair add cells, so a placed design may lie up to 12 points below the target, a routed one 3
+# The clock tree and repair add cells, so a placed design may lie up to 12 points below the target; a
+# routed one must lie within a point of it
 PLACED_UTILIZATION_SPAN = 12.0
-ROUTED_UTILIZATION_SPAN = 3.0
+ROUTED_UTILIZATION_SPAN = 1.0
 
 # DEF orientations and where a side of the macro's own outline ends up in the layout
 ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
@@ -752,9 +753,16 @@ def main():
         figures["signoff_utilisation_pct"] = signoff_figure
         print(f"  utilisation_pct in sign-off's report: {signoff_figure:.1f}%")
     stage = "routed" if design["signal_segments"] else "placed"
-    low = UTILIZATION_TARGET - (ROUTED_UTILIZATION_SPAN if design["signal_segments"] else PLACED_UTILIZATION_SPAN)
-    (passed if low <= free_utilization <= UTILIZATION_TARGET else fail)(
-        f"utilization of the free core {free_utilization:.1f}% ({stage}: {low:g} to {UTILIZATION_TARGET:g}%)")
+    # The routed cells are held to the target within a point either way, since the cell area moves
+    # by about 2% between builds of the same RTL; before the tree and repair they fill less
+    if design["signal_segments"]:
+        low = UTILIZATION_TARGET - ROUTED_UTILIZATION_SPAN
+        high = UTILIZATION_TARGET + ROUTED_UTILIZATION_SPAN
+    else:
+        low = UTILIZATION_TARGET - PLACED_UTILIZATION_SPAN
+        high = UTILIZATION_TARGET + ROUTED_UTILIZATION_SPAN
+    (passed if low <= free_utilization <= high else fail)(
+        f"utilization of the free core {free_utilization:.1f}% ({stage}: {low:g} to {high:g}%)")
     return finish(arguments, figures)
 
 

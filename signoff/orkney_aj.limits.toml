@@ -11,10 +11,9 @@ ir_drop_pct = 3
 top_layer = "met4"
 top_supply_layer = "met5"
 
+# 6 mW for each SRAM instance; revision 2.0 builds every memory from the 32x256 macro
 [power]
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
-macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
-macro_mw.sky130_sram_1kbyte_1rw1r_8x1024_8 = 6.0
 
 # functional clocks, setup uncertainty 3% of the period
 [[timing.clock]]
@@ -99,8 +98,10 @@ min = 10.2
 figure = "bench_group_delay_samples"
 max = 384
 
-# Outline at the 45% utilization of the requirements, from the RTL frozen at 67f15ae: a die of
-# 2,190 by 1,350 um (2,956,500 um2), with about 1% allowed for a pin or grid margin
+# Outline at the 45% utilization of the requirements, for revision 2.0 (nine 32x256 macros, RTL
+# frozen at 0a72397): the routed standard cells grow by about 800 um2 for each um that the core
+# narrows, and fill 45% of the free core at a core of about 2,315 to 2,320 by 1,446 um, a die of
+# about 2,375 to 2,380 by 1,506 um; the goal is the wider
 [[goal]]
 figure = "die_area_um2"
-max = 2990000
+max = 3585000
