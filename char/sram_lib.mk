@@ -15,7 +15,8 @@ SRAM_LIB_DEMO_VIEW ?= sky130_sram_1kbyte_1rw1r_32x256_8__ff_n40C_1v95
 
 SRAM_LIB_VIEWS ?= $(foreach cell,$(SRAM_LIB_CELLS),$(foreach corner,$(SRAM_LIB_CORNERS),char/lib/$(cell)__$(corner).lib))
 
-.PHONY: sram-views sram-pulses sram-views-write sram-views-check sram-views-own-check sram-views-own-check-demo
+.PHONY: sram-views sram-pulses sram-views-extend sram-views-write sram-views-check sram-views-own-check \
+  sram-views-own-check-demo
 
 # Extract each macro's layout with capacitance only, as sign-off's models check does. Sign-off's own
 # extraction stops at its layout-against-schematic match (the layout shares the bit cells' tap
@@ -27,6 +28,10 @@ $(SRAM_LIB_DIR)/extracted/%.spice: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macr
 # Characterize every macro at every corner and write the views
 sram-views: $(SRAM_LIB_EXTRACTED)
 	$(SRAM_LIB) views --cells $(SRAM_LIB_CELLS) --corners $(SRAM_LIB_CORNERS) --out char/lib
+
+# Take every figure of the committed views and simulate only the loads that their output tables lack
+sram-views-extend: $(SRAM_LIB_EXTRACTED)
+	$(SRAM_LIB) extend --cells $(SRAM_LIB_CELLS) --corners $(SRAM_LIB_CORNERS) --out char/lib
 
 # Search the shortest clock phases and periods alone
 sram-pulses: $(SRAM_LIB_EXTRACTED)
@@ -40,34 +45,14 @@ sram-views-write:
 sram-views-check:
 	signoff run signoff/sram_models.toml --out build/signoff/sram_models -j $(SRAM_LIB_JOBS)
 
-# Simulate every arc of every view again, at one grid point and one point between grid points
+# Simulate every arc of every view again, at one grid point, one point between grid points and zero load
 sram-views-own-check: $(SRAM_LIB_EXTRACTED)
 	$(SRAM_LIB) check --out char/lib --views $(SRAM_LIB_VIEWS)
 
-# Demonstration: two copies of a view, one with a dout1 read table 20% longer and one with a lower
-# dout1 max_transition, which the check must both refuse for that reason
+# Demonstration: copies of a view with a dout1 read table 20% longer, a lower dout1 max_transition, a
+# zero-load read delay 20% longer, no zero-load point, and a clk0 limit missing or a clk1 limit wrong,
+# which the check must each refuse for that change
 SRAM_LIB_DEMO = $(SRAM_LIB_DIR)/demo
 sram-views-own-check-demo: $(SRAM_LIB_EXTRACTED)
-	@mkdir -p $(SRAM_LIB_DEMO)/table $(SRAM_LIB_DEMO)/limit
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	  bus = text.index('bus(dout1)'); start = text.index('cell_rise(CELL_TABLE)', bus); end = text.index(');', start); \
-	  table = re.sub(r'\d+\.\d+', lambda m: '%.4f' % (float(m.group(0)) * 1.2), text[start:end]); \
-	  open(sys.argv[2], 'w').write(text[:start] + table + text[end:])" \
-	  char/lib/$(SRAM_LIB_DEMO_VIEW).lib $(SRAM_LIB_DEMO)/table/$(SRAM_LIB_DEMO_VIEW).lib
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	  bus = text.index('bus(dout1)'); start = text.index('max_transition', bus); end = text.index(';', start); \
-	  limit = re.sub(r'\d+\.\d+', lambda m: '%.4f' % (float(m.group(0)) * 0.9), text[start:end]); \
-	  open(sys.argv[2], 'w').write(text[:start] + limit + text[end:])" \
-	  char/lib/$(SRAM_LIB_DEMO_VIEW).lib $(SRAM_LIB_DEMO)/limit/$(SRAM_LIB_DEMO_VIEW).lib
-	@for case in table:'read delay' limit:'max_transition'; do \
-	  folder=$${case%%:*}; reason=$${case#*:}; \
-	  test "$$(diff char/lib/$(SRAM_LIB_DEMO_VIEW).lib $(SRAM_LIB_DEMO)/$$folder/$(SRAM_LIB_DEMO_VIEW).lib | grep -c '^>')" -gt 0 || exit 1; \
-	  if $(SRAM_LIB) check --out char/lib --views $(SRAM_LIB_DEMO)/$$folder/$(SRAM_LIB_DEMO_VIEW).lib \
-	    > $(SRAM_LIB_DEMO)/$$folder/check.log 2>&1; then \
-	    echo "sram-views-own-check-demo: the check passed a view with a changed $$reason"; exit 1; \
-	  fi; \
-	  grep "^FAIL.*dout1.*$$reason" $(SRAM_LIB_DEMO)/$$folder/check.log | head -2; \
-	  grep -q "^FAIL.*dout1.*$$reason" $(SRAM_LIB_DEMO)/$$folder/check.log || \
-	    { echo "sram-views-own-check-demo: the check failed the changed $$reason for another reason"; exit 1; }; \
-	done
-	@echo "sram-views-own-check-demo: the check refused both changed views, as it must"
+	python3 char/sram_lib_demo.py --view char/lib/$(SRAM_LIB_DEMO_VIEW).lib --out $(SRAM_LIB_DEMO) -- \
+	  $(SRAM_LIB) check --out char/lib

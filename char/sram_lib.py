@@ -26,7 +26,9 @@ CORNERS = {"ss_100C_1v60": ("ss", 1.60, 100.0), "ff_n40C_1v95": ("ff", 1.95, -40
 
 # Index grids of the views, ns and pF
 CLOCK_SLEWS = [0.03, 0.08, 0.16, 0.3, 0.5]
-LOADS = [0.001, 0.002, 0.004, 0.008, 0.016, 0.032]
+# An unconnected dout pin sits at the zero-load point, which must be simulated: below the first load the
+# timer extrapolates past the largest table slew, which each pin states as its max_transition
+LOADS = [0.0, 0.001, 0.002, 0.004, 0.008, 0.016, 0.032]
 # The data slews of the constraint tables reach the design's transition limit of 0.75 ns
 CONSTRAINT_CLOCK_SLEWS = [0.03, 0.16, 0.5]
 CONSTRAINT_DATA_SLEWS = [0.03, 0.25, 0.75]
@@ -345,7 +347,8 @@ class Deck:
                 events, initial = self.sources[port]
                 lines.append(f"V{net} {net} 0 PWL({ramp_points(events, self.vdd, initial, self.span)})")
             elif port in self.loads:
-                lines.append(f"Cload_{net} {net} 0 {self.loads[port]:.6g}p")
+                if self.loads[port] > 0:
+                    lines.append(f"Cload_{net} {net} 0 {self.loads[port]:.6g}p")
             elif port.startswith("dout"):
                 continue
             elif port not in self.ports[-2:]:
@@ -741,25 +744,29 @@ def write_view(path, cell, corner_name, figures, kit_text, source_note):
              " * simulated with the bit cells of every row but that of address 0 replaced by their bit",
              " * line load; setup, hold and pin capacitance on the input registers and clock buffers",
              " * alone. Pulse widths and periods are the shortest phases and period searched by",
-             f" * simulation to {PULSE_RESOLUTION:g} ns at which every bit reads back right.",
-             " * Internal power and leakage are copied from the kit's typical view and are not",
-             " * characterized.",
-             " */",
-             f"library ({library}){{",
-             '    delay_model : "table_lookup";',
-             '    time_unit : "1ns" ;',
-             '    voltage_unit : "1V" ;',
-             '    current_unit : "1mA" ;',
-             '    resistance_unit : "1kohm" ;',
-             "    capacitive_load_unit(1, pF) ;",
-             '    leakage_power_unit : "1mW" ;',
-             '    pulling_resistance_unit :"1kohm" ;',
-             f"    operating_conditions({corner_name}){{",
-             "    process : 1.0 ;",
-             f"    voltage : {vdd:.2f} ;",
-             f"    temperature : {temp:g};",
-             "    }",
-             ""]
+             f" * simulation to {PULSE_RESOLUTION:g} ns at which every bit reads back right."]
+    if figures.get("added_loads"):
+        added = ", ".join(f"{load * 1000:g}" for load in figures["added_loads"])
+        lines += [f" * The {added} fF points of the output tables were simulated later, in runs of their",
+                  " * own, and added to the tables of the first characterization."]
+    lines += [" * Internal power and leakage are copied from the kit's typical view and are not",
+              " * characterized.",
+              " */",
+              f"library ({library}){{",
+              '    delay_model : "table_lookup";',
+              '    time_unit : "1ns" ;',
+              '    voltage_unit : "1V" ;',
+              '    current_unit : "1mA" ;',
+              '    resistance_unit : "1kohm" ;',
+              "    capacitive_load_unit(1, pF) ;",
+              '    leakage_power_unit : "1mW" ;',
+              '    pulling_resistance_unit :"1kohm" ;',
+              f"    operating_conditions({corner_name}){{",
+              "    process : 1.0 ;",
+              f"    voltage : {vdd:.2f} ;",
+              f"    temperature : {temp:g};",
+              "    }",
+              ""]
     for key in ("input_threshold_pct_fall", "output_threshold_pct_fall", "input_threshold_pct_rise",
                 "output_threshold_pct_rise", "slew_lower_threshold_pct_fall", "slew_upper_threshold_pct_fall",
                 "slew_lower_threshold_pct_rise", "slew_upper_threshold_pct_rise"):
@@ -905,12 +912,16 @@ def write_view(path, cell, corner_name, figures, kit_text, source_note):
         out += ["    }", ""]
         return out
 
+    # Limit each clock to the largest slew that both its read and its constraint tables cover
+    clock_limit = min(clock_slews[-1], constraint_clock[-1])
+
     def clock_pin(label, powers):
         pulse = figures["pulse"][label]
         out = [f"    pin({label}){{",
                "        clock             : true;",
                "        direction  : input;",
                f"        capacitance : {number(figures['capacitance'][label])};",
+               f"        max_transition : {number(clock_limit)};",
                "        /* internal power copied from the kit's typical view */"]
         for when, rise, fall in powers:
             out += ["        internal_power(){",
@@ -1207,6 +1218,54 @@ def characterize(args, cell, corner_name, priority=9):
                "constraint_clock_slews": CONSTRAINT_CLOCK_SLEWS, "constraint_data_slews": CONSTRAINT_DATA_SLEWS,
                "outputs": outputs, "spread": spread, "capacitance": capacitance, "constraints": constraints,
                "runs": dict(log)}
+    write_atomic(out, json.dumps(figures, indent=1, sort_keys=True) + "\n")
+    print(f"{cell} {corner_name}: figures in {out}", flush=True)
+    return figures
+
+
+def extend(args, cell, corner_name, priority=9):
+    """Take every figure of a committed view and simulate only the loads of the grid that its output
+    tables lack, one read run per load with every dout bit at that load."""
+    macro = Macro(args, cell, corner_name)
+    macro.priority = priority
+    source = Path(args.out) / f"{cell}__{corner_name}.lib"
+    out = Path(args.work) / "figures" / f"{cell}__{corner_name}.json"
+    out.parent.mkdir(parents=True, exist_ok=True)
+    figures = view_figures(source)
+    slews = READ_CLOCK_SLEWS[macro.process]
+    if [round(slew, 4) for slew in figures["clock_slews"]] != [round(slew, 4) for slew in slews]:
+        raise RuntimeError(f"{source}: clock slews {figures['clock_slews']} are not those of the read runs {slews}")
+    old_loads = [round(load, 6) for load in figures["loads"]]
+    missing = [load for load in LOADS if round(load, 6) not in old_loads]
+    print(f"{cell} {corner_name}: figures from {source}, simulating the loads "
+          f"{', '.join(f'{load * 1000:g}' for load in missing) or 'none'} fF", flush=True)
+
+    # Read at each missing load
+    pins = macro.bus("dout0") + macro.bus("dout1")
+    log = []
+    records = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(len(missing), 1)) as pool:
+        futures = [pool.submit(read_run, macro, slews, {pin: load for pin in pins}, f"read_reduced_{load * 1000:g}fF",
+                               READ_HIGH[macro.process], READ_LOW[macro.process], True) for load in missing]
+        for load, future in zip(missing, futures):
+            rows, seconds = future.result()
+            records += rows
+            log.append((f"read_reduced_{load * 1000:g}fF", seconds))
+    added, spread = arc_tables(records, slews, missing) if missing else ({}, {})
+
+    # Merge the new columns into the committed tables
+    loads = sorted(figures["loads"] + missing)
+    for bus, bits in added.items():
+        for bit, arcs in bits.items():
+            for arc, quantities in arcs.items():
+                for quantity, rows in quantities.items():
+                    columns = {round(load, 6): [row[index] for row in figures["outputs"][bus][bit][arc][quantity]]
+                               for index, load in enumerate(figures["loads"])}
+                    columns.update({round(load, 6): [row[index] for row in rows] for index, load in enumerate(missing)})
+                    table = [columns[round(load, 6)] for load in loads]
+                    figures["outputs"][bus][bit][arc][quantity] = [list(row) for row in zip(*table)]
+    figures.update(cell=cell, corner=corner_name, loads=loads, spread=spread, runs=dict(log), source=str(source),
+                   added_loads=sorted(set(figures.get("added_loads", []) + missing)))
     write_atomic(out, json.dumps(figures, indent=1, sort_keys=True) + "\n")
     print(f"{cell} {corner_name}: figures in {out}", flush=True)
     return figures
@@ -1532,6 +1591,8 @@ def parse_view(path):
                     view["max_transition"].setdefault(bus, {})[bit] = float(limit.group(1))
     view["constraints"] = {}
     view["capacitance"] = {}
+    view["pulse"] = {}
+    view["clock_max_transition"] = {}
     for label in ("din0", "addr0", "wmask0", "csb0", "web0", "addr1", "csb1", "clk0", "clk1"):
         body = group_body(text, "bus", label) or group_body(text, "pin", label)
         if body is None:
@@ -1543,9 +1604,41 @@ def parse_view(path):
             if kind in ("setup_rising", "hold_rising"):
                 tables[kind.split("_")[0]] = {"1": table_values(group, "rise_constraint"),
                                               "0": table_values(group, "fall_constraint")}
+            elif kind == "min_pulse_width":
+                view["pulse"].setdefault(label, {}).update(high=scalar_value(group, "rise_constraint"),
+                                                           low=scalar_value(group, "fall_constraint"))
+            elif kind == "minimum_period":
+                view["pulse"].setdefault(label, {})["period"] = scalar_value(group, "rise_constraint")
         if tables:
             view["constraints"][label] = tables
+        if label.startswith("clk"):
+            limit = re.search(r"max_transition\s*:\s*([-\d.eE+]+)", body)
+            view["clock_max_transition"][label] = float(limit.group(1)) if limit else None
     return view
+
+
+def scalar_value(block, name):
+    match = re.search(r"\b" + name + r"\(scalar\)\s*\{\s*values\(\"([^\"]*)\"\);", block)
+    if not match:
+        raise RuntimeError(f"no scalar {name}")
+    return float(match.group(1))
+
+
+def view_figures(path):
+    """Return the figures of a view written by this script, in the form that a characterization gives."""
+    view = parse_view(path)
+    clock_slews, loads = view["cell"]
+    constraint_clock, constraint_data = view["constraint"]
+    outputs = {bus: {str(bit): arcs for bit, arcs in bits.items()} for bus, bits in view["outputs"].items()}
+    for clock in ("clk0", "clk1"):
+        if set(view["pulse"].get(clock, {})) != {"high", "low", "period"}:
+            raise RuntimeError(f"{path}: {clock} lacks a pulse width or period")
+    note = re.search(r"The ([\d., ]+) fF points of the output tables were simulated later", Path(path).read_text())
+    added = [float(load) / 1000 for load in note.group(1).split(",")] if note else []
+    return {"added_loads": added, "clock_slews": clock_slews, "loads": loads,
+            "constraint_clock_slews": constraint_clock, "constraint_data_slews": constraint_data,
+            "outputs": outputs, "capacitance": view["capacitance"], "constraints": view["constraints"],
+            "pulse": view["pulse"]}
 
 
 def bilinear(rows_index, columns_index, table, row, column):
@@ -1556,7 +1649,25 @@ def bilinear(rows_index, columns_index, table, row, column):
 
 
 def check_limits(macro, view, failures, report):
-    """See that every dout pin states the largest slew of its own tables as its max_transition."""
+    """See that the output tables start at zero load, that every dout pin states the largest slew of its own
+    tables as its max_transition, and that each clock states the largest clock slew that its tables cover."""
+    first_load = view["cell"][1][0]
+    line = f"{macro.cell} {macro.corner_name} output tables start at {first_load * 1000:g} fF, zero load needed"
+    report.append(line)
+    if first_load != 0.0:
+        failures.append(line)
+
+    # Clock limits
+    covered = min(view["cell"][0][-1], view["constraint"][0][-1])
+    for clock in ("clk0", "clk1"):
+        limit = view["clock_max_transition"].get(clock)
+        line = (f"{macro.cell} {macro.corner_name} {clock} max_transition {limit}, "
+                f"largest clock slew of its tables {covered:.4f} ns")
+        report.append(line)
+        if limit is None or abs(limit - covered) > 0.00005:
+            failures.append(line)
+
+    # Output limits
     for bus, bits in view["outputs"].items():
         for bit, arcs in sorted(bits.items()):
             largest = max(max(max(row) for row in arcs[arc]["slew"]) for arc in arcs)
@@ -1573,17 +1684,24 @@ def check_arcs(macro, view, failures, report):
     its own tables."""
     slews, loads = view["cell"]
     grid_slew, between_slew = slews[1], (slews[0] + slews[1]) / 2
-    grid_load, between_load = loads[3], (loads[2] + loads[3]) / 2
+    grid_load, between_load = loads[-3], (loads[-4] + loads[-3]) / 2
     assignment = {}
     for bus in view["outputs"]:
         for bit, pin in enumerate(macro.bus(bus)):
             assignment[pin] = grid_load if bit % 2 == 0 else between_load
-    try:
-        records, _ = read_run(macro, [grid_slew, between_slew], assignment, "check_read", READ_HIGH[macro.process],
-                              READ_LOW[macro.process], reduced=True)
-    except RuntimeError as error:
-        failures.append(f"{macro.cell} {macro.corner_name} reads: {error}")
-        return
+
+    # Read once at the loads above and once with every dout pin unconnected
+    zero = {pin: 0.0 for pin in assignment}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        futures = [pool.submit(read_run, macro, [grid_slew, between_slew], runs, name, READ_HIGH[macro.process],
+                               READ_LOW[macro.process], reduced=True)
+                   for runs, name in ((assignment, "check_read"), (zero, "check_read_zero"))]
+        records = []
+        for future in futures:
+            try:
+                records += future.result()[0]
+            except RuntimeError as error:
+                failures.append(f"{macro.cell} {macro.corner_name} reads: {error}")
     seen = set()
     for row in records:
         bus = row["port"].split("[")[0]
@@ -1596,7 +1714,7 @@ def check_arcs(macro, view, failures, report):
             table = bilinear(slews, loads, arcs[row["arc"]][quantity], row["clock_slew"], row["load"])
             measured = row[quantity]
             error = abs(measured - table)
-            seen.add((bus, bit, row["arc"], quantity, round(row["clock_slew"], 4)))
+            seen.add((bus, bit, row["arc"], quantity, round(row["clock_slew"], 4), row["load"] == 0.0))
             line = (f"{macro.cell} {macro.corner_name} {row['port']} {row['arc']} {quantity} at "
                     f"{row['clock_slew']:.3f} ns, {row['load'] * 1000:.1f} fF: view {table:.4f}, "
                     f"simulated {measured:.4f} ns ({100 * (measured - table) / table:+.1f}%)")
@@ -1608,9 +1726,10 @@ def check_arcs(macro, view, failures, report):
             for arc in arcs:
                 for quantity in ("delay", "slew"):
                     for slew in (grid_slew, between_slew):
-                        if (bus, bit, arc, quantity, round(slew, 4)) not in seen:
-                            failures.append(f"{macro.cell} {macro.corner_name}: no {bus}[{bit}] {arc} {quantity} "
-                                            f"measured at {slew:.3f} ns")
+                        for unconnected in (False, True):
+                            if (bus, bit, arc, quantity, round(slew, 4), unconnected) not in seen:
+                                failures.append(f"{macro.cell} {macro.corner_name}: no {bus}[{bit}] {arc} {quantity} "
+                                                f"measured at {slew:.3f} ns{' and zero load' if unconnected else ''}")
 
 
 def check_constraints(macro, view, failures, report):
@@ -1750,10 +1869,13 @@ def write_views(args, cells, corners):
             if not source.is_file():
                 raise RuntimeError(f"no figures {source}")
             figures = json.loads(source.read_text())
-            search = Path(args.work) / "figures" / f"{cell}__{corner_name}__pulse.json"
-            if not search.is_file():
-                raise RuntimeError(f"no pulse search {search}")
-            figures["pulse"] = json.loads(search.read_text())["pulse"]
+
+            # Take the pulse widths from the search, unless the figures carry them from a committed view
+            if "pulse" not in figures:
+                search = Path(args.work) / "figures" / f"{cell}__{corner_name}__pulse.json"
+                if not search.is_file():
+                    raise RuntimeError(f"no pulse search {search}")
+                figures["pulse"] = json.loads(search.read_text())["pulse"]
             note = args.extracted.format(cell=cell)
             path = Path(args.out) / f"{cell}__{corner_name}.lib"
             write_view(path, cell, corner_name, figures, kit_text, note)
@@ -1762,7 +1884,7 @@ def write_views(args, cells, corners):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=["views", "pulses", "write", "check"])
+    parser.add_argument("action", choices=["views", "pulses", "write", "check", "extend"])
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--cells", nargs="+", default=MACROS)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -1790,10 +1912,13 @@ def main():
     # free slots
     order = sorted(args.corners, key=lambda corner: ("ss", "ff", "tt").index(CORNERS[corner][0]))
     jobs = [(search_pulses, cell, corner, rank) for rank, corner in enumerate(order) for cell in args.cells]
+    if args.action == "extend":
+        jobs = [(extend, cell, corner, rank) for rank, corner in enumerate(order) for cell in args.cells]
     if args.action == "views":
         jobs += [(characterize, cell, corner, len(order) + rank) for rank, corner in enumerate(order)
                  for cell in args.cells]
-    print(f"Running {len(jobs)} searches and characterizations, {args.jobs} simulations side by side", flush=True)
+    print(f"Running {len(jobs)} {'extensions' if args.action == 'extend' else 'searches and characterizations'}, "
+          f"{args.jobs} simulations side by side", flush=True)
     failures = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(jobs)) as pool:
         futures = {pool.submit(function, args, cell, corner, priority): (function.__name__, cell, corner)
