@@ -9,7 +9,8 @@ simulation, give every ``dout`` bit tables of its own, and give every input
 class setup and hold tables of three by three points. The 32x512 and 8x1024
 views stay as they were committed for releases 1.0 and 1.1.
 
-Every figure here comes from one run of ``make sram-views``
+Every figure here but the zero-load points (section Zero-load points and
+clock limits) comes from one run of ``make sram-views``
 (``char/sram_lib.py`` of commit 0150a5c) on the 32x256 layout extracted
 with capacitance only, with the array reduced to the row that holds
 addresses 0 and 1, as described in the record of the SRAM reads. The extraction was copied from an earlier build. ``make`` rebuilds it
@@ -211,10 +212,166 @@ The views were fixed, not the check. A bus table could not serve bits that
 lie 7% either way from their middle, so each bit now carries the tables
 measured on it.
 
+Zero-load points and clock limits
+---------------------------------
+
+The output tables started at 1 fF. At an unconnected ``dout`` pin the timer
+extrapolated below that point, past the largest table slew that the pin
+states as its ``max_transition``, and at tt the 184 unconnected ``dout0``
+pins of the first full pass failed sign-off's electrical check for that
+reason. Every output table (read and return to zero, delay and slew, every
+bit of both ports) now starts with a simulated point at 0 fF, where the pin
+carries no capacitor. ``clk0`` and ``clk1`` state a ``max_transition`` of
+0.5 ns, the largest clock slew that both their read and their constraint
+tables cover.
+
+Only the new column was simulated. ``make sram-views-extend``
+(``char/sram_lib.py`` of commit ef7b3d7) reads every figure from the
+committed views, runs one read at each corner with all 64 ``dout`` pins at
+0 fF, with the clock slews, phases and input timing of the read tables, and
+writes the views again with the new column. Each 0 fF entry is the mean of
+the repeated reads of its bit at that clock slew, as for the other loads.
+The extracted macro was rebuilt first (527 s, the same 127,368 devices and
+372,912 capacitors). Every other figure still comes from the run of commit
+0150a5c, and the header of each view names the points that were added
+later. Written again from their own figures without the new column, the
+three views came back unchanged but for the two clock limits.
+
+Each simulation ran on one thread (ngspice), with at most six at a time.
+The own check's runs were made on the old views and reused on the new ones,
+as described below:
+
+========================  ======  =======  =======
+Run                       ss      tt       ff
+========================  ======  =======  =======
+Read at 0 fF              979 s   1,084 s  1,600 s
+Own check, reads          821 s   688 s    1,016 s
+Own check, reads at 0 fF  803 s   681 s    1,006 s
+Own check, constraints    61 s    57 s     82 s
+Own check, capacitance    35 s    38 s     49 s
+========================  ======  =======  =======
+
+At a clock slew of 0.16 ns the tables give, over the 32 bits of each bus
+(ns):
+
+=======  =======  ==============  ==============  ==============  ==============
+Corner   Pin      Read, 0 fF      Read, 1 fF      Slew, 0 fF      Slew, 1 fF
+=======  =======  ==============  ==============  ==============  ==============
+ss       dout1    7.198 to 7.309  7.294 to 7.357  1.186 to 1.281  1.292 to 1.374
+\        dout0    7.339 to 7.532  7.413 to 7.584  1.738 to 1.776  1.752 to 1.778
+tt       dout1    4.413 to 4.460  4.468 to 4.510  1.602 to 1.619  1.594 to 1.610
+\        dout0    4.487 to 4.623  4.536 to 4.665  1.362 to 1.383  1.356 to 1.377
+ff       dout1    3.436 to 3.682  3.486 to 3.686  1.124 to 1.133  1.128 to 1.137
+\        dout0    3.563 to 3.572  3.566 to 3.576  1.021 to 1.033  1.022 to 1.034
+=======  =======  ==============  ==============  ==============  ==============
+
+The return to zero comes 5 to 111 ps earlier at 0 fF than at 1 fF, with a
+slew 8 to 96 ps smaller, at every corner. At ss and ff the 0 fF point lies on
+the trend of the grid, and no pin's largest slew moves. At tt the read slew
+grows slightly as the load falls, so the 0 fF point is now the largest slew
+of 27 ``dout1`` and 28 ``dout0`` bits. This is the slew that the timer had
+extrapolated past the old limit:
+
+=======  ======  ==================  ==================
+Corner   Pin     ``max_transition``  ``max_transition``
+\        \       of 0150a5c, ns      with 0 fF, ns
+=======  ======  ==================  ==================
+ss       dout1   3.0439 to 3.0915    unchanged
+\        dout0   3.2557 to 3.4208    unchanged
+tt       dout1   1.6078 to 1.6142    1.6125 to 1.6240
+\        dout0   1.3644 to 1.3772    1.3675 to 1.3830
+ff       dout1   1.1473 to 1.1612    unchanged
+\        dout0   1.0604 to 1.0747    unchanged
+=======  ======  ==================  ==================
+
+The rise is at most 12.8 ps, and the tt ``dout1`` limit stays under the
+design's 1.82 ns.
+
+At ff the read edge of ``dout1`` is not monotonic. In the 0 fF run's
+waveform of ``dout1[0]`` it climbs slowly to 0.7 to 1.0 V, falls back by about 0.2 V and
+then switches to the rail about 3.65 ns after the falling edge. The hump
+peaks within a few tens of mV of the 50% threshold (0.975 V), so the read
+delay is measured either on the hump or on the final edge, about 0.2 ns
+later. At 0 fF the hump crosses the threshold at 155 of the 160 table points
+(32 bits at five clock slews, all but ``dout1[1]``), at 1 fF at 31, and from
+2 fF on at none. The ff read delay of ``dout1`` therefore steps down by
+about 0.2 ns between 1 and 0 fF, and between 2 and 1 fF on some bits. The
+earlier figure is the safe one for hold, which is what the ff view serves,
+but no table can follow such a step between its points. The 10-90% slew of
+these edges spans the hump and the final edge.
+
+A timer run (OpenSTA) on one 32x256 instance with both ``dout`` buses
+unconnected shows the effect at tt. The clock is ideal with the given
+transition, except at 0.6 ns, where it is propagated from a port with that
+slew. The max slew report gives these violations on the 64 ``dout`` pins:
+
+=======================  ================  ===================
+Clock slew at the macro  Views of 0150a5c  Views with 0 fF
+=======================  ================  ===================
+0.03 ns                  42                0
+0.16 ns                  55                0
+0.5 ns                   31                0
+0 ns                     35                27
+0.6 ns                   30                22, with ``clk0``
+\                        \                 and ``clk1`` over
+=======================  ================  ===================
+
+The old view's worst pin at 0.16 ns was ``dout1[3]`` at 1.6292 ns against
+1.6131 ns. Outside the clock slews of the tables the timer still
+extrapolates, at 0 ns up to 1.8 ps over the limit (``dout1[1]`` at
+1.61774 ns against 1.61590 ns). Above 0.5 ns the clock pins now fail as well
+(``u_macro/clk0  0.5000  0.6000  -0.1000 (VIOLATED)``), where the old view
+stated no limit for them.
+
+The own check now also reads every ``dout`` bit with no load at the same two
+clock slews, and compares it with the 0 fF column. It fails a view whose
+output tables do not start at 0 fF, and a clock whose ``max_transition`` is
+missing or is not the largest clock slew that its tables cover. Run on the
+views before and after the new column, it gives:
+
+=======  ==============================================  ==================================================
+View     Views of 0150a5c                                Views with 0 fF
+=======  ==============================================  ==================================================
+ss       fails: no 0 fF point, no clock limits, 64 read  passes, worst ``dout1[1]`` read slew -1.7% at
+         slews and 80 return-to-zero slews at 0 fF off   6 fF, at 0 fF ``dout1[30]`` return-to-zero delay
+         by more than 5%                                 +0.7%
+tt       fails: no 0 fF point, no clock limits, 80       passes, worst ``dout0[19]`` read delay +2.7% at
+         return-to-zero slews at 0 fF                    6 fF, at 0 fF ``dout1[26]`` return-to-zero slew
+                                                         +1.2%
+ff       fails: no 0 fF point, no clock limits, 52 read  passes, worst at 0 fF, ``dout1[10]``
+         delays and 83 return-to-zero slews at 0 fF      return-to-zero slew -3.4%
+=======  ==============================================  ==================================================
+
+For the old views the check held the 1 fF entry at 0 fF. The check on the
+new views reused the simulations of that run, because its decks were the
+same to the byte. At 0 fF the ff ``dout1`` read delays landed on the same
+side of the hump as in the tables, within 0.5%.
+
+``make sram-views-own-check-demo`` now changes six copies of the ff view,
+and each must fail for its own change and no other:
+
+=================================================  ========  =================================
+Change                                             Failures  Reason
+=================================================  ========  =================================
+``dout1[0]`` read table 20% longer                 4         read delay at 8 and 0 fF
+``dout1[0]`` ``max_transition`` 10% lower          1         ``max_transition``
+``dout1[0]`` read delay at 0 fF 20% longer         2         read delay at 0 fF, -16.4% and
+                                                             -16.9%
+0 fF column removed from every table               136       no 0 fF point, and 135 reads at
+                                                             0 fF
+``clk0`` ``max_transition`` removed                1         ``clk0`` limit missing
+``clk1`` ``max_transition`` 0.75 ns                1         ``clk1`` limit wrong
+=================================================  ========  =================================
+
 Sign-off's models check
 -----------------------
 
-MODELS
+The liberty part of sign-off's models check (``signoff run
+signoff/sram_models.toml --only liberty``) gives the same result on the new
+views as on those of 0150a5c. 18 of 19 items pass, and the one miss is the
+open row for the missing ``specify`` block of the macros' Verilog models.
+The logic and arcs parts were not run. They stand in ``signoff/pending``,
+and the own check stands in for them.
 
 What was not done
 -----------------
@@ -235,14 +392,25 @@ What was not done
   slews of ``dout0`` and on the odd ``dout1`` read slews of the 32x512.
 - ss at 25 C and -40 C, where the 1.x record found the reads slower or
   absent, was not characterized.
+- ``make sram-views`` was not run with the new grid. Its seven read runs at
+  each corner would read each bit at 0 fF beside neighbours at other loads,
+  where the extension read all 64 bits at 0 fF together.
+- The clock slew axis still starts at 0.03 ns and ends at 0.5 ns. A clock
+  slew below 0.03 ns at a macro makes the timer extrapolate the ``dout``
+  slews past their limits, by up to 1.8 ps at tt.
+- The step in the ff ``dout1`` read delay below 2 fF comes from the hump of
+  its read edge, which no grid resolves.
+- Sign-off's electrical check of the design was not run with these views.
 
 Rebuilding
 ----------
 
 ``make sram-views`` runs the searches and the characterization together on
 ``SRAM_LIB_JOBS`` simulations (six here, 3 h 23 min), and
-``make sram-pulses`` runs the searches alone. Both reuse every finished
-simulation whose deck is unchanged, so a second run only writes the views
-again. The own check took 13 to 21 minutes a view with one simulation at a
+``make sram-pulses`` runs the searches alone. ``make sram-views-extend``
+simulates only the loads that the committed views lack and writes the views
+again (one read run at each corner, 16 to 27 minutes). Each of them reuses
+every finished simulation whose deck is unchanged, so a second run only
+writes the views again. The own check took 13 to 21 minutes a view with one simulation at a
 time.
 
