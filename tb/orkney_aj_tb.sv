@@ -556,6 +556,9 @@ module orkney_aj_tb;
         end
         band_next_rise_ps[b] = next_rise + sweep_offset(b, band_edges[b] + 1);
         delay_ps(band_next_rise_ps[b] - now_ps());
+        // Record the edge before raising the clock. A task that wakes on the same edge may run before the front
+        // end's process, and must still see the edge when it keeps a request or reset change clear of it.
+        band_last_rise_ps[b] = now_ps();
         band_clock[b] = 1'b1;
         band_next_rise_ps[b] = next_rise + band_period_ps + band_period_adjust_ps[b];
         delay_ps(band_period_ps / 2);
@@ -577,7 +580,6 @@ module orkney_aj_tb;
         @(posedge band_clock[b]);
         edge_time = now_ps();
         band_edges[b]++;
-        band_last_rise_ps[b] = edge_time;
         if (presented_index[b] >= 0 && presented_index[b] < MAX_SAMPLES) begin
           capture_ps[b][presented_index[b]] = edge_time;
           capture_edge[b][presented_index[b]] = band_edges[b];
@@ -643,6 +645,20 @@ module orkney_aj_tb;
 
   always @(negedge rst_core_n) begin
     flag_core_reset();
+  end
+
+  // Refuse a stop request change or a reset release in the time step of a band clock rise. The simulator may
+  // order the two either way, so the band would take its sample 0 one edge early or late.
+  function automatic bit at_band_rise(int b);
+    return band_clock[b] ? now_ps() == band_last_rise_ps[b] : now_ps() == band_next_rise_ps[b];
+  endfunction
+
+  for (genvar b = 0; b < 2; b++) begin : g_edge_guard
+    always @(stop_request[b] or posedge band_reset_n[b] or posedge rst_core_n) begin
+      if (setup_done && at_band_rise(b)) begin
+        fail($sformatf("%s stop request or reset changed at a rising edge of the band clock", band_names[b]));
+      end
+    end
   end
 
   // Check that every byte on the ring output is one that entered two cycles before.
