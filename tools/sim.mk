@@ -199,6 +199,68 @@ xcheck-demo:
 	$(call expect_failure,xcheck XCHECK_RTL="$(addprefix $(XCHECK_DEMO_DIR)/,$(CHECK_RTL))" \
 	  XCHECK_LOG=$(XCHECK_DEMO_DIR)/xcheck.log,xcheck-demo)
 
+# Stop, restart and reset runs of the testbench in four states, on RESTART_NETLIST when it is given
+# and on the RTL otherwise. Every run is started, and the target fails if any of them failed.
+RESTART_NETLIST ?=
+RESTART_RTL ?= $(CHECK_RTL)
+RESTART_BENCH ?= tb/orkney_aj_tb.sv
+RESTART_DIR ?= $(CHECKS_DIR)/restart_sim
+RESTART_RUNS ?= restart:1 restart:3 stop:1 resets:1 resets:2 overrun:1
+restart_design = $(if $(RESTART_NETLIST),rtl/orkney_pkg.sv -nospecify $(RESTART_NETLIST),$(RESTART_RTL))
+
+.PHONY: restart-sim restart-sim-demo
+restart-sim:
+	@if [ -n "$(RESTART_NETLIST)" ] && [ ! -f "$(RESTART_NETLIST)" ]; then \
+	  echo "restart-sim: netlist $(RESTART_NETLIST) not found"; exit 1; \
+	fi
+	@mkdir -p $(RESTART_DIR)
+	@echo "restart-sim: $(if $(RESTART_NETLIST),netlist $(RESTART_NETLIST),RTL), runs $(RESTART_RUNS)"
+	@passed=0; failed=0; \
+	for run in $(RESTART_RUNS); do \
+	  test=$${run%%:*}; seed=$${run#*:}; log=$(RESTART_DIR)/$$test-$$seed.log; \
+	  start=$$(date +%s); status=0; \
+	  $(POPPY) sim $(POPPY_FLAGS) --top orkney_aj_tb $(restart_design) $(SRAM_MODELS) $(CELL_MODELS) \
+	    $(RESTART_BENCH) +test=$$test +seed=$$seed +period_ns=12.218 > $$log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "restart-sim: $$test, seed $$seed passed in $$seconds s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "restart-sim: $$test, seed $$seed FAILED (exit $$status) in $$seconds s, see $$log"; \
+	    grep -m 3 -E 'ERROR|error' $$log | sed 's/^/  /'; \
+	    grep -E '^[0-9]+ errors$$' $$log | sed 's/^/  /'; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "restart-sim: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Demonstration with two bad inputs. A scratch copy of the RTL whose framer keeps counting samples
+# through a band clear numbers a restarted band's samples on from before the stop, and a copy of the
+# bench that keeps its request and reset changes clear of the next band clock rise alone changes them
+# in the time step of a rise, which the bench's edge guard must refuse.
+RESTART_DEMO_DIR := $(CHECKS_DIR)/restart_sim_demo
+RESTART_GUARD_MESSAGE := changed at a rising edge of the band clock
+restart-sim-demo:
+	@rm -rf $(RESTART_DEMO_DIR) && mkdir -p $(RESTART_DEMO_DIR)/rtl
+	@cp $(CHECK_RTL) $(RESTART_DEMO_DIR)/rtl/
+	@sed -i '/end else if (clear) begin/,/end else begin/{/counting <= 1.b0;/d}' $(RESTART_DEMO_DIR)/rtl/framer.sv
+	@sed 's/now - band_last_rise_ps\[b\] < 10000 || //' tb/orkney_aj_tb.sv > $(RESTART_DEMO_DIR)/orkney_aj_tb.sv
+	@diff rtl/framer.sv $(RESTART_DEMO_DIR)/rtl/framer.sv | sed 's/^/restart-sim-demo: /'; \
+	diff tb/orkney_aj_tb.sv $(RESTART_DEMO_DIR)/orkney_aj_tb.sv | sed 's/^/restart-sim-demo: /'; \
+	if [ $$(diff rtl/framer.sv $(RESTART_DEMO_DIR)/rtl/framer.sv | grep -c '^<') -ne 1 ] \
+	    || [ $$(diff tb/orkney_aj_tb.sv $(RESTART_DEMO_DIR)/orkney_aj_tb.sv | grep -c '^<') -ne 1 ]; then \
+	  echo "restart-sim-demo: a line to change was not found"; exit 1; \
+	fi
+	$(call expect_failure,restart-sim RESTART_NETLIST= RESTART_RTL="$(addprefix $(RESTART_DEMO_DIR)/,$(CHECK_RTL))" \
+	  RESTART_RUNS="restart:1 stop:1" RESTART_DIR=$(RESTART_DEMO_DIR)/hole,restart-sim-demo: framer count kept)
+	$(call expect_failure,restart-sim RESTART_NETLIST= RESTART_BENCH=$(RESTART_DEMO_DIR)/orkney_aj_tb.sv \
+	  RESTART_RUNS="restart:1" RESTART_DIR=$(RESTART_DEMO_DIR)/edge,restart-sim-demo: request at a band clock rise)
+	@if ! grep -q '$(RESTART_GUARD_MESSAGE)' $(RESTART_DEMO_DIR)/edge/restart-1.log; then \
+	  echo "restart-sim-demo: the edge case failed without the guard's message"; exit 1; \
+	fi
+	@grep -m 1 '$(RESTART_GUARD_MESSAGE)' $(RESTART_DEMO_DIR)/edge/restart-1.log | sed 's/^/restart-sim-demo: /'
+	@echo "restart-sim-demo: passed"
+
 # Workload run in four states, on the RTL or on a copy of it
 WORKLOAD_SIM_RTL ?= $(CHECK_RTL)
 WORKLOAD_SIM_LOG ?= $(CHECKS_DIR)/workload_sim/workload.log
