@@ -370,13 +370,18 @@ pin-table-demo:
 # The project's own checks of the routed design
 layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks ir-estimate
 
-# Scan shift through every chain and the four-state reset check, on the final netlist that sign-off writes
+# Scan shift through every chain, the four-state reset check and the four-state stop, restart and
+# reset runs of the testbench, on the final netlist that sign-off writes. Each check runs, and the
+# target fails if any of them failed.
 FINAL_NETLIST = build/signoff/orkney_aj/layout/final.v
 
 .PHONY: netlist-checks
 netlist-checks:
-	$(MAKE) scan SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_ARGS=+restarts
+	status=0; \
+	$(MAKE) scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_ARGS=+restarts || status=1; \
+	$(MAKE) restart-sim RESTART_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
 
 # Whole layout from a clean checkout with the hold ECO and the hand-off views, then sign-off, the own
 # checks and the hand-off checks that compare with sign-off's results, outside CI. The views are
