@@ -95,10 +95,20 @@ Verification
 
 The top-level testbench exercises every step above. Its runs ``restart``
 (seeds 1 and 3), ``resets`` (seeds 1 and 2), ``stop`` and ``overrun`` (seed
-1) passed on the RTL in Verilator and in the four-state simulator. In each
-run every output of a running band is compared with the reference model and
-must leave after its input ``k + 300``, seven to nine ``clk_core`` cycles
-after the output before it.
+1) passed on the RTL in Verilator and in the four-state simulator, and on the
+routed 2.0 netlist in the four-state simulator. ``make restart-sim`` runs
+them in four states on the RTL, and ``make netlist-checks`` on the final
+netlist. In each run every output of a running band is compared with the
+reference model and must leave after its input ``k + 300``, seven to nine
+``clk_core`` cycles after the output before it.
+
+The testbench changes a stop request and releases a reset at least 10 ns
+away from every rising edge of the band clock, and a run fails if one falls
+in the time step of a rise. A change at the edge may be taken at that edge
+or the next, so the sample count would then rest on the order in which the
+simulator runs the two events. Before this rule a netlist run took sample 0
+one edge late after a restart, and the restarted band's outputs failed from
+its first frame.
 
 For revision 1.1 the sign-off testbench runs ``restart`` and ``resets`` with
 seed 1 only, because its two new runs (``excision`` and ``flags``) take the
