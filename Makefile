@@ -389,7 +389,7 @@ signoff:
 	$(MAKE) handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
-	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check || status=1; \
+	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check sdf-sims || status=1; \
 	exit $$status
 
 # The release bars on the build that make signoff left. The run takes most of the machine, so nothing
@@ -532,3 +532,6 @@ ir-estimate-demo:
 include char/sram_lib.mk
 include char/sram.mk
 
+# Timing simulation of the routed netlist with the SDF of sign-off's extraction at ss and ff
+include scripts/sdf.mk
+include tools/sdf_sim.mk
