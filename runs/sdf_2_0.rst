@@ -12,7 +12,8 @@ models of the cells and the macro model's specify block, against the
 reference model's cases, as in the RTL runs. ``clk_core`` runs at 12.218 ns,
 the band clocks at 97.744 ns and ``clk_ring`` at 61.094 ns.
 
-The restart test passes at both corners. The workload delivers every output
+The simulator annotated the whole design at both corners, so no other
+simulator was needed. The restart test passes at both corners. The workload delivers every output
 bit-exact at both corners, but fails the bench's check of the crossing
 latency, so ``make sdf-sims`` fails and stands in ``signoff/pending``.
 
@@ -163,11 +164,16 @@ specify item                                        -                  0 Verilog
                                                                        and limits not
                                                                        from Liberty
 bench on the RTL (``--only bench``)                 18 of 18 items     18 of 18 items
+reset check on the routed netlist, no delays        BENCH PASS         BENCH PASS
 ==================================================  =================  =================
 
 Commands: ``signoff run signoff/sram_models.toml --only liberty --out
 build/signoff/models_liberty`` and ``signoff run signoff/orkney_aj.toml
---only bench -j 1 --out build/signoff/bench``. The liberty group needs the
+--only bench -j 1 --out build/signoff/bench``, and ``make xcheck
+XCHECK_NETLIST=build/pass5/signoff/orkney_aj/layout/final.v
+XCHECK_ARGS=+restarts``. The "before"
+figures of the bench and the reset check are those of the last full build.
+The liberty group needs the
 extracted macro netlist, which ``make
 build/charlib/extracted/sky130_sram_1kbyte_1rw1r_32x256_8.spice`` wrote in
 about 8 minutes. The pending row is removed.
