@@ -8,7 +8,7 @@ HANDOFF_GDS ?= build/flow/eco/final.gds
 HANDOFF_VIEWS ?= build/flow/views
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES ?= func shift
-HANDOFF_MODELS ?= func_ss_100C_1v60 func_tt_025C_1v80 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
+HANDOFF_MODELS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_THREADS ?= $(or $(THREADS),4)
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -37,8 +37,16 @@ handoff:
 	$(MAKE) handoff-sdc-check
 	$(MAKE) handoff-model-check
 
-HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --rtl rtl/orkney_aj.sv \
-  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --models $(HANDOFF_MODELS)
+# The eleven excision-flag registers, which revision 1.1 left off the chains and 2.0 puts on them
+HANDOFF_FLAG_REGISTERS = u_sched.inverse_notched[0] u_sched.inverse_notched[1] u_sched.tag_notched \
+  u_ring.overrun_seen[2] u_ring.overrun_seen[3] u_ring.overrun_unread[0] u_ring.overrun_unread[1] \
+  u_ring.excision_flags[0] u_ring.excision_flags[1] u_ring.excision_unread[0] u_ring.excision_unread[1]
+
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_MODELS ?= $(HANDOFF_MODELS)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) --rtl rtl/orkney_aj.sv \
+  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --models $(HANDOFF_CHECK_MODELS) \
+  --def $(HANDOFF_DEF) --config flow/config.mk --flags $(foreach flag,$(HANDOFF_FLAG_REGISTERS),'$(flag)')
 
 handoff-views: $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) \
   $(HANDOFF_DIR)/scan_chains.csv $(HANDOFF_DIR)/SHA256SUMS
@@ -103,8 +111,9 @@ $(HANDOFF_DIR)/orkney_aj_%.lib: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) | $(MACRO_CORNE
 # and func:29 leaves out the port clock port_fb_l1_read.
 HANDOFF_SIGNOFF ?= build/signoff/orkney_aj
 HANDOFF_CHECK_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/%.spef
-HANDOFF_SDC_RUNS ?= func:ss_100C_1v60 func:tt_025C_1v80 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95
+HANDOFF_SDC_RUNS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
 HANDOFF_SDC_DROP ?=
+HANDOFF_SDC_OUT ?= $(HANDOFF_DIR)/checks/sdc
 HANDOFF_KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%.lib \
   $(foreach macro,$(MEMORY_MACROS),$(HANDOFF_MACRO_LIBS)/%/$(macro).lib)
 
@@ -112,27 +121,30 @@ handoff-sdc-check:
 	python3 scripts/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --netlist $(HANDOFF_DIR)/orkney_aj.v --def $(HANDOFF_DEF) \
 	  --spef '$(HANDOFF_CHECK_SPEF)' --signoff $(HANDOFF_SIGNOFF) --config $(SIGNOFF_CONFIG) \
 	  --libs $(HANDOFF_KIT_LIBS) --runs $(HANDOFF_SDC_RUNS) --timer $(HANDOFF_TIMER_EXE) --jobs 2 \
-	  $(if $(HANDOFF_SDC_DROP),--drop-line $(HANDOFF_SDC_DROP)) --out $(HANDOFF_DIR)/checks/sdc
+	  $(if $(HANDOFF_SDC_DROP),--drop-line $(HANDOFF_SDC_DROP)) --out $(HANDOFF_SDC_OUT)
 
 # Each timing model in a small top against the flat block, port by port
 HANDOFF_MODEL_SPEF ?= $(HANDOFF_DIR)/orkney_aj_%.spef
 HANDOFF_MODEL_TOLERANCE ?= 0.030
+HANDOFF_MODEL_DIR ?= $(HANDOFF_DIR)
+HANDOFF_MODEL_OUT ?= $(HANDOFF_DIR)/checks/models
 
 handoff-model-check:
-	python3 scripts/check_models.py --dir $(HANDOFF_DIR) --models $(HANDOFF_MODELS) \
+	python3 scripts/check_models.py --dir $(HANDOFF_MODEL_DIR) --models $(HANDOFF_MODELS) \
 	  --spef '$(HANDOFF_MODEL_SPEF)' --config $(SIGNOFF_CONFIG) --libs $(HANDOFF_KIT_LIBS) \
 	  --async $(HANDOFF_ASYNC_INPUTS) $(HANDOFF_ASYNC_OUTPUTS) --timer $(HANDOFF_TIMER_EXE) --jobs 2 \
-	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --out $(HANDOFF_DIR)/checks/models
+	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --out $(HANDOFF_MODEL_OUT)
 
 # Order and length of the eleven scan chains, traced in the hand-off netlist
 $(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_BLOCK) scripts/scan_chains.py
 	python3 scripts/scan_chains.py --netlist $(HANDOFF_DIR)/orkney_aj.v --out $@
 
-# Checksums of the views that stay build products: the netlists, the GDS and each SPEF, the last
-# without its date line
-$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_SPEFS) scripts/checksums.py
-	python3 scripts/checksums.py --out $@ $(HANDOFF_DIR)/orkney_aj.v $(HANDOFF_DIR)/orkney_aj.pg.v \
-	  $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_SPEFS)
+# Checksums of every view, each SPEF without its date line
+HANDOFF_ALL = $(HANDOFF_DIR)/orkney_aj.gds $(HANDOFF_BLOCK) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) \
+  $(HANDOFF_DIR)/scan_chains.csv
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_ALL) scripts/checksums.py
+	python3 scripts/checksums.py --out $@ $(HANDOFF_ALL)
 
 # Copy the views that the release keeps in the repository. Sign-off holds each copy to the one just
 # built ([[rebuilt]] in signoff/orkney_aj.toml).

@@ -35,6 +35,38 @@ if {$step eq "block"} {
   puts "handoff: abstract"
   write_abstract_lef -bloat_occupied_layers $out/orkney_aj.lef
 
+  # Clip the obstructions to the outline. The clk_core pin reaches 1 um past the north edge, and the
+  # writer grows every obstruction as far, which would cover the chip's only way into that pin.
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set bounds [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+  set handle [open $out/orkney_aj.lef]
+  set lines [split [read -nonewline $handle] \n]
+  close $handle
+  set obstructions 0
+  set clipped 0
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstructions 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set obstructions 0
+    } elseif {$obstructions && [regexp {^(\s*RECT)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> head x0 y0 x1 y1]} {
+      lassign $bounds left bottom right top
+      set box [list [expr {max($x0, $left)}] [expr {max($y0, $bottom)}] [expr {min($x1, $right)}] [expr {min($y1, $top)}]]
+      if {$box ne [list $x0 $y0 $x1 $y1]} {
+        incr clipped
+        set line "$head  [join [lmap value $box {string trimright [string trimright [format %.3f $value] 0] .}]] ;"
+      }
+    }
+    lappend kept $line
+  }
+  set handle [open $out/orkney_aj.lef w]
+  puts $handle [join $kept \n]
+  close $handle
+  puts "handoff: $clipped obstructions clipped to the outline [join $bounds { }]"
+
   # Write the power-aware netlist with every cell, and the logic netlist without taps and fill
   puts "handoff: netlists"
   write_verilog -include_pwr_gnd $out/orkney_aj.pg.v
@@ -69,6 +101,33 @@ set mode $::env(HANDOFF_MODE)
 puts "handoff: $mode $corner timing model"
 read_spef $out/orkney_aj_$corner.spef
 read_sdc $out/orkney_aj_$mode.sdc
+
+# Find the 18 memory port clocks, one on each macro clock pin
+set port_clocks [get_clocks -quiet port_*]
+set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
+foreach pin $macro_clock_pins {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $clocks] != 1 || ![string match port_* $clocks]} {
+    error "handoff: [get_full_name $pin] is clocked by '$clocks', not by one port clock"
+  }
+}
+if {[llength $port_clocks] != 18 || [llength $macro_clock_pins] != 18} {
+  error "handoff: [llength $port_clocks] port clocks on [llength $macro_clock_pins] macro clock pins, not 18"
+}
+puts "handoff: [llength $port_clocks] port clocks on [llength $macro_clock_pins] macro clock pins"
+
+# Stop on a pulse width that the block itself misses
+sta::redirect_string_begin
+report_check_types -min_pulse_width -violators -digits 3
+set violators [string trim [sta::redirect_string_end]]
+if {$violators ne ""} {
+  error "handoff: pulse width missed inside the block\n$violators"
+}
+
+# Take the macros' pulse widths out of the model. They are met above against the port clocks, each
+# phase of which is a whole clk_core cycle, but the writer would put them on clk_core's own half
+# cycles (7.65 ns for its 6.109 ns low phase at ss).
+set_min_pulse_width 0.0 $macro_clock_pins
 
 # Leave the asynchronous ports out of the model. The resets and stop requests enter synchronizers,
 # and the stop acknowledges leave a register for the front end's synchronizer, so no top-level clock

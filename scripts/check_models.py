@@ -12,6 +12,7 @@ import tomllib
 
 TOP = "orkney_aj"
 TOLERANCE_NS = 0.030
+PORT_CLOCKS = 18
 SESSION_SECONDS = 1200
 DELAY = re.compile(r"^set_(input|output)_delay (.*) -(min|max) ([-0-9.]+) \[get_ports (.+)\]$")
 REFERENCE = re.compile(r"-clock (\S+) -reference_pin \[get_pins \{([^}]*)\}\]")
@@ -124,14 +125,27 @@ def run(args, environment, log):
 
 
 def read_stage(path):
-    slacks, arrivals = {}, {}
+    slacks, arrivals, checks = {}, {}, {"worst": [], "violators": [], "port_clocks": None}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "slack":
             slacks[(fields[1], fields[2])] = float(fields[3])
         elif fields[0] == "reference":
             arrivals[fields[1]] = (float(fields[2]), float(fields[3]))
-    return slacks, arrivals
+        elif fields[0] in ("pulse", "period") and len(fields) == 7:
+            kind, scope, pin, phase, required, actual, slack = fields
+            checks[scope].append((kind, pin, phase, float(required), float(actual), float(slack)))
+        elif fields[0] == "port_clocks" and len(fields) == 4:
+            checks["port_clocks"] = tuple(int(value) for value in fields[1:])
+    return slacks, arrivals, checks
+
+
+def describe(check):
+    """A pulse row gives the width needed and the width seen, a period row the period and the least one"""
+    kind, pin, phase, first, second, slack = check
+    if kind == "period":
+        return f"period at {pin}: {second:.4f} ns needed, {first:.4f} ns given"
+    return f"{phase} pulse at {pin}: {first:.4f} ns needed, {second:.4f} ns given"
 
 
 def check_model(args, model, bits, ports, driver, load):
@@ -161,7 +175,7 @@ def check_model(args, model, bits, ports, driver, load):
                 os.path.join(folder, "flat.log"))
     if error:
         return None, f"flat session: {error}"
-    flat, arrivals = read_stage(os.path.join(folder, "flat.tsv"))
+    flat, arrivals, flat_checks = read_stage(os.path.join(folder, "flat.tsv"))
 
     # Time the model in a top that gives its ports the same budgets, counted from the clock ports
     write_top(os.path.join(folder, "top.v"), ports)
@@ -172,8 +186,8 @@ def check_model(args, model, bits, ports, driver, load):
                 os.path.join(folder, "model.log"))
     if error:
         return None, f"model session: {error}"
-    own, _ = read_stage(os.path.join(folder, "model.tsv"))
-    return (checked, flat, own), None
+    own, _, own_checks = read_stage(os.path.join(folder, "model.tsv"))
+    return (checked, flat, own, flat_checks, own_checks), None
 
 
 def main():
@@ -213,7 +227,28 @@ def main():
             if error:
                 fail(f"{model}: {error}")
                 continue
-            checked, flat, own = result
+            checked, flat, own, flat_checks, own_checks = result
+
+            # The 18 port clocks must reach the macros inside the block, each pin by its own clock
+            counts = flat_checks["port_clocks"]
+            if counts is None:
+                fail(f"{model}: the flat session wrote no count of port clocks")
+            elif counts != (PORT_CLOCKS, PORT_CLOCKS, PORT_CLOCKS):
+                fail(f"{model}: {counts[0]} port clocks, {counts[1]} macro clock pins, {counts[2]} of them "
+                     f"reached by one port clock, where {PORT_CLOCKS} of each are planned")
+            else:
+                print(f"  {PORT_CLOCKS} port clocks, one on each macro clock pin of the flat block")
+
+            # Pulse width and period at the clock pins, in the block and at the model's pins
+            for name, checks in (("flat block", flat_checks), ("model", own_checks)):
+                for check in checks["violators"]:
+                    fail(f"{model}: the {name} misses the {describe(check)}")
+                kinds = {check[0] for check in checks["worst"]}
+                for kind in ("pulse", "period"):
+                    if kind not in kinds:
+                        fail(f"{model}: the {name} reports no {kind} check")
+                for check in checks["worst"]:
+                    print(f"  worst {name} {describe(check)}, slack {check[5]:.4f} ns")
             worst = {}
             largest = (0.0, "")
             for port in checked:

@@ -53,5 +53,36 @@ if {$stage eq "flat"} {
     puts $slacks [join [list reference $clock $early $late] \t]
   }
 }
+# Write the worst pulse width and period check and every one that fails. The model's clock pins carry
+# what the block needs of each clock, so a check that fails there fails at the chip.
+foreach {kind option} {pulse -min_pulse_width period -min_period} {
+  foreach scope {worst violators} {
+    sta::redirect_string_begin
+    if {$scope eq "worst"} {
+      report_check_types $option -digits 4
+    } else {
+      report_check_types $option -violators -digits 4
+    }
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)(?: \((high|low)\))?\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin phase required actual slack verdict]} {
+        puts $slacks [join [list $kind $scope $pin [expr {$phase eq "" ? "-" : $phase}] $required $actual $slack] \t]
+      }
+    }
+  }
+}
+
+# Count the memory port clocks and the macro clock pins that each reaches alone
+if {$stage eq "flat"} {
+  set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
+  set reached 0
+  foreach pin $macro_clock_pins {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 1 && [string match port_* $clocks]} {
+      incr reached
+    }
+  }
+  puts $slacks [join [list port_clocks [llength [get_clocks -quiet port_*]] [llength $macro_clock_pins] $reached] \t]
+}
 close $slacks
 puts "check_models: $stage done"
