@@ -156,3 +156,64 @@ RELEASE_VIEWS = orkney_aj.lef $(HANDOFF_MODES:%=orkney_aj_%.sdc) $(HANDOFF_MODEL
 release-views:
 	@mkdir -p $(RELEASE_DIR)
 	for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(RELEASE_DIR)/$$view || exit 1; done
+
+# Demonstration: copies of the views with one fault each, the keep-out open on met3, an excision-flag
+# register off the scan chain list and no shift model at tt. Each copy must fail the check for its own
+# reason.
+HANDOFF_DEMO = $(HANDOFF_DIR)/demo
+HANDOFF_CHECK_FAULTS = keepout:'keep-out .* open on met3' \
+  flag:'leaves out 1 of the 11 excision-flag registers' \
+  model:'no timing model is written for shift_tt_025C_1v80'
+
+.PHONY: handoff-check-demo handoff-model-check-demo handoff-sdc-check-demo
+handoff-check-demo:
+	@rm -rf $(HANDOFF_DEMO)/check && mkdir -p $(HANDOFF_DEMO)/check
+	@for case in $(HANDOFF_CHECK_FAULTS); do \
+	  fault=$${case%%:*}; expected=$${case#*:}; folder=$(HANDOFF_DEMO)/check/$$fault; \
+	  python3 scripts/handoff_fault.py --dir $(HANDOFF_DIR) --fault $$fault --out $$folder || exit 1; \
+	  models="$(HANDOFF_MODELS)"; [ $$fault = model ] && models="$(filter-out shift_tt_025C_1v80,$(HANDOFF_MODELS))"; \
+	  if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$$folder HANDOFF_CHECK_MODELS="$$models" \
+	    > $$folder.log 2>&1; then \
+	    echo "handoff-check-demo: the $$fault fault passed the check"; exit 1; \
+	  fi; \
+	  grep -m 1 "FAIL .*$$expected" $$folder.log || \
+	    { echo "handoff-check-demo: the $$fault fault failed for another reason, see $$folder.log"; exit 1; }; \
+	done
+	@echo "handoff-check-demo: every fault failed the check, as it must"
+
+# Demonstration: a functional model at ss written without taking the macros' pulse widths out, and the
+# views read with one port clock left out of the functional constraints. Each must fail the model
+# check for its own reason.
+handoff-model-check-demo: | $(MACRO_CORNER_LIBS)
+	@rm -rf $(HANDOFF_DEMO)/model && mkdir -p $(HANDOFF_DEMO)/model
+	python3 scripts/handoff_fault.py --dir $(HANDOFF_DIR) --fault pulse --out $(HANDOFF_DEMO)/model/pulse
+	sed '/^set_min_pulse_width/d' flow/handoff.tcl > $(HANDOFF_DEMO)/model/handoff.tcl
+	$(HANDOFF_RUN) HANDOFF_DIR=$(HANDOFF_DEMO)/model/pulse HANDOFF_STEP=model HANDOFF_MODE=func HANDOFF_CORNER=ss_100C_1v60 \
+	  HANDOFF_ASYNC_INPUTS="$(HANDOFF_ASYNC_INPUTS)" HANDOFF_ASYNC_OUTPUTS="$(HANDOFF_ASYNC_OUTPUTS)" \
+	  $(HANDOFF_VIEW_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_DEMO)/model/handoff.tcl \
+	  > $(HANDOFF_DEMO)/model/pulse.write.log 2>&1
+	python3 scripts/handoff_fault.py --dir $(HANDOFF_DIR) --fault port-clock --out $(HANDOFF_DEMO)/model/port-clock
+	@for case in pulse:'model misses the low pulse at u_block/clk_core' port-clock:'17 port clocks, 18 macro clock pins'; do \
+	  fault=$${case%%:*}; expected=$${case#*:}; \
+	  if $(MAKE) --no-print-directory handoff-model-check HANDOFF_MODELS=func_ss_100C_1v60 \
+	    HANDOFF_MODEL_DIR=$(HANDOFF_DEMO)/model/$$fault HANDOFF_MODEL_OUT=$(HANDOFF_DEMO)/model/$$fault.checks \
+	    > $(HANDOFF_DEMO)/model/$$fault.log 2>&1; then \
+	    echo "handoff-model-check-demo: the $$fault fault passed the check"; exit 1; \
+	  fi; \
+	  grep -m 1 "FAIL .*$$expected" $(HANDOFF_DEMO)/model/$$fault.log || \
+	    { echo "handoff-model-check-demo: the $$fault fault failed for another reason, see $(HANDOFF_DEMO)/model"; exit 1; }; \
+	done
+	@echo "handoff-model-check-demo: both faults failed the check, as they must"
+
+# Demonstration: the functional constraints at ss with the port clock port_fb_l1_read left out
+handoff-sdc-check-demo:
+	@rm -rf $(HANDOFF_DEMO)/sdc && mkdir -p $(HANDOFF_DEMO)/sdc
+	@line=$$(grep -n 'create_generated_clock -name port_fb_l1_read ' $(HANDOFF_DIR)/orkney_aj_func.sdc | cut -d: -f1); \
+	test -n "$$line" || { echo "handoff-sdc-check-demo: no port_fb_l1_read in $(HANDOFF_DIR)/orkney_aj_func.sdc"; exit 1; }; \
+	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_SDC_RUNS=func:ss_100C_1v60 HANDOFF_SDC_DROP=func:$$line \
+	  HANDOFF_SDC_OUT=$(HANDOFF_DEMO)/sdc > $(HANDOFF_DEMO)/sdc.log 2>&1; then \
+	  echo "handoff-sdc-check-demo: the check passed without port_fb_l1_read"; exit 1; \
+	fi
+	@grep -m 1 'FAIL func ss_100C_1v60: .* endpoint checks that sign-off times are untimed' $(HANDOFF_DEMO)/sdc.log || \
+	  { echo "handoff-sdc-check-demo: the check failed for another reason, see $(HANDOFF_DEMO)/sdc.log"; exit 1; }
+	@echo "handoff-sdc-check-demo: the check failed without port_fb_l1_read, as it must"
