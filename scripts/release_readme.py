@@ -16,6 +16,7 @@ def describe(name):
         (rf"{TOP}_(\w+?)\.sdc$", "stand-alone constraints of the {0} mode"),
         (rf"{TOP}_(func|shift)_(\w+)\.lib$", "timing model of the {0} mode at {1}"),
         (r"scan_chains\.csv$", "order of the registers in each of the eleven chains"),
+        (r"SHA256SUMS$", "SHA-256 of every view, here and in the build"),
         (rf"{TOP}\.gds$", "layout"),
         (rf"{TOP}\.v$", "netlist without tap and fill cells"),
         (rf"{TOP}\.pg\.v$", "netlist with every cell and the supply pins"),
