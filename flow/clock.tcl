@@ -133,6 +133,7 @@ foreach macro [$block getInsts] {
 }
 puts "Port clock nets held: $port_nets"
 
+
 # Top level of the clk_core tree. A trunk runs from the pin to the centre of the logic band, and from a
 # hub there one branch of the same number of stages runs to each group of sinks: the two halves of the
 # band, the capture rows of each column, the west column's capture band and read pass, the write
@@ -239,13 +240,13 @@ proc blocked_points {x0 y0 x1 y1 vertical_first} {
 
 # Lay a chain of clock buffers along an L-shaped path, the first at its start and one at the end of each
 # segment, and return its last net
-proc lay_chain {name input_net x0 y0 x1 y1 segments} {
+proc lay_chain {name input_net x0 y0 x1 y1 segments {offset 0.0}} {
   set vertical_first [expr {[blocked_points $x0 $y0 $x1 $y1 1] <= [blocked_points $x0 $y0 $x1 $y1 0]}]
   set first_leg [expr {$vertical_first ? abs($y1 - $y0) : abs($x1 - $x0)}]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set net $input_net
   for {set index 0} {$index <= $segments} {incr index} {
-    set along [expr {$segments ? $length * $index / double($segments) : 0.0}]
+    set along [expr {min($length, $offset + ($segments ? ($length - $offset) * $index / double($segments) : 0.0))}]
     if {$along <= $first_leg} {
       set x [expr {$vertical_first ? $x0 : $x0 + ($x1 > $x0 ? $along : -$along)}]
       set y [expr {$vertical_first ? $y0 + ($y1 > $y0 ? $along : -$along) : $y0}]
@@ -306,8 +307,10 @@ set trunk_net [[[$block findInst clock_trunk_$::env(CLOCK_TRUNK_SEGMENTS)] findI
 set hub_nets [list $hub_net [lay_chain clock_hub_groups $trunk_net $hub_x $hub_y $hub_x $hub_y 0]]
 set early_net [lay_chain clock_hub_early $trunk_net $hub_x $hub_y $hub_x $hub_y 0]
 
-# Lay a branch to the centre of each group and move the group's sinks to its tap
+# Lay a branch to the centre of each group and move the group's sinks to its tap. Each branch starts a
+# little way out along its own path, since forty buffers at one point overflowed the global route there.
 set fed 0
+set hub_spread [expr {$::env(CLOCK_HUB_SPREAD) * $dbu}]
 foreach group [lsort [dict keys $members]] {
   set sum_x 0.0
   set sum_y 0.0
@@ -327,7 +330,7 @@ foreach group [lsort [dict keys $members]] {
     set feed [lindex $hub_nets [expr {[incr fed] % 2}]]
   }
   set segments [expr {[string match gate_* $group] ? 0 : $::env(CLOCK_BRANCH_SEGMENTS)}]
-  set tap_net [lay_chain clock_branch_$group $feed $hub_x $hub_y $tap_x $tap_y $segments]
+  set tap_net [lay_chain clock_branch_$group $feed $hub_x $hub_y $tap_x $tap_y $segments $hub_spread]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $tap_net
@@ -340,17 +343,46 @@ foreach group [lsort [dict keys $members]] {
   } else {
     set names [lmap name $names {expr {[dict exists $pulses $name] ? [continue] : "$name/CLK"}}]
   }
-  dict set clock_groups $group [list [$tap_net getName] $names]
+  dict set clock_groups $group [list [$tap_net getName] $names clk_core]
   puts [format "Clock group %-40s %5d sinks on %s" $group [llength $sinks] [$tap_net getName]]
 }
 set tap_nets [lmap group [dict keys $clock_groups] {expr {[regexp {^(pulse|gate)_} $group] ? [continue] : [lindex [dict get $clock_groups $group] 0]}}]
-set_dont_touch [get_cells [lmap {cell net} $clock_structure {set cell}]]
 
-# List the nets the tree builder works on: every tap, each clock gate's output and the other clocks
+# List the nets the tree builder works on: every tap, each clock gate's output and the other clocks.
+# Where another clock has a gate, its other sinks move to a tap buffer of their own and the gate gets
+# one too, both at the pin, so that both sides can be balanced, since the tree builder balances no gated
+# branch that is listed apart.
 set tree_nets $tap_nets
 foreach clock {clk_l1 clk_l5 clk_ring} {
-  lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
+  set net [[$block findBTerm $clock] getNet]
+  set clock_sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set clock_gates [lmap iterm $clock_sinks {expr {[dict exists $clock_gated [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+  if {[llength $clock_gates] == 0} {
+    lappend tree_nets [$net getName]
+    continue
+  }
+  set registers [lmap iterm $clock_sinks {expr {$iterm in $clock_gates ? [continue] : $iterm}}]
+  lassign [center [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]] x y
+  set x [expr {min(max($x, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+  set y [expr {min(max($y, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+  lassign [clear_of_macros $x $y] x y
+  set tap_net [lay_chain clock_${clock}_tap $net $x $y $x $y 0]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend tree_nets [$tap_net getName]
+  dict set clock_groups ${clock}_tap [list [$tap_net getName] [lmap iterm $registers {string cat [[$iterm getInst] getName] /CLK}] $clock]
+  foreach iterm $clock_gates {
+    set gate [[$iterm getInst] getName]
+    set gate_net [lay_chain clock_${clock}_gate_[string map {. _} $gate] $net $x $y $x $y 0]
+    $iterm disconnect
+    $iterm connect $gate_net
+    dict set clock_groups gate_[string map {. _} $gate] [list [$gate_net getName] \
+      [lmap register [dict get $clock_gated $gate] {string cat $register /CLK}] $clock]
+  }
 }
+set_dont_touch [get_cells [lmap {cell net} $clock_structure {set cell}]]
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }

@@ -119,6 +119,7 @@ export CLOCK_TRUNK_SEGMENTS = 1
 export CLOCK_BRANCH_SEGMENTS = 1
 export CLOCK_ROW_DEPTH = 12
 export CLOCK_EARLY_REACH = 1500
+export CLOCK_HUB_SPREAD = 40
 export CLOCK_GATE_PATTERN = sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_MAX_SKEW = 0.3
 export CTS_CLUSTER_SIZE = 32

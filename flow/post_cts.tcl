@@ -28,9 +28,9 @@ proc group_arrivals {pins} {
 set block [ord::get_db_block]
 set heads {}
 dict for {group entry} $clock_groups {
-  lassign $entry tap_net names
+  lassign $entry tap_net names clock
   regsub {_net_[0-9]+$} $tap_net {_0} first
-  dict set heads $group [list $first/A $names]
+  dict set heads $group [list $first/A $names $clock]
 }
 
 # Report the arrival at ss at the output of each buffer of the top level
@@ -55,15 +55,20 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     }
   }
   if {$round == 1} {
-    set target [tcl::mathfunc::max {*}[dict values $middles]]
+    set targets {}
+    dict for {head middle} $middles {
+      set clock [lindex [dict get $heads $head] 2]
+      dict set targets $clock [expr {max($middle, [expr {[dict exists $targets $clock] ? [dict get $targets $clock] : 0.0}])}]
+    }
   }
   dict for {head middle} $middles {
+    set target [dict get $targets [lindex [dict get $heads $head] 2]]
     puts [format "Clock balance round %d: %-44s %.3f to %.3f ns, %.3f ns short" $round $head {*}[dict get $spans $head] \
       [expr {$target - $middle}]]
   }
   set inserted 0
   dict for {head middle} $middles {
-    set short [expr {$target - $middle}]
+    set short [expr {[dict get $targets [lindex [dict get $heads $head] 2]] - $middle}]
     if {$short <= $::env(CLOCK_BALANCE_TOLERANCE)} {
       continue
     }
@@ -109,6 +114,9 @@ estimate_parasitics -placement
 set early 1e9
 set late -1e9
 dict for {head entry} $heads {
+  if {[lindex $entry 2] ne "clk_core"} {
+    continue
+  }
   lassign [group_arrivals [lindex $entry 1]] group_early group_late
   set early [expr {min($early, $group_early)}]
   set late [expr {max($late, $group_late)}]

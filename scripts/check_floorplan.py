@@ -323,7 +323,7 @@ def check_chains(design, outputs, figures):
                                 master) else None
 
     def clock_input(master, pin):
-        if re.search(r"__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp)_\d+$", master):
+        if re.search(r"__(buf|bufbuf|bufinv|clkbuf|clkdlybuf\w*|inv|clkinv|clkinvlp)_\d+$", master):
             return "A"
         if re.search(r"__s?dlclkp", master) and pin == "GCLK":
             return "CLK"
