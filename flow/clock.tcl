@@ -133,6 +133,36 @@ foreach macro [$block getInsts] {
 }
 puts "Port clock nets held: $port_nets"
 
+# Give each pulse register a buffer beside it for the loads of its output that stand away from it (its
+# next state and the scan chain), so that the register drives little more than its port clock buffer.
+# Two of them drove 150 to 200 um of wire and took 1.25 ns at ss to their clock buffers.
+set isolated 0
+foreach name [dict keys $pulses] {
+  set register [$block findInst $name]
+  set output [[$register findITerm Q] getNet]
+  lassign [$register getLocation] register_x register_y
+  set far {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch] || [[$iterm getInst] getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $register_x) + abs($y - $register_y) > $::env(PULSE_LOAD_REACH) * $dbu} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  $output setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell $::env(PULSE_LOAD_BUFFER) -load_pins [get_pins [lmap pin $far {string map {[ \\[ ] \\]} $pin}]] \
+    -load_pins_on_diff_nets -location [list [expr {$register_x / $dbu}] [expr {$register_y / $dbu}]] \
+    -buffer_name [string map {. _ $ _} $name]_load -net_name [string map {. _ $ _} $name]_load_net]
+  $output setDoNotTouch 1
+  incr isolated
+}
+puts "Pulse registers given a load buffer: $isolated"
+
 
 # Top level of the clk_core tree. A trunk runs from the pin to the centre of the logic band, and from a
 # hub there one branch of the same number of stages runs to each group of sinks: the two halves of the
@@ -300,12 +330,14 @@ set start_y [expr {min($pin_y, [$core yMax] - 5 * $dbu)}]
 set hub_net [lay_chain clock_trunk $root_net $pin_x $start_y $hub_x $hub_y $::env(CLOCK_TRUNK_SEGMENTS)]
 set trunk_net [[[$block findInst clock_trunk_$::env(CLOCK_TRUNK_SEGMENTS)] findITerm A] getNet]
 
-# Add two hub buffers beside the last trunk buffer, one for the early branches of the pulse registers
-# and clock gates and one for half of the groups, since one buffer for every branch left a 0.59 ns
-# edge. Each macro clock pin follows its pulse register by 1.0 to 1.4 ns at ss, so a pulse register
-# further than the reach from the hub is fed from the trunk itself, ahead of the hub buffers.
+# Add two hub buffers beside the last trunk buffer, one for the early branches of the clock gates and
+# one for half of the groups, since one buffer for every branch left a 0.59 ns edge. Each macro clock
+# pin follows its pulse register by about 1.0 ns at ss, so the pulse registers' branches start from a
+# second trunk of their own, laid from the pin beside the first, ahead of the hub buffers, at whichever
+# of its ends is nearer.
 set hub_nets [list $hub_net [lay_chain clock_hub_groups $trunk_net $hub_x $hub_y $hub_x $hub_y 0]]
 set early_net [lay_chain clock_hub_early $trunk_net $hub_x $hub_y $hub_x $hub_y 0]
+set pulse_net [lay_chain clock_trunk_early $root_net $pin_x $start_y $pin_x $start_y 0]
 
 # Lay a branch to the centre of each group and move the group's sinks to its tap. Each branch starts a
 # little way out along its own path, since forty buffers at one point overflowed the global route there.
@@ -321,16 +353,21 @@ foreach group [lsort [dict keys $members]] {
     set sum_y [expr {$sum_y + $y}]
   }
   lassign [clear_of_macros [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] tap_x tap_y
-  set reach [expr {abs($tap_x - $hub_x) + abs($tap_y - $hub_y)}]
-  if {[string match pulse_* $group] && $reach > $::env(CLOCK_EARLY_REACH) * $dbu} {
-    set feed $trunk_net
-  } elseif {[regexp {^(pulse|gate)_} $group]} {
+  if {[string match pulse_* $group]} {
+    set feed $pulse_net
+  } elseif {[string match gate_* $group]} {
     set feed $early_net
   } else {
     set feed [lindex $hub_nets [expr {[incr fed] % 2}]]
   }
   set segments [expr {[string match gate_* $group] ? 0 : $::env(CLOCK_BRANCH_SEGMENTS)}]
-  set tap_net [lay_chain clock_branch_$group $feed $hub_x $hub_y $tap_x $tap_y $segments $hub_spread]
+  set start_x $hub_x
+  set from_y $hub_y
+  if {[string match pulse_* $group] && abs($tap_x - $pin_x) + abs($tap_y - $start_y) < abs($tap_x - $hub_x) + abs($tap_y - $hub_y)} {
+    set start_x $pin_x
+    set from_y $start_y
+  }
+  set tap_net [lay_chain clock_branch_$group $feed $start_x $from_y $tap_x $tap_y $segments $hub_spread]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $tap_net
