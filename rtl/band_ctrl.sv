@@ -199,6 +199,25 @@ module band_ctrl (
 
   assign running = !clear;
 
+  // Note a pop since the core reset, which only the check below reads
+  logic pop_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_seen <= 1'b0;
+    end else if (pop) begin
+      pop_seen <= 1'b1;
+    end
+  end
+
+  // Check that a drain follows a pop, since the drain ticks count from the last pop
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      drain_after_pop: assert (state != DRAIN || pop_seen)
+        else $error("band_ctrl: drain with no pop since the core reset");
+    end
+  end
+
   // pace the drain from the last pop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

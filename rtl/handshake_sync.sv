@@ -66,4 +66,13 @@ module handshake_sync #(
     end
   end
 
+  // Check that the target data changes only in the capture of a transfer. A simulation without
+  // delays would not show data taken while the snapshot moves.
+  always_ff @(posedge target_clk) begin
+    if (target_rst_n && $past(target_rst_n)) begin
+      capture_only: assert (target_data == $past(target_data) || $past(request_seen && !acknowledge))
+        else $error("handshake_sync: target data changed outside a capture");
+    end
+  end
+
 endmodule

@@ -927,6 +927,21 @@ module orkney_aj
     .hist_rvalid    (ring_hist_rvalid)
   );
 
+  // Check that a stopped band's framer has nothing to do while its clock is stopped, and that
+  // each tracker bank gets its band's bins only inside its window
+  always_ff @(posedge clk_core) begin
+    if (unit_rst_n[UNIT_TOP]) begin
+      stopped_l1_idle: assert (!l1_stop_ack || (clear_l1 && fifo_empty_l1))
+        else $error("orkney_aj: L1 acknowledged with its clear released or a sample in its FIFO");
+      stopped_l5_idle: assert (!l5_stop_ack || (clear_l5 && fifo_empty_l5))
+        else $error("orkney_aj: L5 acknowledged with its clear released or a sample in its FIFO");
+      bins_in_window_l1: assert (!(det_valid && !det_band) || tracker_window_l1)
+        else $error("orkney_aj: L1 bin outside the tracker window");
+      bins_in_window_l5: assert (!(det_valid && det_band) || tracker_window_l5)
+        else $error("orkney_aj: L5 bin outside the tracker window");
+    end
+  end
+
   // tie the scan outputs low until the chains are stitched
   assign scan_out = 11'd0;
 

@@ -263,10 +263,37 @@ module overlap_add
     end
   end
 
+  // Count the takes of the last 128 cycles for the checks below, which alone read the count. A band
+  // that takes 18 samples within 129 cycles runs faster than the schedule until its next clear.
+  logic [127:0] recent_takes;
+  logic         fast_band;
+  logic         fast_now;
+
+  assign fast_now = fast_band || (take && $countones(recent_takes) >= QUEUE_WORDS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_takes <= '0;
+      fast_band <= 1'b0;
+    end else if (clear) begin
+      recent_takes <= '0;
+      fast_band <= 1'b0;
+    end else begin
+      recent_takes <= {recent_takes[126:0], take};
+      fast_band <= fast_now;
+    end
+  end
+
+  // Check the queue: no overflow, no more reads in flight than reads counted, and no sample presented
+  // before its read has arrived unless the band runs fast
   always_ff @(posedge clk) begin
     if (rst_n) begin
       queue_bound: assert (ahead <= 5'(QUEUE_WORDS))
         else $error("overlap_add: read-ahead queue overflow");
+      reads_in_flight: assert (fast_now || 5'($countones(read_due)) <= ahead)
+        else $error("overlap_add: %0d reads in flight against %0d counted", $countones(read_due), ahead);
+      read_arrival: assert (fast_now || !present || ahead > 5'($countones(read_due)))
+        else $error("overlap_add: sample presented before its read arrived");
     end
   end
 

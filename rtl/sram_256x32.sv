@@ -100,4 +100,18 @@ module sram_256x32 (
     end
   end
 
+  // Check that each port clock rises after a request of its port and after no other cycle. A rise
+  // is seen at the edge after it, so its request lies two cycles back, and a request made in reset
+  // gets no rise.
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n)) begin
+      write_clock_request: assert ((clk0 && !$past(clk0)) == ($past(rst_n, 2) && $past(we, 2)))
+        else $error("sram_256x32: write port clock %s",
+                    clk0 && !$past(clk0) ? "rose without a request" : "missed a request");
+      read_clock_request: assert ((clk1 && !$past(clk1)) == ($past(rst_n, 2) && $past(re, 2)))
+        else $error("sram_256x32: read port clock %s",
+                    clk1 && !$past(clk1) ? "rose without a request" : "missed a request");
+    end
+  end
+
 endmodule

@@ -72,6 +72,14 @@ module tracker_bank
     search_pn  <= det_pn;
   end
 
+  // check that no bin enters the search stage while the band is cleared
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n)) begin
+      no_bin_in_clear: assert (!(search_valid && $past(clear)))
+        else $error("tracker_bank: bin taken during a clear");
+    end
+  end
+
   // Frame number within the history share
   logic [SHARE_BITS-1:0] frame_index;
   logic [SHARE_BITS-1:0] frame_count;
