@@ -46,6 +46,15 @@ module orkney_aj_tb;
   localparam int OVERRUN_SAMPLE_ZERO_EDGE = 25;
   localparam int OVERRUN_SHIFTS = 4;
 
+  // Bound of an overrun restart: the overrun is taken from two cycles before to six cycles after the pop of old
+  // input k + 300, and no earlier than the cycle after the take of output k - 1. The pop comes three cycles after
+  // the edge that writes the sample into the FIFO. A band edge within 1 ns of a clk_core edge may count either way.
+  localparam int OVERRUN_EARLIEST = -2;
+  localparam int OVERRUN_LATEST = 6;
+  localparam int WRITE_TO_POP_CYCLES = 3;
+  localparam longint EDGE_MARGIN_PS = 1000;
+  localparam int EDGE_RING = 64;
+
   // L1 frame of the case config_edge that runs with its notch disabled
   localparam int EDGE_FRAME = 41;
 
@@ -84,6 +93,12 @@ module orkney_aj_tb;
   // Output k is valid eight cycles after the pop of input k + 300, which comes two clk_core edges after the edge
   // that writes the sample into the FIFO.
   localparam int CROSSING_LATENCY = 10;
+
+  // A core reset lasts at least 195.5 ns, 16 clk_core edges
+  localparam int CORE_RESET_EDGES = 16;
+
+  // With its request high through a core reset, a band acknowledges in the sixth clk_core cycle after the release
+  localparam int RESET_ACK_CYCLES = 6;
 
   // monitor modes
   localparam int MODE_IDLE = 0;
@@ -209,6 +224,7 @@ module orkney_aj_tb;
   longint band_period_adjust_ps [2];
   longint band_edges [2];
   longint band_last_rise_ps [2];
+  longint recent_edge_ps [2][EDGE_RING];
   longint band_next_rise_ps [2];
   bit stream_armed [2];
   longint arm_edge [2];
@@ -578,6 +594,7 @@ module orkney_aj_tb;
         edge_time = now_ps();
         band_edges[b]++;
         band_last_rise_ps[b] = edge_time;
+        recent_edge_ps[b][band_edges[b] % EDGE_RING] = edge_time;
         if (presented_index[b] >= 0 && presented_index[b] < MAX_SAMPLES) begin
           capture_ps[b][presented_index[b]] = edge_time;
           capture_edge[b][presented_index[b]] = band_edges[b];
@@ -643,6 +660,24 @@ module orkney_aj_tb;
 
   always @(negedge rst_core_n) begin
     flag_core_reset();
+  end
+
+  // Check that every core reset spans its minimum length in clk_core edges, so that a register that takes its input
+  // in every cycle, reset or not, holds a value of reset logic at the release
+  int core_reset_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      core_reset_edges++;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    if (setup_done && core_reset_edges < CORE_RESET_EDGES) begin
+      fail($sformatf("core reset released after %0d clk_core edges, fewer than %0d", core_reset_edges,
+                     CORE_RESET_EDGES));
+    end
+    core_reset_edges = 0;
   end
 
   // Check that every byte on the ring output is one that entered two cycles before.
@@ -1591,6 +1626,7 @@ module orkney_aj_tb;
 
   // Power up with a case of its own for each band. The cases must have the same configuration.
   task automatic power_up_cases(int c, int c_l5, int length_ps, int ring_length_ps, bit start_l5, bit request_l5);
+    bit ok;
     load_case(c);
     load_case(c_l5);
     assert_resets_from_start();
@@ -1618,6 +1654,17 @@ module orkney_aj_tb;
         end
       end
     join
+
+    // A band whose request is high through the core reset acknowledges a fixed number of cycles after the release
+    if (request_l5) begin
+      wait_acknowledge(1, 1'b1, 64, "with the request high through the core reset", ok);
+      if (ok && core_cycle - core_reset_release_cycle != RESET_ACK_CYCLES) begin
+        fail($sformatf("L5 acknowledge high %0d cycles after the core reset's release, expected %0d",
+                       core_cycle - core_reset_release_cycle, RESET_ACK_CYCLES));
+      end else if (ok) begin
+        note($sformatf("L5 acknowledge high %0d cycles after the core reset's release", RESET_ACK_CYCLES));
+      end
+    end
     wait_core_cycles(4);
     x_checks = 1'b1;
     wait_ring_cycles(4);
@@ -2446,8 +2493,8 @@ module orkney_aj_tb;
   endtask
 
   // Run a band fast until it overruns, and check its restart at the ports. Old output k is the first that does not
-  // come, the new sample 0 is taken at the 25th or 26th edge after the edge that took old sample k + 300, and the new
-  // outputs from output 0 match the case run from one of the two. The ports cannot tell a frame overrun, which takes
+  // come, the new sample 0 is taken at the 25th or 26th edge after the edge that took old sample k + 300, at one that
+  // the bound on the overrun's cycle allows, and the new outputs from output 0 match the case run from that edge. The ports cannot tell a frame overrun, which takes
   // the 25th, from an output-read overrun whose k + 300 ends a frame. The stream is armed for the 25th edge, so the
   // 26th gives the case's outputs from its second sample. The band's own sample j is then the stream's j + offset,
   // and the offset carries into the next round.
@@ -2464,7 +2511,15 @@ module orkney_aj_tb;
     int j;
     int k;
     int shift;
+    int matched;
     int latency_wrong_here;
+    longint write_ps;
+    longint pop_early;
+    longint pop_late;
+    longint request_first_ps;
+    longint request_last_ps;
+    bit allowed [OVERRUN_SHIFTS];
+    string allowed_edges;
 
     // run fast from a chosen sample of the hop until the outputs stop
     wait_samples(b, lead);
@@ -2504,6 +2559,30 @@ module orkney_aj_tb;
     note($sformatf("%s overrun round %0d: outputs stopped at old output %0d, old input %0d (%0d in its hop)",
                    band_names[b], round, k, k + DELAY_SAMPLES, (k + DELAY_SAMPLES) % HOP));
 
+    // Bound the rise of the restart request by the pop of old input k + 300 and the last output, and list the
+    // edges that can then take the new sample 0: the 24th after the first edge that follows the rise.
+    wait_band_edges(b, old_edge + OVERRUN_SHIFTS + 2 - band_edges[b]);
+    write_ps = recent_edge_ps[b][(old_edge + 1) % EDGE_RING];
+    pop_early = (write_ps - EDGE_MARGIN_PS - core_first_rise_ps) / core_period_ps + 1 + WRITE_TO_POP_CYCLES;
+    pop_late = (write_ps + EDGE_MARGIN_PS - core_first_rise_ps) / core_period_ps + 1 + WRITE_TO_POP_CYCLES;
+    request_first_ps = cycle_ps(pop_early + OVERRUN_EARLIEST + 1);
+    if (cycle_ps(last_valid) > request_first_ps) begin
+      request_first_ps = cycle_ps(last_valid);
+    end
+    request_last_ps = cycle_ps(pop_late + OVERRUN_LATEST + 1);
+    allowed_edges = "";
+    for (int a = 0; a < OVERRUN_SHIFTS; a++) begin
+      allowed[a] = recent_edge_ps[b][(old_edge + 2 + a) % EDGE_RING] > request_first_ps - EDGE_MARGIN_PS
+                   && recent_edge_ps[b][(old_edge + 1 + a) % EDGE_RING] < request_last_ps + EDGE_MARGIN_PS;
+      if (allowed[a]) begin
+        allowed_edges = {allowed_edges, allowed_edges == "" ? "" : " or ", $sformatf("%0d", OVERRUN_SAMPLE_ZERO_EDGE + a)};
+      end
+    end
+    if (request_first_ps > request_last_ps) begin
+      fail($sformatf("%s overrun round %0d: output %0d came in cycle %0d, after the latest overrun that the bound allows",
+                     band_names[b], round, k - 1, last_valid));
+    end
+
     // The band is not running from the overrun until its new sample 0, about 24 edges on. STATUS follows the core
     // within 1 us, so a read started 100 cycles after the last output sees it.
     wait_cycle(last_valid + 100);
@@ -2524,7 +2603,9 @@ module orkney_aj_tb;
       return;
     end
 
-    // find the one alignment that the outputs follow, of the 25th and 26th edges
+    // find the one alignment that the outputs follow, of the 25th to 28th edges, and hold it to the bound
+    matched = 0;
+    shift = -1;
     for (int a = 0; a < OVERRUN_SHIFTS; a++) begin
       first_wrong[a] = -1;
       for (j = OVERRUN_OUTPUTS - 1; j >= 0; j--) begin
@@ -2534,10 +2615,21 @@ module orkney_aj_tb;
         end
       end
       match[a] = first_wrong[a] < 0;
+      if (match[a]) begin
+        matched++;
+        shift = a;
+      end
     end
-    if (match[0] == match[1]) begin
-      fail($sformatf("%s overrun round %0d: the new outputs follow %s of the 25th and 26th edges", band_names[b], round,
-                     match[0] ? "both" : "neither"));
+    if (matched == 1 && !allowed[shift]) begin
+      fail($sformatf("%s overrun round %0d: new sample 0 at edge %0d after old input %0d, outside the bound, which allows edge %s",
+                     band_names[b], round, OVERRUN_SAMPLE_ZERO_EDGE + shift, k + DELAY_SAMPLES, allowed_edges));
+      note($sformatf("  the restart request rises from %0d to %0d ps, the pop of old input %0d is in cycle %0d",
+                     request_first_ps, request_last_ps, k + DELAY_SAMPLES, pop_late));
+      return;
+    end
+    if (matched != 1 || shift > 1) begin
+      fail($sformatf("%s overrun round %0d: the new outputs follow %0d of the 25th to 28th edges", band_names[b], round,
+                     matched));
       for (int a = 0; a < OVERRUN_SHIFTS; a++) begin
         if (match[a]) begin
           note($sformatf("  they follow a new sample 0 at edge %0d after old input %0d", OVERRUN_SAMPLE_ZERO_EDGE + a,
@@ -2551,7 +2643,6 @@ module orkney_aj_tb;
       end
       return;
     end
-    shift = match[0] ? 0 : 1;
     offset = shift;
     if (shift == 1 && (k + DELAY_SAMPLES) % HOP == HOP - 1) begin
       note($sformatf("%s overrun round %0d: old input %0d ends a frame, yet the new sample 0 came at the 26th edge, so this was an output-read overrun",
@@ -2571,8 +2662,9 @@ module orkney_aj_tb;
                      band_names[b], round, latency_wrong_here, CROSSING_LATENCY));
     end
     outputs_checked[b] += OVERRUN_OUTPUTS;
-    note($sformatf("%s overrun round %0d: new sample 0 at edge %0d after old input %0d, outputs 0 to %0d bit-exact",
-                   band_names[b], round, OVERRUN_SAMPLE_ZERO_EDGE + shift, k + DELAY_SAMPLES, OVERRUN_OUTPUTS - 1));
+    note($sformatf("%s overrun round %0d: new sample 0 at edge %0d after old input %0d, the bound allows edge %s, outputs 0 to %0d bit-exact",
+                   band_names[b], round, OVERRUN_SAMPLE_ZERO_EDGE + shift, k + DELAY_SAMPLES, allowed_edges,
+                   OVERRUN_OUTPUTS - 1));
 
     // read and clear the overrun flag
     ring_read(REG_STATUS, value, ok);
