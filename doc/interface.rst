@@ -92,7 +92,9 @@ A band that has taken no sample since its reset acknowledges at once, also
 while its reset is held or before its clock has run. After ``rst_core_n``,
 a band whose request is high starts stopped, with the acknowledge high, and
 stays in reset until the request falls. The acknowledge is low while
-``rst_core_n`` is asserted.
+``rst_core_n`` is asserted. When the request is high through the core reset
+and the band has taken no sample since its own reset, the acknowledge rises
+at the sixth rising edge of ``clk_core`` after ``rst_core_n`` rises.
 
 Overrun restart
 ---------------
@@ -112,7 +114,8 @@ in one of two ways:
 Either way the band restarts itself, much as after a band reset and without
 a drain. The rules below count edges as the RTL does, where every
 synchronizer takes exactly two edges. They hold while the period of
-``clk_lX`` is at least seven ``clk_core`` periods (85.5 ns).
+``clk_lX`` is at least seven and at most eight ``clk_core`` periods (85.5 to
+97.75 ns).
 
 Let ``k`` be the first output sample of the old numbering that the band does
 not present, so that outputs 0 to ``k - 1`` were presented since the band's
@@ -142,6 +145,9 @@ A frame overrun always takes the new sample 0 at the 25th edge, and for it
 ``k + 300`` is the frame's last sample (``k + 300 = 64f + 127``). An
 output-read overrun takes it at the 25th or the 26th edge, depending on the
 phase of ``clk_lX`` to ``clk_core``, and its ``k + 300`` can have any number.
+When no output was presented since the band's previous sample 0 (``k`` is
+0), an output-read overrun can come before input 300 is taken, and the edge
+of the new sample 0 is not given.
 The flag is the same for both kinds. Unless you know that the overrun was a
 frame overrun, accept either edge and check that exactly one of them gives
 the outputs that follow.

@@ -375,10 +375,19 @@ order, into a queue of 18 rounded samples per band:
   only on a bank that was not read in the cycle before.
 
 A window lasts 129 cycles, in which a band takes at most 17 samples, so a
-queue that is full when the window opens carries the band through it. A
-band whose samples come faster than the schedule can take a sample before
-its read has arrived. Its output is then undefined until the overrun that
-such a band always reaches restarts it.
+queue that is full when the window opens carries the band through it.
+
+A band that takes 18 samples within 129 cycles runs faster than the
+schedule. From that take until the band's next clear, a sample can leave
+the queue before its read has arrived, either with no read granted (the
+queue is empty, and the stage skips the sample's read so that later
+samples keep their slots) or with its read still on the way. The band's
+output is then undefined until a clear. Such a band reaches an overrun
+if it stays fast, and a band that returns to its rate keeps undefined
+output until its next stop, reset or overrun. In every other case each
+sample has its read back in the queue before it leaves, and at most as
+many reads are on the way as the queue counts. Each queue asserts both
+rules in every bench run.
 
 Bounds on D
 ~~~~~~~~~~~
@@ -556,16 +565,40 @@ the sample into the FIFO, which is the edge after the one that took it. The
 overrun therefore falls within six cycles of that writing edge and before
 the next one, as long as the band period is at least seven cycles, and
 sample 0 is the 25th edge after the edge that took the frame's last sample.
-An output-read overrun is taken in the cycle after the read that met the
-write. In 1.x that read is the output's own read of sample ``k``, one to four
-cycles after the ``pop`` of sample ``k + 300``. In 2.0 it is a read-ahead of
-the output stage for a sample a few places beyond ``k`` (Group delay and
-output pacing), and in the bench's overrun run it came five cycles after the
-``pop`` of sample ``k + 300``, with the overrun in the sixth. Either way the
-overrun can fall on either side of the next band edge, and sample 0 is the
-25th or the 26th edge after the edge that took sample ``k + 300``. The 2.0
-case rests on that run (``runs/overrun_rounds_2_0.rst``), not on a bound
-derived from the read-ahead's grants.
+An output-read overrun is taken in cycle ``g + 1``, where ``g`` is the
+cycle of the output read that met the write, and the band clear is high
+from ``g + 2``. In 1.x that read is the output's own read of sample ``k``,
+one to four cycles after the ``pop`` of input ``k + 300``. In 2.0 it is a
+read-ahead grant for any of the next 18 samples, in any cycle outside the
+overlap-add windows, so its cycle is bounded through the take that the
+clear stops:
+
+- Output ``j`` is taken from the queue in ``P_j + 7``, where ``P_j`` is the
+  ``pop`` of input ``j + 300``, and it is presented unless the clear is high
+  in that cycle.
+- Output ``k`` is the first one not presented, so ``P_k + 7 >= g + 2``.
+- Output ``k - 1`` was presented, so ``P_(k-1) + 7 <= g + 1``. This needs
+  ``k >= 1``.
+- Two ``pop`` pulses are at most nine cycles apart while the band clock's
+  period is at most eight ``clk_core`` periods (one cycle of synchronizer
+  jitter), so ``P_k <= P_(k-1) + 9``.
+
+Hence ``P_k - 3 <= g <= P_k + 5``, and the overrun is taken from
+``P_k - 2`` to ``P_k + 6``, no earlier than the cycle after the take of
+output ``k - 1``. The ``pop`` comes three cycles after the band edge
+``E + 1`` that writes input ``k + 300`` (``E`` took it), so the restart
+request rises one to ten cycles after ``E + 1``. The band edges ``E + 2``
+and ``E + 3`` come at least seven and fourteen cycles after ``E + 1``, so
+the first band edge after the request is ``E + 2`` or ``E + 3``, and sample
+0 is the 25th or the 26th edge after ``E``. A frame overrun is the case
+``g + 1 = P_k + 2``, whose request rises before ``E + 2``. The bench's
+overrun run computes this window from the ports in each round, from the
+edge that writes input ``k + 300`` and the last output presented, and fails
+when the new sample 0 follows an edge that the window does not allow.
+
+The bound needs ``k >= 1``. Before output 0 a read-ahead of samples 0 to
+17 can meet a write while input 300 has not yet been taken, and the edge of
+the new sample 0 is then not given at the ports.
 
 Clocking
 --------
@@ -1056,6 +1089,13 @@ consecutive cycles whatever its request does. The port clock is therefore a
 pulse one cycle high, and at its fastest it is low for one cycle between
 pulses.
 
+A wrong pulse cannot be seen at the outputs of a simulation without delays.
+The input registers hold the last request, so an extra pulse repeats it and
+a late one takes it a cycle later with the same inputs. Every wrapper
+therefore asserts in every bench run that each of its port clocks rises at
+the end of cycle ``c+1`` if and only if its port was requested in cycle
+``c``.
+
 The constraints declare each port clock as a divide-by-two generated clock
 of ``clk_core`` on the output pin of the clock buffer, which is the pulse's
 fastest waveform. The clock is declared on the buffer's output rather than
@@ -1208,3 +1248,37 @@ of 1 to 2 um on that edge of the macro. If you move a capture register, keep
 its net within 3.3 fF. The load of every ``dout1`` net is checked after
 placement and on the routed extraction. The view's ``dout1``
 pin gives the largest slew of its own table as its limit.
+
+Assertions
+----------
+
+The RTL checks the rules below in every bench run, in both simulators.
+Synthesis ignores them, and the registers that only they read are removed,
+so the netlist is the same with or without them. Each named one has been
+seen to fail on a bad copy of the RTL or a bad request (``make
+check-demos``, ``make assertions-demo``, ``make memory-spacing-demo``).
+
+======================  ============================  ==========================================================
+Module                  Assertion                     Rule
+======================  ============================  ==========================================================
+``sram_256x32``         ``write_spacing``,            no port is requested in two consecutive cycles
+                        ``read_spacing``
+``sram_256x32``         ``write_clock_request``,      each port clock rises at the end of cycle ``c+1`` if and
+                        ``read_clock_request``        only if its port was requested in cycle ``c`` out of reset
+``overlap_add``         ``queue_bound``               at most 18 reads are granted and not taken
+``overlap_add``         ``reads_in_flight``           no more reads are on the way than are granted and not
+                                                      taken, unless the band runs fast
+``overlap_add``         ``read_arrival``              no sample is presented before its read has arrived,
+                                                      unless the band runs fast (Group delay and output pacing)
+``handshake_sync``      ``capture_only``              the target data changes only in the capture of a
+                                                      transfer
+``tracker_bank``        ``no_bin_in_clear``           no bin enters the search stage while the band is cleared
+``band_ctrl``           ``drain_after_pop``           a drain comes only after a ``pop`` since the core reset,
+                                                      since its ticks count from the last ``pop``
+``orkney_aj``           ``stopped_l1_idle``,          while a band acknowledges a stop, its clear is held and
+                        ``stopped_l5_idle``           its FIFO is empty, so its framer's core side has nothing
+                                                      to do while its clock is stopped
+``orkney_aj``           ``bins_in_window_l1``,        a tracker bank gets its band's bins only inside its
+                        ``bins_in_window_l5``         clock's window
+``orkney_aj``           (three, unnamed)              the synthesis buffer's requesters never meet on its ports
+======================  ============================  ==========================================================
