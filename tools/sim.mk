@@ -464,3 +464,39 @@ assertions-demo:
 	  done; \
 	done; \
 	[ $$failed -eq 0 ] && echo "assertions-demo: passed"
+# ------------------------------------------------------------------------------------------------
+# Checks shown failing on bad copies of the RTL. Each case of the table changes one instance or one
+# file of a copy and runs one bench run on it in four states, which must fail with the check's own
+# message.
+
+CHECK_DEMO_DIR := $(CHECKS_DIR)/check_demos
+CHECK_DEMO_CASES := tests/cases/assertion_demos/cases.json
+check_demo = $(PYTHON) scripts/assertion_demo.py --cases $(CHECK_DEMO_CASES) $(addprefix --case ,$(1)) \
+  --simulate "$(POPPY) sim $(POPPY_FLAGS) --top orkney_aj_tb" --bench $(SRAM_MODELS) $(CELL_MODELS) tb/orkney_aj_tb.sv \
+  --plusargs +period_ns=12.218 --out $(CHECK_DEMO_DIR)
+
+PORT_CLOCK_CASES := port_clock port_clock_write
+QUEUE_CASES := queue_arrival reads_in_flight
+SURVIVOR_CASES := capture_only bin_in_clear drain_after_pop stopped_idle stopped_idle_l1 bins_in_window \
+  bins_in_window_l1 reset_acknowledge short_core_reset
+
+.PHONY: port-clock-assertion-demo queue-arrival-demo overrun-bound-demo survivor-checks-demo check-demos
+
+# the port clock access inverted in one bank, mutant 18 of draw 2
+port-clock-assertion-demo:
+	$(call check_demo,$(PORT_CLOCK_CASES))
+
+# a read-ahead too short for the overlap-add window, and reads kept in flight through a clear
+queue-arrival-demo:
+	$(call check_demo,$(QUEUE_CASES))
+
+# an overrun restart two band edges late
+overrun-bound-demo:
+	$(call check_demo,overrun_bound)
+
+# the rules that hide the argued survivors of draws 2 and 3, and the acknowledge after a core reset
+survivor-checks-demo:
+	$(call check_demo,$(SURVIVOR_CASES))
+
+check-demos:
+	$(call check_demo,$(PORT_CLOCK_CASES) $(QUEUE_CASES) overrun_bound $(SURVIVOR_CASES))
