@@ -171,7 +171,10 @@ test: tools-check
 	$(MAKE) unit
 	$(MAKE) slot-edge
 	$(MAKE) memory-words
+	$(MAKE) check-demos
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) mutant-draws
+	$(MAKE) mutant-draws-demo
 	$(MAKE) place
 	$(MAKE) equivalence-place
 	$(MAKE) early
@@ -447,7 +450,53 @@ mutant-proofs:
 	  --wrapper formal/sync_bits_reset.sv --out $(MUTANT_PROOF_DIR)/sync_bits_unreset
 	$(call expect_difference,sync_bits_reset_high,--file rtl/sync_bits.sv --module sync_bits --line 20 \
 	  --old "stage[i] <= '0;" --new "stage[i] <= '1;" --wrapper formal/sync_bits_reset.sv)
+	$(PROVE_MUTANT) --file rtl/transform_sched.sv --module transform_sched --line 434 --old "sample_i[3:0] * weight_e" \
+	  --new "(sample_i[3:0] * weight_e) & ~20'd1" --include rtl/orkney_pkg.sv --include rtl/window_rom.sv \
+	  --out $(MUTANT_PROOF_DIR)/transform_sched_low_bit0
+	$(call expect_difference,transform_sched_low_bit8,--file rtl/transform_sched.sv --module transform_sched --line 434 \
+	  --old "sample_i[3:0] * weight_e" --new "(sample_i[3:0] * weight_e) & ~20'd256" --include rtl/orkney_pkg.sv \
+	  --include rtl/window_rom.sv)
 	@echo "mutant-proofs: passed"
+
+# Mutant draws 2 and 3 of sign-off, each held to both bars. A draw under a bar fails unless signoff/pending
+# lists it as mutant-draw-N, and a listed draw that passes fails too.
+MUTANT_DRAWS ?= 2 3
+CHECK_DRAW = $(PYTHON) scripts/check_mutant_draw.py
+
+.PHONY: mutant-draws mutant-draws-demo
+mutant-draws:
+	@status=0; \
+	for draw in $(MUTANT_DRAWS); do \
+	  echo "mutant-draws: draw $$draw, $(THREADS) threads"; \
+	  start=$$(date +%s); \
+	  signoff run $(SIGNOFF_CONFIG) --only mutants --seed $$draw -j $(THREADS) --out build/signoff/mutants$$draw \
+	    > build/signoff/mutants$$draw.log 2>&1; \
+	  $(CHECK_DRAW) build/signoff/mutants$$draw/report.json --draw $$draw --seconds $$(( $$(date +%s) - start )) \
+	    --pending signoff/pending --key mutant-draw-$$draw || status=1; \
+	done; \
+	exit $$status
+
+# Demonstration: a copy of draw 2's report with its bar raised over its count, which must fail, and the
+# same report with a row that lists it, which must pass as open
+MUTANT_DRAWS_DEMO = build/signoff/mutants_demo
+mutant-draws-demo:
+	@mkdir -p $(MUTANT_DRAWS_DEMO)
+	@$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); item = report['checks']['mutants']['items'][0]; \
+	  item['status'] = 'fail'; item['text'] = item['text'].replace('(at least 85)', '(at least 95)'); \
+	  report['checks']['mutants']['status'] = 'fail'; json.dump(report, open(sys.argv[2], 'w'))" \
+	  build/signoff/mutants2/report.json $(MUTANT_DRAWS_DEMO)/report.json
+	@if $(CHECK_DRAW) $(MUTANT_DRAWS_DEMO)/report.json --draw 2 > $(MUTANT_DRAWS_DEMO)/raised.log; then \
+	  echo "mutant-draws-demo: the check passed a draw under its bar"; exit 1; \
+	fi
+	@grep -m 1 'draw 2, all: FAIL' $(MUTANT_DRAWS_DEMO)/raised.log
+	@echo "mutant-draw-2  the demonstration's raised bar" > $(MUTANT_DRAWS_DEMO)/pending
+	@$(CHECK_DRAW) $(MUTANT_DRAWS_DEMO)/report.json --draw 2 --pending $(MUTANT_DRAWS_DEMO)/pending --key mutant-draw-2 \
+	  | grep 'OPEN, listed'
+	@if $(CHECK_DRAW) $(MUTANT_DRAWS_DEMO)/missing.json --draw 2 > $(MUTANT_DRAWS_DEMO)/missing.log; then \
+	  echo "mutant-draws-demo: the check passed without a report"; exit 1; \
+	fi
+	@grep 'not found' $(MUTANT_DRAWS_DEMO)/missing.log
+	@echo "mutant-draws-demo: a draw under its bar and a missing report failed the check, as they must"
 
 # Static IR drop of the repaired layout at the typical corner, the corner of sign-off's power check.
 # Each memory macro is counted at 6 mW, and the grid is fed at the ends of its met5 straps on the west
