@@ -228,30 +228,146 @@ stuck at 1
 Mutant draws 2 and 3
 --------------------
 
-This section and the one above are of the 1.x RTL. The 2.0 memory wrappers
-have no read enable, so the proofs of 2/19 and 3/21 and their formal
-wrappers stay at commit c98ed62, which builds 1.0 and 1.1. Draws 2 and 3 of
-the 2.0 RTL catch 27 and 24 of 30 over all modules and 18 and 16 of 20 in
-control logic, so draw 3 misses the bar of 26, as it did on 1.0. Their
-survivors of 2.0 that 1.x did not have are these:
+Draws 2 and 3 of the 2.0 RTL run in ``make test`` (``make mutant-draws``,
+which runs ``signoff run signoff/orkney_aj.toml --only mutants --seed 2``
+and ``--seed 3`` and holds each draw to both bars). Each draw takes about
+five minutes on four threads (275 s and 290 s in the run below). The counts
+are those of sign-off, in which a survivor that sign-off cannot prove
+equivalent counts as missed even where the project proves it.
 
-======================================  ==========================================================
-Mutant                                  Verdict
-======================================  ==========================================================
-``tracker.sv:146``, draw 2, bit 0 of    caught by the fourth phase of run ``config`` (case
-the rate shift stuck at 1               ``trackers_even``)
-``tracker_bank.sv:46``, draw 2, an      argued to leave no lasting effect, not proved
-accept during a clear
-``port_clock.sv:17``, draw 2, the       survives: the input registers hold the request, so an
-noise bank 0 access inverted            extra or missing pulse repeats or delays the same access,
-                                        and no output of a simulation without delays changes. An
-                                        assertion that every port clock rise follows a request
-                                        would catch it, and none was added
-``overlap_add.sv:231``, draw 2,         argued equivalent: the stale write lands in a slot that is
-``read_due`` not cleared                written again long before it is read
-``sram_256x32.sv:40``, draw 3, noise    argued harmless, since the chip select resets high
-bank 1 ``read_access`` not reset
-======================================  ==========================================================
+=====  ==============================  ==================  ==================
+Draw   Bench                           All modules         Control logic
+=====  ==============================  ==================  ==================
+2      before this review              27 of 30            18 of 20
+2      with the checks below           27 of 30            18 of 20
+3      before this review              24 of 30            16 of 20
+3      with the checks below           25 of 30            16 of 20
+=====  ==============================  ==================  ==================
+
+Draw 3 misses the bar of 26 of 30 by one. Of its five survivors over all
+modules, 3/5, 3/8 and 3/15 change no output of the design, as ``make
+mutant-proofs`` proves, 3/10 only keeps a clock running that the design does
+not need, and the fifth is 3/17 or 3/31, which change no output either.
+Sign-off sets 3/17 aside by its rule for a RAM's idle pins when that
+analysis finishes and then draws 3/31 in its place, and on a loaded machine
+3/17 stays a survivor, as in the run that gave the counts above. No test can
+catch these, and sign-off's own proof, which is bounded to eight cycles,
+leaves them undecided. The miss stands in ``signoff/pending`` as
+``mutant-draw-3``.
+
+Every survivor of both draws of 2.0 is below, named by its draw and its
+number in ``mutants/mutants.csv``. Where a survivor is argued, the
+assertion named beside it checks in every bench run the rule that hides
+it, and ``make check-demos`` shows that assertion failing on a bad copy of
+the RTL (the case named in brackets). Sign-off's mutant runs leave the
+assertions out, so an argued survivor still counts as missed in its
+figures.
+
+=====  ============================================  ====================================  ========================================
+Draw   Mutant                                        Verdict                               Covered by or reason
+=====  ============================================  ====================================  ========================================
+2/8    ``tracker_bank.sv:46``, L5, ``!clear`` stuck  survives, argued                      The detector drops a cleared band's
+       at 1 in the bin accept                                                              tags from the second cycle of its
+                                                                                           clear, so a bin comes at most in the
+                                                                                           first. It then enters the search stage,
+                                                                                           which the next bank edge empties while
+                                                                                           the clear still holds the trackers.
+                                                                                           ``no_bin_in_clear`` fails on the mutant
+                                                                                           in run ``overrun`` (``bin_in_clear``)
+2/13   ``handshake_sync.sv:63``, capture condition   survives, argued                      The ``STATUS`` copy then follows the
+       of the ``STATUS`` crossing inverted                                                 snapshot in every ``clk_ring`` cycle,
+                                                                                           about two cycles earlier, and the
+                                                                                           interface gives no such latency. Taking
+                                                                                           a moving snapshot is a crossing fault
+                                                                                           that a simulation without delays cannot
+                                                                                           show. ``capture_only`` fails on the
+                                                                                           mutant in run ``ring``
+                                                                                           (``capture_only``)
+2/18   ``port_clock.sv:17``, noise bank 0 read       survives, argued                      The input registers hold the request,
+       access inverted                                                                     so an extra or late pulse repeats or
+                                                                                           delays the same read with the same
+                                                                                           inputs. ``read_clock_request`` fails on
+                                                                                           the mutant in run ``workload``
+                                                                                           (``port_clock``, ``make
+                                                                                           port-clock-assertion-demo``)
+2/91   ``overlap_add.sv:231``, L1, ``read_due`` not  survives, argued                      A read in flight at a band clear lands
+       cleared                                                                             in a queue slot that the new
+                                                                                           numbering's own read fills again before
+                                                                                           its take. ``reads_in_flight`` fails on
+                                                                                           the mutant in runs ``restart``,
+                                                                                           ``stop`` and ``overrun``
+                                                                                           (``reads_in_flight``)
+2/107  ``band_ctrl.sv:208``, L5, bit 2 of the drain  survives, argued                      From a ``pop`` the mutated count also
+       tick count inverted in its increment                                                reaches 7 after six cycles and every
+                                                                                           eight cycles after, so it differs only
+                                                                                           before the first ``pop`` after a core
+                                                                                           reset, and a drain always follows a
+                                                                                           ``pop``. ``drain_after_pop`` checks
+                                                                                           that rule (``drain_after_pop``, a copy
+                                                                                           that drains at a stop before the first
+                                                                                           sample)
+3/5    ``fft_cmult8.sv:43``, bit 7 of the diagonal   equivalent                            ``make mutant-proofs``
+       product stuck at 0 in ``u_m3``                                                      (``fft_cmult8_diagonal_bit7``)
+3/8    ``transform_sched.sv:431``, bit 0 of the      equivalent                            ``make mutant-proofs``
+       low window product of I stuck at 0                                                  (``transform_sched_low_bit0``). Bit 0
+                                                                                           of the sum is that bit alone and the
+                                                                                           FFT input takes bits 23 to 8. The same
+                                                                                           change to bit 8 fails the proof
+3/10   ``orkney_aj.sv:322``, ``ack_seen_l5`` stuck   survives, argued                      The L5 framer's core clock then keeps
+       at 0                                                                                running while L5 is stopped. While a
+                                                                                           band acknowledges, its clear holds the
+                                                                                           framer's core side and its FIFO is
+                                                                                           empty, so the clock changes nothing.
+                                                                                           ``stopped_l5_idle`` checks that rule
+                                                                                           (``stopped_idle``, a copy whose clear
+                                                                                           is released in the acknowledge)
+3/15   ``sync_bits.sv:17``, history request          equivalent in the design              ``make mutant-proofs``
+       synchronizer without reset                                                          (``sync_bits_unreset``)
+3/17   ``port_clock.sv:17``, history write port,     survives, argued                      A port is never requested in two
+       ``!pulse`` stuck at 1                                                               consecutive cycles, so the pulse
+                                                                                           register never sees a request while it
+                                                                                           is high. ``write_spacing`` checks that
+                                                                                           rule (``make assertions-demo``)
+3/21   ``reset_sync.sv:12``, first stage of the      caught                                run ``resets``: L5, requested through
+       core reset synchronizer stuck at 1                                                  the core reset, acknowledges in the
+                                                                                           fifth cycle after the release, and the
+                                                                                           interface now gives the sixth
+                                                                                           (``reset_acknowledge``)
+3/31   ``tracker.sv:221``, L5 tracker 1, bit 7 of    equivalent in the design              ``make mutant-proofs``
+       the notch half-width's clear value                                                  (``tracker_clear_halfwidth``)
+3/93   ``sram_256x32.sv:40``, noise bank 1           survives, argued                      ``read_access`` takes the request at
+       ``read_access`` without reset                                                       every edge, in reset too, and a core
+                                                                                           reset spans at least 16 ``clk_core``
+                                                                                           edges, so it is low at the release.
+                                                                                           The bench checks each core reset's
+                                                                                           length (``short_core_reset``), and a
+                                                                                           pulse after the release would fail
+                                                                                           ``read_clock_request``
+3/99   ``tracker.sv:209``, L5 tracker 3,             equivalent                            ``make mutant-proofs``
+       ``notch_step`` without reset                                                        (``tracker_notch_step_unreset``)
+3/102  ``detector.sv:71``, band tags without reset   survives, argued                      The tags take their input at every
+                                                                                           edge, in reset too, and count only
+                                                                                           with their valid bits, which are reset.
+                                                                                           The bench checks each core reset's
+                                                                                           length (``short_core_reset``)
+3/107  ``orkney_aj.sv:332``, L5 tracker window       survives, argued                      The L5 bank's clock gate then stays
+       stuck open                                                                          open. The gate saves power, and the
+                                                                                           bank gets its bins only inside its
+                                                                                           window, which ``bins_in_window_l5``
+                                                                                           checks (``bins_in_window``, a copy
+                                                                                           whose window opens 64 cycles late)
+=====  ============================================  ====================================  ========================================
+
+The arguments for 2/8, 3/10 and 3/107 rest on the bank and the framer
+holding every register while they get no bin, no sample and a held clear.
+That was read from the RTL, not proved, and the assertions check only the
+inputs. The queue's ``read_arrival`` and ``reads_in_flight`` take a read
+that a collision drops as arrived, which is harmless only because the
+overrun clears the band before that sample's take.
+
+The rest of this section is of the 1.x RTL. The 2.0 memory wrappers have no
+read enable, so the proofs of 2/19 and 3/21 of 1.x and their formal
+wrappers stay at commit c98ed62, which builds 1.0 and 1.1.
 
 Two further draws of the 1.0 RTL were run to find where the bench is weak,
 with ``signoff run signoff/orkney_aj.toml --only mutants --seed 2`` and
