@@ -92,9 +92,10 @@ A band that has taken no sample since its reset acknowledges at once, also
 while its reset is held or before its clock has run. After ``rst_core_n``,
 a band whose request is high starts stopped, with the acknowledge high, and
 stays in reset until the request falls. The acknowledge is low while
-``rst_core_n`` is asserted. When the request is high through the core reset
-and the band has taken no sample since its own reset, the acknowledge rises
-at the sixth rising edge of ``clk_core`` after ``rst_core_n`` rises.
+``rst_core_n`` is asserted. When the request is high through the core reset,
+the acknowledge rises at the sixth rising edge of ``clk_core`` after
+``rst_core_n`` rises, and an edge within 1 ns of that rise may count either
+way.
 
 Overrun restart
 ---------------
