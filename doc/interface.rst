@@ -67,6 +67,25 @@ after input sample ``k + 300`` has crossed into ``clk_core``, so each band's
 output rate equals its input rate and the group delay is 300 sample periods.
 Output samples 0 to 299 of a run follow the first 300 input samples.
 
+A sample is written into the sample FIFO by the ``clk_lX`` rising edge after
+the one that takes it, and it crosses at the first ``clk_core`` rising edge
+whose synchronizer first stage samples the new write pointer. Without delays
+this is the first ``clk_core`` edge after the write edge. In the layout the
+``clk_core`` tree reaches the first stage later than the pointer changes, so
+the decision moves to a window that starts LOW and ends HIGH after a
+``clk_core`` edge at the pins:
+
+- LOW is the ``clk_core`` arrival at the first stage, less the arrival of the
+  pointer change from the ``clk_lX`` pin and less the setup time.
+- HIGH is the same difference plus the hold time.
+
+Both are taken over the four pointer bits and both directions of each, at the
+corner of interest. A write edge inside the window can be taken by that
+``clk_core`` edge or the next, so its output can come one cycle early or
+late. A write edge before LOW is taken by that ``clk_core`` edge, one after
+HIGH by the next, and every such output has exactly the fixed latency.
+Without delays the window is the instant of the ``clk_core`` edge.
+
 Stop and restart handshake
 --------------------------
 
