@@ -68,10 +68,12 @@ module orkney_aj_tb;
   localparam int EVENT_POSSIBLE = 2;
   localparam longint NEVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
 
-  // Pop jitter sweep. Each band edge sits JITTER_PS before or after a clk_core rising edge, so that its sample is
-  // popped one cycle early or late, in runs of 16 late and 17 early edges. The nominal edge moves one clk_core cycle
-  // at a time through all eight positions of a sample period, and back at the end.
+  // Pop jitter sweep. Each band edge sits JITTER_PS before or after the point where the layout samples a clk_core
+  // rising edge, the centre of the band's crossing window, so that its sample is popped one cycle early or late, in
+  // runs of 16 late and 17 early edges. The nominal edge moves one clk_core cycle at a time through all eight
+  // positions of a sample period, and back at the end.
   localparam longint JITTER_PS = 1000;
+  localparam longint JITTER_MARGIN_PS = 40;
   localparam int JITTER_LATE = 16;
   localparam int JITTER_PATTERN = 33;
   localparam int SWEEP_FIRST = 1024;
@@ -173,6 +175,7 @@ module orkney_aj_tb;
 
   // run settings
   string test_name;
+  string window_text;
   string case_root;
   int seed;
   real period_ns;
@@ -254,6 +257,8 @@ module orkney_aj_tb;
   // Exact group delay: the clk_core cycles from the crossing of input k + 300 to output k, the same for every output
   // of both bands in a run
   longint latency_cycles;
+  longint window_low_ps [2];
+  longint window_high_ps [2];
   longint latency_checked [2];
   longint latency_open [2];
   longint latency_wrong [2];
@@ -939,12 +944,30 @@ module orkney_aj_tb;
     return base + (e % JITTER_PATTERN < JITTER_LATE ? JITTER_PS : -JITTER_PS);
   endfunction
 
+  // Read a band's crossing window, given in ns after a clk_core rising edge at the pins as LOW,HIGH.
+  function automatic void read_window(int b, string text);
+    real low;
+    real high;
+    if ($sscanf(text, "%f,%f", low, high) != 2 || low > high) begin
+      fail($sformatf("%s crossing window '%s' is not LOW,HIGH in ns", band_names[b], text));
+      return;
+    end
+    window_low_ps[b] = longint'(low * 1000.0);
+    window_high_ps[b] = longint'(high * 1000.0);
+  endfunction
+
+  function automatic longint window_centre_ps(int b);
+    return (window_low_ps[b] + window_high_ps[b]) / 2;
+  endfunction
+
   // Check that output k came a fixed number of clk_core cycles after input k + 300 crossed into clk_core. The sample
   // is written into the FIFO by the band edge after the one that took it at the pins, and the crossing starts at the
-  // first clk_core rising edge after that. An edge within 2 ps of a clk_core edge may be seen in either cycle, so its
-  // output is not judged.
+  // first clk_core rising edge that samples it. A band edge inside the crossing window of a clk_core edge may be
+  // seen by that edge or the next, so its output is not judged. Outside the window the edge is taken by the first
+  // clk_core edge whose window centre follows it.
   task automatic check_latency(int b, int k);
     longint since;
+    longint offset;
     longint first_cycle;
     longint latency;
     if (k + DELAY_SAMPLES + 1 >= captured_count[b]) begin
@@ -952,11 +975,13 @@ module orkney_aj_tb;
       return;
     end
     since = capture_ps[b][k + DELAY_SAMPLES + 1] - core_first_rise_ps;
-    if (since % core_period_ps < 2 || since % core_period_ps > core_period_ps - 2) begin
+    offset = since % core_period_ps;
+    if ((offset > window_low_ps[b] && offset < window_high_ps[b])
+        || (offset - core_period_ps > window_low_ps[b] && offset - core_period_ps < window_high_ps[b])) begin
       latency_open[b]++;
       return;
     end
-    first_cycle = since / core_period_ps + 2;
+    first_cycle = (since - window_centre_ps(b)) / core_period_ps + 2;
     latency = core_cycle - first_cycle;
     if (latency_cycles < 0) begin
       latency_cycles = latency;
@@ -1245,9 +1270,11 @@ module orkney_aj_tb;
     end
   endtask
 
-  // A band in the jitter sweep has its nominal edges on clk_core rising edges.
+  // A band in the jitter sweep has its nominal edges at the centre of its crossing window, where the design samples
+  // a clk_core rising edge.
   task automatic start_clock(int b);
-    band_phase_ps[b] = jitter_sweep[b] ? (core_period_ps / 2) % band_period_ps : pick_phase(4 + b);
+    band_phase_ps[b] = jitter_sweep[b] ? (core_period_ps / 2 + window_centre_ps(b)) % band_period_ps
+                                       : pick_phase(4 + b);
     band_clock_run[b] = 1'b1;
   endtask
 
@@ -3519,6 +3546,17 @@ module orkney_aj_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 12.218;
     end
+
+    // Take each band's crossing window from the layout's timing. Without delays the band edge may meet the clk_core
+    // edge only at the same instant, and 2 ps on either side covers the rounding of the bench's times.
+    window_low_ps = '{-2, -2};
+    window_high_ps = '{2, 2};
+    if ($value$plusargs("l1_window_ns=%s", window_text)) begin
+      read_window(0, window_text);
+    end
+    if ($value$plusargs("l5_window_ns=%s", window_text)) begin
+      read_window(1, window_text);
+    end
     schedule_probe_wanted = $test$plusargs("schedule_probe");
     memory_probe_wanted = $test$plusargs("memory_probe");
     // Give the excision test room for its whole overrun search, up to six trials of about 150 us each, the config
@@ -3675,6 +3713,15 @@ module orkney_aj_tb;
     ring_last_rise_ps = 0;
     note($sformatf("test %s, seed %0d, clk_core %.3f ns, band clocks %.3f ns, clk_ring %.3f ns", test_name, seed,
                    real'(core_period_ps) / 1000.0, real'(band_period_ps) / 1000.0, real'(ring_period_ps) / 1000.0));
+    for (int b = 0; b < 2; b++) begin
+      note($sformatf("%s crossing window %0d to %0d ps after a clk_core edge", band_names[b], window_low_ps[b],
+                     window_high_ps[b]));
+      // The sweep's early and late edges must both lie outside the window.
+      if (window_high_ps[b] - window_low_ps[b] > 2 * (JITTER_PS - JITTER_MARGIN_PS)) begin
+        fail($sformatf("%s crossing window of %0d ps is too wide for the pop jitter of %0d ps", band_names[b],
+                       window_high_ps[b] - window_low_ps[b], JITTER_PS));
+      end
+    end
     setup_done = 1'b1;
 
     // run the test
