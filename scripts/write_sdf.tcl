@@ -9,6 +9,7 @@ set views_dir $::env(SDF_VIEWS)
 set cell_lib $::env(SDF_CELL_LIB)
 set sdc $::env(SDF_SDC)
 set sdf $::env(SDF_OUT)
+set window_file $::env(SDF_WINDOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 
 foreach input [list $def_file $netlist $spef $cell_lib $sdc] {
@@ -83,3 +84,64 @@ if {$differ != 0} {
 report_parasitic_annotation
 write_sdf -divider . -digits 3 -compute_unused_arcs $sdf
 puts "write_sdf: $sdf written at $corner"
+
+# Crossing window of each sample FIFO's write pointer. A band edge at the pins that comes LOW to HIGH ns
+# after a clk_core edge reaches a first synchronizer stage inside its setup and hold window, so either
+# clk_core edge may take it. The bounds are taken without the OCV derates, as in the SDF, over the four
+# pointer bits and both directions, with 2 ps added on each side for the bench's rounding.
+unset_timing_derate
+set window_args {}
+foreach band {l1 l5} {
+  set low 1e9
+  set high -1e9
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set launch [get_cells "u_framer_$band.u_fifo.write_gray\\\[$bit\\\]*"]
+    set stage [get_cells "u_framer_$band.u_fifo.u_write_sync.stage\\\[0\\\]\\\[$bit\\\]*"]
+    if {[llength $launch] != 1 || [llength $stage] != 1} {
+      puts "crossing_window: FAIL, $band bit $bit has [llength $launch] pointer and [llength $stage] first-stage registers"
+      exit 1
+    }
+    set launch_clock [get_property [get_pins -of_objects $launch -filter "name == CLK"] arrival_max_rise]
+    set stage_clock [get_pins -of_objects $stage -filter "name == CLK"]
+    set stage_data [get_pins -of_objects $stage -filter "name == D"]
+    set capture [get_property $stage_clock arrival_max_rise]
+
+    # setup and hold of the first stage's D pin
+    set limits {}
+    foreach edge [get_timing_edges -from $stage_clock -to $stage_data] {
+      set role [lindex [get_full_name $edge] end]
+      foreach direction {rise fall} {
+        dict set limits $role $direction [get_property $edge delay_max_$direction]
+      }
+    }
+    if {![dict exists $limits setup] || ![dict exists $limits hold]} {
+      puts "crossing_window: FAIL, no setup or hold check on [get_full_name $stage_data]"
+      exit 1
+    }
+
+    # pointer change at the first stage, from the band clock pin
+    foreach direction {rise fall} {
+      set paths [find_timing_paths -from [get_pins -of_objects $launch -filter "name == CLK"] \
+        -${direction}_to $stage_data -unconstrained -path_delay max]
+      if {[llength $paths] != 1} {
+        puts "crossing_window: FAIL, no $direction path from the $band pointer bit $bit to its first stage"
+        exit 1
+      }
+      set change [expr {$launch_clock + [get_property [lindex $paths 0] arrival]}]
+      set setup [dict get $limits setup $direction]
+      set hold [dict get $limits hold $direction]
+      puts [format "crossing_window: %s bit %d %s, clk_core %.3f ns, pointer %.3f ns, setup %.3f, hold %.3f" \
+        $band $bit $direction $capture $change $setup $hold]
+      set low [expr {min($low, $capture - $change - $setup)}]
+      set high [expr {max($high, $capture - $change + $hold)}]
+    }
+  }
+  set low [expr {floor($low * 1000.0 - 2.0) / 1000.0}]
+  set high [expr {ceil($high * 1000.0 + 2.0) / 1000.0}]
+  puts [format "crossing_window: %s from %.3f to %.3f ns after a clk_core edge at the pins" $band $low $high]
+  lappend window_args [format "+%s_window_ns=%.3f,%.3f" $band $low $high]
+}
+set file [open $window_file w]
+puts $file [join $window_args " "]
+close $file
+puts "crossing_window: $window_file written at $corner"
