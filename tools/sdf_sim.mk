@@ -10,6 +10,10 @@ SDF_PERIOD_NS ?= 12.218
 SDF_SIM_ARGS ?=
 SDF_SIM_SDF ?= $(SDF_FILE)
 
+# The bench takes each band's crossing window from the plusargs that the SDF step writes for the same
+# corner. SDF_WINDOW_ARGS replaces them, for the demonstration.
+SDF_WINDOW_ARGS ?=
+
 # Take the latest delays of the slow corner and the earliest of the fast one.
 sdf_mtm = $(if $(filter ff,$(SDF_CORNER)),min,max)
 
@@ -29,7 +33,7 @@ SDF_SIM_FILES = rtl/orkney_pkg.sv $(SDF_NETLIST) tb/models/sky130_sram_1kbyte_1r
 SDF_POPPY_FLAGS = --timescale 1ns/1ps --threads $(SDF_SIM_THREADS) --build-threads $(SDF_SIM_THREADS) --seed 1 \
   -sdf $(sdf_mtm):orkney_aj_tb.dut=$(SDF_SIM_SDF) -sdf_mtm $(sdf_mtm) -sdf_macro none -sdf_port_wires
 
-.PHONY: sdf-sim sdf-sims sdf-sim-demo sdf-macro sdf-macro-demo
+.PHONY: sdf-sim sdf-sims sdf-sim-demo sdf-window-demo sdf-macro sdf-macro-demo
 
 # Run one test on the annotated netlist and judge it: the bench's verdict, every SDF row applied, and
 # no timing-check violation outside the synchronizers and reset windows.
@@ -37,12 +41,20 @@ sdf-test-%:
 	@mkdir -p $(SDF_SIM_DIR)/$*
 	@rm -f $(SDF_SIM_DIR)/$*/verdict $(SDF_SIM_DIR)/$*/tchk.txt
 	@echo "sdf-sim: $(SDF_CORNER) $* running, $(sdf_mtm) delays of $(SDF_SIM_SDF)"
-	@start=$$(date +%s); status=0; \
+	@window="$(SDF_WINDOW_ARGS)"; \
+	if [ -z "$$window" ]; then window=$$(cat $(SDF_WINDOW_FILE) 2> /dev/null); fi; \
+	if [ -z "$$window" ]; then \
+	  echo failed > $(SDF_SIM_DIR)/$*/verdict; \
+	  echo "sdf-sim: $(SDF_CORNER) $* failed, no crossing window in $(SDF_WINDOW_FILE)"; exit 1; \
+	fi; \
+	echo "sdf-sim: $(SDF_CORNER) $* crossing windows $$window"; \
+	start=$$(date +%s); status=0; \
 	timeout $(SDF_TIME_LIMIT) $(POPPY) sim $(SDF_POPPY_FLAGS) -tchk_report $(SDF_SIM_DIR)/$*/tchk.txt \
-	  --top orkney_aj_tb $(SDF_SIM_FILES) +test=$* +seed=1 +period_ns=$(SDF_PERIOD_NS) $(SDF_SIM_ARGS) \
+	  --top orkney_aj_tb $(SDF_SIM_FILES) +test=$* +seed=1 +period_ns=$(SDF_PERIOD_NS) $$window $(SDF_SIM_ARGS) \
 	  > $(SDF_SIM_DIR)/$*/run.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	grep -E '^(BENCH|FIGURE)|ERROR|group delay:|outputs:' $(SDF_SIM_DIR)/$*/run.log | head -20 | sed 's/^/  /'; \
+	grep -E '^(BENCH|FIGURE)|ERROR|crossing window|group delay:|pop jitter:|outputs:' $(SDF_SIM_DIR)/$*/run.log \
+	  | head -24 | sed 's/^/  /'; \
 	if python3 tools/sdf_verdict.py --log $(SDF_SIM_DIR)/$*/run.log --report $(SDF_SIM_DIR)/$*/tchk.txt \
 	    --status $$status --reset-window-ps $(SDF_RESET_WINDOW_PS) --first-stage '$(SDF_FIRST_STAGES)' \
 	    > $(SDF_SIM_DIR)/$*/verdict.txt; then \
@@ -109,6 +121,23 @@ sdf-sim-demo:
 sdf-demo-%:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdf-test-restart SDF_CORNER=ss \
 	  SDF_SIM_SDF=$(SDF_DEMO_DIR)/$*.sdf SDF_SIM_DIR=$(SDF_DEMO_DIR)/$*
+
+# Demonstration: the slow corner's workload with both crossing windows closed to the clk_core edge at the
+# pins, as a bench without delays would take them. The crossing latency check must fail.
+SDF_WINDOW_DEMO_DIR := $(SDF_DIR)/window_demo
+
+sdf-window-demo:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdf SDF_CORNER=ss
+	@rm -rf $(SDF_WINDOW_DEMO_DIR)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdf-test-workload SDF_CORNER=ss \
+	  SDF_SIM_DIR=$(SDF_WINDOW_DEMO_DIR) SDF_WINDOW_ARGS='+l1_window_ns=0,0 +l5_window_ns=0,0' || true
+	@if [ "$$(cat $(SDF_WINDOW_DEMO_DIR)/workload/verdict 2>/dev/null)" = failed ] \
+	    && grep -m 2 -E 'ERROR L[15] output [0-9]+ came [0-9]+ clk_core cycles after input [0-9]+ crossed' \
+	      $(SDF_WINDOW_DEMO_DIR)/workload/run.log; then \
+	  echo "sdf-window-demo: failed for its own reason, as it must"; \
+	else \
+	  echo "sdf-window-demo: no crossing latency failure, see $(SDF_WINDOW_DEMO_DIR)/workload"; exit 1; \
+	fi
 
 # The macro model alone under a hand-made SDF of the layout's form, in which every read row names no
 # edge: four bits of each read port must change at the SDF's delays, rising and falling, after the

@@ -13,7 +13,7 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: unit unit-verilator unit-sim unit-sim-demo memory-spacing-demo workload-sim queue-overflow-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
+.PHONY: unit unit-verilator unit-sim unit-sim-demo memory-spacing-demo workload-sim queue-overflow-demo crossing-latency-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
 
 # ------------------------------------------------------------------------------------------------
 # Unit benches under Verilator and Poppy
@@ -221,6 +221,27 @@ queue-overflow-demo:
 	fi
 	$(call expect_failure,workload-sim WORKLOAD_SIM_RTL="$(addprefix $(QUEUE_DEMO_DIR)/,$(CHECK_RTL))" \
 	  WORKLOAD_SIM_LOG=$(QUEUE_DEMO_DIR)/workload.log,queue-overflow-demo)
+
+# Demonstration: a scratch copy of the RTL whose sample FIFOs synchronize the write pointer through
+# three stages instead of two. Every output then comes one cycle late, and the workload's crossing
+# latency check must say so.
+CROSSING_DEMO_DIR := $(CHECKS_DIR)/crossing_demo
+crossing-latency-demo:
+	@rm -rf $(CROSSING_DEMO_DIR) && mkdir -p $(CROSSING_DEMO_DIR)/rtl
+	@cp $(CHECK_RTL) $(CROSSING_DEMO_DIR)/rtl/
+	@sed -i 's/^    \.WIDTH (DEPTH_LOG2 + 1)$$/    .WIDTH (DEPTH_LOG2 + 1),\n    .STAGES (3)/' $(CROSSING_DEMO_DIR)/rtl/async_fifo.sv
+	@diff rtl/async_fifo.sv $(CROSSING_DEMO_DIR)/rtl/async_fifo.sv | sed 's/^/crossing-latency-demo: /'; \
+	if diff -q rtl/async_fifo.sv $(CROSSING_DEMO_DIR)/rtl/async_fifo.sv > /dev/null; then \
+	  echo "crossing-latency-demo: the synchronizer to lengthen was not found"; exit 1; \
+	fi
+	$(call expect_failure,workload-sim WORKLOAD_SIM_RTL="$(addprefix $(CROSSING_DEMO_DIR)/,$(CHECK_RTL))" \
+	  WORKLOAD_SIM_LOG=$(CROSSING_DEMO_DIR)/workload.log,crossing-latency-demo)
+	@if grep -m 2 -E 'ERROR L[15] output [0-9]+ came 11 clk_core cycles after input [0-9]+ crossed, expected 10' \
+	    $(CROSSING_DEMO_DIR)/workload.log; then \
+	  echo "crossing-latency-demo: failed for its own reason, as it must"; \
+	else \
+	  echo "crossing-latency-demo: no crossing latency error, see $(CROSSING_DEMO_DIR)/workload.log"; exit 1; \
+	fi
 
 # Scan shift: each chain of SCAN_NETLIST is shifted at 20 MHz in scan mode, with only its own clock
 # running, and measured. The chains must hold every scan flop of the netlist between them.
