@@ -13,9 +13,12 @@ reference model's cases, as in the RTL runs. ``clk_core`` runs at 12.218 ns,
 the band clocks at 97.744 ns and ``clk_ring`` at 61.094 ns.
 
 The simulator annotated the whole design at both corners, so no other
-simulator was needed. The restart test passes at both corners. The workload delivers every output
-bit-exact at both corners, but fails the bench's check of the crossing
-latency, so ``make sdf-sims`` fails and stands in ``signoff/pending``.
+simulator was needed. The restart test passes at both corners. In the first
+runs the workload delivered every output bit-exact at both corners, but
+failed the bench's check of the crossing latency, which took the crossing
+at the pins. The bench now takes it in a window placed where the layout
+samples the write pointer (see Crossing window), and ``make sdf-sims``
+passes at both corners.
 
 Running it
 ----------
@@ -51,8 +54,8 @@ it, which the reset then discards. The bench binds a small log
 step to low at time zero. All violations are listed in each test's
 ``verdict.txt`` by class.
 
-Results
--------
+First runs
+----------
 
 The SDF took 5 s at ss and 7 s at ff. The DEF and the netlist agree on all
 42,763 cells with a signal pin. The SDF holds 42,689 cells (the top, for its
@@ -144,6 +147,104 @@ pointer, from the insertion of both clocks and the pointer's delay at each
 corner, instead of at the pins. The bench was not changed here, and the
 failing runs stay as they are.
 
+Crossing window
+---------------
+
+The interface now states where a sample crosses (the interface, section
+Correlator output). The crossing is taken at the first synchronizer stage,
+and a write edge that comes LOW to HIGH after a ``clk_core`` edge at the pins
+reaches that stage inside its setup and hold window, so either ``clk_core``
+edge may take it. LOW is the ``clk_core`` arrival at the stage, less the
+arrival of the pointer change from the band clock pin, less the setup time,
+and HIGH is the same difference plus the hold time, over the four pointer
+bits and both directions.
+
+``make sdf`` computes the windows in the same session that writes the SDF,
+from the arrivals without the OCV derates (as the SDF has them), and writes
+them beside it as the bench's plusargs. Each bound is widened by 2 ps for the
+bench's rounding. The SDF step fails when the file is not written, and each
+timing-simulation test fails without it. The log gives every bit, for
+example::
+
+    crossing_window: l5 bit 2 fall, clk_core 2.773 ns, pointer 1.550 ns, setup 0.676, hold -0.401
+    crossing_window: l5 from 0.545 to 1.087 ns after a clk_core edge at the pins
+
+======  ====  ==================  ==================  ================  ================
+Corner  Band  ``clk_core`` at     Pointer change at   Setup, hold       Window after a
+              first stages        first stages                          ``clk_core`` edge
+======  ====  ==================  ==================  ================  ================
+ss      L1    2.910 to 2.920 ns   1.722 to 1.795 ns   0.305 to 0.680,   0.442 to 0.971 ns
+                                                      -0.405 to -0.220
+ss      L5    2.773 to 2.780 ns   1.472 to 1.550 ns   0.302 to 0.676,   0.545 to 1.087 ns
+                                                      -0.401 to -0.217
+ff      L1    1.120 to 1.122 ns   0.629 to 0.648 ns   0.075 to 0.181,   0.291 to 0.438 ns
+                                                      -0.125 to -0.056
+ff      L5    1.065 to 1.067 ns   0.539 to 0.560 ns   0.076 to 0.180,   0.321 to 0.471 ns
+                                                      -0.125 to -0.057
+======  ====  ==================  ==================  ================  ================
+
+The bench reads the windows as ``+l1_window_ns=LOW,HIGH`` and
+``+l5_window_ns=LOW,HIGH``. An output whose write edge lies inside its
+band's window is not judged. Every other output must come exactly
+``CROSSING_LATENCY`` (10) cycles after the first ``clk_core`` edge whose
+window centre follows the write edge, and the first judged output sets the
+figure for the whole run. The jitter sweep places its nominal band edges at
+the window's centre, so its early and late edges lie 1 ns on either side of
+the point where the layout decides. At the pins they had been 1 ns on either
+side of the ``clk_core`` edge, and at ss the late L5 edge fell inside the
+window. The bench fails a window wider than 1.92 ns, which would take in
+the sweep's own edges. Without the plusargs the window is 2 ps on either
+side of the edge and its centre is the edge itself, so the RTL runs and the
+netlist runs without delays are unchanged.
+
+The runs after the fix, on the same inputs and with the same commands:
+
+======  ========  ======  ===========  ===============  =================  ==================  =======
+Corner  Test      Time    Bench        Outputs          Timing-check       Of these, at        Verdict
+                                                        violations         first stages, in
+                                                                           reset windows
+======  ========  ======  ===========  ===============  =================  ==================  =======
+ss      restart   152 s   BENCH PASS   1,464 and 1,452  329                28, 301             passed
+                                       bit-exact
+ss      workload  600 s   BENCH PASS   6,300 and 6,300  395                97, 298             passed
+                                       bit-exact
+ff      restart   178 s   BENCH PASS   1,464 and 1,452  6                  6, 0                passed
+                                       bit-exact
+ff      workload  613 s   BENCH PASS   6,300 and 6,300  18                 18, 0               passed
+                                       bit-exact
+======  ========  ======  ===========  ===============  =================  ==================  =======
+
+``make sdf-sims`` took 20 min 36 s. The workload's lines at ss::
+
+    [   664.527 us] L1 group delay: 6286 outputs 10 clk_core cycles after input k+300 crossed, 0 differ, 14 not judged
+    [   664.527 us] L5 group delay: 6286 outputs 10 clk_core cycles after input k+300 crossed, 0 differ, 14 not judged
+    [   664.527 us] L5 pop jitter: a late pop with an early one 16 samples on at 512 of 512 positions of the period
+
+==============================  ============  ============  ============  ============
+Workload                        ss, before    ff, before    ss, after     ff, after
+==============================  ============  ============  ============  ============
+in 10 cycles, L1 and L5         6,286, 4,808  6,293, 6,293  6,286, 6,286  6,300, 6,300
+in 9 cycles, L1 and L5          14, 1,492     7, 7          0, 0          0, 0
+not judged, L1 and L5           0, 0          0, 0          14, 14        0, 0
+sweep positions, L1 and L5      512, 306      512, 512      512, 512      512, 512
+first-stage violations at the   3, 1,591      0, 0          8, 4          0, 0
+write pointers, L1 and L5
+group delay, samples            302.30        302.31        302.30        302.31
+verdict                         failed        failed        passed        passed
+==============================  ============  ============  ============  ============
+
+The outputs left unjudged at ss have their write edges inside the window.
+The sweep's ramps move the nominal edge in steps of 0.764 ns, so some of
+their early and late edges come 0.234 to 0.237 ns from the centre, inside
+the ss windows (half widths of 0.265 and 0.271 ns) and outside the ff ones
+(0.074 and 0.075 ns). The write pointer's first stages now see far fewer
+violations because the sweep no longer holds the late L5 edge inside the
+setup window. The remaining first-stage violations are at the ring's
+handshakes. The RTL bench still passes with the same figures (``signoff run
+signoff/orkney_aj.toml --only bench -j 2 --out build/signoff/bench``: 18 of
+18 items in 55 s, group delay 302.31 samples, 54,389 cycles). The
+``sdf-sims`` row is removed from ``signoff/pending``.
+
 The macro model
 ---------------
 
@@ -198,27 +299,50 @@ setup opens, was not reported.
 Demonstrations
 --------------
 
-=====================  ============================================  ================================================
-Target                 Bad input                                     Failure
-=====================  ============================================  ================================================
-``sdf-sim-demo``       SDF with the history macro's instance         ``42688 of 42689 cells matched``
-                       renamed
-\                      SDF with a setup of 13 ns on the history      ``89 timing-check violations outside the
-                       macro's read address                          synchronizers and reset windows``
-``sdf-demo``           netlist with the history macro renamed        ``write_sdf: FAIL, the DEF and the netlist
-                                                                     differ``
-\                      missing extraction                            ``write_sdf: FAIL, .../missing.spef not found``
-``sdf-macro-demo``     read of ``dout1[30]`` 0.1 ns later            ``ERROR port 1 bit 30 changed 7400 ps after the
-                                                                     falling edge, expected 7300``
-\                      high-phase limit of 1 ns                      ``the width violation planted at 267000 ps was
-                                                                     reported 0 times``
-=====================  ============================================  ================================================
+===========================  ============================================  ================================================
+Target                       Bad input                                     Failure
+===========================  ============================================  ================================================
+``sdf-sim-demo``             SDF with the history macro's instance         ``42688 of 42689 cells matched``
+                             renamed
+\                            SDF with a setup of 13 ns on the history      ``89 timing-check violations outside the
+                             macro's read address                          synchronizers and reset windows``
+``sdf-demo``                 netlist with the history macro renamed        ``write_sdf: FAIL, the DEF and the netlist
+                                                                           differ``
+\                            missing extraction                            ``write_sdf: FAIL, .../missing.spef not found``
+``sdf-macro-demo``           read of ``dout1[30]`` 0.1 ns later            ``ERROR port 1 bit 30 changed 7400 ps after the
+                                                                           falling edge, expected 7300``
+\                            high-phase limit of 1 ns                      ``the width violation planted at 267000 ps was
+                                                                           reported 0 times``
+``sdf-window-demo``          ss workload with both crossing windows        ``ERROR L5 output 0 came 9 clk_core cycles after
+                             closed at the pins (``0,0``)                  input 300 crossed, expected 10``
+``crossing-latency-demo``    RTL copy whose write pointer synchronizers    ``ERROR L1 output 0 came 11 clk_core cycles
+                             have three stages, workload without delays    after input 300 crossed, expected 10``
+===========================  ============================================  ================================================
 
 ``sdf-sim-demo`` ran on the same inputs with ``SDF_DIR=build/sdf-demo
-SDF_JOBS=1 SDF_THREADS=1`` in 5 min 50 s.
+SDF_JOBS=1 SDF_THREADS=1`` in 5 min 50 s. ``sdf-window-demo`` ran with
+``SDF_THREADS=1`` in 10 min 24 s, and ``crossing-latency-demo`` with
+``CHECK_THREADS=1`` in 3 s. With the windows closed, the ss workload
+repeated the first run's figures exactly (4,808 L5 outputs in 10 cycles
+against 9 for the first, and 306 of 512 sweep positions), because the sweep
+then sits at the pins as before. In the RTL copy every output was
+bit-exact and all 6,300 of each band came 11 cycles after the crossing, so
+the crossing latency check was the only one that failed.
 
 Not checked
 -----------
+
+- The crossing windows come from the static timing of the same layout at
+  each corner, without derates, as the SDF does. They hold for this
+  simulation and do not bound the silicon under on-chip variation or at tt.
+- The bench takes the windows as given. It fails only a window too wide for
+  the jitter sweep, so a wrong but narrow window from the SDF step would go
+  unnoticed there, until a write edge fell between it and the true one.
+- The windows cover the sample FIFOs' write pointers alone. The bench's
+  other checks of a crossing were not reviewed for the same fault, and they
+  passed in both tests at both corners.
+- The restart test's random band phases do not avoid the windows. No output
+  of it was left unjudged in these runs.
 
 - The tt corner and the shift mode were not simulated, and only seed 1 of
   each test was run.
