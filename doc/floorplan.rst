@@ -36,11 +36,16 @@ Read capture
 ------------
 
 Each ``dout1`` bit goes straight into a bare capture register clocked by
-``clk_core``. The macro gives ``dout1`` a slew of 1.31 ns at ss even at
-1 fF, and the capture register's D pin is characterized to 1.5 ns, which the
-ss view reaches at a load of 3.3 fF. The D pin takes about 1.6 fF, so each
-``dout1`` net can carry about 1.7 fF of wire, 10 um at the placement
-estimate of 0.172 fF/um. The flow therefore does the following:
+``clk_core``. The macro pin is held to the tighter of its view's limit and
+the design's 1.82 ns, which the ss view reaches at about 7.3 fF, and the
+capture register's D pin to the cells' 1.5 ns, which it reaches at about
+10.4 fF, since the timer converts the macro's 10-90% slew into the cells'
+20-80% by 0.75 at the pin (``doc/spec.rst``, ``runs/dout1_slew_2_0.rst``).
+Each ``dout1`` net is kept within 3.3 fF, which sets the read's delay in its
+window and leaves more than twice the load for the routed net's vias and
+coupling. The D pin takes about 1.6 fF, so each net can carry about 1.7 fF
+of wire, 10 um at the placement estimate of 0.172 fF/um. The flow therefore
+does the following:
 
 - The first row beyond each ``dout1`` edge starts 1 to 2 um from it. The
   floorplan script picks each macro's height so that this halo holds while
@@ -58,25 +63,22 @@ estimate of 0.172 fF/um. The flow therefore does the following:
   macro's own slew.
 
 The check of every ``dout1`` load at placement is in ``make
-check-floorplan``, and it must be at most 3.3 fF. The routed extraction
-adds the vias and the coupling that the placement estimate leaves out. In
-run N5 the placed loads were at most 2.79 fF, while the extracted ones at ss
-averaged 2.78 fF and reached 3.50 fF on 7 of the 288 nets, all in the second
-row, 4 of them at up to 1.510 ns of slew. Run N6 had 8 such nets and 6 over
-1.5 ns, at most 1.511 ns, by that reading, while sign-off's electrical
-check on its own extraction of N6 found every capture D pin within 1.5 ns
-(``runs/placement_2_0.rst``). The margin on the worst nets is about
-0.01 ns. The write edges and the sides of each macro keep a 10 um
-halo free of cells.
+check-floorplan``, and it must be at most 3.3 fF. The routed extraction adds
+the vias and the coupling that the placement estimate leaves out, and in
+runs N5 and N6 it took 7 to 8 nets to 3.50 fF (``runs/placement_2_0.rst``),
+still half of the 7.3 fF at which the macro pin reaches its limit.
+
+The write edges and the sides of each macro keep a 10 um halo free of cells.
 
 Outline
 -------
 
-The core is 2,330 by 1,446 um, 1.61:1, with a 30 um margin to the die edge
+The core is 2,317 by 1,446 um, 1.60:1, with a 30 um margin to the die edge
 for the pins, the wires to the west pins of the west column and the grid's
-feed points. After snapping to rows and sites it is 2,329.44 by 1,441.60 um
-from (30.36, 32.64) um. The height comes from the two columns that hold more
-than one macro:
+feed points, so the die is 2,377 by 1,506 um (3,579,762 um\ :sup:`2`). After
+snapping to rows and sites the core starts at (30.36, 32.64) um and is
+1,441.60 um high. The height comes from the two columns that hold more than
+one macro:
 
 ==========================================  =========  =========================================
 West column, from the south edge            Height,    Rule
@@ -95,20 +97,32 @@ The east column holds ``u_synthesis.u_bank0`` over the south write channel
 and ``u_synthesis.u_bank1`` over a 44.10 um capture band, and the channel
 between ``u_synthesis.u_bank1`` and the keep-out must be 60 um wide as well.
 The keep-out takes the top third of the core, so that channel sets the
-height at 1,446 um. The 1.6:1 shape gives a width of 2,314 um, which routed
-at 45.7% utilization with the newest RTL (run N15), so the width is
-2,330 um, at 1.61:1. Four columns of 479.78 um and a 60 um strip east of
-the last leave 116.38 um for each gap between the columns, and 74.98 um
-stay between ``u_noise.u_bank1`` and the keep-out.
+height at 1,446 um.
+
+The width is set by the 45% target. Run M5 routed 541,000 um\ :sup:`2` of
+cells, 43.3% of the 1,249,574 um\ :sup:`2` of free core at a width of
+2,330 um. Narrowing the core by one um takes about 1,320 um\ :sup:`2` off
+the free core (the keep-out narrows by a quarter of it), and runs N15 and
+N16, which differed only in width, added about 800 um\ :sup:`2` of cells,
+mostly repair buffers. The cells fill 45% where
+
+.. math::
+
+   541{,}000 + 800\,d = 0.45\,(1{,}249{,}574 - 1{,}320\,d),
+
+at d = 15.3 um, a core of 2,315 um. The cell area moves by about 2% between
+builds, which moves that width by about 8 um either way, so the core is
+2,317 um wide, inside the 2,315 to 2,320 um that the goal of
+3,585,000 um\ :sup:`2` allows (a die of at most 2,380 um). A trial at
+2,320 um left the east strip at 57.96 um, under its 60 um, once the columns
+were rounded to sites. At 2,317 um the four columns of 479.78 um and the
+east strip leave about 112 um for each gap between the columns.
 
 A core of 2,278 by 1,424 um with capture bands of 30.3 um is the smallest
-that these rules allow. With the blockages below, its placement estimate
+that the rules allow. With the blockages below, its placement estimate
 overflowed by 51 tracks, 44 of them in the west capture band, whose 64 read
 data nets and clock tree leave it to the east (run N3S). The outline was
-grown until both capture bands were 44.1 um wide. Its global routes end one
-to five tracks over the router's adjusted capacity on as many edges, where
-the router still reports free tracks, and detailed routing finds no
-violation.
+grown until both capture bands were 44.1 um wide.
 
 Utilization
 ~~~~~~~~~~~
@@ -117,35 +131,32 @@ Utilization counts every standard cell but fill and decap (taps, clock and
 repair buffers included), over the core less the macros with their halos
 and the keep-out. A macro's halo is 10 um on its sides and its write edge
 and the 1 to 2 um to the first row on its ``dout1`` edge, which leaves
-1,249,574 um\ :sup:`2` of free core. In run N16 (``runs/placement_2_0.rst``)
-the cells fill 42.4% of it when placed and 43.9% after routing and the hold
-ECO, against the target of 45%. The plan's estimate took a 10 um halo on
-every side (1.878 mm\ :sup:`2` for the macros), and on that count the
-routed cells fill 45.3%. Sign-off's
-``utilisation_pct`` counts the macros and the cells over the whole core and
-reads about 68%. ``make check-floorplan`` measures the
-first figure and prints the other two beside it.
-
-The outline is set by the columns of macros, not by the cell area. Its die
-of 2,390 by 1,506 um (3,599,340 um\ :sup:`2`) is over release 1.0's die
-goal of 2,990,000 um\ :sup:`2`.
+1,232,556 um\ :sup:`2` of free core at 2,317 um. In run M6 the routed cells
+and taps (531,765 and 20,252 um\ :sup:`2`) fill 44.8% of it. The plan's
+estimate took a 10 um halo on every side, and on that count they fill
+46.2%. Sign-off's ``utilisation_pct`` counts the macros and the cells over
+the whole core and reads 69.5%. ``make routed-floorplan`` holds the first
+figure to 45% within one point either way, because the cell area moves by
+about 2% from one build to the next, and prints the other two beside it.
+``make check-floorplan`` allows a placed design to lie up to 12 points under
+the target, since the clock tree and repair come later.
 
 Columns and channels
 --------------------
 
-======  =================================  =====  =====  ===============================================
-Column  Instance                           Level  Orient What ``dout1`` faces
-======  =================================  =====  =====  ===============================================
-1       ``u_fb_l1.u_macro``                north  MX     capture band shared with ``u_history``
-1       ``u_history.u_macro``              middle R0     capture band shared with ``u_fb_l1``
-1       ``u_fb_l5.u_macro``                south  R0     read pass under ``u_history``
-2       ``u_noise.u_bank0.u_macro``        north  MX     central band, by the detector
-2       ``u_spectrum.u_bank0.u_macro``     south  R0     central band, by the scheduler and FFT
-3       ``u_noise.u_bank1.u_macro``        north  MX     central band
-3       ``u_spectrum.u_bank1.u_macro``     south  R0     central band
-4       ``u_synthesis.u_bank1.u_macro``    upper  MX     capture band shared with ``u_synthesis.u_bank0``
-4       ``u_synthesis.u_bank0.u_macro``    south  R0     capture band shared with ``u_synthesis.u_bank1``
-======  =================================  =====  =====  ===============================================
+======  =================================  ======  ======  ===============================================
+Column  Instance                           Level   Orient  What ``dout1`` faces
+======  =================================  ======  ======  ===============================================
+1       ``u_fb_l1.u_macro``                north   MX      capture band shared with ``u_history``
+1       ``u_history.u_macro``              middle  R0      capture band shared with ``u_fb_l1``
+1       ``u_fb_l5.u_macro``                south   R0      read pass under ``u_history``
+2       ``u_noise.u_bank0.u_macro``        north   MX      central band, by the detector
+2       ``u_spectrum.u_bank0.u_macro``     south   R0      central band, by the scheduler and FFT
+3       ``u_noise.u_bank1.u_macro``        north   MX      central band
+3       ``u_spectrum.u_bank1.u_macro``     south   R0      central band
+4       ``u_synthesis.u_bank1.u_macro``    upper   MX      capture band shared with ``u_synthesis.u_bank0``
+4       ``u_synthesis.u_bank0.u_macro``    south   R0      capture band shared with ``u_synthesis.u_bank1``
+======  =================================  ======  ======  ===============================================
 
 The slots stand in ``MEMORY_SLOTS`` of ``flow/config.mk``, and
 ``flow/floorplan.tcl`` places each macro from them. The banks of the noise
@@ -160,13 +171,13 @@ time.
 Space                             Width, um              Carries
 ================================  =====================  ===================================================
 north and south write channels    at least 60            write ports of the north and south levels
-gaps between columns              116.38                 write and read addresses on the macros' west and
+gaps between columns              about 112              write and read addresses on the macros' west and
                                                          east edges
 read pass in the west column      78.60                  ``u_fb_l5`` capture rows, ``u_history`` write port
 capture bands                     44.10                  capture rows of the two macros that face them
-strip before the keep-out         74.98                  ``u_noise.u_bank1`` read address, ``clk_core`` tree
+strip before the keep-out         73.60                  ``u_noise.u_bank1`` read address, ``clk_core`` tree
 channel under the keep-out        60.50                  ``u_synthesis.u_bank1`` write port, ``cor_`` wires
-east strip                        61.18                  east column's read addresses
+east strip                        60.72                  east column's read addresses
 ================================  =====================  ===================================================
 
 Global placement keeps logic out of the gaps (and 20 um past them into the

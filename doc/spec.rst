@@ -1228,26 +1228,38 @@ read the project's views at ss and ff, not the kit's typical view.
 Read data nets
 ~~~~~~~~~~~~~~
 
-The macro's output stage gives ``dout1`` a slew of 1.31 ns at ss even at
-1 fF, over the design's limit of 0.75 ns at any load. The ``dout1`` nets are
-therefore held to the range in which the capture register's D pin is
-characterized, 1.5 ns in sky130hd, by a constraint on those nets alone that
-gives this reason. The ss view reaches 1.5 ns at 3.3 fF:
+The macro's output stage gives ``dout1`` a slew of 1.21 ns at ss even at
+no load, over the design's limit of 0.75 ns for the nets that the four
+functional clocks launch. The views measure slew between 10% and 90% of the
+supply and the sky130hd cells between 20% and 80%, and the timer converts a
+slew into the load library's terms at each load pin, by 0.6/0.8 = 0.75. Two
+limits therefore hold a ``dout1`` net:
 
-=====================  =========  =========  =========  =========
-``dout1`` load, fF     1          2          3.3        4
-=====================  =========  =========  =========  =========
-slew at ss, ns         1.31       1.40       1.50       1.55
-=====================  =========  =========  =========  =========
+- The macro pin is held to the tighter of its view's ``max_transition``,
+  the largest slew of that pin's own tables, and the design's 1.82 ns. At ss
+  the view gives about 3.06 ns, so 1.82 ns binds.
+- The capture register's D pin keeps the cells' 1.5 ns, which a macro pin
+  reaches at 2.0 ns in its own terms.
 
-Each ``dout1`` net must carry at most 3.3 fF. The D pin takes about 1.6 fF,
-which leaves about 1.7 fF of wire, 10 to 13 um. The ``dout1`` pins of a
-macro are 6.8 um apart, closer than a register is wide, so the capture
+The ss view of ``dout1[18]`` gives these slews at the macro pin:
+
+=====================  ======  ======  ======  ======  ======  ======
+``dout1`` load, fF     0       1       2       4       8       16
+=====================  ======  ======  ======  ======  ======  ======
+slew at ss, ns         1.21    1.31    1.38    1.54    1.87    2.30
+=====================  ======  ======  ======  ======  ======  ======
+
+The macro pin reaches 1.82 ns at about 7.3 fF and 2.0 ns, the D pin's limit,
+at about 10.4 fF, so 7.3 fF binds. At tt every table is flat within its own
+limit. Each ``dout1`` net must still carry at most 3.3 fF, which leaves more
+than twice the load for the vias and coupling of the routed net, because the
+3.3 fF also sets the read's delay in the window above. The D pin takes about
+1.6 fF, which leaves about 1.7 fF of wire, 10 to 13 um. The ``dout1`` pins of
+a macro are 6.8 um apart, closer than a register is wide, so the capture
 registers stand in two staggered rows directly under the pins, with a halo
 of 1 to 2 um on that edge of the macro. If you move a capture register, keep
 its net within 3.3 fF. The load of every ``dout1`` net is checked after
-placement and on the routed extraction. The view's ``dout1``
-pin gives the largest slew of its own table as its limit.
+placement.
 
 Assertions
 ----------
