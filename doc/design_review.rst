@@ -145,9 +145,9 @@ W1     A pulse register's clock-to-output (0.76 to   high      The clock tree sc
 W2     The ss view gives ``dout1`` a slew of         high      Each ``dout1`` net carries at most 3.3 fF.      ``make check-floorplan``, every  passes
        1.31 ns at 1 fF and reaches the D pin's                 The capture registers stand in two staggered    ``dout1`` net's load at
        limit of 1.5 ns at 3.35 fF. A net of 30 um              rows under the pins with a halo of 1 to 2 um    placement at most 3.3 fF;
-       carries 5.7 to 6.8 fF and 1.68 to 1.77 ns,              on that edge. The nets are limited to 1.5 ns    sign-off's slew and setup on
-       and the capture rows of H3 reached 7.77 fF              by a constraint with its reason, and the read   the routed extraction
-       (1.85 ns). At that slew the capture setup is            window carries the setup at that slew.
+       carries 5.7 to 6.8 fF and 1.68 to 1.77 ns,              on that edge. The read window carries the       sign-off's slew and setup on
+       and the capture rows of H3 reached 7.77 fF              setup at that slew. The slew limits were        the routed extraction
+       (1.85 ns). At that slew the capture setup is            derived again in each library's terms (X2).
        about 0.9 ns, not 0.36 ns.
 W3     The spectrum write stream sends position      medium    A write stream delays every word from           the wrappers' assertion that no  passes
        ``m`` to bank ``m[6] XOR m[0]``, so                     position 64 on by one cycle, and a read stream  macro port is requested in two
@@ -194,6 +194,49 @@ window against the read at 32 fF, the data that ``dout1`` keeps at ff, the
 capacity of every bank, and the static IR drop at 54 mW of SRAM. The
 specification derives the pulse's margins and read window again, in its
 sections Port clocks and Read and input timing.
+
+Revision 2.0 closure
+--------------------
+
+The first full pass of 2.0 (run M5) was read against the requirements and
+the limits, and the plan's closure section, the limits and the project's
+records were read again with it. The timer was run on netlists of two and
+three cells to find how it converts slews between libraries. Each status is
+that of the final run named in the README.
+
+=====  ============================================  ========  ==============================================  ===============================  ============
+Case   Failing case                                  Severity  Fix                                             Covered by                       Status
+=====  ============================================  ========  ==============================================  ===============================  ============
+X1     Sizing the core to 45% of M5's cells          high      The core is 2,317 um wide, where the cells      ``make routed-floorplan``,       passes
+       forgets that a narrower core adds cells:                that grow by about 800 um2 per um fill 45%,     which holds the routed
+       at 2,297 um they would fill 45.9%.                      and the floorplan check holds the routed        utilization to 45% within a
+                                                               utilization to 45% within one point.            point; sign-off's die-area goal
+X2     The 1.5 ns rule on the read clocks' data      high      The rule goes. The D pin keeps the cells'       ``runs/dout1_slew_2_0.rst``;     passes
+       paths holds each macro's 10-90% ``dout1``               1.5 ns and each macro pin the tighter of its    sign-off's electrical check in
+       pin to the D pin's 20-80% range, and the                view's limit and 1.82 ns. The views gain a      both modes at every corner;
+       views' output tables start at 1 fF, so 472              zero-load point and a 0.5 ns limit on ``clk0``  ``make sram-views-own-check``
+       pins fail at tt.                                        and ``clk1``.                                   and its demonstration
+X3     The ``clk_core`` tree comes from retries:     medium    A top level placed by the clock script: a       ``make clock-report``; the CTS   see README
+       its latency moved by up to 0.9 ns between               trunk, hub buffers, a branch to each group of   figures on two placements in
+       builds.                                                 sinks, early branches for the clock gates and   ``runs/clock_tree_2_0.rst``
+                                                               the pulse registers, balanced at the hub.
+X4     Sign-off's power and IR checks stopped on     medium    The limits give 6 mW to the 32x256 alone, and   sign-off's power and ir checks   passes
+       the limits.                                             the IR estimate leaves ``make signoff``.
+X5     Four-state netlist runs fail after a          high      A testbench race, not a reset hole: a request   ``make restart-sim`` in          passes
+       restart.                                                or reset changed in the time step of a band     ``make netlist-checks``, and
+                                                               clock rise. The bench records each rise first   its demonstration
+                                                               and fails a change at that time.
+X6     Verification gaps of the first pass.          medium    Assertions on every port clock rise and on the  ``make check-demos`` and         draw 3 open
+                                                               read-ahead queue, the overrun bound in run      ``make mutant-draws`` in
+                                                               ``overrun``, and a test or an argued rule for   ``make test``
+                                                               every survivor of draws 2 and 3.
+=====  ============================================  ========  ==============================================  ===============================  ============
+
+Draw 3 of the 2.0 RTL catches 25 of 30 with the new checks, one under the
+bar of 26. Its five survivors change no output of the design or only keep a
+framer's clock running, three of them proved by ``make mutant-proofs``
+(``runs/mutant_draws_2_0.rst``), so no test can catch them, and the item
+stays in ``signoff/pending``.
 
 Surviving mutants
 -----------------
