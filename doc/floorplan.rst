@@ -180,12 +180,17 @@ channel under the keep-out        60.50                  ``u_synthesis.u_bank1``
 east strip                        60.72                  east column's read addresses
 ================================  =====================  ===================================================
 
-Global placement keeps logic out of the gaps (and 20 um past them into the
+Global placement keeps logic out of the gaps (and 60 um past them into the
 band), the read pass, the capture bands, the strip before the keep-out and
 the channel under the keep-out with soft blockages. The east strip has a
 hard blockage. A trial without it filled the strip with overlap-add logic,
 which then reached the band only through the east capture band, and the
-placement estimate overflowed there (``runs/placement_2_0.rst``).
+placement estimate overflowed there (``runs/placement_2_0.rst``). At the
+45% outline the gaps are about 112 um wide, and with the blockage 20 um past
+their mouths the global route of run M7 ended 4 to 6 tracks over the
+router's adjusted capacity at the north gap's mouth, where the congestion map
+showed the band's cells crowding the gap's wires. With 60 um, a trial of the
+same head (run T2) routed with no overflow (``runs/clock_tree_2_0.rst``).
 
 The keep-out covers the north-east quarter of the width and third of the
 height, rounded outward to whole sites and rows. It holds no cells, no

@@ -68,7 +68,9 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_TOP_GRID = 6.9
 export MACRO_TOP_OFFSET = 0.8
 export CHANNEL_BLOCKAGES ?= 1
-export CHANNEL_MOUTH = 20
+# The gaps between the columns narrowed to about 112 um at the 45% outline, and with 20 um of blockage
+# past their mouths the global route ended 4 to 6 tracks over at the north gap's mouth (run M7)
+export CHANNEL_MOUTH = 60
 
 # clk_core tree estimate at ss, fitted to release 1.0's routed tree, built from the pin: 2.588 ns to sinks
 # up to 2,894 um from it, with 1.0 ns of that in the leaf levels and a clock gate
