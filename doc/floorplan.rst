@@ -227,40 +227,45 @@ estimate is over 3.5 ns. It gives 2.75 ns.
 Each memory port has its own clock, a one-cycle pulse from a ``clk_core``
 register in the wrapper's ``port_clock`` instance, through one clock buffer
 to the macro pin. The macro pin follows the register's clock pin by the
-register's clock-to-output and the buffer, about 1 ns at ss. The tree
-builder takes each pulse register for a divider and feeds it from an early
-branch, so that its macro pin lands with the other sinks. Before the tree is
-built, ``flow/clock.tcl`` holds each port clock's nets from the pulse
-register to the macro pin, since a tree on the register's output and hold
-repair on it delayed one port clock by 1 ns. The trees are built without
-timing the data paths, which kept them 0.7 ns shorter on the same placement
-(run N6). The tree builder's latency still moves by up to 0.9 ns with small
-changes of placement, so ``flow/post_cts.tcl`` builds the tree again, with
-clusters of 24, 20, 28 and 16 sinks in turn, while the latest register comes
-later than 3.2 ns at ss, and keeps the first tree that does not (runs N10
-to N15). After the tree is built, ``flow/port_clock_tree.tcl`` gives each
-pulse register more than 150 um from its leaf a clock buffer of its own,
-since the tree builder hangs the pulse registers of several memories on a
-few shared leaves, and then moves any pulse register, or its buffer, whose
-macro pin lands far from the registers' mean arrival to a branch that
-brings it nearer. It keeps a move only where the register's clock pin stays
-within 0.2 ns of slew at ss. In run N13 it buffered 7 registers and moved
-4.
+register's clock-to-output and the buffer, 1.0 to 1.4 ns at ss, so the pulse
+registers need their clock that much earlier than the other sinks. Before
+the tree is built, ``flow/clock.tcl`` holds each port clock's nets from the
+pulse register to the macro pin, since a tree on the register's output and
+hold repair on it delayed one port clock by 1 ns.
+
+The script then lays the top level of the ``clk_core`` tree by query, from
+``clkbuf_16`` buffers:
+
+- a trunk from the pin to a hub at the centre of the band, with two hub
+  buffers for the group branches and a third for the clock gates,
+- a branch to the centre of each group of sinks: the band in four quarters
+  for each of columns 2 and 3, the capture rows of each column's levels, the
+  west column's capture band and read pass, the write channels of each
+  column and the east capture band, each starting 40 um out from the hub
+  along its path,
+- a second trunk from the pin for the 18 pulse registers, with a branch to
+  each from its nearer end and a buffer beside each register for the loads of
+  its output that stand away from it.
+
+The tree builder builds only the leaves under each branch's tap and behind
+each clock gate, without timing the data paths. ``flow/post_cts.tcl`` then
+balances the groups with delay cells before each branch's first buffer, so
+that the midpoint of every group's arrivals at ss meets the latest group's.
+A pulse register is measured at its macro clock pin and a clock gate behind
+it. ``clk_ring``'s gate gets the same treatment against its other registers.
+The structure gave the same span at the tree stage on M5's placement and on
+the 45% outline, 2.733 to 2.912 ns and 2.728 to 2.911 ns at ss
+(``runs/clock_tree_2_0.rst``).
 
 The clock report (``make clock-report``) counts the 18 macro clock pins as
 ``clk_core`` sinks and leaves out the pulse registers' own clock pins. On the
-routed and extracted layouts of runs N6 and N10, and of N13 after the hold
-ECO, it reads:
+routed and repaired layout of run M7 it reads, at ss:
 
 =====  ============  ==============================  ==============================
 Run    Sinks         ss, ns                          ff, ns
 =====  ============  ==============================  ==============================
-N6     ``clk_core``  2.762 to 3.018, skew 0.257      0.978 to 1.105, skew 0.127
-N6     memory pins   2.819 to 2.967                  0.978 to 1.043
-N10    ``clk_core``  2.607 to 3.013, skew 0.406      0.916 to 1.108, skew 0.193
-N10    memory pins   2.607 to 3.013                  0.916 to 1.069
-N13    ``clk_core``  2.668 to 3.054, skew 0.386      0.973 to 1.109, skew 0.136
-N13    memory pins   2.742 to 3.054                  0.973 to 1.088
+M7     ``clk_core``  2.610 to 2.870, skew 0.260      0.898 to 1.056, skew 0.158
+M7     memory pins   2.610 to 2.860                  0.898 to 0.986
 =====  ============  ==============================  ==============================
 
 Scan

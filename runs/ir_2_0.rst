@@ -1,7 +1,15 @@
 Static IR drop of revision 2.0 (estimate)
 =========================================
 
-Sign-off's power and IR checks stop on revision 2.0. The locked limits give
+The limits now give 6 mW to the 32x256 alone, and sign-off's power and IR
+checks run on revision 2.0 (run M6 onwards). The estimate below stood in for
+them while they could not run, and it has left ``make signoff``. ``make
+ir-estimate`` and its demonstration stay in the Makefile for a comparison.
+The section "Against sign-off's check" compares its last figure with
+sign-off's once.
+
+Sign-off's power and IR checks stopped on revision 2.0 before the limits
+changed. The locked limits give
 a macro power for each of the three macro types of 1.x, and two of these
 types are no longer in the layout::
 
@@ -94,4 +102,29 @@ What is estimated
 - The sources are ideal, with no package or top-level resistance. In a
   chip the 3% is shared between this block and the levels above it.
 - Current density is not judged.
-- This is the project's own check. Sign-off's power and IR items stay open.
+- This is the project's own check.
+
+Against sign-off's check
+------------------------
+
+Sign-off's power check runs the workload on the final netlist with extracted
+parasitics, and its IR check solves each net at that power, fed over the
+net's 88 pin shapes on met5. Run M6 (commit 1df9a35, the 45% outline) gives
+the figures below. The estimate's figures come from run M5's layout, which
+is 13 um wider, so the two rows compare the methods on two close layouts,
+not on one.
+
+==========================  ============  ============  ============  ===========
+Run                         Total power   Macro power   VDD drop      VSS drop
+==========================  ============  ============  ============  ===========
+estimate, M5 layout         118 mW        54 mW         0.697%        0.719%
+sign-off, M6                139.2 mW      59.4 mW       0.64%         0.69%
+==========================  ============  ============  ============  ===========
+
+Sign-off counts 21 mW more, 5.4 mW of it at the macros, where it adds the
+macros' own internal power from their view to the stated 6 mW, and the rest
+in the cells, whose switching it takes with extracted wire loads. Its drop is
+nevertheless 0.03 to 0.06 points lower, since it solves with the kit's
+resistances and feeds each net over the same pins as the estimate, and the
+worst points lie at the north row in both. Both stay under the 3% limit by
+more than four times.
