@@ -1,403 +1,276 @@
 Orkney-AJ integration notes
 ===========================
 
-Orkney-AJ is one flat hard block, ``orkney_aj``, in sky130hd. Its die is
-2,190 by 1,350 um with six SRAM macros inside, and its north-east corner is
-kept free for the core PLL. You connect the two front ends on the west edge,
-the correlators on the east edge, the PLL's clock on the north edge and the
-register ring, resets and scan on the south edge. The ports and their
-protocols are in ``doc/interface.rst``, the layout in ``doc/floorplan.rst``
-and the reset and stop sequence in ``doc/reset_and_stop.rst``.
+Orkney-AJ is one flat hard block, ``orkney_aj``, in sky130hd. Revision 2.0
+has a die of 2,377 by 1,506 um with nine
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros in four columns around a
+central logic band, and its north-east corner is kept free for the core PLL.
+You connect the two front ends on the west edge, the correlators on the east
+edge, the PLL's clock on the north edge, and the register ring, the resets
+and scan on the south edge. What the ports do is specified in the
+*Orkney-AJ interface* page, the layout is described in *Orkney-AJ
+floorplan*, and the sequence for the chip is given in *Orkney-AJ reset and
+stop sequence*.
 
-This page describes releases 1.0 and 1.1, whose views are in ``release/``
-and ``release-1.1/`` and which rebuild from commit c98ed62. Revision 2.0,
-which the head builds, is not released: it has nine macros on a larger
-outline (``doc/floorplan.rst``) and reads 0x0A20 from ``ID``, and its
-integration notes come with its release.
-
-The figures on this page come from run H3, the release layout. Every
-layout stage of H3 ran at commit c1a9ebf, its ECO repaired the routed
-layout, and the views under ``release/`` were written from it.
-
-Hand-off views
---------------
-
-``make handoff-views`` writes the views of the repaired layout to
-``build/handoff``, and ``make release-views`` copies the LEF, the SDC files,
-the timing models and the scan chain list into ``release/`` (see
-``release/README.rst``):
-
-=======  ======================================  ===============================================================
-View     Files                                   Contents
-=======  ======================================  ===============================================================
-GDS      ``orkney_aj.gds``                       the block with the SRAM macros merged in
-LEF      ``orkney_aj.lef``                       outline, pins, and obstructions on every layer over the outline
-netlist  ``orkney_aj.v``, ``orkney_aj.pg.v``     routed netlist with the scan chains stitched, the second with
-                                                 supply pins and every physical cell
-SPEF     ``orkney_aj_<corner>.spef``             parasitics of the routed block at ss, tt and ff
-Liberty  ``orkney_aj_<mode>_<corner>.lib``       timing model of each mode and corner (see "Timing models")
-SDC      ``orkney_aj_func.sdc``, ``_shift.sdc``  stand-alone constraints of each mode (see "Constraints")
-scan     ``scan_chains.csv``                     registers of each chain in shift order (see "Scan")
-=======  ======================================  ===============================================================
-
-The netlists, the GDS and the SPEF files are not kept in the repository.
-``release/SHA256SUMS`` holds their checksums, the SPEF files' without their
-``*DATE`` line, so you can check the files that you receive against the
-release. The Makefile builds every view from a clean checkout. The kit gives
-the SRAM macros a typical view only, so every figure that includes a macro
-path is an estimate (see "SRAM macros").
+The figures on this page come from run M6, one ``make signoff THREADS=4``
+of a clean clone of commit 1df9a35 with an empty build folder. Its sign-off
+run ended in ``SIGNOFF PASS`` with 29 checks passed and five not
+applicable. Each table names the run that made it, so that the release run
+can replace the figures in one pass. The commits after 1df9a35 change the
+top level of the clock trees, the floorplan check, and assertions and bench
+runs that leave the netlist unchanged. Releases 1.0 and 1.1 are described
+at the end of the page.
 
 Pins
 ----
 
-Each signal pin lies on the edge that faces its neighbor. The table gives
-every pin or bus with its layer and the center of its shape, measured from
-the south-west corner of the die. West and east pins are 0.8 by 0.3 um on
-met3, and south pins 0.14 by 0.485 um on met2. The ``clk_core`` pin is 0.28
-by 2.0 um on met2, centered on the north edge.
+Each signal pin lies on the edge that faces its neighbour. The table gives
+every pin or bus of run M6 with its layer and the centre of its shape,
+measured from the south-west corner of the die. West and east pins are 0.8
+by 0.3 um on met3, and south pins 0.14 by 0.485 um on met2. The
+``clk_core`` pin is 0.28 by 2.0 um on met2, centred on the north edge, so it
+reaches 1 um past the outline.
 
-======================  ======  =====  =====  ====================  ================
-Pin                     Dir     Edge   Layer  x, um                 y, um
-======================  ======  =====  =====  ====================  ================
-``l1_q[7:0]``           input   west   met3   0.40                  816.34 to 836.74
-``l1_i[7:0]``           input   west   met3   0.40                  820.42 to 835.38
-``clk_l1``              input   west   met3   0.40                  814.98
-``l1_stop_ack``         output  west   met3   0.40                  664.02
-``l1_stop_req``         input   west   met3   0.40                  662.66
-``l5_q[7:0]``           input   west   met3   0.40                  488.58 to 511.70
-``l5_i[7:0]``           input   west   met3   0.40                  489.94 to 510.34
-``l5_stop_ack``         output  west   met3   0.40                  495.38
-``l5_stop_req``         input   west   met3   0.40                  491.30
-``clk_l5``              input   west   met3   0.40                  487.22
-``clk_core``            input   north  met2   1,607.37              1,350.00
-``cor_l1_i[7:0]``       output  east   met3   2,189.60              523.94 to 574.26
-``cor_l1_q[7:0]``       output  east   met3   2,189.60              538.90 to 567.46
-``cor_l1_valid``        output  east   met3   2,189.60              547.06
-``cor_l5_i[7:0]``       output  east   met3   2,189.60              517.14 to 545.70
-``cor_l5_q[7:0]``       output  east   met3   2,189.60              522.58 to 537.54
-``cor_l5_valid``        output  east   met3   2,189.60              488.58
-``scan_in[10:0]``       input   south  met2   109.71 to 1,093.19    0.24
-``scan_out[10:0]``      output  south  met2   110.63 to 1,090.43    0.24
-``rst_l1_n``            input   south  met2   561.43                0.24
-``rst_l5_n``            input   south  met2   571.55                0.24
-``rst_core_n``          input   south  met2   715.99                0.24
-``scan_mode``           input   south  met2   752.79                0.24
-``scan_en``             input   south  met2   1,017.75              0.24
-``rst_ring_n``          input   south  met2   1,094.11              0.24
-``clk_ring``            input   south  met2   1,533.87              0.24
-``ring_in_data[7:0]``   input   south  met2   1,534.79 to 1,541.23  0.24
-``ring_in_valid``       input   south  met2   1,542.15              0.24
-``ring_out_data[7:0]``  output  south  met2   1,543.07 to 1,549.51  0.24
-``ring_out_valid``      output  south  met2   1,550.43              0.24
-======================  ======  =====  =====  ====================  ================
+==========  ======================  ======  =====  ====================  ====================
+Interface   Pin                     Dir     Layer  x, um                 y, um
+==========  ======================  ======  =====  ====================  ====================
+L1 front    ``clk_l1``              input   met3   0.40                  1,422.90
+end, west   ``l1_i[7:0]``           input   met3   0.40                  1,433.78 to 1,474.58
+\           ``l1_q[7:0]``           input   met3   0.40                  1,454.18 to 1,470.50
+\           ``l1_stop_req``         input   met3   0.40                  1,420.18
+\           ``l1_stop_ack``         output  met3   0.40                  1,421.54
+L5 front    ``clk_l5``              input   met3   0.40                  84.66
+end, west   ``l5_i[7:0]``           input   met3   0.40                  34.34 to 73.78
+\           ``l5_q[7:0]``           input   met3   0.40                  38.42 to 65.62
+\           ``l5_stop_req``         input   met3   0.40                  86.02
+\           ``l5_stop_ack``         output  met3   0.40                  87.38
+PLL, north  ``clk_core``            input   met2   1,747.78              1,506.00
+Correlator  ``cor_l1_i[7:0]``       output  met3   2,376.60              959.14 to 983.62
+outputs,    ``cor_l1_q[7:0]``       output  met3   2,376.60              938.74 to 953.70
+east        ``cor_l1_valid``        output  met3   2,376.60              960.50
+\           ``cor_l5_i[7:0]``       output  met3   2,376.60              948.26 to 961.86
+\           ``cor_l5_q[7:0]``       output  met3   2,376.60              963.22 to 972.74
+\           ``cor_l5_valid``        output  met3   2,376.60              974.10
+Resets,     ``rst_l1_n``            input   met2   620.31                0.24
+south       ``rst_l5_n``            input   met2   658.03                0.24
+\           ``rst_core_n``          input   met2   742.67                0.24
+\           ``rst_ring_n``          input   met2   1,123.55              0.24
+Scan,       ``scan_en``             input   met2   163.07                0.24
+south       ``scan_mode``           input   met2   752.79                0.24
+\           ``scan_in[10:0]``       input   met2   612.03 to 1,187.95    0.24
+\           ``scan_out[10:0]``      output  met2   547.63 to 1,181.51    0.24
+Ring,       ``clk_ring``            input   met2   1,712.35              0.24
+south       ``ring_in_data[7:0]``   input   met2   1,713.27 to 1,719.71  0.24
+\           ``ring_in_valid``       input   met2   1,720.63              0.24
+\           ``ring_out_data[7:0]``  output  met2   1,721.55 to 1,727.99  0.24
+\           ``ring_out_valid``      output  met2   1,728.91              0.24
+==========  ======================  ======  =====  ====================  ====================
 
-``make pin-table`` writes this table from the routed DEF to
+The L1 pins sit at the north-west corner by the write port of the L1 frame
+buffer, and the L5 pins at the south-west corner by the L5 frame buffer. The
+``clk_core`` pin lies 20 um west of the keep-out. ``make pin-table
+PIN_DEF=FILE`` writes this table from a routed DEF to
 ``build/pins/pin_table.rst``, with one line per pin in
-``build/pins/pins.csv``. It fails on a pin that lies on no edge or in a
-corner. ``PIN_DEF`` selects another layout.
+``build/pins/pins.csv``, and fails on a pin that lies on no edge. The pins
+move with every layout, so take their places from the LEF of the release
+that you use.
 
 Clocks
 ------
 
-==============  ===========  ============================  =====================  ===================
-Clock           Frequency    Source                        Pin                    Limit, ns
-==============  ===========  ============================  =====================  ===================
-``clk_core``    81.84 MHz    on-chip PLL                   north, x = 1,607.37    3.5 insertion,
-                                                                                  0.6 skew
-``clk_l1``      10.23 MHz    L1/E1 front end, forwarded    west, y = 814.98       3.0, 0.5
-``clk_l5``      10.23 MHz    L5/E5a front end, forwarded   west, y = 487.22       3.0, 0.5
-``clk_ring``    16.368 MHz   TCXO                          south, x = 1,533.87    3.0, 0.5
-==============  ===========  ============================  =====================  ===================
+==============  ===========  ============================  =====================  ==================
+Clock           Frequency    Source                        Pin                    Insertion, skew
+==============  ===========  ============================  =====================  ==================
+``clk_core``    81.84 MHz    on-chip PLL                   north, x = 1,747.78    3.5 ns, 0.6 ns
+``clk_l1``      10.23 MHz    L1/E1 front end, forwarded    west, y = 1,422.90     3.0 ns, 0.5 ns
+``clk_l5``      10.23 MHz    L5/E5a front end, forwarded   west, y = 84.66        3.0 ns, 0.5 ns
+``clk_ring``    16.368 MHz   TCXO                          south, x = 1,712.35    3.0 ns, 0.5 ns
+==============  ===========  ============================  =====================  ==================
 
-The trees were measured on run H3 with the project's clock report (``make
-clock-report``), with a ``sky130_fd_sc_hd__buf_4`` driving each clock port
-and the parasitics extracted at each corner. The table gives the earliest
-and latest arrival at the clock pins of the registers and macros, without
-derates. Both modes give the same figures.
+Every crossing between these clocks is timed as asynchronous, so their
+phases are free. Their rates are not. Each band clock must run at exactly
+one eighth of ``clk_core`` over the long term, which holds when the front
+ends and the PLL share the receiver's TCXO. A band clock that runs faster
+fills the band's frame queue, and the band then restarts itself (see
+"Reset, stop and restart"). A band clock may stop only while the band
+acknowledges a stop request.
 
-=============  ======  ==============  =========  ==============  =========
-Clock          Sinks   ss, ns          ss skew    ff, ns          ff skew
-=============  ======  ==============  =========  ==============  =========
-``clk_core``   8,200   2.396 to 2.588  0.192      0.880 to 0.954  0.074
-``clk_l1``     173     1.319 to 1.334  0.016      0.496 to 0.513  0.017
-``clk_l5``     173     1.060 to 1.083  0.023      0.407 to 0.429  0.022
-``clk_ring``   203     1.474 to 1.598  0.123      0.542 to 0.584  0.042
-=============  ======  ==============  =========  ==============  =========
+Memory port clocks
+~~~~~~~~~~~~~~~~~~
 
-With the 5% late derate the latest arrival at ss is 2.717 ns on
-``clk_core`` and 1.678 ns on ``clk_ring``. The clock report covers ss and
-ff only. The timing models give the insertion that your clock tree balances
-against.
+Inside the block each of the 18 macro ports has a clock of its own. A
+``clk_core`` register in the memory wrapper's ``port_clock`` instance makes
+a pulse one ``clk_core`` cycle high after each cycle in which the port is
+requested, and one clock buffer drives it to the macro's ``clk0`` (write
+port) or ``clk1`` (read port). The constraints declare each of them as a
+divide-by-two generated clock of ``clk_core`` on that buffer's output, which
+is the pulse's fastest waveform:
 
-Sign-off reads the trees on its own extraction and gave these figures for
-run H3 in both modes:
+========================  ==================================  ==================================
+Macro                     Write port clock (``clk0``)         Read port clock (``clk1``)
+========================  ==================================  ==================================
+``u_fb_l1.u_macro``       ``port_fb_l1_write``                ``port_fb_l1_read``
+``u_fb_l5.u_macro``       ``port_fb_l5_write``                ``port_fb_l5_read``
+``u_spectrum.u_bankN``    ``port_spectrum_bankN_write``       ``port_spectrum_bankN_read``
+``u_noise.u_bankN``       ``port_noise_bankN_write``          ``port_noise_bankN_read``
+``u_synthesis.u_bankN``   ``port_synthesis_bankN_write``      ``port_synthesis_bankN_read``
+``u_history.u_macro``     ``port_history_write``              ``port_history_read``
+========================  ==================================  ==================================
 
-==============================================  ==========  ==========
-Figure                                          Run H3      Limit
-==============================================  ==========  ==========
-``clk_core`` mean arrival at ss                 2.502 ns
-``clk_core`` skew at ss                         0.184 ns    0.6 ns
-``clk_core`` port registers from the mean, ss   0.069 ns    0.5 ns
-clock pin slew at tt, worst of 8,725 pins       128.6 ps    150 ps
-==============================================  ==========  ==========
+``N`` is 0 or 1, and the buffer of the write port clock of ``u_fb_l1`` is
+``u_fb_l1.u_clock0.u_buffer``. No port clock reaches a pin of the block.
+You need them only when you time the block flat with its netlist (see
+"Timing views"). In sign-off they take ``clk_core``'s uncertainty, because
+every path that they time spans one ``clk_core`` cycle. The pulse registers
+are fed from an early branch of the ``clk_core`` tree, so that the macro
+clock pins land with the other ``clk_core`` sinks. The 18 macro pins
+therefore count as ``clk_core`` sinks in its insertion and skew.
 
-The port register farthest from the mean is ``u_ola_l1.result_i[2][12]``,
-and the worst slew is at a register of
-``u_trackers_l1.g_tracker[2].u_tracker``.
+Clock trees
+~~~~~~~~~~~
 
-The block times every crossing as asynchronous, so the phases are free. The
-rates are not free. The band clocks must run at exactly one eighth of
-``clk_core`` over the long term, which holds when the front ends and the PLL
-share the receiver's TCXO. A band clock that runs faster fills the band's
-frame queue, and the band then raises its overrun flag and restarts itself.
-A band clock may stop only while the band acknowledges a stop request.
+The project's clock report (``make clock-report``) reads the routed and
+repaired layout with a ``sky130_fd_sc_hd__buf_4`` on each clock port and the
+parasitics extracted at ss and ff. It gives the earliest and latest arrival
+at the register and macro clock pins, leaving out the pulse registers' own
+clock pins. The derated column adds the 5% late derate. Both modes give the
+same figures. Run M6:
 
-Port timing
------------
+================  =====  ================  =========  =======  ================  =======
+Clock             Sinks  ss, ns            Derated,   Skew at  ff, ns            Skew at
+                                           ss, ns     ss, ns                     ff, ns
+================  =====  ================  =========  =======  ================  =======
+``clk_core``      9,912  3.008 to 3.262    3.425      0.254    1.023 to 1.183    0.161
+macro pins, of    18     3.008 to 3.262               0.254    1.023 to 1.138    0.115
+these
+``clk_l1``        173    1.071 to 1.107    1.162      0.037    0.380 to 0.412    0.032
+``clk_l5``        173    0.792 to 0.817    0.858      0.024    0.291 to 0.318    0.027
+``clk_ring``      209    1.417 to 2.186    2.295      0.769    0.521 to 0.794    0.273
+================  =====  ================  =========  =======  ================  =======
+
+The skew of ``clk_ring`` at ss is over its 0.5 ns limit in run M6 (see
+"Open items"). Every other tree meets its limits at both corners. Sign-off
+reads the trees on its own extraction. In run M6 its clock pin slew at tt
+was 122.7 ps at worst over 10,467 register clock pins (limit 150 ps), and
+its port registers lay within 0.041 ns of the mean ``clk_core`` arrival and
+within 0.206 ns of the mean ``clk_ring`` arrival at ss (limits 0.5 ns and
+1.833 ns).
+
+Modes
+-----
+
+The block has two modes, each with its own constraints file in
+``constraints/`` and its own stand-alone copy in the hand-off views.
+
+=========  ================================================  ==================  ===========================
+Mode       Clock periods                                     Case settings       Other ports
+=========  ================================================  ==================  ===========================
+``func``   ``clk_core`` 12.218 ns, band clocks 97.75 ns,     ``scan_en`` = 0     budgets as in "Port
+           ``clk_ring`` 61.094 ns, port clocks 24.436 ns                         budgets"
+``shift``  the four clocks 50 ns (20 MHz), port clocks       ``scan_mode`` = 1,  10 ns in and out
+           100 ns                                            ``scan_en`` = 1
+=========  ================================================  ==================  ===========================
+
+Both modes take 3% of each period as setup uncertainty and 50 ps for hold.
+In ``func`` you hold ``scan_mode`` and ``scan_en`` low. The constraints time
+``scan_mode`` like a reset, bounded to one ``clk_core`` period with no hold
+check, so change it only between test phases. In ``shift``, ``scan_mode``
+high holds every reset released and ``scan_en`` high opens every clock gate
+through its test input and selects the scan input of every flop. The pulse
+registers are scan flops as well, so in shift each port clock follows the
+shifted data and the memories' contents are lost.
+
+Port budgets
+------------
+
+The budgets at the pins are the specification's limits, and sign-off drives
+every input with a ``sky130_fd_sc_hd__buf_4`` and loads every output with
+20 fF.
 
 =====================================  ===================  ===============================================
-Ports                                  Clock                Budget at the pin
+Ports                                  Clock                Budget at the pin, ``func``
 =====================================  ===================  ===============================================
 ``l1_i``, ``l1_q``                     ``clk_l1``           data changes 6 to 39 ns after the clock rises
 ``l5_i``, ``l5_q``                     ``clk_l5``           data changes 6 to 49 ns after the clock rises
 ``cor_*``                              ``clk_core``         output delay 5.5 ns, from a register
 ``ring_in_*``                          ``clk_ring``         input delay 30 ns
 ``ring_out_*``                         ``clk_ring``         output delay 30 ns, from a register
-``lX_stop_req``, ``rst_*``             none                 asynchronous, synchronized inside
-``lX_stop_ack``                        ``clk_core``         level from a register, synchronize it
-``scan_in``, ``scan_out``              chain clock          a fifth of the period each way
-``scan_mode``, ``scan_en``             none                 static in functional mode
+``scan_in``, ``scan_out``              the chain's clock    a fifth of the period each way
+``rst_*``, ``lX_stop_req``             none                 asynchronous, the wire to every synchronizer
+                                                            within 6.109 ns
+``lX_stop_ack``                        ``clk_core``         level from a register, within 6.109 ns of it
+``scan_mode``, ``scan_en``             none                 static in ``func``
 =====================================  ===================  ===============================================
 
-The output and ring budgets count from the mean clock arrival at the block's
-port registers. Inputs are driven as by a ``sky130_fd_sc_hd__buf_4`` and
-outputs are loaded with 20 fF in the block's sign-off.
+The sample inputs are timed against their forwarded clock at the pin. The
+output, ring and scan budgets count from the mean clock arrival at the
+block's registers of that clock. In run M6 the worst output setup slack at
+ss was 3.964 ns (``cor_l5_i[2]``) and the worst hold slack of the whole
+block 0.081 ns (``l1_q[1]`` in ``shift`` at ff). You synchronize each stop
+acknowledge in the front end, so give it no output delay of your own.
 
-Modes
------
+Reset, stop and restart
+-----------------------
 
-The block has two modes, each with its own constraints file in
-``constraints/``:
+Every reset is asynchronous, active low and synchronized inside the block in
+each clock that it reaches, so you may assert and release it at any time.
+Each band stops and restarts alone while the other band and the ring go
+on. The rules and the exact edge counts are in *Orkney-AJ reset and stop
+sequence* and in *Orkney-AJ interface*, sections Stop and restart handshake
+and Overrun restart. In short:
 
-=========  =============================================  ==================  ===========================
-Mode       Clock periods                                  Case settings       Other ports
-=========  =============================================  ==================  ===========================
-``func``   ``clk_core`` 12.218 ns, band clocks 97.75 ns,  ``scan_en`` = 0     budgets as in "Port timing"
-           ``clk_ring`` 61.094 ns
-``shift``  all four clocks 50 ns (20 MHz)                 ``scan_mode`` = 1,  10 ns in and out
-                                                          ``scan_en`` = 1
-=========  =============================================  ==================  ===========================
+=========================  =================================  =============================================
+Step                       What you do                        What the ports show
+=========================  =================================  =============================================
+power-up                   hold all four resets for their     ``lX_stop_ack`` low while ``rst_core_n`` is
+                           minimum lengths with ``clk_core``  low, ``cor_lX_valid`` low, ring packets
+                           and ``clk_ring`` running           passed on unserved until four ``clk_ring``
+                                                              cycles after the release
+band start                 start ``clk_lX``, release          sample 0 taken at the 19th rising edge of
+                           ``rst_lX_n``                       ``clk_lX`` after both band and core resets
+                                                              are high
+running                    keep the band clock at its rate    output ``k`` presented with ``cor_lX_valid``
+                                                              after input ``k + 300``, one sample every
+                                                              eight ``clk_core`` cycles
+stop                       raise ``lX_stop_req`` and keep     outputs up to the last hop boundary sent at
+                           ``clk_lX`` running                 the normal pace, then ``lX_stop_ack`` high.
+                                                              You may then stop ``clk_lX``
+restart                    start ``clk_lX``, then lower       acknowledge low two or three ``clk_core``
+                           ``lX_stop_req``                    cycles later, sample 0 at the 19th edge,
+                                                              group delay again 300 sample periods
+band reset alone           pulse ``rst_lX_n``                 band restarts without the drain, the other
+                                                              band, the ring and the configuration go on
+ring reset alone           pulse ``rst_ring_n``               packet in flight lost, configuration and
+                                                              ``STATUS`` kept
+overrun restart            none, a band clock ran fast        ``cor_lX_valid`` low from the first output
+                                                              ``k`` not presented, ``STATUS[0]`` or
+                                                              ``STATUS[1]`` set, new sample 0 at the 25th
+                                                              or 26th band edge after the edge that took
+                                                              old input ``k + 300``
+=========================  =================================  =============================================
 
-In ``func`` you hold ``scan_mode`` low. The constraints time it like a
-reset, with its wires bounded to one ``clk_core`` period and no hold check,
-so change it only between test phases. In ``shift``, ``scan_mode`` high
-holds every reset released, and ``scan_en`` high opens every clock gate
-through its test input and selects the scan input of every flop. Both modes
-take 3% of each period as setup uncertainty and 50 ps for hold.
+After an overrun restart the band behaves exactly as after a band reset
+whose sample 0 is the new one, and no offset remains, however many overrun
+restarts follow each other. The output data ``cor_lX_i`` and ``cor_lX_q``
+hold their value between valid pulses in every case. Release 2.0 fixed the
+one case where they did not, an output-read overrun (*Orkney-AJ releases*,
+section Release 2.0). If you would rather not count band edges, reset or
+stop and restart the band after an overrun.
 
-Constraints
------------
-
-``make handoff-views`` writes one self-contained SDC for each mode,
-``orkney_aj_func.sdc`` and ``orkney_aj_shift.sdc``. Each holds the mode's
-clocks, uncertainty, case settings, slew limit, port budgets, crossing
-bounds and exceptions in plain SDC, with the reason for each above it. It
-sources no file and uses no Tcl variable or condition. A script reads the
-block's own constraints on the routed layout with the parasitics of all
-three corners and writes out every command that they ran.
-
-The port budgets of the outputs, the ring, the scan ports and, in shift,
-the sample inputs count from the mean clock arrival at the block's
-registers. In the file each of these budgets names one register of its
-clock with ``-reference_pin``. That register is the one nearest the mean
-arrival at every corner, so you get the right arrival at each corner from
-one file when you time the block with its netlist and the SPEF of that
-corner. The header of each file lists the mean arrival and the reference
-register's own at every corner. In run H3 they differ by at most 4.8 ps,
-on ``clk_ring`` at ss.
-
-============  ======  ======  ======  =====================================================
-Clock         ss, ns  tt, ns  ff, ns  Reference pin
-============  ======  ======  ======  =====================================================
-``clk_core``  2.5018  1.4175  0.9601  ``u_fft.u_s2.u_butterfly.delay_im[20][14]$_DFF_P_/CLK``
-``clk_l1``    1.3299  0.7684  0.5258  ``u_framer_l1.capture_i[4]$_DFF_P_/CLK``
-``clk_l5``    1.0889  0.6342  0.4407  ``u_framer_l5.u_fifo.storage[3][11]$_DFFE_PP_/CLK``
-``clk_ring``  1.5337  0.8571  0.5775  ``u_ring.u_status_sync.target_data[2]$_DFFE_PP0P_/CLK``
-============  ======  ======  ======  =====================================================
-
-The arrivals are means over each clock's registers in run H3, with the
-drivers and derates of the block's sign-off. The reference pins change with
-every layout, so take the SDC that was written with the netlist you use.
-
-The files set no port driver, load or derate, because your timer sets these
-for your own drivers, wires and on-chip variation. The block was signed off
-with a ``sky130_fd_sc_hd__buf_4`` on every input, 20 fF on every output, a
-5% derate on cells and nets and 10% on the SRAM macros, which have a
-typical view only. Note that ``set_max_transition 0.75 [current_design]``
-applies to the whole design when you read the file at the top. Scope it to
-the block's instance if your own limit differs.
-
-``make handoff-sdc-check`` times the hand-off netlist with each file, the
-sign-off SPEF of each corner and sign-off's drivers, loads and derates, and
-compares it with the sign-off run of the same layout. It fails if the worst
-setup or hold slack or any endpoint's slack differs by more than 10 ps, if
-an endpoint is timed in one run only, or if the constraints as the timer
-holds them differ in any line apart from the reference pins. In run H3 all
-40,083 functional and 36,251 shift endpoint checks agreed within 4.8 ps, and
-the 379 constraints as read matched sign-off's in every run:
-
-======  ==============  ======  ==============  ==========  ==========
-Mode    Corner          Check   Sign-off, ns    Own, ns     Difference
-======  ==============  ======  ==============  ==========  ==========
-func    ss_100C_1v60    setup   1.0093          1.0093      0.0 ps
-func    ss_100C_1v60    hold    0.3497          0.3497      0.0 ps
-func    tt_025C_1v80    setup   5.0351          5.0351      0.0 ps
-func    tt_025C_1v80    hold    0.1910          0.1910      0.0 ps
-func    ff_n40C_1v95    setup   5.1298          5.1298      0.0 ps
-func    ff_n40C_1v95    hold    0.1139          0.1127      -1.2 ps
-shift   ss_100C_1v60    setup   4.4018          4.4018      0.0 ps
-shift   ss_100C_1v60    hold    0.3473          0.3478      0.5 ps
-shift   ff_n40C_1v95    setup   5.5615          5.5615      0.0 ps
-shift   ff_n40C_1v95    hold    0.0670          0.0673      0.3 ps
-======  ==============  ======  ==============  ==========  ==========
-
-``HANDOFF_SDC_DROP=func:26`` leaves line 26 of the functional file out of a
-copy (the hold uncertainty). On run H3 the check then failed at ss, where
-the worst hold slack read 50.0 ps more than sign-off's and 20,022 endpoint
-slacks differed by more than 10 ps. On run F3, whose files had the same 93
-functional and 90 shift command lines, the check failed with each of them
-left out in turn at ss. Lines that move no slack, such as the slew limit,
-fail in the comparison of the constraints as read.
-
-Timing models
--------------
-
-The hand-off folder holds one Liberty model for each mode and corner:
-``orkney_aj_func_ss_100C_1v60.lib``, ``orkney_aj_func_tt_025C_1v80.lib``,
-``orkney_aj_func_ff_n40C_1v95.lib``, ``orkney_aj_shift_ss_100C_1v60.lib`` and
-``orkney_aj_shift_ff_n40C_1v95.lib``. The library is named as its file and
-holds the cell ``orkney_aj``. Each model was written in a session with only
-its corner's cells loaded, from the mode's stand-alone SDC and that
-corner's SPEF, so no port driver is counted into its arcs.
-
-==========================  ========================================================================
-Pins                        Contents of the model
-==========================  ========================================================================
-other inputs                setup and hold arcs against the clock of the capturing registers
-outputs                     clock-to-output arcs, early and late, over clock slew and load
-clock pins                  insertion delay (min and max clock tree path), pulse width, period
-every pin                   the capacitance of the whole port net, slew and load limits
-resets, stop requests       no arc
-``scan_mode``               no arc
-stop acknowledges           a clock-to-output arc from ``clk_core``
-==========================  ========================================================================
-
-The arcs hold the corner's delays without any derate or clock uncertainty.
-Set your own uncertainty on the clocks and derate the block's instance as
-your own cells, and nothing is counted twice. A 5% late derate on the
-instance derates its clock-to-output arcs as the block's sign-off derated
-those paths. A setup or hold arc nets the input path against the block's
-clock insertion, so a derate on it does not reproduce the block's own. In
-the flat functional timing of run H3 at ss, the block's derates took up to
-114 ps from the sample inputs, 0.23 ns from the ring inputs and 0.32 ns
-from the ``clk_core`` scan inputs, whose budgets count from a register's
-arrival. Keep that margin at the inputs, or time the block flat with the
-netlist, the SPEF and the stand-alone SDC.
-
-Your clock tree balances against the insertion that each model gives. The
-figures below are the model's rise insertion in run H3 for an ideal edge at
-the block's pin, and both modes give the same. With a
-``sky130_fd_sc_hd__buf_4`` driving ``clk_core``, the clock report under
-"Clocks" reads 0.29 to 0.32 ns more at ss.
-
-=============  ==============  ==============  ==============
-Clock          ss, ns          tt, ns          ff, ns
-=============  ==============  ==============  ==============
-``clk_core``   2.079 to 2.300  1.180 to 1.313  0.801 to 0.889
-``clk_l1``     1.105 to 1.120  0.634 to 0.650  0.433 to 0.448
-``clk_l5``     0.963 to 0.981  0.560 to 0.579  0.388 to 0.407
-``clk_ring``   1.396 to 1.479  0.779 to 0.828  0.527 to 0.557
-=============  ==============  ==============  ==============
-
-The resets, the stop requests and ``scan_mode`` enter synchronizers, so the
-models give them no arc and your timer times nothing into them. Inside the
-block each of their wires reaches every synchronizer within 6.109 ns, half
-a ``clk_core`` period. You must hold each reset low for at least its
-minimum length (``doc/reset_and_stop.rst``), hold each stop request until
-its acknowledge has risen and keep it low until the acknowledge has fallen,
-and change ``scan_mode`` only between test phases. The stop acknowledges
-leave a ``clk_core`` register. Their arc tells when the level changes, and
-the front end synchronizes it, so give them no output delay.
-
-``make handoff-model-check`` puts each model in a small top netlist, gives
-its ports the mode's budgets, counted from the clock ports with the
-reference arrival added, and compares every port's setup and hold slack with
-the flat block's, both without derates. It fails where one differs by more
-than 30 ps. A Liberty pin holds the port net as one capacitance, which is
-close to the flat timing only while the net is short. The flow places each
-input port's buffer beside its pin, and in run H3 no port differed by more
-than 7.5 ps. That difference is at ``cor_l5_i[7]`` at ss, where the model
-reads less setup slack. At tt no port differed by more than 3.2 ps, and at
-ff by more than 3.1 ps. The tolerance leaves room for the lumped port nets,
-while a model of another corner misses it by far, because the worst slacks
-of any two corners in the table differ by more than 0.1 ns.
-
-===========  ===========  ============  ===========  ============
-Model        Setup, flat  Setup, model  Hold, flat   Hold, model
-===========  ===========  ============  ===========  ============
-func, ss     4.6006       4.5964        0.7091       0.7087
-func, tt     5.4244       5.4224        0.3315       0.3310
-func, ff     5.7702       5.7679        0.1801       0.1800
-shift, ss    36.0231      36.0178       0.4980       0.4962
-shift, ff    37.6850      37.6826       0.1268       0.1259
-===========  ===========  ============  ===========  ============
-
-The table gives the worst port slack in ns of run H3 over the 106 ports that
-have a budget.
-
-Scan
-----
-
-The layout flow swaps every flop for a scan flop and stitches 11 chains by
-location after placement. No chain mixes clocks. You shift a chain with
-``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock. The
-chains of run H3 hold all 8,725 scan flops:
-
-=====  ============  =====  ==================  ===================
-Chain  Clock         Flops  ``scan_in``, x um   ``scan_out``, x um
-=====  ============  =====  ==================  ===================
-0      ``clk_core``  1,022  1,093.19            836.51
-1      ``clk_core``  1,022  843.87              1,088.59
-2      ``clk_core``  1,022  1,091.35            110.63
-3      ``clk_core``  1,022  109.71              555.91
-4      ``clk_core``  1,022  554.99              1,089.51
-5      ``clk_core``  1,022  1,085.83            1,090.43
-6      ``clk_core``  1,022  1,086.75            840.19
-7      ``clk_core``  1,022  765.67              111.55
-8      ``clk_l1``    173    520.03              123.51
-9      ``clk_l5``    173    559.59              112.47
-10     ``clk_ring``  203    1,092.27            1,087.67
-=====  ============  =====  ==================  ===================
-
-The pins are on the south edge, and their order changes with every layout.
-The lengths were traced through the routed DEF by the floorplan check
-(``make routed-floorplan``), and the scan shift check gave the same lengths
-on the final netlist of H3. That check (``tb/scan_tb.sv``, run by ``make
-netlist-checks``) shifts a pattern through the chains of one clock at a
-time in the simulator, with only that clock running, and measures each
-chain's length from the pattern.
-
-``release/scan_chains.csv`` lists every register of each chain by its
-position, counted from 0 at the flop next to ``scan_in``. The list was
-traced through the hand-off netlist. Each chain passes through an even
-number of inverting cells (2 to 96), so a pattern leaves ``scan_out`` as it
-entered ``scan_in``. The list does not give the polarity at each register.
+The testbench changes a stop request or releases a reset at least 10 ns from
+every rising edge of the band clock. A change at the edge may be taken at
+that edge or the next, and the sample count then moves by one. Its runs
+``restart``, ``resets``, ``stop`` and ``overrun`` passed on the routed
+netlist of run M6 in the four-state simulator (``make netlist-checks``).
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its grid has met1 rails
-(0.48 um) along the rows, vertical met4 straps and horizontal met5 straps:
+The block has one supply pair, ``VDD`` and ``VSS``. The grid has met1 rails
+(0.48 um) along the rows, vertical met4 straps and horizontal met5 straps.
+Over each macro the met5 straps are joined to the macro's met4 ring, and the
+macros' own supply pins, ``vccd1`` and ``vssd1``, are joined to ``VDD`` and
+``VSS`` inside the block.
 
 =====  ==========  ====================  ===========================================
 Layer  Width, um   Pitch of one net, um  Placement
@@ -407,84 +280,314 @@ met5   1.6         27.2                  ``VSS`` and ``VDD`` straps 13.6 um apar
                                          each ending in a pin on the die edge
 =====  ==========  ====================  ===========================================
 
-Over each macro the met5 straps are joined to the macro's met4 ring. The
-macros' own supply pins, ``vccd1`` and ``vssd1``, are joined to ``VDD`` and
-``VSS`` inside the block.
-
 The chip feeds the block only at the pins of the met5 straps, 1.6 by 1.6 um
-each. The straps above the keep-out's lower edge end at its west side, so
-the east edge has pins only below it:
+each, 88 for each net. The straps above the keep-out's lower edge end at its
+west side, so the east edge has pins only below it. Run M6:
 
-=======  ====  =====  ====  =========  =================  =========
-Supply   Edge  Layer  Pins  Width, um  Centers, um        Pitch, um
-=======  ====  =====  ====  =========  =================  =========
-``VDD``  west  met5   47    1.60       59.84 to 1,311.04  27.20
-``VDD``  east  met5   31    1.60       59.84 to 875.84    27.20
-``VSS``  west  met5   47    1.60       46.24 to 1,297.44  27.20
-``VSS``  east  met5   31    1.60       46.24 to 862.24    27.20
-=======  ====  =====  ====  =========  =================  =========
+=======  ====  =====  ====  =================  =========
+Supply   Edge  Layer  Pins  Centres, y, um     Pitch, um
+=======  ====  =====  ====  =================  =========
+``VDD``  west  met5   53    59.84 to 1,474.24  27.20
+``VDD``  east  met5   35    59.84 to 984.64    27.20
+``VSS``  west  met5   53    46.24 to 1,460.64  27.20
+``VSS``  east  met5   35    46.24 to 971.04    27.20
+=======  ====  =====  ====  =================  =========
 
-Connect every one of these pins. Sign-off's static IR analysis takes all 78
-pins of each net as ideal supplies. The hand-off LEF obstructs met5 over the
-whole outline, so your grid must reach the pins from outside the block, for
-example with a met4 or met5 ring that touches each of them.
+Connect every one of these pins, for example with a met4 or met5 ring that
+touches each of them. The hand-off LEF obstructs met5 over the whole
+outline, so your grid cannot reach them from above.
 
-Sign-off holds the static IR drop inside the block to 3% per rail, measured
-from these pins with each of the six SRAM macros counted at 6 mW and the
-cells at the activity of the testbench's workload run (122.5 mW in all at
-tt in run H3). In run H3 it measured 0.561% (10.1 mV) on ``VSS`` and 0.547%
-(9.85 mV) on ``VDD``. Both peaks lie at ``clk_core`` leaf buffers near the
-north edge, 140 to 170 um west of the keep-out, where the met5 straps are
-fed from the west edge only. The figure is an estimate, because the
-macros' power is the stated 6 mW and not a value of their views. Your
-grid's drop up to the pins adds to the block's, so the chip's budget must
-leave the block its 3%.
+Sign-off's power check of run M6 took the activity of the testbench's
+workload run on the routed netlist (every one of 163,557 pins annotated) at
+tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns:
+
+=====================================  =========
+Part, run M6                           Power, mW
+=====================================  =========
+standard cells, sequential             43.2
+standard cells, clock tree             17.8
+standard cells, combinational          18.8
+macros, 9 at the stated 6 mW           54.0
+macros, internal power of their views  5.4
+total                                  139.2
+=====================================  =========
+
+The total rests on 6 mW per SRAM macro, which the specification gives as a
+limit for the IR drop and which no characterization measured. The views'
+internal power and leakage are copied from the kit's typical view. The
+power and the IR drop below are therefore estimates, and the activity comes
+from a run without cell delays, so glitch power is left out.
+
+Sign-off solved the static IR drop with ``VDD`` and ``VSS`` fed as ideal
+supplies at their 88 met5 pin shapes each, against the specification's 3%
+per rail. Run M6:
+
+=======  ======  ========  ==================================================
+Net      Drop    Drop, mV  Worst point
+=======  ======  ========  ==================================================
+``VDD``  0.636%  11.4      ``u_fft.u_s3`` register at (1,516.39, 1,455.20) um
+``VSS``  0.689%  12.4      ``u_fft.u_s3`` register at (1,542.15, 1,463.36) um
+=======  ======  ========  ==================================================
+
+Both worst points lie near the north edge about 230 um west of the
+keep-out, where the met5 straps are fed from the west edge only. Your grid's
+drop up to the pins adds to the block's, so the chip's budget must leave the
+block its 3%.
+
+Timing views
+------------
+
+The project characterizes its own views of the one macro type, in
+``char/lib``:
+
+==============  ===============================================================
+Corner          View
+==============  ===============================================================
+ss, 1.60 V,     ``sky130_sram_1kbyte_1rw1r_32x256_8__ss_100C_1v60.lib``
+100 C
+tt, 1.80 V,     ``sky130_sram_1kbyte_1rw1r_32x256_8__tt_025C_1v80.lib``
+25 C
+ff, 1.95 V,     ``sky130_sram_1kbyte_1rw1r_32x256_8__ff_n40C_1v95.lib``
+-40 C
+==============  ===============================================================
+
+They come from circuit simulation of the kit's layout extracted with
+capacitance, and give each clock its shortest high phase, low phase and
+period found by simulation, every ``dout`` bit tables of its own with a
+0 fF point, and ``clk0`` and ``clk1`` a slew limit of 0.5 ns (*SRAM views
+for revision 2.0*). The kit's own typical view is not used anywhere, because
+it reads about twelve times faster than the extracted layout simulates. The
+views' internal power and leakage are the kit's typical figures. The 32x512
+and 8x1024 views in ``char/lib`` belong to releases 1.0 and 1.1.
+
+Slew thresholds
+~~~~~~~~~~~~~~~
+
+The libraries measure slew between different thresholds:
+
+===============================  ==========  ============================================================
+Library                          Thresholds  Limit in the block
+===============================  ==========  ============================================================
+the project's 32x256 views       10-90%      each macro output pin the tighter of its view's
+                                             ``max_transition`` and the design's 1.82 ns, the largest
+                                             read slew of the views at ss
+sky130hd cells                   20-80%      the cells' own 1.5 ns at every cell pin, and 0.75 ns on the
+                                             ports and on the data paths of the four functional clocks,
+                                             where the views' input tables end
+===============================  ==========  ============================================================
+
+At every load pin the timer converts the driver's slew into the load
+library's thresholds. From a macro pin to a cell pin that multiplies it by
+0.6/0.8 = 0.75, so a read edge of 1.596 ns at the macro pin at tt reaches
+the capture register's D pin as 1.197 ns, inside its 1.5 ns. If your timer
+does not convert thresholds, it reads every ``dout1`` slew at the capture
+registers a third higher than sign-off did. In run M6 the worst macro pin
+slews were 1.368 ns at tt (a ``dout0`` pin, which nothing loads, against
+its view's 1.369 ns) and 1.129 ns at ff (against 1.147 ns), and the worst
+cell pin slew 0.741 ns at ss against 0.75 ns.
+
+What a chip-level run reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You time the chip with the block's timing models, one for each mode and
+corner:
+
+=========  ==========================================  ==========================================
+Mode       ss                                          tt and ff
+=========  ==========================================  ==========================================
+``func``   ``orkney_aj_func_ss_100C_1v60.lib``         ``orkney_aj_func_tt_025C_1v80.lib``,
+                                                       ``orkney_aj_func_ff_n40C_1v95.lib``
+``shift``  ``orkney_aj_shift_ss_100C_1v60.lib``        ``orkney_aj_shift_tt_025C_1v80.lib``,
+                                                       ``orkney_aj_shift_ff_n40C_1v95.lib``
+=========  ==========================================  ==========================================
+
+The macro views are inside the block models, so you do not read them. Each
+model was written from the stand-alone constraints of its mode and the
+SPEF of its corner, in a session with only that corner's cells and macro
+view loaded. It holds setup and hold arcs at the inputs, clock-to-output
+arcs at the outputs and at the stop acknowledges, the insertion delay,
+pulse widths and period at each clock pin, and the capacitance of each port
+net. The resets, the stop requests and ``scan_mode`` have no arc, because
+they enter synchronizers. The arcs hold the corner's delays without derate
+or clock uncertainty, so set your own on the clocks and derate the block's
+instance as your own cells.
+
+The macros' pulse widths and periods are checked inside the block against
+their port clocks and do not reach the model's clock pin. The model
+therefore gives ``clk_core`` its own shortest period (10.147 ns at ss in the
+functional model of run M6) and none of the macros' phases.
+
+Your clock tree balances against the insertion that each model gives. For
+an ideal edge at the pin, the functional models of run M6 give these rising
+arrivals, and the shift models the same:
+
+==============  ==============  ==============  ==============
+Clock           ss, ns          tt, ns          ff, ns
+==============  ==============  ==============  ==============
+``clk_core``    1.584 to 3.150  0.901 to 1.761  0.589 to 1.184
+``clk_l1``      0.921 to 0.952  0.530 to 0.552  0.356 to 0.380
+``clk_l5``      0.598 to 0.619  0.351 to 0.368  0.241 to 0.257
+``clk_ring``    1.112 to 1.875  0.638 to 1.046  0.434 to 0.704
+==============  ==============  ==============  ==============
+
+The early end of ``clk_core`` is the pulse registers on their early branch
+(``u_fb_l5.u_clock0.pulse`` at ss), which launch the port clocks, and the
+registers that your paths reach arrive in the upper part of the range.
+
+If you time the block flat instead, read the hand-off netlist
+``orkney_aj.v``, the SPEF of the corner, the stand-alone constraints of the
+mode and the project's 32x256 view of the corner. The stand-alone
+constraints declare the 18 port clocks on their buffer pins. Without them
+every path that a port clock launches or captures goes untimed, 1,548
+endpoint checks at each corner. They also set ``set_max_transition 1.82
+[current_design]``, which applies to your whole design when you read the
+file at the top, so scope it to the block's instance if your own limit
+differs.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``orkney_aj_func.sdc`` and ``orkney_aj_shift.sdc`` hold each mode's
+clocks, port clocks, uncertainty, case settings, slew limits, port budgets,
+crossing bounds and exceptions in plain SDC, with the reason above each.
+They source no file and use no variable or condition. The output, ring and
+scan budgets name one register of their clock with ``-reference_pin``, the
+register nearest the clock's mean arrival at every corner, so one file
+serves every corner. The header of each file lists the mean arrival and
+the reference register's own at each corner. Set your own port drivers,
+loads and derates, since the files set none.
+
+Hand-off views
+--------------
+
+``make handoff-views`` writes the views of the routed and repaired layout
+into ``build/handoff`` and checks them. ``make release-2.0
+RELEASE_RUN=NAME`` then copies the text views into ``release-2.0/`` from
+the release run, after the hand-off check has passed on them and only from
+a checkout without changes. It also writes ``release-2.0/README.rst``, which
+names the run and the commit that built them.
+
+==========  ==========================================  ==============  ============================================
+View        Files                                       Where           Contents
+==========  ==========================================  ==============  ============================================
+LEF         ``orkney_aj.lef``                           release-2.0/    outline, pins, and obstructions on every
+                                                                        layer over the whole outline
+SDC         ``orkney_aj_func.sdc``,                     release-2.0/    stand-alone constraints of each mode
+            ``orkney_aj_shift.sdc``
+Liberty     ``orkney_aj_<mode>_<corner>.lib``           release-2.0/    the six timing models
+scan        ``scan_chains.csv``                         release-2.0/    registers of each chain in shift order
+checksums   ``SHA256SUMS``                              release-2.0/    SHA-256 of all 16 views
+GDS         ``orkney_aj.gds``                           build/handoff   the block with the macros merged in
+netlist     ``orkney_aj.v``, ``orkney_aj.pg.v``         build/handoff   routed netlist with the chains stitched,
+                                                                        and the same with supply pins and every
+                                                                        tap and fill cell
+SPEF        ``orkney_aj_<corner>.spef``                 build/handoff   parasitics at ss, tt and ff
+==========  ==========================================  ==============  ============================================
+
+The GDS, the netlists and the SPEF files stay build products, as the
+repository keeps no layouts, netlists or parasitics. ``SHA256SUMS`` lets you
+check the files that you receive, each SPEF hashed without its ``*DATE``
+line.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Three checks hold the views, and ``make signoff`` runs all three after
+sign-off. Each passed in run M6:
+
+==============================  ===================================================================
+Check                           What it found in run M6
+==============================  ===================================================================
+``make handoff-check``          All 16 views present and each as ``SHA256SUMS`` lists it. The LEF,
+                                the netlists and the six models carry the RTL's 120 port bits. The
+                                LEF obstructs the keep-out on li1 and met1 to met5 with no pin in
+                                it. Both netlists hold the same 42,157 logic cells, and only
+                                ``orkney_aj.pg.v`` holds the 114,253 tap and fill cells. The scan
+                                list holds each of the 10,467 flip-flops once, the 11 excision-flag
+                                registers included.
+``make handoff-sdc-check``      Each stand-alone file, read with the hand-off netlist and sign-off's
+                                parasitics, gave sign-off's slack within 6.5 ps at each of 49,812
+                                functional and 45,756 shift endpoint checks at every corner
+                                (tolerance 10 ps), and the same 569 constraints as read at sign-off.
+``make handoff-model-check``    Each model, in a small top with the port budgets, gave every one of
+                                106 ports within 13.2 ps of the flat block (tolerance 30 ps, worst
+                                ``l5_i[0]`` hold at ss). No pulse-width or period check failed in a
+                                model or in the flat block.
+==============================  ===================================================================
+
+The worst slacks that the model check compared, in ns, run M6:
+
+====================  ===========  ============  ===========  ============
+Model                 Setup, flat  Setup, model  Hold, flat   Hold, model
+====================  ===========  ============  ===========  ============
+``func``, ss          4.0716       4.0662        0.7335       0.7308
+``func``, tt          5.1401       5.1387        0.3511       0.3498
+``func``, ff          5.5673       5.5662        0.2043       0.2032
+``shift``, ss         35.6744      35.6763       0.4815       0.4802
+``shift``, tt         37.0547      37.0566       0.2364       0.2361
+``shift``, ff         37.6105      37.6119       0.1289       0.1289
+====================  ===========  ============  ===========  ============
+
+Each check has a demonstration that must fail for its own reason:
+``make handoff-check-demo`` (keep-out open on met3, a flag register off the
+scan list, no shift model at tt), ``make handoff-model-check-demo`` (a model
+written with the macros' pulse widths, a port clock left out) and ``make
+handoff-sdc-check-demo`` (``port_fb_l1_read`` left out). They were run on
+the views of the run before M6 (*Hand-off views of release 2.0*) and not in
+run M6.
+
+Scan
+----
+
+Every register is a scan flop on one of eleven chains, stitched by location
+after placement. No chain mixes clocks. You shift a chain with
+``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock. Run
+M6:
+
+=====  ============  =====  ==================  ===================
+Chain  Clock         Flops  ``scan_in``, x um   ``scan_out``, x um
+=====  ============  =====  ==================  ===================
+0      ``clk_core``  1,239  1,187.95            1,181.51
+1      ``clk_core``  1,239  1,187.03            1,180.59
+2      ``clk_core``  1,239  1,186.11            1,179.67
+3      ``clk_core``  1,239  1,185.19            1,178.75
+4      ``clk_core``  1,239  1,184.27            1,177.83
+5      ``clk_core``  1,239  1,183.35            1,004.87
+6      ``clk_core``  1,239  1,003.03            1,176.91
+7      ``clk_core``  1,239  1,182.43            547.63
+8      ``clk_l1``    173    612.03              604.67
+9      ``clk_l5``    173    812.59              662.63
+10     ``clk_ring``  209    1,119.87            876.99
+=====  ============  =====  ==================  ===================
+
+The scan shift check (``make netlist-checks``) measured the same lengths on
+the final netlist of run M6, shifting a pattern through the chains of one
+clock at a time. ``scan_chains.csv`` lists every register of each chain by
+its position, counted from 0 at the flop next to ``scan_in``. The 18 pulse
+registers and the ``dout1`` capture registers are on the chains, and the
+memories themselves are not tested by scan.
 
 Keep-out
 --------
 
-The PLL keep-out is the box from (1,627.02, 889.44) um to the north-east
-corner of the die at (2,190, 1,350) um, 562.98 by 460.56 um. Inside the core
-it spans a quarter of the width and a third of the height, rounded outward
-to whole sites and rows. Through placement and routing a placement blockage
-and routing obstructions on li1, met1, met2, met3, met4 and met5 covered the
-box. The floorplan check finds no cell, row, signal wire, supply strap or
-pin inside it in run H3.
-
-The routed DEF does not carry these obstructions, because the flow removes
-them when it writes its final DEF. The hand-off LEF obstructs every layer
-over the whole outline, which closes the keep-out as well. Place the PLL in
-or beside the keep-out, and route nothing of your own over the block.
-
-SRAM macros
------------
-
-The kit gives the six macros a Liberty view at tt, 1.80 V and 25 C only.
-The project characterizes its own views of the three macro types at ss,
-1.60 V, 100 C and ff, 1.95 V, -40 C on the kit's layouts, extracted with
-capacitance only (``char/lib``, ``runs/sram_read.rst``), and sign-off
-times both releases with them. The macros drive ``dout1`` after the falling
-edge of their clock, which leaves each read half a ``clk_core`` period
-(6.109 ns).
-
-At ss the macros read in 7.7 to 8.2 ns at the block's loads, so every read
-misses by up to 4.06 ns, and the macros need a longer clock low phase and
-period than ``clk_core`` gives. At ff they read in 3.4 to 3.8 ns and
-return ``dout1`` to zero 1.9 to 2.1 ns after the rising edge, and their
-inputs need 0.10 to 0.32 ns of hold, which 69 macro inputs miss by up to
-0.147 ns. The timing models of ``release/`` and ``release-1.1/`` carry
-the macros' pulse widths and period at the clock port (18.66 ns at ss), so
-a chip timed with them sees that the block does not run at 81.84 MHz at ss.
+The PLL keep-out of run M6 is the box from (1,767.78, 992.80) um to the
+north-east corner of the die at (2,377.00, 1,506.00) um, 609.22 by
+513.20 um. Inside the core it spans a quarter of the width and a third of
+the height, rounded outward to whole sites and rows. The floorplan check
+found no row, cell, supply wire, signal wire or pin inside it. The hand-off
+LEF obstructs every layer over the whole outline, which closes the keep-out
+as well. Place the PLL in or beside the keep-out, and route nothing of your
+own over the block.
 
 What you provide
 ----------------
 
-- ``clk_core`` from the PLL on the north pin, 19.65 um west of the keep-out,
-  and the PLL itself in or beside the keep-out.
-- The two forwarded band clocks and their samples on the west edge, with the
-  rate relation under "Clocks", and front ends that follow the four-phase
-  stop handshake.
-- ``clk_ring`` and the neighboring ring nodes. Orkney-AJ is node 5 and adds
+- ``clk_core`` from the PLL on the north pin, and the PLL in or beside the
+  keep-out.
+- The two forwarded band clocks and their samples on the west edge, at the
+  rate under "Clocks", and front ends that follow the four-phase stop
+  handshake.
+- ``clk_ring`` and the neighbouring ring nodes. Orkney-AJ is node 5 and adds
   two ``clk_ring`` cycles to the ring's latency.
 - Resets held for at least their minimum lengths, and ``scan_mode`` and
   ``scan_en`` low in functional mode.
@@ -494,67 +597,67 @@ What you provide
 Open items
 ----------
 
-- The SRAM reads at ss, 1.60 V, 100 C miss, and no layout can meet them,
-  because each macro reads only while its clock is low. ``doc/spec.rst``
-  proposes, for review, a read structure with a low phase of 18.3 ns for
-  each port. The holds into the macros at ff miss by up to 0.147 ns.
-  Both stand in ``signoff/pending``.
-- The static IR drop rests on the stated 6 mW per macro.
+The design is signed off by ``SIGNOFF PASS`` in run M6. These items stay
+open, and the first three stand in ``signoff/pending``:
 
-The release run rebuilt H3 from a clean checkout and ran every group of
-sign-off, the testbench, coverage, mutants, gate-level simulation and the
-comparison of the committed views with the rebuilt ones included, and
-passed with ``--release`` (``doc/release.rst``). Global routing ends with no
-overflow, the clock pin slew at tt is 128.6 ps against its 150 ps limit,
-the restart test passed in gate-level simulation of the routed netlist, and
-the timing model of every mode and corner agrees with the flat block within
-7.5 ps. The worst setup slack is 1.009 ns at ss and the worst hold slack
-0.067 ns at ff in the shift mode. That run timed the macros with the kit's
-typical view at every corner. Timed with the project's views, the same
-layout misses only the macro paths above, and sign-off ends open
-(``runs/signoff.rst``).
+- Sign-off's models check of the 32x256 views cannot run its logic and arcs
+  parts, which simulate the whole extracted macro and time out. The
+  project's own check of the views (``make sram-views-own-check``) stands
+  in, and the liberty part of sign-off's check passes.
+- Mutant draw 3 of the 2.0 RTL catches 25 of 30 against the bar of 26.
+  Its other survivors change no output, or only keep a clock running.
+- The workload on the routed netlist with SDF delivers every output
+  bit-exact at ss and ff, but fails the testbench's check of the crossing
+  latency, whose window at the pins is not where the layout samples the
+  write pointer (*Timing simulation of revision 2.0 with SDF*). The restart
+  test passes at both corners.
+- In run M6 the project's clock report found the ``clk_ring`` skew at ss at
+  0.769 ns against 0.5 ns, from ``u_ring.ring_out_data[5]`` at 1.417 ns to
+  ``u_ring.notch_guard[1]`` at 2.186 ns, so ``make clock-report`` failed.
+  The clock script of the head balances the gated ``clk_ring`` branches like
+  the ``clk_core`` groups, and gave 0.04 ns after the tree was built in a
+  trial. No full run has confirmed it yet.
+- In run M6 the routed floorplan check failed because it could not follow
+  the ``clk_core`` chains through the delay cells in front of the pulse
+  registers and took their clock for unknown. Every other item of it passed.
+  The check of the head follows those cells.
+- The power and the IR drop are estimates, since they rest on the stated
+  6 mW per macro.
+- The macros' reads at ss below 100 C fail in simulation, outside the
+  required corners.
 
-Revision 1.1
-------------
+Release 1.0
+-----------
 
-Revision 1.1 adds a sticky excision flag per band, made as a functional ECO
-on the routed 1.0 layout (``runs/eco_1_1.rst``). Its views are in
-``release-1.1/`` and the 1.0 views stay in ``release/``. Pins, outline,
-abstract and scan chains are those of 1.0, so the top's floorplan and
-wiring do not change.
+Release 1.0 is the first layout, run H3. Its die is 2,190 by 1,350 um with
+six macros of three types: 32x256 for the frame buffers and the noise
+table, 32x512 for the spectrum and synthesis buffers and 8x1024 for the
+tracker history, all clocked by ``clk_core``. ``ID`` reads 0x0A15. Its views
+are in ``release/`` and its checksums in ``release/SHA256SUMS``.
 
-Registers
-~~~~~~~~~
+Release 1.1
+-----------
 
-===================  =============================================================================
-Register             Change in 1.1
-===================  =============================================================================
-``ID`` (0x00)        reads 0x0A16 (0x0A15 in 1.0)
-``STATUS`` (0x08)    [4] L1 excised and [5] L5 excised, sticky, set when an inverse frame with a
-                     zeroed bin reaches the overlap-add whole; 0 in 1.0
-``STATUS_CLEAR``     writing 1 to bit 4 or 5 clears that flag. A clear of any sticky flag, the
-(0x09)               overrun flags too, clears only what the last served ``STATUS`` read reported
-===================  =============================================================================
+Release 1.1 is release 1.0 with a sticky excision flag per band in
+``STATUS``, made as a functional ECO on the routed 1.0 database, so its
+outline, pins, abstract and scan chains are 1.0's. ``ID`` reads 0x0A16. Its
+views are in ``release-1.1/``.
 
-The firmware should therefore read ``STATUS``, act on its flags and write
-the bits it saw back to ``STATUS_CLEAR``. A clear with no ``STATUS`` read
-since ``rst_core_n`` leaves a flag set if any event set it, where 1.0
-cleared it. A flag is readable 16 us after the rising ``clk_lX`` edge that
-took the frame's last sample. The rules are in ``doc/interface.rst``,
-section Sticky flags.
+Rebuilding 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
-Timing and tests
-~~~~~~~~~~~~~~~~
+Both releases rebuild from commit c98ed62, the last commit that holds their
+flows:
 
-The ECO hung eleven registers on clock leaves that no clock gate drives,
-and left them off the scan chains. ``clk_core`` has 8,205 sinks and
-``clk_ring`` 209. The clock arrivals that the stand-alone constraints note
-moved by under 10 ps, and their reference pin for the ring ports is now
-``u_ring.position[0]``. Re-time the top with the 1.1 models. Against 1.0's
-they differ by up to 57 ps on the ``ring_out`` arcs at ss, 19 ps on
-``scan_out[0]`` and less on every other port arc, and the internal minimum
-period of ``clk_ring`` rose from 8.67 to 8.86 ns against its 61.09 ns
-period.
+.. code-block:: sh
 
-The scan patterns of 1.0 still apply, since the chains are unchanged, but
-they neither load nor read the new registers.
+   git checkout c98ed62 && make signoff THREADS=4
+
+Their macros read only while ``clk_core`` is low. Timed with the project's
+SRAM views, both layouts miss the reads at ss and the holds into the macros
+at ff, which the pending file of that commit lists (*Orkney-AJ releases*,
+section Timed with the project's SRAM views). Sign-off's lock check now
+compares a rebuild with the present limits, which give the 6 mW to the
+32x256 alone and set a die goal of 3,585,000 um\ :sup:`2`. The releases
+were not signed off against these limits, so the verdict of a rebuild is
+not that of its release.
