@@ -1,57 +1,243 @@
 Orkney-AJ releases
 ==================
 
-Release 1.1 is current. It is release 1.0's layout with the excision flags
-of revision 1.1 added as a functional ECO on its routed database (see
-"Release 1.1" below). Release 1.0 stays as released.
+Release 2.0 is current. It rebuilds the memories of Orkney-AJ from nine
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, each port on a clock of its
+own, and keeps the function of release 1.1, the pins, the clocks and modes
+and the group delay. Releases 1.0 and 1.1 stay as released, with their views
+in ``release/`` and ``release-1.1/``, and rebuild from commit c98ed62.
 
-Both releases were signed off with the kit's typical SRAM views, derated by
-10%, at every corner. Since then sign-off times the macros with the
-project's own views at ss and ff (``char/lib``, ``runs/sram_read.rst``),
-characterized on the kit's extracted layouts, and keeps the kit's view at
-tt. With them the layouts of both releases, unchanged, end in ``SIGNOFF
-OPEN``: the SRAM reads at ss, the macros' clock pulse width and period at
-ss, their ``dout1`` slews, and 69 holds into the macros at ff (68 in 1.1)
-miss, and
-stand in ``signoff/pending`` (see "Timed with the project's SRAM views"
-below). The releases stay rebuildable from their commits with their
-records. Their ss and ff timing models in ``release/`` and
-``release-1.1/`` were written again with the new views, since the macros'
-pulse widths and period now reach the model's clock port (at ss a
-shortest period of 18.66 ns against 10.57 ns before). Nothing else in the
-release folders changed.
+Release 2.0
+-----------
+
+The release run of 2.0 has not been made yet. Its figures below come from
+run M6, one ``make signoff THREADS=4`` of a clean clone of commit 1df9a35
+with an empty build folder, whose sign-off ended in ``SIGNOFF PASS`` with
+29 checks passed and five not applicable. Two of the project's own checks
+failed in that run (see "Open in 2.0"), so 2.0 is not yet signed off. The
+RTL is frozen at commit 0a72397.
+
+At the ports
+~~~~~~~~~~~~
+
+=================================  ===============================  ====================================
+Item                               1.1                              2.0
+=================================  ===============================  ====================================
+``ID`` (0x00)                      0x0A16                           0x0A20
+output data at an output-read      could change with                held between valid pulses, as at
+overrun                            ``cor_lX_valid`` low             every other time
+new sample 0 after an overrun      not specified at the ports       25th or 26th band edge after the
+restart                                                             one that took old input ``k + 300``
+excision flag registers            off the scan chains              on chains 2, 3 and 10
+die                                2,190 by 1,350 um                2,377 by 1,506 um
+pin places                         as in ``release-1.1/``           new, on the same edges
+=================================  ===============================  ====================================
+
+Every port keeps its name, direction, edge and timing budget, and the
+registers keep their map. The group delay stays 300 sample periods (the
+workload measures 302.31 samples from input to output with the pipeline's
+own latency), and the output rate stays 10.231 MSa/s per band.
+
+In 2.0 the read that meets the overlap-add's write at an output-read
+overrun is a read-ahead of the output stage, not the output's own read. The
+band could then be cleared in the cycle of a take, and ``cor_lX_i`` and
+``cor_lX_q`` changed while ``cor_lX_valid`` was low. Commit 0a72397 makes
+the output data register load only with a presented sample. The bench run
+``overrun`` found the fault and passes since. The edge of the new sample 0
+is derived in the specification, section Stop and restart, from the cycles
+in which a read-ahead can be granted, and run ``overrun`` checks every
+restart against that window.
+
+In the memories
+~~~~~~~~~~~~~~~
+
+=================================  ===============================  ====================================
+Item                               1.x                              2.0
+=================================  ===============================  ====================================
+macros                             six of three types (32x256,      nine of the 32x256 type,
+                                   32x512 and 8x1024),              1.716 mm\ :sup:`2`
+                                   1.345 mm\ :sup:`2`
+macro clock                        ``clk_core`` on every port       a port clock for each of the 18
+                                                                    ports, a one-cycle pulse after a
+                                                                    cycle in which the port is requested
+read window at the macro           the low phase of ``clk_core``,   a whole cycle of the port clock's
+                                   6.109 ns                         low phase, 12.218 ns
+port access                        every cycle                      at most every other cycle, so a
+                                                                    streamed memory is split into two
+                                                                    banks behind ``sram_banked_256x32``
+read data usable                   two cycles after the request     four cycles after the request
+write lands                        end of the request's cycle       end of the cycle after it
+group delay D                      300 sample periods               300 sample periods, within the
+                                                                    bounds of 294 to 324
+=================================  ===============================  ====================================
+
+The spectrum, noise and synthesis buffers each have two banks, selected by
+an address bit that alternates along their streams. The frame buffers hold
+two samples a word, the history one word per band and frame, and each
+band's output stage reads the synthesis buffer ahead into a queue of 18
+words. The specification, section Memories, gives the organization, the
+bank rules and the pipeline, and the *SRAM views for revision 2.0* record
+gives the macro's shortest phases and period.
+
+What the closure changed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass of 2.0 (run M5) routed with setup and hold met, and
+stayed open on the die area, on power and IR and on the ``dout1`` slews.
+The closure changed the following.
+
+- Outline. The core is the one at which the routed cells fill 45% of the
+  free core, 2,317 by 1,446 um, and the die 2,377 by 1,506 um
+  (3,579,762 um\ :sup:`2`), within the goal of 3,585,000 um\ :sup:`2`.
+  Each um that the core narrows takes about 1,320 um\ :sup:`2` off the free
+  core and adds about 800 um\ :sup:`2` of cells, so the goal was set from
+  the growing cell area, not from M5's. The floorplan check holds the routed
+  utilization to 45% within one point.
+- Slew limits, each in its library's terms. The SRAM views measure slew
+  from 10% to 90% and the sky130hd cells from 20% to 80%, and the timer
+  converts at each load pin by 0.6/0.8 = 0.75. The rule of 1.5 ns on the
+  data paths of the read port clocks, which held the macro's own ``dout1``
+  pin in 10-90% terms to the D pin's 20-80% range, is gone. The D pin keeps
+  the cells' 1.5 ns, and each macro pin the tighter of its view's range and
+  the design's 1.82 ns.
+- The project's 32x256 views at ss, tt and ff gained a simulated 0 fF point
+  on every output table, so that no unconnected ``dout0`` pin is
+  extrapolated past its limit, and a ``max_transition`` of 0.5 ns on
+  ``clk0`` and ``clk1``, the largest clock slew that their tables cover.
+- The ``clk_core`` tree is built to a structure. The clock script lays a
+  trunk from the north pin to the centre of the logic band and branches of
+  equal delay from there to the band, the west column, the capture rows of
+  the four columns and the early branches of the 18 pulse registers. The
+  tree builder clusters only the leaves, and the retries with other cluster
+  sizes are gone.
+- Power and IR are measured by sign-off's own checks, since the limits give
+  6 mW to the 32x256 alone. The project's IR estimate left ``make
+  signoff``.
+- The four-state simulation of the routed netlist, which failed the stop
+  and restart runs at the first frame after a restart, traced to a race in
+  the testbench and not to a reset hole. The testbench changed a request or
+  released a reset in the time step of a band clock rise. It now records
+  each rise before raising the clock, fails a run that changes either at a
+  rise, and the runs pass on the routed netlist (*Four-state restart runs on
+  the routed 2.0 netlist*). The RTL was not changed.
+- New assertions in every bench run. Each port clock rises exactly after a
+  request of its port, no read-ahead sample leaves its queue before its read
+  has arrived unless the band runs fast, and the rules behind the argued
+  mutant survivors hold. Each was seen to fail on a bad copy of the RTL.
+- The restart test and the workload run on the routed netlist with SDF
+  delays at ss and ff (``make sdf-sims``).
+
+The figures before and after, from the own checks and sign-off:
+
+===================================  ===================================  ===================================
+Figure                               Run M5                               Run M6
+===================================  ===================================  ===================================
+sign-off verdict                     ``SIGNOFF OPEN``, 26 passed          ``SIGNOFF PASS``, 29 passed
+setup at ss                          +0.951 ns                            +1.564 ns
+hold, worst mode and corner          +0.103 ns (ff)                       +0.081 ns (``shift``, ff)
+die                                  2,390 by 1,506 um,                   2,377 by 1,506 um,
+                                     3,599,340 um\ :sup:`2`               3,579,762 um\ :sup:`2`
+utilization, routed                  43.3%                                44.8%
+``clk_core`` at ss, derated          3.187 ns                             3.425 ns
+``clk_core`` skew at ss              0.568 ns                             0.254 ns
+``clk_ring`` skew at ss              under 0.1 ns                         0.769 ns
+``dout1`` slews, sign-off            9 nets at ss and every read edge     every pin within its limit
+                                     at tt over 1.5 ns
+power at tt, workload                check stopped                        139.2 mW
+static IR drop, worse rail           estimate 0.708%                      0.689%
+===================================  ===================================  ===================================
+
+The derated ``clk_core`` insertion stays under its 3.5 ns limit, but the
+aim of 3.15 ns was not reached in M6, while the skew is well inside the aim
+of 0.54 ns. The commits after 1df9a35 move the pulse registers' branches to
+a second trunk beside the first and buffer the far loads of two pulse
+registers. On M5's placement that gave 2.733 to 2.912 ns at ss after the
+tree was built, and no full run has measured it on a routed layout yet.
+
+Delivered, 2.0
+~~~~~~~~~~~~~~
+
+============================  ======================================  ==================================
+View                          Where                                   Held by
+============================  ======================================  ==================================
+RTL, testbench, constraints   ``rtl/``, ``tb/``, ``constraints/``     the repository
+abstract LEF, stand-alone     ``release-2.0/``, copied there by       ``make handoff-check``,
+SDC of both modes, six        ``make release-2.0`` from the release   ``handoff-sdc-check`` and
+timing models, scan chain     run                                     ``handoff-model-check``
+list, checksums
+GDS, netlists, SPEF           ``build/handoff``, written by           ``release-2.0/SHA256SUMS``
+                              ``make handoff-views``
+integration notes             *Orkney-AJ integration notes*
+reset and stop sequence       *Orkney-AJ reset and stop sequence*
+============================  ======================================  ==================================
+
+``make release-2.0`` refuses a checkout with changes, runs the hand-off
+check on the views and writes ``release-2.0/README.rst`` with the run and
+the commit that built them. Sign-off's configuration has no
+``[[rebuilt]]`` entry for ``release-2.0/`` yet, so no sign-off run holds the
+released copies to a rebuild.
+
+Open in 2.0
+~~~~~~~~~~~
+
+- ``make clock-report`` failed in run M6 on the ``clk_ring`` skew at ss,
+  0.769 ns against 0.5 ns. The clock script of the head gives the gated
+  ``clk_ring`` branches a tap buffer each, balanced like the ``clk_core``
+  groups, which gave 0.04 ns after the tree was built in a trial.
+- ``make routed-floorplan`` failed in run M6 because it could not follow
+  the ``clk_core`` chains through the delay cells in front of the pulse
+  registers. The check of the head follows them.
+- Mutant draw 3 of the 2.0 RTL catches 25 of 30 against the bar of 26, and
+  no test can catch its other survivors.
+- Sign-off's models check of the 32x256 views cannot run its logic and arcs
+  parts, and the project's own check of the views stands in.
+- The workload with SDF fails the testbench's check of the crossing
+  latency, while every output is bit-exact.
+- Power and IR rest on the stated 6 mW per macro, and the reads at ss below
+  100 C fail in simulation, outside the required corners.
+
+The integration notes, section Open items, give each with its figure.
+
+Rebuilding the releases
+-----------------------
+
+Each release rebuilds from a commit of its own, from a clean checkout with
+an empty build folder:
+
+=============  ==================================  =============================================
+Release        Commit                              Commands
+=============  ==================================  =============================================
+1.0 and 1.1    c98ed62                             ``git checkout c98ed62 && make signoff
+                                                   THREADS=4``
+2.0            the release commit, which           ``make signoff THREADS=4``, then ``make
+               ``release-2.0/README.rst`` names    release-runs``, then ``make release-2.0
+                                                   RELEASE_RUN=NAME``
+=============  ==================================  =============================================
+
+Nothing else of the project may run beside ``make signoff`` or ``make
+release-runs``, which runs sign-off with ``--release`` on the build that
+``make signoff`` left. ``--release`` and ``--record`` cannot be given
+together, and the record is renewed by ``make signoff``.
+
+At commit c98ed62 ``make signoff`` builds 1.0 and then the 1.1 ECO on it.
+Sign-off's lock check now compares that rebuild with the present limits,
+which give the 6 mW to the 32x256 alone and set a die goal of
+3,585,000 um\ :sup:`2`. Releases 1.0 and 1.1 were not signed off against
+these limits.
 
 Release 1.0
 -----------
 
-Release 1.0 hands Orkney-AJ over to chip integration as one flat hard block
-in sky130hd. It is layout run H3 (``runs/README.rst``), first built from a
+Release 1.0 is layout run H3, one flat block on a die of 2,190 by 1,350 um
+with six macros, whose ``ID`` reads 0x0A15. It was first built from a
 checkout that started clean at commit 6379378 and was brought to commit
-c1a9ebf, where every layout stage ran again. The release run then rebuilt
-it from a clean checkout of commit 50baad8 with an empty build folder.
-
-``make signoff`` now writes the hand-off views before the sign-off command
-runs and the hand-off checks after it, so one target gives the whole
-verdict. From a clean checkout of commit d3ba5f4 with an empty build folder,
-``make signoff THREADS=4`` alone rebuilt H3 (the routed DEF equal to the
-first build's byte for byte), wrote the views, ended in ``SIGNOFF PASS``
-with every check passing, ``rebuilt`` included (10 of 10), renewed
-``runs/signoff.csv`` from that passing run without changing a figure, and
-then passed every own check and both hand-off checks, in 33 minutes.
-``signoff run signoff/orkney_aj.toml --release -j 8`` on the same build then
-passed with nothing open (``signoff/pending`` had no rows then). The
-procedure of a release is therefore:
-
-.. code-block:: sh
-
-   make signoff THREADS=4
-   make release-runs
-
-``make release-runs`` runs the two ``--release`` runs one after the other,
-and nothing else may run beside them or beside ``make signoff``.
-
-``--release`` and ``--record`` cannot be given together, and the record is
-renewed by ``make signoff``.
+c1a9ebf, where every layout stage ran again, and the release run rebuilt
+it from a clean checkout of commit 50baad8. From a clean checkout of commit
+d3ba5f4, ``make signoff THREADS=4`` alone rebuilt H3 with the routed DEF
+equal byte for byte, ended in ``SIGNOFF PASS`` with ``rebuilt`` included
+(10 of 10), and passed every own check and both hand-off checks, and
+``make release-runs`` then passed with nothing open. The files and targets
+named in the 1.x sections are those of commit c98ed62.
 
 Delivered, 1.0
 ~~~~~~~~~~~~~~
@@ -67,15 +253,11 @@ Timing models                  ``release/orkney_aj_func_{ss,tt,ff}*.lib``,      
 Scan chain list                ``release/scan_chains.csv``                            ``[[rebuilt]]``
 Netlists, GDS, SPEF            built by ``make handoff`` in ``build/handoff``         ``release/SHA256SUMS``,
                                                                                       ``[[rebuilt]]``
-Integration notes              ``doc/integration.rst``
-Reset and stop sequence        ``doc/reset_and_stop.rst``
 =============================  =====================================================  =================
 
-The netlists, the GDS and the SPEF files stay build products, as the
-requirements keep netlists, layouts and parasitics out of the repository.
-Their checksums are in ``release/SHA256SUMS``, which sign-off holds to the
-one that the hand-off writes, so a rebuild that differs by one byte fails
-the release. The SPEF checksums leave out the ``*DATE`` line.
+Sign-off held ``release/SHA256SUMS`` to the one that the hand-off wrote, so a
+rebuild that differed by one byte failed the release. The SPEF checksums
+leave out the ``*DATE`` line.
 
 The checksums of release 1.0:
 
@@ -90,56 +272,27 @@ File                               SHA-256
 ``orkney_aj_ff_n40C_1v95.spef``    04885b6583b727b562a529f36b6248c304422eb75fffc71fef8be5de85c47041
 =================================  ================================================================
 
-Targets of 1.0
-~~~~~~~~~~~~~~
-
-The README's table gives every target with its figure from run H3. In
-short: setup +1.009 ns at ss and hold +0.067 ns at ff, ``clk_core``
-insertion 2.588 ns at ss (2.717 ns with the 5% derate) with 0.192 ns of
-skew, register clock pin slew 128.6 ps at tt, no global-route overflow,
-density, DRC and LVS clean, static IR drop 0.56%, die area 2,956,500
-um\ :sup:`2` against the goal of 2,990,000 um\ :sup:`2`, group delay 302.31
-sample periods and 10.231 MSa/s per band. The records are
-``runs/clock_tree.rst``, ``runs/routing.rst``, ``runs/eco.rst``,
-``runs/sram_read.rst`` and ``runs/risk_paths.rst``.
-
-Checks of the 1.0 hand-off
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both checks ran on H3 in ``make signoff`` at commit d3ba5f4, with the
-memories' timing views loaded. Before that commit the checks' list of
-views named an undefined variable and left the memories unlinked; the
-figures below did not change with them.
-
-- The stand-alone SDC files, read with the hand-off netlist and sign-off's
-  parasitics, reproduce sign-off's slack at every one of 40,083 functional
-  and 36,251 shift endpoints within 4.8 ps, against a tolerance of 10 ps.
-  The check fails on a copy of the functional SDC without its hold
-  uncertainty line (``HANDOFF_SDC_DROP=func:26``).
-- Each timing model, in a small top with the locked port budgets, gives the
-  port slack of the flat block within 7.5 ps (``cor_l5_i[7]`` at ss),
-  against a tolerance of 30 ps. A fast model timed as a slow one fails it.
-- The scan chain list traces all eleven chains in the hand-off netlist,
-  eight of 1,022 registers and three of 173, 173 and 203, and fails on a
-  netlist with one scan connection broken.
-
-Open and estimated in 1.0
+Targets and checks of 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Sign-off timed the SRAM macros with the kit's typical views and a 10%
-  derate at release. With the project's views the reads at ss and the
-  holds into the macros at ff miss (below).
-- The static IR drop counts each macro at the stated 6 mW.
-- The slot-edge count is made by a scheduler probe in ``make slot-edge``,
-  because sign-off's testbench may not reach inside the design.
-- Two mutants of sign-off's draw survive there because its own proof runs
-  out of time. ``make mutant-proofs`` proves both equivalent, the tracker's
-  under the pipeline timing that the specification states.
-- The locked cell count of 72,000 is twice the requirements' estimate of
-  about 36,000. The design has 30,208 synthesized cells at four trackers
-  per band (``TRACKERS_PER_BAND = 4``), the top of the accepted range of
-  one to four, so it comes about 16% under the estimate
-  (``runs/sizing.rst``).
+In run H3 setup was +1.009 ns at ss and hold +0.067 ns at ff, ``clk_core``
+had 2.588 ns of insertion at ss (2.717 ns with the 5% derate) with 0.192 ns
+of skew, the register clock pin slew was 128.6 ps at tt, and the global
+route ended with no overflow. Density, DRC and LVS were clean, the static IR
+drop was 0.56% at the stated 6 mW per macro, the die area 2,956,500
+um\ :sup:`2` against the goal of 2,990,000 um\ :sup:`2`, and the group delay
+302.31 sample periods at 10.231 MSa/s per band. The stand-alone SDC files
+reproduced sign-off's slack at every one of 40,083 functional and 36,251
+shift endpoints within 4.8 ps, and each timing model gave the port slack of
+the flat block within 7.5 ps. The scan chain list traced eight chains of
+1,022 registers and three of 173, 173 and 203.
+
+Sign-off timed the macros with the kit's typical views and a 10% derate at
+release (see "Timed with the project's SRAM views"). Two mutants of
+sign-off's draw survived because its own proof ran out of time, and ``make
+mutant-proofs`` proves both equivalent. The design had 30,208 synthesized
+cells at four trackers per band, about 16% under the estimate of the
+requirements.
 
 Release 1.1
 -----------
@@ -147,18 +300,12 @@ Release 1.1
 Release 1.1 adds a sticky excision flag per band to ``STATUS``, with the
 clear that keeps every event after the last read for all four sticky
 flags, and ``ID`` 0x0A16. It was made as a functional ECO on the routed 1.0
-database, layout X7 (``runs/eco_1_1.rst``), so pins, outline, abstract and
-scan chains are 1.0's. The change to the RTL, the model and the testbench
-is a set of patches in ``eco/``, and the 1.0 RTL, scripts, constraints and
-views did not change, so ``make`` still builds 1.0 first.
-
-``make signoff THREADS=4`` from a clean checkout of commit f023b18 with an
-empty build folder first built X7 and passed its sign-off and own checks,
-and the ``--release`` runs of both revisions passed. The last run, from a
-clean checkout of commit bd114d3, rebuilt H3 and X7 byte for byte, passed
-both sign-off runs and every own check of both revisions, the mutant proofs
-included, and ``make release-runs`` then passed both ``--release`` runs with
-``frozen``, ``goals`` and ``rebuilt`` included (``runs/signoff.rst``).
+database, layout X7, so pins, outline, abstract and scan chains are 1.0's.
+The change to the RTL, the model and the testbench is a set of patches in
+``eco/``, so ``make`` at commit c98ed62 still builds 1.0 first. The last run,
+from a clean checkout of commit bd114d3, rebuilt H3 and X7 byte for byte,
+passed both sign-off runs and every own check of both revisions, and ``make
+release-runs`` then passed both ``--release`` runs.
 
 Delivered, 1.1
 ~~~~~~~~~~~~~~
@@ -176,7 +323,7 @@ Timing models                  ``release-1.1/orkney_aj_func_{ss,tt,ff}*.lib``,  
 Scan chain list                ``release-1.1/scan_chains.csv`` (equal to 1.0's)       ``[[rebuilt]]``
 Netlists, GDS, SPEF            built by ``make rev1_1-handoff-views`` in              ``release-1.1/SHA256SUMS``,
                                ``build/rev1_1/handoff``                               ``[[rebuilt]]``
-Register change                ``doc/integration.rst``, section Revision 1.1
+Register change                *Orkney-AJ interface*, section Sticky flags
 =============================  =====================================================  =================
 
 The checksums of release 1.1:
@@ -197,30 +344,22 @@ What changed and each target's figure
 
 The ECO added 11 registers and 51 gates (62 cells), moved, removed and
 resized no 1.0 cell and routed 202 nets again by sign-off's count, against
-its goals of 96 cells and 300 nets. Every 1.0 target holds on 1.1, read the
-same way, with the figures of the README's table: setup +0.990 ns at ss and
-hold +0.116 ns (func) and +0.067 ns (shift) at ff, ``clk_core`` at 2.598 ns of insertion (2.728 ns
-derated) with 0.202 ns of skew at ss, register clock pin slew 128.9 ps
-at tt, recovery and removal +4.23 ns ss, +0.125 ns ff, group delay 302.31 and 10.231
-MSa/s per band, IR drop 0.56%, density, DRC and LVS clean. The new paths'
-worst slacks are in ``runs/eco_1_1.rst``. Both hand-off checks passed on
-1.1: the stand-alone SDC files within 1.1 ps of sign-off at every
-endpoint, and each model within 7.5 ps of the flat block at every port.
+its goals of 96 cells and 300 nets. Every 1.0 target held on 1.1. Setup was
++0.990 ns at ss, hold +0.116 ns (``func``) and +0.067 ns (``shift``) at
+ff, and ``clk_core`` had 2.598 ns of insertion (2.728 ns derated) with
+0.202 ns of skew at ss. Both hand-off checks passed, the stand-alone SDC
+files within 1.1 ps of sign-off and each model within 7.5 ps of the flat
+block.
 
 Open in 1.1
 ~~~~~~~~~~~
 
 - The eleven new registers are not on the scan chains, so scan neither
-  loads nor reads them (``runs/eco_1_1.rst``, Scan).
-- A flag set in the very cycle in which its clear commits is covered by
-  sweeps in the ``flags`` run and the ring node's unit bench, not by a probe.
-- The 1.1 sign-off bench runs ``restart`` and ``resets`` with seed 1 only;
-  ``make rev1_1-source-checks`` runs their second seeds.
-- Mutant draws of the 1.0 RTL with seeds 2 and 3 catch 25 and 24 of 30
-  (18 and 17 of 20 in control logic), under the bar of 26, after the
-  bench cases added for their survivors. Each survivor's verdict is in
-  ``doc/design_review.rst``. The default draw catches 28 of 30 and 20 of
-  20.
+  loads nor reads them. Revision 2.0 puts them on the chains.
+- The 1.1 sign-off bench runs ``restart`` and ``resets`` with seed 1 only,
+  and ``make rev1_1-source-checks`` runs their second seeds.
+- Mutant draws of the 1.0 RTL with seeds 2 and 3 catch 25 and 24 of 30,
+  under the bar of 26. The default draw catches 28 of 30.
 - The ECO's hold repair inserted no cell on X7, so that part of the script
   has not run.
 - Everything that is open or estimated in 1.0 stays so in 1.1.
@@ -228,10 +367,12 @@ Open in 1.1
 Timed with the project's SRAM views
 -----------------------------------
 
-Each release's layout, timed by sign-off with the project's views at ss and
-ff, misses these paths, in ns. The figures are H3's. X7 gives the same
-within 3 ps, with 68 holds missed instead of 69 and a worst read of
--4.053 ns (``runs/signoff.rst``).
+Releases 1.0 and 1.1 were signed off with the kit's typical SRAM views,
+derated by 10%, at every corner. Since then sign-off times the macros with
+the project's own views, characterized on the kit's extracted layouts.
+Timed with them, each release's layout, unchanged, misses these paths, in
+ns. The figures are H3's. X7 gives the same within 3 ps, with 68 holds
+missed instead of 69 and a worst read of -4.053 ns.
 
 ====================================  ===========  ==============================================
 Item                                  Worst        Where
@@ -245,6 +386,9 @@ Hold at ff, ``func`` and ``shift``    -0.147       69 macro inputs, worst ``u_fb
 ====================================  ===========  ==============================================
 
 Every other path of both layouts meets (``make sram-bound``). No layout can
-meet the reads, because each macro reads only while its clock is low, so a
-new layout was not made, and ``doc/spec.rst`` proposes a read structure for
-review (``runs/sram_read.rst``).
+meet the reads, because each macro reads only while its clock is low.
+Revision 2.0 changed how the memories are clocked for that reason. The ss
+and ff timing models in ``release/`` and ``release-1.1/`` were written again
+with the project's views, so that the macros' pulse widths and period reach
+the model's clock port (at ss a shortest period of 18.66 ns against
+10.57 ns before). Nothing else in the release folders changed.
