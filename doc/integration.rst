@@ -15,7 +15,8 @@ stop sequence*.
 The figures on this page come from run M6, one ``make signoff THREADS=4``
 of a clean clone of commit 1df9a35 with an empty build folder. Its sign-off
 run ended in ``SIGNOFF PASS`` with 29 checks passed and five not
-applicable. Each table names the run that made it, so that the release run
+applicable, but some of the project's own checks failed in that run (see
+"Open items"), so the block is not yet signed off. Each table names the run that made it, so that the release run
 can replace the figures in one pass. The commits after 1df9a35 change the
 top level of the clock trees, the floorplan check, and assertions and bench
 runs that leave the netlist unchanged. Releases 1.0 and 1.1 are described
@@ -88,7 +89,10 @@ Clock           Frequency    Source                        Pin                  
 ==============  ===========  ============================  =====================  ==================
 
 Every crossing between these clocks is timed as asynchronous, so their
-phases are free. Their rates are not. Each band clock must run at exactly
+phases are free. A sample whose band clock edge falls within a few hundred
+ps of a ``clk_core`` edge may cross one ``clk_core`` cycle early or late,
+and its output moves by that cycle (*Orkney-AJ interface*, section
+Correlator output). The rates are not free. Each band clock must run at exactly
 one eighth of ``clk_core`` over the long term, which holds when the front
 ends and the PLL share the receiver's TCXO. A band clock that runs faster
 fills the band's frame queue, and the band then restarts itself (see
@@ -133,16 +137,16 @@ The project's clock report (``make clock-report``) reads the routed and
 repaired layout with a ``sky130_fd_sc_hd__buf_4`` on each clock port and the
 parasitics extracted at ss and ff. It gives the earliest and latest arrival
 at the register and macro clock pins, leaving out the pulse registers' own
-clock pins. The derated column adds the 5% late derate. Both modes give the
-same figures. Run M6:
+clock pins. The 18 macro pins are counted in the ``clk_core`` row and shown
+alone below it. The derated column adds the 5% late derate. Both modes give
+the same figures. Run M6:
 
 ================  =====  ================  =========  =======  ================  =======
 Clock             Sinks  ss, ns            Derated,   Skew at  ff, ns            Skew at
                                            ss, ns     ss, ns                     ff, ns
 ================  =====  ================  =========  =======  ================  =======
 ``clk_core``      9,912  3.008 to 3.262    3.425      0.254    1.023 to 1.183    0.161
-macro pins, of    18     3.008 to 3.262               0.254    1.023 to 1.138    0.115
-these
+macro pins        18     3.008 to 3.262               0.254    1.023 to 1.138    0.115
 ``clk_l1``        173    1.071 to 1.107    1.162      0.037    0.380 to 0.412    0.032
 ``clk_l5``        173    0.792 to 0.817    0.858      0.024    0.291 to 0.318    0.027
 ``clk_ring``      209    1.417 to 2.186    2.295      0.769    0.521 to 0.794    0.273
@@ -202,9 +206,10 @@ Ports                                  Clock                Budget at the pin, `
 ``scan_mode``, ``scan_en``             none                 static in ``func``
 =====================================  ===================  ===============================================
 
-The sample inputs are timed against their forwarded clock at the pin. The
-output, ring and scan budgets count from the mean clock arrival at the
-block's registers of that clock. In run M6 the worst output setup slack at
+In ``shift`` every input and output other than the resets and stop
+signals gets 10 ns against its clock. The sample inputs are timed against
+their forwarded clock at the pin. The output, ring and scan budgets count
+from the mean clock arrival at the block's registers of that clock. In run M6 the worst output setup slack at
 ss was 3.964 ns (``cor_l5_i[2]``) and the worst hold slack of the whole
 block 0.081 ns (``l1_q[1]`` in ``shift`` at ff). You synchronize each stop
 acknowledge in the front end, so give it no output delay of your own.
@@ -232,9 +237,10 @@ band start                 start ``clk_lX``, release          sample 0 taken at 
 running                    keep the band clock at its rate    output ``k`` presented with ``cor_lX_valid``
                                                               after input ``k + 300``, one sample every
                                                               eight ``clk_core`` cycles
-stop                       raise ``lX_stop_req`` and keep     outputs up to the last hop boundary sent at
-                           ``clk_lX`` running                 the normal pace, then ``lX_stop_ack`` high.
-                                                              You may then stop ``clk_lX``
+stop                       raise ``lX_stop_req`` and keep     no sample taken from the next hop boundary
+                           ``clk_lX`` running                 on, the outputs of the frames in flight sent
+                                                              at the normal pace, then ``lX_stop_ack``
+                                                              high, after which you may stop ``clk_lX``
 restart                    start ``clk_lX``, then lower       acknowledge low two or three ``clk_core``
                            ``lX_stop_req``                    cycles later, sample 0 at the 19th edge,
                                                               group delay again 300 sample periods
@@ -438,8 +444,9 @@ If you time the block flat instead, read the hand-off netlist
 ``orkney_aj.v``, the SPEF of the corner, the stand-alone constraints of the
 mode and the project's 32x256 view of the corner. The stand-alone
 constraints declare the 18 port clocks on their buffer pins. Without them
-every path that a port clock launches or captures goes untimed, 1,548
-endpoint checks at each corner. They also set ``set_max_transition 1.82
+every path that a port clock launches or captures goes untimed, which was
+1,548 endpoint checks at each corner when the first hand-off files of 2.0
+lacked them. They also set ``set_max_transition 1.82
 [current_design]``, which applies to your whole design when you read the
 file at the top, so scope it to the block's instance if your own limit
 differs.
@@ -597,8 +604,8 @@ What you provide
 Open items
 ----------
 
-The design is signed off by ``SIGNOFF PASS`` in run M6. These items stay
-open, and the first three stand in ``signoff/pending``:
+Sign-off passed in run M6, and these items stay open. The first two
+stand in ``signoff/pending``:
 
 - Sign-off's models check of the 32x256 views cannot run its logic and arcs
   parts, which simulate the whole extracted macro and time out. The
@@ -606,14 +613,17 @@ open, and the first three stand in ``signoff/pending``:
   in, and the liberty part of sign-off's check passes.
 - Mutant draw 3 of the 2.0 RTL catches 25 of 30 against the bar of 26.
   Its other survivors change no output, or only keep a clock running.
-- The workload on the routed netlist with SDF delivers every output
-  bit-exact at ss and ff, but fails the testbench's check of the crossing
-  latency, whose window at the pins is not where the layout samples the
-  write pointer (*Timing simulation of revision 2.0 with SDF*). The restart
-  test passes at both corners.
+- In run M6 the workload on the routed netlist with SDF delivered every
+  output bit-exact at ss, but failed the check of the crossing latency in
+  the testbench of commit 1df9a35, which took the crossing at the pins. The
+  restart test passed. The testbench of the head takes the crossing in a
+  window placed where the layout samples the write pointer, and with it
+  ``make sdf-sims`` passed at ss and ff on the layout of run M5 (*Timing
+  simulation of revision 2.0 with SDF*, section Crossing window). It has
+  not run on the layout of M6.
 - In run M6 the project's clock report found the ``clk_ring`` skew at ss at
-  0.769 ns against 0.5 ns, from ``u_ring.ring_out_data[5]`` at 1.417 ns to
-  ``u_ring.notch_guard[1]`` at 2.186 ns, so ``make clock-report`` failed.
+  0.769 ns against 0.5 ns (1.417 to 2.186 ns, latest at
+  ``u_ring.notch_guard[1]``), so ``make clock-report`` failed.
   The clock script of the head balances the gated ``clk_ring`` branches like
   the ``clk_core`` groups, and gave 0.04 ns after the tree was built in a
   trial. No full run has confirmed it yet.
@@ -621,6 +631,10 @@ open, and the first three stand in ``signoff/pending``:
   the ``clk_core`` chains through the delay cells in front of the pulse
   registers and took their clock for unknown. Every other item of it passed.
   The check of the head follows those cells.
+- Sign-off's configuration has no ``[[rebuilt]]`` entry for
+  ``release-2.0/`` yet, so no sign-off run holds the released copies to a
+  rebuild. The hand-off check and ``SHA256SUMS`` hold them to the build that
+  wrote them.
 - The power and the IR drop are estimates, since they rest on the stated
   6 mW per macro.
 - The macros' reads at ss below 100 C fail in simulation, outside the
@@ -629,7 +643,7 @@ open, and the first three stand in ``signoff/pending``:
 Release 1.0
 -----------
 
-Release 1.0 is the first layout, run H3. Its die is 2,190 by 1,350 um with
+Release 1.0 is layout run H3. Its die is 2,190 by 1,350 um with
 six macros of three types: 32x256 for the frame buffers and the noise
 table, 32x512 for the spectrum and synthesis buffers and 8x1024 for the
 tracker history, all clocked by ``clk_core``. ``ID`` reads 0x0A15. Its views
