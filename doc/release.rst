@@ -13,7 +13,7 @@ Release 2.0
 The release run of 2.0 has not been made yet. Its figures below come from
 run M6, one ``make signoff THREADS=4`` of a clean clone of commit 1df9a35
 with an empty build folder, whose sign-off ended in ``SIGNOFF PASS`` with
-29 checks passed and five not applicable. Two of the project's own checks
+29 checks passed and five not applicable. Three of the project's own checks
 failed in that run (see "Open in 2.0"), so 2.0 is not yet signed off. The
 RTL is frozen at commit 0a72397.
 
@@ -124,8 +124,13 @@ The closure changed the following.
   request of its port, no read-ahead sample leaves its queue before its read
   has arrived unless the band runs fast, and the rules behind the argued
   mutant survivors hold. Each was seen to fail on a bad copy of the RTL.
+  Run ``overrun`` holds every overrun restart to the window of band edges
+  that the specification derives from the read-ahead's grants.
 - The restart test and the workload run on the routed netlist with SDF
-  delays at ss and ff (``make sdf-sims``).
+  delays at ss and ff (``make sdf-sims``). Every output is bit-exact, and
+  the testbench judges the crossing latency in a window placed where the
+  layout samples each sample FIFO's write pointer, which the SDF step
+  computes from the same layout.
 
 The figures before and after, from the own checks and sign-off:
 
@@ -140,7 +145,7 @@ die                                  2,390 by 1,506 um,                   2,377 
 utilization, routed                  43.3%                                44.8%
 ``clk_core`` at ss, derated          3.187 ns                             3.425 ns
 ``clk_core`` skew at ss              0.568 ns                             0.254 ns
-``clk_ring`` skew at ss              under 0.1 ns                         0.769 ns
+``clk_ring`` skew at ss              at most 0.061 ns                     0.769 ns
 ``dout1`` slews, sign-off            9 nets at ss and every read edge     every pin within its limit
                                      at tt over 1.5 ns
 power at tt, workload                check stopped                        139.2 mW
@@ -191,8 +196,9 @@ Open in 2.0
   no test can catch its other survivors.
 - Sign-off's models check of the 32x256 views cannot run its logic and arcs
   parts, and the project's own check of the views stands in.
-- The workload with SDF fails the testbench's check of the crossing
-  latency, while every output is bit-exact.
+- In run M6 the workload with SDF failed the crossing latency check of the
+  testbench of 1df9a35, while every output was bit-exact. The crossing
+  window of the head passed on the layout of M5 and has not run on M6's.
 - Power and IR rest on the stated 6 mW per macro, and the reads at ss below
   100 C fail in simulation, outside the required corners.
 
@@ -201,18 +207,23 @@ The integration notes, section Open items, give each with its figure.
 Rebuilding the releases
 -----------------------
 
-Each release rebuilds from a commit of its own, from a clean checkout with
-an empty build folder:
+Each release rebuilds from a commit of its own, in a clean checkout with an
+empty build folder. Releases 1.0 and 1.1 rebuild from commit c98ed62:
 
-=============  ==================================  =============================================
-Release        Commit                              Commands
-=============  ==================================  =============================================
-1.0 and 1.1    c98ed62                             ``git checkout c98ed62 && make signoff
-                                                   THREADS=4``
-2.0            the release commit, which           ``make signoff THREADS=4``, then ``make
-               ``release-2.0/README.rst`` names    release-runs``, then ``make release-2.0
-                                                   RELEASE_RUN=NAME``
-=============  ==================================  =============================================
+.. code-block:: sh
+
+   git checkout c98ed62 && make signoff THREADS=4
+
+Release 2.0 rebuilds from its release commit, which
+``release-2.0/README.rst`` names, with the name of the release run given to
+the last step:
+
+.. code-block:: sh
+
+   git checkout COMMIT
+   make signoff THREADS=4
+   make release-runs
+   make release-2.0 RELEASE_RUN=NAME
 
 Nothing else of the project may run beside ``make signoff`` or ``make
 release-runs``, which runs sign-off with ``--release`` on the build that
