@@ -15,8 +15,9 @@ stop sequence*.
 The figures on this page come from run M6, one ``make signoff THREADS=4``
 of a clean clone of commit 1df9a35 with an empty build folder. Its sign-off
 run ended in ``SIGNOFF PASS`` with 29 checks passed and five not
-applicable, but some of the project's own checks failed in that run (see
-"Open items"), so the block is not yet signed off. Each table names the run that made it, so that the release run
+applicable. The block is not yet signed off, because three of the
+project's own checks failed in that run, and ``make signoff`` exited 2
+after 55 minutes (see "Open items"). Each table names the run that made it, so that the release run
 can replace the figures in one pass. The commits after 1df9a35 change the
 top level of the clock trees, the floorplan check, and assertions and bench
 runs that leave the netlist unchanged. Releases 1.0 and 1.1 are described
@@ -29,8 +30,8 @@ Each signal pin lies on the edge that faces its neighbour. The table gives
 every pin or bus of run M6 with its layer and the centre of its shape,
 measured from the south-west corner of the die. West and east pins are 0.8
 by 0.3 um on met3, and south pins 0.14 by 0.485 um on met2. The
-``clk_core`` pin is 0.28 by 2.0 um on met2, centred on the north edge, so it
-reaches 1 um past the outline.
+``clk_core`` pin is 0.28 by 2.0 um on met2. It is centred on the north edge
+and reaches 1 um past the outline.
 
 ==========  ======================  ======  =====  ====================  ====================
 Interface   Pin                     Dir     Layer  x, um                 y, um
@@ -73,8 +74,8 @@ buffer, and the L5 pins at the south-west corner by the L5 frame buffer. The
 PIN_DEF=FILE`` writes this table from a routed DEF to
 ``build/pins/pin_table.rst``, with one line per pin in
 ``build/pins/pins.csv``, and fails on a pin that lies on no edge. The pins
-move with every layout, so take their places from the LEF of the release
-that you use.
+move with every layout. Take their places from the LEF of the release that
+you use.
 
 Clocks
 ------
@@ -88,7 +89,7 @@ Clock           Frequency    Source                        Pin                  
 ``clk_ring``    16.368 MHz   TCXO                          south, x = 1,712.35    3.0 ns, 0.5 ns
 ==============  ===========  ============================  =====================  ==================
 
-Every crossing between these clocks is timed as asynchronous, so their
+Every crossing between these clocks is timed as asynchronous, and their
 phases are free. A sample whose band clock edge falls within a few hundred
 ps of a ``clk_core`` edge may cross one ``clk_core`` cycle early or late,
 and its output moves by that cycle (*Orkney-AJ interface*, section
@@ -178,7 +179,7 @@ Mode       Clock periods                                     Case settings      
 Both modes take 3% of each period as setup uncertainty and 50 ps for hold.
 In ``func`` you hold ``scan_mode`` and ``scan_en`` low. The constraints time
 ``scan_mode`` like a reset, bounded to one ``clk_core`` period with no hold
-check, so change it only between test phases. In ``shift``, ``scan_mode``
+check. Change it only between test phases. In ``shift``, ``scan_mode``
 high holds every reset released and ``scan_en`` high opens every clock gate
 through its test input and selects the scan input of every flop. The pulse
 registers are scan flops as well, so in shift each port clock follows the
@@ -211,14 +212,16 @@ signals gets 10 ns against its clock. The sample inputs are timed against
 their forwarded clock at the pin. The output, ring and scan budgets count
 from the mean clock arrival at the block's registers of that clock. In run M6 the worst output setup slack at
 ss was 3.964 ns (``cor_l5_i[2]``) and the worst hold slack of the whole
-block 0.081 ns (``l1_q[1]`` in ``shift`` at ff). You synchronize each stop
-acknowledge in the front end, so give it no output delay of your own.
+block 0.081 ns (``l1_q[1]`` in ``shift`` at ff). Give each stop
+acknowledge no output delay of your own, because the front end synchronizes
+it.
 
 Reset, stop and restart
 -----------------------
 
-Every reset is asynchronous, active low and synchronized inside the block in
-each clock that it reaches, so you may assert and release it at any time.
+Every reset is asynchronous and active low. It is synchronized inside the
+block in each clock that it reaches, and you may assert and release it at
+any time.
 Each band stops and restarts alone while the other band and the ring go
 on. The rules and the exact edge counts are in *Orkney-AJ reset and stop
 sequence* and in *Orkney-AJ interface*, sections Stop and restart handshake
@@ -255,8 +258,9 @@ overrun restart            none, a band clock ran fast        ``cor_lX_valid`` l
                                                               old input ``k + 300``
 =========================  =================================  =============================================
 
-After an overrun restart the band behaves exactly as after a band reset
-whose sample 0 is the new one, and no offset remains, however many overrun
+The edge of the new sample 0 is not given when the band had presented no
+output since its previous sample 0. After an overrun restart the band
+behaves exactly as after a band reset whose sample 0 is the new one, and no offset remains, however many overrun
 restarts follow each other. The output data ``cor_lX_i`` and ``cor_lX_q``
 hold their value between valid pulses in every case. Release 2.0 fixed the
 one case where they did not, an output-read overrun (*Orkney-AJ releases*,
@@ -300,8 +304,8 @@ Supply   Edge  Layer  Pins  Centres, y, um     Pitch, um
 =======  ====  =====  ====  =================  =========
 
 Connect every one of these pins, for example with a met4 or met5 ring that
-touches each of them. The hand-off LEF obstructs met5 over the whole
-outline, so your grid cannot reach them from above.
+touches each of them. Your grid cannot reach them from above, because the
+hand-off LEF obstructs met5 over the whole outline.
 
 Sign-off's power check of run M6 took the activity of the testbench's
 workload run on the routed netlist (every one of 163,557 pins annotated) at
@@ -337,8 +341,8 @@ Net      Drop    Drop, mV  Worst point
 
 Both worst points lie near the north edge about 230 um west of the
 keep-out, where the met5 straps are fed from the west edge only. Your grid's
-drop up to the pins adds to the block's, so the chip's budget must leave the
-block its 3%.
+drop up to the pins adds to the block's, and the chip's budget must leave
+the block its 3%.
 
 Timing views
 ------------
@@ -407,7 +411,7 @@ Mode       ss                                          tt and ff
                                                        ``orkney_aj_shift_ff_n40C_1v95.lib``
 =========  ==========================================  ==========================================
 
-The macro views are inside the block models, so you do not read them. Each
+You do not read the macro views, which are inside the block models. Each
 model was written from the stand-alone constraints of its mode and the
 SPEF of its corner, in a session with only that corner's cells and macro
 view loaded. It holds setup and hold arcs at the inputs, clock-to-output
@@ -448,7 +452,7 @@ every path that a port clock launches or captures goes untimed, which was
 1,548 endpoint checks at each corner when the first hand-off files of 2.0
 lacked them. They also set ``set_max_transition 1.82
 [current_design]``, which applies to your whole design when you read the
-file at the top, so scope it to the block's instance if your own limit
+file at the top. Scope it to the block's instance if your own limit
 differs.
 
 Stand-alone constraints
@@ -613,12 +617,15 @@ stand in ``signoff/pending``:
   in, and the liberty part of sign-off's check passes.
 - Mutant draw 3 of the 2.0 RTL catches 25 of 30 against the bar of 26.
   Its other survivors change no output, or only keep a clock running.
-- In run M6 the workload on the routed netlist with SDF delivered every
-  output bit-exact at ss, but failed the check of the crossing latency in
-  the testbench of commit 1df9a35, which took the crossing at the pins. The
-  restart test passed. The testbench of the head takes the crossing in a
-  window placed where the layout samples the write pointer, and with it
-  ``make sdf-sims`` passed at ss and ff on the layout of run M5 (*Timing
+- In run M6 the workload on the routed netlist with SDF delivered all 6,300
+  outputs of each band bit-exact at ss and ff, but failed the check of the
+  crossing latency in the testbench of commit 1df9a35, which took the
+  crossing at the pins. At ss 4,808 L1 and 3,519 L5 outputs came one
+  ``clk_core`` cycle apart from the latency of the band's first output, and
+  at ff 7 and 11. The restart test passed
+  at both corners. The testbench of the head takes the crossing in a window
+  placed where the layout samples the write pointer, and with it ``make
+  sdf-sims`` passed at ss and ff on the layout of run M5 (*Timing
   simulation of revision 2.0 with SDF*, section Crossing window). It has
   not run on the layout of M6.
 - In run M6 the project's clock report found the ``clk_ring`` skew at ss at
@@ -632,7 +639,7 @@ stand in ``signoff/pending``:
   registers and took their clock for unknown. Every other item of it passed.
   The check of the head follows those cells.
 - Sign-off's configuration has no ``[[rebuilt]]`` entry for
-  ``release-2.0/`` yet, so no sign-off run holds the released copies to a
+  ``release-2.0/`` yet, and no sign-off run holds the released copies to a
   rebuild. The hand-off check and ``SHA256SUMS`` hold them to the build that
   wrote them.
 - The power and the IR drop are estimates, since they rest on the stated
@@ -653,7 +660,7 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with a sticky excision flag per band in
-``STATUS``, made as a functional ECO on the routed 1.0 database, so its
+``STATUS``, made as a functional ECO on the routed 1.0 database. Its
 outline, pins, abstract and scan chains are 1.0's. ``ID`` reads 0x0A16. Its
 views are in ``release-1.1/``.
 

@@ -13,8 +13,9 @@ Release 2.0
 The release run of 2.0 has not been made yet. Its figures below come from
 run M6, one ``make signoff THREADS=4`` of a clean clone of commit 1df9a35
 with an empty build folder, whose sign-off ended in ``SIGNOFF PASS`` with
-29 checks passed and five not applicable. Three of the project's own checks
-failed in that run (see "Open in 2.0"), so 2.0 is not yet signed off. The
+29 checks passed and five not applicable. Revision 2.0 is not yet signed
+off, because three of the project's own checks failed in that run (see
+"Open in 2.0"). Every other own check and both hand-off checks passed. The
 RTL is frozen at commit 0a72397.
 
 At the ports
@@ -179,8 +180,8 @@ reset and stop sequence       *Orkney-AJ reset and stop sequence*
 ``make release-2.0`` refuses a checkout with changes, runs the hand-off
 check on the views and writes ``release-2.0/README.rst`` with the run and
 the commit that built them. Sign-off's configuration has no
-``[[rebuilt]]`` entry for ``release-2.0/`` yet, so no sign-off run holds the
-released copies to a rebuild.
+``[[rebuilt]]`` entry for ``release-2.0/`` yet, and no sign-off run holds
+the released copies to a rebuild.
 
 Open in 2.0
 ~~~~~~~~~~~
@@ -196,9 +197,10 @@ Open in 2.0
   no test can catch its other survivors.
 - Sign-off's models check of the 32x256 views cannot run its logic and arcs
   parts, and the project's own check of the views stands in.
-- In run M6 the workload with SDF failed the crossing latency check of the
-  testbench of 1df9a35, while every output was bit-exact. The crossing
-  window of the head passed on the layout of M5 and has not run on M6's.
+- ``make sdf-sims`` failed in run M6, because the workload with SDF failed
+  the crossing latency check of the testbench of 1df9a35 at ss and ff,
+  while every output was bit-exact. The crossing window of the head passed
+  on the layout of M5 and has not run on M6's.
 - Power and IR rest on the stated 6 mW per macro, and the reads at ss below
   100 C fail in simulation, outside the required corners.
 
@@ -311,7 +313,7 @@ Release 1.1
 Release 1.1 adds a sticky excision flag per band to ``STATUS``, with the
 clear that keeps every event after the last read for all four sticky
 flags, and ``ID`` 0x0A16. It was made as a functional ECO on the routed 1.0
-database, layout X7, so pins, outline, abstract and scan chains are 1.0's.
+database, layout X7. Its pins, outline, abstract and scan chains are 1.0's.
 The change to the RTL, the model and the testbench is a set of patches in
 ``eco/``, so ``make`` at commit c98ed62 still builds 1.0 first. The last run,
 from a clean checkout of commit bd114d3, rebuilt H3 and X7 byte for byte,
