@@ -16,12 +16,12 @@ The figures on this page come from run M6, one ``make signoff THREADS=4``
 of a clean clone of commit 1df9a35 with an empty build folder. Its sign-off
 run ended in ``SIGNOFF PASS`` with 29 checks passed and five not
 applicable. The block is not yet signed off, because three of the
-project's own checks failed in that run, and ``make signoff`` exited 2
-after 55 minutes (see "Open items"). Each table names the run that made it, so that the release run
-can replace the figures in one pass. The commits after 1df9a35 change the
-top level of the clock trees, the floorplan check, and assertions and bench
-runs that leave the netlist unchanged. Releases 1.0 and 1.1 are described
-at the end of the page.
+project's own checks failed in that run and ``make signoff`` exited 2 after
+55 minutes (see "Open items"). Each table names the run that made it, so
+that the release run can replace the figures in one pass. The commits after
+1df9a35 change the top level of the clock trees, the floorplan check, the
+testbench's crossing check and assertions that leave the netlist unchanged.
+Releases 1.0 and 1.1 are described at the end of the page.
 
 Pins
 ----
@@ -73,15 +73,16 @@ buffer, and the L5 pins at the south-west corner by the L5 frame buffer. The
 ``clk_core`` pin lies 20 um west of the keep-out. ``make pin-table
 PIN_DEF=FILE`` writes this table from a routed DEF to
 ``build/pins/pin_table.rst``, with one line per pin in
-``build/pins/pins.csv``, and fails on a pin that lies on no edge. The pins
-move with every layout. Take their places from the LEF of the release that
-you use.
+``build/pins/pins.csv``, and fails on a pin that lies on no edge. The table
+above was written so from the routed DEF of run M6. The pins move with
+every layout. Take their places from the LEF of the release that you use.
 
 Clocks
 ------
 
 ==============  ===========  ============================  =====================  ==================
-Clock           Frequency    Source                        Pin                    Insertion, skew
+Clock           Frequency    Source                        Pin                    Limits, insertion
+                                                                                  and skew
 ==============  ===========  ============================  =====================  ==================
 ``clk_core``    81.84 MHz    on-chip PLL                   north, x = 1,747.78    3.5 ns, 0.6 ns
 ``clk_l1``      10.23 MHz    L1/E1 front end, forwarded    west, y = 1,422.90     3.0 ns, 0.5 ns
@@ -93,9 +94,9 @@ Every crossing between these clocks is timed as asynchronous, and their
 phases are free. A sample whose band clock edge falls within a few hundred
 ps of a ``clk_core`` edge may cross one ``clk_core`` cycle early or late,
 and its output moves by that cycle (*Orkney-AJ interface*, section
-Correlator output). The rates are not free. Each band clock must run at exactly
-one eighth of ``clk_core`` over the long term, which holds when the front
-ends and the PLL share the receiver's TCXO. A band clock that runs faster
+Correlator output). The rates are not free. Each band clock must run at
+exactly one eighth of ``clk_core`` over the long term, which holds when the
+front ends and the PLL share the receiver's TCXO. A band clock that runs faster
 fills the band's frame queue, and the band then restarts itself (see
 "Reset, stop and restart"). A band clock may stop only while the band
 acknowledges a stop request.
@@ -427,9 +428,10 @@ their port clocks and do not reach the model's clock pin. The model
 therefore gives ``clk_core`` its own shortest period (10.147 ns at ss in the
 functional model of run M6) and none of the macros' phases.
 
-Your clock tree balances against the insertion that each model gives. For
-an ideal edge at the pin, the functional models of run M6 give these rising
-arrivals, and the shift models the same:
+Your clock tree balances against the insertion that each model gives. The
+table gives the rising entries of each clock pin's minimum and maximum
+clock tree path at zero input slew, read from the functional models of run
+M6. The shift models give the same.
 
 ==============  ==============  ==============  ==============
 Clock           ss, ns          tt, ns          ff, ns
@@ -440,8 +442,10 @@ Clock           ss, ns          tt, ns          ff, ns
 ``clk_ring``    1.112 to 1.875  0.638 to 1.046  0.434 to 0.704
 ==============  ==============  ==============  ==============
 
-The early end of ``clk_core`` is the pulse registers on their early branch
-(``u_fb_l5.u_clock0.pulse`` at ss), which launch the port clocks, and the
+The early end of ``clk_core`` is the pulse registers on their early branch,
+which launch the port clocks. A timer run on the hand-off netlist and SPEF
+of run M6 with the functional constraints at ss (``report_clock_latency``)
+gave ``u_fb_l5.u_clock0.pulse`` as the earliest ``clk_core`` sink, and the
 registers that your paths reach arrive in the upper part of the range.
 
 If you time the block flat instead, read the hand-off netlist
