@@ -157,14 +157,34 @@ M4    make signoff, clean clone   stopped,     -         -         -        -   
       of fea3f61, tt view         disk full
 M5    make signoff, clean clone   sign-off,    +0.951    0         +0.103   1 on 1 edge      0      521,187
       of fea3f61, tt view         open
+M6    make signoff, clean clone   sign-off     +1.564    0         +0.081   1 on 1 edge      0      531,765
+      of 1df9a35, 45% outline     pass, three
+                                  own checks
+                                  failed
+T1    M6 at a 2,320 um core,      own checks   -         -         -        -                -      -
+      layout only                 failed
+M7    make signoff, clean clone   sign-off     +1.347    0         +0.079   4 on 4 edges     0      538,826
+      of 38c4683, clock top       pass, SDF
+                                  workload
+                                  failed
+T2    M7 with 60 um past the      routed       -         -         -        0                0      -
+      gaps' mouths, layout only
+M8    release run, clean clone    signed off,  +1.489    0         +0.086   0                0      530,658
+      of 41afe1a                  released
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
-M1 to M5 are whole runs of ``make signoff THREADS=4``, each from a clean
+M1 to M8 are whole runs of ``make signoff THREADS=4``, each from a clean
 clone with an empty build folder (``runs/signoff_2_0.rst``). Their setup and
 hold are sign-off's worst over both modes and the three corners, and their
 overflow is the router's after the repair of the global route stage.
 
-Sign-off's power and IR checks stop on revision 2.0, because the locked
-limits give a power to macro types that it no longer has. The static IR
-drop of the repaired layout of the full 2.0 run is estimated in
-``runs/ir_2_0.rst`` at 0.72% on the worse rail, against a limit of 3%.
+Sign-off's power and IR checks stopped on revision 2.0 up to M5, because the
+locked limits gave a power to macro types that it no longer has, and
+``runs/ir_2_0.rst`` estimated the drop meanwhile. The limits changed before
+M6, and from M6 on sign-off measures both (0.74% on the worse rail in M8,
+against a limit of 3%). M8 is the release run of 2.0, followed by ``make
+release-runs`` (``runs/signoff_2_0.rst``). T1 and T2 stopped after the
+stage named. The records of the closure are ``runs/clock_tree_2_0.rst``,
+``runs/dout1_slew_2_0.rst``, ``runs/sdf_2_0.rst``,
+``runs/xstate_restart_2_0.rst``, ``runs/mutant_draws_2_0.rst`` and
+``runs/handoff_release_2_0.rst``.

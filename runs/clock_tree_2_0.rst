@@ -102,7 +102,29 @@ Routed figures
 parasitics, counts the 18 macro clock pins as ``clk_core`` sinks and gives
 the insertion with the 5% late derate.
 
-ROUTED_TABLE
+=====  ====================================  ==============================  ==============================
+Run    Placement                             ``clk_core`` at ss, ns          at ff, ns
+=====  ====================================  ==============================  ==============================
+M5     retried tree, core 2,330 um           2.467 to 3.035, skew 0.568,     0.874 to 1.100, skew 0.227
+                                             3.187 derated
+M6     first structure (trial 5), 2,317 um   3.008 to 3.262, skew 0.254,     1.023 to 1.183, skew 0.161
+                                             3.425 derated
+M7     final structure, blockage 20 um past  2.610 to 2.870, skew 0.260,     0.898 to 1.056, skew 0.158
+       the gaps' mouths                      3.014 derated
+M8     final structure, blockage 60 um past  2.684 to 2.980, skew 0.296,     0.921 to 1.096, skew 0.175
+       the gaps' mouths                      3.129 derated
+=====  ====================================  ==============================  ==============================
+
+In M8 the 18 memory clock pins lie at 2.696 to 2.918 ns at ss, ``clk_ring``
+at 1.349 to 1.426 ns with 0.077 ns of skew (0.673 to 0.769 ns in T1 and M6,
+before its gate was balanced), and ``clk_l1`` and ``clk_l5`` at 1.020 and
+0.761 ns latest, as in M5.
 
 The aim at ss is 10% of each limit to spare, an insertion of at most
-3.15 ns derated and a skew of at most 0.54 ns. ROUTED_VERDICT
+3.15 ns derated and a skew of at most 0.54 ns. Both M7 and M8, whose placements differ by the
+blockages at the gaps' mouths, meet it: 3.014 and 3.129 ns derated, 0.260
+and 0.296 ns of skew. Their latest routed arrivals differ by 0.110 ns, a
+little over the 0.1 ns held at the tree stage, since hold repair and the
+routed wires of two different placements come on top. The margin of M8 to
+the aim is 0.021 ns, so the insertion aim is met with little to spare, and
+the limit of 3.5 ns with 0.371 ns.

@@ -158,3 +158,110 @@ took 43 minutes and exited 2 on the sign-off failure alone.
 Not run on M5: ``make release-runs`` (revision 2.0 is not released) and the
 demonstrations of the own checks, which were run on earlier builds
 (``runs/placement_2_0.rst``, ``runs/handoff_2_0.rst``, ``runs/ir_2_0.rst``).
+
+Closure runs
+------------
+
+The closure of 2.0 changed the limits (6 mW to the 32x256 alone, a die goal
+of 3,585,000 um\ :sup:`2`), the outline (a core 2,317 um wide), the slew
+limits (``runs/dout1_slew_2_0.rst``), the views (``runs/sram_views_2_0.rst``),
+the clock tree (``runs/clock_tree_2_0.rst``), the gap blockages, the
+testbench and the own checks. Each M run is ``make signoff THREADS=4`` of a
+clean clone with an empty build folder. T1 and T2 stopped after the layout
+or the own checks that the row names.
+
+====  ======================================  ===================================================================
+Run   Build                                   Outcome
+====  ======================================  ===================================================================
+M6    commit 1df9a35: the limits, the         SIGNOFF PASS (29 passed). Setup +1.564 ns (ss), hold +0.081 ns
+      outline, the slew limits, the views,    (ff, shift), power 139.2 mW, IR 0.69%. Own checks: the clock
+      the first clock structure               report failed on ``clk_ring`` skew 0.769 ns at ss, the routed
+                                              floorplan check could not follow scan clocks through the delay
+                                              cells, the SDF workload failed the old bench's latency check.
+                                              ``clk_core`` 3.008 to 3.262 ns, 3.425 ns derated, skew 0.254 ns.
+                                              Global route 1 track over on 1 edge, at the hub.
+T1    as M6 with a core of 2,320 um,          Routed. The east strip came to 57.96 um, under its 60 um, and
+      layout and own checks only              ``clk_core`` to 3.387 ns, 3.556 ns derated, over the 3.5 ns limit.
+M7    commit 38c4683: the final clock         SIGNOFF PASS (29 passed). Setup +1.347 ns, hold +0.079 ns, power
+      structure, the hub spread,              139.4 mW, IR 0.73%. ``clk_core`` 2.610 to 2.870 ns, 3.014 ns
+      ``clk_ring``'s gate balanced,           derated, skew 0.260 ns; ``clk_ring`` skew 0.026 ns. Routed
+      the merged bench and checks             utilization 45.4%. Every own check passed but the SDF workload,
+                                              whose bench still lacked the crossing window. Global route 4 to 6
+                                              tracks over on 4 edges at the north gap's mouth.
+T2    M7's head with the gap blockages        Global route with no overflow; the tree stage at 2.801 to
+      60 um past the mouths, layout only      2.974 ns.
+====  ======================================  ===================================================================
+
+M8 is the release run of the next section.
+
+Release run M8
+--------------
+
+M8 is ``make signoff THREADS=4`` from a clean clone of commit 41afe1a with
+an empty build folder and an empty home, followed by ``make release-runs`` on
+the same build, with nothing else of the project running. ``make signoff``
+exited 0 after 3,165 s (52.8 minutes). Its sign-off run ended::
+
+  PASS  electrical   19 of 19 items passed, 251 s
+  PASS  slack        45 of 45 items passed, 252 s
+  PASS  power        6 of 6 items passed, 344 s
+  PASS  ir           2 of 2 items passed, 446 s
+  PASS  drc          3 of 3 items passed, 859 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS orkney_aj: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  =============================================
+Figure                                 Run M8
+=====================================  =============================================
+Setup at ss, ``func`` and ``shift``    +1.489 ns, +3.756 ns
+Hold, worst over modes and corners     +0.086 ns (ff, ``shift``), +0.117 ns ff
+                                       ``func``, +0.223 ns tt, +0.435 ns ss
+Die                                    2,377 by 1,506 um, 3,579,762 um\ :sup:`2`
+Cells                                  33,663 synthesized, 41,964 placed,
+                                       530,658 um\ :sup:`2`
+Power at the workload's activity       138.6 mW: 59.4 mW macros, 17.5 mW clock,
+                                       43.3 mW sequential, 18.3 mW combinational
+Static IR drop                         0.66% VDD (11.9 mV), 0.74% VSS (13.3 mV)
+Utilization                            44.7% of the free core routed, sign-off's
+                                       ``utilisation_pct`` 69.4%
+Global route                           no overflow after the last repair
+Mutants, coverage                      29 of 30 and 20 of 20; 98.9% lines,
+                                       98.0% branches
+=====================================  =============================================
+
+The own checks that followed all passed:
+
+- clock report at ss: ``clk_core`` 2.684 to 2.980 ns (3.129 ns derated),
+  skew 0.296 ns, the 18 memory clock pins 2.696 to 2.918 ns; ``clk_ring``
+  1.349 to 1.426 ns, ``clk_l1`` 1.020 ns and ``clk_l5`` 0.761 ns latest; at ff
+  ``clk_core`` 0.921 to 1.096 ns, skew 0.175 ns
+- reset timing: recovery +2.501 ns at ss, removal +0.148 ns at ff
+- routed floorplan: utilization 44.7% (44 to 46%), every ``dout1`` load at
+  placement at most 2.79 fF
+- SRAM paths: no failing read at ss with the bit lines' resistance and no
+  failing macro input hold at ff (worst +0.117 ns)
+- scan shift through the eleven chains (10,467 flops), the four-state reset
+  check, and the four-state ``restart``, ``stop``, ``resets`` and
+  ``overrun`` runs on the routed netlist (6 of 6)
+- slot-edge in both simulators, the mutant proofs with their controls
+  failing, and both hand-off checks
+- the restart test and the workload with SDF: at ss 180 s and 565 s, with
+  every output judged 10 cycles after its crossing and 148 timing-check
+  violations, all at synchronizer first stages or within two cycles of a
+  reset assertion; at ff 158 s and 527 s, with 7 and 19 violations, all at
+  synchronizer first stages
+
+``make release-runs`` then ran sign-off with ``--release`` on the same build
+and exited 0 after 794 s::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS orkney_aj: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make release-2.0`` copied the text views into ``release-2.0/`` after the
+hand-off check passed on them, and ``signoff run --only rebuilt`` with the
+``[[rebuilt]]`` entries that now hold them passed 10 of 10 on M8's build.
+
+Not run on M8: the demonstrations of the own checks (they run in ``make
+test`` or were run on earlier builds, as their records say), sign-off's models
+check of the SRAM views (``make sram-views-check``, outside ``make signoff``),
+and the tt corner of the SDF runs.
