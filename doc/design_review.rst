@@ -216,7 +216,7 @@ X2     The 1.5 ns rule on the read clocks' data      high      The rule goes. Th
        pin to the D pin's 20-80% range, and the                view's limit and 1.82 ns. The views gain a      both modes at every corner;
        views' output tables start at 1 fF, so 472              zero-load point and a 0.5 ns limit on ``clk0``  ``make sram-views-own-check``
        pins fail at tt.                                        and ``clk1``.                                   and its demonstration
-X3     The ``clk_core`` tree comes from retries:     medium    A top level placed by the clock script: a       ``make clock-report``; the CTS   see README
+X3     The ``clk_core`` tree comes from retries:     medium    A top level placed by the clock script: a       ``make clock-report``; the CTS   passes
        its latency moved by up to 0.9 ns between               trunk, hub buffers, a branch to each group of   figures on two placements in
        builds.                                                 sinks, early branches for the clock gates and   ``runs/clock_tree_2_0.rst``
                                                                the pulse registers, balanced at the hub.
