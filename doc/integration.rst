@@ -12,22 +12,22 @@ and scan on the south edge. What the ports do is specified in the
 floorplan*, and the sequence for the chip is given in *Orkney-AJ reset and
 stop sequence*.
 
-The figures on this page come from run M6, one ``make signoff THREADS=4``
-of a clean clone of commit 1df9a35 with an empty build folder. Its sign-off
+The figures on this page come from run M8, the release run of 2.0. It was
+one ``make signoff THREADS=4`` of a clean clone of commit 41afe1a with an
+empty build folder, followed by ``make release-runs`` on the same build with
+nothing else running. ``make signoff`` exited 0 after 3,165 s. Its sign-off
 run ended in ``SIGNOFF PASS`` with 29 checks passed and five not
-applicable. The block is not yet signed off, because three of the
-project's own checks failed in that run and ``make signoff`` exited 2 after
-55 minutes (see "Open items"). Each table names the run that made it, so
-that the release run can replace the figures in one pass. The commits after
-1df9a35 change the top level of the clock trees, the floorplan check, the
-testbench's crossing check and assertions that leave the netlist unchanged.
-Releases 1.0 and 1.1 are described at the end of the page.
+applicable, and every one of the project's own checks passed. ``make
+release-runs`` exited 0 after 794 s with ``SIGNOFF PASS`` and 30 checks
+passed. The block is signed off, with the items under "Open items" still
+listed. The views in ``release-2.0/`` were copied from this build. Releases
+1.0 and 1.1 are described at the end of the page.
 
 Pins
 ----
 
 Each signal pin lies on the edge that faces its neighbour. The table gives
-every pin or bus of run M6 with its layer and the centre of its shape,
+every pin or bus of run M8 with its layer and the centre of its shape,
 measured from the south-west corner of the die. West and east pins are 0.8
 by 0.3 um on met3, and south pins 0.14 by 0.485 um on met2. The
 ``clk_core`` pin is 0.28 by 2.0 um on met2. It is centred on the north edge
@@ -37,30 +37,30 @@ and reaches 1 um past the outline.
 Interface   Pin                     Dir     Layer  x, um                 y, um
 ==========  ======================  ======  =====  ====================  ====================
 L1 front    ``clk_l1``              input   met3   0.40                  1,422.90
-end, west   ``l1_i[7:0]``           input   met3   0.40                  1,433.78 to 1,474.58
-\           ``l1_q[7:0]``           input   met3   0.40                  1,454.18 to 1,470.50
-\           ``l1_stop_req``         input   met3   0.40                  1,420.18
-\           ``l1_stop_ack``         output  met3   0.40                  1,421.54
-L5 front    ``clk_l5``              input   met3   0.40                  84.66
-end, west   ``l5_i[7:0]``           input   met3   0.40                  34.34 to 73.78
-\           ``l5_q[7:0]``           input   met3   0.40                  38.42 to 65.62
-\           ``l5_stop_req``         input   met3   0.40                  86.02
+end, west   ``l1_i[7:0]``           input   met3   0.40                  1,440.58 to 1,471.86
+\           ``l1_q[7:0]``           input   met3   0.40                  1,447.38 to 1,474.58
+\           ``l1_stop_req``         input   met3   0.40                  1,421.54
+\           ``l1_stop_ack``         output  met3   0.40                  1,420.18
+L5 front    ``clk_l5``              input   met3   0.40                  50.66
+end, west   ``l5_i[7:0]``           input   met3   0.40                  34.34 to 57.46
+\           ``l5_q[7:0]``           input   met3   0.40                  37.06 to 69.70
+\           ``l5_stop_req``         input   met3   0.40                  65.62
 \           ``l5_stop_ack``         output  met3   0.40                  87.38
 PLL, north  ``clk_core``            input   met2   1,747.78              1,506.00
-Correlator  ``cor_l1_i[7:0]``       output  met3   2,376.60              959.14 to 983.62
-outputs,    ``cor_l1_q[7:0]``       output  met3   2,376.60              938.74 to 953.70
+Correlator  ``cor_l1_i[7:0]``       output  met3   2,376.60              938.74 to 948.26
+outputs,    ``cor_l1_q[7:0]``       output  met3   2,376.60              949.62 to 959.14
 east        ``cor_l1_valid``        output  met3   2,376.60              960.50
-\           ``cor_l5_i[7:0]``       output  met3   2,376.60              948.26 to 961.86
-\           ``cor_l5_q[7:0]``       output  met3   2,376.60              963.22 to 972.74
+\           ``cor_l5_i[7:0]``       output  met3   2,376.60              961.86 to 979.54
+\           ``cor_l5_q[7:0]``       output  met3   2,376.60              967.30 to 983.62
 \           ``cor_l5_valid``        output  met3   2,376.60              974.10
-Resets,     ``rst_l1_n``            input   met2   620.31                0.24
-south       ``rst_l5_n``            input   met2   658.03                0.24
-\           ``rst_core_n``          input   met2   742.67                0.24
-\           ``rst_ring_n``          input   met2   1,123.55              0.24
+Resets,     ``rst_l1_n``            input   met2   641.47                0.24
+south       ``rst_l5_n``            input   met2   822.71                0.24
+\           ``rst_core_n``          input   met2   751.87                0.24
+\           ``rst_ring_n``          input   met2   1,097.79              0.24
 Scan,       ``scan_en``             input   met2   163.07                0.24
-south       ``scan_mode``           input   met2   752.79                0.24
-\           ``scan_in[10:0]``       input   met2   612.03 to 1,187.95    0.24
-\           ``scan_out[10:0]``      output  met2   547.63 to 1,181.51    0.24
+south       ``scan_mode``           input   met2   722.43                0.24
+\           ``scan_in[10:0]``       input   met2   642.39 to 1,185.19    0.24
+\           ``scan_out[10:0]``      output  met2   596.39 to 1,187.95    0.24
 Ring,       ``clk_ring``            input   met2   1,712.35              0.24
 south       ``ring_in_data[7:0]``   input   met2   1,713.27 to 1,719.71  0.24
 \           ``ring_in_valid``       input   met2   1,720.63              0.24
@@ -74,7 +74,8 @@ buffer, and the L5 pins at the south-west corner by the L5 frame buffer. The
 PIN_DEF=FILE`` writes this table from a routed DEF to
 ``build/pins/pin_table.rst``, with one line per pin in
 ``build/pins/pins.csv``, and fails on a pin that lies on no edge. The table
-above was written so from the routed DEF of run M6. The pins move with
+above was written so from the routed DEF of run M8
+(``build/flow/eco/final.def``, the default ``PIN_DEF``). The pins move with
 every layout. Take their places from the LEF of the release that you use.
 
 Clocks
@@ -86,7 +87,7 @@ Clock           Frequency    Source                        Pin                  
 ==============  ===========  ============================  =====================  ==================
 ``clk_core``    81.84 MHz    on-chip PLL                   north, x = 1,747.78    3.5 ns, 0.6 ns
 ``clk_l1``      10.23 MHz    L1/E1 front end, forwarded    west, y = 1,422.90     3.0 ns, 0.5 ns
-``clk_l5``      10.23 MHz    L5/E5a front end, forwarded   west, y = 84.66        3.0 ns, 0.5 ns
+``clk_l5``      10.23 MHz    L5/E5a front end, forwarded   west, y = 50.66        3.0 ns, 0.5 ns
 ``clk_ring``    16.368 MHz   TCXO                          south, x = 1,712.35    3.0 ns, 0.5 ns
 ==============  ===========  ============================  =====================  ==================
 
