@@ -142,26 +142,28 @@ parasitics extracted at ss and ff. It gives the earliest and latest arrival
 at the register and macro clock pins, leaving out the pulse registers' own
 clock pins. The 18 macro pins are counted in the ``clk_core`` row and shown
 alone below it. The derated column adds the 5% late derate. Both modes give
-the same figures. Run M6:
+the same figures. Run M8:
 
 ================  =====  ================  =========  =======  ================  =======
 Clock             Sinks  ss, ns            Derated,   Skew at  ff, ns            Skew at
                                            ss, ns     ss, ns                     ff, ns
 ================  =====  ================  =========  =======  ================  =======
-``clk_core``      9,912  3.008 to 3.262    3.425      0.254    1.023 to 1.183    0.161
-macro pins        18     3.008 to 3.262               0.254    1.023 to 1.138    0.115
-``clk_l1``        173    1.071 to 1.107    1.162      0.037    0.380 to 0.412    0.032
-``clk_l5``        173    0.792 to 0.817    0.858      0.024    0.291 to 0.318    0.027
-``clk_ring``      209    1.417 to 2.186    2.295      0.769    0.521 to 0.794    0.273
+``clk_core``      9,912  2.684 to 2.980    3.129      0.296    0.921 to 1.096    0.175
+macro pins        18     2.696 to 2.918               0.222    0.921 to 1.008    0.087
+``clk_l1``        173    1.003 to 1.020    1.071      0.017    0.374 to 0.402    0.028
+``clk_l5``        173    0.747 to 0.761    0.799      0.014    0.296 to 0.300    0.004
+``clk_ring``      209    1.349 to 1.426    1.498      0.077    0.473 to 0.561    0.089
 ================  =====  ================  =========  =======  ================  =======
 
-The skew of ``clk_ring`` at ss is over its 0.5 ns limit in run M6 (see
-"Open items"). Every other tree meets its limits at both corners. Sign-off
-reads the trees on its own extraction. In run M6 its clock pin slew at tt
-was 122.7 ps at worst over 10,467 register clock pins (limit 150 ps), and
-its port registers lay within 0.041 ns of the mean ``clk_core`` arrival and
-within 0.206 ns of the mean ``clk_ring`` arrival at ss (limits 0.5 ns and
-1.833 ns).
+Every tree meets its limits at both corners, and ``make clock-report``
+passed. The ``clk_core`` tree was built to keep 10% of each limit to
+spare at ss, and in run M8 it did, with 3.129 ns of derated insertion
+against 3.15 ns and 0.296 ns of skew against 0.54 ns.
+Sign-off reads the trees on its own extraction. In run M8 its clock pin
+slew at tt was 115.8 ps at worst over 10,467 register clock pins (limit
+150 ps), and its port registers lay within 0.167 ns of the mean
+``clk_core`` arrival and within 0.024 ns of the mean ``clk_ring`` arrival
+at ss (limits 0.5 ns and 1.833 ns).
 
 Modes
 -----
@@ -212,9 +214,10 @@ Ports                                  Clock                Budget at the pin, `
 In ``shift`` every input and output other than the resets and stop
 signals gets 10 ns against its clock. The sample inputs are timed against
 their forwarded clock at the pin. The output, ring and scan budgets count
-from the mean clock arrival at the block's registers of that clock. In run M6 the worst output setup slack at
-ss was 3.964 ns (``cor_l5_i[2]``) and the worst hold slack of the whole
-block 0.081 ns (``l1_q[1]`` in ``shift`` at ff). Give each stop
+from the mean clock arrival at the block's registers of that clock. In run
+M8 the worst output setup slack at ss was 4.045 ns (``cor_l1_q[5]``) and
+the worst hold slack of the whole block 0.086 ns (``l5_i[7]`` in ``shift``
+at ff). Give each stop
 acknowledge no output delay of your own, because the front end synchronizes
 it.
 
@@ -273,7 +276,7 @@ The testbench changes a stop request or releases a reset at least 10 ns from
 every rising edge of the band clock. A change at the edge may be taken at
 that edge or the next, and the sample count then moves by one. Its runs
 ``restart``, ``resets``, ``stop`` and ``overrun`` passed on the routed
-netlist of run M6 in the four-state simulator (``make netlist-checks``).
+netlist of run M8 in the four-state simulator (``make netlist-checks``).
 
 Power
 -----
