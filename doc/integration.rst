@@ -297,7 +297,7 @@ met5   1.6         27.2                  ``VSS`` and ``VDD`` straps 13.6 um apar
 
 The chip feeds the block only at the pins of the met5 straps, 1.6 by 1.6 um
 each, 88 for each net. The straps above the keep-out's lower edge end at its
-west side, so the east edge has pins only below it. Run M6:
+west side, so the east edge has pins only below it. Run M8:
 
 =======  ====  =====  ====  =================  =========
 Supply   Edge  Layer  Pins  Centres, y, um     Pitch, um
@@ -312,20 +312,20 @@ Connect every one of these pins, for example with a met4 or met5 ring that
 touches each of them. Your grid cannot reach them from above, because the
 hand-off LEF obstructs met5 over the whole outline.
 
-Sign-off's power check of run M6 took the activity of the testbench's
-workload run on the routed netlist (every one of 163,557 pins annotated) at
+Sign-off's power check of run M8 took the activity of the testbench's
+workload run on the routed netlist (every one of 163,081 pins annotated) at
 tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns:
 
-=====================================  =========
-Part, run M6                           Power, mW
-=====================================  =========
-standard cells, sequential             43.2
-standard cells, clock tree             17.8
-standard cells, combinational          18.8
-macros, 9 at the stated 6 mW           54.0
-macros, internal power of their views  5.4
-total                                  139.2
-=====================================  =========
+=================================================  =========
+Part, run M8                                       Power, mW
+=================================================  =========
+standard cells, sequential                         43.34
+standard cells, clock tree                         17.53
+standard cells, combinational                      18.28
+macros, 9 at the stated 6 mW                       54.00
+macros, internal power and leakage of their views  5.44
+total                                              138.59
+=================================================  =========
 
 The total rests on 6 mW per SRAM macro, which the specification gives as a
 limit for the IR drop and which no characterization measured. The views'
@@ -335,19 +335,22 @@ from a run without cell delays, so glitch power is left out.
 
 Sign-off solved the static IR drop with ``VDD`` and ``VSS`` fed as ideal
 supplies at their 88 met5 pin shapes each, against the specification's 3%
-per rail. Run M6:
+per rail. Run M8:
 
-=======  ======  ========  ==================================================
+=======  ======  ========  ==============================================================
 Net      Drop    Drop, mV  Worst point
-=======  ======  ========  ==================================================
-``VDD``  0.636%  11.4      ``u_fft.u_s3`` register at (1,516.39, 1,455.20) um
-``VSS``  0.689%  12.4      ``u_fft.u_s3`` register at (1,542.15, 1,463.36) um
-=======  ======  ========  ==================================================
+=======  ======  ========  ==============================================================
+``VDD``  0.663%  11.9      ``clk_core`` inverter of the north branch
+                           (``clkbuf_2_2__f_clock_branch_north_3_net_1``), at
+                           (1,599.88, 1,444.32) um
+``VSS``  0.739%  13.3      first buffer of the early ``clk_core`` trunk
+                           (``clock_trunk_early_0``), at (1,747.54, 1,468.80) um
+=======  ======  ========  ==============================================================
 
-Both worst points lie near the north edge about 230 um west of the
-keep-out, where the met5 straps are fed from the west edge only. Your grid's
-drop up to the pins adds to the block's, and the chip's budget must leave
-the block its 3%.
+Both worst points are large ``clk_core`` drivers near the north edge, 20
+to 170 um west of the keep-out, where the met5 straps are fed from the west
+edge only. Your grid's drop up to the pins adds to the block's, and the
+chip's budget must leave the block its 3%.
 
 Timing views
 ------------
@@ -396,10 +399,10 @@ library's thresholds. From a macro pin to a cell pin that multiplies it by
 0.6/0.8 = 0.75, so a read edge of 1.596 ns at the macro pin at tt reaches
 the capture register's D pin as 1.197 ns, inside its 1.5 ns. If your timer
 does not convert thresholds, it reads every ``dout1`` slew at the capture
-registers a third higher than sign-off did. In run M6 the worst macro pin
+registers a third higher than sign-off did. In run M8 the worst macro pin
 slews were 1.368 ns at tt (a ``dout0`` pin, which nothing loads, against
-its view's 1.369 ns) and 1.129 ns at ff (against 1.147 ns), and the worst
-cell pin slew 0.741 ns at ss against 0.75 ns.
+its view's 1.369 ns) and 1.13 ns at ff (a ``dout1`` pin, against
+1.147 ns), and the worst cell pin slew 0.723 ns at ss against 0.75 ns.
 
 What a chip-level run reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,28 +432,30 @@ instance as your own cells.
 
 The macros' pulse widths and periods are checked inside the block against
 their port clocks and do not reach the model's clock pin. The model
-therefore gives ``clk_core`` its own shortest period (10.147 ns at ss in the
-functional model of run M6) and none of the macros' phases.
+therefore gives ``clk_core`` its own shortest period (10.140 ns at ss in the
+functional model of run M8) and none of the macros' phases.
 
 Your clock tree balances against the insertion that each model gives. The
 table gives the rising entries of each clock pin's minimum and maximum
 clock tree path at zero input slew, read from the functional models of run
-M6. The shift models give the same.
+M8. The shift models give the same.
 
 ==============  ==============  ==============  ==============
 Clock           ss, ns          tt, ns          ff, ns
 ==============  ==============  ==============  ==============
-``clk_core``    1.584 to 3.150  0.901 to 1.761  0.589 to 1.184
-``clk_l1``      0.921 to 0.952  0.530 to 0.552  0.356 to 0.380
-``clk_l5``      0.598 to 0.619  0.351 to 0.368  0.241 to 0.257
-``clk_ring``    1.112 to 1.875  0.638 to 1.046  0.434 to 0.704
+``clk_core``    1.366 to 2.830  0.774 to 1.599  0.516 to 1.070
+``clk_l1``      0.839 to 0.857  0.487 to 0.506  0.333 to 0.358
+``clk_l5``      0.504 to 0.518  0.303 to 0.309  0.216 to 0.219
+``clk_ring``    1.236 to 1.303  0.678 to 0.757  0.449 to 0.529
 ==============  ==============  ==============  ==============
 
 The early end of ``clk_core`` is the pulse registers on their early branch,
 which launch the port clocks. A timer run on the hand-off netlist and SPEF
-of run M6 with the functional constraints at ss (``report_clock_latency``)
-gave ``u_fb_l5.u_clock0.pulse`` as the earliest ``clk_core`` sink, and the
-registers that your paths reach arrive in the upper part of the range.
+of run M8 with the functional constraints at ss (``report_clock_latency``)
+gave ``u_history.u_clock1.pulse`` as the earliest ``clk_core`` sink at
+1.37 ns and a ``u_detector`` register as the latest at 2.83 ns, the range
+of the model. The registers that your paths reach arrive in the upper part
+of the range.
 
 If you time the block flat instead, read the hand-off netlist
 ``orkney_aj.v``, the SPEF of the corner, the stand-alone constraints of the
