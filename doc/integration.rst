@@ -517,39 +517,39 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 Three checks hold the views, and ``make signoff`` runs all three after
-sign-off. Each passed in run M6:
+sign-off. Each passed in run M8:
 
 ==============================  ===================================================================
-Check                           What it found in run M6
+Check                           What it found in run M8
 ==============================  ===================================================================
 ``make handoff-check``          All 16 views present and each as ``SHA256SUMS`` lists it. The LEF,
                                 the netlists and the six models carry the RTL's 120 port bits. The
                                 LEF obstructs the keep-out on li1 and met1 to met5 with no pin in
-                                it. Both netlists hold the same 42,157 logic cells, and only
-                                ``orkney_aj.pg.v`` holds the 114,253 tap and fill cells. The scan
+                                it. Both netlists hold the same 41,973 logic cells, and only
+                                ``orkney_aj.pg.v`` holds the 113,999 tap and fill cells. The scan
                                 list holds each of the 10,467 flip-flops once, the 11 excision-flag
                                 registers included.
 ``make handoff-sdc-check``      Each stand-alone file, read with the hand-off netlist and sign-off's
-                                parasitics, gave sign-off's slack within 6.5 ps at each of 49,812
+                                parasitics, gave sign-off's slack within 3.0 ps at each of 49,813
                                 functional and 45,756 shift endpoint checks at every corner
                                 (tolerance 10 ps), and the same 569 constraints as read at sign-off.
 ``make handoff-model-check``    Each model, in a small top with the port budgets, gave every one of
-                                106 ports within 13.2 ps of the flat block (tolerance 30 ps, worst
-                                ``l5_i[0]`` hold at ss). No pulse-width or period check failed in a
-                                model or in the flat block.
+                                106 ports within 18.0 ps of the flat block (tolerance 30 ps, worst
+                                ``ring_in_data[3]`` hold at ss). No pulse-width or period check
+                                failed in a model or in the flat block.
 ==============================  ===================================================================
 
-The worst slacks that the model check compared, in ns, run M6:
+The worst slacks that the model check compared, in ns, run M8:
 
 ====================  ===========  ============  ===========  ============
 Model                 Setup, flat  Setup, model  Hold, flat   Hold, model
 ====================  ===========  ============  ===========  ============
-``func``, ss          4.0716       4.0662        0.7335       0.7308
-``func``, tt          5.1401       5.1387        0.3511       0.3498
-``func``, ff          5.5673       5.5662        0.2043       0.2032
-``shift``, ss         35.6744      35.6763       0.4815       0.4802
-``shift``, tt         37.0547      37.0566       0.2364       0.2361
-``shift``, ff         37.6105      37.6119       0.1289       0.1289
+``func``, ss          4.1544       4.1521        0.7025       0.7006
+``func``, tt          5.1739       5.1738        0.3203       0.3191
+``func``, ff          5.5941       5.5939        0.1849       0.1840
+``shift``, ss         36.0179      36.0141       0.4815       0.4798
+``shift``, tt         37.2030      37.2012       0.2279       0.2269
+``shift``, ff         37.6719      37.6711       0.1229       0.1221
 ====================  ===========  ============  ===========  ============
 
 Each check has a demonstration that must fail for its own reason:
@@ -557,8 +557,8 @@ Each check has a demonstration that must fail for its own reason:
 scan list, no shift model at tt), ``make handoff-model-check-demo`` (a model
 written with the macros' pulse widths, a port clock left out) and ``make
 handoff-sdc-check-demo`` (``port_fb_l1_read`` left out). They were run on
-the views of the run before M6 (*Hand-off views of release 2.0*) and not in
-run M6.
+the views of the run before M6 (*Hand-off views of release 2.0*). ``make
+signoff`` does not run them, and none ran in run M8.
 
 Scan
 ----
@@ -566,26 +566,26 @@ Scan
 Every register is a scan flop on one of eleven chains, stitched by location
 after placement. No chain mixes clocks. You shift a chain with
 ``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock. Run
-M6:
+M8:
 
 =====  ============  =====  ==================  ===================
 Chain  Clock         Flops  ``scan_in``, x um   ``scan_out``, x um
 =====  ============  =====  ==================  ===================
-0      ``clk_core``  1,239  1,187.95            1,181.51
-1      ``clk_core``  1,239  1,187.03            1,180.59
-2      ``clk_core``  1,239  1,186.11            1,179.67
-3      ``clk_core``  1,239  1,185.19            1,178.75
-4      ``clk_core``  1,239  1,184.27            1,177.83
-5      ``clk_core``  1,239  1,183.35            1,004.87
-6      ``clk_core``  1,239  1,003.03            1,176.91
-7      ``clk_core``  1,239  1,182.43            547.63
-8      ``clk_l1``    173    612.03              604.67
-9      ``clk_l5``    173    812.59              662.63
-10     ``clk_ring``  209    1,119.87            876.99
+0      ``clk_core``  1,239  1,182.43            1,186.11
+1      ``clk_core``  1,239  1,183.35            728.87
+2      ``clk_core``  1,239  721.51              1,181.51
+3      ``clk_core``  1,239  1,155.75            1,187.03
+4      ``clk_core``  1,239  1,184.27            1,063.75
+5      ``clk_core``  1,239  1,057.31            1,026.03
+6      ``clk_core``  1,239  1,030.63            1,187.95
+7      ``clk_core``  1,239  1,185.19            825.47
+8      ``clk_l1``    173    642.39              604.67
+9      ``clk_l5``    173    853.99              596.39
+10     ``clk_ring``  209    1,095.95            880.67
 =====  ============  =====  ==================  ===================
 
 The scan shift check (``make netlist-checks``) measured the same lengths on
-the final netlist of run M6, shifting a pattern through the chains of one
+the final netlist of run M8, shifting a pattern through the chains of one
 clock at a time. ``scan_chains.csv`` lists every register of each chain by
 its position, counted from 0 at the flop next to ``scan_in``. The 18 pulse
 registers and the ``dout1`` capture registers are on the chains, and the
@@ -594,7 +594,7 @@ memories themselves are not tested by scan.
 Keep-out
 --------
 
-The PLL keep-out of run M6 is the box from (1,767.78, 992.80) um to the
+The PLL keep-out of run M8 is the box from (1,767.78, 992.80) um to the
 north-east corner of the die at (2,377.00, 1,506.00) um, 609.22 by
 513.20 um. Inside the core it spans a quarter of the width and a third of
 the height, rounded outward to whole sites and rows. The floorplan check
