@@ -19,9 +19,9 @@ nothing else running. ``make signoff`` exited 0 after 3,165 s. Its sign-off
 run ended in ``SIGNOFF PASS`` with 29 checks passed and five not
 applicable, and every one of the project's own checks passed. ``make
 release-runs`` exited 0 after 794 s with ``SIGNOFF PASS`` and 30 checks
-passed. The block is signed off, with the items under "Open items" still
-listed. The views in ``release-2.0/`` were copied from this build. Releases
-1.0 and 1.1 are described at the end of the page.
+passed. The block is signed off, and what stays open is listed under
+"Open items". The views in ``release-2.0/`` were copied from this build.
+Releases 1.0 and 1.1 are described at the end of the page.
 
 Pins
 ----
@@ -277,6 +277,11 @@ every rising edge of the band clock. A change at the edge may be taken at
 that edge or the next, and the sample count then moves by one. Its runs
 ``restart``, ``resets``, ``stop`` and ``overrun`` passed on the routed
 netlist of run M8 in the four-state simulator (``make netlist-checks``).
+With SDF delays of run M8 at ss and ff (``make sdf-sims``), the restart test
+and the workload delivered every output bit-exact, and every judged output
+of the workload came 10 ``clk_core`` cycles after its input crossed. At ss
+14 outputs of each band were left unjudged, because their band clock edge
+fell inside the crossing window of the layout.
 
 Power
 -----
@@ -621,40 +626,36 @@ What you provide
 Open items
 ----------
 
-Sign-off passed in run M6, and these items stay open. The first two
-stand in ``signoff/pending``:
+In run M8 sign-off passed, and so did every check of the project's own
+that ``make signoff`` runs: the clock report, the reset timing, the routed
+floorplan check, the macro paths with the project's SRAM views, the scan
+shift, the four-state reset check and restart runs on the routed netlist,
+the slot-edge run, the mutant proofs, the three checks of the hand-off
+views and the SDF runs at ss and ff. ``make release-runs`` then passed with
+the record compared. Run M8 closed the three checks that had failed in the
+run before, the ``clk_ring`` skew (0.077 ns against 0.5 ns), the routed
+floorplan check and the workload with SDF delays.
+
+These items stay open. The first two stand in ``signoff/pending``, with
+their reasons:
 
 - Sign-off's models check of the 32x256 views cannot run its logic and arcs
   parts, which simulate the whole extracted macro and time out. The
   project's own check of the views (``make sram-views-own-check``) stands
   in, and the liberty part of sign-off's check passes.
 - Mutant draw 3 of the 2.0 RTL catches 25 of 30 against the bar of 26.
-  Its other survivors change no output, or only keep a clock running.
-- In run M6 the workload on the routed netlist with SDF delivered all 6,300
-  outputs of each band bit-exact at ss and ff, but failed the check of the
-  crossing latency in the testbench of commit 1df9a35, which took the
-  crossing at the pins. At ss 4,808 L1 and 3,519 L5 outputs came one
-  ``clk_core`` cycle apart from the latency of the band's first output, and
-  at ff 7 and 11. The restart test passed
-  at both corners. The testbench of the head takes the crossing in a window
-  placed where the layout samples the write pointer, and with it ``make
-  sdf-sims`` passed at ss and ff on the layout of run M5 (*Timing
-  simulation of revision 2.0 with SDF*, section Crossing window). It has
-  not run on the layout of M6.
-- In run M6 the project's clock report found the ``clk_ring`` skew at ss at
-  0.769 ns against 0.5 ns (1.417 to 2.186 ns, latest at
-  ``u_ring.notch_guard[1]``), so ``make clock-report`` failed.
-  The clock script of the head balances the gated ``clk_ring`` branches like
-  the ``clk_core`` groups, and gave 0.04 ns after the tree was built in a
-  trial. No full run has confirmed it yet.
-- In run M6 the routed floorplan check failed because it could not follow
-  the ``clk_core`` chains through the delay cells in front of the pulse
-  registers and took their clock for unknown. Every other item of it passed.
-  The check of the head follows those cells.
-- Sign-off's configuration has no ``[[rebuilt]]`` entry for
-  ``release-2.0/`` yet, and no sign-off run holds the released copies to a
-  rebuild. The hand-off check and ``SHA256SUMS`` hold them to the build that
-  wrote them.
+  Its other survivors change no output, or only keep a clock running, and
+  no test can catch them.
+- Sign-off's ``rtl`` check passed, but 527 of its 31,881 compare points
+  (``u_detector.square_im`` bits among them) rest on 20,000 random cycles
+  and not on a proof. Like ``equiv``, it compares with ``scan_en`` low and
+  leaves out the scan outputs.
+- Sign-off's ``[[rebuilt]]`` entries hold each of the ten text views in
+  ``release-2.0/`` to the one that the hand-off writes. They passed 10 of 10
+  on the build of run M8 (``signoff run --only rebuilt``), which wrote the
+  copies, and no later build has been held to them yet. Run M8 itself
+  reported ``rebuilt`` as not applicable, because commit 41afe1a has no
+  such entry.
 - The power and the IR drop are estimates, since they rest on the stated
   6 mW per macro.
 - The macros' reads at ss below 100 C fail in simulation, outside the
