@@ -10,13 +10,16 @@ in ``release/`` and ``release-1.1/``, and rebuild from commit c98ed62.
 Release 2.0
 -----------
 
-The release run of 2.0 has not been made yet. Its figures below come from
-run M6, one ``make signoff THREADS=4`` of a clean clone of commit 1df9a35
-with an empty build folder, whose sign-off ended in ``SIGNOFF PASS`` with
-29 checks passed and five not applicable. Revision 2.0 is not yet signed
-off, because three of the project's own checks failed in that run (see
-"Open in 2.0"). Every other own check and both hand-off checks passed. The
-RTL is frozen at commit 0a72397.
+Release 2.0 is built from commit 41afe1a, and its release run is run M8.
+Run M8 was one ``make signoff THREADS=4`` of a clean clone of 41afe1a with
+an empty build folder, followed by ``make release-runs`` on the same build
+with nothing else running. ``make signoff`` exited 0 after 3,165 s, with
+``SIGNOFF PASS`` (29 checks passed, five not applicable) and every own
+check and both hand-off checks passed. ``make release-runs`` exited 0 after
+794 s with ``SIGNOFF PASS`` and 30 checks passed, the record included.
+``make release-2.0`` then copied the views of that build into
+``release-2.0/``. Revision 2.0 is signed off, and what stays open is listed
+under "Open in 2.0". The RTL is frozen at commit 0a72397.
 
 At the ports
 ~~~~~~~~~~~~
@@ -107,10 +110,17 @@ The closure changed the following.
   ``clk0`` and ``clk1``, the largest clock slew that their tables cover.
 - The ``clk_core`` tree is built to a structure. The clock script lays a
   trunk from the north pin to the centre of the logic band and branches of
-  equal delay from there to the band, the west column, the capture rows of
-  the four columns and the early branches of the 18 pulse registers. The
-  tree builder clusters only the leaves, and the retries with other cluster
-  sizes are gone.
+  equal delay from there to the band, the west column and the capture rows
+  of the four columns. The branches of the 18 pulse registers start from a
+  second trunk laid from the pin beside the first, and each pulse register
+  has a buffer beside it for its far loads. The tree builder clusters only
+  the leaves, and the retries with other cluster sizes are gone.
+- A gated clock other than ``clk_core`` gets a tap buffer for its other
+  sinks and one for its gate, balanced like the ``clk_core`` groups. This
+  brought the ``clk_ring`` skew back under its limit.
+- The placement blockages in the gaps between the macro columns reach
+  60 um into the logic band, where 20 um had left the global route over
+  capacity at the north gap's mouth.
 - Power and IR are measured by sign-off's own checks, since the limits give
   6 mW to the 32x256 alone. The project's IR estimate left ``make
   signoff``.
@@ -136,29 +146,28 @@ The closure changed the following.
 The figures before and after, from the own checks and sign-off:
 
 ===================================  ===================================  ===================================
-Figure                               Run M5                               Run M6
+Figure                               Run M5                               Run M8
 ===================================  ===================================  ===================================
 sign-off verdict                     ``SIGNOFF OPEN``, 26 passed          ``SIGNOFF PASS``, 29 passed
-setup at ss                          +0.951 ns                            +1.564 ns
-hold, worst mode and corner          +0.103 ns (ff)                       +0.081 ns (``shift``, ff)
+setup at ss                          +0.951 ns                            +1.489 ns
+hold, worst mode and corner          +0.103 ns (ff)                       +0.086 ns (``shift``, ff)
 die                                  2,390 by 1,506 um,                   2,377 by 1,506 um,
                                      3,599,340 um\ :sup:`2`               3,579,762 um\ :sup:`2`
-utilization, routed                  43.3%                                44.8%
-``clk_core`` at ss, derated          3.187 ns                             3.425 ns
-``clk_core`` skew at ss              0.568 ns                             0.254 ns
-``clk_ring`` skew at ss              at most 0.061 ns                     0.769 ns
+utilization, routed                  43.3%                                44.7%
+``clk_core`` at ss, derated          3.187 ns                             3.129 ns
+``clk_core`` skew at ss              0.568 ns                             0.296 ns
+``clk_ring`` skew at ss              at most 0.061 ns                     0.077 ns
 ``dout1`` slews, sign-off            9 nets at ss and every read edge     every pin within its limit
                                      at tt over 1.5 ns
-power at tt, workload                check stopped                        139.2 mW
-static IR drop, worse rail           estimate 0.708%                      0.689%
+power at tt, workload                check stopped                        138.6 mW
+static IR drop, worse rail           estimate 0.708%                      0.739% (``VSS``)
 ===================================  ===================================  ===================================
 
-The derated ``clk_core`` insertion stays under its 3.5 ns limit, but the
-aim of 3.15 ns was not reached in M6, while the skew is well inside the aim
-of 0.54 ns. The commits after 1df9a35 move the pulse registers' branches to
-a second trunk beside the first and buffer the far loads of two pulse
-registers. On M5's placement that gave 2.733 to 2.912 ns at ss after the
-tree was built, and no full run has measured it on a routed layout yet.
+The derated ``clk_core`` insertion of run M8, 3.129 ns at ss, meets the aim
+of 3.15 ns that keeps 10% of the 3.5 ns limit to spare, and its skew of
+0.296 ns meets the aim of 0.54 ns. Every own check of ``make signoff``
+passed in run M8, both hand-off checks and the SDF runs at ss and ff
+among them.
 
 Delivered, 2.0
 ~~~~~~~~~~~~~~
