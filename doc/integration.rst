@@ -632,9 +632,9 @@ floorplan check, the macro paths with the project's SRAM views, the scan
 shift, the four-state reset check and restart runs on the routed netlist,
 the slot-edge run, the mutant proofs, the three checks of the hand-off
 views and the SDF runs at ss and ff. ``make release-runs`` then passed with
-the record compared. Run M8 closed the three checks that had failed in the
-run before, the ``clk_ring`` skew (0.077 ns against 0.5 ns), the routed
-floorplan check and the workload with SDF delays.
+the record compared. Run M8 closed the three checks that had failed in run
+M6, the ``clk_ring`` skew (0.077 ns against 0.5 ns), the routed floorplan
+check and the workload with SDF delays.
 
 These items stay open. The first two stand in ``signoff/pending``, with
 their reasons:

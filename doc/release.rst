@@ -177,9 +177,9 @@ View                          Where                                   Held by
 ============================  ======================================  ==================================
 RTL, testbench, constraints   ``rtl/``, ``tb/``, ``constraints/``     the repository
 abstract LEF, stand-alone     ``release-2.0/``, copied there by       ``make handoff-check``,
-SDC of both modes, six        ``make release-2.0`` from the release   ``handoff-sdc-check`` and
-timing models, scan chain     run                                     ``handoff-model-check``
-list, checksums
+SDC of both modes, six        ``make release-2.0`` from the build of  ``handoff-sdc-check``,
+timing models, scan chain     run M8                                  ``handoff-model-check`` and
+list, checksums                                                       sign-off's ``[[rebuilt]]``
 GDS, netlists, SPEF           ``build/handoff``, written by           ``release-2.0/SHA256SUMS``
                               ``make handoff-views``
 integration notes             *Orkney-AJ integration notes*
@@ -188,28 +188,27 @@ reset and stop sequence       *Orkney-AJ reset and stop sequence*
 
 ``make release-2.0`` refuses a checkout with changes, runs the hand-off
 check on the views and writes ``release-2.0/README.rst`` with the run and
-the commit that built them. Sign-off's configuration has no
-``[[rebuilt]]`` entry for ``release-2.0/`` yet, and no sign-off run holds
-the released copies to a rebuild.
+the commit that built them. Sign-off's configuration holds each of the ten
+views other than ``SHA256SUMS`` to the one that the hand-off writes
+(``[[rebuilt]]``). On the build of run M8, which wrote the copies, the check
+passed 10 of 10 (``signoff run --only rebuilt``). Run M8 itself reported
+``rebuilt`` as not applicable, because commit 41afe1a has no such entry.
 
 Open in 2.0
 ~~~~~~~~~~~
 
-- ``make clock-report`` failed in run M6 on the ``clk_ring`` skew at ss,
-  0.769 ns against 0.5 ns. The clock script of the head gives the gated
-  ``clk_ring`` branches a tap buffer each, balanced like the ``clk_core``
-  groups, which gave 0.04 ns after the tree was built in a trial.
-- ``make routed-floorplan`` failed in run M6 because it could not follow
-  the ``clk_core`` chains through the delay cells in front of the pulse
-  registers. The check of the head follows them.
+Run M8 closed the three own checks that had failed in run M6 (the
+``clk_ring`` skew, the routed floorplan check and the workload with SDF
+delays). These items stay open, and the first two stand in
+``signoff/pending``:
+
 - Mutant draw 3 of the 2.0 RTL catches 25 of 30 against the bar of 26, and
   no test can catch its other survivors.
 - Sign-off's models check of the 32x256 views cannot run its logic and arcs
   parts, and the project's own check of the views stands in.
-- ``make sdf-sims`` failed in run M6, because the workload with SDF failed
-  the crossing latency check of the testbench of 1df9a35 at ss and ff,
-  while every output was bit-exact. The crossing window of the head passed
-  on the layout of M5 and has not run on M6's.
+- Sign-off's ``rtl`` check rests 527 of its 31,881 compare points on random
+  cycles and not on a proof.
+- No build after run M8 has been held to the committed views yet.
 - Power and IR rest on the stated 6 mW per macro, and the reads at ss below
   100 C fail in simulation, outside the required corners.
 
@@ -225,16 +224,22 @@ empty build folder. Releases 1.0 and 1.1 rebuild from commit c98ed62:
 
    git checkout c98ed62 && make signoff THREADS=4
 
-Release 2.0 rebuilds from its release commit, which
-``release-2.0/README.rst`` names, with the name of the release run given to
-the last step:
+Release 2.0 rebuilds from its release commit 41afe1a, which
+``release-2.0/README.rst`` also names. Give the name of your run to the
+last step, which writes it into that README:
 
 .. code-block:: sh
 
-   git checkout COMMIT
-   make signoff THREADS=4
+   git checkout 41afe1a && make signoff THREADS=4
    make release-runs
    make release-2.0 RELEASE_RUN=NAME
+
+Run M8 was made so, with nothing else running, and took 3,165 s for ``make
+signoff`` and 794 s for ``make release-runs``. The commits after 41afe1a
+change no RTL, constraint, flow or script file. They add the views, the
+records and the ``[[rebuilt]]`` entries, with which a sign-off run at a
+later commit holds its own views to the committed ones. No such rebuild has
+been run yet.
 
 Nothing else of the project may run beside ``make signoff`` or ``make
 release-runs``, which runs sign-off with ``--release`` on the build that

@@ -2,19 +2,6 @@ name,figure,value
 orkney_aj,bench_cycles,54389
 orkney_aj,bench_group_delay_samples,302.31
 orkney_aj,bench_output_msps,10.231
-orkney_aj,cell_area_um2,530658
-orkney_aj,core_area_um2,3.26594e+06
-orkney_aj,die_area_um2,3.57976e+06
-orkney_aj,excepted_endpoints,4612
-orkney_aj,exceptions,31
-orkney_aj,hold_slack_ns,0.086293
-orkney_aj,max_delays_ns,18.327
-orkney_aj,period_ns,12.218
-orkney_aj,power_mw,138.592
-orkney_aj,setup_slack_ns,1.48866
-orkney_aj,synth_cells,33663
-orkney_aj,timed_endpoints,47823
-orkney_aj,wire_length_um,1.97681e+06
 orkney_aj_1_1,bench_cycles,54394
 orkney_aj_1_1,bench_group_delay_samples,302.31
 orkney_aj_1_1,bench_output_msps,10.2308
