@@ -12,22 +12,22 @@ and scan on the south edge. What the ports do is specified in the
 floorplan*, and the sequence for the chip is given in *Orkney-AJ reset and
 stop sequence*.
 
-The figures on this page come from run M6, one ``make signoff THREADS=4``
-of a clean clone of commit 1df9a35 with an empty build folder. Its sign-off
+The figures on this page come from run M8, the release run of 2.0. It was
+one ``make signoff THREADS=4`` of a clean clone of commit 41afe1a with an
+empty build folder, followed by ``make release-runs`` on the same build with
+nothing else running. ``make signoff`` exited 0 after 3,165 s. Its sign-off
 run ended in ``SIGNOFF PASS`` with 29 checks passed and five not
-applicable. The block is not yet signed off, because three of the
-project's own checks failed in that run and ``make signoff`` exited 2 after
-55 minutes (see "Open items"). Each table names the run that made it, so
-that the release run can replace the figures in one pass. The commits after
-1df9a35 change the top level of the clock trees, the floorplan check, the
-testbench's crossing check and assertions that leave the netlist unchanged.
+applicable, and every one of the project's own checks passed. ``make
+release-runs`` exited 0 after 794 s with ``SIGNOFF PASS`` and 30 checks
+passed. The block is signed off, and what stays open is listed under
+"Open items". The views in ``release-2.0/`` were copied from this build.
 Releases 1.0 and 1.1 are described at the end of the page.
 
 Pins
 ----
 
 Each signal pin lies on the edge that faces its neighbour. The table gives
-every pin or bus of run M6 with its layer and the centre of its shape,
+every pin or bus of run M8 with its layer and the centre of its shape,
 measured from the south-west corner of the die. West and east pins are 0.8
 by 0.3 um on met3, and south pins 0.14 by 0.485 um on met2. The
 ``clk_core`` pin is 0.28 by 2.0 um on met2. It is centred on the north edge
@@ -37,30 +37,30 @@ and reaches 1 um past the outline.
 Interface   Pin                     Dir     Layer  x, um                 y, um
 ==========  ======================  ======  =====  ====================  ====================
 L1 front    ``clk_l1``              input   met3   0.40                  1,422.90
-end, west   ``l1_i[7:0]``           input   met3   0.40                  1,433.78 to 1,474.58
-\           ``l1_q[7:0]``           input   met3   0.40                  1,454.18 to 1,470.50
-\           ``l1_stop_req``         input   met3   0.40                  1,420.18
-\           ``l1_stop_ack``         output  met3   0.40                  1,421.54
-L5 front    ``clk_l5``              input   met3   0.40                  84.66
-end, west   ``l5_i[7:0]``           input   met3   0.40                  34.34 to 73.78
-\           ``l5_q[7:0]``           input   met3   0.40                  38.42 to 65.62
-\           ``l5_stop_req``         input   met3   0.40                  86.02
+end, west   ``l1_i[7:0]``           input   met3   0.40                  1,440.58 to 1,471.86
+\           ``l1_q[7:0]``           input   met3   0.40                  1,447.38 to 1,474.58
+\           ``l1_stop_req``         input   met3   0.40                  1,421.54
+\           ``l1_stop_ack``         output  met3   0.40                  1,420.18
+L5 front    ``clk_l5``              input   met3   0.40                  50.66
+end, west   ``l5_i[7:0]``           input   met3   0.40                  34.34 to 57.46
+\           ``l5_q[7:0]``           input   met3   0.40                  37.06 to 69.70
+\           ``l5_stop_req``         input   met3   0.40                  65.62
 \           ``l5_stop_ack``         output  met3   0.40                  87.38
 PLL, north  ``clk_core``            input   met2   1,747.78              1,506.00
-Correlator  ``cor_l1_i[7:0]``       output  met3   2,376.60              959.14 to 983.62
-outputs,    ``cor_l1_q[7:0]``       output  met3   2,376.60              938.74 to 953.70
+Correlator  ``cor_l1_i[7:0]``       output  met3   2,376.60              938.74 to 948.26
+outputs,    ``cor_l1_q[7:0]``       output  met3   2,376.60              949.62 to 959.14
 east        ``cor_l1_valid``        output  met3   2,376.60              960.50
-\           ``cor_l5_i[7:0]``       output  met3   2,376.60              948.26 to 961.86
-\           ``cor_l5_q[7:0]``       output  met3   2,376.60              963.22 to 972.74
+\           ``cor_l5_i[7:0]``       output  met3   2,376.60              961.86 to 979.54
+\           ``cor_l5_q[7:0]``       output  met3   2,376.60              967.30 to 983.62
 \           ``cor_l5_valid``        output  met3   2,376.60              974.10
-Resets,     ``rst_l1_n``            input   met2   620.31                0.24
-south       ``rst_l5_n``            input   met2   658.03                0.24
-\           ``rst_core_n``          input   met2   742.67                0.24
-\           ``rst_ring_n``          input   met2   1,123.55              0.24
+Resets,     ``rst_l1_n``            input   met2   641.47                0.24
+south       ``rst_l5_n``            input   met2   822.71                0.24
+\           ``rst_core_n``          input   met2   751.87                0.24
+\           ``rst_ring_n``          input   met2   1,097.79              0.24
 Scan,       ``scan_en``             input   met2   163.07                0.24
-south       ``scan_mode``           input   met2   752.79                0.24
-\           ``scan_in[10:0]``       input   met2   612.03 to 1,187.95    0.24
-\           ``scan_out[10:0]``      output  met2   547.63 to 1,181.51    0.24
+south       ``scan_mode``           input   met2   722.43                0.24
+\           ``scan_in[10:0]``       input   met2   642.39 to 1,185.19    0.24
+\           ``scan_out[10:0]``      output  met2   596.39 to 1,187.95    0.24
 Ring,       ``clk_ring``            input   met2   1,712.35              0.24
 south       ``ring_in_data[7:0]``   input   met2   1,713.27 to 1,719.71  0.24
 \           ``ring_in_valid``       input   met2   1,720.63              0.24
@@ -74,7 +74,8 @@ buffer, and the L5 pins at the south-west corner by the L5 frame buffer. The
 PIN_DEF=FILE`` writes this table from a routed DEF to
 ``build/pins/pin_table.rst``, with one line per pin in
 ``build/pins/pins.csv``, and fails on a pin that lies on no edge. The table
-above was written so from the routed DEF of run M6. The pins move with
+above was written so from the routed DEF of run M8
+(``build/flow/eco/final.def``, the default ``PIN_DEF``). The pins move with
 every layout. Take their places from the LEF of the release that you use.
 
 Clocks
@@ -86,7 +87,7 @@ Clock           Frequency    Source                        Pin                  
 ==============  ===========  ============================  =====================  ==================
 ``clk_core``    81.84 MHz    on-chip PLL                   north, x = 1,747.78    3.5 ns, 0.6 ns
 ``clk_l1``      10.23 MHz    L1/E1 front end, forwarded    west, y = 1,422.90     3.0 ns, 0.5 ns
-``clk_l5``      10.23 MHz    L5/E5a front end, forwarded   west, y = 84.66        3.0 ns, 0.5 ns
+``clk_l5``      10.23 MHz    L5/E5a front end, forwarded   west, y = 50.66        3.0 ns, 0.5 ns
 ``clk_ring``    16.368 MHz   TCXO                          south, x = 1,712.35    3.0 ns, 0.5 ns
 ==============  ===========  ============================  =====================  ==================
 
@@ -141,26 +142,28 @@ parasitics extracted at ss and ff. It gives the earliest and latest arrival
 at the register and macro clock pins, leaving out the pulse registers' own
 clock pins. The 18 macro pins are counted in the ``clk_core`` row and shown
 alone below it. The derated column adds the 5% late derate. Both modes give
-the same figures. Run M6:
+the same figures. Run M8:
 
 ================  =====  ================  =========  =======  ================  =======
 Clock             Sinks  ss, ns            Derated,   Skew at  ff, ns            Skew at
                                            ss, ns     ss, ns                     ff, ns
 ================  =====  ================  =========  =======  ================  =======
-``clk_core``      9,912  3.008 to 3.262    3.425      0.254    1.023 to 1.183    0.161
-macro pins        18     3.008 to 3.262               0.254    1.023 to 1.138    0.115
-``clk_l1``        173    1.071 to 1.107    1.162      0.037    0.380 to 0.412    0.032
-``clk_l5``        173    0.792 to 0.817    0.858      0.024    0.291 to 0.318    0.027
-``clk_ring``      209    1.417 to 2.186    2.295      0.769    0.521 to 0.794    0.273
+``clk_core``      9,912  2.684 to 2.980    3.129      0.296    0.921 to 1.096    0.175
+macro pins        18     2.696 to 2.918               0.222    0.921 to 1.008    0.087
+``clk_l1``        173    1.003 to 1.020    1.071      0.017    0.374 to 0.402    0.028
+``clk_l5``        173    0.747 to 0.761    0.799      0.014    0.296 to 0.300    0.004
+``clk_ring``      209    1.349 to 1.426    1.498      0.077    0.473 to 0.561    0.089
 ================  =====  ================  =========  =======  ================  =======
 
-The skew of ``clk_ring`` at ss is over its 0.5 ns limit in run M6 (see
-"Open items"). Every other tree meets its limits at both corners. Sign-off
-reads the trees on its own extraction. In run M6 its clock pin slew at tt
-was 122.7 ps at worst over 10,467 register clock pins (limit 150 ps), and
-its port registers lay within 0.041 ns of the mean ``clk_core`` arrival and
-within 0.206 ns of the mean ``clk_ring`` arrival at ss (limits 0.5 ns and
-1.833 ns).
+Every tree meets its limits at both corners, and ``make clock-report``
+passed. The ``clk_core`` tree was built to keep 10% of each limit to
+spare at ss, and in run M8 it did, with 3.129 ns of derated insertion
+against 3.15 ns and 0.296 ns of skew against 0.54 ns.
+Sign-off reads the trees on its own extraction. In run M8 its clock pin
+slew at tt was 115.8 ps at worst over 10,467 register clock pins (limit
+150 ps), and its port registers lay within 0.167 ns of the mean
+``clk_core`` arrival and within 0.024 ns of the mean ``clk_ring`` arrival
+at ss (limits 0.5 ns and 1.833 ns).
 
 Modes
 -----
@@ -211,9 +214,10 @@ Ports                                  Clock                Budget at the pin, `
 In ``shift`` every input and output other than the resets and stop
 signals gets 10 ns against its clock. The sample inputs are timed against
 their forwarded clock at the pin. The output, ring and scan budgets count
-from the mean clock arrival at the block's registers of that clock. In run M6 the worst output setup slack at
-ss was 3.964 ns (``cor_l5_i[2]``) and the worst hold slack of the whole
-block 0.081 ns (``l1_q[1]`` in ``shift`` at ff). Give each stop
+from the mean clock arrival at the block's registers of that clock. In run
+M8 the worst output setup slack at ss was 4.045 ns (``cor_l1_q[5]``) and
+the worst hold slack of the whole block 0.086 ns (``l5_i[7]`` in ``shift``
+at ff). Give each stop
 acknowledge no output delay of your own, because the front end synchronizes
 it.
 
@@ -272,7 +276,12 @@ The testbench changes a stop request or releases a reset at least 10 ns from
 every rising edge of the band clock. A change at the edge may be taken at
 that edge or the next, and the sample count then moves by one. Its runs
 ``restart``, ``resets``, ``stop`` and ``overrun`` passed on the routed
-netlist of run M6 in the four-state simulator (``make netlist-checks``).
+netlist of run M8 in the four-state simulator (``make netlist-checks``).
+With SDF delays of run M8 at ss and ff (``make sdf-sims``), the restart test
+and the workload delivered every output bit-exact, and every judged output
+of the workload came 10 ``clk_core`` cycles after its input crossed. At ss
+14 outputs of each band were left unjudged, because their band clock edge
+fell inside the crossing window of the layout.
 
 Power
 -----
@@ -293,7 +302,7 @@ met5   1.6         27.2                  ``VSS`` and ``VDD`` straps 13.6 um apar
 
 The chip feeds the block only at the pins of the met5 straps, 1.6 by 1.6 um
 each, 88 for each net. The straps above the keep-out's lower edge end at its
-west side, so the east edge has pins only below it. Run M6:
+west side, so the east edge has pins only below it. Run M8:
 
 =======  ====  =====  ====  =================  =========
 Supply   Edge  Layer  Pins  Centres, y, um     Pitch, um
@@ -308,20 +317,20 @@ Connect every one of these pins, for example with a met4 or met5 ring that
 touches each of them. Your grid cannot reach them from above, because the
 hand-off LEF obstructs met5 over the whole outline.
 
-Sign-off's power check of run M6 took the activity of the testbench's
-workload run on the routed netlist (every one of 163,557 pins annotated) at
+Sign-off's power check of run M8 took the activity of the testbench's
+workload run on the routed netlist (every one of 163,081 pins annotated) at
 tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns:
 
-=====================================  =========
-Part, run M6                           Power, mW
-=====================================  =========
-standard cells, sequential             43.2
-standard cells, clock tree             17.8
-standard cells, combinational          18.8
-macros, 9 at the stated 6 mW           54.0
-macros, internal power of their views  5.4
-total                                  139.2
-=====================================  =========
+=================================================  =========
+Part, run M8                                       Power, mW
+=================================================  =========
+standard cells, sequential                         43.34
+standard cells, clock tree                         17.53
+standard cells, combinational                      18.28
+macros, 9 at the stated 6 mW                       54.00
+macros, internal power and leakage of their views  5.44
+total                                              138.59
+=================================================  =========
 
 The total rests on 6 mW per SRAM macro, which the specification gives as a
 limit for the IR drop and which no characterization measured. The views'
@@ -331,19 +340,22 @@ from a run without cell delays, so glitch power is left out.
 
 Sign-off solved the static IR drop with ``VDD`` and ``VSS`` fed as ideal
 supplies at their 88 met5 pin shapes each, against the specification's 3%
-per rail. Run M6:
+per rail. Run M8:
 
-=======  ======  ========  ==================================================
+=======  ======  ========  ==============================================================
 Net      Drop    Drop, mV  Worst point
-=======  ======  ========  ==================================================
-``VDD``  0.636%  11.4      ``u_fft.u_s3`` register at (1,516.39, 1,455.20) um
-``VSS``  0.689%  12.4      ``u_fft.u_s3`` register at (1,542.15, 1,463.36) um
-=======  ======  ========  ==================================================
+=======  ======  ========  ==============================================================
+``VDD``  0.663%  11.9      ``clk_core`` inverter of the north branch
+                           (``clkbuf_2_2__f_clock_branch_north_3_net_1``), at
+                           (1,599.88, 1,444.32) um
+``VSS``  0.739%  13.3      first buffer of the early ``clk_core`` trunk
+                           (``clock_trunk_early_0``), at (1,747.54, 1,468.80) um
+=======  ======  ========  ==============================================================
 
-Both worst points lie near the north edge about 230 um west of the
-keep-out, where the met5 straps are fed from the west edge only. Your grid's
-drop up to the pins adds to the block's, and the chip's budget must leave
-the block its 3%.
+Both worst points are large ``clk_core`` drivers near the north edge, 20
+to 170 um west of the keep-out, where the met5 straps are fed from the west
+edge only. Your grid's drop up to the pins adds to the block's, and the
+chip's budget must leave the block its 3%.
 
 Timing views
 ------------
@@ -392,10 +404,10 @@ library's thresholds. From a macro pin to a cell pin that multiplies it by
 0.6/0.8 = 0.75, so a read edge of 1.596 ns at the macro pin at tt reaches
 the capture register's D pin as 1.197 ns, inside its 1.5 ns. If your timer
 does not convert thresholds, it reads every ``dout1`` slew at the capture
-registers a third higher than sign-off did. In run M6 the worst macro pin
+registers a third higher than sign-off did. In run M8 the worst macro pin
 slews were 1.368 ns at tt (a ``dout0`` pin, which nothing loads, against
-its view's 1.369 ns) and 1.129 ns at ff (against 1.147 ns), and the worst
-cell pin slew 0.741 ns at ss against 0.75 ns.
+its view's 1.369 ns) and 1.13 ns at ff (a ``dout1`` pin, against
+1.147 ns), and the worst cell pin slew 0.723 ns at ss against 0.75 ns.
 
 What a chip-level run reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,28 +437,30 @@ instance as your own cells.
 
 The macros' pulse widths and periods are checked inside the block against
 their port clocks and do not reach the model's clock pin. The model
-therefore gives ``clk_core`` its own shortest period (10.147 ns at ss in the
-functional model of run M6) and none of the macros' phases.
+therefore gives ``clk_core`` its own shortest period (10.140 ns at ss in the
+functional model of run M8) and none of the macros' phases.
 
 Your clock tree balances against the insertion that each model gives. The
 table gives the rising entries of each clock pin's minimum and maximum
 clock tree path at zero input slew, read from the functional models of run
-M6. The shift models give the same.
+M8. The shift models give the same.
 
 ==============  ==============  ==============  ==============
 Clock           ss, ns          tt, ns          ff, ns
 ==============  ==============  ==============  ==============
-``clk_core``    1.584 to 3.150  0.901 to 1.761  0.589 to 1.184
-``clk_l1``      0.921 to 0.952  0.530 to 0.552  0.356 to 0.380
-``clk_l5``      0.598 to 0.619  0.351 to 0.368  0.241 to 0.257
-``clk_ring``    1.112 to 1.875  0.638 to 1.046  0.434 to 0.704
+``clk_core``    1.366 to 2.830  0.774 to 1.599  0.516 to 1.070
+``clk_l1``      0.839 to 0.857  0.487 to 0.506  0.333 to 0.358
+``clk_l5``      0.504 to 0.518  0.303 to 0.309  0.216 to 0.219
+``clk_ring``    1.236 to 1.303  0.678 to 0.757  0.449 to 0.529
 ==============  ==============  ==============  ==============
 
 The early end of ``clk_core`` is the pulse registers on their early branch,
 which launch the port clocks. A timer run on the hand-off netlist and SPEF
-of run M6 with the functional constraints at ss (``report_clock_latency``)
-gave ``u_fb_l5.u_clock0.pulse`` as the earliest ``clk_core`` sink, and the
-registers that your paths reach arrive in the upper part of the range.
+of run M8 with the functional constraints at ss (``report_clock_latency``)
+gave ``u_history.u_clock1.pulse`` as the earliest ``clk_core`` sink at
+1.37 ns and a ``u_detector`` register as the latest at 2.83 ns, the range
+of the model. The registers that your paths reach arrive in the upper part
+of the range.
 
 If you time the block flat instead, read the hand-off netlist
 ``orkney_aj.v``, the SPEF of the corner, the stand-alone constraints of the
@@ -508,39 +522,39 @@ Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 Three checks hold the views, and ``make signoff`` runs all three after
-sign-off. Each passed in run M6:
+sign-off. Each passed in run M8:
 
 ==============================  ===================================================================
-Check                           What it found in run M6
+Check                           What it found in run M8
 ==============================  ===================================================================
 ``make handoff-check``          All 16 views present and each as ``SHA256SUMS`` lists it. The LEF,
                                 the netlists and the six models carry the RTL's 120 port bits. The
                                 LEF obstructs the keep-out on li1 and met1 to met5 with no pin in
-                                it. Both netlists hold the same 42,157 logic cells, and only
-                                ``orkney_aj.pg.v`` holds the 114,253 tap and fill cells. The scan
+                                it. Both netlists hold the same 41,973 logic cells, and only
+                                ``orkney_aj.pg.v`` holds the 113,999 tap and fill cells. The scan
                                 list holds each of the 10,467 flip-flops once, the 11 excision-flag
                                 registers included.
 ``make handoff-sdc-check``      Each stand-alone file, read with the hand-off netlist and sign-off's
-                                parasitics, gave sign-off's slack within 6.5 ps at each of 49,812
+                                parasitics, gave sign-off's slack within 3.0 ps at each of 49,813
                                 functional and 45,756 shift endpoint checks at every corner
                                 (tolerance 10 ps), and the same 569 constraints as read at sign-off.
 ``make handoff-model-check``    Each model, in a small top with the port budgets, gave every one of
-                                106 ports within 13.2 ps of the flat block (tolerance 30 ps, worst
-                                ``l5_i[0]`` hold at ss). No pulse-width or period check failed in a
-                                model or in the flat block.
+                                106 ports within 18.0 ps of the flat block (tolerance 30 ps, worst
+                                ``ring_in_data[3]`` hold at ss). No pulse-width or period check
+                                failed in a model or in the flat block.
 ==============================  ===================================================================
 
-The worst slacks that the model check compared, in ns, run M6:
+The worst slacks that the model check compared, in ns, run M8:
 
 ====================  ===========  ============  ===========  ============
 Model                 Setup, flat  Setup, model  Hold, flat   Hold, model
 ====================  ===========  ============  ===========  ============
-``func``, ss          4.0716       4.0662        0.7335       0.7308
-``func``, tt          5.1401       5.1387        0.3511       0.3498
-``func``, ff          5.5673       5.5662        0.2043       0.2032
-``shift``, ss         35.6744      35.6763       0.4815       0.4802
-``shift``, tt         37.0547      37.0566       0.2364       0.2361
-``shift``, ff         37.6105      37.6119       0.1289       0.1289
+``func``, ss          4.1544       4.1521        0.7025       0.7006
+``func``, tt          5.1739       5.1738        0.3203       0.3191
+``func``, ff          5.5941       5.5939        0.1849       0.1840
+``shift``, ss         36.0179      36.0141       0.4815       0.4798
+``shift``, tt         37.2030      37.2012       0.2279       0.2269
+``shift``, ff         37.6719      37.6711       0.1229       0.1221
 ====================  ===========  ============  ===========  ============
 
 Each check has a demonstration that must fail for its own reason:
@@ -548,8 +562,8 @@ Each check has a demonstration that must fail for its own reason:
 scan list, no shift model at tt), ``make handoff-model-check-demo`` (a model
 written with the macros' pulse widths, a port clock left out) and ``make
 handoff-sdc-check-demo`` (``port_fb_l1_read`` left out). They were run on
-the views of the run before M6 (*Hand-off views of release 2.0*) and not in
-run M6.
+the views of the run before M6 (*Hand-off views of release 2.0*). ``make
+signoff`` does not run them, and none ran in run M8.
 
 Scan
 ----
@@ -557,26 +571,26 @@ Scan
 Every register is a scan flop on one of eleven chains, stitched by location
 after placement. No chain mixes clocks. You shift a chain with
 ``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock. Run
-M6:
+M8:
 
 =====  ============  =====  ==================  ===================
 Chain  Clock         Flops  ``scan_in``, x um   ``scan_out``, x um
 =====  ============  =====  ==================  ===================
-0      ``clk_core``  1,239  1,187.95            1,181.51
-1      ``clk_core``  1,239  1,187.03            1,180.59
-2      ``clk_core``  1,239  1,186.11            1,179.67
-3      ``clk_core``  1,239  1,185.19            1,178.75
-4      ``clk_core``  1,239  1,184.27            1,177.83
-5      ``clk_core``  1,239  1,183.35            1,004.87
-6      ``clk_core``  1,239  1,003.03            1,176.91
-7      ``clk_core``  1,239  1,182.43            547.63
-8      ``clk_l1``    173    612.03              604.67
-9      ``clk_l5``    173    812.59              662.63
-10     ``clk_ring``  209    1,119.87            876.99
+0      ``clk_core``  1,239  1,182.43            1,186.11
+1      ``clk_core``  1,239  1,183.35            728.87
+2      ``clk_core``  1,239  721.51              1,181.51
+3      ``clk_core``  1,239  1,155.75            1,187.03
+4      ``clk_core``  1,239  1,184.27            1,063.75
+5      ``clk_core``  1,239  1,057.31            1,026.03
+6      ``clk_core``  1,239  1,030.63            1,187.95
+7      ``clk_core``  1,239  1,185.19            825.47
+8      ``clk_l1``    173    642.39              604.67
+9      ``clk_l5``    173    853.99              596.39
+10     ``clk_ring``  209    1,095.95            880.67
 =====  ============  =====  ==================  ===================
 
 The scan shift check (``make netlist-checks``) measured the same lengths on
-the final netlist of run M6, shifting a pattern through the chains of one
+the final netlist of run M8, shifting a pattern through the chains of one
 clock at a time. ``scan_chains.csv`` lists every register of each chain by
 its position, counted from 0 at the flop next to ``scan_in``. The 18 pulse
 registers and the ``dout1`` capture registers are on the chains, and the
@@ -585,7 +599,7 @@ memories themselves are not tested by scan.
 Keep-out
 --------
 
-The PLL keep-out of run M6 is the box from (1,767.78, 992.80) um to the
+The PLL keep-out of run M8 is the box from (1,767.78, 992.80) um to the
 north-east corner of the die at (2,377.00, 1,506.00) um, 609.22 by
 513.20 um. Inside the core it spans a quarter of the width and a third of
 the height, rounded outward to whole sites and rows. The floorplan check
@@ -612,40 +626,36 @@ What you provide
 Open items
 ----------
 
-Sign-off passed in run M6, and these items stay open. The first two
-stand in ``signoff/pending``:
+In run M8 sign-off passed, and so did every check of the project's own
+that ``make signoff`` runs: the clock report, the reset timing, the routed
+floorplan check, the macro paths with the project's SRAM views, the scan
+shift, the four-state reset check and restart runs on the routed netlist,
+the slot-edge run, the mutant proofs, the three checks of the hand-off
+views and the SDF runs at ss and ff. ``make release-runs`` then passed with
+the record compared. Run M8 closed the three checks that had failed in run
+M6, the ``clk_ring`` skew (0.077 ns against 0.5 ns), the routed floorplan
+check and the workload with SDF delays.
+
+These items stay open. The first two stand in ``signoff/pending``, with
+their reasons:
 
 - Sign-off's models check of the 32x256 views cannot run its logic and arcs
   parts, which simulate the whole extracted macro and time out. The
   project's own check of the views (``make sram-views-own-check``) stands
   in, and the liberty part of sign-off's check passes.
 - Mutant draw 3 of the 2.0 RTL catches 25 of 30 against the bar of 26.
-  Its other survivors change no output, or only keep a clock running.
-- In run M6 the workload on the routed netlist with SDF delivered all 6,300
-  outputs of each band bit-exact at ss and ff, but failed the check of the
-  crossing latency in the testbench of commit 1df9a35, which took the
-  crossing at the pins. At ss 4,808 L1 and 3,519 L5 outputs came one
-  ``clk_core`` cycle apart from the latency of the band's first output, and
-  at ff 7 and 11. The restart test passed
-  at both corners. The testbench of the head takes the crossing in a window
-  placed where the layout samples the write pointer, and with it ``make
-  sdf-sims`` passed at ss and ff on the layout of run M5 (*Timing
-  simulation of revision 2.0 with SDF*, section Crossing window). It has
-  not run on the layout of M6.
-- In run M6 the project's clock report found the ``clk_ring`` skew at ss at
-  0.769 ns against 0.5 ns (1.417 to 2.186 ns, latest at
-  ``u_ring.notch_guard[1]``), so ``make clock-report`` failed.
-  The clock script of the head balances the gated ``clk_ring`` branches like
-  the ``clk_core`` groups, and gave 0.04 ns after the tree was built in a
-  trial. No full run has confirmed it yet.
-- In run M6 the routed floorplan check failed because it could not follow
-  the ``clk_core`` chains through the delay cells in front of the pulse
-  registers and took their clock for unknown. Every other item of it passed.
-  The check of the head follows those cells.
-- Sign-off's configuration has no ``[[rebuilt]]`` entry for
-  ``release-2.0/`` yet, and no sign-off run holds the released copies to a
-  rebuild. The hand-off check and ``SHA256SUMS`` hold them to the build that
-  wrote them.
+  Its other survivors change no output, or only keep a clock running, and
+  no test can catch them.
+- Sign-off's ``rtl`` check passed, but 527 of its 31,881 compare points
+  (``u_detector.square_im`` bits among them) rest on 20,000 random cycles
+  and not on a proof. Like ``equiv``, it compares with ``scan_en`` low and
+  leaves out the scan outputs.
+- Sign-off's ``[[rebuilt]]`` entries hold each of the ten text views in
+  ``release-2.0/`` to the one that the hand-off writes. They passed 10 of 10
+  on the build of run M8 (``signoff run --only rebuilt``), which wrote the
+  copies, and no later build has been held to them yet. Run M8 itself
+  reported ``rebuilt`` as not applicable, because commit 41afe1a has no
+  such entry.
 - The power and the IR drop are estimates, since they rest on the stated
   6 mW per macro.
 - The macros' reads at ss below 100 C fail in simulation, outside the
