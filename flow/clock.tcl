@@ -305,6 +305,7 @@ proc lay_chain {name input_net x0 y0 x1 y1 segments {offset 0.0}} {
 set root_term [$block findBTerm $::env(CLOCK_PIN)]
 set root_net [$root_term getNet]
 set members {}
+set group_gates {}
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -314,11 +315,11 @@ foreach iterm [$root_net getITerms] {
     dict lappend members pulse_[string map {. _ / _} [dict get $pulses $name]] $iterm
     continue
   }
+  lassign [center [$iterm getBBox]] x y
   if {[dict exists $clock_gated $name]} {
-    dict lappend members gate_[string map {. _} $name] $iterm
+    dict lappend group_gates [clock_group $x $y] $iterm
     continue
   }
-  lassign [center [$iterm getBBox]] x y
   dict lappend members [clock_group $x $y] $iterm
 }
 
@@ -330,37 +331,38 @@ set start_y [expr {min($pin_y, [$core yMax] - 5 * $dbu)}]
 set hub_net [lay_chain clock_trunk $root_net $pin_x $start_y $hub_x $hub_y $::env(CLOCK_TRUNK_SEGMENTS)]
 set trunk_net [[[$block findInst clock_trunk_$::env(CLOCK_TRUNK_SEGMENTS)] findITerm A] getNet]
 
-# Add two hub buffers beside the last trunk buffer, one for the early branches of the clock gates and
-# one for half of the groups, since one buffer for every branch left a 0.59 ns edge. Each macro clock
-# pin follows its pulse register by about 1.0 ns at ss, so the pulse registers' branches start from a
-# second trunk of their own, laid from the pin beside the first, ahead of the hub buffers, at whichever
-# of its ends is nearer.
+# Add a second hub buffer beside the last trunk buffer for half of the groups, since one buffer for
+# every branch left a 0.59 ns edge. Each macro clock pin follows its pulse register by about 1.0 ns at
+# ss, so the pulse registers' branches start from a second trunk of their own, laid from the pin beside
+# the first, ahead of the hub buffers, at whichever of its ends is nearer.
 set hub_nets [list $hub_net [lay_chain clock_hub_groups $trunk_net $hub_x $hub_y $hub_x $hub_y 0]]
-set early_net [lay_chain clock_hub_early $trunk_net $hub_x $hub_y $hub_x $hub_y 0]
 set pulse_net [lay_chain clock_trunk_early $root_net $pin_x $start_y $pin_x $start_y 0]
 
 # Lay a branch to the centre of each group and move the group's sinks to its tap. Each branch starts a
 # little way out along its own path, since forty buffers at one point overflowed the global route there.
+# The clock gates of a group hang on the net ahead of its tap buffer, so that each gate takes the place
+# of that buffer for its own registers and adds no level to their insertion. A group of gates alone
+# ends its branch one buffer earlier, at the gates.
 set fed 0
 set hub_spread [expr {$::env(CLOCK_HUB_SPREAD) * $dbu}]
-foreach group [lsort [dict keys $members]] {
+foreach group [lsort -unique [concat [dict keys $members] [dict keys $group_gates]]] {
+  set sinks [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
+  set gate_pins [expr {[dict exists $group_gates $group] ? [dict get $group_gates $group] : {}}]
   set sum_x 0.0
   set sum_y 0.0
-  set sinks [dict get $members $group]
-  foreach iterm $sinks {
+  set placed [expr {[llength $sinks] ? $sinks : $gate_pins}]
+  foreach iterm $placed {
     lassign [center [$iterm getBBox]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  lassign [clear_of_macros [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] tap_x tap_y
+  lassign [clear_of_macros [expr {$sum_x / [llength $placed]}] [expr {$sum_y / [llength $placed]}]] tap_x tap_y
   if {[string match pulse_* $group]} {
     set feed $pulse_net
-  } elseif {[string match gate_* $group]} {
-    set feed $early_net
   } else {
     set feed [lindex $hub_nets [expr {[incr fed] % 2}]]
   }
-  set segments [expr {[string match gate_* $group] ? 0 : $::env(CLOCK_BRANCH_SEGMENTS)}]
+  set segments [expr {[llength $sinks] ? $::env(CLOCK_BRANCH_SEGMENTS) : $::env(CLOCK_BRANCH_SEGMENTS) - 1}]
   set start_x $hub_x
   set from_y $hub_y
   if {[string match pulse_* $group] && abs($tap_x - $pin_x) + abs($tap_y - $start_y) < abs($tap_x - $hub_x) + abs($tap_y - $hub_y)} {
@@ -372,15 +374,35 @@ foreach group [lsort [dict keys $members]] {
     $iterm disconnect
     $iterm connect $tap_net
   }
+
+  # Hang the group's gates ahead of its tap buffer, each a group of its own for the balancing
+  set head ""
+  if {[llength $gate_pins]} {
+    set gate_net $tap_net
+    if {[llength $sinks]} {
+      set tap_buffer [$block findInst clock_branch_${group}_$segments]
+      set gate_net [[$tap_buffer findITerm A] getNet]
+      set head clock_branch_${group}_$segments/A
+    }
+    foreach iterm $gate_pins {
+      $iterm disconnect
+      $iterm connect $gate_net
+      set gate [[$iterm getInst] getName]
+      dict set clock_groups gate_[string map {. _ $ _} $gate] [list [[[[$iterm getInst] findITerm GCLK] getNet] getName] \
+        [lmap register [dict get $clock_gated $gate] {string cat $register /CLK}] clk_core $gate/CLK]
+    }
+    puts [format "Clock gates of %-38s %5d on %s" $group [llength $gate_pins] [$gate_net getName]]
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
   set names [lmap iterm $sinks {[$iterm getInst] getName}]
   if {[string match pulse_* $group]} {
     set names [list [dict get $pulses [lindex $names 0]]]
-  } elseif {[string match gate_* $group]} {
-    set names [lmap register [dict get $clock_gated [lindex $names 0]] {string cat $register /CLK}]
   } else {
     set names [lmap name $names {expr {[dict exists $pulses $name] ? [continue] : "$name/CLK"}}]
   }
-  dict set clock_groups $group [list [$tap_net getName] $names clk_core]
+  dict set clock_groups $group [list [$tap_net getName] $names clk_core $head]
   puts [format "Clock group %-40s %5d sinks on %s" $group [llength $sinks] [$tap_net getName]]
 }
 set tap_nets [lmap group [dict keys $clock_groups] {expr {[regexp {^(pulse|gate)_} $group] ? [continue] : [lindex [dict get $clock_groups $group] 0]}}]

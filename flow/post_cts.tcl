@@ -7,7 +7,8 @@ estimate_parasitics -placement
 
 # Balance the groups of the clk_core tree. Each group is a branch's tap or a clock gate's output, and
 # the midpoint of its registers' arrivals at ss is brought to the latest group's midpoint with delay
-# cells at the head of the group: before the tap buffer for a branch and before the gate for a gate.
+# cells at the head of the group: before the branch for a branch, or before its tap buffer where gates
+# hang ahead of it, and before the gate for a gate.
 global clock_groups clock_gated
 proc group_arrivals {pins} {
   set early 1e9
@@ -28,9 +29,11 @@ proc group_arrivals {pins} {
 set block [ord::get_db_block]
 set heads {}
 dict for {group entry} $clock_groups {
-  lassign $entry tap_net names clock
-  regsub {_net_[0-9]+$} $tap_net {_0} first
-  dict set heads $group [list $first/A $names $clock]
+  lassign $entry tap_net names clock head
+  if {$head eq ""} {
+    regsub {_net_[0-9]+$} $tap_net {_0/A} head
+  }
+  dict set heads $group [list $head $names $clock]
 }
 
 # Report the arrival at ss at the output of each buffer of the top level
