@@ -370,6 +370,27 @@ pin-table-demo:
 	  echo "pin-table-demo: the table refused the moved pin, as it must"; \
 	fi
 
+# The hand-off abstract against release 2.0's: the same outline, pins and obstructions with the
+# keep-out, so that the block drops into a chip built for 2.0; only the antenna areas behind the pins
+# may differ, since they follow the cells
+RELEASED_LEF ?= release-2.0/orkney_aj.lef
+BUILT_LEF ?= build/handoff/orkney_aj.lef
+
+.PHONY: lef-compare lef-compare-demo
+lef-compare:
+	python3 scripts/compare_lef.py --released $(RELEASED_LEF) --built $(BUILT_LEF) --report $(LAYOUT_REPORTS)/lef_compare.txt
+
+# Demonstration: a copy of the released abstract with clk_core's pin 0.1 um wider, which must fail
+lef-compare-demo:
+	@mkdir -p $(LAYOUT_REPORTS)/lef_demo
+	awk '/^  PIN clk_core/{pin = 1} pin && /^ *RECT /{$$4 = $$4 + 0.1; pin = 0} {print}' $(RELEASED_LEF) > $(LAYOUT_REPORTS)/lef_demo/moved.lef
+	@if python3 scripts/compare_lef.py --released $(RELEASED_LEF) --built $(LAYOUT_REPORTS)/lef_demo/moved.lef \
+	  > $(LAYOUT_REPORTS)/lef_demo/moved.log; then \
+	  echo "lef-compare-demo: the comparison passed a wider pin"; exit 1; \
+	fi
+	@grep -m 1 'FAIL: pin clk_core differs' $(LAYOUT_REPORTS)/lef_demo/moved.log
+	@echo "lef-compare-demo: the wider pin failed the comparison, as it must"
+
 # The project's own checks of the routed design
 layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks
 
@@ -397,7 +418,7 @@ signoff:
 	$(MAKE) handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
-	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check sdf-sims || status=1; \
+	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check sdf-sims lef-compare || status=1; \
 	exit $$status
 
 # The release bars on the build that make signoff left. The run takes most of the machine, so nothing
