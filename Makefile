@@ -179,6 +179,7 @@ test: tools-check
 	$(MAKE) equivalence-place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) lef-compare-demo
 
 # Clock trees, routing, fill and the GDS from the placed design, with the picture and the clock report.
 # The flow streams its fill through a copy of the platform's layer map that names the fill layers. The
