@@ -14,6 +14,7 @@
     "rtl/band_ctrl.sv",
     "rtl/window_rom.sv",
     "rtl/transform_sched.sv",
+    "rtl/fft_delay_lines.sv",
     "rtl/fft_bf2i.sv",
     "rtl/fft_bf2ii.sv",
     "rtl/fft_cmult.sv",

@@ -2,6 +2,7 @@
 module fft128 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
   input  logic               in_dir,
@@ -24,6 +25,9 @@ module fft128 (
   localparam int M3_OFFSET = S6_OFFSET + 2 + 2;
   localparam int S7_OFFSET = M3_OFFSET + 4;
   localparam int OUT_OFFSET = S7_OFFSET + 1 + 1;
+
+  // Split the delay lines of stages 1 to 4 into lines that shift at one phase in eight
+  localparam int LINES = 8;
 
   // Keep one direction per frame in flight
   localparam int FRAMES = (OUT_OFFSET + 126) / 128 + 1;
@@ -181,9 +185,12 @@ module fft128 (
 
   // Transform groups of 128
   fft_bf2i #(
-    .DELAY(64)
+    .DELAY(64),
+    .LINES(LINES)
   ) u_s1 (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_re(input_re),
     .in_im(input_im),
     .phase(s1_phase),
@@ -193,9 +200,12 @@ module fft128 (
   );
 
   fft_bf2ii #(
-    .DELAY(32)
+    .DELAY(32),
+    .LINES(LINES)
   ) u_s2 (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_re(s1_re),
     .in_im(s1_im),
     .rotate(s2_rotate),
@@ -216,9 +226,12 @@ module fft128 (
 
   // Transform groups of 32
   fft_bf2i #(
-    .DELAY(16)
+    .DELAY(16),
+    .LINES(LINES)
   ) u_s3 (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_re(m1_re),
     .in_im(m1_im),
     .phase(s3_phase),
@@ -228,9 +241,12 @@ module fft128 (
   );
 
   fft_bf2ii #(
-    .DELAY(8)
+    .DELAY(8),
+    .LINES(LINES)
   ) u_s4 (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_re(s3_re),
     .in_im(s3_im),
     .rotate(s4_rotate),
@@ -254,6 +270,8 @@ module fft128 (
     .DELAY(4)
   ) u_s5 (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_re(m2_re),
     .in_im(m2_im),
     .phase(s5_phase),
@@ -266,6 +284,8 @@ module fft128 (
     .DELAY(2)
   ) u_s6 (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_re(s5_re),
     .in_im(s5_im),
     .rotate(s6_rotate),
@@ -289,6 +309,8 @@ module fft128 (
     .DELAY(1)
   ) u_s7 (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_re(m3_re),
     .in_im(m3_im),
     .phase(s7_phase),

@@ -1,8 +1,11 @@
 // FFT radix-2 feedback butterfly with -j rotation
 module fft_bf2ii #(
-  parameter int DELAY = 32
+  parameter int DELAY = 32,
+  parameter int LINES = 1
 ) (
   input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
   input  logic               rotate,
@@ -32,9 +35,12 @@ module fft_bf2ii #(
 
   // Combine the quarters
   fft_bf2i #(
-    .DELAY(DELAY)
+    .DELAY(DELAY),
+    .LINES(LINES)
   ) u_butterfly (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_re(rotated_re),
     .in_im(rotated_im),
     .phase(rotated_phase),

@@ -553,6 +553,7 @@ module orkney_aj
   fft128 u_fft (
     .clk     (clk_core),
     .rst_n   (unit_rst_n[UNIT_FFT]),
+    .scan_en (scan_en),
     .in_re   (fft_in_re),
     .in_im   (fft_in_im),
     .in_dir  (fft_in_dir),
