@@ -37,9 +37,21 @@ module fft128_tb;
   int                 cmult_checked;
   int                 cmult_mismatches;
 
+  // Delay lines alone, fed from a count that changes at every clk edge
+  logic signed [15:0] probe_re;
+  logic signed [15:0] probe_im;
+  logic signed [15:0] probe_long_re;
+  logic signed [15:0] probe_long_im;
+  logic signed [15:0] probe_short_re;
+  logic signed [15:0] probe_short_im;
+  int                 probe_edges;
+  int                 probe_checked;
+  int                 probe_mismatches;
+
   fft128 dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .in_re(in_re),
     .in_im(in_im),
     .in_dir(in_dir),
@@ -58,6 +70,70 @@ module fft128_tb;
     .out_re(cmult_out_re),
     .out_im(cmult_out_im)
   );
+
+  fft_delay_lines #(
+    .DELAY(64),
+    .LINES(8)
+  ) u_probe_long (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .push_re(probe_re),
+    .push_im(probe_im),
+    .last_re(probe_long_re),
+    .last_im(probe_long_im)
+  );
+
+  fft_delay_lines #(
+    .DELAY(8),
+    .LINES(8)
+  ) u_probe_short (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .push_re(probe_re),
+    .push_im(probe_im),
+    .last_re(probe_short_re),
+    .last_im(probe_short_im)
+  );
+
+  // Change the pushed word at every edge from a clk register, as the butterfly does. A gated line
+  // that took the word after this update would read one edge late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_re <= '0;
+      probe_im <= '0;
+      probe_edges <= 0;
+    end else begin
+      probe_re <= probe_re + 16'sd1;
+      probe_im <= probe_im - 16'sd3;
+      probe_edges <= probe_edges + 1;
+    end
+  end
+
+  // Expect the word pushed DELAY edges before: the count started at the reset's release
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && probe_edges > 64) begin
+      probe_checked++;
+      if (probe_long_re !== 16'(probe_edges - 64) || probe_long_im !== 16'(-3 * (probe_edges - 64))) begin
+        probe_mismatches++;
+        if (probe_mismatches <= 10) begin
+          $error("fft128_tb: 64-edge lines after edge %0d: got (%0d, %0d), expected (%0d, %0d)", probe_edges,
+                 probe_long_re, probe_long_im, 16'(probe_edges - 64), 16'(-3 * (probe_edges - 64)));
+        end
+      end
+    end
+    if (rst_n === 1'b1 && probe_edges > 8) begin
+      probe_checked++;
+      if (probe_short_re !== 16'(probe_edges - 8) || probe_short_im !== 16'(-3 * (probe_edges - 8))) begin
+        probe_mismatches++;
+        if (probe_mismatches <= 10) begin
+          $error("fft128_tb: 8-edge lines after edge %0d: got (%0d, %0d), expected (%0d, %0d)", probe_edges,
+                 probe_short_re, probe_short_im, 16'(probe_edges - 8), 16'(-3 * (probe_edges - 8)));
+        end
+      end
+    end
+  end
 
   // Clock
   initial begin
@@ -174,6 +250,8 @@ module fft128_tb;
     in_pos = '0;
     checked = 0;
     mismatches = 0;
+    probe_checked = 0;
+    probe_mismatches = 0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -203,8 +281,10 @@ module fft128_tb;
     end
 
     $display("fft128_tb: %0d points checked, %0d mismatches", checked, mismatches);
+    $display("fft128_tb: delay lines alone %0d words checked, %0d mismatches", probe_checked, probe_mismatches);
     check_cmult8();
-    if (mismatches == 0 && checked == points && cmult_mismatches == 0 && cmult_checked == CMULT_POINTS) begin
+    if (mismatches == 0 && checked == points && cmult_mismatches == 0 && cmult_checked == CMULT_POINTS
+        && probe_mismatches == 0 && probe_checked > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
