@@ -24,8 +24,8 @@ UNIT_SIM_DIR := $(CHECKS_DIR)/unit_sim
 VERILATOR_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 
 # sources of each bench, cell models last
-fft128_tb_FILES := rtl/orkney_pkg.sv rtl/fft_bf2i.sv rtl/fft_bf2ii.sv rtl/fft_twiddle_rom.sv rtl/fft_cmult.sv \
-  rtl/fft_cmult8.sv rtl/fft128.sv
+fft128_tb_FILES := rtl/orkney_pkg.sv rtl/clock_gate.sv rtl/fft_delay_lines.sv rtl/fft_bf2i.sv rtl/fft_bf2ii.sv \
+  rtl/fft_twiddle_rom.sv rtl/fft_cmult.sv rtl/fft_cmult8.sv rtl/fft128.sv $(CELL_MODELS)
 fft128_tb_ARGS := +cases=tests/cases/fft_unit
 MEMORY_FILES := rtl/port_clock.sv rtl/sram_256x32.sv rtl/sram_banked_256x32.sv \
   tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -563,7 +563,8 @@ QUEUE_CASES := queue_arrival reads_in_flight
 SURVIVOR_CASES := capture_only bin_in_clear drain_after_pop stopped_idle stopped_idle_l1 bins_in_window \
   bins_in_window_l1 reset_acknowledge short_core_reset
 
-.PHONY: port-clock-assertion-demo queue-arrival-demo overrun-bound-demo survivor-checks-demo check-demos
+.PHONY: port-clock-assertion-demo queue-arrival-demo overrun-bound-demo survivor-checks-demo delay-line-assertion-demo \
+  check-demos
 
 # the port clock access inverted in one bank, mutant 18 of draw 2
 port-clock-assertion-demo:
@@ -581,5 +582,9 @@ overrun-bound-demo:
 survivor-checks-demo:
 	$(call check_demo,$(SURVIVOR_CASES))
 
+# a read register that takes the FFT line two phases ahead
+delay-line-assertion-demo:
+	$(call check_demo,delay_exact)
+
 check-demos:
-	$(call check_demo,$(PORT_CLOCK_CASES) $(QUEUE_CASES) overrun_bound $(SURVIVOR_CASES))
+	$(call check_demo,$(PORT_CLOCK_CASES) $(QUEUE_CASES) overrun_bound $(SURVIVOR_CASES) delay_exact)
