@@ -158,6 +158,39 @@ inverse transform is the same pipeline with real and imaginary parts swapped
 at the input and at the output, and no scaling, so a forward and inverse pass
 returns ``x`` apart from rounding.
 
+FFT delay lines
+~~~~~~~~~~~~~~~
+
+Each butterfly stage keeps the first half of a group in a delay line of
+``D`` words of 32 bits (16-bit real and imaginary parts) and meets it with
+the second half ``D`` cycles later. In stages 1 to 4 the line is split into
+eight interleaved lines of ``D/8`` words (``fft_delay_lines``):
+
+=======  ===========  ==================================  ===========
+Stage    D            Lines                               Clock gates
+=======  ===========  ==================================  ===========
+1        64           8 of 8 words                        8
+2        32           8 of 4 words                        8
+3        16           8 of 2 words                        8
+4        8            8 of 1 word                         8
+5 to 7   4, 2 and 1   one line, shifted at every edge     none
+=======  ===========  ==================================  ===========
+
+A one-hot phase register steps at every edge and drives the gate enables
+directly. The point that arrives at phase ``p`` goes into line ``p``, which
+shifts only at phase ``p``, so every point leaves exactly ``D`` edges after
+it entered, as in a single line. At phase ``p`` a read register, clocked at
+every edge, takes the last word of line ``p+1`` (mod 8), which has not moved
+since that line last shifted. The butterfly takes the read register in the
+next cycle, where it took the line's last word before. The select is
+therefore outside the loop from the line through the sum and the saturation
+back into the line, and every path is timed in one cycle.
+
+The FFT's copy of the core reset clears the phase register, because an
+unknown phase would leave every line gate unknown in a four-state run. The
+lines have no reset, and their words are valid from ``D`` cycles after the
+reset.
+
 Detector
 ~~~~~~~~
 
@@ -664,9 +697,12 @@ Gate                                   Enabled
                                        of the acknowledge
 ``u_ring.u_cg_registers``              in the cycle of a configuration commit, and during the
                                        ring's copy of the core reset
+``u_lines.g_line[p].u_gate`` in        for the edges that end phase ``p`` of the stage's one-hot
+``u_fft`` stages 1 to 4, 32 in all     count, one edge in eight (FFT delay lines)
 =====================================  ==========================================================
 
-The FFT, the scheduler, the detector and the overlap-add are not gated. The
+Apart from its delay lines, the FFT is not gated, and neither are the
+scheduler, the detector and the overlap-add. The
 detector keeps its per-band state in the noise table, and only one warm-up
 flag per band remains in flip-flops, so a gate there would save nothing.
 
@@ -815,6 +851,8 @@ Module                 Instances                  Job
 ``transform_sched``    ``u_sched``                schedule, frame and spectrum reads,
                                                   window, notch mask, swap, slot tags
 ``fft128``             ``u_fft``                  radix-2\ :sup:`2` SDF pipeline
+``fft_delay_lines``    ``u_lines`` in stages 1    interleaved delay lines, read
+                       to 4 of ``u_fft``          register
 ``detector``           ``u_detector``             bin power, noise table
 ``tracker_bank``       ``u_trackers_l1``,         acquisition search, history accesses
                        ``u_trackers_l5``
@@ -1293,4 +1331,6 @@ Module                  Assertion                     Rule
 ``orkney_aj``           ``bins_in_window_l1``,        a tracker bank gets its band's bins only inside its
                         ``bins_in_window_l5``         clock's window
 ``orkney_aj``           (three, unnamed)              the synthesis buffer's requesters never meet on its ports
+``fft_delay_lines``     ``delay_exact``               the word that the butterfly reads is the point pushed ``D``
+                                                      cycles before, from ``D`` cycles after the core reset
 ======================  ============================  ==========================================================
