@@ -13,7 +13,7 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: unit unit-verilator unit-sim unit-sim-demo memory-spacing-demo workload-sim queue-overflow-demo crossing-latency-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
+.PHONY: unit unit-verilator unit-sim unit-sim-demo delay-line-race-demo memory-spacing-demo workload-sim queue-overflow-demo crossing-latency-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
 
 # ------------------------------------------------------------------------------------------------
 # Unit benches under Verilator and Poppy
@@ -136,6 +136,25 @@ unit-sim-demo:
 	fi
 	$(call expect_failure,unit-sim UNIT_BENCHES=async_fifo_tb UNIT_SIM_DIR=$(UNIT_SIM_DEMO_DIR) \
 	  async_fifo_tb_FILES="rtl/sync_bits.sv $(UNIT_SIM_DEMO_DIR)/rtl/async_fifo.sv",unit-sim-demo)
+
+# Demonstration: a scratch clock gate that passes the cell's output on through a nonblocking
+# assignment, so that the FFT delay lines take their word after the clk_core registers of the same
+# edge have moved. The FFT bench's own check of the lines alone must fail in Poppy.
+DELAY_LINE_RACE_DIR := $(CHECKS_DIR)/delay_line_race_demo
+delay-line-race-demo:
+	@rm -rf $(DELAY_LINE_RACE_DIR) && mkdir -p $(DELAY_LINE_RACE_DIR)/rtl
+	@sed -e 's/\.GCLK (gclk)/.GCLK (cell_gclk)/' \
+	  -e '0,/^);/s//);\n\n  logic cell_gclk;\n\n  always @(cell_gclk) begin\n    gclk <= cell_gclk;\n  end/' \
+	  rtl/clock_gate.sv > $(DELAY_LINE_RACE_DIR)/rtl/clock_gate.sv
+	@diff rtl/clock_gate.sv $(DELAY_LINE_RACE_DIR)/rtl/clock_gate.sv | sed 's/^/delay-line-race-demo: /'; \
+	if ! grep -q 'gclk <= cell_gclk' $(DELAY_LINE_RACE_DIR)/rtl/clock_gate.sv; then \
+	  echo "delay-line-race-demo: the gate output to change was not found"; exit 1; \
+	fi
+	$(call expect_failure,unit-sim UNIT_BENCHES=fft128_tb UNIT_SIM_DIR=$(DELAY_LINE_RACE_DIR) \
+	  fft128_tb_FILES="$(subst rtl/clock_gate.sv,$(DELAY_LINE_RACE_DIR)/rtl/clock_gate.sv,$(fft128_tb_FILES))",delay-line-race-demo)
+	@grep -m 1 'fft128_tb: 8-edge lines after edge' $(DELAY_LINE_RACE_DIR)/fft128_tb/run.log \
+	  | sed 's/^/delay-line-race-demo: /' || \
+	  { echo "delay-line-race-demo: the bench failed without its delay line check, see $(DELAY_LINE_RACE_DIR)/fft128_tb/run.log"; exit 1; }
 
 # Demonstration: the wrappers bench reads one macro port in two consecutive cycles, which the
 # wrapper's assertion must stop in both simulators.
