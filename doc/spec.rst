@@ -182,7 +182,8 @@ shifts only at phase ``p``, so every point leaves exactly ``D`` edges after
 it entered, as in a single line. At phase ``p`` a read register, clocked at
 every edge, takes the last word of line ``p+1`` (mod 8), which has not moved
 since that line last shifted. The butterfly takes the read register in the
-next cycle, where it took the line's last word before. The select is
+next cycle for its sum and difference and for its output in the first half.
+The select is
 therefore outside the loop from the line through the sum and the saturation
 back into the line, and every path is timed in one cycle.
 
@@ -702,9 +703,9 @@ Gate                                   Enabled
 =====================================  ==========================================================
 
 Apart from its delay lines, the FFT is not gated, and neither are the
-scheduler, the detector and the overlap-add. The
-detector keeps its per-band state in the noise table, and only one warm-up
-flag per band remains in flip-flops, so a gate there would save nothing.
+scheduler, the detector and the overlap-add. The detector keeps its per-band
+state in the noise table, and only one warm-up flag per band remains in
+flip-flops, so a gate there would save nothing.
 
 Resets
 ------
