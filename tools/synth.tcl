@@ -48,6 +48,18 @@ set_reset_inputs {rst_core_n rst_l1_n rst_l5_n rst_ring_n}
 read_rtl -top orkney_aj $sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Time scan_mode as a clk_core input for synthesis alone. The SDC bounds it with set_max_delay,
+# and gatesyn counts every register whose reset pin that exception reaches as untimed, so it gave
+# no register of the unit resets a clock gate (SEQ-011). The other clocks keep the bound.
+unset_path_exceptions -from [get_ports scan_mode]
+set_input_delay 0 -clock clk_core [get_ports scan_mode]
+set_max_delay 12.218 -ignore_clock_latency -from [get_ports scan_mode] -to [get_clocks {clk_l1 clk_l5 clk_ring}]
+
+# Gate enable groups of 16 bits or more with the kit's gate that has a test input. Smaller groups
+# keep their enable flip-flops. Registers behind the hand-placed gates get none, so that no clock
+# path passes two gates. Synthesis ties each test input low, and the scan swap moves it to scan_en.
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 16 -not_behind_gates
+
 # Lengthen register paths by another 5% beyond the SDC's derates. Synthesis trades every spare
 # picosecond for area, and the placed design loses some of its estimate to real wires.
 set_layout_estimate -figures {derate 0.05}
@@ -62,6 +74,7 @@ report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
 
-# netlist
+# netlist, and the hints that lead the equivalence proof through the clock gates
 write_netlist -flat $out_dir/orkney_aj.v
+write_hints $out_dir/hints
 puts "synth: netlist $out_dir/orkney_aj.v"

@@ -57,7 +57,7 @@ synth: $(SYNTH_NETLIST)
 SYNTH_DEPS ?= $(RTL_FILES) $(SYNTH_EXTRA_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
 
 $(SYNTH_NETLIST): $(SYNTH_DEPS) $(SRAM_VIEW_LIBS)
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	TOOL_THREADS=$(TOOL_THREADS) bash -o pipefail -c '$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_VIEWS) $(SYNTH_SDC) $(RTL_FILES) $(SYNTH_EXTRA_RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
 # Prove a netlist equal to the RTL: $(call prove,NETLIST,FOLDER,PORTS TO REMOVE). eqcheck takes no
@@ -68,7 +68,7 @@ define prove
 	$(GATESYN) ref --top orkney_aj --lib $(SLOW_CELLS) $(foreach lib,$(SRAM_VIEW_LIBS),--lib $(lib)) \
 	  $(foreach port,$(3),--remove-port $(port)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES)
 	python3 tools/netlist_copy.py $(1) $(2)/in/net.v $(3)
-	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(2)/in/hints
 	cp $(SLOW_CELLS) $(SRAM_VIEW_LIBS) $(2)/in/
 	sed -e 's/@WALL@/$(EQ_WALL_S)/' -e 's/@THREADS@/$(TOOL_THREADS)/' tools/eqcheck.yaml > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml
