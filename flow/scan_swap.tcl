@@ -51,5 +51,23 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $swapped flops for scan flops"
 
+# Drive the test input of every clock gate from scan_en. Synthesis ties the test input of each gate
+# that it infers low, and shift would then stop at every register behind such a gate.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set test_input [$inst findITerm SCE]
+  if {[$test_input getNet] ne $enable_net} {
+    $test_input disconnect
+    $test_input connect $enable_net
+    incr moved
+  }
+}
+puts "Clock gates: $gates, test inputs moved to scan_en: $moved"
+
 # Read the constraints again, since exceptions that named a replaced flop went with it
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
