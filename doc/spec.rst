@@ -666,9 +666,28 @@ Gate                                   Enabled
                                        ring's copy of the core reset
 =====================================  ==========================================================
 
-The FFT, the scheduler, the detector and the overlap-add are not gated. The
-detector keeps its per-band state in the noise table, and only one warm-up
-flag per band remains in flip-flops, so a gate there would save nothing.
+Synthesis adds gates of the same cell (``sky130_fd_sc_hd__sdlclkp_4``) on
+every group of 16 or more ``clk_core`` register bits that load on one
+enable, and the scan stage drives each gate's test input from ``scan_en``.
+Groups of fewer bits keep their enable flip-flops or multiplexers, and
+registers behind the hand-placed gates get no second gate. A group of more
+than 16 bits on a critical path is split over two or three gates. The
+synthesized netlist of revision 2.1 has 71 such gates on 1,070 bits:
+
+===========================================  =====  =====  ==============================================
+Registers                                    Gates  Bits   Loaded
+===========================================  =====  =====  ==============================================
+``u_ola_l1``, ``_l5``: ``queue`` entries     36     576    as the entry's sample returns from the
+                                                           synthesis buffer
+``u_ola_l1``, ``_l5``: ``cor_i``, ``cor_q``  2      32     in the output cycle of each sample
+memory wrappers: write address, data and     30     440    in each write request's cycle
+mask (``u_fb_l1``, ``u_fb_l5``,
+``u_noise``, ``u_spectrum``,
+``u_synthesis``, ``u_history``)
+``config_l1``, ``config_l5``                 6      66     as the band's forward slot starts
+===========================================  =====  =====  ==============================================
+
+The FFT, the scheduler and the detector get no synthesized gate.
 
 Resets
 ------
