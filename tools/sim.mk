@@ -13,7 +13,7 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: unit unit-verilator unit-sim unit-sim-demo memory-spacing-demo workload-sim queue-overflow-demo crossing-latency-demo xcheck xcheck-demo scan scan-demo group-delay group-delay-demo
+.PHONY: unit unit-verilator unit-sim unit-sim-demo memory-spacing-demo workload-sim queue-overflow-demo crossing-latency-demo xcheck xcheck-demo scan scan-demo scan-gate-demo group-delay group-delay-demo
 
 # ------------------------------------------------------------------------------------------------
 # Unit benches under Verilator and Poppy
@@ -340,6 +340,20 @@ scan-demo:
 	$(call expect_failure,scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/clock.v SCAN_CHAINS=101 \
 	  SCAN_LOG=$(SCAN_SAMPLE_DIR)/clock.log,scan-demo: chain 8 on clk_core)
 	@echo "scan-demo: passed"
+
+# Demonstration on the placed netlist (make place-netlist): a copy with one synthesized clock gate's
+# test input tied low must fail the shift run with the scan check's own message, since the registers
+# behind that gate then hold while the chains shift.
+SCAN_GATE_NETLIST ?= build/synth/eq_place/place.v
+SCAN_GATE_DIR := $(CHECKS_DIR)/scan_gate_demo
+SCAN_GATE ?=
+scan-gate-demo:
+	@rm -rf $(SCAN_GATE_DIR) && mkdir -p $(SCAN_GATE_DIR)
+	@$(PYTHON) scripts/scan_gate_netlist.py $(SCAN_GATE_NETLIST) $(SCAN_GATE_DIR)/tied.v $(if $(SCAN_GATE),--gate $(SCAN_GATE))
+	$(call expect_failure,scan SCAN_NETLIST=$(SCAN_GATE_DIR)/tied.v SCAN_LOG=$(SCAN_GATE_DIR)/scan.log,scan-gate-demo)
+	@grep -m 1 'scan: chain .* the pattern was lost or changed' $(SCAN_GATE_DIR)/scan.log || \
+	  { echo "scan-gate-demo: the run failed without the scan check's message, see $(SCAN_GATE_DIR)/scan.log"; exit 1; }
+	@echo "scan-gate-demo: passed"
 
 # ------------------------------------------------------------------------------------------------
 # Group delay and output rate from the testbench's workload run

@@ -37,7 +37,7 @@ EQ_WALL_S ?= 3600
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 
-.PHONY: kit-views synth equivalence equivalence-place sim tools-check
+.PHONY: kit-views synth equivalence place-netlist equivalence-place sim tools-check
 
 # Stop early when an installed tool is missing, since no package provides them.
 tools-check:
@@ -77,11 +77,14 @@ endef
 equivalence: $(SYNTH_NETLIST) $(SRAM_VIEW_LIBS)
 	$(call prove,$(SYNTH_NETLIST),$(EQ_DIR),)
 
-# The placed netlist carries the stitched chains, so scan_out is compared in neither design.
-equivalence-place: $(PLACE_DEF) $(SYNTH_NETLIST) $(SRAM_VIEW_LIBS)
+# placed netlist, for the proof and the scan shift run
+place-netlist: $(PLACE_DEF) $(SRAM_VIEW_LIBS)
 	mkdir -p $(PLACE_EQ_DIR)
 	PLACE_DEF=$(PLACE_DEF) PLACE_NETLIST=$(PLACE_EQ_DIR)/place.v SRAM_VIEWS=$(SYNTH_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_EXE) -no_init -exit tools/def_netlist.tcl
+
+# The placed netlist carries the stitched chains, so scan_out is compared in neither design.
+equivalence-place: place-netlist $(SYNTH_NETLIST) $(SRAM_VIEW_LIBS)
 	$(call prove,$(PLACE_EQ_DIR)/place.v,$(PLACE_EQ_DIR)/proof,scan_out)
 
 # Run each plusargs entry of the bench on the RTL.
