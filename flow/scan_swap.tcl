@@ -55,19 +55,50 @@ puts "Swapped $swapped flops for scan flops"
 # that it infers low, and shift would then stop at every register behind such a gate.
 set gates 0
 set moved 0
+set old_nets {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
     continue
   }
   incr gates
   set test_input [$inst findITerm SCE]
-  if {[$test_input getNet] ne $enable_net} {
+  set old_net [$test_input getNet]
+  if {$old_net ne $enable_net} {
     $test_input disconnect
     $test_input connect $enable_net
     incr moved
+    if {$old_net ne "NULL"} {
+      lappend old_nets $old_net
+    }
   }
 }
 puts "Clock gates: $gates, test inputs moved to scan_en: $moved"
+
+# Remove the tie cells that drove those test inputs alone
+set removed 0
+foreach net [lsort -unique $old_nets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set tie [[lindex $iterms 0] getInst]
+  if {![string match sky130_fd_sc_hd__conb_* [[$tie getMaster] getName]]} {
+    continue
+  }
+  set other_loads 0
+  foreach iterm [$tie getITerms] {
+    set other [$iterm getNet]
+    if {$other ne "NULL" && $other ne $net && [llength [$other getITerms]] > 1} {
+      incr other_loads
+    }
+  }
+  if {$other_loads == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "Tie cells left without a load and removed: $removed"
 
 # Read the constraints again, since exceptions that named a replaced flop went with it
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
