@@ -177,6 +177,8 @@ test: tools-check
 	$(MAKE) mutant-draws-demo
 	$(MAKE) place
 	$(MAKE) equivalence-place
+	$(MAKE) scan SCAN_NETLIST=$(PLACE_EQ_DIR)/place.v
+	$(MAKE) scan-gate-demo SCAN_GATE_NETLIST=$(PLACE_EQ_DIR)/place.v
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
