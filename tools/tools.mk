@@ -37,7 +37,7 @@ EQ_WALL_S ?= 3600
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 
-.PHONY: kit-views synth equivalence equivalence-place sim tools-check
+.PHONY: kit-views synth equivalence place-netlist equivalence-place sim tools-check
 
 # Stop early when an installed tool is missing, since no package provides them.
 tools-check:
@@ -57,7 +57,7 @@ synth: $(SYNTH_NETLIST)
 SYNTH_DEPS ?= $(RTL_FILES) $(SYNTH_EXTRA_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
 
 $(SYNTH_NETLIST): $(SYNTH_DEPS) $(SRAM_VIEW_LIBS)
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	TOOL_THREADS=$(TOOL_THREADS) bash -o pipefail -c '$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_VIEWS) $(SYNTH_SDC) $(RTL_FILES) $(SYNTH_EXTRA_RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
 # Prove a netlist equal to the RTL: $(call prove,NETLIST,FOLDER,PORTS TO REMOVE). eqcheck takes no
@@ -68,7 +68,7 @@ define prove
 	$(GATESYN) ref --top orkney_aj --lib $(SLOW_CELLS) $(foreach lib,$(SRAM_VIEW_LIBS),--lib $(lib)) \
 	  $(foreach port,$(3),--remove-port $(port)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES)
 	python3 tools/netlist_copy.py $(1) $(2)/in/net.v $(3)
-	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(2)/in/hints
 	cp $(SLOW_CELLS) $(SRAM_VIEW_LIBS) $(2)/in/
 	sed -e 's/@WALL@/$(EQ_WALL_S)/' -e 's/@THREADS@/$(TOOL_THREADS)/' tools/eqcheck.yaml > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml
@@ -77,11 +77,14 @@ endef
 equivalence: $(SYNTH_NETLIST) $(SRAM_VIEW_LIBS)
 	$(call prove,$(SYNTH_NETLIST),$(EQ_DIR),)
 
-# The placed netlist carries the stitched chains, so scan_out is compared in neither design.
-equivalence-place: $(PLACE_DEF) $(SYNTH_NETLIST) $(SRAM_VIEW_LIBS)
+# placed netlist, for the proof and the scan shift run
+place-netlist: $(PLACE_DEF) $(SRAM_VIEW_LIBS)
 	mkdir -p $(PLACE_EQ_DIR)
 	PLACE_DEF=$(PLACE_DEF) PLACE_NETLIST=$(PLACE_EQ_DIR)/place.v SRAM_VIEWS=$(SYNTH_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_EXE) -no_init -exit tools/def_netlist.tcl
+
+# The placed netlist carries the stitched chains, so scan_out is compared in neither design.
+equivalence-place: place-netlist $(SYNTH_NETLIST) $(SRAM_VIEW_LIBS)
 	$(call prove,$(PLACE_EQ_DIR)/place.v,$(PLACE_EQ_DIR)/proof,scan_out)
 
 # Run each plusargs entry of the bench on the RTL.
