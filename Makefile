@@ -589,3 +589,4 @@ include char/sram.mk
 # Timing simulation of the routed netlist with the SDF of sign-off's extraction at ss and ff
 include scripts/sdf.mk
 include tools/sdf_sim.mk
+include scripts/power.mk
