@@ -16,7 +16,7 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits $(POWER_LIMITS)
 # Clocks are ideal at placement and propagated once the tree is built
 POWER_PROPAGATED ?= $(if $(filter place,$(POWER_STAGE)),0,1)
 
-.PHONY: power-def power-place power-activity power-breakdown power-breakdown-demo power-target power-target-demo
+.PHONY: power-def power-place power-place-demo power-activity power-breakdown power-breakdown-demo power-target power-target-demo
 
 # Write a layout database as DEF, for a stage that the flow keeps only as a database
 POWER_ODB ?=
@@ -33,7 +33,7 @@ POWER_SAIF = $(POWER_OUT)/activity/workload.saif
 $(STAMPS)/power_$(POWER_STAGE).stamp: FORCE
 	@python3 scripts/stamp.py $@ $(POWER_DEF) > /dev/null
 
-$(POWER_NETLIST): $(STAMPS)/power_$(POWER_STAGE).stamp
+$(POWER_NETLIST): $(STAMPS)/power_$(POWER_STAGE).stamp $(if $(filter $(VIEWS),$(POWER_VIEWS)),$(SRAM_VIEWS))
 	@test -f $(POWER_DEF) || { echo "power-activity: FAIL, $(POWER_DEF) not found"; exit 1; }
 	@mkdir -p $(@D)
 	PLACE_DEF=$(POWER_DEF) PLACE_NETLIST=$@ SRAM_VIEWS=$(POWER_VIEWS) FLOW_HOME=$(FLOW_HOME) \
@@ -59,11 +59,12 @@ power-activity: $(POWER_SAIF)
 
 # Power by instance at the typical corner, with each macro's typical view and wires estimated from placement
 POWER_TABLE ?= $(POWER_OUT)/instances.tsv
+POWER_SCOPE ?= activity_dump/bench/dut
 POWER_NETLIST_FOR_TABLE ?= $(POWER_NETLIST)
 POWER_ENV = POWER_DEF=$(POWER_DEF) POWER_OUT=$(POWER_OUT) POWER_VIEWS=$(POWER_VIEWS) FLOW_HOME=$(FLOW_HOME) \
   POWER_CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib \
   POWER_MACRO_LIB=char/lib/sky130_sram_1kbyte_1rw1r_32x256_8__tt_025C_1v80.lib \
-  POWER_ACTIVITY=$(POWER_SAIF) POWER_SCOPE=activity_dump/bench/dut POWER_SDC=constraints/func.sdc \
+  POWER_ACTIVITY=$(POWER_SAIF) POWER_SCOPE=$(POWER_SCOPE) POWER_SDC=constraints/func.sdc \
   POWER_PROPAGATED=$(POWER_PROPAGATED)
 
 power-place: $(POWER_SAIF)
@@ -73,6 +74,18 @@ power-place: $(POWER_SAIF)
 	@test -s $(POWER_OUT)/instances.tsv || { echo "power-place: FAIL, no table in $(POWER_OUT)"; exit 1; }
 	@$(MAKE) --no-print-directory power-breakdown POWER_TABLE=$(POWER_OUT)/instances.tsv \
 	  POWER_NETLIST_FOR_TABLE=$(POWER_NETLIST) POWER_TITLE="$(POWER_TITLE)"
+
+# Demonstration: the stage's dump read under the bench's scope instead of the design's must stop the timer
+power-place-demo: $(POWER_SAIF)
+	@mkdir -p $(POWER_DEMO)
+	@if $(POWER_ENV) POWER_OUT=$(POWER_DEMO)/scope POWER_SCOPE=activity_dump/bench \
+	  $(OPENROAD_EXE) -no_init -threads 2 -exit scripts/power.tcl > $(POWER_DEMO)/scope.log 2>&1; then \
+	  echo "power-place-demo: the timer took a dump that misses the design"; exit 1; \
+	fi
+	@grep -m 1 'power: workload activity on' $(POWER_DEMO)/scope.log
+	@grep -m 1 'under 95%' $(POWER_DEMO)/scope.log \
+	  || { echo "power-place-demo: the timer failed for another reason, see $(POWER_DEMO)/scope.log"; exit 1; }
+	@echo "power-place-demo: a dump that misses the design stopped the timer, as it must"
 
 # Breakdown of a power table by unit and class, in the stage's folder. The netlist must be of the same layout.
 POWER_TITLE ?= Power by unit and class

@@ -193,16 +193,25 @@ def attribute_units(instances, classes, tree):
     for name, unit in forward.items():
         if unit is not None:
             units[name] = unit
-    for name in instances:
-        if name in units:
-            continue
-        votes = collections.Counter()
-        for pin_name, net in instances[name][1]:
-            if pin_name not in OUTPUT_PINS and net in drivers:
-                vote = units.get(drivers[net])
-                if vote not in (None, CLOCK_TREE):
-                    votes[vote] += 1
-        units[name] = votes.most_common(1)[0][0] if votes else NO_UNIT
+    backward = [name for name in instances if name not in units]
+    while backward:
+        left = []
+        for name in backward:
+            votes = collections.Counter()
+            for pin_name, net in instances[name][1]:
+                if pin_name not in OUTPUT_PINS and net in drivers:
+                    vote = units.get(drivers[net])
+                    if vote not in (None, CLOCK_TREE):
+                        votes[vote] += 1
+            if votes:
+                units[name] = votes.most_common(1)[0][0]
+            else:
+                left.append(name)
+        if len(left) == len(backward):
+            break
+        backward = left
+    for name in backward:
+        units[name] = NO_UNIT
     return units
 
 
