@@ -421,7 +421,7 @@ signoff:
 	$(MAKE) handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/orkney_aj || status=1; \
-	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check sdf-sims lef-compare || status=1; \
+	$(MAKE) -k layout-checks slot-edge mutant-proofs handoff-sdc-check handoff-model-check sdf-sims lef-compare power-target || status=1; \
 	exit $$status
 
 # The release bars on the build that make signoff left. The run takes most of the machine, so nothing
