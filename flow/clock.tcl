@@ -103,6 +103,7 @@ foreach gate $gates {
 # turned one of that tree's buffers into a delay cell, 1 ns late at ss on u_fb_l1's write clock.
 set port_nets 0
 set pulses {}
+set port_buffers {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {
     continue
@@ -127,6 +128,7 @@ foreach macro [$block getInsts] {
       if {$driver eq "" || [$driver findITerm CLK] ne "NULL" || [$driver findITerm A] eq "NULL"} {
         break
       }
+      dict set port_buffers [$driver getName] 1
       set net [[$driver findITerm A] getNet]
     }
   }
@@ -142,23 +144,36 @@ foreach name [dict keys $pulses] {
   set output [[$register findITerm Q] getNet]
   lassign [$register getLocation] register_x register_y
   set far {}
+  set held {}
   foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch] || [[$iterm getInst] getPlacementStatus] eq "FIRM"} {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [$load getPlacementStatus] eq "FIRM" || [dict exists $port_buffers [$load getName]]} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$load getLocation] x y
     if {abs($x - $register_x) + abs($y - $register_y) > $::env(PULSE_LOAD_REACH) * $dbu} {
-      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend far "[$load getName]/[[$iterm getMTerm] getName]"
+      if {[$load isDoNotTouch]} {
+        lappend held $load
+      }
     }
   }
   if {[llength $far] == 0} {
     continue
+  }
+
+  # The scan chain's hold delay cell is held, and may stand by the next register of the chain, far away
+  foreach load $held {
+    $load setDoNotTouch 0
   }
   $output setDoNotTouch 0
   set buffer [insert_buffer -buffer_cell $::env(PULSE_LOAD_BUFFER) -load_pins [get_pins [lmap pin $far {string map {[ \\[ ] \\]} $pin}]] \
     -load_pins_on_diff_nets -location [list [expr {$register_x / $dbu}] [expr {$register_y / $dbu}]] \
     -buffer_name [string map {. _ $ _} $name]_load -net_name [string map {. _ $ _} $name]_load_net]
   $output setDoNotTouch 1
+  foreach load $held {
+    $load setDoNotTouch 1
+  }
   incr isolated
 }
 puts "Pulse registers given a load buffer: $isolated"
@@ -301,6 +316,35 @@ proc lay_chain {name input_net x0 y0 x1 y1 segments {offset 0.0}} {
   return $net
 }
 
+# Find the centre of a list of pins, clear of the macros
+proc centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [center [$iterm getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [clear_of_macros [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Split a list of pins into parts of at most a given size, halving along the longer side each time
+proc split_by_place {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set points {}
+  foreach iterm $pins {
+    lappend points [list $iterm {*}[center [$iterm getBBox]]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -real -index [expr {$wide ? 1 : 2}] $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 $half-1] $limit] [split_by_place [lrange $sorted $half end] $limit]]
+}
+
 # Sort the clk_core sinks into their groups
 set root_term [$block findBTerm $::env(CLOCK_PIN)]
 set root_net [$root_term getNet]
@@ -341,8 +385,10 @@ set pulse_net [lay_chain clock_trunk_early $root_net $pin_x $start_y $pin_x $sta
 # Lay a branch to the centre of each group and move the group's sinks to its tap. Each branch starts a
 # little way out along its own path, since forty buffers at one point overflowed the global route there.
 # The clock gates of a group hang on the net ahead of its tap buffer, so that each gate takes the place
-# of that buffer for its own registers and adds no level to their insertion. A group of gates alone
-# ends its branch one buffer earlier, at the gates.
+# of that buffer for its own registers and adds no level to their insertion. Where a group has more
+# gates than one buffer drives, they are split by place, and each part gets a branch buffer of its own
+# beside the group's first, so that its gates stay at the same depth. A group of gates alone ends its
+# branch one buffer earlier, at the gates.
 set fed 0
 set hub_spread [expr {$::env(CLOCK_HUB_SPREAD) * $dbu}]
 foreach group [lsort -unique [concat [dict keys $members] [dict keys $group_gates]]] {
@@ -384,14 +430,25 @@ foreach group [lsort -unique [concat [dict keys $members] [dict keys $group_gate
       set gate_net [[$tap_buffer findITerm A] getNet]
       set head clock_branch_${group}_$segments/A
     }
+    set parts [split_by_place $gate_pins $::env(CLOCK_GATE_FANOUT)]
+    set index 0
+    foreach part $parts {
+      set part_net $gate_net
+      if {[llength $parts] > 1} {
+        lassign [centroid $part] x y
+        set part_net [lay_chain clock_branch_${group}_gates_[incr index] $feed $start_x $from_y $x $y 0 $hub_spread]
+      }
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+    }
     foreach iterm $gate_pins {
-      $iterm disconnect
-      $iterm connect $gate_net
       set gate [[$iterm getInst] getName]
       dict set clock_groups gate_[string map {. _ $ _} $gate] [list [[[[$iterm getInst] findITerm GCLK] getNet] getName] \
         [lmap register [dict get $clock_gated $gate] {string cat $register /CLK}] clk_core $gate/CLK]
     }
-    puts [format "Clock gates of %-38s %5d on %s" $group [llength $gate_pins] [$gate_net getName]]
+    puts [format "Clock gates of %-38s %5d on %s in %d parts" $group [llength $gate_pins] [$gate_net getName] [llength $parts]]
   }
   if {[llength $sinks] == 0} {
     continue

@@ -124,6 +124,9 @@ export PULSE_LOAD_REACH = 20
 export PULSE_LOAD_BUFFER = sky130_fd_sc_hd__buf_2
 export CLOCK_HUB_SPREAD = 40
 export CLOCK_GATE_PATTERN = sky130_fd_sc_hd__sdlclkp_*
+# A group's gates hang on the net ahead of its tap buffer, at most this many on one buffer. One group of
+# 2.1 had 38 gates there, which gave that net 0.6 ns of slew at ss.
+export CLOCK_GATE_FANOUT = 12
 export CLOCK_MAX_SKEW = 0.3
 export CTS_CLUSTER_SIZE = 32
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
