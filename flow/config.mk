@@ -50,6 +50,9 @@ export MEMORY_SLOTS = \
   u_synthesis.u_bank1.u_macro:4:upper:MX \
   u_synthesis.u_bank0.u_macro:4:south:R0
 
+# Pins at the places of release 2.0's abstract, so that revision 2.1 drops into a chip built for 2.0
+export PIN_ABSTRACT ?= $(PROJECT_ROOT)/release-2.0/orkney_aj.lef
+
 # floorplan rules
 export KEEPOUT_WIDTH_FRACTION = 0.25
 export KEEPOUT_HEIGHT_FRACTION = 0.3333333

@@ -38,3 +38,61 @@ set_io_pin_constraint -region bottom:[edge_span [expr {0.72 * $die_width}] [expr
 # Fix the core clock on the north edge, 20 um west of the keep-out
 place_pin -pin_name $::env(CLOCK_PIN) -layer met2 \
   -location [list [expr {$keepout_x - 20.0}] $die_height] -pin_size {0.28 2.0}
+
+# Fix every signal pin where the released abstract has it, so that the block drops into a chip built
+# for that release. The pins' shapes are copied as they are, since the pin placer rounds sizes.
+if {[info exists ::env(PIN_ABSTRACT)] && $::env(PIN_ABSTRACT) ne ""} {
+  set tech [[ord::get_db] getTech]
+  set abstract [open $::env(PIN_ABSTRACT)]
+  set pin ""
+  set signal 0
+  set layer ""
+  set fixed 0
+  while {[gets $abstract line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set pin [lindex $words 1]
+        set signal 0
+        set shapes {}
+      }
+      USE {
+        set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin ne "" && $signal} {
+          lappend shapes $layer [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+        }
+      }
+      END {
+        if {$pin ne "" && [lindex $words 1] eq $pin && $signal} {
+          set term [$block findBTerm $pin]
+          if {$term eq "NULL"} {
+            error "pin $pin of $::env(PIN_ABSTRACT) is not a port of the design"
+          }
+          foreach old [$term getBPins] {
+            odb::dbBPin_destroy $old
+          }
+          set bpin [odb::dbBPin_create $term]
+          foreach {name box} $shapes {
+            odb::dbBox_create $bpin [$tech findLayer $name] {*}$box
+          }
+          $bpin setPlacementStatus FIRM
+          incr fixed
+        }
+        if {[lindex $words 1] eq $pin} {
+          set pin ""
+        }
+      }
+    }
+  }
+  close $abstract
+  set ports [llength [lmap term [$block getBTerms] {expr {[$term getSigType] in {POWER GROUND} ? [continue] : $term}}]]
+  if {$fixed != $ports} {
+    error "$fixed pins fixed from $::env(PIN_ABSTRACT), the design has $ports signal ports"
+  }
+  puts "Pins fixed from $::env(PIN_ABSTRACT): $fixed"
+}
