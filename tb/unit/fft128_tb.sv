@@ -48,6 +48,12 @@ module fft128_tb;
   int                 probe_checked;
   int                 probe_mismatches;
 
+  // Second transform for the gates' test inputs
+  logic               scan_counting;
+  int                 scan_clock_edges;
+  int                 scan_line_edges [4][8];
+  int                 scan_mismatches;
+
   fft128 dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -96,6 +102,76 @@ module fft128_tb;
     .last_re(probe_short_re),
     .last_im(probe_short_im)
   );
+
+  // The core reset holds the phase at line 0 and scan_en is high, so only the test input of each
+  // gate can pass the clock to lines 1 to 7. Its outputs are left open.
+  fft128 dut_scan (
+    .clk(clk),
+    .rst_n(1'b0),
+    .scan_en(1'b1),
+    .in_re(16'sd0),
+    .in_im(16'sd0),
+    .in_dir(1'b0),
+    .in_pos(7'd0),
+    .out_re(),
+    .out_im(),
+    .out_pos(),
+    .out_dir()
+  );
+
+  // Count clk edges and every line clock edge of stages 1 to 4 from the fourth clk edge on
+  initial begin
+    scan_counting = 1'b0;
+    scan_clock_edges = 0;
+    foreach (scan_line_edges[stage, line]) begin
+      scan_line_edges[stage][line] = 0;
+    end
+    repeat (4) @(negedge clk);
+    scan_counting = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (scan_counting) begin
+      scan_clock_edges++;
+    end
+  end
+
+  for (genvar line = 0; line < 8; line++) begin : g_scan_line
+    always @(posedge dut_scan.u_s1.g_interleaved.u_lines.g_line[line].line_clk) begin
+      if (scan_counting) begin
+        scan_line_edges[0][line]++;
+      end
+    end
+    always @(posedge dut_scan.u_s2.u_butterfly.g_interleaved.u_lines.g_line[line].line_clk) begin
+      if (scan_counting) begin
+        scan_line_edges[1][line]++;
+      end
+    end
+    always @(posedge dut_scan.u_s3.g_interleaved.u_lines.g_line[line].line_clk) begin
+      if (scan_counting) begin
+        scan_line_edges[2][line]++;
+      end
+    end
+    always @(posedge dut_scan.u_s4.u_butterfly.g_interleaved.u_lines.g_line[line].line_clk) begin
+      if (scan_counting) begin
+        scan_line_edges[3][line]++;
+      end
+    end
+  end
+
+  // Compare each line clock's edges with clk's
+  task automatic check_scan_gates();
+    scan_mismatches = 0;
+    foreach (scan_line_edges[stage, line]) begin
+      if (scan_line_edges[stage][line] != scan_clock_edges) begin
+        scan_mismatches++;
+        $error("fft128_tb: stage %0d line %0d clock rose %0d times in scan shift, clk %0d", stage + 1, line,
+               scan_line_edges[stage][line], scan_clock_edges);
+      end
+    end
+    $display("fft128_tb: line clocks in scan shift, 32 lines over %0d edges, %0d mismatches", scan_clock_edges,
+             scan_mismatches);
+  endtask
 
   // Change the pushed word at every edge from a clk register, as the butterfly does. A gated line
   // that took the word after this update would read one edge late.
@@ -283,8 +359,9 @@ module fft128_tb;
     $display("fft128_tb: %0d points checked, %0d mismatches", checked, mismatches);
     $display("fft128_tb: delay lines alone %0d words checked, %0d mismatches", probe_checked, probe_mismatches);
     check_cmult8();
+    check_scan_gates();
     if (mismatches == 0 && checked == points && cmult_mismatches == 0 && cmult_checked == CMULT_POINTS
-        && probe_mismatches == 0 && probe_checked > 0) begin
+        && probe_mismatches == 0 && probe_checked > 0 && scan_mismatches == 0 && scan_clock_edges > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
