@@ -13,7 +13,7 @@ CELL_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS := $(wildcard tb/models/*.v)
 
-.PHONY: unit unit-verilator unit-sim unit-sim-demo delay-line-race-demo memory-spacing-demo workload-sim queue-overflow-demo crossing-latency-demo xcheck xcheck-demo scan scan-demo scan-gate-demo group-delay group-delay-demo
+.PHONY: unit unit-verilator unit-sim unit-sim-demo delay-line-race-demo line-gate-scan-demo memory-spacing-demo workload-sim queue-overflow-demo crossing-latency-demo xcheck xcheck-demo scan scan-demo scan-gate-demo group-delay group-delay-demo
 
 # ------------------------------------------------------------------------------------------------
 # Unit benches under Verilator and Poppy
@@ -155,6 +155,23 @@ delay-line-race-demo:
 	@grep -m 1 'fft128_tb: 8-edge lines after edge' $(DELAY_LINE_RACE_DIR)/fft128_tb/run.log \
 	  | sed 's/^/delay-line-race-demo: /' || \
 	  { echo "delay-line-race-demo: the bench failed without its delay line check, see $(DELAY_LINE_RACE_DIR)/fft128_tb/run.log"; exit 1; }
+
+# Demonstration: a scratch copy of the FFT delay lines that ties every line gate's test input low,
+# as the mutant set aside in draw 3. The FFT bench's count of line clock edges in scan shift must fail.
+LINE_GATE_SCAN_DIR := $(CHECKS_DIR)/line_gate_scan_demo
+line-gate-scan-demo:
+	@rm -rf $(LINE_GATE_SCAN_DIR) && mkdir -p $(LINE_GATE_SCAN_DIR)/rtl
+	@sed -e "s/\.test_enable (scan_en)/.test_enable (1'b0)/" rtl/fft_delay_lines.sv \
+	  > $(LINE_GATE_SCAN_DIR)/rtl/fft_delay_lines.sv
+	@diff rtl/fft_delay_lines.sv $(LINE_GATE_SCAN_DIR)/rtl/fft_delay_lines.sv | sed 's/^/line-gate-scan-demo: /'; \
+	if ! grep -q "test_enable (1'b0)" $(LINE_GATE_SCAN_DIR)/rtl/fft_delay_lines.sv; then \
+	  echo "line-gate-scan-demo: the test input to change was not found"; exit 1; \
+	fi
+	$(call expect_failure,unit-sim UNIT_BENCHES=fft128_tb UNIT_SIM_DIR=$(LINE_GATE_SCAN_DIR) \
+	  fft128_tb_FILES="$(subst rtl/fft_delay_lines.sv,$(LINE_GATE_SCAN_DIR)/rtl/fft_delay_lines.sv,$(fft128_tb_FILES))",line-gate-scan-demo)
+	@grep -m 1 'clock rose 0 times in scan shift' $(LINE_GATE_SCAN_DIR)/fft128_tb/run.log \
+	  | sed 's/^/line-gate-scan-demo: /' || \
+	  { echo "line-gate-scan-demo: the bench failed without its scan check, see $(LINE_GATE_SCAN_DIR)/fft128_tb/run.log"; exit 1; }
 
 # Demonstration: the wrappers bench reads one macro port in two consecutive cycles, which the
 # wrapper's assertion must stop in both simulators.
