@@ -169,6 +169,7 @@ check-floorplan-demo: $(FLOW_BUILD)/place.def
 test: tools-check
 	python3 model/test_model.py
 	$(MAKE) unit
+	$(MAKE) line-gate-scan-demo
 	$(MAKE) slot-edge
 	$(MAKE) memory-words
 	$(MAKE) check-demos
