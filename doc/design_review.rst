@@ -298,6 +298,12 @@ catch these, and sign-off's own proof, which is bounded to eight cycles,
 leaves them undecided. The miss stands in ``signoff/pending`` as
 ``mutant-draw-3``.
 
+On the RTL of revision 2.1 draw 3 catches 26 of 30 and 16 of 20, because
+sign-off now proves 3/8 itself (numbered 3/9 there). Every survivor of the
+three draws of 2.1 is one of 2.0's below, on the same line with the same
+change, and ``runs/mutant_draws_2_1.rst`` gives each one's answer as run on
+2.1.
+
 Every survivor of both draws of 2.0 is below, named by its draw and its
 number in ``mutants/mutants.csv``. Where a survivor is argued, the
 assertion named beside it checks in every bench run the rule that hides
