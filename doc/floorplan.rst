@@ -237,7 +237,7 @@ The script then lays the top level of the ``clk_core`` tree by query, from
 ``clkbuf_16`` buffers:
 
 - a trunk from the pin to a hub at the centre of the band, with two hub
-  buffers for the group branches and a third for the clock gates,
+  buffers for the group branches,
 - a branch to the centre of each group of sinks: the band in four quarters
   for each of columns 2 and 3, the capture rows of each column's levels, the
   west column's capture band and read pass, the write channels of each
@@ -247,12 +247,21 @@ The script then lays the top level of the ``clk_core`` tree by query, from
   each from its nearer end and a buffer beside each register for the loads of
   its output that stand away from it.
 
+Each clock gate is placed at the centre of its registers and belongs to the
+group in which that centre stands. Its clock comes from the net ahead of the
+group's tap buffer, so that the gate takes the place of the tap buffer for its
+own registers and adds no level to their insertion. A group with more than
+12 gates splits them by place, and each part gets a branch buffer of its own
+beside the group's first. The eight gates of an FFT delay line stage thus
+stand beside the tap buffer of the group that holds the stage's registers.
+
 The tree builder builds only the leaves under each branch's tap and behind
 each clock gate, without timing the data paths. ``flow/post_cts.tcl`` then
-balances the groups with delay cells before each branch's first buffer, so
-that the midpoint of every group's arrivals at ss meets the latest group's.
-A pulse register is measured at its macro clock pin and a clock gate behind
-it. ``clk_ring``'s gate gets the same treatment against its other registers.
+balances the groups with delay cells before each branch's first buffer, or
+before its tap buffer where gates hang ahead of it, and before each gate's
+clock pin, so that the midpoint of every group's arrivals at ss meets the
+latest group's. A pulse register is measured at its macro clock pin and a
+clock gate behind it. ``clk_ring``'s gate gets the same treatment against its other registers.
 The structure gave the same span at the tree stage on M5's placement and on
 the 45% outline, 2.733 to 2.912 ns and 2.728 to 2.911 ns at ss
 (``runs/clock_tree_2_0.rst``).
