@@ -601,6 +601,51 @@ section by someone other than the RTL's author. In draw 3 a mutant of
 on a quiet machine stays undecided under load. One run of draw 3 with the
 case ``trackers`` gave 23 of 30 for that reason, and a second gave 24.
 
+Revision 2.1
+------------
+
+Release 2.0 was read as signed off, and its power by sign-off at the
+workload's activity showed 79.2 mW of logic, of which 60.8 mW is sequential
+and clock power: the FFT's delay lines and 1,475 enable flip-flops are
+clocked at every edge. The plan for 2.1 interleaves the delay lines and
+gates the enable registers. The plan was then read against the 2.0 RTL,
+flow and records and a fresh build of 2.0, and two- and three-cell
+netlists were timed at ss. Each status is that of run Q2 (README).
+
+=====  ============================================  ========  ==============================================  ===============================  ============
+Case   Failing case                                  Severity  Fix as built                                    Covered by                       Status
+=====  ============================================  ========  ==============================================  ===============================  ============
+Y1     A k:1 select in the butterfly's loop costs    high      At phase p a read register, clocked at every    assertion ``delay_exact`` in     passes
+       about 2.0 ns derated at ss, where stage 4               edge, takes line p+1's last word, which has     every bench run and its bad
+       had 1.577 ns left, so the loop would miss               not moved since its line last shifted, and the  copy in ``make check-demos``;
+       by about 0.4 ns.                                        butterfly takes the register. Every hop is      the FFT unit bench; setup at ss
+                                                               one cycle (``rtl/fft_delay_lines.sv``).         in sign-off
+Y2     The 2.0 clock structure hangs every gate      high      Each gate stands at the centre of its           ``make clock-report``; the       passes
+       from one early hub buffer, which cannot                 registers and hangs on the net ahead of its     tree-stage figures of two
+       drive 70 to 90 more gates, and a gate or a              group's tap buffer, in the tap buffer's place,  placements in
+       level more costs 0.4 to 0.6 ns against                  at most 12 on one buffer; groups of 16 bits     ``runs/clock_tree_2_1.rst``
+       0.021 ns left to the 3.15 ns aim.                       or more get gates; the balancing delays each
+                                                               gate at its own clock pin.
+Y3     At the 2.0 outline 2.1 lands near 44.3%,      medium    The 2.0 outline and pins stay, the pins copied  ``make routed-floorplan`` and    passes
+       the lower edge of the 45% band.                         from release 2.0's abstract, and no logic is    ``make lef-compare``
+                                                               added for size.
+Y4     The plan's estimate was wrong in its parts:   medium    The estimate is rebuilt from sign-off's power   ``runs/power_2_1.rst`` and       passes
+       gating saves 4 to 5 mW, not 5 to 8, and                 by instance, and stages 1 to 4 are all          ``make power-target`` on
+       stage 1 alone leaves about 65 mW.                       interleaved at k = 8.                           sign-off's power check
+Y5     A synthesized gate may come with its test     medium    The scan stage drives every gate's test input   ``make scan`` on the final       passes
+       input tied low, and a phase count without               from ``scan_en``; the phase register is         netlist, ``make
+       a reset holds every line gate unknown.                  cleared by the core reset.                      scan-gate-demo``, ``make
+                                                                                                               line-gate-scan-demo``; the
+                                                                                                               four-state reset check and
+                                                                                                               restart runs on the netlist
+=====  ============================================  ========  ==============================================  ===============================  ============
+
+Synthesis gave no gate at first, because it counts every register whose
+reset pin the SDC's bound on ``scan_mode`` reaches as untimed, and the unit
+resets pass ``scan_mode``. The synthesis script times ``scan_mode`` as a
+``clk_core`` input for synthesis alone (``tools/README.rst``), and sign-off
+keeps the SDC's bound.
+
 Unreachable branch
 ------------------
 

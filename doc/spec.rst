@@ -16,12 +16,17 @@ register map are in ``doc/interface.rst``, the layout in
 ``doc/reset_and_stop.rst`` and the hand-off in ``doc/integration.rst``. Where
 two documents give a number, they give the same one.
 
-The text describes revision 2.0. It keeps the function of revision 1.1,
+The text describes revision 2.1. It keeps the function of revision 1.1,
 which added a sticky excision flag per band to ``STATUS`` (see Excision
 flags), and rebuilds the memories from one macro type whose ports are clocked
-only after a cycle in which they are requested (see Memories). Where
-revision 1.0 or 1.1 differs, the text says so. The RTL of revision 2.0 is
-frozen at commit 0a72397, after the runs of its first full layout.
+only after a cycle in which they are requested (see Memories), as revision
+2.0 did. Revision 2.1 has the function, ports and register map of 2.0 at
+lower power: the FFT's delay lines are interleaved and gated (see FFT delay
+lines), and synthesis gates the enable registers (see Clocking). Where
+revision 1.0, 1.1 or 2.0 differs, the text says so. The RTL of revision 2.0
+is frozen at commit 0a72397, and that of revision 2.1 at commit 1715d92,
+after its first full layout (run Q1) gave 56.9 mW of logic against the
+60 mW target.
 
 Parameters and constants
 ------------------------
@@ -183,9 +188,8 @@ it entered, as in a single line. At phase ``p`` a read register, clocked at
 every edge, takes the last word of line ``p+1`` (mod 8), which has not moved
 since that line last shifted. The butterfly takes the read register in the
 next cycle for its sum and difference and for its output in the first half.
-The select is
-therefore outside the loop from the line through the sum and the saturation
-back into the line, and every path is timed in one cycle.
+The select is therefore outside the loop from the line through the sum and
+the saturation back into the line, and every path is timed in one cycle.
 
 The FFT's copy of the core reset clears the phase register, because an
 unknown phase would leave every line gate unknown in a four-state run. The

@@ -1,5 +1,5 @@
-Power of release 2.0 by unit and class
-======================================
+Power by unit and class
+=======================
 
 Revision 2.1 must bring the logic's power (sign-off's total less its macro
 part, at the workload's activity on the routed layout) to 60 mW or less.
@@ -186,3 +186,64 @@ What is estimated or unchecked
 - The placement and tree-stage wires are estimated with the platform's
   layer values, not extracted.
 - No 2.1 trial and no full sign-off were run for this record.
+
+Revision 2.1
+------------
+
+Revision 2.1 interleaves the delay lines of FFT stages 1 to 4 into eight
+gated lines each (k = 8) and gates the enable groups of 16 bits or more with
+synthesized clock gates. Its first placement, G1, was judged with the same
+breakdown at placement and after the tree stage, and run Q1 is the first
+whole ``make signoff`` of that netlist. The commands were those above, on
+the build of the working tree (``make power-place POWER_STAGE=place``, then
+``make power-def`` and ``make power-place POWER_STAGE=cts`` on
+``4_cts.odb``, and ``make power-breakdown POWER_STAGE=signoff`` on Q1's
+sign-off table).
+
+=============  ======  =========  ======  ==========  ======
+Class, mW      M8                 G1      G1          Q1
+               placed  routed     placed  tree stage  routed
+=============  ======  =========  ======  ==========  ======
+Registers      43.99   43.34      24.22   23.67       23.68
+Clock tree     0.39    17.53      0.98    16.10       14.96
+Combinational  17.59   18.28      18.03   18.09       18.29
+Logic          61.97   79.15      43.24   57.86       56.92
+Macros         59.44   59.44      59.44   59.44       59.44
+Total          121.41  138.59     102.68  117.30      116.36
+=============  ======  =========  ======  ==========  ======
+
+The logic comes to 56.92 mW by sign-off's power check on Q1's routed layout,
+3.1 mW inside the target and 22.2 mW below release 2.0. The tree stage of G1
+read 0.94 mW above the routed figure, as M8's did (0.73 mW), because its
+clock wires are estimated.
+
+Logic power by unit where it moved, in mW:
+
+=====================  =========  =========  ======  ==========  ======
+Unit                   Registers  M8         G1      G1          Q1
+                       in 2.1     routed     placed  tree stage  routed
+=====================  =========  =========  ======  ==========  ======
+``u_fft.u_s1``         2,120      10.77      2.51    2.42        2.41
+``u_fft.u_s2``         1,130      5.70       1.99    1.95        1.95
+``u_fft.u_s3``         584        3.20       1.45    1.39        1.42
+``u_fft.u_s4``         362        2.68       1.78    1.80        1.81
+``u_ola_l1``           678        3.88       2.58    2.52        2.51
+``u_ola_l5``           678        3.37       2.31    2.25        2.25
+``u_spectrum``         184        1.70       1.03    1.03        1.05
+``u_synthesis``        184        1.50       1.08    1.05        1.05
+``u_noise``            184        1.23       0.80    0.80        0.82
+``u_fb_l1``            90         0.45       0.30    0.28        0.28
+``u_fb_l5``            90         0.46       0.28    0.28        0.28
+``u_history``          90         0.34       0.17    0.16        0.16
+clock tree             0          17.49      0.25    15.92       14.79
+=====================  =========  =========  ======  ==========  ======
+
+Stages 1 to 4 fell from 22.35 to 7.59 mW, each stage now holding its lines,
+the 32-bit read register, the one-hot phase register and eight gates. Stage
+4 saves least, 0.87 mW, because each of its lines is a single word and the
+read register and the push to eight line heads cost about as much as the
+shifts they remove. Its loop still meets setup at ss, so k = 8 stays for all
+four stages. The overlap-add units and the memory wrappers, which hold 68 of
+the 71 synthesized gates, fell by 4.5 mW together. The clock tree fell by 2.7 mW, since the registers behind the
+gates leave the taps' leaf trees, although the top level has 179 delay
+cells for balancing where M8 had 66 (1.26 mW at the tree stage).
