@@ -60,19 +60,19 @@ Trial  Placement and clock script                   Span at ss    Derated   Skew
                                                     (ns)          (ns)      (ns)      cells
 =====  ===========================================  ============  ========  ========  ======
 M8     release 2.0, for comparison                  2.678-2.892   3.036     0.213     66
-P1     2.1, gates ahead of the tap buffers, one     2.785-3.002   3.152     0.216     218
+G1     2.1, gates ahead of the tap buffers, one     2.785-3.002   3.152     0.216     218
        buffer for 38 gates
-P1     the same placement, 12 gates a buffer        2.587-2.840   2.982     0.252     179
-P2     a second placement (density 0.80), the       2.889-3.118   3.274     0.229     249
+G1     the same placement, 12 gates a buffer        2.587-2.840   2.982     0.252     179
+G2     a second placement (density 0.80), the       2.889-3.118   3.274     0.229     249
        same script
 =====  ===========================================  ============  ========  ========  ======
 
-P1 is the placement of the first full run of 2.1, Q1. P2 is a placement of
+G1 is the placement of the first full run of 2.1, Q1. G2 is a placement of
 the same netlist with the placer's target density raised from the
 adjusted 0.74 to 0.80, which also gave its global route 23 tracks of
-overflow against 1. On P2 the latest group is the eight gates of stage 3,
+overflow against 1. On G2 the latest group is the eight gates of stage 3,
 whose registers stand in the north write channel of column 3 at the end of a
 980 um branch: the net ahead of that branch's tap buffer carries 12 gates,
 and each gate drives a tree of two levels for its 64 registers. The same
-structure thus gave 0.28 ns more on P2 than on P1, still within the limit of
+structure thus gave 0.28 ns more on G2 than on G1, still within the limit of
 3.5 ns but over the aim of 3.15 ns derated.
