@@ -87,7 +87,9 @@ if {[dict size $domains] != 4} {
   error "scan flops on [dict keys $domains], expected clk_core, clk_l1, clk_l5 and clk_ring"
 }
 
-# Keep a synchronizer's first stage off the end of a chain, where scan_out would read it directly
+# Keep a synchronizer's first stage off the end of a chain, where scan_out would read it directly. A
+# port clock register stays off the end as well: it is clocked early, and its held delay cell would
+# drive the wire to scan_out, which repair can't buffer.
 proc first_stage {inst} {
   return [regexp {\.stage\[0\](\[[0-9]+\])?\$} [string map {\\ {}} [$inst getName]]]
 }
@@ -175,7 +177,7 @@ set delays 0
 set chain 0
 foreach flops $chains {
   set last [expr {[llength $flops] - 1}]
-  while {$last > 0 && [first_stage [lindex $flops $last]]} {
+  while {$last > 0 && ([first_stage [lindex $flops $last]] || [lindex $flops $last] in $port_registers)} {
     incr last -1
   }
   if {$last < [llength $flops] - 1} {
