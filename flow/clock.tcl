@@ -104,6 +104,7 @@ foreach gate $gates {
 set port_nets 0
 set pulses {}
 set port_buffers {}
+set held_port_nets {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {
     continue
@@ -115,6 +116,7 @@ foreach macro [$block getInsts] {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
       $net setDoNotTouch 1
+      lappend held_port_nets $net
       incr port_nets
       set driver ""
       foreach candidate [$net getITerms] {
@@ -135,23 +137,33 @@ foreach macro [$block getInsts] {
 }
 puts "Port clock nets held: $port_nets"
 
-# Give each pulse register a buffer beside it for the loads of its output that stand away from it (its
-# next state and the scan chain), so that the register drives little more than its port clock buffer.
-# Two of them drove 150 to 200 um of wire and took 1.25 ns at ss to their clock buffers.
+# Give each net of a port clock a buffer beside its driver for the loads that stand away from it (the
+# pulse register's next state and the scan chain), so that the register and any buffer that placement
+# repair put after it drive little more than the way to the macro pin. Two of them drove 150 to 200 um
+# of wire and took 1.25 ns at ss to their clock buffers, and in run Q2 a buffer that repair had put on a
+# pulse register's output drove the chain's delay cell 315 um away.
 set isolated 0
-foreach name [dict keys $pulses] {
-  set register [$block findInst $name]
-  set output [[$register findITerm Q] getNet]
-  lassign [$register getLocation] register_x register_y
+foreach net $held_port_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
   set far {}
   set held {}
-  foreach iterm [$output getITerms] {
+  foreach iterm [$net getITerms] {
     set load [$iterm getInst]
-    if {![$iterm isInputSignal] || [$load getPlacementStatus] eq "FIRM" || [dict exists $port_buffers [$load getName]]} {
+    if {![$iterm isInputSignal] || [$load getPlacementStatus] eq "FIRM" || [dict exists $port_buffers [$load getName]] || \
+      [[$load getMaster] getType] eq "BLOCK"} {
       continue
     }
     lassign [$load getLocation] x y
-    if {abs($x - $register_x) + abs($y - $register_y) > $::env(PULSE_LOAD_REACH) * $dbu} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(PULSE_LOAD_REACH) * $dbu} {
       lappend far "[$load getName]/[[$iterm getMTerm] getName]"
       if {[$load isDoNotTouch]} {
         lappend held $load
@@ -166,17 +178,18 @@ foreach name [dict keys $pulses] {
   foreach load $held {
     $load setDoNotTouch 0
   }
-  $output setDoNotTouch 0
+  $net setDoNotTouch 0
+  set name [$driver getName]
   set buffer [insert_buffer -buffer_cell $::env(PULSE_LOAD_BUFFER) -load_pins [get_pins [lmap pin $far {string map {[ \\[ ] \\]} $pin}]] \
-    -load_pins_on_diff_nets -location [list [expr {$register_x / $dbu}] [expr {$register_y / $dbu}]] \
+    -load_pins_on_diff_nets -location [list [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}]] \
     -buffer_name [string map {. _ $ _} $name]_load -net_name [string map {. _ $ _} $name]_load_net]
-  $output setDoNotTouch 1
+  $net setDoNotTouch 1
   foreach load $held {
     $load setDoNotTouch 1
   }
   incr isolated
 }
-puts "Pulse registers given a load buffer: $isolated"
+puts "Port clock nets given a load buffer: $isolated"
 
 
 # Top level of the clk_core tree. A trunk runs from the pin to the centre of the logic band, and from a
