@@ -188,3 +188,35 @@ stage named. The records of the closure are ``runs/clock_tree_2_0.rst``,
 ``runs/dout1_slew_2_0.rst``, ``runs/sdf_2_0.rst``,
 ``runs/xstate_restart_2_0.rst``, ``runs/mutant_draws_2_0.rst`` and
 ``runs/handoff_release_2_0.rst``.
+
+Revision 2.1
+------------
+
+Each row is a layout of the 2.1 netlist (35,087 synthesized cells, 10,627
+registers, 108 clock gates) at the 2.0 outline, with the columns as for 2.0.
+G1 and G2 stopped after the tree stage. Q1 to Q4 are whole runs of ``make
+signoff THREADS=4``, Q2 to Q4 from a clean clone with an empty build folder
+(``runs/signoff_2_1.rst``). The overflow of the routed runs is the router's
+after the last repair of the global route stage.
+
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+Run   Change                      Stage        WNS, ns   TNS, ns   Hold     Overflow         DRC    Area, um2
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+G1    interleaved lines, gates    tree         +1.424    0         -0.115   1 track placed   -      -
+      from synthesis
+G2    G1's netlist at density     tree         +1.395    0         -0.115   23 tracks        -      -
+      0.80
+Q1    working tree of 2c2ed44     sign-off     +0.802    0         +0.104   1 on 1 edge      0      536,871
+Q2    clean clone of 52b1a3e,     sign-off,    +1.595    0         +0.100   4 on 4 edges     0      543,330
+      pins from release 2.0       failed
+Q3    clean clone of 15e9550,     signed off   +1.031    0         +0.093   4 on 4 edges     0      545,701
+      chain ends off pulse regs
+Q4    clean clone of 4da8c3a,     signed off   +1.031    0         +0.093   4 on 4 edges     0      545,701
+      far port clock loads
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+
+G1's and G2's setup and hold are the placement's. Q1 failed only the
+project's comparison of the abstract with release 2.0's, and Q2 sign-off's
+slew and port skew on ``scan_out[7]``. The records of 2.1 are
+``runs/power_2_1.rst``, ``runs/clock_tree_2_1.rst``,
+``runs/mutant_draws_2_1.rst`` and ``runs/signoff_2_1.rst``.

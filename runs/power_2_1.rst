@@ -247,3 +247,11 @@ four stages. The overlap-add units and the memory wrappers, which hold 68 of
 the 71 synthesized gates, fell by 4.5 mW together. The clock tree fell by 2.7 mW, since the registers behind the
 gates leave the taps' leaf trees, although the top level has 179 delay
 cells for balancing where M8 had 66 (1.26 mW at the tree stage).
+
+The final run of 2.1, Q4 (``runs/signoff_2_1.rst``), fixes the pins at
+release 2.0's places, and its placement therefore differs from G1's. Its
+sign-off power check gives 117.57 mW in all and 58.13 mW of logic: 23.88 mW
+sequential, 14.25 mW clock and 20.01 mW combinational. The clock tree is
+0.71 mW below Q1's, and the combinational power 1.72 mW above it, with
+8,830 um2 more cell area after repair. Which cells carry that difference was
+not broken down by unit. The logic stays 1.87 mW inside the target.

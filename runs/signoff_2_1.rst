@@ -1,0 +1,126 @@
+Sign-off of revision 2.1
+========================
+
+Revision 2.1 went from its first routed layout to sign-off in four runs of
+``make signoff THREADS=4``. Each rebuilt the whole layout (synthesis,
+floorplan, scan, placement, clock trees, routing, the hold ECO, fill and the
+GDS), wrote the hand-off views, ran sign-off in both modes at ss, tt and ff
+with ``--record``, and then the project's own checks. Q2 to Q4 ran from a
+clean clone with an empty build folder and an empty ``HOME``. The power
+breakdowns are in ``runs/power_2_1.rst`` and the clock tree's record in
+``runs/clock_tree_2_1.rst``.
+
+First run, working tree at 2c2ed44 (Q1)
+---------------------------------------
+
+Q1 ran in the working tree with the interleaved delay lines, the
+synthesized gates and the new clock structure, after trial G1 had shown
+57.86 mW of logic at the tree stage. Sign-off ended in ``SIGNOFF PASS``
+with 29 checks passed: setup +0.802 ns at ss (``u_fft.u_m1``), hold
++0.104 ns at ff in shift, logic power 56.92 mW and ``clk_core`` at 2.615 to
+2.917 ns at ss (3.063 ns derated, skew 0.301 ns). Every own check passed but
+one, the new comparison of the hand-off abstract with release 2.0's::
+
+  FAIL: pin clk_l5 differs in shape, layer, direction or use
+  FAIL: pin cor_l1_i[1] differs in shape, layer, direction or use
+  ... 92 of 120 pins
+
+The pin placer had put the pins within their edges where the new
+placement drew them, as it had in 2.0's runs. The floorplan step now copies
+every signal pin, shape for shape, from release 2.0's abstract (commit
+d3231a1). The RTL was declared frozen after this run, since it showed the
+target within reach.
+
+Second run, commit 52b1a3e (Q2)
+-------------------------------
+
+With the pins fixed, sign-off ended in ``SIGNOFF FAIL``, 27 passed::
+
+  FAIL  electrical   13 of 19 items passed
+          fail slew/func/ss_100C_1v60: 2 pins over; worst scan_out[7] 1.592 ns (at most 0.75),
+          u_fb_l1.u_clock0.pulse$_DFF_PP0__shift_delay/X 1.584 ns (at most 0.75)
+  FAIL  clocks       27 of 28 items passed
+          fail port_skew/func/ss_100C_1v60/clk_core: 0.81314 ns (at most 0.5),
+          u_fb_l1.u_clock0.pulse$_DFF_PP0_/CLK at 2.224, mean 3.037; 1 of 50 port registers over
+
+Chain 7 now ended on u_fb_l1's write pulse register in the north-west
+corner, and ``scan_out[7]`` stands on the south edge. The register is
+clocked early by design, and its held delay cell drove the whole wire to
+the pin, which repair may not buffer. The scan stitch now keeps port clock
+registers off the ends of the chains (commit 15e9550). Every own check
+passed, the abstract comparison included.
+
+Q2 also showed a second weakness: the tree came at 2.949 to 3.196 ns at ss
+(3.356 ns derated) and the logic at 58.71 mW. Placement repair had put a
+buffer after u_synthesis bank 0's read pulse register, which drove the scan
+delay cell 315 um away, and the balancing took that port clock's 3.18 ns
+before repair as the target for every group. The clock script now moves the
+far loads of every held net of a port clock behind a buffer, not only those
+of the register's own output (commit 4da8c3a).
+
+Third run, commit 15e9550 (Q3)
+------------------------------
+
+``make signoff`` exited 0 after 45 minutes. Sign-off ended in ``SIGNOFF
+PASS`` with 29 checks passed, and every own check passed: the clock report,
+recovery and removal, the routed floorplan, the SRAM paths, scan shift, the
+four-state reset check and restart runs, the slot-edge count, the mutant
+proofs, both hand-off checks, the SDF runs at ss and ff, the abstract
+comparison and the power target::
+
+  SIGNOFF PASS orkney_aj: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS: outline, pins and obstructions equal the release
+  power-target: PASS, logic power 58.13 mW is within 60.00 mW
+
+Its placement had no far load on a port clock, so the clock script of
+4da8c3a gives the same tree on it (2.732 to 2.916 ns at the tree stage).
+
+Fourth run, commit 4da8c3a (Q4)
+-------------------------------
+
+``make signoff`` exited 0 after 45 minutes, with ``SIGNOFF PASS`` (29
+passed) and every own check passed, as in Q3. On this placement the new
+clock script found no far load that the old one had missed, so the layout
+and every figure equal Q3's. Q4 is the run of the README's figures, and its
+``--record`` gave ``runs/signoff.csv``::
+
+  SIGNOFF PASS orkney_aj: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  drop/VDD  0.55539 % (at most 3), 10 mV at u_fft.u_s4.u_butterfly.g_interleaved.u_lines.last_im[6]$_DFF_P_
+  drop/VSS  0.62472 % (at most 3), 11.2 mV at clock_trunk_early_0
+  func   ss  clk_core   10072     2.659     2.924      3.071   0.266    3.5   0.6  ok
+  sdf-sim: ss: 2 passed, 0 failed
+  sdf-sim: ff: 2 passed, 0 failed
+  power-target: PASS, logic power 58.13 mW is within 60.00 mW
+
+The CI script ``.ci/run`` passed on the same commit in a clean clone with
+an empty ``HOME`` (``make test`` 1,244 s).
+
+Figures
+-------
+
+===================================  ==============  ==============  ==============  ==============
+Figure                               Q1              Q2              Q3              Q4
+===================================  ==============  ==============  ==============  ==============
+Sign-off                             PASS, 29        FAIL, 27        PASS, 29        PASS, 29
+Own checks                           abstract fails  all pass        all pass        all pass
+Setup at ss, func                    +0.802 ns       +1.595 ns       +1.031 ns       +1.031 ns
+Hold, worst                          +0.104 ns       +0.100 ns       +0.093 ns       +0.093 ns
+``clk_core`` at ss, derated          3.063 ns        3.356 ns        3.071 ns        3.071 ns
+``clk_core`` skew at ss              0.301 ns        0.247 ns        0.266 ns        0.266 ns
+Logic power                          56.92 mW        58.71 mW        58.13 mW        58.13 mW
+Cell area                            536,871 um2     543,330 um2     545,701 um2     545,701 um2
+Global route, last repair            1 track over    4 tracks over   4 tracks over   4 tracks over
+Time                                 47.6 min        48.5 min        45.0 min        44.8 min
+===================================  ==============  ==============  ==============  ==============
+
+The global route ends each run with one to four gcell edges one track over
+the router's adjusted capacity, all with free tracks, in the band of column 3
+around (1,311, 960 to 1,007) um, and the detailed route has no violation.
+Release 2.0 ended its global route with none.
+
+Not run
+-------
+
+``make release-runs`` was not run on 2.1, and no hand-off views of 2.1 are
+committed. The tree's figures on a second placement come from the tree
+stage alone (trial G2).
