@@ -76,3 +76,33 @@ whose registers stand in the north write channel of column 3 at the end of a
 and each gate drives a tree of two levels for its 64 registers. The same
 structure thus gave 0.28 ns more on G2 than on G1, still within the limit of
 3.5 ns but over the aim of 3.15 ns derated.
+
+Routed
+------
+
+``make clock-report`` on the repaired layouts of the whole runs, at ss,
+with the 18 macro clock pins and the registers behind the gates counted:
+
+=====  ================================  ============  ========  ========
+Run    Placement                         Span at ss    Derated   Skew
+                                         (ns)          (ns)      (ns)
+=====  ================================  ============  ========  ========
+M8     release 2.0                       2.684-2.980   3.129     0.296
+Q1     G1, pins where the placer put     2.615-2.917   3.063     0.301
+       them
+Q2     pins from release 2.0, a far      2.949-3.196   3.356     0.247
+       load on a port clock
+Q4     pins from release 2.0, chain      2.659-2.924   3.071     0.266
+       ends off the pulse registers
+=====  ================================  ============  ========  ========
+
+Q1 and Q4 are two placements within the aims of 3.15 ns derated and
+0.54 ns of skew, whose latest arrivals differ by 0.007 ns. Q2 missed the
+insertion aim, within the limit, because a buffer that placement repair had
+put after a pulse register drove the scan delay cell 315 um away and the
+balancing took that port clock's pre-repair arrival as its target; the
+clock script of 4da8c3a moves such loads behind a buffer on every held net
+of a port clock. The register clock pin slew at tt was 142.6 ps in Q1 and
+145.6 ps in Q4, within 150 ps. The other clocks keep their 2.0 figures
+within their limits: ``clk_ring`` at 1.623 ns derated with 0.095 ns of
+skew and ``clk_l1`` at 1.324 ns derated in Q4.
