@@ -157,30 +157,33 @@ release-views:
 	@mkdir -p $(RELEASE_DIR)
 	for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(RELEASE_DIR)/$$view || exit 1; done
 
-# Release 2.0: the text views into release-2.0/, once the hand-off check passes on them. The GDS, the
+# Release 2.1: the text views into release-2.1/, once the hand-off check passes on them. The GDS, the
 # netlists and the SPEF files stay in the build and are listed in the checksums. RELEASE_RUN names the
-# run that built the views.
-RELEASE_2_0_DIR ?= release-2.0
+# run that built the views. Release 2.0's views are written by the same target at its own commit.
+RELEASE_NUMBER = 2.1
+RELEASE_NUMBERED_DIR ?= release-$(RELEASE_NUMBER)
 RELEASE_RUN ?=
 RELEASE_COMMIT ?= $(shell git rev-parse --short=12 HEAD)
 
-.PHONY: release-2.0
-release-2.0:
-	@test -n "$(RELEASE_RUN)" || { echo "release-2.0: FAIL, RELEASE_RUN must name the run that built $(HANDOFF_DIR)"; exit 1; }
+.PHONY: release-$(RELEASE_NUMBER)
+release-$(RELEASE_NUMBER):
+	@test -n "$(RELEASE_RUN)" || { echo "$@: FAIL, RELEASE_RUN must name the run that built $(HANDOFF_DIR)"; exit 1; }
 	@test -z "$$(git status --porcelain --untracked-files=no)" || \
-	  { echo "release-2.0: FAIL, the checkout has changes that commit $(RELEASE_COMMIT) lacks"; exit 1; }
+	  { echo "$@: FAIL, the checkout has changes that commit $(RELEASE_COMMIT) lacks"; exit 1; }
 	$(HANDOFF_CHECK)
-	@mkdir -p $(RELEASE_2_0_DIR)
-	for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(RELEASE_2_0_DIR)/$$view || exit 1; done
+	@mkdir -p $(RELEASE_NUMBERED_DIR)
+	for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(RELEASE_NUMBERED_DIR)/$$view || exit 1; done
 	python3 scripts/release_readme.py --views $(RELEASE_VIEWS) --sums $(HANDOFF_DIR)/SHA256SUMS \
-	  --run '$(RELEASE_RUN)' --commit $(RELEASE_COMMIT) --out $(RELEASE_2_0_DIR)/README.rst
+	  --chains $(HANDOFF_DIR)/scan_chains.csv --release $(RELEASE_NUMBER) \
+	  --run '$(RELEASE_RUN)' --commit $(RELEASE_COMMIT) --out $(RELEASE_NUMBERED_DIR)/README.rst
 
 # Demonstration: copies of the views with one fault each, the keep-out open on met3, an excision-flag
-# register off the scan chain list and no shift model at tt. Each copy must fail the check for its own
-# reason.
+# register off the scan chain list, a clock gate named beside none of its registers and no shift model
+# at tt. Each copy must fail the check for its own reason.
 HANDOFF_DEMO = $(HANDOFF_DIR)/demo
 HANDOFF_CHECK_FAULTS = keepout:'keep-out .* open on met3' \
   flag:'leaves out 1 of the 11 excision-flag registers' \
+  gate:'names [0-9]* of the netlist.s [0-9]* clock gates beside no register' \
   model:'no timing model is written for shift_tt_025C_1v80'
 
 .PHONY: handoff-check-demo handoff-model-check-demo handoff-sdc-check-demo

@@ -16,6 +16,7 @@ SUPPLY_PINS = {"VDD", "VSS"}
 KEEPOUT_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 PHYSICAL_CELL = re.compile(r"__(tapvpwrvgnd|fill|decap)_\d+$")
 FLIP_FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df\w*_\d+$")
+CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\(")
 
 failures = []
@@ -343,24 +344,29 @@ def check_physical_cells(logic, power):
 
 
 def check_scan_chains(path, cells, chains, flags):
-    """Every flip-flop of the netlist once on a chain, the excision-flag registers by name"""
+    """Every flip-flop of the netlist once on a chain, the excision-flag registers by name, and every
+    clock gate of the netlist named beside the registers that it clocks"""
     label = os.path.basename(path)
     registers = {name for name, master in cells.items() if FLIP_FLOP.match(master)}
+    clock_gates = {name for name, master in cells.items() if CLOCK_GATE.match(master)}
     listed = []
     chain_list = []
+    gates_of = {}
     order = {}
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
-        if next(reader, None) != ["chain", "position", "register"]:
-            fail(f"{label} does not start with the header chain,position,register")
+        if next(reader, None) != ["chain", "position", "register", "clock_gate"]:
+            fail(f"{label} does not start with the header chain,position,register,clock_gate")
             return
         for number, row in enumerate(reader, 2):
-            if len(row) != 3 or not row[0].isdigit() or not row[1].isdigit():
+            if len(row) != 4 or not row[0].isdigit() or not row[1].isdigit():
                 fail(f"{label}:{number}: can't read {row}")
                 return
             order.setdefault(int(row[0]), []).append(int(row[1]))
             chain_list.append(int(row[0]))
             listed.append(row[2])
+            for gate in row[3].split():
+                gates_of.setdefault(gate, []).append(int(row[0]))
     seen = set()
     twice = sorted({name for name in listed if name in seen or seen.add(name)})
     if twice:
@@ -386,6 +392,17 @@ def check_scan_chains(path, cells, chains, flags):
     elif flags:
         chains_used = sorted({chain_of[flag] for flag in flags})
         passed(f"{label}: the {len(flags)} excision-flag registers are on chains {' '.join(map(str, chains_used))}")
+    not_gates = sorted(set(gates_of) - clock_gates)
+    unnamed = sorted(clock_gates - set(gates_of))
+    if not_gates:
+        fail(f"{label} names {len(not_gates)} clock gates that are no clock gate cell of the netlist, such as "
+             f"{not_gates[0]}")
+    if unnamed:
+        fail(f"{label} names {len(unnamed)} of the netlist's {len(clock_gates)} clock gates beside no register, "
+             f"such as {unnamed[0]}")
+    if not (not_gates or unnamed):
+        passed(f"{label}: each of the {len(clock_gates)} clock gates beside the registers it clocks, "
+               f"{sum(len(set(chains)) for chains in gates_of.values())} gate and chain pairs")
 
 
 def corner_conditions(corner):

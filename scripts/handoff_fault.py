@@ -10,6 +10,7 @@ import sys
 TOP = "orkney_aj"
 FLAG_REGISTER = "u_ring.excision_flags[1]"
 PORT_CLOCK = "port_fb_l1_read"
+CLOCK_GATE = "u_ring.u_cg_registers.u_cell"
 
 
 def open_keepout(source, target):
@@ -43,9 +44,20 @@ def drop_flag(source, target):
         if row is found[0]:
             continue
         if row[0] == chain and int(row[1]) > position:
-            row = [row[0], str(int(row[1]) - 1), row[2]]
+            row = [row[0], str(int(row[1]) - 1)] + row[2:]
         kept.append(row)
     open(target, "w").write("".join(",".join(row) + "\n" for row in kept))
+
+
+def drop_gate(source, target):
+    """Leave one clock gate's name out beside every register that it clocks"""
+    rows = [line.rstrip("\n").split(",") for line in open(source)]
+    found = [row for row in rows[1:] if CLOCK_GATE in row[3].split()]
+    if not found:
+        raise ValueError(f"{source} names {CLOCK_GATE} beside no register")
+    for row in found:
+        row[3] = " ".join(gate for gate in row[3].split() if gate != CLOCK_GATE)
+    open(target, "w").write("".join(",".join(row) + "\n" for row in rows))
 
 
 def drop_port_clock(source, target):
@@ -59,6 +71,7 @@ def drop_port_clock(source, target):
 FAULTS = {
     "keepout": (f"{TOP}.lef", open_keepout),
     "flag": ("scan_chains.csv", drop_flag),
+    "gate": ("scan_chains.csv", drop_gate),
     "model": (f"{TOP}_shift_tt_025C_1v80.lib", None),
     "pulse": (f"{TOP}_func_ss_100C_1v60.lib", None),
     "port-clock": (f"{TOP}_func.sdc", drop_port_clock),

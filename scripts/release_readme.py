@@ -2,6 +2,7 @@
 """Release notes of the hand-off views"""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -15,7 +16,7 @@ def describe(name):
         (rf"{TOP}\.lef$", "abstract, every routing layer and the keep-out obstructed"),
         (rf"{TOP}_(\w+?)\.sdc$", "stand-alone constraints of the {0} mode"),
         (rf"{TOP}_(func|shift)_(\w+)\.lib$", "timing model of the {0} mode at {1}"),
-        (r"scan_chains\.csv$", "order of the registers in each of the eleven chains"),
+        (r"scan_chains\.csv$", "order of the registers in each of the eleven chains, with the clock gate of each"),
         (r"SHA256SUMS$", "SHA-256 of every view, here and in the build"),
         (rf"{TOP}\.gds$", "layout"),
         (rf"{TOP}\.v$", "netlist without tap and fill cells"),
@@ -37,12 +38,32 @@ def table(rows, headings):
     return [rule, line(headings), rule] + [line(row) for row in rows] + [rule]
 
 
+def chain_table(path):
+    """Registers, gated registers and clock gates of each chain in a scan chain list"""
+    chains = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != ["chain", "position", "register", "clock_gate"]:
+            raise ValueError(f"{path} does not start with the header chain,position,register,clock_gate")
+        for row in reader:
+            if len(row) != 4 or not row[0].isdigit():
+                raise ValueError(f"{path}: can't read {row}")
+            registers, gated, gates = chains.setdefault(int(row[0]), [0, 0, set()])
+            chains[int(row[0])][0] += 1
+            chains[int(row[0])][1] += 1 if row[3] else 0
+            gates.update(row[3].split())
+    return [(str(chain), f"{registers:,}", f"{gated:,}", str(len(gates)))
+            for chain, (registers, gated, gates) in sorted(chains.items())]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", nargs="+", required=True, help="files copied into the release folder")
     parser.add_argument("--sums", required=True, help="SHA256SUMS of every view")
     parser.add_argument("--run", required=True, help="run that built the views")
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--release", required=True, help="release number, such as 2.1")
+    parser.add_argument("--chains", required=True, help="the scan chain list copied here")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -51,6 +72,7 @@ def main():
         sums = [line.split() for line in open(args.sums) if line.strip()]
         kept = [(f"``{name}``", describe(name)) for name in args.views]
         build = [(f"``{name}``", describe(name), value[:16]) for value, name in sums if name not in args.views]
+        chains = chain_table(args.chains)
     except (OSError, ValueError) as error:
         print(f"release_readme: FAIL {error}")
         return 1
@@ -58,16 +80,25 @@ def main():
         print(f"release_readme: FAIL {args.sums} lists no view that stays in the build")
         return 1
 
+    title = f"Release {args.release} views"
     text = [
-        "Release 2.0 views",
-        "=================",
+        title,
+        "=" * len(title),
         "",
         f"These files were written by ``make handoff-views`` in run {args.run} and copied",
-        f"here at commit ``{args.commit}`` by ``make release-2.0``, which also writes this",
+        f"here at commit ``{args.commit}`` by ``make release-{args.release}``, which also writes this",
         "file. Do not edit them.",
         "",
     ]
     text += table(kept, ("File", "Contents"))
+    text += [
+        "",
+        "Each row of ``scan_chains.csv`` names a register's chain and place on",
+        "it, and the clock gates between the register's clock pin and its clock,",
+        "nearest first; the column is empty where none is. By chain:",
+        "",
+    ]
+    text += table(chains, ("Chain", "Registers", "Behind a gate", "Clock gates passed"))
     text += [
         "",
         "The views below stay in the build folder. Their checksums, and those of",

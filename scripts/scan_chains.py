@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain list from a gate-level netlist"""
+"""Scan chain list from a gate-level netlist, with the clock gate that each register's clock passes"""
 
 import argparse
 import csv
@@ -9,6 +9,9 @@ import sys
 # cells that pass a chain on unchanged or inverted, with their data input and output
 PASS_CELLS = re.compile(r"__(buf|bufbuf|bufinv|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$")
 INVERTING = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
+# integrated clock gates, whose output is GCLK and clock input CLK
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK")
 
 
 def read_netlist(path):
@@ -39,7 +42,29 @@ def main():
         for pin, net in pins.items():
             loads.setdefault(net, []).append((name, pin))
     outputs = {right: left for left, right in assigns.items()}
+    drivers = {pins[pin]: name for name, (master, pins) in instances.items() for pin in OUTPUT_PINS if pin in pins}
     print(f"Read {len(instances)} cells from {args.netlist}")
+
+    def clock_gates(register):
+        """Clock gates between the register's clock pin and the clock's source, nearest first"""
+        master, pins = instances[register]
+        net = pins.get("CLK")
+        gates = []
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                break
+            master, pins = instances[driver]
+            if CLOCK_GATE.search(master):
+                gates.append(driver)
+                net = pins.get("CLK")
+            elif PASS_CELLS.search(master) and "A" in pins:
+                net = pins["A"]
+            else:
+                break
+        else:
+            sys.exit(f"FAIL: the clock of {register} runs through more than 64 cells")
+        return gates
 
     def next_elements(net, depth=0):
         """Scan flops whose SCD the net reaches through pass cells, and scan outputs, with inversions."""
@@ -83,16 +108,21 @@ def main():
                 print(f"FAIL chain {chain}: {target} has no output")
                 faults += 1
                 break
-        print(f"Chain {chain}: {len(order)} flops, {inversions} inversions")
-        rows += [(chain, position, name) for position, name in enumerate(order)]
+        gated = [(name, clock_gates(name)) for name in order]
+        passed = sorted({gate for name, gates in gated for gate in gates})
+        print(f"Chain {chain}: {len(order)} flops, {inversions} inversions, "
+              f"{sum(1 for name, gates in gated if gates)} flops behind {len(passed)} clock gates")
+        rows += [(chain, position, name, " ".join(gates)) for position, (name, gates) in enumerate(gated)]
 
     if faults:
         sys.exit(f"scan-chains: FAILED with {faults} faults, no list written")
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["chain", "position", "register"])
+        writer.writerow(["chain", "position", "register", "clock_gate"])
         writer.writerows(rows)
-    print(f"Wrote {len(rows)} flops in {args.chains} chains to {args.out}")
+    gates = {gate for row in rows for gate in row[3].split()}
+    print(f"Wrote {len(rows)} flops in {args.chains} chains to {args.out}, "
+          f"{sum(1 for row in rows if row[3])} of them behind {len(gates)} clock gates")
 
 
 if __name__ == "__main__":
