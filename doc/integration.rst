@@ -1,7 +1,7 @@
 Orkney-AJ integration notes
 ===========================
 
-Orkney-AJ is one flat hard block, ``orkney_aj``, in sky130hd. Revision 2.0
+Orkney-AJ is one flat hard block, ``orkney_aj``, in sky130hd. Release 2.1
 has a die of 2,377 by 1,506 um with nine
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros in four columns around a
 central logic band, and its north-east corner is kept free for the core PLL.
@@ -12,23 +12,57 @@ and scan on the south edge. What the ports do is specified in the
 floorplan*, and the sequence for the chip is given in *Orkney-AJ reset and
 stop sequence*.
 
-The figures on this page come from run M8, the release run of 2.0. It was
-one ``make signoff THREADS=4`` of a clean clone of commit 41afe1a with an
-empty build folder, followed by ``make release-runs`` on the same build with
-nothing else running. ``make signoff`` exited 0 after 3,165 s. Its sign-off
-run ended in ``SIGNOFF PASS`` with 29 checks passed and five not
-applicable, and every one of the project's own checks passed. ``make
-release-runs`` exited 0 after 794 s with ``SIGNOFF PASS`` and 30 checks
-passed. The block is signed off, and what stays open is listed under
-"Open items". The views in ``release-2.0/`` were copied from this build.
-Releases 1.0 and 1.1 are described at the end of the page.
+The figures on this page come from run Q5, the release run of 2.1, unless a
+row or sentence names run M8, the release run of 2.0. It was one ``make signoff THREADS=4`` of a clean clone of commit 096d017
+with an empty build folder and an empty ``HOME``, followed by ``make
+release-runs`` on the same build, with nothing else running beside either.
+``make signoff`` exited 0 after 2,750 s. Its sign-off run ended in
+``SIGNOFF PASS`` with 30 checks passed, the rebuilt views among them, and
+every one of the project's own checks passed. ``make
+release-runs`` exited 0 after 795 s with ``SIGNOFF PASS`` and 31 checks
+passed, the record included. The block is
+signed off, and what stays open is listed under "Open items". The views
+in ``release-2.1/`` were copied from this build. Releases 1.0 and 1.1 are
+described at the end of the page.
+
+Taking 2.1 into a chip built for 2.0
+------------------------------------
+
+Release 2.1 is release 2.0 at lower power, and it drops into a chip built
+for 2.0:
+
+=========================================  ===========================================================
+Item                                       What the chip changes
+=========================================  ===========================================================
+pins, outline, keep-out, supply pins,      nothing: the hand-off abstract of 2.1 equals release 2.0's
+obstructions                               in outline, pins and obstructions (``make lef-compare``)
+port function, register map, ``ID``,       nothing: 0x0A20 as in 2.0, and the locked 2.0 testbench
+group delay, reset and stop sequence       passes on 2.1 unchanged
+port budgets, clocks, modes                nothing: both modes keep 2.0's budgets, and 2.1's
+                                           stand-alone files differ from 2.0's only in the register
+                                           that the output, ring and scan budgets name with
+                                           ``-reference_pin`` and in the arrivals that their header
+                                           lists
+timing models                              read ``release-2.1/orkney_aj_<mode>_<corner>.lib`` in
+                                           place of 2.0's; the clock insertion that your tree
+                                           balances against is under "Timing views"
+power and IR                               take the figures under "Power": 58.1 mW of logic where
+                                           2.0 drew 79.2 mW, the macro part unchanged
+scan                                       generate the patterns again from
+                                           ``release-2.1/scan_chains.csv``: the chains keep their
+                                           ports and clocks, and hold 160 more registers in a new
+                                           order
+GDS, netlists, SPEF                        take 2.1's from the build; ``release-2.1/SHA256SUMS``
+                                           lists them
+=========================================  ===========================================================
 
 Pins
 ----
 
-Each signal pin lies on the edge that faces its neighbour. The table gives
-every pin or bus of run M8 with its layer and the centre of its shape,
-measured from the south-west corner of the die. West and east pins are 0.8
+Each signal pin lies on the edge that faces its neighbour. The layout of
+2.1 takes every signal pin from release 2.0's abstract, so releases 2.0 and
+2.1 have the same pins. The table gives every pin or bus with its layer and
+the centre of its shape, measured from the south-west corner of the die. West and east pins are 0.8
 by 0.3 um on met3, and south pins 0.14 by 0.485 um on met2. The
 ``clk_core`` pin is 0.28 by 2.0 um on met2. It is centred on the north edge
 and reaches 1 um past the outline.
@@ -75,8 +109,10 @@ PIN_DEF=FILE`` writes this table from a routed DEF to
 ``build/pins/pin_table.rst``, with one line per pin in
 ``build/pins/pins.csv``, and fails on a pin that lies on no edge. The table
 above was written so from the routed DEF of run M8
-(``build/flow/eco/final.def``, the default ``PIN_DEF``). The pins move with
-every layout. Take their places from the LEF of the release that you use.
+(``build/flow/eco/final.def``, the default ``PIN_DEF``), and ``make
+pin-table`` on the routed DEF of run Q5 writes the same table. Take the
+pins' places from the LEF of the release that you use; ``make lef-compare``
+found 2.1's equal to 2.0's in outline, pins and obstructions.
 
 Clocks
 ------
@@ -142,28 +178,82 @@ parasitics extracted at ss and ff. It gives the earliest and latest arrival
 at the register and macro clock pins, leaving out the pulse registers' own
 clock pins. The 18 macro pins are counted in the ``clk_core`` row and shown
 alone below it. The derated column adds the 5% late derate. Both modes give
-the same figures. Run M8:
+the same figures. The ``clk_core`` row counts every register behind a
+clock gate. Run Q5, with run M8's ``clk_core`` row for 2.0:
 
-================  =====  ================  =========  =======  ================  =======
-Clock             Sinks  ss, ns            Derated,   Skew at  ff, ns            Skew at
-                                           ss, ns     ss, ns                     ff, ns
-================  =====  ================  =========  =======  ================  =======
-``clk_core``      9,912  2.684 to 2.980    3.129      0.296    0.921 to 1.096    0.175
-macro pins        18     2.696 to 2.918               0.222    0.921 to 1.008    0.087
-``clk_l1``        173    1.003 to 1.020    1.071      0.017    0.374 to 0.402    0.028
-``clk_l5``        173    0.747 to 0.761    0.799      0.014    0.296 to 0.300    0.004
-``clk_ring``      209    1.349 to 1.426    1.498      0.077    0.473 to 0.561    0.089
-================  =====  ================  =========  =======  ================  =======
+================  ======  ================  =========  =======  ================  =======
+Clock             Sinks   ss, ns            Derated,   Skew at  ff, ns            Skew at
+                                            ss, ns     ss, ns                     ff, ns
+================  ======  ================  =========  =======  ================  =======
+``clk_core``      10,072  2.659 to 2.924    3.071      0.266    0.907 to 1.069    0.162
+macro pins        18      2.662 to 2.911               0.249    0.907 to 1.001    0.094
+``clk_l1``        173     1.150 to 1.261    1.324      0.111    0.432 to 0.479    0.047
+``clk_l5``        173     0.846 to 0.876    0.919      0.030    0.318 to 0.348    0.030
+``clk_ring``      209     1.451 to 1.546    1.623      0.095    0.507 to 0.594    0.087
+2.0, run M8:
+``clk_core``      9,912   2.684 to 2.980    3.129      0.296    0.921 to 1.096    0.175
+================  ======  ================  =========  =======  ================  =======
 
 Every tree meets its limits at both corners, and ``make clock-report``
 passed. The ``clk_core`` tree was built to keep 10% of each limit to
-spare at ss, and in run M8 it did, with 3.129 ns of derated insertion
-against 3.15 ns and 0.296 ns of skew against 0.54 ns.
-Sign-off reads the trees on its own extraction. In run M8 its clock pin
-slew at tt was 115.8 ps at worst over 10,467 register clock pins (limit
-150 ps), and its port registers lay within 0.167 ns of the mean
-``clk_core`` arrival and within 0.024 ns of the mean ``clk_ring`` arrival
-at ss (limits 0.5 ns and 1.833 ns).
+spare at ss, and in run Q5 it did, with 3.071 ns of derated insertion
+against 3.15 ns and 0.266 ns of skew against 0.54 ns. The ``clk_l1`` and
+``clk_ring`` trees come 0.25 and 0.13 ns later than in 2.0, well inside
+their limits. Sign-off reads the trees on its own extraction. In run Q5
+its clock pin slew at tt was 145.6 ps at worst over 10,627 register clock
+pins (limit 150 ps; 115.8 ps in run M8), at a register of ``u_ola_l1``'s
+queue behind a gate, and its port registers lay within 0.094 ns of the
+mean ``clk_core`` arrival and within 0.063 ns of the mean ``clk_ring``
+arrival at ss (limits 0.5 ns and 1.833 ns).
+
+Clock gates
+~~~~~~~~~~~
+
+Revision 2.1 has 108 integrated clock gates, all
+``sky130_fd_sc_hd__sdlclkp_4``: 107 in the ``clk_core`` tree and one in the
+``clk_ring`` tree. Each gate passes a clock edge to its registers when its
+functional enable (``GATE``) or its test enable (``SCE``) is high, latched
+while the clock is low. The scan stage drives every gate's ``SCE`` from
+``scan_en``. In shift mode, with ``scan_en`` high, every gate therefore
+passes every edge, and every register on the chains shifts. In functional
+mode ``scan_en`` is low, and each gate follows its own enable:
+
+==================================  =====  =========  ===================================================
+Gates                               Count  Registers  Enabled in function
+==================================  =====  =========  ===================================================
+``u_fft`` stages 1 to 4,            32     3,839      for the edges that end phase ``p`` of the stage's
+``u_lines.g_line[p].u_gate``                          one-hot count, one edge in eight
+synthesis, ``clockgate$_N`` on      36     576        as the entry's sample returns from the synthesis
+``u_ola_l1`` and ``_l5`` ``queue``                    buffer
+entries
+synthesis, on ``u_ola_l1`` and      2      32         in the output cycle of each sample
+``_l5`` ``cor_i``, ``cor_q``
+synthesis, on the memory wrappers'  30     440        in each write request's cycle
+write address, data and mask
+synthesis, on ``config_l1`` and     6      66         as the band's forward slot starts
+``config_l5``
+``u_cg_trackers_l1``, ``_l5``       2      1,164      for the edges that end cycles ``T + 155`` to
+                                                      ``T + 410`` of the band's forward slot, and the
+                                                      first cycle of a band clear
+``u_cg_framer_l1``, ``_l5``         2      112        except while the band is stopped, from the second
+                                                      cycle of the acknowledge
+``u_ring.u_cg_registers``           1      50         in the cycle of a configuration commit, and during
+(``clk_ring``)                                        the ring's copy of the core reset
+==================================  =====  =========  ===================================================
+
+The registers column counts the flip-flops behind each kind of gate in the
+scan chain list of release 2.1, which names beside each register the gates
+that its clock passes. A register behind a gate sees no edge while the gate
+is closed, so a chip-level check that assumes every ``clk_core`` register
+toggles with the clock overstates the block's clock activity. The gates'
+names other than the synthesized ``clockgate$_N`` are those of the RTL
+(*Orkney-AJ specification*, sections FFT delay lines and Clocking).
+
+Each gate stands at the centre of its registers and is fed from the net
+ahead of its group's tap buffer, so its registers are balanced with the
+rest of ``clk_core``, and the insertion and skew in the table above count
+every gated register. In capture (``scan_mode`` high, ``scan_en`` low) the
+gates follow their functional enables, as in function.
 
 Modes
 -----
@@ -215,9 +305,9 @@ In ``shift`` every input and output other than the resets and stop
 signals gets 10 ns against its clock. The sample inputs are timed against
 their forwarded clock at the pin. The output, ring and scan budgets count
 from the mean clock arrival at the block's registers of that clock. In run
-M8 the worst output setup slack at ss was 4.045 ns (``cor_l1_q[5]``) and
-the worst hold slack of the whole block 0.086 ns (``l5_i[7]`` in ``shift``
-at ff). Give each stop
+Q5 the worst output setup slack at ss was 3.388 ns (``l1_stop_ack``) and
+the worst hold slack of the whole block 0.093 ns (``l5_q[0]`` in ``shift``
+at ff); in run M8 they were 4.045 ns (``cor_l1_q[5]``) and 0.086 ns. Give each stop
 acknowledge no output delay of your own, because the front end synchronizes
 it.
 
@@ -276,12 +366,12 @@ The testbench changes a stop request or releases a reset at least 10 ns from
 every rising edge of the band clock. A change at the edge may be taken at
 that edge or the next, and the sample count then moves by one. Its runs
 ``restart``, ``resets``, ``stop`` and ``overrun`` passed on the routed
-netlist of run M8 in the four-state simulator (``make netlist-checks``).
-With SDF delays of run M8 at ss and ff (``make sdf-sims``), the restart test
+netlist of run Q5 in the four-state simulator (``make netlist-checks``).
+With SDF delays of run Q5 at ss and ff (``make sdf-sims``), the restart test
 and the workload delivered every output bit-exact, and every judged output
 of the workload came 10 ``clk_core`` cycles after its input crossed. At ss
 14 outputs of each band were left unjudged, because their band clock edge
-fell inside the crossing window of the layout.
+fell inside the crossing window of the layout, and at ff none.
 
 Power
 -----
@@ -302,7 +392,9 @@ met5   1.6         27.2                  ``VSS`` and ``VDD`` straps 13.6 um apar
 
 The chip feeds the block only at the pins of the met5 straps, 1.6 by 1.6 um
 each, 88 for each net. The straps above the keep-out's lower edge end at its
-west side, so the east edge has pins only below it. Run M8:
+west side, so the east edge has pins only below it. Releases 2.0 and 2.1
+have the same supply pins (the routed DEFs of runs M8 and Q5 list them
+alike):
 
 =======  ====  =====  ====  =================  =========
 Supply   Edge  Layer  Pins  Centres, y, um     Pitch, um
@@ -317,45 +409,51 @@ Connect every one of these pins, for example with a met4 or met5 ring that
 touches each of them. Your grid cannot reach them from above, because the
 hand-off LEF obstructs met5 over the whole outline.
 
-Sign-off's power check of run M8 took the activity of the testbench's
-workload run on the routed netlist (every one of 163,081 pins annotated) at
-tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns:
+Sign-off's power check took the activity of the testbench's workload run
+on the routed netlist (every pin annotated: 172,200 in run Q5, 163,081 in
+run M8) at tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns. By class:
 
-=================================================  =========
-Part, run M8                                       Power, mW
-=================================================  =========
-standard cells, sequential                         43.34
-standard cells, clock tree                         17.53
-standard cells, combinational                      18.28
-macros, 9 at the stated 6 mW                       54.00
-macros, internal power and leakage of their views  5.44
-total                                              138.59
-=================================================  =========
+=================================================  ===========  ===========
+Part                                               2.0, run M8  2.1, run Q5
+=================================================  ===========  ===========
+standard cells, sequential                         43.34 mW     23.88 mW
+standard cells, clock tree                         17.53 mW     14.25 mW
+standard cells, combinational                      18.28 mW     20.01 mW
+logic, the three above                             79.15 mW     58.13 mW
+macros, 9 at the stated 6 mW                       54.00 mW     54.00 mW
+macros, internal power and leakage of their views  5.44 mW      5.44 mW
+total                                              138.59 mW    117.57 mW
+=================================================  ===========  ===========
 
-The total rests on 6 mW per SRAM macro, which the specification gives as a
-limit for the IR drop and which no characterization measured. The views'
-internal power and leakage are copied from the kit's typical view. The
-power and the IR drop below are therefore estimates, and the activity comes
-from a run without cell delays, so glitch power is left out.
+The macro part of both rests on 6 mW per SRAM macro, the figure that the
+specification states for the IR drop and that sign-off's limits give each
+32x256 instance; no characterization measured it. The views' internal
+power and leakage are copied from the kit's typical view. The power and the
+IR drop below are therefore estimates, and the activity comes from a run
+without cell delays, so glitch power is left out. The logic power of 2.1 is
+held to the 60 mW of revision 2.1 by ``make power-target``, which passed in
+run Q5. The sequential part fell by 19.5 mW, because the registers of the
+FFT's delay lines and the gated enable registers see an edge only when
+they load. The combinational part rose by 1.7 mW, which was not broken down
+by cell.
 
 Sign-off solved the static IR drop with ``VDD`` and ``VSS`` fed as ideal
 supplies at their 88 met5 pin shapes each, against the specification's 3%
-per rail. Run M8:
+per rail:
 
-=======  ======  ========  ==============================================================
-Net      Drop    Drop, mV  Worst point
-=======  ======  ========  ==============================================================
-``VDD``  0.663%  11.9      ``clk_core`` inverter of the north branch
-                           (``clkbuf_2_2__f_clock_branch_north_3_net_1``), at
-                           (1,599.88, 1,444.32) um
-``VSS``  0.739%  13.3      first buffer of the early ``clk_core`` trunk
-                           (``clock_trunk_early_0``), at (1,747.54, 1,468.80) um
-=======  ======  ========  ==============================================================
+=======  =============  =============  ==============================================================
+Net      Drop, M8       Drop, Q5       Worst point, run Q5
+=======  =============  =============  ==============================================================
+``VDD``  0.663%, 11.9   0.555%, 10.0   a bit of the FFT's stage 4 read register
+         mV             mV             (``u_fft.u_s4.u_butterfly.g_interleaved.u_lines.last_im[6]``),
+                                       at (1,513.17, 1,433.44) um
+``VSS``  0.739%, 13.3   0.625%, 11.2   first buffer of the early ``clk_core`` trunk
+         mV             mV             (``clock_trunk_early_0``), at (1,747.54, 1,468.80) um
+=======  =============  =============  ==============================================================
 
-Both worst points are large ``clk_core`` drivers near the north edge, 20
-to 170 um west of the keep-out, where the met5 straps are fed from the west
-edge only. Your grid's drop up to the pins adds to the block's, and the
-chip's budget must leave the block its 3%.
+Both worst points lie near the north edge, west of the keep-out, where the
+met5 straps are fed from the west edge only. Your grid's drop up to the
+pins adds to the block's, and the chip's budget must leave the block its 3%.
 
 Timing views
 ------------
@@ -404,10 +502,12 @@ library's thresholds. From a macro pin to a cell pin that multiplies it by
 0.6/0.8 = 0.75, so a read edge of 1.596 ns at the macro pin at tt reaches
 the capture register's D pin as 1.197 ns, inside its 1.5 ns. If your timer
 does not convert thresholds, it reads every ``dout1`` slew at the capture
-registers a third higher than sign-off did. In run M8 the worst macro pin
-slews were 1.368 ns at tt (a ``dout0`` pin, which nothing loads, against
-its view's 1.369 ns) and 1.13 ns at ff (a ``dout1`` pin, against
-1.147 ns), and the worst cell pin slew 0.723 ns at ss against 0.75 ns.
+registers a third higher than sign-off did. In runs M8 and Q5 alike the worst
+macro pin slews were 1.368 ns at tt (a ``dout0`` pin, which nothing loads,
+against its view's 1.369 ns) and 1.13 ns at ff (a ``dout1`` pin, against
+1.147 ns). In run M8 the worst cell pin slew was 0.723 ns at ss against
+0.75 ns; that figure was not read for run Q5, whose sign-off found no pin
+over its limit.
 
 What a chip-level run reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,30 +537,33 @@ instance as your own cells.
 
 The macros' pulse widths and periods are checked inside the block against
 their port clocks and do not reach the model's clock pin. The model
-therefore gives ``clk_core`` its own shortest period (10.140 ns at ss in the
-functional model of run M8) and none of the macros' phases.
+therefore gives ``clk_core`` its own shortest period (10.577 ns at ss in the
+functional model of run Q5, 10.140 ns in run M8) and none of the macros'
+phases.
 
 Your clock tree balances against the insertion that each model gives. The
 table gives the rising entries of each clock pin's minimum and maximum
-clock tree path at zero input slew, read from the functional models of run
-M8. The shift models give the same.
+clock tree path at zero input slew, read from the functional models of
+releases 2.1 (run Q5) and 2.0 (run M8). The shift models give the same.
 
-==============  ==============  ==============  ==============
-Clock           ss, ns          tt, ns          ff, ns
-==============  ==============  ==============  ==============
-``clk_core``    1.366 to 2.830  0.774 to 1.599  0.516 to 1.070
-``clk_l1``      0.839 to 0.857  0.487 to 0.506  0.333 to 0.358
-``clk_l5``      0.504 to 0.518  0.303 to 0.309  0.216 to 0.219
-``clk_ring``    1.236 to 1.303  0.678 to 0.757  0.449 to 0.529
-==============  ==============  ==============  ==============
+==============  ==============  ==============  ==============  ==============
+Clock           ss, ns, 2.1     tt, ns, 2.1     ff, ns, 2.1     ss, ns, 2.0
+==============  ==============  ==============  ==============  ==============
+``clk_core``    1.647 to 2.736  0.911 to 1.551  0.600 to 1.043  1.366 to 2.830
+``clk_l1``      1.023 to 1.160  0.597 to 0.676  0.410 to 0.463  0.839 to 0.857
+``clk_l5``      0.556 to 0.587  0.329 to 0.357  0.231 to 0.257  0.504 to 0.518
+``clk_ring``    1.307 to 1.429  0.720 to 0.833  0.472 to 0.573  1.236 to 1.303
+==============  ==============  ==============  ==============  ==============
 
-The early end of ``clk_core`` is the pulse registers on their early branch,
-which launch the port clocks. A timer run on the hand-off netlist and SPEF
-of run M8 with the functional constraints at ss (``report_clock_latency``)
-gave ``u_history.u_clock1.pulse`` as the earliest ``clk_core`` sink at
-1.37 ns and a ``u_detector`` register as the latest at 2.83 ns, the range
-of the model. The registers that your paths reach arrive in the upper part
-of the range.
+A chip balanced to 2.0's models sees 2.1's ``clk_core`` range narrower at
+both ends at ss, and its band and ring clocks later; balance the chip's
+tree again with the 2.1 models. In run M8 a timer run on the hand-off
+netlist and SPEF with the functional constraints at ss
+(``report_clock_latency``) gave the pulse register
+``u_history.u_clock1.pulse`` as the earliest ``clk_core`` sink at 1.37 ns
+and a ``u_detector`` register as the latest at 2.83 ns, the range of the
+model. That timer run was not repeated for run Q5, so the sinks at the ends
+of 2.1's range are not named here.
 
 If you time the block flat instead, read the hand-off netlist
 ``orkney_aj.v``, the SPEF of the corner, the stand-alone constraints of the
@@ -490,22 +593,26 @@ Hand-off views
 --------------
 
 ``make handoff-views`` writes the views of the routed and repaired layout
-into ``build/handoff`` and checks them. ``make release-2.0
-RELEASE_RUN=NAME`` then copies the text views into ``release-2.0/`` from
+into ``build/handoff`` and checks them. ``make release-2.1
+RELEASE_RUN=NAME`` then copies the text views into ``release-2.1/`` from
 the release run, after the hand-off check has passed on them and only from
-a checkout without changes. It also writes ``release-2.0/README.rst``, which
-names the run and the commit that built them.
+a checkout without changes. It also writes ``release-2.1/README.rst``, which
+names the run and the commit that built them and counts the registers and
+clock gates of each chain. Release 2.0's views stay in ``release-2.0/``.
 
 ==========  ==========================================  ==============  ============================================
 View        Files                                       Where           Contents
 ==========  ==========================================  ==============  ============================================
-LEF         ``orkney_aj.lef``                           release-2.0/    outline, pins, and obstructions on every
-                                                                        layer over the whole outline
-SDC         ``orkney_aj_func.sdc``,                     release-2.0/    stand-alone constraints of each mode
+LEF         ``orkney_aj.lef``                           release-2.1/    outline, pins, and obstructions on every
+                                                                        layer over the whole outline, equal to
+                                                                        release 2.0's
+SDC         ``orkney_aj_func.sdc``,                     release-2.1/    stand-alone constraints of each mode
             ``orkney_aj_shift.sdc``
-Liberty     ``orkney_aj_<mode>_<corner>.lib``           release-2.0/    the six timing models
-scan        ``scan_chains.csv``                         release-2.0/    registers of each chain in shift order
-checksums   ``SHA256SUMS``                              release-2.0/    SHA-256 of all 16 views
+Liberty     ``orkney_aj_<mode>_<corner>.lib``           release-2.1/    the six timing models
+scan        ``scan_chains.csv``                         release-2.1/    registers of each chain in shift order,
+                                                                        each with the clock gates that its clock
+                                                                        passes
+checksums   ``SHA256SUMS``                              release-2.1/    SHA-256 of all 16 views
 GDS         ``orkney_aj.gds``                           build/handoff   the block with the macros merged in
 netlist     ``orkney_aj.v``, ``orkney_aj.pg.v``         build/handoff   routed netlist with the chains stitched,
                                                                         and the same with supply pins and every
@@ -516,90 +623,109 @@ SPEF        ``orkney_aj_<corner>.spef``                 build/handoff   parasiti
 The GDS, the netlists and the SPEF files stay build products, as the
 repository keeps no layouts, netlists or parasitics. ``SHA256SUMS`` lets you
 check the files that you receive, each SPEF hashed without its ``*DATE``
-line.
+line. Sign-off holds each of the eleven files in ``release-2.1/`` other
+than its README to the one that the hand-off writes (``[[rebuilt]]``), and
+through ``SHA256SUMS`` the GDS, netlists and SPEF as well. In run Q5, a
+rebuild from a clean checkout, the check passed 11 of 11: the release run
+wrote the same files, byte for byte, as the build of run Q4 from which they
+were first copied.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-Three checks hold the views, and ``make signoff`` runs all three after
-sign-off. Each passed in run M8:
+Four checks hold the views, and ``make signoff`` runs all four after
+sign-off. Each passed in run Q5:
 
 ==============================  ===================================================================
-Check                           What it found in run M8
+Check                           What it found in run Q5
 ==============================  ===================================================================
 ``make handoff-check``          All 16 views present and each as ``SHA256SUMS`` lists it. The LEF,
                                 the netlists and the six models carry the RTL's 120 port bits. The
                                 LEF obstructs the keep-out on li1 and met1 to met5 with no pin in
-                                it. Both netlists hold the same 41,973 logic cells, and only
-                                ``orkney_aj.pg.v`` holds the 113,999 tap and fill cells. The scan
-                                list holds each of the 10,467 flip-flops once, the 11 excision-flag
-                                registers included.
+                                it. Both netlists hold the same 45,513 logic cells, and only
+                                ``orkney_aj.pg.v`` holds the 114,554 tap and fill cells. The scan
+                                list holds each of the 10,627 flip-flops once, the 11 excision-flag
+                                registers included, and names each of the 108 clock gates beside
+                                the registers that it clocks.
 ``make handoff-sdc-check``      Each stand-alone file, read with the hand-off netlist and sign-off's
-                                parasitics, gave sign-off's slack within 3.0 ps at each of 49,813
-                                functional and 45,756 shift endpoint checks at every corner
+                                parasitics, gave sign-off's slack within 1.3 ps at each of 48,116
+                                functional and 43,996 shift endpoint checks at every corner
                                 (tolerance 10 ps), and the same 569 constraints as read at sign-off.
 ``make handoff-model-check``    Each model, in a small top with the port budgets, gave every one of
-                                106 ports within 18.0 ps of the flat block (tolerance 30 ps, worst
-                                ``ring_in_data[3]`` hold at ss). No pulse-width or period check
+                                106 ports within 5.8 ps of the flat block (tolerance 30 ps, worst
+                                ``ring_out_data[3]`` setup at ss). No pulse-width or period check
                                 failed in a model or in the flat block.
+``make lef-compare``            The hand-off abstract equals release 2.0's in outline, pins and
+                                obstructions; only the antenna areas behind some pins differ, which
+                                follow the cells.
 ==============================  ===================================================================
 
-The worst slacks that the model check compared, in ns, run M8:
+The worst slacks that the model check compared, in ns, run Q5:
 
 ====================  ===========  ============  ===========  ============
 Model                 Setup, flat  Setup, model  Hold, flat   Hold, model
 ====================  ===========  ============  ===========  ============
-``func``, ss          4.1544       4.1521        0.7025       0.7006
-``func``, tt          5.1739       5.1738        0.3203       0.3191
-``func``, ff          5.5941       5.5939        0.1849       0.1840
-``shift``, ss         36.0179      36.0141       0.4815       0.4798
-``shift``, tt         37.2030      37.2012       0.2279       0.2269
-``shift``, ff         37.6719      37.6711       0.1229       0.1221
+``func``, ss          4.3691       4.3646        0.7523       0.7500
+``func``, tt          5.3384       5.3371        0.3498       0.3485
+``func``, ff          5.7058       5.7053        0.2044       0.2034
+``shift``, ss         35.5312      35.5254       0.5121       0.5101
+``shift``, tt         36.9611      36.9593       0.2487       0.2477
+``shift``, ff         37.5228      37.5214       0.1336       0.1328
 ====================  ===========  ============  ===========  ============
 
-Each check has a demonstration that must fail for its own reason:
-``make handoff-check-demo`` (keep-out open on met3, a flag register off the
-scan list, no shift model at tt), ``make handoff-model-check-demo`` (a model
-written with the macros' pulse widths, a port clock left out) and ``make
-handoff-sdc-check-demo`` (``port_fb_l1_read`` left out). They were run on
-the views of the run before M6 (*Hand-off views of release 2.0*). ``make
-signoff`` does not run them, and none ran in run M8.
+Each check has a demonstration that must fail for its own reason: ``make
+handoff-check-demo`` (keep-out open on met3, a flag register off the scan
+list, a clock gate named beside none of its registers, no shift model at
+tt), ``make handoff-model-check-demo`` (a model written with the macros'
+pulse widths, a port clock left out), ``make handoff-sdc-check-demo``
+(``port_fb_l1_read`` left out) and ``make lef-compare-demo`` (a pin 0.1 um
+wider). ``make test`` runs ``lef-compare-demo``, and ``handoff-check-demo``
+failed each of its four faults on copies of run Q4's views, which equal
+Q5's. The model and constraint demonstrations were run on the views of the
+run before M6 (*Hand-off views of release 2.0*) and not on 2.1's. ``make
+signoff`` runs none of them.
 
 Scan
 ----
 
 Every register is a scan flop on one of eleven chains, stitched by location
 after placement. No chain mixes clocks. You shift a chain with
-``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock. Run
-M8:
+``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock, and
+``scan_en`` then opens every clock gate. Run Q5:
 
-=====  ============  =====  ==================  ===================
-Chain  Clock         Flops  ``scan_in``, x um   ``scan_out``, x um
-=====  ============  =====  ==================  ===================
-0      ``clk_core``  1,239  1,182.43            1,186.11
-1      ``clk_core``  1,239  1,183.35            728.87
-2      ``clk_core``  1,239  721.51              1,181.51
-3      ``clk_core``  1,239  1,155.75            1,187.03
-4      ``clk_core``  1,239  1,184.27            1,063.75
-5      ``clk_core``  1,239  1,057.31            1,026.03
-6      ``clk_core``  1,239  1,030.63            1,187.95
-7      ``clk_core``  1,239  1,185.19            825.47
-8      ``clk_l1``    173    642.39              604.67
-9      ``clk_l5``    173    853.99              596.39
-10     ``clk_ring``  209    1,095.95            880.67
-=====  ============  =====  ==================  ===================
+=====  ============  =====  ==========  =====  ==================  ===================
+Chain  Clock         Flops  Behind a    Gates  ``scan_in``, x um   ``scan_out``, x um
+                            gate
+=====  ============  =====  ==========  =====  ==================  ===================
+0      ``clk_core``  1,259  154         12     1,182.43            1,186.11
+1      ``clk_core``  1,259  949         4      1,183.35            728.87
+2      ``clk_core``  1,259  1,153       6      721.51              1,181.51
+3      ``clk_core``  1,259  1,187       12     1,155.75            1,187.03
+4      ``clk_core``  1,259  706         18     1,184.27            1,063.75
+5      ``clk_core``  1,259  696         44     1,057.31            1,026.03
+6      ``clk_core``  1,259  406         13     1,030.63            1,187.95
+7      ``clk_core``  1,259  934         2      1,185.19            825.47
+8      ``clk_l1``    173    0           0      642.39              604.67
+9      ``clk_l5``    173    0           0      853.99              596.39
+10     ``clk_ring``  209    50          1      1,095.95            880.67
+=====  ============  =====  ==========  =====  ==================  ===================
 
 The scan shift check (``make netlist-checks``) measured the same lengths on
-the final netlist of run M8, shifting a pattern through the chains of one
-clock at a time. ``scan_chains.csv`` lists every register of each chain by
-its position, counted from 0 at the flop next to ``scan_in``. The 18 pulse
-registers and the ``dout1`` capture registers are on the chains, and the
-memories themselves are not tested by scan.
+the final netlist of run Q5, shifting a pattern through the chains of one
+clock at a time with every gate's test input driven by ``scan_en``.
+``scan_chains.csv`` lists every register of each chain by its position,
+counted from 0 at the flop next to ``scan_in``, and the clock gates between
+its clock pin and the clock, nearest first. A gate whose registers lie on
+several chains counts on each, so the gates column adds up to more than
+108. The 18 pulse registers and the ``dout1`` capture registers are on the
+chains, and the memories themselves are not tested by scan. Release 2.0 had
+1,239 flops on each ``clk_core`` chain; 2.1 adds the read and phase
+registers of the FFT's stages 1 to 4, 160 in all, and the order differs.
 
 Keep-out
 --------
 
-The PLL keep-out of run M8 is the box from (1,767.78, 992.80) um to the
+The PLL keep-out of releases 2.0 and 2.1 is the box from (1,767.78, 992.80) um to the
 north-east corner of the die at (2,377.00, 1,506.00) um, 609.22 by
 513.20 um. Inside the core it spans a quarter of the width and a third of
 the height, rounded outward to whole sites and rows. The floorplan check
@@ -626,36 +752,38 @@ What you provide
 Open items
 ----------
 
-In run M8 sign-off passed, and so did every check of the project's own
+In run Q5 sign-off passed, and so did every check of the project's own
 that ``make signoff`` runs: the clock report, the reset timing, the routed
 floorplan check, the macro paths with the project's SRAM views, the scan
 shift, the four-state reset check and restart runs on the routed netlist,
-the slot-edge run, the mutant proofs, the three checks of the hand-off
-views and the SDF runs at ss and ff. ``make release-runs`` then passed with
-the record compared. Run M8 closed the three checks that had failed in run
-M6, the ``clk_ring`` skew (0.077 ns against 0.5 ns), the routed floorplan
-check and the workload with SDF delays.
+the slot-edge run, the mutant proofs, the two hand-off checks that compare
+with sign-off, the SDF runs at ss and ff, the abstract against release
+2.0's and the logic power against 60 mW. ``make release-runs`` then passed
+with nothing open and the record compared.
 
-These items stay open. The first two stand in ``signoff/pending``, with
-their reasons:
+These items stay open. The first stands in ``signoff/pending``, with its
+reason:
 
 - Sign-off's models check of the 32x256 views cannot run its logic and arcs
   parts, which simulate the whole extracted macro and time out. The
   project's own check of the views (``make sram-views-own-check``) stands
   in, and the liberty part of sign-off's check passes.
-- Mutant draw 3 of the 2.0 RTL catches 25 of 30 against the bar of 26.
-  Its other survivors change no output, or only keep a clock running, and
-  no test can catch them.
-- Sign-off's ``rtl`` check passed, but 527 of its 31,881 compare points
+- The global route of 2.1 ends with 4 gcell edges one track over the
+  router's adjusted capacity, all with free tracks, in the logic band of
+  column 3; the detailed route has no violation, and sign-off's routing
+  check passes. Release 2.0 ended its global route with none.
+- The register clock pin slew at tt is 145.6 ps against the limit of
+  150 ps, at registers behind a gate, with less to spare than 2.0's
+  115.8 ps. On a second placement of the same netlist (placer density 0.80)
+  the ``clk_core`` tree came to 3.274 ns derated at the tree stage, over
+  the 3.15 ns aim and within the 3.5 ns limit; that placement was not
+  routed.
+- Sign-off's ``rtl`` check passed, but 528 of its 32,364 compare points
   (``u_detector.square_im`` bits among them) rest on 20,000 random cycles
   and not on a proof. Like ``equiv``, it compares with ``scan_en`` low and
   leaves out the scan outputs.
-- Sign-off's ``[[rebuilt]]`` entries hold each of the ten text views in
-  ``release-2.0/`` to the one that the hand-off writes. They passed 10 of 10
-  on the build of run M8 (``signoff run --only rebuilt``), which wrote the
-  copies, and no later build has been held to them yet. Run M8 itself
-  reported ``rebuilt`` as not applicable, because commit 41afe1a has no
-  such entry.
+- Mutant draw 3 of the 2.1 RTL catches 26 of 30, exactly the bar, and one
+  of the 26 rests on sign-off's own proof of an equivalent mutant.
 - The power and the IR drop are estimates, since they rest on the stated
   6 mW per macro.
 - The macros' reads at ss below 100 C fail in simulation, outside the

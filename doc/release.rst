@@ -1,11 +1,169 @@
 Orkney-AJ releases
 ==================
 
-Release 2.0 is current. It rebuilds the memories of Orkney-AJ from nine
-``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, each port on a clock of its
-own, and keeps the function of release 1.1, the pins, the clocks and modes
-and the group delay. Releases 1.0 and 1.1 stay as released, with their views
-in ``release/`` and ``release-1.1/``, and rebuild from commit c98ed62.
+Release 2.1 is current. It is release 2.0 at lower power: the FFT's delay
+lines of stages 1 to 4 are interleaved and clocked through gates, synthesis
+gates the enable registers, and the ``clk_core`` tree carries the 108 gates.
+The ports, pins, outline, abstract, function, register map, ``ID`` and
+group delay are those of 2.0, so 2.1 drops into a chip built for 2.0 with
+new timing models, a new scan chain list and new power figures. Release
+2.0 stays as released, with its views in ``release-2.0/``, and releases 1.0
+and 1.1 with theirs in ``release/`` and ``release-1.1/``. Each rebuilds from
+a commit of its own (see "Rebuilding the releases").
+
+Release 2.1
+-----------
+
+Release 2.1 is built from commit 096d017, and its release run is run Q5.
+Run Q5 was one ``make signoff THREADS=4`` of a clean clone of 096d017 with
+an empty build folder and an empty ``HOME``, followed by ``make
+release-runs`` on the same build, with nothing else running beside either.
+``make signoff`` exited 0 after 2,750 s, with ``SIGNOFF PASS`` (30 checks
+passed, ``rebuilt`` 11 of 11 among them; ``frozen``, ``levels``,
+``faults`` and ``record`` not applicable), and every own check and both
+hand-off checks passed. ``make release-runs`` exited 0 after 795 s with
+``SIGNOFF PASS`` and 31 checks passed, the record included, with nothing
+open. ``make release-2.1`` then copied the views of that build into
+``release-2.1/``. They equal, byte for byte, the files first copied there
+from the build of run Q4 (commit 4da8c3a, whose layout Q5 repeats exactly),
+and only the README, which names the run, changed. Revision 2.1 is signed
+off, and what stays open is listed under "Open in 2.1".
+The RTL is frozen at commit 1715d92, and synthesis adds its clock gates.
+
+What changed from 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The FFT's delay lines. In stages 1 to 4 the delay line of ``D`` words is
+  split into eight interleaved lines of ``D/8`` words. A one-hot phase
+  register steps at every edge, and line ``p`` shifts only at phase ``p``,
+  through a clock gate of its own, so each word moves at one edge in eight
+  instead of every edge, and every point still leaves its stage exactly
+  ``D`` edges after it entered. A read register clocked at every edge takes
+  the last word of the next line, so the select stays outside the
+  butterfly's loop. The assertion ``delay_exact`` holds every line to ``D``
+  edges in every bench run (*Orkney-AJ specification*, section FFT delay
+  lines).
+- Clock gates from synthesis. Synthesis puts a
+  ``sky130_fd_sc_hd__sdlclkp_4`` on every group of 16 or more ``clk_core``
+  register bits that load on one enable: 71 gates on 1,070 bits of the
+  overlap-add queues and outputs, the memory wrappers' write registers and
+  the band configurations. The scan stage drives every gate's test input
+  from ``scan_en``.
+- The clock tree. Each gate stands at the centre of its registers and
+  hangs on the net ahead of its group's tap buffer, at most 12 on one
+  buffer, and larger sets of gates get branch buffers of their own. The
+  balancing delays each gate at its own clock pin. A held net of a port
+  clock has its far loads moved behind a buffer beside its driver.
+- The pins are copied from release 2.0's abstract, and ``make lef-compare``
+  holds the hand-off abstract to release 2.0's in outline, pins,
+  obstructions and keep-out.
+
+The block has 108 clock gates where 2.0 had five: the 32 line gates, the
+71 from synthesis, and 2.0's gates of the two trackers' and the two
+framers' registers on ``clk_core`` and of the ring's register file on
+``clk_ring``.
+
+At the ports and in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==================================  ==================================
+Item                            2.0                                 2.1
+==============================  ==================================  ==================================
+ports, pins, outline            2,377 by 1,506 um, 120 signal pins  the same; ``make lef-compare``
+and keep-out                                                        finds the abstracts equal in
+                                                                    outline, pins and obstructions
+``ID`` (0x00)                   0x0A20                              0x0A20
+function, register map,         as specified                        the same; the locked 2.0 testbench
+group delay                                                         passes unchanged
+timing models                   ``release-2.0/``                    new, ``release-2.1/``
+scan chains                     11 chains, 10,467 registers         11 chains, 10,627 registers: each of
+                                                                    stages 1 to 4 adds a 32-bit read
+                                                                    register and an 8-bit phase
+                                                                    register; each register listed
+                                                                    with its clock gate
+excision flag registers         chains 2, 3 and 10                  chains 6 and 10
+logic power, workload           79.15 mW                            58.13 mW
+==============================  ==================================  ==================================
+
+A chip built for 2.0 changes nothing at the block's pins or in its
+floorplan. It reads the 2.1 timing models in place of 2.0's, takes the
+power figures below, and generates its scan patterns again from the 2.1
+chain list, since the registers and their order changed.
+
+Power
+~~~~~
+
+Sign-off's power check at the workload's activity on the routed netlist,
+tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns:
+
+==================================================  =============  =============
+Part                                                2.0, run M8    2.1, run Q5
+==================================================  =============  =============
+standard cells, sequential                          43.34 mW       23.88 mW
+standard cells, clock tree                          17.53 mW       14.25 mW
+standard cells, combinational                       18.28 mW       20.01 mW
+logic, the three above                              79.15 mW       58.13 mW
+macros, 9 at the stated 6 mW                        54.00 mW       54.00 mW
+macros, internal power and leakage of their views   5.44 mW        5.44 mW
+total                                               138.59 mW      117.57 mW
+static IR drop, ``VDD`` and ``VSS``                 0.663%,        0.555%,
+                                                    0.739%         0.625%
+==================================================  =============  =============
+
+The logic power fell by 21.0 mW, 27%. The FFT's stages 1 to 4 went from
+22.35 to 7.59 mW of it by the project's breakdown (``make
+power-breakdown``, runs M8 and Q1, *Power of revision 2.1*), and ``make
+power-target`` holds the logic to the 60 mW of revision 2.1. The
+combinational part is 1.73 mW above 2.0's, which was not broken down by
+cell. The macro part rests on the 6 mW per macro that the specification
+states, which no characterization measured.
+
+Delivered, 2.1
+~~~~~~~~~~~~~~
+
+============================  ======================================  ==================================
+View                          Where                                   Held by
+============================  ======================================  ==================================
+RTL, testbench, constraints   ``rtl/``, ``tb/``, ``constraints/``     the repository
+abstract LEF, stand-alone     ``release-2.1/``, copied there by       ``make handoff-check``,
+SDC of both modes, six        ``make release-2.1`` from the build of  ``handoff-sdc-check``,
+timing models, scan chain     run Q5                                  ``handoff-model-check``,
+list with clock gates,                                                ``make lef-compare`` and
+checksums                                                             sign-off's ``[[rebuilt]]``
+GDS, netlists, SPEF           ``build/handoff``, written by           ``release-2.1/SHA256SUMS``, held
+                              ``make handoff-views``                  by ``[[rebuilt]]``
+integration notes             *Orkney-AJ integration notes*
+============================  ======================================  ==================================
+
+``make release-2.1`` refuses a checkout with changes, runs the hand-off
+check on the views and writes ``release-2.1/README.rst`` with the run and
+the commit that built them and the registers and clock gates of each
+chain. Sign-off holds each of the eleven views, ``SHA256SUMS`` among them,
+to the one that the hand-off writes (``[[rebuilt]]``), so a rebuild whose
+GDS, netlists or SPEF differ by one byte fails sign-off. Run Q5 passed it 11 of 11.
+
+Open in 2.1
+~~~~~~~~~~~
+
+- Sign-off's models check of the 32x256 views cannot run its logic and arcs
+  parts, and the project's own check of the views stands in
+  (``signoff/pending``).
+- The global route ends with 4 gcell edges one track over the router's
+  adjusted capacity, all with free tracks; the detailed route is clean.
+  Release 2.0 ended with none.
+- The register clock pin slew at tt is 145.6 ps against 150 ps, and on a
+  second placement the ``clk_core`` tree came to 3.274 ns derated at the
+  tree stage, over the 3.15 ns aim and inside the 3.5 ns limit (not
+  routed).
+- Mutant draw 3 of the 2.1 RTL catches 26 of 30, exactly the bar.
+- Sign-off's ``rtl`` check rests 528 of its 32,364 compare points on random
+  cycles and not on a proof.
+- Synthesis times ``scan_mode`` as a ``clk_core`` input so that it infers
+  the gates; sign-off and the layout keep the constraints' own bound on it.
+- Power and IR rest on the stated 6 mW per macro, and the reads at ss below
+  100 C fail in simulation, outside the required corners.
+
+The integration notes, section Open items, give each with its figure.
 
 Release 2.0
 -----------
@@ -186,8 +344,9 @@ integration notes             *Orkney-AJ integration notes*
 reset and stop sequence       *Orkney-AJ reset and stop sequence*
 ============================  ======================================  ==================================
 
-``make release-2.0`` refuses a checkout with changes, runs the hand-off
-check on the views and writes ``release-2.0/README.rst`` with the run and
+``make release-2.0``, a target of 2.0's commits up to 268257b that ``make
+release-2.1`` replaces in later ones, refuses a checkout with changes, runs
+the hand-off check on the views and writes ``release-2.0/README.rst`` with the run and
 the commit that built them. Sign-off's configuration holds each of the ten
 views other than ``SHA256SUMS`` to the one that the hand-off writes
 (``[[rebuilt]]``). On the build of run M8, which wrote the copies, the check
@@ -218,39 +377,62 @@ Rebuilding the releases
 -----------------------
 
 Each release rebuilds from a commit of its own, in a clean checkout with an
-empty build folder. Releases 1.0 and 1.1 rebuild from commit c98ed62:
+empty build folder and nothing else running. Give the name of your run to
+the last step, which writes it into the release folder's README.
+
+=======  ===========  ==================================================================
+Release  Commit       Commands
+=======  ===========  ==================================================================
+2.1      096d017      ``make signoff THREADS=4``, ``make release-runs``, ``make
+                      release-2.1 RELEASE_RUN=NAME``
+2.0      41afe1a      ``make signoff THREADS=4``, ``make release-runs``, ``make
+                      release-2.0 RELEASE_RUN=NAME``
+1.0      c98ed62      ``make signoff THREADS=4``, which builds 1.0 and then the 1.1 ECO
+and 1.1               on it
+=======  ===========  ==================================================================
 
 .. code-block:: sh
 
-   git checkout c98ed62 && make signoff THREADS=4
+   git checkout 096d017 && make signoff THREADS=4    # release 2.1
+   make release-runs
+   make release-2.1 RELEASE_RUN=NAME
 
-Release 2.0 rebuilds from its release commit 41afe1a, which
-``release-2.0/README.rst`` also names. Give the name of your run to the
-last step, which writes it into that README:
-
-.. code-block:: sh
-
-   git checkout 41afe1a && make signoff THREADS=4
+   git checkout 41afe1a && make signoff THREADS=4    # release 2.0
    make release-runs
    make release-2.0 RELEASE_RUN=NAME
 
-Run M8 was made so, with nothing else running, and took 3,165 s for ``make
-signoff`` and 794 s for ``make release-runs``. The commits after 41afe1a
-change no RTL, constraint, flow or script file. They add the views, the
-records and the ``[[rebuilt]]`` entries, with which a sign-off run at a
-later commit holds its own views to the committed ones. No such rebuild has
-been run yet.
+   git checkout c98ed62 && make signoff THREADS=4    # releases 1.0 and 1.1
 
-Nothing else of the project may run beside ``make signoff`` or ``make
-release-runs``, which runs sign-off with ``--release`` on the build that
+At the commit of 2.1, sign-off holds every file of ``release-2.1/`` but its
+README to the rebuild (``[[rebuilt]]``), the checksums of the GDS,
+netlists and SPEF included, and run Q5 passed that check. Commit 41afe1a has
+no such entry. Commit 268257b, the last commit of release 2.0, has the same
+RTL, constraints, flow and scripts as 41afe1a and adds the views in
+``release-2.0/`` and the ``[[rebuilt]]`` entries that hold a rebuild to
+them; on run M8's build they passed 10 of 10. No rebuild of 2.0 has been
+run since run M8. At later commits ``make release-2.1`` stands where ``make
+release-2.0`` stood, and the 2.0 section above names the targets of 2.0's
+own commits. Run M8 took 3,165 s for ``make signoff`` and 794 s for
+``make release-runs``, and run Q5 took 2,750 s and 795 s.
+
+``make release-runs`` runs sign-off with ``--release`` on the build that
 ``make signoff`` left. ``--release`` and ``--record`` cannot be given
 together, and the record is renewed by ``make signoff``.
 
-At commit c98ed62 ``make signoff`` builds 1.0 and then the 1.1 ECO on it.
-Sign-off's lock check now compares that rebuild with the present limits,
-which give the 6 mW to the 32x256 alone and set a die goal of
-3,585,000 um\ :sup:`2`. Releases 1.0 and 1.1 were not signed off against
-these limits.
+A rebuild of any release is compared with the present lock. Sign-off's
+``lock`` check compares the locked files of the checkout, its limits, the
+testbench, the testbench's SRAM model and the cases, with the lock as it is
+now, which holds 2.0's. At 41afe1a and 096d017 they are equal. At c98ed62
+they are 1.x's, so a rebuild of 1.0 and 1.1 fails the ``lock`` check for
+that reason alone: ``signoff lock`` in a checkout of c98ed62 found 38 of the
+92 locked files missing or changed (the limits, the testbench, its SRAM
+model and 35 files of cases) and ended in ``LOCK FAIL``. Every other check of
+such a rebuild reads the limits of c98ed62 itself, which give 6 mW to each
+of the three macro types and a die goal of 2,990,000 um\ :sup:`2`. Timed
+with the project's SRAM views, the 1.x layouts still miss the reads at ss
+and the holds into the macros at ff, which the pending file of c98ed62 lists
+(see "Timed with the project's SRAM views"); those misses are the design's,
+not the lock's.
 
 Release 1.0
 -----------
@@ -263,8 +445,13 @@ it from a clean checkout of commit 50baad8. From a clean checkout of commit
 d3ba5f4, ``make signoff THREADS=4`` alone rebuilt H3 with the routed DEF
 equal byte for byte, ended in ``SIGNOFF PASS`` with ``rebuilt`` included
 (10 of 10), and passed every own check and both hand-off checks, and
-``make release-runs`` then passed with nothing open. The files and targets
-named in the 1.x sections are those of commit c98ed62.
+``make release-runs`` then passed with nothing open.
+
+The views named in the 1.x sections, ``release/`` and ``release-1.1/``,
+are in every later commit. The targets, scripts and other files that the
+1.x sections name (the 1.0 and 1.1 flows, ``eco/``, the ``rev1_1``
+targets, the pending file and the limits of 1.x) are those of commit
+c98ed62 and exist only up to that commit.
 
 Delivered, 1.0
 ~~~~~~~~~~~~~~
@@ -329,7 +516,8 @@ clear that keeps every event after the last read for all four sticky
 flags, and ``ID`` 0x0A16. It was made as a functional ECO on the routed 1.0
 database, layout X7. Its pins, outline, abstract and scan chains are 1.0's.
 The change to the RTL, the model and the testbench is a set of patches in
-``eco/``, so ``make`` at commit c98ed62 still builds 1.0 first. The last run,
+``eco/`` (at commit c98ed62 and earlier only), so ``make`` at commit c98ed62
+still builds 1.0 first. The last run,
 from a clean checkout of commit bd114d3, rebuilt H3 and X7 byte for byte,
 passed both sign-off runs and every own check of both revisions, and ``make
 release-runs`` then passed both ``--release`` runs.
@@ -352,6 +540,10 @@ Netlists, GDS, SPEF            built by ``make rev1_1-handoff-views`` in        
                                ``build/rev1_1/handoff``                               ``[[rebuilt]]``
 Register change                *Orkney-AJ interface*, section Sticky flags
 =============================  =====================================================  =================
+
+The patches, the ECO script and the ``rev1_1`` targets in this table exist
+at commit c98ed62 and earlier only; the views in ``release-1.1/`` are in
+every later commit.
 
 The checksums of release 1.1:
 

@@ -194,9 +194,10 @@ Revision 2.1
 
 Each row is a layout of the 2.1 netlist (35,087 synthesized cells, 10,627
 registers, 108 clock gates) at the 2.0 outline, with the columns as for 2.0.
-G1 and G2 stopped after the tree stage. Q1 to Q4 are whole runs of ``make
-signoff THREADS=4``, Q2 to Q4 from a clean clone with an empty build folder
-(``runs/signoff_2_1.rst``). The overflow of the routed runs is the router's
+G1 and G2 stopped after the tree stage. Q1 to Q5 are whole runs of ``make
+signoff THREADS=4``, Q2 to Q5 from a clean clone with an empty build folder
+(``runs/signoff_2_1.rst``). Q5 is the release run of 2.1, followed by
+``make release-runs``. The overflow of the routed runs is the router's
 after the last repair of the global route stage.
 
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
@@ -213,6 +214,8 @@ Q3    clean clone of 15e9550,     signed off   +1.031    0         +0.093   4 on
       chain ends off pulse regs
 Q4    clean clone of 4da8c3a,     signed off   +1.031    0         +0.093   4 on 4 edges     0      545,701
       far port clock loads
+Q5    clean clone of 096d017,     released     +1.031    0         +0.093   4 on 4 edges     0      545,701
+      release views held
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
 G1's and G2's setup and hold are the placement's. Q1 failed only the

@@ -95,23 +95,58 @@ and every figure equal Q3's. Q4 is the run of the README's figures, and its
 The CI script ``.ci/run`` passed on the same commit in a clean clone with
 an empty ``HOME`` (``make test`` 1,244 s).
 
+Release run, commit 096d017 (Q5)
+--------------------------------
+
+Commit 096d017 adds to Q4's the clock gates in the scan chain list, the
+``release-2.1`` target and the release views, copied from Q4's build, with
+``[[rebuilt]]`` entries that hold each of them, ``SHA256SUMS`` included, to
+the rebuild. Run Q5 was one ``make signoff THREADS=4`` from a clean clone of
+096d017 with an empty build folder and an empty ``HOME``, followed by
+``make release-runs`` on the same build, with nothing else running beside
+either. ``make signoff`` exited 0 after 2,750 s and ``make release-runs``
+exited 0 after 795 s. The routed DEF is byte for byte Q4's, every hand-off
+view equals the committed copy, and every figure equals Q4's. ``make
+release-2.1`` in the same checkout then wrote ``release-2.1/README.rst``
+naming Q5, and copied the other eleven files unchanged. ``--record``
+wrote ``runs/signoff.csv`` as it stood. From ``make signoff``::
+
+  check_handoff: PASS
+  PASS  rebuilt      11 of 11 items passed, 1 s
+  SIGNOFF PASS orkney_aj: 30 passed; not applicable: frozen, levels, faults, record
+  func   ss  clk_core   10072     2.659     2.924      3.071   0.266    3.5   0.6  ok
+  scan: 10627 flops on the chains
+  restart-sim: 6 passed, 0 failed
+  mutant-proofs: passed
+  check_handoff_sdc: PASS
+  check_models: PASS
+  sdf-sim: ss: 2 passed, 0 failed
+  sdf-sim: ff: 2 passed, 0 failed
+  PASS: outline, pins and obstructions equal the release
+  power-target: PASS, logic power 58.13 mW is within 60.00 mW
+
+From ``make release-runs``::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS orkney_aj: 31 passed; not applicable: frozen, levels, faults
+
 Figures
 -------
 
-===================================  ==============  ==============  ==============  ==============
-Figure                               Q1              Q2              Q3              Q4
-===================================  ==============  ==============  ==============  ==============
-Sign-off                             PASS, 29        FAIL, 27        PASS, 29        PASS, 29
-Own checks                           abstract fails  all pass        all pass        all pass
-Setup at ss, func                    +0.802 ns       +1.595 ns       +1.031 ns       +1.031 ns
-Hold, worst                          +0.104 ns       +0.100 ns       +0.093 ns       +0.093 ns
-``clk_core`` at ss, derated          3.063 ns        3.356 ns        3.071 ns        3.071 ns
-``clk_core`` skew at ss              0.301 ns        0.247 ns        0.266 ns        0.266 ns
-Logic power                          56.92 mW        58.71 mW        58.13 mW        58.13 mW
-Cell area                            536,871 um2     543,330 um2     545,701 um2     545,701 um2
-Global route, last repair            1 track over    4 tracks over   4 tracks over   4 tracks over
-Time                                 47.6 min        48.5 min        45.0 min        44.8 min
-===================================  ==============  ==============  ==============  ==============
+===================================  ==============  ==============  ==============  ==============  ==============
+Figure                               Q1              Q2              Q3              Q4              Q5
+===================================  ==============  ==============  ==============  ==============  ==============
+Sign-off                             PASS, 29        FAIL, 27        PASS, 29        PASS, 29        PASS, 30
+Own checks                           abstract fails  all pass        all pass        all pass        all pass
+Setup at ss, func                    +0.802 ns       +1.595 ns       +1.031 ns       +1.031 ns       +1.031 ns
+Hold, worst                          +0.104 ns       +0.100 ns       +0.093 ns       +0.093 ns       +0.093 ns
+``clk_core`` at ss, derated          3.063 ns        3.356 ns        3.071 ns        3.071 ns        3.071 ns
+``clk_core`` skew at ss              0.301 ns        0.247 ns        0.266 ns        0.266 ns        0.266 ns
+Logic power                          56.92 mW        58.71 mW        58.13 mW        58.13 mW        58.13 mW
+Cell area                            536,871 um2     543,330 um2     545,701 um2     545,701 um2     545,701 um2
+Global route, last repair            1 track over    4 tracks over   4 tracks over   4 tracks over   4 tracks over
+Time                                 47.6 min        48.5 min        45.0 min        44.8 min        45.8 min
+===================================  ==============  ==============  ==============  ==============  ==============
 
 The global route ends each run with one to four gcell edges one track over
 the router's adjusted capacity, all with free tracks, in the band of column 3
@@ -121,6 +156,7 @@ Release 2.0 ended its global route with none.
 Not run
 -------
 
-``make release-runs`` was not run on 2.1, and no hand-off views of 2.1 are
-committed. The tree's figures on a second placement come from the tree
-stage alone (trial G2).
+The tree's figures on a second placement come from the tree stage alone
+(trial G2). The demonstrations of the model and constraint checks were not
+run on the 2.1 views; ``make handoff-check-demo`` was run on copies of Q4's
+views at commit bf5b682, and every fault failed the check.
