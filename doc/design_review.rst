@@ -610,7 +610,7 @@ and clock power: the FFT's delay lines and 1,475 enable flip-flops are
 clocked at every edge. The plan for 2.1 interleaves the delay lines and
 gates the enable registers. The plan was then read against the 2.0 RTL,
 flow and records and a fresh build of 2.0, and two- and three-cell
-netlists were timed at ss. Each status is that of run Q4 (README).
+netlists were timed at ss. Each status is that of run Q4, which the release run Q5 repeats exactly (README).
 
 =====  ============================================  ========  ==============================================  ===============================  ============
 Case   Failing case                                  Severity  Fix as built                                    Covered by                       Status

@@ -819,8 +819,13 @@ flows:
 Their macros read only while ``clk_core`` is low. Timed with the project's
 SRAM views, both layouts miss the reads at ss and the holds into the macros
 at ff, which the pending file of that commit lists (*Orkney-AJ releases*,
-section Timed with the project's SRAM views). Sign-off's lock check now
-compares a rebuild with the present limits, which give the 6 mW to the
-32x256 alone and set a die goal of 3,585,000 um\ :sup:`2`. The releases
-were not signed off against these limits, so the verdict of a rebuild is
-not that of its release.
+section Timed with the project's SRAM views). Sign-off's lock check
+compares the checkout's locked files with the present lock, which holds
+2.0's limits, testbench and cases, so a rebuild of 1.x fails that check for
+that reason alone (*Orkney-AJ releases*, section Rebuilding the releases).
+The verdict of a rebuild is therefore not that of its release.
+
+The views named in the 1.x sections, in ``release/`` and
+``release-1.1/``, are in every later commit. The 1.x flows, the ECO script
+and patches of 1.1 (``eco/``), and the pending file and limits of 1.x that
+this section names exist only up to commit c98ed62.
