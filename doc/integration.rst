@@ -35,7 +35,9 @@ for 2.0:
 Item                                       What the chip changes
 =========================================  ===========================================================
 pins, outline, keep-out, supply pins,      nothing: the hand-off abstract of 2.1 equals release 2.0's
-obstructions                               in outline, pins and obstructions (``make lef-compare``)
+obstructions                               in outline, pins and obstructions (``make lef-compare``);
+                                           read 2.1's LEF all the same, because the antenna areas
+                                           behind 113 of the 122 pins follow the cells and differ
 port function, register map, ``ID``,       nothing: 0x0A20 as in 2.0, and the locked 2.0 testbench
 group delay, reset and stop sequence       passes on 2.1 unchanged
 port budgets, clocks, modes                nothing: both modes keep 2.0's budgets, and 2.1's

@@ -125,6 +125,14 @@ wrote ``runs/signoff.csv`` as it stood. From ``make signoff``::
   PASS: outline, pins and obstructions equal the release
   power-target: PASS, logic power 58.13 mW is within 60.00 mW
 
+The abstract comparison (``build/flow/checks/lef_compare.txt``) lists 122
+pins, 3 outline lines and 16 obstruction lines, all equal, and 113 pins
+whose antenna areas differ, such as::
+
+  pin clk_core: antenna areas differ (13 lines released, 13 built)
+  pin cor_l1_i[4]: antenna areas differ (3 lines released, 6 built)
+  PASS: outline, pins and obstructions equal the release
+
 From ``make release-runs``::
 
   PASS  record       18 of 18 items passed, 0 s
