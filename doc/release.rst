@@ -72,6 +72,8 @@ Item                            2.0                                 2.1
 ports, pins, outline            2,377 by 1,506 um, 120 signal pins  the same; ``make lef-compare``
 and keep-out                                                        finds the abstracts equal in
                                                                     outline, pins and obstructions
+antenna areas behind the pins   in ``release-2.0/orkney_aj.lef``    differ at 113 of 122 pins, since
+                                                                    they follow the cells
 ``ID`` (0x00)                   0x0A20                              0x0A20
 function, register map,         as specified                        the same; the locked 2.0 testbench
 group delay                                                         passes unchanged
@@ -86,7 +88,8 @@ logic power, workload           79.15 mW                            58.13 mW
 ==============================  ==================================  ==================================
 
 A chip built for 2.0 changes nothing at the block's pins or in its
-floorplan. It reads the 2.1 timing models in place of 2.0's, takes the
+floorplan. It reads the 2.1 abstract for its antenna check and the 2.1
+timing models in place of 2.0's, takes the
 power figures below, and generates its scan patterns again from the 2.1
 chain list, since the registers and their order changed.
 
