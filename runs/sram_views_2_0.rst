@@ -373,6 +373,18 @@ open row for the missing ``specify`` block of the macros' Verilog models.
 The logic and arcs parts were not run. They stand in ``signoff/pending``,
 and the own check stands in for them.
 
+With sign-off 1.6d the logic and arcs parts were tried again on the
+committed 32x256 views, from a checkout of a64732a (``make
+build/charlib/extracted/sky130_sram_1kbyte_1rw1r_32x256_8.spice``, 397 s,
+then ``signoff run signoff/sram_models.toml --only logic,arcs -j 3`` with
+its own ``--out``, beside the CI rehearsal and a 1.x rebuild). The check
+started one whole-macro simulation at each corner, and after 1,863 s it
+reported each as not finished after 30 minutes; both parts ended open on
+their ``tool:`` rows (``SIGNOFF PARTIAL sram_models: 0 passed; open: logic,
+arcs``). The arcs part also named the ``[models] differs`` entries for
+leakage and energy as not met, since it reached no arc. The rows stay in
+``signoff/pending`` and the own check stands in.
+
 What was not done
 -----------------
 
