@@ -427,15 +427,25 @@ A rebuild of any release is compared with the present lock. Sign-off's
 testbench, the testbench's SRAM model and the cases, with the lock as it is
 now, which holds 2.0's. At 41afe1a and 096d017 they are equal. At c98ed62
 they are 1.x's, so a rebuild of 1.0 and 1.1 fails the ``lock`` check for
-that reason alone: ``signoff lock`` in a checkout of c98ed62 found 38 of the
-92 locked files missing or changed (the limits, the testbench, its SRAM
-model and 35 files of cases) and ended in ``LOCK FAIL``. Every other check of
-such a rebuild reads the limits of c98ed62 itself, which give 6 mW to each
-of the three macro types and a die goal of 2,990,000 um\ :sup:`2`. Timed
-with the project's SRAM views, the 1.x layouts still miss the reads at ss
-and the holds into the macros at ff, which the pending file of c98ed62 lists
-(see "Timed with the project's SRAM views"); those misses are the design's,
-not the lock's.
+that reason alone: 38 of the 92 locked files are missing or changed (the
+limits, the testbench, its SRAM model and 35 files of cases). Every other
+check of such a rebuild reads the limits of c98ed62 itself, which give 6 mW
+to each of the three macro types and a die goal of 2,990,000
+um\ :sup:`2`.
+
+One such rebuild was run: ``make signoff THREADS=4`` from a clean clone of
+c98ed62 with an empty build folder (run V1, 3,210 s, beside the CI
+rehearsal of 2.1). Both sign-off runs ended in ``SIGNOFF FAIL``, 1.0 with
+27 checks passed and 1.1 with 28, each with ``lock`` failed for the reason
+above and ``slack`` and ``electrical`` open on the rows that the pending
+file of c98ed62 lists: timed with the project's SRAM views, the 1.x layouts
+miss the reads at ss (-4.05 ns) and the holds into the macros at ff
+(-0.147 ns), and the macros' ``dout1`` slews exceed 0.5 ns (see "Timed
+with the project's SRAM views"). Those misses are the design's, not the
+lock's. Every other check passed, ``rebuilt`` among them (10 of 10 on each
+release, so both rebuilt their views byte for byte), and so did every own
+check of both releases, and ``make`` exited 2 because of the two sign-off
+verdicts.
 
 Release 1.0
 -----------

@@ -197,7 +197,8 @@ registers, 108 clock gates) at the 2.0 outline, with the columns as for 2.0.
 G1 and G2 stopped after the tree stage. Q1 to Q5 are whole runs of ``make
 signoff THREADS=4``, Q2 to Q5 from a clean clone with an empty build folder
 (``runs/signoff_2_1.rst``). Q5 is the release run of 2.1, followed by
-``make release-runs``. The overflow of the routed runs is the router's
+``make release-runs``. Run V1, a rebuild of releases 1.0 and 1.1 at
+c98ed62 against the present lock, is recorded there as well. The overflow of the routed runs is the router's
 after the last repair of the global route stage.
 
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========

@@ -138,6 +138,24 @@ From ``make release-runs``::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS orkney_aj: 31 passed; not applicable: frozen, levels, faults
 
+Rebuild of 1.0 and 1.1 at c98ed62 (V1)
+--------------------------------------
+
+For the release notes' rebuild commands, ``make signoff THREADS=4`` ran
+from a clean clone of c98ed62 with an empty build folder and an empty
+``HOME``, beside the CI rehearsal of 096d017 and the retry of sign-off's
+SRAM models check. It built 1.0 and the 1.1 ECO and exited 2 after
+3,210 s. Both sign-off runs failed on the present lock alone, with the
+SRAM-view misses open as the pending file of c98ed62 lists them; every own
+check of both releases passed, and both rebuilt their views byte for
+byte::
+
+  PASS  rebuilt      10 of 10 items passed, 0 s
+  FAIL  lock         2 of 3 items passed, 2 s
+          fail files: 38 of 92 locked files are missing or changed: signoff/orkney_aj.limits.toml, tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v, tb/orkney_aj_tb.sv, ...
+  SIGNOFF FAIL orkney_aj (not signed off): 27 passed; failed: lock; open: slack, electrical; not applicable: frozen, levels, faults, record
+  SIGNOFF FAIL orkney_aj_1_1 (not signed off): 28 passed; failed: lock; open: slack, electrical; not applicable: levels, faults, record
+
 Figures
 -------
 
