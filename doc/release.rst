@@ -4,9 +4,10 @@ Orkney-AJ releases
 Release 2.1 is current. It is release 2.0 at lower power: the FFT's delay
 lines of stages 1 to 4 are interleaved and clocked through gates, synthesis
 gates the enable registers, and the ``clk_core`` tree carries the 108 gates.
-The ports, pins, outline, abstract, function, register map, ``ID`` and
-group delay are those of 2.0, so 2.1 drops into a chip built for 2.0 with
-new timing models, a new scan chain list and new power figures. Release
+The ports, pins, outline, obstructions, function, register map, ``ID``
+and group delay are those of 2.0, so 2.1 drops into a chip built for 2.0
+with new timing models, a new scan chain list, new antenna areas behind
+the pins and new power figures. Release
 2.0 stays as released, with its views in ``release-2.0/``, and releases 1.0
 and 1.1 with theirs in ``release/`` and ``release-1.1/``. Each rebuilds from
 a commit of its own (see "Rebuilding the releases").
