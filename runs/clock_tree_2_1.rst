@@ -1,7 +1,7 @@
 Clock tree of revision 2.1
 ==========================
 
-Revision 2.1 has 108 clock gates on ``clk_core``, ``clk_l1`` and ``clk_ring``
+Revision 2.1 has 108 clock gates, 107 on ``clk_core`` and one on ``clk_ring``,
 where 2.0 had five: the 32 gates of the FFT's interleaved delay lines, the
 71 that synthesis puts on enable groups of 16 bits or more, and 2.0's five
 hand-placed gates. The 2.0 structure fed every gate from one early hub
