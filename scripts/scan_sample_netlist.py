@@ -52,9 +52,10 @@ def build(fault):
             shift_in = "tie_low"
         if fault == "skip" and n == 4:
             shift_in = "core_q[2]"
+        reset = "rst_core_n" if fault == "reset" and n == 2 else "core_reset_n"
         lines.append(instance("sdfrtp_1", f"u_core_{n}", [("CLK", "gated_clk"), ("D", f"l1_i[{n}]"),
                                                            ("SCD", shift_in), ("SCE", "scan_en"),
-                                                           ("RESET_B", "core_reset_n"), ("Q", f"core_q[{n}]")]))
+                                                           ("RESET_B", reset), ("Q", f"core_q[{n}]")]))
 
     # chain 8 on clk_l1, with plain scan flops
     for n in range(BAND_FLOPS):
@@ -79,7 +80,7 @@ def build(fault):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--fault", choices=["none", "invert", "stuck", "skip", "clock"], default="none")
+    parser.add_argument("--fault", choices=["none", "invert", "stuck", "skip", "clock", "reset"], default="none")
     parser.add_argument("output")
     args = parser.parse_args()
     with open(args.output, "w") as handle:

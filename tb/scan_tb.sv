@@ -5,6 +5,7 @@ module scan_tb;
   localparam int  CHAINS = 11;
   localparam int  PATTERN_BITS = 256;
   localparam string CLOCK_NAMES [4] = '{"clk_core", "clk_l1", "clk_l5", "clk_ring"};
+  localparam string RESET_NAMES [4] = '{"rst_core_n", "rst_l1_n", "rst_l5_n", "rst_ring_n"};
 
   // ports
   logic        clk_core = 1'b0;
@@ -93,16 +94,26 @@ module scan_tb;
     return -1;
   endfunction
 
+  // Check that the output of a chain repeats its input at the length measured before.
+  function automatic bit repeats(int chain, int total, int length);
+    for (int t = length; t < total; t++) begin
+      if (seen[t][chain] !== sent[t - length][chain]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Report how the output of a chain that matched at no length departs from its input.
-  task automatic describe(int chain, int total);
+  task automatic describe(int chain, int total, int start);
     int unknown = 0;
     int ones = 0;
-    for (int t = max_length; t < total; t++) begin
+    for (int t = start; t < total; t++) begin
       if ($isunknown(seen[t][chain])) unknown++;
       if (seen[t][chain] === 1'b1) ones++;
     end
     $display("scan: chain %0d: over the last %0d cycles scan_out was unknown %0d times and high %0d times",
-             chain, total - max_length, unknown, ones);
+             chain, total - start, unknown, ones);
   endtask
 
   // Shift every selected chain of one clock and measure it.
@@ -133,12 +144,64 @@ module scan_tb;
         if (lengths[c] < 0) begin
           errors++;
           $error("scan: chain %0d on %s: the pattern was lost or changed", c, CLOCK_NAMES[clock]);
-          describe(c, total);
+          describe(c, total, max_length);
         end else begin
           $display("scan: chain %0d on %s: length %0d", c, CLOCK_NAMES[clock], lengths[c]);
         end
       end
     end
+  endtask
+
+  // Shift the chains of one clock again with one reset port held low. Scan mode holds every reset
+  // off, so each chain must repeat its pattern at the length measured with the resets high.
+  task automatic shift_in_reset(int clock, int reset);
+    int total;
+    int longest = 0;
+    logic [10:0] chains;
+    for (int c = 0; c < CHAINS; c++) begin
+      chains[c] = chain_mask[c] && clock_of(c) == clock && lengths[c] > 0;
+      if (chains[c] && lengths[c] > longest) begin
+        longest = lengths[c];
+      end
+    end
+    if (chains == '0) begin
+      return;
+    end
+    total = longest + PATTERN_BITS;
+    sent = new[total];
+    seen = new[total];
+    $display("scan: shifting %0d bits on %s with %s low", total, CLOCK_NAMES[clock], RESET_NAMES[reset]);
+    for (int t = 0; t < total; t++) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        sent[t][c] = chains[c] ? next_bit() : 1'b0;
+      end
+      seen[t] = scan_out;
+      scan_in = sent[t];
+      shift_edge(clock);
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      if (chains[c]) begin
+        if (repeats(c, total, lengths[c])) begin
+          $display("scan: chain %0d on %s with %s low: length %0d", c, CLOCK_NAMES[clock], RESET_NAMES[reset],
+                   lengths[c]);
+        end else begin
+          errors++;
+          $error("scan: chain %0d on %s with %s low: the pattern was lost or changed", c, CLOCK_NAMES[clock],
+                 RESET_NAMES[reset]);
+          describe(c, total, lengths[c]);
+        end
+      end
+    end
+  endtask
+
+  // Drive one reset port.
+  task automatic set_reset(int reset, logic value);
+    case (reset)
+      0: rst_core_n = value;
+      1: rst_l1_n = value;
+      2: rst_l5_n = value;
+      default: rst_ring_n = value;
+    endcase
   endtask
 
   initial begin
@@ -154,6 +217,17 @@ module scan_tb;
     #(SHIFT_PERIOD * 4.0);
     for (int clock = 0; clock < 4; clock++) begin
       shift_clock(clock);
+    end
+
+    // Shift every chain once more with each reset port low in turn.
+    for (int reset = 0; reset < 4; reset++) begin
+      set_reset(reset, 1'b0);
+      #(SHIFT_PERIOD);
+      for (int clock = 0; clock < 4; clock++) begin
+        shift_in_reset(clock, reset);
+      end
+      set_reset(reset, 1'b1);
+      #(SHIFT_PERIOD);
     end
 
     // Every scan flop must lie on one of the chains.
