@@ -357,12 +357,12 @@ scan:
 	  +chains=$(SCAN_CHAINS) +scan_flops=$(scan_flops) +max_length=$(shell echo $$(( $(scan_flops) + 1 ))))
 
 # Demonstration on a hand-made netlist with two chains (0 on clk_core, 8 on clk_l1): it passes as
-# built, and fails with an inverted link, a link tied low, a flop left off its chain and a chain on
-# the wrong clock.
+# built, and fails with an inverted link, a link tied low, a flop left off its chain, a chain on
+# the wrong clock and a flop cleared straight from a reset port.
 SCAN_SAMPLE_DIR := $(CHECKS_DIR)/scan_sample
 scan-demo:
 	@mkdir -p $(SCAN_SAMPLE_DIR)
-	@for fault in none invert stuck skip clock; do \
+	@for fault in none invert stuck skip clock reset; do \
 	  $(PYTHON) scripts/scan_sample_netlist.py --fault $$fault $(SCAN_SAMPLE_DIR)/$$fault.v || exit 1; \
 	done
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/none.v \
@@ -375,6 +375,10 @@ scan-demo:
 	  SCAN_LOG=$(SCAN_SAMPLE_DIR)/skip.log,scan-demo: flop left off its chain)
 	$(call expect_failure,scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/clock.v SCAN_CHAINS=101 \
 	  SCAN_LOG=$(SCAN_SAMPLE_DIR)/clock.log,scan-demo: chain 8 on clk_core)
+	$(call expect_failure,scan SCAN_NETLIST=$(SCAN_SAMPLE_DIR)/reset.v SCAN_CHAINS=101 \
+	  SCAN_LOG=$(SCAN_SAMPLE_DIR)/reset.log,scan-demo: clear from rst_core_n)
+	@grep -q 'chain 0 on clk_core with rst_core_n low: the pattern was lost' $(SCAN_SAMPLE_DIR)/reset.log || \
+	  { echo "scan-demo: the reset fault failed for another reason, see $(SCAN_SAMPLE_DIR)/reset.log"; exit 1; }
 	@echo "scan-demo: passed"
 
 # Demonstration on the placed netlist (make place-netlist): a copy with one synthesized clock gate's
