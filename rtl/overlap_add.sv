@@ -43,7 +43,8 @@ module overlap_add
 
   localparam logic [8:0] DELAY_SAMPLES = 9'(GROUP_DELAY);
   localparam logic [8:0] DRAIN_KEEP = 9'(HOP + 1);
-  localparam int QUEUE_WORDS = 18;
+  localparam int QUEUE_WORDS = 20;
+  localparam int FAST_SAMPLES = 18;
   localparam logic [8:0] AHEAD_START = 9'(GROUP_DELAY - QUEUE_WORDS);
   localparam int SUM_STAGE = READ_LATENCY;
   localparam int WRITE_STAGE = READ_LATENCY + 1;
@@ -263,23 +264,24 @@ module overlap_add
     end
   end
 
-  // Count the takes of the last 128 cycles for the checks below, which alone read the count. A band
-  // that takes 18 samples within 129 cycles runs faster than the schedule until its next clear.
-  logic [127:0] recent_takes;
+  // Count the input samples of the last 128 cycles for the checks below, which alone read the count.
+  // A band that takes 18 samples within 129 cycles runs faster than the schedule until its next clear.
+  // The count starts at the clear, so that a new run that is fast shows it from its 18th sample.
+  logic [127:0] recent_pops;
   logic         fast_band;
   logic         fast_now;
 
-  assign fast_now = fast_band || (take && $countones(recent_takes) >= QUEUE_WORDS - 1);
+  assign fast_now = fast_band || (pop && $countones(recent_pops) >= FAST_SAMPLES - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recent_takes <= '0;
+      recent_pops <= '0;
       fast_band <= 1'b0;
     end else if (clear) begin
-      recent_takes <= '0;
+      recent_pops <= '0;
       fast_band <= 1'b0;
     end else begin
-      recent_takes <= {recent_takes[126:0], take};
+      recent_pops <= {recent_pops[126:0], pop};
       fast_band <= fast_now;
     end
   end
