@@ -329,8 +329,9 @@ Step                       What you do                        What the ports sho
 =========================  =================================  =============================================
 power-up                   hold all four resets for their     ``lX_stop_ack`` low while ``rst_core_n`` is
                            minimum lengths with ``clk_core``  low, ``cor_lX_valid`` low, ring packets
-                           and ``clk_ring`` running           passed on unserved until four ``clk_ring``
-                                                              cycles after the release
+                           and ``clk_ring`` running           for node 5 passed on unserved while
+                                                              ``rst_core_n`` is low and just after its
+                                                              release
 band start                 start ``clk_lX``, release          sample 0 taken at the 19th rising edge of
                            ``rst_lX_n``                       ``clk_lX`` after both band and core resets
                                                               are high
@@ -359,7 +360,8 @@ The edge of the new sample 0 is not given when the band had presented no
 output since its previous sample 0. After an overrun restart the band
 behaves exactly as after a band reset whose sample 0 is the new one, and no offset remains, however many overrun
 restarts follow each other. The output data ``cor_lX_i`` and ``cor_lX_q``
-hold their value between valid pulses in every case. Release 2.0 fixed the
+hold their value between valid pulses in every case but the core reset,
+which clears them. Release 2.0 fixed the
 one case where they did not, an output-read overrun (*Orkney-AJ releases*,
 section Release 2.0). If you would rather not count band edges, reset or
 stop and restart the band after an overrun.

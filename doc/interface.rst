@@ -62,7 +62,7 @@ Correlator output
 
 Each band's output sample ``k`` is presented for one ``clk_core`` cycle with
 ``cor_lX_valid`` high. The output data holds its value until the next
-sample. Output sample ``k`` appears a fixed number of ``clk_core`` cycles
+sample. ``rst_core_n`` clears ``cor_lX_i`` and ``cor_lX_q`` to 0. Output sample ``k`` appears a fixed number of ``clk_core`` cycles
 after input sample ``k + 300`` has crossed into ``clk_core``, so each band's
 output rate equals its input rate and the group delay is 300 sample periods.
 Output samples 0 to 299 of a run follow the first 300 input samples.
@@ -98,10 +98,15 @@ the band has rejoined.
 Step                        What the block does
 ==========================  =====================================================================
 request rises               synchronized in ``clk_lX`` and ``clk_core`` (two flip-flops each)
-next hop boundary           the band takes no sample whose number is a multiple of 64 or above
+next hop boundary           the band takes the samples at the first three rising edges of
+                            ``clk_lX`` after the request rises, and stops before the first
+                            sample after them whose number is a multiple of 64
 FIFO empty                  a counter ticks every eight ``clk_core`` cycles in place of input samples
 last drained sample         output sample ``64H - 65`` is sent, where ``64H`` samples were taken
-acknowledge rises           two cycles after the last drained output; ``clk_lX`` may stop
+acknowledge rises           two cycles after the last drained output; ``clk_lX`` may stop. A
+                            run of 64 samples has no output to drain, and its acknowledge
+                            rises within three ``clk_lX`` periods after the edge that takes
+                            sample 63
 request falls               the band's clock must run; the band holds reset for 16 edges
 sample 0 taken              at the 19th rising edge of ``clk_lX`` after the request fell
 acknowledge falls           two or three ``clk_core`` cycles after the request falls
@@ -234,8 +239,12 @@ Address  Name              Access  Fields                                       
 0x05     ``SCRATCH``       RW      16 bits with no effect                                      0x0000
 0x08     ``STATUS``        R       [0] overrun L1, [1] overrun L5, [2] L1 running,             0x0000
                                    [3] L5 running, [4] L1 excised, [5] L5 excised,
-                                   [11:8] L1 trackers active, [15:12] L5 trackers active;
-                                   bits 0, 1, 4 and 5 are sticky
+                                   [11:8] active L1 trackers, bit 8 + t for tracker t,
+                                   [15:12] the same for L5, bits of trackers beyond
+                                   ``TRACKERS_PER_BAND`` read 0; bits 0, 1, 4 and 5 are
+                                   sticky. [2] and [3] read 1 from the band's sample 0
+                                   until its acknowledge rises, through the drain, and
+                                   0 otherwise
 0x09     ``STATUS_CLEAR``  W       write 1 to bit 0, 1, 4 or 5 to clear that sticky flag       reads 0
 0x0A     ``HIST_ADDR``     RW      [9:0] history word address; a write starts a read           0x0000
 0x0B     ``HIST_DATA``     R       [7:0] history word, [8] done                                0x0000
@@ -252,8 +261,9 @@ cycle in which byte 2 of its packet is received, and returns them in bytes 2
 and 3.
 
 A history read returns 0 for a word that has not been written since its
-band's last reset or restart. ``HIST_DATA[8]`` is low from the write of
-``HIST_ADDR`` until the word is available.
+band's last reset, restart or acknowledge. ``HIST_DATA[8]`` is low from the
+write of ``HIST_ADDR`` until the word is available, and it rises within 2 us
+of the ``clk_ring`` edge that takes byte 3 of the ``HIST_ADDR`` write.
 
 Sticky flags
 ~~~~~~~~~~~~

@@ -24,8 +24,7 @@ Power-up
    stopped.
 2. Release ``rst_core_n`` and ``rst_ring_n``. The core leaves reset three
    ``clk_core`` edges later. Wait four ``clk_ring`` cycles before the first
-   packet for node 5, because a packet that arrives earlier passes unchanged
-   with ``done`` low. The block runs with the reset configuration until you
+   packet for node 5. The block runs with the reset configuration until you
    write another.
 3. Start ``clk_lX`` and release ``rst_lX_n`` at any time. Band X takes its
    sample 0 at the 19th rising edge of ``clk_lX`` after both ``rst_lX_n``

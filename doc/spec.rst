@@ -61,6 +61,9 @@ Clock           Frequency    Source
 The band clocks share the TCXO with the PLL, so over the long term each band
 delivers exactly one sample every eight ``clk_core`` cycles. Their phase is
 unknown and changes at every restart, so every crossing is asynchronous.
+Each band clock period may differ from eight ``clk_core`` periods by up to
+0.4 ns, and its phase to ``clk_core`` may wander by up to six ``clk_core``
+cycles. Within these limits the band is at its rate.
 
 Number formats
 --------------
@@ -247,7 +250,8 @@ After the frame's last bin the trackers update in index order:
   ``r' = sat16(r + (e >>> beta_shift))`` and the miss count is cleared.
 - Active and nothing found: ``f' = p``, ``r' = r``, the miss count rises by
   one, and the tracker goes inactive (``f' = 0``, ``r' = 0``, count cleared)
-  when the count reaches ``miss_limit``. A ``miss_limit`` of 0 acts as 1.
+  when the count after the increment is at least ``miss_limit``. A
+  ``miss_limit`` of 0 acts as 1.
 - Inactive: only the tracker with the lowest index among those inactive at
   the frame's start takes part, so a tracker that drops out in this update
   cannot acquire in it. If
@@ -465,7 +469,7 @@ Excision flags
 
 Each band has a sticky excision flag, ``STATUS[4]`` for L1 and ``STATUS[5]``
 for L5, which tells the firmware that the band has had bins zeroed since it
-last cleared the flag. The tracker counts in ``STATUS`` show only the instant
+last cleared the flag. The tracker bits in ``STATUS`` show only the instant
 of a read. Revision 1.0 has no such flag, and the two bits read 0.
 
 The flag follows the frame, not the mask. The mask zeroes each bin of an
@@ -554,7 +558,10 @@ completes set the excision flag as usual, and the drain's inverse slots after
 the last frame carry no frame and set nothing, although the trackers keep
 their notches until the band stops. A request that falls during the drain
 restarts the band at once, and a frame whose last result had not been
-admitted then sets no flag.
+admitted then sets no flag. A request that falls restarts the band when the
+band took sample ``64H - 1`` before the third rising edge of ``clk_lX`` after
+the fall, and otherwise the band goes on without a stop. Drained outputs can
+still be presented for up to five ``clk_lX`` periods after the fall.
 
 ``band_ctrl`` keeps one state per band in ``clk_core``:
 
@@ -810,13 +817,20 @@ What each reset alone does
   configuration, ``STATUS``, the sticky flags with their records and a
   history read return to their reset values, and the acknowledges are low.
   The ring keeps forwarding bytes, but a packet for node 5 that arrives while
-  the ring's copy of the core reset is held passes unchanged with ``done``
-  low. After the release a band whose request is high acknowledges at once
-  (rule 5).
+  ``rst_core_n`` is low passes unchanged with ``done`` low. A packet for
+  node 5 whose byte 0 arrives at the first or second rising edge of
+  ``clk_ring`` after ``rst_core_n`` rises passes unchanged with ``done`` low,
+  and later packets are served. An edge within 1 ns of the release may count
+  either way. The outcome of a packet for node 5 that is inside the node when
+  ``rst_core_n`` falls is free: its bytes may leave served or unchanged, and a
+  write in it may or may not land. After the release a band whose request is
+  high acknowledges at once (rule 5).
 - ``rst_lX_n`` restarts band X exactly as a stop and restart does, without
   the drain. Results of the band's frames in flight are dropped by the
   restart count, its output stops until 300 samples after the new sample 0,
-  and its overrun and excision flags keep their values. A frame dropped
+  and its overrun and excision flags keep their values. ``cor_lX_valid`` can
+  still pulse in the first four ``clk_core`` cycles after ``rst_lX_n`` falls,
+  and not later. A frame dropped
   before its last result sets no excision flag. The other band, the
   configuration and the ring are not disturbed.
 - ``rst_ring_n`` clears the byte protocol. The node forwards no byte that
@@ -1102,15 +1116,14 @@ You read the history over the ring by the logical address of the Trackers
 section, ``HIST_ADDR = g*HISTORY_SHARE + i`` with ``g = b*TRACKERS_PER_BAND
 + t``, and get the same byte as in 1.1. The wrapper maps the address to the word
 and byte of the table. With three trackers per band, addresses 768 to 1023
-belong to no tracker and read as 0. An entry that has not been written since
-its band's last reset or restart reads as 0, as in 1.x.
+belong to no tracker and read as 0.
 
 Port 1 serves the acquisition reads of both tracker banks and the ring's
 reads, and two reads are always at least two cycles apart. An acquisition
 read keeps its cycle in the schedule. A ring read is requested only in a
 cycle at least two cycles away from every other read on the port, and never
 in the cycle of a history write, and otherwise waits. At the ring this shows
-only as a later ``HIST_DATA[8]``, whose timing the interface leaves free. A
+only as a later ``HIST_DATA[8]``, within the bound that the interface gives. A
 ring read of an entry that its band writes at about the same time returns
 the old or the new entry, and either order is allowed.
 
