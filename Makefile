@@ -172,6 +172,8 @@ test: tools-check
 	$(MAKE) line-gate-scan-demo
 	$(MAKE) slot-edge
 	$(MAKE) memory-words
+	$(MAKE) fast-band
+	$(MAKE) fast-band-demo
 	$(MAKE) check-demos
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) mutant-draws

@@ -189,14 +189,21 @@ whose sample 0 is that sample:
   periods.
 - Every output of the new numbering, from output 0, is bit-exact against
   the reference model run on the band's samples from the new sample 0, with
-  its noise floors, trackers and overlap-add starting empty.
+  its noise floors, trackers and overlap-add starting empty, when
+  ``clk_lX`` runs at its rate from the new sample 0 on.
 - No offset remains from the overrun. Any number of overrun restarts in a
   row, without a band reset between them, each follow these rules.
 
-Outputs of the old numbering that are presented after ``clk_lX`` first ran
-faster than its rate are not specified, even where their samples were taken
-at the rate, because their frames may have waited longer than the schedule
-allows. Outputs presented before that are bit-exact as usual.
+While ``clk_lX`` runs faster than its rate, the band's outputs are not
+specified, because its frames may wait longer than the schedule allows and
+a sample can leave the band's output queue before its read has arrived.
+This covers the outputs of the old numbering that are presented after
+``clk_lX`` first ran fast, even where their samples were taken at the rate,
+and every output of a new numbering while the clock stays fast, after an
+overrun restart, a band reset or a stop and restart alike. A new numbering
+whose clock runs fast for a while and then returns to its rate stays
+unspecified until the band's next restart. Outputs presented before the
+clock first ran fast are bit-exact as usual.
 
 Register ring
 -------------
@@ -329,7 +336,7 @@ Where requests meet                    Outcome
 =====================================  ================================================================
 synthesis read port                    read-modify-write reads of the inverse band take alternate
                                        cycles of its overlap-add window. Each band's output stage reads
-                                       ahead outside these windows into a queue of 18 words and presents
+                                       ahead outside these windows into a queue of 20 words and presents
                                        every sample from it, so the output latency is constant. In 1.x
                                        each band's output reads took one fixed cycle in four
 history read port                      a tracker bank's acquisition read keeps its cycle. A ring read

@@ -109,6 +109,12 @@ simulator runs the two events. Before this rule a netlist run took sample 0
 one edge late after a restart, and the restarted band's outputs failed from
 its first frame.
 
+A second testbench, ``tb/fast_band_tb.sv`` (``make fast-band``), runs
+``clk_l5`` faster than its rate, from 7.0 to 8.0 ``clk_core`` periods, and
+restarts L5 while it is fast by band resets, stops and overrun restarts, at
+eight phases of the schedule. No design assertion may fire, and L1, at its
+rate throughout, must stay bit-exact and on time.
+
 For revision 1.1 the sign-off testbench runs ``restart`` and ``resets`` with
 seed 1 only, because its two new runs (``excision`` and ``flags``) take the
 places of the second seeds within sign-off's twelve runs. ``make

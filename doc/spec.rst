@@ -405,10 +405,10 @@ therefore nine ``clk_core`` cycles behind the FIFO read of sample
 ``k + 300``.
 
 The output stage reads the synthesis buffer ahead of the output, in sample
-order, into a queue of 18 rounded samples per band:
+order, into a queue of 20 rounded samples per band:
 
-- Sample ``k`` may be read once input ``k + 282`` has been popped, and at
-  most 18 samples are read and not yet taken.
+- Sample ``k`` may be read once input ``k + 280`` has been popped, and at
+  most 20 samples are read and not yet taken.
 - A sample must be read by ``p + 2`` to be in the queue at ``p + 7``.
 - No output read is granted from ``S + 157`` to ``S + 285`` of either inverse
   slot (cycles 29 to 157 and 285 to 413 of the period), the window in which
@@ -416,12 +416,27 @@ order, into a queue of 18 rounded samples per band:
 - Outside these windows L1 reads in even cycles and L5 in odd ones, each
   only on a bank that was not read in the cycle before.
 
-A window lasts 129 cycles, in which a band takes at most 17 samples, so a
-queue that is full when the window opens carries the band through it.
+A read that is requested in the cycle before a window opens is granted at
+most 135 cycles later. It waits for the window's 129 cycles, one cycle for
+its parity and four more while the other band's reads take its bank in the
+cycle before. The other band holds a bank at most twice in a row, because
+consecutive samples alternate banks except where their numbers cross a
+multiple of 64. The read is in the queue five cycles after its grant. The
+read of sample ``k`` is requested at the latest in the cycle after the take
+of sample ``k - 20``, which is the ``pop`` of input ``k + 280`` plus seven
+cycles, unless an earlier read still waits. Reads that wait behind another
+are granted at least every six cycles, and the band's ``pop`` pulses are at
+least six cycles apart while its clock period is at least seven ``clk_core``
+periods. Every read is therefore back in time when input ``k + 300`` is
+popped at least 141 cycles after input ``k + 280``. At the band's rate these
+20 samples take at least 159 cycles.
 
-A band that takes 18 samples within 129 cycles runs faster than the
-schedule. From that take until the band's next clear, a sample can leave
-the queue before its read has arrived, either with no read granted (the
+A band that has 18 input samples popped within 129 cycles, counted from its
+last clear, runs faster than the schedule. Otherwise any 20 consecutive
+samples span at least 129 cycles for 17 of them and six for each of the
+other three, 147 cycles in all, and each read is back with six cycles to
+spare. From the 18th such sample until the band's next clear, a sample can
+leave the queue before its read has arrived, either with no read granted (the
 queue is empty, and the stage skips the sample's read so that later
 samples keep their slots) or with its read still on the way. The band's
 output is then undefined until a clear. Such a band reaches an overrun
@@ -429,7 +444,10 @@ if it stays fast, and a band that returns to its rate keeps undefined
 output until its next stop, reset or overrun. In every other case each
 sample has its read back in the queue before it leaves, and at most as
 many reads are on the way as the queue counts. Each queue asserts both
-rules in every bench run.
+rules in every bench run. A band clock that runs faster than its rate
+without being fast by this rule still has every read back in time, but its
+frames can wait longer than the bounds on D allow, so its output is not
+specified either (interface, Overrun restart).
 
 Bounds on D
 ~~~~~~~~~~~
@@ -445,10 +463,10 @@ is one cycle.
 the write of output position 126, requested in ``S + 290``, which is no
 later than ``P + 514 + 384 + 290``. A read requested from the next cycle on
 returns it. The first of these samples to be read is sample ``64f``. It can
-be read one cycle after the pop of input ``64f + D - 18``, which comes
-``8(D - 145)`` cycles after ``P``, less one cycle of jitter. Hence
-``8(D - 145) >= 1189``: D must be at least 145 plus 149 sample periods, or
-``D >= 294``.
+be read one cycle after the pop of input ``64f + D - 20``, which comes
+``8(D - 147)`` cycles after ``P``, less one cycle of jitter. Hence
+``8(D - 147) >= 1189``: D must be at least 147 plus 149 sample periods, or
+``D >= 296``.
 
 *Upper bound.* The word of sample ``s`` is reused for sample ``s + 256``,
 which a later frame writes fresh from its second half. That frame's last
@@ -460,8 +478,8 @@ requested no later than ``8(D - 256) + 3`` cycles after the pop of sample
 ``s + 256``. Hence ``8(D - 256) + 3 <= 549``: D must be at most 256 plus 68
 sample periods, or ``D <= 324``.
 
-D = 300 leaves 24 sample periods below the upper bound and 6 above the lower
-one. The read-ahead raises the lower bound by 18 sample periods, because a
+D = 300 leaves 24 sample periods below the upper bound and 4 above the lower
+one. The read-ahead raises the lower bound by 20 sample periods, because a
 sample can be read that much earlier than its output.
 
 Excision flags
@@ -614,7 +632,7 @@ An output-read overrun is taken in cycle ``g + 1``, where ``g`` is the
 cycle of the output read that met the write, and the band clear is high
 from ``g + 2``. In 1.x that read is the output's own read of sample ``k``,
 one to four cycles after the ``pop`` of input ``k + 300``. In 2.0 it is a
-read-ahead grant for any of the next 18 samples, in any cycle outside the
+read-ahead grant for any of the next 20 samples, in any cycle outside the
 overlap-add windows, so its cycle is bounded through the take that the
 clear stops:
 
@@ -642,7 +660,7 @@ edge that writes input ``k + 300`` and the last output presented, and fails
 when the new sample 0 follows an edge that the window does not allow.
 
 The bound needs ``k >= 1``. Before output 0 a read-ahead of samples 0 to
-17 can meet a write while input 300 has not yet been taken, and the edge of
+19 can meet a write while input 300 has not yet been taken, and the edge of
 the new sample 0 is then not given at the ports.
 
 Clocking
@@ -1137,21 +1155,19 @@ cycles. An output read between two of them would meet one of them in the
 same bank in consecutive cycles, so no output read is granted from one cycle
 before the first of them to one cycle after the last, a window of 129 cycles
 (its overlap-add window). The output stage reads ahead outside the windows
-into a queue of 18 words per band, and presents each sample from the queue
+into a queue of 20 words per band, and presents each sample from the queue
 in the same cycle as in 1.1. Its reads, like every read, leave their bank
 free in the next cycle. The cycles are given in Group delay and output
 pacing.
 
-Each band's output falls due once every eight cycles, and the ``pop`` that
-paces it moves by up to one cycle from sample to sample. Counted from the
-same origin, sample ``k0`` can fall due at ``8k0 + 9`` when its ``pop`` is
-late and sample ``k0 + 16`` at ``8k0 + 133`` when its ``pop`` is early, so
-17 samples can fall due inside one window. Eighteen would need 133 cycles,
-more than the window's 129. With the sample that waits to be presented, the
-queue needs 18 words. Each queue asserts in every bench run that it never
-overflows. Reading ahead by up to 18 samples needs every word final that
-much earlier, which raises the lower bound on D by 18 sample periods (Bounds
-on D).
+A read requested just before a window can take 140 cycles to reach the
+queue (Group delay and output pacing), so the queue must hold every sample
+that the band takes in that time. With 20 words that is any band that is
+not fast. With 18 words the 18 samples after a take would have to span 141
+cycles, which a band clock of 7.8 ``clk_core`` periods does not give. Each
+queue asserts in every bench run that it never overflows. Reading ahead by
+up to 20 samples needs every word final that much earlier, which raises
+the lower bound on D by 20 sample periods (Bounds on D).
 
 Port clocks
 ~~~~~~~~~~~
