@@ -297,6 +297,105 @@ restart-sim-demo:
 	@grep -m 1 '$(RESTART_GUARD_MESSAGE)' $(RESTART_DEMO_DIR)/edge/restart-1.log | sed 's/^/restart-sim-demo: /'
 	@echo "restart-sim-demo: passed"
 
+# Fast band runs: the whole block with clk_l5 faster than its rate, from seven to eight clk_core
+# periods, alone and with a band reset, a stop or overrun restarts while it is fast. L1 keeps its
+# rate and must stay bit-exact, and no design assertion may fire. Every run is started, and the
+# target fails if any of them failed. RTL_DIR points the runs at another copy of the RTL.
+RTL_DIR ?= rtl
+FAST_BAND_DIR ?= $(CHECKS_DIR)/fast_band
+FAST_BAND_BENCH ?= tb/fast_band_tb.sv
+FAST_BAND_ARGS ?=
+FAST_BAND_TIME_LIMIT ?= 300
+FAST_BAND_CORE_PS := 12218
+fast_band_rtl = $(patsubst rtl/%,$(RTL_DIR)/%,$(CHECK_RTL))
+
+# Each run is NAME:PLUSARG:PLUSARG..., with the L5 period in clk_core periods. The sweep switches L5 to
+# its period after 300 samples at the rate, and 8.0 is the control, whose L5 is compared as well. The
+# b runs restart L5 while fast in eight rounds, one for each eighth of the 512-cycle schedule, both
+# below 7.59 periods, where the band is fast by the overlap-add's rule, and above it.
+FAST_BAND_SWEEP := 7.0 7.1 7.24 7.3 7.5 7.59 7.62 7.65 7.68 7.71 7.75 7.8 7.9 8.0
+FAST_BAND_RUNS ?= $(foreach period,$(FAST_BAND_SWEEP),a-$(period):+l5_period=$(period)) \
+  a-7.62-phase4000:+l5_period=7.62:+l5_phase_ps=4000 \
+  a-7.65-phase1500:+l5_period=7.65:+l5_phase_ps=1500 \
+  a-7.65-phase11000:+l5_period=7.65:+l5_phase_ps=11000 \
+  a-7.68-phase3500:+l5_period=7.68:+l5_phase_ps=3500 \
+  a-7.71-phase10000:+l5_period=7.71:+l5_phase_ps=10000 \
+  b1-reset-7.1:+l5_period=7.1:+event=reset:+events=8 \
+  b1-reset-7.65:+l5_period=7.65:+event=reset:+events=8 \
+  b2-stop-7.1:+l5_period=7.1:+event=stop:+events=8 \
+  b2-stop-7.65:+l5_period=7.65:+event=stop:+events=8 \
+  b3-7.24:+l5_period=7.24:+min_overruns=4 \
+  b3-7.27:+l5_period=7.27:+min_overruns=4:+l5_phase_ps=2500 \
+  b3-7.30:+l5_period=7.30:+min_overruns=4:+l5_phase_ps=10500
+
+.PHONY: fast-band fast-band-demo
+fast-band:
+	@for file in $(fast_band_rtl); do \
+	  [ -f $$file ] || { echo "fast-band: $$file not found, check RTL_DIR"; exit 1; }; \
+	done
+	@mkdir -p $(FAST_BAND_DIR)
+	@echo "fast-band: RTL in $(RTL_DIR), $(words $(FAST_BAND_RUNS)) runs, logs in $(FAST_BAND_DIR)"
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for run in $(FAST_BAND_RUNS); do \
+	  name=$${run%%:*}; arguments=$$(echo $${run#*:} | tr ':' ' '); log=$(FAST_BAND_DIR)/$$name.log; \
+	  start=$$(date +%s); status=0; \
+	  timeout $(FAST_BAND_TIME_LIMIT) $(POPPY) sim $(POPPY_FLAGS) --top fast_band_tb $(fast_band_rtl) $(SRAM_MODELS) \
+	    $(CELL_MODELS) $(FAST_BAND_BENCH) +run=$$name +core_ps=$(FAST_BAND_CORE_PS) $$arguments $(FAST_BAND_ARGS) \
+	    > $$log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  restarts=$$(grep -o '[0-9]* overrun restarts seen' $$log | tail -1 | cut -d' ' -f1); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "fast-band: $$name passed in $$seconds s, $${restarts:-no} L5 overrun restarts"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    if [ $$status -eq 124 ]; then echo "fast-band: $$name stopped at the $(FAST_BAND_TIME_LIMIT) s limit"; fi; \
+	    echo "fast-band: $$name FAILED (exit $$status) in $$seconds s, $${restarts:-no} L5 overrun restarts, see $$log"; \
+	    grep -m 3 -E '^ERROR|^\[.*\] ERROR' $$log | sed 's/^/  /'; \
+	    grep -m 1 -A 1 '^ERROR' $$log | awk -v period=$(FAST_BAND_CORE_PS) '/Time:/ { \
+	      printf "  first simulator error at %.3f us, clk_core cycle %d\n", $$2 / 1e6, int(($$2 - int(period / 2)) / period) + 1 }'; \
+	    grep -E '^[0-9]+ errors$$' $$log | sed 's/^/  bench: /'; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "fast-band: $$passed passed, $$failed failed in $$(( $$(date +%s) - begin )) s"; \
+	[ $$failed -eq 0 ]
+
+# Demonstration with three bad inputs, each on the control run at 8.0 periods: L1 compared with the
+# outputs of another case, a scratch copy of the RTL whose output stage reads one sample further
+# ahead than its queue holds, and one whose sample FIFOs synchronize the write pointer through three
+# stages. Each must fail with its own message.
+FAST_BAND_DEMO_DIR := $(CHECKS_DIR)/fast_band_demo
+fast-band-demo:
+	@rm -rf $(FAST_BAND_DEMO_DIR) && mkdir -p $(FAST_BAND_DEMO_DIR)/queue_rtl $(FAST_BAND_DEMO_DIR)/crossing_rtl
+	$(call expect_failure,fast-band FAST_BAND_RUNS=expect-clean:+l5_period=8.0 FAST_BAND_ARGS=+expect=clean \
+	  FAST_BAND_DIR=$(FAST_BAND_DEMO_DIR),fast-band-demo: L1 compared with case clean)
+	@grep -m 1 'ERROR L1 output [0-9]* is' $(FAST_BAND_DEMO_DIR)/expect-clean.log | sed 's/^/fast-band-demo: /' || \
+	  { echo "fast-band-demo: the run failed without an L1 mismatch"; exit 1; }
+	@cp $(fast_band_rtl) $(FAST_BAND_DEMO_DIR)/queue_rtl/
+	@sed -i "s/ahead < 5'(backlog - AHEAD_START)/ahead <= 5'(backlog - AHEAD_START)/" \
+	  $(FAST_BAND_DEMO_DIR)/queue_rtl/overlap_add.sv
+	@diff $(RTL_DIR)/overlap_add.sv $(FAST_BAND_DEMO_DIR)/queue_rtl/overlap_add.sv | sed 's/^/fast-band-demo: /'; \
+	if diff -q $(RTL_DIR)/overlap_add.sv $(FAST_BAND_DEMO_DIR)/queue_rtl/overlap_add.sv > /dev/null; then \
+	  echo "fast-band-demo: the read-ahead limit to change was not found"; exit 1; \
+	fi
+	$(call expect_failure,fast-band FAST_BAND_RUNS=queue:+l5_period=8.0 RTL_DIR=$(FAST_BAND_DEMO_DIR)/queue_rtl \
+	  FAST_BAND_DIR=$(FAST_BAND_DEMO_DIR),fast-band-demo: read-ahead one sample too far)
+	@grep -m 1 'overlap_add: read-ahead queue overflow' $(FAST_BAND_DEMO_DIR)/queue.log | sed 's/^/fast-band-demo: /' || \
+	  { echo "fast-band-demo: the run failed without the queue assertion"; exit 1; }
+	@cp $(fast_band_rtl) $(FAST_BAND_DEMO_DIR)/crossing_rtl/
+	@sed -i 's/^    \.WIDTH (DEPTH_LOG2 + 1)$$/    .WIDTH (DEPTH_LOG2 + 1),\n    .STAGES (3)/' \
+	  $(FAST_BAND_DEMO_DIR)/crossing_rtl/async_fifo.sv
+	@diff $(RTL_DIR)/async_fifo.sv $(FAST_BAND_DEMO_DIR)/crossing_rtl/async_fifo.sv | sed 's/^/fast-band-demo: /'; \
+	if diff -q $(RTL_DIR)/async_fifo.sv $(FAST_BAND_DEMO_DIR)/crossing_rtl/async_fifo.sv > /dev/null; then \
+	  echo "fast-band-demo: the synchronizer to lengthen was not found"; exit 1; \
+	fi
+	$(call expect_failure,fast-band FAST_BAND_RUNS=crossing:+l5_period=8.0 RTL_DIR=$(FAST_BAND_DEMO_DIR)/crossing_rtl \
+	  FAST_BAND_DIR=$(FAST_BAND_DEMO_DIR),fast-band-demo: write pointer synchronized in three stages)
+	@grep -m 1 'ERROR L1 output [0-9]* came 11 clk_core cycles after input [0-9]* crossed, expected 10' \
+	  $(FAST_BAND_DEMO_DIR)/crossing.log | sed 's/^/fast-band-demo: /' || \
+	  { echo "fast-band-demo: the run failed without the output timing check"; exit 1; }
+	@echo "fast-band-demo: passed"
+
 # Workload run in four states, on the RTL or on a copy of it
 WORKLOAD_SIM_RTL ?= $(CHECK_RTL)
 WORKLOAD_SIM_LOG ?= $(CHECKS_DIR)/workload_sim/workload.log
