@@ -76,9 +76,12 @@ module fft_delay_lines #(
     last_im <= select_im;
   end
 
-  // Count the edges since the core reset, for the check alone
+  // Count the edges since the core reset or scan shift, for the check alone. Scan shift opens every
+  // line gate, so the lines move at every edge and the delay holds again only DELAY edges later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      filled <= '0;
+    end else if (scan_en) begin
       filled <= '0;
     end else if (filled != DELAY) begin
       filled <= filled + 1'b1;
