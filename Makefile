@@ -174,6 +174,8 @@ test: tools-check
 	$(MAKE) memory-words
 	$(MAKE) fast-band
 	$(MAKE) fast-band-demo
+	$(MAKE) scan-mode
+	$(MAKE) scan-mode-demo
 	$(MAKE) check-demos
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) mutant-draws

@@ -132,6 +132,12 @@ scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "scan_mode and scan_en are low in functional operation and change only between test phases, while the clocks are stopped"
 
+# scan mode with reset ports held low: node 5 serves a packet from the first clk_ring edge
+[[extra_bench]]
+top = "scan_mode_tb"
+files = ["tb/scan_mode_tb.sv"]
+plusargs = ["+held=all", "+held=core", "+held=ring", "+held=all +late"]
+
 # coverage: the one branch that functional mode cannot reach
 [[coverage.exclude]]
 module = "ring_node"
