@@ -396,6 +396,67 @@ fast-band-demo:
 	  { echo "fast-band-demo: the run failed without the output timing check"; exit 1; }
 	@echo "fast-band-demo: passed"
 
+# Scan mode runs: with reset ports held low, scan_mode and scan_en rise together between two clk_ring
+# rises, and node 5 must serve a packet whose byte 0 comes at the first rise after them, then more
+# reads and SCRATCH writes. Each run is NAME:PLUSARG:PLUSARG..., one for each plusargs entry of the
+# bench in the sign-off configuration. Every run is started on the RTL in RTL_DIR, and the target
+# fails if any of them failed.
+SCAN_MODE_DIR ?= $(CHECKS_DIR)/scan_mode
+SCAN_MODE_BENCH ?= tb/scan_mode_tb.sv
+SCAN_MODE_RUNS ?= all:+held=all core:+held=core ring:+held=ring all-late:+held=all:+late
+SCAN_MODE_TIME_LIMIT ?= 120
+scan_mode_rtl = $(patsubst rtl/%,$(RTL_DIR)/%,$(CHECK_RTL))
+
+.PHONY: scan-mode scan-mode-demo
+scan-mode:
+	@for file in $(scan_mode_rtl); do \
+	  [ -f $$file ] || { echo "scan-mode: $$file not found, check RTL_DIR"; exit 1; }; \
+	done
+	@mkdir -p $(SCAN_MODE_DIR)
+	@echo "scan-mode: RTL in $(RTL_DIR), $(words $(SCAN_MODE_RUNS)) runs, logs in $(SCAN_MODE_DIR)"
+	@passed=0; failed=0; \
+	for run in $(SCAN_MODE_RUNS); do \
+	  name=$${run%%:*}; arguments=$$(echo $${run#*:} | tr ':' ' '); log=$(SCAN_MODE_DIR)/$$name.log; \
+	  start=$$(date +%s); status=0; \
+	  timeout $(SCAN_MODE_TIME_LIMIT) $(POPPY) sim $(POPPY_FLAGS) --top scan_mode_tb $(scan_mode_rtl) $(SRAM_MODELS) \
+	    $(CELL_MODELS) $(SCAN_MODE_BENCH) $$arguments +period_ns=12.218 > $$log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "scan-mode: $$name passed in $$seconds s"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    if [ $$status -eq 124 ]; then echo "scan-mode: $$name stopped at the $(SCAN_MODE_TIME_LIMIT) s limit"; fi; \
+	    echo "scan-mode: $$name FAILED (exit $$status) in $$seconds s, see $$log"; \
+	    grep -m 3 '^scan_mode_tb: ERROR' $$log | sed 's/^/  /'; \
+	    errors=$$(grep -c '^ERROR' $$log); \
+	    if [ $$errors -gt 0 ]; then grep -m 1 '^ERROR' $$log | sed "s/^/  $$errors simulator errors, the first: /"; fi; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "scan-mode: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Demonstration: a scratch copy of the RTL whose reset synchronizers release only through their stage
+# flops, so that a held reset port lets the logic go two edges after scan_mode rises. Every run must
+# fail with the bench's own message.
+SCAN_MODE_DEMO_DIR := $(CHECKS_DIR)/scan_mode_demo
+scan-mode-demo:
+	@rm -rf $(SCAN_MODE_DEMO_DIR) && mkdir -p $(SCAN_MODE_DEMO_DIR)/rtl
+	@cp $(scan_mode_rtl) $(SCAN_MODE_DEMO_DIR)/rtl/
+	@sed 's/assign rst_n_out = stage\[1\] | scan_mode;/assign rst_n_out = stage[1];/' $(RTL_DIR)/reset_sync.sv \
+	  > $(SCAN_MODE_DEMO_DIR)/rtl/reset_sync.sv
+	@diff $(RTL_DIR)/reset_sync.sv $(SCAN_MODE_DEMO_DIR)/rtl/reset_sync.sv | sed 's/^/scan-mode-demo: /'; \
+	if diff -q $(RTL_DIR)/reset_sync.sv $(SCAN_MODE_DEMO_DIR)/rtl/reset_sync.sv > /dev/null; then \
+	  echo "scan-mode-demo: the reset output to change was not found"; exit 1; \
+	fi
+	$(call expect_failure,scan-mode RTL_DIR=$(SCAN_MODE_DEMO_DIR)/rtl SCAN_MODE_DIR=$(SCAN_MODE_DEMO_DIR)/logs,scan-mode-demo)
+	@for run in $(SCAN_MODE_RUNS); do \
+	  log=$(SCAN_MODE_DEMO_DIR)/logs/$${run%%:*}.log; \
+	  grep -q 'BENCH FAIL' $$log || { echo "scan-mode-demo: $$log failed without the bench's verdict"; exit 1; }; \
+	  grep -m 1 '^scan_mode_tb: ERROR' $$log | sed "s/^/scan-mode-demo: $${run%%:*}: /"; \
+	done
+	@echo "scan-mode-demo: passed"
+
 # Workload run in four states, on the RTL or on a copy of it
 WORKLOAD_SIM_RTL ?= $(CHECK_RTL)
 WORKLOAD_SIM_LOG ?= $(CHECKS_DIR)/workload_sim/workload.log
