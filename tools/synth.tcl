@@ -55,6 +55,13 @@ unset_path_exceptions -from [get_ports scan_mode]
 set_input_delay 0 -clock clk_core [get_ports scan_mode]
 set_max_delay 12.218 -ignore_clock_latency -from [get_ports scan_mode] -to [get_clocks {clk_l1 clk_l5 clk_ring}]
 
+# Time rst_core_n the same way. The core reset synchronizer's clear is rst_core_n or scan_mode, and
+# a clear that mixes a bounded reset port with a timed input counts as neither timed nor a reset, so
+# every register behind the core reset lost its clock gate (SEQ-011: 0 gates, 770 bits untimed).
+unset_path_exceptions -from [get_ports rst_core_n]
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_max_delay 6.109 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks {clk_l1 clk_l5 clk_ring}]
+
 # Gate enable groups of 16 bits or more with the kit's gate that has a test input. Smaller groups
 # keep their enable flip-flops. Registers behind the hand-placed gates get none, so that no clock
 # path passes two gates. Synthesis ties each test input low, and the scan swap moves it to scan_en.
