@@ -7,11 +7,14 @@ outcome wherever two requests can meet on one address or resource. It is
 complete enough to write a testbench from. The algorithms behind the data are
 in the specification.
 
-The page describes revision 2.0. It rebuilds the memories inside the block
-and keeps the behaviour of revision 1.1, which added sticky excision flags
-to ``STATUS``. At the ports, revision 2.0 differs from 1.1 only in the value
-of ``ID`` and in the overrun restart (see Overrun restart). Where revision
-1.0 or 1.1 behaves differently, the text says so.
+The page describes revision 2.2. Revision 2.0 rebuilt the memories inside
+the block and kept the behaviour of revision 1.1, which added sticky
+excision flags to ``STATUS``. At the ports, revision 2.0 differs from 1.1
+only in the value of ``ID`` and in the overrun restart (see Overrun
+restart), and revisions 2.1 and 2.2 behave as 2.0 does. In 2.0 and 2.1 a
+reset port held low during scan shift cleared the flops of its reset
+synchronizer and broke their chains. Where revision 1.0 or 1.1 behaves
+differently, the text says so.
 
 Ports
 -----

@@ -16,17 +16,18 @@ register map are in ``doc/interface.rst``, the layout in
 ``doc/reset_and_stop.rst`` and the hand-off in ``doc/integration.rst``. Where
 two documents give a number, they give the same one.
 
-The text describes revision 2.1. It keeps the function of revision 1.1,
+The text describes revision 2.2. It keeps the function of revision 1.1,
 which added a sticky excision flag per band to ``STATUS`` (see Excision
 flags), and rebuilds the memories from one macro type whose ports are clocked
 only after a cycle in which they are requested (see Memories), as revision
 2.0 did. Revision 2.1 has the function, ports and register map of 2.0 at
 lower power: the FFT's delay lines are interleaved and gated (see FFT delay
-lines), and synthesis gates the enable registers (see Clocking). Where
-revision 1.0, 1.1 or 2.0 differs, the text says so. The RTL of revision 2.0
-is frozen at commit 0a72397, and that of revision 2.1 at commit 1715d92,
-after its first full layout (run Q1) gave 56.9 mW of logic against the
-60 mW target.
+lines), and synthesis gates the enable registers (see Clocking). Revision
+2.2 is 2.1 with every reset synchronizer's clear held off in scan mode (see
+Resets) and an output queue of 20 words per band (see Output read-ahead).
+Where revision 1.0, 1.1, 2.0 or 2.1 differs, the text says so. The RTL of
+revision 2.0 is frozen at commit 0a72397, that of revision 2.1 at commit
+1715d92 and that of revision 2.2 at commit a07fcf2.
 
 Parameters and constants
 ------------------------
@@ -780,7 +781,10 @@ started always completes. No port accepts a transfer while the logic behind
 it is in reset.
 
 In scan shift mode ``scan_mode`` holds every reset off and every clock gate
-is enabled through its test input.
+is enabled through its test input. Each ``reset_sync`` takes ``scan_mode``
+into the clear of its two flops as well as into its output, because the
+flops are on the scan chains and a clear wins over the scan input. In 2.0
+and 2.1 the clear came from the reset port alone.
 
 Reset domains
 ~~~~~~~~~~~~~
@@ -1155,8 +1159,8 @@ cycles. An output read between two of them would meet one of them in the
 same bank in consecutive cycles, so no output read is granted from one cycle
 before the first of them to one cycle after the last, a window of 129 cycles
 (its overlap-add window). The output stage reads ahead outside the windows
-into a queue of 20 words per band, and presents each sample from the queue
-in the same cycle as in 1.1. Its reads, like every read, leave their bank
+into a queue of 20 words per band (18 in 2.0 and 2.1), and presents each
+sample from the queue in the same cycle as in 1.1. Its reads, like every read, leave their bank
 free in the next cycle. The cycles are given in Group delay and output
 pacing.
 
