@@ -157,10 +157,10 @@ release-views:
 	@mkdir -p $(RELEASE_DIR)
 	for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(RELEASE_DIR)/$$view || exit 1; done
 
-# Release 2.1: the text views into release-2.1/, once the hand-off check passes on them. The GDS, the
+# Release 2.2: the text views into release-2.2/, once the hand-off check passes on them. The GDS, the
 # netlists and the SPEF files stay in the build and are listed in the checksums. RELEASE_RUN names the
-# run that built the views. Release 2.0's views are written by the same target at its own commit.
-RELEASE_NUMBER = 2.1
+# run that built the views. Releases 2.0 and 2.1 wrote theirs with the same target at their own commits.
+RELEASE_NUMBER = 2.2
 RELEASE_NUMBERED_DIR ?= release-$(RELEASE_NUMBER)
 RELEASE_RUN ?=
 RELEASE_COMMIT ?= $(shell git rev-parse --short=12 HEAD)

@@ -144,53 +144,53 @@ module = "ring_node"
 text = ["end else if (commit) begin"]
 reason = "the register file's clock gate opens only while commit is high or the core reset is held, both registered in clk_ring and sampled in the low phase before each edge, so no edge outside reset has commit low; only scan_en high at a clk_ring edge, which is scan shift, reaches that arm"
 
-# Release 2.0's views are held to a rebuild of its own commit, 41afe1a (release-2.0/README.rst names
-# the run). Revision 2.1 changes the cells inside the block, so its build differs from them.
+# Releases 2.0 and 2.1 have their views held to a rebuild of their own commits, 41afe1a and 096d017
+# (each release's README names the run). Revision 2.2 changes the RTL, so its build differs from them.
 
-# release 2.1: each committed view equals the one that the hand-off writes from this layout; the
+# release 2.2: each committed view equals the one that the hand-off writes from this layout; the
 # checksums hold the GDS, both netlists and the three SPEF files to the rebuild as well
 [[rebuilt]]
-committed = "release-2.1/orkney_aj.lef"
+committed = "release-2.2/orkney_aj.lef"
 built = "build/handoff/orkney_aj.lef"
 
 [[rebuilt]]
-committed = "release-2.1/orkney_aj_func.sdc"
+committed = "release-2.2/orkney_aj_func.sdc"
 built = "build/handoff/orkney_aj_func.sdc"
 
 [[rebuilt]]
-committed = "release-2.1/orkney_aj_shift.sdc"
+committed = "release-2.2/orkney_aj_shift.sdc"
 built = "build/handoff/orkney_aj_shift.sdc"
 
 [[rebuilt]]
-committed = "release-2.1/orkney_aj_func_ss_100C_1v60.lib"
+committed = "release-2.2/orkney_aj_func_ss_100C_1v60.lib"
 built = "build/handoff/orkney_aj_func_ss_100C_1v60.lib"
 
 [[rebuilt]]
-committed = "release-2.1/orkney_aj_func_tt_025C_1v80.lib"
+committed = "release-2.2/orkney_aj_func_tt_025C_1v80.lib"
 built = "build/handoff/orkney_aj_func_tt_025C_1v80.lib"
 
 [[rebuilt]]
-committed = "release-2.1/orkney_aj_func_ff_n40C_1v95.lib"
+committed = "release-2.2/orkney_aj_func_ff_n40C_1v95.lib"
 built = "build/handoff/orkney_aj_func_ff_n40C_1v95.lib"
 
 [[rebuilt]]
-committed = "release-2.1/orkney_aj_shift_ss_100C_1v60.lib"
+committed = "release-2.2/orkney_aj_shift_ss_100C_1v60.lib"
 built = "build/handoff/orkney_aj_shift_ss_100C_1v60.lib"
 
 [[rebuilt]]
-committed = "release-2.1/orkney_aj_shift_tt_025C_1v80.lib"
+committed = "release-2.2/orkney_aj_shift_tt_025C_1v80.lib"
 built = "build/handoff/orkney_aj_shift_tt_025C_1v80.lib"
 
 [[rebuilt]]
-committed = "release-2.1/orkney_aj_shift_ff_n40C_1v95.lib"
+committed = "release-2.2/orkney_aj_shift_ff_n40C_1v95.lib"
 built = "build/handoff/orkney_aj_shift_ff_n40C_1v95.lib"
 
 [[rebuilt]]
-committed = "release-2.1/scan_chains.csv"
+committed = "release-2.2/scan_chains.csv"
 built = "build/handoff/scan_chains.csv"
 
 [[rebuilt]]
-committed = "release-2.1/SHA256SUMS"
+committed = "release-2.2/SHA256SUMS"
 built = "build/handoff/SHA256SUMS"
 
 
