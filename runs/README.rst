@@ -224,3 +224,31 @@ project's comparison of the abstract with release 2.0's, and Q2 sign-off's
 slew and port skew on ``scan_out[7]``. The records of 2.1 are
 ``runs/power_2_1.rst``, ``runs/clock_tree_2_1.rst``,
 ``runs/mutant_draws_2_1.rst`` and ``runs/signoff_2_1.rst``.
+
+Revision 2.2
+------------
+
+Each row is a whole run of ``make signoff THREADS=4`` from a clean clone
+with an empty build folder, at the 2.0 outline, with the columns as for
+2.0 (``runs/signoff_2_2.rst``). W3 is the release run of 2.2, followed by
+``make release-runs``. The overflow is the router's after the last repair
+of the global route stage.
+
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+Run   Change                      Stage        WNS, ns   TNS, ns   Hold     Overflow         DRC    Area, um2
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+W1    clean clone of bd75150,     sign-off,    +1.723    0         +0.088   4 on 4 edges     0      554,639
+      both mends                  own checks
+                                  failed
+W2    clean clone of 80de48c,     sign-off     +0.709    0         +0.085   5 on 5 edges     0      544,540
+      synthesis times
+      ``rst_core_n``
+W3    clean clone of 98af36b,     released     +0.709    0         +0.085   5 on 5 edges     0      544,540
+      release views held
+====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
+
+W1 and W2 failed sign-off's ``rebuilt`` alone, since the committed views
+were 2.1's. W1 also failed the project's routed utilization, logic power
+and stand-alone constraints checks, because synthesis had put in none of
+the enable gates. The records of 2.2 are ``runs/signoff_2_2.rst`` and
+``runs/mutant_draws_2_2.rst``.
