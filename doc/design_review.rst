@@ -179,7 +179,11 @@ W5     With one cycle of ``pop`` jitter, sample      medium    The read-ahead an
 =====  ============================================  ========  ==============================================  ===============================  ============
 
 The history read-back of W4 is in run ``fullscale`` and the pops at their
-jitter extremes of W5 in run ``workload``. ``make assertions-demo``,
+jitter extremes of W5 in run ``workload``. W5's 18 words held for a band at
+its rate but not for a band clock of 7.59 to 7.71 ``clk_core`` periods,
+whose first read after a window came back too late; revision 2.2 holds 20
+words, with the read's longest wait derived in the specification (Group
+delay and output pacing) and the fast band testbench run on it. ``make assertions-demo``,
 ``make memory-spacing-demo`` and ``make queue-overflow-demo`` show the
 wrappers' and the queue's assertions failing on a bad input, and ``make
 memory-words-demo`` shows the probe failing on a wrong bank rule and on a

@@ -1,7 +1,7 @@
 Orkney-AJ integration notes
 ===========================
 
-Orkney-AJ is one flat hard block, ``orkney_aj``, in sky130hd. Release 2.1
+Orkney-AJ is one flat hard block, ``orkney_aj``, in sky130hd. Release 2.2
 has a die of 2,377 by 1,506 um with nine
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros in four columns around a
 central logic band, and its north-east corner is kept free for the core PLL.
@@ -12,58 +12,60 @@ and scan on the south edge. What the ports do is specified in the
 floorplan*, and the sequence for the chip is given in *Orkney-AJ reset and
 stop sequence*.
 
-The figures on this page come from run Q5, the release run of 2.1, unless a
-row or sentence names run M8, the release run of 2.0. It was one ``make signoff THREADS=4`` of a clean clone of commit 096d017
-with an empty build folder and an empty ``HOME``, followed by ``make
-release-runs`` on the same build, with nothing else running beside either.
-``make signoff`` exited 0 after 2,750 s. Its sign-off run ended in
-``SIGNOFF PASS`` with 30 checks passed, the rebuilt views among them, and
-every one of the project's own checks passed. ``make
-release-runs`` exited 0 after 795 s with ``SIGNOFF PASS`` and 31 checks
-passed, the record included. The block is
-signed off, and what stays open is listed under "Open items". The views
-in ``release-2.1/`` were copied from this build. Releases 1.0 and 1.1 are
-described at the end of the page.
+The figures on this page come from run W3, the release run of 2.2, unless a
+row or sentence names run Q5, the release run of 2.1, or run M8, that of
+2.0. It was one ``make signoff THREADS=4`` of a clean clone of
+commit 98af36b with an empty build folder and an empty ``HOME``, followed
+by ``make release-runs`` on the same build. Nothing else ran beside them
+but the last own checks of run W2 during W3's first 13 minutes. ``make
+signoff`` exited 0 after 4,584 s. Its sign-off run ended in ``SIGNOFF
+PASS`` with 30 checks passed, the rebuilt views among them, and every one
+of the project's own checks passed. ``make release-runs`` exited 0 after
+1,317 s with ``SIGNOFF PASS`` and 31 checks passed, the record included.
+The block is signed off, and what stays open is listed under "Open
+items". The views in ``release-2.2/`` were copied from this build.
+Releases 1.0 and 1.1 are described at the end of the page.
 
-Taking 2.1 into a chip built for 2.0
-------------------------------------
+Taking 2.2 into a chip built for 2.1 or 2.0
+-------------------------------------------
 
-Release 2.1 is release 2.0 at lower power, and it drops into a chip built
-for 2.0:
+Release 2.2 is release 2.1 with two faults mended, and it drops into a chip
+built for 2.1 or 2.0:
 
 =========================================  ===========================================================
 Item                                       What the chip changes
 =========================================  ===========================================================
-pins, outline, keep-out, supply pins,      nothing: the hand-off abstract of 2.1 equals release 2.0's
+pins, outline, keep-out, supply pins,      nothing: the hand-off abstract of 2.2 equals release 2.0's
 obstructions                               in outline, pins and obstructions (``make lef-compare``);
-                                           read 2.1's LEF all the same, because the antenna areas
-                                           behind 113 of the 122 pins follow the cells and differ
-port function, register map, ``ID``,       nothing: 0x0A20 as in 2.0, and the locked 2.0 testbench
-group delay, reset and stop sequence       passes on 2.1 unchanged
-port budgets, clocks, modes                nothing: both modes keep 2.0's budgets, and 2.1's
-                                           stand-alone files differ from 2.0's only in the register
-                                           that the output, ring and scan budgets name with
-                                           ``-reference_pin`` and in the arrivals that their header
-                                           lists
-timing models                              read ``release-2.1/orkney_aj_<mode>_<corner>.lib`` in
-                                           place of 2.0's; the clock insertion that your tree
+                                           read 2.2's LEF all the same, because the antenna areas
+                                           behind the pins follow the cells
+port function, register map, ``ID``,       nothing: 0x0A20 as in 2.0 and 2.1, and the locked 2.0
+group delay, reset and stop sequence       testbench passes on 2.2 unchanged; at the band's rate
+                                           every output is that of 2.1
+a band clock that runs fast                nothing: its outputs are not specified (*Orkney-AJ
+                                           interface*, section Overrun restart); 2.2 keeps each
+                                           read of its output queue in time, where 2.1 could present
+                                           a sample before its read without a flag
+port budgets, clocks, modes                nothing: both modes keep the budgets of 2.0 and 2.1
+timing models                              read ``release-2.2/orkney_aj_<mode>_<corner>.lib`` in
+                                           place of 2.1's; the clock insertion that your tree
                                            balances against is under "Timing views"
-power and IR                               take the figures under "Power": 58.1 mW of logic where
-                                           2.0 drew 79.2 mW, the macro part unchanged
+power and IR                               take the figures under "Power"
 scan                                       generate the patterns again from
-                                           ``release-2.1/scan_chains.csv``: the chains keep their
-                                           ports and clocks, and hold 160 more registers in a new
-                                           order
-GDS, netlists, SPEF                        take 2.1's from the build; ``release-2.1/SHA256SUMS``
+                                           ``release-2.2/scan_chains.csv``: the chains keep their
+                                           ports and clocks, each ``clk_core`` chain holds eight
+                                           more registers and the order differs; a reset port may
+                                           now be low during shift
+GDS, netlists, SPEF                        take 2.2's from the build; ``release-2.2/SHA256SUMS``
                                            lists them
 =========================================  ===========================================================
 
 Pins
 ----
 
-Each signal pin lies on the edge that faces its neighbour. The layout of
-2.1 takes every signal pin from release 2.0's abstract, so releases 2.0 and
-2.1 have the same pins. The table gives every pin or bus with its layer and
+Each signal pin lies on the edge that faces its neighbour. The layouts of
+2.1 and 2.2 take every signal pin from release 2.0's abstract, so releases
+2.0, 2.1 and 2.2 have the same pins. The table gives every pin or bus with its layer and
 the centre of its shape, measured from the south-west corner of the die. West and east pins are 0.8
 by 0.3 um on met3, and south pins 0.14 by 0.485 um on met2. The
 ``clk_core`` pin is 0.28 by 2.0 um on met2. It is centred on the north edge
@@ -112,9 +114,9 @@ PIN_DEF=FILE`` writes this table from a routed DEF to
 ``build/pins/pins.csv``, and fails on a pin that lies on no edge. The table
 above was written so from the routed DEF of run M8
 (``build/flow/eco/final.def``, the default ``PIN_DEF``), and ``make
-pin-table`` on the routed DEF of run Q5 writes the same table. Take the
-pins' places from the LEF of the release that you use; ``make lef-compare``
-found 2.1's equal to 2.0's in outline, pins and obstructions.
+pin-table`` on the routed DEFs of runs Q5 and W2 writes the same table. Take
+the pins' places from the LEF of the release that you use; ``make
+lef-compare`` found 2.2's equal to 2.0's in outline, pins and obstructions.
 
 Clocks
 ------
@@ -181,38 +183,37 @@ at the register and macro clock pins, leaving out the pulse registers' own
 clock pins. The 18 macro pins are counted in the ``clk_core`` row and shown
 alone below it. The derated column adds the 5% late derate. Both modes give
 the same figures. The ``clk_core`` row counts every register behind a
-clock gate. Run Q5, with run M8's ``clk_core`` row for 2.0:
+clock gate. Run W3, with run Q5's ``clk_core`` row for 2.1:
 
 ================  ======  ================  =========  =======  ================  =======
 Clock             Sinks   ss, ns            Derated,   Skew at  ff, ns            Skew at
                                             ss, ns     ss, ns                     ff, ns
 ================  ======  ================  =========  =======  ================  =======
+``clk_core``      10,136  2.615 to 2.895    3.040      0.280    0.899 to 1.070    0.171
+macro pins        18      2.615 to 2.823               0.208    0.899 to 0.991    0.092
+``clk_l1``        173     1.083 to 1.137    1.194      0.054    0.410 to 0.432    0.022
+``clk_l5``        173     0.838 to 0.857    0.900      0.019    0.320 to 0.346    0.025
+``clk_ring``      209     1.421 to 1.558    1.636      0.137    0.499 to 0.598    0.099
+2.1, run Q5:
 ``clk_core``      10,072  2.659 to 2.924    3.071      0.266    0.907 to 1.069    0.162
-macro pins        18      2.662 to 2.911               0.249    0.907 to 1.001    0.094
-``clk_l1``        173     1.150 to 1.261    1.324      0.111    0.432 to 0.479    0.047
-``clk_l5``        173     0.846 to 0.876    0.919      0.030    0.318 to 0.348    0.030
-``clk_ring``      209     1.451 to 1.546    1.623      0.095    0.507 to 0.594    0.087
-2.0, run M8:
-``clk_core``      9,912   2.684 to 2.980    3.129      0.296    0.921 to 1.096    0.175
 ================  ======  ================  =========  =======  ================  =======
 
 Every tree meets its limits at both corners, and ``make clock-report``
 passed. The ``clk_core`` tree was built to keep 10% of each limit to
-spare at ss, and in run Q5 it did, with 3.071 ns of derated insertion
-against 3.15 ns and 0.266 ns of skew against 0.54 ns. The ``clk_l1`` and
-``clk_ring`` trees come 0.25 and 0.13 ns later than in 2.0, well inside
-their limits. Sign-off reads the trees on its own extraction. In run Q5
-its clock pin slew at tt was 145.6 ps at worst over 10,627 register clock
-pins (limit 150 ps; 115.8 ps in run M8), at a register of ``u_ola_l1``'s
-queue behind a gate, and its port registers lay within 0.094 ns of the
-mean ``clk_core`` arrival and within 0.063 ns of the mean ``clk_ring``
-arrival at ss (limits 0.5 ns and 1.833 ns).
+spare at ss, and in run W3 it did, with 3.040 ns of derated insertion
+against 3.15 ns and 0.280 ns of skew against 0.54 ns. Sign-off reads the
+trees on its own extraction. In run W3 its clock pin slew at tt was
+136.8 ps at worst over 10,691 register clock pins (limit 150 ps; 145.6 ps
+in run Q5), at a write address register of ``u_fb_l1`` behind a gate, and
+its port registers lay within 0.125 ns of the mean ``clk_core`` arrival
+and within 0.104 ns of the mean ``clk_ring`` arrival at ss (limits 0.5 ns
+and 1.833 ns).
 
 Clock gates
 ~~~~~~~~~~~
 
-Revision 2.1 has 108 integrated clock gates, all
-``sky130_fd_sc_hd__sdlclkp_4``: 107 in the ``clk_core`` tree and one in the
+Revision 2.2 has 112 integrated clock gates, all
+``sky130_fd_sc_hd__sdlclkp_4``: 111 in the ``clk_core`` tree and one in the
 ``clk_ring`` tree. Each gate passes a clock edge to its registers when its
 functional enable (``GATE``) or its test enable (``SCE``) is high, latched
 while the clock is low. The scan stage drives every gate's ``SCE`` from
@@ -223,14 +224,14 @@ mode ``scan_en`` is low, and each gate follows its own enable:
 ==================================  =====  =========  ===================================================
 Gates                               Count  Registers  Enabled in function
 ==================================  =====  =========  ===================================================
-``u_fft`` stages 1 to 4,            32     3,839      for the edges that end phase ``p`` of the stage's
+``u_fft`` stages 1 to 4,            32     3,840      for the edges that end phase ``p`` of the stage's
 ``u_lines.g_line[p].u_gate``                          one-hot count, one edge in eight
-synthesis, ``clockgate$_N`` on      36     576        as the entry's sample returns from the synthesis
+synthesis, ``clockgate$_N`` on      40     640        as the entry's sample returns from the synthesis
 ``u_ola_l1`` and ``_l5`` ``queue``                    buffer
 entries
 synthesis, on ``u_ola_l1`` and      2      32         in the output cycle of each sample
 ``_l5`` ``cor_i``, ``cor_q``
-synthesis, on the memory wrappers'  30     440        in each write request's cycle
+synthesis, on the memory wrappers'  27     396        in each write request's cycle
 write address, data and mask
 synthesis, on ``config_l1`` and     6      66         as the band's forward slot starts
 ``config_l5``
@@ -244,7 +245,7 @@ synthesis, on ``config_l1`` and     6      66         as the band's forward slot
 ==================================  =====  =========  ===================================================
 
 The registers column counts the flip-flops behind each kind of gate in the
-scan chain list of release 2.1, which names beside each register the gates
+scan chain list of release 2.2, which names beside each register the gates
 that its clock passes. A register behind a gate sees no edge while the gate
 is closed, so a chip-level check that assumes every ``clk_core`` register
 toggles with the clock overstates the block's clock activity. The gates'
@@ -276,8 +277,9 @@ Both modes take 3% of each period as setup uncertainty and 50 ps for hold.
 In ``func`` you hold ``scan_mode`` and ``scan_en`` low. The constraints time
 ``scan_mode`` like a reset, bounded to one ``clk_core`` period with no hold
 check. Change it only between test phases. In ``shift``, ``scan_mode``
-high holds every reset released and ``scan_en`` high opens every clock gate
-through its test input and selects the scan input of every flop. The pulse
+high holds every reset released, whatever the reset ports do, and
+``scan_en`` high opens every clock gate through its test input and selects
+the scan input of every flop. The pulse
 registers are scan flops as well, so in shift each port clock follows the
 shifted data and the memories' contents are lost.
 
@@ -307,9 +309,9 @@ In ``shift`` every input and output other than the resets and stop
 signals gets 10 ns against its clock. The sample inputs are timed against
 their forwarded clock at the pin. The output, ring and scan budgets count
 from the mean clock arrival at the block's registers of that clock. In run
-Q5 the worst output setup slack at ss was 3.388 ns (``l1_stop_ack``) and
-the worst hold slack of the whole block 0.093 ns (``l5_q[0]`` in ``shift``
-at ff); in run M8 they were 4.045 ns (``cor_l1_q[5]``) and 0.086 ns. Give each stop
+W3 the worst output setup slack at ss was 3.730 ns (``l1_stop_ack``) and
+the worst hold slack of the whole block 0.085 ns (``l1_q[3]`` in ``shift``
+at ff); in run Q5 they were 3.388 ns (``l1_stop_ack``) and 0.093 ns. Give each stop
 acknowledge no output delay of your own, because the front end synchronizes
 it.
 
@@ -370,12 +372,14 @@ The testbench changes a stop request or releases a reset at least 10 ns from
 every rising edge of the band clock. A change at the edge may be taken at
 that edge or the next, and the sample count then moves by one. Its runs
 ``restart``, ``resets``, ``stop`` and ``overrun`` passed on the routed
-netlist of run Q5 in the four-state simulator (``make netlist-checks``).
-With SDF delays of run Q5 at ss and ff (``make sdf-sims``), the restart test
+netlist of run W3 in the four-state simulator (``make netlist-checks``).
+With SDF delays of run W3 at ss and ff (``make sdf-sims``), the restart test
 and the workload delivered every output bit-exact, and every judged output
 of the workload came 10 ``clk_core`` cycles after its input crossed. At ss
 14 outputs of each band were left unjudged, because their band clock edge
 fell inside the crossing window of the layout, and at ff none.
+A band clock that runs faster than its rate is run by the fast band
+testbench (``make fast-band``) on the RTL only.
 
 Power
 -----
@@ -396,9 +400,9 @@ met5   1.6         27.2                  ``VSS`` and ``VDD`` straps 13.6 um apar
 
 The chip feeds the block only at the pins of the met5 straps, 1.6 by 1.6 um
 each, 88 for each net. The straps above the keep-out's lower edge end at its
-west side, so the east edge has pins only below it. Releases 2.0 and 2.1
-have the same supply pins (the routed DEFs of runs M8 and Q5 list them
-alike):
+west side, so the east edge has pins only below it. Releases 2.0, 2.1 and
+2.2 have the same supply pins (the routed DEFs of runs M8 and Q5 list them
+alike, and the abstracts of 2.1 and 2.2 hold the same supply shapes):
 
 =======  ====  =====  ====  =================  =========
 Supply   Edge  Layer  Pins  Centres, y, um     Pitch, um
@@ -414,19 +418,19 @@ touches each of them. Your grid cannot reach them from above, because the
 hand-off LEF obstructs met5 over the whole outline.
 
 Sign-off's power check took the activity of the testbench's workload run
-on the routed netlist (every pin annotated: 172,200 in run Q5, 163,081 in
-run M8) at tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns. By class:
+on the routed netlist (every pin annotated: 172,072 in run W3, 172,200 in
+run Q5) at tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns. By class:
 
 =================================================  ===========  ===========
-Part                                               2.0, run M8  2.1, run Q5
+Part                                               2.1, run Q5  2.2, run W3
 =================================================  ===========  ===========
-standard cells, sequential                         43.34 mW     23.88 mW
-standard cells, clock tree                         17.53 mW     14.25 mW
-standard cells, combinational                      18.28 mW     20.01 mW
-logic, the three above                             79.15 mW     58.13 mW
+standard cells, sequential                         23.88 mW     23.90 mW
+standard cells, clock tree                         14.25 mW     14.83 mW
+standard cells, combinational                      20.01 mW     19.63 mW
+logic, the three above                             58.13 mW     58.35 mW
 macros, 9 at the stated 6 mW                       54.00 mW     54.00 mW
 macros, internal power and leakage of their views  5.44 mW      5.44 mW
-total                                              138.59 mW    117.57 mW
+total                                              117.57 mW    117.79 mW
 =================================================  ===========  ===========
 
 The macro part of both rests on 6 mW per SRAM macro, the figure that the
@@ -434,24 +438,22 @@ specification states for the IR drop and that sign-off's limits give each
 32x256 instance; no characterization measured it. The views' internal
 power and leakage are copied from the kit's typical view. The power and the
 IR drop below are therefore estimates, and the activity comes from a run
-without cell delays, so glitch power is left out. The logic power of 2.1 is
-held to the 60 mW of revision 2.1 by ``make power-target``, which passed in
-run Q5. The sequential part fell by 19.5 mW, because the registers of the
-FFT's delay lines and the gated enable registers see an edge only when
-they load. The combinational part rose by 1.7 mW, which was not broken down
-by cell.
+without cell delays, so glitch power is left out. The logic power is held
+to the 60 mW of revision 2.1 by ``make power-target``, which passed in run
+W3. The logic of 2.2 draws 0.22 mW more than 2.1's, with 64 more queue
+registers and four more gates; the difference was not broken down by unit.
 
 Sign-off solved the static IR drop with ``VDD`` and ``VSS`` fed as ideal
 supplies at their 88 met5 pin shapes each, against the specification's 3%
 per rail:
 
 =======  =============  =============  ==============================================================
-Net      Drop, M8       Drop, Q5       Worst point, run Q5
+Net      Drop, Q5       Drop, W3       Worst point, run W3
 =======  =============  =============  ==============================================================
-``VDD``  0.663%, 11.9   0.555%, 10.0   a bit of the FFT's stage 4 read register
-         mV             mV             (``u_fft.u_s4.u_butterfly.g_interleaved.u_lines.last_im[6]``),
-                                       at (1,513.17, 1,433.44) um
-``VSS``  0.739%, 13.3   0.625%, 11.2   first buffer of the early ``clk_core`` trunk
+``VDD``  0.555%, 10.0   0.509%, 9.2    the first buffer of ``u_fb_l1``'s write port clock branch
+         mV             mV             (``clock_branch_pulse_u_fb_l1_u_macro_clk0_0``), at
+                                       (1,747.54, 1,428.00) um
+``VSS``  0.625%, 11.2   0.569%, 10.2   first buffer of the early ``clk_core`` trunk
          mV             mV             (``clock_trunk_early_0``), at (1,747.54, 1,468.80) um
 =======  =============  =============  ==============================================================
 
@@ -506,7 +508,7 @@ library's thresholds. From a macro pin to a cell pin that multiplies it by
 0.6/0.8 = 0.75, so a read edge of 1.596 ns at the macro pin at tt reaches
 the capture register's D pin as 1.197 ns, inside its 1.5 ns. If your timer
 does not convert thresholds, it reads every ``dout1`` slew at the capture
-registers a third higher than sign-off did. In runs M8 and Q5 alike the worst
+registers a third higher than sign-off did. In runs M8, Q5 and W3 alike the worst
 macro pin slews were 1.368 ns at tt (a ``dout0`` pin, which nothing loads,
 against its view's 1.369 ns) and 1.13 ns at ff (a ``dout1`` pin, against
 1.147 ns). In run M8 the worst cell pin slew was 0.723 ns at ss against
@@ -541,33 +543,33 @@ instance as your own cells.
 
 The macros' pulse widths and periods are checked inside the block against
 their port clocks and do not reach the model's clock pin. The model
-therefore gives ``clk_core`` its own shortest period (10.577 ns at ss in the
-functional model of run Q5, 10.140 ns in run M8) and none of the macros'
+therefore gives ``clk_core`` its own shortest period (10.961 ns at ss in the
+functional model of run W3, 10.577 ns in run Q5) and none of the macros'
 phases.
 
 Your clock tree balances against the insertion that each model gives. The
 table gives the rising entries of each clock pin's minimum and maximum
 clock tree path at zero input slew, read from the functional models of
-releases 2.1 (run Q5) and 2.0 (run M8). The shift models give the same.
+releases 2.2 (run W3) and 2.1 (run Q5). The shift models give the same.
 
 ==============  ==============  ==============  ==============  ==============
-Clock           ss, ns, 2.1     tt, ns, 2.1     ff, ns, 2.1     ss, ns, 2.0
+Clock           ss, ns, 2.2     tt, ns, 2.2     ff, ns, 2.2     ss, ns, 2.1
 ==============  ==============  ==============  ==============  ==============
-``clk_core``    1.647 to 2.736  0.911 to 1.551  0.600 to 1.043  1.366 to 2.830
-``clk_l1``      1.023 to 1.160  0.597 to 0.676  0.410 to 0.463  0.839 to 0.857
-``clk_l5``      0.556 to 0.587  0.329 to 0.357  0.231 to 0.257  0.504 to 0.518
-``clk_ring``    1.307 to 1.429  0.720 to 0.833  0.472 to 0.573  1.236 to 1.303
+``clk_core``    1.558 to 2.752  0.890 to 1.554  0.587 to 1.049  1.647 to 2.736
+``clk_l1``      0.829 to 0.877  0.490 to 0.511  0.338 to 0.357  1.023 to 1.160
+``clk_l5``      0.606 to 0.616  0.359 to 0.372  0.251 to 0.267  0.556 to 0.587
+``clk_ring``    1.280 to 1.429  0.706 to 0.831  0.465 to 0.573  1.307 to 1.429
 ==============  ==============  ==============  ==============  ==============
 
-A chip balanced to 2.0's models sees 2.1's ``clk_core`` range narrower at
-both ends at ss, and its band and ring clocks later; balance the chip's
-tree again with the 2.1 models. In run M8 a timer run on the hand-off
-netlist and SPEF with the functional constraints at ss
+A chip balanced to 2.1's models sees 2.2's ``clk_core`` range wider at
+both ends at ss and its ``clk_l1`` about 0.2 ns earlier; balance the
+chip's tree again with the 2.2 models. In run M8 a timer run on the
+hand-off netlist and SPEF with the functional constraints at ss
 (``report_clock_latency``) gave the pulse register
 ``u_history.u_clock1.pulse`` as the earliest ``clk_core`` sink at 1.37 ns
 and a ``u_detector`` register as the latest at 2.83 ns, the range of the
-model. That timer run was not repeated for run Q5, so the sinks at the ends
-of 2.1's range are not named here.
+model. That timer run was not repeated for runs Q5 and W3, so the sinks at
+the ends of their ranges are not named here.
 
 If you time the block flat instead, read the hand-off netlist
 ``orkney_aj.v``, the SPEF of the corner, the stand-alone constraints of the
@@ -597,26 +599,27 @@ Hand-off views
 --------------
 
 ``make handoff-views`` writes the views of the routed and repaired layout
-into ``build/handoff`` and checks them. ``make release-2.1
-RELEASE_RUN=NAME`` then copies the text views into ``release-2.1/`` from
+into ``build/handoff`` and checks them. ``make release-2.2
+RELEASE_RUN=NAME`` then copies the text views into ``release-2.2/`` from
 the release run, after the hand-off check has passed on them and only from
-a checkout without changes. It also writes ``release-2.1/README.rst``, which
+a checkout without changes. It also writes ``release-2.2/README.rst``, which
 names the run and the commit that built them and counts the registers and
-clock gates of each chain. Release 2.0's views stay in ``release-2.0/``.
+clock gates of each chain. The views of 2.1 and 2.0 stay in
+``release-2.1/`` and ``release-2.0/``.
 
 ==========  ==========================================  ==============  ============================================
 View        Files                                       Where           Contents
 ==========  ==========================================  ==============  ============================================
-LEF         ``orkney_aj.lef``                           release-2.1/    outline, pins, and obstructions on every
+LEF         ``orkney_aj.lef``                           release-2.2/    outline, pins, and obstructions on every
                                                                         layer over the whole outline, equal to
                                                                         release 2.0's
-SDC         ``orkney_aj_func.sdc``,                     release-2.1/    stand-alone constraints of each mode
+SDC         ``orkney_aj_func.sdc``,                     release-2.2/    stand-alone constraints of each mode
             ``orkney_aj_shift.sdc``
-Liberty     ``orkney_aj_<mode>_<corner>.lib``           release-2.1/    the six timing models
-scan        ``scan_chains.csv``                         release-2.1/    registers of each chain in shift order,
+Liberty     ``orkney_aj_<mode>_<corner>.lib``           release-2.2/    the six timing models
+scan        ``scan_chains.csv``                         release-2.2/    registers of each chain in shift order,
                                                                         each with the clock gates that its clock
                                                                         passes
-checksums   ``SHA256SUMS``                              release-2.1/    SHA-256 of all 16 views
+checksums   ``SHA256SUMS``                              release-2.2/    SHA-256 of all 16 views
 GDS         ``orkney_aj.gds``                           build/handoff   the block with the macros merged in
 netlist     ``orkney_aj.v``, ``orkney_aj.pg.v``         build/handoff   routed netlist with the chains stitched,
                                                                         and the same with supply pins and every
@@ -627,54 +630,54 @@ SPEF        ``orkney_aj_<corner>.spef``                 build/handoff   parasiti
 The GDS, the netlists and the SPEF files stay build products, as the
 repository keeps no layouts, netlists or parasitics. ``SHA256SUMS`` lets you
 check the files that you receive, each SPEF hashed without its ``*DATE``
-line. Sign-off holds each of the eleven files in ``release-2.1/`` other
+line. Sign-off holds each of the eleven files in ``release-2.2/`` other
 than its README to the one that the hand-off writes (``[[rebuilt]]``), and
-through ``SHA256SUMS`` the GDS, netlists and SPEF as well. In run Q5, a
+through ``SHA256SUMS`` the GDS, netlists and SPEF as well. In run W3, a
 rebuild from a clean checkout, the check passed 11 of 11: the release run
-wrote the same files, byte for byte, as the build of run Q4 from which they
+wrote the same files, byte for byte, as the build of run W2 from which they
 were first copied.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 Four checks hold the views, and ``make signoff`` runs all four after
-sign-off. Each passed in run Q5:
+sign-off. Each passed in run W3:
 
 ==============================  ===================================================================
-Check                           What it found in run Q5
+Check                           What it found in run W3
 ==============================  ===================================================================
 ``make handoff-check``          All 16 views present and each as ``SHA256SUMS`` lists it. The LEF,
                                 the netlists and the six models carry the RTL's 120 port bits. The
                                 LEF obstructs the keep-out on li1 and met1 to met5 with no pin in
-                                it. Both netlists hold the same 45,513 logic cells, and only
-                                ``orkney_aj.pg.v`` holds the 114,554 tap and fill cells. The scan
-                                list holds each of the 10,627 flip-flops once, the 11 excision-flag
-                                registers included, and names each of the 108 clock gates beside
+                                it. Both netlists hold the same 45,218 logic cells, and only
+                                ``orkney_aj.pg.v`` holds the 114,577 tap and fill cells. The scan
+                                list holds each of the 10,691 flip-flops once, the 11 excision-flag
+                                registers included, and names each of the 112 clock gates beside
                                 the registers that it clocks.
 ``make handoff-sdc-check``      Each stand-alone file, read with the hand-off netlist and sign-off's
-                                parasitics, gave sign-off's slack within 1.3 ps at each of 48,116
-                                functional and 43,996 shift endpoint checks at every corner
+                                parasitics, gave sign-off's slack within 5.0 ps at each of 48,380
+                                functional and 44,256 shift endpoint checks at every corner
                                 (tolerance 10 ps), and the same 569 constraints as read at sign-off.
 ``make handoff-model-check``    Each model, in a small top with the port budgets, gave every one of
-                                106 ports within 5.8 ps of the flat block (tolerance 30 ps, worst
-                                ``ring_out_data[3]`` setup at ss). No pulse-width or period check
+                                106 ports within 6.4 ps of the flat block (tolerance 30 ps, worst
+                                ``ring_out_data[7]`` setup at ss). No pulse-width or period check
                                 failed in a model or in the flat block.
 ``make lef-compare``            The hand-off abstract equals release 2.0's in outline, pins and
                                 obstructions; only the antenna areas behind some pins differ, which
                                 follow the cells.
 ==============================  ===================================================================
 
-The worst slacks that the model check compared, in ns, run Q5:
+The worst slacks that the model check compared, in ns, run W3:
 
 ====================  ===========  ============  ===========  ============
 Model                 Setup, flat  Setup, model  Hold, flat   Hold, model
 ====================  ===========  ============  ===========  ============
-``func``, ss          4.3691       4.3646        0.7523       0.7500
-``func``, tt          5.3384       5.3371        0.3498       0.3485
-``func``, ff          5.7058       5.7053        0.2044       0.2034
-``shift``, ss         35.5312      35.5254       0.5121       0.5101
-``shift``, tt         36.9611      36.9593       0.2487       0.2477
-``shift``, ff         37.5228      37.5214       0.1336       0.1328
+``func``, ss          4.2827       4.2765        0.7332       0.7312
+``func``, tt          5.3434       5.3426        0.3386       0.3374
+``func``, ff          5.6858       5.6884        0.1956       0.1948
+``shift``, ss         33.3757      33.3695       0.5143       0.5126
+``shift``, tt         35.7729      35.7694       0.2505       0.2499
+``shift``, ff         36.7700      36.7685       0.1373       0.1367
 ====================  ===========  ============  ===========  ============
 
 Each check has a demonstration that must fail for its own reason: ``make
@@ -684,10 +687,11 @@ tt), ``make handoff-model-check-demo`` (a model written with the macros'
 pulse widths, a port clock left out), ``make handoff-sdc-check-demo``
 (``port_fb_l1_read`` left out) and ``make lef-compare-demo`` (a pin 0.1 um
 wider). ``make test`` runs ``lef-compare-demo``, and ``handoff-check-demo``
-failed each of its four faults on copies of run Q4's views, which equal
-Q5's. The model and constraint demonstrations were run on the views of the
-run before M6 (*Hand-off views of release 2.0*) and not on 2.1's. ``make
-signoff`` runs none of them.
+failed each of its four faults on copies of run Q4's views. The model and
+constraint demonstrations were run on the views of the run before M6
+(*Hand-off views of release 2.0*) and not on those of 2.1 or 2.2, and
+``handoff-check-demo`` was not run on 2.2's. ``make signoff`` runs none of
+them.
 
 Scan
 ----
@@ -695,41 +699,43 @@ Scan
 Every register is a scan flop on one of eleven chains, stitched by location
 after placement. No chain mixes clocks. You shift a chain with
 ``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock, and
-``scan_en`` then opens every clock gate. Run Q5:
+``scan_en`` then opens every clock gate. Any reset port may be high or low
+during shift. Run W3:
 
 =====  ============  =====  ==========  =====  ==================  ===================
 Chain  Clock         Flops  Behind a    Gates  ``scan_in``, x um   ``scan_out``, x um
                             gate
 =====  ============  =====  ==========  =====  ==================  ===================
-0      ``clk_core``  1,259  154         12     1,182.43            1,186.11
-1      ``clk_core``  1,259  949         4      1,183.35            728.87
-2      ``clk_core``  1,259  1,153       6      721.51              1,181.51
-3      ``clk_core``  1,259  1,187       12     1,155.75            1,187.03
-4      ``clk_core``  1,259  706         18     1,184.27            1,063.75
-5      ``clk_core``  1,259  696         44     1,057.31            1,026.03
-6      ``clk_core``  1,259  406         13     1,030.63            1,187.95
-7      ``clk_core``  1,259  934         2      1,185.19            825.47
+0      ``clk_core``  1,267  154         12     1,182.43            1,186.11
+1      ``clk_core``  1,267  966         4      1,183.35            728.87
+2      ``clk_core``  1,267  1,161       6      721.51              1,181.51
+3      ``clk_core``  1,267  1,195       12     1,155.75            1,187.03
+4      ``clk_core``  1,267  707         21     1,184.27            1,063.75
+5      ``clk_core``  1,267  727         47     1,057.31            1,026.03
+6      ``clk_core``  1,267  398         13     1,030.63            1,187.95
+7      ``clk_core``  1,267  942         2      1,185.19            825.47
 8      ``clk_l1``    173    0           0      642.39              604.67
 9      ``clk_l5``    173    0           0      853.99              596.39
 10     ``clk_ring``  209    50          1      1,095.95            880.67
 =====  ============  =====  ==========  =====  ==================  ===================
 
 The scan shift check (``make netlist-checks``) measured the same lengths on
-the final netlist of run Q5, shifting a pattern through the chains of one
-clock at a time with every gate's test input driven by ``scan_en``.
+the final netlist of run W3, shifting a pattern through the chains of one
+clock at a time with every gate's test input driven by ``scan_en``, and
+then shifted every chain again with each reset port low in turn.
 ``scan_chains.csv`` lists every register of each chain by its position,
 counted from 0 at the flop next to ``scan_in``, and the clock gates between
 its clock pin and the clock, nearest first. A gate whose registers lie on
 several chains counts on each, so the gates column adds up to more than
-108. The 18 pulse registers and the ``dout1`` capture registers are on the
+112. The 18 pulse registers and the ``dout1`` capture registers are on the
 chains, and the memories themselves are not tested by scan. Release 2.0 had
-1,239 flops on each ``clk_core`` chain; 2.1 adds the read and phase
-registers of the FFT's stages 1 to 4, 160 in all, and the order differs.
+1,239 flops on each ``clk_core`` chain and 2.1 had 1,259; 2.2 adds the
+queues' 64 registers, and the order differs.
 
 Keep-out
 --------
 
-The PLL keep-out of releases 2.0 and 2.1 is the box from (1,767.78, 992.80) um to the
+The PLL keep-out of releases 2.0, 2.1 and 2.2 is the box from (1,767.78, 992.80) um to the
 north-east corner of the die at (2,377.00, 1,506.00) um, 609.22 by
 513.20 um. Inside the core it spans a quarter of the width and a third of
 the height, rounded outward to whole sites and rows. The floorplan check
@@ -756,14 +762,15 @@ What you provide
 Open items
 ----------
 
-In run Q5 sign-off passed, and so did every check of the project's own
+In run W3 sign-off passed, and so did every check of the project's own
 that ``make signoff`` runs: the clock report, the reset timing, the routed
 floorplan check, the macro paths with the project's SRAM views, the scan
-shift, the four-state reset check and restart runs on the routed netlist,
-the slot-edge run, the mutant proofs, the two hand-off checks that compare
-with sign-off, the SDF runs at ss and ff, the abstract against release
-2.0's and the logic power against 60 mW. ``make release-runs`` then passed
-with nothing open and the record compared.
+shift with the reset ports high and with each low, the four-state reset
+check and restart runs on the routed netlist, the slot-edge run, the mutant
+proofs, the two hand-off checks that compare with sign-off, the SDF runs at
+ss and ff, the abstract against release 2.0's and the logic power against
+60 mW. ``make release-runs`` then passed with nothing open and the record
+compared.
 
 These items stay open. The first stands in ``signoff/pending``, with its
 reason:
@@ -772,22 +779,24 @@ reason:
   parts, which simulate the whole extracted macro and time out. The
   project's own check of the views (``make sram-views-own-check``) stands
   in, and the liberty part of sign-off's check passes.
-- The global route of 2.1 ends with 4 gcell edges one track over the
-  router's adjusted capacity, all with free tracks, in the logic band of
-  column 3; the detailed route has no violation, and sign-off's routing
-  check passes. Release 2.0 ended its global route with none.
-- The register clock pin slew at tt is 145.6 ps against the limit of
-  150 ps, at registers behind a gate, with less to spare than 2.0's
-  115.8 ps. On a second placement of the same netlist (placer density 0.80)
-  the ``clk_core`` tree came to 3.274 ns derated at the tree stage, over
-  the 3.15 ns aim and within the 3.5 ns limit; that placement was not
-  routed.
-- Sign-off's ``rtl`` check passed, but 528 of its 32,364 compare points
+- The global route of 2.2 ends 5 tracks over the router's adjusted
+  capacity on 5 gcell edges, in four gcells of the logic band around
+  (1,045, 945 to 994) um and (1,666, 994 to 1,014) um, all with free tracks;
+  the detailed route has no violation, and sign-off's routing check passes.
+  Release 2.1 ended 4 tracks over and release 2.0 with none.
+- Sign-off's ``rtl`` check passed, but 525 of its 32,556 compare points
   (``u_detector.square_im`` bits among them) rest on 20,000 random cycles
   and not on a proof. Like ``equiv``, it compares with ``scan_en`` low and
   leaves out the scan outputs.
-- Mutant draw 3 of the 2.1 RTL catches 26 of 30, exactly the bar, and one
-  of the 26 rests on sign-off's own proof of an equivalent mutant.
+- Mutant draw 3 of the 2.2 RTL catches 26 of 30, exactly the bar, and one
+  of the 26 (``scan_mode`` stuck at 0 in a reset synchronizer's output) is
+  caught only by the scan mode testbench, which sign-off counts outside a
+  release run.
+- The read-ahead's wait of at most 140 cycles and the 20-word queue are
+  derived in the specification and run by the fast band testbench at
+  sampled band periods and phases; they are not proved. Whether a band
+  clock that runs fast presents wrong outputs is not checked, since its
+  outputs are not specified.
 - The power and the IR drop are estimates, since they rest on the stated
   6 mW per macro.
 - The macros' reads at ss below 100 C fail in simulation, outside the
