@@ -42,7 +42,13 @@ with the same changes, and the answers of ``runs/mutant_draws_2_1.rst``
 hold for them. One differs in how sign-off counted it: 3/9 (the low window
 product's bit 0 in ``transform_sched``), which sign-off proved equivalent
 in 2.1's draw, stayed undecided in this run, which ran beside W2's own
-checks; ``make mutant-proofs`` proves it in every ``make signoff``.
+checks, and again in the CI rehearsal below, which ran alone. ``make
+mutant-proofs`` proves it in every ``make signoff``. Why sign-off's own
+proof no longer decides it was not looked into.
+
+The CI rehearsal (``.ci/run`` on a clean clone of 08e28b5 with an empty
+``HOME``) gave the same counts: draw 2 27 of 30 and 18 of 20, draw 3 26 of
+30 (2 set aside) and 16 of 20.
 Neither of the two new ``overlap_add`` expressions (the queue's size and the
 count of input samples) was drawn, since the count feeds only the
 assertions, which the mutants leave out.
