@@ -36,6 +36,11 @@ EQ_WALL_S ?= 3600
 # layout: the stock flow runs on laypnr
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= /usr/local/bin/laypnr
+# the global route's overflow after its last repair, read from the router's stage log, and an excerpt
+# of run W3's log, which is over the README's listed figure
+GRT_LOG ?= build/flow/logs/sky130hd/orkney_aj/base/5_1_grt.log
+ROUTE_OVERFLOW = python3 tools/route_overflow.py
+ROUTE_OVERFLOW_SAMPLE = tools/logs/global_route_w3.log
 
 .PHONY: kit-views synth equivalence place-netlist equivalence-place sim tools-check
 
