@@ -187,6 +187,7 @@ test: tools-check
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) lef-compare-demo
+	$(MAKE) route-overflow-demo
 
 # Clock trees, routing, fill and the GDS from the placed design, with the picture and the clock report.
 # The flow streams its fill through a copy of the platform's layer map that names the fill layers. The
@@ -400,7 +401,37 @@ lef-compare-demo:
 	@echo "lef-compare-demo: the wider pin failed the comparison, as it must"
 
 # The project's own checks of the routed design
-layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks
+layout-checks: clock-report reset-timing routed-floorplan sram-bound netlist-checks route-overflow
+
+# The global route's overflow after the stage's last repair, held to the least figure that the README's
+# targets table lists for a release
+ROUTE_OVERFLOW_DEMO = $(LAYOUT_REPORTS)/route_overflow_demo
+
+.PHONY: route-overflow route-overflow-demo
+route-overflow:
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(ROUTE_OVERFLOW) $(GRT_LOG) > $(LAYOUT_REPORTS)/route_overflow.txt || { cat $(LAYOUT_REPORTS)/route_overflow.txt; exit 1; }
+	bash -o pipefail -c 'python3 scripts/check_route_overflow.py --figure $(LAYOUT_REPORTS)/route_overflow.txt \
+	  --readme README.rst | tee $(LAYOUT_REPORTS)/route_overflow_check.txt'
+
+# Demonstration: run W3's log, which is over the listed figure, the same log cut before the stage's
+# next step, and a README whose figure cannot be read, each of which must fail
+route-overflow-demo:
+	@rm -rf $(ROUTE_OVERFLOW_DEMO) && mkdir -p $(ROUTE_OVERFLOW_DEMO)
+	$(ROUTE_OVERFLOW) $(ROUTE_OVERFLOW_SAMPLE) > $(ROUTE_OVERFLOW_DEMO)/over.txt
+	@if python3 scripts/check_route_overflow.py --figure $(ROUTE_OVERFLOW_DEMO)/over.txt --readme README.rst \
+	  > $(ROUTE_OVERFLOW_DEMO)/over.log; then echo "route-overflow-demo: run W3's overflow passed"; exit 1; fi
+	@grep -m 1 'FAIL: the global route ends 5 tracks over on 5 gcell edges' $(ROUTE_OVERFLOW_DEMO)/over.log
+	@sed '/^Estimate parasitics/,$$d' $(ROUTE_OVERFLOW_SAMPLE) > $(ROUTE_OVERFLOW_DEMO)/cut.log
+	@if $(ROUTE_OVERFLOW) $(ROUTE_OVERFLOW_DEMO)/cut.log > $(ROUTE_OVERFLOW_DEMO)/cut.txt; then \
+	  echo "route-overflow-demo: a log cut short gave a figure"; exit 1; fi
+	@grep -m 1 'FAIL: .* ends before the step after its last global route' $(ROUTE_OVERFLOW_DEMO)/cut.txt
+	@sed 's/^\(Global routing overflow  *none  *\)[0-9] tracks on/\1x tracks on/' README.rst > $(ROUTE_OVERFLOW_DEMO)/README.rst
+	@if python3 scripts/check_route_overflow.py --figure $(ROUTE_OVERFLOW_DEMO)/over.txt \
+	  --readme $(ROUTE_OVERFLOW_DEMO)/README.rst > $(ROUTE_OVERFLOW_DEMO)/readme.log; then \
+	  echo "route-overflow-demo: an unreadable figure passed"; exit 1; fi
+	@grep -m 1 "FAIL: cannot read the figure 'x tracks" $(ROUTE_OVERFLOW_DEMO)/readme.log
+	@echo "route-overflow-demo: every bad input failed the check, as it must"
 
 # Scan shift through every chain, the four-state reset check and the four-state stop, restart and
 # reset runs of the testbench, on the final netlist that sign-off writes. Each check runs, and the
