@@ -108,7 +108,10 @@ export IO_PLACER_V = met2
 # placement
 export PLACE_DENSITY ?= 0.6
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+# The placer makes room for routes: it swells the cells where its estimate of the global route is
+# crowded. Without it the pin-dense register clusters of the logic band leave a few gcell edges over
+# the router's adjusted capacity after the global route stage's repairs.
+export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
