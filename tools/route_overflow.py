@@ -1,19 +1,14 @@
 #!/usr/bin/env python3
-"""Global route overflow at the end of the layout's global route stage, read from the stage log.
-
-The figure is that of the stage's last incremental route, the one after the last repair: the gcell
-edges over the router's adjusted capacity and the tracks by which they exceed it. laypnr reports an
-overflow of an incremental route with GRT-9010 (every edge over has free tracks) or with its message
-of edges that have more wires than free tracks, and says nothing, or GRT-1279, where none is left.
-Every line between that route and the stage's next step must be one of these or of the few other
-kinds it prints there; any other line, a missing route or a log that ends before the next step is a
-failure. Prints 'tracks T edges E hard H' (H: edges with more wires than free tracks).
-"""
+"""Global route overflow after the last repair"""
 
 import argparse
 import re
 import sys
 
+# laypnr ends an incremental route with GRT-9010 where every edge over the adjusted capacity has free
+# tracks, with its message of edges that have more wires than free tracks where some have none, and with
+# nothing or GRT-1279 where no overflow is left. A quiet route counts as none only when the log runs on
+# to the stage's next step and report, and any line between that it does not know fails.
 ROUTE = re.compile(r"^global_route -end_incremental\b")
 NEXT_STEP = "Estimate parasitics..."
 STAGE_END = re.compile(r"^Report metrics stage 5, global route")
@@ -38,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("log", help="the global route stage's log (5_1_grt.log)")
     args = parser.parse_args()
+    print(f"route_overflow: reading {args.log}", file=sys.stderr)
     try:
         lines = open(args.log).read().splitlines()
     except OSError as error:
