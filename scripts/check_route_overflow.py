@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""Hold a layout's global route overflow to the least that the README's targets table lists.
-
-The table's row "Global routing overflow" gives, for each release in it, "none" or "T tracks on E
-edges over the adjusted capacity". A release may show at most what an earlier one listed until the
-target of none is met, so the ceiling is the least number of tracks and of edges in that row, and the
-layout fails if it has more of either, or any edge with more wires than free tracks. A row, column or
-figure that cannot be read fails the check.
-"""
+"""Global route overflow against the listed figure"""
 
 import argparse
 import re
 import sys
 
+# The README's row gives each release's figure. A release may show at most what an earlier one listed
+# until the target of none is met, so the ceiling is the least count of tracks and of edges in the row.
 ROW = "Global routing overflow"
 FIGURE = re.compile(r"^(\d+) tracks? on (\d+) edges? over the adjusted capacity\b")
 
