@@ -76,15 +76,13 @@ foreach pin [all_registers -clock_pins] {
     dict set leaves [get_full_name [get_property $driver instance]] $slew
   }
 }
-foreach name [dict keys $leaves] {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
-    error "clock leaf $name has an unsized master $master"
-  }
 
-  # Take the smallest cell of the same family with at least twice the drive, or else the largest
-  # stronger one. A leaf that is already the largest stays, and sign-off's slew check judges it.
+# Pick the smallest cell of the same family with at least twice the drive, or else the largest
+# stronger one, or nothing for a cell that is already the largest
+proc stronger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    return ""
+  }
   set stronger ""
   foreach size {2 3 4 6 8 12 16} {
     if {$size > $drive && [[ord::get_db] findMaster $family$size] ne "NULL"} {
@@ -94,6 +92,18 @@ foreach name [dict keys $leaves] {
       }
     }
   }
+  return $stronger
+}
+
+foreach name [dict keys $leaves] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {_\d+$} $master]} {
+    error "clock leaf $name has an unsized master $master"
+  }
+
+  # A leaf that is already the largest stays, and sign-off's slew check judges it
+  set stronger [stronger_cell $master]
   if {$stronger eq ""} {
     puts [format "Clock leaf %s: %s is the largest of its family, %.3f ns at ss" $name $master [dict get $leaves $name]]
     dict unset leaves $name
@@ -103,6 +113,58 @@ foreach name [dict keys $leaves] {
   puts [format "Clock leaf %s: %s to %s, %.3f ns at ss" $name $master $stronger [dict get $leaves $name]]
 }
 puts "Clock leaves upsized: [dict size $leaves]"
+
+# Upsize the driver of each net that is over its transition limit at ss, in up to three rounds. Repair
+# before routing sizes cells up for slack after its last slew repair, and a stronger load can leave a
+# small driver over the limit.
+proc slew_violators {} {
+  set pins {}
+  foreach mode {shift func} {
+    set report $::env(REPORTS_DIR)/eco_${mode}_slew.rpt
+    report_check_types -max_slew -violators -scenes ${mode}_ss > $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $text] {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_drivers 0
+set largest [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [slew_violators] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "Slew: $pin has no cell driver"
+      continue
+    }
+    set name [get_full_name [get_property $driver instance]]
+    if {![dict exists $largest $name]} {
+      dict set drivers $name [get_full_name $driver]
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name driver} $drivers {
+    set master [[[$block findInst $name] getMaster] getName]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      puts "Slew driver $driver: $master has no stronger cell"
+      dict set largest $name 1
+      continue
+    }
+    replace_cell $name $stronger
+    puts "Slew driver $driver: $master to $stronger, round $round"
+    incr slew_drivers
+  }
+}
+puts "Slew drivers upsized: $slew_drivers"
+puts "Pins over their transition limit at ss: [llength [slew_violators]]"
 
 # Repair hold in both modes with a margin, keeping every setup check
 repair_timing -hold -hold_margin $hold_margin -verbose
