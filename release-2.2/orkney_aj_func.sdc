@@ -7,10 +7,10 @@
 # the drivers and derates of the block's sign-off:
 #
 #   clock     ss_100C_1v60       tt_025C_1v80       ff_n40C_1v95       reference pin
-#   clk_core  2.7448 2.7444      1.5362 1.5404      1.0309 1.0296      u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK
-#   clk_l1    1.0869 1.0857      0.6362 0.6377      0.4368 0.4385      u_framer_l1.u_fifo.storage[6][5]$_DFFE_PP_/CLK
-#   clk_l5    0.8449 0.8450      0.5019 0.5020      0.3504 0.3505      u_framer_l5.u_fifo.storage[2][2]$_DFFE_PP_/CLK
-#   clk_ring  1.5344 1.5546      0.8765 0.8754      0.5946 0.5899      u_ring.in_data[6]$_DFF_P_/CLK
+#   clk_core  2.7616 2.7583      1.5436 1.5389      1.0358 1.0316      u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK
+#   clk_l1    1.3211 1.3138      0.7753 0.7731      0.5386 0.5387      u_framer_l1.u_fifo.storage[1][6]$_DFFE_PP_/CLK
+#   clk_l5    0.8047 0.8033      0.4790 0.4796      0.3351 0.3367      u_framer_l5.u_fifo.storage[5][8]$_DFFE_PP_/CLK
+#   clk_ring  1.4949 1.5037      0.8482 0.8626      0.5787 0.5937      u_ring.in_data[3]$_DFF_P_/CLK
 
 # Port drivers and loads and the 5% on-chip variation are not set here. The timer of the chip sets
 # them for its own drivers, wires and derates.
@@ -80,14 +80,14 @@ set_input_delay -clock clk_l5 -min 6.0 [get_ports {l5_i[*] l5_q[*]}]
 set_input_delay -clock clk_l5 -max 49.0 [get_ports {l5_i[*] l5_q[*]}]
 
 # correlator outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports cor_*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 5.5 [get_ports cor_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports cor_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 5.5 [get_ports cor_*]
 
 # register ring
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[6]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[6]$_DFF_P_/CLK}] -max 30.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[6]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[6]$_DFF_P_/CLK}] -max 30.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[3]$_DFF_P_/CLK}] -max 30.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[3]$_DFF_P_/CLK}] -max 30.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Every crossing below starts at a register and ends at a synchronizer's first flop or at a register
 # that reads held data. Each is bounded to one clk_core period from the launching clock pin, and its
@@ -145,50 +145,50 @@ set_max_delay 6.109 -ignore_clock_latency -from [get_clocks clk_core] -to [get_p
 set_false_path -hold -to [get_ports {l1_stop_ack l5_stop_ack}]
 
 # Scan ports get a fifth of their chain clock's period each way, as in shift mode.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_spectrum.u_bank1.rdata[13]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[7]}]
-set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[6][5]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[6][5]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[6][5]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[6][5]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[2][2]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[2][2]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[2][2]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[2][2]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_out[9]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[6]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[6]$_DFF_P_/CLK}] -max 12.219 [get_ports {scan_in[10]}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[6]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[6]$_DFF_P_/CLK}] -max 12.219 [get_ports {scan_out[10]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_fft.u_s1.g_interleaved.u_lines.g_line[0].word_im[3][1]$_DFF_P_/CLK}] -max 2.444 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[1][6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[1][6]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[1][6]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_l1 -reference_pin [get_pins {u_framer_l1.u_fifo.storage[1][6]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[5][8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[5][8]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[5][8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_l5 -reference_pin [get_pins {u_framer_l5.u_fifo.storage[5][8]$_DFFE_PP_/CLK}] -max 19.55 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[3]$_DFF_P_/CLK}] -max 12.219 [get_ports {scan_in[10]}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.in_data[3]$_DFF_P_/CLK}] -max 12.219 [get_ports {scan_out[10]}]
 
 # scan_mode is low in functional operation and changes only between test phases. Bound its path
 # through the reset bypass to one core period and drop its hold check, as for the resets.
