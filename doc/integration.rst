@@ -12,19 +12,18 @@ and scan on the south edge. What the ports do is specified in the
 floorplan*, and the sequence for the chip is given in *Orkney-AJ reset and
 stop sequence*.
 
-The figures on this page come from run W3, the release run of 2.2, unless a
+The figures on this page come from run Y3, the release run of 2.2, unless a
 row or sentence names run Q5, the release run of 2.1, or run M8, that of
 2.0. It was one ``make signoff THREADS=4`` of a clean clone of
-commit 98af36b with an empty build folder and an empty ``HOME``, followed
-by ``make release-runs`` on the same build. Nothing else ran beside them
-but the last own checks of run W2 during W3's first 13 minutes. ``make
-signoff`` exited 0 after 4,584 s. Its sign-off run ended in ``SIGNOFF
+commit 7af8287 with an empty build folder and an empty ``HOME``,
+followed by ``make release-runs`` on the same build. ``make signoff``
+exited 0 after 4,737 s. Its sign-off run ended in ``SIGNOFF
 PASS`` with 30 checks passed, the rebuilt views among them, and every one
 of the project's own checks passed. ``make release-runs`` exited 0 after
-1,317 s with ``SIGNOFF PASS`` and 31 checks passed, the record included.
-The block is signed off, and what stays open is listed under "Open
-items". The views in ``release-2.2/`` were copied from this build.
-Releases 1.0 and 1.1 are described at the end of the page.
+1,558 s with ``SIGNOFF PASS`` and 31 checks passed, the record
+included. The block is signed off, and what stays open is listed under
+"Open items". The views of ``release-2.2/`` were copied from the build of
+run Y1. Releases 1.0 and 1.1 are described at the end of the page.
 
 Taking 2.2 into a chip built for 2.1 or 2.0
 -------------------------------------------
@@ -183,30 +182,30 @@ at the register and macro clock pins, leaving out the pulse registers' own
 clock pins. The 18 macro pins are counted in the ``clk_core`` row and shown
 alone below it. The derated column adds the 5% late derate. Both modes give
 the same figures. The ``clk_core`` row counts every register behind a
-clock gate. Run W3, with run Q5's ``clk_core`` row for 2.1:
+clock gate. Run Y3, with run Q5's ``clk_core`` row for 2.1:
 
 ================  ======  ================  =========  =======  ================  =======
 Clock             Sinks   ss, ns            Derated,   Skew at  ff, ns            Skew at
                                             ss, ns     ss, ns                     ff, ns
 ================  ======  ================  =========  =======  ================  =======
-``clk_core``      10,136  2.615 to 2.895    3.040      0.280    0.899 to 1.070    0.171
-macro pins        18      2.615 to 2.823               0.208    0.899 to 0.991    0.092
-``clk_l1``        173     1.083 to 1.137    1.194      0.054    0.410 to 0.432    0.022
-``clk_l5``        173     0.838 to 0.857    0.900      0.019    0.320 to 0.346    0.025
-``clk_ring``      209     1.421 to 1.558    1.636      0.137    0.499 to 0.598    0.099
+``clk_core``      10,136  2.663 to 2.919    3.065      0.255    0.931 to 1.077    0.146
+macro pins        18      2.707 to 2.908               0.201    0.931 to 1.006    0.075
+``clk_l1``        173     1.305 to 1.368    1.436      0.063    0.495 to 0.527    0.032
+``clk_l5``        173     0.774 to 0.802    0.843      0.028    0.296 to 0.325    0.028
+``clk_ring``      209     1.445 to 1.499    1.574      0.054    0.506 to 0.575    0.069
 2.1, run Q5:
 ``clk_core``      10,072  2.659 to 2.924    3.071      0.266    0.907 to 1.069    0.162
 ================  ======  ================  =========  =======  ================  =======
 
 Every tree meets its limits at both corners, and ``make clock-report``
 passed. The ``clk_core`` tree was built to keep 10% of each limit to
-spare at ss, and in run W3 it did, with 3.040 ns of derated insertion
-against 3.15 ns and 0.280 ns of skew against 0.54 ns. Sign-off reads the
-trees on its own extraction. In run W3 its clock pin slew at tt was
-136.8 ps at worst over 10,691 register clock pins (limit 150 ps; 145.6 ps
-in run Q5), at a write address register of ``u_fb_l1`` behind a gate, and
-its port registers lay within 0.125 ns of the mean ``clk_core`` arrival
-and within 0.104 ns of the mean ``clk_ring`` arrival at ss (limits 0.5 ns
+spare at ss, and in run Y3 it did, with 3.065 ns of derated insertion
+against 3.15 ns and 0.255 ns of skew against 0.54 ns. Sign-off reads the
+trees on its own extraction. In run Y3 its clock pin slew at tt was
+139.9 ps at worst over 10,691 register clock pins (limit 150 ps; 145.6 ps
+in run Q5), at a write data register of ``u_history`` behind a gate, and
+its port registers lay within 0.075 ns of the mean ``clk_core`` arrival
+and within 0.050 ns of the mean ``clk_ring`` arrival at ss (limits 0.5 ns
 and 1.833 ns).
 
 Clock gates
@@ -309,8 +308,8 @@ In ``shift`` every input and output other than the resets and stop
 signals gets 10 ns against its clock. The sample inputs are timed against
 their forwarded clock at the pin. The output, ring and scan budgets count
 from the mean clock arrival at the block's registers of that clock. In run
-W3 the worst output setup slack at ss was 3.730 ns (``l1_stop_ack``) and
-the worst hold slack of the whole block 0.085 ns (``l1_q[3]`` in ``shift``
+Y3 the worst output setup slack at ss was 3.771 ns (``l5_stop_ack``) and
+the worst hold slack of the whole block 0.078 ns (``l1_i[0]`` in ``shift``
 at ff); in run Q5 they were 3.388 ns (``l1_stop_ack``) and 0.093 ns. Give each stop
 acknowledge no output delay of your own, because the front end synchronizes
 it.
@@ -372,8 +371,8 @@ The testbench changes a stop request or releases a reset at least 10 ns from
 every rising edge of the band clock. A change at the edge may be taken at
 that edge or the next, and the sample count then moves by one. Its runs
 ``restart``, ``resets``, ``stop`` and ``overrun`` passed on the routed
-netlist of run W3 in the four-state simulator (``make netlist-checks``).
-With SDF delays of run W3 at ss and ff (``make sdf-sims``), the restart test
+netlist of run Y3 in the four-state simulator (``make netlist-checks``).
+With SDF delays of run Y3 at ss and ff (``make sdf-sims``), the restart test
 and the workload delivered every output bit-exact, and every judged output
 of the workload came 10 ``clk_core`` cycles after its input crossed. At ss
 14 outputs of each band were left unjudged, because their band clock edge
@@ -418,19 +417,19 @@ touches each of them. Your grid cannot reach them from above, because the
 hand-off LEF obstructs met5 over the whole outline.
 
 Sign-off's power check took the activity of the testbench's workload run
-on the routed netlist (every pin annotated: 172,072 in run W3, 172,200 in
+on the routed netlist (every pin annotated: 171,161 in run Y3, 172,200 in
 run Q5) at tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns. By class:
 
 =================================================  ===========  ===========
-Part                                               2.1, run Q5  2.2, run W3
+Part                                               2.1, run Q5  2.2, run Y3
 =================================================  ===========  ===========
-standard cells, sequential                         23.88 mW     23.90 mW
-standard cells, clock tree                         14.25 mW     14.83 mW
-standard cells, combinational                      20.01 mW     19.63 mW
-logic, the three above                             58.13 mW     58.35 mW
+standard cells, sequential                         23.88 mW     24.00 mW
+standard cells, clock tree                         14.25 mW     14.97 mW
+standard cells, combinational                      20.01 mW     19.67 mW
+logic, the three above                             58.13 mW     58.64 mW
 macros, 9 at the stated 6 mW                       54.00 mW     54.00 mW
 macros, internal power and leakage of their views  5.44 mW      5.44 mW
-total                                              117.57 mW    117.79 mW
+total                                              117.57 mW    118.08 mW
 =================================================  ===========  ===========
 
 The macro part of both rests on 6 mW per SRAM macro, the figure that the
@@ -440,7 +439,7 @@ power and leakage are copied from the kit's typical view. The power and the
 IR drop below are therefore estimates, and the activity comes from a run
 without cell delays, so glitch power is left out. The logic power is held
 to the 60 mW of revision 2.1 by ``make power-target``, which passed in run
-W3. The logic of 2.2 draws 0.22 mW more than 2.1's, with 64 more queue
+Y3. The logic of 2.2 draws 0.51 mW more than 2.1's, with 64 more queue
 registers and four more gates; the difference was not broken down by unit.
 
 Sign-off solved the static IR drop with ``VDD`` and ``VSS`` fed as ideal
@@ -448,13 +447,14 @@ supplies at their 88 met5 pin shapes each, against the specification's 3%
 per rail:
 
 =======  =============  =============  ==============================================================
-Net      Drop, Q5       Drop, W3       Worst point, run W3
+Net      Drop, Q5       Drop, Y3       Worst point, run Y3
 =======  =============  =============  ==============================================================
-``VDD``  0.555%, 10.0   0.509%, 9.2    the first buffer of ``u_fb_l1``'s write port clock branch
-         mV             mV             (``clock_branch_pulse_u_fb_l1_u_macro_clk0_0``), at
-                                       (1,747.54, 1,428.00) um
-``VSS``  0.625%, 11.2   0.569%, 10.2   first buffer of the early ``clk_core`` trunk
-         mV             mV             (``clock_trunk_early_0``), at (1,747.54, 1,468.80) um
+``VDD``  0.555%, 10.0   0.509%, 9.2    first buffer of ``u_noise.u_bank1``'s write port clock branch
+         mV             mV             (``clock_branch_pulse_u_noise_u_bank1_u_macro_clk0_0``), at
+                                       (1,748.46, 1,428.00) um
+``VSS``  0.625%, 11.2   0.565%, 10.2   first buffer of ``u_noise.u_bank0``'s write port clock branch
+         mV             mV             (``clock_branch_pulse_u_noise_u_bank0_u_macro_clk0_0``), at
+                                       (1,750.30, 1,430.72) um
 =======  =============  =============  ==============================================================
 
 Both worst points lie near the north edge, west of the keep-out, where the
@@ -508,7 +508,7 @@ library's thresholds. From a macro pin to a cell pin that multiplies it by
 0.6/0.8 = 0.75, so a read edge of 1.596 ns at the macro pin at tt reaches
 the capture register's D pin as 1.197 ns, inside its 1.5 ns. If your timer
 does not convert thresholds, it reads every ``dout1`` slew at the capture
-registers a third higher than sign-off did. In runs M8, Q5 and W3 alike the worst
+registers a third higher than sign-off did. In runs M8, Q5 and Y3 alike the worst
 macro pin slews were 1.368 ns at tt (a ``dout0`` pin, which nothing loads,
 against its view's 1.369 ns) and 1.13 ns at ff (a ``dout1`` pin, against
 1.147 ns). In run M8 the worst cell pin slew was 0.723 ns at ss against
@@ -543,32 +543,32 @@ instance as your own cells.
 
 The macros' pulse widths and periods are checked inside the block against
 their port clocks and do not reach the model's clock pin. The model
-therefore gives ``clk_core`` its own shortest period (10.961 ns at ss in the
-functional model of run W3, 10.577 ns in run Q5) and none of the macros'
+therefore gives ``clk_core`` its own shortest period (10.349 ns at ss in the
+functional model of run Y3, 10.577 ns in run Q5) and none of the macros'
 phases.
 
 Your clock tree balances against the insertion that each model gives. The
 table gives the rising entries of each clock pin's minimum and maximum
 clock tree path at zero input slew, read from the functional models of
-releases 2.2 (run W3) and 2.1 (run Q5). The shift models give the same.
+releases 2.2 (run Y3) and 2.1 (run Q5). The shift models give the same.
 
 ==============  ==============  ==============  ==============  ==============
 Clock           ss, ns, 2.2     tt, ns, 2.2     ff, ns, 2.2     ss, ns, 2.1
 ==============  ==============  ==============  ==============  ==============
-``clk_core``    1.558 to 2.752  0.890 to 1.554  0.587 to 1.049  1.647 to 2.736
-``clk_l1``      0.829 to 0.877  0.490 to 0.511  0.338 to 0.357  1.023 to 1.160
-``clk_l5``      0.606 to 0.616  0.359 to 0.372  0.251 to 0.267  0.556 to 0.587
-``clk_ring``    1.280 to 1.429  0.706 to 0.831  0.465 to 0.573  1.307 to 1.429
+``clk_core``    1.665 to 2.785  0.945 to 1.568  0.617 to 1.058  1.647 to 2.736
+``clk_l1``      1.047 to 1.119  0.614 to 0.656  0.425 to 0.452  1.023 to 1.160
+``clk_l5``      0.523 to 0.544  0.314 to 0.334  0.223 to 0.241  0.556 to 0.587
+``clk_ring``    1.291 to 1.380  0.707 to 0.796  0.466 to 0.548  1.307 to 1.429
 ==============  ==============  ==============  ==============  ==============
 
-A chip balanced to 2.1's models sees 2.2's ``clk_core`` range wider at
-both ends at ss and its ``clk_l1`` about 0.2 ns earlier; balance the
-chip's tree again with the 2.2 models. In run M8 a timer run on the
-hand-off netlist and SPEF with the functional constraints at ss
+A chip balanced to 2.1's models sees each end of every 2.2 range at ss
+within 0.05 ns of 2.1's, with ``clk_core`` up to 0.05 ns later. Balance
+the chip's tree again with the 2.2 models all the same. In run M8 a timer
+run on the hand-off netlist and SPEF with the functional constraints at ss
 (``report_clock_latency``) gave the pulse register
 ``u_history.u_clock1.pulse`` as the earliest ``clk_core`` sink at 1.37 ns
 and a ``u_detector`` register as the latest at 2.83 ns, the range of the
-model. That timer run was not repeated for runs Q5 and W3, so the sinks at
+model. That timer run was not repeated for runs Q5 and Y3, so the sinks at
 the ends of their ranges are not named here.
 
 If you time the block flat instead, read the hand-off netlist
@@ -632,25 +632,23 @@ repository keeps no layouts, netlists or parasitics. ``SHA256SUMS`` lets you
 check the files that you receive, each SPEF hashed without its ``*DATE``
 line. Sign-off holds each of the eleven files in ``release-2.2/`` other
 than its README to the one that the hand-off writes (``[[rebuilt]]``), and
-through ``SHA256SUMS`` the GDS, netlists and SPEF as well. In run W3, a
-rebuild from a clean checkout, the check passed 11 of 11: the release run
-wrote the same files, byte for byte, as the build of run W2 from which they
-were first copied.
+through ``SHA256SUMS`` the GDS, netlists and SPEF as well. The views of
+``release-2.2/`` were copied from the build of run Y1.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 Four checks hold the views, and ``make signoff`` runs all four after
-sign-off. Each passed in run W3:
+sign-off. Each passed in run Y3:
 
 ==============================  ===================================================================
-Check                           What it found in run W3
+Check                           What it found in run Y3
 ==============================  ===================================================================
 ``make handoff-check``          All 16 views present and each as ``SHA256SUMS`` lists it. The LEF,
                                 the netlists and the six models carry the RTL's 120 port bits. The
                                 LEF obstructs the keep-out on li1 and met1 to met5 with no pin in
-                                it. Both netlists hold the same 45,218 logic cells, and only
-                                ``orkney_aj.pg.v`` holds the 114,577 tap and fill cells. The scan
+                                it. Both netlists hold the same 44,759 logic cells, and only
+                                ``orkney_aj.pg.v`` holds the 113,177 tap and fill cells. The scan
                                 list holds each of the 10,691 flip-flops once, the 11 excision-flag
                                 registers included, and names each of the 112 clock gates beside
                                 the registers that it clocks.
@@ -659,25 +657,25 @@ Check                           What it found in run W3
                                 functional and 44,256 shift endpoint checks at every corner
                                 (tolerance 10 ps), and the same 569 constraints as read at sign-off.
 ``make handoff-model-check``    Each model, in a small top with the port budgets, gave every one of
-                                106 ports within 6.4 ps of the flat block (tolerance 30 ps, worst
-                                ``ring_out_data[7]`` setup at ss). No pulse-width or period check
+                                106 ports within 29.7 ps of the flat block (tolerance 30 ps, worst
+                                ``scan_in[4]`` hold at ss). No pulse-width or period check
                                 failed in a model or in the flat block.
 ``make lef-compare``            The hand-off abstract equals release 2.0's in outline, pins and
                                 obstructions; only the antenna areas behind some pins differ, which
                                 follow the cells.
 ==============================  ===================================================================
 
-The worst slacks that the model check compared, in ns, run W3:
+The worst slacks that the model check compared, in ns, run Y3:
 
 ====================  ===========  ============  ===========  ============
 Model                 Setup, flat  Setup, model  Hold, flat   Hold, model
 ====================  ===========  ============  ===========  ============
-``func``, ss          4.2827       4.2765        0.7332       0.7312
-``func``, tt          5.3434       5.3426        0.3386       0.3374
-``func``, ff          5.6858       5.6884        0.1956       0.1948
-``shift``, ss         33.3757      33.3695       0.5143       0.5126
-``shift``, tt         35.7729      35.7694       0.2505       0.2499
-``shift``, ff         36.7700      36.7685       0.1373       0.1367
+``func``, ss          4.4225       4.4190        0.7506       0.7484
+``func``, tt          5.3421       5.3414        0.3477       0.3466
+``func``, ff          5.6874       5.6866        0.2003       0.1995
+``shift``, ss         36.0721      36.0732       0.4997       0.4978
+``shift``, tt         37.2114      37.2125       0.2451       0.2437
+``shift``, ff         37.6707      37.6714       0.1350       0.1342
 ====================  ===========  ============  ===========  ============
 
 Each check has a demonstration that must fail for its own reason: ``make
@@ -700,7 +698,7 @@ Every register is a scan flop on one of eleven chains, stitched by location
 after placement. No chain mixes clocks. You shift a chain with
 ``scan_mode`` and ``scan_en`` high, at up to 20 MHz on its own clock, and
 ``scan_en`` then opens every clock gate. Any reset port may be high or low
-during shift. Run W3:
+during shift. Run Y3:
 
 =====  ============  =====  ==========  =====  ==================  ===================
 Chain  Clock         Flops  Behind a    Gates  ``scan_in``, x um   ``scan_out``, x um
@@ -720,7 +718,7 @@ Chain  Clock         Flops  Behind a    Gates  ``scan_in``, x um   ``scan_out``,
 =====  ============  =====  ==========  =====  ==================  ===================
 
 The scan shift check (``make netlist-checks``) measured the same lengths on
-the final netlist of run W3, shifting a pattern through the chains of one
+the final netlist of run Y3, shifting a pattern through the chains of one
 clock at a time with every gate's test input driven by ``scan_en``, and
 then shifted every chain again with each reset port low in turn.
 ``scan_chains.csv`` lists every register of each chain by its position,
@@ -762,9 +760,10 @@ What you provide
 Open items
 ----------
 
-In run W3 sign-off passed, and so did every check of the project's own
+In run Y3 sign-off passed, and so did every check of the project's own
 that ``make signoff`` runs: the clock report, the reset timing, the routed
-floorplan check, the macro paths with the project's SRAM views, the scan
+floorplan check, the global route's overflow, the macro paths with the
+project's SRAM views, the scan
 shift with the reset ports high and with each low, the four-state reset
 check and restart runs on the routed netlist, the slot-edge run, the mutant
 proofs, the two hand-off checks that compare with sign-off, the SDF runs at
@@ -779,11 +778,6 @@ reason:
   parts, which simulate the whole extracted macro and time out. The
   project's own check of the views (``make sram-views-own-check``) stands
   in, and the liberty part of sign-off's check passes.
-- The global route of 2.2 ends 5 tracks over the router's adjusted
-  capacity on 5 gcell edges, in four gcells of the logic band around
-  (1,045, 945 to 994) um and (1,666, 994 to 1,014) um, all with free tracks;
-  the detailed route has no violation, and sign-off's routing check passes.
-  Release 2.1 ended 4 tracks over and release 2.0 with none.
 - Sign-off's ``rtl`` check passed, but 525 of its 32,556 compare points
   (``u_detector.square_im`` bits among them) rest on 20,000 random cycles
   and not on a proof. Like ``equiv``, it compares with ``scan_en`` low and
@@ -797,6 +791,10 @@ reason:
   sampled band periods and phases; they are not proved. Whether a band
   clock that runs fast presents wrong outputs is not checked, since its
   outputs are not specified.
+- At ss the functional and shift models time ``scan_in[4]`` about 30 ps
+  later than the flat block does (hold slack 1.169 ns against 1.140 ns,
+  setup 29.6 ps worse), just inside the model check's tolerance of 30 ps.
+  Every other port is within 10.9 ps. The cause was not traced.
 - The power and the IR drop are estimates, since they rest on the stated
   6 mW per macro.
 - The macros' reads at ss below 100 C fail in simulation, outside the

@@ -15,19 +15,19 @@ a commit of its own (see "Rebuilding the releases").
 Release 2.2
 -----------
 
-Release 2.2 is built from commit 98af36b, and its release run is run W3.
-Run W3 was one ``make signoff THREADS=4`` of a clean clone of 98af36b with
+Release 2.2 is built from commit 7af8287, and its release run is run Y3.
+Run Y3 was one ``make signoff THREADS=4`` of a clean clone of 7af8287 with
 an empty build folder and an empty ``HOME``, followed by ``make
-release-runs`` on the same build, with nothing else running beside either.
-Nothing else ran beside them but the last own checks of run W2 during
-W3's first 13 minutes. ``make signoff`` exited 0 after 4,584 s, with
+release-runs`` on the same build. Nothing ran beside them but the
+extraction of the 32x256 layout and a model check on run Y1's views,
+during Y3's first 15 minutes. ``make signoff`` exited 0 after 4,737 s, with
 ``SIGNOFF PASS`` (30 checks passed, ``rebuilt`` 11 of 11 among them;
 ``frozen``, ``levels``, ``faults`` and ``record`` not applicable), and
 every own check and both hand-off checks passed. ``make release-runs``
-exited 0 after 1,317 s with ``SIGNOFF PASS`` and 31 checks passed, the
+exited 0 after 1,558 s with ``SIGNOFF PASS`` and 31 checks passed, the
 record included, with nothing open. ``make release-2.2`` then rewrote only
 the README of ``release-2.2/``: the views equal, byte for byte, the files
-first copied there from the build of run W2 (commit 80de48c). Revision 2.2
+first copied there from the build of run Y1. Revision 2.2
 is signed off, and what stays open is listed under "Open in 2.2".
 The RTL is frozen at commit a07fcf2.
 
@@ -56,6 +56,11 @@ What changed from 2.1
   enable gates (75 from synthesis, four more than 2.1's for the queues'
   new words). Sign-off and the layout keep the constraints' own bound on
   the port.
+- Layout. Placement makes room for routes where its estimate of the
+  global route is crowded, and the ECO on the routed database upsizes the
+  driver of every net over its transition limit at ss. The global route
+  ends with no overflow after its last repair, where 2.1 ended 4 tracks
+  over the router's adjusted capacity.
 - Checks. ``tb/fast_band_tb.sv`` (``make fast-band``) runs ``clk_l5`` from
   7.0 to 8.0 periods with restarts while fast, and ``tb/scan_mode_tb.sv``
   (``make scan-mode``, and an extra bench of sign-off's coverage and
@@ -81,13 +86,18 @@ low
 timing models                   ``release-2.1/``                    new, ``release-2.2/``
 scan chains                     11 chains, 10,627 registers,        11 chains, 10,691 registers,
                                 1,259 on each ``clk_core`` chain    1,267 on each ``clk_core`` chain
-logic power, workload           58.13 mW                            58.35 mW
+logic power, workload           58.13 mW                            58.64 mW
 ==============================  ==================================  ==================================
 
 A chip built for 2.1 changes nothing at the block's pins or in its
 floorplan. It reads the 2.2 timing models and abstract, generates its scan
 patterns again from the 2.2 chain list, since the queues add 64 registers
 and the order changed, and takes the power figures below.
+
+The views of 2.2 that commit 98af36b held came from an earlier layout of
+the same RTL. A chip that took them reads the timing models and the
+stand-alone constraints of ``release-2.2/`` again. The abstract's outline, pin
+shapes and obstructions and the scan chain list are the same.
 
 Power
 ~~~~~
@@ -96,17 +106,17 @@ Sign-off's power check at the workload's activity on the routed netlist,
 tt, 1.80 V, 25 C, with ``clk_core`` at 12.218 ns:
 
 ==================================================  =============  =============
-Part                                                2.1, run Q5    2.2, run W3
+Part                                                2.1, run Q5    2.2, run Y3
 ==================================================  =============  =============
-standard cells, sequential                          23.88 mW       23.90 mW
-standard cells, clock tree                          14.25 mW       14.83 mW
-standard cells, combinational                       20.01 mW       19.63 mW
-logic, the three above                              58.13 mW       58.35 mW
+standard cells, sequential                          23.88 mW       24.00 mW
+standard cells, clock tree                          14.25 mW       14.97 mW
+standard cells, combinational                       20.01 mW       19.67 mW
+logic, the three above                              58.13 mW       58.64 mW
 macros, 9 at the stated 6 mW                        54.00 mW       54.00 mW
 macros, internal power and leakage of their views   5.44 mW        5.44 mW
-total                                               117.57 mW      117.79 mW
+total                                               117.57 mW      118.08 mW
 static IR drop, ``VDD`` and ``VSS``                 0.555%,        0.509%,
-                                                    0.625%         0.569%
+                                                    0.625%         0.565%
 ==================================================  =============  =============
 
 The macro part rests on the 6 mW per macro that the specification states,
@@ -122,7 +132,7 @@ View                          Where                                   Held by
 RTL, testbench, constraints   ``rtl/``, ``tb/``, ``constraints/``     the repository
 abstract LEF, stand-alone     ``release-2.2/``, copied there by       ``make handoff-check``,
 SDC of both modes, six        ``make release-2.2`` from the build of  ``handoff-sdc-check``,
-timing models, scan chain     run W3                                  ``handoff-model-check``,
+timing models, scan chain     run Y3                                  ``handoff-model-check``,
 list with clock gates,                                                ``make lef-compare`` and
 checksums                                                             sign-off's ``[[rebuilt]]``
 GDS, netlists, SPEF           ``build/handoff``, written by           ``release-2.2/SHA256SUMS``, held
@@ -135,7 +145,7 @@ check on the views and writes ``release-2.2/README.rst`` with the run and
 the commit that built them and the registers and clock gates of each
 chain. Sign-off holds each of the eleven views, ``SHA256SUMS`` among them,
 to the one that the hand-off writes (``[[rebuilt]]``), so a rebuild whose
-GDS, netlists or SPEF differ by one byte fails sign-off. Run W3 passed it 11 of 11.
+GDS, netlists or SPEF differ by one byte fails sign-off. Run Y3 passed it 11 of 11.
 
 Open in 2.2
 ~~~~~~~~~~~
@@ -143,9 +153,8 @@ Open in 2.2
 - Sign-off's models check of the 32x256 views cannot run its logic and arcs
   parts, and the project's own check of the views stands in
   (``signoff/pending``).
-- The global route ends 5 tracks over the router's adjusted capacity on 5
-  gcell edges, all with free tracks; the detailed route is clean. Release
-  2.1 ended 4 tracks over.
+- The timing models at ss time ``scan_in[4]`` about 30 ps later than the
+  flat block, just inside the model check's tolerance of 30 ps.
 - Mutant draw 3 of the 2.2 RTL catches 26 of 30, exactly the bar, one of
   them only by the scan mode testbench.
 - The read-ahead's longest wait and the queue's size are derived and run at
@@ -537,7 +546,7 @@ the last step, which writes it into the release folder's README.
 =======  ===========  ==================================================================
 Release  Commit       Commands
 =======  ===========  ==================================================================
-2.2      98af36b      ``make signoff THREADS=4``, ``make release-runs``, ``make
+2.2      7af8287      ``make signoff THREADS=4``, ``make release-runs``, ``make
                       release-2.2 RELEASE_RUN=NAME``
 2.1      096d017      ``make signoff THREADS=4``, ``make release-runs``, ``make
                       release-2.1 RELEASE_RUN=NAME``
@@ -549,7 +558,7 @@ and 1.1               on it
 
 .. code-block:: sh
 
-   git checkout 98af36b && make signoff THREADS=4    # release 2.2
+   git checkout 7af8287 && make signoff THREADS=4    # release 2.2
    make release-runs
    make release-2.2 RELEASE_RUN=NAME
 
@@ -565,7 +574,7 @@ and 1.1               on it
 
 At the commits of 2.2 and 2.1, sign-off holds every file of the release's
 folder but its README to the rebuild (``[[rebuilt]]``), the checksums of
-the GDS, netlists and SPEF included, and runs W3 and Q5 passed that check. Commit 41afe1a has
+the GDS, netlists and SPEF included, and runs Y3 and Q5 passed that check. Commit 41afe1a has
 no such entry. Commit 268257b, the last commit of release 2.0, has the same
 RTL, constraints, flow and scripts as 41afe1a and adds the views in
 ``release-2.0/`` and the ``[[rebuilt]]`` entries that hold a rebuild to
@@ -574,7 +583,7 @@ run since run M8, and none of 2.1 since run Q5. At later commits ``make
 release-2.2`` stands where ``make release-2.0`` and ``make release-2.1``
 stood, and each release's section above names the target of its own
 commit. Run M8 took 3,165 s for ``make signoff`` and 794 s for ``make
-release-runs``, run Q5 took 2,750 s and 795 s, and run W3 took 4,584 s and 1,317 s.
+release-runs``, run Q5 took 2,750 s and 795 s, and run Y3 took 4,737 s and 1,558 s.
 
 ``make release-runs`` runs sign-off with ``--release`` on the build that
 ``make signoff`` left. ``--release`` and ``--record`` cannot be given
