@@ -228,10 +228,10 @@ slew and port skew on ``scan_out[7]``. The records of 2.1 are
 Revision 2.2
 ------------
 
-Each row is a whole run of ``make signoff THREADS=4`` from a clean clone
-with an empty build folder, at the 2.0 outline, with the columns as for
-2.0 (``runs/signoff_2_2.rst``). W3 is the release run of 2.2, followed by
-``make release-runs``. The overflow is the router's after the last repair
+Each row but Y2 is a whole run of ``make signoff THREADS=4`` from a clean
+clone with an empty build folder, at the 2.0 outline, with the columns as
+for 2.0 (``runs/signoff_2_2.rst``). Y3 is the release run of 2.2, followed by
+``make release-runs``, and W3 was that of its first layout. The overflow is the router's after the last repair
 of the global route stage.
 
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
@@ -245,10 +245,21 @@ W2    clean clone of 80de48c,     sign-off     +0.709    0         +0.085   5 on
       ``rst_core_n``
 W3    clean clone of 98af36b,     released     +0.709    0         +0.085   5 on 5 edges     0      544,540
       release views held
+Y1    clean clone of 47df937,     sign-off,    +1.322    0         +0.078   none             0      545,218
+      routability-driven          failed
+      placement                   electrical
+Y2    Y1 with the placer aiming   routed       +0.699    0         +0.128   3 on 3 edges     0      -
+      at 90% of capacity
+Y3    clean clone of 7af8287,     released     +1.346    0         +0.078   none             0      545,233
+      Y1 with the slew ECO,
+      release views held
 ====  ==========================  ===========  ========  ========  =======  ===============  =====  =========
 
 W1 and W2 failed sign-off's ``rebuilt`` alone, since the committed views
-were 2.1's. W1 also failed the project's routed utilization, logic power
+were 2.1's. Y1 ran ``make place`` and ``make layout`` and then ``make
+signoff``, and Y2 only the first two, with the flow's own figures. Y1 also
+failed ``rebuilt``, since the views were W3's, and ``electrical`` on two
+nets that the ECO now mends. Y3 is the release run of the layout of Y1. W1 also failed the project's routed utilization, logic power
 and stand-alone constraints checks, because synthesis had put in none of
 the enable gates. The records of 2.2 are ``runs/signoff_2_2.rst`` and
 ``runs/mutant_draws_2_2.rst``.

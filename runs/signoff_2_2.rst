@@ -204,6 +204,117 @@ chains with each of the four reset ports low (44 shifts). ``make
 release-2.2`` in W3's checkout then rewrote only ``release-2.2/README.rst``
 to name W3. ``runs/signoff.csv`` is W3's record.
 
+Global route overflow, runs Y1 to Y3
+------------------------------------
+
+W3's global route ended 5 tracks over on 5 gcell edges, one more than
+2.1's listed 4. Four of them lay in a cluster of 49 scan flops of
+``u_fft.u_s2``'s delay lines at (1,045, 945 to 994) um and beside the
+``u_noise.u_bank1`` clock pulse register at (1,666, 994 to 1,014) um, all
+horizontal. The placer had made room for routes only where it found
+them badly overfull, and its own estimate still put the busiest 1% of the
+gcells at 1.100 of its target. Routability-driven placement or a lower
+density would make room, and the density is already raised by the placer
+to what the cells need (0.74 for 0.6 asked). ``GPL_ROUTABILITY_DRIVEN = 1`` has the placer swell the
+cells where its route estimate is crowded.
+
+Each trial started from a clean clone of 47df937 with only the placement
+setting changed, ``make place`` and ``make layout THREADS=4``:
+
+===============================  ===========  ===========  ===================
+Figure                           W3           Y1           Y2
+===============================  ===========  ===========  ===================
+placement setting                as 2.1       routability  routability, aim 0.9
+busiest 1% of the estimate       1.100        1.038        1.116
+placement estimate, tracks over  17           15           9
+first full route, after its      11 on 10     6 on 6       9 on 9
+rounds
+after the repair of the design   5 on 5       2 on 2       3 on 3
+after the repair of timing       5 on 5       none         3 on 3
+after the last repair            5 on 5       none         3 on 3
+===============================  ===========  ===========  ===================
+
+Y2 added ``-routability_target_rc_metric 0.9`` (``GLOBAL_PLACEMENT_ARGS``),
+so that the placer aims at 90% of the routing capacity. Its estimate was better spread,
+yet it ended 3 tracks over, at the mouths of the channels between the
+macro columns at x = 1,100 um and again in the FFT cluster, so the few
+edges over depend on the exact placement more than on the setting's
+strength. Y1's setting was kept. The router's last two incremental routes in Y1
+report no overflow, and ``make route-overflow`` reads ``tracks 0 edges 0``
+from its log.
+
+Y1 then ran ``make signoff THREADS=4`` in the same checkout. Sign-off
+failed ``rebuilt``, since the views were W3's, and ``electrical`` on 6 pins
+of two nets of ``u_fft.u_m2`` at ss, in both modes::
+
+  _31230_/B   0.750000    0.951071   -0.201071 (VIOLATED)
+  _31228_/X   0.750000    0.951069   -0.201070 (VIOLATED)
+  _31278_/Y   0.750000    0.811312   -0.061312 (VIOLATED)
+
+The repair of timing in the global route stage had sized 1,599 cells up for
+slack after its last slew repair (W3's sized none), and the loads of an
+``xor2_1`` and an ``xnor2_1`` became a ``nor2_8`` and a ``nand2_4``. The
+flow's own report already showed the two nets at 0.96 and 0.81 ns after
+that stage. The ECO now also upsizes the driver of every net over its
+transition limit at ss with sign-off's parasitics. On Y1's routed database
+it made the two drivers ``xor2_2`` and ``xnor2_2``, and sign-off's
+``electrical``, ``slack`` and ``corners`` then passed (19, 42 and 12
+items, setup +1.346 ns, hold +0.078 ns). The views of ``release-2.2/``
+were written from that build at commit 7af8287.
+
+Release run, commit 7af8287 (Y3)
+--------------------------------
+
+Y3 was one ``make signoff THREADS=4`` of a clean clone of 7af8287, the
+commit that holds the new views of ``release-2.2/``, with an empty build
+folder and an empty ``HOME``, and then ``make release-runs`` on the same
+build. Nothing ran beside it but the extraction of the 32x256 layout and
+a model check on Y1's new views, during its first 15 minutes. The
+placement, the tree and the routes repeat Y1's, and the ECO
+made the same two drivers stronger. Every view equals the one that Y1
+wrote::
+
+  PASS  rebuilt      11 of 11 items passed, 2 s
+  SIGNOFF PASS orkney_aj: 30 passed; not applicable: frozen, levels, faults, record
+  ceiling: 0 tracks on 0 edges; layout: 0 tracks on 0 edges, 0 with more wires than free tracks
+  PASS: global route overflow within the listed figure
+  signoff exit 0 after 4737 s
+  SIGNOFF PASS orkney_aj: 31 passed; not applicable: frozen, levels, faults
+  release-runs exit 0 after 1558 s
+
+The overflow check read the listed ceiling of 4 on 4 from the README of
+7af8287 and found none. Every own check passed. The figures that changed
+from W3:
+
+==================================  ==============  ==============  ==============
+Figure                              2.1, Q5         2.2, W3         2.2, Y3
+==================================  ==============  ==============  ==============
+Global route, last repair           4 tracks over   5 tracks over   none
+Cell area                           545,701 um2     544,540 um2     545,233 um2
+Utilization, plan's definition      45.9%           45.8%           45.9%
+Logic power                         58.13 mW        58.35 mW        58.64 mW
+Setup at ss, func                   +1.031 ns       +0.709 ns       +1.346 ns
+Hold, worst (ff, shift)             +0.093 ns       +0.085 ns       +0.078 ns
+``clk_core`` at ss, derated         3.071 ns        3.040 ns        3.065 ns
+``clk_core`` skew at ss             0.266 ns        0.280 ns        0.255 ns
+``clk_l1`` at ss, derated           1.324 ns        1.194 ns        1.436 ns
+Register clock pin slew at tt       145.6 ps        136.8 ps        139.9 ps
+IR drop, ``VDD`` and ``VSS``        0.555%, 0.625%  0.509%, 0.569%  0.509%, 0.565%
+Models against the flat block       5.8 ps          6.4 ps          29.7 ps
+Stand-alone SDC against sign-off    1.3 ps          5.0 ps          5.0 ps
+==================================  ==============  ==============  ==============
+
+The model check's worst port is now ``scan_in[4]`` at ss, whose path the
+models time about 30 ps later than the flat block in both directions
+(hold slack 1.169 ns against 1.140 ns, setup 29.6 ps worse), just inside
+the tolerance of 30 ps. Its hold slack was 3.628 ns in W3, so the new
+placement moved that chain's first register or its clock. The cause of
+the difference was not traced. The scan chain list is unchanged from W3's,
+byte for byte, and the abstract differs from W3's only in antenna areas.
+``make release-2.2`` in Y3's checkout then rewrote only
+``release-2.2/README.rst`` to name Y3. ``runs/signoff.csv`` is Y3's record,
+and the congestion map of Y3 is ``runs/pictures/congestion_y3.png``.
+
 Not run
 -------
 
