@@ -191,6 +191,10 @@ their mouths the global route of run M7 ended 4 to 6 tracks over the
 router's adjusted capacity at the north gap's mouth, where the congestion map
 showed the band's cells crowding the gap's wires. With 60 um, a trial of the
 same head (run T2) routed with no overflow (``runs/clock_tree_2_0.rst``).
+Global placement also swells the cells where its estimate of the global
+route is crowded. Without that, the pin-dense register clusters of the
+band left a few gcell edges over the router's adjusted capacity
+(``runs/signoff_2_2.rst``).
 
 The keep-out covers the north-east quarter of the width and third of the
 height, rounded outward to whole sites and rows. It holds no cells, no
