@@ -113,7 +113,7 @@ PIN_DEF=FILE`` writes this table from a routed DEF to
 ``build/pins/pins.csv``, and fails on a pin that lies on no edge. The table
 above was written so from the routed DEF of run M8
 (``build/flow/eco/final.def``, the default ``PIN_DEF``), and ``make
-pin-table`` on the routed DEFs of runs Q5 and W2 writes the same table. Take
+pin-table`` on the routed DEFs of runs Q5, W2 and Y3 writes the same table. Take
 the pins' places from the LEF of the release that you use; ``make
 lef-compare`` found 2.2's equal to 2.0's in outline, pins and obstructions.
 
