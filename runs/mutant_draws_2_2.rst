@@ -48,7 +48,9 @@ proof no longer decides it was not looked into.
 
 The CI rehearsal (``.ci/run`` on a clean clone of 08e28b5 with an empty
 ``HOME``) gave the same counts: draw 2 27 of 30 and 18 of 20, draw 3 26 of
-30 (2 set aside) and 16 of 20.
+30 (2 set aside) and 16 of 20. So did the rehearsal on a clean clone of
+f787f9a, the commit of 2.2's new layout records, which ran beside sign-off's
+SRAM models check and passed ``make test`` in 2,129 s.
 Neither of the two new ``overlap_add`` expressions (the queue's size and the
 count of input samples) was drawn, since the count feeds only the
 assertions, which the mutants leave out.

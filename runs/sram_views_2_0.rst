@@ -385,6 +385,12 @@ arcs``). The arcs part also named the ``[models] differs`` entries for
 leakage and energy as not met, since it reached no arc. The rows stay in
 ``signoff/pending`` and the own check stands in.
 
+The same two parts were tried once more with sign-off 1.6d from a clean
+clone of 7af8287 (extraction 829 s, then the same command beside the CI
+rehearsal). Each corner's whole-macro simulation again had not finished
+after 30 minutes, and the run ended after 1,914 s with ``SIGNOFF PARTIAL
+sram_models: 0 passed; open: logic, arcs``, as before.
+
 What was not done
 -----------------
 
