@@ -225,7 +225,7 @@ $(FLOW_BUILD)/congestion.png: $(FINAL_DEF) scripts/congestion_map.py flow/global
 	  --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef --route-script flow/global_route.tcl \
 	  --macro-lefs $(filter %.lef,$(SRAM_VIEWS)) --out $@
 
-# Hold ECO on the routed database. Sign-off's extraction of the routed layout gives the parasitics,
+# Hold and slew ECO on the routed database. Sign-off's extraction of the routed layout gives the parasitics,
 # and the repaired database, DEF and GDS are written under their own folder.
 ECO_HOME = $(FLOW_BUILD)/eco
 ECO_RESULTS = $(CURDIR)/$(ECO_HOME)/results/sky130hd/orkney_aj/base

@@ -1,4 +1,4 @@
-# Hold ECO on the routed design
+# Hold and slew ECO on the routed design
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
